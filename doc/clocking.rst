@@ -189,7 +189,7 @@ Clock crossings
    * - ``bus_clk``
      - ``dp_clk``, ``tx_sclk``
      - control registers, commit, underflow clear
-     - request and acknowledge handshake, held payload read at the strobe
+     - request and acknowledge handshake, held payload read at the strobe and the cycle after
    * - ``dp_clk``, ``tx_sclk``
      - ``bus_clk``
      - status and counters

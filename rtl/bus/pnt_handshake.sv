@@ -1,11 +1,12 @@
 // Request and acknowledge handshake from bus_clk into another PLL domain.
 // The bus side holds its payload while the transfer runs, the far side sees
-// far_strobe once and hands back far_response on the next cycle, and the
-// bus side gets it with done. Both ends are held in reset by either domain's
+// far_strobe once and hands back far_response RESPONSE_DELAY cycles later,
+// and the bus side gets it with done. Both ends are held in reset by either domain's
 // reset, so a request never outlives a reset on one side. While its end is
 // in reset, a transfer completes at once with in_reset set.
 module pnt_handshake #(
-  parameter int RESPONSE_WIDTH = 8
+  parameter int RESPONSE_WIDTH = 8,
+  parameter int RESPONSE_DELAY = 1
 ) (
   input  logic                      clk,
   input  logic                      reset,
@@ -40,7 +41,8 @@ module pnt_handshake #(
   );
 
   logic                      request, acknowledge_seen, acknowledge_last, active;
-  logic                      request_seen, request_last, respond, acknowledge;
+  logic                      request_seen, request_last, acknowledge;
+  logic [RESPONSE_DELAY:0]   strobe_delay;
   logic [RESPONSE_WIDTH-1:0] far_hold;
 
   // bus end
@@ -99,13 +101,13 @@ module pnt_handshake #(
   always_ff @(posedge far_clk or posedge far_end_reset) begin
     if (far_end_reset) begin
       request_last <= 1'b0;
-      respond      <= 1'b0;
+      strobe_delay[RESPONSE_DELAY:1] <= '0;
       acknowledge  <= 1'b0;
       far_hold     <= '0;
     end else begin
       request_last <= request_seen;
-      respond      <= far_strobe;
-      if (respond) begin
+      strobe_delay[RESPONSE_DELAY:1] <= strobe_delay[RESPONSE_DELAY-1:0];
+      if (strobe_delay[RESPONSE_DELAY]) begin
         far_hold    <= far_response;
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
@@ -114,6 +116,7 @@ module pnt_handshake #(
     end
   end
 
-  assign far_strobe = request_seen && !request_last;
+  assign far_strobe      = request_seen && !request_last;
+  assign strobe_delay[0] = far_strobe;
 
 endmodule

@@ -10,7 +10,7 @@ module pnt_parameter_queue #(
   input  logic                            clk,
   input  logic                            rst,
 
-  // commit from the register bus, result on the next cycle
+  // commit from the register bus, result two cycles later
   input  logic                            commit,
   input  logic [pnt_pkg::W_BITS-1:0]      commit_coef,
   input  logic [63:0]                     commit_angles,
@@ -85,22 +85,54 @@ module pnt_parameter_queue #(
     retire = !retire_condition[0] ? 2'd0 : !retire_condition[1] ? 2'd1 : !retire_condition[2] ? 2'd2 : 2'd3;
   end
 
-  // Commit, judged after this cycle's advance and before its retire. The
-  // newest tag and whether the tentative path has reached it are kept apart
-  // from the slots to keep the slot multiplexer off this path.
+  // A commit is judged a cycle after it arrives. The first cycle registers
+  // the mode check, the room and the slot to write from the queue's next
+  // state, so the wide slot write enables come from flip-flops. The second
+  // is judged after that cycle's advance and before its retire, from both
+  // outcomes of the tag compare worked out ahead, so the advance passes one
+  // multiplexer. Commits come through the bus handshake, many cycles apart.
   logic [1:0]             write_slot;
-  logic [BLOCK_WIDTH-1:0] next_after, newest_tag;
-  logic                   newest_pending, pending_now, invalid, full, late, accept;
+  logic                   commit_1, invalid_1, full_1, writable;
+  logic [BLOCK_WIDTH-1:0] tag_1, newest_tag;
+  logic                   newest_pending, pending_now, late_stay, late_advance, late, accept;
+
+  assign writable     = commit_1 && !invalid_1 && !full_1;
+  assign late_stay    = earlier(tag_1, next) || (newest_pending && !earlier(newest_tag, tag_1));
+  assign late_advance = earlier(tag_1, next + 1'b1) ||
+                        (newest_pending && newest_tag != next && !earlier(newest_tag, tag_1));
+  assign late         = tentative_advance ? late_advance : late_stay;
+  assign pending_now  = newest_pending && !(tentative_advance && newest_tag == next);
+  assign accept       = writable && !late;
+
+  // next state
+  logic [1:0] head_next;
+  logic [2:0] count_next;
+  logic [3:0] reached_next;
 
   always_comb begin
-    write_slot  = head + 2'(count);
-    next_after  = tentative_advance ? next + 1'b1 : next;
-    pending_now = newest_pending && !(tentative_advance && newest_tag == next);
-    invalid     = commit_mode == 3'd0 || commit_mode == 3'd7;
-    full        = count == 3'd4;
-    late        = earlier(commit_tag, next_after) || (pending_now && !earlier(newest_tag, commit_tag));
-    accept      = commit && !invalid && !full && !late;
+    head_next    = head + retire;
+    count_next   = count - 3'(retire) + 3'(accept);
+    reached_next = reached_now;
+    if (accept)
+      reached_next[write_slot] = 1'b0;
   end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      commit_1   <= 1'b0;
+      invalid_1  <= 1'b0;
+      full_1     <= 1'b0;
+      write_slot <= '0;
+    end else begin
+      commit_1   <= commit;
+      invalid_1  <= commit_mode == 3'd0 || commit_mode == 3'd7;
+      full_1     <= count_next == 3'd4;
+      write_slot <= head_next + 2'(count_next);
+    end
+  end
+
+  always_ff @(posedge clk)
+    tag_1 <= commit_tag;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -113,51 +145,56 @@ module pnt_parameter_queue #(
       newest_tag     <= '0;
       newest_pending <= 1'b0;
     end else begin
-      slot_reached <= reached_now;
       if (tentative_advance) begin
         current <= next;
         next    <= next + 1'b1;
       end
 
-      head           <= head + retire;
-      count          <= count - 3'(retire) + 3'(accept);
+      head           <= head_next;
+      count          <= count_next;
+      slot_reached   <= reached_next;
       newest_pending <= accept || pending_now;
-      if (accept) begin
-        newest_tag               <= commit_tag;
-        slot_reached[write_slot] <= 1'b0;
-      end
+      if (accept)
+        newest_tag <= tag_1;
 
-      if (commit)
-        commit_result <= invalid ? RESULT_INVALID : full ? RESULT_BUSY : late ? RESULT_LATE : RESULT_ACCEPTED;
+      if (commit_1)
+        commit_result <= invalid_1 ? RESULT_INVALID : full_1 ? RESULT_BUSY : late ? RESULT_LATE : RESULT_ACCEPTED;
     end
   end
 
+  // A refused set still lands in the free slot it was given, which nothing
+  // reads until a later commit fills the slot again.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (writable) begin
       slot_set[write_slot] <= {commit_coef, commit_angles, commit_mode};
-      slot_tag[write_slot] <= commit_tag;
+      slot_tag[write_slot] <= tag_1;
     end
   end
 
-  // slot of each path
-  logic [1:0] tentative_slot;
-  logic       tentative_load, final_pending;
-
-  always_comb begin
+  // Slot of each path. The read slot is registered from the queue's next
+  // state, so the slot multiplexer's select comes from flip-flops.
+  function automatic logic [1:0] newest_reached(input logic [1:0] first, input logic [2:0] filled,
+                                                input logic [3:0] reached);
     int reached_count;
     reached_count = 0;
     for (int i = 0; i < 4; i++)
-      if (3'(i) < count && slot_reached[2'(head + 2'(i))])
+      if (3'(i) < filled && reached[2'(first + 2'(i))])
         reached_count++;
-    tentative_slot = head + 2'(reached_count == 0 ? 0 : reached_count - 1);
-  end
+    return first + 2'(reached_count == 0 ? 0 : reached_count - 1);
+  endfunction
+
+  logic [1:0] read_slot;
+  logic       tentative_load, final_pending;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tentative_load <= 1'b1;
       final_pending  <= 1'b1;
+      read_slot      <= '0;
     end else begin
       tentative_load <= tentative_advance || accept;
+      read_slot      <= tentative_advance || accept ? newest_reached(head_next, count_next, reached_next)
+                                                    : head_next;
       if (final_open || accept)
         final_pending <= 1'b1;
       else if (!tentative_load && count != 3'd0)
@@ -168,7 +205,7 @@ module pnt_parameter_queue #(
   // shared slot multiplexer
   logic [SET_BITS-1:0] selected;
 
-  assign selected = slot_set[tentative_load ? tentative_slot : head];
+  assign selected = slot_set[read_slot];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -199,5 +236,11 @@ module pnt_parameter_queue #(
       if (3'(i) < count && (slot_reached[2'(head + 2'(i))] || slot_tag[2'(head + 2'(i))] == next))
         start_ready = 1'b1;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (commit)
+      assert (!commit_1) else $error("pnt_parameter_queue: commits on two cycles in a row");
+`endif
 
 endmodule

@@ -196,7 +196,8 @@ module pnt_register_bus #(
   logic [2:0]      dp_response_result, queue_result;
   logic [7:0]      tx_response, tx_status;
 
-  pnt_handshake #(.RESPONSE_WIDTH($bits(dp_status_t) + 3)) dp_handshake (
+  // The queue judges a commit over two cycles.
+  pnt_handshake #(.RESPONSE_WIDTH($bits(dp_status_t) + 3), .RESPONSE_DELAY(2)) dp_handshake (
     .clk          (bus_clk),
     .reset        (bus_reset),
     .start        (transfer_start),

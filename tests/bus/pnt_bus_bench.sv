@@ -79,7 +79,7 @@ module pnt_bus_bench #(
 
   pnt_register_bus #(.BLOCK_WIDTH(BLOCK_WIDTH)) dut (.*);
 
-  assign probe_commit  = dut.dp_strobe && dut.payload_commit;
+  assign probe_commit  = dut.queue.commit_1;
   assign probe_result  = dut.queue.commit_result;
   assign probe_entries = dut.queue.count;
   assign probe_write   = dut.spi_write;
