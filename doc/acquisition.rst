@@ -295,7 +295,7 @@ Ports
    * - ``out_valid``
      - 1
      - out
-     - a vector to the datapath, two cycles after its pop
+     - a vector to the datapath, three cycles after its FIFO read
    * - ``out_i[4]``, ``out_q[4]``
      - 12
      - out
@@ -421,9 +421,17 @@ invalid, which the buffer chapter counts.
 Resources and timing
 --------------------
 
-Out of context the unit takes the figures below and reaches 110.5 to
-121.3 MHz on three placement seeds against the 84 MHz of ``dp_clk``. The run
-record of the out-of-context timing gives the steps that got it there.
+Out of context the unit reached 110.5 to 121.3 MHz on three placement seeds
+against the 84 MHz of ``dp_clk`` before its paths were cut for the whole
+device, and 129.1 and 129.9 MHz on seeds 1 and 2 after (the resource counts
+below are from before). The aligner's FIFO words, pop and pairing flags now
+pass one register stage, with separate kept copies of the pop for the unit and
+the delay lines, and the delay lines read from registered addresses. The
+window step of the frame sync runs a stage after the coarse detector, whose
+latency is now five cycles, and the CORDIC, the correlator's shadow select and
+the switch decision take their selects from registers. The worst path left is
+one CORDIC iteration (four LUT levels and a 26-bit carry). The run record of
+the out-of-context timing gives the earlier steps.
 
 .. list-table::
    :header-rows: 1

@@ -24,7 +24,7 @@ lint-acquisition: $(ACQ_WAIVERS)
 
 $(ACQ_BENCH): tests/unit/acquisition/tb_acquisition.cpp tests/unit/common/bench.hpp $(ACQ_RTL) $(ACQ_MODEL)
 	@mkdir -p $(ACQ_BUILD)/bench
-	verilator --cc --exe --build -j 4 --Mdir $(ACQ_BUILD)/bench --top-module pnt_acquisition \
+	verilator --cc --exe --build --assert -j 4 --Mdir $(ACQ_BUILD)/bench --top-module pnt_acquisition \
 	  $(ACQ_RTL) $(abspath $<) \
 	  -CFLAGS "-O1 -std=c++17 -I$(abspath tests/unit/common) -I$(abspath model/include)" \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \

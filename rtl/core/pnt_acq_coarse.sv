@@ -3,20 +3,23 @@
 // P(n) sums x~(n) conj(x~(n-16)) over the last 16 vectors and both streams,
 // with x~ the signs of I and Q. The metric -Re{(P(n-32) + P(n-16)) conj P(n)}
 // peaks on the last symbol of the short sequence, where the negated fourth
-// copy meets two plain ones. It is valid with metric_valid three cycles after
-// the vector.
-module pnt_acq_coarse (
+// copy meets two plain ones. It is valid with metric_valid five cycles after
+// the vector, together with a flag for a metric of at least THRESHOLD.
+module pnt_acq_coarse #(
+  parameter int THRESHOLD = 1536
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               in_valid,
   input  logic signed [11:0] in_i [2],
   input  logic signed [11:0] in_q [2],
   output logic               metric_valid,
-  output logic signed [15:0] metric
+  output logic signed [15:0] metric,
+  output logic               metric_high
 );
 
   // verilator lint_off UNUSEDPARAM
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 5;
   // verilator lint_on UNUSEDPARAM
 
   // sign history, {vQ, vI, hQ, hI}
@@ -47,11 +50,12 @@ module pnt_acq_coarse (
   end
 
   // running sum over the last 16 terms, kept equal to the shift register
-  // from reset on
+  // from reset on; the new and the leaving term are registered first
   logic signed [3:0] terms_i [16];
   logic signed [3:0] terms_q [16];
+  logic signed [3:0] enter_i, enter_q, leave_i, leave_q;
   logic signed [7:0] sum_i, sum_q;
-  logic              valid_1;
+  logic              valid_1, valid_2;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -60,6 +64,10 @@ module pnt_acq_coarse (
         terms_i[k] <= '0;
         terms_q[k] <= '0;
       end
+      enter_i <= '0;
+      enter_q <= '0;
+      leave_i <= '0;
+      leave_q <= '0;
       sum_i   <= '0;
       sum_q   <= '0;
       valid_1 <= 1'b0;
@@ -74,8 +82,14 @@ module pnt_acq_coarse (
           terms_i[k] <= terms_i[k-1];
           terms_q[k] <= terms_q[k-1];
         end
-        sum_i <= sum_i + 8'(term_i) - 8'(terms_i[15]);
-        sum_q <= sum_q + 8'(term_q) - 8'(terms_q[15]);
+        enter_i <= term_i;
+        enter_q <= term_q;
+        leave_i <= terms_i[15];
+        leave_q <= terms_q[15];
+      end
+      if (valid_1) begin
+        sum_i <= sum_i + 8'(enter_i) - 8'(leave_i);
+        sum_q <= sum_q + 8'(enter_q) - 8'(leave_q);
       end
     end
   end
@@ -90,7 +104,7 @@ module pnt_acq_coarse (
   assign older = line_older[head];
 
   always_ff @(posedge clk) begin
-    if (valid_1) begin
+    if (valid_2) begin
       line_old[head]   <= {sum_q, sum_i};
       line_older[head] <= old;
     end
@@ -98,30 +112,40 @@ module pnt_acq_coarse (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) head <= '0;
-    else if (valid_1) head <= head + 4'd1;
+    else if (valid_2) head <= head + 4'd1;
   end
 
-  // metric
+  // metric: the sums, the products with P(n) negated, then their sum
   logic signed [8:0]  pair_i, pair_q;
-  logic signed [7:0]  now_i, now_q;
-  logic               valid_2;
+  logic signed [8:0]  now_i, now_q;
+  logic [15:0]        product_i, product_q, total;
+  logic               valid_3, valid_4;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       valid_2      <= 1'b0;
+      valid_3      <= 1'b0;
+      valid_4      <= 1'b0;
       metric_valid <= 1'b0;
     end else begin
       valid_2      <= valid_1;
-      metric_valid <= valid_2;
+      valid_3      <= valid_2;
+      valid_4      <= valid_3;
+      metric_valid <= valid_4;
     end
   end
 
+  assign total = product_i + product_q;
+
   always_ff @(posedge clk) begin
-    pair_i <= 9'($signed(older[7:0])) + 9'($signed(old[7:0]));
-    pair_q <= 9'($signed(older[15:8])) + 9'($signed(old[15:8]));
-    now_i  <= sum_i;
-    now_q  <= sum_q;
-    metric <= -(16'(pair_i) * 16'(now_i) + 16'(pair_q) * 16'(now_q));
+    pair_i      <= 9'($signed(older[7:0])) + 9'($signed(old[7:0]));
+    pair_q      <= 9'($signed(older[15:8])) + 9'($signed(old[15:8]));
+    now_i       <= -9'(sum_i);
+    now_q       <= -9'(sum_q);
+    product_i   <= 16'(pair_i) * 16'(now_i);
+    product_q   <= 16'(pair_q) * 16'(now_q);
+    metric      <= total;
+    metric_high <= $signed(total) >= 16'(THRESHOLD);
   end
 
 endmodule

@@ -36,7 +36,8 @@ module pnt_acq_cordic (
   // 20-bit inputs times 16, grown by 1.65 and sqrt(2), fit 26 bits
   logic signed [25:0] vx, vy;
   logic signed [21:0] z;
-  logic [3:0]         step;
+  logic [3:0]         step, step_next;
+  logic signed [21:0] turn;
   logic               busy, finish;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -52,24 +53,27 @@ module pnt_acq_cordic (
     end
   end
 
+  // The iteration runs on when idle, so its registers need no enable. The
+  // angle is taken from z before that extra step lands. The arctangent of a
+  // step is looked up a cycle ahead.
+  assign step_next = start ? 4'd0 : step + 4'd1;
+
   always_ff @(posedge clk) begin
+    step <= step_next;
+    turn <= arctangent(step_next);
     if (start) begin
       // half-turn pre-rotation into the right half plane
-      vx   <= x[19] ? -(26'(x) <<< 4) : 26'(x) <<< 4;
-      vy   <= x[19] ? -(26'(y) <<< 4) : 26'(y) <<< 4;
-      z    <= x[19] ? 22'sd524288 : 22'sd0;
-      step <= '0;
-    end else if (busy) begin
-      if (!vy[25]) begin
-        vx <= vx + (vy >>> step);
-        vy <= vy - (vx >>> step);
-        z  <= z + arctangent(step);
-      end else begin
-        vx <= vx - (vy >>> step);
-        vy <= vy + (vx >>> step);
-        z  <= z - arctangent(step);
-      end
-      step <= step + 4'd1;
+      vx <= x[19] ? -(26'(x) <<< 4) : 26'(x) <<< 4;
+      vy <= x[19] ? -(26'(y) <<< 4) : 26'(y) <<< 4;
+      z  <= x[19] ? 22'sd524288 : 22'sd0;
+    end else if (!vy[25]) begin
+      vx <= vx + (vy >>> step);
+      vy <= vy - (vx >>> step);
+      z  <= z + turn;
+    end else begin
+      vx <= vx - (vy >>> step);
+      vy <= vy + (vx >>> step);
+      z  <= z - turn;
     end
     if (finish) angle <= 16'((z + 22'sd8) >>> 4);
   end

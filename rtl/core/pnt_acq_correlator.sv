@@ -4,8 +4,9 @@
 // known QPSK signs of the four transmit streams at `offset`, or loads them
 // when `clear` is also set. `capture` copies the sums before this cycle's
 // update into the shadow set, so a new sum can start while the last one is
-// read through `select` ({stream of the link, s}). Inputs pass two register
-// stages, so the shadow reads the new sums three cycles after the capture.
+// read through `select` ({stream of the link, s}), one cycle after the select.
+// Inputs pass two register stages, so the shadow holds the new sums three
+// cycles after the capture.
 module pnt_acq_correlator (
   input  logic               clk,
   input  logic               enable,
@@ -133,7 +134,12 @@ module pnt_acq_correlator (
     end
   end
 
-  assign read_i = shadow_i[select];
-  assign read_q = shadow_q[select];
+  // the select is registered, because it reaches every shadow bit
+  logic [2:0] select_1;
+
+  always_ff @(posedge clk) select_1 <= select;
+
+  assign read_i = shadow_i[select_1];
+  assign read_q = shadow_q[select_1];
 
 endmodule

@@ -68,10 +68,10 @@ module pnt_acquisition #(
 );
 
   // verilator lint_off UNUSEDPARAM
-  localparam int LATENCY      = 2;
+  localparam int LATENCY      = 3;
   // verilator lint_on UNUSEDPARAM
   localparam int OUTPUT_DELAY = 384;
-  localparam int CHECK_LIMIT  = 8192;
+  localparam int CHECK_BITS   = 13;
   localparam int FAULT_LIMIT  = 4;
   localparam logic [15:0] LOAD_SPAN = 16'(2 * LOAD_OFFSET - 159 - L);
 
@@ -81,23 +81,25 @@ module pnt_acquisition #(
   end
 
   // pairing and delays
-  logic        paired, pair_start, pop;
+  logic        link_paired, pair_next, paired, pair_start, pair_stop, pop;
   logic        aligned_valid;
   logic signed [11:0] aligned_i [4];
   logic signed [11:0] aligned_q [4];
-  logic [3:0]  delay_a, delay_b, pop_delay_a, pop_delay_b;
+  logic [3:0]  switch_delay_a, switch_delay_b;
+  logic        line_select_a, line_select_b;
 
   pnt_link_aligner aligner (
     .clk, .rst,
     .link_a_up, .link_a_valid, .link_a_i, .link_a_q, .link_a_read,
     .link_b_up, .link_b_valid, .link_b_i, .link_b_q, .link_b_read,
-    .delay_a(pop_delay_a), .delay_b(pop_delay_b),
-    .paired, .pair_start, .pop,
+    .line_delay_a(switch_delay_a), .line_delay_b(switch_delay_b),
+    .line_select_a, .line_select_b,
+    .link_paired, .pair_next, .paired, .pair_start, .pair_stop, .pop,
     .out_valid(aligned_valid), .out_i(aligned_i), .out_q(aligned_q)
   );
 
   // frame sync
-  logic                    sync_restart;
+  logic                    sync_restart, restart_now;
   logic [15:0]             sync_restart_index;
   logic                    freeze;
   logic [8:0]              sync_read_address;
@@ -139,36 +141,57 @@ module pnt_acquisition #(
   logic [3:0]              epoch;
   logic                    fault;
   logic [15:0]             switch_countdown;
+  logic                    switch_one, switch_due, switch_take;
   logic [OFFSET_WIDTH-1:0] switch_offset, switch_output_offset;
   logic                    switch_ok;
-  logic [3:0]              switch_delay_a, switch_delay_b;
+  logic                    switch_line_a, switch_line_b, line_on_a, line_on_b;
+  logic                    offset_wrap, output_wrap;
+  logic                    switch_wrap, switch_penult, switch_output_wrap, switch_output_penult;
+  logic                    switch_output_load;
 
   logic                    switch_now, locked_now, output_locked_now;
-  logic [OFFSET_WIDTH-1:0] offset_now, output_offset_now, output_offset_next;
+  logic [OFFSET_WIDTH-1:0] offset_now, output_offset_now;
+  logic                    wrap_now, output_wrap_now;
   logic [8:0]              age_now;
   logic                    decide_now, load_now, resync_now;
 
-  // The switch is found by counting down, and the output side keeps its own
-  // offset and a flag for LOAD_OFFSET one vector ahead, so no pop waits for a
-  // wide compare. The output side is never locked on the switch vector.
-  assign switch_now = pop && switch_pending && switch_countdown == '0;
-  assign locked_now = switch_now ? switch_ok : locked;
-  assign offset_now = switch_now ? switch_offset : offset;
-  assign age_now    = switch_now ? '0 : lock_age;
+  // The switch is found by counting down, and both offsets keep flags for
+  // their wrap and the output side one for LOAD_OFFSET, all one vector ahead,
+  // so no pop waits for a wide compare. The output side is never locked on
+  // the switch vector. The selects below take switch_due straight from its
+  // register, because their results are only used with a pop.
+  assign switch_now = pop && switch_due;
+  assign locked_now = switch_due ? switch_ok : locked;
+  assign offset_now = switch_due ? switch_offset : offset;
+  assign wrap_now   = switch_due ? switch_wrap : offset_wrap;
+  assign age_now    = switch_due ? '0 : lock_age;
 
-  assign output_offset_now  = switch_now ? switch_output_offset : output_offset;
-  assign output_offset_next = output_offset_now == OFFSET_WIDTH'(N - 1) ? '0 : output_offset_now + 1'b1;
+  assign output_offset_now = switch_due ? switch_output_offset : output_offset;
+  assign output_wrap_now   = switch_due ? switch_output_wrap : output_wrap;
 
   assign output_locked_now = pop && output_ready;
   assign decide_now        = output_locked_now && at_load && result_pending;
   assign resync_now        = decide_now && fault && fault_run == 3'(FAULT_LIMIT - 1);
   assign load_now          = decide_now && !(running && !fault) && !resync_now;
 
-  assign pop_delay_a = switch_now && switch_ok ? switch_delay_a : delay_a;
-  assign pop_delay_b = switch_now && switch_ok ? switch_delay_b : delay_b;
+  // A link delay is either none or the switch delay, because a decision
+  // only follows a restart and every restart but a failed switch clears the
+  // delays. The aligner therefore reads its lines at the switch delay.
+  assign line_select_a = switch_take ? switch_line_a : line_on_a;
+  assign line_select_b = switch_take ? switch_line_b : line_on_b;
 
-  assign sync_restart       = pair_start || (switch_now && !switch_ok) || resync_now;
-  assign sync_restart_index = pair_start ? 16'd0 : resync_now ? index + 16'd1 : index;
+  // The frame sync takes its restart from a register, for a new pairing in
+  // the cycle of pair_start and otherwise a cycle late. It is idle after a
+  // decision, so no decision can meet a late restart.
+  assign restart_now = pair_next || (switch_now && !switch_ok) || resync_now;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) sync_restart <= 1'b0;
+    else     sync_restart <= restart_now;
+  end
+
+  always_ff @(posedge clk)
+    sync_restart_index <= pair_next ? 16'd0 : resync_now ? index + 16'd1 : index;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -177,46 +200,61 @@ module pnt_acquisition #(
       running        <= 1'b0;
       switch_pending <= 1'b0;
       offset         <= '0;
+      offset_wrap    <= 1'b0;
       output_offset  <= '0;
+      output_wrap    <= 1'b0;
       lock_age       <= '0;
       output_ready   <= 1'b0;
       at_load        <= 1'b0;
       fault_run      <= '0;
       epoch          <= '0;
-      delay_a        <= '0;
-      delay_b        <= '0;
+      line_on_a      <= 1'b0;
+      line_on_b      <= 1'b0;
+      switch_due     <= 1'b0;
+      switch_take    <= 1'b0;
       fault_count    <= '0;
       resync_count   <= '0;
-    end else if (pair_start || !paired) begin
+    end else if (pair_stop) begin
       index          <= '0;
       locked         <= 1'b0;
       running        <= 1'b0;
       switch_pending <= 1'b0;
+      switch_due     <= 1'b0;
+      switch_take    <= 1'b0;
       lock_age       <= '0;
       output_ready   <= 1'b0;
-      delay_a        <= '0;
-      delay_b        <= '0;
+      line_on_a      <= 1'b0;
+      line_on_b      <= 1'b0;
       if (pair_start) begin
         epoch     <= epoch + 4'd1;
         fault_run <= '0;
       end
     end else begin
-      if (decision_valid) switch_pending <= 1'b1;
+      if (decision_valid) begin
+        switch_pending <= 1'b1;
+        switch_due     <= 1'b0;
+        switch_take    <= 1'b0;
+      end else if (pop) begin
+        switch_due     <= switch_pending && switch_one;
+        switch_take    <= switch_pending && switch_one && switch_ok;
+      end
 
       if (pop) begin
         index <= index + 16'd1;
-        if (switch_now) begin
+        if (switch_due) begin
           switch_pending <= 1'b0;
           locked         <= switch_ok;
           if (switch_ok) begin
-            delay_a <= switch_delay_a;
-            delay_b <= switch_delay_b;
+            line_on_a <= switch_line_a;
+            line_on_b <= switch_line_b;
           end
         end
         if (locked_now) begin
-          offset        <= offset_now == OFFSET_WIDTH'(N - 1) ? '0 : offset_now + 1'b1;
-          output_offset <= output_offset_next;
-          at_load       <= output_offset_next == OFFSET_WIDTH'(LOAD_OFFSET);
+          offset        <= wrap_now ? '0 : offset_now + 1'b1;
+          offset_wrap   <= switch_due ? switch_penult : offset == OFFSET_WIDTH'(N - 2);
+          output_offset <= output_wrap_now ? '0 : output_offset_now + 1'b1;
+          output_wrap   <= switch_due ? switch_output_penult : output_offset == OFFSET_WIDTH'(N - 2);
+          at_load       <= switch_due ? switch_output_load : output_offset == OFFSET_WIDTH'(LOAD_OFFSET - 1);
           lock_age      <= age_now == 9'(OUTPUT_DELAY) ? age_now : age_now + 9'd1;
           output_ready  <= age_now >= 9'(OUTPUT_DELAY - 1);
         end
@@ -234,8 +272,8 @@ module pnt_acquisition #(
             running      <= 1'b0;
             lock_age     <= '0;
             output_ready <= 1'b0;
-            delay_a      <= '0;
-            delay_b      <= '0;
+            line_on_a    <= 1'b0;
+            line_on_b    <= 1'b0;
           end
           if (load_now) begin
             epoch   <= epoch + 4'd1;
@@ -246,12 +284,18 @@ module pnt_acquisition #(
     end
   end
 
-  // switch_index - index, one less for every pop
+  // switch_index - index, one less for every pop, with a flag for one pop
+  // left so that switch_due is ready for the pop that ends the count. A
+  // decision comes hundreds of vectors ahead of its switch, so the count
+  // starts well above one.
   always_ff @(posedge clk) begin
-    if (decision_valid)
+    if (decision_valid) begin
       switch_countdown <= decision_index - index - 16'(pop);
-    else if (pop)
+      switch_one       <= 1'b0;
+    end else if (pop) begin
       switch_countdown <= switch_countdown - 16'd1;
+      switch_one       <= switch_countdown == 16'd2;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -263,8 +307,31 @@ module pnt_acquisition #(
       switch_ok            <= decision_ok;
       switch_delay_a       <= decision_delay_a;
       switch_delay_b       <= decision_delay_b;
+      switch_line_a        <= decision_delay_a != '0;
+      switch_line_b        <= decision_delay_b != '0;
     end
   end
+
+  // ready a cycle after the decision, well before its switch
+  always_ff @(posedge clk) begin
+    switch_wrap          <= switch_offset == OFFSET_WIDTH'(N - 1);
+    switch_penult        <= switch_offset == OFFSET_WIDTH'(N - 2);
+    switch_output_wrap   <= switch_output_offset == OFFSET_WIDTH'(N - 1);
+    switch_output_penult <= switch_output_offset == OFFSET_WIDTH'(N - 2);
+    switch_output_load   <= switch_output_offset == OFFSET_WIDTH'(LOAD_OFFSET - 1);
+  end
+
+`ifndef SYNTHESIS
+  // the aligner's read pointers and switch_due rely on these
+  always_ff @(posedge clk) begin
+    assert (!(decision_valid && sync_restart && !pair_stop))
+      else $error("pnt_acquisition: decision met a late restart");
+    if (decision_valid && !pair_stop)
+      assert (16'(decision_index - index - 16'(pop)) >= 16'd2 && !switch_pending
+              && !line_on_a && !line_on_b)
+        else $error("pnt_acquisition: decision too close to its switch or while a delay is in use");
+  end
+`endif
 
   // S1: the popped vector leaves the aligner
   logic                    pilots_1;
@@ -273,7 +340,7 @@ module pnt_acquisition #(
 
   always_ff @(posedge clk) begin
     index_1         <= index;
-    pilots_1        <= pop && locked_now && offset_now == OFFSET_WIDTH'(95) && age_now >= 9'd31;
+    pilots_1        <= pop && !switch_due && locked && offset == OFFSET_WIDTH'(95) && lock_age >= 9'd31;
     output_locked_1 <= output_locked_now && !resync_now;
     output_offset_1 <= output_offset_now;
     load_1          <= pop && load_now;
@@ -330,7 +397,9 @@ module pnt_acquisition #(
   logic        pass_done;
   logic [1:0]  pass_done_pass;
 
-  assign abort = pair_start || !paired || (pop && resync_now);
+  // A resync decision needs the solver's result, so the pilot chain is idle
+  // by then and only a new pairing has to stop it.
+  assign abort = pair_stop;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -412,8 +481,10 @@ module pnt_acquisition #(
     else     captured <= {captured[0], bank_capture && !freeze};
   end
 
-  // each captured pass goes to the pilot table at {half, r, s}
-  logic        unloading;
+  // each captured pass goes to the pilot table at {half, r, s}, written a
+  // cycle after its select because the bank registers the select
+  logic        unloading, table_write, unload_end;
+  logic [4:0]  table_write_address;
   logic [1:0]  unload_pass;
   logic [39:0] pilot_table [32];
   logic [4:0]  table_address, gather_address, report_address_table;
@@ -441,9 +512,16 @@ module pnt_acquisition #(
     if (captured[1]) unload_pass <= captured_pass;
   end
 
-  always_ff @(posedge clk)
-    if (unloading)
-      pilot_table[{unload_pass[0], unload_pass[1], pilot_select}] <= {bank_read_q, bank_read_i};
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) table_write <= 1'b0;
+    else     table_write <= unloading;
+  end
+
+  always_ff @(posedge clk) begin
+    table_write_address <= {unload_pass[0], unload_pass[1], pilot_select};
+    if (table_write)
+      pilot_table[table_write_address] <= {bank_read_q, bank_read_i};
+  end
 
   assign table_data = pilot_table[table_address];
 
@@ -461,8 +539,13 @@ module pnt_acquisition #(
   logic               gather_last;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) unloaded <= 1'b0;
-    else     unloaded <= unloading && pilot_select == 3'd7 && unload_pass == 2'd3 && !abort;
+    if (rst) begin
+      unload_end <= 1'b0;
+      unloaded   <= 1'b0;
+    end else begin
+      unload_end <= unloading && pilot_select == 3'd7 && unload_pass == 2'd3 && !abort;
+      unloaded   <= unload_end && !abort;
+    end
   end
 
   // entry gather_count of the job: kind 0 takes both halves of H and V,
@@ -543,7 +626,7 @@ module pnt_acquisition #(
   logic signed [15:0] step [3];
   logic [15:0]        t0, t1, e0, e1, turn [4];
   logic [15:0]        d0, d1, step_d0, step_d1, d_gap, step_gap;
-  logic               solved_1, solved_2, solved_3;
+  logic               solved_1, solved_2, solved_3, solved_4, solved_5;
 
   always_comb begin
     for (int p = 0; p < 4; p++) reference_angle[p] = reference_angles[16*p +: 16];
@@ -580,17 +663,31 @@ module pnt_acquisition #(
       solved_1       <= 1'b0;
       solved_2       <= 1'b0;
       solved_3       <= 1'b0;
+      solved_4       <= 1'b0;
+      solved_5       <= 1'b0;
       result_pending <= 1'b0;
     end else begin
       solved_1 <= solved && !abort;
       solved_2 <= solved_1 && !abort;
       solved_3 <= solved_2 && !abort;
-      if (abort || (pop && decide_now))
+      solved_4 <= solved_3 && !abort;
+      solved_5 <= solved_4 && !abort;
+      if (abort || decide_now)
         result_pending <= 1'b0;
-      else if (solved_3)
+      else if (solved_5)
         result_pending <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (resync_now)
+      assert (!(aligned_valid && pilots_1) && !pilot_start && !pilot_reading && !pilot_read_valid
+              && captured == '0 && !unloading && !table_write && !unload_end && !unloaded
+              && !solving && !solved && !solved_1 && !solved_2 && !solved_3 && !solved_4 && !solved_5)
+        else $error("pnt_acquisition: resync while the pilot chain is busy");
+  end
+`endif
 
   // predictor state th = p - w L/2 for the load; p is the phase of the
   // vector at LOAD_OFFSET, extrapolated from the pilot centre 79.5
@@ -610,43 +707,66 @@ module pnt_acquisition #(
       end
   end
 
-  // loop angles of the vector at offset 80, as loop phases
+  // loop angles of the vector at offset 80, as loop phases, taken a cycle
+  // after they arrive
   logic [ANGLE_LATENCY:0] marker;
+  logic                   snapshot_take;
+  logic [15:0]            angle_d_1, angle_t0_1, angle_t1_1;
+  logic                   out_first, out_check;   // locked output at offset 0, 80
   logic [15:0]            snapshot [3];
   logic                   snapshot_taken;
   logic [15:0]            distance [3];
   logic                   far [3];
+  logic                   far_1 [3];
+  logic                   running_1, running_2, snapshot_taken_1, snapshot_taken_2;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       marker         <= '0;
+      snapshot_take  <= 1'b0;
       snapshot_taken <= 1'b0;
     end else begin
-      marker <= {marker[ANGLE_LATENCY-1:0], out_valid && out_locked && out_offset == OFFSET_WIDTH'(80)};
-      if (out_valid && out_locked && out_offset == '0)
+      marker        <= {marker[ANGLE_LATENCY-1:0], out_check};
+      snapshot_take <= marker[ANGLE_LATENCY-1] && angle_valid;
+      if (out_first)
         snapshot_taken <= 1'b0;
-      else if (marker[ANGLE_LATENCY-1] && angle_valid)
+      else if (snapshot_take)
         snapshot_taken <= loop_run;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (marker[ANGLE_LATENCY-1] && angle_valid) begin
-      snapshot[0] <= -angle_d;
-      snapshot[1] <= -angle_t0;
-      snapshot[2] <= -angle_t1;
+    angle_d_1  <= angle_d;
+    angle_t0_1 <= angle_t0;
+    angle_t1_1 <= angle_t1;
+    if (snapshot_take) begin
+      snapshot[0] <= -angle_d_1;
+      snapshot[1] <= -angle_t0_1;
+      snapshot[2] <= -angle_t1_1;
     end
   end
 
+  // Outside -2^13 to 2^13 a distance is far. The check takes three cycles,
+  // so a result is pending two cycles after solved_3 to let the fault settle.
   always_comb begin
+    for (int k = 0; k < 3; k++)
+      far[k] = !(distance[k][15:CHECK_BITS] == '0 || distance[k][15:CHECK_BITS] == '1
+                 || distance[k] == 16'(1 << CHECK_BITS));
+  end
+
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      distance[k] = phase[k] - snapshot[k];
-      far[k]      = $signed(distance[k]) > 16'(CHECK_LIMIT) || $signed(distance[k]) < -16'(CHECK_LIMIT);
+      distance[k] <= phase[k] - snapshot[k];
+      far_1[k]    <= far[k];
     end
+    running_1        <= running;
+    running_2        <= running_1;
+    snapshot_taken_1 <= snapshot_taken;
+    snapshot_taken_2 <= snapshot_taken_1;
   end
 
   // a running frame without a snapshot counts as a fault
-  always_ff @(posedge clk) fault <= running && (!snapshot_taken || far[0] || far[1] || far[2]);
+  always_ff @(posedge clk) fault <= running_2 && (!snapshot_taken_2 || far_1[0] || far_1[1] || far_1[2]);
 
   // S2: vector to the datapath
   logic [K_WIDTH-1:0] frame_base;
@@ -654,17 +774,21 @@ module pnt_acquisition #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       out_valid  <= 1'b0;
+      out_first  <= 1'b0;
+      out_check  <= 1'b0;
       loop_load  <= 1'b0;
       loop_run   <= 1'b0;
       frame_base <= -K_WIDTH'(N / L);
     end else begin
       out_valid <= aligned_valid;
+      out_first <= aligned_valid && output_locked_1 && output_offset_1 == '0;
+      out_check <= aligned_valid && output_locked_1 && output_offset_1 == OFFSET_WIDTH'(80);
       loop_load <= aligned_valid && load_1;
       if (!paired || resync_1)
         loop_run <= 1'b0;
       else if (aligned_valid && load_1)
         loop_run <= 1'b1;
-      if (out_valid && out_offset == '0)
+      if (out_first)
         frame_base <= frame_base + K_WIDTH'(N / L);
     end
   end
@@ -706,13 +830,22 @@ module pnt_acquisition #(
     end
   end
 
+  // the snapshot is copied a cycle after the decision, when it still holds
+  logic report_take;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) report_take <= 1'b0;
+    else     report_take <= decide_now;
+  end
+
   always_ff @(posedge clk) begin
-    if (pop && decide_now) begin
-      report_running  <= running;
-      report_fault    <= fault;
-      for (int k = 0; k < 3; k++)
-        report_snapshot[k] <= running ? snapshot[k] : 16'd0;
+    if (decide_now) begin
+      report_running <= running;
+      report_fault   <= fault;
     end
+    if (report_take)
+      for (int k = 0; k < 3; k++)
+        report_snapshot[k] <= report_running ? snapshot[k] : 16'd0;
   end
 
   // the table is free while reporting, because the solver finished before
@@ -755,7 +888,7 @@ module pnt_acquisition #(
       report_data <= 32'(whole_i);
   end
 
-  assign status_paired = paired;
+  assign status_paired = link_paired;
   assign status_locked = locked;
 
 endmodule

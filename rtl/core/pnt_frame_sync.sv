@@ -60,68 +60,106 @@ module pnt_frame_sync #(
 );
 
   localparam int TEMPLATE = 96 - FINE_FIRST;
+  localparam int COARSE   = 5;
+  localparam int EVENT    = COARSE + 1;
+  localparam int FLUSH    = EVENT + 1;
 
-  if (FINE_SPAN > 15 || SKEW_LIMIT > 15 || WINDOW > 63 || TEMPLATE < 2 || SYNC_DELAY < 2816) begin : g_bad
+  if (FINE_SPAN < 1 || FINE_SPAN > 15 || SKEW_LIMIT < 1 || SKEW_LIMIT > 15 || WINDOW < 3 || WINDOW > 63
+      || TEMPLATE < 2 || SYNC_DELAY < 2816) begin : g_bad
     $error("pnt_frame_sync: search sizes out of range");
   end
 
-  // coarse metrics
+  // coarse metrics, with the index of their vector; both detectors see the
+  // same valid, so only link A's is used
   logic               metric_valid [2];
   logic signed [15:0] metric [2];
-  logic [15:0]        index_1, index_2, index_3;
+  logic [1:0]         metric_high;
+  logic [15:0]        index_line [EVENT];
+  logic [15:0]        event_index;
 
-  pnt_acq_coarse coarse_a (
+  pnt_acq_coarse #(.THRESHOLD(THRESHOLD)) coarse_a (
     .clk, .rst, .in_valid, .in_i('{in_i[0], in_i[1]}), .in_q('{in_q[0], in_q[1]}),
-    .metric_valid(metric_valid[0]), .metric(metric[0])
+    .metric_valid(metric_valid[0]), .metric(metric[0]), .metric_high(metric_high[0])
   );
 
-  pnt_acq_coarse coarse_b (
+  pnt_acq_coarse #(.THRESHOLD(THRESHOLD)) coarse_b (
     .clk, .rst, .in_valid, .in_i('{in_i[2], in_i[3]}), .in_q('{in_q[2], in_q[3]}),
-    .metric_valid(metric_valid[1]), .metric(metric[1])
+    .metric_valid(metric_valid[1]), .metric(metric[1]), .metric_high(metric_high[1])
   );
 
   always_ff @(posedge clk) begin
-    index_1 <= in_index;
-    index_2 <= index_1;
-    index_3 <= index_2;
+    index_line[0] <= in_index;
+    for (int k = 1; k < EVENT; k++) index_line[k] <= index_line[k-1];
   end
 
-  // peak windows
+  assign event_index = index_line[EVENT-1];
+
+  // peak windows, with flags for a window not yet open, open, and at its
+  // last vector
   logic        searching, pending, fine_start;
   logic [15:0] start;
   logic [2:0]  flush;
+  logic        quiet;
   logic [5:0]  window_left [2];
-  logic [1:0]  found;
+  logic [1:0]  found, idle, active, last;
   logic signed [15:0] best [2];
   logic [15:0] peak [2];
+  logic [15:0] peak_ahead;
   logic [15:0] first_found;
 
   logic        event_valid, armed, armed_next;
   logic [15:0] age;
   logic [1:0]  open_now, close_now, take_now;
 
+  // The window step takes each metric a cycle after the detector, with its
+  // compares against the best so far and against the metric before it
+  // already registered. The second one applies when that metric was taken
+  // in the cycle before.
+  logic               event_metric_valid;
+  logic signed [15:0] event_metric [2];
+  logic [1:0]         event_high, above_best, above_last, took, above;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) event_metric_valid <= 1'b0;
+    else     event_metric_valid <= metric_valid[0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (metric_valid[0]) begin
+        event_metric[l] <= metric[l];
+        event_high[l]   <= metric_high[l];
+      end
+      above_best[l] <= metric[l] > best[l];
+      above_last[l] <= metric[l] > event_metric[l];
+      took[l]       <= event_valid && take_now[l];
+    end
+  end
+
   // pair rules: a snapshot of the state after a vector's window step, then
   // the decision a cycle later
   logic        snap_valid, settle_valid, settle_restart, restart_apply;
-  logic [15:0] snap_index, settle_index, gap, later_peak, wait_age;
-  logic [1:0]  snap_found;
-  logic        snap_waiting;
-  logic signed [15:0] stored_age;
-  logic        timed_out, too_far, template_stored;
+  logic [15:0] snap_index, snap_base, settle_next, later_peak;
+  logic [1:0]  snap_found, snap_stored;
+  logic        snap_timed_out, snap_far, snap_later_a;
+  logic        template_stored;
+  logic [15:0] span, wait_age;
+  logic        peak_b_first;
 
   // armed is registered from the stage before; a restart disarms the next
   // vector, which is right because WARMUP is above one
-  assign event_valid = metric_valid[0] && metric_valid[1] && searching && flush == '0 && !restart_apply;
-  assign age         = index_2 - start;
+  assign event_valid = event_metric_valid && searching && quiet && !restart_apply;
+  assign age         = index_line[EVENT-2] - start;
   assign armed_next  = !age[15] && age >= 16'(WARMUP);
 
   always_ff @(posedge clk) armed <= armed_next && !restart && !restart_apply;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      open_now[l]  = !found[l] && window_left[l] == '0 && armed && metric[l] >= 16'(THRESHOLD);
-      take_now[l]  = open_now[l] || (!found[l] && window_left[l] != '0 && metric[l] > best[l]);
-      close_now[l] = !found[l] && (window_left[l] == 6'd1 || (open_now[l] && WINDOW == 1));
+      above[l]     = took[l] ? above_last[l] : above_best[l];
+      open_now[l]  = idle[l] && armed && event_high[l];
+      take_now[l]  = open_now[l] || (active[l] && above[l]);
+      close_now[l] = last[l];
     end
   end
 
@@ -139,22 +177,29 @@ module pnt_frame_sync #(
     end
   end
 
+  // The pair rules are evaluated on the snapshot, so the decision cycle
+  // only combines flags: a time-out, a skew beyond the limit, and whether
+  // each link's template is stored.
+  assign peak_b_first = 16'(peak[1] - peak[0]) >= 16'h8000;
+  assign span         = peak_ahead - peak[0];
+  assign wait_age     = snap_index - first_found;
+
   always_ff @(posedge clk) begin
-    snap_index   <= index_3;
-    settle_index <= snap_index;
-    snap_found   <= found;
-    snap_waiting <= found[0] ? window_left[1] == '0 : window_left[0] == '0;
-    wait_age     <= snap_index - first_found;
-    gap          <= peak[1] - peak[0];
-    later_peak   <= peak[1] - peak[0] >= 16'h8000 ? peak[0] : peak[1];
+    snap_index     <= event_index;
+    snap_base      <= event_index - 16'(32 + FINE_SPAN);
+    settle_next    <= snap_index + 16'd1;
+    snap_found     <= found;
+    snap_timed_out <= found[0] != found[1] && (found[0] ? window_left[1] == '0 : window_left[0] == '0)
+                      && wait_age >= 16'(PAIR_TIMEOUT);
+    snap_far       <= span[15:5] != '0 || span[4:0] > 5'(2 * SKEW_LIMIT);
+    snap_later_a   <= peak_b_first;
+    later_peak     <= peak_b_first ? peak[0] : peak[1];
+    for (int l = 0; l < 2; l++) snap_stored[l] <= 16'(snap_base - peak[l]) < 16'h8000;
   end
 
-  assign timed_out       = snap_found[0] != snap_found[1] && snap_waiting && wait_age >= 16'(PAIR_TIMEOUT);
-  assign too_far         = 16'(gap + 16'(SKEW_LIMIT)) > 16'(2 * SKEW_LIMIT);
-  assign stored_age      = settle_index - later_peak - 16'(32 + FINE_SPAN);
-  assign template_stored = stored_age >= 0;
+  assign template_stored = snap_later_a ? snap_stored[0] : snap_stored[1];
   assign settle_restart  = settle_valid && searching && !restart_apply && !restart
-                           && (timed_out || (snap_found == 2'b11 && !pending && too_far));
+                           && (snap_timed_out || (snap_found == 2'b11 && !pending && snap_far));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -163,21 +208,29 @@ module pnt_frame_sync #(
       fine_start    <= 1'b0;
       restart_apply <= 1'b0;
       flush         <= '0;
+      quiet         <= 1'b1;
       found         <= '0;
+      idle          <= '1;
+      active        <= '0;
+      last          <= '0;
       window_left[0] <= '0;
       window_left[1] <= '0;
     end else begin
       fine_start    <= 1'b0;
       restart_apply <= settle_restart;
       if (flush != '0) flush <= flush - 3'd1;
+      quiet <= !restart && flush <= 3'd1;
 
       if (restart || restart_apply) begin
         searching      <= 1'b1;
         pending        <= 1'b0;
         found          <= '0;
+        idle           <= '1;
+        active         <= '0;
+        last           <= '0;
         window_left[0] <= '0;
         window_left[1] <= '0;
-        if (restart) flush <= 3'd4;
+        if (restart) flush <= 3'(FLUSH);
       end else begin
         if (event_valid) begin
           for (int l = 0; l < 2; l++) begin
@@ -185,6 +238,9 @@ module pnt_frame_sync #(
               window_left[l] <= 6'(WINDOW - 1);
             else if (window_left[l] != '0)
               window_left[l] <= window_left[l] - 6'd1;
+            idle[l]   <= idle[l] && !open_now[l];
+            active[l] <= open_now[l] || (active[l] && !last[l]);
+            last[l]   <= active[l] && window_left[l] == 6'd2;
           end
           found <= found | close_now;
         end
@@ -204,30 +260,30 @@ module pnt_frame_sync #(
     if (restart) begin
       start <= restart_index;
     end else if (settle_restart) begin
-      start <= settle_index + 16'd1;
+      start <= settle_next;
     end
     if (event_valid) begin
       for (int l = 0; l < 2; l++) begin
         if (take_now[l]) begin
-          best[l] <= metric[l];
-          peak[l] <= index_3;
+          best[l] <= event_metric[l];
+          peak[l] <= event_index;
         end
       end
+      if (take_now[1]) peak_ahead <= event_index + 16'(SKEW_LIMIT);
       if (close_now != '0 && (found | close_now) != 2'b11)
-        first_found <= index_3;
+        first_found <= event_index;
     end
   end
 
-  // fine search, all candidates of link A and then of link B
+  // fine search, all candidates of link A and then of link B, with flags
+  // for the first and last read of a candidate and for the last candidate
   logic        fine_active, reading, squaring, link;
-  logic [15:0] tau, tau_end;
+  logic [15:0] tau;
   logic [6:0]  offset_count;
+  logic [4:0]  candidates_left;
   logic        first_read, last_read, last_candidate;
 
-  assign freeze         = fine_active;
-  assign first_read     = offset_count == 7'(FINE_FIRST);
-  assign last_read      = offset_count == 7'd95;
-  assign last_candidate = tau == tau_end;
+  assign freeze = fine_active;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -249,21 +305,31 @@ module pnt_frame_sync #(
 
   always_ff @(posedge clk) begin
     if (fine_start) begin
-      link         <= 1'b0;
-      tau          <= peak[0] - 16'(63 + FINE_SPAN);
-      tau_end      <= peak[0] - 16'(63 - FINE_SPAN);
-      offset_count <= 7'(FINE_FIRST);
+      link            <= 1'b0;
+      tau             <= peak[0] - 16'(63 + FINE_SPAN);
+      offset_count    <= 7'(FINE_FIRST);
+      first_read      <= 1'b1;
+      last_read       <= 1'b0;
+      candidates_left <= 5'(2 * FINE_SPAN);
+      last_candidate  <= 1'b0;
     end else if (reading) begin
       if (!last_read) begin
         offset_count <= offset_count + 7'd1;
+        first_read   <= 1'b0;
+        last_read    <= offset_count == 7'd94;
       end else begin
         offset_count <= 7'(FINE_FIRST);
+        first_read   <= 1'b1;
+        last_read    <= 1'b0;
         if (!last_candidate) begin
-          tau <= tau + 16'd1;
+          tau             <= tau + 16'd1;
+          candidates_left <= candidates_left - 5'd1;
+          last_candidate  <= candidates_left == 5'd1;
         end else begin
-          link    <= 1'b1;
-          tau     <= peak[1] - 16'(63 + FINE_SPAN);
-          tau_end <= peak[1] - 16'(63 - FINE_SPAN);
+          link            <= 1'b1;
+          tau             <= peak[1] - 16'(63 + FINE_SPAN);
+          candidates_left <= 5'(2 * FINE_SPAN);
+          last_candidate  <= 1'b0;
         end
       end
     end
@@ -272,7 +338,7 @@ module pnt_frame_sync #(
   assign read_address = tau[8:0] + 9'(offset_count);
 
   // bank drive one cycle after the read
-  logic        read_valid, read_first, read_last, read_link;
+  logic        read_valid, read_first, read_last, read_link, read_final;
   logic [6:0]  read_offset;
   logic [15:0] read_tau;
 
@@ -292,6 +358,7 @@ module pnt_frame_sync #(
   always_ff @(posedge clk) begin
     read_last   <= last_read;
     read_link   <= link;
+    read_final  <= link && last_candidate;
     read_offset <= offset_count;
     read_tau    <= tau;
   end
@@ -308,7 +375,7 @@ module pnt_frame_sync #(
   end
 
   // the last product of a candidate is in the sums one cycle after it
-  logic        sums_done, sums_link;
+  logic        sums_done, sums_link, sums_final;
   logic [15:0] sums_tau;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -319,8 +386,9 @@ module pnt_frame_sync #(
 
   always_ff @(posedge clk) begin
     if (read_valid && read_last) begin
-      sums_tau  <= read_tau;
-      sums_link <= read_link;
+      sums_tau   <= read_tau;
+      sums_link  <= read_link;
+      sums_final <= read_final;
     end
   end
 
@@ -338,16 +406,19 @@ module pnt_frame_sync #(
 
   assign shadow_ready = captured[1];
 
-  // squares of the captured sums, I and Q in parallel: select, operand,
-  // product, sum
+  // squares of the captured sums, I and Q in parallel: select, read a cycle
+  // later, operand, product, sum of both, energy
   logic [3:0]  square_count;
   logic [15:0] square_tau;
-  logic        square_link;
+  logic        square_link, square_final;
+  logic        select_valid, select_first, select_last;
   logic        operand_valid, operand_first, operand_last;
   logic        product_valid, product_first, product_last;
+  logic        both_valid, both_first, both_last;
   logic        accumulate_valid, accumulate_last;
   logic signed [15:0] operand_i, operand_q;
   logic [31:0] product_i, product_q;
+  logic [32:0] both;
   logic [35:0] energy;
   logic [15:0] best_tau [2];
 
@@ -368,8 +439,9 @@ module pnt_frame_sync #(
 
   always_ff @(posedge clk) begin
     if (shadow_ready) begin
-      square_tau  <= sums_tau;
-      square_link <= sums_link;
+      square_tau   <= sums_tau;
+      square_link  <= sums_link;
+      square_final <= sums_final;
     end
   end
 
@@ -377,36 +449,47 @@ module pnt_frame_sync #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      select_valid     <= 1'b0;
       operand_valid    <= 1'b0;
       product_valid    <= 1'b0;
+      both_valid       <= 1'b0;
       accumulate_valid <= 1'b0;
     end else if (restart) begin
+      select_valid     <= 1'b0;
       operand_valid    <= 1'b0;
       product_valid    <= 1'b0;
+      both_valid       <= 1'b0;
       accumulate_valid <= 1'b0;
     end else begin
-      operand_valid    <= squaring;
+      select_valid     <= squaring;
+      operand_valid    <= select_valid;
       product_valid    <= operand_valid;
-      accumulate_valid <= product_valid;
+      both_valid       <= product_valid;
+      accumulate_valid <= both_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    operand_first   <= square_count == 4'd0;
-    operand_last    <= square_count == 4'd7;
+    select_first    <= square_count == 4'd0;
+    select_last     <= square_count == 4'd7;
+    operand_first   <= select_first;
+    operand_last    <= select_last;
     operand_i       <= 16'(bank_read_i >>> 4);
     operand_q       <= 16'(bank_read_q >>> 4);
     product_first   <= operand_first;
     product_last    <= operand_valid && operand_last;
     product_i       <= 32'(32'(operand_i) * 32'(operand_i));
     product_q       <= 32'(32'(operand_q) * 32'(operand_q));
-    accumulate_last <= product_last;
-    if (product_valid)
-      energy <= (product_first ? '0 : energy) + 36'(product_i) + 36'(product_q);
+    both_first      <= product_first;
+    both_last       <= product_last;
+    both            <= 33'(product_i) + 33'(product_q);
+    accumulate_last <= both_last;
+    if (both_valid)
+      energy <= (both_first ? '0 : energy) + 36'(both);
   end
 
   // first maximum per link: compare in one cycle, keep in the next
-  logic        candidate_done, compare_valid, better, compare_link;
+  logic        candidate_done, compare_valid, better, compare_link, compare_final;
   logic [15:0] compare_tau;
   logic [35:0] compare_energy, top_energy;
   logic        top_seen, top_link;
@@ -422,6 +505,7 @@ module pnt_frame_sync #(
   always_ff @(posedge clk) begin
     better         <= !top_seen || top_link != square_link || energy > top_energy;
     compare_link   <= square_link;
+    compare_final  <= square_final;
     compare_tau    <= square_tau;
     compare_energy <= energy;
     if (fine_start) begin
@@ -434,12 +518,14 @@ module pnt_frame_sync #(
     end
   end
 
-  // decision, with the switch offset reduced modulo N by subtraction
-  logic [15:0] skew, later_start, remaining;
+  // decision over three steps (skew, distance to the later start, then its
+  // reduction modulo N by subtraction)
+  logic [15:0] skew, remaining;
   logic [1:0]  decide_step;
+  logic        skew_near;
+  logic [15:0] skew_ahead;
 
-  assign skew        = best_tau[1] - best_tau[0];
-  assign later_start = skew[15] ? best_tau[0] : best_tau[1];
+  assign skew_ahead = skew + 16'(SKEW_LIMIT);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -451,8 +537,9 @@ module pnt_frame_sync #(
     end else begin
       decision_valid <= 1'b0;
       case (decide_step)
-        2'd0: if (compare_valid && compare_link && compare_tau == tau_end) decide_step <= 2'd1;
+        2'd0: if (compare_valid && compare_final) decide_step <= 2'd1;
         2'd1: decide_step <= 2'd2;
+        2'd2: decide_step <= 2'd3;
         default:
           if (remaining < 16'(N)) begin
             decide_step    <= 2'd0;
@@ -464,13 +551,17 @@ module pnt_frame_sync #(
 
   always_ff @(posedge clk) begin
     if (decide_step == 2'd1) begin
+      skew         <= best_tau[1] - best_tau[0];
       switch_index <= later_peak + 16'(SYNC_DELAY);
-      remaining    <= later_peak + 16'(SYNC_DELAY) - later_start;
-    end else if (decide_step == 2'd2 && remaining >= 16'(N)) begin
-      remaining <= remaining - 16'(N);
     end
-    if (decide_step == 2'd2 && remaining < 16'(N)) begin
-      decision_ok   <= (skew[15] ? -skew : skew) <= 16'(SKEW_LIMIT);
+    if (decide_step == 2'd2) begin
+      remaining <= switch_index - (skew[15] ? best_tau[0] : best_tau[1]);
+      skew_near <= skew_ahead[15:5] == '0 && skew_ahead[4:0] <= 5'(2 * SKEW_LIMIT);
+    end
+    else if (decide_step == 2'd3 && remaining >= 16'(N))
+      remaining <= remaining - 16'(N);
+    if (decide_step == 2'd3 && remaining < 16'(N)) begin
+      decision_ok   <= skew_near;
       delay_a       <= skew[15] ? 4'd0 : skew[3:0];
       delay_b       <= skew[15] ? 4'(-skew) : 4'd0;
       switch_offset <= remaining[OFFSET_WIDTH-1:0];

@@ -9,7 +9,7 @@
 
 namespace {
 
-constexpr int kShadowDelay = 3;   // capture to readable shadow
+constexpr int kShadowDelay = 3;   // capture to readable shadow, at the select of the cycle before
 constexpr int kCaptureSpacing = 12;
 constexpr int kSumBits = 20;
 
@@ -149,7 +149,8 @@ int main(int argc, char** argv)
     context->commandArgs(argc, argv);
     auto top = std::make_unique<Vpnt_acq_correlator>(context.get());
 
-    int64_t current = -1, seen = 0;
+    int64_t current = -1, counted = -1, seen = 0;
+    int read_select = -1;
     uint8_t selects_read = 0;
     top->clk = 0;
     for (size_t t = 0; t < cycles.size(); ++t) {
@@ -166,26 +167,29 @@ int main(int argc, char** argv)
         top->select = uint8_t(select);
         top->eval();
 
-        // read the shadow at this cycle's select
-        if (shadow_from[t] >= 0) {
-            seen += current >= 0 && selects_read == 0xFF;
+        // the read shows this cycle's shadow at the last cycle's select
+        if (shadow_from[t] >= 0)
             current = shadow_from[t];
-            selects_read = 0;
-        }
-        if (current >= 0) {
-            const pnt::ComplexValue& want = shadow_values[size_t(current)][size_t(select)];
-            const std::string field = "[" + std::to_string(select) + "]";
+        if (current >= 0 && read_select >= 0) {
+            if (current != counted) {
+                seen += counted >= 0 && selects_read == 0xFF;
+                counted = current;
+                selects_read = 0;
+            }
+            const pnt::ComplexValue& want = shadow_values[size_t(current)][size_t(read_select)];
+            const std::string field = "[" + std::to_string(read_select) + "]";
             checker.compare(t, current, "read_i" + field, want.i, bench::sext(top->read_i, kSumBits));
             checker.compare(t, current, "read_q" + field, want.q, bench::sext(top->read_q, kSumBits));
-            selects_read |= uint8_t(1u << select);
+            selects_read |= uint8_t(1u << read_select);
         }
+        read_select = select;
 
         top->clk = 1;
         top->eval();
         top->clk = 0;
         top->eval();
     }
-    seen += current >= 0 && selects_read == 0xFF;
+    seen += counted >= 0 && selects_read == 0xFF;
 
     top->final();
     std::printf("%zu cycles, %zu captures\n", cycles.size(), shadow_values.size());
