@@ -199,9 +199,10 @@ Loop latency
 
 The state of sub-block ``k`` must be in the queue when symbol ``kL + L + U``
 reaches the generator. That symbol is presented at the earliest ``U + 1``
-cycles after the last symbol of the sub-block, and the generator reads the
-queue in the cycle after a state is queued, so the sum below may reach
-``U + 1`` = 129 cycles.
+cycles after the last symbol of the sub-block. The generator decides a
+sub-block's start while its first symbol is still at the input and registers
+an incoming state for a cycle, so a state must be queued two cycles before
+that symbol enters, and the sum below may reach ``U - 1`` = 127 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -221,11 +222,13 @@ queue in the cycle after a state is queued, so the sum below may reach
    * - total
      - 83
 
-With 46 cycles to spare, the tentative path may grow to 74 cycles. A
-simulation assertion in the generator fires when a state is queued after the
-first symbol of its effect sub-block has passed. In a closed-loop simulation
-with no idle input cycles, a 74-cycle tentative path ran clean and a 75-cycle
-one fired the assertion on the first update.
+With 44 cycles to spare, the tentative path may grow to 72 cycles. A
+simulation assertion in the generator fires when a state comes later than
+two cycles before the first symbol of its effect sub-block. Before the
+generator took its decision a cycle ahead, a closed-loop simulation with no
+idle input cycles ran clean with a 74-cycle tentative path and fired the
+assertion with a 75-cycle one. With its states delivered one cycle ahead
+instead of two, the generator's testbench fires the assertion.
 
 Resources and timing
 --------------------
@@ -274,7 +277,14 @@ No EBR is used. The phase generator's figure includes 144 LUTs of
 distributed RAM for the centre phases. The placed and routed estimator
 reached 124.0 MHz against the 84 MHz constraint. Its worst path runs from
 the solver's normalization shift to the saturation of ``bd``, 5.09 ns of its
-8.06 ns in routing. An earlier run, with the level products in sign and magnitude, reached
+8.06 ns in routing. Against a 112 MHz constraint the same tree reached 102.5
+and 110.2 MHz on seeds 1 and 2. The solver then got a three-step registered
+shift with saturation by bit tests and single carry chains for ``schur`` and
+``nu``, and the phase generator a start decision taken a cycle ahead with an
+enable and select flip-flop for each queue entry, and the estimator reached
+130.7 and 148.6 MHz with its worst path in the builder's multipliers. The
+resource table is from before these changes, which add about 230 flip-flops
+to the solver and 255 to the generator. An earlier run, with the level products in sign and magnitude, reached
 116.2 MHz with its worst path in the control of the update queue. The estimator alone exceeds the 9,500 LUTs that the
 plan gives the builder, solver, predictor and acquisition together, and the
 LUT products of the builder are most of it.

@@ -324,12 +324,13 @@ module pnt_acquisition #(
 `ifndef SYNTHESIS
   // the aligner's read pointers and switch_due rely on these
   always_ff @(posedge clk) begin
-    assert (!(decision_valid && sync_restart && !pair_stop))
-      else $error("pnt_acquisition: decision met a late restart");
-    if (decision_valid && !pair_stop)
+    if (decision_valid && !pair_stop) begin
+      assert (!sync_restart)
+        else $error("pnt_acquisition: decision met a late restart");
       assert (16'(decision_index - index - 16'(pop)) >= 16'd2 && !switch_pending
               && !line_on_a && !line_on_b)
         else $error("pnt_acquisition: decision too close to its switch or while a delay is in use");
+    end
   end
 `endif
 

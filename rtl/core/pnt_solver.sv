@@ -32,7 +32,7 @@ module pnt_solver #(
   output logic [31:0]                  step [3]
 );
 
-  localparam int SHIFT_WIDTH = $clog2(A_WIDTH + 2);
+  localparam int SHIFT_WIDTH = $clog2(A_WIDTH - 6);
 
   // schedule, in cycles after start
   localparam int DIVIDE_LATENCY = 12;
@@ -41,6 +41,7 @@ module pnt_solver #(
   localparam int T_ROUND_G      = T_DIVIDE_GH + DIVIDE_LATENCY;
   localparam int T_ROUND_H      = T_ROUND_G + 1;
   localparam int T_SCHUR        = T_ROUND_G + 2;
+  localparam int T_CLAMP        = T_SCHUR + 1;
   localparam int T_NU           = T_ROUND_H + 2;
   localparam int T_DIVIDE_D     = T_NU + 1;
   localparam int T_ROUND_GD     = T_DIVIDE_D + DIVIDE_LATENCY;
@@ -59,12 +60,20 @@ module pnt_solver #(
     $error("pnt_solver: L = %0d is too short for the schedule", L);
   end
 
+  // The range test looks at the bits above bit 17 instead of comparing, so it
+  // maps to a LUT tree rather than a carry chain.
   function automatic logic signed [17:0] sat18(input logic signed [63:0] value);
-    if (value > 64'sd131071)
-      return 18'sh1ffff;
-    if (value < -64'sd131072)
-      return -18'sh20000;
-    return value[17:0];
+    if (value[63:17] == {47{value[63]}})
+      return value[17:0];
+    return value[63] ? -18'sh20000 : 18'sh1ffff;
+  endfunction
+
+  // the same for a normalized sum, whose bits above 20 were tested a step early
+  function automatic logic signed [17:0] sat18_split(input logic top_fits, input logic sign,
+                                                     input logic [20:0] value);
+    if (top_fits && value[20:17] == {4{sign}})
+      return value[17:0];
+    return sign ? -18'sh20000 : 18'sh1ffff;
   endfunction
 
   // stage tokens
@@ -101,15 +110,20 @@ module pnt_solver #(
   end
 
   // normalization shift
-  // We hold sh + 8, which is never negative. Sums below 16 bits (sh < 0) are
-  // scaled up, so a_b keeps 16 bits of precision at 4-QAM too.
+  // We hold sh + 8, which is never negative and at most A_WIDTH - 7. Sums
+  // below 16 bits (sh < 0) are scaled up, so a_b keeps 16 bits of precision at
+  // 4-QAM too.
   logic [A_WIDTH:0]       a_total;
   logic [SHIFT_WIDTH-1:0] shift;
+  logic [SHIFT_WIDTH-1:0] coarse;
+  logic [1:0]             fine;
+
+  assign a_total = sum_a[0] + sum_a[1];
+  assign coarse  = {shift[SHIFT_WIDTH-1:2], 2'b00};
+  assign fine    = shift[1:0];
 
   always_ff @(posedge clk) begin
-    if (stage[0])
-      a_total <= a_q[0] + a_q[1];
-    if (stage[1]) begin
+    if (start) begin
       shift <= '0;
       for (int i = 9; i <= A_WIDTH + 1; i++)
         if (a_total[i-1])
@@ -117,12 +131,52 @@ module pnt_solver #(
     end
   end
 
-  function automatic logic [15:0] scale_a(input logic [A_WIDTH-1:0] value,
-                                          input logic [SHIFT_WIDTH-1:0] amount);
-    logic [A_WIDTH+7:0] wide;
-    wide = (A_WIDTH + 8)'(value) << 8;
-    return 16'(wide >> amount);
-  endfunction
+  // The shift takes three steps (multiples of four, the rest, then the
+  // saturation), so each step stays within a few LUT levels. The range test
+  // of the bits above 20 runs with the second step, because no shift of the
+  // rest moves them below bit 17. Bits 3 to 16 of ad stay inside the low 17
+  // bits for every rest, so their zero test runs early too.
+  logic        [A_WIDTH+7:0]   a_coarse [2];
+  logic signed [C_WIDTH-1:0]   c_coarse [2];
+  logic signed [B_WIDTH-1:0]   t_coarse [2];
+  logic        [AD_WIDTH-9:0]  ad_coarse;
+  logic signed [BD_WIDTH-9:0]  bd_coarse;
+  logic        [15:0]          a_fine [2];
+  logic signed [C_WIDTH-1:0]   c_fine [2];
+  logic signed [B_WIDTH-1:0]   t_fine [2];
+  logic        [20:0]          ad_fine;
+  logic signed [BD_WIDTH-9:0]  bd_fine;
+  logic                        c_fits [2];
+  logic                        t_fits [2];
+  logic                        ad_fits, bd_fits, ad_middle_zero;
+
+  always_ff @(posedge clk) begin
+    if (stage[0]) begin
+      for (int b = 0; b < 2; b++) begin
+        a_coarse[b] <= {a_q[b], 8'd0} >> coarse;
+        c_coarse[b] <= c_q[b] >>> coarse;
+        t_coarse[b] <= b_q[b] >>> coarse;
+      end
+      ad_coarse <= (AD_WIDTH-8)'(ad_q >> (coarse + 8));
+      bd_coarse <= (BD_WIDTH-8)'(bd_q >>> (coarse + 8));
+    end
+    if (stage[1]) begin
+      for (int b = 0; b < 2; b++) begin
+        a_fine[b] <= 16'(a_coarse[b] >> fine);
+        c_fine[b] <= c_coarse[b] >>> fine;
+        t_fine[b] <= t_coarse[b] >>> fine;
+      end
+      ad_fine <= 21'(ad_coarse >> fine);
+      bd_fine <= bd_coarse >>> fine;
+      for (int b = 0; b < 2; b++) begin
+        c_fits[b] <= c_coarse[b][C_WIDTH-1:21] == {(C_WIDTH - 21){c_coarse[b][C_WIDTH-1]}};
+        t_fits[b] <= t_coarse[b][B_WIDTH-1:21] == {(B_WIDTH - 21){t_coarse[b][B_WIDTH-1]}};
+      end
+      ad_fits        <= ad_coarse[AD_WIDTH-9:21] == '0;
+      ad_middle_zero <= ad_coarse[16:3] == '0;
+      bd_fits <= bd_coarse[BD_WIDTH-9:21] == {(BD_WIDTH - 29){bd_coarse[BD_WIDTH-9]}};
+    end
+  end
 
   // normalized operands
   logic        [15:0] a_n [2];
@@ -134,17 +188,17 @@ module pnt_solver #(
   always_ff @(posedge clk) begin
     if (stage[T_NORMALIZE]) begin
       for (int b = 0; b < 2; b++) begin
-        a_n[b] <= scale_a(a_q[b], shift) == '0 ? 16'd1 : scale_a(a_q[b], shift);
-        c_n[b] <= sat18(64'(c_q[b] >>> shift));
-        t_n[b] <= sat18(64'(b_q[b] >>> shift));
+        a_n[b] <= a_fine[b] == '0 ? 16'd1 : a_fine[b];
+        c_n[b] <= sat18_split(c_fits[b], c_fine[b][C_WIDTH-1], c_fine[b][20:0]);
+        t_n[b] <= sat18_split(t_fits[b], t_fine[b][B_WIDTH-1], t_fine[b][20:0]);
       end
-      if ((ad_q >> (shift + 8)) > AD_WIDTH'(131071))
+      if (!ad_fits || ad_fine[20:17] != '0)
         ad_n <= 18'd131071;
-      else if ((ad_q >> (shift + 8)) == '0)
+      else if (ad_middle_zero && ad_fine[16:14] == '0 && ad_fine[2:0] == '0)
         ad_n <= 18'd1;
       else
-        ad_n <= 18'(ad_q >> (shift + 8));
-      bd_n <= sat18(64'(bd_q >>> (shift + 8)));
+        ad_n <= 18'(ad_fine);
+      bd_n <= sat18_split(bd_fits, bd_fine[BD_WIDTH-9], bd_fine[20:0]);
     end
   end
 
@@ -172,6 +226,17 @@ module pnt_solver #(
   logic signed [17:0] dd;
   logic signed [17:0] dt [2];
 
+  // The constant operand has its own select flip-flop, equal to the OR of its
+  // two stage tokens, so that no gate drives the wide reset of y_q.
+  logic radian;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      radian <= 1'b0;
+    else
+      radian <= stage[T_ROUND_SD-1] || stage[T_ROUND_ST-1];
+  end
+
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       mul_x[m] = c_n[m];
@@ -182,14 +247,12 @@ module pnt_solver #(
         mul_x[m] = g[m];
         mul_y[m] = dd;
       end
-      if (stage[T_ROUND_SD]) begin
+      if (stage[T_ROUND_SD])
         mul_x[m] = dd;
-        mul_y[m] = RADIAN_TO_PHASE;
-      end
-      if (stage[T_ROUND_ST]) begin
+      if (stage[T_ROUND_ST])
         mul_x[m] = dt[m];
+      if (radian)
         mul_y[m] = RADIAN_TO_PHASE;
-      end
     end
   end
 
@@ -202,20 +265,34 @@ module pnt_solver #(
   end
 
   // Schur complement and right-hand side for dd
+  // Both take two products off in one carry chain, using value - x - y =
+  // ~(~value + x + y) with a carry-save step in front. The Schur complement
+  // is clamped a cycle later.
+  function automatic logic [21:0] minus_two(input logic [21:0] value,
+                                            input logic [21:0] first,
+                                            input logic [21:0] second);
+    logic [21:0] inverted, sum, carry;
+    inverted = ~value;
+    sum      = inverted ^ first ^ second;
+    carry    = ((inverted & first) | (inverted & second) | (first & second)) << 1;
+    return ~(sum + carry);
+  endfunction
+
   logic signed [19:0] term [2];
+  logic signed [21:0] schur_full;
   logic        [17:0] schur;
   logic signed [20:0] nu;
-  logic signed [21:0] schur_full;
 
-  assign term[0]    = 20'(product[0] >>> 16);
-  assign term[1]    = 20'(product[1] >>> 16);
-  assign schur_full = 22'($signed({1'b0, ad_n})) - 22'(term[0]) - 22'(term[1]);
+  assign term[0] = 20'(product[0] >>> 16);
+  assign term[1] = 20'(product[1] >>> 16);
 
   always_ff @(posedge clk) begin
     if (stage[T_SCHUR])
+      schur_full <= minus_two(22'({1'b0, ad_n}), 22'(term[0]), 22'(term[1]));
+    if (stage[T_CLAMP])
       schur <= schur_full < 22'sd1 ? 18'd1 : 18'(schur_full);
     if (stage[T_NU])
-      nu <= 21'(bd_n) - 21'(term[0]) - 21'(term[1]);
+      nu <= 21'(minus_two(22'(bd_n), 22'(term[0]), 22'(term[1])));
   end
 
   pnt_divider #(.NUMERATOR_WIDTH(21), .DENOMINATOR_WIDTH(18)) divide_d (
@@ -226,7 +303,7 @@ module pnt_solver #(
   always_ff @(posedge clk) begin
     if (stage[T_DT])
       for (int b = 0; b < 2; b++)
-        dt[b] <= sat18(64'(h[b]) - 64'(term[b]));
+        dt[b] <= sat18(64'(21'(h[b]) - 21'(term[b])));
     if (stage[T_STEP_D])
       step[0] <= product[0][31:0];
     if (stage[T_STEP_T]) begin
@@ -241,7 +318,7 @@ module pnt_solver #(
 `ifndef SYNTHESIS
   // the Schur complement never exceeds ad, because c_b g_b is never negative
   always_ff @(posedge clk)
-    if (stage[T_SCHUR + 1])
+    if (stage[T_CLAMP + 1])
       assert (schur <= 18'd131071) else $error("pnt_solver: Schur complement %0d", schur);
 `endif
 
