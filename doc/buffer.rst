@@ -326,6 +326,8 @@ size, out of context (``make ooc-buffer``, 84 MHz constraint, seed 1):
 The worst path runs from the last sub-block number through the contiguity
 compare and the pass start to a clock enable of the pass control (7.0 ns,
 4.7 ns of it routing). The paths across the three buffer banks are not among
-the worst. Placed alone, the final path reaches 130.4 MHz with its worst
-path inside the equalizer, once every slicer has its own registered copy of
-the mode. The run record holds the figures of each run.
+the worst. Placed alone, the final path reached 130.4 MHz with its worst
+path inside the equalizer, once every slicer had its own registered copy of
+the mode. Each slicer now registers its own bounds instead, and the set load
+comes from four kept enable flip-flops (159.6 and 159.3 MHz on seeds 1 and 2,
+the paths chapter). The run record holds the figures of each run.

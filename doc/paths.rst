@@ -46,8 +46,9 @@ Rotator
 which is why the tentative path turns ``u`` and ``p0`` of both streams of an
 antenna in one bank of four. The quadrant turn takes the first cycle. The
 residue ``z`` then runs one stage ahead of the vectors and hands each vector
-stage its two rotation directions from a register, so a vector stage holds only
-its two chained adders. ``X`` and ``Y`` are ``WIDTH + 4`` bits wide, which
+stage its two rotation directions from registers, one pair for each vector,
+so a vector stage holds only its two chained adders and no direction register
+reaches across the bank. ``X`` and ``Y`` are ``WIDTH + 4`` bits wide, which
 covers the CORDIC gain of 1.65 on a vector of length ``sqrt(2) 2^(WIDTH+1)``.
 The residue after iteration ``i`` fits ``20 - i`` bits, and its adders are cut
 to that width.
@@ -148,7 +149,11 @@ Slicer
 The level ``clamp(2 (v >> 9) + 1, -L, L)`` equals ``2 c + 1`` with
 ``c = v >> 9`` clamped to ``-(L + 1) / 2`` and ``(L - 1) / 2``. Both bounds come
 from a table indexed by the mode, so nothing but one compare per bound lies
-between the mode and the result. The index is ``c + (L + 1) / 2``. The outer
+between the mode and the result. Each slicer registers its own bounds, outer
+level and outer index from the table a cycle ahead, so the mode comes one
+cycle before its value, and a value passes one carry chain (both bound
+compares and the index subtract side by side, on offset binary) and two LUT
+levels. The idle codes fold into the bounds. The index is ``c + (L + 1) / 2``. The outer
 level ``L`` is ``slicer_limit(mode)`` in ``pnt_pkg``, ``2^m - 1`` for modes 1
 to 6. The codes 0 and 7 are reserved and give ``L = 0``, so the level, the
 index and the known point are all zero. For 16-QAM, ``v = -700`` gives
@@ -169,7 +174,7 @@ slicers, which clamps the corners and maps the index pair to the 11-bit label.
    * - ``mode``
      - 3
      - in
-     - bits per dimension
+     - bits per dimension, one cycle ahead of ``value``
    * - ``value``
      - 17
      - in
@@ -230,9 +235,12 @@ first vector that came with it arrives there. ``W`` may therefore change at
 most once in any ``ROTATOR_LATENCY`` cycles. A parameter set changes at a
 block boundary, thousands of cycles apart, and the RTL reports an
 error in simulation if the rule is broken. The path registers ``W`` twice
-and finds a change two cycles late through registered compares of 8-bit
-groups between the two copies, because a single 544-bit compare spans the die
-and a compare on the input would sit behind the datapath's set multiplexer.
+and finds a change four cycles late through registered compares of 8-bit
+groups between the two copies and two registered stages of their OR, because
+a single 544-bit compare spans the die and a compare on the input would sit
+behind the datapath's set multiplexer. The load countdown is four cycles
+shorter to match, and four kept enable flip-flops load a quarter of ``W``
+each.
 The ``W`` presented during and just after a reset is used at once.
 
 Resources
@@ -287,8 +295,15 @@ and the angle path, so the estimate cannot be met with this arithmetic.
 
 The whole tentative path takes 13,029 LUTs (5,833 of them carry cells, each
 counted twice), 9,835 registers and 48 multipliers. Placed and routed alone
-it reaches 150 MHz on seed 1 against the 84 MHz clock, and the out-of-context
-run record gives the runs that led there.
+it reached 150 MHz on seed 1 against the 84 MHz clock, and the out-of-context
+run record gives the runs that led there. Timed again against a third above
+``dp_clk``, the tentative path reached 113.2 and 104.2 MHz on seeds 1 and 2
+and the final path 100.0 and 97.0 MHz, with the mode's bound arithmetic in
+front of the clamp as the worst path of each. With the slicer's own bound
+registers, the per-vector direction registers and the split ``W`` enables,
+they reached 146.7 and 157.8 MHz and 159.6 and 159.3 MHz, and the worst path
+of each is now the equalizer's round and saturate (two carry chains in
+series).
 
 Checks
 ------
@@ -311,9 +326,9 @@ Checks
        installed yosys
    * - ``ooc-paths``
      - no
-     - out-of-context synthesis, placement and routing of the tentative path
-       at 84 MHz, failing below 84 MHz or with any multiplier outside the
-       equalizer
+     - out-of-context synthesis, placement and routing of the tentative and
+       the final path on seeds 1 and 2 at 84 MHz, failing below 84 MHz or
+       with any multiplier outside the equalizer
 
 Synthesis reads the cell interfaces of ``flow/ooc_paths_blackboxes.sv`` with
 ``read_slang --blackboxed-module CCU2C --blackboxed-module MULT18X18D``,

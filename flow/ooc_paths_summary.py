@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarizes an out-of-context run of the tentative path and checks its limits."""
+"""Summarizes an out-of-context run of the tentative or final path and checks its limits."""
 import json
 import sys
 

@@ -40,6 +40,10 @@ equiv-paths:
 	  echo "pnt_add_subtract width $$1, subtract level $$2: chain equals behaviour"; \
 	done
 
+# Both paths on seeds 1 and 2, into $(BUILD)/paths/ooc/<top>/seed-<n>
 ooc-paths:
-	flow/ooc_paths.sh
-	SEED=2 flow/ooc_paths.sh
+	for top in pnt_tentative_path pnt_final_path; do \
+	  for seed in 1 2; do \
+	    OUT=$(BUILD)/paths/ooc TOP=$$top SEED=$$seed flow/ooc_paths.sh || exit 1; \
+	  done; \
+	done

@@ -166,7 +166,7 @@ module pnt_final_path #(
 
   logic [4*SAMPLE_WIDTH-1:0] antenna_1;
   logic [2*ANGLE_WIDTH-1:0]  transmit_angles;
-  logic [3:0]                e_flags;
+  logic [3:1]                e_flags;
   logic                      e_valid;
 
   pnt_delay #(
@@ -179,16 +179,43 @@ module pnt_final_path #(
     .out ({antenna_1, transmit_angles})
   );
 
+  // The set load enables 547 registers, so it comes straight from its own
+  // register, one copy for each quarter of W, set in the last flag stage.
+  localparam int LOAD_COPIES = 4;
+  localparam int LOAD_SPAN   = pnt_pkg::W_BITS / LOAD_COPIES;
+
+  logic [3:0]             d_flags;
+  logic                   d_valid;
+  logic [LOAD_COPIES-1:0] set_load;
+
   pnt_delay #(
     .WIDTH (5),
-    .DEPTH (ROTATOR_LATENCY),
+    .DEPTH (ROTATOR_LATENCY - 1),
     .RESET (1'b1)
   ) u_receive_flags (
     .clk (clk),
     .rst (rst),
     .in  ({angle_valid, angle_valid ? tag_flags : 4'b0000}),
-    .out ({e_valid, e_flags})
+    .out ({d_valid, d_flags})
   );
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      e_valid <= 1'b0;
+      e_flags <= '0;
+    end else begin
+      e_valid <= d_valid;
+      e_flags <= d_flags[3:1];
+    end
+  end
+
+  for (genvar c = 0; c < LOAD_COPIES; c++) begin : g_set_load_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) set_load[c] <= 1'b0;
+      else     set_load[c] <= d_valid && d_flags[0];
+    end
+  end
 
   // Equalizer, with the set taken at the switch
 
@@ -209,16 +236,21 @@ module pnt_final_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (e_valid && e_flags[0]) begin
-      coef <= param_coef;
-      mode <= param_mode;
+  for (genvar c = 0; c < LOAD_COPIES; c++) begin : g_set_load
+    always_ff @(posedge clk) begin
+      if (set_load[c])
+        coef[c*LOAD_SPAN +: LOAD_SPAN] <= param_coef[c*LOAD_SPAN +: LOAD_SPAN];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (set_load[0])
+      mode <= param_mode;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) param_take <= 1'b0;
-    else     param_take <= e_valid && e_flags[0];
+    else     param_take <= set_load[0];
   end
 
   pnt_equalizer #(
@@ -317,21 +349,14 @@ module pnt_final_path #(
 
   logic [5:0] index_i [STREAMS], index_q [STREAMS];
 
+  // Every slicer registers its own bounds from the mode, which it takes one
+  // cycle ahead of its value.
   for (genvar s = 0; s < STREAMS; s++) begin : g_slice
     logic signed [pnt_pkg::LEVEL_WIDTH-1:0] unused_level_i, unused_level_q;
-    logic [MODE_WIDTH-1:0]                  mode_i, mode_q;
-
-    // The mode feeds the clamp inside every slicer, and the slicers sit with
-    // their rotators across the die, so each one gets a registered copy.
-    (* keep *)
-    always_ff @(posedge clk) begin
-      mode_i <= s_mode;
-      mode_q <= s_mode;
-    end
 
     pnt_slicer u_slicer_i (
       .clk   (clk),
-      .mode  (mode_i),
+      .mode  (s_mode),
       .value (y_i[s]),
       .level (unused_level_i),
       .index (index_i[s])
@@ -339,7 +364,7 @@ module pnt_final_path #(
 
     pnt_slicer u_slicer_q (
       .clk   (clk),
-      .mode  (mode_q),
+      .mode  (s_mode),
       .value (y_q[s]),
       .level (unused_level_q),
       .index (index_q[s])

@@ -60,11 +60,9 @@ module pnt_rotator_bank
 
   // Angle path
 
-  logic [STAGE_ITERATIONS-1:0] direction   [STAGES];
-  logic [STAGE_ITERATIONS-1:0] direction_n [STAGES];
-  residue_t                    residue     [STAGES];
-  residue_t                    residue_in;
-  logic [1:0]                  quadrant;
+  residue_t   residue [STAGES];
+  residue_t   residue_in;
+  logic [1:0] quadrant;
 
   assign quadrant   = angle[15:14] + {1'b0, angle[13]};
   assign residue_in = residue_t'({angle[13:0], 4'b0000});
@@ -96,10 +94,17 @@ module pnt_rotator_bank
 
     assign z_sext = residue_t'($signed(z_next));
 
-    // one register per sense, to halve the fanout of each select
-    always_ff @(posedge clk) begin
-      direction[STAGE][STEP]   <= !z[ZW-1];
-      direction_n[STAGE][STEP] <= z[ZW-1];
+    // One register per sense and vector, so each select drives the adder of
+    // one vector only. Keep stops synthesis from merging the copies again,
+    // which it still did when they were elements of one array.
+    for (genvar v = 0; v < VECTORS; v++) begin : g_direction
+      logic subtract_x, subtract_y;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        subtract_x <= !z[ZW-1];
+        subtract_y <= z[ZW-1];
+      end
     end
 
     if (STEP == STAGE_ITERATIONS - 1 || i == ITERATIONS - 1) begin : g_register
@@ -154,10 +159,10 @@ module pnt_rotator_bank
       assign y_shift = y_in >>> i;
 
       pnt_add_subtract #(.WIDTH(XW)) u_x (
-        .a (x_in), .b (y_shift), .subtract (direction[STAGE][STEP]), .sum (x_out)
+        .a (x_in), .b (y_shift), .subtract (g_angle[i].g_direction[v].subtract_x), .sum (x_out)
       );
       pnt_add_subtract #(.WIDTH(XW)) u_y (
-        .a (y_in), .b (x_shift), .subtract (direction_n[STAGE][STEP]), .sum (y_out)
+        .a (y_in), .b (x_shift), .subtract (g_angle[i].g_direction[v].subtract_y), .sum (y_out)
       );
 
       if (STEP == STAGE_ITERATIONS - 1 || i == ITERATIONS - 1) begin : g_register

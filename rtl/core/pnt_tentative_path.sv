@@ -84,54 +84,94 @@ module pnt_tentative_path
   // first symbol gets there. W may therefore change at most once in any
   // ROTATOR_LATENCY cycles, which block boundaries always satisfy.
   //
-  // The change is found two cycles late, by group compares between two
-  // registered copies, and the countdown is two shorter to match. A compare
-  // on the input itself put the datapath's set multiplexer and the compare
-  // tree into one path across the die. After a reset the W in hand goes
-  // through at once.
-  localparam int GROUP  = 8;
-  localparam int GROUPS = W_BITS / GROUP;
+  // The change is found four cycles late, by group compares between two
+  // registered copies and two registered stages of the OR over the groups,
+  // and the countdown is four shorter to match. A compare on the input itself
+  // put the datapath's set multiplexer and the compare tree into one path
+  // across the die. After a reset the W in hand goes through at once.
+  //
+  // The load enable of the 544 W registers is itself a register, set when
+  // the countdown is about to reach 1, with one copy for each quarter of W.
+  localparam int GROUP        = 8;
+  localparam int GROUPS       = W_BITS / GROUP;
+  localparam int PART         = 16;
+  localparam int PARTS        = (GROUPS + PART - 1) / PART;
+  localparam int APPLY_COPIES = 4;
+  localparam int APPLY_SPAN   = W_BITS / APPLY_COPIES;
 
-  logic [W_BITS-1:0] coef_next, coef_held, coef_applied;
-  logic [GROUPS-1:0] coef_group_changed;
-  logic [3:0]        coef_countdown;
-  logic              coef_restart, coef_settle, coef_changed;
+  logic [W_BITS-1:0]       coef_next, coef_held, coef_applied;
+  logic [GROUPS-1:0]       coef_group_changed;
+  logic [PARTS*PART-1:0]   coef_group_padded;
+  logic [PARTS-1:0]        coef_part_changed;
+  logic [3:0]              coef_countdown, coef_countdown_next;
+  logic [3:0]              coef_settle;
+  logic [APPLY_COPIES-1:0] coef_apply;
+  logic                    coef_restart, coef_changed;
 
   always_ff @(posedge clk) begin
     coef_next <= coef;
     coef_held <= coef_next;
     for (int k = 0; k < GROUPS; k++)
       coef_group_changed[k] <= coef_next[k*GROUP +: GROUP] != coef_held[k*GROUP +: GROUP];
-    if (coef_countdown == 4'd1)
-      coef_applied <= coef_next;
+    for (int k = 0; k < PARTS; k++)
+      coef_part_changed[k] <= |coef_group_padded[k*PART +: PART];
+    coef_changed <= |coef_part_changed;
   end
 
-  assign coef_changed = |coef_group_changed;
+  assign coef_group_padded = (PARTS*PART)'(coef_group_changed);
 
-  // The compares of the first cycle out of reset still see the W from before
-  // it, so they are ignored for one more cycle.
+  for (genvar c = 0; c < APPLY_COPIES; c++) begin : g_apply
+    always_ff @(posedge clk) begin
+      if (coef_apply[c])
+        coef_applied[c*APPLY_SPAN +: APPLY_SPAN] <= coef_next[c*APPLY_SPAN +: APPLY_SPAN];
+    end
+  end
+
+  // The countdown ignores the change flags of the first four cycles out of
+  // reset, which the load of the W in hand already covers.
+  always_comb begin
+    if (coef_restart)
+      coef_countdown_next = 4'd1;
+    else if (coef_settle[3])
+      coef_countdown_next = 4'd0;
+    else if (coef_changed)
+      coef_countdown_next = 4'(ROTATOR_LATENCY - 4);
+    else if (coef_countdown != '0)
+      coef_countdown_next = coef_countdown - 4'd1;
+    else
+      coef_countdown_next = coef_countdown;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       coef_restart   <= 1'b1;
-      coef_settle    <= 1'b1;
+      coef_settle    <= '1;
       coef_countdown <= 4'd1;
     end else begin
-      coef_restart <= 1'b0;
-      coef_settle  <= coef_restart;
-      if (coef_restart)
-        coef_countdown <= 4'd1;
-      else if (coef_settle)
-        coef_countdown <= 4'd0;
-      else if (coef_changed)
-        coef_countdown <= 4'(ROTATOR_LATENCY - 2);
-      else if (coef_countdown != '0)
-        coef_countdown <= coef_countdown - 4'd1;
+      coef_restart   <= 1'b0;
+      coef_settle    <= {coef_settle[2:0], 1'b0};
+      coef_countdown <= coef_countdown_next;
+    end
+  end
+
+  for (genvar c = 0; c < APPLY_COPIES; c++) begin : g_apply_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) coef_apply[c] <= 1'b1;
+      else     coef_apply[c] <= coef_countdown_next == 4'd1;
     end
   end
 
 `ifndef SYNTHESIS
+  // A change less than ROTATOR_LATENCY cycles after the previous one is
+  // flagged before, or up to three cycles after, the load of the previous W.
+  // The loads right after a reset do not count.
+  logic [2:0] coef_recent;
+
   always_ff @(posedge clk) begin
-    if (!coef_restart && !coef_settle && coef_changed && coef_countdown > 4'd0)
+    coef_recent <= {coef_recent[1:0], coef_countdown == 4'd1 && !coef_settle[3]};
+    if (!coef_restart && !coef_settle[3] && coef_changed &&
+        (coef_countdown > 4'd0 || coef_recent != '0))
       $error("W changed again before the previous W reached the equalizer");
   end
 `endif
@@ -261,7 +301,8 @@ module pnt_tentative_path
 
   // Slicers
 
-  logic [MODE_WIDTH-1:0]          slicer_mode;
+  // The slicers take the mode one cycle ahead of their values
+  logic [MODE_WIDTH-1:0]          slicer_mode_ahead, slicer_mode;
   logic [2*STREAMS:0]             error_known;
   logic signed [LEVEL_WIDTH-1:0]  decision_i [STREAMS];
   logic signed [LEVEL_WIDTH-1:0]  decision_q [STREAMS];
@@ -270,13 +311,15 @@ module pnt_tentative_path
 
   pnt_delay #(
     .WIDTH (MODE_WIDTH),
-    .DEPTH (2 * ROTATOR_LATENCY + EQUALIZER_LATENCY)
+    .DEPTH (2 * ROTATOR_LATENCY + EQUALIZER_LATENCY - 1)
   ) u_mode_delay (
     .clk (clk),
     .rst (rst),
     .in  (mode_reg),
-    .out (slicer_mode)
+    .out (slicer_mode_ahead)
   );
+
+  always_ff @(posedge clk) slicer_mode <= slicer_mode_ahead;
 
   pnt_delay #(
     .WIDTH (2 * STREAMS + 1),
@@ -291,7 +334,7 @@ module pnt_tentative_path
   for (genvar s = 0; s < STREAMS; s++) begin : g_slicer
     pnt_slicer u_slicer_i (
       .clk   (clk),
-      .mode  (slicer_mode),
+      .mode  (slicer_mode_ahead),
       .value (y_new_i[s]),
       .level (decision_i[s]),
       .index (unused_index_i[s])
@@ -299,7 +342,7 @@ module pnt_tentative_path
 
     pnt_slicer u_slicer_q (
       .clk   (clk),
-      .mode  (slicer_mode),
+      .mode  (slicer_mode_ahead),
       .value (y_new_q[s]),
       .level (decision_q[s]),
       .index (unused_index_q[s])

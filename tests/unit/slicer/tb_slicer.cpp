@@ -41,13 +41,21 @@ int main(int argc, char** argv)
     int64_t seen = 0;
     const int64_t total = int64_t(stimuli.size());
 
+    // The mode leads its value by one cycle, so the first mode goes in on
+    // a clock of its own.
+    top->clk = 0;
+    top->mode = uint8_t(stimuli.front().mode);
+    top->eval();
+    top->clk = 1;
+    top->eval();
     top->clk = 0;
     top->eval();
     for (int64_t cycle = 0; cycle < total + kLatency; ++cycle) {
         if (cycle < total) {
             const Stimulus& s = stimuli[size_t(cycle)];
             top->value = bench::low_bits(s.value, 17);
-            top->mode = uint8_t(s.mode);
+            if (cycle + 1 < total)
+                top->mode = uint8_t(stimuli[size_t(cycle + 1)].mode);
             expected.push_back(pnt::slice(s.value, s.mode));
         }
         top->clk = 1;
