@@ -217,6 +217,12 @@ symbol times). The count saturates at 255, is cleared by
 ``tx_underflow_clear`` and by the link reset, and a clear in the cycle of an
 underflow leaves the count at 1.
 
+The framer decides the take, training, data, load and first-slot flags of a
+slot a cycle ahead and holds them in flip-flops, and the gearbox runs on
+registered words, so the FIFO take and every lane's word choice come from
+registers. The serial output is one ``tx_sclk`` cycle (four bits) later than
+the framer's decision, and an underflow is counted a cycle after its slot.
+
 The forwarded clock is driven by its own ``ODDRX2F`` with the pattern
 ``1010``, so its edges line up with the data bit edges. Only ``ddr_reset``
 resets it, so the clock keeps running through a link reset, a datapath reset
@@ -232,6 +238,20 @@ either reset clears both sides at once. The write side opens only when it
 sees, through a two-flop synchronizer, that the read side is out of reset.
 Writes are therefore refused until both sides run, and no pointer can be
 half reset while the other side reads it.
+
+The read side keeps its empty test in a register and the pointer after the
+next fetch ready, and the memory has a read address counter of its own, so
+``fetch`` is one LUT from three flip-flops and no wide enable passes through
+the Gray compare. The empty test uses the second synchronizer stage, so a
+write becomes visible to the reader one read cycle later than a compare on
+the synchronizer output would allow.
+
+The receive link's synchronized reset is built in eleven kept copies, one
+for each lane and one each for the deskew buffers, the checks and control,
+and the status counters. Every copy is asserted asynchronously and released
+in the same cycle, so the copies differ only in where they are placed. A
+single flip-flop driving the 1,545 resets of a link could not be placed near
+all of them, and its net took up to 9 ns in the whole device.
 
 .. list-table::
    :header-rows: 1
@@ -571,4 +591,7 @@ phase.
      - outside CI
    * - ``ooc-lanes``
      - receive link placed and routed alone
+     - outside CI
+   * - ``ooc-tx-link``
+     - transmit link placed and routed alone, ``tx_sclk`` at 200 MHz
      - outside CI

@@ -21,7 +21,7 @@ LANES_VERILATOR = verilator --binary --timing -O2 --timescale 1ps/1ps \
 
 CHECKS += lint-lanes lanes-rx lanes-tx
 
-.PHONY: lint-lanes lanes-rx lanes-tx lanes-long lanes-icarus ooc-lanes
+.PHONY: lint-lanes lanes-rx lanes-tx lanes-long lanes-icarus ooc-lanes ooc-tx-link
 
 lint-lanes:
 	for top in pnt_rx_link pnt_tx_link pnt_rx_clock_control; do \
@@ -85,3 +85,18 @@ ooc-lanes:
 	  --json $(LANES_OOC)/rx_link.json --pre-pack $(LANES_OOC)/clocks.py \
 	  --report $(LANES_OOC)/report.json > $(LANES_OOC)/nextpnr.log 2>&1; \
 	  status=$$?; grep -E 'Max frequency|Total (LUT4s|DFFs)' $(LANES_OOC)/nextpnr.log; exit $$status
+
+# Transmit link alone, with the top level's ODDRX2F cells left outside
+LANES_OOC_TX := $(LANES_BUILD)/ooc-tx
+
+ooc-tx-link:
+	mkdir -p $(LANES_OOC_TX)
+	printf 'ctx.addClock("tx_sclk", 200)\nctx.addClock("dp_clk", 112)\n' > $(LANES_OOC_TX)/clocks.py
+	yosys -q -l $(LANES_OOC_TX)/yosys.log -p "read_slang \
+	  $(filter-out %pnt_rx_lane.sv %pnt_rx_link.sv %pnt_eclk_start.sv %pnt_rx_clock_control.sv,$(LANES_RTL)) \
+	  --top pnt_tx_link -G EXTERNAL_IO=1; \
+	  synth_ecp5 -nowidelut -top pnt_tx_link -json $(LANES_OOC_TX)/tx_link.json"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	  --json $(LANES_OOC_TX)/tx_link.json --pre-pack $(LANES_OOC_TX)/clocks.py \
+	  --report $(LANES_OOC_TX)/report.json > $(LANES_OOC_TX)/nextpnr.log 2>&1; \
+	  status=$$?; grep -E 'Max frequency|Total (LUT4s|DFFs)' $(LANES_OOC_TX)/nextpnr.log; exit $$status

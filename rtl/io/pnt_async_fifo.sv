@@ -106,25 +106,40 @@ module pnt_async_fifo #(
     end
 
   // read side with output register
-  assign fetch = (read_gray != write_gray_sync) & (~read_valid | read_enable);
+  // The empty test is registered, so a write is seen one read cycle after
+  // its pointer has passed the synchronizer. The read pointer after a fetch
+  // is kept ready for that comparison. The memory has its own copy of the
+  // read address, so that it can be placed next to the memory.
+  pointer_t              read_gray_following;
+  logic                  read_nonempty;
+  logic [DEPTH_LOG2-1:0] read_address;
+
+  assign fetch = read_nonempty & (~read_valid | read_enable);
 
   always_ff @(posedge read_clk)
     if (fetch)
-      read_data <= memory[read_binary[DEPTH_LOG2-1:0]];
+      read_data <= memory[read_address];
 
   always_ff @(posedge read_clk or posedge read_reset)
     if (read_reset) begin
-      read_binary     <= '0;
-      read_gray       <= '0;
-      write_gray_meta <= '0;
-      write_gray_sync <= '0;
-      read_valid      <= 1'b0;
+      read_binary         <= '0;
+      read_gray           <= '0;
+      read_gray_following <= to_gray(pointer_t'(1));
+      read_address        <= '0;
+      read_nonempty       <= 1'b0;
+      write_gray_meta     <= '0;
+      write_gray_sync     <= '0;
+      read_valid          <= 1'b0;
     end else begin
       write_gray_meta <= write_gray;
       write_gray_sync <= write_gray_meta;
+      read_nonempty   <= fetch ? read_gray_following != write_gray_sync
+                               : read_gray != write_gray_sync;
       if (fetch) begin
-        read_binary <= read_binary + 1'b1;
-        read_gray   <= to_gray(read_binary + 1'b1);
+        read_binary         <= read_binary + 1'b1;
+        read_gray           <= read_gray_following;
+        read_gray_following <= to_gray(read_binary + pointer_t'(2));
+        read_address        <= read_address + 1'b1;
         read_valid  <= 1'b1;
       end else if (read_enable) begin
         read_valid  <= 1'b0;

@@ -1,20 +1,30 @@
 // Reset asserted asynchronously, released on clk
 module pnt_reset_sync #(
-  parameter int STAGES = 3
+  parameter int STAGES = 3,
+  parameter int COPIES = 1
 ) (
-  input  logic clk,
-  input  logic reset_in,
-  output logic reset_out
+  input  logic              clk,
+  input  logic              reset_in,
+  output logic [COPIES-1:0] reset_out
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0] stages;
+  (* async_reg = "true" *) logic [STAGES-2:0] stages;
 
   always_ff @(posedge clk or posedge reset_in)
     if (reset_in)
       stages <= '1;
     else
-      stages <= {stages[STAGES-2:0], 1'b0};
+      stages <= stages << 1;
 
-  assign reset_out = stages[STAGES-1];
+  // Every copy of the last stage is its own flip-flop, placed next to the
+  // logic it resets. The keep stops synthesis from merging the copies.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : copies
+    (* keep *)
+    always_ff @(posedge clk or posedge reset_in)
+      if (reset_in)
+        reset_out[copy] <= 1'b1;
+      else
+        reset_out[copy] <= stages[STAGES-2];
+  end
 
 endmodule

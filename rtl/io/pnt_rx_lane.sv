@@ -202,6 +202,30 @@ module pnt_rx_lane #(
   logic       run_continues;
   logic       run_longer;
 
+  // Counter comparisons, one cycle old, so that no comparator sits in front
+  // of the state decisions. Each one is used only in a state where its
+  // counter cannot have moved in the cycle before: the superframe count moves
+  // only on wrap, which never comes two cycles running, the confirmations
+  // only on a check, the tap and the moves only in other states or pulse
+  // phases. The assertions below check this in simulation.
+  logic       acquire_timeout;
+  logic       sweep_top;
+  logic       confirmed;
+  logic       measure_done;
+  logic       final_done;
+  logic       last_tap;
+  logic       last_move;
+
+  always_ff @(posedge sclk) begin
+    acquire_timeout <= superframes >= 8'(ACQUIRE_TIMEOUT - 1);
+    sweep_top       <= tap > 7'(127 - ACQUIRE_STEP);
+    confirmed       <= confirmations == 6'(ACQUIRE_CONFIRM - 1);
+    measure_done    <= superframes == 8'(MEASURE_SUPERFRAMES - 1);
+    final_done      <= superframes == 8'(FINAL_CONFIRM - 1);
+    last_tap        <= tap == LAST_TAP;
+    last_move       <= moves_left == 7'd1;
+  end
+
   always_ff @(posedge sclk or posedge reset)
     if (reset) begin
       state         <= RESTART;
@@ -269,9 +293,9 @@ module pnt_rx_lane #(
               state         <= CONFIRM;
             end else if (wrap) begin
               superframes <= superframes + 1'b1;
-              if (superframes >= 8'(ACQUIRE_TIMEOUT - 1)) begin
+              if (acquire_timeout) begin
                 superframes <= '0;
-                if (tap > 7'(127 - ACQUIRE_STEP)) begin
+                if (sweep_top) begin
                   load_count <= '0;
                   state      <= RESTART;
                 end else begin
@@ -291,7 +315,7 @@ module pnt_rx_lane #(
             if (check_now[1] && !fresh) begin
               if (seen_now[1]) begin
                 confirmations <= confirmations + 1'b1;
-                if (confirmations == 6'(ACQUIRE_CONFIRM - 1))
+                if (confirmed)
                   state <= SWEEP_LOAD;
               end else begin
                 state <= HUNT;
@@ -335,7 +359,7 @@ module pnt_rx_lane #(
                 steady[candidate] <= 1'b0;
             if (wrap) begin
               superframes <= superframes + 1'b1;
-              if (superframes == 8'(MEASURE_SUPERFRAMES - 1))
+              if (measure_done)
                 state <= EVALUATE;
             end
           end
@@ -383,7 +407,7 @@ module pnt_rx_lane #(
               run_open <= 1'b0;
             end
 
-            if (tap == LAST_TAP) begin
+            if (last_tap) begin
               state <= CHOOSE;
             end else begin
               moves_left   <= 7'd1;
@@ -425,7 +449,7 @@ module pnt_rx_lane #(
               steady[1] <= 1'b0;
             if (wrap) begin
               superframes <= superframes + 1'b1;
-              if (superframes == 8'(FINAL_CONFIRM - 1)) begin
+              if (final_done) begin
                 if (steady[1]) begin
                   state <= SYNC;
                 end else begin
@@ -475,7 +499,7 @@ module pnt_rx_lane #(
               pulse_count <= '0;
               tap         <= direction ? tap - 1'b1 : tap + 1'b1;
               moves_left  <= moves_left - 1'b1;
-              if (moves_left == 7'd1)
+              if (last_move)
                 state <= after_move;
               else
                 state <= MOVE_HIGH;
@@ -492,5 +516,28 @@ module pnt_rx_lane #(
       aligned <= 1'b0;
     else
       aligned <= state == ALIGNED && !relock;
+
+`ifndef SYNTHESIS
+  // State is RESTART throughout reset, so no check runs then.
+  always_ff @(posedge sclk) begin
+    if (state == HUNT && wrap)
+      assert (acquire_timeout == (superframes >= 8'(ACQUIRE_TIMEOUT - 1)) &&
+              sweep_top == (tap > 7'(127 - ACQUIRE_STEP)))
+        else $error("pnt_rx_lane: stale acquisition limits");
+    if (state == CONFIRM && check_now[1] && !fresh)
+      assert (confirmed == (confirmations == 6'(ACQUIRE_CONFIRM - 1)))
+        else $error("pnt_rx_lane: stale confirmation count");
+    if (state == MEASURE && wrap)
+      assert (measure_done == (superframes == 8'(MEASURE_SUPERFRAMES - 1)))
+        else $error("pnt_rx_lane: stale measurement count");
+    if (state == FINAL && wrap)
+      assert (final_done == (superframes == 8'(FINAL_CONFIRM - 1)))
+        else $error("pnt_rx_lane: stale final count");
+    if (state == RECORD)
+      assert (last_tap == (tap == LAST_TAP)) else $error("pnt_rx_lane: stale last tap");
+    if (state == MOVE_LOW && pulse_count == 2'd1)
+      assert (last_move == (moves_left == 7'd1)) else $error("pnt_rx_lane: stale move count");
+  end
+`endif
 
 endmodule

@@ -40,20 +40,32 @@ module pnt_rx_link #(
   localparam logic [6:0] TRAINING_WORD = 7'b0001111;
   localparam int         LANES         = 8;
 
-  // receive domain reset
-  logic rx_reset;
+  // receive domain reset, one copy for each lane and for each group of the
+  // link's own registers
+  localparam int RESETS = LANES + 3;
 
-  pnt_reset_sync rx_reset_sync (
+  logic [RESETS-1:0] rx_reset;
+  logic [LANES-1:0]  lane_reset;
+  logic              deskew_reset;
+  logic              check_reset;
+  logic              status_reset;
+
+  pnt_reset_sync #(.COPIES (RESETS)) rx_reset_sync (
     .clk      (rx_sclk),
     .reset_in (link_reset),
     .reset_out(rx_reset)
   );
 
+  assign lane_reset   = rx_reset[LANES-1:0];
+  assign deskew_reset = rx_reset[LANES];
+  assign check_reset  = rx_reset[LANES+1];
+  assign status_reset = rx_reset[LANES+2];
+
   // superframe cycle, 28 sclk cycles of 4 bits
   logic [4:0] cycle;
 
-  always_ff @(posedge rx_sclk or posedge rx_reset)
-    if (rx_reset)
+  always_ff @(posedge rx_sclk or posedge deskew_reset)
+    if (deskew_reset)
       cycle <= '0;
     else
       cycle <= cycle == 5'd27 ? 5'd0 : cycle + 5'd1;
@@ -75,7 +87,7 @@ module pnt_rx_link #(
     ) receive_lane (
       .sclk           (rx_sclk),
       .eclk           (rx_eclk),
-      .reset          (rx_reset),
+      .reset          (lane_reset[lane]),
       .ddr_reset      (ddr_reset),
       .pin            (rx_data[lane]),
       .external_bits  (rx_bits[lane]),
@@ -135,8 +147,8 @@ module pnt_rx_link #(
   assign reading  = deskew == FILL || deskew == RUN;
   assign read_all = reading && &lane_nonempty;
 
-  always_ff @(posedge rx_sclk or posedge rx_reset)
-    if (rx_reset)
+  always_ff @(posedge rx_sclk or posedge deskew_reset)
+    if (deskew_reset)
       arming <= 1'b0;
     else
       arming <= deskew == ARM && in_middle && !arming;
@@ -145,15 +157,18 @@ module pnt_rx_link #(
     logic [7:0] storage [16];
 
     assign lane_write[lane] = reading && in_valid[lane] && (gate_open[lane] || in_training[lane]);
-    assign level_next[lane] = level[lane] + 5'(lane_write[lane]) - 5'(read_all);
+    // level steps are formed ahead of read_all, which arrives late
+    assign level_next[lane] = lane_write[lane] == read_all ? level[lane]
+                            : lane_write[lane]             ? level[lane] + 5'd1
+                                                           : level[lane] - 5'd1;
     assign {head_training[lane], head_word[lane]} = storage[read_pointer[lane]];
 
     always_ff @(posedge rx_sclk)
       if (lane_write[lane])
         storage[write_pointer[lane]] <= {in_training[lane], in_word[lane]};
 
-    always_ff @(posedge rx_sclk or posedge rx_reset)
-      if (rx_reset) begin
+    always_ff @(posedge rx_sclk or posedge deskew_reset)
+      if (deskew_reset) begin
         gate_open[lane]     <= 1'b0;
         write_pointer[lane] <= '0;
         read_pointer[lane]  <= '0;
@@ -188,68 +203,92 @@ module pnt_rx_link #(
   logic [3:0]            slot_index;
   logic [LANES-1:0][6:0] slot_word;
   logic [LANES-1:0]      slot_training;
+  logic [LANES-1:0]      slot_training_word;
+  logic                  slot_zero;
   logic                  first_read;
 
-  always_ff @(posedge rx_sclk or posedge rx_reset)
-    if (rx_reset) begin
-      slot_valid    <= 1'b0;
-      slot_index    <= '0;
-      slot_word     <= '0;
-      slot_training <= '0;
-      first_read    <= 1'b0;
+  always_ff @(posedge rx_sclk or posedge deskew_reset)
+    if (deskew_reset) begin
+      slot_valid         <= 1'b0;
+      slot_index         <= '0;
+      slot_word          <= '0;
+      slot_training      <= '0;
+      slot_training_word <= '0;
+      slot_zero          <= 1'b1;
+      first_read         <= 1'b0;
     end else begin
       slot_valid <= read_all;
       if (read_all) begin
         slot_word     <= head_word;
         slot_training <= head_training;
         slot_index    <= deskew == FILL ? 4'd0 : slot_index + 1'b1;
+        slot_zero     <= deskew == FILL || slot_index == 4'd15;
         first_read    <= deskew == FILL;
+        for (int lane = 0; lane < LANES; lane++)
+          slot_training_word[lane] <= head_word[lane] == TRAINING_WORD;
       end
     end
 
-  // slot checks, registered
+  // Slot checks, registered. The word comparisons are made as the slot is
+  // read, and any_miss, miss_run_full and any_lost follow lane_miss,
+  // miss_run and lane_lost exactly, so the loss decision below starts from
+  // flip-flops. any_lost takes the miss runs as they stand, because a
+  // training slot is never read in the cycle after another one is checked.
   logic                  check_valid;
   logic                  check_training;
   logic                  check_first;
   logic                  slip;
   logic [LANES-1:0]      lane_miss;
+  logic                  any_miss;
   logic [LANES-1:0][6:0] check_word;
   logic [LANES-1:0][2:0] miss_run;
+  logic [LANES-1:0]      miss_run_full;
+  logic                  any_lost;
   logic [LANES-1:0]      lane_lost;
 
-  always_ff @(posedge rx_sclk or posedge rx_reset)
-    if (rx_reset) begin
+  always_ff @(posedge rx_sclk or posedge check_reset)
+    if (check_reset) begin
       check_valid    <= 1'b0;
       check_training <= 1'b0;
       check_first    <= 1'b0;
       slip           <= 1'b0;
       lane_miss      <= '0;
+      any_miss       <= 1'b0;
       check_word     <= '0;
     end else begin
       check_valid    <= slot_valid;
-      check_training <= slot_index == 4'd0;
+      check_training <= slot_zero;
       check_first    <= first_read;
       check_word     <= slot_word;
-      slip           <= slot_valid && slot_training != {LANES{slot_index == 4'd0}};
+      slip           <= slot_valid && slot_training != {LANES{slot_zero}};
+      any_miss       <= slot_valid && slot_zero && !(&slot_training_word);
       for (int lane = 0; lane < LANES; lane++)
-        lane_miss[lane] <= slot_valid && slot_index == 4'd0 && slot_word[lane] != TRAINING_WORD;
+        lane_miss[lane] <= slot_valid && slot_zero && !slot_training_word[lane];
     end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : checks
-    assign lane_lost[lane] = lane_miss[lane] && miss_run[lane] == 3'(MISS_LIMIT - 1);
+    assign lane_lost[lane] = lane_miss[lane] && miss_run_full[lane];
   end
 
-  always_ff @(posedge rx_sclk or posedge rx_reset)
-    if (rx_reset) begin
-      miss_run    <= '0;
-      lane_relock <= '0;
+  always_ff @(posedge rx_sclk or posedge check_reset)
+    if (check_reset) begin
+      miss_run      <= '0;
+      miss_run_full <= {LANES{MISS_LIMIT == 1}};
+      any_lost      <= 1'b0;
+      lane_relock   <= '0;
     end else begin
       lane_relock <= lane_lost;
+      any_lost    <= slot_valid && slot_zero &&
+                     |(~slot_training_word & (deskew == RUN ? miss_run_full : {LANES{MISS_LIMIT == 1}}));
       for (int lane = 0; lane < LANES; lane++)
-        if (deskew != RUN)
-          miss_run[lane] <= '0;
-        else if (check_valid && check_training)
-          miss_run[lane] <= lane_miss[lane] ? miss_run[lane] + 1'b1 : 3'd0;
+        if (deskew != RUN) begin
+          miss_run[lane]      <= '0;
+          miss_run_full[lane] <= MISS_LIMIT == 1;
+        end else if (check_valid && check_training) begin
+          miss_run[lane]      <= lane_miss[lane] ? miss_run[lane] + 1'b1 : 3'd0;
+          miss_run_full[lane] <= lane_miss[lane] ? miss_run[lane] + 1'b1 == 3'(MISS_LIMIT - 1)
+                                                 : MISS_LIMIT == 1;
+        end
     end
 
   // deskew control
@@ -259,8 +298,8 @@ module pnt_rx_link #(
   logic loss_seen;
   logic first_clean;
 
-  always_ff @(posedge rx_sclk or posedge rx_reset)
-    if (rx_reset) begin
+  always_ff @(posedge rx_sclk or posedge check_reset)
+    if (check_reset) begin
       all_aligned <= 1'b0;
       loss_seen   <= 1'b0;
     end else begin
@@ -268,11 +307,11 @@ module pnt_rx_link #(
       loss_seen   <= link_aligned && alignment_lost;
     end
 
-  assign alignment_lost = deskew == RUN && (slip || |lane_lost || any_overflow || !all_aligned);
-  assign first_clean    = check_first && check_valid && !(|lane_miss) && !slip;
+  assign alignment_lost = deskew == RUN && (slip || any_lost || any_overflow || !all_aligned);
+  assign first_clean    = check_first && check_valid && !any_miss && !slip;
 
-  always_ff @(posedge rx_sclk or posedge rx_reset)
-    if (rx_reset) begin
+  always_ff @(posedge rx_sclk or posedge check_reset)
+    if (check_reset) begin
       deskew <= WAIT_LANES;
     end else begin
       case (deskew)
@@ -288,8 +327,8 @@ module pnt_rx_link #(
     end
 
   // aligned once the first common training slot has checked clean
-  always_ff @(posedge rx_sclk or posedge rx_reset)
-    if (rx_reset)
+  always_ff @(posedge rx_sclk or posedge check_reset)
+    if (check_reset)
       link_aligned <= 1'b0;
     else if (deskew != RUN || alignment_lost)
       link_aligned <= 1'b0;
@@ -310,18 +349,16 @@ module pnt_rx_link #(
   assign write_slot = write_gate && check_valid && !check_training && (slot_h[27] || slot_v[27]);
   assign overflow   = write_slot && fifo_full;
 
-  always_ff @(posedge rx_sclk or posedge rx_reset)
-    if (rx_reset)
+  always_ff @(posedge rx_sclk or posedge check_reset)
+    if (check_reset)
       write_gate <= 1'b0;
     else if (!link_aligned || alignment_lost || !fifo_open)
       write_gate <= 1'b0;
-    else if (check_valid && check_training && !(|lane_miss))
+    else if (check_valid && check_training && !any_miss)
       write_gate <= 1'b1;
 
   // The FIFO has a reset synchronizer of its own, because its reset also
-  // reaches the read side in the datapath, and one flip-flop shared with the
-  // lanes was placed between the two, 9 ns from the lanes. It has two stages
-  // so that synthesis does not merge it with the lanes' three-stage one; the
+  // reaches the read side in the datapath. Two stages are enough, because the
   // FIFO takes no write before its read side answers anyway.
   logic fifo_reset;
 
@@ -359,6 +396,23 @@ module pnt_rx_link #(
     .out  (dp_aligned)
   );
 
+  // Status events are registered once more on their way to the counters,
+  // which the placer pulls towards the datapath.
+  logic [LANES-1:0] error_event;
+  logic             overflow_event;
+  logic             loss_event;
+
+  always_ff @(posedge rx_sclk or posedge status_reset)
+    if (status_reset) begin
+      error_event    <= '0;
+      overflow_event <= 1'b0;
+      loss_event     <= 1'b0;
+    end else begin
+      error_event    <= lane_miss & {LANES{link_aligned}};
+      overflow_event <= overflow;
+      loss_event     <= loss_seen;
+    end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : status
     pnt_sync_bit lane_aligned_sync (
       .clk  (dp_clk),
@@ -369,8 +423,8 @@ module pnt_rx_link #(
 
     pnt_sync_counter lane_error_count (
       .source_clk  (rx_sclk),
-      .source_reset(rx_reset),
-      .increment   (lane_miss[lane] && link_aligned),
+      .source_reset(status_reset),
+      .increment   (error_event[lane]),
       .dest_clk    (dp_clk),
       .dest_reset  (dp_reset),
       .count       (dp_lane_errors[lane])
@@ -379,8 +433,8 @@ module pnt_rx_link #(
 
   pnt_sync_counter overflow_count (
     .source_clk  (rx_sclk),
-    .source_reset(rx_reset),
-    .increment   (overflow),
+    .source_reset(status_reset),
+    .increment   (overflow_event),
     .dest_clk    (dp_clk),
     .dest_reset  (dp_reset),
     .count       (dp_overflows)
@@ -388,11 +442,31 @@ module pnt_rx_link #(
 
   pnt_sync_counter loss_count (
     .source_clk  (rx_sclk),
-    .source_reset(rx_reset),
-    .increment   (loss_seen),
+    .source_reset(status_reset),
+    .increment   (loss_event),
     .dest_clk    (dp_clk),
     .dest_reset  (dp_reset),
     .count       (dp_alignment_losses)
   );
+
+`ifndef SYNTHESIS
+  // Nothing is compared before the first reset.
+  logic checking;
+
+  always_ff @(posedge rx_sclk or posedge check_reset)
+    if (check_reset)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+
+  always_ff @(posedge rx_sclk)
+    if (checking) begin
+      assert (any_miss == |lane_miss) else $error("pnt_rx_link: any_miss");
+      assert (any_lost == |lane_lost) else $error("pnt_rx_link: any_lost");
+      for (int lane = 0; lane < LANES; lane++)
+        assert (miss_run_full[lane] == (miss_run[lane] == 3'(MISS_LIMIT - 1)))
+          else $error("pnt_rx_link: miss_run_full");
+    end
+`endif
 
 endmodule

@@ -92,88 +92,123 @@ module pnt_tx_link #(
     .read_valid        (slot_ready)
   );
 
-  // link reset in step with tx_sclk for the framer
+  // link reset and transmit idle in step with tx_sclk for the framer
+  logic quiet_early;
   logic quiet;
+  logic idle;
 
   pnt_sync_bit #(.RESET_VALUE(1'b1)) quiet_sync (
     .clk  (tx_sclk),
     .reset(ddr_reset),
     .in   (link_reset),
-    .out  (quiet)
+    .out  (quiet_early)
   );
+
+  always_ff @(posedge tx_sclk or posedge ddr_reset)
+    if (ddr_reset) begin
+      quiet <= 1'b1;
+      idle  <= 1'b0;
+    end else begin
+      quiet <= quiet_early;
+      idle  <= tx_idle;
+    end
+
+  // The framer's decisions for a cycle are made one cycle ahead and held in
+  // flip-flops, so that the FIFO take and the word choice of all eight lanes
+  // are driven by registers. quiet and idle are delayed by one cycle for
+  // this, so their next values are known.
+  logic [3:0]             slot_index;
+  logic [2:0]             held;
+  logic                   load;
+  logic                   slot_first;
+  logic                   hold_valid;
+  logic                   send_training;
+  logic                   send_data;
+  logic [2:0]             held_next;
+  logic                   load_next;
+  logic                   slot_first_next;
+  logic                   hold_valid_next;
+  logic                   data_slot;
+  logic [LANES-1:0][6:0]  next_word;
+  logic [LANES-1:0][6:0]  gear_word;
+  logic                   gear_load;
+  logic [2:0]             gear_held;
+  logic [LANES-1:0][12:0] buffer;
+  logic [LANES-1:0][12:0] combined;
+  logic [LANES-1:0][3:0]  lane_bits;
+
+  assign held_next       = load ? held + 3'd3 : held - 3'd4;
+  assign load_next       = held_next < 3'd4;
+  assign slot_first_next = quiet || (load ? slot_index == 4'd15 : slot_first);
+  assign hold_valid_next = !quiet && (slot_take ? slot_ready : hold_valid);
+
+  // Reset only at start-up. A link reset lets the words already loaded
+  // drain and restarts the superframe with a training slot.
+  always_ff @(posedge tx_sclk or posedge ddr_reset)
+    if (ddr_reset) begin
+      slot_index    <= '0;
+      held          <= '0;
+      load          <= 1'b1;
+      slot_first    <= 1'b1;
+      slot_take     <= 1'b0;
+      hold_valid    <= 1'b0;
+      send_training <= 1'b0;
+      send_data     <= 1'b0;
+      data_slot     <= 1'b0;
+      gear_word     <= '0;
+      gear_load     <= 1'b0;
+      gear_held     <= '0;
+      buffer        <= '0;
+    end else begin
+      if (quiet)
+        slot_index <= '0;
+      else if (load)
+        slot_index <= slot_index + 1'b1;
+      held          <= held_next;
+      load          <= load_next;
+      slot_first    <= slot_first_next;
+      slot_take     <= !quiet_early && (!hold_valid_next || (load_next && !slot_first_next));
+      hold_valid    <= hold_valid_next;
+      send_training <= !quiet_early && slot_first_next;
+      send_data     <= !quiet_early && !slot_first_next && hold_valid_next && !tx_idle;
+      data_slot     <= !quiet_early && !slot_first_next && load_next;
+      gear_word     <= next_word;
+      gear_load     <= load;
+      gear_held     <= held;
+      for (int lane = 0; lane < LANES; lane++)
+        buffer[lane] <= combined[lane] << 4;
+    end
 
   // The FIFO output can fall asynchronously when dp_reset clears the FIFO,
   // so it is taken into a holding register through a single flop before any
   // lane sees it. An entry is then either sent whole or not at all.
-  logic                     hold_valid;
   logic [STREAMS-1:0][13:0] hold_entry;
-  logic                     hold_use;
-
-  assign slot_take = (~hold_valid | hold_use) & ~quiet;
 
   always_ff @(posedge tx_sclk)
     if (slot_take)
       hold_entry <= slot_entry;
 
-  always_ff @(posedge tx_sclk or posedge ddr_reset)
-    if (ddr_reset)
-      hold_valid <= 1'b0;
-    else if (quiet)
-      hold_valid <= 1'b0;
-    else if (slot_take)
-      hold_valid <= slot_ready;
-
-  // framer: four words every seven cycles, earliest bit highest
-  logic [3:0]             slot_index;
-  logic [2:0]             held;
-  logic                   load;
-  logic [LANES-1:0][6:0]  next_word;
-  logic [LANES-1:0][12:0] buffer;
-  logic [LANES-1:0][12:0] combined;
-  logic [LANES-1:0][3:0]  lane_bits;
-
-  assign load     = held < 3'd4;
-  assign hold_use = load && slot_index != 4'd0 && hold_valid;
-
+  // Framer: four words every seven cycles, earliest bit highest. The
+  // gearbox runs one cycle behind the framer, on registered words.
   // While idle, each data slot still uses up its entry and sends zeros, so
   // the FIFO keeps draining and nothing stale is left when idle ends.
   for (genvar lane = 0; lane < LANES; lane++) begin : framing
     always_comb
-      if (quiet)
-        next_word[lane] = '0;
-      else if (slot_index == 4'd0)
+      if (send_training)
         next_word[lane] = TRAINING_WORD;
-      else if (!hold_valid || tx_idle)
+      else if (!send_data)
         next_word[lane] = '0;
       else if (lane % 2 == 0)
         next_word[lane] = {hold_entry[lane / 2][13], hold_entry[lane / 2][11:6]};
       else
         next_word[lane] = {hold_entry[lane / 2][12], hold_entry[lane / 2][5:0]};
 
-    assign combined[lane]  = load ? buffer[lane] | ({next_word[lane], 6'd0} >> held) : buffer[lane];
+    assign combined[lane]  = gear_load ? buffer[lane] | ({gear_word[lane], 6'd0} >> gear_held) : buffer[lane];
     assign lane_bits[lane] = combined[lane][12:9];
   end
 
-  // Reset only at start-up. A link reset lets the words already loaded
-  // drain and restarts the superframe with a training slot.
-  always_ff @(posedge tx_sclk or posedge ddr_reset)
-    if (ddr_reset) begin
-      slot_index <= '0;
-      held       <= '0;
-      buffer     <= '0;
-    end else begin
-      if (quiet)
-        slot_index <= '0;
-      else if (load)
-        slot_index <= slot_index + 1'b1;
-      held <= load ? held + 3'd3 : held - 3'd4;
-      for (int lane = 0; lane < LANES; lane++)
-        buffer[lane] <= combined[lane] << 4;
-    end
-
   // starvation and underflow count
   logic [STREAMS-1:0] hold_labels;
-  logic               data_slot;
   logic               slot_starved;
   logic               slot_sends_label;
   logic               armed;
@@ -184,9 +219,8 @@ module pnt_tx_link #(
     assign hold_labels[stream] = hold_entry[stream][13];
   end
 
-  assign data_slot        = load && slot_index != 4'd0 && !quiet;
-  assign slot_starved     = data_slot && !tx_idle && !hold_valid;
-  assign slot_sends_label = data_slot && !tx_idle && hold_valid && |hold_labels;
+  assign slot_starved     = data_slot && !idle && !hold_valid;
+  assign slot_sends_label = data_slot && !idle && hold_valid && |hold_labels;
   assign underflow        = slot_starved && armed && starved_run == 8'(STARVED_SLOTS - 1);
 
   // One count per interruption, so the run only restarts once a valid label
@@ -207,14 +241,22 @@ module pnt_tx_link #(
         starved_run <= starved_run + 1'b1;
     end
 
-  // a clear meeting an underflow keeps the new one
+  // The count sits with the register bus, so an underflow reaches it a
+  // cycle later through a register here. A clear meeting an underflow keeps
+  // the new one.
+  logic underflow_seen;
+
   always_ff @(posedge tx_sclk or posedge tx_reset)
-    if (tx_reset)
-      tx_underflows <= '0;
-    else if (tx_underflow_clear)
-      tx_underflows <= 8'(underflow);
-    else if (underflow && tx_underflows != 8'hFF)
-      tx_underflows <= tx_underflows + 1'b1;
+    if (tx_reset) begin
+      underflow_seen <= 1'b0;
+      tx_underflows  <= '0;
+    end else begin
+      underflow_seen <= underflow;
+      if (tx_underflow_clear)
+        tx_underflows <= 8'(underflow_seen);
+      else if (underflow_seen && tx_underflows != 8'hFF)
+        tx_underflows <= tx_underflows + 1'b1;
+    end
 
   // serializers, D0 first
   logic [LANES-1:0][3:0] ddr_bits;
@@ -263,5 +305,28 @@ module pnt_tx_link #(
       .Q   (tx_clock)
     );
   end
+
+`ifndef SYNTHESIS
+  // The decisions made a cycle ahead match the conditions they stand for.
+  logic checking;
+
+  always_ff @(posedge tx_sclk or posedge ddr_reset)
+    if (ddr_reset)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+
+  always_ff @(posedge tx_sclk)
+    if (checking) begin
+      assert (load == (held < 3'd4)) else $error("pnt_tx_link: load");
+      assert (slot_first == (slot_index == 4'd0)) else $error("pnt_tx_link: slot_first");
+      assert (slot_take == (!quiet && (!hold_valid || (load && !slot_first))))
+        else $error("pnt_tx_link: slot_take");
+      assert (send_training == (!quiet && slot_first)) else $error("pnt_tx_link: send_training");
+      assert (send_data == (!quiet && !slot_first && hold_valid && !idle))
+        else $error("pnt_tx_link: send_data");
+      assert (data_slot == (load && !slot_first && !quiet)) else $error("pnt_tx_link: data_slot");
+    end
+`endif
 
 endmodule

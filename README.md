@@ -44,7 +44,7 @@ place and route on four seeds with the clock, hold and crossing checks),
 `top-sim-full` and `top-sim-outage` (the top-level testbench at product
 sizes), `netlist-smoke`, `coverage` and `fourstate` (release checks),
 `model-runs` (error-rate, loop, gains and operating-limit runs), and
-`ooc-estimator`, `ooc-paths`, `ooc-buffer`, `ooc-acquisition`, `ooc-lanes`,
+`ooc-estimator`, `ooc-paths`, `ooc-buffer`, `ooc-acquisition`, `ooc-lanes`, `ooc-tx-link`,
 `ooc-bus` (each unit alone out of context). A check that fails today and
 stays in the suite is listed with its reason in `tests/listed_misses.txt`;
 the tally names it. None is listed today.

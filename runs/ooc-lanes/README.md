@@ -47,5 +47,6 @@ routing, 5.44 ns). Replacing the level counter by 5-bit pointers with a wrap
 bit would remove the carry chain from that path. This has not been tried.
 
 `pnt_rx_clock_control` alone, with its divider clock constrained to 400 MHz,
-reaches 499 MHz on the divider and 298 MHz on `dp_clk`. `pnt_tx_link` has not
-been timed out of context.
+reaches 499 MHz on the divider and 298 MHz on `dp_clk`. `pnt_tx_link` was not
+timed out of context in this run; `ooc-tx-link` now does that (the lanes
+chapter).
