@@ -429,9 +429,13 @@ pass one register stage, with separate kept copies of the pop for the unit and
 the delay lines, and the delay lines read from registered addresses. The
 window step of the frame sync runs a stage after the coarse detector, whose
 latency is now five cycles, and the CORDIC, the correlator's shadow select and
-the switch decision take their selects from registers. The worst path left is
-one CORDIC iteration (four LUT levels and a 26-bit carry). The run record of
-the out-of-context timing gives the earlier steps.
+the switch decision take their selects from registers. One CORDIC iteration
+(four LUT levels and a 26-bit carry) was then the worst path, and it was
+still late in the whole device, so the CORDIC is now unrolled into fourteen
+register stages with constant shifts. That costs about 840 flip-flops, and
+the unit alone reaches 143.4 MHz on seed 1 with its worst path in the pilot
+rotation products. The run record of the out-of-context timing gives the
+earlier steps.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
-// Iterative vectoring CORDIC: angle of a 20-bit complex value in 2^-16 turn.
-// One iteration per cycle, the angle is valid with done 16 cycles after start.
+// Vectoring CORDIC: angle of a 20-bit complex value in 2^-16 turn. The angle
+// is valid with done 16 cycles after start.
 module pnt_acq_cordic (
   input  logic               clk,
   input  logic               rst,
@@ -33,49 +33,52 @@ module pnt_acq_cordic (
     endcase
   endfunction
 
+  // The iterations are unrolled, one register stage each, so every stage
+  // shifts by a constant and holds one add or subtract. A start abandons the
+  // angles still in flight, as the iterative form did.
+  localparam int STEPS = 14;
+
   // 20-bit inputs times 16, grown by 1.65 and sqrt(2), fit 26 bits
-  logic signed [25:0] vx, vy;
-  logic signed [21:0] z;
-  logic [3:0]         step, step_next;
-  logic signed [21:0] turn;
-  logic               busy, finish;
+  logic signed [25:0] vx [STEPS+1];
+  logic signed [25:0] vy [STEPS+1];
+  logic signed [21:0] z  [STEPS+1];
+  logic [STEPS:0]     live;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      busy   <= 1'b0;
-      finish <= 1'b0;
-      done   <= 1'b0;
+      live <= '0;
+      done <= 1'b0;
     end else begin
-      done   <= finish;
-      finish <= busy && step == 4'd13;
-      if (start) busy <= 1'b1;
-      else if (step == 4'd13) busy <= 1'b0;
+      live <= start ? (STEPS+1)'(1) : {live[STEPS-1:0], 1'b0};
+      done <= live[STEPS];
     end
   end
 
-  // The iteration runs on when idle, so its registers need no enable. The
-  // angle is taken from z before that extra step lands. The arctangent of a
-  // step is looked up a cycle ahead.
-  assign step_next = start ? 4'd0 : step + 4'd1;
-
+  // half-turn pre-rotation into the right half plane
   always_ff @(posedge clk) begin
-    step <= step_next;
-    turn <= arctangent(step_next);
     if (start) begin
-      // half-turn pre-rotation into the right half plane
-      vx <= x[19] ? -(26'(x) <<< 4) : 26'(x) <<< 4;
-      vy <= x[19] ? -(26'(y) <<< 4) : 26'(y) <<< 4;
-      z  <= x[19] ? 22'sd524288 : 22'sd0;
-    end else if (!vy[25]) begin
-      vx <= vx + (vy >>> step);
-      vy <= vy - (vx >>> step);
-      z  <= z + turn;
-    end else begin
-      vx <= vx - (vy >>> step);
-      vy <= vy + (vx >>> step);
-      z  <= z - turn;
+      vx[0] <= x[19] ? -(26'(x) <<< 4) : 26'(x) <<< 4;
+      vy[0] <= x[19] ? -(26'(y) <<< 4) : 26'(y) <<< 4;
+      z[0]  <= x[19] ? 22'sd524288 : 22'sd0;
     end
-    if (finish) angle <= 16'((z + 22'sd8) >>> 4);
   end
+
+  for (genvar i = 0; i < STEPS; i++) begin : g_step
+    always_ff @(posedge clk) begin
+      if (!vy[i][25]) begin
+        vx[i+1] <= vx[i] + (vy[i] >>> i);
+        vy[i+1] <= vy[i] - (vx[i] >>> i);
+        z[i+1]  <= z[i] + arctangent(4'(i));
+      end else begin
+        vx[i+1] <= vx[i] - (vy[i] >>> i);
+        vy[i+1] <= vy[i] + (vx[i] >>> i);
+        z[i+1]  <= z[i] - arctangent(4'(i));
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (live[STEPS])
+      angle <= 16'((z[STEPS] + 22'sd8) >>> 4);
 
 endmodule
