@@ -3,24 +3,25 @@
 ACQ_BUILD   := $(BUILD)/acquisition
 ACQ_RTL     := rtl/core/pnt_pkg.sv rtl/core/pnt_ram_sdp.sv rtl/core/pnt_link_aligner.sv \
                rtl/core/pnt_acq_coarse.sv rtl/core/pnt_acq_correlator.sv rtl/core/pnt_acq_cordic.sv \
-               rtl/core/pnt_frame_sync.sv rtl/core/pnt_acquisition.sv
+               rtl/core/pnt_multiply.sv rtl/core/pnt_frame_sync.sv rtl/core/pnt_acquisition.sv
 ACQ_WAIVERS := $(ACQ_BUILD)/waivers.vlt
 ACQ_BENCH   := $(ACQ_BUILD)/bench/Vpnt_acquisition
 ACQ_MODEL   := $(BUILD)/model/libpntmodel.a
 ACQ_CORDIC  := $(ACQ_BUILD)/cordic/Vpnt_acq_cordic
 ACQ_CORRELATOR := $(ACQ_BUILD)/correlator/Vpnt_acq_correlator
 
-# package constants serve other units
+# package constants serve other units, and the multiplier names its latency
 $(ACQ_WAIVERS):
 	@mkdir -p $(dir $@)
 	printf '%s\n' '`verilator_config' \
 	  'lint_off -rule UNUSEDPARAM -file "*/pnt_pkg.sv"' \
-	  'lint_off -rule UNUSEDSIGNAL -file "*/pnt_pkg.sv" -match "*'"'"'rounded'"'"'*"' > $@
+	  'lint_off -rule UNUSEDSIGNAL -file "*/pnt_pkg.sv" -match "*'"'"'rounded'"'"'*"' \
+	  'lint_off -rule UNUSEDPARAM -file "*/pnt_multiply.sv" -match "*'"'"'LATENCY'"'"'*"' > $@
 
 .PHONY: lint-acquisition unit-acquisition ooc-acquisition acquisition-long
 lint-acquisition: $(ACQ_WAIVERS)
 	verilator --lint-only -Wall $(ACQ_WAIVERS) $(ACQ_RTL) --top-module pnt_acquisition
-	yosys -q -p "read_slang $(ACQ_RTL); hierarchy -check -top pnt_acquisition"
+	yosys -q -p "read_slang --blackboxed-module MULT18X18D flow/ooc_paths_blackboxes.sv $(ACQ_RTL); hierarchy -check -top pnt_acquisition"
 
 $(ACQ_BENCH): tests/unit/acquisition/tb_acquisition.cpp tests/unit/common/bench.hpp $(ACQ_RTL) $(ACQ_MODEL)
 	@mkdir -p $(ACQ_BUILD)/bench
@@ -69,7 +70,7 @@ ACQ_SEED ?= 1
 
 ooc-acquisition:
 	@mkdir -p $(ACQ_OOC)
-	yosys -q -l $(ACQ_OOC)/yosys.log -p "read_slang $(ACQ_RTL); hierarchy -top pnt_acquisition; \
+	yosys -q -l $(ACQ_OOC)/yosys.log -p "read_slang --blackboxed-module MULT18X18D flow/ooc_paths_blackboxes.sv $(ACQ_RTL); hierarchy -top pnt_acquisition; \
 	  synth_ecp5 -nowidelut -abc9 -top pnt_acquisition; tee -o $(ACQ_OOC)/utilization.txt stat; \
 	  write_json $(ACQ_OOC)/acquisition.json"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \

@@ -186,6 +186,27 @@ module pnt_parameter_queue #(
   logic [1:0] read_slot;
   logic       tentative_load, final_pending;
 
+  // Both outcomes of the advance are worked out from registers, so the
+  // advance reaches the read slot through one multiplexer.
+  logic [1:0] read_on_advance, read_on_stay;
+  logic       accept_on_advance, accept_on_stay;
+  logic [3:0] reached_on_advance, reached_on_stay;
+
+  always_comb begin
+    accept_on_advance = writable && !late_advance;
+    accept_on_stay    = writable && !late_stay;
+    for (int i = 0; i < 4; i++)
+      reached_on_advance[i] = slot_reached[i] || slot_tag[i] == next;
+    reached_on_stay = slot_reached;
+    if (accept_on_advance)
+      reached_on_advance[write_slot] = 1'b0;
+    if (accept_on_stay)
+      reached_on_stay[write_slot] = 1'b0;
+    read_on_advance = newest_reached(head_next, count - 3'(retire) + 3'(accept_on_advance), reached_on_advance);
+    read_on_stay    = accept_on_stay ? newest_reached(head_next, count - 3'(retire) + 3'd1, reached_on_stay)
+                                     : head_next;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tentative_load <= 1'b1;
@@ -193,8 +214,7 @@ module pnt_parameter_queue #(
       read_slot      <= '0;
     end else begin
       tentative_load <= tentative_advance || accept;
-      read_slot      <= tentative_advance || accept ? newest_reached(head_next, count_next, reached_next)
-                                                    : head_next;
+      read_slot      <= tentative_advance ? read_on_advance : read_on_stay;
       if (final_open || accept)
         final_pending <= 1'b1;
       else if (!tentative_load && count != 3'd0)

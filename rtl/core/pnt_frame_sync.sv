@@ -416,8 +416,7 @@ module pnt_frame_sync #(
   logic        product_valid, product_first, product_last;
   logic        both_valid, both_first, both_last;
   logic        accumulate_valid, accumulate_last;
-  logic signed [15:0] operand_i, operand_q;
-  logic [31:0] product_i, product_q;
+  logic signed [31:0] square_i, square_q;
   logic [32:0] both;
   logic [35:0] energy;
   logic [15:0] best_tau [2];
@@ -474,19 +473,25 @@ module pnt_frame_sync #(
     select_last     <= square_count == 4'd7;
     operand_first   <= select_first;
     operand_last    <= select_last;
-    operand_i       <= 16'(bank_read_i >>> 4);
-    operand_q       <= 16'(bank_read_q >>> 4);
     product_first   <= operand_first;
     product_last    <= operand_valid && operand_last;
-    product_i       <= 32'(32'(operand_i) * 32'(operand_i));
-    product_q       <= 32'(32'(operand_q) * 32'(operand_q));
     both_first      <= product_first;
     both_last       <= product_last;
-    both            <= 33'(product_i) + 33'(product_q);
+    both            <= 33'(unsigned'(square_i)) + 33'(unsigned'(square_q));
     accumulate_last <= both_last;
     if (both_valid)
       energy <= (both_first ? '0 : energy) + 36'(both);
   end
+
+  // The squares use the multipliers' own operand and product registers, so
+  // the product never crosses the die to a fabric register.
+  pnt_multiply #(.A_WIDTH(16), .B_WIDTH(16)) square_i_multiply (
+    .clk, .a(16'(bank_read_i >>> 4)), .b(16'(bank_read_i >>> 4)), .product(square_i)
+  );
+
+  pnt_multiply #(.A_WIDTH(16), .B_WIDTH(16)) square_q_multiply (
+    .clk, .a(16'(bank_read_q >>> 4)), .b(16'(bank_read_q >>> 4)), .product(square_q)
+  );
 
   // first maximum per link: compare in one cycle, keep in the next
   logic        candidate_done, compare_valid, better, compare_link, compare_final;
