@@ -234,8 +234,9 @@ nextpnr lists the worst path between each pair of domains. Every crossing
 above is a single hop from a register into a synchronizer, a FIFO memory or
 an asynchronous control input, so these paths stay short.
 ``flow/check_crossings.py`` bounds the worst routed path of every pair (the
-floorplan chapter gives the bounds), and the release run reports it for every
-seed.
+floorplan chapter gives the bounds, including the looser one for a reset
+into another domain's reset synchronizer), and the release run reports it
+for every seed.
 
 The Gray pointers need one more argument. A Gray pointer changes one bit per
 write, but its bits take different routes to the first synchronizer flop. If

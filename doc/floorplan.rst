@@ -308,6 +308,13 @@ a pair gets the tightest bound of the crossings it carries.
 A reset source asserts its domain asynchronously and the release goes
 through the domain's own synchronizer, so the delay only sets how soon the
 domain sees the reset. We bound it by two periods of the destination clock.
+The same holds for a domain reset that enters another domain's reset
+synchronizer, such as ``dp_reset`` into the write side of a receive FIFO.
+Such a sink shares its pair with data sinks, so when the worst path of a pair
+is over the pair's bound, ``check_crossings.py --report`` reads every sink of
+the pair from the routed report, adds 0.30 ns for setup, and checks the
+reset-synchronizer sinks against two destination periods and all others
+against the pair's bound.
 Handshake data is held still from before the request until after the
 acknowledge, and the request itself passes a two-flop synchronizer, so one
 period of the faster clock leaves the data at least a cycle of margin.

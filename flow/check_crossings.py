@@ -2,6 +2,7 @@
 """Checks every clock-domain crossing of a routed nextpnr-ecp5 log against its bound."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -31,6 +32,18 @@ CROSSINGS = {
     ("tx_sclk", "bus_clk"): ("handshake acknowledge and snapshot data", "faster", 1.0),
     ("tx_sclk", "dp_clk"): ("Gray read pointer, FIFO reset", "faster", 1.0),
 }
+
+# The reset input of a reset synchronizer is asynchronous by design: it is
+# asserted at once and released through the synchronizer's own stages, so its
+# arrival only has to stay within two periods of the synchronizer's clock,
+# as for the resets from the pins. Such sinks are told apart in the routed
+# report (--report) when the worst path of a pair ends on one of them.
+RESET_SYNC_SINK = re.compile(r"(reset_sync|resets\.[a-z_]+_sync)\.(stages|reset_out)")
+RESET_SYNC_PERIODS = 2.0
+
+# The report gives the arrival at each sink without its setup time; the
+# largest setup time in the routed logs is 0.29 ns (LSR).
+SETUP_ALLOWANCE = 0.30
 
 FREQUENCY = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 MAX_DELAY = re.compile(r"Max delay (<async>|posedge \S+)\s+-> (<async>|posedge \S+)\s*: ([\d.]+) ns")
@@ -78,10 +91,61 @@ def parse(lines):
     return constraints, delays, paths
 
 
+def sink_arrivals(report, pair):
+    """Arrival plus setup allowance at every sink of one crossing, with its port and cell."""
+    source, destination = pair
+    sinks = []
+    for net in report["detailed_net_timings"]:
+        if clock_name(net["event"]) != source:
+            continue
+        for end in net["endpoints"]:
+            if clock_name(end["event"]) == destination:
+                sinks.append((end["delay"][1] + SETUP_ALLOWANCE, end["port"], end["cell"]))
+    return sinks
+
+
+def split_by_kind(report, pair, bound, destination_period):
+    """Checks the sinks of a pair over its bound kind by kind. Returns (verdict, lines)."""
+    sinks = sink_arrivals(report, pair)
+    if not sinks:
+        return "FAIL", ["the report has no sink of this crossing"]
+    resets = [s for s in sinks if s[1] == "LSR" and RESET_SYNC_SINK.search(s[2])]
+    others = [s for s in sinks if s not in resets]
+    lines, verdict = [], "ok"
+    if resets:
+        worst = max(resets)
+        limit = RESET_SYNC_PERIODS * destination_period
+        ok = worst[0] <= limit
+        verdict = verdict if ok else "FAIL"
+        lines.append(f"reset into a synchronizer {worst[0]:.2f}n against {limit:.2f}n ({worst[2]})  "
+                     f"{'ok' if ok else 'FAIL'}")
+    if others:
+        worst = max(others)
+        ok = worst[0] <= bound
+        verdict = verdict if ok else "FAIL"
+        lines.append(f"other sinks {worst[0]:.2f}n against {bound:.2f}n ({worst[2]}.{worst[1]})  "
+                     f"{'ok' if ok else 'FAIL'}")
+    return verdict, lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log", help="nextpnr log of a routed run")
+    parser.add_argument("--report", help="nextpnr JSON report with --detailed-timing-report, "
+                        "to tell the sinks of a pair over its bound apart")
     args = parser.parse_args()
+
+    report = None
+    if args.report:
+        try:
+            with open(args.report, encoding="utf-8") as handle:
+                report = json.load(handle)
+        except (OSError, ValueError) as error:
+            print(f"check_crossings: {error}")
+            return 1
+        if "detailed_net_timings" not in report:
+            print(f"check_crossings: {args.report} has no detailed_net_timings section")
+            return 1
 
     try:
         with open(args.log, encoding="utf-8", errors="replace") as log:
@@ -118,12 +182,20 @@ def main():
             continue
         bound = periods * 1000.0 / max(known)
         verdict = "ok" if delays[pair] <= bound else "FAIL"
+        details = []
+        if verdict == "FAIL" and report is not None:
+            if destination not in constraints:
+                details = ["no constraint found for the destination clock"]
+            else:
+                verdict, details = split_by_kind(report, pair, bound, 1000.0 / constraints[destination])
         if verdict == "FAIL":
             failures += 1
         print(f"{source:>10} -> {destination:<10} {delays[pair]:7.2f}n {bound:7.2f}n  {what}  {verdict}")
         path = paths.get(pair)
         if path and path["end"]:
             print(f"{'':24}worst path {path['start']} -> {path['end']}")
+        for line in details:
+            print(f"{'':24}{line}")
 
     print(f"{len(delays)} crossings, {failures} over their bound")
     return 1 if failures else 0

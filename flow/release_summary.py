@@ -59,9 +59,9 @@ def main():
         code, text = run("check_timing.py", log)
         failures += code != 0
         print("```\n" + text + "\n```")
-        code, text = run("check_crossings.py", log)
+        code, text = run("check_crossings.py", log, "--report", closure / f"seed{seed}.report.json")
         failures += code != 0
-        print("```\n" + "\n".join(text.splitlines()[-12:]) + "\n```")
+        print("```\n" + "\n".join(text.splitlines()[-16:]) + "\n```")
         if log.exists():
             used = [line.strip() for line in log.read_text(errors="replace").splitlines()
                     if "Info:" in line and any(f"{resource}:" in line for resource in RESOURCES)]

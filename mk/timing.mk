@@ -27,7 +27,7 @@ timing-closure:
 	for seed in $(TIMING_SEEDS); do \
 	  echo "seed $$seed"; \
 	  $(PYTHON) flow/check_timing.py $(CLOSURE_BUILD)/seed$$seed.log || status=1; \
-	  $(PYTHON) flow/check_crossings.py $(CLOSURE_BUILD)/seed$$seed.log || status=1; \
+	  $(PYTHON) flow/check_crossings.py $(CLOSURE_BUILD)/seed$$seed.log --report $(CLOSURE_BUILD)/seed$$seed.report.json || status=1; \
 	  $(PYTHON) flow/net_report.py $(CLOSURE_BUILD)/seed$$seed.report.json > $(CLOSURE_BUILD)/seed$$seed.nets.txt || status=1; \
 	  $(PYTHON) flow/placement_png.py $(CLOSURE_BUILD)/seed$$seed.routed.json $(CLOSURE_BUILD)/seed$$seed.png || status=1; \
 	done; \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Runs the routed-timing and crossing checks on small logs in nextpnr's format."""
+import json
 import subprocess
 import sys
 import tempfile
@@ -55,8 +56,31 @@ def write_log(folder, name, routed=True, dp="90.00", bus_dp="8.42", rx_dp="2.91"
     return path
 
 
-def run(script, log):
-    result = subprocess.run([sys.executable, str(ROOT / "flow" / script), str(log)],
+def write_report(folder, name, reset_arrival, other_arrival):
+    """Routed report with one reset-synchronizer sink and one data sink of dp_clk -> rx_a_sclk."""
+    nets = [
+        {"net": "core.datapath.rst", "event": "posedge $glbnet$dp_clk", "driver": "", "port": "Q",
+         "sources": [], "endpoints": [
+             {"cell": "core.rx_a_link.crossing.write_reset_sync.stages_TRELLIS_FF_Q", "port": "LSR",
+              "event": "posedge $glbnet$rx_a_sclk", "delay": [reset_arrival - 0.1, reset_arrival]}]},
+        {"net": "core.rx_a_link.enable", "event": "posedge $glbnet$dp_clk", "driver": "", "port": "Q",
+         "sources": [], "endpoints": [
+             {"cell": "core.rx_a_link.enable_sync.stages_TRELLIS_FF_Q", "port": "M",
+              "event": "posedge $glbnet$rx_a_sclk", "delay": [other_arrival - 0.1, other_arrival]}]},
+    ]
+    path = Path(folder) / f"{name}.json"
+    path.write_text(json.dumps({"detailed_net_timings": nets}))
+    return path
+
+
+def write_report_text(folder, name, text):
+    path = Path(folder) / f"{name}.json"
+    path.write_text(text)
+    return path
+
+
+def run(script, log, *options):
+    result = subprocess.run([sys.executable, str(ROOT / "flow" / script), str(log), *map(str, options)],
                             capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -64,8 +88,8 @@ def run(script, log):
 def main():
     failures = []
 
-    def expect(what, script, log, code, text):
-        returned, output = run(script, log)
+    def expect(what, script, log, code, text, *options):
+        returned, output = run(script, log, *options)
         good = (returned == 0) == (code == 0) and text in output
         print(f"{'ok' if good else 'WRONG'}: {what}")
         if not good:
@@ -105,6 +129,21 @@ def main():
         expect("a clock the specification does not name fails", "check_timing.py",
                write_log(folder, "stranger", extra="Info: Max frequency for clock '$glbnet$spare_clk': "
                          "90.00 MHz (PASS at 10.00 MHz)\n"), 1, "not a clock of the specification")
+        slow_reset = write_log(folder, "slow_reset", extra="Info: Max delay posedge $glbnet$dp_clk "
+                               "-> posedge $glbnet$rx_a_sclk: 8.70 ns\n")
+        expect("a pair over its bound fails without the report", "check_crossings.py", slow_reset, 1,
+               "dp_clk -> rx_a_sclk     8.70n    6.67n")
+        expect("a slow reset into a synchronizer passes within two periods", "check_crossings.py",
+               slow_reset, 0, "reset into a synchronizer 8.70n against 13.33n",
+               "--report", write_report(folder, "reset_only", 8.40, 2.00))
+        expect("a data sink of the same pair over one period fails", "check_crossings.py",
+               slow_reset, 1, "other sinks 7.10n against 6.67n",
+               "--report", write_report(folder, "data_late", 8.40, 6.80))
+        expect("a reset into a synchronizer over two periods fails", "check_crossings.py",
+               slow_reset, 1, "reset into a synchronizer 13.60n against 13.33n",
+               "--report", write_report(folder, "reset_late", 13.30, 2.00))
+        expect("a report without net timings fails", "check_crossings.py", slow_reset, 1,
+               "no detailed_net_timings", "--report", write_report_text(folder, "empty", "{}"))
         expect("a log without routing fails", "check_timing.py",
                write_log(folder, "unrouted", routed=False), 1, "no finished routing")
 
