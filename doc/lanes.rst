@@ -246,9 +246,10 @@ the Gray compare. The empty test uses the second synchronizer stage, so a
 write becomes visible to the reader one read cycle later than a compare on
 the synchronizer output would allow.
 
-The receive link's synchronized reset is built in eleven kept copies, one
-for each lane and one each for the deskew buffers, the checks and control,
-and the status counters. Every copy is asserted asynchronously and released
+The receive link's synchronized reset is built in twenty kept copies, one
+for each lane, one each for the deskew buffers and for the checks and
+control, and one for each of the ten status counters, which the placer
+spreads between the lanes and the datapath. Every copy is asserted asynchronously and released
 in the same cycle, so the copies differ only in where they are placed. A
 single flip-flop driving the 1,545 resets of a link could not be placed near
 all of them, and its net took up to 9 ns in the whole device.

@@ -40,15 +40,17 @@ module pnt_rx_link #(
   localparam logic [6:0] TRAINING_WORD = 7'b0001111;
   localparam int         LANES         = 8;
 
-  // receive domain reset, one copy for each lane and for each group of the
-  // link's own registers
-  localparam int RESETS = LANES + 3;
+  // Receive domain reset, one copy for each lane, for the deskew and for the
+  // checks, and one for each status counter, which the placer spreads
+  // between the lanes and the datapath.
+  localparam int COUNTERS = LANES + 2;
+  localparam int RESETS   = LANES + 2 + COUNTERS;
 
   logic [RESETS-1:0] rx_reset;
   logic [LANES-1:0]  lane_reset;
   logic              deskew_reset;
   logic              check_reset;
-  logic              status_reset;
+  logic [COUNTERS-1:0] status_reset;
 
   pnt_reset_sync #(.COPIES (RESETS)) rx_reset_sync (
     .clk      (rx_sclk),
@@ -59,7 +61,7 @@ module pnt_rx_link #(
   assign lane_reset   = rx_reset[LANES-1:0];
   assign deskew_reset = rx_reset[LANES];
   assign check_reset  = rx_reset[LANES+1];
-  assign status_reset = rx_reset[LANES+2];
+  assign status_reset = rx_reset[RESETS-1:LANES+2];
 
   // superframe cycle, 28 sclk cycles of 4 bits
   logic [4:0] cycle;
@@ -402,18 +404,22 @@ module pnt_rx_link #(
   logic             overflow_event;
   logic             loss_event;
 
-  always_ff @(posedge rx_sclk or posedge status_reset)
-    if (status_reset) begin
-      error_event    <= '0;
-      overflow_event <= 1'b0;
-      loss_event     <= 1'b0;
-    end else begin
-      error_event    <= lane_miss & {LANES{link_aligned}};
-      overflow_event <= overflow;
-      loss_event     <= loss_seen;
-    end
+  always_ff @(posedge rx_sclk or posedge status_reset[LANES]) begin
+    if (status_reset[LANES]) overflow_event <= 1'b0;
+    else                     overflow_event <= overflow;
+  end
+
+  always_ff @(posedge rx_sclk or posedge status_reset[LANES+1]) begin
+    if (status_reset[LANES+1]) loss_event <= 1'b0;
+    else                       loss_event <= loss_seen;
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : status
+    always_ff @(posedge rx_sclk or posedge status_reset[lane]) begin
+      if (status_reset[lane]) error_event[lane] <= 1'b0;
+      else                    error_event[lane] <= lane_miss[lane] && link_aligned;
+    end
+
     pnt_sync_bit lane_aligned_sync (
       .clk  (dp_clk),
       .reset(dp_reset),
@@ -423,7 +429,7 @@ module pnt_rx_link #(
 
     pnt_sync_counter lane_error_count (
       .source_clk  (rx_sclk),
-      .source_reset(status_reset),
+      .source_reset(status_reset[lane]),
       .increment   (error_event[lane]),
       .dest_clk    (dp_clk),
       .dest_reset  (dp_reset),
@@ -433,7 +439,7 @@ module pnt_rx_link #(
 
   pnt_sync_counter overflow_count (
     .source_clk  (rx_sclk),
-    .source_reset(status_reset),
+    .source_reset(status_reset[LANES]),
     .increment   (overflow_event),
     .dest_clk    (dp_clk),
     .dest_reset  (dp_reset),
@@ -442,7 +448,7 @@ module pnt_rx_link #(
 
   pnt_sync_counter loss_count (
     .source_clk  (rx_sclk),
-    .source_reset(status_reset),
+    .source_reset(status_reset[LANES+1]),
     .increment   (loss_event),
     .dest_clk    (dp_clk),
     .dest_reset  (dp_reset),
