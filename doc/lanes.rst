@@ -47,6 +47,12 @@ traffic, all lanes in parallel and independently:
    must then be seen at the run's position for 16 more superframes. A run
    shorter than 8 taps, or a failed final check, restarts the lane.
 
+The lane's control holds one flip-flop for each of its sixteen states, and
+every decision that ends a count, compares a run or tests the eye's width is
+registered a cycle before it is read, so no control path in ``rx_sclk``
+passes more than three LUTs. Assertions check each such flag against the
+expression it replaces.
+
 As an example, a lane whose data arrives 137 ps late sees position ``p``
 from tap 0 to about tap 27, ``p + 1`` from tap 28 to 94 and ``p + 2`` above.
 The run of ``p + 1`` is the longest, and tap 61 puts the sampling point 5 ps

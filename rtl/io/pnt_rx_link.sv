@@ -238,6 +238,7 @@ module pnt_rx_link #(
   // training slot is never read in the cycle after another one is checked.
   logic                  check_valid;
   logic                  check_training;
+  logic                  check_data;
   logic                  check_first;
   logic                  slip;
   logic [LANES-1:0]      lane_miss;
@@ -252,6 +253,7 @@ module pnt_rx_link #(
     if (check_reset) begin
       check_valid    <= 1'b0;
       check_training <= 1'b0;
+      check_data     <= 1'b0;
       check_first    <= 1'b0;
       slip           <= 1'b0;
       lane_miss      <= '0;
@@ -260,6 +262,7 @@ module pnt_rx_link #(
     end else begin
       check_valid    <= slot_valid;
       check_training <= slot_zero;
+      check_data     <= slot_valid && !slot_zero && (slot_word[0][6] || slot_word[4][6]);
       check_first    <= first_read;
       check_word     <= slot_word;
       slip           <= slot_valid && slot_training != {LANES{slot_zero}};
@@ -337,7 +340,9 @@ module pnt_rx_link #(
     else if (first_clean)
       link_aligned <= 1'b1;
 
-  // writes open on a training slot
+  // Writes open on a training slot. check_data is the rest of the write
+  // condition, formed as the slot is read, so the FIFO's write enable is one
+  // gate from flip-flops.
   logic        write_gate;
   logic        write_slot;
   logic        fifo_open;
@@ -348,7 +353,7 @@ module pnt_rx_link #(
 
   assign slot_h     = {check_word[0], check_word[1], check_word[2], check_word[3]};
   assign slot_v     = {check_word[4], check_word[5], check_word[6], check_word[7]};
-  assign write_slot = write_gate && check_valid && !check_training && (slot_h[27] || slot_v[27]);
+  assign write_slot = write_gate && check_data;
   assign overflow   = write_slot && fifo_full;
 
   always_ff @(posedge rx_sclk or posedge check_reset)
@@ -469,6 +474,8 @@ module pnt_rx_link #(
     if (checking) begin
       assert (any_miss == |lane_miss) else $error("pnt_rx_link: any_miss");
       assert (any_lost == |lane_lost) else $error("pnt_rx_link: any_lost");
+      assert (check_data == (check_valid && !check_training && (slot_h[27] || slot_v[27])))
+        else $error("pnt_rx_link: check_data");
       for (int lane = 0; lane < LANES; lane++)
         assert (miss_run_full[lane] == (miss_run[lane] == 3'(MISS_LIMIT - 1)))
           else $error("pnt_rx_link: miss_run_full");

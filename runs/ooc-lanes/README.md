@@ -50,3 +50,18 @@ bit would remove the carry chain from that path. This has not been tried.
 reaches 499 MHz on the divider and 298 MHz on `dp_clk`. `pnt_tx_link` was not
 timed out of context in this run; `ooc-tx-link` now does that (the lanes
 chapter).
+
+## Later runs
+
+After the per-lane reset copies, the registered counter flags and the
+restructured lane control (one flip-flop per state, decisions registered a
+cycle ahead), the same target on the same netlist flow gave:
+
+| tree | seed 1 | seed 2 | LUT4 | DFF |
+|---|---|---|---|---|
+| reset copies and counter flags | 196.39 MHz | 194.29 MHz | 4085 | 2466 |
+| lane control restructured, FIFO write condition registered | 229.52 MHz | 220.56 MHz | 3501 | 2548 |
+
+The worst path is now the link's deskew buffer pointer (4.36 ns on seed 1,
+4.53 ns on seed 2); in a lane the worst arrival is 3.98 ns. Seed 2 was run by
+hand with `--seed 2` on the same netlist.
