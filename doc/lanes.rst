@@ -49,8 +49,8 @@ traffic, all lanes in parallel and independently:
 
 The lane's control holds one flip-flop for each of its sixteen states, and
 every decision that ends a count, compares a run or tests the eye's width is
-registered a cycle before it is read, so no control path in ``rx_sclk``
-passes more than three LUTs. Assertions check each such flag against the
+registered a cycle before it is read, so no path inside a lane passes
+more than three LUTs. Assertions check each such flag against the
 expression it replaces.
 
 As an example, a lane whose data arrives 137 ps late sees position ``p``
