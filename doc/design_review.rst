@@ -285,17 +285,83 @@ does not exist yet says that it is open.
        in the datapath, so it was placed between them. The lanes are then
        9 ns away, and rx_a_sclk falls to 95 to 124 MHz.
      - serious
-     - Each receive FIFO has a synchronizer of its own. Three of four
-       receive figures rose, by up to 29 MHz, but the lanes' synchronizer
-       is still placed away from its 1,545 sinks; a registered copy per
-       lane is open.
-     - runs/release-run, runs/pnr-5
+     - Each receive FIFO has a synchronizer of its own, and the link's
+       synchronized reset is built in twenty kept copies (one per lane, the
+       deskew, the checks and each status counter), all released in the
+       same cycle.
+     - runs/pnr-5, runs/pnr-6, lanes-rx, top-sim (domain resets)
    * - R31
      - The parameter-set queue decides a block advance, compares its count,
        accepts and enables the tag registers in one dp_clk cycle, over two
        routes across the die (17.6 ns on seed 1).
      - serious
-     - Open. Register the accept, and the phase generator's run flag, with
-       replicated copies.
-     - runs/release-run
+     - A commit is judged over two cycles: the first registers the mode
+       check, the room and the slot from the next state, the second picks
+       between two precomputed tag compares with the advance. The slot
+       write enables and the read slot come from flip-flops, and the dp
+       handshake samples its response two cycles after the strobe.
+     - bus-test (advance in the commit cycle and the one after), top-sim,
+       runs/pnr-6
+   * - R32
+     - The phase generator's pop came from a 16-bit subtract and compares
+       and fanned out to every queue entry and the running phase through
+       LUTs, 614 late dp_clk sinks on one seed.
+     - serious
+     - The start decision is taken a cycle ahead from registered distances,
+       incoming states are registered, and each queue entry has its own
+       enable and select flip-flop. A state must now arrive two cycles
+       before its sub-block, which leaves 44 of the loop's cycles spare.
+     - unit-phase_generator (assertion seen to fire with states one cycle
+       ahead), unit-estimator, top-sim, runs/pnr-6
+   * - R33
+     - The solver's normalization shift ran through a barrel shift and a
+       64-bit compare into ``bd`` and ``ad`` (15.3 ns on one seed).
+     - moderate
+     - The shift runs in three registered steps with saturation by bit
+       tests, inside the solver's unchanged 38 cycles.
+     - unit-solver, unit-estimator, runs/pnr-6
+   * - R34
+     - In acquisition, the aligner's delay-line read, the frame sync's armed
+       logic and one CORDIC iteration (barrel shift and 26-bit carry) each
+       took 12 to 18 ns in the whole device, and the frame sync's inferred
+       squares fed fabric registers across the die.
+     - serious
+     - Registered pop copies and read addresses in the aligner, registered
+       selects in the frame sync, coarse detector and correlator, the CORDIC
+       unrolled into fourteen stages, and the squares on pnt_multiply with
+       the cell's own registers.
+     - unit-acquisition, acquisition-long, top-sim, runs/pnr-6
+   * - R35
+     - Every slicer computed its bounds from the mode in front of the clamp,
+       one LUT enabled all 544 bits of a W load, and one direction register
+       drove the four vectors of a rotator bank.
+     - moderate
+     - Each slicer registers its own bounds a cycle ahead, W loads from four
+       kept enable flip-flops in each path, and each vector has its own
+       direction registers. The loop latency is unchanged.
+     - unit-slicer (mode changed every cycle), unit-tentative_path,
+       unit-final_path, top-sim, runs/pnr-6
+   * - R36
+     - The transmit FIFO's fetch gated its 56 read registers through the
+       Gray compare, the framer's idle and take decisions fanned out to
+       every lane through LUTs, and a receive lane's control ran six to
+       seven LUT levels into clock enables.
+     - moderate
+     - The FIFO keeps its empty test and next pointer in registers with its
+       own memory address, the framer decides each slot a cycle ahead, and
+       the lane control has one flip-flop per state with its decisions
+       registered a cycle ahead.
+     - lanes-tx, lanes-rx (and a relock trace of all lanes equal to the old
+       RTL), top-sim, runs/ooc-lanes, runs/pnr-6
+   * - R37
+     - The crossing check bounded each pair of clocks by its worst path, so
+       ``dp_reset`` into the write-side reset synchronizer of a receive FIFO
+       (8.72 ns) failed the one-period bound that the pair carries for its
+       link controls, although a synchronizer's reset input is asynchronous
+       by design.
+     - minor
+     - When a pair is over its bound, the check reads every sink of the pair
+       from the routed report and holds reset-synchronizer sinks to two
+       destination periods and the others to the pair's bound.
+     - timing-scripts (both kinds of sink, each seen to fail)
 
