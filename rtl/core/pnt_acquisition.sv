@@ -42,6 +42,7 @@ module pnt_acquisition #(
   output logic signed [11:0]      out_q [4],
   output logic                    out_locked,
   output logic [OFFSET_WIDTH-1:0] out_offset,
+  output logic                    out_advance,
   output logic [3:0]              out_epoch,
 
   // estimator
@@ -774,15 +775,19 @@ module pnt_acquisition #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      out_valid  <= 1'b0;
-      out_first  <= 1'b0;
-      out_check  <= 1'b0;
+      out_valid   <= 1'b0;
+      out_advance <= 1'b0;
+      out_first   <= 1'b0;
+      out_check   <= 1'b0;
       loop_load  <= 1'b0;
       loop_run   <= 1'b0;
       frame_base <= -K_WIDTH'(N / L);
     end else begin
       out_valid <= aligned_valid;
       out_first <= aligned_valid && output_locked_1 && output_offset_1 == '0;
+      // the vector that starts the loop or ends a block of the running loop
+      out_advance <= aligned_valid && (load_1 || (paired && !resync_1 && loop_run &&
+                     (!output_locked_1 || output_offset_1 == OFFSET_WIDTH'(N - 1))));
       out_check <= aligned_valid && output_locked_1 && output_offset_1 == OFFSET_WIDTH'(80);
       loop_load <= aligned_valid && load_1;
       if (!paired || resync_1)

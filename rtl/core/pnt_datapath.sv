@@ -105,6 +105,7 @@ module pnt_datapath
   logic signed [11:0]      vector_i [4], vector_q [4];
   logic                    unused_locked;
   logic [OFFSET_WIDTH-1:0] vector_offset;
+  logic                    vector_advance;
   logic [3:0]              unused_epoch;
   logic                    loop_run;
   logic [K_WIDTH-1:0]      load_subblock;
@@ -130,6 +131,7 @@ module pnt_datapath
     .out_q               (vector_q),
     .out_locked          (unused_locked),
     .out_offset          (vector_offset),
+    .out_advance         (vector_advance),
     .out_epoch           (unused_epoch),
     .loop_run            (loop_run),
     .loop_load           (loop_load),
@@ -151,7 +153,9 @@ module pnt_datapath
   logic                   vector_frame, block_advance;
 
   assign vector_frame  = loop_run;
-  assign block_advance = vector_valid && (loop_load || (vector_frame && vector_offset == OFFSET_WIDTH'(N - 1)));
+  // Acquisition registers the advance with the vector, so the queue across
+  // the die gets it straight from a flip-flop.
+  assign block_advance = vector_advance;
   assign vector_block  = loop_load ? block_next : block_current;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -165,6 +169,13 @@ module pnt_datapath
   end
 
   assign tentative_advance = block_advance;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (vector_valid || vector_advance)
+      assert (vector_advance == (vector_valid && (loop_load || (vector_frame && vector_offset == OFFSET_WIDTH'(N - 1)))))
+        else $error("pnt_datapath: block advance differs from its vector");
+`endif
 
   // Phase generator and estimator
   logic                   path_valid;
