@@ -58,7 +58,17 @@ module tb_top (
   assign irq_n    = irq_pin;
 
   assign observe_dp_clk = dut.dp_clk;
-  assign observe_paired = dut.\core.datapath.u_acquisition.aligner.paired ;
+  // Synthesis merges the aligner's registered pairing flag into another
+  // flip-flop, so the testbench registers the flag it is taken from.
+  logic paired_copy;
+
+  always @(posedge dut.dp_clk or posedge dut.\core.datapath.rst )
+    if (dut.\core.datapath.rst )
+      paired_copy <= 1'b0;
+    else
+      paired_copy <= dut.\core.datapath.u_acquisition.aligner.link_paired ;
+
+  assign observe_paired = paired_copy;
   assign observe_pop    = dut.\core.datapath.u_acquisition.aligner.pop ;
   assign observe_a      = dut.\core.datapath.u_acquisition.aligner.word_a ;
   assign observe_b      = dut.\core.datapath.u_acquisition.aligner.word_b ;
