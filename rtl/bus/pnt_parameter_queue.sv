@@ -127,7 +127,7 @@ module pnt_parameter_queue #(
       commit_1   <= commit;
       invalid_1  <= commit_mode == 3'd0 || commit_mode == 3'd7;
       full_1     <= count_next == 3'd4;
-      write_slot <= head_next + 2'(count_next);
+      write_slot <= head + 2'(count) + 2'(accept);
     end
   end
 
@@ -187,7 +187,10 @@ module pnt_parameter_queue #(
   logic       tentative_load, final_pending;
 
   // Both outcomes of the advance are worked out from registers, so the
-  // advance reaches the read slot through one multiplexer.
+  // advance reaches the read slot through one multiplexer. The sets reached
+  // form a prefix of the queue, and a retire drops only sets older than a
+  // reached one, so the newest reached slot does not depend on the retire
+  // and is counted from the head before it.
   logic [1:0] read_on_advance, read_on_stay;
   logic       accept_on_advance, accept_on_stay;
   logic [3:0] reached_on_advance, reached_on_stay;
@@ -202,9 +205,8 @@ module pnt_parameter_queue #(
       reached_on_advance[write_slot] = 1'b0;
     if (accept_on_stay)
       reached_on_stay[write_slot] = 1'b0;
-    read_on_advance = newest_reached(head_next, count - 3'(retire) + 3'(accept_on_advance), reached_on_advance);
-    read_on_stay    = accept_on_stay ? newest_reached(head_next, count - 3'(retire) + 3'd1, reached_on_stay)
-                                     : head_next;
+    read_on_advance = newest_reached(head, count + 3'(accept_on_advance), reached_on_advance);
+    read_on_stay    = accept_on_stay ? newest_reached(head, count + 3'd1, reached_on_stay) : head_next;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -258,6 +260,20 @@ module pnt_parameter_queue #(
   end
 
 `ifndef SYNTHESIS
+  // the read slot against its plain form from the next state
+  logic [1:0] read_slot_plain;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      read_slot_plain <= '0;
+    else
+      read_slot_plain <= tentative_advance || accept ? newest_reached(head_next, count_next, reached_next)
+                                                     : head_next;
+
+  always_ff @(posedge clk)
+    assert (read_slot == read_slot_plain)
+      else $error("pnt_parameter_queue: read slot %0d, plain form %0d", read_slot, read_slot_plain);
+
   always_ff @(posedge clk)
     if (commit)
       assert (!commit_1) else $error("pnt_parameter_queue: commits on two cycles in a row");

@@ -242,22 +242,51 @@ module pnt_datapath
   // which the queue has ready two cycles after the advance.
   logic [W_BITS-1:0]     path_coef;
   logic [MODE_WIDTH-1:0] path_mode;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      path_coef <= '0;
-      path_mode <= 3'd1;
-    end else if (path_set_load) begin
-      path_coef <= tentative_coef;
-      path_mode <= tentative_mode;
-    end
-  end
-
   logic [W_BITS-1:0]     entry_coef;
   logic [MODE_WIDTH-1:0] entry_mode;
 
-  assign entry_coef = path_set_load ? tentative_coef : path_coef;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                path_mode <= 3'd1;
+    else if (path_set_load) path_mode <= tentative_mode;
+  end
+
   assign entry_mode = path_set_load ? tentative_mode : path_mode;
+
+  // W takes the set load from four kept copies registered from the carry a
+  // stage early, one for each quarter, so no single net selects all of W
+  // across the tentative path.
+  localparam int SET_COPIES = 4;
+  localparam int SET_SPAN   = W_BITS / SET_COPIES;
+
+  logic set_load_early;
+
+  pnt_delay #(.WIDTH (1), .DEPTH (ESTIMATOR_LATENCY - 1)) u_set_load (
+    .clk, .rst,
+    .in  (carry_in[CARRY_BITS-2] || carry_in[CARRY_BITS-1]),
+    .out (set_load_early)
+  );
+
+  for (genvar c = 0; c < SET_COPIES; c++) begin : g_set_load
+    logic set_load;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      set_load <= set_load_early;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst)           path_coef[c*SET_SPAN +: SET_SPAN] <= '0;
+      else if (set_load) path_coef[c*SET_SPAN +: SET_SPAN] <= tentative_coef[c*SET_SPAN +: SET_SPAN];
+    end
+
+    assign entry_coef[c*SET_SPAN +: SET_SPAN] = set_load ? tentative_coef[c*SET_SPAN +: SET_SPAN]
+                                                         : path_coef[c*SET_SPAN +: SET_SPAN];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!$isunknown(path_set_load))
+        assert (set_load == path_set_load) else $error("pnt_datapath: set load copy %0d differs", c);
+`endif
+  end
 
   logic known;
   logic known_i_negative [STREAMS], known_q_negative [STREAMS];
