@@ -270,9 +270,11 @@ module pnt_parameter_queue #(
       read_slot_plain <= tentative_advance || accept ? newest_reached(head_next, count_next, reached_next)
                                                      : head_next;
 
+  // Before the first reset both are unknown in a four-state run.
   always_ff @(posedge clk)
-    assert (read_slot == read_slot_plain)
-      else $error("pnt_parameter_queue: read slot %0d, plain form %0d", read_slot, read_slot_plain);
+    if (!$isunknown({read_slot, read_slot_plain}))
+      assert (read_slot == read_slot_plain)
+        else $error("pnt_parameter_queue: read slot %0d, plain form %0d", read_slot, read_slot_plain);
 
   always_ff @(posedge clk)
     if (commit)
