@@ -364,4 +364,13 @@ does not exist yet says that it is open.
        from the routed report and holds reset-synchronizer sinks to two
        destination periods and the others to the pair's bound.
      - timing-scripts (both kinds of sink, each seen to fail)
-
+   * - R38
+     - The transmit gearbox's load and fill reach all eight lanes through one
+       shared shift decode, and the start-up reset is one flip-flop for the
+       framer and every lane, so tx_sclk missed on two of three routed seeds
+       of the release 1.0 run (148.68 and 131.98 MHz).
+     - moderate
+     - Open. Kept copies of the gearbox controls per lane and of the
+       start-up reset per pair of lanes (commit f896a3c) were reverted
+       before the release.
+     - runs/release-1.0

@@ -173,12 +173,14 @@ seeds in ``TIMING_SEEDS`` side by side, and checks each log with
 violation) and ``flow/check_crossings.py`` (every clock crossing within its
 bound). The run records of place and route give the figures of each run.
 
-The design does not close yet. The release run routed the current netlist
-on four seeds with router2, and every seed misses ``dp_clk`` and the
-150 MHz clocks of the links, while ``bus_clk`` and the edge clocks meet
-theirs and nextpnr reports no hold violation.
+The release 1.0 run (runs/release-1.0) routed the released netlist on four
+seeds. Seed 4, the committed seed, meets every clock. Seeds 1 and 2 meet
+``dp_clk`` and both receive clocks with 10 and 12 to 26% to spare and miss
+``tx_sclk``, and router2 did not converge on seed 3 within the 45 minutes
+that ``flow/pnr.sh`` allows. nextpnr reports no hold violation, and every
+crossing is within its bound.
 
-.. list-table:: Routed maximum frequency in MHz, release run
+.. list-table:: Routed maximum frequency in MHz, release 1.0 run
    :header-rows: 1
 
    * - clock
@@ -189,48 +191,54 @@ theirs and nextpnr reports no hold violation.
      - seed 4
    * - ``dp_clk``
      - 84
-     - 56.75
-     - 63.08
-     - 60.03
-     - 64.19
+     - 92.77
+     - 92.24
+     - not routed
+     - 85.68
    * - ``rx_a_sclk``
      - 150
-     - 102.84
-     - 94.78
-     - 123.76
-     - 116.89
+     - 178.79
+     - 168.80
+     - not routed
+     - 182.75
    * - ``rx_b_sclk``
      - 150
-     - 113.20
-     - 106.62
-     - 83.42
-     - 117.41
+     - 171.88
+     - 189.50
+     - not routed
+     - 182.52
    * - ``tx_sclk``
      - 150
-     - 126.66
-     - 127.78
-     - 118.06
-     - 127.26
+     - 148.68
+     - 131.98
+     - not routed
+     - 180.96
    * - ``bus_clk``
      - 50
-     - 73.96
-     - 81.70
-     - 77.32
-     - 78.72
+     - 80.04
+     - 77.64
+     - not routed
+     - 62.19
 
-The first netlist, routed with router1 on seed 1 (pnr-1), reached 72.71 MHz
-on ``dp_clk`` and met every other clock. Its worst path, through the W
-change compare, has been registered since. On the current netlist the
-late ``dp_clk`` sinks sit in the phase generator, the parameter-set queue
-and its fan-out of the selected set into the paths, the acquisition aligner
-and the solver, with 13 to 15 ns of routing in each critical path. The
-receive clocks fail on the link reset net, whose synchronizer also resets
-the FIFO's read side in the datapath and was placed between the two, and the transmit clock on the FIFO's read pointer, placed far from
-its memory. The release run's record gives the groups and their sizes, and
-the fixes they point to: a registered accept in the queue and a registered,
-replicated run flag in the generator, a reset synchronizer of its own for
-the lanes, and the transmit FIFO's read side kept next
-to its memory.
+The release run before it (runs/release-run) reached 56.75 to 64.19 MHz on
+``dp_clk`` and 83.42 to 127.78 MHz on the link clocks. The late sinks were
+wide enable, select and reset nets driven through several LUT levels, or
+long carry chains, with 3 to 9 ns of routing in the middle. Every such group
+was cut in its unit, and each unit was timed again alone against a third
+above its clock (runs/pnr-6, runs/pnr-7, review rows R30 to R36). The rules
+that came out of it are short. A net with hundreds of sinks comes straight
+from a flip-flop, and a control that reaches far-apart consumers gets a kept
+copy for each group (yosys merges identical flip-flops without the keep).
+A decision that a wide register bank waits on is taken a cycle ahead, and a
+multiplier keeps its own operand and product registers.
+
+``tx_sclk`` fails on seed 1 through a gearbox shift decode shared by all
+eight lanes (6.73 ns) and on seed 2 through the start-up reset, one
+flip-flop that reached a framer register placed beside the register bus
+(6.89 ns). Commit f896a3c gives every lane its own kept copy of the gearbox
+controls and the start-up reset in five copies. It came after the release
+run had placed its tree and was reverted before the release, so it is not
+in release 1.0.
 
 Router1 finished the first netlist in 46 minutes, and router2 had not
 converged after more than an hour on two seeds. On the later
@@ -241,6 +249,13 @@ release netlist in 41 iterations and 6 minutes (runs/release-run), so ``flow/pnr
 congestion maps put the most overuse at the start on the three multiplier
 rows and the rows next to them, and on the constant net, the set-load select
 of the tentative path and the phase generator's run flag.
+
+On the later netlists, with about 3,000 more flip-flops, router2 converged
+in 80 to 300 iterations on eleven seed runs (5 to 14 minutes). On three
+others it brought the overuse down to a few hundred wires, or to a handful,
+and then could not clear it (seed 3 of the release 1.0 run ended at 69 wires
+after 681 iterations), and two more were stopped while still routing. Where that overuse sits was not measured;
+``PNR_HEATMAP`` writes router2's congestion maps for the next run.
 
 nextpnr's hold analysis gives the global clock nets of the ECP5 no delay, so
 it cannot see clock skew. A hold violation that it reports is real, but

@@ -1,13 +1,12 @@
 Release notes
 =============
 
-Release 1.0 of the receive processor is not marked yet. Every part below is
-built and checked in simulation at its pins against the bit-exact model, and
-the release run (runs/release-run) passes every simulation, the netlist
-smoke test, coverage, the four-state run and the boot check. Place and route
-does not close: on the best of four seeds ``dp_clk`` reaches 64.19 MHz
-against 84 MHz and the 150 MHz link clocks 116.89 to 127.26 MHz (known
-issues in the README). These notes describe the tree of that run.
+Release 1.0 of the receive processor is the tree of commit 46aa481. Every
+part below is built and checked in simulation at its pins against the
+bit-exact model, and the release run (runs/release-1.0) passes every
+simulation, the netlist smoke test, coverage, the four-state run and the
+boot check. The committed place and route seed meets every clock, hold and
+crossing bound; a second seed does not (below).
 
 What it does
 ------------
@@ -25,18 +24,18 @@ labels of all four streams to the FEC decoder.
    * - symbol rate
      - 80 MBd per stream, taken at the full rate; 75.69 M labels per second
        and stream leave (3875 of 4096 symbols carry data)
-     - runs/release-run
+     - runs/release-1.0
    * - slicer modes
      - square QAM, 4-QAM to 4096-QAM, 12-bit labels; the mode is part of the
        parameter set and changes at a block boundary
      - top-sim
    * - pin-to-pin latency
-     - 69.46 to 69.55 us against 120 us, fixed in symbols
-     - runs/release-run
+     - 69.49 to 69.57 us against 120 us, fixed in symbols
+     - runs/release-1.0
    * - resume after a lost link
      - 480.5 us after a 1 ms outage against 2 ms, without the board
        controller
-     - runs/release-run
+     - runs/release-1.0
    * - air frame
      - N 4096, a pilot vector every 32 symbols, a 96-symbol preamble,
        5.4% overhead
@@ -118,9 +117,12 @@ every mode. Acquisition pulls in every run up to 30 degrees of twist at
 What it does not do
 -------------------
 
-* ``dp_clk`` and the 150 MHz link clocks are not closed in place and route,
-  and two crossings exceed their bounds on some seeds (runs/release-run).
-  Hold shows no violation on any seed.
+* Timing closes on the committed seed only. On seed 4 ``dp_clk`` reaches
+  85.68 MHz, the receive clocks 182.75 and 182.52 MHz and ``tx_sclk``
+  180.96 MHz, with no hold violation and every crossing within its bound.
+  Seeds 1 and 2 also meet ``dp_clk`` and the receive clocks but miss
+  ``tx_sclk`` (148.68 and 131.98 MHz), and router2 did not converge on
+  seed 3, so a rebuild on another seed is not assured to close.
 * 4-QAM acquisition fails some starts even without a frequency offset, and
   a whole-loop quarter-turn false lock can go unseen by the per-frame pilot
   check.

@@ -625,30 +625,30 @@ Results
      - outcome
    * - ``top-sim``
      - 2.88 ms
-     - 129 s
-     - 100,230
-     - 22.18 to 33.90 us (the longest in the stalls of ``underflow``)
+     - 112 s
+     - 101,131
+     - 22.22 to 33.93 us (the longest in the stalls of ``underflow``)
      - 335 us from the link start, 1.5 us after a transmit reset, 336 us
-       after a datapath reset, 1.4 us after the link PLL's lock returned
+       after a datapath reset, 1.5 us after the link PLL's lock returned
      - passes
    * - ``top-sim-full``
      - 2.69 ms
-     - 84 s
-     - 123,947
-     - 69.63 to 69.70 us
-     - 452 us from the link start, 482 us after link B returned
+     - 123 s
+     - 123,970
+     - 69.51 to 69.58 us
+     - 451 us from the link start, 482 us after link B returned
      - passes
 
 Every label that reached the pins matched the model in both runs. In the
-full run the output carried 75.68 million labels per second and stream over
+full run the output carried 75.69 million labels per second and stream over
 eight steady blocks, which is 3875/4096 of the far end's 80 MBd less its
 35 ppm, so the input is taken at the full symbol rate. The run record of the
 full-length simulation holds its figures.
 
-In the short case the transmit reset of ``reset-tx`` skipped 621 labels,
-``unlock`` skipped 1,092 and ``idle`` discarded 1,715. ``underflow`` made two
+In the short case the transmit reset of ``reset-tx`` skipped 622 labels,
+``unlock`` skipped 1,093 and ``idle`` discarded 1,704. ``underflow`` made two
 underflows, read 2 and then 0 after the write to ``OUTPUT``, and 1 after one
-more stall, with 603, 332 and 335 idle data slots in a row at the pins.
+more stall, with 601, 331 and 334 idle data slots in a row at the pins.
 
 Release checks
 --------------
