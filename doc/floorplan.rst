@@ -238,7 +238,8 @@ flip-flop that reached a framer register placed beside the register bus
 (6.89 ns). Commit f896a3c gives every lane its own kept copy of the gearbox
 controls and the start-up reset in five copies. It came after the release
 run had placed its tree and was reverted before the release, so it is not
-in release 1.0.
+in release 1.0. On its own run (runs/pnr-8) seed 1 meets every clock, with
+``tx_sclk`` at 162.05 MHz, and router2 did not converge on the other three.
 
 Router1 finished the first netlist in 46 minutes, and router2 had not
 converged after more than an hour on two seeds. On the later
