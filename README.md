@@ -97,7 +97,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | item | reason |
 |---|---|
-| closure on a second seed | not met: the committed seed 4 meets every clock, but seeds 1 and 2 miss `tx_sclk` (148.68 and 131.98 MHz against 150) and router2 did not converge on seed 3 within 45 minutes (runs/release-1.0). On seed 1 the gearbox load and fill reach all eight transmit lanes through one shared shift decode (6.73 ns); on seed 2 the transmit start-up reset, one flip-flop, reaches a framer register placed beside the register bus (6.89 ns). Kept copies of both per lane (commit f896a3c) came after the run and were reverted before the release. Three remedies were made for `tx_sclk` before it: the FIFO read pointer and memory (release run), the FIFO read and framer decisions from registers (runs/pnr-6) and the lanes' reset copies (runs/pnr-7). `dp_clk` and the receive clocks meet on every routed seed (85.68 to 92.77 MHz, 168.80 to 189.50 MHz) |
+| closure on a second seed | not met: the committed seed 4 meets every clock, but seeds 1 and 2 miss `tx_sclk` (148.68 and 131.98 MHz against 150) and router2 did not converge on seed 3 within 45 minutes (runs/release-1.0). On seed 1 the gearbox load and fill reach all eight transmit lanes through one shared shift decode (6.73 ns); on seed 2 the transmit start-up reset, one flip-flop, reaches a framer register placed beside the register bus (6.89 ns). Kept copies of both per lane (commit f896a3c) came after the run and were reverted before the release. Two remedies were made for `tx_sclk`: the FIFO read and the framer's decisions from registers (runs/pnr-6, in the release), and these copies (runs/pnr-8, not in the release). For the whole design the remedies since the previous release run are in runs/pnr-6 and runs/pnr-7. `dp_clk` and the receive clocks meet on every routed seed (85.68 to 92.77 MHz, 168.80 to 189.50 MHz) |
 | router2 convergence | now the main limit on a second seed: router2 brings the overuse down to a handful or a few hundred wires and then lets it rise, on two of four seeds in runs/pnr-7, one of four in the release 1.0 run and three of four on commit f896a3c (runs/pnr-8), whose seed 1 meets every clock with the transmit copies (tx_sclk 162.05 MHz). `flow/pnr.sh` stops a run after 45 minutes. Where the overuse sits was not measured; `PNR_HEATMAP` writes router2's congestion maps |
 | router1 | crawls on the current netlists (no seed finished in two hours on earlier netlists), so the flow routes with router2 on four threads (runs/release-run) |
 | 4-QAM pull-in | 2 of 8 runs fail at 0 Hz offset with `KA = 1`, the whole loop off by up to 45 degrees, from the noisy 16-symbol step estimate of acquisition (runs/model-limits) |
