@@ -212,15 +212,17 @@ module pnt_core
   // The serializer restarts only with the transmit clocks. A reset of the
   // domain alone silences the framer at a word boundary instead, because a
   // slot cut after its valid bit would reach the decoder as a valid label.
-  logic tx_clock_reset;
+  localparam int TX_RESETS = 5;
 
-  pnt_reset_sync tx_clock_sync (
+  logic [TX_RESETS-1:0] tx_clock_reset;
+
+  pnt_reset_sync #(.COPIES (TX_RESETS)) tx_clock_sync (
     .clk       (tx_sclk),
     .reset_in  (~tx_started),
     .reset_out (tx_clock_reset)
   );
 
-  pnt_tx_link #(.EXTERNAL_IO (1'b1)) tx_link (
+  pnt_tx_link #(.EXTERNAL_IO (1'b1), .DDR_RESETS (TX_RESETS)) tx_link (
     .tx_eclk        (1'b0),
     .tx_sclk,
     .ddr_reset      (tx_clock_reset),

@@ -10,11 +10,12 @@
 // 1010, which only the start-up sequence ever resets.
 module pnt_tx_link #(
   parameter int FIFO_DEPTH_LOG2 = 5,
-  parameter bit EXTERNAL_IO     = 1'b0
+  parameter bit EXTERNAL_IO     = 1'b0,
+  parameter int DDR_RESETS      = 1
 ) (
   input  logic             tx_eclk,
   input  logic             tx_sclk,
-  input  logic             ddr_reset,
+  input  logic [DDR_RESETS-1:0] ddr_reset,
   // link_reset clears the FIFO asynchronously and reaches the framer through
   // a synchronizer, on purpose.
   // verilator lint_off SYNCASYNCNET
@@ -92,6 +93,12 @@ module pnt_tx_link #(
     .read_valid        (slot_ready)
   );
 
+  // Copy 0 of the start-up reset holds the framer, and the others the lanes,
+  // two neighbouring lanes to a copy, so that no one net spans the link.
+  logic framer_reset;
+
+  assign framer_reset = ddr_reset[0];
+
   // link reset and transmit idle in step with tx_sclk for the framer
   logic quiet_early;
   logic quiet;
@@ -99,13 +106,13 @@ module pnt_tx_link #(
 
   pnt_sync_bit #(.RESET_VALUE(1'b1)) quiet_sync (
     .clk  (tx_sclk),
-    .reset(ddr_reset),
+    .reset(framer_reset),
     .in   (link_reset),
     .out  (quiet_early)
   );
 
-  always_ff @(posedge tx_sclk or posedge ddr_reset)
-    if (ddr_reset) begin
+  always_ff @(posedge tx_sclk or posedge framer_reset)
+    if (framer_reset) begin
       quiet <= 1'b1;
       idle  <= 1'b0;
     end else begin
@@ -131,11 +138,10 @@ module pnt_tx_link #(
   logic                   data_slot;
   logic [LANES-1:0][6:0]  next_word;
   logic [LANES-1:0][6:0]  gear_word;
-  logic                   gear_load;
-  logic [2:0]             gear_held;
   logic [LANES-1:0][12:0] buffer;
   logic [LANES-1:0][12:0] combined;
   logic [LANES-1:0][3:0]  lane_bits;
+  logic [LANES-1:0][3:0]  ddr_bits;
 
   assign held_next       = load ? held + 3'd3 : held - 3'd4;
   assign load_next       = held_next < 3'd4;
@@ -144,8 +150,8 @@ module pnt_tx_link #(
 
   // Reset only at start-up. A link reset lets the words already loaded
   // drain and restarts the superframe with a training slot.
-  always_ff @(posedge tx_sclk or posedge ddr_reset)
-    if (ddr_reset) begin
+  always_ff @(posedge tx_sclk or posedge framer_reset)
+    if (framer_reset) begin
       slot_index    <= '0;
       held          <= '0;
       load          <= 1'b1;
@@ -156,9 +162,6 @@ module pnt_tx_link #(
       send_data     <= 1'b0;
       data_slot     <= 1'b0;
       gear_word     <= '0;
-      gear_load     <= 1'b0;
-      gear_held     <= '0;
-      buffer        <= '0;
     end else begin
       if (quiet)
         slot_index <= '0;
@@ -173,10 +176,6 @@ module pnt_tx_link #(
       send_data     <= !quiet_early && !slot_first_next && hold_valid_next && !tx_idle;
       data_slot     <= !quiet_early && !slot_first_next && load_next;
       gear_word     <= next_word;
-      gear_load     <= load;
-      gear_held     <= held;
-      for (int lane = 0; lane < LANES; lane++)
-        buffer[lane] <= combined[lane] << 4;
     end
 
   // The FIFO output can fall asynchronously when dp_reset clears the FIFO,
@@ -202,6 +201,39 @@ module pnt_tx_link #(
         next_word[lane] = {hold_entry[lane / 2][13], hold_entry[lane / 2][11:6]};
       else
         next_word[lane] = {hold_entry[lane / 2][12], hold_entry[lane / 2][5:0]};
+
+    // Each lane has its own kept copy of the gearbox load and fill, so the
+    // shift decode is not shared across lanes that sit at their own pins.
+    logic       lane_reset;
+    logic       gear_load;
+    logic [2:0] gear_held;
+
+    assign lane_reset = ddr_reset[DDR_RESETS == 1 ? 0 : 1 + (lane / 2) % (DDR_RESETS - 1)];
+
+    (* keep *)
+    always_ff @(posedge tx_sclk or posedge lane_reset)
+      if (lane_reset) begin
+        gear_load <= 1'b0;
+        gear_held <= '0;
+      end else begin
+        gear_load <= load;
+        gear_held <= held;
+      end
+
+    logic [12:0] lane_buffer;
+    logic [3:0]  lane_ddr;
+
+    always_ff @(posedge tx_sclk or posedge lane_reset)
+      if (lane_reset) begin
+        lane_buffer <= '0;
+        lane_ddr    <= '0;
+      end else begin
+        lane_buffer <= combined[lane] << 4;
+        lane_ddr    <= lane_bits[lane];
+      end
+
+    assign buffer[lane]   = lane_buffer;
+    assign ddr_bits[lane] = lane_ddr;
 
     assign combined[lane]  = gear_load ? buffer[lane] | ({gear_word[lane], 6'd0} >> gear_held) : buffer[lane];
     assign lane_bits[lane] = combined[lane][12:9];
@@ -258,14 +290,6 @@ module pnt_tx_link #(
         tx_underflows <= tx_underflows + 1'b1;
     end
 
-  // serializers, D0 first
-  logic [LANES-1:0][3:0] ddr_bits;
-
-  always_ff @(posedge tx_sclk or posedge ddr_reset)
-    if (ddr_reset)
-      ddr_bits <= '0;
-    else
-      ddr_bits <= lane_bits;
 
   // With EXTERNAL_IO the top level owns the ODDRX2F cells and takes the bits
   // with bit 0 sent first.
@@ -285,7 +309,7 @@ module pnt_tx_link #(
       ODDRX2F output_ddr (
         .SCLK(tx_sclk),
         .ECLK(tx_eclk),
-        .RST (ddr_reset),
+        .RST (framer_reset),
         .D0  (ddr_bits[lane][3]),
         .D1  (ddr_bits[lane][2]),
         .D2  (ddr_bits[lane][1]),
@@ -297,7 +321,7 @@ module pnt_tx_link #(
     ODDRX2F clock_ddr (
       .SCLK(tx_sclk),
       .ECLK(tx_eclk),
-      .RST (ddr_reset),
+      .RST (framer_reset),
       .D0  (1'b1),
       .D1  (1'b0),
       .D2  (1'b1),
@@ -310,8 +334,8 @@ module pnt_tx_link #(
   // The decisions made a cycle ahead match the conditions they stand for.
   logic checking;
 
-  always_ff @(posedge tx_sclk or posedge ddr_reset)
-    if (ddr_reset)
+  always_ff @(posedge tx_sclk or posedge framer_reset)
+    if (framer_reset)
       checking <= 1'b0;
     else
       checking <= 1'b1;
