@@ -251,13 +251,28 @@ module pnt_parameter_queue #(
   assign entries         = count;
   assign busy            = count == 3'd4;
 
-  // the next block has a set once any set is reached or one starts there
+  // The next block has a set once any set is reached or one starts there.
+  // The flag is registered from the queue's next state, because the
+  // aligner that reads it sits far from the queue.
+  logic [BLOCK_WIDTH-1:0] tag_next [4];
+  logic [BLOCK_WIDTH-1:0] block_next;
+  logic                   start_next;
+
   always_comb begin
-    start_ready = 1'b0;
+    block_next = tentative_advance ? next + 1'b1 : next;
     for (int i = 0; i < 4; i++)
-      if (3'(i) < count && (slot_reached[2'(head + 2'(i))] || slot_tag[2'(head + 2'(i))] == next))
-        start_ready = 1'b1;
+      tag_next[i] = writable && write_slot == 2'(i) ? tag_1 : slot_tag[i];
+    start_next = 1'b0;
+    for (int i = 0; i < 4; i++)
+      if (3'(i) < count_next && (reached_next[2'(head_next + 2'(i))] || tag_next[2'(head_next + 2'(i))] == block_next))
+        start_next = 1'b1;
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      start_ready <= 1'b0;
+    else
+      start_ready <= start_next;
 
 `ifndef SYNTHESIS
   // the read slot against its plain form from the next state
@@ -279,6 +294,21 @@ module pnt_parameter_queue #(
   always_ff @(posedge clk)
     if (commit)
       assert (!commit_1) else $error("pnt_parameter_queue: commits on two cycles in a row");
+
+  // the start flag against its plain form from the present state
+  logic start_plain;
+
+  always_comb begin
+    start_plain = 1'b0;
+    for (int i = 0; i < 4; i++)
+      if (3'(i) < count && (slot_reached[2'(head + 2'(i))] || slot_tag[2'(head + 2'(i))] == next))
+        start_plain = 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    if (!$isunknown({start_ready, start_plain}))
+      assert (start_ready == start_plain)
+        else $error("pnt_parameter_queue: start flag %0b, plain form %0b", start_ready, start_plain);
 `endif
 
 endmodule
