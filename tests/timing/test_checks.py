@@ -79,6 +79,23 @@ def write_report_text(folder, name, text):
     return path
 
 
+def write_congestion(folder):
+    """Two iterations of router2 maps. Each coordinate line is one column x; the last has three
+    bindings on overused wires at x 73, y 66 and two at x 10, y 5."""
+    prefix = Path(folder) / "maps" / "map"
+    prefix.parent.mkdir()
+    for iteration, hot in ((1, 9), (2, 3)):
+        columns = [[0] * 97 for _ in range(128)]
+        columns[73][66] = hot
+        columns[10][5] = 2
+        text = "".join("".join(f"{v}," for v in column) + "\n" for column in columns)
+        Path(f"{prefix}_congestion_by_coordinate_{iteration}.csv").write_text(text)
+        Path(f"{prefix}_congestion_by_net_{iteration}.csv").write_text("core.register_bus.shadow[3],4\nbus_reset,1\n")
+        Path(f"{prefix}_congestion_by_wiretype_{iteration}.csv").write_text(
+            "type,bound=0,bound=1,bound=2,bound=3,\nWIRE_TYPE_H02,10,20,4,1,\nWIRE_TYPE_SLICE,5,5,,\n")
+    return prefix
+
+
 def run(script, log, *options):
     result = subprocess.run([sys.executable, str(ROOT / "flow" / script), str(log), *map(str, options)],
                             capture_output=True, text=True)
@@ -146,6 +163,18 @@ def main():
                "no detailed_net_timings", "--report", write_report_text(folder, "empty", "{}"))
         expect("a log without routing fails", "check_timing.py",
                write_log(folder, "unrouted", routed=False), 1, "no finished routing")
+
+        maps = write_congestion(folder)
+        expect("congestion of the last iteration is summarized", "congestion_report.py", maps, 0,
+               "iteration 2: 5 overused wires, 5 net bindings on them in 2 tiles, 2 nets")
+        expect("congestion is placed by column x and row y", "congestion_report.py", maps, 0,
+               "x  72- 79  y  64- 71  3")
+        expect("congested wires are counted by type", "congestion_report.py", maps, 0, "wire types: H02 5")
+        expect("congested nets are grouped by name", "congestion_report.py", maps, 0,
+               "first levels of their name: core.register_bus.shadow 4, bus_reset 1")
+        expect("an earlier iteration can be chosen", "congestion_report.py", maps, 0,
+               "iteration 1: 5 overused wires, 11 net bindings", "1")
+        expect("a run without maps fails", "congestion_report.py", Path(folder) / "none" / "map", 1, "no maps")
 
     print(f"{'timing checks: all cases behave' if not failures else 'timing checks: FAILED'}")
     return 1 if failures else 0
