@@ -14,12 +14,13 @@ module pnt_core
   parameter int KSA         = SMOOTH_SHIFT_PHASE,
   parameter int KSB         = SMOOTH_SHIFT_FREQ,
   parameter int SYNC_DELAY  = 3072,
-  parameter int ALIGN_TIMEOUT = 65536
+  parameter int ALIGN_TIMEOUT = 65536,
+  parameter int DP_RESETS   = 1
 ) (
   input  logic       bus_clk,
   input  logic       bus_reset,
   input  logic       dp_clk,
-  input  logic       dp_reset,
+  input  logic [DP_RESETS-1:0] dp_reset,
   input  logic       tx_sclk,
   input  logic       tx_reset,
   input  logic       rx_a_sclk,
@@ -76,9 +77,21 @@ module pnt_core
     for (int lane = 0; lane < 8; lane++)
       rx_a_bits[lane] = rx_a_lanes[lane];
 
+  // datapath reset copies: each receive link, the bus and transmit ports,
+  // and five groups of the datapath
+  localparam int RESET_RX_A = 0 % DP_RESETS;
+  localparam int RESET_RX_B = 1 % DP_RESETS;
+  localparam int RESET_BUS  = 2 % DP_RESETS;
+
+  logic [4:0] datapath_resets;
+
+  always_comb
+    for (int group = 0; group < 5; group++)
+      datapath_resets[group] = dp_reset[(3 + group) % DP_RESETS];
+
   pnt_rx_clock_control #(.ALIGN_TIMEOUT (ALIGN_TIMEOUT)) rx_a_control (
     .rx_clock     (rx_a_clock_raw),
-    .dp_clk, .dp_reset,
+    .dp_clk, .dp_reset (dp_reset[RESET_RX_A]),
     .link_aligned (rx_a_aligned),
     .restart_request (restart_a),
     .eclk_stop    (rx_a_eclk_stop),
@@ -98,7 +111,7 @@ module pnt_core
     .delay_loadn         (rx_a_delay_load_n),
     .delay_move          (rx_a_delay_move),
     .delay_direction     (rx_a_delay_direction),
-    .dp_clk, .dp_reset,
+    .dp_clk, .dp_reset (dp_reset[RESET_RX_A]),
     .dp_read             (rx_a_read),
     .dp_slot_valid       (rx_a_valid),
     .dp_slot_h           (rx_a_h),
@@ -123,7 +136,7 @@ module pnt_core
 
   pnt_rx_clock_control #(.ALIGN_TIMEOUT (ALIGN_TIMEOUT)) rx_b_control (
     .rx_clock     (rx_b_clock_raw),
-    .dp_clk, .dp_reset,
+    .dp_clk, .dp_reset (dp_reset[RESET_RX_B]),
     .link_aligned (rx_b_aligned),
     .restart_request (restart_b),
     .eclk_stop    (rx_b_eclk_stop),
@@ -143,7 +156,7 @@ module pnt_core
     .delay_loadn         (rx_b_delay_load_n),
     .delay_move          (rx_b_delay_move),
     .delay_direction     (rx_b_delay_direction),
-    .dp_clk, .dp_reset,
+    .dp_clk, .dp_reset (dp_reset[RESET_RX_B]),
     .dp_read             (rx_b_read),
     .dp_slot_valid       (rx_b_valid),
     .dp_slot_h           (rx_b_h),
@@ -176,9 +189,9 @@ module pnt_core
 
   pnt_datapath #(
     .N (N), .L (L), .D (D), .U (U), .S (S), .KA (KA), .KB (KB), .KSA (KSA), .KSB (KSB),
-    .SYNC_DELAY (SYNC_DELAY)
+    .SYNC_DELAY (SYNC_DELAY), .RESETS (5)
   ) datapath (
-    .clk (dp_clk), .rst (dp_reset),
+    .clk (dp_clk), .resets (datapath_resets),
     .link_a_up    (rx_a_aligned && loop_enable),
     .link_a_valid (rx_a_valid),
     .link_a_h     (rx_a_h),
@@ -233,7 +246,7 @@ module pnt_core
     .tx_idle,
     .tx_underflow_clear,
     .tx_underflows,
-    .dp_clk, .dp_reset,
+    .dp_clk, .dp_reset (dp_reset[RESET_BUS]),
     .dp_link_up     (1'b1),
     .dp_write       (label_write),
     .dp_valid       (label_valid & {4{output_enable}}),
@@ -254,7 +267,7 @@ module pnt_core
     .bus_clk, .bus_reset,
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_enable, .irq,
     .dp_request, .tx_request,
-    .dp_clk, .dp_reset,
+    .dp_clk, .dp_reset (dp_reset[RESET_BUS]),
     .rx_a_restart          (restart_a),
     .rx_b_restart          (restart_b),
     .loop_enable           (loop_enable),

@@ -21,10 +21,11 @@ module pnt_datapath
   parameter int KSB         = SMOOTH_SHIFT_FREQ,
   parameter int SYNC_DELAY  = 3072,
   parameter int BLOCK_WIDTH = 8,
+  parameter int RESETS      = 1,
   localparam int OFFSET_WIDTH = $clog2(N)
 ) (
   input  logic                     clk,
-  input  logic                     rst,
+  input  logic [RESETS-1:0]        resets,
 
   // receive link FIFOs, oldest slot shown ahead of the read
   input  logic                     link_a_up,
@@ -99,6 +100,17 @@ module pnt_datapath
                               link_a_v[27], link_a_v[20], link_a_v[13], link_a_v[6],
                               link_b_h[27], link_b_h[20], link_b_h[13], link_b_h[6],
                               link_b_v[27], link_b_v[20], link_b_v[13], link_b_v[6]};
+
+  // Reset copies, all released in the same cycle: acquisition and block
+  // numbers, estimator with its delays, tentative path with its set, block
+  // buffer and smoother, final path.
+  logic rst, rst_estimator, rst_tentative, rst_buffer, rst_final;
+
+  assign rst           = resets[0];
+  assign rst_estimator = resets[1 % RESETS];
+  assign rst_tentative = resets[2 % RESETS];
+  assign rst_buffer    = resets[3 % RESETS];
+  assign rst_final     = resets[4 % RESETS];
 
   // Pairing, frame sync and acquisition
   logic                    vector_valid;
@@ -191,7 +203,7 @@ module pnt_datapath
   pnt_estimator #(
     .N (N), .L (L), .D (D), .U (U), .KA (KA), .KB (KB), .K_WIDTH (K_WIDTH)
   ) u_estimator (
-    .clk, .rst,
+    .clk, .rst (rst_estimator),
     .run            (loop_run),
     .active         (loop_running),
     .load           (loop_load),
@@ -224,11 +236,11 @@ module pnt_datapath
   end
 
   pnt_delay #(.WIDTH (CARRY_BITS), .DEPTH (ESTIMATOR_LATENCY)) u_carry (
-    .clk, .rst, .in (carry_in), .out (carry_out)
+    .clk, .rst (rst_estimator), .in (carry_in), .out (carry_out)
   );
 
   pnt_delay #(.WIDTH (OFFSET_WIDTH), .DEPTH (ESTIMATOR_LATENCY - 1)) u_known_offset (
-    .clk, .rst, .in (vector_offset), .out (known_offset)
+    .clk, .rst (rst_estimator), .in (vector_offset), .out (known_offset)
   );
 
   always_comb begin
@@ -245,8 +257,8 @@ module pnt_datapath
   logic [W_BITS-1:0]     entry_coef;
   logic [MODE_WIDTH-1:0] entry_mode;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)                path_mode <= 3'd1;
+  always_ff @(posedge clk or posedge rst_tentative) begin
+    if (rst_tentative)      path_mode <= 3'd1;
     else if (path_set_load) path_mode <= tentative_mode;
   end
 
@@ -261,7 +273,7 @@ module pnt_datapath
   logic set_load_early;
 
   pnt_delay #(.WIDTH (1), .DEPTH (ESTIMATOR_LATENCY - 1)) u_set_load (
-    .clk, .rst,
+    .clk, .rst (rst_tentative),
     .in  (carry_in[CARRY_BITS-2] || carry_in[CARRY_BITS-1]),
     .out (set_load_early)
   );
@@ -273,8 +285,8 @@ module pnt_datapath
     always_ff @(posedge clk)
       set_load <= set_load_early;
 
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst)           path_coef[c*SET_SPAN +: SET_SPAN] <= '0;
+    always_ff @(posedge clk or posedge rst_tentative) begin
+      if (rst_tentative) path_coef[c*SET_SPAN +: SET_SPAN] <= '0;
       else if (set_load) path_coef[c*SET_SPAN +: SET_SPAN] <= tentative_coef[c*SET_SPAN +: SET_SPAN];
     end
 
@@ -296,7 +308,7 @@ module pnt_datapath
   );
 
   pnt_tentative_path #(.TAG_WIDTH (TAG_WIDTH)) u_tentative (
-    .clk, .rst,
+    .clk, .rst (rst_tentative),
     .in_valid         (angle_valid),
     .in_tag           (angle_tag),
     .x_i              (path_x_i),
@@ -326,7 +338,7 @@ module pnt_datapath
     .SMOOTH_ALLOWANCE (S),
     .BLOCK_WIDTH      (BLOCK_WIDTH)
   ) u_buffer (
-    .clk, .rst,
+    .clk, .rst (rst_buffer),
     .in_valid     (vector_valid),
     .in_i         (vector_i),
     .in_q         (vector_q),
@@ -362,7 +374,7 @@ module pnt_datapath
     .SUBBLOCK_WIDTH   (K_WIDTH),
     .TAG_WIDTH        (SERVE_TAG_WIDTH)
   ) u_smoother (
-    .clk, .rst,
+    .clk, .rst (rst_buffer),
     .run_start        (vector_valid && loop_load),
     .symbol_valid     (vector_valid),
     .record_valid, .record_subblock, .record_estimate, .record_phase, .record_frequency,
@@ -384,7 +396,7 @@ module pnt_datapath
     .SUBBLOCK_LENGTH (L),
     .BLOCK_WIDTH     (BLOCK_WIDTH)
   ) u_final (
-    .clk, .rst,
+    .clk, .rst (rst_final),
     .in_valid     (stored_valid),
     .in_i         (stored_i),
     .in_q         (stored_q),
@@ -422,8 +434,8 @@ module pnt_datapath
   end
 
   // one pulse for every block that the final path opens outside the current run
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_final) begin
+    if (rst_final)
       block_invalid <= 1'b0;
     else
       block_invalid <= stored_valid && stored_opens && !stored_current;

@@ -6,7 +6,9 @@
 // clocks of the logic it talks to are up, so no port sees a transfer while the
 // logic behind it is still in reset. Requests from other domains are combined
 // here without a handshake because reset assertion is asynchronous anyway.
-module pnt_reset_tree (
+module pnt_reset_tree #(
+  parameter int DP_RESETS = 1
+) (
   input  logic board_reset,
   input  logic link_pll_locked,
   input  logic dp_pll_locked,
@@ -24,7 +26,7 @@ module pnt_reset_tree (
   input  logic rx_b_sclk,
 
   output logic bus_reset,
-  output logic dp_reset,
+  output logic [DP_RESETS-1:0] dp_reset,
   output logic tx_reset,
   output logic rx_a_reset,
   output logic rx_b_reset
@@ -50,7 +52,7 @@ module pnt_reset_tree (
 
   // synchronizers
   pnt_reset_sync bus_sync  (.clk(bus_clk),    .reset_in(bus_source),   .reset_out(bus_reset));
-  pnt_reset_sync dp_sync   (.clk(dp_clk),     .reset_in(dp_source),    .reset_out(dp_reset));
+  pnt_reset_sync #(.COPIES(DP_RESETS)) dp_sync (.clk(dp_clk), .reset_in(dp_source), .reset_out(dp_reset));
   pnt_reset_sync tx_sync   (.clk(tx_sclk),    .reset_in(tx_source),    .reset_out(tx_reset));
   pnt_reset_sync rx_a_sync (.clk(rx_a_sclk),  .reset_in(rx_a_source),  .reset_out(rx_a_reset));
   pnt_reset_sync rx_b_sync (.clk(rx_b_sclk),  .reset_in(rx_b_source),  .reset_out(rx_b_reset));

@@ -68,8 +68,13 @@ module pnt_top #(
   );
 
   // resets
+  // The datapath reset is built in kept copies released in the same cycle,
+  // one per group of units, because a single flip-flop cannot reach every
+  // dp_clk register across the die within one period.
+  localparam int DP_RESETS = 8;
+
   logic bus_reset;
-  logic dp_reset;
+  logic [DP_RESETS-1:0] dp_reset;
   logic tx_reset;
   logic rx_a_reset;
   logic rx_b_reset;
@@ -78,7 +83,7 @@ module pnt_top #(
   logic rx_a_request;
   logic rx_b_request;
 
-  pnt_reset_tree resets (
+  pnt_reset_tree #(.DP_RESETS (DP_RESETS)) resets (
     .board_reset     (board_reset),
     .link_pll_locked (link_pll_locked),
     .dp_pll_locked   (dp_pll_locked),
@@ -172,7 +177,7 @@ module pnt_top #(
   // core
   pnt_core #(
     .N (N), .L (L), .D (D), .U (U), .S (S),
-    .SYNC_DELAY (SYNC_DELAY), .ALIGN_TIMEOUT (ALIGN_TIMEOUT)
+    .SYNC_DELAY (SYNC_DELAY), .ALIGN_TIMEOUT (ALIGN_TIMEOUT), .DP_RESETS (DP_RESETS)
   ) core (
     .bus_clk              (bus_clk),
     .bus_reset            (bus_reset),
