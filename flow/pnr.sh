@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Place and route of pnt_top on the LFE5U-85F-8 CABGA381 against the project LPF.
 # Usage: flow/pnr.sh <netlist.json> <output prefix> [seed]
-# PNR_PLACER and PNR_ROUTER pick the placer and router (static and router2
+# PNR_PLACER and PNR_ROUTER pick the placer and router (heap and router2
 # by default), PNR_THREADS the threads of the passes that use them (4), and
 # PNR_FLOORPLAN names a --pre-place script. With router2, PNR_HEATMAP is the
 # prefix of its congestion maps. PNR_TIMEOUT (2700 s) stops a run whose
@@ -18,10 +18,11 @@ if [ -n "${PNR_FLOORPLAN:-}" ]; then
   options+=(--pre-place "$PNR_FLOORPLAN")
 fi
 if [ -n "${PNR_HEATMAP:-}" ]; then
+  mkdir -p "$(dirname "$PNR_HEATMAP")"
   options+=(--router2-heatmap "$PNR_HEATMAP")
 fi
 
-timeout "${PNR_TIMEOUT:-2700}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer "${PNR_PLACER:-static}" \
+timeout "${PNR_TIMEOUT:-2700}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer "${PNR_PLACER:-heap}" \
   --router "${PNR_ROUTER:-router2}" --threads "${PNR_THREADS:-4}" "${options[@]}" \
   --json "$netlist" \
   --lpf constraints/pnt_top.lpf \
