@@ -252,20 +252,30 @@ module pnt_parameter_queue #(
   assign busy            = count == 3'd4;
 
   // The next block has a set once any set is reached or one starts there.
-  // The flag is registered from the queue's next state, because the
-  // aligner that reads it sits far from the queue.
-  logic [BLOCK_WIDTH-1:0] tag_next [4];
-  logic [BLOCK_WIDTH-1:0] block_next;
-  logic                   start_next;
+  // The flag is registered from the queue's next state, because the aligner
+  // that reads it sits far from the queue. A retire never changes it: a
+  // retired set is older than a reached set that stays. So it is worked out
+  // per slot from registers for both outcomes of the advance, and the
+  // advance passes one multiplexer.
+  logic [3:0] live, start_on_advance, start_on_stay;
+  logic       start_next;
 
   always_comb begin
-    block_next = tentative_advance ? next + 1'b1 : next;
-    for (int i = 0; i < 4; i++)
-      tag_next[i] = writable && write_slot == 2'(i) ? tag_1 : slot_tag[i];
-    start_next = 1'b0;
-    for (int i = 0; i < 4; i++)
-      if (3'(i) < count_next && (reached_next[2'(head_next + 2'(i))] || tag_next[2'(head_next + 2'(i))] == block_next))
-        start_next = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      logic written, taken_on_advance, taken_on_stay;
+      logic [BLOCK_WIDTH-1:0] tag;
+      live[i]          = 3'(2'(2'(i) - head)) < count;
+      written          = writable && write_slot == 2'(i);
+      taken_on_advance = written && !late_advance;
+      taken_on_stay    = written && !late_stay;
+      tag              = written ? tag_1 : slot_tag[i];
+      start_on_advance[i] = (live[i] || taken_on_advance) &&
+                            (((slot_reached[i] || slot_tag[i] == next) && !taken_on_advance) ||
+                             tag == next + 1'b1);
+      start_on_stay[i]    = (live[i] || taken_on_stay) &&
+                            ((slot_reached[i] && !taken_on_stay) || tag == next);
+    end
+    start_next = tentative_advance ? |start_on_advance : |start_on_stay;
   end
 
   always_ff @(posedge clk or posedge rst)
