@@ -166,11 +166,27 @@ module pnt_smoother
     end
   end
 
+  // The start state is loaded a cycle after the pass start, from the record
+  // held from that cycle, so its 192 enables come from one flip-flop rather
+  // than from the chain compare. It is first read three cycles later.
+  logic   start_load;
+  phase_t record_th_held [3], record_w_held [3];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      start_load <= 1'b0;
+    else
+      start_load <= pass_start;
+
   always_ff @(posedge clk) begin
-    if (pass_start) begin
+    for (int a = 0; a < 3; a++) begin
+      record_th_held[a] <= record_phase[a];
+      record_w_held[a]  <= record_frequency[a];
+    end
+    if (start_load) begin
       for (int a = 0; a < 3; a++) begin
-        start_th[a] <= record_phase[a];
-        start_w[a]  <= signed_phase_t'(record_frequency[a]);
+        start_th[a] <= record_th_held[a];
+        start_w[a]  <= signed_phase_t'(record_w_held[a]);
       end
     end
   end
@@ -278,6 +294,23 @@ module pnt_smoother
       z_valid <= y_valid;
     end
   end
+
+`ifndef SYNTHESIS
+  // the start state as read against its plain form, loaded with the pass start
+  phase_t start_th_plain [3], start_w_plain [3];
+
+  always_ff @(posedge clk)
+    if (pass_start)
+      for (int a = 0; a < 3; a++) begin
+        start_th_plain[a] <= record_phase[a];
+        start_w_plain[a]  <= record_frequency[a];
+      end
+
+  always_ff @(posedge clk)
+    if (y_valid && y_first)
+      assert (start_th[y_angle] == start_th_plain[y_angle] && start_w[y_angle] == start_w_plain[y_angle])
+        else $error("pnt_smoother: start state of angle %0d differs from its plain form", y_angle);
+`endif
 
   // Smoothed phase and the step to the next sub-block
 
