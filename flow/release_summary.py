@@ -52,6 +52,7 @@ def main():
         failures += verdict != "pass"
         print(f"| {name} | {verdict} | {seconds} |")
 
+    closed = []
     for seed in args.seeds.split():
         log = closure / f"seed{seed}.log"
         mark = " (committed seed)" if seed == args.release_seed else ""
@@ -59,8 +60,11 @@ def main():
         code, text = run("check_timing.py", log)
         failures += code != 0
         print("```\n" + text + "\n```")
+        timing_code = code
         code, text = run("check_crossings.py", log, "--report", closure / f"seed{seed}.report.json")
         failures += code != 0
+        if timing_code == 0 and code == 0:
+            closed.append(seed)
         print("```\n" + "\n".join(text.splitlines()[-16:]) + "\n```")
         if log.exists():
             used = [line.strip() for line in log.read_text(errors="replace").splitlines()
@@ -74,6 +78,12 @@ def main():
         lines = [line for line in log.read_text(errors="replace").splitlines() if re.search(pattern, line)]
         print(f"\n## {name}\n\n```\n" + "\n".join(lines[-12:]) + "\n```")
 
+    # The release bar: the committed seed and at least one other seed meet every
+    # clock, hold and every crossing bound.
+    others = [seed for seed in closed if seed != args.release_seed]
+    bar = args.release_seed in closed and bool(others)
+    print(f"\nClosure bar (committed seed {args.release_seed} and at least one other seed): "
+          f"{'met' if bar else 'not met'}; seeds that close: {', '.join(closed) or 'none'}")
     print(f"\n{failures} of the items above failed or did not run")
     return 1 if failures else 0
 

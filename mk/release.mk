@@ -150,7 +150,7 @@ CHECKS += coverage-report
 # Release 1.0: every full-size check from an empty build folder. Place and
 # route of the four seeds runs beside the simulations, and the committed seed
 # is packed into the flash image that the boot check reads.
-RELEASE_SEED   ?= 4
+RELEASE_SEED   ?= 1
 RELEASE_CHECKS ?= netlist-smoke fourstate fourstate-unreset coverage top-sim-full top-sim-outage
 
 .PHONY: release release-closure release-checks release-image
