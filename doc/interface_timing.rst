@@ -12,20 +12,25 @@ from three kinds of source:
 * device documents, cited by title and section, and the Project Trellis
   timing database of the LFE5U-85F at speed grade 8 (cell delays of the PIO
   and IOLOGIC)
-* the routed design of runs/pnr-1, seed 1, the first place and route of the
-  whole design
+* the routed design of the release 1.1 run (runs/release-1.1), seed 1
 * assumptions, each marked "assumed" where it appears
 
-The routed figures come from the log and the report of that run, and for
-single nets from its routed netlist, read back into nextpnr through its
-Python interface. nextpnr gives every dedicated I/O hop a fixed delay and
-every global clock net no delay at all, so those figures show which route a
-signal takes more than what it costs in silicon. dp_clk misses its target on
-that run, but no path of this chapter runs in dp_clk except the asynchronous
-edge-clock controls, which have more than 180 ns to spare. Every
-figure whose source is runs/pnr-1 will be replaced by the closing run. Data
-sheet and assumed figures stay until a device document or a board
-measurement replaces them.
+``flow/interface_report.py`` prints every routed figure of this chapter from
+the run's log, its report (``--report`` with ``--detailed-timing-report``)
+and its routed netlist. The delay of a single net is the arrival time that
+the report gives at its sink less the clock-to-output delay of the register
+that drives it, which the report's critical paths give (0.40 ns for a
+flip-flop). The report gives net timings only where a timing path ends, at
+register inputs, pins and asynchronous control inputs. It therefore has no
+delay for the dedicated I/O hops, for the clock routes or for the reference
+into the PLLs, and the routed netlist lists their wires but no delays. For
+those hops the tables give the route that the netlist shows, and the script
+names each delay it cannot find and exits nonzero. nextpnr does not time the
+clock networks at all, so the hops of a global or an edge clock show as not
+modelled. No path of this chapter runs in dp_clk except the asynchronous
+edge-clock controls, which have more than 180 ns to spare. Data sheet and
+assumed figures stay until a device document or a board measurement replaces
+them.
 
 Receive links
 -------------
@@ -92,13 +97,15 @@ The eye that the jitter terms and the cell window leave is about 985 ps, or
 39 taps.
 
 Drift is the weakest term, because we have no figure for it. In
-runs/pnr-1 both forwarded clocks reach their ``ECLKSYNCB`` (link B its
-bridge) over the primary clock network and not over the dedicated PCLK
-route. The same pad net also clocks the activity divider, so nextpnr
-promotes it to a global clock, and the router then enters the edge-clock
-input from the global spine through a fabric input. For link A the routed
-wires run from ``PCLKT7_0`` through the left DCC and the centre switch to the
-quadrant spine, and from row 48 into ``ECLKI0`` of ``ECLKSYNC0``. The clock
+runs/release-1.1, seed 1, both forwarded clocks reach their ``ECLKSYNCB``
+(link B its bridge) over the primary clock network and not over the
+dedicated PCLK route. The same pad net also clocks the activity divider (six
+flip-flops per link), so nextpnr promotes it to a global clock, and the
+router then enters the edge-clock input from the global spine through a
+fabric input. For link A the routed wires run from ``PCLKT7_0`` through the
+left DCC (``LDCC2``) and the centre switch to the quadrant spines, and from
+row 48 into ``ECLKI0`` of ``ECLKSYNC0``. Link B takes ``PCLKT6_0``, ``LDCC0``
+and the same row into ``CLK0`` of the bridge. The clock
 path thus holds a primary-clock insertion delay of several nanoseconds that
 the data path does not have. The centring absorbs it at start-up, but its
 change with temperature and supply after centring is the drift term, and we
@@ -147,44 +154,47 @@ same figure as the simulation model. The whole-eye guarantee needs a range
 of one UI plus the eye, about 2.7 ns, and so holds for any step above about
 21 ps.
 
-.. list-table:: Routed receive I/O, runs/pnr-1, seed 1
+.. list-table:: Routed receive I/O, runs/release-1.1, seed 1
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 27 27
 
    * - path
-     - link A (ns)
-     - link B (ns)
+     - link A
+     - link B
    * - pad to ``DELAYF``, ``DELAYF`` to ``IDDRX2F``
-     - 0.05, 0.10
-     - 0.05, 0.10
+     - dedicated, 1 and 2 pips, not reported
+     - dedicated, 1 and 2 pips, not reported
    * - forwarded clock pad to its global buffer
-     - 0.25
-     - 0.25
+     - dedicated, 5 pips, not reported
+     - dedicated, 5 pips, not reported
    * - global clock to ``ECLKSYNCB`` (link A) or to the bridge (link B)
-     - 0, not modelled
-     - 0, not modelled
+     - not modelled
+     - not modelled
    * - bridge to ``ECLKSYNCB``
      -
-     - 0.05
+     - dedicated, 1 pip, not reported
    * - ``ECLKSYNCB`` to the edge-clock buffer
-     - 0.10
-     - 0.20
+     - dedicated, 2 pips, not reported
+     - dedicated, 4 pips, not reported
    * - ``IDDRX2F`` outputs to the first registers
-     - 0.83 to 2.12
-     - 0.68 to 1.80
+     - not reported
+     - not reported
    * - ``DELAYF`` controls from their ``rx_sclk`` registers
-     - 1.60 to 2.92
-     - 0.13 to 2.89
+     - 0.69 to 1.96 ns
+     - 0.89 to 2.22 ns
    * - ``rx_sclk`` after routing, against 150 MHz
-     - 167.45 MHz
-     - 154.37 MHz
+     - 162.89 MHz
+     - 176.43 MHz
    * - ``STOP``, ``CLKDIVF`` reset and ``IDDRX2F`` resets from ``dp_clk``
-     - 2.11, 1.95, 1.09 to 1.67
-     - 1.73, 1.64, 1.34 to 3.09
+     - 2.58, 2.02, 1.64 to 2.34 ns
+     - 1.43, 2.40, 1.24 to 3.51 ns
 
-The start-up sequence holds each of its steps for 16 ``dp_clk`` cycles
-(190 ns), so the asynchronous edge-clock controls settle with more than
-185 ns to spare.
+The report gives the paths from the ``IDDRX2F`` outputs only as arrival
+times that include the clock-to-output delay of the IOLOGIC, which it does
+not state, so their routes cannot be taken from it. The start-up sequence
+holds each of its steps for 16 ``dp_clk`` cycles (190 ns). The slowest
+control, 3.51 ns to an ``IDDRX2F`` reset of link B, therefore settles with
+more than 185 ns to spare.
 
 Transmit link
 -------------
@@ -238,22 +248,22 @@ the same two cells, so the cell models differ by 6 ps at most. We keep the
 data sheet's 320 ps, because it also covers the spread of the edge clock
 across the bank, which neither the cell models nor nextpnr show.
 
-.. list-table:: Routed transmit I/O, runs/pnr-1, seed 1
+.. list-table:: Routed transmit I/O, runs/release-1.1, seed 1
    :header-rows: 1
-   :widths: 70 30
+   :widths: 64 36
 
    * - path
-     - ns
+     - routed
    * - ``ODDRX2F`` to pad, each of the nine pairs
-     - 0.10
+     - dedicated, 2 pips, not reported
    * - edge clock to each ``ODDRX2F``
-     - 0, not modelled
+     - not modelled
    * - ``TXDATA`` inputs from their ``tx_sclk`` registers
-     - 1.05 to 2.15
+     - 0.63 to 1.69 ns
    * - ``tx_sclk`` after routing, against 150 MHz
-     - 240.38 MHz
+     - 235.90 MHz
    * - ``STOP``, ``CLKDIVF`` reset and ``ODDRX2F`` resets from ``bus_clk``
-     - 3.30, 3.03, 2.09 to 2.93
+     - 0.69, 0.70, 0.70 to 2.00 ns
 
 The transmit start-up holds each step for 16 ``bus_clk`` cycles (320 ns).
 
@@ -277,21 +287,22 @@ the routed design.
      - route to the first synchronizer (ns)
    * - ``spi_sclk``
      - 0.92 to 0.97
-     - 3.74
+     - 1.72
    * - ``spi_mosi``
      - 0.92 to 0.97
-     - 4.19
+     - 1.71
    * - ``spi_cs_n``
      - 0.92 to 0.97
-     - 2.95
+     - 1.61
 
 The buffer figures are the Trellis database's LVCMOS33 pad-to-fabric delay,
-and the routes come from runs/pnr-1, seed 1. The log's worst asynchronous
-input path of that run (``rst_n``, 6.04 ns) bounds them.
+and the routes come from runs/release-1.1, seed 1. The log's worst
+asynchronous input path of that run (``rst_n``, 6.48 ns) bounds them.
 
-MOSI reaches its synchronizer between 0.40 and 0.50 ns later than SCLK
-reaches its own, so MOSI is sampled between 0.50 ns before and 19.60 ns after
-the SCLK edge at the pins.
+MOSI reaches its synchronizer between 0.06 ns earlier and 0.04 ns later than
+SCLK reaches its own (its route is 0.01 ns shorter, and the two input buffers
+differ by up to 0.05 ns), so MOSI is sampled between 0.04 ns before and
+20.06 ns after the SCLK edge at the pins.
 
 .. list-table:: MOSI at the pins
    :header-rows: 1
@@ -301,8 +312,8 @@ the SCLK edge at the pins.
      - setup (ns)
      - hold (ns)
    * - sampling window of the synchronizer around the SCLK edge
-     - 0.50
-     - 19.60
+     - 0.04
+     - 20.06
    * - board skew between SCLK and MOSI
      - 1.00, assumed
      - 1.00, assumed
@@ -310,8 +321,8 @@ the SCLK edge at the pins.
      - 10
      - 30
    * - margin
-     - 8.50
-     - 9.40
+     - 8.96
+     - 8.94
 
 .. list-table:: MISO against the controller's rising SCLK edge
    :header-rows: 1
@@ -321,8 +332,8 @@ the SCLK edge at the pins.
      - ns
      - source
    * - SCLK input buffer and route to its synchronizer
-     - 4.71
-     - Trellis database, runs/pnr-1
+     - 2.69
+     - Trellis database, runs/release-1.1, seed 1
    * - wait for the first ``bus_clk`` edge
      - 20.00
      - one ``bus_clk`` period at most
@@ -331,16 +342,16 @@ the SCLK edge at the pins.
      - RTL of the SPI slave
    * - clock to output of the MISO register
      - 0.40
-     - runs/pnr-1
+     - runs/release-1.1, seed 1
    * - route to the pad
-     - 4.49
-     - runs/pnr-1
+     - 6.26
+     - runs/release-1.1, seed 1
    * - LVCMOS33 output buffer
      - 2.19
      - Trellis database, largest value
    * - MISO valid after the rising SCLK edge at the pins
-     - 71.80
-     - 3.20 below the 75 ns limit
+     - 71.54
+     - 3.46 below the 75 ns limit
    * - board delay, SCLK to the processor and MISO back
      - 2.00
      - assumed
@@ -355,13 +366,16 @@ the SCLK edge at the pins.
      - 80 ns period
 
 Reads therefore fail near 12.5 MHz, the limit that sampling alone would
-set, and the SPI timing table sets the SCLK period to at least 100 ns. MISO changes no earlier than 51.4 ns after the rising SCLK edge
-(the same path with the smallest buffer delays and no wait), which leaves
-11.4 ns above the 40 ns hold limit. After ``spi_cs_n`` falls or rises, the
-driver enable follows in at most 51.5 ns, 23.5 ns inside the 75 ns limit.
-That is 3.92 ns of input path, up to 40 ns until the second synchronizer
-flip-flop changes, 5.07 ns of routing and logic to the pad and 2.54 ns of
-output enable.
+set, and the SPI timing table sets the SCLK period to at least 100 ns. MISO
+changes no earlier than 51.1 ns after the rising SCLK edge (the same path
+with no wait and the smallest buffer delays, 0.92 ns in and 1.82 ns out),
+which leaves 11.1 ns above the 40 ns hold limit. After ``spi_cs_n`` falls or
+rises, the driver enable follows in at most 57.7 ns, 17.3 ns inside the
+75 ns limit. That is 2.58 ns of input path, up to 40 ns until the second
+synchronizer flip-flop changes, 12.57 ns from that flip-flop's clock edge
+through the enable logic to the pad and 2.54 ns of output enable. The
+12.57 ns is the worst arrival that the report gives at the pad's enable, and
+the worst path into it starts at that flip-flop.
 
 Reference clock
 ---------------
@@ -405,24 +419,25 @@ lower right takes the same pad net.
      -
      - assumed
    * - route to the link PLL
-     - 0.25 ns
-     - dedicated input
-     - runs/pnr-1
+     - not reported
+     - dedicated input, 5 pips
+     - runs/release-1.1, seed 1
    * - route to the datapath PLL
-     - 5.55 ns
-     - general routing, adds jitter, assumed 50 ps
-     - runs/pnr-1
+     - not reported
+     - general routing, 26 pips, adds jitter, assumed 50 ps
+     - runs/release-1.1, seed 1
    * - input jitter the PLLs tolerate, peak to peak
      - 1000 ps
      - 850 ps above the 150 ps arriving
      - not found in the sources read, assumed
 
-In runs/pnr-1 nextpnr brought the reference to the datapath PLL over
-general fabric wires, from the pad down column 124 to row 94, and not over
-the clock network that the clocking chapter describes. PLL output jitter was
-not found either. nextpnr's figures carry no clock uncertainty, so that
-jitter comes out of the slack of ``bus_clk`` (10.9 ns) and ``tx_sclk``
-(2.5 ns) in runs/pnr-1, and out of the slack that ``dp_clk`` still lacks.
+In runs/release-1.1, seed 1, nextpnr brought the reference to the
+datapath PLL over general fabric wires, from the pad down column 124 to row
+94, and not over the clock network that the clocking chapter describes. The
+report gives no delay for either route. PLL output jitter was not found
+either. nextpnr's figures carry no clock uncertainty, so that jitter comes
+out of the slack of ``bus_clk`` (6.7 ns) and ``tx_sclk`` (2.4 ns) in that
+run, and out of the 0.76 ns by which ``dp_clk`` meets its target.
 
 Configuration flash
 -------------------
@@ -484,14 +499,58 @@ ECP5 and ECP5-5G sysCONFIG Usage Guide that the boot plan already waits for,
 and 38.8 MHz can return if they are better than assumed. The hold side is
 safe, because the flash data changes half a period after the sampling edge.
 
-Figures the closing run replaces
---------------------------------
+What the routed figures leave out
+---------------------------------
 
-The closing run replaces every figure above whose source is runs/pnr-1: the
-routed I/O hops and control routes of both link types, the SPI pad and MISO
-routes, the two reference routes and the slack of ``rx_sclk``, ``tx_sclk``
-and ``bus_clk``. It must also show again which route the forwarded clocks
-take to their edge clocks, because the receive drift term depends on it.
 nextpnr does not analyse the timing at the pins themselves, so the windows
 at the pins stay data sheet figures, and nothing in this chapter has been
-measured on a board.
+measured on a board. The run's report and netlist also give no delay for
+the dedicated I/O hops, for the way of the forwarded clocks to their edge
+clocks, for the ``IDDRX2F`` outputs and for the two reference routes, so
+those rows show the route alone. The receive drift term depends on the
+route of the forwarded clocks, which the netlist does show.
+
+Against the first place and route of the whole design (runs/pnr-1, seed 1)
+the routed figures below got worse. Three SPI margins in the table got
+smaller with them (MOSI hold, the earliest MISO change and the driver
+enable), but no margin turned negative.
+
+.. list-table:: Routed figures that got worse
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - runs/pnr-1, seed 1
+     - runs/release-1.1, seed 1
+   * - ``rx_a_sclk`` and ``tx_sclk`` after routing
+     - 167.45, 240.38 MHz
+     - 162.89, 235.90 MHz
+   * - slack of ``bus_clk`` and of ``tx_sclk``
+     - 10.9, 2.5 ns
+     - 6.7, 2.4 ns
+   * - route from the MISO register to its pad
+     - 4.49 ns
+     - 6.26 ns
+   * - MOSI hold margin
+     - 9.40 ns
+     - 8.94 ns
+   * - earliest MISO change above the 40 ns hold limit
+     - 11.4 ns
+     - 11.1 ns
+   * - driver enable inside the 75 ns limit
+     - 23.5 ns
+     - 17.3 ns
+   * - worst asynchronous input into ``bus_clk``
+     - 6.04 ns
+     - 6.48 ns
+   * - link A ``STOP``, ``CLKDIVF`` reset, ``IDDRX2F`` resets
+     - 2.11, 1.95, 1.09 to 1.67 ns
+     - 2.58, 2.02, 1.64 to 2.34 ns
+   * - link B ``CLKDIVF`` reset, ``IDDRX2F`` resets
+     - 1.64, 1.34 to 3.09 ns
+     - 2.40, 1.24 to 3.51 ns
+
+Every other routed figure that the run reports stayed the same or improved,
+judged by its slowest path. ``rx_b_sclk`` rose from 154.37 to 176.43 MHz, the
+transmit controls and the SPI input routes are shorter, so MISO is valid
+earlier (71.54 against 71.80 ns), and ``dp_clk`` now meets its target.

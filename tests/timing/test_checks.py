@@ -96,6 +96,162 @@ def write_congestion(folder):
     return prefix
 
 
+def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_fmax=109.59):
+    """Log, report and routed netlist of a run with one lane per link. Without timed_hops the report leaves
+    the dedicated hops untimed, as nextpnr does, and without iologic_launch no critical path starts at an IOLOGIC."""
+    cells, nets, timings = {}, {}, []
+
+    def cell(name, kind, bel="X9/Y9/SLICEA"):
+        cells[name] = {"type": kind, "attributes": {"NEXTPNR_BEL": bel}, "connections": {}, "port_directions": {}}
+
+    def net(name, driver, *users, wires=""):
+        bit = len(nets) + 2
+        for (owner, port), direction in [(driver, "output")] + [(user, "input") for user in users]:
+            cells[owner]["connections"][port] = [bit]
+            cells[owner]["port_directions"][port] = direction
+        nets[name] = {"bits": [bit], "attributes": {"ROUTING": wires}}
+
+    def timed(net_name, driver, launch, sink, capture, arrival, dedicated=False):
+        if timed_hops or not dedicated:
+            timings.append({"net": net_name, "driver": driver, "port": "Q", "event": launch, "sources": [],
+                            "endpoints": [{"cell": sink[0], "port": sink[1], "event": capture,
+                                           "delay": [arrival - 0.05, arrival]}]})
+
+    def pip(tile, source, sink):
+        return f"{tile}/0_0_{source}->0_0_{sink}"
+
+    # Receive links
+    for link, bank in (("a", 7), ("b", 6)):
+        pad, iol, clock_pad = f"rx_{link}_data[0]$tr_io", f"rx_{link}_data[0]$tr_io$IOL", f"rx_{link}_clk$tr_io"
+        dcc, sync, buffer = f"$gbuf$rx_{link}_clk", f"rx_{link}_pins.eclk_sync", f"rx_{link}_pins.buffer"
+        divider, control, first = f"rx_{link}_pins.divider", f"rx_{link}_control", f"rx_{link}_first"
+        sclk, dp = f"posedge $glbnet$rx_{link}_sclk", "posedge $glbnet$dp_clk"
+        cell(pad, "TRELLIS_IO", "X0/Y35/PIOA")
+        cell(iol, "IOLOGIC", "X0/Y35/IOLOGICA")
+        cell(clock_pad, "TRELLIS_IO", "X0/Y44/PIOC")
+        cell(dcc, "DCCA", "X3/Y46/LDCC2")
+        cell(sync, "ECLKSYNCB", "X0/Y46/ECLKSYNC0")
+        cell(buffer, "TRELLIS_ECLKBUF", "X0/Y46/ECLKBUF0")
+        cell(divider, "CLKDIVF", "X0/Y46/CLKDIV0")
+        cell(control, "TRELLIS_FF")
+        cell(first, "TRELLIS_FF")
+        net(f"rx_{link}_delayed", (pad, "O"), (iol, "PADDI"), wires=f"X0/Y35/JPADDIA_PIO;;1;X0/Y35/PADDIA_IOLOGIC;"
+            f"{pip('X0/Y35', 'JPADDIA_PIO', 'PADDIA_IOLOGIC')};1")
+        net(f"rx_{link}_data_in", (iol, "INDD"), (iol, "DI"), wires=f"X0/Y35/INDDA_IOLOGIC;;1;X0/Y35/DIA_IOLOGIC;"
+            f"{pip('X0/Y35', 'INDDA_IOLOGIC', 'DIA_IOLOGIC')};1")
+        net(f"rx_{link}_clk_in", (clock_pad, "O"), (dcc, "CLKI"), wires=f"X0/Y44/JPADDIC_PIO;;1;X0/Y0/G_JPCLKT{bank}0;"
+            f"X0/Y44/0_0_JPADDIC_PIO->0_-44_G_JPCLKT{bank}0;1;X0/Y0/G_CLKI_LDCC2;"
+            f"{pip('X0/Y0', f'G_JPCLKT{bank}0', 'G_CLKI_LDCC2')};1")
+        feed = (sync, "ECLKI")
+        if link == "b":
+            cell("rx_b_pins.bridge", "ECLKBRIDGECS", "X0/Y46/ECLKBRIDGECS1")
+            feed = ("rx_b_pins.bridge", "CLK0")
+            net("rx_b_source", ("rx_b_pins.bridge", "ECSOUT"), (sync, "ECLKI"),
+                wires=f"X0/Y46/ECSOUT_ECLKBRIDGECS1;;5;X0/Y46/ECLKI_ECLKSYNC0;"
+                      f"{pip('X0/Y46', 'ECSOUT_ECLKBRIDGECS1', 'ECLKI_ECLKSYNC0')};5")
+        entry = feed[1] + "_" + cells[feed[0]]["attributes"]["NEXTPNR_BEL"].split("/")[2]
+        net(f"$glbnet$rx_{link}_clk", (dcc, "CLKO"), feed, wires="X0/Y0/G_CLKO_LDCC2;;5;X0/Y0/G_HPFE0200;"
+            f"{pip('X0/Y0', 'G_CLKO_LDCC2', 'G_HPFE0200')};5;X1/Y48/G_HPBX0000;;5;X0/Y46/ECLKI0;"
+            f"X1/Y48/0_0_G_HPBX0000->-1_-2_ECLKI0;5;X0/Y46/{entry};{pip('X0/Y46', 'ECLKI0', entry)};5")
+        net(f"rx_{link}_eclk", (sync, "ECLKO"), (buffer, "ECLKI"), wires=f"X0/Y46/JECLKO_ECLKSYNC0;;5;X0/Y46/JECLK0;"
+            f"{pip('X0/Y46', 'JECLKO_ECLKSYNC0', 'JECLK0')};5")
+        net(f"rx_{link}_eclk_out", (buffer, "ECLKO"), (iol, "ECLK"), (divider, "CLKI"))
+        net(f"rx_{link}_lane", (iol, "RXDATA0"), (first, "M"))
+        net(f"rx_{link}_control", (control, "Q"), *[(iol, port) for port in ("LOADN", "MOVE", "DIRECTION", "LSR")],
+            (sync, "STOP"), (divider, "RST"))
+        timed(f"rx_{link}_delayed", pad, "<async>", (iol, "PADDI"), sclk, 0.05, dedicated=True)
+        timed(f"rx_{link}_data_in", iol, sclk, (iol, "DI"), sclk, 0.60)
+        timed(f"rx_{link}_clk_in", clock_pad, "<async>", (dcc, "CLKI"), "<async>", 0.25, dedicated=True)
+        if link == "b":
+            timed("rx_b_source", "rx_b_pins.bridge", "<async>", (sync, "ECLKI"), "<async>", 0.05, dedicated=True)
+        timed(f"rx_{link}_eclk", sync, "<async>", (buffer, "ECLKI"), "<async>", 0.10, dedicated=True)
+        timed(f"rx_{link}_lane", iol, sclk, (first, "M"), sclk, 1.33)
+        for port, arrival in (("LOADN", 2.00), ("MOVE", 2.10), ("DIRECTION", 2.20), ("LSR", 1.50)):
+            timed(f"rx_{link}_control", control, dp, (iol, port), sclk, arrival + 0.395)
+        timed(f"rx_{link}_control", control, dp, (sync, "STOP"), "<async>", 2.395)
+        timed(f"rx_{link}_control", control, dp, (divider, "RST"), "<async>", 2.295)
+
+    # Transmit link and PLLs
+    for pad, iol in (("tx_data[0]$tr_io", "tx_data[0]$tr_io$IOL"), ("tx_clk$tr_io", "tx_clk$tr_io$IOL")):
+        cell(pad, "TRELLIS_IO", "X126/Y11/PIOA")
+        cell(iol, "IOLOGIC", "X126/Y11/IOLOGICA")
+        net(f"{pad}_out", (iol, "IOLDO"), (pad, "IOLDO"), wires=f"X126/Y11/IOLDOA_IOLOGIC;;1;X126/Y11/IOLDOA_PIO;"
+            f"{pip('X126/Y11', 'IOLDOA_IOLOGIC', 'IOLDOA_PIO')};1")
+        timed(f"{pad}_out", iol, "posedge $glbnet$tx_sclk", (pad, "IOLDO"), "<async>", 0.60, dedicated=True)
+    for part, kind, bel in (("tx_sync", "ECLKSYNCB", "X126/Y46/ECLKSYNC0"),
+                            ("tx_buffer", "TRELLIS_ECLKBUF", "X126/Y46/ECLKBUF0"),
+                            ("tx_divider", "CLKDIVF", "X126/Y46/CLKDIV0"), ("tx_lane", "TRELLIS_FF", "X9/Y9/A"),
+                            ("tx_start", "TRELLIS_FF", "X9/Y9/B"),
+                            ("clock_gen.link_pll", "EHXPLLL", "X125/Y4/EHXPLL_UR"),
+                            ("clock_gen.dp_pll", "EHXPLLL", "X124/Y94/EHXPLL_LR"),
+                            ("ref_clk$tr_io", "TRELLIS_IO", "X121/Y0/PIOA")):
+        cell(part, kind, bel)
+    net("link_clkop", ("clock_gen.link_pll", "CLKOP"), ("tx_sync", "ECLKI"))
+    net("tx_eclk", ("tx_sync", "ECLKO"), ("tx_buffer", "ECLKI"))
+    net("tx_eclk_out", ("tx_buffer", "ECLKO"), ("tx_data[0]$tr_io$IOL", "ECLK"), ("tx_clk$tr_io$IOL", "ECLK"),
+        ("tx_divider", "CLKI"))
+    net("tx_lane", ("tx_lane", "Q"), ("tx_data[0]$tr_io$IOL", "TXDATA0"))
+    net("tx_start", ("tx_start", "Q"), ("tx_sync", "STOP"), ("tx_divider", "RST"), ("tx_data[0]$tr_io$IOL", "LSR"),
+        ("tx_clk$tr_io$IOL", "LSR"))
+    bus = "posedge $glbnet$bus_clk"
+    timed("tx_lane", "tx_lane", "posedge $glbnet$tx_sclk", ("tx_data[0]$tr_io$IOL", "TXDATA0"),
+          "posedge $glbnet$tx_sclk", 1.445)
+    for sink, arrival in ((("tx_sync", "STOP"), 3.695), (("tx_divider", "RST"), 3.425),
+                          (("tx_data[0]$tr_io$IOL", "LSR"), 2.485), (("tx_clk$tr_io$IOL", "LSR"), 3.325)):
+        timed("tx_start", "tx_start", bus, sink, "posedge $glbnet$tx_sclk", arrival)
+
+    # SPI port
+    for pin, arrival in (("spi_sclk", 3.74), ("spi_mosi", 4.19), ("spi_cs_n", 2.95)):
+        cell(f"{pin}$tr_io", "TRELLIS_IO", "X11/Y0/PIOA")
+        cell(f"{pin}_sync", "TRELLIS_FF")
+        net(f"{pin}_in", (f"{pin}$tr_io", "O"), (f"{pin}_sync", "M"))
+        timed(f"{pin}_in", f"{pin}$tr_io", "<async>", (f"{pin}_sync", "M"), bus, arrival)
+    cell("spi_miso$tr_io", "TRELLIS_IO", "X9/Y0/PIOB")
+    cell("spi_miso_register", "TRELLIS_FF")
+    cell("spi_miso_enable", "TRELLIS_COMB")
+    net("spi_miso_out", ("spi_miso_register", "Q"), ("spi_miso$tr_io", "I"))
+    net("spi_cs_stage", ("spi_cs_n_sync", "Q"), ("spi_miso_enable", "A"))
+    net("spi_miso_enable", ("spi_miso_enable", "F"), ("spi_miso$tr_io", "T"))
+    timed("spi_miso_out", "spi_miso_register", bus, ("spi_miso$tr_io", "I"), "<async>", 4.885)
+    timed("spi_miso_enable", "spi_miso_enable", bus, ("spi_miso$tr_io", "T"), "<async>", 5.07)
+
+    # Reference, with the link PLL's input bound under another name than its pip's
+    net("ref_clk_in", ("ref_clk$tr_io", "O"), ("clock_gen.link_pll", "CLKI"), ("clock_gen.dp_pll", "CLKI"),
+        wires=f"X121/Y0/JPADDIA_PIO;;1;X125/Y4/REFCLK1;X121/Y0/0_0_JPADDIA_PIO->4_4_REFCLK1;1;"
+              f"X125/Y4/CLKI_PLL;{pip('X125/Y4', 'CLK1_PLLREFCS', 'CLKI_PLL')};1;"
+              f"X121/Y0/JDIA;{pip('X121/Y0', 'JPADDIA_PIO', 'JDIA')};1;"
+              f"X124/Y1/H06E0003;X121/Y0/0_0_JDIA->3_1_H06E0003;1;"
+              f"X124/Y94/V06S0003;X124/Y1/0_0_H06E0003->0_93_V06S0003;1;"
+              f"X124/Y94/CLKI_PLL;{pip('X124/Y94', 'V06S0003', 'CLKI_PLL')};1")
+    timed("ref_clk_in", "ref_clk$tr_io", "<async>", ("clock_gen.link_pll", "CLKI"), "<async>", 0.25, dedicated=True)
+    timed("ref_clk_in", "ref_clk$tr_io", "<async>", ("clock_gen.dp_pll", "CLKI"), "<async>", 5.55, dedicated=True)
+
+    # Launch delays of the critical paths
+    launches = [("clk-to-q", "tx_lane", 0.395), ("source", "spi_sclk$tr_io", 0.0),
+                ("source", "rx_a_pins.eclk_sync", 0.0), ("source", "rx_b_pins.bridge", 0.0)]
+    if iologic_launch:
+        launches.append(("clk-to-q", "rx_a_data[0]$tr_io$IOL", 0.5))
+    paths = [{"from": "x", "to": "y", "path": [{"type": kind, "delay": delay, "from": {"cell": source, "port": "Q"},
+                                                "to": {"cell": source, "port": "Q"}}]}
+             for kind, source, delay in launches]
+    paths.append({"from": bus, "to": "<async>", "path": [
+        {"type": "clk-to-q", "delay": 0.395, "from": {"cell": "spi_cs_n_sync", "port": "Q"},
+         "to": {"cell": "spi_cs_n_sync", "port": "Q"}},
+        {"type": "routing", "delay": 4.675, "from": {"cell": "spi_miso_enable", "port": "F"},
+         "to": {"cell": "spi_miso$tr_io", "port": "T"}}]})
+
+    folder = Path(folder)
+    netlist = {"modules": {"top": {"ports": {}, "cells": cells, "netnames": nets}}}
+    (folder / f"{name}.routed.json").write_text(json.dumps(netlist))
+    fmax = {"$glbnet$bus_clk": {"achieved": bus_fmax, "constraint": 50.0},
+            "$glbnet$tx_sclk": {"achieved": 240.38, "constraint": 150.01}}
+    (folder / f"{name}.report.json").write_text(json.dumps({"critical_paths": paths, "detailed_net_timings": timings,
+                                                            "fmax": fmax}))
+    log = write_log(folder, name, extra="Info: Critical path report for cross-domain path '<async>' -> "
+                    "'posedge $glbnet$bus_clk':\nInfo:     source  0.00  0.00 Source rst_n$tr_io.O\n")
+    return log, folder / f"{name}.report.json", folder / f"{name}.routed.json"
+
+
 def run(script, log, *options):
     result = subprocess.run([sys.executable, str(ROOT / "flow" / script), str(log), *map(str, options)],
                             capture_output=True, text=True)
@@ -163,6 +319,35 @@ def main():
                "no detailed_net_timings", "--report", write_report_text(folder, "empty", "{}"))
         expect("a log without routing fails", "check_timing.py",
                write_log(folder, "unrouted", routed=False), 1, "no finished routing")
+
+
+        run_files = write_interface_run(folder, "interface")
+        expect("an interface run with every figure passes", "interface_report.py", *run_files[:1], 0,
+               "0 not in these files", *run_files[1:])
+        expect("a route is the report's arrival less the launch", "interface_report.py", *run_files[:1], 0,
+               f"{'MISO register to the pad':<46} 4.49 ns", *run_files[1:])
+        expect("a clock net without timing is not modelled", "interface_report.py", *run_files[:1], 0,
+               "not modelled, global clock net", *run_files[1:])
+        expect("the forwarded clock route is traced", "interface_report.py", *run_files[:1], 0,
+               "X1/Y48/G_HPBX0000 > X0/Y46/ECLKI0 > X0/Y46/CLK0_ECLKBRIDGECS1", *run_files[1:])
+        expect("the reference route is told dedicated or general", "interface_report.py", *run_files[:1], 0,
+               "general routing, 4 pips, 2 fabric wires in column 124", *run_files[1:])
+        expect("a wire bound under another name is still traced", "interface_report.py", *run_files[:1], 0,
+               "X121/Y0/JPADDIA_PIO > X125/Y4/REFCLK1 > X125/Y4/CLKI_PLL", *run_files[1:])
+        run_files = write_interface_run(folder, "untimed", timed_hops=False)
+        expect("a hop the report does not time fails", "interface_report.py", *run_files[:1], 1,
+               "the report times no path into rx_a_data[0]$tr_io$IOL.PADDI", *run_files[1:])
+        run_files = write_interface_run(folder, "no_iologic", iologic_launch=False)
+        expect("a route from an IOLOGIC without its launch delay fails", "interface_report.py",
+               *run_files[:1], 1, "no clock-to-output delay of an IOLOGIC", *run_files[1:])
+        expect("an interface report without net timings fails", "interface_report.py", *run_files[:1], 1,
+               "no detailed_net_timings section",
+               write_report_text(folder, "bare", '{"critical_paths": [], "fmax": {}}'), run_files[2])
+        run_files = write_interface_run(folder, "other_run", bus_fmax=98.95)
+        expect("a report of another run fails", "interface_report.py", *run_files[:1], 1,
+               "so the two come from different runs", *run_files[1:])
+        expect("a missing routed netlist fails", "interface_report.py", run_files[0], 1, "interface_report:",
+               run_files[1], Path(folder) / "absent.routed.json")
 
         maps = write_congestion(folder)
         expect("congestion of the last iteration is summarized", "congestion_report.py", maps, 0,
