@@ -236,7 +236,11 @@ an asynchronous control input, so these paths stay short.
 ``flow/check_crossings.py`` bounds the worst routed path of every pair (the
 floorplan chapter gives the bounds, including the looser one for a reset
 into another domain's reset synchronizer), and the release run reports it
-for every seed.
+for every seed. In the release 1.1 run (runs/release-1.1) all 19 pairs are
+within their bounds on all four seeds. On the committed seed 1 the closest
+is ``dp_clk`` to ``rx_b_sclk``, 6.60 ns against 6.67 ns, a reset into the
+write-side synchronizer of the FIFO, and the Gray pointers into ``dp_clk``
+take at most 2.44 ns.
 
 The Gray pointers need one more argument. A Gray pointer changes one bit per
 write, but its bits take different routes to the first synchronizer flop. If
@@ -254,7 +258,8 @@ Hold
 ----
 
 Hold is signed off on nextpnr's own analysis. A routed run reports every
-hold violation it finds, and ``flow/check_timing.py`` fails on any. nextpnr's
+hold violation it finds, and ``flow/check_timing.py`` fails on any. None of
+the four seeds of the release 1.1 run reports one. nextpnr's
 ECP5 model gives the global clock networks no delay, so it cannot see the
 skew of the clock tree between two flip-flops. We did not find a figure for
 the skew of the ECP5 primary clock network, so within one clock the margin
@@ -313,6 +318,13 @@ behind it is in reset.
 
 The receive clock controls assert their requests from their own reset, so a
 datapath reset also holds both receive domains.
+
+The last stage of the ``dp_clk`` synchronizer is built in eight kept
+flip-flops, released in the same cycle: one for each receive link, one for
+the register bus and the transmit link's FIFO side, and five for groups of
+the datapath. One flip-flop could not reach every ``dp_clk`` register across
+the die within a period. The start-up reset of the transmit link is built
+the same way, in five copies.
 
 A reset of one domain alone affects its neighbours as follows.
 

@@ -370,7 +370,32 @@ does not exist yet says that it is open.
        framer and every lane, so tx_sclk missed on two of three routed seeds
        of the release 1.0 run (148.68 and 131.98 MHz).
      - moderate
-     - Open. Kept copies of the gearbox controls per lane and of the
-       start-up reset per pair of lanes (commit f896a3c) were reverted
-       before the release.
-     - runs/release-1.0
+     - Each lane keeps its own gearbox load and fill, and the start-up
+       reset is built in five kept copies released in the same cycle, one
+       for the framer and one for each pair of lanes.
+     - lanes-tx, lanes-icarus, top-sim, runs/pnr-8, runs/release-1.1
+   * - R39
+     - The static placer put the register bus in the middle of the die,
+       between the block buffer's EBR rows and acquisition, where the wide
+       status snapshot, its compare and the read multiplexer met the buffer
+       and acquisition traffic. Router2 could not clear the overuse there
+       (x 72-79, y 64-71) on three of four seeds of commit f896a3c.
+     - moderate
+     - The whole device is placed with HeAP, which put the register bus at
+       the right edge. Routing without timing weights and a bus_clk
+       over-constraint during placement did not help.
+     - runs/pnr-9 (congestion maps), runs/pnr-10, runs/release-1.1
+   * - R40
+     - Under HeAP the units land elsewhere, and three dp_clk paths became
+       the worst: the queue's combinational start flag (and, once it was
+       registered from the queue's next state, the retire and accept in
+       front of it), the datapath reset from one flip-flop across the die,
+       and the smoother's pass start into 192 start-state enables.
+     - moderate
+     - The start flag is worked out per slot from registers for both
+       outcomes of the block advance, the datapath reset ends in eight kept
+       copies released in the same cycle, and the smoother loads its start
+       state a cycle later from the held record. Each change keeps an
+       assertion against its plain form where the cycle differs.
+     - bus-test, bus-long, unit-smoother, top-sim, fourstate, ooc-bus,
+       runs/pnr-9, runs/pnr-10, runs/release-1.1

@@ -9,7 +9,8 @@ port and the board reference sit on the top edge. The 156 multipliers lie in
 three full-width rows (10, 34 and 58, 52 each) and the 208 EBRs in four (22,
 46, 70 and 82). The pins are fixed by the project LPF and 114 of the 120
 multipliers by ``flow/anchors.py`` (below). Everything else is placed by
-nextpnr's static placer.
+nextpnr's HeAP placer. The static placer was used up to runs/pnr-8 and left
+a routing hotspot that router2 could not clear (below).
 
 Where the units land
 --------------------
@@ -173,14 +174,14 @@ seeds in ``TIMING_SEEDS`` side by side, and checks each log with
 violation) and ``flow/check_crossings.py`` (every clock crossing within its
 bound). The run records of place and route give the figures of each run.
 
-The release 1.0 run (runs/release-1.0) routed the released netlist on four
-seeds. Seed 4, the committed seed, meets every clock. Seeds 1 and 2 meet
-``dp_clk`` and both receive clocks with 10 and 12 to 26% to spare and miss
-``tx_sclk``, and router2 did not converge on seed 3 within the 45 minutes
-that ``flow/pnr.sh`` allows. nextpnr reports no hold violation, and every
-crossing is within its bound.
+The release 1.1 run (runs/release-1.1, commit 960c7a4) routed the netlist
+on four seeds. Seeds 1 and 3 meet every clock, and seed 1 is the committed
+seed. Seeds 2 and 4 meet every clock but ``dp_clk``. nextpnr reports no hold
+violation on any seed, and every crossing is within its bound. Router2
+converged on every seed, in 80 to 144 iterations and 7 to 10 minutes, and
+HeAP placed each in about 5 minutes.
 
-.. list-table:: Routed maximum frequency in MHz, release 1.0 run
+.. list-table:: Routed maximum frequency in MHz, release 1.1 run
    :header-rows: 1
 
    * - clock
@@ -191,72 +192,90 @@ crossing is within its bound.
      - seed 4
    * - ``dp_clk``
      - 84
-     - 92.77
-     - 92.24
-     - not routed
-     - 85.68
+     - 89.74
+     - 81.57
+     - 89.12
+     - 81.68
    * - ``rx_a_sclk``
      - 150
-     - 178.79
-     - 168.80
-     - not routed
-     - 182.75
+     - 162.89
+     - 174.43
+     - 182.08
+     - 179.50
    * - ``rx_b_sclk``
      - 150
-     - 171.88
-     - 189.50
-     - not routed
-     - 182.52
+     - 176.43
+     - 183.28
+     - 187.30
+     - 171.56
    * - ``tx_sclk``
      - 150
-     - 148.68
-     - 131.98
-     - not routed
-     - 180.96
+     - 235.90
+     - 233.15
+     - 204.71
+     - 209.12
    * - ``bus_clk``
      - 50
-     - 80.04
-     - 77.64
-     - not routed
-     - 62.19
+     - 75.47
+     - 70.65
+     - 70.16
+     - 92.45
+   * - receive edge clocks
+     - 300
+     - 470.37, 499.00
+     - 479.62, 516.53
+     - 479.62, 499.00
+     - 499.00, 499.00
 
-The release run before it (runs/release-run) reached 56.75 to 64.19 MHz on
-``dp_clk`` and 83.42 to 127.78 MHz on the link clocks. The late sinks were
-wide enable, select and reset nets driven through several LUT levels, or
-long carry chains, with 3 to 9 ns of routing in the middle. Every such group
-was cut in its unit, and each unit was timed again alone against a third
-above its clock (runs/pnr-6, runs/pnr-7, review rows R30 to R36). The rules
-that came out of it are short. A net with hundreds of sinks comes straight
-from a flip-flop, and a control that reaches far-apart consumers gets a kept
-copy for each group (yosys merges identical flip-flops without the keep).
-A decision that a wide register bank waits on is taken a cycle ahead, and a
+Two paths still limit ``dp_clk`` on the other seeds. On seed 2 acquisition's
+vector valid, placed at (8,3), reaches the smoother's pass start at (80,52)
+over 5.97 ns, and the pass start runs on into the step counter's enables
+(12.26 ns). On seed 4 the queue's read slot is worked out through the head
+and reached flags of its next state (12.24 ns), which out of context takes
+8.32 ns (``ooc-bus``).
+
+The release 1.0 run (runs/release-1.0) closed on seed 4 only. Seeds 1 and 2
+missed ``tx_sclk``, on a gearbox shift decode shared by all eight lanes and
+on the start-up reset, one flip-flop for the framer and every lane. Each
+lane now has its own kept copies of both (runs/pnr-8). The release run
+before it (runs/release-run) reached 56.75 to 64.19 MHz on ``dp_clk`` and
+83.42 to 127.78 MHz on the link clocks. The late sinks were wide enable,
+select and reset nets driven through several LUT levels, or long carry
+chains, with 3 to 9 ns of routing in the middle. Every such group was cut in
+its unit, and each unit was timed again alone against a third above its
+clock (runs/pnr-6, runs/pnr-7, review rows R30 to R36). The rules that came
+out of it are short. A net with hundreds of sinks comes straight from a
+flip-flop, and a control that reaches far-apart consumers gets a kept copy
+for each group (yosys merges identical flip-flops without the keep). A
+decision that a wide register bank waits on is taken a cycle ahead, and a
 multiplier keeps its own operand and product registers.
 
-``tx_sclk`` fails on seed 1 through a gearbox shift decode shared by all
-eight lanes (6.73 ns) and on seed 2 through the start-up reset, one
-flip-flop that reached a framer register placed beside the register bus
-(6.89 ns). Commit f896a3c gives every lane its own kept copy of the gearbox
-controls and the start-up reset in five copies. It came after the release
-run had placed its tree and was reverted before the release, so it is not
-in release 1.0. On its own run (runs/pnr-8) seed 1 meets every clock, with
-``tx_sclk`` at 162.05 MHz, and router2 did not converge on the other three.
+Routing congestion
+------------------
 
-Router1 finished the first netlist in 46 minutes, and router2 had not
-converged after more than an hour on two seeds. On the later
-netlists router1 crawled instead: after two hours no seed had finished
-(pnr-3, pnr-4, and 70,000 to 225,000 arcs still open on every seed of the
-release run after an hour). Router2 with four threads converged on the
-release netlist in 41 iterations and 6 minutes (runs/release-run), so ``flow/pnr.sh`` now uses router2 with four threads. Its
-congestion maps put the most overuse at the start on the three multiplier
-rows and the rows next to them, and on the constant net, the set-load select
-of the tentative path and the phase generator's run flag.
+Router1 finished the first netlist in 46 minutes, and on the later netlists
+it crawled (no seed finished in two hours), so ``flow/pnr.sh`` routes with
+router2 on four threads. Under the static placer router2 converged on most
+seeds in 80 to 300 iterations, but on three of four seeds of commit f896a3c
+it brought the overuse down to between 12 and 321 wires and then let it
+rise. Its congestion maps (runs/pnr-9) put that overuse in one spot, columns
+72 to 79 and rows 64 to 71, in ordinary wires (H02, V02, V06 and the tile
+wires). The congested nets were those of the register bus: the status
+snapshot, its compare, the response capture and the register writes. The
+static placer had put the register bus in the middle of the die, between
+the block buffer's EBR rows and acquisition.
 
-On the later netlists, with about 3,000 more flip-flops, router2 converged
-in 80 to 300 iterations on eleven seed runs (5 to 14 minutes). On three
-others it brought the overuse down to a few hundred wires, or to a handful,
-and then could not clear it (seed 3 of the release 1.0 run ended at 69 wires
-after 681 iterations), and two more were stopped while still routing. Where that overuse sits was not measured;
-``PNR_HEATMAP`` writes router2's congestion maps for the next run.
+Routing that placement without timing weights did not converge either, and
+constraining ``bus_clk`` to 100 MHz during placement left the placement as
+it was. HeAP put the register bus at the right edge, next to the transmit
+bank, and router2 converged on every seed of the release 1.1 run. Under HeAP
+the units land differently, and three new ``dp_clk`` paths came up (review
+row R40, runs/pnr-10). ``timing-closure`` writes router2's congestion maps
+for every seed and summarizes the last iteration with
+``flow/congestion_report.py``, so a seed that does not converge shows where.
+
+Hold
+----
 
 nextpnr's hold analysis gives the global clock nets of the ECP5 no delay, so
 it cannot see clock skew. A hold violation that it reports is real, but
