@@ -1,12 +1,16 @@
 Release notes
 =============
 
-Release 1.0 of the receive processor is the tree of commit 46aa481. Every
+Release 1.1 of the receive processor has the RTL of commit 960c7a4. Every
 part below is built and checked in simulation at its pins against the
-bit-exact model, and the release run (runs/release-1.0) passes every
+bit-exact model, and the release run (runs/release-1.1) passes every
 simulation, the netlist smoke test, coverage, the four-state run and the
-boot check. The committed place and route seed meets every clock, hold and
-crossing bound; a second seed does not (below).
+boot check. Two of the four place and route seeds meet every clock, hold and
+crossing bound, among them the committed seed 1 (below). Release 1.1 changes
+no behaviour at the pins from release 1.0 (commit 46aa481). It adds kept
+copies of the transmit gearbox controls, the transmit start-up reset and the
+datapath reset, registers the parameter-set queue's start flag and the
+smoother's start-state load, and places the device with HeAP.
 
 What it does
 ------------
@@ -24,18 +28,18 @@ labels of all four streams to the FEC decoder.
    * - symbol rate
      - 80 MBd per stream, taken at the full rate; 75.69 M labels per second
        and stream leave (3875 of 4096 symbols carry data)
-     - runs/release-1.0
+     - runs/release-1.1
    * - slicer modes
      - square QAM, 4-QAM to 4096-QAM, 12-bit labels; the mode is part of the
        parameter set and changes at a block boundary
      - top-sim
    * - pin-to-pin latency
-     - 69.49 to 69.57 us against 120 us, fixed in symbols
-     - runs/release-1.0
+     - 69.49 to 69.58 us against 120 us, fixed in symbols
+     - runs/release-1.1
    * - resume after a lost link
      - 480.5 us after a 1 ms outage against 2 ms, without the board
        controller
-     - runs/release-1.0
+     - runs/release-1.1
    * - air frame
      - N 4096, a pilot vector every 32 symbols, a 96-symbol preamble,
        5.4% overhead
@@ -117,12 +121,12 @@ every mode. Acquisition pulls in every run up to 30 degrees of twist at
 What it does not do
 -------------------
 
-* Timing closes on the committed seed only. On seed 4 ``dp_clk`` reaches
-  85.68 MHz, the receive clocks 182.75 and 182.52 MHz and ``tx_sclk``
-  180.96 MHz, with no hold violation and every crossing within its bound.
-  Seeds 1 and 2 also meet ``dp_clk`` and the receive clocks but miss
-  ``tx_sclk`` (148.68 and 131.98 MHz), and router2 did not converge on
-  seed 3, so a rebuild on another seed is not assured to close.
+* Timing closes on two of four seeds. On the committed seed 1 ``dp_clk``
+  reaches 89.74 MHz, the receive clocks 162.89 and 176.43 MHz and
+  ``tx_sclk`` 235.90 MHz, and seed 3 meets every clock as well, with no hold
+  violation and every crossing within its bound on all four seeds. Seeds 2
+  and 4 miss ``dp_clk`` (81.57 and 81.68 MHz), so a rebuild on another seed
+  is not assured to close.
 * 4-QAM acquisition fails some starts even without a frequency offset, and
   a whole-loop quarter-turn false lock can go unseen by the per-frame pilot
   check.
