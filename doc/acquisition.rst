@@ -235,7 +235,8 @@ unit streams 34 words on ``report_valid``, ``report_address`` and
 snapshot (``d`` for receive antenna 0, plus ``t_b`` of the transmit stream)
 to bring it into the loop's phase frame, from which it computes ``W`` and the
 reference angles. ``C_rs`` correlates with unit signs, so a pilot at the
-corner level ``c`` of the mode adds ``2 c`` times the path gain per symbol.
+known level ``K`` of the mode (the mode table of the datapath arithmetic
+chapter, 39 in 2048-QAM) adds ``2 K`` times the path gain per symbol.
 
 .. list-table::
    :header-rows: 1

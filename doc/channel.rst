@@ -15,14 +15,16 @@ Transmitter
 The transmitter sends four streams of air frames. The frame layout, the
 short sequence, the orthogonal pilots and the pilot vectors are those of the
 datapath arithmetic chapter (air frame and known symbols), with ``N`` and
-``L`` as run-time parameters. Data symbols are drawn uniformly from the square
-constellation of the mode, so each of I and Q is one of the odd levels from
-``-(2^m - 1)`` to ``2^m - 1``. Every data symbol comes with its 12-bit label,
-which is what the final path must reproduce. A mode change takes effect at
-the next frame boundary.
+``L`` as run-time parameters. Data symbols are drawn uniformly from the
+constellation of the mode in the mode table of that chapter: the odd levels
+from ``-O`` to ``O`` on each axis, without the removed corners in 2048-QAM.
+Known symbols are sent at the known level ``K``. Every data symbol comes with
+its 12-bit label, which is what the final path must reproduce. A mode change
+takes effect at the next frame boundary.
 
-The average symbol energy of mode ``m`` is ``Es = 2 (4^m - 1) / 3`` in
-level^2. The SNR of every run is ``Es / N0`` per stream.
+The average symbol energy ``Es`` of each mode is the table's, averaged over
+the points of the constellation (1322 level^2 for the cross, where the square
+formula would give 1365.3). The SNR of every run is ``Es / N0`` per stream.
 
 Channel
 -------
@@ -57,8 +59,8 @@ antenna share its oscillator. The received vector is then
 where ``s_s`` is in levels, ``G`` is the front-end scale below and ``n_r`` is
 complex white Gaussian noise of variance ``G^2 Es / SNR``. The front end
 rounds each part to the nearest integer and saturates it to 12 bits. Its
-scale puts the largest level at 0.4 of full scale, ``G = 819.2 / (2^m - 1)``
-LSB per level, which is 13.0 LSB at 4096-QAM and keeps every ``W``
+scale puts the outer level at 0.4 of full scale, ``G = 819.2 / O`` LSB per
+level, which is 13.0 LSB at 4096-QAM and keeps every ``W``
 coefficient inside its 17 bits for spacings within about 12% of the optimum. The sum of
 two paths with both parts at the corner peaks near 0.85 of full scale, so only
 noise peaks clip (about 0.1% of the parts at 4-QAM and 11.8 dB, none above
@@ -134,7 +136,7 @@ is the angle of its two co-polar gains, the quantity that acquisition
 compares. The estimate comes from the preamble pilot correlations
 ``C_rs``, the sum of ``x_r`` times the conjugate of the pilot's sign point
 ``(+-1, +-1)`` over the 32 orthogonal pilots, as
-``He = C / (64 (2^m - 1))``. The Hadamard cover makes the pilots of the four
+``He = C / (64 K)`` with the known level ``K``. The Hadamard cover makes the pilots of the four
 streams exactly orthogonal over every four symbols, so with a still channel
 the estimate carries only noise.
 

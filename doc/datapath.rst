@@ -119,21 +119,142 @@ regressor for ``d``.
 Slicer and labels
 -----------------
 
-The slicer mode is ``m`` bits per dimension: 1 (4-QAM), 2 (16-QAM), 3
-(64-QAM), 4 (256-QAM), 5 (1024-QAM) and 6 (4096-QAM). Levels are the odd
-integers from ``-(2^m - 1)`` to ``2^m - 1``. For each part ``v`` of ``y``:
+The slicer mode is a 3-bit code, and every quantity that depends on it comes
+from the mode table below, in the model and the RTL alike. Code 0 is idle.
+The outer level ``O`` is the largest level on each axis and the slicer's
+clamp. The known level ``K`` is the level of the preamble and pilot points.
+``Es`` is the mean energy of the constellation in level^2, averaged over its
+points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - constellation
+     - outer level ``O``
+     - known level ``K``
+     - cross
+     - ``Es``
+     - known-point energy over ``Es``
+   * - 0
+     - idle
+     - 0
+     - 0
+     - no
+     - 0
+     -
+   * - 1
+     - 4-QAM
+     - 1
+     - 1
+     - no
+     - 2
+     - 1.00
+   * - 2
+     - 16-QAM
+     - 3
+     - 3
+     - no
+     - 10
+     - 1.80
+   * - 3
+     - 64-QAM
+     - 7
+     - 7
+     - no
+     - 42
+     - 2.33
+   * - 4
+     - 256-QAM
+     - 15
+     - 15
+     - no
+     - 170
+     - 2.65
+   * - 5
+     - 1024-QAM
+     - 31
+     - 31
+     - no
+     - 682
+     - 2.82
+   * - 6
+     - 4096-QAM
+     - 63
+     - 63
+     - no
+     - 2730
+     - 2.91
+   * - 7
+     - 2048-QAM
+     - 47
+     - 39
+     - yes
+     - 1322
+     - 2.30
+
+Levels are the odd integers from ``-O`` to ``O``. In the square modes every
+pair of levels is a point. 2048-QAM is the cross: the 48 x 48 square with the
+four 8 x 8 corners removed, so no point has both ``|I|`` and ``|Q|`` of 33 or
+more. It has 2304 - 256 = 2048 points and a peak energy of 3170 at
+``(47, 31)``.
+
+Each part ``v`` of ``y`` is sliced alone first:
 
 .. code-block:: none
 
-   level = clamp(2 (v >> 9) + 1, -(2^m - 1), 2^m - 1)
-   index = (level + 2^m - 1) >> 1
+   level = clamp(2 (v >> 9) + 1, -O, O)
+   index = (level + O) >> 1
+
+In the cross, a value whose two levels both have a magnitude of 33 or more
+lies in a removed corner. The part of larger magnitude then keeps its level
+and index, and the other part is set to level 31 with the sign of its own
+value (index 39 for +31 and 8 for -31). Magnitudes are compared on the
+values, not on the levels, with
+
+.. code-block:: none
+
+   mag(v) = v           for v >= 0
+          = -1 - v      for v < 0        (the bitwise complement)
+
+``mag`` maps the decision cells of a negative value exactly onto those of
+the positive one, so the rule is symmetric in both signs. Where
+``mag(v_I) = mag(v_Q)``, I keeps its level. For values beyond the clamp the
+same rule holds, so the decision is always the exact nearest point of the
+cross. A few examples in 2048-QAM, with values in units of 256 (one level):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``v_I / 256``, ``v_Q / 256``
+     - levels alone
+     - decision
+   * - 40.2, 10.0
+     - 41, 11
+     - (41, 11), not a corner
+   * - 40.2, 35.6
+     - 41, 35
+     - (41, 31)
+   * - 35.6, -40.2
+     - 35, -41
+     - (31, -41)
+   * - 36.0, -36.0 (``v_Q = -1 - v_I``)
+     - 37, -37
+     - (37, -31), the tie keeps I
+   * - 60.0, 55.0
+     - 47, 47
+     - (47, 31), beyond the clamp on both axes
 
 The 12-bit label is ``{I index, Q index}``, each index in six bits with the
-unused high bits zero, I in bits 11:6.
+unused high bits zero, I in bits 11:6. In 2048-QAM the indices run from 0 to
+47, and no label has both indices outside 8 to 39, because those are the
+removed corners. The decoder maps points to bits, so the processor holds no bit map.
 
-Known symbols (preamble and pilots) are QPSK points at the corner of the
-current constellation, ``(+-(2^m - 1), +-(2^m - 1))`` in levels. On a known
-symbol the estimator uses the known point in place of the decision.
+Known symbols (preamble and pilots) are the QPSK points ``(+-K, +-K)`` in
+levels. In the square modes they sit at the outer corner. In 2048-QAM they sit
+at ``(+-39, +-39)``, the largest QPSK point inside the peak radius of the
+cross, which is not a constellation point. On a known symbol the estimator
+uses the known point in place of the decision.
 
 Error
 -----
@@ -338,7 +459,8 @@ Parameters
      - smoother gain shifts
 
 ``U`` is the smallest multiple of ``L`` above the loop's worst-case latency of
-83 cycles. The gains come from the loop and error-rate runs of the model,
+84 cycles, which includes the second slicer stage that the cross rule takes
+(estimator chapter, loop latency). The gains come from the loop and error-rate runs of the model,
 and ``KA = 1`` from its pull-in runs (run model-limits), because with
 ``KA = 0`` the four sub-block chains of the loop share only the frequency
 term and acquisition failed some runs even without an offset.

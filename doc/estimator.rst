@@ -202,7 +202,7 @@ reaches the generator. That symbol is presented at the earliest ``U + 1``
 cycles after the last symbol of the sub-block. The generator decides a
 sub-block's start while its first symbol is still at the input and registers
 an incoming state for a cycle, so a state must be queued two cycles before
-that symbol enters, and the sum below may reach ``U - 1`` = 127 cycles.
+that symbol enters, and the sum below may reach ``U - 1`` = 95 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +211,9 @@ that symbol enters, and the sum below may reach ``U - 1`` = 127 cycles.
      - cycles
    * - phase generator, ``in_valid`` to ``angle_valid``
      - 3
-   * - tentative path, ``TENTATIVE_LATENCY`` in ``pnt_pkg``
-     - 28
+   * - tentative path, ``TENTATIVE_LATENCY`` in ``pnt_pkg``, with the
+       two-stage slicer
+     - 29
    * - builder, ``path_valid`` of the last symbol to the solver start
      - 8
    * - solver
@@ -220,13 +221,15 @@ that symbol enters, and the sum below may reach ``U - 1`` = 127 cycles.
    * - predictor, to the state queued
      - 6
    * - total
-     - 83
+     - 84
 
-With 44 cycles to spare, the tentative path may grow to 72 cycles. A
+With 11 cycles to spare, the tentative path may grow to 40 cycles. The
+slicer took its second stage for the corner rule of 2048-QAM, and before it
+the spare was 12 cycles. A
 simulation assertion in the generator fires when a state comes later than
 two cycles before the first symbol of its effect sub-block. Before the
-generator took its decision a cycle ahead, a closed-loop simulation with no
-idle input cycles ran clean with a 74-cycle tentative path and fired the
+generator took its decision a cycle ahead, and at the earlier ``U`` of 128,
+a closed-loop simulation with no idle input cycles ran clean with a 74-cycle tentative path and fired the
 assertion with a 75-cycle one. With its states delivered one cycle ahead
 instead of two, the generator's testbench fires the assertion.
 

@@ -217,8 +217,8 @@ status snapshot described below).
    * - 0x01
      - ``VERSION``
      - R
-     - 0x00010000
-     - register map version 1.0
+     - 0x00020000
+     - register map version 2.0
    * - 0x03
      - ``SCRATCH``
      - RW
@@ -264,7 +264,8 @@ status snapshot described below).
      - 0
      - bits 2:0 sets held, bit 3 busy (four sets held), bits 15:8 earliest
        tag a commit may use, bit 16 a set covers the block in which the loop
-       would start
+       would start, bit 17 sets were dropped at a loop stop since the last
+       accepted commit
    * - 0x0C
      - ``REPORT``
      - S
@@ -331,7 +332,8 @@ status snapshot described below).
      - ``MODE``
      - RW
      - 1
-     - staged slicer mode in bits 2:0, in bits per dimension (1 to 6)
+     - staged slicer mode code in bits 2:0 (mode table of the datapath
+       arithmetic chapter: 1 to 6 for 4- to 4096-QAM, 7 for 2048-QAM)
    * - 0x43
      - ``COMMIT``
      - RW
@@ -415,8 +417,10 @@ Interrupt events, in ``IRQ_PENDING`` and ``IRQ_ENABLE``:
      - the queue went from four sets to fewer
    * - 10
      - the datapath or transmit domain was found in reset
+   * - 11
+     - sets were dropped at a loop stop
 
-Events 0 to 7, 9 and 10 are found by comparing each status snapshot with the
+Events 0 to 7 and 9 to 11 are found by comparing each status snapshot with the
 one before, so they are seen only between frames, within about 1 us of the
 frame's end. The first snapshot that a domain refuses because it is in
 reset, after one it answered, raises event 10 and nothing else, and the
@@ -485,8 +489,19 @@ r) + p``, bits 16:0, two's complement with 12 fractional bits. A read returns
 the value sign-extended to 32 bits. The datapath arithmetic chapter defines
 how ``W`` is scaled.
 
-Block numbers are 8 bits and count every block that the loop begins, so a
-block that a link loss cuts short still uses up its number. ``QUEUE`` bits
+Block numbers are 8 bits and follow the air frames while the loop runs. A
+loop start after a new frame search takes the next unused number, and from
+then on the number advances exactly at frame offset 0. A reload of the loop
+by the per-frame check inside a locked frame keeps the frame's number, so the
+frames after it keep theirs. A block that a link loss cuts short still uses
+up its number.
+
+When the loop stops (a link loss, a new frame search after repeated faults
+or a cleared loop enable), the numbers lose their tie to the far end's frames. Every
+set whose block the tentative path has not reached is then dropped, ``QUEUE``
+bit 17 is set and event 11 is raised, so the controller commits those sets
+again against the block in which the loop will start. The set in use stays
+and applies from the restart. Bit 17 clears at the next accepted commit. ``QUEUE`` bits
 15:8 show the earliest tag a commit may use: the block after the one the
 tentative path is in, or, while the loop is stopped, the block in which it
 will start again. A tag counts as later than a block only if it lies less
@@ -526,7 +541,7 @@ number of finished commits (wrapping) in bits 23:16. A commit finishes within
        that has not started yet
    * - 4
      - invalid
-     - the staged mode is 0 or 7
+     - the staged mode is 0 (idle)
    * - 5
      - in reset
      - the datapath domain was in reset, nothing changed
@@ -557,6 +572,17 @@ Where requests meet
    * - commit during a receive outage
      - judged as usual against the block in which the loop will start
        again, and a set for that block applies from the restart
+   * - loop stop with sets queued for blocks not yet reached
+     - those sets are dropped and ``QUEUE`` bit 17 is set, and sets
+       committed after the stop are kept
+   * - commit in the cycle in which the loop stops
+     - the commit is judged first, so an accepted set for a block not yet
+       reached is dropped with the others and bit 17 is set
+   * - loop reload by the per-frame check
+     - the block number and the queue are unchanged
+   * - commit of a 2048-QAM set (mode 7)
+     - judged like any other mode: busy on a full queue, in reset during a
+       datapath reset, late on a past tag
    * - commit while the datapath domain is in reset, or cut by its reset
      - in reset, the queue holds nothing from it
    * - commit in the first cycle after the datapath reset ends

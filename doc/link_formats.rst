@@ -15,9 +15,10 @@ every sixteen words knows its bit offset as well as its slot position. A data
 word can equal the training word, so the receiver requires a match at the same
 place in many consecutive superframes before it declares a lane aligned.
 
-A data slot whose valid bit is clear is idle, and its other bits are zero.
-The far end sends an idle slot whenever no symbol is ready, because a link
-offers 80.36 million data slots per second and the symbol rate is 80 MBd.
+On the receive link a data slot whose valid bit is clear is idle, and its
+other bits are zero. The far end sends an idle slot whenever no symbol is
+ready, because a link offers 80.36 million data slots per second and the
+symbol rate is 80 MBd. The transmit link adds header slots, below.
 
 Receive link
 ------------
@@ -56,7 +57,7 @@ Transmit link
 
 The transmit link has nine pairs: two data lanes per output stream and the
 forwarded clock. Stream ``s`` uses lanes ``2s`` and ``2s + 1``. One slot of a
-stream is 14 bits:
+stream is 14 bits, a control bit and six payload bits on each lane:
 
 .. list-table::
    :header-rows: 1
@@ -66,16 +67,91 @@ stream is 14 bits:
      - payload
    * - ``2s``
      - valid
-     - label[11:6]
+     - ``P[11:6]``
    * - ``2s + 1``
      - frame start
-     - label[5:0]
+     - ``P[5:0]``
+
+A data slot is one of three kinds, told apart by its two control bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - valid
+     - frame start
+     - payload ``P``
+   * - label
+     - 1
+     - 1 on the first data symbol of a frame, otherwise 0
+     - the label, ``{I index, Q index}``
+   * - header
+     - 0
+     - 1
+     - bits 11:9 the slicer mode code of the frame, bit 8 zero, bits 7:0
+       the low eight bits of its block number
+   * - idle
+     - 0
+     - 0
+     - zero
+
+Each frame's labels are preceded by one header slot per stream. The decoder
+reads the mode from the header and maps the labels that follow with it until
+the next header. The block number lets the board controller check a mode
+change against the block it committed it for. Mode codes are those of the
+datapath arithmetic chapter, so a header of a 2048-QAM frame carries code 7.
+
+The final path forms the header of a block when it loads the block's
+parameter set, at frame offset 64, and queues it in each stream ahead of the
+block's first label (offset 97). The header therefore always carries the mode
+with which the labels after it were sliced. A header is queued for every
+block that the final path reads, whether its labels leave valid or not.
+
+A label leaves valid only after a header of its own frame has been sent since
+the last transmit idle or reset. The framer keeps a header-sent flag per
+link. Sending a header slot sets it. Transmit idle, a transmit-domain reset,
+a reset of the output FIFO from either side and a label dropped at the output
+FIFO clear it. While it is clear, label entries leave as idle slots. This
+costs at most the rest of one frame (51 us) after each of those events. The
+consequences for the usual cases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - headers and labels
+   * - normal traffic
+     - one header per frame in the gap between the pilots at offsets 64 and
+       96, then the frame's labels valid
+   * - receive link down or unaligned
+     - no vector enters the datapath, so after the entries already queued
+       only idle slots leave, and no header. The first block read after the
+       link returns sends its header as usual
+   * - block that leaves invalid (interrupted by a loss or a loop reload)
+     - its header is sent, its labels leave as idle slots
+   * - transmit underflow
+     - idle slots while the FIFO is empty. The flag is kept, because no
+       entry was lost, so the labels that follow stay valid
+   * - transmit idle cleared, or the first frame after a transmit or
+       datapath reset
+     - idle slots up to the next header, then valid labels
+
+Every valid label therefore belongs to the frame of the last header before
+it. A dropped label is counted in ``OUTPUT`` and also clears the flag,
+because the labels after it would be shifted within the frame.
+
+The slot budget with headers is one entry more per frame, 3876 entries per
+4096 vectors. At a symbol rate 100 ppm fast that is 75.71 million entries
+per second, against 80.35 million data slots per second with the reference
+100 ppm slow, so the link keeps 6% of its slots spare. Headers take 19,531
+slots per second per stream at 80 MBd.
 
 The forwarded clock is driven through the same ``ODDRX2F`` path as the data
 with the fixed pattern ``1010``, so it is edge-aligned with the data and the
-decoder centres it. A slot without a symbol, and every slot while a receive
-link is down, is sent with valid clear. The training slots keep running in
-every case, so the decoder stays aligned through a receive outage.
+decoder centres it. The training slots keep running in every case, so the
+decoder stays aligned through a receive outage. A header slot cannot imitate
+the training word, because lane ``2s + 1`` of a header carries control bit 1,
+while the training word has control bit 0.
 
 Assumed figures of the far-end devices
 --------------------------------------

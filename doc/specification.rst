@@ -80,6 +80,31 @@ chapter.
 Preamble and pilot symbols are not forwarded to the decoder. The frame start
 bit of the transmit link marks the first data symbol of each frame.
 
+Modes and output format
+-----------------------
+
+The slicers handle square QAM from 4-QAM to 4096-QAM and the 2048-QAM cross
+constellation. The cross has the levels of a 48 x 48 square, odd integers
+from -47 to 47, with the four 8 x 8 corners removed. Its slicer is the exact
+nearest-point rule, so a value in a removed corner goes to the edge of the
+nearer arm. Every quantity that depends on the mode (outer level, known
+level, cross flag, mean energy) comes from one mode table in the datapath
+arithmetic chapter, shared by the model and the RTL.
+
+The preamble and pilots are QPSK points at the known level of the mode. In
+the square modes that is the outer corner. The cross has no point at
+``(+-47, +-47)``, and a pilot there would raise the transmitter's peak power
+by 1.4 dB over the data, so 2048-QAM sends its known symbols at
+``(+-39, +-39)``, the largest QPSK point inside its peak radius. Its known
+points carry 2.30 times the mean symbol energy.
+
+Each output label is the point, ``{I index, Q index}`` with six bits each, in
+every mode, and the decoder maps points to bits. Each frame's labels are
+preceded by a header slot that carries the frame's slicer mode and the low
+eight bits of its block number, so the decoder learns the mode of every frame
+from the link. A label leaves valid only after the header of its own frame.
+The link formats chapter defines the slot kinds and when headers are sent.
+
 Parameter sets
 --------------
 
@@ -91,7 +116,14 @@ takes it when it starts reading the same block. The final path lags by more
 than one block, so up to three sets are live at once and the fourth entry is
 the one being written. A commit while all four entries are in use is refused
 and shows as busy in the status, so both paths apply one ``W`` to every
-symbol. The register-level rules are in the external interface chapter.
+symbol.
+
+Block numbers follow the air frames. The loop numbers the frame in which it
+starts, and the number advances at frame offset 0 only, so a reload of the
+loop inside a locked frame keeps the number of that frame. When the loop
+stops, the sets queued for blocks not yet reached are dropped and the status
+says so, because after the next start a block number may belong to another
+air frame. The register-level rules are in the external interface chapter.
 
 Operating limits
 ----------------
