@@ -147,7 +147,7 @@ its record at the smoother, the rule is
    E + 3 ((N + D)/L + 1) <= S          E <= 357 cycles in the product
 
 ``U`` is chosen above the cycle latency of the estimator, so ``E`` stays
-below 128 cycles and the margin is over 200 cycles. ``S`` could come down to
+below ``U`` = 96 cycles and the margin is over 250 cycles. ``S`` could come down to
 about 540 before the rule binds. A short-frame run with ``N = 256``,
 ``D = 64`` and ``S = 128`` matched the model at ``E = 95`` and failed at 96,
 as the rule predicts.

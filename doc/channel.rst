@@ -240,7 +240,7 @@ The model test program runs these in CI, in about one second.
      - PRBS15 against a plain bit-list register
    * - ``channel_pilots_through_transmitter``
      - orthogonal pilots exactly orthogonal, ``q q q -q``, pilot vector
-       signs, known symbols on the corner and repeated every frame, all modes
+       signs, known symbols at the known level and repeated every frame, all modes
    * - ``channel_data_symbols``
      - levels odd and in range, labels, average energy within 3%
    * - ``channel_received_power``

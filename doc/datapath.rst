@@ -210,18 +210,12 @@ In the cross, a value whose two levels both have a magnitude of 33 or more
 lies in a removed corner. The part of larger magnitude then keeps its level
 and index, and the other part is set to level 31 with the sign of its own
 value (index 39 for +31 and 8 for -31). Magnitudes are compared on the
-values, not on the levels, with
-
-.. code-block:: none
-
-   mag(v) = v           for v >= 0
-          = -1 - v      for v < 0        (the bitwise complement)
-
-``mag`` maps the decision cells of a negative value exactly onto those of
-the positive one, so the rule is symmetric in both signs. Where
-``mag(v_I) = mag(v_Q)``, I keeps its level. For values beyond the clamp the
-same rule holds, so the decision is always the exact nearest point of the
-cross. A few examples in 2048-QAM, with values in units of 256 (one level):
+values, not on the levels, as ``|v|`` in 18 bits, because point ``l`` lies
+at ``v = 256 l``. Moving a part from its own level to 31 costs more the
+larger its magnitude, also beyond the clamp, so keeping the larger part
+gives the exact nearest point of the cross. Where ``|v_I| = |v_Q|`` both
+choices are equally near, and I keeps its level. A few examples in
+2048-QAM, with values in units of 256 (one level):
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +232,12 @@ cross. A few examples in 2048-QAM, with values in units of 256 (one level):
    * - 35.6, -40.2
      - 35, -41
      - (31, -41)
-   * - 36.0, -36.0 (``v_Q = -1 - v_I``)
+   * - 36.33, -36.33 (``v_I = 9300``, ``v_Q = -9300``)
      - 37, -37
      - (37, -31), the tie keeps I
+   * - 36.0, -36.004 (``v_I = 9216``, ``v_Q = -9217``)
+     - 37, -37
+     - (31, -37), Q is larger by one
    * - 60.0, 55.0
      - 47, 47
      - (47, 31), beyond the clamp on both axes

@@ -26,7 +26,7 @@ its frequency. When the first symbol of a sub-block arrives and the state at
 the head of the queue is due for that sub-block, the generator loads the
 state's first phase ``th + w (L/2 + U)`` and its frequency instead. Idle
 cycles advance nothing, so the switch always falls on the same symbol. The
-queue holds ``U/L + 1`` states (five in the product), which is enough because
+queue holds ``U/L + 1`` states (four in the product), which is enough because
 a state is queued at the latest one sub-block before it is due.
 
 The phase used for the centre symbol (offset ``L/2`` in the sub-block) is

@@ -386,8 +386,9 @@ sends the training word in slot 0 of every superframe, and every data slot
 goes out idle (valid clear, all bits zero). The framer still takes one entry
 from the output FIFO per data slot and discards it. The FIFO therefore
 neither fills nor drops labels because of idle, and no label from before
-the idle period goes out after it. Once idle is cleared, the first entry
-taken goes out as usual and valid output resumes.
+the idle period goes out after it. Idle also clears the framer's header-sent
+flag (link formats chapter), so once idle is cleared, entries go out again
+and labels leave valid from the next header on, at most one frame later.
 
 Interrupt events, in ``IRQ_PENDING`` and ``IRQ_ENABLE``:
 
@@ -500,8 +501,13 @@ When the loop stops (a link loss, a new frame search after repeated faults
 or a cleared loop enable), the numbers lose their tie to the far end's frames. Every
 set whose block the tentative path has not reached is then dropped, ``QUEUE``
 bit 17 is set and event 11 is raised, so the controller commits those sets
-again against the block in which the loop will start. The set in use stays
-and applies from the restart. Bit 17 clears at the next accepted commit. ``QUEUE`` bits
+again against the block in which the loop will start. While bit 17 is set,
+no set counts as covering the start block (``QUEUE`` bit 16 reads 0), so the
+links do not pair and the loop cannot restart in a mode that the far end may
+have left. Bit 17 clears at the next accepted commit, and the set in use
+stays and applies from the restart if that commit is for a later block. With
+no set pending at the stop, nothing is dropped and the loop restarts on its
+own. ``QUEUE`` bits
 15:8 show the earliest tag a commit may use: the block after the one the
 tentative path is in, or, while the loop is stopped, the block in which it
 will start again. A tag counts as later than a block only if it lies less
@@ -573,8 +579,9 @@ Where requests meet
      - judged as usual against the block in which the loop will start
        again, and a set for that block applies from the restart
    * - loop stop with sets queued for blocks not yet reached
-     - those sets are dropped and ``QUEUE`` bit 17 is set, and sets
-       committed after the stop are kept
+     - those sets are dropped, ``QUEUE`` bit 17 is set and the loop does
+       not restart until a commit is accepted, and sets committed after the
+       stop are kept
    * - commit in the cycle in which the loop stops
      - the commit is judged first, so an accepted set for a block not yet
        reached is dropped with the others and bit 17 is set
@@ -676,7 +683,8 @@ A reset of one domain alone affects the register bus as follows.
        datapath keeps its control bits and the queue its sets until the
        first transfer sends the reset value of ``CONTROL``. The transmit link
        restarts with training and idle slots, sends no stale label marked
-       valid, and resumes valid output with the next labels. A frame whose
+       valid, and resumes valid output after the next header that it sends
+       once the decoder has had time to align. A frame whose
        ``spi_cs_n`` is still low when the reset ends is ignored to its end,
        with ``spi_miso`` released, because its first bits are lost. The
        port takes a new frame once it has seen ``spi_cs_n`` high.

@@ -108,11 +108,23 @@ with which the labels after it were sliced. A header is queued for every
 block that the final path reads, whether its labels leave valid or not.
 
 A label leaves valid only after a header of its own frame has been sent since
-the last transmit idle or reset. The framer keeps a header-sent flag per
-link. Sending a header slot sets it. Transmit idle, a transmit-domain reset,
-a reset of the output FIFO from either side and a label dropped at the output
-FIFO clear it. While it is clear, label entries leave as idle slots. This
-costs at most the rest of one frame (51 us) after each of those events. The
+the last transmit idle or reset, at a time when the decoder was aligned. The
+framer keeps a header-sent flag per link. Sending a header slot sets it.
+Transmit idle, a transmit-domain reset (``CONTROL`` bit 1 or the link PLL
+losing lock), a reset of the output FIFO from either side and a label
+refused at the output FIFO clear it. While it is clear, label entries leave
+as idle slots. A transmit-domain reset also stops the training slots, so the
+decoder has to align again. A header sent in the first 32 superframes
+(6.0 us) after the framer leaves reset therefore goes out but does not set
+the flag. The decoder aligns within 24 superframes (an assumed figure
+below). All this costs at most the rest of one frame, or two frames after a
+transmit reset (51 us and 102 us).
+
+A refused label cannot travel through the FIFO, so the refusal is carried by
+the next entry that the FIFO accepts. That entry is marked, and the framer
+clears its flag when it takes a marked entry, before it sends it. A label is
+refused while the FIFO is full or its write side is held in reset. A header
+can be refused too, and that also marks the next entry. The
 consequences for the usual cases are:
 
 .. list-table::
@@ -132,9 +144,11 @@ consequences for the usual cases are:
    * - transmit underflow
      - idle slots while the FIFO is empty. The flag is kept, because no
        entry was lost, so the labels that follow stay valid
-   * - transmit idle cleared, or the first frame after a transmit or
-       datapath reset
+   * - transmit idle cleared, or the first frame after a datapath reset
      - idle slots up to the next header, then valid labels
+   * - transmit reset or link PLL unlock
+     - training and idle slots, then idle slots up to the first header sent
+       at least 32 superframes after the reset, then valid labels
 
 Every valid label therefore belongs to the frame of the last header before
 it. A dropped label is counted in ``OUTPUT`` and also clears the flag,
@@ -172,3 +186,5 @@ so.
      - under 3 word times (35 ns)
    * - decoder input
      - aligns from the training slots alone, centres the edge-aligned clock
+   * - decoder alignment after the training slots resume
+     - within 24 superframes (4.5 us)

@@ -123,15 +123,19 @@ starts, and the number advances at frame offset 0 only, so a reload of the
 loop inside a locked frame keeps the number of that frame. When the loop
 stops, the sets queued for blocks not yet reached are dropped and the status
 says so, because after the next start a block number may belong to another
-air frame. The register-level rules are in the external interface chapter.
+air frame. The loop then waits for the controller to commit again before it
+restarts, so it never restarts in a mode that the far end may have left.
+With no mode change pending, a restart needs no controller. The register-level rules are in the external interface chapter.
 
 Operating limits
 ----------------
 
 The limits below were found with the bit-exact model over the channel model
 (run model-limits), at the loop gains of the design (``KA = 1``, ``KB = 11``,
-``U = 96``, ``KSA = 1``, ``KSB = 11``). Every mode runs at the Es/N0 at which
-square QAM gives a symbol error rate of 10^-4 in AWGN, and every oscillator
+``U = 96``, ``KSA = 1``, ``KSB = 11``). Every mode runs at its operating
+point, the Es/N0 at which its constellation gives a symbol error rate of
+10^-4 in AWGN with the true phases (for the square modes from the square-QAM
+formula, for the 2048-QAM cross from the model's own AWGN run, model-ser), and every oscillator
 has a phase floor of -135 dB rad^2/Hz. A run fails on a slip, where ``d``,
 ``t0`` or ``t1`` is more than 30 degrees from the truth at a sub-block centre,
 or on a lost block, where 50 or more of a block's 15,500 labels are wrong and
