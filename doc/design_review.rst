@@ -399,3 +399,147 @@ does not exist yet says that it is open.
        assertion against its plain form where the cycle differs.
      - bus-test, bus-long, unit-smoother, top-sim, fourstate, ooc-bus,
        runs/pnr-9, runs/pnr-10, runs/release-1.1
+
+Second release: 2048-QAM
+------------------------
+
+The plan for 2048-QAM was reviewed before its specification was written
+(rows R41 to R47), and the specification of the change was then reviewed on
+its own, from the requirements and the specification alone, working modes,
+mode changes at consecutive blocks, header slots through faults, widths, the
+slot budget and the loop delay through it (rows R48 to R55).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R41
+     - A half-turn slip fails the pilot check at the preamble of block 40,
+       and the reload gives the rest of air frame 40 the next block number.
+       Air frame 41 (still 4096-QAM on air) then becomes block 42 and is
+       sliced with the 2048-QAM set committed for block 42, 15,500 labels
+       valid in the wrong mode, and its header agrees with the commit.
+     - serious
+     - A reload inside a locked frame keeps the frame's number, which
+       advances only at frame offset 0. A loop stop drops the sets queued
+       for blocks not yet reached and says so in ``QUEUE`` bit 17.
+     - open
+   * - R42
+     - One value served as the clamp, the known point and the controller's
+       normalization. With the clamp at 47 and pilots at 39, ``W`` comes out
+       1.205 times too large and 99.2% of labels are wrong, and every pilot
+       has an error of -2048 per part.
+     - serious
+     - The mode table has its own known-level column (39 for code 7), used
+       by the known point, the pilot report's rule and the controller.
+     - open
+   * - R43
+     - Transmit idle set across the header of a 2048-QAM block and cleared
+       at offset 2000 lets about 2,030 labels per stream leave valid while
+       the last header said 4096-QAM, and a pair such as (40, 20) is legal in
+       both. A transmit reset over the header does the same.
+     - moderate
+     - The framer keeps a header-sent flag, cleared by idle, resets and a
+       refused entry, and set by a header. Labels leave invalid while it is
+       clear.
+     - open
+   * - R44
+     - The square formula gives an energy of 1365.3 for 2048 points, but the
+       cross has 1322, so every 2048-QAM run would sit 0.14 dB off its
+       stated Es/N0.
+     - moderate
+     - ``Es`` per mode comes from the mode table, computed over the points.
+     - open
+   * - R45
+     - The top-level decoder check fails any valid-clear slot that carries
+       label or frame-start bits, which is what a header slot is.
+     - minor
+     - The decoder tells headers from idle slots by the frame-start bit and
+       checks both.
+     - open
+   * - R46
+     - The commit check refused a staged mode of 7, and the slicer's limit
+       table returned 0 for code 7, so every value sliced to level 0.
+     - moderate
+     - Only mode 0 is refused, code 7 has its row in the mode table, and
+       ``MODE`` is described by the table.
+     - open
+   * - R47
+     - The transmit packer sent every valid-clear slot as zeros, so a
+       header would leave as an idle slot. A header formed at offset 0
+       would carry the previous block's mode, because the final path loads
+       a new set at offset 64.
+     - moderate
+     - Three slot kinds (label, header, idle), and the header takes its
+       mode at the final path's switch at offset 64.
+     - open
+   * - R48
+     - After a transmit reset the training slots stop. A header sent 0.35 us
+       after the release, before the decoder realigns (1.5 to 4.5 us), sets
+       the flag, and about 3,800 labels per stream of a 2048-QAM frame then
+       leave valid with no header seen.
+     - serious
+     - A header sent in the first 32 superframes after the framer leaves
+       reset does not set the flag, and the decoder's alignment time is an
+       assumed figure of the link formats chapter.
+     - open
+   * - R49
+     - A loop stop drops the set for block 11 (4096-QAM on air), the loop
+       restarts 109 us later in block 11 with the old 2048-QAM set, while a
+       new commit takes 110 to 120 us, so block 12 can leave valid in the
+       wrong mode.
+     - moderate
+     - While ``QUEUE`` bit 17 is set no set covers the start block, so the
+       links do not pair until a commit is accepted.
+     - open
+   * - R50
+     - The paths and units chapters still described code 7 as reserved, the
+       known point taken from the outer level, an 11-bit label, the mode as
+       bits per dimension and a one-cycle slicer.
+     - moderate
+     - Both chapters rewritten from the mode table, with the two-stage
+       slicer and the new latencies.
+     - open
+   * - R51
+     - The transmit unit stored a valid-clear entry as zeros, its framer was
+       reset only by the start-up reset, and a refused label had no path to
+       the framer, so a 5 us transmit reset at offset 2000 left the flag set
+       and 1,600 labels leave valid shifted within the frame.
+     - moderate
+     - Header entries have their own kind, the link reset clears the flag,
+       and a refusal marks the next accepted entry.
+     - open
+   * - R52
+     - The testbench's idle-slot check rejects every header, and its skip
+       window of 40 us after a transmit release is shorter than the wait for
+       the next header (up to 51 us at product sizes).
+     - moderate
+     - Idle is valid and frame start clear with a zero payload, and the
+       decoder model follows the header-sent flag.
+     - open
+   * - R53
+     - The bitwise-complement magnitude decides ``(9216, -9217)`` as
+       ``(37, -31)``, which is farther than ``(31, -37)`` by 3,072 in
+       squared units.
+     - minor
+     - The corner rule compares ``|v|`` in 18 bits, and equal magnitudes are
+       a true tie.
+     - open
+   * - R54
+     - The operating limits had no 2048-QAM rows and no operating point for
+       a constellation that the square-QAM formula does not cover.
+     - minor
+     - The 2048-QAM operating point comes from the model's AWGN run, and
+       every limits table gains its row.
+     - open
+   * - R55
+     - The phase generator's queue depth and the smoother's bound still
+       quoted the earlier ``U`` of 128.
+     - minor
+     - Corrected to four states and 96 cycles.
+     - estimator and buffer chapters
