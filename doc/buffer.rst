@@ -136,21 +136,30 @@ smoother uses no multiplier. Two more stages form ``s_j``, and word
 ``s_(j+1) - s_j`` for ``j`` up to ``jlo + N/L``. There is one table per angle,
 512 words of 64 bits, two banks of 256.
 
-The pass ends ``3 ((N + D)/L + 1) + 7`` cycles after its record arrives, which
-is 418 cycles in the product. It has to end before the final path takes the
+``run_start`` comes from acquisition, which the placer may put across the
+die, so the smoother registers it and clears the chain a cycle late. A pass
+therefore starts a cycle after its record, once the registered run start
+shows that no run began with the record, and an old record that arrives with
+a run start never starts one. The chain reads as empty to a record in the
+cycle after the run start, so it counts exactly as it would with the clear
+in the run start's own cycle.
+
+The pass ends ``3 ((N + D)/L + 1) + 8`` cycles after its record arrives, which
+is 419 cycles in the product. It has to end before the final path takes the
 block, and that take comes at least ``S + 7`` cycles after the last vector of
 sub-block ``jhi`` enters the buffer. With ``E`` the cycles from that vector to
 its record at the smoother, the rule is
 
 .. code-block:: none
 
-   E + 3 ((N + D)/L + 1) <= S          E <= 357 cycles in the product
+   E + 3 ((N + D)/L + 1) + 1 <= S      E <= 356 cycles in the product
 
 ``U`` is chosen above the cycle latency of the estimator, so ``E`` stays
-below ``U`` = 96 cycles and the margin is over 250 cycles. ``S`` could come down to
-about 540 before the rule binds. A short-frame run with ``N = 256``,
-``D = 64`` and ``S = 128`` matched the model at ``E = 95`` and failed at 96,
-as the rule predicts.
+below ``U`` = 96 cycles and the margin is over 250 cycles. ``S`` could come
+down to about 540 before the rule binds. The smoother's testbench at
+``N = 256``, ``D = 64`` and ``S = 128`` matches the model up to ``E = 94``
+and fails at 95, as the rule predicts. Before the run start was registered
+it matched up to 95 (runs/pnr-11).
 
 A finished pass waits for ``block_take``. The take at the start of block
 ``B`` comes at most ``S + 7`` symbols after the start record, and the blocks
@@ -174,7 +183,8 @@ product) after the request, with the request's tag.
    * - ``run_start``
      - in
      - 1
-     - a loop run starts, the record chain is cleared
+     - a loop run starts, which clears the record chain and drops a record
+       of the same cycle
    * - ``symbol_valid``
      - in
      - 1
@@ -305,7 +315,8 @@ Resources and timing
 --------------------
 
 The buffer and the smoother were placed and routed together at the product
-size, out of context (``make ooc-buffer``, 84 MHz constraint, seed 1):
+size, out of context (``make ooc-buffer``, 84 MHz constraint, seed 1,
+runs/pnr-11):
 
 .. list-table::
    :header-rows: 1
@@ -315,19 +326,22 @@ size, out of context (``make ooc-buffer``, 84 MHz constraint, seed 1):
    * - EBR
      - 46 (buffer 36, record ring 4, tables 6)
    * - LUT4 (with carry cells)
-     - 2095
+     - 2088
    * - flip-flops
-     - 3629
+     - 3823
    * - multipliers
      - 0
    * - maximum frequency
-     - 143.0 MHz
+     - 167.4 MHz
 
-The worst path runs from the last sub-block number through the contiguity
-compare and the pass start to a clock enable of the pass control (7.0 ns,
-4.7 ns of it routing). The paths across the three buffer banks are not among
-the worst. Placed alone, the final path reached 130.4 MHz with its worst
-path inside the equalizer, once every slicer had its own registered copy of
-the mode. Each slicer now registers its own bounds instead, and the set load
-comes from four kept enable flip-flops (159.6 and 159.3 MHz on seeds 1 and 2,
-the paths chapter). The run record holds the figures of each run.
+The worst path is the recursion's frequency update, from the error through
+the subtraction and the saturation compare into ``wb`` (5.97 ns). Before the
+run start was registered, the worst path ran from the last sub-block number
+through the contiguity compare and the pass start to a clock enable of the
+pass control (7.16 ns, 139.6 MHz). The paths across the three buffer banks
+are not among the worst. Placed alone, the final path reached 130.4 MHz with
+its worst path inside the equalizer, once every slicer had its own
+registered copy of the mode. Each slicer now registers its own bounds
+instead, and the set load comes from four kept enable flip-flops (159.6 and
+159.3 MHz on seeds 1 and 2, the paths chapter). The run records hold the
+figures of each run.

@@ -543,3 +543,39 @@ slot budget and the loop delay through it (rows R48 to R55).
      - minor
      - Corrected to four states and 96 cycles.
      - estimator and buffer chapters
+
+
+Release 1.1 review
+------------------
+
+The release 1.1 run and its documents were read against the release bars,
+and the findings below were fixed before release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R56
+     - Seeds 2 and 4 of the release 1.1 run miss ``dp_clk`` by 2.9% on one
+       path each. On seed 2 acquisition sits in the top-left corner, and its
+       vector valid, as the smoother's run start, crosses 5.97 ns of the die
+       into the pass start and on to the step counter's enables (12.26 ns).
+       On seed 4 the queue's read slot waits on the commit's tag compares,
+       the accept and a count of the reached sets behind it (12.24 ns, 8.32
+       ns out of context).
+     - moderate
+     - The smoother registers the run start and starts the pass a cycle
+       after its record, which costs one cycle of the allowance ``S``. The
+       read slot counts the reached sets over the live sets alone, because a
+       set accepted in the same cycle is never reached yet, so the commit's
+       late test only picks between two slots. Both keep an assertion
+       against their plain form, and the smoother also one that no take
+       meets the start or the last step of a pass.
+     - unit-smoother (a run with an old chain top at every restart, whose
+       assertion fires when the run start does not cancel the pass),
+       bus-test, top-sim, ooc-bus, ooc-buffer, runs/pnr-11

@@ -227,12 +227,19 @@ HeAP placed each in about 5 minutes.
      - 479.62, 499.00
      - 499.00, 499.00
 
-Two paths still limit ``dp_clk`` on the other seeds. On seed 2 acquisition's
-vector valid, placed at (8,3), reaches the smoother's pass start at (80,52)
-over 5.97 ns, and the pass start runs on into the step counter's enables
-(12.26 ns). On seed 4 the queue's read slot is worked out through the head
-and reached flags of its next state (12.24 ns), which out of context takes
-8.32 ns (``ooc-bus``).
+Two paths limited ``dp_clk`` on the other seeds. On seed 2 acquisition's
+vector valid, placed at (8,3), reached the smoother's pass start at (80,52)
+over 5.97 ns, and the pass start ran on into the step counter's enables
+(12.26 ns). On seed 4 the queue's read slot waited on the commit's late
+test in front of its count of reached sets (12.24 ns), which out of context
+took 8.32 ns (``ooc-bus``). After the run the smoother got its own register
+of the run start and starts the pass a cycle after its record, and the read
+slot counts the reached sets without the late test, which now only picks
+between two slots (review row R41). With that netlist seeds 2 and 4 reach
+94.24 and 94.30 MHz on ``dp_clk`` and meet every other clock and bound
+(runs/pnr-11). HeAP placed that netlist differently, so acquisition no
+longer sits in the corner on seed 2, and the worst paths are now inside
+acquisition (seed 2) and a datapath reset copy (seed 4).
 
 The release 1.0 run (runs/release-1.0) closed on seed 4 only. Seeds 1 and 2
 missed ``tx_sclk``, on a gearbox shift decode shared by all eight lanes and

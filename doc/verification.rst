@@ -117,9 +117,11 @@ input for a few hundred cycles and reset the unit in mid-traffic.
      - ``pnt_smoother``, ``N`` 512, ``D`` 64, ``S`` 256, gain shifts 1 and 11
      - records 90 cycles after their sub-block from a drifting noisy track,
        a take at offset 0 of every current block read ``N + D + S`` symbols
-       after its write, restarts at and off a frame start, lost links
+       after its write, restarts at and off a frame start, lost links, and
+       a second run whose restarts each come with the old run's chain top
      - ``block_ready`` at every take, angles and tag after 8 cycles, no
-       ``pass_late``
+       ``pass_late``, the pass start against its plain form a cycle
+       earlier, no take at the start or the last step of a pass
      - 13 s
    * - ``unit-block_buffer``
      - ``pnt_block_buffer``, ``N`` 512, ``D`` 64, ``S`` 128, three banks of

@@ -169,9 +169,11 @@ $(UNIT_SMOOTHER): tests/unit/smoother/tb_smoother.cpp $(UNIT_COMMON) $(UNIT_RTL)
 	  -GGAIN_SHIFT_PHASE=1 -GGAIN_SHIFT_FREQ=11 \
 	  -CFLAGS "-DSMOOTHER_N=512 -DSMOOTHER_D=64 -DSMOOTHER_S=256 -DSMOOTHER_KA=1 -DSMOOTHER_KB=11" $(abspath $<),$(UNIT_RTL_DIR)/pnt_smoother.sv)
 
+# the second run restarts only where an old chain top is on its way
 .PHONY: unit-smoother
 unit-smoother: $(UNIT_SMOOTHER)
 	$(UNIT_SMOOTHER)
+	$(UNIT_SMOOTHER) seed=2 stale=1 symbols=81920
 
 CHECKS += unit-smoother
 

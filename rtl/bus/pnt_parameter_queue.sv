@@ -190,23 +190,21 @@ module pnt_parameter_queue #(
   // advance reaches the read slot through one multiplexer. The sets reached
   // form a prefix of the queue, and a retire drops only sets older than a
   // reached one, so the newest reached slot does not depend on the retire
-  // and is counted from the head before it.
-  logic [1:0] read_on_advance, read_on_stay;
-  logic       accept_on_advance, accept_on_stay;
-  logic [3:0] reached_on_advance, reached_on_stay;
+  // and is counted from the head before it. A set accepted in this cycle
+  // lands after the last live one and is not reached yet, so it is left out
+  // of the count, and the commit's late test only picks the final path's
+  // slot instead.
+  logic [1:0] read_on_advance, read_on_stay, newest_on_stay;
+  logic       accept_on_stay;
+  logic [3:0] reached_on_advance;
 
   always_comb begin
-    accept_on_advance = writable && !late_advance;
-    accept_on_stay    = writable && !late_stay;
     for (int i = 0; i < 4; i++)
       reached_on_advance[i] = slot_reached[i] || slot_tag[i] == next;
-    reached_on_stay = slot_reached;
-    if (accept_on_advance)
-      reached_on_advance[write_slot] = 1'b0;
-    if (accept_on_stay)
-      reached_on_stay[write_slot] = 1'b0;
-    read_on_advance = newest_reached(head, count + 3'(accept_on_advance), reached_on_advance);
-    read_on_stay    = accept_on_stay ? newest_reached(head, count + 3'd1, reached_on_stay) : head_next;
+    read_on_advance = newest_reached(head, count, reached_on_advance);
+    newest_on_stay  = newest_reached(head, count, slot_reached);
+    accept_on_stay  = writable && !late_stay;
+    read_on_stay    = accept_on_stay ? newest_on_stay : head_next;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -304,6 +302,12 @@ module pnt_parameter_queue #(
   always_ff @(posedge clk)
     if (commit)
       assert (!commit_1) else $error("pnt_parameter_queue: commits on two cycles in a row");
+
+  // the read slot counts the live sets alone because of this
+  always_ff @(posedge clk)
+    if (!$isunknown({write_slot, head, count}))
+      assert (write_slot == head + 2'(count))
+        else $error("pnt_parameter_queue: write slot %0d, head %0d, count %0d", write_slot, head, count);
 
   // the start flag against its plain form from the present state
   logic start_plain;

@@ -68,12 +68,24 @@ module pnt_smoother
   typedef logic signed [pnt_pkg::PHASE_WIDTH-1:0] signed_phase_t;
 
   // Record chain
+  // The run start comes from acquisition, which may sit across the die, so
+  // it is registered here and clears the chain a cycle late. A record in
+  // that cycle sees the chain as empty, and a record with the run start
+  // itself is cleared after it, so the chain counts exactly as with the
+  // immediate clear.
 
   logic [SUBBLOCK_WIDTH-1:0] last_subblock;
   logic [STEP_WIDTH-1:0]     chain, chain_next;
   logic                      chain_contiguous, chain_top;
+  (* keep *) logic           run_start_1;
 
-  assign chain_contiguous = chain != 0 && record_subblock == last_subblock + 1'b1;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      run_start_1 <= 1'b0;
+    else
+      run_start_1 <= run_start;
+
+  assign chain_contiguous = !run_start_1 && chain != 0 && record_subblock == last_subblock + 1'b1;
   assign chain_top        = record_valid && 32'(record_subblock % SUBBLOCK_WIDTH'(SUBBLOCKS)) == LAST_INDEX;
 
   always_comb begin
@@ -88,10 +100,10 @@ module pnt_smoother
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       chain <= '0;
-    end else if (run_start) begin
-      chain <= '0;
     end else if (record_valid) begin
       chain <= chain_next;
+    end else if (run_start_1) begin
+      chain <= '0;
     end
   end
 
@@ -134,15 +146,26 @@ module pnt_smoother
   end
 
   // Pass control
+  // The pass starts a cycle after its record, once the registered run start
+  // shows that no run began with the record, and so it ends a cycle later
+  // too. ring_write still points at the record's entry then, because a
+  // record restarts the ring writer.
 
-  logic                   pass_start, issuing, bank;
+  logic                   pass_ready, pass_pending, pass_start, issuing, bank;
   logic [STEP_WIDTH-1:0]  step;
   logic [1:0]             issue_angle;
   logic [RING_WIDTH-1:0]  ring_top;
   phase_t                 start_th [3];
   signed_phase_t          start_w  [3];
 
-  assign pass_start = chain_top && !run_start && 32'(chain_next) == STEPS;
+  assign pass_ready = chain_top && 32'(chain_next) == STEPS;
+  assign pass_start = pass_pending && !run_start_1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      pass_pending <= 1'b0;
+    else
+      pass_pending <= pass_ready;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -166,24 +189,20 @@ module pnt_smoother
     end
   end
 
-  // The start state is loaded a cycle after the pass start, from the record
-  // held from that cycle, so its 192 enables come from one flip-flop rather
-  // than from the chain compare. It is first read three cycles later.
-  logic   start_load;
+  // The start state is loaded in the cycle of the pass start, from the record
+  // held from the cycle before, so its 192 enables come from one flip-flop
+  // rather than from the chain compare. A run start with the record cancels
+  // the pass but not the load, which is harmless because only the first step
+  // of a pass reads the start state, and the pass before read it a whole
+  // block of records earlier. The first read comes four cycles after the load.
   phase_t record_th_held [3], record_w_held [3];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      start_load <= 1'b0;
-    else
-      start_load <= pass_start;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
       record_th_held[a] <= record_phase[a];
       record_w_held[a]  <= record_frequency[a];
     end
-    if (start_load) begin
+    if (pass_pending) begin
       for (int a = 0; a < 3; a++) begin
         start_th[a] <= record_th_held[a];
         start_w[a]  <= signed_phase_t'(record_w_held[a]);
@@ -296,11 +315,13 @@ module pnt_smoother
   end
 
 `ifndef SYNTHESIS
-  // the start state as read against its plain form, loaded with the pass start
+  // the start state as read against its plain form, loaded with the plain
+  // pass start below
+  logic   pass_start_plain;
   phase_t start_th_plain [3], start_w_plain [3];
 
   always_ff @(posedge clk)
-    if (pass_start)
+    if (pass_start_plain)
       for (int a = 0; a < 3; a++) begin
         start_th_plain[a] <= record_phase[a];
         start_w_plain[a]  <= record_frequency[a];
@@ -379,9 +400,11 @@ module pnt_smoother
       if (block_take && complete) serve_bank <= bank;
 
       if (chain_top) begin
-        running  <= pass_start;
+        running  <= 1'b0;
         complete <= 1'b0;
         window   <= '0;
+      end else if (pass_start) begin
+        running  <= 1'b1;
       end else if (block_take) begin
         running  <= 1'b0;
         complete <= 1'b0;
@@ -396,6 +419,49 @@ module pnt_smoother
   end
 
   assign block_ready = complete;
+
+`ifndef SYNTHESIS
+  // the chain and the pass start against their plain form, in which the run
+  // start acts in its own cycle
+  logic [STEP_WIDTH-1:0] chain_plain, chain_next_plain;
+  logic                  pass_start_plain_1;
+
+  always_comb begin
+    if (!(chain_plain != 0 && record_subblock == last_subblock + 1'b1))
+      chain_next_plain = STEP_WIDTH'(1);
+    else if (32'(chain_plain) < STEPS)
+      chain_next_plain = chain_plain + 1'b1;
+    else
+      chain_next_plain = chain_plain;
+  end
+
+  assign pass_start_plain = chain_top && !run_start && 32'(chain_next_plain) == STEPS;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      chain_plain        <= '0;
+      pass_start_plain_1 <= 1'b0;
+    end else begin
+      if (run_start)
+        chain_plain <= '0;
+      else if (record_valid)
+        chain_plain <= chain_next_plain;
+      pass_start_plain_1 <= pass_start_plain;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!$isunknown({pass_start, pass_start_plain_1}))
+      assert (pass_start == pass_start_plain_1)
+        else $error("pnt_smoother: pass start %0b, plain form a cycle earlier %0b", pass_start, pass_start_plain_1);
+
+  // The pass runs a cycle behind its plain form, and a take can only tell
+  // in the cycle of the pass start or of the last step.
+  always_ff @(posedge clk)
+    if (block_take)
+      assert (!pass_start && !(pass_end && running))
+        else $error("pnt_smoother: take at the start or the last step of a pass");
+`endif
 
   // Serving. The table word of offset o is (o + L/2) >> log2 L, which is the
   // sub-block k below o plus one, and the low bits are the distance i from

@@ -48,6 +48,10 @@ int main(int argc, char** argv)
     const int64_t symbols = options.number("symbols", 40 * kN);
     const double idle = double(options.number("idle_percent", 10)) / 100.0;
     const int64_t record_delay = options.number("record_delay", 90);   // cycles from the sub-block's last symbol
+    // A restart waits for a sub-block at which the old run's oldest record on
+    // its way is a chain top, and that record arrives with the run start, as
+    // the estimator's can on a reload. It must not start a pass.
+    const bool stale = options.number("stale", 0) != 0;
 
     pnt::LoopParameters parameters;
     parameters.frame_length = kN;
@@ -121,6 +125,10 @@ int main(int argc, char** argv)
     std::map<int64_t, bool> taken;     // model block, take found it ready
     int64_t written = 0;
     int64_t last_start = -1;
+    int64_t last_record = -8;
+    int64_t stale_records = 0, stale_tops = 0;
+    std::optional<PendingRecord> stale_record;
+    int kind = -1;
 
     const auto start_run = [&](int64_t at) {
         model.emplace(parameters);
@@ -142,26 +150,47 @@ int main(int argc, char** argv)
         // events: start, restart, lost link
         top->run_start = 0;
         if (written >= next_event && written % kL == 0) {
-            const int kind = model ? int(random.range(0, 2)) : 0;
+            if (kind < 0)
+                kind = model ? int(random.range(0, 2)) : 0;
+            const bool top_on_way = !records.empty() && records.front().global % (kN / kL) == kD / kL - 1 &&
+                                    cycle - last_record >= 4;
             if (kind == 2) {
                 model.reset();
                 records.clear();
                 run_first_symbol = -1;
                 next_event = written + random.range(1, 3) * kN + random.range(0, kN / kL - 1) * kL;
                 next_event -= random.chance(0.4) ? next_event % kN : 0;
-            } else {
+                kind = -1;
+            } else if (!stale || !model || top_on_way) {
+                if (stale && model)
+                    stale_record = records.front();
                 start_run(written);
                 top->run_start = 1;
                 next_event = written + random.range(4, 9) * kN + random.range(0, kN / kL - 1) * kL;
                 next_event -= random.chance(0.4) ? next_event % kN : 0;
+                kind = -1;
             }
         }
 
         // a record reaches the smoother
         top->record_valid = 0;
-        if (!records.empty() && records.front().deliver <= cycle && !top->run_start) {
+        if (stale_record) {
+            const PendingRecord& r = *stale_record;
+            top->record_valid = 1;
+            top->record_subblock = uint16_t(r.global);
+            for (int a = 0; a < 3; ++a) {
+                top->record_estimate[a] = r.record.m[a];
+                top->record_phase[a] = r.record.th[a];
+                top->record_frequency[a] = uint32_t(r.record.w[a]);
+            }
+            ++stale_records;
+            stale_tops += r.global % (kN / kL) == kD / kL - 1;
+            last_record = cycle;
+            stale_record.reset();
+        } else if (!records.empty() && records.front().deliver <= cycle && !top->run_start) {
             const PendingRecord& r = records.front();
             top->record_valid = 1;
+            last_record = cycle;
             top->record_subblock = uint16_t(r.global);
             for (int a = 0; a < 3; ++a) {
                 top->record_estimate[a] = r.record.m[a];
@@ -235,6 +264,12 @@ int main(int argc, char** argv)
 
     top->final();
     std::printf("%" PRId64 " blocks taken, %" PRId64 " of them ready\n", blocks_taken, blocks_ready);
+    if (stale) {
+        std::printf("%" PRId64 " old records with a run start, %" PRId64 " of them chain tops\n", stale_records,
+                    stale_tops);
+        if (stale_tops == 0)
+            checker.error(uint64_t(cycle), -1, "no old chain top came with a run start");
+    }
     if (blocks_ready == 0)
         checker.error(uint64_t(cycle), -1, "no block was ever ready");
     return checker.finish(promised, seen);

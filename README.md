@@ -64,7 +64,9 @@ release 1.1 run.
 Release 1.1 has the RTL of commit 960c7a4, on which `make release` was
 started from a clean clone (runs/release-1.1). The commits after it change
 documents, run records, checks and reports, the committed seed and the
-release summary, and no RTL.
+release summary, and no RTL, except the smoother's pass start and the
+queue's read slot, which were cut afterwards (runs/pnr-11) and have not been
+through a release run.
 Every simulation, the netlist smoke test, coverage, the four-state run and
 the boot check pass on it. Seeds 1 and 3 meet every clock, hold and every
 crossing bound, and seed 1 is the committed seed, chosen after the run;
@@ -100,7 +102,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | item | reason |
 |---|---|
-| `dp_clk` on seeds 2 and 4 | 81.57 and 81.68 MHz against 84 in runs/release-1.1, so a rebuild on any seed is not assured to close; the bar of the committed seed and one other is met by seeds 1 and 3. On seed 2 acquisition, placed in the top-left corner, reaches the smoother's pass start over 5.97 ns (12.26 ns in all); on seed 4 the queue's read slot takes 12.24 ns (8.32 ns out of context). Neither path was changed after the run |
+| `dp_clk` on seeds 2 and 4 | 81.57 and 81.68 MHz against 84 in runs/release-1.1, so a rebuild on any seed is not assured to close; the bar of the committed seed and one other is met by seeds 1 and 3. On seed 2 acquisition, placed in the top-left corner, reaches the smoother's pass start over 5.97 ns (12.26 ns in all); on seed 4 the queue's read slot takes 12.24 ns (8.32 ns out of context). Both paths were cut after the run, and seeds 2 and 4 of the new netlist reach 94.24 and 94.30 MHz with a different placement (runs/pnr-11). Seeds 1 and 3 and the release checks were not run on it |
 | router2 convergence | converged on all four seeds of runs/release-1.1 under HeAP (80 to 144 iterations). Under the static placer it failed on up to three of four seeds, on a congestion hotspot around the register bus (runs/pnr-9); with HeAP one of four seeds of that earlier netlist did not converge either (runs/pnr-9). `flow/pnr.sh` stops a run after 45 minutes, and `timing-closure` writes router2's congestion maps and their summary for every seed |
 | committed seed | chosen after the release 1.1 run from the two seeds that close, because release 1.0's committed seed 4 missed `dp_clk` |
 | interface figures not in nextpnr's report | the dedicated I/O hops, the clock routes and the reference into the PLLs have no delay in nextpnr's report, so the interface chapter gives their routes only (`flow/interface_report.py` names each and exits nonzero) |
