@@ -226,10 +226,10 @@ Every vector read from the buffer goes to the smoother with its samples and
 flags as the tag, comes back with its angles, and then passes the receive
 rotators of antenna 0 (``rot_12`` by ``angle_d``), the equalizer
 (``PARTIAL = 0``), one transmit rotator bank per transmit antenna (``rot_16``
-by ``angle_t0`` or ``angle_t1``) and eight slicers. Antenna 1 and the transmit
+by ``angle_t0`` or ``angle_t1``) and four stream slicers. Antenna 1 and the transmit
 angles wait beside the rotators in delay lines. From the buffer input to the
-label the pipeline is 41 cycles (buffer 5, request 1, smoother 8, rotators 10,
-equalizer 5, rotators 10, slicer 1, output 1).
+label the pipeline is 42 cycles (buffer 5, request 1, smoother 8, rotators 10,
+equalizer 5, rotators 10, slicer 2, output 1).
 
 A current vector at offset 0 starts a block. It takes the smoother's pass,
 and the block stays good until a vector arrives that is not current. Every

@@ -34,7 +34,7 @@ Units
      - ``equalize(w_i, w_q, z)`` gives ``u`` and ``p0``
    * - ``pnt_slicer``
      - ``datapath.hpp``
-     - ``slice(value, mode)`` gives level and index
+     - ``slice(y, mode)`` gives both levels and indices of a stream
    * - ``pnt_tentative_path``
      - ``tentative_path.hpp``
      - ``tentative_path(in, w_i, w_q, mode)``
@@ -66,6 +66,21 @@ its include path and links ``build/model/libpntmodel.a``, which
 ``TentativeInput`` from the same vector, angles and known flags that it
 drives into the RTL, calls ``tentative_path`` and compares the levels,
 errors, ``g`` and ``y`` when ``out_valid`` rises.
+
+Modes
+-----
+
+``mode_of(code)`` in ``pnt/modes.hpp`` holds the mode table of the datapath
+arithmetic chapter (outer level, known level, cross flag and ``Es``, with the
+number of points), and every part of the model that depends on the mode reads
+it there: the slicer, the known points, the transmitter, the channel's scale
+and noise, the controller's ``W`` and the runs. ``slice`` takes both parts of
+a stream and returns a point of the constellation, applying the corner rule
+of the cross. ``check_mode`` accepts the codes 1 to 7, and the slicer, the
+transmitter and a commit throw on any other. The transmitter draws the two
+indices of a cross point uniformly from 0 to 47 and draws again while the
+pair falls in a removed corner, so every point of the cross is equally
+likely and the square modes keep their draws.
 
 Estimator
 ---------
@@ -150,6 +165,11 @@ no test ran. An argument runs only the tests whose names contain it.
    * - equalizer, error, slicer
      - the formulas evaluated in floating point, and every level boundary of
        every mode
+   * - cross slicer
+     - the examples of the datapath arithmetic chapter, and the nearest of
+       all 2048 points by search on a grid out to the ends of the 17-bit
+       range, along the corner diagonals to within one LSB and on every pair
+       of cell boundaries
    * - known symbols
      - the PRBS15 recurrence, its period of 32767, the 32 orthogonal pilots
        orthogonal across streams, the negated fourth copy

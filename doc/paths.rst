@@ -29,13 +29,14 @@ chapter, so the outputs match the C++ model bit for bit.
      - 10
      - ``rot_16`` of ``u`` and ``p0`` by ``angle_t0`` or ``angle_t1``
    * - slicer
-     - 1
-     - levels of ``y`` in the current mode
+     - 2
+     - levels of ``y`` in the current mode, the corner rule of the cross in
+       the second cycle
    * - error
      - 1
      - known-point substitution and ``e = y - 256 a``
    * - total
-     - 28
+     - 29
      - ``TENTATIVE_LATENCY`` in ``pnt_pkg``
 
 Rotator
@@ -146,23 +147,41 @@ operand adders sit between them and the multiplier registers.
 Slicer
 ------
 
-The level ``clamp(2 (v >> 9) + 1, -L, L)`` equals ``2 c + 1`` with
-``c = v >> 9`` clamped to ``-(L + 1) / 2`` and ``(L - 1) / 2``. Both bounds come
-from a table indexed by the mode, so nothing but one compare per bound lies
-between the mode and the result. Each slicer registers its own bounds, outer
-level and outer index from the table a cycle ahead, so the mode comes one
-cycle before its value, and a value passes one carry chain (both bound
-compares and the index subtract side by side, on offset binary) and two LUT
-levels. The idle codes fold into the bounds. The index is ``c + (L + 1) / 2``. The outer
-level ``L`` is ``slicer_limit(mode)`` in ``pnt_pkg``, ``2^m - 1`` for modes 1
-to 6. The codes 0 and 7 are reserved and give ``L = 0``, so the level, the
-index and the known point are all zero. For 16-QAM, ``v = -700`` gives
-``c = -2``, level -3 and index 0, and ``v = 5000`` is clamped to ``c = 1``,
-level 3 and index 3.
+``pnt_slicer`` decides one stream, both parts at once, because the corner
+rule of the 2048-QAM cross needs them together. Everything that depends on
+the mode comes from the mode table in ``pnt_pkg`` (``outer_level``,
+``known_level`` and ``cross_mode``), which is the table of the datapath
+arithmetic chapter.
 
-For 2048-QAM the table takes ``L = 47`` as a new row, and the level and index
-need no change. The cross shape then needs a joint step after the two part
-slicers, which clamps the corners and maps the index pair to the 11-bit label.
+The first cycle slices each part alone. The level
+``clamp(2 (v >> 9) + 1, -O, O)`` equals ``2 c + 1`` with ``c = v >> 9``
+clamped to ``-(O + 1) / 2`` and ``(O - 1) / 2``, and the index is
+``c + (O + 1) / 2``. Both bounds come from a table indexed by the mode, so
+nothing but one compare per bound lies between the mode and the result. Each
+slicer registers its bounds, outer level, outer index, the two indices of the
+edge level and the cross flag from the table a cycle ahead, so the mode comes
+one cycle before its value. A part then passes one carry chain (both bound
+compares and the index subtract side by side, on offset binary) and two LUT
+levels. Idle (code 0) folds into the bounds and gives level and index zero.
+For 16-QAM, ``v = -700`` gives ``c = -2``, level -3 and index 0, and
+``v = 5000`` is clamped to ``c = 1``, level 3 and index 3.
+
+Beside the part slicing, the first cycle registers the true magnitude ``|v|``
+of each part (17 bits unsigned, so that -2^16 keeps its magnitude), the edge
+level of 31 with the sign of the part and its index (39 or 8 in 2048-QAM),
+and a corner flag. The flag is set in a cross mode when both coarse values lie
+outside -16 to 15, that is when both levels are beyond 31. The clamp at 47
+never moves a level across that line, so the flag needs no clamped level.
+
+The second cycle compares the two magnitudes in one carry chain. On a corner
+the part of smaller magnitude takes the edge level and its index, and on equal
+magnitudes I keeps its level. The levels stay on the constellation, and the
+label is still ``{I index, Q index}`` in 12 bits. With ``v_I = 9300`` and
+``v_Q = -9300`` in 2048-QAM both parts slice to 37 and -37 alone, the
+magnitudes are equal, and the result is level (37, -31) with indices 42 and 8.
+
+The tentative path takes the known point from ``known_level``, not from the
+slicer, so in 2048-QAM its pilots are at 39 while the clamp is at 47.
 
 .. list-table:: Ports of ``pnt_slicer``
    :header-rows: 1
@@ -174,19 +193,20 @@ slicers, which clamps the corners and maps the index pair to the 11-bit label.
    * - ``mode``
      - 3
      - in
-     - bits per dimension, one cycle ahead of ``value``
-   * - ``value``
+     - mode code of the mode table, one cycle ahead of the values
+   * - ``value_i``, ``value_q``
      - 17
      - in
-     - one part of ``y``
-   * - ``level``
+     - the two parts of ``y``
+   * - ``level_i``, ``level_q``
      - 7
      - out
-     - odd decision level, ``SLICER_LATENCY`` (1) cycle later
-   * - ``index``
+     - odd decision levels, a point of the constellation,
+       ``SLICER_LATENCY`` (2) cycles later
+   * - ``index_i``, ``index_q``
      - 6
      - out
-     - label index of the part
+     - label indices
 
 Known symbols
 -------------
@@ -280,9 +300,9 @@ fills two LUT positions, so the LUT column is LUT4 plus twice CCU2C.
      - 2,536
      - 1,680
      - 48
-   * - ``pnt_slicer``
-     - 40
-     - 13
+   * - ``pnt_slicer``, one stream
+     - 235
+     - 151
      - 0
    * - ``pnt_known_symbols``
      - 239
@@ -293,17 +313,25 @@ A 16-bit rotator costs about 1,100 LUTs, against 700 in the plan's estimate.
 Fourteen iterations on two 20-bit parts are 560 adder bits before the gain
 and the angle path, so the estimate cannot be met with this arithmetic.
 
-The whole tentative path takes 13,029 LUTs (5,833 of them carry cells, each
-counted twice), 9,835 registers and 48 multipliers. Placed and routed alone
-it reached 150 MHz on seed 1 against the 84 MHz clock, and the out-of-context
-run record gives the runs that led there. Timed again against a third above
+The stream slicer holds 42 carry cells, eight for the bounds and the index
+of each part as before and 26 for the two magnitudes and their compare. The
+two part slicers it replaced took 120 LUTs and 96 registers together.
+
+The whole tentative path takes 13,555 LUTs (5,943 of them carry cells, each
+counted twice), 11,204 registers and 48 multipliers, 403 LUTs and 377
+registers more than with the one-stage slicer. Placed and routed alone on
+seed 1 against the 84 MHz clock it reached 144.1 MHz, against 146.7 MHz
+before the change (ooc-paths runs 7 and 8), and the out-of-context run record
+gives the runs that led there. Timed again against a third above
 ``dp_clk``, the tentative path reached 113.2 and 104.2 MHz on seeds 1 and 2
 and the final path 100.0 and 97.0 MHz, with the mode's bound arithmetic in
 front of the clamp as the worst path of each. With the slicer's own bound
 registers, the per-vector direction registers and the split ``W`` enables,
 they reached 146.7 and 157.8 MHz and 159.6 and 159.3 MHz, and the worst path
 of each is now the equalizer's round and saturate (two carry chains in
-series).
+series). With the two-stage slicer the final path reached 146.7 MHz on seed
+1, against 159.6 MHz before, with the same worst path (ooc-paths runs 7 and
+8).
 
 Checks
 ------

@@ -193,6 +193,18 @@ The table gives the highest level that held together with every lower one.
      - 0.65 dB
      - 0.65 dB
      - model-limits
+   * - 2048
+     - 40.4 dB
+     - not run
+     - not run
+     - not run
+     - model-ser (Es/N0 only)
+
+The operating point of 2048-QAM is the Es/N0 at which the final path with
+the true phases reaches a symbol error rate of 10^-4 in the AWGN run of
+model-ser (1.05 x 10^-4 at 40.4 dB and 0.86 x 10^-4 at 40.5 dB), against
+40.35 dB from the nearest-neighbour estimate with 3.906 neighbours on
+average. Its phase-noise, pull-in and twist limits have not been run yet.
 
 One dB above each limit at least one of the 8 seeds fails. At 4-QAM the loop
 slips first, and from 16-QAM on it loses blocks without a slip, because the
@@ -422,10 +434,10 @@ which fill two LUTs each), from the run records of each unit.
    * - tentative path (4 receive-side and 8 transmit-side rotations,
        equalizer, slicers)
      - 10,400 + 11,200 share, 2, 96 share
-     - 13,029
+     - 13,555
      - 0
      - 48
-     - ooc-paths run 5
+     - ooc-paths run 8
    * - final path (rotators, equalizer, slicers)
      - as above
      - 8,644

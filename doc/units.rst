@@ -18,8 +18,8 @@ streams are unpacked SystemVerilog arrays indexed by stream (``[4]``).
 ``p`` (0 for I, 1 for Q) at bit ``((s * 4 + r) * 2 + p) * 17``.
 
 A parameter set is ``W``, the reference angle table (four 16-bit angles, path
-``(a, b)`` at bit ``(a * 2 + b) * 16``) and the slicer mode (3 bits, the
-number of bits per dimension).
+``(a, b)`` at bit ``(a * 2 + b) * 16``) and the slicer mode (3 bits, a code
+of the mode table in the datapath arithmetic chapter).
 
 Core units
 ----------
@@ -39,8 +39,9 @@ Core units
      - ``coef[544]``, ``z_i[4]``, ``z_q[4]`` (13), ``u_i[4]``, ``u_q[4]``,
        ``p0_i[4]``, ``p0_q[4]`` (16)
    * - ``pnt_slicer``
-     - level and index of one part
-     - ``mode[3]``, ``value`` (17), ``level`` (7), ``index`` (6)
+     - levels and indices of one stream, with the corner rule of the cross
+     - ``mode[3]``, ``value_i``, ``value_q`` (17), ``level_i``, ``level_q``
+       (7), ``index_i``, ``index_q`` (6)
    * - ``pnt_tentative_path``
      - receive rotators, equalizer, transmit rotators, slicer, error
      - see below

@@ -55,9 +55,11 @@ input for a few hundred cycles and reset the unit in mid-traffic.
      - 18 s
    * - ``unit-slicer``
      - ``pnt_slicer``
-     - every 17-bit value in every mode, then random values with the mode
-       changing on every cycle
-     - ``level``, ``index`` after 1 cycle
+     - every 17-bit value of each part against a random other part in every
+       mode, the corner diagonals of 2048-QAM to within one LSB out to the
+       ends of the range, then random values with the mode changing on every
+       cycle
+     - both levels and indices after 2 cycles
      - 6 s
    * - ``unit-known_symbols``
      - ``pnt_known_symbols``, ``N`` 4096 and 512
@@ -70,7 +72,7 @@ input for a few hundred cycles and reset the unit in mid-traffic.
        diagonal ``W`` and small angles so that decisions are mostly right,
        known flags of a 512-symbol frame, quadrant-edge angles, a reset in
        mid-traffic
-     - every output field and the tag after 28 cycles
+     - every output field and the tag after 29 cycles
      - 12 s
    * - ``unit-ne_builder``
      - ``pnt_ne_builder``, ``L`` 32
@@ -108,7 +110,7 @@ input for a few hundred cycles and reset the unit in mid-traffic.
      - ``pnt_estimator`` with ``pnt_tentative_path`` in a closed loop, ``N``,
        ``U``, ``KA``, ``KB`` of 512, 128, 0, 7 and 1024, 96, 1, 11
      - a line-of-sight link with four drifting oscillators and noise, the mode
-       changing every frame from 4-QAM to 4096-QAM, reloads, lost links and
+       changing every frame through the seven modes, reloads, lost links and
        stalls
      - the angles of every symbol, every tentative output and every record
        ``{k, m, th, w}`` against the model's loop
@@ -137,7 +139,7 @@ input for a few hundred cycles and reset the unit in mid-traffic.
      - current runs that start and end anywhere in a block, one parameter
        set per block, a ready or missing pass per block
      - ``out_valid`` for every data symbol, label validity, frame start and
-       the four labels after 36 cycles
+       the four labels after 37 cycles
      - 9 s
 
 The times are those of ``tests/run_checks.py`` from an empty build folder,

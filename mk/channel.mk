@@ -40,6 +40,9 @@ run-ser: $(CHANNEL_BUILD)/run_ser
 	cat $(CHANNEL_RUNS)/model-ser/ser.txt
 	$< vectors=1000000 KA=1 KB=7 first=4 > $(CHANNEL_RUNS)/model-ser/ser_provisional.txt
 	cat $(CHANNEL_RUNS)/model-ser/ser_provisional.txt
+	$< vectors=10000000 first=7 last=7 wiener=-400 snr=40.0,40.1,40.2,40.3,40.4,40.5,40.6,40.7,40.8 \
+	  > $(CHANNEL_RUNS)/model-ser/ser_2048.txt
+	cat $(CHANNEL_RUNS)/model-ser/ser_2048.txt
 
 run-loop: $(CHANNEL_BUILD)/run_loop
 	$< vectors=200000 mode=2 KA=$(RUN_KA) KB=$(RUN_KB) > $(CHANNEL_RUNS)/model-loop/loop_16qam.txt

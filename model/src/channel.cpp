@@ -99,14 +99,14 @@ Channel::Channel(const ChannelConfig& config)
 
 double Channel::level_scale(int mode) const
 {
-    return config_.corner_fraction * 2048.0 / corner_level(mode);
+    return config_.corner_fraction * 2048.0 / mode_of(mode).outer_level;
 }
 
 double Channel::noise_sigma(int mode) const
 {
     if (!config_.noise)
         return 0.0;
-    const double n0 = symbol_energy(mode) / std::pow(10.0, config_.snr_db / 10.0);
+    const double n0 = mode_of(mode).energy / std::pow(10.0, config_.snr_db / 10.0);
     return level_scale(mode) * std::sqrt(n0 / 2.0);
 }
 

@@ -141,9 +141,9 @@ Matrix4 PilotCorrelator::channel() const
 
 Matrix4 channel_from_correlations(const Matrix4& correlations, int mode)
 {
-    // each pilot of a stream adds |k|^2 = 2 times corner levels to its own sum
+    // each pilot of a stream adds |k|^2 = 2 times the known level to its own sum
     const int pilots = AirFrame::kPreambleLength - AirFrame::kShortLength;
-    const double norm = 1.0 / (2.0 * pilots * corner_level(mode));
+    const double norm = 1.0 / (2.0 * pilots * mode_of(mode).known_level);
     Matrix4 estimate;
     for (int r = 0; r < kStreams; ++r)
         for (int s = 0; s < kStreams; ++s)

@@ -1,5 +1,6 @@
 #include "pnt/datapath.hpp"
 
+#include <cstdlib>
 #include <stdexcept>
 #include <string>
 
@@ -23,12 +24,6 @@ inline void check_width(int64_t value, int bits, const char* what)
 {
     if (__builtin_expect(!fits(value, bits), 0))
         width_error(value, bits, what);
-}
-
-void check_mode(int mode)
-{
-    if (mode < 1 || mode > 6)
-        throw std::invalid_argument("slicer mode must be 1 to 6 bits per dimension");
 }
 
 // exact complex product
@@ -148,14 +143,30 @@ EqualizerOutput equalize(const CoefficientTable& w_i, const CoefficientTable& w_
     return out;
 }
 
-SliceResult slice(int32_t value, int mode)
+SliceResult slice(const ComplexValue& value, int mode)
 {
     check_mode(mode);
-    check_width(value, kYWidth, "slicer input");
-    const int corner = corner_level(mode);
+    check_width(value.i, kYWidth, "slicer input I");
+    check_width(value.q, kYWidth, "slicer input Q");
+    const Mode& table = mode_of(mode);
+    const int outer = table.outer_level;
+
+    // each part alone
     SliceResult result;
-    result.level = int(clamp64(2 * int64_t(value >> 9) + 1, -corner, corner));
-    result.index = (result.level + corner) >> 1;
+    result.level.i = int32_t(clamp64(2 * int64_t(value.i >> 9) + 1, -outer, outer));
+    result.level.q = int32_t(clamp64(2 * int64_t(value.q >> 9) + 1, -outer, outer));
+
+    // removed corner of the cross: the part of smaller magnitude moves to
+    // the edge level, and on equal magnitudes I keeps its level
+    if (table.cross && std::abs(result.level.i) > kCrossEdgeLevel && std::abs(result.level.q) > kCrossEdgeLevel) {
+        if (std::abs(int64_t(value.i)) >= std::abs(int64_t(value.q)))
+            result.level.q = value.q < 0 ? -kCrossEdgeLevel : kCrossEdgeLevel;
+        else
+            result.level.i = value.i < 0 ? -kCrossEdgeLevel : kCrossEdgeLevel;
+    }
+
+    result.index_i = level_index(mode, result.level.i);
+    result.index_q = level_index(mode, result.level.q);
     return result;
 }
 
@@ -187,8 +198,8 @@ KnownVector known_vector(const AirFrame& frame, int offset)
 ComplexValue known_point(const KnownVector& known, int stream, int mode)
 {
     check_mode(mode);
-    const int corner = corner_level(mode);
-    return {known.i_negative[stream] ? -corner : corner, known.q_negative[stream] ? -corner : corner};
+    const int level = mode_of(mode).known_level;
+    return {known.i_negative[stream] ? -level : level, known.q_negative[stream] ? -level : level};
 }
 
 int first_data_offset(const AirFrame& frame)

@@ -35,7 +35,7 @@ std::array<uint16_t, kStreams> final_labels(const StreamValues& x, const Phases&
     std::array<uint16_t, kStreams> labels{};
     for (int s = 0; s < kStreams; ++s) {
         const ComplexValue y = rotate(equalized.u[s], angles[kPhaseT0 + (s >> 1)], kEqualizedWidth);
-        labels[s] = label(slice(y.i, mode).index, slice(y.q, mode).index);
+        labels[s] = label(slice(y, mode));
     }
     return labels;
 }

@@ -6,8 +6,7 @@ namespace pnt {
 
 CommitResult ParameterQueue::commit(const ParameterSet& set, int64_t tag, int64_t earliest)
 {
-    if (set.mode < 1 || set.mode > 6)
-        throw std::invalid_argument("slicer mode must be 1 to 6 bits per dimension");
+    check_mode(set.mode);
     if (busy())
         return CommitResult::busy;
     if (tag < earliest || (!entries_.empty() && tag <= entries_.back().tag))

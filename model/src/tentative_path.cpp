@@ -21,8 +21,7 @@ TentativeOutput tentative_path(const TentativeInput& in, const CoefficientTable&
         if (in.known.known) {
             out.level[s] = known_point(in.known, s, mode);
         } else {
-            out.level[s].i = slice(out.y[s].i, mode).level;
-            out.level[s].q = slice(out.y[s].q, mode).level;
+            out.level[s] = slice(out.y[s], mode).level;
         }
         out.error[s] = error_of(out.y[s], out.level[s]);
     }

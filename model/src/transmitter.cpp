@@ -89,8 +89,7 @@ void AirFrame::known_signs(int stream, int offset, bool& i_negative, bool& q_neg
 Transmitter::Transmitter(const AirFrame& frame, int mode, uint64_t seed)
     : frame_(frame), mode_(mode), pending_mode_(mode), random_(seed)
 {
-    if (mode < 1 || mode > 6)
-        throw std::invalid_argument("mode must be 1 to 6 bits per dimension");
+    check_mode(mode);
 }
 
 TransmitVector Transmitter::next()
@@ -103,18 +102,23 @@ TransmitVector Transmitter::next()
     vector.mode = mode_;
     vector.known = frame_.known(vector.offset);
 
-    const int corner = corner_level(mode_);
+    const Mode& mode = mode_of(mode_);
     for (int s = 0; s < kStreams; ++s) {
         if (vector.known) {
             bool i_negative, q_negative;
             frame_.known_signs(s, vector.offset, i_negative, q_negative);
-            vector.level_i[s] = i_negative ? -corner : corner;
-            vector.level_q[s] = q_negative ? -corner : corner;
+            vector.level_i[s] = i_negative ? -mode.known_level : mode.known_level;
+            vector.level_q[s] = q_negative ? -mode.known_level : mode.known_level;
             vector.label[s] = 0;
         } else {
-            const uint32_t levels = 1u << mode_;
-            vector.level_i[s] = 2 * int(random_.below(levels)) - corner;
-            vector.level_q[s] = 2 * int(random_.below(levels)) - corner;
+            // The cross redraws a pair that falls in a removed corner, so
+            // its points stay equally likely and the square modes keep
+            // their draws.
+            const uint32_t levels = uint32_t(mode.outer_level + 1);
+            do {
+                vector.level_i[s] = 2 * int(random_.below(levels)) - mode.outer_level;
+                vector.level_q[s] = 2 * int(random_.below(levels)) - mode.outer_level;
+            } while (!constellation_point(mode_, vector.level_i[s], vector.level_q[s]));
             vector.label[s] = label_of(mode_, vector.level_i[s], vector.level_q[s]);
         }
     }

@@ -27,7 +27,7 @@ static double degrees_of(uint64_t phase) { return 360.0 * turns_of(phase); }
 
 PNT_TEST(channel_received_power)
 {
-    for (int mode : {1, 4, 6}) {
+    for (int mode : {1, 4, 6, 7}) {
         ChannelConfig config;
         config.snr_db = 20.0;
         config.seed = 5;
@@ -53,13 +53,13 @@ PNT_TEST(channel_received_power)
         }
         // rows of unit power: signal Es plus noise Es / SNR, in LSB^2
         const double scale = channel.level_scale(mode);
-        const double expected = scale * scale * symbol_energy(mode) * (1.0 + 0.01);
+        const double expected = scale * scale * mode_of(mode).energy * (1.0 + 0.01);
         for (int r = 0; r < kStreams; ++r) {
             const double ratio = power[size_t(r)] / data / expected;
             EXPECT(ratio > 0.98 && ratio < 1.02);
 
             // noise alone, with the rounding of the front end (1/6 LSB^2)
-            const double expected_noise = scale * scale * symbol_energy(mode) / 100.0 + 1.0 / 6.0;
+            const double expected_noise = scale * scale * mode_of(mode).energy / 100.0 + 1.0 / 6.0;
             const double noise_ratio = noise[size_t(r)] / data / expected_noise;
             EXPECT(noise_ratio > 0.98 && noise_ratio < 1.02);
         }

@@ -61,13 +61,13 @@ PNT_TEST(channel_frame_layout)
 
 PNT_TEST(channel_pilots_through_transmitter)
 {
-    for (int mode = 1; mode <= 6; ++mode) {
+    for (int mode = 1; mode < kModeCodes; ++mode) {
         const AirFrame frame(1024, 32);
         Transmitter transmitter(frame, mode, 7);
         std::vector<TransmitVector> vectors;
         for (int k = 0; k < 2 * frame.frame_length(); ++k)
             vectors.push_back(transmitter.next());
-        const int corner = corner_level(mode);
+        const int known = mode_of(mode).known_level;
 
         // orthogonal pilots: sum of p_s conj(p_t) is zero off the diagonal
         for (int s = 0; s < kStreams; ++s)
@@ -78,12 +78,12 @@ PNT_TEST(channel_pilots_through_transmitter)
                     real += long(v.level_i[s]) * v.level_i[t] + long(v.level_q[s]) * v.level_q[t];
                     imag += long(v.level_q[s]) * v.level_i[t] - long(v.level_i[s]) * v.level_q[t];
                 }
-                const long expected = s == t ? 32L * 2 * corner * corner : 0;
+                const long expected = s == t ? 32L * 2 * known * known : 0;
                 EXPECT(real == expected);
                 EXPECT(imag == 0);
             }
 
-        // short sequence q q q -q, every known point on the corner
+        // short sequence q q q -q, every known point at the known level
         for (int s = 0; s < kStreams; ++s)
             for (int o = 0; o < 16; ++o) {
                 const auto& first = vectors[size_t(o)];
@@ -97,7 +97,7 @@ PNT_TEST(channel_pilots_through_transmitter)
         for (const auto& v : vectors)
             if (v.known)
                 for (int s = 0; s < kStreams; ++s)
-                    EXPECT(std::abs(v.level_i[s]) == corner && std::abs(v.level_q[s]) == corner);
+                    EXPECT(std::abs(v.level_i[s]) == known && std::abs(v.level_q[s]) == known);
 
         // the short sequences of the four streams differ
         std::set<std::vector<int>> distinct;
@@ -130,10 +130,10 @@ PNT_TEST(channel_pilots_through_transmitter)
 
 PNT_TEST(channel_data_symbols)
 {
-    for (int mode = 1; mode <= 6; ++mode) {
+    for (int mode = 1; mode < kModeCodes; ++mode) {
         const AirFrame frame(4096, 32);
         Transmitter transmitter(frame, mode, 11);
-        const int corner = corner_level(mode);
+        const Mode& table = mode_of(mode);
         double energy = 0.0;
         long count = 0;
         std::set<int> labels;
@@ -142,18 +142,22 @@ PNT_TEST(channel_data_symbols)
             if (v.known)
                 continue;
             for (int s = 0; s < kStreams; ++s) {
-                EXPECT(std::abs(v.level_i[s]) <= corner && (v.level_i[s] & 1) != 0);
-                EXPECT(std::abs(v.level_q[s]) <= corner && (v.level_q[s] & 1) != 0);
+                EXPECT(std::abs(v.level_i[s]) <= table.outer_level && (v.level_i[s] & 1) != 0);
+                EXPECT(std::abs(v.level_q[s]) <= table.outer_level && (v.level_q[s] & 1) != 0);
+                EXPECT(constellation_point(mode, v.level_i[s], v.level_q[s]));
                 EXPECT(v.label[s] == label_of(mode, v.level_i[s], v.level_q[s]));
                 energy += double(v.level_i[s]) * v.level_i[s] + double(v.level_q[s]) * v.level_q[s];
                 labels.insert(v.label[s]);
                 ++count;
             }
         }
-        const double ratio = energy / count / symbol_energy(mode);
+        const double ratio = energy / count / table.energy;
         EXPECT(ratio > 0.97 && ratio < 1.03);
-        if (mode <= 4)
-            EXPECT(int(labels.size()) == 1 << (2 * mode));
+
+        // 46,500 draws reach each of the 2048 points of the cross with
+        // a probability of 1 - 1e-10
+        if (mode <= 4 || table.cross)
+            EXPECT_EQ(int(labels.size()), table.points);
     }
 
     // label layout: I index in bits 11:6
@@ -161,6 +165,9 @@ PNT_TEST(channel_data_symbols)
     EXPECT(label_of(6, 63, -63) == (63 << 6));
     EXPECT(label_of(6, 63, 63) == 4095);
     EXPECT(label_of(1, 1, -1) == (1 << 6));
+    EXPECT(label_of(7, -47, 31) == 39);
+    EXPECT(label_of(7, 31, -47) == (39 << 6));
+    EXPECT(label_of(7, 47, -31) == ((47 << 6) | 8));
 }
 
 PNT_TEST(channel_mode_change_at_frame)

@@ -120,21 +120,31 @@ PNT_TEST(equalizer_matches_direct_formula)
 }
 
 // Every level owns the values from 256 (level - 1) to 256 (level + 1) - 1,
-// and the outer levels extend to the ends of the 17-bit range.
+// and the outer levels extend to the ends of the 17-bit range. The other part
+// stays at level 1, so no value lies in a corner of the cross.
 PNT_TEST(slicer_boundaries_in_every_mode)
 {
-    for (int mode = 1; mode <= 6; ++mode) {
-        const int corner = (1 << mode) - 1;
-        for (int level = -corner; level <= corner; level += 2) {
-            const int low = level == -corner ? -65536 : 256 * (level - 1);
-            const int high = level == corner ? 65535 : 256 * (level + 1) - 1;
+    for (int mode = 1; mode < kModeCodes; ++mode) {
+        const int outer = mode_of(mode).outer_level;
+        for (int level = -outer; level <= outer; level += 2) {
+            const int low = level == -outer ? -65536 : 256 * (level - 1);
+            const int high = level == outer ? 65535 : 256 * (level + 1) - 1;
             for (int value : {low, low + 1, 256 * level, high - 1, high}) {
-                const SliceResult result = slice(value, mode);
-                EXPECT_EQ(result.level, level);
-                EXPECT_EQ(result.index, (level + corner) / 2);
+                const SliceResult by_i = slice({value, 256}, mode);
+                EXPECT_EQ(by_i.level.i, level);
+                EXPECT_EQ(by_i.index_i, (level + outer) / 2);
+                EXPECT_EQ(by_i.level.q, 1);
+                EXPECT_EQ(by_i.index_q, (1 + outer) / 2);
+
+                const SliceResult by_q = slice({-1, value}, mode);
+                EXPECT_EQ(by_q.level.q, level);
+                EXPECT_EQ(by_q.index_q, (level + outer) / 2);
+                EXPECT_EQ(by_q.level.i, -1);
             }
-            if (level != -corner)
-                EXPECT_EQ(slice(low - 1, mode).level, level - 2);
+            if (level != -outer) {
+                EXPECT_EQ(slice({low - 1, 0}, mode).level.i, level - 2);
+                EXPECT_EQ(slice({0, low - 1}, mode).level.q, level - 2);
+            }
         }
     }
     EXPECT_EQ(label(63, 0), 0xFC0u);

@@ -12,9 +12,15 @@ namespace {
 
 using Complex = std::complex<double>;
 
-int random_level(RandomSource& random, int mode)
+Complex random_point(RandomSource& random, int mode)
 {
-    return 2 * int(random.below(1u << mode)) - ((1 << mode) - 1);
+    const int outer = mode_of(mode).outer_level;
+    int level_i, level_q;
+    do {
+        level_i = 2 * int(random.below(uint32_t(outer + 1))) - outer;
+        level_q = 2 * int(random.below(uint32_t(outer + 1))) - outer;
+    } while (!constellation_point(mode, level_i, level_q));
+    return Complex(level_i, level_q);
 }
 
 int32_t rounded(double value) { return int32_t(std::lround(value)); }
@@ -73,7 +79,7 @@ SubblockCase make_case(RandomSource& random, int mode, double noise)
     for (int n = 0; n < 32; ++n) {
         Complex a[kStreams];
         for (auto& value : a)
-            value = Complex(random_level(random, mode), random_level(random, mode));
+            value = random_point(random, mode);
 
         TentativeOutput symbol;
         for (int s = 0; s < kStreams; ++s) {
@@ -113,7 +119,7 @@ double solver_bound(int) { return 0.001; }
 PNT_TEST(solver_matches_double_least_squares)
 {
     RandomSource random(21);
-    for (int mode = 1; mode <= 6; ++mode)
+    for (int mode = 1; mode < kModeCodes; ++mode)
         for (int n = 0; n < 3000; ++n) {
             const SubblockCase c = make_case(random, mode, n % 2 ? 0.05 : 0.0);
             const Solution x = solve(c.sums);
@@ -217,7 +223,8 @@ PNT_TEST(phase_generator_applies_updates_at_fixed_index)
             if (n >= lead) {
                 TentativeOutput symbol;
                 for (int s = 0; s < kStreams; ++s) {
-                    symbol.level[s] = {random_level(random, 4), random_level(random, 4)};
+                    const Complex point = random_point(random, 4);
+                    symbol.level[s] = {int32_t(point.real()), int32_t(point.imag())};
                     symbol.g[s] = {int32_t(random.below(20000)) - 10000, int32_t(random.below(20000)) - 10000};
                     symbol.error[s] = {int32_t(random.below(2000)) - 1000, int32_t(random.below(2000)) - 1000};
                 }

@@ -47,8 +47,8 @@ PNT_TEST(sign_sequence_has_full_period)
 PNT_TEST(orthogonal_pilots_are_orthogonal_across_streams)
 {
     const AirFrame frame(1024, 32);
-    for (int mode = 1; mode <= 6; ++mode) {
-        const int64_t corner = (1 << mode) - 1;
+    for (int mode = 1; mode < kModeCodes; ++mode) {
+        const int64_t known_level = mode_of(mode).known_level;
         for (int s = 0; s < kStreams; ++s)
             for (int t = 0; t < kStreams; ++t) {
                 int64_t real = 0, imag = 0;
@@ -60,7 +60,7 @@ PNT_TEST(orthogonal_pilots_are_orthogonal_across_streams)
                     real += int64_t(p.i) * q.i + int64_t(p.q) * q.q;
                     imag += int64_t(p.i) * q.q - int64_t(p.q) * q.i;
                 }
-                EXPECT_EQ(real, s == t ? 64 * corner * corner : 0);
+                EXPECT_EQ(real, s == t ? 64 * known_level * known_level : 0);
                 EXPECT_EQ(imag, 0);
             }
     }
@@ -103,9 +103,9 @@ PNT_TEST(pilot_vectors_and_data_positions)
     EXPECT_EQ(pilots, 125);
     EXPECT_EQ(first_data_offset(product), 97);
 
-    for (int mode = 1; mode <= 6; ++mode) {
+    for (int mode = 1; mode < kModeCodes; ++mode) {
         const ComplexValue point = known_point(known_vector(product, 128), 2, mode);
-        EXPECT_EQ(std::abs(point.i), (1 << mode) - 1);
-        EXPECT_EQ(std::abs(point.q), (1 << mode) - 1);
+        EXPECT_EQ(std::abs(point.i), mode_of(mode).known_level);
+        EXPECT_EQ(std::abs(point.q), mode_of(mode).known_level);
     }
 }

@@ -40,7 +40,7 @@ public:
     }
 
     // LSB per level for a mode, keeping the corner well inside 12 bits
-    static double amplitude(int mode) { return 1400.0 / double((1 << mode) - 1) / std::sqrt(2.0); }
+    static double amplitude(int mode) { return 1400.0 / double(mode_of(mode).outer_level) / std::sqrt(2.0); }
 
     static ParameterSet parameters(int mode)
     {
@@ -72,15 +72,18 @@ public:
     {
         const KnownVector known = known_vector(frame_, offset);
         Complex level[kStreams];
-        const int corner = (1 << mode) - 1;
+        const int outer = mode_of(mode).outer_level;
         for (int s = 0; s < kStreams; ++s) {
             if (known.known) {
                 const ComplexValue point = known_point(known, s, mode);
                 level[s] = Complex(point.i, point.q);
             } else {
-                const int index_i = int(random_.below(1u << mode));
-                const int index_q = int(random_.below(1u << mode));
-                level[s] = Complex(2 * index_i - corner, 2 * index_q - corner);
+                int index_i, index_q;
+                do {
+                    index_i = int(random_.below(uint32_t(outer + 1)));
+                    index_q = int(random_.below(uint32_t(outer + 1)));
+                } while (!constellation_point(mode, 2 * index_i - outer, 2 * index_q - outer));
+                level[s] = Complex(2 * index_i - outer, 2 * index_q - outer);
                 labels[size_t(s)] = label(index_i, index_q);
             }
         }

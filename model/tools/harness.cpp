@@ -13,6 +13,7 @@ namespace pnt {
 namespace {
 
 constexpr int kHistory = 1 << 14;
+constexpr double kCrossOperatingSnr = 40.4;
 constexpr double kPi = 3.14159265358979323846;
 
 int32_t frequency_word(double hz, double rate) { return int32_t(std::llround(hz / rate * 0x1.0p32)); }
@@ -416,11 +417,27 @@ Outcome simulate_acquired(const Scenario& scenario, bool keep_labels)
 
 double theory_ser(int mode, double snr_db)
 {
-    const double levels = double(1 << mode);
+    // points by their number of neighbours along I and along Q
+    const int outer = mode_of(mode).outer_level;
+    double share[3][3] = {};
+    for (int i = -outer; i <= outer; i += 2)
+        for (int q = -outer; q <= outer; q += 2) {
+            if (!constellation_point(mode, i, q))
+                continue;
+            const int along_i = constellation_point(mode, i - 2, q) + constellation_point(mode, i + 2, q);
+            const int along_q = constellation_point(mode, i, q - 2) + constellation_point(mode, i, q + 2);
+            share[along_i][along_q] += 1.0 / mode_of(mode).points;
+        }
+
+    // half the level spacing over the noise deviation per part
     const double snr = std::pow(10.0, snr_db / 10.0);
-    const double argument = std::sqrt(3.0 * snr / (levels * levels - 1.0));
-    const double per_part = 2.0 * (1.0 - 1.0 / levels) * 0.5 * std::erfc(argument / std::sqrt(2.0));
-    return 1.0 - (1.0 - per_part) * (1.0 - per_part);
+    const double distance = std::sqrt(2.0 * snr / mode_of(mode).energy);
+    const double tail = 0.5 * std::erfc(distance / std::sqrt(2.0));
+    double ser = 0.0;
+    for (int along_i = 0; along_i < 3; ++along_i)
+        for (int along_q = 0; along_q < 3; ++along_q)
+            ser += share[along_i][along_q] * (1.0 - (1.0 - along_i * tail) * (1.0 - along_q * tail));
+    return ser;
 }
 
 double theory_snr(int mode, double ser)
@@ -434,6 +451,14 @@ double theory_snr(int mode, double ser)
             high = middle;
     }
     return 0.5 * (low + high);
+}
+
+double operating_snr(int mode)
+{
+    // scan of run_ser with the true phases, runs/model-ser
+    if (mode_of(mode).cross)
+        return kCrossOperatingSnr;
+    return std::round(theory_snr(mode, 1e-4) * 10.0) / 10.0;
 }
 
 Options::Options(int argc, char** argv)

@@ -99,10 +99,15 @@ struct Outcome {
 
 Outcome simulate(const Scenario& scenario, bool keep_labels = false);
 
-// symbol error rate of square QAM in AWGN at Es/N0
+// Symbol error rate in AWGN at Es/N0, with each point's cell taken as the
+// rectangle between its neighbours. That is exact for square QAM and the
+// nearest-neighbour estimate for the cross.
 double theory_ser(int mode, double snr_db);
 // Es/N0 at which the theory gives a symbol error rate
 double theory_snr(int mode, double ser);
+// Es/N0 of the runs at a symbol error rate of 1e-4: the theory's for square
+// QAM, to 0.1 dB, and the model's AWGN run with the true phases for the cross
+double operating_snr(int mode);
 
 double wrap_degrees(uint32_t phase);
 

@@ -26,8 +26,6 @@ std::vector<double> parse(const std::string& text)
     return values;
 }
 
-double operating_snr(int mode) { return std::round(theory_snr(mode, 1e-4) * 10.0) / 10.0; }
-
 uint64_t seed_of(int mode, int k) { return uint64_t(100 + mode + 16 * k); }
 
 struct Tally {
@@ -94,7 +92,7 @@ void print_run(int mode, const std::string& point, uint64_t seed, double snr, co
     Tally one;
     one.add(outcome, failed);
     std::printf("%-4d %-8s %-4llu %5.1f %10lld %10.3e %10.3e %7.2f %6lld %5lld %6lld %5lld %6lld %6lld %s\n",
-                1 << (2 * mode), point.c_str(), (unsigned long long)seed, snr, (long long)outcome.symbols,
+                mode_of(mode).points, point.c_str(), (unsigned long long)seed, snr, (long long)outcome.symbols,
                 double(outcome.errors) / double(std::max<int64_t>(1, outcome.symbols)),
                 double(outcome.genie_errors) / double(std::max<int64_t>(1, outcome.symbols)), one.loss_db(mode),
                 (long long)outcome.slips, (long long)lost_blocks(outcome), (long long)worst_block(outcome),
@@ -106,7 +104,7 @@ void print_pooled(int mode, const std::string& point, const Tally& tally, const 
 {
     std::printf("%-4d %-8s %-4s %5s %10lld %10.3e %10.3e %7.2f %6lld %5lld %6lld %5lld %6lld %6lld %s "
                 "(%d of %d runs fail%s, rms d %.3f deg)\n",
-                1 << (2 * mode), point.c_str(), "all", "", (long long)tally.symbols,
+                mode_of(mode).points, point.c_str(), "all", "", (long long)tally.symbols,
                 double(tally.errors) / double(std::max<int64_t>(1, tally.symbols)),
                 double(tally.genie_errors) / double(std::max<int64_t>(1, tally.symbols)), tally.loss_db(mode),
                 (long long)tally.slips, (long long)tally.lost_blocks, (long long)tally.worst_block,

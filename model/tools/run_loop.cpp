@@ -101,7 +101,7 @@ int main(int argc, char** argv)
     const Outcome reference = simulate(base, true);
     const Response quiet = measure(reference, base);
     std::printf("%d-QAM, %s, no phase noise, KA %d, KB %d, U %d, event at symbol %lld\n",
-                1 << (2 * base.mode), base.noise ? "with AWGN" : "no AWGN", base.loop.gain_shift_phase,
+                mode_of(base.mode).points, base.noise ? "with AWGN" : "no AWGN", base.loop.gain_shift_phase,
                 base.loop.gain_shift_frequency, base.loop.update_delay, (long long)kEventIndex);
     std::printf("no event: tail rms %.3f deg, span %.3f deg, %lld errors in %lld symbols\n", quiet.tail_rms,
                 quiet.tail_span, (long long)reference.errors, (long long)reference.symbols);

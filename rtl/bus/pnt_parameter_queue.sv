@@ -125,7 +125,7 @@ module pnt_parameter_queue #(
       write_slot <= '0;
     end else begin
       commit_1   <= commit;
-      invalid_1  <= commit_mode == 3'd0 || commit_mode == 3'd7;
+      invalid_1  <= commit_mode == 3'd0;
       full_1     <= count_next == 3'd4;
       write_slot <= head + 2'(count) + 2'(accept);
     end

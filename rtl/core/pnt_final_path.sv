@@ -354,20 +354,15 @@ module pnt_final_path #(
   for (genvar s = 0; s < STREAMS; s++) begin : g_slice
     logic signed [pnt_pkg::LEVEL_WIDTH-1:0] unused_level_i, unused_level_q;
 
-    pnt_slicer u_slicer_i (
-      .clk   (clk),
-      .mode  (s_mode),
-      .value (y_i[s]),
-      .level (unused_level_i),
-      .index (index_i[s])
-    );
-
-    pnt_slicer u_slicer_q (
-      .clk   (clk),
-      .mode  (s_mode),
-      .value (y_q[s]),
-      .level (unused_level_q),
-      .index (index_q[s])
+    pnt_slicer u_slicer (
+      .clk     (clk),
+      .mode    (s_mode),
+      .value_i (y_i[s]),
+      .value_q (y_q[s]),
+      .level_i (unused_level_i),
+      .level_q (unused_level_q),
+      .index_i (index_i[s]),
+      .index_q (index_q[s])
     );
   end
 

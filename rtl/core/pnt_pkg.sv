@@ -42,12 +42,40 @@ package pnt_pkg;
   // unit latencies in dp_clk cycles
   localparam int ROTATOR_LATENCY   = 10;
   localparam int EQUALIZER_LATENCY = 5;
-  localparam int SLICER_LATENCY    = 1;
-  localparam int TENTATIVE_LATENCY = 28;
+  localparam int SLICER_LATENCY    = 2;
+  localparam int TENTATIVE_LATENCY = 29;
 
-  // outer decision level of a slicer mode, zero for the reserved codes 0 and 7
-  function automatic logic signed [LEVEL_WIDTH-1:0] slicer_limit(input logic [MODE_WIDTH-1:0] mode);
-    return (mode >= 1 && mode <= 6) ? LEVEL_WIDTH'((1 << mode) - 1) : '0;
+  // Mode table, code 0 idle
+  localparam int CROSS_EDGE_LEVEL = 31;
+
+  function automatic logic signed [LEVEL_WIDTH-1:0] outer_level(input logic [MODE_WIDTH-1:0] mode);
+    case (mode)
+      3'd1:    return LEVEL_WIDTH'(1);
+      3'd2:    return LEVEL_WIDTH'(3);
+      3'd3:    return LEVEL_WIDTH'(7);
+      3'd4:    return LEVEL_WIDTH'(15);
+      3'd5:    return LEVEL_WIDTH'(31);
+      3'd6:    return LEVEL_WIDTH'(63);
+      3'd7:    return LEVEL_WIDTH'(47);
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic signed [LEVEL_WIDTH-1:0] known_level(input logic [MODE_WIDTH-1:0] mode);
+    case (mode)
+      3'd1:    return LEVEL_WIDTH'(1);
+      3'd2:    return LEVEL_WIDTH'(3);
+      3'd3:    return LEVEL_WIDTH'(7);
+      3'd4:    return LEVEL_WIDTH'(15);
+      3'd5:    return LEVEL_WIDTH'(31);
+      3'd6:    return LEVEL_WIDTH'(63);
+      3'd7:    return LEVEL_WIDTH'(39);
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic cross_mode(input logic [MODE_WIDTH-1:0] mode);
+    return mode == 3'd7;
   endfunction
 
 endpackage

@@ -301,7 +301,8 @@ module pnt_tentative_path
 
   // Slicers
 
-  // The slicers take the mode one cycle ahead of their values
+  // The slicers take the mode one cycle ahead of their values, and the known
+  // level follows it to the slicer outputs
   logic [MODE_WIDTH-1:0]          slicer_mode_ahead, slicer_mode;
   logic [2*STREAMS:0]             error_known;
   logic signed [LEVEL_WIDTH-1:0]  decision_i [STREAMS];
@@ -319,7 +320,15 @@ module pnt_tentative_path
     .out (slicer_mode_ahead)
   );
 
-  always_ff @(posedge clk) slicer_mode <= slicer_mode_ahead;
+  pnt_delay #(
+    .WIDTH (MODE_WIDTH),
+    .DEPTH (SLICER_LATENCY)
+  ) u_known_mode_delay (
+    .clk (clk),
+    .rst (rst),
+    .in  (slicer_mode_ahead),
+    .out (slicer_mode)
+  );
 
   pnt_delay #(
     .WIDTH (2 * STREAMS + 1),
@@ -332,20 +341,15 @@ module pnt_tentative_path
   );
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_slicer
-    pnt_slicer u_slicer_i (
-      .clk   (clk),
-      .mode  (slicer_mode_ahead),
-      .value (y_new_i[s]),
-      .level (decision_i[s]),
-      .index (unused_index_i[s])
-    );
-
-    pnt_slicer u_slicer_q (
-      .clk   (clk),
-      .mode  (slicer_mode_ahead),
-      .value (y_new_q[s]),
-      .level (decision_q[s]),
-      .index (unused_index_q[s])
+    pnt_slicer u_slicer (
+      .clk     (clk),
+      .mode    (slicer_mode_ahead),
+      .value_i (y_new_i[s]),
+      .value_q (y_new_q[s]),
+      .level_i (decision_i[s]),
+      .level_q (decision_q[s]),
+      .index_i (unused_index_i[s]),
+      .index_q (unused_index_q[s])
     );
   end
 
@@ -354,31 +358,34 @@ module pnt_tentative_path
   logic signed [Y_WIDTH-1:0] g_slice_i [STREAMS];
   logic signed [Y_WIDTH-1:0] g_slice_q [STREAMS];
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STREAMS; s++) begin
-      y_slice_i[s] <= y_new_i[s];
-      y_slice_q[s] <= y_new_q[s];
-      g_slice_i[s] <= g_new_i[s];
-      g_slice_q[s] <= g_new_q[s];
-    end
+  for (genvar s = 0; s < STREAMS; s++) begin : g_slice_delay
+    pnt_delay #(
+      .WIDTH (4 * Y_WIDTH),
+      .DEPTH (SLICER_LATENCY)
+    ) u_delay (
+      .clk (clk),
+      .rst (rst),
+      .in  ({y_new_i[s], y_new_q[s], g_new_i[s], g_new_q[s]}),
+      .out ({y_slice_i[s], y_slice_q[s], g_slice_i[s], g_slice_q[s]})
+    );
   end
 
   // Known points and error
 
-  logic signed [LEVEL_WIDTH-1:0] corner, corner_negative;
+  logic signed [LEVEL_WIDTH-1:0] known_point, known_negative;
   logic signed [LEVEL_WIDTH-1:0] point_i [STREAMS];
   logic signed [LEVEL_WIDTH-1:0] point_q [STREAMS];
 
   always_ff @(posedge clk) begin
-    corner          <= slicer_limit(slicer_mode);
-    corner_negative <= -slicer_limit(slicer_mode);
+    known_point    <= known_level(slicer_mode);
+    known_negative <= -known_level(slicer_mode);
   end
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       if (error_known[0]) begin
-        point_i[s] = error_known[2*s+1] ? corner_negative : corner;
-        point_q[s] = error_known[2*s+2] ? corner_negative : corner;
+        point_i[s] = error_known[2*s+1] ? known_negative : known_point;
+        point_q[s] = error_known[2*s+2] ? known_negative : known_point;
       end else begin
         point_i[s] = decision_i[s];
         point_q[s] = decision_q[s];

@@ -492,7 +492,7 @@ private:
             pending_commits_.pop_front();
             commit_probed_ = true;
             int result;
-            if (staging.mode < 1 || staging.mode > 6) {
+            if (!pnt::slicer_mode(staging.mode)) {
                 result = kInvalid;
             } else {
                 const pnt::CommitResult model = queue_.commit(*model_set(staging), widen(tag), next_block_);
@@ -783,7 +783,7 @@ void test_random(Bench& b, bench::Checker& check, int commits)
         const int block_cycles = int(random.range(300, 6000));
         b.set_block_cycles(block_cycles);
         b.set_lag(int(double(block_cycles) * (1.05 + 0.9 * double(random.range(0, 100)) / 100.0)));
-        const int mode = random.chance(0.05) ? (random.chance(0.5) ? 0 : 7) : int(random.range(1, 6));
+        const int mode = random.chance(0.05) ? 0 : int(random.range(1, 7));
         b.stage_random_set(mode);
         const int64_t tag = b.earliest() + random.range(-3, 5);
         b.run_ns(double(random.range(0, 4000)));

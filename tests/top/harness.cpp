@@ -367,8 +367,8 @@ Bench::Bench(const Case& test_case, const std::string& name, int64_t plant, int 
     air_->at(0);
 
     // one parameter set per mode, from the channel as the controller knows it
-    sets_.resize(7);
-    for (int mode = 1; mode <= 6; ++mode)
+    sets_.resize(pnt::kModeCodes);
+    for (int mode = 1; mode < pnt::kModeCodes; ++mode)
         sets_[size_t(mode)] = pnt::genie_parameters(air_->channel(), mode, air_->channel().loop_phases());
     set_ = sets_[size_t(mode_)];
 
@@ -1257,12 +1257,17 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
         fail(time, text);
         return;
     }
-    // labels discarded in transmit idle are skipped once, in order
+    // Labels discarded in transmit idle are skipped once, in order. The
+    // search after idle passes over labels older than the stale bound,
+    // because a label from before idle can equal the first one after it by
+    // chance (one in 2^16 per vector at 16-QAM), and a stale label that the
+    // RTL sends still fails, with no later match.
     const bool resync = resync_pending_ && time > resync_after_;
     int64_t skipped = 0;
     if (!same(expected_.front()) && (time < gap_until_ || resync)) {
         for (size_t k = 1; k < expected_.size(); ++k)
-            if (same(expected_[k])) {
+            if (same(expected_[k]) &&
+                !(resync && time - expected_[k].input_time > latency_reference_ + kStaleMargin)) {
                 skipped = int64_t(k);
                 result.skipped += skipped;
                 expected_.erase(expected_.begin(), expected_.begin() + ptrdiff_t(k));

@@ -67,13 +67,16 @@ struct EqualizerOutput {
 // antenna-1 streams
 EqualizerOutput equalize(const CoefficientTable& w_i, const CoefficientTable& w_q, const StreamValues& z);
 
+// decision on one stream, always a point of the mode's constellation
 struct SliceResult {
-    int level = 0;   // odd, within the corner level of the mode
-    int index = 0;
+    ComplexValue level;
+    int index_i = 0;
+    int index_q = 0;
 };
 
-SliceResult slice(int32_t value, int mode);
+SliceResult slice(const ComplexValue& value, int mode);
 uint16_t label(int index_i, int index_q);
+inline uint16_t label(const SliceResult& decision) { return label(decision.index_i, decision.index_q); }
 
 // e = y - 256 a
 ComplexValue error_of(const ComplexValue& y, const ComplexValue& level);

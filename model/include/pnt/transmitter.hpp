@@ -6,6 +6,7 @@
 #include <vector>
 
 #include "pnt/channel_random.hpp"
+#include "pnt/modes.hpp"
 
 namespace pnt {
 
@@ -40,21 +41,10 @@ private:
     int data_symbols_;
 };
 
-// Largest level of a mode with m bits per dimension
-inline int corner_level(int mode) { return (1 << mode) - 1; }
-
-// average energy of a square constellation in level^2
-inline double symbol_energy(int mode)
-{
-    const double levels = double(1 << mode);
-    return 2.0 * (levels * levels - 1.0) / 3.0;
-}
-
 // Label of a data point, {I index, Q index}
 inline int label_of(int mode, int level_i, int level_q)
 {
-    const int offset = corner_level(mode);
-    return (((level_i + offset) >> 1) << 6) | ((level_q + offset) >> 1);
+    return (level_index(mode, level_i) << 6) | level_index(mode, level_q);
 }
 
 struct TransmitVector {
@@ -73,7 +63,11 @@ public:
     Transmitter(const AirFrame& frame, int mode, uint64_t seed);
 
     TransmitVector next();
-    void set_mode(int mode) { pending_mode_ = mode; }
+    void set_mode(int mode)
+    {
+        check_mode(mode);
+        pending_mode_ = mode;
+    }
     const AirFrame& frame() const { return frame_; }
 
 private:

@@ -20,7 +20,7 @@ constexpr int kN = LOOP_N;
 constexpr int kL = 32;
 constexpr int kU = LOOP_U;
 constexpr int kAngleLatency = 3;
-constexpr int kPathLatency = 3 + 28;
+constexpr int kPathLatency = 3 + 29;
 constexpr double kTwoPi = 6.283185307179586;
 
 using Complex = std::complex<double>;
@@ -56,7 +56,7 @@ public:
         return (r >> 1) == (s >> 1) ? Complex(std::sqrt(0.5), 0.0) : Complex(0.0, std::sqrt(0.5));
     }
 
-    static double amplitude(int mode) { return 1400.0 / double((1 << mode) - 1) / std::sqrt(2.0); }
+    static double amplitude(int mode) { return 1400.0 / double(pnt::mode_of(mode).outer_level) / std::sqrt(2.0); }
 
     static void coefficients(int mode, pnt::CoefficientTable& w_i, pnt::CoefficientTable& w_q)
     {
@@ -82,15 +82,19 @@ public:
 
     pnt::StreamValues next(const pnt::KnownVector& known, int mode)
     {
-        const int corner = (1 << mode) - 1;
+        const int outer = pnt::mode_of(mode).outer_level;
         Complex level[4];
         for (int s = 0; s < 4; ++s) {
             if (known.known) {
                 const pnt::ComplexValue point = pnt::known_point(known, s, mode);
                 level[s] = Complex(point.i, point.q);
             } else {
-                level[s] = Complex(2 * int(random_.below(1u << mode)) - corner,
-                                   2 * int(random_.below(1u << mode)) - corner);
+                int level_i, level_q;
+                do {
+                    level_i = 2 * int(random_.below(uint32_t(outer + 1))) - outer;
+                    level_q = 2 * int(random_.below(uint32_t(outer + 1))) - outer;
+                } while (!pnt::constellation_point(mode, level_i, level_q));
+                level[s] = Complex(level_i, level_q);
             }
         }
         pnt::StreamValues x;
@@ -165,7 +169,7 @@ int main(int argc, char** argv)
     const int64_t symbols = options.number("symbols", 24 * kN);
     const double idle = double(options.number("idle_percent", 10)) / 100.0;
     const int first_mode = int(options.number("first_mode", 1));
-    const int last_mode = int(options.number("last_mode", 6));
+    const int last_mode = int(options.number("last_mode", 7));
 
     pnt::LoopParameters parameters;
     parameters.frame_length = kN;

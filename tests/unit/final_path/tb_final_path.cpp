@@ -18,7 +18,7 @@ namespace {
 constexpr int kN = FINAL_N;
 constexpr int kL = 32;
 constexpr int kSmootherLatency = 8;
-constexpr int kLatency = 1 + kSmootherLatency + 10 + 5 + 10 + 1 + 1;
+constexpr int kLatency = 1 + kSmootherLatency + 10 + 5 + 10 + 2 + 1;
 constexpr int kFirstData = 97;
 
 struct Vector {
@@ -64,9 +64,9 @@ void pack(VlWide<17>& coef, const pnt::ParameterSet& set)
 pnt::ParameterSet random_set(bench::Random& random)
 {
     pnt::ParameterSet set;
-    set.mode = int(random.range(1, 6));
+    set.mode = int(random.range(1, pnt::kModeCodes - 1));
     if (random.chance(0.5)) {
-        const double amplitude = 1900.0 / double((1 << set.mode) - 1) / std::sqrt(2.0);
+        const double amplitude = 1900.0 / double(pnt::mode_of(set.mode).outer_level) / std::sqrt(2.0);
         for (int s = 0; s < 4; ++s)
             set.w_i[s][s] = int(std::lround(4096.0 * 256.0 / amplitude));
     } else {
@@ -116,12 +116,12 @@ int main(int argc, char** argv)
             }
             Vector v;
             const pnt::ParameterSet& set = sets.count(block) ? sets[block] : sets[block] = random_set(random);
-            const int corner = (1 << set.mode) - 1;
-            const double amplitude = 1900.0 / double(corner) / std::sqrt(2.0);
+            const int outer = pnt::mode_of(set.mode).outer_level;
+            const double amplitude = 1900.0 / double(outer) / std::sqrt(2.0);
             for (int s = 0; s < 4; ++s) {
                 if (set.w_i[0][0] != 0 && set.w_i[0][1] == 0 && random.chance(0.8)) {
                     const auto sample = [&](int) {
-                        const int level = 2 * int(random.range(0, corner)) - corner;
+                        const int level = 2 * int(random.range(0, outer)) - outer;
                         return int32_t(std::clamp(std::lround(level * amplitude + random.range(-3, 3)), -2048L, 2047L));
                     };
                     v.x[s] = {sample(0), sample(0)};

@@ -1,4 +1,4 @@
-// pnt_slicer against pnt::slice over every input of every mode
+// pnt_slicer against pnt::slice over every value of each part in every mode
 #include <memory>
 
 #include "Vpnt_slicer.h"
@@ -8,10 +8,11 @@
 
 namespace {
 
-constexpr int kLatency = 1;
+constexpr int kLatency = 2;
 
 struct Stimulus {
-    int32_t value;
+    int32_t value_i;
+    int32_t value_q;
     int mode;
 };
 
@@ -24,14 +25,29 @@ int main(int argc, char** argv)
     bench::Random random(uint64_t(options.number("seed", 3)));
     const int64_t random_count = options.number("symbols", 100000);
 
-    // every 17-bit value in every mode, then random values with the mode
-    // changing on every cycle
+    // every 17-bit value of each part against a random other part, in
+    // every mode
     std::vector<Stimulus> stimuli;
-    for (int mode = 1; mode <= 6; ++mode)
-        for (int32_t value = -65536; value <= 65535; ++value)
-            stimuli.push_back({value, mode});
+    for (int mode = 1; mode < pnt::kModeCodes; ++mode)
+        for (int32_t value = -65536; value <= 65535; ++value) {
+            stimuli.push_back({value, int32_t(random.signed_bits(17)), mode});
+            stimuli.push_back({int32_t(random.signed_bits(17)), value, mode});
+        }
+
+    // the corner diagonals of the cross to within one LSB, out to the ends
+    // of the range
+    for (int32_t magnitude = 8000; magnitude <= 65534; ++magnitude)
+        for (int offset = -1; offset <= 1; ++offset)
+            for (int sign_i : {-1, 1})
+                for (int sign_q : {-1, 1})
+                    stimuli.push_back({sign_i * magnitude, sign_q * (magnitude + offset), 7});
+    stimuli.push_back({-65536, -65536, 7});
+    stimuli.push_back({-65536, 65535, 7});
+
+    // random values with the mode changing on every cycle
     for (int64_t n = 0; n < random_count; ++n)
-        stimuli.push_back({int32_t(random.signed_bits(17)), int(random.range(1, 6))});
+        stimuli.push_back({int32_t(random.signed_bits(17)), int32_t(random.signed_bits(17)),
+                           int(random.range(1, pnt::kModeCodes - 1))});
 
     auto context = std::make_unique<VerilatedContext>();
     context->commandArgs(argc, argv);
@@ -53,10 +69,11 @@ int main(int argc, char** argv)
     for (int64_t cycle = 0; cycle < total + kLatency; ++cycle) {
         if (cycle < total) {
             const Stimulus& s = stimuli[size_t(cycle)];
-            top->value = bench::low_bits(s.value, 17);
+            top->value_i = bench::low_bits(s.value_i, 17);
+            top->value_q = bench::low_bits(s.value_q, 17);
             if (cycle + 1 < total)
                 top->mode = uint8_t(stimuli[size_t(cycle + 1)].mode);
-            expected.push_back(pnt::slice(s.value, s.mode));
+            expected.push_back(pnt::slice({s.value_i, s.value_q}, s.mode));
         }
         top->clk = 1;
         top->eval();
@@ -65,8 +82,11 @@ int main(int argc, char** argv)
 
         const int64_t symbol = cycle - (kLatency - 1);
         if (symbol >= 0 && symbol < total) {
-            checker.compare(uint64_t(cycle), symbol, "level", expected.front().level, bench::sext(top->level, 7));
-            checker.compare(uint64_t(cycle), symbol, "index", expected.front().index, top->index);
+            const pnt::SliceResult& want = expected.front();
+            checker.compare(uint64_t(cycle), symbol, "level I", want.level.i, bench::sext(top->level_i, 7));
+            checker.compare(uint64_t(cycle), symbol, "level Q", want.level.q, bench::sext(top->level_q, 7));
+            checker.compare(uint64_t(cycle), symbol, "index I", want.index_i, top->index_i);
+            checker.compare(uint64_t(cycle), symbol, "index Q", want.index_q, top->index_q);
             expected.pop_front();
             ++seen;
         }

@@ -9,7 +9,7 @@
 
 namespace {
 
-constexpr int kLatency = 28;
+constexpr int kLatency = 29;
 constexpr int kTagWidth = 16;
 constexpr int kCoefficientHold = 10;   // W may change once in ROTATOR_LATENCY cycles
 
@@ -45,12 +45,12 @@ void pack(VlWide<17>& coef, const pnt::CoefficientTable& w_i, const pnt::Coeffic
 Segment random_segment(bench::Random& random)
 {
     Segment segment;
-    segment.mode = int(random.range(1, 6));
+    segment.mode = int(random.range(1, pnt::kModeCodes - 1));
     segment.aligned = random.chance(0.5);
     if (segment.aligned) {
         // one level is 256 at the equalizer output
-        const int corner = (1 << segment.mode) - 1;
-        segment.amplitude = 1900.0 / corner / std::sqrt(2.0);
+        const int outer = pnt::mode_of(segment.mode).outer_level;
+        segment.amplitude = 1900.0 / outer / std::sqrt(2.0);
         const int gain = int(std::lround(4096.0 * 256.0 / segment.amplitude));
         for (int s = 0; s < 4; ++s) {
             segment.w_i[s][s] = gain;
@@ -188,10 +188,11 @@ int main(int argc, char** argv)
                 }
             }
             if (segment.aligned) {
-                const int corner = (1 << segment.mode) - 1;
+                // the whole square, so the cross sees its removed corners too
+                const int outer = pnt::mode_of(segment.mode).outer_level;
                 for (int s = 0; s < 4; ++s) {
-                    const int level_i = 2 * int(random.range(0, corner)) - corner;
-                    const int level_q = 2 * int(random.range(0, corner)) - corner;
+                    const int level_i = 2 * int(random.range(0, outer)) - outer;
+                    const int level_q = 2 * int(random.range(0, outer)) - outer;
                     const double noise = segment.amplitude * 0.3;
                     const auto sample = [&](int level) {
                         const double value = level * segment.amplitude + noise * (double(random.range(-1000, 1000)) / 1000.0);

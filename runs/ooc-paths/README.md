@@ -16,6 +16,8 @@ not a placed `pnt_multiply` inside the equalizer.
 | 4 | W change found by registered group compares | 1 | 13,019 (5,830) | 9,835 | 48 | 117.2 MHz |
 | 5 | angle select inverted inside the carry LUTs | 1 | 13,029 (5,833) | 9,835 | 48 | 150.1 MHz |
 | 6 | same design | 2 | 13,029 (5,833) | 9,835 | 48 | 136.9 MHz |
+| 7 | tree of commit f25fad8, before the stream slicer | 1 | 13,152 (5,843) | 10,827 | 48 | 146.7 MHz |
+| 8 | stream slicer with the corner rule of 2048-QAM, two stages | 1 | 13,555 (5,943) | 11,204 | 48 | 144.1 MHz |
 
 LUT4 counts the carry cells twice, because a CCU2C fills both LUTs of a
 slice. nextpnr reports 15,239 TRELLIS_COMB for run 5, which adds the cells it
@@ -60,6 +62,31 @@ After run 6 the unused cascade inputs of MULT18X18D were tied to zero in
 `pnt_multiply`, to clear the unconnected-port warnings of the top-level
 synthesis. They are not selected while SOURCEA and SOURCEB are low, so the
 netlist was not placed again.
+
+Runs 7 and 8 time the slicer of 2048-QAM, which decides a stream at a time
+and takes a second stage for the corner rule, against the tree just before
+it. Both ran `OUT=... TOP=pnt_tentative_path SEED=1 flow/ooc_paths.sh`, the
+same with `SEED=2`, and `pnt_final_path` on seed 1. The slicer is on neither worst path, which stays
+the equalizer's round and saturate:
+
+    run 7  Max frequency for clock 'clk': 146.65 MHz (PASS at 84.00 MHz)
+           u_equalizer.sum1_i[2] -> u_equalizer.u_i, 2.89 ns logic, 3.93 ns routing
+    run 8  Max frequency for clock 'clk': 144.13 MHz (PASS at 84.00 MHz)
+           u_equalizer.sum1_i[3] -> u_equalizer.u_i, 2.63 ns logic, 4.31 ns routing
+
+| path | run | LUT4 (carry) | FF | Fmax after routing |
+|---|---|---|---|---|
+| tentative | 7 | 13,152 (5,843) | 10,827 | 146.7 MHz |
+| tentative | 8 | 13,555 (5,943) | 11,204 | 144.1 MHz |
+| tentative, seed 2 | 7 | 13,152 (5,843) | 10,827 | 157.8 MHz |
+| tentative, seed 2 | 8 | 13,555 (5,943) | 11,204 | 157.1 MHz |
+| final | 7 | 8,545 (3,972) | 6,610 | 159.6 MHz |
+| final | 8 | 9,006 (4,076) | 6,886 | 146.7 MHz |
+
+On the final path the worst path is the same equalizer round and saturate
+in both runs, with 2.58 ns logic and 4.24 ns routing in run 8 against 2.49
+and 3.78 ns in run 7. On seed 2 the tentative path's worst path is again the
+equalizer's. The final path was not run on seed 2.
 
 Not checked: hold timing, the input and output paths at the unit's ports,
 placement next to the other units and on the multiplier row that the floorplan
