@@ -27,15 +27,17 @@ data is gated by a registered one-hot select right beside it. The gated words
 are ORed into the output register, so no net spans more than one bank and the
 central merge is one level of logic.
 
-A word has 106 bits:
+A word has 107 bits, which still fit the 108 of twelve DP16KD:
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - content
-   * - 105:10
-     - stream ``s`` at ``10 + 24 s``: I in the upper 12 bits, Q in the lower
+   * - 106:11
+     - stream ``s`` at ``11 + 24 s``: I in the upper 12 bits, Q in the lower
+   * - 10
+     - switch: written while the loop ran, at offset 64
    * - 9
      - data: written while the loop ran, at a data offset
    * - 8
@@ -43,7 +45,9 @@ A word has 106 bits:
    * - 7:0
      - block number, low bits
 
-The frame offset is not stored. A vector leaves *current* when it and every
+The frame offset is not stored. The switch flag is, because the final path
+sends a header for blocks that are no longer current too, and it cannot
+derive their offsets. A vector leaves *current* when it and every
 vector written after it, up to the one being written, belong to one unbroken
 loop run. The write side counts the vectors of the current run (saturating at
 ``N + D + S``), and the vector read is current when that count shows
@@ -100,9 +104,9 @@ broken count from ever producing a wrong offset.
      - out
      - 12
      - samples
-   * - ``out_data``, ``out_opens``, ``out_block``
+   * - ``out_data``, ``out_opens``, ``out_switch``, ``out_block``
      - out
-     - 1, 1, 8
+     - 1, 1, 1, 8
      - stored flags as above
    * - ``out_current``
      - out
@@ -238,6 +242,16 @@ the vector is current and its block good, and the label and frame start bit
 are zero otherwise. This gives exactly one output per data symbol that the
 loop wrote, as in the reference model.
 
+Every vector with the switch flag, current or not, leaves as a header with
+``out_valid`` and ``out_header``: the word ``{mode, 0, block[7:0]}`` on every
+stream, label valid and frame start clear. The switch vector is a pilot, so
+its slot in the pipeline is free, and the header leaves ahead of the block's
+first label (offset 97) and after the last label of the block before. The
+word is registered when the switch vector enters, from ``param_mode``, which
+the queue has presented for that block since ``param_open``, at least 64
+vectors earlier. A block whose loop run starts after offset 64 has no
+header, and its labels leave invalid anyway, because it has no pass.
+
 The parameter set is taken when the vector at offset 64, the first
 orthogonal pilot, enters the equalizer. Every vector still inside the
 equalizer at that moment is a preamble vector of the same block, so no data
@@ -284,7 +298,11 @@ switch to present the set of that block.
    * - ``out_valid``
      - out
      - 1
-     - a data symbol leaves
+     - a data symbol or a header leaves
+   * - ``out_header``
+     - out
+     - 1
+     - it is the header of ``param_block``
    * - ``out_label_valid``
      - out
      - 1
@@ -296,7 +314,7 @@ switch to present the set of that block.
    * - ``out_label`` ``[4]``
      - out
      - 12
-     - I index in bits 11:6, Q index in bits 5:0
+     - I index in bits 11:6, Q index in bits 5:0, or the header word
 
 Lost links and restarts
 -----------------------
@@ -309,7 +327,10 @@ took. After the return, acquisition starts a new run inside some block. That
 block has no current vector at offset 0 and no pass, because its ``jlo`` is
 older than the run, so the first valid labels belong to the block after it
 and leave one buffer delay later. An acquisition reload without a loss
-(``in_run_start`` on a running loop) is handled the same way.
+(``in_run_start`` on a running loop) is handled the same way, except that
+the reloaded frame keeps its block number, so its vectors after the reload
+open no new block. Its header was formed from the vector at offset 64 before
+the reload and goes out as usual.
 
 Resources and timing
 --------------------

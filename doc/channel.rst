@@ -170,8 +170,11 @@ locks a lane when the training word appears at the same place in eight
 consecutive superframes, deskews the lanes to the superframe of lane 0 within
 half a superframe, and then reads the label, valid and frame start of every
 data slot. A training slot that does not match is counted, and four
-mismatched training slots in a row start a new alignment. An idle slot whose
-other bits are not zero is counted as an idle error.
+mismatched training slots in a row start a new alignment. A slot with valid
+set is a label and one with valid clear and frame start set is a header,
+and both are returned in slot order with their kind. A slot with both
+control bits clear whose payload is not zero fits no kind and is counted as
+an idle error.
 
 A bit error can be placed in a lane word before serialization
 (``flip_bit``). ``decode_receive_link`` then reads the corrupted words the way
@@ -193,8 +196,12 @@ alignment logic.
      - every word of a receive link up to the last symbol
    * - ``link_pair(vector, link)``
      - the H and V symbols of one link from a received vector
-   * - ``TransmitLinkEncoder(timing)``, ``push(labels)``, ``next_word()``
-     - words of the transmit link, for testing the decoder
+   * - ``TransmitLinkEncoder(timing)``, ``push(entry)``, ``next_word()``
+     - words of the transmit link from output FIFO entries (label, idle or
+       header kind per stream), with the framer's header-sent flag
+   * - ``refuse()``, ``clear_fifo()``, ``reset()``, ``set_idle(on)``
+     - a refused entry, a FIFO reset from the datapath side, a transmit
+       reset and transmit idle, as the flag sees them
    * - ``LinkTiming``
      - ``symbol_ppm``, ``word_clock_ppm``, ``first_slot``, ``first_credit``,
        ``lead_words``
@@ -215,7 +222,8 @@ alignment logic.
      - one sampled bit per lane, all lanes at the same bit time
    * - ``symbols(stream)``, ``data_slots()``, ``training_errors()``,
        ``idle_errors()``
-     - decoded labels with frame start, and the error counts
+     - decoded labels and headers with their kind and frame start, and the
+       error counts
    * - ``ReceiveLinkDecoder::push(bits)``
      - the same alignment for a receive link, to check the stimulus
 
@@ -260,8 +268,16 @@ The model test program runs these in CI, in about one second.
      - both receive links through pins with sub-bit delays, word skews and
        drifting clocks, 4-QAM and 4096-QAM, data slot share
    * - ``channel_transmit_round_trip``
-     - labels and frame start through the transmit link at -100, 0 and
-       +100 ppm
+     - headers, labels, invalid labels and frame start through the
+       transmit link at -100, 0 and +100 ppm, every header and valid label
+       back in order
+   * - ``channel_transmit_header_flag``
+     - the encoder's header-sent flag: a header inside the guard, idle, a
+       refused entry, a marked header, a FIFO reset from either side and an
+       empty FIFO, slot by slot
+   * - ``channel_transmit_decoder_kinds``
+     - a header and a label slot decoded with their kinds and words, and a
+       slot that fits no kind counted
    * - ``channel_injected_errors``
      - a flipped payload bit reaches the model and the pins alike, one bad
        training word keeps the alignment

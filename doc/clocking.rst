@@ -184,8 +184,9 @@ Clock crossings
      - asynchronous FIFO with Gray pointers, then the link aligner
    * - ``dp_clk``
      - ``tx_sclk``
-     - output labels
-     - asynchronous FIFO with Gray pointers
+     - output labels and block headers, with the mark of a refused write on
+       the next entry
+     - asynchronous FIFO with Gray pointers, 58-bit entries
    * - ``bus_clk``
      - ``dp_clk``, ``tx_sclk``
      - control registers, commit, underflow clear
@@ -344,12 +345,17 @@ A reset of one domain alone affects its neighbours as follows.
        are reset and realign (1 ms budget). The receive FIFOs and the output
        FIFO are reset from the datapath side, the transmit framer sends
        invalid slots with the training slots still running, and register
-       requests to the datapath complete at once with the in-reset flag.
+       requests to the datapath complete at once with the in-reset flag. The
+       first entry written after the reset is marked, so the framer clears
+       its header-sent flag and labels leave valid again after the next
+       header.
    * - ``tx``
      - The output FIFO stops accepting writes and the datapath drops its
-       labels while the reset lasts. The transmit lanes carry no training
-       slots until release, so the decoder realigns. Register requests to
-       the transmit domain complete with the in-reset flag. The underflow
+       labels while the reset lasts, marking the next entry accepted. The
+       transmit lanes carry no training slots until release, so the decoder
+       realigns. The framer's header-sent flag is cleared, and a header
+       sets it again only from the 33rd superframe after release. Register
+       requests to the transmit domain complete with the in-reset flag. The underflow
        count restarts from zero, and transmit idle is off until the first
        transfer after release.
    * - ``bus``

@@ -389,7 +389,10 @@ and the parameter set of its block: ``rot_12`` on streams 0 and 1 by
 ``derot(d)``, the equalizer's ``u``, ``rot_16`` by ``derot(t_b)`` and the
 slicer. Only data symbols leave, each with its label, a valid bit and a frame
 start bit on the first data symbol of the frame. A symbol that leaves invalid
-carries label zero and a clear frame start bit.
+carries label zero and a clear frame start bit. Ahead of each block's first
+data symbol the final path also sends one header entry per stream,
+``{mode, 0, block[7:0]}``, formed when it loads the block's parameter set at
+offset 64 (link formats chapter).
 
 Air frame
 ---------

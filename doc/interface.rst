@@ -740,8 +740,12 @@ parameter-set queue and the pilot report store. Its ports to the rest of
      - pilot report from the acquisition
    * - ``tentative_advance``
      - in
-     - one pulse when the loop starts or restarts and when the last vector
-       of a block enters the tentative path
+     - one pulse when the loop starts after a new frame search and when the
+       last vector of a block enters the tentative path, none at a reload
+   * - ``loop_stop``
+     - in
+     - one pulse when the running loop stops, which drops the sets of blocks
+       not yet reached
    * - ``tentative_block[8]``, ``start_ready``
      - out
      - block number of the tentative path, and a set covers the block in

@@ -184,50 +184,90 @@ resume (frame sync, acquisition and one buffer delay, 163 us) inside 2 ms.
 Transmit link
 -------------
 
-Symbol vectors are written in ``dp_clk``, one FIFO entry per vector with
-valid, frame start and the 12-bit label of each stream. A stream whose
-symbol is invalid, or every stream while ``dp_link_up`` is low, is stored as
-all zeros, because an idle slot carries nothing but zeros. The FIFO holds 32
-entries. A write that the FIFO does not accept is counted in
-``dp_dropped``.
+The final path writes label vectors and block headers in ``dp_clk``, one FIFO
+entry per write. An entry is 58 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 57
+     - mark: a write before this one was refused, or ``dp_reset`` came
+   * - 56
+     - header
+   * - 55:0
+     - the slot of stream ``s`` at ``14 s``: valid, frame start, 12-bit payload
+
+A label stream carries ``{1, frame start, label}``. A stream whose label is
+invalid, or every stream while ``dp_link_up`` is low, is stored as all zeros,
+because an idle slot carries nothing but zeros. A header (``dp_header``)
+carries ``{0, 1, word}`` on every stream, with the word of the link formats
+chapter on ``dp_label``. The FIFO holds 32 entries. A label write that the
+FIFO does not accept is counted in ``dp_dropped``, and a refused header is
+not.
+
+A refused write cannot pass through the FIFO, so the dp side keeps a mark
+flip-flop. Every refusal sets it, the next accepted entry carries it in bit 57
+and clears it, and ``dp_reset`` sets it, so the first entry after a reset of
+the FIFO from the dp side is marked too.
 
 In ``tx_sclk`` the framer loads a word into every lane on four cycles out of
 seven. Slot 0 of each superframe is the training word on all eight lanes.
 Slots 1 to 15 take the next entry if one is ready and are idle otherwise.
-Stream ``s`` goes out on lane ``2s`` (valid and ``label[11:6]``) and lane
-``2s + 1`` (frame start and ``label[5:0]``). The datapath writes vectors at
-80 MBd and the link offers 80.36 M data slots per second, so about one slot
-in 225 is idle.
+Stream ``s`` goes out on lane ``2s`` (bit 13 and payload bits 11:6) and lane
+``2s + 1`` (bit 12 and payload bits 5:0), so a label slot leaves with valid
+set and a header slot with valid clear and frame start set. The datapath
+writes 3876 entries per 4096 symbol times and the link offers 80.36 M data
+slots per second, so about one slot in 17 is idle at 80 MBd.
+
+The framer keeps the header-sent flag of the link formats chapter. A data
+slot uses up the entry in the holding register. If the entry is marked, the
+flag is cleared first. A header then goes out whatever the flag, and sets it
+once the guard is over, while a label entry goes out only with the flag set
+and as an idle slot otherwise. The guard counts the training slots since the
+framer was last quiet (link reset or ``ddr_reset``) and ends at the 33rd, so
+a header sets the flag only from superframe 32 on. Transmit idle and a link
+reset clear the flag. The dp side's reset reaches the flag through the mark
+of the first entry after it, and it clears the FIFO, so nothing sent after
+the reset was written before it except the entry already held.
 
 The entry at the head of the FIFO is taken into a holding register through a
 single flop before any lane sees it. The FIFO output falls asynchronously
 when ``dp_reset`` clears it, and this way an entry is either sent whole or
 not at all. A link reset silences the framer at a word boundary: words
 already loaded leave completely, and the next superframe starts with a
-training slot. The framer registers are reset only by ``ddr_reset``.
+training slot. The framer registers are reset only by ``ddr_reset``, and the
+link reset clears the header-sent flag and restarts the guard through the
+quiet state.
 
 Transmit idle (``tx_idle``, ``CONTROL`` bit 8) is read by the framer when it
 loads a data slot, so it acts at a slot boundary and never cuts a slot short.
 While it is high, the training slots go on and every data slot is sent idle,
 but the entry in the holding register is still used up and thrown away. The
 FIFO therefore drains at the slot rate as usual, and the first entry taken
-after idle ends is a fresh one.
+after idle ends is a fresh one. Idle clears the header-sent flag, so labels
+leave valid again after the first header sent after idle.
 
 The framer also watches for an interrupted label stream. After a data slot
 that carried a valid label, it counts data slots that find no entry while
 idle is low. The 256th in a row adds one to ``tx_underflows``, and counting
-starts again only after the next valid label. A slot with an entry, or an
-idle slot, restarts the run. 256 data slots take 3.19 us, which is more than
-twice the longest gap of normal traffic (the preamble and first pilot, 97
-symbol times). The count saturates at 255, is cleared by
+starts again only after the next valid label. A slot with an entry (a
+header, or labels held back by the flag), or an idle slot, restarts the run,
+and only a label sent valid arms the count. 256 data slots take 3.19 us,
+which is more than twice the longest gap of normal traffic (the preamble and
+first pilot, 97 symbol times). The count saturates at 255, is cleared by
 ``tx_underflow_clear`` and by the link reset, and a clear in the cycle of an
 underflow leaves the count at 1.
 
-The framer decides the take, training, data, load and first-slot flags of a
+The framer decides the take, training, send, load and first-slot flags of a
 slot a cycle ahead and holds them in flip-flops, and the gearbox runs on
 registered words, so the FIFO take and every lane's word choice come from
-registers. The serial output is one ``tx_sclk`` cycle (four bits) later than
-the framer's decision, and an underflow is counted a cycle after its slot.
+registers. The send decision looks ahead at the entry the take brings in and
+at the flag's next value, so the flag and the mark never reach the lanes
+through logic. The serial output is one ``tx_sclk`` cycle (four bits) later
+than the framer's decision, and an underflow is counted a cycle after its
+slot.
 
 The forwarded clock is driven by its own ``ODDRX2F`` with the pattern
 ``1010``, so its edges line up with the data bit edges. Only ``ddr_reset``
@@ -276,10 +316,12 @@ all of them, and its net took up to 9 ns in the whole device.
      - the start-up sequence restarts, so the link is centred again
    * - ``link_reset`` (transmit)
      - the FIFO is cleared, the framer finishes the loaded words and
-       restarts with a training slot, the forwarded clock keeps running
+       restarts with a training slot, the header-sent flag is cleared and
+       the guard starts again, the forwarded clock keeps running
    * - ``dp_reset`` (transmit link)
      - the FIFO is cleared and ``dp_dropped`` restarts from zero, the framer
-       sends idle slots until new entries arrive
+       sends idle slots until new entries arrive, and the first of them is
+       marked
 
 Both resets that reach the receive FIFO are driven from ``dp_clk``
 registers, so ``dp_slot_valid`` only ever falls in step with ``dp_clk``.
@@ -468,11 +510,15 @@ takes their bits on ``rx_bits`` and drives their controls. ``rx_data`` and
    * - ``dp_write``
      - 1
      - ``dp_clk``
-     - one symbol vector
+     - one label vector or header
+   * - ``dp_header``
+     - 1
+     - ``dp_clk``
+     - the write is a header, ``dp_label`` holds its word on every stream
    * - ``dp_valid``, ``dp_frame_start``
      - 4, 4
      - ``dp_clk``
-     - per stream
+     - per stream, ignored for a header
    * - ``dp_label``
      - 4 x 12
      - ``dp_clk``
@@ -484,7 +530,7 @@ takes their bits on ``rx_bits`` and drives their controls. ``rx_data`` and
    * - ``dp_dropped``
      - 8
      - ``dp_clk``
-     - writes refused since ``dp_reset``
+     - label writes refused since ``dp_reset``
 
 ``pnt_eclk_start`` takes ``clk``, ``reset``, ``clock_good`` and ``restart``
 and drives ``eclk_stop``, ``ddr_reset`` and ``running``. The transmit side
@@ -551,22 +597,38 @@ then a 15 us outage (1 ms with ``+long``) after which the clock returns with
 a new phase and an offset of -80 ppm.
 
 ``tb_tx_link`` makes its clocks with the ``EHXPLLL`` model from 24 MHz,
-starts the edge clock with ``pnt_eclk_start`` and writes vectors at 80 MBd.
-A decoder samples every lane half a bit after each forwarded clock edge and
-finds its word and superframe alignment from the training slots alone, as
-the one offset at which all eight lanes show the training word in 24
-superframes running. It checks every valid slot, all four streams together,
-against the vectors written, checks that idle slots are all zero, and goes
-through a receive outage (``dp_link_up`` low), ``dp_reset`` alone and the
-link reset alone. The forwarded clock may never pause.
+starts the edge clock with ``pnt_eclk_start`` and writes entries at 80 MBd,
+frames of a header and 63 label vectors. A decoder samples every lane half a
+bit after each forwarded clock edge and finds its word and superframe
+alignment from the training slots alone, as the one offset at which all
+eight lanes show the training word in 24 superframes running. It tells label,
+header and idle slots apart, requires a header to be one on all four
+streams, and fails a slot that fits no kind. It checks every label and header
+slot against the entries written, in order, and goes through a receive outage
+(``dp_link_up`` low), ``dp_reset`` alone, writes at the full ``dp_clk`` rate
+that overfill the FIFO, and the link reset alone. The forwarded clock may
+never pause.
+
+The decoder follows the header-sent flag in entry order. It knows which
+entries are marked, because it sees every refusal, and it knows the guard
+from its own alignment, which starts at the first training slot after the
+framer leaves reset. Labels after a marked entry, or after a header in the
+first 32 superframes, must not appear up to the next header, and every other
+label must. After idle or a reset, the first slot must be a header. The run
+checks at least one held-back label and one header. The testbench writes 80 M
+entries per second, more than the datapath's 75.7 M, so the FIFO fills while
+the framer starts and its backlog drains only slowly. In the first tens of
+microseconds some writes are therefore refused, and the labels after them
+are held back as well.
 
 The same testbench checks transmit idle and the underflow count from the
-lanes alone. Every vector it writes carries a valid label, so an all-zero
-data slot means the framer found no entry, and the decoder keeps its own
-underflow count from the slots it sees. During 8 us of idle, with a 4 us
-write stop inside it, no slot may be valid, no training slot may be missing,
-no write may be refused and nothing may count. The first slot after idle
-must be one of the last few vectors written. Write stops are then repeated
+lanes alone. Every label vector it writes carries a valid label, so an
+all-zero data slot means the framer found no entry or held the labels back,
+and the decoder keeps its own underflow count from the slots it sees. During
+8 us of idle, with a 4 us write stop inside it, no slot may be valid, no
+training slot may be missing, no write may be refused and nothing may count.
+The first slot after idle must be a header no older than the last few
+entries written and at most one frame later. Write stops are then repeated
 until runs of exactly 255 and exactly 256 empty data slots have both been
 seen, and 256 longer stops drive the count to saturation. A single clear
 must give zero, and a clear held through an underflow must leave 1. The count
@@ -587,7 +649,7 @@ phase.
      - ``tb_rx_link``, 612 us simulated
      - about 1 min with the build
    * - ``lanes-tx``
-     - ``tb_tx_link``, 1,257 us simulated
+     - ``tb_tx_link``, 1,281 us simulated
      - about 1 min with the build
    * - ``lanes-long``
      - both testbenches with ``+long``, three seeds, and ``tb_rx_link`` with

@@ -105,7 +105,10 @@ The final path forms the header of a block when it loads the block's
 parameter set, at frame offset 64, and queues it in each stream ahead of the
 block's first label (offset 97). The header therefore always carries the mode
 with which the labels after it were sliced. A header is queued for every
-block that the final path reads, whether its labels leave valid or not.
+block that the final path reads while the loop runs at its offset 64,
+whether its labels leave valid or not, and also while output enable
+(``CONTROL`` bit 5) is off. A block in which the loop started after offset
+64 has no header, and its labels leave invalid anyway.
 
 A label leaves valid only after a header of its own frame has been sent since
 the last transmit idle or reset, at a time when the decoder was aligned. The
@@ -151,8 +154,9 @@ consequences for the usual cases are:
        at least 32 superframes after the reset, then valid labels
 
 Every valid label therefore belongs to the frame of the last header before
-it. A dropped label is counted in ``OUTPUT`` and also clears the flag,
-because the labels after it would be shifted within the frame.
+it. A dropped label is counted in ``OUTPUT`` bits 7:0 and also clears the
+flag, because the labels after it would be shifted within the frame. A
+refused header clears the flag as well but is not counted.
 
 The slot budget with headers is one entry more per frame, 3876 entries per
 4096 vectors. At a symbol rate 100 ppm fast that is 75.71 million entries

@@ -108,17 +108,25 @@ estimator, and every record goes to the smoother. Each vector is then
 written to the block buffer with its frame offset, block number and link
 epoch, and the vector written ``N + D + S`` pushes before is read. If the
 vector read is a data symbol of a frame, ``push()`` returns its
-``FinalSymbol`` (four labels, valid, frame start, block and offset).
+``FinalSymbol`` (four labels, valid, frame start, block and offset). If it is
+the parameter switch of its block (offset 64, written while the loop ran),
+``header()`` holds the block's ``FinalHeader`` (mode and block number) until
+the next push, whether the block's labels leave valid or not.
+``header_word()`` gives the 12-bit word of the transmit link.
 
 Acquisition starts the loop through ``start(LoopStart)``. The next vector
 pushed must be at ``frame_offset``, a multiple of ``L``, and is rotated with
 ``phase`` (``d``, ``t0``, ``t1``). Later vectors gain ``frequency`` per symbol
 until the first update takes effect. A ``start()`` while the loop runs is a
-restart. ``stop()`` is called when a link is lost. The RTL's ``run`` input
-corresponds to the interval between the two.
+reload, which must come at the loop's own frame offset. ``stop()`` is called
+when a link is lost. The RTL's ``run`` input corresponds to the interval
+between the two.
 
 Blocks are numbered over the receiver's lifetime, and the frame in which the
-loop starts takes the next unused number. Every ``start()`` and ``stop()``
+loop starts takes the next unused number. A reload keeps the number of its
+frame, so the numbers go on following the air frames.
+``ReceiveProcessor::unpair()`` stops the receiver at once, as the RTL's loop
+stops when the links part. Every ``start()`` and ``stop()``
 begins a new link epoch. A data symbol leaves valid only if it was written
 in the current epoch and its block can be smoothed, that is, sub-block
 ``jlo`` of the block has an estimate. The frame in which the loop starts is
@@ -130,6 +138,9 @@ Parameter sets
 ``commit(set, block)`` queues a parameter set for blocks from ``block`` on.
 Both paths use the newest set whose tag is not after their block. A set is
 dropped once the final path reads a block at or after the next set's tag.
+``stop()`` drops every set for a block after the tentative path's, and the
+queue's ``dropped()`` then holds until a commit is accepted. While it holds,
+``ReceiveProcessor::start_ready()`` is false and ``start()`` throws.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +197,10 @@ no test ran. An argument runs only the tests whose names contain it.
    * - receiver
      - a small line-of-sight channel with phase noise, phase and frequency
        steps, a common rotation, mode changes on three consecutive blocks,
-       a link loss and a start inside a frame, with zero label errors
+       a link loss and a start inside a frame, with zero label errors, one
+       header per block read with the mode of its set ahead of the block's
+       labels, a reload that keeps its frame's number, and the sets of
+       blocks not reached dropped at a stop until a commit is accepted
 
 Known limits
 ------------

@@ -55,7 +55,8 @@ Core units
      - backward pass and per-symbol interpolation
      - see below
    * - ``pnt_final_path``
-     - receive rotators, equalizer, transmit rotators, slicer, labels
+     - receive rotators, equalizer, transmit rotators, slicer, labels and
+       block headers
      - see below
 
 Tentative path
@@ -92,4 +93,5 @@ link epoch and validity) and reads the vector written ``N + D + S`` symbols
 before. The smoother collects the estimator's records, runs the backward pass
 of each block once its look-ahead is complete and serves the per-symbol
 phases of the block that the final path is reading. The final path takes the
-parameter set of that block from the queue.
+parameter set of that block from the queue and writes a header entry for the
+block ahead of its labels.

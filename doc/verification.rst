@@ -130,16 +130,19 @@ input for a few hundred cycles and reset the unit in mid-traffic.
        256
      - starts at random sub-block offsets, reloads, lost links, a reset in
        mid-traffic
-     - samples and flags after 5 cycles, ``out_current`` against the model's
-       link epoch, ``out_offset`` of current reads
+     - samples and flags (``out_switch`` among them) after 5 cycles,
+       ``out_current`` against the model's link epoch, ``out_offset`` of
+       current reads
      - 8 s
    * - ``unit-final_path``
      - ``pnt_final_path``, ``N`` 512, with the smoother and the parameter
        queue played by the harness
      - current runs that start and end anywhere in a block, one parameter
-       set per block, a ready or missing pass per block
-     - ``out_valid`` for every data symbol, label validity, frame start and
-       the four labels after 37 cycles
+       set per block, a ready or missing pass per block, switch vectors
+       inside and outside a run
+     - ``out_valid`` for every data symbol and every switch vector, the
+       header flag and word, label validity, frame start and the four labels
+       after 37 cycles, at least one header
      - 9 s
 
 The times are those of ``tests/run_checks.py`` from an empty build folder,
@@ -491,9 +494,10 @@ Checks
 ~~~~~~
 
 The transmit decoder samples every lane half a bit after each edge of
-``tx_clk`` and aligns on the training slots alone. Each slot that is valid
-on all four streams is one output vector, and it is compared with the next
-valid symbol of the model.
+``tx_clk`` and aligns on the training slots alone. Each label or header slot
+is one output vector, and it is compared with the next valid symbol or
+header of the model. The model's final path forms a header for every block
+whose parameter switch it reads, in stream order with the labels.
 
 .. list-table::
    :header-rows: 1
@@ -503,14 +507,18 @@ valid symbol of the model.
    * - labels and frame start
      - any of the four labels or the frame start bit differs from the model's
        next valid symbol
-   * - valid bit
-     - one stream is valid in a slot where another is not, or a valid label
-       arrives where the model has none
+   * - headers
+     - a header's word (mode code and block number) differs from the model's
+       next header, or a header comes where the model has a label or the
+       other way round
+   * - valid bit and kind
+     - one stream is valid, or a header, in a slot where another is not, or
+       a valid label or header arrives where the model has none
    * - missing labels
      - a label that the model made is not at the pins ``1.02 (N + D + S)``
        slot times plus 20 us after its input symbol
    * - idle slots
-     - a slot with valid clear carries label or frame start bits
+     - a slot with valid and frame start clear carries payload bits
    * - training slots
      - the decoder sees a bad training slot, except in the 40 us after a
        transmit reset
@@ -543,11 +551,13 @@ slots at the receive pins to the sampling of the output slot at the transmit
 pins. Resume time runs from the end of a disturbance (link clock back, reset
 released) to the first valid label.
 
-Transmit resets and transmit idle are the places where labels may be
-skipped. The datapath
-drops its labels while the transmit domain is in reset, so from the request
-until 40 us after the release the next output may match a later model
-symbol. The skipped labels are counted.
+Transmit resets and transmit idle are the places where labels and headers may
+be skipped. The datapath drops its labels while the transmit domain is in
+reset, and after the release the framer holds labels back up to a header
+sent at least 32 superframes after it. So from the request until 40 us plus
+the guard and two frames after the release (71.6 us at ``N = 1024``) the next
+output may match a later model symbol, and after transmit idle the first
+output may. The skipped entries are counted.
 
 A mismatch prints the phase, the simulation time, the ``dp_clk`` cycle, the
 block, frame offset and air symbol index, and both label vectors, for
@@ -629,28 +639,35 @@ Results
      - outcome
    * - ``top-sim``
      - 2.88 ms
-     - 112 s
-     - 101,131
+     - 171 s with the build
+     - 98,847 labels and 117 headers
      - 22.22 to 33.93 us (the longest in the stalls of ``underflow``)
-     - 335 us from the link start, 1.5 us after a transmit reset, 336 us
-       after a datapath reset, 1.5 us after the link PLL's lock returned
+     - 335 us from the link start, 17.0 us after a transmit reset, 336 us
+       after a datapath reset, 13.4 us after the link PLL's lock returned,
+       7.0 us after transmit idle
      - passes
    * - ``top-sim-full``
      - 2.69 ms
-     - 123 s
-     - 123,970
+     - 191 s with the build
+     - 123,970 labels and 34 headers
      - 69.51 to 69.58 us
      - 451 us from the link start, 482 us after link B returned
      - passes
 
-Every label that reached the pins matched the model in both runs. In the
-full run the output carried 75.69 million labels per second and stream over
-eight steady blocks, which is 3875/4096 of the far end's 80 MBd less its
+Every label and header that reached the pins matched the model in both runs
+(``make top-sim`` and ``make top-sim-full`` on this tree, with
+``TOPTB_JOBS=4``). In the full run the output carried 75.69 million labels
+per second and stream over eight steady blocks, which is 3875/4096 of the far end's 80 MBd less its
 35 ppm, so the input is taken at the full symbol rate. The run record of the
 full-length simulation holds its figures.
 
-In the short case the transmit reset of ``reset-tx`` skipped 622 labels,
-``unlock`` skipped 1,093 and ``idle`` discarded 1,704. ``underflow`` made two
+In the short case the transmit reset of ``reset-tx`` skipped 1,640 entries
+(labels and headers), ``unlock`` skipped 1,926 and ``idle`` 2,141. Labels
+resume after the first header that the framer sends at least 32 superframes
+after its reset, or after idle, so these counts and the resume times include
+up to two frames (25.6 us at ``N = 1024``) of labels held back. The short case
+has no pilot-check fault, so it makes no reload, and no loop stop with sets
+pending, so nothing is dropped from the queue. ``underflow`` made two
 underflows, read 2 and then 0 after the write to ``OUTPUT``, and 1 after one
 more stall, with 601, 331 and 334 idle data slots in a row at the pins.
 

@@ -22,6 +22,11 @@ std::optional<BufferEntry> BlockBuffer::write(const BufferEntry& entry)
     return old;
 }
 
+uint16_t header_word(int mode, int64_t block)
+{
+    return uint16_t((mode & 7) << 9 | (block & 0xFF));
+}
+
 std::array<uint16_t, kStreams> final_labels(const StreamValues& x, const Phases& phases,
                                             const CoefficientTable& w_i, const CoefficientTable& w_q, int mode)
 {

@@ -1,5 +1,6 @@
 #include "pnt/link.hpp"
 
+#include <algorithm>
 #include <cmath>
 #include <stdexcept>
 
@@ -64,6 +65,34 @@ LinkWord ReceiveLinkEncoder::next_word()
     return word;
 }
 
+void TransmitLinkEncoder::push(const std::array<OutputSymbol, kStreams>& vector)
+{
+    queue_.push_back({vector, mark_});
+    mark_ = false;
+}
+
+void TransmitLinkEncoder::clear_fifo()
+{
+    queue_.clear();
+    mark_ = true;
+}
+
+void TransmitLinkEncoder::reset()
+{
+    queue_.clear();
+    mark_ = true;
+    header_sent_ = false;
+    training_sent_ = 0;
+    scheduler_.restart();
+}
+
+void TransmitLinkEncoder::set_idle(bool idle)
+{
+    idle_ = idle;
+    if (idle)
+        header_sent_ = false;
+}
+
 LinkWord TransmitLinkEncoder::next_word()
 {
     LinkWord word;
@@ -72,15 +101,30 @@ LinkWord TransmitLinkEncoder::next_word()
 
     if (word.slot == 0) {
         word.lanes.fill(kTrainingWord);
+        training_sent_ = std::min(training_sent_ + 1, kGuardSuperframes + 1);
     } else if (scheduler_.symbol_due() && !queue_.empty()) {
-        const auto& vector = queue_.front();
-        for (int s = 0; s < kStreams; ++s) {
-            word.lanes[2 * s] = uint8_t(0x40 | high_part(vector[s].label));
-            word.lanes[2 * s + 1] = uint8_t((vector[s].frame_start ? 0x40 : 0) | low_part(vector[s].label));
-        }
-        word.symbol = sent_++;
+        // idle uses the entry up and sends nothing
+        const Entry entry = queue_.front();
         queue_.pop_front();
         sent = true;
+        const bool header = entry.symbols[0].kind == SlotKind::header;
+        if (entry.marked)
+            header_sent_ = false;
+        if (!idle_ && (header || header_sent_)) {
+            for (int s = 0; s < kStreams; ++s) {
+                const OutputSymbol& symbol = entry.symbols[size_t(s)];
+                if (symbol.kind == SlotKind::idle)
+                    continue;
+                const bool valid = symbol.kind == SlotKind::label;
+                const bool frame_start = header || symbol.frame_start;
+                word.lanes[2 * s] = uint8_t((valid ? 0x40 : 0) | high_part(symbol.label));
+                word.lanes[2 * s + 1] = uint8_t((frame_start ? 0x40 : 0) | low_part(symbol.label));
+            }
+            word.symbol = sent_;
+        }
+        if (!idle_ && header)
+            header_sent_ = training_sent_ > kGuardSuperframes;
+        ++sent_;
     }
 
     scheduler_.advance(sent);
@@ -313,10 +357,11 @@ void TransmitLinkDecoder::take(const LinkWord& word)
     for (int s = 0; s < kStreams; ++s) {
         const uint8_t high = word.lanes[2 * s];
         const uint8_t low = word.lanes[2 * s + 1];
-        if (high & 0x40) {
+        if ((high | low) & 0x40) {
             DecodedLabel label;
             label.label = ((high & 0x3F) << 6) | (low & 0x3F);
-            label.frame_start = (low & 0x40) != 0;
+            label.kind = (high & 0x40) ? SlotKind::label : SlotKind::header;
+            label.frame_start = label.kind == SlotKind::label && (low & 0x40) != 0;
             label.slot = data_slots_;
             symbols_[s].push_back(label);
         } else {

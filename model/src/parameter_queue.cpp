@@ -12,6 +12,7 @@ CommitResult ParameterQueue::commit(const ParameterSet& set, int64_t tag, int64_
     if (tag < earliest || (!entries_.empty() && tag <= entries_.back().tag))
         return CommitResult::late;
     entries_.push_back({tag, set});
+    dropped_ = false;
     return CommitResult::accepted;
 }
 
@@ -22,6 +23,17 @@ const ParameterSet* ParameterQueue::find(int64_t block) const
         if (entry.tag <= block)
             found = &entry.set;
     return found;
+}
+
+bool ParameterQueue::stop(int64_t block)
+{
+    const size_t before = entries_.size();
+    while (!entries_.empty() && entries_.back().tag > block)
+        entries_.pop_back();
+    if (entries_.size() == before)
+        return false;
+    dropped_ = true;
+    return true;
 }
 
 void ParameterQueue::retire(int64_t block)

@@ -31,15 +31,22 @@ CommitResult Receiver::commit(const ParameterSet& set, int64_t block)
 
 void Receiver::start(const LoopStart& start)
 {
-    if (!queue_.find(next_block_))
+    // a reload inside the running loop's frame keeps the frame's number
+    const bool reload = running_;
+    if (reload && start.frame_offset != offset_)
+        throw std::logic_error("loop reload away from the frame position of the running loop");
+    if (!reload && (queue_.dropped() || !queue_.find(next_block_)))
         throw std::logic_error("no parameter set for the block in which the loop starts");
 
     estimator_.load(start.frame_offset, start.phase, start.frequency);
     smoother_.start(start.frame_offset / parameters_.subblock_length);
     running_ = true;
     ++run_;
-    run_base_ = block_ = next_block_;
-    next_block_ = block_ + 1;
+    if (!reload) {
+        block_ = next_block_;
+        next_block_ = block_ + 1;
+    }
+    run_base_ = block_;
     offset_ = start.frame_offset;
 }
 
@@ -51,6 +58,7 @@ void Receiver::stop()
     smoother_.stop();
     running_ = false;
     ++run_;
+    queue_.stop(block_);
 }
 
 std::optional<FinalSymbol> Receiver::push(const ReceiveVector& vector)
@@ -65,6 +73,7 @@ std::optional<FinalSymbol> Receiver::push(const StreamValues& x)
 {
     BufferEntry entry;
     entry.x = x;
+    header_.reset();
     trace_.in_loop = running_;
     trace_.record.reset();
 
@@ -115,6 +124,14 @@ std::optional<FinalSymbol> Receiver::read(const BufferEntry& entry)
         queue_.retire(final_block_);
         if (current)
             smoother_.release(loop_block);
+    }
+
+    // the header of every block read, whether its labels leave valid or not
+    if (entry.offset == AirFrame::kShortLength) {
+        const ParameterSet* set = queue_.find(entry.block);
+        if (!set)
+            throw std::logic_error("no parameter set for the header of the block being read");
+        header_ = FinalHeader{set->mode, entry.block};
     }
 
     if (frame_.known(entry.offset))

@@ -3,6 +3,7 @@
 #include <complex>
 #include <deque>
 #include <functional>
+#include <stdexcept>
 #include <vector>
 
 #include "pnt/receiver.hpp"
@@ -131,6 +132,8 @@ struct Harness {
     std::deque<int64_t> sent_frame;
     std::vector<FinalSymbol> outputs;
     std::vector<int64_t> output_frame;   // transmit frame of each output
+    std::vector<FinalHeader> headers;
+    std::vector<size_t> header_place;    // outputs before each header
     int64_t label_errors = 0;
     double worst_degrees = 0.0;          // loop phase error after `settle`
     int64_t settle = 0;
@@ -147,6 +150,10 @@ struct Harness {
         sent_frame.push_back(pushed / parameters.frame_length);
 
         const std::optional<FinalSymbol> out = receiver.push(x);
+        if (receiver.header()) {
+            headers.push_back(*receiver.header());
+            header_place.push_back(outputs.size());
+        }
         if (receiver.trace().in_loop && pushed >= settle)
             for (int a = 0; a < kPhases; ++a) {
                 const double error = std::fabs(360.0 * wrap32(int64_t(receiver.trace().phases[size_t(a)]) -
@@ -186,6 +193,25 @@ struct Harness {
             if (outputs[n].valid && output_frame[n] < frames)
                 ++count[size_t(output_frame[n])];
         return count;
+    }
+
+    // Headers number consecutive blocks, and every output belongs to the
+    // block of the last header before it
+    bool headers_lead_their_blocks() const
+    {
+        if (headers.empty())
+            return false;
+        for (size_t k = 1; k < headers.size(); ++k)
+            if (headers[k].block != headers[k - 1].block + 1)
+                return false;
+        size_t header = 0;
+        for (size_t n = 0; n < outputs.size(); ++n) {
+            while (header + 1 < headers.size() && header_place[header + 1] <= n)
+                ++header;
+            if (header_place[header] > n || headers[header].block != outputs[n].block)
+                return false;
+        }
+        return true;
     }
 };
 
@@ -318,6 +344,127 @@ PNT_TEST(receiver_invalidates_across_a_restart)
     EXPECT_EQ(valid[1], data_symbols(parameters));
     EXPECT_EQ(valid[7], data_symbols(parameters));
     EXPECT_EQ(valid[8], data_symbols(parameters));
+
+    // blocks 3 and 4 are read after the loss and still get their headers
+    EXPECT(run.headers_lead_their_blocks());
+    EXPECT_EQ(run.headers.front().block, 0);
+    EXPECT_EQ(run.headers.back().block, 8);
+}
+
+// One header per block, with the mode of the block's set, ahead of the
+// block's first data symbol
+PNT_TEST(receiver_headers_lead_their_blocks)
+{
+    const LoopParameters parameters = short_frames();
+    Harness run(parameters, 56);
+    run.link.noise = 0.5;
+    EXPECT(run.receiver.commit(TestLink::parameters(2), 0) == CommitResult::accepted);
+    run.start_at_next_symbol();
+    EXPECT(run.receiver.commit(TestLink::parameters(4), 2) == CommitResult::accepted);
+    EXPECT(run.receiver.commit(TestLink::parameters(6), 3) == CommitResult::accepted);
+
+    const auto mode_of_frame = [](int64_t frame) { return frame < 2 ? 2 : frame == 2 ? 4 : 6; };
+    const int frames = 7;
+    for (int n = 0; n < frames * parameters.frame_length; ++n)
+        run.push(mode_of_frame(run.pushed / parameters.frame_length));
+
+    EXPECT_EQ(run.label_errors, 0);
+    EXPECT(run.headers_lead_their_blocks());
+    const int64_t read = (frames * int64_t(parameters.frame_length) - parameters.buffer_delay() - 65) /
+                         parameters.frame_length + 1;
+    EXPECT_EQ(int64_t(run.headers.size()), read);
+    for (const FinalHeader& header : run.headers)
+        EXPECT_EQ(header.mode, mode_of_frame(header.block));
+    EXPECT_EQ(header_word(6, 259), (6 << 9) | 3);
+}
+
+// A reload by the per-frame check keeps the number of its frame, so block
+// numbers go on following the air frames, and its frame leaves invalid
+PNT_TEST(receiver_reload_keeps_the_block_number)
+{
+    const LoopParameters parameters = short_frames();
+    Harness run(parameters, 57);
+    run.link.noise = 0.5;
+    EXPECT(run.receiver.commit(TestLink::parameters(3), 0) == CommitResult::accepted);
+    run.start_at_next_symbol();
+
+    while (run.pushed < 2 * parameters.frame_length + 128)
+        run.push(3);
+    EXPECT_EQ(run.receiver.block(), 2);
+    run.start_at_next_symbol();
+    EXPECT_EQ(run.receiver.block(), 2);
+    EXPECT_EQ(run.receiver.earliest_tag(), 3);
+    while (run.pushed < 7 * parameters.frame_length)
+        run.push(3);
+    EXPECT_EQ(run.receiver.block(), 7);
+
+    EXPECT_EQ(run.label_errors, 0);
+    bool follows = true;
+    for (size_t n = 0; n < run.outputs.size(); ++n)
+        follows = follows && run.outputs[n].block == run.output_frame[n];
+    EXPECT(follows);
+    EXPECT(run.headers_lead_their_blocks());
+    const std::vector<int> valid = run.valid_per_frame(5);
+    EXPECT_EQ(valid[1], 0);
+    EXPECT_EQ(valid[2], 0);
+    EXPECT_EQ(valid[3], data_symbols(parameters));
+    EXPECT_EQ(valid[4], data_symbols(parameters));
+}
+
+// At a loop stop the sets for blocks not yet reached are dropped and the
+// loop cannot start again until a commit is accepted
+PNT_TEST(receiver_stop_drops_sets_not_reached)
+{
+    ParameterQueue queue;
+    EXPECT(queue.commit(TestLink::parameters(2), 0, 0) == CommitResult::accepted);
+    EXPECT(queue.commit(TestLink::parameters(3), 3, 1) == CommitResult::accepted);
+    EXPECT(queue.commit(TestLink::parameters(4), 5, 1) == CommitResult::accepted);
+    EXPECT(!queue.dropped());
+    EXPECT(queue.stop(2));
+    EXPECT(queue.dropped());
+    EXPECT_EQ(queue.size(), 1);
+    EXPECT_EQ(queue.tag(0), 0);
+    EXPECT(queue.commit(TestLink::parameters(5), 2, 3) == CommitResult::late);
+    EXPECT(queue.dropped());
+    EXPECT(queue.commit(TestLink::parameters(5), 3, 3) == CommitResult::accepted);
+    EXPECT(!queue.dropped());
+    EXPECT(!queue.stop(3));
+    EXPECT(!queue.dropped());
+    EXPECT_EQ(queue.size(), 2);
+
+    // in the receiver: a commit just before the stop is dropped with the rest
+    const LoopParameters parameters = short_frames();
+    Harness run(parameters, 58);
+    EXPECT(run.receiver.commit(TestLink::parameters(3), 0) == CommitResult::accepted);
+    run.start_at_next_symbol();
+    while (run.pushed < parameters.frame_length + 500)
+        run.push(3);
+    EXPECT(run.receiver.commit(TestLink::parameters(4), 3) == CommitResult::accepted);
+    run.receiver.stop();
+    EXPECT(run.receiver.queue().dropped());
+    EXPECT_EQ(run.receiver.queue().size(), 1);
+    EXPECT_EQ(run.receiver.earliest_tag(), 2);
+    while (run.pushed < 3 * parameters.frame_length)
+        run.push(3);
+    bool refused = false;
+    try {
+        run.start_at_next_symbol();
+    } catch (const std::logic_error&) {
+        refused = true;
+    }
+    EXPECT(refused);
+    EXPECT(!run.receiver.running());
+
+    // a commit for a later block clears the flag and the set in use applies from the restart
+    EXPECT(run.receiver.commit(TestLink::parameters(4), 3) == CommitResult::accepted);
+    EXPECT(!run.receiver.queue().dropped());
+    run.start_at_next_symbol();
+    EXPECT_EQ(run.receiver.block(), 2);
+    while (run.pushed < 7 * parameters.frame_length)
+        run.push(run.pushed < 4 * parameters.frame_length ? 3 : 4);
+    EXPECT_EQ(run.label_errors, 0);
+    const std::vector<int> valid = run.valid_per_frame(6);
+    EXPECT_EQ(valid[4], data_symbols(parameters));
 }
 
 // A loop started at offset 256 of a frame leaves that frame invalid and the

@@ -3,7 +3,9 @@
 // newest set whose block it has reached, and the final path uses the oldest
 // set, after dropping every set that a later one has replaced for the block
 // it opens. Both outputs are loaded through one shared slot multiplexer, with
-// the tentative path first, so the final path may wait a cycle.
+// the tentative path first, so the final path may wait a cycle. When the loop
+// stops, the sets not yet reached are dropped, and no set counts for the
+// start until a commit is accepted.
 module pnt_parameter_queue #(
   parameter int BLOCK_WIDTH = 8
 ) (
@@ -20,6 +22,7 @@ module pnt_parameter_queue #(
 
   // tentative path
   input  logic                            tentative_advance,
+  input  logic                            loop_stop,
   output logic [BLOCK_WIDTH-1:0]          tentative_block,
   output logic [BLOCK_WIDTH-1:0]          earliest_block,
   output logic                            start_ready,
@@ -35,7 +38,9 @@ module pnt_parameter_queue #(
 
   // status
   output logic [2:0]                      entries,
-  output logic                            busy
+  output logic                            busy,
+  output logic                            sets_dropped,
+  output logic                            drop
 );
 
   import pnt_pkg::*;
@@ -104,6 +109,22 @@ module pnt_parameter_queue #(
   assign pending_now  = newest_pending && !(tentative_advance && newest_tag == next);
   assign accept       = writable && !late;
 
+  // Loop stop: the sets reached form a prefix of the queue, so the stop keeps
+  // that prefix. A set accepted in the same cycle was judged first and goes
+  // with the others.
+  logic [2:0] kept;
+  logic       stop_drops, dropped_next;
+
+  always_comb begin
+    kept = '0;
+    for (int i = 0; i < 4; i++)
+      if (3'(i) < count && reached_now[2'(head + 2'(i))])
+        kept = kept + 3'd1;
+  end
+
+  assign stop_drops   = loop_stop && (kept != count || accept);
+  assign dropped_next = stop_drops || (sets_dropped && !accept);
+
   // next state
   logic [1:0] head_next;
   logic [2:0] count_next;
@@ -111,7 +132,7 @@ module pnt_parameter_queue #(
 
   always_comb begin
     head_next    = head + retire;
-    count_next   = count - 3'(retire) + 3'(accept);
+    count_next   = loop_stop ? kept - 3'(retire) : count - 3'(retire) + 3'(accept);
     reached_next = reached_now;
     if (accept)
       reached_next[write_slot] = 1'b0;
@@ -127,7 +148,7 @@ module pnt_parameter_queue #(
       commit_1   <= commit;
       invalid_1  <= commit_mode == 3'd0;
       full_1     <= count_next == 3'd4;
-      write_slot <= head + 2'(count) + 2'(accept);
+      write_slot <= loop_stop ? head + 2'(kept) : head + 2'(count) + 2'(accept);
     end
   end
 
@@ -144,6 +165,8 @@ module pnt_parameter_queue #(
       commit_result  <= '0;
       newest_tag     <= '0;
       newest_pending <= 1'b0;
+      sets_dropped   <= 1'b0;
+      drop           <= 1'b0;
     end else begin
       if (tentative_advance) begin
         current <= next;
@@ -153,9 +176,11 @@ module pnt_parameter_queue #(
       head           <= head_next;
       count          <= count_next;
       slot_reached   <= reached_next;
-      newest_pending <= accept || pending_now;
+      newest_pending <= !loop_stop && (accept || pending_now);
       if (accept)
         newest_tag <= tag_1;
+      sets_dropped   <= dropped_next;
+      drop           <= stop_drops;
 
       if (commit_1)
         commit_result <= invalid_1 ? RESULT_INVALID : full_1 ? RESULT_BUSY : late ? RESULT_LATE : RESULT_ACCEPTED;
@@ -280,7 +305,7 @@ module pnt_parameter_queue #(
     if (rst)
       start_ready <= 1'b0;
     else
-      start_ready <= start_next;
+      start_ready <= start_next && !dropped_next;
 
 `ifndef SYNTHESIS
   // the read slot against its plain form from the next state
@@ -320,9 +345,21 @@ module pnt_parameter_queue #(
   end
 
   always_ff @(posedge clk)
-    if (!$isunknown({start_ready, start_plain}))
-      assert (start_ready == start_plain)
+    if (!$isunknown({start_ready, start_plain, sets_dropped}))
+      assert (start_ready == (start_plain && !sets_dropped))
         else $error("pnt_parameter_queue: start flag %0b, plain form %0b", start_ready, start_plain);
+
+  // after a stop only reached sets are left
+  logic stopped;
+
+  always_ff @(posedge clk)
+    stopped <= loop_stop;
+
+  always_ff @(posedge clk)
+    if (stopped && !$isunknown(count))
+      for (int i = 0; i < 4; i++)
+        if (3'(i) < count)
+          assert (slot_reached[2'(head + 2'(i))]) else $error("pnt_parameter_queue: unreached set kept at a stop");
 `endif
 
 endmodule

@@ -58,6 +58,7 @@ module pnt_register_bus #(
 
   // dp_clk: parameter sets
   input  logic                            tentative_advance,
+  input  logic                            loop_stop,
   output logic [BLOCK_WIDTH-1:0]          tentative_block,
   output logic                            start_ready,
   output logic [pnt_pkg::W_BITS-1:0]      tentative_coef,
@@ -110,7 +111,7 @@ module pnt_register_bus #(
   localparam int         REPORT_WORDS        = 34;
 
   localparam logic [31:0] IDENTIFICATION = 32'h504E_5431;
-  localparam logic [31:0] VERSION        = 32'h0001_0000;
+  localparam logic [31:0] VERSION        = 32'h0002_0000;
   localparam logic [8:0]  CONTROL_RESET  = 9'h030;
 
   localparam logic [2:0] RESULT_IN_RESET = 3'd5;
@@ -127,7 +128,8 @@ module pnt_register_bus #(
   localparam int IRQ_COMMIT    = 8;
   localparam int IRQ_FREE      = 9;
   localparam int IRQ_RESET     = 10;
-  localparam int IRQ_BITS      = 11;
+  localparam int IRQ_DROP      = 11;
+  localparam int IRQ_BITS      = 12;
 
   typedef struct packed {
     logic        clock_active;
@@ -153,6 +155,8 @@ module pnt_register_bus #(
     logic [2:0]             entries;
     logic                   busy;
     logic                   start_ready;
+    logic                   sets_dropped;
+    logic [3:0]             drops;
     logic [BLOCK_WIDTH-1:0] earliest;
     logic [BLOCK_WIDTH-1:0] tentative_block;
     logic [BLOCK_WIDTH-1:0] final_block;
@@ -423,6 +427,7 @@ module pnt_register_bus #(
                              dp_response.dropped != shadow.dropped;
       events[IRQ_REPORT]   = dp_response.report_count != shadow.report_count;
       events[IRQ_FREE]     = shadow.busy && !dp_response.busy;
+      events[IRQ_DROP]     = dp_response.drops != shadow.drops;
     end
     if (dp_done && payload_snapshot && dp_refused && shadow_dp_valid)
       events[IRQ_RESET] = 1'b1;
@@ -485,8 +490,8 @@ module pnt_register_bus #(
                                            shadow.link_b.aligned, shadow.link_b.clock_active};
         ADDRESS_LOOP:        read_data <= {8'd0, 8'(shadow.final_block), 8'(shadow.tentative_block), 5'd0,
                                            shadow.running, shadow.locked, shadow.paired};
-        ADDRESS_QUEUE:       read_data <= {15'd0, shadow.start_ready, 8'(shadow.earliest), 4'd0,
-                                           shadow.busy, shadow.entries};
+        ADDRESS_QUEUE:       read_data <= {14'd0, shadow.sets_dropped, shadow.start_ready, 8'(shadow.earliest),
+                                           4'd0, shadow.busy, shadow.entries};
         ADDRESS_REPORT:      read_data <= {16'd0, shadow.report_count, 7'd0, shadow.report_held};
         ADDRESS_SNAPSHOT:    read_data <= {16'd0, snapshot_count, 6'd0, shadow_tx_valid, shadow_dp_valid};
         ADDRESS_COUNTS_A:    read_data <= {8'd0, shadow.link_a.overflows, shadow.link_a.alignment_losses,
@@ -528,7 +533,7 @@ module pnt_register_bus #(
   // parameter sets
   logic [W_BITS-1:0]      stage_coef_packed;
   logic [2:0]             queue_entries;
-  logic                   queue_busy;
+  logic                   queue_busy, queue_dropped, queue_drop;
   logic [BLOCK_WIDTH-1:0] earliest_block, last_final_block;
 
   always_comb begin
@@ -546,6 +551,7 @@ module pnt_register_bus #(
     .commit_tag        (BLOCK_WIDTH'(commit_tag)),
     .commit_result     (queue_result),
     .tentative_advance (tentative_advance),
+    .loop_stop         (loop_stop),
     .tentative_block   (tentative_block),
     .earliest_block    (earliest_block),
     .start_ready       (start_ready),
@@ -557,7 +563,9 @@ module pnt_register_bus #(
     .final_coef        (final_coef),
     .final_mode        (final_mode),
     .entries           (queue_entries),
-    .busy              (queue_busy)
+    .busy              (queue_busy),
+    .sets_dropped      (queue_dropped),
+    .drop              (queue_drop)
   );
 
   always_ff @(posedge dp_clk or posedge dp_reset) begin
@@ -569,14 +577,17 @@ module pnt_register_bus #(
 
   // event counters
   logic [15:0] load_count, invalid_count;
+  logic [3:0]  drop_count;
 
   always_ff @(posedge dp_clk or posedge dp_reset) begin
     if (dp_reset) begin
       load_count    <= '0;
       invalid_count <= '0;
+      drop_count    <= '0;
     end else begin
       load_count    <= load_count + 16'(loop_load);
       invalid_count <= invalid_count + 16'(block_invalid);
+      drop_count    <= drop_count + 4'(queue_drop);
     end
   end
 
@@ -628,6 +639,8 @@ module pnt_register_bus #(
     dp_status.entries                 = queue_entries;
     dp_status.busy                    = queue_busy;
     dp_status.start_ready             = start_ready;
+    dp_status.sets_dropped            = queue_dropped;
+    dp_status.drops                   = drop_count;
     dp_status.earliest                = earliest_block;
     dp_status.tentative_block         = tentative_block;
     dp_status.final_block             = last_final_block;

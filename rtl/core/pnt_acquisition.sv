@@ -785,8 +785,9 @@ module pnt_acquisition #(
     end else begin
       out_valid <= aligned_valid;
       out_first <= aligned_valid && output_locked_1 && output_offset_1 == '0;
-      // the vector that starts the loop or ends a block of the running loop
-      out_advance <= aligned_valid && (load_1 || (paired && !resync_1 && loop_run &&
+      // the vector that starts the loop or ends a block of the running loop,
+      // and not a reload, which keeps the frame's block
+      out_advance <= aligned_valid && ((load_1 && !loop_run) || (paired && !resync_1 && loop_run &&
                      (!output_locked_1 || output_offset_1 == OFFSET_WIDTH'(N - 1))));
       out_check <= aligned_valid && output_locked_1 && output_offset_1 == OFFSET_WIDTH'(80);
       loop_load <= aligned_valid && load_1;

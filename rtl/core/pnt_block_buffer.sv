@@ -2,7 +2,8 @@
 // vector written exactly N + D + S vectors before it is read in the same
 // cycle, so the delay is fixed in symbols whatever the idle cycles. Each word
 // keeps the samples, whether the vector is a data symbol of a loop run, whether
-// it opens a new block, and its block number. A vector leaves current only if
+// it opens a new block, whether it is the parameter switch (offset 64) of a
+// loop run, and its block number. A vector leaves current only if
 // it and every vector written after it belong to one unbroken loop run, and
 // the frame offset of a current vector follows from that of the vector being
 // written, so offsets are not stored.
@@ -31,6 +32,7 @@ module pnt_block_buffer #(
   output logic signed [pnt_pkg::SAMPLE_WIDTH-1:0] out_q [pnt_pkg::STREAMS],
   output logic                                    out_data,
   output logic                                    out_opens,
+  output logic                                    out_switch,
   output logic [BLOCK_WIDTH-1:0]                  out_block,
   output logic                                    out_current,
   output logic [OFFSET_WIDTH-1:0]                 out_offset
@@ -49,7 +51,7 @@ module pnt_block_buffer #(
   localparam int BANK_WIDTH   = (BANKS > 1) ? $clog2(BANKS) : 1;
   localparam int RUN_WIDTH    = $clog2(DELAY + 1);
   localparam int SAMPLE_BITS  = 2 * STREAMS * SAMPLE_WIDTH;
-  localparam int WORD_WIDTH   = SAMPLE_BITS + 2 + BLOCK_WIDTH;
+  localparam int WORD_WIDTH   = SAMPLE_BITS + 3 + BLOCK_WIDTH;
   localparam int READ_START   = DEPTH - DELAY;
 
   if (REMAINDER >= FRAME_LENGTH || BANK_DEPTH != 2 ** ROW_WIDTH || SUBBLOCK_LENGTH != 2 ** LOG2L)
@@ -86,11 +88,12 @@ module pnt_block_buffer #(
 
   // Flags of the vector written
 
-  logic                   seen, data_0, opens_0;
+  logic                   seen, data_0, opens_0, switch_0;
   logic [BLOCK_WIDTH-1:0] last_block;
 
-  assign data_0  = frame_0 && 32'(offset_0) >= pnt_pkg::PREAMBLE_LENGTH && offset_0[LOG2L-1:0] != '0;
-  assign opens_0 = frame_0 && (!seen || block_0 != last_block);
+  assign data_0   = frame_0 && 32'(offset_0) >= pnt_pkg::PREAMBLE_LENGTH && offset_0[LOG2L-1:0] != '0;
+  assign opens_0  = frame_0 && (!seen || block_0 != last_block);
+  assign switch_0 = frame_0 && 32'(offset_0) == pnt_pkg::SHORT_LENGTH;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                     seen <= 1'b0;
@@ -180,7 +183,7 @@ module pnt_block_buffer #(
   word_t word_0;
   word_t bank_word [BANKS];
 
-  assign word_0 = {samples_0, data_0, opens_0, block_0};
+  assign word_0 = {samples_0, switch_0, data_0, opens_0, block_0};
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic                 write_enable, select_1, select_2;
@@ -238,8 +241,8 @@ module pnt_block_buffer #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++)
-      {out_i[s], out_q[s]} <= merged[2 + BLOCK_WIDTH + s * 2 * SAMPLE_WIDTH +: 2 * SAMPLE_WIDTH];
-    {out_data, out_opens, out_block} <= merged[0 +: 2 + BLOCK_WIDTH];
+      {out_i[s], out_q[s]} <= merged[3 + BLOCK_WIDTH + s * 2 * SAMPLE_WIDTH +: 2 * SAMPLE_WIDTH];
+    {out_switch, out_data, out_opens, out_block} <= merged[0 +: 3 + BLOCK_WIDTH];
   end
 
   // Position beside the store

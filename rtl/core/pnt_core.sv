@@ -172,12 +172,12 @@ module pnt_core
   // Without loop enable the links never pair, so acquisition cannot start
   // the loop. Without output enable every label leaves invalid.
   logic                   loop_enable, output_enable;
-  logic                   tentative_advance, start_ready, final_open;
+  logic                   tentative_advance, loop_stop, start_ready, final_open;
   logic [7:0]             final_block;
   logic [W_BITS-1:0]      tentative_coef, final_coef;
   logic [MODE_WIDTH-1:0]  tentative_mode, final_mode;
   logic [63:0]            tentative_angles;
-  logic                   label_write;
+  logic                   label_write, label_header;
   logic [3:0]             label_valid, label_frame_start;
   logic [3:0][11:0]       label;
   logic                   acq_paired, acq_locked, loop_running, loop_load;
@@ -202,9 +202,9 @@ module pnt_core
     .link_b_h     (rx_b_h),
     .link_b_v     (rx_b_v),
     .link_b_read  (rx_b_read),
-    .tentative_advance, .start_ready, .tentative_coef, .tentative_mode, .tentative_angles,
+    .tentative_advance, .loop_stop, .start_ready, .tentative_coef, .tentative_mode, .tentative_angles,
     .final_open, .final_block, .final_coef, .final_mode,
-    .label_write, .label_valid, .label_frame_start, .label,
+    .label_write, .label_header, .label_valid, .label_frame_start, .label,
     .acq_paired, .acq_locked, .loop_running, .loop_load, .acq_faults, .acq_resyncs,
     .block_invalid, .smoother_late,
     .report_valid, .report_address, .report_data
@@ -249,6 +249,7 @@ module pnt_core
     .dp_clk, .dp_reset (dp_reset[RESET_BUS]),
     .dp_link_up     (1'b1),
     .dp_write       (label_write),
+    .dp_header      (label_header),
     .dp_valid       (label_valid & {4{output_enable}}),
     .dp_frame_start (label_frame_start),
     .dp_label       (label),
@@ -293,6 +294,7 @@ module pnt_core
     .output_dropped,
     .report_valid, .report_address, .report_data,
     .tentative_advance,
+    .loop_stop,
     .tentative_block       (unused_tentative_block),
     .start_ready,
     .tentative_coef, .tentative_mode, .tentative_angles,

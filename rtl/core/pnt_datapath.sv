@@ -41,6 +41,7 @@ module pnt_datapath
 
   // parameter queue
   output logic                     tentative_advance,
+  output logic                     loop_stop,
   input  logic                     start_ready,
   input  logic [W_BITS-1:0]        tentative_coef,
   input  logic [MODE_WIDTH-1:0]    tentative_mode,
@@ -50,8 +51,9 @@ module pnt_datapath
   input  logic [W_BITS-1:0]        final_coef,
   input  logic [MODE_WIDTH-1:0]    final_mode,
 
-  // labels to the transmit link
+  // labels and headers to the transmit link
   output logic                     label_write,
+  output logic                     label_header,
   output logic [3:0]               label_valid,
   output logic [3:0]               label_frame_start,
   output logic [3:0][11:0]         label,
@@ -161,6 +163,8 @@ module pnt_datapath
   // Block numbers
   // The same rule as the parameter queue's: a loop start takes the next
   // unused number, and the last vector of a block moves on to the next one.
+  // A reload of the running loop brings no advance, so its frame keeps its
+  // number.
   logic [BLOCK_WIDTH-1:0] block_current, block_next, vector_block;
   logic                   vector_frame, block_advance;
 
@@ -168,7 +172,7 @@ module pnt_datapath
   // Acquisition registers the advance with the vector, so the queue across
   // the die gets it straight from a flip-flop.
   assign block_advance = vector_advance;
-  assign vector_block  = loop_load ? block_next : block_current;
+  assign vector_block  = loop_load && vector_advance ? block_next : block_current;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -182,10 +186,25 @@ module pnt_datapath
 
   assign tentative_advance = block_advance;
 
+  // one pulse when the loop stops, so that the queue drops the sets of blocks
+  // not yet reached
+  logic run_before;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      run_before <= 1'b0;
+      loop_stop  <= 1'b0;
+    end else begin
+      run_before <= loop_run;
+      loop_stop  <= run_before && !loop_run;
+    end
+  end
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (vector_valid || vector_advance)
-      assert (vector_advance == (vector_valid && (loop_load || (vector_frame && vector_offset == OFFSET_WIDTH'(N - 1)))))
+      assert (vector_advance == (vector_valid && ((loop_load && !run_before) ||
+                                                  (vector_frame && vector_offset == OFFSET_WIDTH'(N - 1)))))
         else $error("pnt_datapath: block advance differs from its vector");
 `endif
 
@@ -327,7 +346,7 @@ module pnt_datapath
   // Block buffer
   logic                    stored_valid;
   logic signed [11:0]      stored_i [4], stored_q [4];
-  logic                    stored_data, stored_opens, stored_current;
+  logic                    stored_data, stored_opens, stored_switch, stored_current;
   logic [BLOCK_WIDTH-1:0]  stored_block;
   logic [OFFSET_WIDTH-1:0] stored_offset;
 
@@ -351,13 +370,14 @@ module pnt_datapath
     .out_q        (stored_q),
     .out_data     (stored_data),
     .out_opens    (stored_opens),
+    .out_switch   (stored_switch),
     .out_block    (stored_block),
     .out_current  (stored_current),
     .out_offset   (stored_offset)
   );
 
   // Smoother and final path
-  localparam int SERVE_TAG_WIDTH = 2 * STREAMS * SAMPLE_WIDTH + 4;
+  localparam int SERVE_TAG_WIDTH = 2 * STREAMS * SAMPLE_WIDTH + 5;
 
   logic                       block_ready, block_take, serve_valid, smooth_valid;
   logic [OFFSET_WIDTH-1:0]    serve_offset;
@@ -388,7 +408,7 @@ module pnt_datapath
     .angle_tag        (smooth_tag)
   );
 
-  logic       final_valid, final_label_valid, final_frame_start;
+  logic       final_valid, final_header, final_label_valid, final_frame_start;
   logic [11:0] final_label [4];
 
   pnt_final_path #(
@@ -402,6 +422,7 @@ module pnt_datapath
     .in_q         (stored_q),
     .in_data      (stored_data),
     .in_opens     (stored_opens),
+    .in_switch    (stored_switch),
     .in_block     (stored_block),
     .in_current   (stored_current),
     .in_offset    (stored_offset),
@@ -418,14 +439,16 @@ module pnt_datapath
     .param_coef   (final_coef),
     .param_mode   (final_mode),
     .out_valid        (final_valid),
+    .out_header       (final_header),
     .out_label_valid  (final_label_valid),
     .out_frame_start  (final_frame_start),
     .out_label        (final_label)
   );
 
-  // Labels out
+  // Labels and headers out
   always_comb begin
-    label_write = final_valid;
+    label_write  = final_valid;
+    label_header = final_header;
     for (int s = 0; s < STREAMS; s++) begin
       label_valid[s]       = final_label_valid;
       label_frame_start[s] = final_frame_start;

@@ -5,12 +5,14 @@
 // good until a vector arrives that is not current. The parameter set is taken
 // when the first pilot of the preamble enters the equalizer, so that every
 // vector inside the equalizer at the switch belongs to the new preamble.
+// Every block read gets a header entry in the slot of its switch vector,
+// ahead of its first label, current or not.
 module pnt_final_path #(
   parameter int FRAME_LENGTH      = pnt_pkg::FRAME_LENGTH,
   parameter int SUBBLOCK_LENGTH   = pnt_pkg::SUBBLOCK_LENGTH,
   parameter int BLOCK_WIDTH       = 8,
   localparam int OFFSET_WIDTH     = $clog2(FRAME_LENGTH),
-  localparam int TAG_WIDTH        = 2 * pnt_pkg::STREAMS * pnt_pkg::SAMPLE_WIDTH + 4
+  localparam int TAG_WIDTH        = 2 * pnt_pkg::STREAMS * pnt_pkg::SAMPLE_WIDTH + 5
 ) (
   input  logic                                    clk,
   input  logic                                    rst,
@@ -21,6 +23,7 @@ module pnt_final_path #(
   input  logic signed [pnt_pkg::SAMPLE_WIDTH-1:0] in_q [pnt_pkg::STREAMS],
   input  logic                                    in_data,
   input  logic                                    in_opens,
+  input  logic                                    in_switch,
   input  logic [BLOCK_WIDTH-1:0]                  in_block,
   input  logic                                    in_current,
   input  logic [OFFSET_WIDTH-1:0]                 in_offset,
@@ -44,8 +47,9 @@ module pnt_final_path #(
   input  logic [pnt_pkg::W_BITS-1:0]              param_coef,
   input  logic [pnt_pkg::MODE_WIDTH-1:0]          param_mode,
 
-  // labels
+  // labels and headers
   output logic                                    out_valid,
+  output logic                                    out_header,
   output logic                                    out_label_valid,
   output logic                                    out_frame_start,
   output logic [pnt_pkg::LABEL_WIDTH-1:0]         out_label [pnt_pkg::STREAMS]
@@ -66,13 +70,13 @@ module pnt_final_path #(
   localparam int SWITCH_OFFSET = pnt_pkg::SHORT_LENGTH;
   localparam int WORD_WIDTH    = 2 * STREAMS * SAMPLE_WIDTH;
 
-  if (SWITCH_OFFSET < EQUALIZER_LATENCY || SUBBLOCK_LENGTH < 2) begin : g_check
-    $error("pnt_final_path needs L >= 2 and the equalizer latency within the short sequence");
+  if (SWITCH_OFFSET < EQUALIZER_LATENCY || SUBBLOCK_LENGTH < 2 || BLOCK_WIDTH < 8) begin : g_check
+    $error("pnt_final_path needs L >= 2, 8 block bits and the equalizer latency within the short sequence");
   end
 
   // Block tracking
 
-  logic                    a_valid, a_current, a_data, a_opens, a_start, a_first, a_switch;
+  logic                    a_valid, a_current, a_data, a_opens, a_start, a_first, a_switch, a_header;
   logic [WORD_WIDTH-1:0]   a_word;
   logic [OFFSET_WIDTH-1:0] a_offset;
   logic [BLOCK_WIDTH-1:0]  a_block;
@@ -84,11 +88,13 @@ module pnt_final_path #(
       a_current <= 1'b0;
       a_data    <= 1'b0;
       a_opens   <= 1'b0;
+      a_header  <= 1'b0;
     end else begin
       a_valid   <= in_valid;
       a_current <= in_valid && in_current;
       a_data    <= in_valid && in_data;
       a_opens   <= in_valid && in_opens;
+      a_header  <= in_valid && in_switch;
     end
   end
 
@@ -133,16 +139,24 @@ module pnt_final_path #(
     if (a_opens) param_block <= a_block;
   end
 
+  // The queue has had the block's set since the open, at least 64 vectors
+  // back, and the word holds until the next switch, a frame later.
+  logic [pnt_pkg::LABEL_WIDTH-1:0] header_word;
+
+  always_ff @(posedge clk) begin
+    if (a_header) header_word <= {param_mode, 1'b0, a_block[7:0]};
+  end
+
   assign serve_valid  = a_valid;
   assign serve_offset = a_offset;
-  assign serve_tag    = {a_word, a_data, label_valid, label_valid && a_first, set_take};
+  assign serve_tag    = {a_word, a_header, a_data, label_valid, label_valid && a_first, set_take};
 
   // Receive rotators on antenna 0
 
   logic signed [SAMPLE_WIDTH-1:0]  r_in_i  [2], r_in_q  [2];
   logic signed [ROTATED_WIDTH-1:0] r_out_i [2], r_out_q [2];
   logic [WORD_WIDTH-1:0]           tag_word;
-  logic [3:0]                      tag_flags;
+  logic [4:0]                      tag_flags;
 
   assign {tag_word, tag_flags} = angle_tag;
 
@@ -166,7 +180,7 @@ module pnt_final_path #(
 
   logic [4*SAMPLE_WIDTH-1:0] antenna_1;
   logic [2*ANGLE_WIDTH-1:0]  transmit_angles;
-  logic [3:1]                e_flags;
+  logic [4:1]                e_flags;
   logic                      e_valid;
 
   pnt_delay #(
@@ -184,18 +198,18 @@ module pnt_final_path #(
   localparam int LOAD_COPIES = 4;
   localparam int LOAD_SPAN   = pnt_pkg::W_BITS / LOAD_COPIES;
 
-  logic [3:0]             d_flags;
+  logic [4:0]             d_flags;
   logic                   d_valid;
   logic [LOAD_COPIES-1:0] set_load;
 
   pnt_delay #(
-    .WIDTH (5),
+    .WIDTH (6),
     .DEPTH (ROTATOR_LATENCY - 1),
     .RESET (1'b1)
   ) u_receive_flags (
     .clk (clk),
     .rst (rst),
-    .in  ({angle_valid, angle_valid ? tag_flags : 4'b0000}),
+    .in  ({angle_valid, angle_valid ? tag_flags : 5'b00000}),
     .out ({d_valid, d_flags})
   );
 
@@ -205,7 +219,7 @@ module pnt_final_path #(
       e_flags <= '0;
     end else begin
       e_valid <= d_valid;
-      e_flags <= d_flags[3:1];
+      e_flags <= d_flags[4:1];
     end
   end
 
@@ -268,7 +282,7 @@ module pnt_final_path #(
 
   logic [2*ANGLE_WIDTH-1:0] t_angles;
   logic [MODE_WIDTH-1:0]    t_mode;
-  logic [2:0]               t_flags;
+  logic [3:0]               t_flags;
   logic                     t_valid;
 
   pnt_delay #(
@@ -282,13 +296,13 @@ module pnt_final_path #(
   );
 
   pnt_delay #(
-    .WIDTH (4),
+    .WIDTH (5),
     .DEPTH (EQUALIZER_LATENCY),
     .RESET (1'b1)
   ) u_equalizer_flags (
     .clk (clk),
     .rst (rst),
-    .in  ({e_valid, e_flags[3:1]}),
+    .in  ({e_valid, e_flags}),
     .out ({t_valid, t_flags})
   );
 
@@ -321,7 +335,7 @@ module pnt_final_path #(
   end
 
   logic [MODE_WIDTH-1:0] s_mode;
-  logic [2:0]            s_flags;
+  logic [3:0]            s_flags;
   logic                  s_valid;
 
   pnt_delay #(
@@ -335,7 +349,7 @@ module pnt_final_path #(
   );
 
   pnt_delay #(
-    .WIDTH (4),
+    .WIDTH (5),
     .DEPTH (ROTATOR_LATENCY + SLICER_LATENCY),
     .RESET (1'b1)
   ) u_transmit_flags (
@@ -366,15 +380,17 @@ module pnt_final_path #(
     );
   end
 
-  // Labels, zero unless valid
+  // Labels, zero unless valid, and the header word on every stream
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       out_valid       <= 1'b0;
+      out_header      <= 1'b0;
       out_label_valid <= 1'b0;
       out_frame_start <= 1'b0;
     end else begin
-      out_valid       <= s_valid && s_flags[2];
+      out_valid       <= s_valid && (s_flags[3] || s_flags[2]);
+      out_header      <= s_valid && s_flags[3];
       out_label_valid <= s_valid && s_flags[1];
       out_frame_start <= s_valid && s_flags[0];
     end
@@ -382,7 +398,7 @@ module pnt_final_path #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++)
-      out_label[s] <= s_flags[1] ? {index_i[s], index_q[s]} : '0;
+      out_label[s] <= s_flags[1] ? {index_i[s], index_q[s]} : s_flags[3] ? header_word : '0;
   end
 
 endmodule

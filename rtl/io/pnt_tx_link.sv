@@ -1,13 +1,15 @@
 // Transmit link: four output streams on two lanes each, plus the forwarded
-// clock. Symbol vectors cross from dp_clk through a FIFO, one entry per data
-// slot. The framer puts the training word in slot 0 of every superframe, an
-// entry in each data slot that has one ready and an idle slot otherwise, and
-// the gearbox cuts the 7-bit words into the four bits per sclk cycle of the
-// ODDRX2F cells. A link reset silences the framer at a word boundary, so no
-// slot is cut short. Transmit idle blanks every data slot while entries are
-// still taken and thrown away, and 256 empty data slots after a valid label
-// count one underflow. The forwarded clock comes from its own ODDRX2F sending
-// 1010, which only the start-up sequence ever resets.
+// clock. Label vectors and block headers cross from dp_clk through a FIFO, one
+// entry per data slot. The framer puts the training word in slot 0 of every
+// superframe, an entry in each data slot that has one ready and an idle slot
+// otherwise, and the gearbox cuts the 7-bit words into the four bits per sclk
+// cycle of the ODDRX2F cells. Labels leave valid only while the header-sent
+// flag is set, which a header sets and idle, a reset or a refused entry
+// clears. A link reset silences the framer at a word boundary, so no slot is
+// cut short. Transmit idle blanks every data slot while entries are still
+// taken and thrown away, and 256 empty data slots after a valid label count
+// one underflow. The forwarded clock comes from its own ODDRX2F sending 1010,
+// which only the start-up sequence ever resets.
 module pnt_tx_link #(
   parameter int FIFO_DEPTH_LOG2 = 5,
   parameter bit EXTERNAL_IO     = 1'b0,
@@ -32,6 +34,7 @@ module pnt_tx_link #(
   input  logic             dp_reset,
   input  logic             dp_link_up,
   input  logic             dp_write,
+  input  logic             dp_header,
   input  logic [3:0]       dp_valid,
   input  logic [3:0]       dp_frame_start,
   input  logic [3:0][11:0] dp_label,
@@ -43,6 +46,8 @@ module pnt_tx_link #(
   localparam int         STREAMS       = 4;
   localparam int         LANES         = 8;
   localparam int         STARVED_SLOTS = 256;
+  localparam int         GUARD_SUPERFRAMES = 32;
+  localparam int         ENTRY_WIDTH   = STREAMS * 14 + 2;
 
   // transmit domain reset
   logic tx_reset;
@@ -53,31 +58,49 @@ module pnt_tx_link #(
     .reset_out(tx_reset)
   );
 
-  // dp side: a slot with valid clear carries nothing else
-  logic [STREAMS-1:0][13:0] entry;
+  // dp side: an entry is a label vector or a block header. A label with valid
+  // clear carries nothing else, and a header carries its word with valid
+  // clear and frame start set on every stream. Bit 57 marks an entry that
+  // follows a refused one, and bit 56 a header.
+  logic [STREAMS-1:0][13:0] slots;
+  logic [ENTRY_WIDTH-1:0]   entry;
+  logic                     header;
+  logic                     mark;
   logic                     fifo_open;
   logic                     fifo_full;
 
+  assign header = dp_header & dp_link_up;
+
   for (genvar stream = 0; stream < STREAMS; stream++) begin : pack
     logic valid;
-    assign valid         = dp_valid[stream] & dp_link_up;
-    assign entry[stream] = valid ? {1'b1, dp_frame_start[stream], dp_label[stream]} : 14'd0;
+    assign valid         = dp_valid[stream] & dp_link_up & ~dp_header;
+    assign slots[stream] = valid  ? {1'b1, dp_frame_start[stream], dp_label[stream]} :
+                           header ? {2'b01, dp_label[stream]} : 14'd0;
   end
 
+  assign entry    = {mark, header, slots};
   assign dp_ready = fifo_open & ~fifo_full;
+
+  // A refusal cannot travel through the FIFO, so it marks the next entry
+  // accepted. A reset of the dp side marks the first entry after it.
+  always_ff @(posedge dp_clk or posedge dp_reset)
+    if (dp_reset)
+      mark <= 1'b1;
+    else if (dp_write)
+      mark <= !dp_ready;
 
   always_ff @(posedge dp_clk or posedge dp_reset)
     if (dp_reset)
       dp_dropped <= '0;
-    else if (dp_write && !dp_ready)
+    else if (dp_write && !dp_header && !dp_ready)
       dp_dropped <= dp_dropped + 1'b1;
 
-  logic                     slot_ready;
-  logic                     slot_take;
-  logic [STREAMS-1:0][13:0] slot_entry;
+  logic                   slot_ready;
+  logic                   slot_take;
+  logic [ENTRY_WIDTH-1:0] slot_entry;
 
   pnt_async_fifo #(
-    .WIDTH     (56),
+    .WIDTH     (ENTRY_WIDTH),
     .DEPTH_LOG2(FIFO_DEPTH_LOG2)
   ) crossing (
     .write_clk         (dp_clk),
@@ -130,11 +153,12 @@ module pnt_tx_link #(
   logic                   slot_first;
   logic                   hold_valid;
   logic                   send_training;
-  logic                   send_data;
+  logic                   send_entry;
   logic [2:0]             held_next;
   logic                   load_next;
   logic                   slot_first_next;
   logic                   hold_valid_next;
+  logic                   send_entry_next;
   logic                   data_slot;
   logic [LANES-1:0][6:0]  next_word;
   logic [LANES-1:0][6:0]  gear_word;
@@ -148,6 +172,45 @@ module pnt_tx_link #(
   assign slot_first_next = quiet || (load ? slot_index == 4'd15 : slot_first);
   assign hold_valid_next = !quiet && (slot_take ? slot_ready : hold_valid);
 
+  // Header-sent flag. A data slot uses up the held entry, sent or not. A
+  // marked entry clears the flag before it is sent, and a header sets it
+  // once the decoder has had GUARD_SUPERFRAMES of training since the reset.
+  logic [ENTRY_WIDTH-1:0] hold_entry;
+  logic                   hold_header;
+  logic                   hold_mark;
+  logic                   header_sent;
+  logic                   header_sent_next;
+  logic                   header_next;
+  logic                   mark_next;
+  logic                   guard_done;
+  logic [5:0]             guard_count;
+
+  assign hold_header      = hold_entry[ENTRY_WIDTH-2];
+  assign hold_mark        = hold_entry[ENTRY_WIDTH-1];
+  assign header_next      = slot_take ? slot_entry[ENTRY_WIDTH-2] : hold_header;
+  assign mark_next        = slot_take ? slot_entry[ENTRY_WIDTH-1] : hold_mark;
+  assign header_sent_next = !quiet && !idle &&
+                            (data_slot && hold_valid ? (hold_header ? guard_done : header_sent && !hold_mark)
+                                                     : header_sent);
+  assign send_entry_next  = !quiet_early && !slot_first_next && hold_valid_next && !tx_idle &&
+                            (header_next || (header_sent_next && !mark_next));
+
+  always_ff @(posedge tx_sclk or posedge framer_reset)
+    if (framer_reset) begin
+      header_sent <= 1'b0;
+      guard_done  <= 1'b0;
+      guard_count <= '0;
+    end else begin
+      header_sent <= header_sent_next;
+      if (quiet) begin
+        guard_done  <= 1'b0;
+        guard_count <= '0;
+      end else if (load && slot_first && !guard_done) begin
+        guard_done  <= guard_count == 6'(GUARD_SUPERFRAMES);
+        guard_count <= guard_count + 1'b1;
+      end
+    end
+
   // Reset only at start-up. A link reset lets the words already loaded
   // drain and restarts the superframe with a training slot.
   always_ff @(posedge tx_sclk or posedge framer_reset)
@@ -159,7 +222,7 @@ module pnt_tx_link #(
       slot_take     <= 1'b0;
       hold_valid    <= 1'b0;
       send_training <= 1'b0;
-      send_data     <= 1'b0;
+      send_entry    <= 1'b0;
       data_slot     <= 1'b0;
       gear_word     <= '0;
     end else begin
@@ -173,7 +236,7 @@ module pnt_tx_link #(
       slot_take     <= !quiet_early && (!hold_valid_next || (load_next && !slot_first_next));
       hold_valid    <= hold_valid_next;
       send_training <= !quiet_early && slot_first_next;
-      send_data     <= !quiet_early && !slot_first_next && hold_valid_next && !tx_idle;
+      send_entry    <= send_entry_next;
       data_slot     <= !quiet_early && !slot_first_next && load_next;
       gear_word     <= next_word;
     end
@@ -181,8 +244,6 @@ module pnt_tx_link #(
   // The FIFO output can fall asynchronously when dp_reset clears the FIFO,
   // so it is taken into a holding register through a single flop before any
   // lane sees it. An entry is then either sent whole or not at all.
-  logic [STREAMS-1:0][13:0] hold_entry;
-
   always_ff @(posedge tx_sclk)
     if (slot_take)
       hold_entry <= slot_entry;
@@ -190,17 +251,22 @@ module pnt_tx_link #(
   // Framer: four words every seven cycles, earliest bit highest. The
   // gearbox runs one cycle behind the framer, on registered words.
   // While idle, each data slot still uses up its entry and sends zeros, so
-  // the FIFO keeps draining and nothing stale is left when idle ends.
+  // the FIFO keeps draining and nothing stale is left when idle ends. Labels
+  // without the flag go the same way.
   for (genvar lane = 0; lane < LANES; lane++) begin : framing
+    logic [13:0] lane_slot;
+
+    assign lane_slot = hold_entry[(lane / 2) * 14 +: 14];
+
     always_comb
       if (send_training)
         next_word[lane] = TRAINING_WORD;
-      else if (!send_data)
+      else if (!send_entry)
         next_word[lane] = '0;
       else if (lane % 2 == 0)
-        next_word[lane] = {hold_entry[lane / 2][13], hold_entry[lane / 2][11:6]};
+        next_word[lane] = {lane_slot[13], lane_slot[11:6]};
       else
-        next_word[lane] = {hold_entry[lane / 2][12], hold_entry[lane / 2][5:0]};
+        next_word[lane] = {lane_slot[12], lane_slot[5:0]};
 
     // Each lane has its own kept copy of the gearbox load and fill, so the
     // shift decode is not shared across lanes that sit at their own pins.
@@ -248,11 +314,11 @@ module pnt_tx_link #(
   logic               underflow;
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : label_flags
-    assign hold_labels[stream] = hold_entry[stream][13];
+    assign hold_labels[stream] = hold_entry[stream * 14 + 13];
   end
 
   assign slot_starved     = data_slot && !idle && !hold_valid;
-  assign slot_sends_label = data_slot && !idle && hold_valid && |hold_labels;
+  assign slot_sends_label = data_slot && send_entry && |hold_labels;
   assign underflow        = slot_starved && armed && starved_run == 8'(STARVED_SLOTS - 1);
 
   // One count per interruption, so the run only restarts once a valid label
@@ -347,8 +413,9 @@ module pnt_tx_link #(
       assert (slot_take == (!quiet && (!hold_valid || (load && !slot_first))))
         else $error("pnt_tx_link: slot_take");
       assert (send_training == (!quiet && slot_first)) else $error("pnt_tx_link: send_training");
-      assert (send_data == (!quiet && !slot_first && hold_valid && !idle))
-        else $error("pnt_tx_link: send_data");
+      assert (send_entry == (!quiet && !slot_first && hold_valid && !idle &&
+                             (hold_header || (header_sent && !hold_mark))))
+        else $error("pnt_tx_link: send_entry");
       assert (data_slot == (load && !slot_first && !quiet)) else $error("pnt_tx_link: data_slot");
     end
 `endif

@@ -53,6 +53,7 @@ module pnt_bus_bench #(
 
   // dp_clk: parameter sets
   input  logic                            tentative_advance,
+  input  logic                            loop_stop,
   output logic [BLOCK_WIDTH-1:0]          tentative_block,
   output logic                            start_ready,
   output logic [pnt_pkg::W_BITS-1:0]      tentative_coef,

@@ -37,7 +37,7 @@ constexpr int kReportData = 0x50;
 constexpr int kAccepted = 1, kBusy = 2, kLate = 3, kInvalid = 4, kInReset = 5;
 
 constexpr int kIrqLinkA = 0, kIrqLoad = 2, kIrqCheck = 3, kIrqOverflow = 6, kIrqReport = 7, kIrqCommit = 8,
-              kIrqReset = 10;
+              kIrqReset = 10, kIrqDrop = 11;
 
 struct Clock {
     const char* name;
@@ -171,6 +171,7 @@ public:
         current_block_ = 0;
         started_ = false;
         running_ = false;
+        stop_pending_ = false;
         opens_.clear();
         final_block_.reset();
         pending_commits_.clear();
@@ -328,8 +329,10 @@ public:
     // ------------------------------------------------------------ datapath side
 
     void start_loop() { start_request_ = true; }
+    // the datapath pulses loop_stop when a running loop stops
     void stop_loop()
     {
+        stop_pending_ = stop_pending_ || running_;
         running_ = false;
         start_request_ = false;
     }
@@ -423,13 +426,14 @@ private:
             check_.compare(dp_.cycles, current_block_, "queue entries", queue_.size(), top_->probe_entries);
             check_.compare(dp_.cycles, current_block_, "tentative block", current_block_ & 0xFF,
                            top_->tentative_block);
-            const bool ready = queue_.find(next_block_) != nullptr;
+            const bool ready = !queue_.dropped() && queue_.find(next_block_) != nullptr;
             check_.compare(dp_.cycles, next_block_, "start ready", ready, top_->start_ready);
         }
         check_sets();
 
         // inputs for the next edge
         top_->tentative_advance = 0;
+        top_->loop_stop = 0;
         top_->final_open = 0;
         top_->loop_load = 0;
         top_->block_invalid = 0;
@@ -508,6 +512,13 @@ private:
             }
         }
 
+        // a stop drops what the commit of the same cycle queued
+        if (stop_pending_) {
+            stop_pending_ = false;
+            top_->loop_stop = 1;
+            queue_.stop(current_block_);
+        }
+
         // the final path opens a block, retiring after any commit of the cycle
         if (!opens_.empty() && opens_.front().first <= dp_.cycles) {
             const int64_t block = opens_.front().second;
@@ -548,6 +559,7 @@ private:
     bool started_ = false;
     bool running_ = false;
     bool start_request_ = false;
+    bool stop_pending_ = false;
     int block_cycles_ = 240;
     int cycle_in_block_ = 0;
     int lag_ = 300;
@@ -569,7 +581,7 @@ void test_registers(Bench& b, bench::Checker& check)
 {
     auto& top = b.top();
     check.compare(0, 0, "ID", 0x504E5431, b.read(kId));
-    check.compare(0, 0, "VERSION", 0x00010000, b.read(kVersion));
+    check.compare(0, 0, "VERSION", 0x00020000, b.read(kVersion));
     check.compare(0, 0, "unmapped", 0, b.read(0x7F));
 
     // scratch, bursts and sign extension of W
@@ -796,6 +808,58 @@ void test_random(Bench& b, bench::Checker& check, int commits)
     }
     b.run_ns(20000);
     check.compare(0, 0, "random run reached the queue", 1, b.commits() > 0);
+}
+
+// A loop stop drops the sets of blocks not yet reached: QUEUE bit 17 and
+// event 11 come up, bit 16 stays low and the loop cannot start until a commit
+// is accepted, which clears bit 17. A stop with nothing pending drops nothing.
+void test_stop_drop(Bench& b, bench::Checker& check)
+{
+    b.set_block_cycles(3000);
+    b.set_lag(3500);
+    if (b.queue().dropped()) {
+        b.stage_random_set(2);
+        check.compare(0, 0, "commit after the random run", kAccepted, b.commit(int(b.earliest())));
+    }
+    b.start_loop();
+    while (b.queue().size() > 1 || b.queue().tag(0) > b.current_block())
+        b.run_ns(2000);
+    b.write(kIrqPending, 0xFFF);
+    b.stop_loop();
+    b.run_ns(2000);
+    uint32_t queue = b.read(kQueue);
+    check.compare(0, 0, "stop with nothing pending: bit 17", 0, (queue >> 17) & 1);
+    check.compare(0, 0, "stop with nothing pending: bit 16", 1, (queue >> 16) & 1);
+    check.compare(0, 0, "stop with nothing pending: event 11", 0, (b.read(kIrqPending) >> kIrqDrop) & 1);
+
+    b.start_loop();
+    b.run_ns(3000);
+    const int64_t reached = b.current_block();
+    b.stage_random_set(3);
+    check.compare(0, 0, "set ahead", kAccepted, b.commit(int(b.earliest() + 2)));
+    b.stage_random_set(5);
+    check.compare(0, 0, "second set ahead", kAccepted, b.commit(int(b.earliest() + 3)));
+    const int before = b.queue().size();
+    b.stop_loop();
+    b.run_ns(2000);
+    queue = b.read(kQueue);
+    check.compare(0, reached, "sets left after the stop", before - 2, int(queue & 7));
+    check.compare(0, reached, "QUEUE bit 17 after the stop", 1, (queue >> 17) & 1);
+    check.compare(0, reached, "QUEUE bit 16 after the stop", 0, (queue >> 16) & 1);
+    check.compare(0, reached, "event 11", 1, (b.read(kIrqPending) >> kIrqDrop) & 1);
+    b.start_loop();
+    b.run_ns(8000);
+    check.compare(0, reached, "no restart before a commit", 0, b.running());
+    b.stage_random_set(4);
+    check.compare(0, reached, "commit after the stop", kAccepted, b.commit(int(b.earliest() + 1)));
+    b.run_ns(2000);
+    queue = b.read(kQueue);
+    check.compare(0, reached, "QUEUE bit 17 after the commit", 0, (queue >> 17) & 1);
+    check.compare(0, reached, "restart after the commit", 1, b.running());
+    while (b.queue().size() > 1 || b.queue().tag(0) > b.current_block())
+        b.run_ns(2000);
+    b.stop_loop();
+    b.run_ns(2000);
 }
 
 // A receive outage: reads and a W write with its commit complete in bounded
@@ -1293,6 +1357,7 @@ int main(int argc, char** argv)
     test_queue_sequence(b, check);
     test_boundary_coincidence(b, check);
     test_random(b, check, int(options.number("commits", 60)));
+    test_stop_drop(b, check);
     test_outage(b, check);
     test_tx_reset(b, check);
     test_dp_reset(b, check);

@@ -1,11 +1,14 @@
 `timescale 1ps/1ps
 // Transmit link testbench: PLL clocks, framer and a decoder that finds its
-// word and slot alignment from the training slots alone
+// word and slot alignment from the training slots alone, with label, header
+// and idle slots told apart
 module tb_tx_link;
 
   localparam real REF_HALF_PS = 1.0e6 / 24.0 / 2.0;
   localparam real BIT_PS      = 1.0e6 / 600.0;
   localparam int  SEARCH_SUPERFRAMES = 24;
+  localparam int  FRAME_ENTRIES      = 64;
+  localparam int  GUARD_SUPERFRAMES  = 32;
 
   int  seed;
   bit  long_run;
@@ -110,6 +113,7 @@ module tb_tx_link;
   // link
   logic             dp_link_up = 1'b1;
   logic             dp_write = 1'b0;
+  logic             dp_header = 1'b0;
   logic [3:0]       dp_valid = '0;
   logic [3:0]       dp_frame_start = '0;
   logic [3:0][11:0] dp_label = '0;
@@ -136,6 +140,7 @@ module tb_tx_link;
     .dp_reset      (dp_reset),
     .dp_link_up    (dp_link_up),
     .dp_write      (dp_write),
+    .dp_header     (dp_header),
     .dp_valid      (dp_valid),
     .dp_frame_start(dp_frame_start),
     .dp_label      (dp_label),
@@ -143,47 +148,71 @@ module tb_tx_link;
     .dp_dropped    (dp_dropped)
   );
 
-  // symbol source at 80 MBd from dp_clk, regular like the datapath output
+  // Entry source at 80 MBd from dp_clk, regular like the datapath output: a
+  // header, then the frame's label vectors. Each entry written is kept with
+  // its slot as the lanes show it, whether it is a header, and whether a
+  // refused write or a dp reset before it marks it.
   logic [55:0] expected [$];
+  bit          expected_header [$];
+  bit          expected_mark [$];
   int          accepted = 0;
   int          refused  = 0;
   int          refused_since_reset = 0;
+  bit          mark_pending = 1'b1;
   real         phase    = 0.0;
+  real         write_rate = 80.0 / 84.0;
   int          symbol   = 0;
   bit          writing  = 1'b0;
 
-  function automatic logic [55:0] slot_of(input logic [3:0] valid, input logic [3:0] frame_start,
+  function automatic logic [55:0] slot_of(input logic header, input logic [3:0] valid, input logic [3:0] frame_start,
                                           input logic [3:0][11:0] label, input logic link_up);
     logic [55:0] slot;
     for (int stream = 0; stream < 4; stream++)
-      slot[stream * 14 +: 14] = valid[stream] && link_up ? {1'b1, frame_start[stream], label[stream]} : 14'd0;
+      slot[stream * 14 +: 14] = !link_up ? 14'd0 :
+                                header ? {2'b01, label[stream]} :
+                                valid[stream] ? {1'b1, frame_start[stream], label[stream]} : 14'd0;
     return slot;
   endfunction
 
+  function automatic bit header_slot(input logic [55:0] slot);
+    return slot[13:12] == 2'b01;
+  endfunction
+
   always @(posedge dp_clk) begin
-    if (dp_write && !dp_reset) begin
+    if (dp_reset) begin
+      mark_pending = 1'b1;
+    end else if (dp_write) begin
       if (dp_ready) begin
         accepted++;
-        if (|(dp_valid & {4{dp_link_up}}))
-          expected.push_back(slot_of(dp_valid, dp_frame_start, dp_label, dp_link_up));
+        if (dp_link_up && (dp_header || |dp_valid)) begin
+          expected.push_back(slot_of(dp_header, dp_valid, dp_frame_start, dp_label, dp_link_up));
+          expected_header.push_back(dp_header);
+          expected_mark.push_back(mark_pending);
+        end
+        mark_pending = 1'b0;
       end else begin
         refused++;
-        refused_since_reset++;
+        if (!dp_header)
+          refused_since_reset++;
+        mark_pending = 1'b1;
       end
     end
     #1;
-    phase = phase + 80.0 / 84.0;
+    phase = phase + write_rate;
     dp_write = 1'b0;
     if (writing && phase >= 1.0) begin
       phase = phase - 1.0;
-      dp_write = 1'b1;
+      dp_write  = 1'b1;
+      dp_header = symbol % FRAME_ENTRIES == 0;
       for (int stream = 0; stream < 4; stream++) begin
         dp_valid[stream]       = random_below(16) != 0;
-        dp_frame_start[stream] = symbol % 64 == 0;
-        dp_label[stream]       = 12'(random_below(4096));
+        dp_frame_start[stream] = symbol % FRAME_ENTRIES == 1;
+        dp_label[stream]       = dp_header ? 12'({3'(1 + symbol / FRAME_ENTRIES % 7), 1'b0,
+                                                  8'(symbol / FRAME_ENTRIES)})
+                                           : 12'(random_below(4096));
       end
-      // Every vector carries a valid label, so an all-zero slot on the lanes
-      // means the framer found no entry.
+      // Every label vector carries a valid label, so an all-zero slot on the
+      // lanes means the framer found no entry or held the labels back.
       if (dp_valid == 4'd0)
         dp_valid[symbol % 4] = 1'b1;
       symbol++;
@@ -326,6 +355,7 @@ module tb_tx_link;
   endtask
 
   task automatic model_slot(input logic [55:0] slot, input int position);
+    bit label;
     while (model_event_bit.size() > 0 && position >= model_event_bit[0]) begin
       model_count = 0;
       if (!model_event_clear[0]) begin
@@ -337,10 +367,12 @@ module tb_tx_link;
       void'(model_event_clear.pop_front());
     end
 
+    label = slot[13] || slot[27] || slot[41] || slot[55];
     if (slot != 0) begin
       if (gap_run > 0 && gap_run < GAP_LIMIT)
         gap_seen[gap_run] = 1'b1;
-      model_armed = 1'b1;
+      if (label)
+        model_armed = 1'b1;
       model_run   = 0;
       gap_run     = 0;
     end else if (excluded(position)) begin
@@ -365,7 +397,34 @@ module tb_tx_link;
     gap_run   = 0;
   endtask
 
-  task automatic check_slot(input logic [55:0] slot, input int position);
+  // Header-sent flag as the order of entries shows it: labels after a
+  // marked entry, or after a header sent inside the guard, are held back up
+  // to the next header. Idle and resets clear the flag at a time the entry
+  // order does not show, so after them the first slot must be a header.
+  bit  labels_pass = 1'b0;
+  int  headers_checked = 0;
+  int  labels_held = 0;
+
+  task automatic skip_held();
+    while (next_index < expected.size() && !expected_header[next_index] &&
+           (!labels_pass || expected_mark[next_index])) begin
+      labels_pass = 1'b0;
+      labels_held++;
+      next_index++;
+    end
+  endtask
+
+  task automatic take(input int index, input bit in_guard);
+    if (expected_header[index]) begin
+      labels_pass = !in_guard;
+      headers_checked++;
+    end
+    synced     = 1'b1;
+    next_index = index + 1;
+    checked++;
+  endtask
+
+  task automatic check_slot(input logic [55:0] slot, input int position, input bit in_guard);
     int  found;
     int  from;
     bit  reset_behind;
@@ -386,8 +445,8 @@ module tb_tx_link;
       return;
     end
 
-    // first valid slot after idle: what idle discarded is skipped, and it
-    // must be one of the last few vectors written before idle ended
+    // first slot after idle: a header no older than the last few entries
+    // written before idle ended, and at most a frame later
     if (idle_end_bit.size() > 0 && position >= idle_end_bit[0]) begin
       from  = idle_end_index[0] - STALE_SLACK;
       found = -1;
@@ -397,23 +456,24 @@ module tb_tx_link;
       if (found < 0)
         fail($sformatf("first slot after idle at bit %0d is stale or never written, idle ended at index %0d",
                        position, idle_end_index[0]));
-      else if (found > idle_end_index[0] + STALE_SLACK)
+      else if (!expected_header[found])
+        fail($sformatf("first slot after idle at bit %0d is label index %0d, not a header", position, found));
+      else if (found > idle_end_index[0] + FRAME_ENTRIES + STALE_SLACK)
         fail($sformatf("first slot after idle at bit %0d is index %0d, idle ended at index %0d",
                        position, found, idle_end_index[0]));
       void'(idle_end_bit.pop_front());
       void'(idle_end_index.pop_front());
-      if (found >= 0) begin
-        synced     = 1'b1;
-        next_index = found + 1;
-        checked++;
-      end
+      if (found >= 0)
+        take(found, in_guard);
       return;
     end
 
-    if (synced && next_index < expected.size() && expected[next_index] == slot) begin
-      next_index++;
-      checked++;
-      return;
+    if (synced) begin
+      skip_held();
+      if (next_index < expected.size() && expected[next_index] == slot) begin
+        take(next_index, in_guard);
+        return;
+      end
     end
 
     if (synced && !reset_behind) begin
@@ -423,6 +483,7 @@ module tb_tx_link;
       return;
     end
 
+    // after a reset, or at the start, the first slot is a header
     from  = reset_behind ? reset_index[0] : floor_index;
     found = -1;
     for (int index = from; index < expected.size() && found < 0; index++)
@@ -432,14 +493,18 @@ module tb_tx_link;
       fail($sformatf("slot %h at bit %0d never written after index %0d", slot, position, from));
       return;
     end
+    if (!expected_header[found])
+      fail($sformatf("label index %0d at bit %0d before any header since the reset", found, position));
     if (reset_behind) begin
       void'(reset_bit.pop_front());
       void'(reset_index.pop_front());
     end
-    synced     = 1'b1;
-    next_index = found + 1;
-    checked++;
+    take(found, in_guard);
   endtask
+
+  // bit position of the first training slot after the last alignment, where
+  // the framer's guard starts
+  int guard_from = 0;
 
   task automatic decode(input int stop_at);
     logic [55:0] slot;
@@ -448,6 +513,7 @@ module tb_tx_link;
     int          position;
     int          found;
     bit          training_ok;
+    bit          in_guard;
 
     position = decode_from;
     while (position + 112 * (SEARCH_SUPERFRAMES + 9) < stop_at) begin
@@ -459,9 +525,10 @@ module tb_tx_link;
           return;
         end
         alignments++;
-        aligned  = 1'b1;
-        misses   = 0;
-        position = found;
+        aligned    = 1'b1;
+        misses     = 0;
+        position   = found;
+        guard_from = found;
       end
 
       training_ok = 1'b1;
@@ -476,18 +543,23 @@ module tb_tx_link;
         if (misses >= 2)
           aligned = 1'b0;
       end else begin
-        misses = 0;
+        misses   = 0;
+        in_guard = (position - guard_from) / 112 < GUARD_SUPERFRAMES;
         for (int slot_number = 1; slot_number < 16; slot_number++) begin
           for (int stream = 0; stream < 4; stream++) begin
             word_even = word_at(2 * stream, position + slot_number * 7);
             word_odd  = word_at(2 * stream + 1, position + slot_number * 7);
             slot[stream * 14 +: 14] = {word_even[6], word_odd[6], word_even[5:0], word_odd[5:0]};
-            if (!word_even[6] && (word_odd != 0 || word_even != 0))
+            if (!word_even[6] && !word_odd[6] && (word_odd != 0 || word_even != 0))
               fail($sformatf("stream %0d idle slot carries %h %h", stream, word_even, word_odd));
           end
+          // a header is a header on every stream
+          if ((header_slot(slot) || slot[27:26] == 2'b01 || slot[41:40] == 2'b01 || slot[55:54] == 2'b01) &&
+              !(header_slot(slot) && slot[27:26] == 2'b01 && slot[41:40] == 2'b01 && slot[55:54] == 2'b01))
+            fail($sformatf("slot %h mixes a header with other kinds", slot));
           model_slot(slot, position + slot_number * 7);
           if (slot != 0)
-            check_slot(slot, position + slot_number * 7);
+            check_slot(slot, position + slot_number * 7, in_guard);
         end
       end
       if (aligned)
@@ -567,6 +639,7 @@ module tb_tx_link;
 
   int checked_before;
   int refused_before;
+  int held_before;
   int alignments_before;
   int wait_cycles;
   string gap_list;
@@ -601,7 +674,7 @@ module tb_tx_link;
 
     // idle in mid-traffic, with a write stop longer than the underflow
     // limit inside it: training goes on, the FIFO keeps draining, nothing
-    // counts, and the first label after idle is a fresh one
+    // counts, and the first slot after idle is a fresh header
     refused_before    = refused;
     alignments_before = alignments;
     set_idle(1'b1);
@@ -688,6 +761,23 @@ module tb_tx_link;
     run_us(traffic_us / 2.0);
     check_count("after the dp reset");
 
+    // writes at the full dp_clk rate, faster than the data slots, until the
+    // FIFO refuses some: each refusal marks the next entry accepted, and the
+    // labels after a mark are held back up to the next header
+    refused_before = refused;
+    held_before    = labels_held;
+    write_rate     = 1.0;
+    run_us(16.0);
+    write_rate     = 80.0 / 84.0;
+    run_us(8.0);
+    check_count("after the full-rate writes");
+    $display("%0d writes refused at the full rate, %0d labels held back",
+             refused - refused_before, labels_held - held_before);
+    if (refused == refused_before)
+      fail("no write refused at the full rate");
+    if (labels_held == held_before)
+      fail("no label held back after a refused write");
+
     // transmit reset alone, mid-traffic: clock keeps running
     decode(bits.size());
     @(posedge dp_clk);
@@ -715,11 +805,14 @@ module tb_tx_link;
 
     if (dp_dropped != 8'(refused_since_reset))
       fail($sformatf("dropped count %0d, refused %0d", dp_dropped, refused_since_reset));
+    skip_held();
     if (next_index != expected.size())
       fail($sformatf("%0d slots never seen", expected.size() - next_index));
+    if (headers_checked == 0 || labels_held == 0)
+      fail($sformatf("%0d headers checked, %0d labels held back", headers_checked, labels_held));
 
-    $display("slots checked %0d of %0d accepted vectors, %0d refused, %0d alignments, %0.1f us simulated",
-             checked, accepted, refused, alignments, $realtime / 1.0e6);
+    $display("slots checked %0d (%0d headers) of %0d accepted entries, %0d labels held back, %0d refused, %0d alignments, %0.1f us simulated",
+             checked, headers_checked, accepted, labels_held, refused, alignments, $realtime / 1.0e6);
     if (errors != 0)
       $fatal(1, "FAIL tb_tx_link seed %0d: %0d errors", seed, errors);
     $display("PASS tb_tx_link seed %0d", seed);

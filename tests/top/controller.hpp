@@ -29,7 +29,7 @@ constexpr int kAngles = 0x40;
 constexpr int kCommit = 0x43;
 
 constexpr uint32_t kIdentificationValue = 0x504E5431;
-constexpr uint32_t kVersionValue = 0x00010000;
+constexpr uint32_t kVersionValue = 0x00020000;
 constexpr uint32_t kControlDefault = 0x030;   // loop and output enabled
 constexpr uint32_t kDatapathReset = 1u << 0;
 constexpr uint32_t kTransmitReset = 1u << 1;

@@ -254,11 +254,13 @@ private:
     int64_t expected_count_ = 0;
     double allowance_ = 0.0;
     double gap_until_ = -1.0;          // skipping of expected labels allowed
+    double header_wait_ = 0.0;         // header guard and two frames after a transmit restart
     double purge_at_ = kNever;         // older generations dropped
     int purge_generation_ = -1;
     int64_t mismatches_ = 0;
     int64_t compared_ = 0;
     int64_t matched_ = 0;
+    int64_t headers_matched_ = 0;
     int64_t training_errors_seen_ = 0;
     bool stop_ = false;
     std::array<int64_t, 2> overflows_{};
@@ -418,6 +420,9 @@ Bench::Bench(const Case& test_case, const std::string& name, int64_t plant, int 
     ref_half_ = 1e12 / (24e6 * (1.0 + 1e-6 * case_.number("ref.ppm", -30.0))) / 2.0;
     const double slots = 16.0 / 15.0;
     allowance_ = double(loop_.buffer_delay()) * air_->period() * slots * 1.02 + 20.0 * kMicro;
+    header_wait_ = pnt::TransmitLinkEncoder::kGuardSuperframes * pnt::kSuperframe * pnt::kWordBits * 1e12 /
+                       pnt::kLaneBitRate +
+                   2.0 * TOP_N * air_->period();
     results_.resize(case_.phases.size());
     new_model();
 
@@ -545,7 +550,7 @@ void Bench::start_phase(size_t index, double time)
         });
         commit_set(set_, 0, top::reg::kAccepted, "parameter set after the datapath reset");
     } else if (phase.kind == "reset-tx") {
-        gap_until_ = time + hold + 40.0 * kMicro;
+        gap_until_ = time + hold + 40.0 * kMicro + header_wait_;
         last_valid_slot_ = -1;
         underflows_ = -1;
         read_output("transmit underflows before the transmit reset", [this](double when, int count, int) {
@@ -849,7 +854,7 @@ void Bench::link_pll_unlock(size_t index)
         top_->link_pll_unlock = 1;
         unlocked_at_ = when;
         timers_.emplace(when + hold, [this](double) { top_->link_pll_unlock = 0; });
-        gap_until_ = when + hold + 40.0 * kMicro;
+        gap_until_ = when + hold + 40.0 * kMicro + header_wait_;
         last_valid_slot_ = -1;
         latency_reference_ = last_latency_;
         awaiting_release_ = true;
@@ -1167,7 +1172,7 @@ void Bench::decode(const std::array<uint8_t, pnt::kLanes>& bits, double time)
     if (decoder_.symbols(0).size() > valid_before)
         valid_slot(time, decoder_.symbols(0).back().slot);
     if (decoder_.idle_errors() != idle_before)
-        fail(time, "a slot without valid carries label or frame start bits");
+        fail(time, "a slot with valid and frame start clear carries payload bits");
     if (decoder_.training_errors() != training_before) {
         training_errors_seen_ += decoder_.training_errors() - training_before;
         if (time >= gap_until_ && !replaying_)
@@ -1228,10 +1233,12 @@ void Bench::take_outputs(double)
 void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, double time)
 {
     for (int s = 1; s < pnt::kStreams; ++s)
-        if (rtl[size_t(s)].slot != rtl[0].slot || rtl[size_t(s)].frame_start != rtl[0].frame_start) {
-            fail(time, "streams differ in valid or frame start in one slot");
+        if (rtl[size_t(s)].slot != rtl[0].slot || rtl[size_t(s)].frame_start != rtl[0].frame_start ||
+            rtl[size_t(s)].kind != rtl[0].kind) {
+            fail(time, "streams differ in kind, valid or frame start in one slot");
             return;
         }
+    const bool header = rtl[0].kind == pnt::SlotKind::header;
     ++compared_;
     if (time >= purge_at_) {
         while (!expected_.empty() && expected_.front().generation <= purge_generation_)
@@ -1239,7 +1246,9 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
         purge_at_ = kNever;
     }
 
-    auto same = [&rtl](const top::Expected& expected) {
+    auto same = [&rtl, header](const top::Expected& expected) {
+        if (header != expected.header)
+            return false;
         for (int s = 0; s < pnt::kStreams; ++s)
             if (rtl[size_t(s)].label != expected.label[size_t(s)] || rtl[0].frame_start != expected.frame_start)
                 return false;
@@ -1252,8 +1261,8 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
     PhaseResult& result = results_[phase_at(time)];
     if (expected_.empty()) {
         char text[160];
-        std::snprintf(text, sizeof text, "valid label 0x%03x 0x%03x 0x%03x 0x%03x where the model has none",
-                      rtl[0].label, rtl[1].label, rtl[2].label, rtl[3].label);
+        std::snprintf(text, sizeof text, "%s 0x%03x 0x%03x 0x%03x 0x%03x where the model has none",
+                      header ? "header" : "valid label", rtl[0].label, rtl[1].label, rtl[2].label, rtl[3].label);
         fail(time, text);
         return;
     }
@@ -1276,8 +1285,8 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
     }
     if (resync) {
         resync_pending_ = false;
-        std::printf("%s: %.3f us, first label after transmit idle, %" PRId64 " labels skipped\n", name_.c_str(),
-                    time / kMicro, skipped);
+        std::printf("%s: %.3f us, first %s after transmit idle, %" PRId64 " entries skipped\n", name_.c_str(),
+                    time / kMicro, header ? "header" : "label", skipped);
         if (skipped == 0)
             fail(time, "no label was discarded during transmit idle");
         if (double(skipped) * kDataSlot > time - idle_set_ + kPinMargin)
@@ -1288,11 +1297,18 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
         char text[400];
         std::snprintf(text, sizeof text,
                       "label mismatch at block %" PRId64 " offset %d (air symbol %" PRId64
-                      "): expected %03x %03x %03x %03x frame start %d, got %03x %03x %03x %03x frame start %d",
-                      head.block, head.offset, head.air, head.label[0], head.label[1], head.label[2],
-                      head.label[3], int(head.frame_start), rtl[0].label, rtl[1].label, rtl[2].label,
-                      rtl[3].label, int(rtl[0].frame_start));
+                      "): expected %s %03x %03x %03x %03x frame start %d, got %s %03x %03x %03x %03x frame start %d",
+                      head.block, head.offset, head.air, head.header ? "header" : "label", head.label[0],
+                      head.label[1], head.label[2], head.label[3], int(head.frame_start), header ? "header" : "label",
+                      rtl[0].label, rtl[1].label, rtl[2].label, rtl[3].label, int(rtl[0].frame_start));
         fail(time, text);
+        expected_.pop_front();
+        return;
+    }
+
+    // a header is checked for its word and place, the figures count labels
+    if (header) {
+        ++headers_matched_;
         expected_.pop_front();
         return;
     }
@@ -1341,8 +1357,9 @@ void Bench::check_overdue(double time, bool final)
         }
         char text[200];
         std::snprintf(text, sizeof text,
-                      "%s label of block %" PRId64 " offset %d (air symbol %" PRId64 ") never arrived",
-                      final ? "at the end," : "", head.block, head.offset, head.air);
+                      "%s %s of block %" PRId64 " offset %d (air symbol %" PRId64 ") never arrived",
+                      final ? "at the end," : "", head.header ? "header" : "label", head.block, head.offset,
+                      head.air);
         fail(time, text);
         expected_.pop_front();
         if (stop_)
@@ -1483,8 +1500,9 @@ int Bench::run(double limit)
                 name_.c_str(), model_->loads(), model_->faults(), model_->resyncs());
     std::printf("%s: transmit decoder %s, %" PRId64 " data slots\n", name_.c_str(),
                 decoder_.aligned() ? "aligned" : "not aligned", decoder_.data_slots());
-    std::printf("%s: %" PRId64 " label vectors compared, %" PRId64 " matched, %" PRId64 " errors\n", name_.c_str(),
-                compared_, matched_, mismatches_);
+    std::printf("%s: %" PRId64 " label and header vectors compared, %" PRId64 " labels and %" PRId64
+                " headers matched, %" PRId64 " errors\n", name_.c_str(), compared_, matched_, headers_matched_,
+                mismatches_);
     if (matched_ == 0 && mismatches_ == 0)
         fail(stopped, "nothing was compared");
     std::printf("%s %s\n", name_.c_str(), mismatches_ ? "FAILED" : "passed");

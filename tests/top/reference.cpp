@@ -66,6 +66,20 @@ void Reference::pop(const LinkSymbol& a, const LinkSymbol& b, std::deque<Expecte
     if (int64_t(buffered_.size()) > loop_.buffer_delay()) {
         const Source old = buffered_.front();
         buffered_.pop_front();
+        const auto& header = processor_.receiver().header();
+        if (header) {
+            if (!old.in_loop || old.block != header->block || old.offset != pnt::AirFrame::kShortLength)
+                throw std::logic_error("buffer bookkeeping lost its place at a header");
+            Expected expected;
+            expected.label.fill(pnt::header_word(header->mode, header->block));
+            expected.header = true;
+            expected.block = header->block;
+            expected.offset = old.offset;
+            expected.air = old.air;
+            expected.input_time = old.time;
+            expected.generation = generation_;
+            out.push_back(expected);
+        }
         if (final) {
             if (!old.in_loop || old.block != final->block || old.offset != final->offset)
                 throw std::logic_error("buffer bookkeeping lost its place");
@@ -81,7 +95,7 @@ void Reference::pop(const LinkSymbol& a, const LinkSymbol& b, std::deque<Expecte
                 out.push_back(expected);
             }
         }
-    } else if (final) {
+    } else if (final || processor_.receiver().header()) {
         throw std::logic_error("buffer gave a vector back early");
     }
 

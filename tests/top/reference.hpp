@@ -1,5 +1,5 @@
 // The model receiver fed with the vectors that the RTL pops, and the labels
-// it expects at the transmit pins
+// and headers it expects at the transmit pins
 #pragma once
 
 #include <array>
@@ -12,7 +12,8 @@
 namespace top {
 
 struct Expected {
-    std::array<uint16_t, pnt::kStreams> label{};
+    std::array<uint16_t, pnt::kStreams> label{};   // the header word on every stream of a header
+    bool header = false;
     bool frame_start = false;
     int64_t block = 0;
     int offset = 0;
@@ -31,7 +32,7 @@ public:
     void unpair();
     bool paired() const { return paired_; }
 
-    // one pop of both links; valid outputs of the final path go to `out`
+    // one pop of both links; headers and valid labels of the final path go to `out`
     void pop(const LinkSymbol& a, const LinkSymbol& b, std::deque<Expected>& out);
 
     int64_t block() const { return processor_.receiver().block(); }

@@ -42,6 +42,17 @@ struct FinalSymbol {
     int offset = 0;
 };
 
+// Header entry of a block, formed when the final path reads the block's
+// parameter switch (offset 64). It goes out on every stream ahead of the
+// block's first label.
+struct FinalHeader {
+    int mode = 0;
+    int64_t block = 0;
+};
+
+// mode code in bits 11:9, bit 8 zero, low eight bits of the block number
+uint16_t header_word(int mode, int64_t block);
+
 // labels of one vector with the given phases d, t0, t1
 std::array<uint16_t, kStreams> final_labels(const StreamValues& x, const Phases& phases,
                                             const CoefficientTable& w_i, const CoefficientTable& w_q, int mode);

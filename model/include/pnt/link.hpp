@@ -49,6 +49,8 @@ public:
     int slot() const { return slot_; }
     bool symbol_due() const { return lead_ == 0 && slot_ != 0 && credit_ >= 1.0; }
     void advance(bool sent);
+    // the next word is a training slot
+    void restart() { slot_ = 0; }
 
 private:
     double ratio_;
@@ -74,26 +76,57 @@ private:
     int64_t starved_ = 0;
 };
 
-// Label slot of one output stream
+// Kinds of transmit data slot. An idle entry is a label that leaves invalid.
+enum class SlotKind { idle, label, header };
+
+// One stream's part of an output FIFO entry
 struct OutputSymbol {
-    int label = 0;
+    int label = 0;             // the label, or the header word
     bool frame_start = false;
+    SlotKind kind = SlotKind::label;
 };
 
-// Transmit link words: lanes 2s and 2s + 1 carry stream s. A symbol vector
-// holds one label per stream, as the final path produces them.
+// Transmit link words: lanes 2s and 2s + 1 carry stream s. An entry holds
+// one label per stream, or the block header on every stream, in the order
+// the final path writes them into the output FIFO. The framer sends a label
+// valid only while its header-sent flag is set: a header sets it once the
+// framer has been out of reset for kGuardSuperframes, and transmit idle, a
+// transmit reset and an entry marked by a refusal before it clear it.
 class TransmitLinkEncoder {
 public:
+    static constexpr int kGuardSuperframes = 32;
+
     explicit TransmitLinkEncoder(const LinkTiming& timing) : scheduler_(timing) {}
 
-    void push(const std::array<OutputSymbol, kStreams>& vector) { queue_.push_back(vector); }
+    // an entry the output FIFO accepts, and one it refuses (FIFO full or its
+    // write side in reset), which marks the next entry accepted
+    void push(const std::array<OutputSymbol, kStreams>& vector);
+    void refuse() { mark_ = true; }
+
+    // output FIFO reset from the datapath side: its entries are lost
+    void clear_fifo();
+    // transmit-domain reset: the FIFO empties and the superframe and the
+    // header guard start again
+    void reset();
+    void set_idle(bool idle);
+
+    bool header_sent() const { return header_sent_; }
     size_t pending() const { return queue_.size(); }
     LinkWord next_word();
 
 private:
+    struct Entry {
+        std::array<OutputSymbol, kStreams> symbols;
+        bool marked = false;
+    };
+
     SlotScheduler scheduler_;
-    std::deque<std::array<OutputSymbol, kStreams>> queue_;
+    std::deque<Entry> queue_;
     int64_t sent_ = 0;
+    bool mark_ = true;
+    bool idle_ = false;
+    bool header_sent_ = false;
+    int training_sent_ = 0;   // training slots since the reset, saturating
 };
 
 // whole receive link for a list of symbols, ending after the last one
@@ -197,12 +230,15 @@ private:
 };
 
 struct DecodedLabel {
-    int label = 0;
+    int label = 0;            // the label, or the header word
     bool frame_start = false;
-    int64_t slot = 0;   // data slot count since alignment
+    int64_t slot = 0;         // data slot count since alignment
+    SlotKind kind = SlotKind::label;
 };
 
-// Transmit link decoder: labels, valid and frame start per stream
+// Transmit link decoder: labels and headers in slot order per stream. A
+// slot with valid and frame start clear but payload bits set fits no kind
+// and counts as an idle error.
 class TransmitLinkDecoder {
 public:
     void push(const std::array<uint8_t, kLanes>& bits);

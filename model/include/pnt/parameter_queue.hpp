@@ -26,6 +26,12 @@ public:
     const ParameterSet* oldest() const { return entries_.empty() ? nullptr : &entries_.front().set; }
     void retire(int64_t block);
 
+    // Loop stop with the tentative path in `block`: every set for a later
+    // block is dropped, and dropped() holds until the next accepted commit.
+    // Returns true when a set was dropped.
+    bool stop(int64_t block);
+    bool dropped() const { return dropped_; }
+
     int size() const { return int(entries_.size()); }
     bool busy() const { return size() >= kCapacity; }
     int64_t tag(int index) const { return entries_[size_t(index)].tag; }
@@ -36,6 +42,7 @@ private:
         ParameterSet set;
     };
     std::deque<Entry> entries_;
+    bool dropped_ = false;
 };
 
 }  // namespace pnt

@@ -11,16 +11,24 @@ namespace pnt {
 // One step is one pop of both receive link FIFOs. The caller says when the
 // links are paired, because that depends on clocks the model does not have.
 // A link counts as up for pairing only while a parameter set covers the
-// block in which the loop would start (the queue's start_ready).
+// block in which the loop would start (the queue's start_ready), and no set
+// counts while sets dropped at a loop stop wait for a new commit.
 class ReceiveProcessor {
 public:
     ReceiveProcessor(const LoopParameters& loop, const AcquisitionParameters& acquisition);
 
     CommitResult commit(const ParameterSet& set, int64_t block) { return receiver_.commit(set, block); }
-    bool start_ready() const { return receiver_.queue().find(receiver_.earliest_tag()) != nullptr; }
+    bool start_ready() const
+    {
+        return !receiver_.queue().dropped() && receiver_.queue().find(receiver_.earliest_tag()) != nullptr;
+    }
 
     void pair() { acquisition_.pair(); }
-    void unpair() { acquisition_.unpair(); }
+    void unpair()
+    {
+        acquisition_.unpair();
+        receiver_.stop();
+    }
 
     // the final path's symbol, when the vector read from the buffer is a data
     // symbol of a frame

@@ -34,8 +34,9 @@ struct ReceiverTrace {
 
 // Blocks are numbered over the receiver's lifetime. The frame in which the
 // loop starts takes the next unused number, so parameter-set tags stay
-// ordered across restarts. Every start() and stop() begins a new link epoch,
-// and vectors of an earlier epoch leave invalid.
+// ordered across restarts, and a reload of a running loop keeps the number
+// of its frame. Every start() and stop() begins a new link epoch, and
+// vectors of an earlier epoch leave invalid.
 class Receiver {
 public:
     explicit Receiver(const LoopParameters& parameters);
@@ -43,16 +44,21 @@ public:
     // commit a parameter set for blocks from `block` on
     CommitResult commit(const ParameterSet& set, int64_t block);
 
-    // Acquisition hook: start (or restart) the loop at the next vector
+    // Acquisition hook: start (or reload) the loop at the next vector
     void start(const LoopStart& start);
 
-    // link lost: the loop stops and every buffered vector leaves invalid
+    // link lost: the loop stops, every buffered vector leaves invalid and
+    // the sets for blocks not yet reached are dropped
     void stop();
 
     // one input vector; returns the final path's symbol when the vector read
     // from the buffer is a data symbol of a frame
     std::optional<FinalSymbol> push(const StreamValues& x);
     std::optional<FinalSymbol> push(const ReceiveVector& vector);
+
+    // header formed by the last push, when the vector read from the buffer
+    // was the parameter switch of a block
+    const std::optional<FinalHeader>& header() const { return header_; }
 
     bool running() const { return running_; }
     int64_t block() const { return block_; }        // block of the next vector
@@ -84,6 +90,7 @@ private:
     int64_t next_block_ = 0;
     int offset_ = 0;
     int64_t final_block_ = -1;
+    std::optional<FinalHeader> header_;
     ReceiverTrace trace_;
 };
 

@@ -119,7 +119,8 @@ int main(int argc, char** argv)
     bool slip_started = false, slipped = false;
     int64_t slip_loads = -1;
     uint16_t frame_base = uint16_t(-(n / parameters.subblock_length));
-    int64_t outputs = 0, loads = 0, locked_outputs = 0, reports = 0;
+    int64_t outputs = 0, loads = 0, locked_outputs = 0, reports = 0, advances = 0;
+    bool run_before = false;
     int64_t tick = 0;
     const uint64_t cycles = uint64_t(frames) * uint64_t(n) * 21 / 20 + 4000;
     const uint64_t outage_start = outage_frame < 0 ? ~0ull : uint64_t(outage_frame) * uint64_t(n);
@@ -212,6 +213,12 @@ int main(int argc, char** argv)
                 checker.compare(cycle, outputs, "epoch", e.epoch, dut->out_epoch);
                 checker.compare(cycle, outputs, "load", e.load, dut->loop_load);
                 checker.compare(cycle, outputs, "run", e.run, dut->loop_run);
+                // a block ends at offset N - 1 and a loop start opens one,
+                // while a reload of the running loop keeps its block
+                const bool advance = e.load ? !run_before : run_before && e.run && e.offset == n - 1;
+                checker.compare(cycle, outputs, "advance", advance, dut->out_advance);
+                advances += advance;
+                run_before = e.run;
                 if (e.locked) {
                     ++locked_outputs;
                     for (int r = 0; r < kStreams; ++r) {
@@ -285,10 +292,10 @@ int main(int argc, char** argv)
     }
 
     std::printf("unit-acquisition: %" PRId64 " vectors, %" PRId64 " locked, %" PRId64 " loads, %" PRId64
-                " reports, faults %" PRId64 "/%d, resyncs %" PRId64 "/%d, pair time-outs %" PRId64
+                " block advances, %" PRId64 " reports, faults %" PRId64 "/%d, resyncs %" PRId64 "/%d, pair time-outs %" PRId64
                 ", skew rejects %" PRId64 "\n",
-                outputs, locked_outputs, loads, reports, model.faults(), int(dut->fault_count), model.resyncs(),
-                int(dut->resync_count), model.sync().pair_timeouts(), model.sync().skew_rejects());
+                outputs, locked_outputs, loads, advances, reports, model.faults(), int(dut->fault_count),
+                model.resyncs(), int(dut->resync_count), model.sync().pair_timeouts(), model.sync().skew_rejects());
     // a skew beyond the limit must never lock, anything else must start the loop
     const bool beyond = skew > parameters.skew_limit || -skew > parameters.skew_limit;
     if (!beyond && loads == 0)

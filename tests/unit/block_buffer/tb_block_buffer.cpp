@@ -68,6 +68,8 @@ int main(int argc, char** argv)
         const bool data = e.entry.in_frame && !frame.known(e.entry.offset);
         checker.compare(c, n, "out_data", data, top->out_data);
         checker.compare(c, n, "out_opens", e.opens, top->out_opens);
+        checker.compare(c, n, "out_switch", e.entry.in_frame && e.entry.offset == pnt::AirFrame::kShortLength,
+                        top->out_switch);
         checker.compare(c, n, "out_current", e.current, top->out_current);
         if (e.entry.in_frame)
             checker.compare(c, n, "out_block", int64_t(bench::low_bits(e.entry.block, kBlockWidth)), top->out_block);

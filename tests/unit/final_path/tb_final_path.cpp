@@ -26,6 +26,7 @@ struct Vector {
     bool current = false;
     bool data = false;
     bool opens = false;
+    bool switch_vector = false;   // offset 64 of a loop run
     int64_t block = 0;
     int offset = 0;
     bool ready = false;      // smoother's answer if this vector takes the block
@@ -38,6 +39,7 @@ struct Expected {
     bool label_valid;
     bool frame_start;
     std::array<uint16_t, 4> labels;
+    bool header;
 };
 
 struct Answer {
@@ -136,6 +138,8 @@ int main(int argc, char** argv)
             if (!current)
                 v.data = random.chance(0.5) && !frame.known(offset);
             v.opens = (offset == 0) || (n == 0);
+            // a switch vector outside a loop run is not marked
+            v.switch_vector = offset == pnt::AirFrame::kShortLength && (current || random.chance(0.7));
             v.ready = offset == 0 && random.chance(0.8);
             for (int a = 0; a < 3; ++a) {
                 phase[a] += slope[a];
@@ -150,7 +154,7 @@ int main(int argc, char** argv)
     context->commandArgs(argc, argv);
     auto top = std::make_unique<Vpnt_final_path>(context.get());
 
-    int64_t cycle = 0, seen = 0, promised = 0, valid_labels = 0, frame_starts = 0;
+    int64_t cycle = 0, seen = 0, promised = 0, valid_labels = 0, frame_starts = 0, headers = 0;
     std::deque<Expected> expected;
     std::deque<Answer> answers;
     std::deque<size_t> served;   // stream index of each vector sent, in order
@@ -163,10 +167,11 @@ int main(int argc, char** argv)
         }
         const bool due = !expected.empty() && expected.front().due == cycle;
         if (top->out_valid && !due)
-            checker.error(c, -1, "out_valid without a data symbol due");
+            checker.error(c, -1, "out_valid without a data symbol or header due");
         if (!due || !top->out_valid)
             return;
         const Expected& e = expected.front();
+        checker.compare(c, e.index, "out_header", e.header, top->out_header);
         checker.compare(c, e.index, "out_label_valid", e.label_valid, top->out_label_valid);
         checker.compare(c, e.index, "out_frame_start", e.frame_start, top->out_frame_start);
         for (int s = 0; s < 4; ++s)
@@ -253,6 +258,7 @@ int main(int argc, char** argv)
         }
         top->in_data = v.data;
         top->in_opens = v.opens;
+        top->in_switch = v.switch_vector;
         top->in_block = uint8_t(v.block & 0xff);
         top->in_current = v.current;
         top->in_offset = uint16_t(v.offset);
@@ -263,8 +269,15 @@ int main(int argc, char** argv)
             good = v.ready;
         if (!v.current)
             good = false;
+        if (v.switch_vector) {
+            // the set of the block the path opened last, current or not
+            const uint16_t word = pnt::header_word(sets[v.block].mode, v.block);
+            expected.push_back({cycle + kLatency - 1, int64_t(n), false, false, {word, word, word, word}, true});
+            ++headers;
+            ++promised;
+        }
         if (v.data) {
-            Expected e{cycle + kLatency - 1, int64_t(n), v.current && good, false, {0, 0, 0, 0}};
+            Expected e{cycle + kLatency - 1, int64_t(n), v.current && good, false, {0, 0, 0, 0}, false};
             if (e.label_valid) {
                 const pnt::ParameterSet& set = sets[v.block];
                 e.labels = pnt::final_labels(v.x, v.phases, set.w_i, set.w_q, set.mode);
@@ -289,8 +302,9 @@ int main(int argc, char** argv)
         tick();
 
     top->final();
-    std::printf("%" PRId64 " valid labels, %" PRId64 " frame starts\n", valid_labels, frame_starts);
-    if (valid_labels == 0 || frame_starts == 0)
-        checker.error(uint64_t(cycle), -1, "no valid label or no frame start");
+    std::printf("%" PRId64 " valid labels, %" PRId64 " frame starts, %" PRId64 " headers\n", valid_labels,
+                frame_starts, headers);
+    if (valid_labels == 0 || frame_starts == 0 || headers == 0)
+        checker.error(uint64_t(cycle), -1, "no valid label, frame start or header");
     return checker.finish(promised, seen);
 }
