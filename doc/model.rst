@@ -26,7 +26,7 @@ Units
    * - RTL module
      - header
      - model call per symbol
-   * - ``pnt_rotator``
+   * - ``pnt_rotator_bank``
      - ``datapath.hpp``
      - ``rotate(x, angle, width)``
    * - ``pnt_equalizer``

@@ -42,9 +42,8 @@ chapter, so the outputs match the C++ model bit for bit.
 Rotator
 -------
 
-``pnt_rotator_bank`` turns ``VECTORS`` complex inputs by one angle, and
-``pnt_rotator`` is the same unit with one input. They share one angle path,
-which is why the tentative path turns ``u`` and ``p0`` of both streams of an
+``pnt_rotator_bank`` turns ``VECTORS`` complex inputs by one angle. Its
+vectors share one angle path, which is why the tentative path turns ``u`` and ``p0`` of both streams of an
 antenna in one bank of four. The quadrant turn takes the first cycle. The
 residue ``z`` then runs one stage ahead of the vectors and hands each vector
 stage its two rotation directions from registers, one pair for each vector,

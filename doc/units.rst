@@ -30,10 +30,11 @@ Core units
    * - module
      - function
      - ports beyond ``clk``
-   * - ``pnt_rotator``
-     - ``rot_w``, parameter ``WIDTH``
-     - ``angle[16]``, ``in_i``, ``in_q`` (``WIDTH``), ``out_i``, ``out_q``
-       (``WIDTH + 1``)
+   * - ``pnt_rotator_bank``
+     - ``rot_w`` of ``VECTORS`` inputs by one angle, parameters ``WIDTH``
+       and ``VECTORS``
+     - ``angle[16]``, ``in_i[VECTORS]``, ``in_q[VECTORS]`` (``WIDTH``),
+       ``out_i[VECTORS]``, ``out_q[VECTORS]`` (``WIDTH + 1``)
    * - ``pnt_equalizer``
      - ``u`` and, with ``PARTIAL = 1``, ``p0``
      - ``coef[544]``, ``z_i[4]``, ``z_q[4]`` (13), ``u_i[4]``, ``u_q[4]``,

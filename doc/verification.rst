@@ -38,13 +38,15 @@ input for a few hundred cycles and reset the unit in mid-traffic.
      - stimulus
      - compared
      - CI time
-   * - ``unit-rotator``
-     - ``pnt_rotator``, ``WIDTH`` 12 and 16
+   * - ``unit-rotator_bank``
+     - ``pnt_rotator_bank``, ``WIDTH`` and ``VECTORS`` of 12 and 2, 16 and
+       2, 16 and 4, as the paths instantiate it
      - angles within two steps of every quadrant edge and centre with all
        corners of the input range, every one of the 65536 angles with a
-       full-scale input, 200,000 random inputs
-     - ``out_i``, ``out_q`` after 10 cycles
-     - 18 s
+       full-scale input, 200,000 random inputs, each vector with its own
+       input
+     - ``out_i``, ``out_q`` of every vector after 10 cycles
+     - 28 s
    * - ``unit-equalizer``
      - ``pnt_equalizer``, ``PARTIAL`` 0 and 1
      - sums placed exactly on both sides of every rounding and saturation
@@ -692,11 +694,35 @@ CI, and the other two are run by hand before a release.
    * - netlist smoke test
      - ``netlist-smoke``
      - no
-     - 22 min
+     - 35 min with ``NETLIST_JOBS=4``
    * - line coverage
      - ``coverage``
      - no
      - 5 min
+
+``make release`` runs these checks, the full-length top-level simulations
+and the closing run (``closure-synth``, then ``timing-closure`` with place
+and route on four seeds, and ``release-image`` packed from the committed
+seed). ``flow/release_summary.py`` writes the summary and alone decides the
+exit status. The release passes when every check passes and the closure bar
+is met, that is, when the committed seed (``RELEASE_SEED``) and at least one
+other seed meet every clock target, show no hold violation and keep every
+crossing within its bound (``flow/closure_bar.py``). A seed that misses is
+reported with its misses in the summary and in the log of
+``timing-closure``, and it fails the release only through the bar.
+``timing-closure`` passes when the bar is met and every routed seed has its
+net, congestion and placement reports. The status files of the release
+checks are removed before the run, so a check that did not run reads as
+"not run" and fails the release.
+
+``timing-scripts``, in CI, writes nextpnr logs of four seeds and the status
+files of the checks for small cases and runs the summary and
+``flow/closure_bar.py`` on them. It fails unless the release passes with the
+committed seed and one other closing, or all four, and fails when the
+committed seed misses, when only the committed seed closes, when a hold
+violation or a log without routing keeps a seed out, and when another
+release check failed or did not run. With any seed that misses counted as a
+failure, or with the committed seed left out of the bar, it fails.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -781,13 +807,13 @@ testbenches unchanged.
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
-``make netlist-smoke`` synthesizes ``pnt_top`` with ``synth_ecp5`` at the
-short-frame sizes of the top-level testbench (``N`` 1024, ``L`` 32, ``D`` 64,
-``U`` 96, ``S`` 256), writes the netlist with ``write_verilog`` and runs it
-in Verilator under the top-level harness, which compares every label at the
-transmit pins with the model. A frame of 256 symbols would simulate faster,
-but the acquisition needs ``N`` of at least 128 + 384 + 64 = 576, and at 1024
-the harness and the model run unchanged. The logic, carry and flip-flop
+``make netlist-smoke`` simulates the netlist that place and route reads in
+the closing run. The synthesis of that run (``closure-synth``, with
+``flow/synth.sh``) writes ``pnt_top.json`` at the product sizes, yosys reads
+the file back and writes it out with ``write_verilog``, and Verilator runs
+it under the top-level harness built for the product sizes (``N`` 4096,
+``L`` 32, ``D`` 256, ``U`` 96, ``S`` 768), which compares every label at the
+transmit pins with the model. The logic, carry and flip-flop
 models are read from the yosys installation when the bench is built
 (``ecp5/common_sim.vh``, ``ecp5/ccu2c_sim.vh``, and ``simcells.v`` for the
 two tristate buffers). The I/O and clock primitives take the models of
@@ -799,20 +825,57 @@ registers but no cascade paths, and the block RAM model covers the 9, 18 and
 bench reads the link aligner's ``paired``, ``pop`` and head words under their
 flattened names, because the harness needs them to start its model.
 
-The case ``tests/cases/netlist-smoke.txt`` covers start-up and 30 us of steady
-traffic. The test passes when the harness passes (every label at the pins
-matches the model, no slot without valid carries bits, no training slot is
-missing) and its transmit decoder has aligned on the training slots alone.
-``NETLIST_PLANT`` flips one expected label, as ``TOPTB_PLANT`` does for the
-RTL.
+The case ``tests/cases/netlist-smoke.txt`` takes the channel and links of
+``top-full.txt`` through 500 us of start-up and 10 us of steady traffic.
+The links pair at 290 us, and the first labels leave the pins at about
+482 us, after acquisition and one buffer delay of ``N + D + S`` vectors, so
+the run compares about 3,000 label vectors. The test passes when the harness
+passes (every label at the pins matches the model, no slot without valid
+carries bits, no training slot is missing) and its transmit decoder has
+aligned on the training slots alone. ``NETLIST_PLANT`` flips one expected
+label, as ``TOPTB_PLANT`` does for the RTL. ``NETLIST_JOBS`` (12) sets the
+threads of the Verilator build.
+
+.. list-table:: Closing-run netlist of this tree, built with ``NETLIST_JOBS=4`` on a shared machine
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time
+   * - ``write_verilog`` from ``pnt_top.json``
+     - 47,129 ``TRELLIS_FF``, as placed
+     - 10 s
+   * - Verilator build
+     - front end 836 s, C++ 934 s
+     - 30.6 min
+   * - ``make netlist-smoke``
+     - passes, 2,990 label vectors equal to the model, latency 69.52 to
+       69.57 us, links paired on the same air symbols as in the RTL
+     - 4.5 min
+   * - ``make netlist-smoke NETLIST_PLANT=1500``
+     - fails on the planted label (block 1, offset 1644)
+     - 3.9 min
+
+The load average of the machine was 12 to 14 during the build. In the
+release the build shares the machine with place and route, so its time
+there is not known yet.
+
+``make netlist-smoke-short`` is the earlier form of the test, kept by hand.
+It synthesizes a netlist of its own at the short-frame sizes of ``top-sim``
+(``N`` 1024, ``D`` 64, ``S`` 256) with ``tests/netlist/synth_netlist.sh``
+and runs ``tests/cases/netlist-short.txt``, start-up and 30 us of steady
+traffic. It is not the netlist that ships and needs a synthesis of its own,
+so neither CI nor the release runs it. On this tree it passed with 7,192
+label vectors equal to the model, in 38 min with ``NETLIST_JOBS=4``
+including the synthesis.
 
 The same flow also runs unit by unit. ``tests/netlist/synth_unit.sh``
 synthesizes one unit alone, a generated wrapper restores its unpacked array
 ports, and the unit's own testbench runs on the netlist against the model.
 ``netlist-unit``, in CI, runs the equalizer with its partial sum and the
-16-bit rotator, which hold the multipliers, the rounding and the carry
-chains. ``netlist-units`` runs all fourteen units by hand in about 20
-minutes. This is how we found that the synthesis frontend reads a bit select
+16-bit rotator bank of two vectors, which hold the multipliers, the rounding
+and the carry chains, in 131 s. ``netlist-units`` runs all fifteen builds
+by hand. This is how we found that the synthesis frontend reads a bit select
 of a signed-typedef variable as signed, which had put the equalizer off by 2
 on about half of its outputs in the netlist while the RTL matched the model.
 
@@ -837,7 +900,12 @@ structural module) is named, and a file compiled in no testbench fails the
 report. Every file must reach 90% of its counted lines, and so must the
 total. The report for all testbenches decides the target, and the one for
 the top-level testbench alone is printed for information. It fails today
-because ``pnt_top`` no longer instantiates ``pnt_rotator``.
+on one exclusion. ``top-sim`` never saturates ``dt`` in the solver, so the
+range test of ``sat18`` is left uncovered beside its return, two lines
+against the one listed, and the report never passes over a new miss inside
+a listed function. ``make coverage`` on this tree gave 98.4% of the 3,180
+counted lines for the top-level testbench alone and 99.5% for all
+testbenches, with every file at 90% or more in both.
 
 Some lines carry points that Verilator never counts, and these are listed
 in ``tests/coverage/exclusions.txt``. An entry names a file, a function, the
@@ -880,12 +948,12 @@ do not count either.
      - ``residue_width``
      - 2
      - elaboration
-     - ``unit-rotator``
+     - ``unit-rotator_bank``
    * - ``pnt_rotator_bank``
      - ``arctangent``
      - 14
      - ``return``
-     - ``unit-rotator``, every angle
+     - ``unit-rotator_bank``, every angle, for entries 0 to 12
    * - ``pnt_acq_cordic``
      - ``arctangent``
      - 14
@@ -899,7 +967,7 @@ do not count either.
        both limits
    * - ``pnt_solver``
      - ``sat18``
-     - 2
+     - 1
      - ``return``
      - ``unit-solver``, which fails unless the saturations of ``c_b``,
        ``t_b``, ``bd`` and ``dt_b`` are reached
@@ -918,8 +986,11 @@ the 64 of the fine template does not move its peak.
 
 To see that each excluded function is checked, we planted a fault by hand
 in each one on a copy of the RTL and ran its testbench. Every fault failed
-its testbench except one, a sign index moved at pilot offset 80, which reads
-two sequence bits equal to the right ones and so leaves the table unchanged.
+its testbench except two. A sign index moved at pilot offset 80 reads two
+sequence bits equal to the right ones and so leaves the table unchanged. The
+last ``arctangent`` entry of ``pnt_rotator_bank`` only updates the residue
+after the last iteration, which no direction reads, so it is dead logic and
+synthesis removes it.
 
 .. list-table::
    :header-rows: 1
@@ -930,11 +1001,17 @@ two sequence bits equal to the right ones and so leaves the table unchanged.
    * - saturation limits of ``round_saturate`` moved by one
      - ``unit-equalizer``
      - fails
-   * - one ``arctangent`` entry of ``pnt_rotator_bank`` off by one
-     - ``unit-rotator``
+   * - ``arctangent`` entry 5 of ``pnt_rotator_bank`` off by one
+     - ``unit-rotator_bank``
      - fails
+   * - the last ``arctangent`` entry of ``pnt_rotator_bank`` off by one
+     - ``unit-rotator_bank``
+     - passes
    * - ``residue_width`` one bit narrower
-     - ``unit-rotator``
+     - ``unit-rotator_bank``
+     - fails
+   * - vector 0's input in place of another vector's, in the quadrant turn
+     - ``unit-rotator_bank``
      - fails
    * - ``arctangent`` entry 5 or the last entry of ``pnt_acq_cordic`` off
        by one

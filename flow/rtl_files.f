@@ -20,7 +20,6 @@ rtl/core/pnt_ne_builder.sv
 rtl/core/pnt_phase_generator.sv
 rtl/core/pnt_predictor.sv
 rtl/core/pnt_ram_sdp.sv
-rtl/core/pnt_rotator.sv
 rtl/core/pnt_rotator_bank.sv
 rtl/core/pnt_slicer.sv
 rtl/core/pnt_smoother.sv

@@ -6,4 +6,3 @@ lint_off -rule UNUSEDSIGNAL -file "*/pnt_pkg.sv" -match "*'rounded'*"
 // These units name their LATENCY for users and testbenches without reading it.
 lint_off -rule UNUSEDPARAM -file "*/pnt_known_symbols.sv" -match "*'LATENCY'*"
 lint_off -rule UNUSEDPARAM -file "*/pnt_multiply.sv" -match "*'LATENCY'*"
-lint_off -rule UNUSEDPARAM -file "*/pnt_rotator.sv" -match "*'LATENCY'*"

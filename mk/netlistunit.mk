@@ -44,8 +44,12 @@ endef
 
 $(eval $(call netunit,equalizer0,pnt_equalizer,PARTIAL=0,tests/unit/equalizer/tb_equalizer.cpp,-CFLAGS -DEQUALIZER_PARTIAL=0))
 $(eval $(call netunit,equalizer1,pnt_equalizer,PARTIAL=1,tests/unit/equalizer/tb_equalizer.cpp,-CFLAGS -DEQUALIZER_PARTIAL=1))
-$(eval $(call netunit,rotator12,pnt_rotator,WIDTH=12,tests/unit/rotator/tb_rotator.cpp,-CFLAGS -DROTATOR_WIDTH=12))
-$(eval $(call netunit,rotator16,pnt_rotator,WIDTH=16,tests/unit/rotator/tb_rotator.cpp,-CFLAGS -DROTATOR_WIDTH=16))
+$(eval $(call netunit,rotator_bank_12x2,pnt_rotator_bank,WIDTH=12 VECTORS=2,tests/unit/rotator_bank/tb_rotator_bank.cpp,\
+  -CFLAGS "-DROTATOR_WIDTH=12 -DROTATOR_VECTORS=2"))
+$(eval $(call netunit,rotator_bank_16x2,pnt_rotator_bank,WIDTH=16 VECTORS=2,tests/unit/rotator_bank/tb_rotator_bank.cpp,\
+  -CFLAGS "-DROTATOR_WIDTH=16 -DROTATOR_VECTORS=2"))
+$(eval $(call netunit,rotator_bank_16x4,pnt_rotator_bank,WIDTH=16 VECTORS=4,tests/unit/rotator_bank/tb_rotator_bank.cpp,\
+  -CFLAGS "-DROTATOR_WIDTH=16 -DROTATOR_VECTORS=4"))
 $(eval $(call netunit,slicer,pnt_slicer,,tests/unit/slicer/tb_slicer.cpp,))
 $(eval $(call netunit,tentative_path,pnt_tentative_path,TAG_WIDTH=16,tests/unit/tentative_path/tb_tentative_path.cpp,))
 $(eval $(call netunit,ne_builder,pnt_ne_builder,L=32 META_WIDTH=18,tests/unit/ne_builder/tb_ne_builder.cpp,))
@@ -65,10 +69,10 @@ $(eval $(call netunit,block_buffer,pnt_block_buffer,FRAME_LENGTH=512 SUBBLOCK_LE
 $(eval $(call netunit,final_path,pnt_final_path,FRAME_LENGTH=512 SUBBLOCK_LENGTH=32,tests/unit/final_path/tb_final_path.cpp,\
   -CFLAGS -DFINAL_N=512))
 
-# The equalizer with its partial sum and the 16-bit rotator run in CI. They
-# hold the multipliers, the rounding and the carry chains of both paths, and
-# build in about a minute each. Every unit runs by hand with netlist-units.
-NETUNIT_CI := $(NETUNIT_BUILD)/equalizer1/sim/Vpnt_equalizer $(NETUNIT_BUILD)/rotator16/sim/Vpnt_rotator
+# The equalizer with its partial sum and the 16-bit rotator bank of two
+# vectors run in CI. They hold the multipliers, the rounding and the carry
+# chains of both paths. Every unit runs by hand with netlist-units.
+NETUNIT_CI := $(NETUNIT_BUILD)/equalizer1/sim/Vpnt_equalizer $(NETUNIT_BUILD)/rotator_bank_16x2/sim/Vpnt_rotator_bank
 
 .PHONY: netlist-unit netlist-units
 

@@ -1,7 +1,7 @@
 # Rotators, equalizer, slicer and the tentative path
 
 PATHS_RTL := rtl/core/pnt_pkg.sv rtl/core/pnt_delay.sv rtl/core/pnt_add_subtract.sv \
-  rtl/core/pnt_rotator_bank.sv rtl/core/pnt_rotator.sv rtl/core/pnt_slicer.sv \
+  rtl/core/pnt_rotator_bank.sv rtl/core/pnt_slicer.sv \
   rtl/core/pnt_multiply.sv rtl/core/pnt_equalizer.sv rtl/core/pnt_known_symbols.sv rtl/core/pnt_tentative_path.sv
 PATHS_LINT := verilator --lint-only -Wall mk/paths.vlt $(PATHS_RTL)
 PATHS_CELLS := flow/cell_interfaces.sv flow/ooc_paths_blackboxes.sv
@@ -15,7 +15,7 @@ CHECKS += lint-paths equiv-paths
 # against the cell stub.
 lint-paths:
 	$(PATHS_LINT) --top-module pnt_tentative_path
-	$(PATHS_LINT) --top-module pnt_rotator
+	$(PATHS_LINT) --top-module pnt_rotator_bank
 	$(PATHS_LINT) --top-module pnt_known_symbols
 	$(PATHS_LINT) -DSYNTHESIS $(PATHS_CELLS) --top-module pnt_tentative_path
 

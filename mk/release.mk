@@ -59,46 +59,62 @@ fourstate_unreset_run:
 
 CHECKS += fourstate-unreset
 
-# Netlist smoke test (not in CI). The synthesized netlist at the short-frame
-# sizes of the top-level testbench runs under the same C++ harness, with the
-# cell models that yosys installs and the project's own I/O, clock and
-# multiplier models.
+# Netlist smoke test (not in CI). The netlist that place and route reads in
+# the closing run, written out as Verilog, runs at product sizes under the
+# same C++ harness, with the cell models that yosys installs and the
+# project's own I/O, clock, multiplier and block RAM models. The short-frame
+# run synthesizes a netlist of its own and is run by hand only.
 
 NETLIST_BUILD   := $(RELEASE_BUILD)/netlist
-NETLIST_V       := $(NETLIST_BUILD)/pnt_top.v
-NETLIST_BENCH   := $(NETLIST_BUILD)/sim/tb_top
+NETLIST_V       := $(NETLIST_BUILD)/product/pnt_top.v
+NETLIST_SHORT_V := $(NETLIST_BUILD)/short/pnt_top.v
 NETLIST_CASE    ?= tests/cases/netlist-smoke.txt
 NETLIST_PLANT   ?= 0
-NETLIST_TIMEOUT ?= 7200
+NETLIST_TIMEOUT ?= 1800
 NETLIST_JOBS    ?= 12
 NETLIST_HARNESS := tests/top/harness.cpp tests/top/stimulus.cpp tests/top/reference.cpp tests/top/controller.cpp
 NETLIST_MODELS   = $(wildcard rtl/sim/*.sv) $(if $(wildcard rtl/sim/ECLKBRIDGECS.sv),,tests/top/ECLKBRIDGECS.sv) \
                    tests/netlist/MULT18X18D.sv tests/netlist/DP16KD.sv
 YOSYS_DATDIR     = $(shell yosys-config --datdir)
 
-$(NETLIST_V): $(shell cat flow/rtl_files.f) flow/cell_interfaces.sv tests/netlist/synth_netlist.sh
+# The product netlist is written by the closing run's synthesis (mk/timing.mk).
+$(NETLIST_SHORT_V): $(shell cat flow/rtl_files.f) flow/cell_interfaces.sv tests/netlist/synth_netlist.sh
 	tests/netlist/synth_netlist.sh $@ $(TOPTB_SHORT)
 
-$(NETLIST_BENCH): $(NETLIST_V) tests/netlist/tb_top.sv tests/netlist/MULT18X18D.sv tests/netlist/DP16KD.sv $(wildcard rtl/sim/*.sv) \
-                  $(NETLIST_HARNESS) $(wildcard tests/top/*.hpp) $(BUILD)/model/libpntmodel.a
-	@mkdir -p $(NETLIST_BUILD)/sim
-	verilator --cc --exe --build --timing -j $(NETLIST_JOBS) --timescale 1ps/1ps -O2 \
-	  -Wno-fatal -Wno-lint -Wno-style --Mdir $(NETLIST_BUILD)/sim --top-module tb_top \
-	  -I$(YOSYS_DATDIR)/ecp5 tests/netlist/tb_top.sv $(NETLIST_V) $(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh \
-	  $(YOSYS_DATDIR)/simcells.v $(NETLIST_MODELS) rtl/sim/models.vlt $(abspath $(NETLIST_HARNESS)) \
-	  -CFLAGS "-O1 -std=c++17 -I$(abspath model/include) -I$(abspath tests/top) $(addprefix -DTOP_,$(TOPTB_SHORT))" \
+# $(1) build name, $(2) netlist, $(3) sizes as NAME=value
+define netlist_bench
+$(NETLIST_BUILD)/$(1)/sim/tb_top: $(2) tests/netlist/tb_top.sv tests/netlist/MULT18X18D.sv tests/netlist/DP16KD.sv \
+                                  $(wildcard rtl/sim/*.sv) $(NETLIST_HARNESS) $(wildcard tests/top/*.hpp) $(BUILD)/model/libpntmodel.a
+	@mkdir -p $(NETLIST_BUILD)/$(1)/sim
+	verilator --cc --exe --build --timing -j $$(NETLIST_JOBS) --timescale 1ps/1ps -O2 \
+	  -Wno-fatal -Wno-lint -Wno-style --Mdir $(NETLIST_BUILD)/$(1)/sim --top-module tb_top \
+	  -I$$(YOSYS_DATDIR)/ecp5 tests/netlist/tb_top.sv $(2) $$(YOSYS_DATDIR)/ecp5/common_sim.vh $$(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh \
+	  $$(YOSYS_DATDIR)/simcells.v $$(NETLIST_MODELS) rtl/sim/models.vlt $$(abspath $(NETLIST_HARNESS)) \
+	  -CFLAGS "-O1 -std=c++17 -I$$(abspath model/include) -I$$(abspath tests/top) $$(addprefix -DTOP_,$(3))" \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
-	  -LDFLAGS "$(abspath $(BUILD)/model/libpntmodel.a)" -o tb_top \
-	  > $(NETLIST_BUILD)/sim/verilate.log 2>&1 || { grep -m 20 '%Error' $(NETLIST_BUILD)/sim/verilate.log; exit 1; }
+	  -LDFLAGS "$$(abspath $(BUILD)/model/libpntmodel.a)" -o tb_top \
+	  > $(NETLIST_BUILD)/$(1)/sim/verilate.log 2>&1 || { grep -m 20 '%Error' $(NETLIST_BUILD)/$(1)/sim/verilate.log; exit 1; }
+endef
 
-.PHONY: netlist-smoke
+$(eval $(call netlist_bench,product,$(NETLIST_V),$$(TOPTB_FULL)))
+$(eval $(call netlist_bench,short,$(NETLIST_SHORT_V),$$(TOPTB_SHORT)))
 
-netlist-smoke: $(NETLIST_BENCH)
-	timeout $(NETLIST_TIMEOUT) $(NETLIST_BENCH) case=$(NETLIST_CASE) name=netlist-smoke plant=$(NETLIST_PLANT) \
-	  > $(NETLIST_BUILD)/netlist-smoke.log 2>&1; status=$$?; \
-	  grep -v '^netlist-smoke: [0-9.]* us, phase' $(NETLIST_BUILD)/netlist-smoke.log | tail -n 30; \
-	  test $$status -eq 0 && grep -q '^netlist-smoke passed$$' $(NETLIST_BUILD)/netlist-smoke.log \
-	  && grep -q '^netlist-smoke: transmit decoder aligned' $(NETLIST_BUILD)/netlist-smoke.log
+# $(1) build name, $(2) case, $(3) run name
+define netlist_run
+	timeout $(NETLIST_TIMEOUT) $(NETLIST_BUILD)/$(1)/sim/tb_top case=$(2) name=$(3) plant=$(NETLIST_PLANT) \
+	  > $(NETLIST_BUILD)/$(3).log 2>&1; status=$$?; \
+	  grep -v '^$(3): [0-9.]* us, phase' $(NETLIST_BUILD)/$(3).log | tail -n 30; \
+	  test $$status -eq 0 && grep -q '^$(3) passed$$' $(NETLIST_BUILD)/$(3).log \
+	  && grep -q '^$(3): transmit decoder aligned' $(NETLIST_BUILD)/$(3).log
+endef
+
+.PHONY: netlist-smoke netlist-smoke-short
+
+netlist-smoke: $(NETLIST_BUILD)/product/sim/tb_top
+	$(call netlist_run,product,$(NETLIST_CASE),netlist-smoke)
+
+netlist-smoke-short: $(NETLIST_BUILD)/short/sim/tb_top
+	$(call netlist_run,short,tests/cases/netlist-short.txt,netlist-smoke-short)
 
 # Line coverage of the testbenches (not in CI). Every testbench below is
 # rebuilt in its own folder with --coverage-line through the wrapper in
@@ -147,18 +163,25 @@ coverage-report:
 
 CHECKS += coverage-report
 
-# Release 1.0: every full-size check from an empty build folder. Place and
-# route of the four seeds runs beside the simulations, and the committed seed
-# is packed into the flash image that the boot check reads.
+# Every full-size check from an empty build folder. The closing run's
+# synthesis comes first, because the netlist smoke test simulates its
+# netlist, and place and route of the four seeds then runs beside the
+# simulations. The committed seed is packed into the flash image that the
+# boot check reads. The summary alone decides the exit status, and old status
+# files are removed first, so a check that did not run counts as not run.
 RELEASE_SEED   ?= 1
 RELEASE_CHECKS ?= netlist-smoke fourstate fourstate-unreset coverage top-sim-full top-sim-outage
+RELEASE_ALL     = closure-synth timing-closure release-image $(RELEASE_CHECKS)
 
 .PHONY: release release-closure release-checks release-image
 
 release:
-	$(MAKE) -k -j2 --no-print-directory release-closure release-checks; status=$$?; \
+	rm -f $(foreach check,$(RELEASE_ALL),build/checks/$(check).status)
+	@mkdir -p $(RELEASE_BUILD)
+	$(PYTHON) tests/run_checks.py closure-synth \
+	  && $(MAKE) -k -j2 --no-print-directory release-closure release-checks; \
 	$(PYTHON) flow/release_summary.py --build $(BUILD) --seeds "$(TIMING_SEEDS)" --release-seed $(RELEASE_SEED) \
-	  --checks "timing-closure release-image $(RELEASE_CHECKS)" > $(RELEASE_BUILD)/summary.md || status=1; \
+	  --checks "$(RELEASE_ALL)" > $(RELEASE_BUILD)/summary.md; status=$$?; \
 	cat $(RELEASE_BUILD)/summary.md; exit $$status
 
 release-closure:

@@ -5,7 +5,7 @@ TIMING_SEEDS ?= 1 2 3 4
 
 CHECKS += timing-scripts
 
-.PHONY: timing-scripts timing-closure
+.PHONY: timing-scripts timing-closure closure-synth
 
 timing-scripts:
 	$(PYTHON) tests/timing/test_checks.py
@@ -14,23 +14,36 @@ timing-scripts:
 # about 40 minutes, one core per seed to place and four to route). Each
 # seed's log is checked for clock targets, hold and crossing bounds, router2's
 # congestion at its last iteration is summarized, and its placement is drawn.
+# A seed that misses is reported and does not stop the target, which fails
+# only when the closure bar is not met or a report of a routed seed fails.
 TIMING_FLOORPLAN ?= flow/anchors.py
 CLOSURE_BUILD    := $(TIMING_BUILD)/closure
+CLOSURE_NETLIST  := $(CLOSURE_BUILD)/pnt_top.json
 
-timing-closure:
-	flow/synth.sh $(CLOSURE_BUILD)/pnt_top.json
+$(CLOSURE_NETLIST): $(shell cat flow/rtl_files.f) flow/cell_interfaces.sv flow/synth.sh
+	flow/synth.sh $@
+
+closure-synth: $(CLOSURE_NETLIST)
+
+# the same netlist as Verilog, for the netlist smoke test
+$(NETLIST_V): $(CLOSURE_NETLIST)
+	@mkdir -p $(dir $@)
+	yosys -q -l $(@:.v=.log) -p "read_json $<; write_verilog -noattr $@"
+
+timing-closure: $(CLOSURE_NETLIST)
+	rm -rf $(CLOSURE_BUILD)/seed* $(CLOSURE_BUILD)/closure.txt
 	for seed in $(TIMING_SEEDS); do \
 	  PNR_FLOORPLAN=$(TIMING_FLOORPLAN) PNR_HEATMAP=$(CLOSURE_BUILD)/seed$$seed.congestion/map \
-	    flow/pnr.sh $(CLOSURE_BUILD)/pnt_top.json $(CLOSURE_BUILD)/seed$$seed $$seed \
+	    flow/pnr.sh $(CLOSURE_NETLIST) $(CLOSURE_BUILD)/seed$$seed $$seed \
 	    > $(CLOSURE_BUILD)/seed$$seed.out 2>&1 & \
 	done; wait
 	status=0; \
 	for seed in $(TIMING_SEEDS); do \
-	  echo "seed $$seed"; \
-	  $(PYTHON) flow/check_timing.py $(CLOSURE_BUILD)/seed$$seed.log || status=1; \
-	  $(PYTHON) flow/check_crossings.py $(CLOSURE_BUILD)/seed$$seed.log --report $(CLOSURE_BUILD)/seed$$seed.report.json || status=1; \
+	  if [ ! -f $(CLOSURE_BUILD)/seed$$seed.routed.json ]; then echo "seed $$seed: not routed"; continue; fi; \
 	  $(PYTHON) flow/net_report.py $(CLOSURE_BUILD)/seed$$seed.report.json > $(CLOSURE_BUILD)/seed$$seed.nets.txt || status=1; \
 	  $(PYTHON) flow/congestion_report.py $(CLOSURE_BUILD)/seed$$seed.congestion/map > $(CLOSURE_BUILD)/seed$$seed.congestion.txt || status=1; \
 	  $(PYTHON) flow/placement_png.py $(CLOSURE_BUILD)/seed$$seed.routed.json $(CLOSURE_BUILD)/seed$$seed.png || status=1; \
 	done; \
-	exit $$status
+	$(PYTHON) flow/closure_bar.py $(CLOSURE_BUILD) --seeds "$(TIMING_SEEDS)" --release-seed $(RELEASE_SEED) \
+	  > $(CLOSURE_BUILD)/closure.txt || status=1; \
+	cat $(CLOSURE_BUILD)/closure.txt; exit $$status

@@ -18,23 +18,30 @@ define unit_verilate
 	  > $(UNIT_BUILD)/$(1)/verilate.log 2>&1 || { tail -n 40 $(UNIT_BUILD)/$(1)/verilate.log; exit 1; }
 endef
 
-# Rotator, both widths
+# Rotator bank, at every width and vector count that the paths use
 
-UNIT_ROTATOR_12 := $(UNIT_BUILD)/rotator12/Vpnt_rotator
-UNIT_ROTATOR_16 := $(UNIT_BUILD)/rotator16/Vpnt_rotator
+UNIT_ROTATOR_12X2 := $(UNIT_BUILD)/rotator_bank_12x2/Vpnt_rotator_bank
+UNIT_ROTATOR_16X2 := $(UNIT_BUILD)/rotator_bank_16x2/Vpnt_rotator_bank
+UNIT_ROTATOR_16X4 := $(UNIT_BUILD)/rotator_bank_16x4/Vpnt_rotator_bank
 
-$(UNIT_ROTATOR_12): tests/unit/rotator/tb_rotator.cpp $(UNIT_COMMON) $(UNIT_RTL) $(UNIT_MODEL)
-	$(call unit_verilate,rotator12,pnt_rotator,-GWIDTH=12 -CFLAGS -DROTATOR_WIDTH=12 $(abspath $<),$(UNIT_RTL_DIR)/pnt_rotator.sv)
+# $(1) width, $(2) vectors
+define unit_rotator_bank
+$(UNIT_BUILD)/rotator_bank_$(1)x$(2)/Vpnt_rotator_bank: tests/unit/rotator_bank/tb_rotator_bank.cpp $(UNIT_COMMON) $(UNIT_RTL) $(UNIT_MODEL)
+	$$(call unit_verilate,rotator_bank_$(1)x$(2),pnt_rotator_bank,-GWIDTH=$(1) -GVECTORS=$(2) \
+	  -CFLAGS "-DROTATOR_WIDTH=$(1) -DROTATOR_VECTORS=$(2)" $$(abspath $$<),$(UNIT_RTL_DIR)/pnt_rotator_bank.sv)
+endef
 
-$(UNIT_ROTATOR_16): tests/unit/rotator/tb_rotator.cpp $(UNIT_COMMON) $(UNIT_RTL) $(UNIT_MODEL)
-	$(call unit_verilate,rotator16,pnt_rotator,-GWIDTH=16 -CFLAGS -DROTATOR_WIDTH=16 $(abspath $<),$(UNIT_RTL_DIR)/pnt_rotator.sv)
+$(eval $(call unit_rotator_bank,12,2))
+$(eval $(call unit_rotator_bank,16,2))
+$(eval $(call unit_rotator_bank,16,4))
 
-.PHONY: unit-rotator
-unit-rotator: $(UNIT_ROTATOR_12) $(UNIT_ROTATOR_16)
-	$(UNIT_ROTATOR_12)
-	$(UNIT_ROTATOR_16)
+.PHONY: unit-rotator_bank
+unit-rotator_bank: $(UNIT_ROTATOR_12X2) $(UNIT_ROTATOR_16X2) $(UNIT_ROTATOR_16X4)
+	$(UNIT_ROTATOR_12X2)
+	$(UNIT_ROTATOR_16X2)
+	$(UNIT_ROTATOR_16X4)
 
-CHECKS += unit-rotator
+CHECKS += unit-rotator_bank
 
 # Equalizer, with and without the partial sum
 
@@ -228,7 +235,7 @@ CHECKS += unit-known_symbols
 
 # Each testbench run again with one expected bit flipped must fail (not in CI)
 
-UNIT_PROGRAMS := $(UNIT_ROTATOR_12) $(UNIT_ROTATOR_16) $(UNIT_EQUALIZER_0) $(UNIT_EQUALIZER_1) $(UNIT_SLICER) \
+UNIT_PROGRAMS := $(UNIT_ROTATOR_12X2) $(UNIT_ROTATOR_16X2) $(UNIT_ROTATOR_16X4) $(UNIT_EQUALIZER_0) $(UNIT_EQUALIZER_1) $(UNIT_SLICER) \
   $(UNIT_TENTATIVE) $(UNIT_NE_BUILDER) $(UNIT_SOLVER) $(UNIT_PREDICTOR_A) $(UNIT_PREDICTOR_B) $(UNIT_GENERATOR) \
   $(UNIT_LOOP_A) $(UNIT_LOOP_B) $(UNIT_SMOOTHER) $(UNIT_BUFFER) $(UNIT_FINAL) $(UNIT_KNOWN_PRODUCT) $(UNIT_KNOWN_SHORT)
 

@@ -26,9 +26,8 @@ OPERATORS = {
 # Catching checks by file. Operators with their own catcher override the file.
 COVERAGE = {
     "rtl/core/pnt_slicer.sv": ["unit-slicer"],
-    "rtl/core/pnt_rotator.sv": ["unit-rotator"],
-    "rtl/core/pnt_rotator_bank.sv": ["unit-rotator"],
-    "rtl/core/pnt_add_subtract.sv": ["equiv-paths", "unit-rotator"],
+    "rtl/core/pnt_rotator_bank.sv": ["unit-rotator_bank"],
+    "rtl/core/pnt_add_subtract.sv": ["equiv-paths", "unit-rotator_bank"],
     "rtl/core/pnt_equalizer.sv": ["unit-equalizer"],
     "rtl/core/pnt_tentative_path.sv": ["unit-tentative_path"],
     "rtl/core/pnt_known_symbols.sv": ["unit-known_symbols"],

@@ -252,6 +252,37 @@ def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_
     return log, folder / f"{name}.report.json", folder / f"{name}.routed.json"
 
 
+RELEASE_CHECKS = ("closure-synth timing-closure release-image netlist-smoke fourstate fourstate-unreset coverage "
+                  "top-sim-full top-sim-outage")
+
+
+def write_release(folder, met, hold=(), unrouted=(), statuses=None):
+    """Build folder of a release run on seeds 1 to 4, with the seeds in met meeting every clock. Every
+    check passes unless statuses says otherwise (None leaves the check without a status)."""
+    closure = Path(folder) / "build" / "timing" / "closure"
+    checks = Path(folder) / "checks"
+    closure.mkdir(parents=True)
+    checks.mkdir()
+    for seed in "1234":
+        write_log(closure, f"seed{seed}", dp="90.00" if seed in met else "81.57", routed=seed not in unrouted,
+                  hold="Info: 1 Hold/min time violations (showing 10 worst paths):\n" if seed in hold else "")
+        write_report_text(closure, f"seed{seed}.report", '{"detailed_net_timings": []}')
+    statuses = statuses or {}
+    for name in RELEASE_CHECKS.split():
+        verdict = statuses.get(name, "pass")
+        if verdict is not None:
+            (checks / f"{name}.status").write_text(f"{verdict} 10\n")
+    return Path(folder)
+
+
+def summarize(folder, release_seed="1"):
+    result = subprocess.run([sys.executable, str(ROOT / "flow" / "release_summary.py"), "--build",
+                             str(folder / "build"), "--checks-dir", str(folder / "checks"), "--seeds", "1 2 3 4",
+                             "--release-seed", release_seed, "--checks", RELEASE_CHECKS],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
 def run(script, log, *options):
     result = subprocess.run([sys.executable, str(ROOT / "flow" / script), str(log), *map(str, options)],
                             capture_output=True, text=True)
@@ -360,6 +391,40 @@ def main():
         expect("an earlier iteration can be chosen", "congestion_report.py", maps, 0,
                "iteration 1: 5 overused wires, 11 net bindings", "1")
         expect("a run without maps fails", "congestion_report.py", Path(folder) / "none" / "map", 1, "no maps")
+
+    def expect_release(what, code, bar, texts, release_seed="1", **settings):
+        with tempfile.TemporaryDirectory() as folder:
+            returned, output = summarize(write_release(folder, **settings), release_seed)
+            bar_code, bar_output = run("closure_bar.py", Path(folder) / "build" / "timing" / "closure",
+                                       "--seeds", "1 2 3 4", "--release-seed", release_seed)
+        good = ((returned == 0) == (code == 0) and (bar_code == 0) == bar
+                and all(text in output for text in texts) and f"Closure bar (committed seed {release_seed}" in bar_output)
+        print(f"{'ok' if good else 'WRONG'}: {what}")
+        if not good:
+            failures.append(what)
+            print(output + bar_output)
+
+    expect_release("the release passes on the committed seed and one other", 0, True,
+                   ["Release passed", "seeds that close: 1, 3", "Seeds that miss: 2 (dp_clk); 4 (dp_clk)"],
+                   met="13")
+    expect_release("the release passes when every seed meets", 0, True, ["Release passed", "seeds that close: 1, 2, 3, 4"],
+                   met="1234")
+    expect_release("the release fails when the committed seed misses", 1, False,
+                   ["Release FAILED: closure bar", "seeds that close: 2, 3, 4", "Seeds that miss: 1 (dp_clk)"],
+                   met="234")
+    expect_release("the release fails when only the committed seed meets", 1, False,
+                   ["Release FAILED: closure bar", "seeds that close: 1\n"], met="1")
+    expect_release("a hold violation keeps a seed from closing", 1, False,
+                   ["Release FAILED: closure bar", "Seeds that miss: 2 (dp_clk); 3 (hold); 4 (dp_clk)"],
+                   met="13", hold="3")
+    expect_release("an unrouted committed seed fails the release", 1, False,
+                   ["Release FAILED: closure bar", "1 (the log shows no finished routing"], met="123", unrouted="1")
+    expect_release("the committed seed is the one named", 0, True, ["Release passed", "## Seed 3 (committed seed)"],
+                   release_seed="3", met="34")
+    expect_release("the release fails when another release check failed", 1, True, ["Release FAILED: coverage",
+                   "| coverage | fail | 10 |"], met="13", statuses={"coverage": "fail"})
+    expect_release("the release fails when a check did not run", 1, True, ["Release FAILED: netlist-smoke",
+                   "| netlist-smoke | not run |"], met="13", statuses={"netlist-smoke": None})
 
     print(f"{'timing checks: all cases behave' if not failures else 'timing checks: FAILED'}")
     return 1 if failures else 0
