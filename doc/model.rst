@@ -181,6 +181,18 @@ no test ran. An argument runs only the tests whose names contain it.
        all 2048 points by search on a grid out to the ends of the 17-bit
        range, along the corner diagonals to within one LSB and on every pair
        of cell boundaries
+   * - mode table
+     - the datapath chapter's mode table typed in: outer and known level,
+       cross flag, mean energy and points of every code, the energy ratio of
+       the known points to two decimals, both recounted over the points, the
+       index range through the slicer's clamp, the known points of every
+       mode, and 40 levels sliced to 41 in 2048-QAM
+   * - 2048-QAM transmitter and preamble
+     - three frames hold all 2048 points and no corner, labels with the
+       indices worked out from level 47, mean energy within 3% of 1322 and
+       known points at 39. A clean preamble through a still channel returns
+       ``He = C / (64 K)`` within 1% of the path gains times
+       ``G = 819.2 / 47``, and ``W`` from it takes every level to 256 within 1%
    * - known symbols
      - the PRBS15 recurrence, its period of 32767, the 32 orthogonal pilots
        orthogonal across streams, the negated fourth copy

@@ -63,6 +63,17 @@ input for a few hundred cycles and reset the unit in mid-traffic.
        cycle
      - both levels and indices after 2 cycles
      - 6 s
+   * - ``unit-slicer-cross``
+     - ``pnt_slicer``
+     - the examples of the datapath chapter, every 17-bit value of each part
+       in every mode code from 0 to 7, both sides of the diagonal in all four
+       corners of the cross from level 31 to past the clamp, the ties
+       ``v_Q = v_I`` and ``v_Q = -v_I``, and ``v_Q = -1 - v_I`` where Q is
+       larger by one, values past the clamp on one and on both axes, then random values with the mode
+       changing on every cycle
+     - both levels and indices after 2 cycles against the chapter's rules,
+       and each of 17 regions of the cross reached
+     - 9 s
    * - ``unit-known_symbols``
      - ``pnt_known_symbols``, ``N`` 4096 and 512
      - every frame offset, then random offsets
@@ -159,10 +170,43 @@ unless each one reports the mismatch and exits non-zero. The RTL folder and
 build folder are make variables (``UNIT_RTL_DIR``, ``UNIT_BUILD``), so a
 testbench can be run on a copy of the RTL with one operator changed.
 
+Two checks take their expected values from the specification and not from
+the model. ``unit-slicer-cross`` works out each decision in the harness from
+the slicer rules of the datapath chapter (the clamp, the corner rule on
+``|v|`` and the tie that keeps I), and its typed decisions for the chapter's
+examples must agree with those rules before the RTL is compared. On every
+seventh value of 2048-QAM the harness also confirms that its decision is a
+nearest point of the cross, by a search over all 2048 points. The regions
+that the run must reach are the inner points, the outer band of each part
+and sign, each corner quadrant, each of the larger part, the smaller part and
+equal magnitudes, and values past the clamp. ``unit-mode-table`` compares the
+outer level, the known level and the cross flag of every mode code in
+``pnt_pkg`` with the chapter's mode table, typed into the check, and takes
+``+plant=n`` to show that it can fail. The package holds no mean energy, so
+the model test ``modes_table_of_the_model`` checks that column and the
+known-point energy ratio.
+
 The model calls throw on an input outside its range, so a testbench that
 drives a unit outside its contract stops with the model's message. For
 example the equalizer model accepts only 12-bit samples on streams 2 and 3,
 although the RTL ports are 13 bits wide.
+
+Register bus testbench
+----------------------
+
+``bus-test`` runs ``pnt_register_bus`` in Verilator with its three clocks
+free-running and an SPI master that keeps ``spi_cs_n`` high for 300 ns
+between frames, the interface chapter's minimum. The queue is compared with
+the model's ``ParameterQueue`` on every ``dp_clk`` cycle, and directed cases
+read the registers as the controller would. For 2048-QAM, a set with mode 7
+must read accepted and reach both paths at its block, and a set with mode 0
+must read invalid and leave the queue as it was. Loop stops follow the
+interface chapter's table of meeting requests. A stop with sets ahead sets
+``QUEUE`` bit 17, clears bit 16 and raises event 11 and ``irq_n``. Invalid
+and late commits leave bit 17 set and the loop stopped. An accepted commit
+for the block after the start block clears it, and the set in use then
+applies from the restart. A commit judged in the cycle of the stop is
+dropped with the others.
 
 Planted bugs
 ------------
@@ -258,14 +302,29 @@ and only from a line whose text is unique in its file. For each row the
 script picks a file, then a line of it, then an operator that applies to the
 line, then one of its sites, each uniformly with Python's ``random`` seeded
 by ``S``. A seed is used by one draw only, and it is kept in every row that
-the draw wrote.
+the draw wrote. ``--file PATH``, given once per file, limits a draw to those
+files, which is how the rows of a change are drawn on its own code.
 
-The current table came from two draws.
+The table came from these draws.
 
 .. code-block:: none
 
    tests/mutation/draw.py --seed 1 --design 8 --settings 3
    tests/mutation/draw.py --seed 2 --replace M05
+   tests/mutation/draw.py --seed 3 --design 5 --file rtl/core/pnt_slicer.sv \
+       --file rtl/core/pnt_pkg.sv --file rtl/io/pnt_tx_link.sv \
+       --file rtl/core/pnt_final_path.sv --file rtl/bus/pnt_parameter_queue.sv
+   tests/mutation/draw.py --seed 4 --design 2 --file rtl/core/pnt_pkg.sv \
+       --file rtl/bus/pnt_parameter_queue.sv
+   tests/mutation/draw.py --seed 5 --replace M13 (the five files of seed 3)
+   tests/mutation/draw.py --seed 6 --replace M20 (the five files of seed 3)
+   tests/mutation/draw.py --seed 7 --replace M21 (the five files of seed 3)
+
+Seeds 3 to 7 drew on the files that the 2048-QAM change wrote or rewrote
+most: the cross slicer, the mode table in the package, the transmit link with
+its header slot, the final path with its header and the queue that drops sets
+at a loop stop. Seed 3 drew nothing from the package or the queue, so seed 4
+drew from those two alone.
 
 The table's columns are these:
 
@@ -353,6 +412,29 @@ a reset differ, and those return entries not written since the reset in
 both designs. ``pnt_frame_sync`` ignores the metric until ``WARMUP`` (80)
 vectors of a search have passed, and a search starts only after the reset.
 
+Three rows of the 2048-QAM draws passed their checks and were then argued
+equivalent at the documented ports of their units.
+
+``M13`` resets ``out_frame_start`` of ``pnt_final_path`` to 1. The port means
+the valid first data symbol of a frame and is read only with ``out_valid``,
+which is 0 in reset (``pnt_datapath`` writes the output FIFO on
+``final_valid``). Both registers load their next values on the first clock
+after the reset, so every cycle with ``out_valid`` set sees the same frame
+start bit. The raw port value differs only while ``out_valid`` is low.
+
+``M20`` resets ``data_slot`` of ``pnt_tx_link`` to 1 and ``M21`` resets
+``idle`` to 1. Both differ only in the first cycle after the framer reset,
+and the next clock sets them from the framer state. In that cycle ``quiet``
+is still 1 and ``data_slot`` is 0 in the unchanged design, which masks the
+header-sent flag and every use of ``idle``. A wrong ``data_slot`` reaches
+only ``slot_starved``, which counts toward an underflow only while ``armed``,
+and ``armed`` is held clear by the link reset. In ``pnt_core`` both resets
+come from ``~tx_started``, and the link reset reaches the framer through
+three more synchronizer stages, so it is asserted with every framer reset
+and released after it. ``M20`` rests on that order. A testbench that
+released ``ddr_reset`` alone after a valid label would see one extra starved
+slot.
+
 Results
 ~~~~~~~
 
@@ -412,18 +494,65 @@ Results
      - ``pnt_acquisition``, lock age steps by 2
      - ``unit-acquisition``
      - ``MISMATCH`` of ``locked``
+   * - ``M13``
+     - ``pnt_final_path``, ``out_frame_start`` resets to 1
+     - equivalent
+     - missed by ``unit-final_path``
+   * - ``M14``
+     - ``pnt_tx_link``, underflow run condition inverted
+     - ``lanes-tx``
+     - underflow count 0 after the write stops, 6 expected
+   * - ``M15``
+     - ``pnt_slicer``, index offset ``coarse - bottom`` becomes a sum
+     - ``unit-slicer-cross``
+     - ``MISMATCH`` of ``index_i`` in cycle 1
+   * - ``M16``
+     - ``pnt_slicer``, ``edge_index[1]`` becomes ``edge_index[2]``
+     - ``unit-slicer-cross``
+     - Verilator ``SELRANGE`` warning, fatal in the unit build
+   * - ``M17``
+     - ``pnt_final_path``, frame start from ``s_flags[1]``
+     - ``unit-final_path``
+     - ``MISMATCH`` of ``out_frame_start``
+   * - ``M18``
+     - ``pnt_parameter_queue``, ``if (commit_1)`` inverted
+     - ``bus-test``
+     - ``MISMATCH`` of the queue result, late expected, accepted seen
+   * - ``M19``
+     - ``pnt_pkg``, ``derot`` without its minus
+     - ``unit-smoother``
+     - ``MISMATCH`` of ``angle_d``
+   * - ``M20``
+     - ``pnt_tx_link``, ``data_slot`` resets to 1
+     - equivalent
+     - missed by ``lanes-tx``
+   * - ``M21``
+     - ``pnt_tx_link``, ``idle`` resets to 1
+     - equivalent
+     - missed by ``lanes-tx``
+   * - ``M22``
+     - ``pnt_pkg``, outer level of code 7 becomes 48
+     - ``unit-mode-table``
+     - ``MISMATCH`` of the outer level of mode 7
 
 The first run, with ``M01`` to ``M11`` as drawn, caught ten faults and
 missed ``M05``, which led to the argument above and to ``M12``. With two
-rows planted at a time, ``make mutation`` takes about 3 minutes 10 seconds on
-a shared machine, of which the unchanged copy takes about 1 minute.
+rows planted at a time, ``make mutation`` took about 3 minutes 10 seconds on
+that table, of which the unchanged copy took about 1 minute.
 
-The top level, the register bus and the PLL dividers are not drawn yet,
-because the check that would catch their faults (``top-sim``) is not in
-``CHECKS``. Later draws add them once it is. ``FREQUENCY`` constraints are
-caught only by the timing of the full place and route (``pnr-top``), which
-stays outside CI, so they are not drawn at all. The package constants have
-no single catching check and are left out of the map.
+With the rows of seeds 3 to 7, ``make mutation`` caught all 18 active rows
+and listed the four equivalent ones, in 12 minutes 40 seconds with two rows
+at a time on three cores of a shared machine. The checks of the unchanged
+copy add up to 14.5 minutes, run two at a time, and most of that is
+``top-sim`` (346 s) and ``lanes-tx`` (265 s). ``top-sim`` is run only
+because ``M18`` names it after ``bus-test``.
+
+The queue's faults are tried on ``bus-test`` before ``top-sim``. The
+package is in the map with ``unit-mode-table`` first, then
+``unit-slicer-cross`` and ``unit-smoother`` (which uses ``derot``), and its
+localparams are declarations, which no operator touches. ``FREQUENCY``
+constraints are caught only by the timing of the full place and route
+(``pnr-top``), which stays outside CI, so they are not drawn at all.
 
 Top-level testbench
 -------------------
@@ -433,11 +562,12 @@ the behavioural models of the ECP5 primitives and drives it only at its
 pins. A C++ harness (``tests/top/``) plays the far end, the board
 controller and the FEC decoder, and the model receiver says what must come
 out. Everything in front of the device comes from the model library: the
-transmitter and the channel give the four 12-bit streams, the receive link
-encoder forms the lane words with their training and idle slots, and the
-transmit link decoder reads the output pins. The harness and the model are
-built into one program, so the model runs beside the simulation symbol by
-symbol.
+transmitter and the channel give the four 12-bit streams, and the receive
+link encoder forms the lane words with their training and idle slots. The
+transmit link decoder that reads the output pins is the harness's own
+(``tests/top/decoder.cpp``), written from the link formats chapter. The
+harness and the model are built into one program, so the model runs beside
+the simulation symbol by symbol.
 
 Stimulus
 ~~~~~~~~
@@ -458,7 +588,8 @@ with the model's link decoder, so the model sees exactly the symbols that
 the RTL writes into its FIFOs. A stall holds the symbols of one or both links
 back for a number of symbol times, and they then leave one per data slot. A
 lost link stops its clock and data and returns later at a new rate and
-phase, carrying the air symbols that are due at its return.
+phase, carrying the air symbols that are due at its return. A phase step
+turns one far-end oscillator at a planned air symbol.
 
 Board controller
 ~~~~~~~~~~~~~~~~
@@ -471,9 +602,20 @@ channel estimate. ``W`` is the controller model's (``genie_parameters``),
 one set per mode from the same channel. Every commit is made on the model
 when its SPI frame ends, and the commit register is read back and compared
 with the model's result. Reset requests and link counters also go through
-the registers. A mode change commits three sets for consecutive blocks far
-enough ahead, plans the far end's mode changes for the matching air frames,
-and then commits once more (commit word only), which must read busy.
+the registers. A mode change commits sets for consecutive blocks far enough
+ahead and plans the far end's mode changes for the matching air frames.
+After three sets it commits once more (commit word only), which must read
+busy. After a datapath or board reset the first set is the one of the far
+end's current mode.
+
+In phase ``controller`` the harness computes ``W`` as the board controller
+would. It reads the 34 words of the held pilot report in one frame,
+derotates each ``C_rs`` by the loop phases of the report (``d`` for
+receive antenna 0, plus ``t0`` or ``t1`` of the transmit stream), and passes
+the result through the model's ``channel_from_correlations`` and
+``controller_parameters`` with the far end's mode. The set is committed some
+blocks ahead, and every label of the blocks from there on is compared with
+the symbol that the far end sent.
 
 Reference and the one internal observation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,10 +638,25 @@ Checks
 ~~~~~~
 
 The transmit decoder samples every lane half a bit after each edge of
-``tx_clk`` and aligns on the training slots alone. Each label or header slot
-is one output vector, and it is compared with the next valid symbol or
-header of the model. The model's final path forms a header for every block
-whose parameter switch it reads, in stream order with the labels.
+``tx_clk`` and aligns on the training slots alone. It reads every data slot
+by its two control bits as a label, a header or an idle slot. Each slot that
+is valid on all four streams is one output vector, and it is compared with
+the next valid symbol of the model. Each header is compared with the next
+header of the model, whose final path forms one for every block whose
+parameter switch it reads.
+
+The decoder keeps a header-sent flag as the FEC decoder would. A header sets
+it, and transmit idle, a transmit reset, the link PLL losing lock, a
+datapath or board reset, and a stop of ``tx_clk`` clear it. After a transmit
+reset, the link PLL losing lock or a loss of alignment at the decoder, a
+header sets it only with at least 32 good training slots in a row before it,
+which is the framer's guard seen at the pins. Each header's block
+number is resolved against the block that the model's final path reads.
+The harness keeps a table of the sets that the model accepted, drops those
+for blocks not yet reached when the model's loop stops, and takes the mode
+of each block from it. The air frame of a block is where the model's final
+path read its data, and the far end records the mode in which it sent each
+frame.
 
 .. list-table::
    :header-rows: 1
@@ -509,18 +666,31 @@ whose parameter switch it reads, in stream order with the labels.
    * - labels and frame start
      - any of the four labels or the frame start bit differs from the model's
        next valid symbol
-   * - headers
-     - a header's word (mode code and block number) differs from the model's
-       next header, or a header comes where the model has a label or the
-       other way round
-   * - valid bit and kind
-     - one stream is valid, or a header, in a slot where another is not, or
-       a valid label or header arrives where the model has none
+   * - valid bit
+     - one stream is valid in a slot where another is not, or a valid label
+       arrives where the model has none
    * - missing labels
      - a label that the model made is not at the pins ``1.02 (N + D + S)``
        slot times plus 20 us after its input symbol
-   * - idle slots
-     - a slot with valid and frame start clear carries payload bits
+   * - slot kinds
+     - the four streams of a slot differ in kind or header, an idle slot
+       carries payload bits, or a header has bit 8 set or mode code 0
+   * - header-sent flag
+     - a valid label comes while the flag is clear, for example after idle
+       or a reset with no header since, or after a header inside the guard
+   * - headers
+     - a header's word differs from the model's next header, its mode from
+       the mode that the commit table gives its block, its block number
+       does not move forward, or one block is missing between two headers
+       while the loop runs and no event cleared the flag
+   * - labels against their header
+     - a label's block differs from the block of the last header, a label
+       is not a point of the header's mode, or the first label of a block
+       leaves more than 48 data slots after its header
+   * - block numbers on air
+     - a header or a label's header carries a mode other than the one in
+       which the far end sent the air frame, or the model's final path reads
+       one block from two air frames
    * - training slots
      - the decoder sees a bad training slot, except in the 40 us after a
        transmit reset
@@ -534,10 +704,24 @@ whose parameter switch it reads, in stream order with the labels.
        or reset
    * - model
      - a model call throws, for example a loop start without a set
-   * - transmit idle
-     - a data slot is valid from 1 us after the idle write until the clear,
-       ``tx_clk`` stops, a label discarded in idle is not skipped exactly
-       once and in order, or the first label after idle is stale
+   * - transmit idle and transmit resets
+     - a data slot is valid or a header from 1 us after the idle write until
+       the clear, ``tx_clk`` stops in idle, the labels lost are not skipped
+       exactly once and in order, the first label after the event is stale
+       or not the first of its frame, or output resumes later than one frame
+       after idle or two frames after a transmit reset, plus 2 us
+   * - half turn of ``t0``
+     - the pilot check does not fail, a new frame search starts, ``CHECKS``
+       and ``LOOP_COUNTS`` move other than the model's counts, or no label
+       of the two blocks after the reload is compared
+   * - controller's ``W``
+     - the pilot report was not taken in a running loop, or more than 1% of
+       the labels on the controller's set differ from the far end's symbols
+   * - loop stop with a queued set
+     - ``QUEUE`` bit 17 stays clear, bit 16 is set or bits 2:0 do not drop
+       by one after the stop, event 11 is not raised, bits 15:8 differ from
+       the model's start block, the loop restarts before the new commit, or
+       bit 17 stays set after it
    * - underflows
      - the count in ``OUTPUT`` differs from the stalls made, event 6 is
        not raised, the write to ``OUTPUT`` does not clear the count or
@@ -553,13 +737,13 @@ slots at the receive pins to the sampling of the output slot at the transmit
 pins. Resume time runs from the end of a disturbance (link clock back, reset
 released) to the first valid label.
 
-Transmit resets and transmit idle are the places where labels and headers may
-be skipped. The datapath drops its labels while the transmit domain is in
-reset, and after the release the framer holds labels back up to a header
-sent at least 32 superframes after it. So from the request until 40 us plus
-the guard and two frames after the release (71.6 us at ``N = 1024``) the next
-output may match a later model symbol, and after transmit idle the first
-output may. The skipped entries are counted.
+Transmit idle, transmit resets and the link PLL losing lock are the places
+where labels and headers may be skipped. Labels are lost from the idle write
+or the reset request until the first header that sets the flag, so the
+first valid label after the event may match a later model symbol, once, and
+the headers before it may pass over the model's headers of the lost blocks.
+The skipped labels are counted, and the missing-label check waits for that
+first label.
 
 A mismatch prints the phase, the simulation time, the ``dp_clk`` cycle, the
 block, frame offset and air symbol index, and both label vectors, for
@@ -596,13 +780,26 @@ into it (5 us unless given).
    * - ``stall``
      - one or both links hold their symbols for ``symbols`` symbol times
    * - ``reset-tx``, ``reset-dp``
-     - the reset request bit is held for ``hold`` us
+     - the reset request bit is held for ``hold`` us. With ``end=f`` a
+       transmit reset is released when the final path is at ``f`` of its
+       frame
    * - ``reset-rx``
      - the restart bit of one link is held for ``hold`` us
    * - ``lose``
-     - one link is silent for ``outage`` us and returns at ``ppm``
+     - one link is silent for ``outage`` us and returns at ``ppm``. With
+       ``queue=m`` a set of mode ``m`` is first committed ``ahead`` blocks
+       ahead and the far end changes mode there, the loss drops the set, and
+       ``recommit`` us (20) after both links are aligned again the set is
+       committed again for the block in which the loop will start
    * - ``modes``
-     - three sets ``ahead`` blocks ahead, then a refused fourth
+     - the sets of ``sequence`` for consecutive blocks ``ahead`` blocks
+       ahead, and after three sets a refused fourth
+   * - ``slip``
+     - a set of mode ``mode`` for the block ``ahead`` blocks ahead, and a
+       half turn of transmit oscillator 0 at the first symbol of the air
+       frame two frames before it
+   * - ``controller``
+     - ``W`` from the pilot report, committed ``ahead`` blocks ahead
    * - ``reset-board``
      - ``rst_n`` low for 1 us, then the start-up again
    * - ``unlock``
@@ -611,15 +808,26 @@ into it (5 us unless given).
        read are made during the reset and a frame starts in the first
        ``bus_clk`` cycle after it
    * - ``idle``
-     - ``CONTROL`` bit 8 set for ``hold`` us and cleared again
+     - ``CONTROL`` bit 8 set for ``hold`` us and cleared again. With
+       ``end=f`` the clear waits until it reaches the framer with the final
+       path at ``f`` of its frame
    * - ``underflow``
      - both links starved ``symbols`` symbol times beyond their queues,
        ``count`` times, then ``OUTPUT`` written and one more stall
 
 ``make top-sim`` builds ``pnt_top`` with ``N = 1024``, ``D = 64``,
 ``S = 256`` and runs ``top-short.txt``, which passes through every phase
-kind except ``reset-rx`` and ``reset-board``. ``make top-sim-full`` builds
-the product sizes and runs ``top-full.txt``. ``make top-sim-planted`` runs
+kind except ``reset-board``. Its first mode change goes from 16-QAM to
+4096-QAM, 2048-QAM and 16-QAM on consecutive blocks, so the tentative and
+the final path run different modes at once. Phase ``slip`` then brings
+2048-QAM two blocks after the reload, ``controller`` runs 2048-QAM on the
+controller's ``W``, and the set queued before the lost link is 4096-QAM, in
+which the rest of the case runs. Idle and the transmit reset both span a
+header. The reset is released at 0.85 of a frame, so the next header falls
+inside the guard and the labels wait for the header after it.
+``make top-sim-full`` builds the product sizes and runs ``top-full.txt``,
+which changes to 2048-QAM after the square-mode changes and then runs eight
+steady blocks and the lost link in it. ``make top-sim-planted`` runs
 the short case with bit 0 of one expected label flipped (``plant=n`` picks
 the ``n``-th compared vector) and passes only if the run fails on that
 label. The lane-centring dwell is not yet a parameter of ``pnt_top``, so
@@ -628,6 +836,9 @@ of every start.
 
 Results
 ~~~~~~~
+
+The runs below were made with ``TOPTB_JOBS=4`` on the tree of the header
+slot and the cross slicer, at a load average of about 12 on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -640,38 +851,80 @@ Results
      - resume
      - outcome
    * - ``top-sim``
-     - 2.88 ms
-     - 171 s with the build
-     - 98,847 labels and 117 headers
-     - 22.22 to 33.93 us (the longest in the stalls of ``underflow``)
-     - 335 us from the link start, 17.0 us after a transmit reset, 336 us
-       after a datapath reset, 13.4 us after the link PLL's lock returned,
-       7.0 us after transmit idle
-     - passes
+     - 2.87 of 3.70 ms
+     - 163 s, and 39 s to build
+     - 119,073 labels and 141 headers
+     - 22.23 to 25.89 us
+     - 335 us from the link start, 16.3 us after the transmit reset, 330 us
+       after link B's restart, 397 us after link A returned (with the wait
+       for the new commit)
+     - fails in phase ``lose``, listed
    * - ``top-sim-full``
-     - 2.69 ms
-     - 191 s with the build
-     - 123,970 labels and 34 headers
-     - 69.51 to 69.58 us
-     - 451 us from the link start, 482 us after link B returned
+     - 3.74 ms
+     - 188 s, and 37 s to build
+     - 205,403 labels and 55 headers
+     - 69.52 to 69.59 us
+     - 451 us from the link start, 456 us after link B returned
+     - passes
+   * - ``top-sim-outage``
+     - 4.04 ms
+     - 200 s
+     - 158,124 labels and 43 headers
+     - 69.50 to 69.56 us
+     - 455 us from the link start, 481 us after link A returned
      - passes
 
-Every label and header that reached the pins matched the model in both runs
-(``make top-sim`` and ``make top-sim-full`` on this tree, with
-``TOPTB_JOBS=4``). In the full run the output carried 75.69 million labels
-per second and stream over eight steady blocks, which is 3875/4096 of the far end's 80 MBd less its
-35 ppm, so the input is taken at the full symbol rate. The run record of the
-full-length simulation holds its figures.
+``top-sim`` fails on the first valid block after the restart of phase
+``lose``. The set dropped at the loss is committed again for the block in
+which the loop starts, and the RTL's acquisition starts the loop with the
+reference angles of the set in use before the stop, while the model takes
+the angles of the set that covers the start block, whose ``W`` both apply.
+Labels of block 144 then differ from the model's, mostly by one index on
+one axis, for example ``expected ab2 b62 9fa 0c7, got af2 b62 9fa 0c7`` at
+offset 98. A run allowed 60 errors found 60 in the block's first 830
+symbols. The check is listed as a miss until the two agree. Every label and
+header before that matched the model. With the one reference angle table
+written into every
+set, a change to the harness made only to locate the fault, the whole case
+passed in 165 s: 147,635 labels and 175 headers, latency 22.23 to 33.95 us
+(the longest in the stalls of ``underflow``), resume 343 us after the
+datapath reset, 19.8 us after the link PLL's lock returned and 8.7 us after
+idle.
 
-In the short case the transmit reset of ``reset-tx`` skipped 1,640 entries
-(labels and headers), ``unlock`` skipped 1,926 and ``idle`` 2,141. Labels
-resume after the first header that the framer sends at least 32 superframes
-after its reset, or after idle, so these counts and the resume times include
-up to two frames (25.6 us at ``N = 1024``) of labels held back. The short case
-has no pilot-check fault, so it makes no reload, and no loop stop with sets
-pending, so nothing is dropped from the queue. ``underflow`` made two
-underflows, read 2 and then 0 after the write to ``OUTPUT``, and 1 after one
-more stall, with 601, 331 and 334 idle data slots in a row at the pins.
+In that run the transmit reset skipped 2,540 labels and one header, and the
+header 3.2 us after the release came after 9 training slots, inside the
+guard, so the labels waited for the next header, which came after 77. After
+the unlock the first header came after 28 training slots and did not count
+either. The half turn failed one pilot check and made one reload, blocks 82
+and 83 around it carried the modes that the far end sent, and no new frame
+search started. The controller's ``W`` differed from the genie's by 0.26% of
+its largest coefficient, and none of 12,904 labels on it differed from the
+far end's symbols. At the loss ``QUEUE`` went from 0x00018e02 to 0x00028f01
+with event 11, the links were aligned again with the loop still waiting, and
+the commit for block 143 was accepted. ``underflow`` made two underflows,
+read 2 and then 0 after the write to ``OUTPUT``, and 1 after one more stall,
+with 602, 334 and 337 idle data slots in a row at the pins.
+
+In the full run the output carried 75.68 million labels per second and
+stream over eight steady blocks in 256-QAM and again over eight in
+2048-QAM, which is 3875/4096 of the far end's 80 MBd less its 35 ppm, so the
+input is taken at the full symbol rate in both modes. Every label and header
+that reached the pins matched the model. The run record of the release run
+holds the figures of the case before the 2048-QAM phase.
+
+The checks on headers, the flag and the new phases were seen to fail on
+planted faults in a scratch copy: the framer's guard cut to 8 superframes
+and transmit idle left out of the flag's clear in the RTL, the far end's
+mode change one frame late, a wrong mode in the commit table, a header
+dropped at the decoder, a flipped model header, a bound of 20 data slots
+from a header to its first label, a resume bound halved, labels checked
+against the wrong mode, and the controller's channel scaled by the outer
+level instead of the known level (12,792 of 13,144 labels wrong while they
+still matched the model). The decoder's slot-kind faults were fed to it in
+a small program, and the half turn, the loop stop with a queued set and the
+flag were run against the RTL before the header slot and block numbering,
+where they failed. A header while idle is in force and a block read from
+two air frames were not seen to fail.
 
 Release checks
 --------------

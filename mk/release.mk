@@ -72,7 +72,8 @@ NETLIST_CASE    ?= tests/cases/netlist-smoke.txt
 NETLIST_PLANT   ?= 0
 NETLIST_TIMEOUT ?= 1800
 NETLIST_JOBS    ?= 12
-NETLIST_HARNESS := tests/top/harness.cpp tests/top/stimulus.cpp tests/top/reference.cpp tests/top/controller.cpp
+NETLIST_HARNESS := tests/top/harness.cpp tests/top/stimulus.cpp tests/top/reference.cpp tests/top/controller.cpp \
+                   tests/top/decoder.cpp
 NETLIST_MODELS   = $(wildcard rtl/sim/*.sv) $(if $(wildcard rtl/sim/ECLKBRIDGECS.sv),,tests/top/ECLKBRIDGECS.sv) \
                    tests/netlist/MULT18X18D.sv tests/netlist/DP16KD.sv
 YOSYS_DATDIR     = $(shell yosys-config --datdir)

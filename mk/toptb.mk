@@ -5,7 +5,8 @@ TOPTB_MODEL   := $(BUILD)/model/libpntmodel.a
 TOPTB_DIRS    ?= rtl/core rtl/io rtl/bus rtl/top rtl/sim
 TOPTB_FILES   ?=
 TOPTB_RTL      = $(foreach dir,$(TOPTB_DIRS),$(wildcard $(dir)/*.sv))
-TOPTB_HARNESS := tests/top/harness.cpp tests/top/stimulus.cpp tests/top/reference.cpp tests/top/controller.cpp
+TOPTB_HARNESS := tests/top/harness.cpp tests/top/stimulus.cpp tests/top/reference.cpp tests/top/controller.cpp \
+                 tests/top/decoder.cpp
 TOPTB_HEADERS := $(wildcard tests/top/*.hpp tests/top/*.svh)
 TOPTB_JOBS    ?= 8
 TOPTB_PLANT   ?= 0

@@ -74,6 +74,35 @@ unit-slicer: $(UNIT_SLICER)
 
 CHECKS += unit-slicer
 
+# Slicer against the rules of the datapath chapter, every region of the cross
+
+UNIT_SLICER_CROSS := $(UNIT_BUILD)/slicer_cross/Vpnt_slicer
+
+$(UNIT_SLICER_CROSS): tests/unit/slicer/tb_slicer_cross.cpp $(UNIT_COMMON) $(UNIT_RTL) $(UNIT_MODEL)
+	$(call unit_verilate,slicer_cross,pnt_slicer,$(abspath $<),$(UNIT_RTL_DIR)/pnt_slicer.sv)
+
+.PHONY: unit-slicer-cross
+unit-slicer-cross: $(UNIT_SLICER_CROSS)
+	$(UNIT_SLICER_CROSS)
+
+CHECKS += unit-slicer-cross
+
+# Mode table of pnt_pkg against the chapter's figures
+
+UNIT_MODE_TABLE := $(UNIT_BUILD)/mode_table/Vpnt_mode_table_check
+
+$(UNIT_MODE_TABLE): tests/unit/mode_table/pnt_mode_table_check.sv $(UNIT_RTL_DIR)/pnt_pkg.sv
+	@mkdir -p $(UNIT_BUILD)/mode_table
+	verilator --binary -j $(UNIT_JOBS) --Mdir $(UNIT_BUILD)/mode_table --top-module pnt_mode_table_check \
+	  $(UNIT_RTL_DIR)/pnt_pkg.sv $< -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
+	  > $(UNIT_BUILD)/mode_table/verilate.log 2>&1 || { tail -n 40 $(UNIT_BUILD)/mode_table/verilate.log; exit 1; }
+
+.PHONY: unit-mode-table
+unit-mode-table: $(UNIT_MODE_TABLE)
+	$(UNIT_MODE_TABLE)
+
+CHECKS += unit-mode-table
+
 # Tentative path
 
 UNIT_TENTATIVE := $(UNIT_BUILD)/tentative_path/Vpnt_tentative_path
@@ -235,7 +264,7 @@ CHECKS += unit-known_symbols
 
 # Each testbench run again with one expected bit flipped must fail (not in CI)
 
-UNIT_PROGRAMS := $(UNIT_ROTATOR_12X2) $(UNIT_ROTATOR_16X2) $(UNIT_ROTATOR_16X4) $(UNIT_EQUALIZER_0) $(UNIT_EQUALIZER_1) $(UNIT_SLICER) \
+UNIT_PROGRAMS := $(UNIT_ROTATOR_12X2) $(UNIT_ROTATOR_16X2) $(UNIT_ROTATOR_16X4) $(UNIT_EQUALIZER_0) $(UNIT_EQUALIZER_1) $(UNIT_SLICER) $(UNIT_SLICER_CROSS) \
   $(UNIT_TENTATIVE) $(UNIT_NE_BUILDER) $(UNIT_SOLVER) $(UNIT_PREDICTOR_A) $(UNIT_PREDICTOR_B) $(UNIT_GENERATOR) \
   $(UNIT_LOOP_A) $(UNIT_LOOP_B) $(UNIT_SMOOTHER) $(UNIT_BUFFER) $(UNIT_FINAL) $(UNIT_KNOWN_PRODUCT) $(UNIT_KNOWN_SHORT)
 

@@ -5,7 +5,9 @@
 // it opens. Both outputs are loaded through one shared slot multiplexer, with
 // the tentative path first, so the final path may wait a cycle. When the loop
 // stops, the sets not yet reached are dropped, and no set counts for the
-// start until a commit is accepted.
+// start until a commit is accepted. While the loop is stopped, a set for the
+// start block counts as reached at once, so acquisition takes its reference
+// angles from the set whose W the loop will start with.
 module pnt_parameter_queue #(
   parameter int BLOCK_WIDTH = 8
 ) (
@@ -109,6 +111,20 @@ module pnt_parameter_queue #(
   assign pending_now  = newest_pending && !(tentative_advance && newest_tag == next);
   assign accept       = writable && !late;
 
+  // The loop is stopped from reset and from each stop to the advance that
+  // starts it again, because no block advances while it is stopped.
+  logic stopped, start_set;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      stopped <= 1'b1;
+    else if (loop_stop)
+      stopped <= 1'b1;
+    else if (tentative_advance)
+      stopped <= 1'b0;
+
+  assign start_set = stopped && tag_1 == next;
+
   // Loop stop: the sets reached form a prefix of the queue, so the stop keeps
   // that prefix. A set accepted in the same cycle was judged first and goes
   // with the others.
@@ -135,7 +151,7 @@ module pnt_parameter_queue #(
     count_next   = loop_stop ? kept - 3'(retire) : count - 3'(retire) + 3'(accept);
     reached_next = reached_now;
     if (accept)
-      reached_next[write_slot] = 1'b0;
+      reached_next[write_slot] = start_set && !tentative_advance;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -216,9 +232,10 @@ module pnt_parameter_queue #(
   // form a prefix of the queue, and a retire drops only sets older than a
   // reached one, so the newest reached slot does not depend on the retire
   // and is counted from the head before it. A set accepted in this cycle
-  // lands after the last live one and is not reached yet, so it is left out
-  // of the count, and the commit's late test only picks the final path's
-  // slot instead.
+  // lands after the last live one. It is not reached yet, so it is left out
+  // of the count, unless it is the start set of a stopped loop, which is
+  // then the newest reached. The commit's late test only picks between
+  // these and the final path's slot.
   logic [1:0] read_on_advance, read_on_stay, newest_on_stay;
   logic       accept_on_stay;
   logic [3:0] reached_on_advance;
@@ -229,7 +246,7 @@ module pnt_parameter_queue #(
     read_on_advance = newest_reached(head, count, reached_on_advance);
     newest_on_stay  = newest_reached(head, count, slot_reached);
     accept_on_stay  = writable && !late_stay;
-    read_on_stay    = accept_on_stay ? newest_on_stay : head_next;
+    read_on_stay    = !accept_on_stay ? head_next : start_set ? write_slot : newest_on_stay;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -350,13 +367,13 @@ module pnt_parameter_queue #(
         else $error("pnt_parameter_queue: start flag %0b, plain form %0b", start_ready, start_plain);
 
   // after a stop only reached sets are left
-  logic stopped;
+  logic stop_seen;
 
   always_ff @(posedge clk)
-    stopped <= loop_stop;
+    stop_seen <= loop_stop;
 
   always_ff @(posedge clk)
-    if (stopped && !$isunknown(count))
+    if (stop_seen && !$isunknown(count))
       for (int i = 0; i < 4; i++)
         if (3'(i) < count)
           assert (slot_reached[2'(head + 2'(i))]) else $error("pnt_parameter_queue: unreached set kept at a stop");

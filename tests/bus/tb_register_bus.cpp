@@ -34,6 +34,9 @@ constexpr int kMode = 0x42;
 constexpr int kCommit = 0x43;
 constexpr int kReportData = 0x50;
 
+// spi_cs_n high between frames, the interface chapter's minimum
+constexpr double kSelectHighNs = 300.0;
+
 constexpr int kAccepted = 1, kBusy = 2, kLate = 3, kInvalid = 4, kInReset = 5;
 
 constexpr int kIrqLinkA = 0, kIrqLoad = 2, kIrqCheck = 3, kIrqOverflow = 6, kIrqReport = 7, kIrqCommit = 8,
@@ -170,6 +173,7 @@ public:
         next_block_ = 0;
         current_block_ = 0;
         started_ = false;
+        stopped_ = true;
         running_ = false;
         stop_pending_ = false;
         opens_.clear();
@@ -207,7 +211,7 @@ public:
         run_ns(100);
         top_->spi_cs_n = 1;
         top_->eval();
-        run_ns(200);
+        run_ns(kSelectHighNs);
         if (top_->spi_miso_enable)
             check_.error(bus_.cycles, 0, "MISO still driven after the frame");
         return miso;
@@ -299,7 +303,7 @@ public:
     }
 
     // Commit and read the result in the next frame, whose fetch comes about
-    // 1.4 us after the last bit of the COMMIT word, so the commit must have
+    // 1.5 us after the last bit of the COMMIT word, so the commit must have
     // finished by then.
     int commit(int tag)
     {
@@ -343,6 +347,8 @@ public:
     void set_block_cycles(int cycles) { block_cycles_ = cycles; }
     void set_lag(int cycles) { lag_ = cycles; }
     void advance_on_commit(int offset) { advance_on_commit_ = offset; }
+    // the loop stops in the cycle in which the next commit is judged
+    void stop_on_commit() { stop_on_commit_ = true; }
     void final() { top_->final(); }
     int64_t commits() const { return commits_; }
     int64_t set_checks() const { return set_checks_; }
@@ -391,8 +397,10 @@ private:
             return;
         ++tentative_age_;
         ++final_age_;
+        // While the loop is stopped the tentative set is the one for the
+        // block in which it will start.
         if (started_ && tentative_age_ >= 2) {
-            const pnt::ParameterSet* set = queue_.find(current_block_);
+            const pnt::ParameterSet* set = queue_.find(stopped_ ? next_block_ : current_block_);
             if (set) {
                 compare_wide("tentative W", top_->tentative_coef, set->packed_w(), 544);
                 check_.compare(dp_.cycles, current_block_, "tentative angles", int64_t(set->packed_angles()),
@@ -483,6 +491,7 @@ private:
             current_block_ = next_block_;
             next_block_ = current_block_ + 1;
             started_ = true;
+            stopped_ = false;
             tentative_age_ = 0;
             opens_.push_back({dp_.cycles + uint64_t(lag_), current_block_});
         }
@@ -496,7 +505,7 @@ private:
             pending_commits_.pop_front();
             commit_probed_ = true;
             int result;
-            if (!pnt::slicer_mode(staging.mode)) {
+            if (staging.mode == 0) {
                 result = kInvalid;
             } else {
                 const pnt::CommitResult model = queue_.commit(*model_set(staging), widen(tag), next_block_);
@@ -512,11 +521,17 @@ private:
             }
         }
 
+        if (top_->probe_commit && stop_on_commit_) {
+            stop_on_commit_ = false;
+            stop_loop();
+        }
+
         // a stop drops what the commit of the same cycle queued
         if (stop_pending_) {
             stop_pending_ = false;
             top_->loop_stop = 1;
             queue_.stop(current_block_);
+            stopped_ = true;
         }
 
         // the final path opens a block, retiring after any commit of the cycle
@@ -558,12 +573,14 @@ private:
     int64_t current_block_ = 0;
     bool started_ = false;
     bool running_ = false;
+    bool stopped_ = true;
     bool start_request_ = false;
     bool stop_pending_ = false;
     int block_cycles_ = 240;
     int cycle_in_block_ = 0;
     int lag_ = 300;
     int advance_on_commit_ = -1;
+    bool stop_on_commit_ = false;
     bool advance_delayed_ = false;
     std::deque<std::pair<uint64_t, int64_t>> opens_;
     std::optional<int64_t> final_block_;
@@ -758,6 +775,38 @@ void test_queue_sequence(Bench& b, bench::Checker& check)
     b.stop_loop();
 }
 
+// A 2048-QAM set (mode 7) is queued like any other and reaches both paths
+// at its block, and an idle set (mode 0) reads invalid and changes nothing.
+void test_cross_mode(Bench& b, bench::Checker& check)
+{
+    auto& top = b.top();
+    b.set_block_cycles(2000);
+    b.set_lag(2600);
+    b.stop_loop();
+    b.run_ns(2000);
+    const int held = b.queue().size();
+    const int64_t tag = held ? std::max(b.earliest(), b.queue().tag(held - 1) + 1) : b.earliest();
+    b.stage_random_set(7);
+    check.compare(0, 7, "MODE staged", 7, b.read(kMode) & 7);
+    check.compare(0, tag, "commit of mode 7", kAccepted, b.commit(int(tag)));
+    check.compare(0, 7, "QUEUE entries after mode 7", held + 1, int(b.read(kQueue) & 7));
+
+    b.write(kMode, 0);
+    check.compare(0, tag + 1, "commit of mode 0", kInvalid, b.commit(int(tag + 1)));
+    check.compare(0, 0, "QUEUE entries after mode 0", held + 1, int(b.read(kQueue) & 7));
+
+    b.start_loop();
+    bool tentative = false, final_path = false;
+    for (int step = 0; step < 400 && !(tentative && final_path); ++step) {
+        b.run_ns(500);
+        tentative |= b.current_block() == tag && top.tentative_mode == 7;
+        final_path |= top.final_mode == 7;
+    }
+    check.compare(0, tag, "tentative path in mode 7", 1, tentative);
+    check.compare(0, tag, "final path in mode 7", 1, final_path);
+    b.stop_loop();
+}
+
 // A commit lands in the same cycle as a block boundary, or one cycle before
 // it. The boundary goes first, so the commit is judged against the new block.
 void test_boundary_coincidence(Bench& b, bench::Checker& check)
@@ -862,6 +911,98 @@ void test_stop_drop(Bench& b, bench::Checker& check)
     b.run_ns(2000);
 }
 
+// Loop stops as the interface chapter's table of meeting requests has them:
+// a refused commit keeps bit 17, an accepted one for a later block clears it
+// and the set in use applies from the restart, and a commit judged in the
+// cycle of the stop is dropped with the others. Event 11 reaches irq.
+void test_stop_rules(Bench& b, bench::Checker& check)
+{
+    auto& top = b.top();
+    constexpr int kDropped = 17, kCovers = 16;
+    auto queue_bit = [&](int bit) { return int((b.read(kQueue) >> bit) & 1); };
+
+    b.set_block_cycles(3000);
+    b.set_lag(3500);
+    if (b.queue().dropped()) {
+        b.stage_random_set(2);
+        check.compare(0, 0, "commit before the stop rules", kAccepted, b.commit(int(b.earliest())));
+    }
+    b.start_loop();
+    while (!b.running() || b.queue().size() > 1 || b.queue().tag(0) > b.current_block())
+        b.run_ns(2000);
+    b.run_ns(1000);
+    const int in_use = top.tentative_mode;
+    const int64_t stopped_in = b.current_block();
+
+    // a 2048-QAM set ahead, dropped by the stop
+    b.write(kIrqPending, 0xFFF);
+    b.write(kIrqEnable, 1u << kIrqDrop);
+    b.stage_random_set(7);
+    check.compare(0, 0, "mode 7 set ahead", kAccepted, b.commit(int(b.earliest() + 1)));
+    check.compare(0, 0, "irq before the stop", 0, top.irq);
+    b.stop_loop();
+    b.run_ns(2000);
+    check.compare(0, stopped_in, "stop: sets held", 1, int(b.read(kQueue) & 7));
+    check.compare(0, stopped_in, "stop: QUEUE bit 17", 1, queue_bit(kDropped));
+    check.compare(0, stopped_in, "stop: QUEUE bit 16", 0, queue_bit(kCovers));
+    check.compare(0, stopped_in, "stop: event 11", 1, (b.read(kIrqPending) >> kIrqDrop) & 1);
+    check.compare(0, stopped_in, "stop: irq", 1, top.irq);
+    b.write(kIrqPending, 1u << kIrqDrop);
+    b.run_ns(1000);
+    check.compare(0, stopped_in, "stop: irq cleared", 0, top.irq);
+
+    // refused commits leave bit 17 set and the loop stopped
+    b.start_loop();
+    b.write(kMode, 0);
+    check.compare(0, 0, "mode 0 after the stop", kInvalid, b.commit(int(b.earliest() + 1)));
+    check.compare(0, 0, "mode 0 after the stop: QUEUE bit 17", 1, queue_bit(kDropped));
+    b.stage_random_set(5);
+    check.compare(0, 0, "late tag after the stop", kLate, b.commit(int(b.earliest() - 1)));
+    check.compare(0, 0, "late tag after the stop: QUEUE bit 17", 1, queue_bit(kDropped));
+    b.run_ns(5000);
+    check.compare(0, 0, "no restart after refused commits", 0, b.running());
+
+    // a set for the block after the start block clears bit 17, and the set in
+    // use applies from the restart
+    const int64_t start_block = b.earliest();
+    b.stage_random_set(in_use == 7 ? 6 : 7);
+    const int later_mode = in_use == 7 ? 6 : 7;
+    check.compare(0, start_block + 1, "set after the start block", kAccepted, b.commit(int(start_block + 1)));
+    check.compare(0, 0, "accepted commit: QUEUE bit 17", 0, queue_bit(kDropped));
+    for (int step = 0; step < 20 && !b.running(); ++step)
+        b.run_ns(500);
+    b.run_ns(200);
+    check.compare(0, start_block, "restart block", start_block, b.current_block());
+    check.compare(0, start_block, "set in use applies from the restart", in_use, top.tentative_mode);
+    while (b.current_block() < start_block + 1)
+        b.run_ns(1000);
+    b.run_ns(200);
+    check.compare(0, start_block + 1, "later set at its block", later_mode, top.tentative_mode);
+
+    // a commit judged in the cycle in which the loop stops is dropped too
+    while (b.queue().size() > 1 || b.queue().tag(0) > b.current_block())
+        b.run_ns(2000);
+    b.write(kIrqPending, 0xFFF);
+    b.stage_random_set(7);
+    b.stop_on_commit();
+    check.compare(0, 0, "commit in the stop cycle", kAccepted, b.commit(int(b.earliest() + 1)));
+    check.compare(0, 0, "commit in the stop cycle: loop stopped", 0, b.running());
+    check.compare(0, 0, "commit in the stop cycle: sets held", 1, int(b.read(kQueue) & 7));
+    check.compare(0, 0, "commit in the stop cycle: QUEUE bit 17", 1, queue_bit(kDropped));
+    check.compare(0, 0, "commit in the stop cycle: event 11", 1, (b.read(kIrqPending) >> kIrqDrop) & 1);
+
+    b.stage_random_set(3);
+    check.compare(0, 0, "commit for the start block", kAccepted, b.commit(int(b.earliest())));
+    check.compare(0, 0, "commit for the start block: QUEUE bit 17", 0, queue_bit(kDropped));
+    b.start_loop();
+    b.run_ns(3000);
+    check.compare(0, 0, "restart with the new set", 1, b.running());
+    b.stop_loop();
+    b.run_ns(2000);
+    b.write(kIrqEnable, 0);
+    b.write(kIrqPending, 0xFFF);
+}
+
 // A receive outage: reads and a W write with its commit complete in bounded
 // time, and the new set takes the block in which the loop restarts.
 void test_outage(Bench& b, bench::Checker& check)
@@ -887,10 +1028,10 @@ void test_outage(Bench& b, bench::Checker& check)
     const int64_t tag = int64_t((b.read(kQueue) >> 8) & 0xFF);
     check.compare(0, 0, "QUEUE earliest", b.earliest() & 0xFF, tag);
     check.compare(0, 0, "commit during the outage", kAccepted, b.commit(int(tag)));
-    // seven frames of 1488 SCLK periods with 0.4 us around each, so only
+    // seven frames of 1488 SCLK periods with 0.5 us around each, so only
     // 2 us are left for anything that waits
     const double taken = double(b.now() - start) / 1e6;
-    const double bound = 1488.0 * double(b.sclk_ps()) / 1e6 + 7 * 0.4 + 2.0;
+    const double bound = 1488.0 * double(b.sclk_ps()) / 1e6 + 7 * 0.5 + 2.0;
     std::printf("outage: status read, whole W written and committed in %.1f us (bound %.1f us)\n", taken, bound);
     if (taken > bound)
         check.error(0, 0, "outage accesses took too long");
@@ -1355,9 +1496,11 @@ int main(int argc, char** argv)
     test_registers(b, check);
     test_report_consistency(b, check);
     test_queue_sequence(b, check);
+    test_cross_mode(b, check);
     test_boundary_coincidence(b, check);
     test_random(b, check, int(options.number("commits", 60)));
     test_stop_drop(b, check);
+    test_stop_rules(b, check);
     test_outage(b, check);
     test_tx_reset(b, check);
     test_dp_reset(b, check);

@@ -135,8 +135,13 @@ def main():
     parser.add_argument("--settings", type=int, default=0, help="rows drawn from constraints and flow")
     parser.add_argument("--replace", action="append", default=[], metavar="ID",
                         help="draw one row from the pool of this equivalent or removed row")
+    parser.add_argument("--file", action="append", default=[], metavar="PATH",
+                        help="draw only from these files (repeatable)")
     parser.add_argument("--table", type=Path, default=TABLE)
     args = parser.parse_args()
+    for path in args.file:
+        if path not in op.COVERAGE:
+            sys.exit(f"{path} has no catching check in the map, so it cannot be drawn from")
 
     rows = read_table(args.table)
     if any(row["seed"] == str(args.seed) for row in rows):
@@ -152,6 +157,10 @@ def main():
     lpf = ROOT / "constraints" / "pnt_top.lpf"
     balls = free_balls(lpf.read_text()) if lpf.exists() else {}
     pools = candidates(ROOT, registered_checks(ROOT), taken, balls)
+    if args.file:
+        for pool in pools.values():
+            for path in [path for path in pool if path not in args.file]:
+                del pool[path]
 
     rng = random.Random(args.seed)
     wanted = [("design", None)] * args.design + [("settings", None)] * args.settings

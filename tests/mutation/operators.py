@@ -25,7 +25,8 @@ OPERATORS = {
 
 # Catching checks by file. Operators with their own catcher override the file.
 COVERAGE = {
-    "rtl/core/pnt_slicer.sv": ["unit-slicer"],
+    "rtl/core/pnt_slicer.sv": ["unit-slicer-cross", "unit-slicer"],
+    "rtl/core/pnt_pkg.sv": ["unit-mode-table", "unit-slicer-cross", "unit-smoother"],
     "rtl/core/pnt_rotator_bank.sv": ["unit-rotator_bank"],
     "rtl/core/pnt_add_subtract.sv": ["equiv-paths", "unit-rotator_bank"],
     "rtl/core/pnt_equalizer.sv": ["unit-equalizer"],
@@ -63,7 +64,7 @@ COVERAGE = {
     "rtl/top/pnt_tx_pins.sv": ["top-sim"],
     "rtl/top/pnt_top.sv": ["top-sim"],
     "rtl/bus/pnt_handshake.sv": ["top-sim"],
-    "rtl/bus/pnt_parameter_queue.sv": ["top-sim"],
+    "rtl/bus/pnt_parameter_queue.sv": ["bus-test", "top-sim"],
     "rtl/bus/pnt_register_bus.sv": ["top-sim"],
     "rtl/bus/pnt_report_store.sv": ["top-sim"],
     "rtl/bus/pnt_spi_slave.sv": ["top-sim"],

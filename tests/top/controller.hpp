@@ -19,14 +19,18 @@ constexpr int kControl = 0x04;
 constexpr int kIrqPending = 0x05;
 constexpr int kIrqEnable = 0x06;
 constexpr int kBusStatus = 0x07;
+constexpr int kLinkA = 0x08;
 constexpr int kLoop = 0x0A;
 constexpr int kQueue = 0x0B;
 constexpr int kCountsA = 0x10;
 constexpr int kCountsB = 0x11;
+constexpr int kChecks = 0x16;
 constexpr int kOutput = 0x18;
 constexpr int kW = 0x20;
 constexpr int kAngles = 0x40;
 constexpr int kCommit = 0x43;
+constexpr int kPilots = 0x50;
+constexpr int kPilotWords = 34;
 
 constexpr uint32_t kIdentificationValue = 0x504E5431;
 constexpr uint32_t kVersionValue = 0x00020000;
@@ -37,6 +41,12 @@ constexpr uint32_t kRestartA = 1u << 2;
 constexpr uint32_t kRestartB = 1u << 3;
 constexpr uint32_t kTransmitIdle = 1u << 8;
 constexpr uint32_t kOverflowEvent = 1u << 6;   // FIFO overflow, dropped label, transmit underflow
+constexpr uint32_t kDroppedEvent = 1u << 11;   // sets dropped at a loop stop
+constexpr uint32_t kLinkAligned = 1u << 1;
+constexpr uint32_t kLoopPaired = 1u << 0;
+constexpr uint32_t kLoopRunning = 1u << 2;
+constexpr uint32_t kQueueStartReady = 1u << 16;
+constexpr uint32_t kQueueDropped = 1u << 17;
 constexpr uint8_t kStatusMarker = 0x5;         // status byte bits 3:0
 
 // commit results

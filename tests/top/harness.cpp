@@ -2,9 +2,11 @@
 #include <algorithm>
 #include <cinttypes>
 #include <cmath>
+#include <complex>
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
+#include <limits>
 #include <map>
 #include <memory>
 #include <set>
@@ -17,6 +19,7 @@
 #include "verilated.h"
 
 #include "controller.hpp"
+#include "decoder.hpp"
 #include "reference.hpp"
 #include "stimulus.hpp"
 
@@ -47,6 +50,22 @@ constexpr double kPinMargin = 0.2 * kMicro;
 constexpr double kStaleMargin = 0.5 * kMicro;
 
 constexpr uint32_t kScratchPattern = 0x5A5AC3C3;
+
+// A header sent in the first 32 superframes after the framer leaves reset
+// must not set the header-sent flag. At the pins that is a header with fewer
+// than 32 good training slots before it.
+constexpr int64_t kGuardSuperframes = 32;
+
+// A header formed at offset 64 leaves about 33 data slots ahead of the first
+// label at offset 97. One formed at offset 0 would come about 97 ahead.
+constexpr int64_t kHeaderAhead = 48;
+
+// A header reaches the pins within this time of the model forming it: the
+// output FIFO and the framer's wait for a slot, with a wide margin.
+constexpr double kHeaderDue = 20.0 * kMicro;
+
+// symbol error rate allowed on the controller's own W
+constexpr double kControllerErrorRate = 1e-2;
 
 // ------------------------------------------------------------------ case file
 
@@ -101,7 +120,7 @@ Case read_case(const std::string& path)
     double time = 0.0;
     static const char* kinds[] = {"start", "steady", "errors", "stall", "reset-dp", "reset-tx",
                                   "reset-rx", "lose", "modes", "reset-board", "idle", "underflow",
-                                  "unlock"};
+                                  "unlock", "slip", "controller"};
     while (std::getline(file, text)) {
         ++number;
         const size_t hash = text.find('#');
@@ -148,6 +167,13 @@ struct PhaseResult {
     double resumed = -1.0;         // ps, first valid label after event_end
     double first_output = -1.0;
     double last_output = -1.0;
+    int64_t headers = 0;
+    std::set<int64_t> blocks;      // blocks of the labels compared
+    // labels against the far end's symbols, on the controller's W and before it
+    int64_t truth_labels = 0;
+    int64_t truth_errors = 0;
+    int64_t baseline_labels = 0;
+    int64_t baseline_errors = 0;
 };
 
 class Bench {
@@ -170,7 +196,23 @@ private:
     void take_outputs(double time);
     void compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, double time);
     void check_overdue(double time, bool final);
+    void purge(double time);
     void fail(double time, const std::string& what);
+
+    // headers and the commit table
+    void take_headers(int64_t before_slot, double time);
+    void on_header(const top::HeaderSlot& header, double time);
+    void check_header_frames(double time, bool final);
+    void check_label_header(const top::Expected& head, const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl,
+                            double time);
+    void clear_header_flag(const std::string& reason, bool guard, double since = kNever);
+    void reset_decoder();
+    int mode_for_block(int generation, int64_t block) const;
+    void note_loop_state(bool unpaired = false);
+    int far_end_mode() const { return air_->mode_of(std::numeric_limits<int64_t>::max()); }
+    const pnt::ParameterSet& far_end_set() const { return sets_[size_t(far_end_mode())]; }
+    int64_t frame_of_block(int64_t block, double time);
+    double offset_delay(double fraction, double extra) const;
 
     // controller
     void controller_start(double time);
@@ -193,6 +235,15 @@ private:
     void inside_bus_reset(double time, const std::string& what);
     void bus_released(double time);
     void valid_slot(double time, int64_t slot);
+    void begin_resync(double time, const std::string& what);
+
+    // half turn of t0, the controller's W, a loop stop with a queued set
+    void half_turn(size_t index, double time);
+    void slip_counts();
+    void controller_set(size_t index);
+    void queued_stop(size_t index, double time);
+    void after_stop(size_t index);
+    void wait_for_links(size_t index, double since);
 
     size_t phase_at(double time) const;
 
@@ -208,13 +259,20 @@ private:
     std::array<std::unique_ptr<top::ReceiveLink>, 2> links_;
     std::unique_ptr<top::Reference> model_;
     int generation_ = 0;
-    pnt::ParameterSet set_;
     std::vector<pnt::ParameterSet> sets_;
+
+    // sets accepted by the model, by model generation, in tag order
+    struct Commit {
+        int64_t tag;
+        int mode;
+    };
+    std::map<int, std::vector<Commit>> commits_;
+    bool model_running_ = false;
 
     std::unique_ptr<VerilatedContext> context_;
     std::unique_ptr<Vtb_top> top_;
     top::SpiMaster spi_;
-    pnt::TransmitLinkDecoder decoder_;
+    top::TransmitDecoder decoder_;
     struct Sample {
         std::array<uint8_t, pnt::kLanes> bits{};
         double time = 0.0;
@@ -251,10 +309,10 @@ private:
 
     // checks
     std::deque<top::Expected> expected_;
+    std::deque<top::Expected> expected_headers_;
     int64_t expected_count_ = 0;
     double allowance_ = 0.0;
-    double gap_until_ = -1.0;          // skipping of expected labels allowed
-    double header_wait_ = 0.0;         // header guard and two frames after a transmit restart
+    double gap_until_ = -1.0;          // training errors allowed
     double purge_at_ = kNever;         // older generations dropped
     int purge_generation_ = -1;
     int64_t mismatches_ = 0;
@@ -274,14 +332,53 @@ private:
     // actions at a simulation time
     std::multimap<double, std::function<void(double)>> timers_;
 
-    // transmit idle: no valid slot in [quiet_from_, quiet_to_), and the
-    // first label after resync_after_ may skip the labels discarded in idle
+    // transmit idle: no valid slot in [quiet_from_, quiet_to_). After idle
+    // or a transmit reset the first label after resync_after_ may skip the
+    // labels lost since resync_from_, once.
     double quiet_from_ = kNever;
     double quiet_to_ = kNever;
     bool quiet_failed_ = false;
     bool resync_pending_ = false;
     double resync_after_ = kNever;
-    double idle_set_ = kNever;
+    double resync_from_ = kNever;
+    std::string resync_what_;
+    int64_t resync_headers_ = 0;       // model headers passed over
+
+    // header-sent flag as the decoder keeps it: a valid label needs a
+    // header of its own block since the last event that clears the flag
+    size_t headers_read_ = 0;
+    bool header_flag_ = false;
+    bool header_faulted_ = false;
+    top::HeaderSlot header_{};
+    double header_time_ = -1.0;
+    std::string flag_cleared_by_ = "the start";
+    bool guard_pending_ = true;
+    int previous_header_ = -1;
+    bool header_gap_ = true;           // a header may be missing before the next one
+    bool run_gap_ = false;             // and before the first one from block run_start_ on
+    int64_t run_start_ = 0;
+    struct HeaderFrame {
+        int generation;
+        int64_t block;
+        int mode;
+        double time;
+    };
+    std::deque<HeaderFrame> header_frames_;
+    int64_t headers_ = 0;
+    int64_t header_labels_ = 0;
+    int64_t headers_unplaced_ = 0;
+
+    // phases slip, controller and lose with a queued set
+    int64_t slip_tag_ = -1;
+    int64_t slip_faults_ = 0;
+    int64_t slip_loads_ = 0;
+    int64_t slip_resyncs_ = 0;
+    int64_t slip_checks_ = -1;
+    int64_t slip_load_count_ = -1;
+    int64_t controller_tag_ = -1;
+    int controller_generation_ = -1;
+    uint32_t queue_before_ = 0;
+    int64_t queued_tag_ = -1;
 
     // the first label after stale_after_ must be no older than those before
     double stale_after_ = kNever;
@@ -372,7 +469,6 @@ Bench::Bench(const Case& test_case, const std::string& name, int64_t plant, int 
     sets_.resize(pnt::kModeCodes);
     for (int mode = 1; mode < pnt::kModeCodes; ++mode)
         sets_[size_t(mode)] = pnt::genie_parameters(air_->channel(), mode, air_->channel().loop_phases());
-    set_ = sets_[size_t(mode_)];
 
     pnt::RandomSource random(seed * 7919 + 3);
     for (int link = 0; link < 2; ++link) {
@@ -408,6 +504,11 @@ Bench::Bench(const Case& test_case, const std::string& name, int64_t plant, int 
             links_[size_t(link)]->add_outage(at, at + phase.number("outage", 50.0) * kMicro,
                                              phase.number("ppm", link == 0 ? -70.0 : 80.0),
                                              phase.number("drift", 0.0));
+        } else if ((phase.kind == "idle" || phase.kind == "reset-tx") && phase.values.count("end")) {
+            const double frame = double(TOP_N) * air_->period();
+            if (phase.number("hold", 0.0) * kMicro < frame)
+                throw std::invalid_argument(phase.kind + " with end= must hold for a frame, so that a header falls "
+                                                         "inside it");
         } else if (phase.kind == "underflow") {
             for (int length : parse_list(phase.text("symbols", "600,330")))
                 if (double(length) * air_->period() < 300.0 * kDataSlot)
@@ -420,9 +521,6 @@ Bench::Bench(const Case& test_case, const std::string& name, int64_t plant, int 
     ref_half_ = 1e12 / (24e6 * (1.0 + 1e-6 * case_.number("ref.ppm", -30.0))) / 2.0;
     const double slots = 16.0 / 15.0;
     allowance_ = double(loop_.buffer_delay()) * air_->period() * slots * 1.02 + 20.0 * kMicro;
-    header_wait_ = pnt::TransmitLinkEncoder::kGuardSuperframes * pnt::kSuperframe * pnt::kWordBits * 1e12 /
-                       pnt::kLaneBitRate +
-                   2.0 * TOP_N * air_->period();
     results_.resize(case_.phases.size());
     new_model();
 
@@ -435,6 +533,7 @@ void Bench::new_model()
     model_ = std::make_unique<top::Reference>(loop_, acquisition_, ++generation_);
     was_paired_ = false;
     locate_ = false;
+    model_running_ = false;
 }
 
 size_t Bench::phase_at(double time) const
@@ -474,6 +573,8 @@ void Bench::commit_set(const pnt::ParameterSet& set, int64_t tag, int expected_r
                    *model_result = result == pnt::CommitResult::accepted ? top::reg::kAccepted
                                    : result == pnt::CommitResult::busy   ? top::reg::kBusy
                                                                          : top::reg::kLate;
+                   if (result == pnt::CommitResult::accepted)
+                       commits_[generation_].push_back({tag, set.mode});
                    if (expected_result != 0 && *model_result != expected_result)
                        fail(time, what + ": the model gives commit result " + std::to_string(*model_result) +
                                       " where the case needs " + std::to_string(expected_result));
@@ -505,7 +606,7 @@ void Bench::controller_start(double)
             fail(time, text);
         }
     });
-    commit_set(set_, 0, top::reg::kAccepted, "first parameter set");
+    commit_set(far_end_set(), 0, top::reg::kAccepted, "first parameter set");
 }
 
 void Bench::start_phase(size_t index, double time)
@@ -535,6 +636,8 @@ void Bench::start_phase(size_t index, double time)
         controller_start(time);
     } else if (phase.kind == "lose") {
         result.event_end = at + phase.number("outage", 50.0) * kMicro;
+        if (phase.values.count("queue"))
+            queued_stop(index, time);
     } else if (phase.kind == "reset-dp") {
         control(top::reg::kControlDefault | top::reg::kDatapathReset, [this](double when) {
             rebuild_on_unpair_ = true;
@@ -542,27 +645,47 @@ void Bench::start_phase(size_t index, double time)
             purge_at_ = when + 2.0 * kMicro;
         });
         spi_.pause(hold);
-        control(top::reg::kControlDefault, [&result](double when) { result.event_end = when; });
+        control(top::reg::kControlDefault, [this, &result](double when) {
+            result.event_end = when;
+            clear_header_flag("the datapath reset", false, when - kWordToSelect);
+            previous_header_ = -1;
+        });
         // the first access after the reset ends
         spi_.read(top::reg::kBusStatus, 1, [this](double when, uint8_t, const top::SpiMaster::Words& words) {
             if (words[0] & 1)
                 fail(when, "datapath still in reset after its release");
         });
-        commit_set(set_, 0, top::reg::kAccepted, "parameter set after the datapath reset");
+        commit_set(far_end_set(), 0, top::reg::kAccepted, "parameter set after the datapath reset");
     } else if (phase.kind == "reset-tx") {
-        gap_until_ = time + hold + 40.0 * kMicro + header_wait_;
+        gap_until_ = time + hold + 40.0 * kMicro;
         last_valid_slot_ = -1;
         underflows_ = -1;
         read_output("transmit underflows before the transmit reset", [this](double when, int count, int) {
             std::printf("%s: %.3f us, %d transmit underflows before the transmit reset\n", name_.c_str(),
                         when / kMicro, count);
         });
-        control(top::reg::kControlDefault | top::reg::kTransmitReset,
-                [this](double) { latency_reference_ = last_latency_; });
-        spi_.pause(hold);
+        control(top::reg::kControlDefault | top::reg::kTransmitReset, [this](double when) {
+            latency_reference_ = last_latency_;
+            begin_resync(when - kWordToSelect, "the transmit reset");
+        });
+        // With end=f the release comes when the final path is at f of its
+        // frame, so that the next header may fall inside the guard.
+        if (phase.values.count("end")) {
+            const double fraction = phase.number("end", 0.5);
+            spi_.pause(hold, [this, fraction](double when) {
+                timers_.emplace(when + offset_delay(fraction, 0.0), [this](double at) { spi_.release(at); });
+            });
+            spi_.hold();
+        } else {
+            spi_.pause(hold);
+        }
         control(top::reg::kControlDefault, [this, &result](double when) {
             result.event_end = when;
             stale_after_ = when;
+            resync_after_ = when;
+            clear_header_flag("the transmit reset", true, when - kWordToSelect);
+            std::printf("%s: %.3f us, transmit reset released with the final path at offset %d\n", name_.c_str(),
+                        when / kMicro, model_->final_position());
         });
         spi_.read(top::reg::kBusStatus, 1, [this](double when, uint8_t, const top::SpiMaster::Words& words) {
             if (words[0] & 2)
@@ -595,6 +718,8 @@ void Bench::start_phase(size_t index, double time)
         purge_generation_ = generation_;
         purge_at_ = time + 2.0 * kMicro;
         new_model();
+        clear_header_flag("the board reset", true);
+        previous_header_ = -1;
         controller_start(time);
     } else if (phase.kind == "modes") {
         // three sets for consecutive blocks, then a fourth that must be refused
@@ -604,25 +729,23 @@ void Bench::start_phase(size_t index, double time)
         }
         const std::vector<int> modes = parse_list(phase.text("sequence", "3,1,2"));
         const int64_t first = model_->block() + int64_t(phase.number("ahead", 30));
-        const int64_t n = TOP_N;
-        const int64_t frame_base = model_->last_air() - model_->last_offset();
-        if (frame_base % n != 0) {
-            fail(time, "loop frame is not an air frame");
+        const int64_t first_frame = frame_of_block(first, time);
+        if (first_frame < 0)
             return;
-        }
-        const int64_t first_frame = frame_base / n + (first - model_->last_block());
-        if (first_frame * n < air_->generated()) {
-            fail(time, "mode change planned too late for the far end");
-            return;
-        }
         for (size_t k = 0; k < modes.size(); ++k) {
             air_->schedule_mode(first_frame + int64_t(k), modes[k]);
             commit_set(sets_[size_t(modes[k])], first + int64_t(k), top::reg::kAccepted,
                        "mode " + std::to_string(modes[k]));
         }
-        commit_set(sets_[size_t(modes.back())], first + int64_t(modes.size()), top::reg::kBusy,
-                   "commit to a full queue", true);
+        // the set in use and three new ones fill the queue
+        if (modes.size() >= 3)
+            commit_set(sets_[size_t(modes.back())], first + int64_t(modes.size()), top::reg::kBusy,
+                       "commit to a full queue", true);
         result.event_end = -1.0;
+    } else if (phase.kind == "slip") {
+        half_turn(index, time);
+    } else if (phase.kind == "controller") {
+        controller_set(index);
     }
     spi_.kick(time);
 }
@@ -694,19 +817,32 @@ void Bench::transmit_idle(size_t index)
         quiet_from_ = when - kWordToSelect + kTransferBound + kPinMargin;
         quiet_to_ = kNever;
         quiet_failed_ = false;
-        resync_pending_ = true;
-        resync_after_ = kNever;
-        idle_set_ = when - kWordToSelect;
+        begin_resync(when - kWordToSelect, "transmit idle");
         latency_reference_ = last_latency_;
         std::printf("%s: %.3f us, transmit idle set\n", name_.c_str(), when / kMicro);
     });
-    spi_.pause(phase.number("hold", 20.0) * kMicro);
+    // With end=f the clear reaches the framer when the final path is at f
+    // of its frame, so the labels of the rest of that frame stay idle.
+    if (phase.values.count("end")) {
+        const double fraction = phase.number("end", 0.5);
+        spi_.pause(phase.number("hold", 20.0) * kMicro, [this, fraction](double when) {
+            timers_.emplace(when + offset_delay(fraction, kTransferBound / 2.0),
+                            [this](double at) { spi_.release(at); });
+        });
+        spi_.hold();
+    } else {
+        spi_.pause(phase.number("hold", 20.0) * kMicro);
+    }
     write_control(top::reg::kControlDefault, [this, index](double when) {
         quiet_to_ = when - kWordToSelect;
         resync_after_ = quiet_to_;
         stale_after_ = quiet_to_;
         results_[index].event_end = quiet_to_;
-        std::printf("%s: %.3f us, transmit idle cleared\n", name_.c_str(), when / kMicro);
+        // Idle held until the last bit of this write, so every header
+        // decoded before it went out ahead of idle.
+        clear_header_flag("transmit idle", false, when - kWordToSelect);
+        std::printf("%s: %.3f us, transmit idle cleared with the final path at offset %d\n", name_.c_str(),
+                    when / kMicro, model_->final_position());
     });
     spi_.pause(5.0 * kMicro);
     read_output("output counts after transmit idle", [this](double when, int count, int dropped) {
@@ -854,9 +990,10 @@ void Bench::link_pll_unlock(size_t index)
         top_->link_pll_unlock = 1;
         unlocked_at_ = when;
         timers_.emplace(when + hold, [this](double) { top_->link_pll_unlock = 0; });
-        gap_until_ = when + hold + 40.0 * kMicro + header_wait_;
+        gap_until_ = when + hold + 40.0 * kMicro;
         last_valid_slot_ = -1;
         latency_reference_ = last_latency_;
+        begin_resync(when, "the link PLL's loss of lock");
         awaiting_release_ = true;
         std::printf("%s: %.3f us, link PLL lock forced low for %.1f us\n", name_.c_str(), when / kMicro,
                     hold / kMicro);
@@ -939,6 +1076,8 @@ void Bench::bus_released(double time)
     awaiting_release_ = false;
     results_[unlock_phase_].event_end = time;
     stale_after_ = time;
+    resync_after_ = time;
+    clear_header_flag("the link PLL's loss of lock", true);
     std::printf("%s: %.3f us, bus reset over, %.3f us after the lock returned\n", name_.c_str(), time / kMicro,
                 (time - unlocked_at_) / kMicro - case_.phases[unlock_phase_].number("hold", 15.0));
     if (!spi_.holding()) {
@@ -960,6 +1099,17 @@ void Bench::valid_slot(double time, int64_t slot)
     last_valid_slot_ = slot;
 }
 
+// Labels lost from `time` on may be skipped once, at the first label after
+// resync_after_, which the end of the event sets.
+void Bench::begin_resync(double time, const std::string& what)
+{
+    resync_pending_ = true;
+    resync_after_ = kNever;
+    resync_from_ = time;
+    resync_what_ = what;
+    resync_headers_ = 0;
+}
+
 void Bench::finish_phase(size_t index, double time)
 {
     const Phase& phase = case_.phases[index];
@@ -978,9 +1128,533 @@ void Bench::finish_phase(size_t index, double time)
             fail(time, "the transmit pins showed " + std::to_string(long_gaps_) + " runs of 256 or more idle data " +
                            "slots where the testbench starved the link " + std::to_string(made) + " times");
     }
-    if (phase.kind == "idle" && resync_pending_)
-        fail(time, "no valid label came out after transmit idle was cleared");
+    if ((phase.kind == "idle" || phase.kind == "reset-tx" || phase.kind == "unlock") && resync_pending_)
+        fail(time, "no valid label came out after " + resync_what_);
+
+    // Labels stay idle up to the next header, which costs at most the rest
+    // of a frame after idle, and two frames after a transmit reset because
+    // of the guard. The allowance covers the transfer, the first label's
+    // offset and the pins.
+    const double frame = double(TOP_N) * air_->period();
+    if ((phase.kind == "idle" || phase.kind == "reset-tx" || phase.kind == "unlock") && result.resumed >= 0.0) {
+        const double bound = (phase.kind == "idle" ? 1.0 : 2.0) * frame + 2.0 * kMicro;
+        if (result.resumed - result.event_end > bound) {
+            char text[160];
+            std::snprintf(text, sizeof text, "output resumed %.3f us after the event of phase %s, limit %.3f us",
+                          (result.resumed - result.event_end) / kMicro, phase.kind.c_str(), bound / kMicro);
+            fail(time, text);
+        }
+    }
+    if (phase.kind == "slip") {
+        for (int64_t block : {slip_tag_ - 1, slip_tag_})
+            if (!result.blocks.count(block))
+                fail(time, "no label of block " + std::to_string(block) +
+                               " was compared, so the numbering after the reload went unchecked");
+    }
+    if (phase.kind == "controller") {
+        std::printf("%s: %.3f us, symbol errors against the far end %" PRId64 " of %" PRId64
+                    " labels on the controller's W, %" PRId64 " of %" PRId64 " before it\n",
+                    name_.c_str(), time / kMicro, result.truth_errors, result.truth_labels, result.baseline_errors,
+                    result.baseline_labels);
+        if (result.truth_labels < 4 * int64_t(TOP_N) / 2)
+            fail(time, "the controller's W was applied to less than half a frame of labels in the phase");
+        else if (double(result.truth_errors) > kControllerErrorRate * double(result.truth_labels)) {
+            char text[120];
+            std::snprintf(text, sizeof text, "symbol error rate %.4f on the controller's W, limit %.4f",
+                          double(result.truth_errors) / double(result.truth_labels), kControllerErrorRate);
+            fail(time, text);
+        }
+    }
+    if (result.matched > 0 && result.headers == 0)
+        fail(time, "phase " + phase.kind + " compared labels and read no header");
     clock_watch_ = false;
+}
+
+// ------------------------------------------------------------------ headers
+
+// A header decoded at `since` or later came after the event and keeps the flag.
+void Bench::clear_header_flag(const std::string& reason, bool guard, double since)
+{
+    if (header_flag_ && header_time_ >= since)
+        return;
+    if (header_flag_)
+        flag_cleared_by_ = reason;
+    header_flag_ = false;
+    header_faulted_ = false;
+    header_gap_ = true;
+    guard_pending_ = guard_pending_ || guard;
+}
+
+// the newest accepted set whose block has been reached, -1 when none
+int Bench::mode_for_block(int generation, int64_t block) const
+{
+    const auto found = commits_.find(generation);
+    if (found == commits_.end())
+        return -1;
+    int mode = -1;
+    for (const Commit& commit : found->second)
+        if (commit.tag <= block)
+            mode = commit.mode;
+    return mode;
+}
+
+// When the loop stops, the sets for blocks that the tentative path has not
+// reached are dropped. A link loss stops it when the links unpair, which
+// the model sees only at its next step.
+void Bench::note_loop_state(bool unpaired)
+{
+    const bool running = model_->running() && !unpaired;
+    if (model_running_ && !running) {
+        auto& list = commits_[generation_];
+        const int64_t reached = model_->last_block();
+        const size_t before = list.size();
+        list.erase(std::remove_if(list.begin(), list.end(), [reached](const Commit& c) { return c.tag > reached; }),
+                   list.end());
+        std::printf("%s: loop stopped in block %" PRId64 ", %zu sets for later blocks dropped\n", name_.c_str(),
+                    reached, before - list.size());
+    }
+    // the first block of a new run has no header if the loop starts after offset 64
+    if (!model_running_ && running) {
+        run_start_ = model_->block();
+        run_gap_ = true;
+    }
+    model_running_ = running;
+}
+
+void Bench::take_headers(int64_t before_slot, double time)
+{
+    const auto& headers = decoder_.headers();
+    while (headers_read_ < headers.size() && headers[headers_read_].slot < before_slot)
+        on_header(headers[headers_read_++], time);
+}
+
+void Bench::on_header(const top::HeaderSlot& header, double time)
+{
+    ++results_[phase_at(time)].headers;
+    ++headers_;
+    char text[240];
+    if (time >= quiet_from_ && time < quiet_to_)
+        fail(time, "header slot while transmit idle is in force");
+
+    // the full number is the one nearest to the block that the model's final path reads
+    const int64_t base = std::max<int64_t>(0, model_->final_block());
+    int64_t difference = ((header.block - base) % 256 + 256) % 256;
+    if (difference >= 128)
+        difference -= 256;
+    const int64_t block = base + difference;
+
+    // Block numbers move forward, and while the loop runs and the framer
+    // sends, every block read has its header. Blocks buffered before a loop
+    // stop still come out ahead of the new run.
+    const bool new_run = run_gap_ && block >= run_start_;
+    if (previous_header_ >= 0) {
+        const int step = (header.block - previous_header_ + 256) % 256;
+        if (step == 0 || step >= 128 || (step != 1 && !header_gap_ && !new_run)) {
+            std::snprintf(text, sizeof text, "header of block %d follows the header of block %d", header.block,
+                          previous_header_);
+            fail(time, text);
+        }
+    }
+    previous_header_ = header.block;
+    header_gap_ = false;
+    if (new_run)
+        run_gap_ = false;
+    const int committed = mode_for_block(generation_, block);
+    if (committed != header.mode) {
+        std::snprintf(text, sizeof text, "header of block %" PRId64 " carries mode %d, where the commits give %s",
+                      block, header.mode,
+                      committed < 0 ? "no set" : ("mode " + std::to_string(committed)).c_str());
+        fail(time, text);
+    }
+    header_frames_.push_back({generation_, block, header.mode, time});
+    check_header_frames(time, false);
+
+    // the model's next header, passing once over those lost in idle or a reset
+    purge(time);
+    const int word = (header.mode << 9) | header.block;
+    if (expected_headers_.empty()) {
+        std::snprintf(text, sizeof text, "header 0x%03x where the model has none", word);
+        fail(time, text);
+    } else {
+        if (expected_headers_.front().label[0] != word && resync_pending_)
+            for (size_t k = 1; k < expected_headers_.size(); ++k)
+                if (expected_headers_[k].label[0] == word) {
+                    resync_headers_ += int64_t(k);
+                    expected_headers_.erase(expected_headers_.begin(), expected_headers_.begin() + ptrdiff_t(k));
+                    break;
+                }
+        const top::Expected& head = expected_headers_.front();
+        if (head.label[0] == word) {
+            ++headers_matched_;
+        } else {
+            std::snprintf(text, sizeof text, "header 0x%03x where the model has 0x%03x of block %" PRId64, word,
+                          head.label[0], head.block);
+            fail(time, text);
+        }
+        expected_headers_.pop_front();
+    }
+
+    const bool counts = !guard_pending_ || header.training >= kGuardSuperframes;
+    if (!header_flag_)
+        std::printf("%s: %.3f us, header of block %" PRId64 " in mode %d after %" PRId64
+                    " training slots in a row%s\n",
+                    name_.c_str(), time / kMicro, block, header.mode, header.training,
+                    counts ? "" : ", inside the guard, so it does not count");
+    header_ = header;
+    header_time_ = time;
+    header_faulted_ = false;
+    if (counts) {
+        header_flag_ = true;
+        guard_pending_ = false;
+    }
+}
+
+// Every header carries the mode in which the far end sent its block's air
+// frame. The frame is known once the final path has read the block's data.
+void Bench::check_header_frames(double time, bool final)
+{
+    for (const std::string& fault : model_->take_frame_faults())
+        fail(time, fault);
+    while (!header_frames_.empty()) {
+        const HeaderFrame& header = header_frames_.front();
+        if (header.generation != generation_) {
+            ++headers_unplaced_;
+            header_frames_.pop_front();
+            continue;
+        }
+        const int64_t frame = model_->air_frame(header.block);
+        if (frame < 0) {
+            if (!final && header_frames_.size() < 3)
+                break;
+            ++headers_unplaced_;
+            header_frames_.pop_front();
+            continue;
+        }
+        const int sent = air_->mode_of(frame);
+        if (sent != header.mode) {
+            char text[200];
+            std::snprintf(text, sizeof text,
+                          "header of block %" PRId64 " carries mode %d, and the far end sent its air frame %" PRId64
+                          " in mode %d",
+                          header.block, header.mode, frame, sent);
+            fail(header.time, text);
+        }
+        header_frames_.pop_front();
+    }
+}
+
+void Bench::check_label_header(const top::Expected& head, const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl,
+                               double time)
+{
+    // one report per header, so that a fault does not use up the run's errors
+    ++header_labels_;
+    if (header_faulted_)
+        return;
+    const int64_t mismatches = mismatches_;
+    char text[240];
+    if (!header_flag_) {
+        std::snprintf(text, sizeof text,
+                      "valid label of block %" PRId64 " offset %d without a header since %s that the decoder could "
+                      "read",
+                      head.block, head.offset, flag_cleared_by_.c_str());
+        fail(time, text);
+        header_faulted_ = true;
+        return;
+    }
+    if ((head.block & 0xFF) != header_.block) {
+        std::snprintf(text, sizeof text, "label of block %" PRId64 " offset %d follows the header of block %d",
+                      head.block, head.offset, header_.block);
+        fail(time, text);
+    }
+    const int64_t frame = head.air / TOP_N;
+    const int sent = air_->mode_of(frame);
+    if (header_.mode != sent) {
+        std::snprintf(text, sizeof text,
+                      "label of block %" PRId64 " (air frame %" PRId64 ", sent in mode %d) follows a header of mode %d",
+                      head.block, frame, sent, header_.mode);
+        fail(time, text);
+    }
+    // formed at offset 64, the header leaves about 33 symbols ahead of the first label
+    if (rtl[0].frame_start && rtl[0].slot - header_.slot > kHeaderAhead) {
+        std::snprintf(text, sizeof text,
+                      "header of block %" PRId64 " left %" PRId64 " data slots ahead of the block's first label",
+                      head.block, rtl[0].slot - header_.slot);
+        fail(time, text);
+    }
+    for (int s = 0; s < pnt::kStreams; ++s)
+        if (!top::label_in_mode(rtl[size_t(s)].label, header_.mode)) {
+            std::snprintf(text, sizeof text, "label 0x%03x of stream %d, block %" PRId64 " offset %d, is not a point "
+                          "of mode %d", rtl[size_t(s)].label, s, head.block, head.offset, header_.mode);
+            fail(time, text);
+            break;
+        }
+    header_faulted_ = mismatches_ != mismatches;
+}
+
+// ------------------------------------------------------------------ block numbers on air
+
+// air frame of a block ahead of the loop, or -1 after a failure
+int64_t Bench::frame_of_block(int64_t block, double time)
+{
+    const int64_t n = TOP_N;
+    const int64_t frame_base = model_->last_air() - model_->last_offset();
+    if (frame_base % n != 0) {
+        fail(time, "loop frame is not an air frame");
+        return -1;
+    }
+    const int64_t frame = frame_base / n + (block - model_->last_block());
+    if (frame * n < air_->generated()) {
+        fail(time, "mode change planned too late for the far end");
+        return -1;
+    }
+    return frame;
+}
+
+// time until a write that takes `extra` plus a one-word frame acts with the
+// final path at `fraction` of its frame
+double Bench::offset_delay(double fraction, double extra) const
+{
+    const double period = air_->period();
+    const double write = 4.15 * kMicro + extra;
+    const double target = fraction * TOP_N;
+    double symbols = target - double(model_->final_position()) - write / period;
+    symbols = std::fmod(std::fmod(symbols, double(TOP_N)) + double(TOP_N), double(TOP_N));
+    return symbols * period;
+}
+
+// The far end changes its mode `ahead` blocks on, and transmit oscillator 0
+// turns by half a turn at the preamble two frames before. The pilot check
+// then reloads the loop inside that frame, and the frames after it must keep
+// their numbers, so that the new set meets the frame sent in its mode.
+void Bench::half_turn(size_t index, double time)
+{
+    const Phase& phase = case_.phases[index];
+    if (!model_->running() || model_->last_block() < 0) {
+        fail(time, "phase slip needs a running loop");
+        return;
+    }
+    const int mode = int(phase.number("mode", 7));
+    const int64_t ahead = int64_t(phase.number("ahead", 14));
+    const int64_t tag = model_->block() + ahead;
+    const int64_t frame = frame_of_block(tag, time);
+    if (frame < 0)
+        return;
+    air_->schedule_mode(frame, mode);
+    air_->schedule_phase_step((frame - 2) * TOP_N, pnt::transmit_0, 180.0);
+    slip_tag_ = tag;
+    slip_faults_ = model_->faults();
+    slip_loads_ = model_->loads();
+    slip_resyncs_ = model_->resyncs();
+    std::printf("%s: %.3f us, mode %d for block %" PRId64 " (air frame %" PRId64 "), t0 turns by half a turn at air "
+                "symbol %" PRId64 "\n",
+                name_.c_str(), time / kMicro, mode, tag, frame, (frame - 2) * TOP_N);
+    read_check(top::reg::kChecks, 2, "pilot checks before the half turn",
+               [this](double, uint8_t, const top::SpiMaster::Words& words) {
+                   slip_checks_ = words[0] & 0xFFFF;
+                   slip_load_count_ = words[1] & 0xFFFF;
+               });
+    commit_set(sets_[size_t(mode)], tag, top::reg::kAccepted, "mode " + std::to_string(mode) + " after a half turn");
+    timers_.emplace(phase.start + phase.duration - 30.0 * kMicro, [this](double) { slip_counts(); });
+}
+
+void Bench::slip_counts()
+{
+    read_check(top::reg::kChecks, 2, "pilot checks after the half turn",
+               [this](double when, uint8_t, const top::SpiMaster::Words& words) {
+                   const int64_t faults = model_->faults() - slip_faults_;
+                   const int64_t loads = model_->loads() - slip_loads_;
+                   const int64_t checks = ((words[0] & 0xFFFF) - slip_checks_ + 0x10000) % 0x10000;
+                   const int64_t load_count = ((words[1] & 0xFFFF) - slip_load_count_ + 0x10000) % 0x10000;
+                   std::printf("%s: %.3f us, the half turn failed %" PRId64 " pilot checks and made %" PRId64
+                               " loop loads (model %" PRId64 " and %" PRId64 ")\n",
+                               name_.c_str(), when / kMicro, checks, load_count, faults, loads);
+                   if (faults < 1)
+                       fail(when, "the half turn of t0 failed no pilot check in the model");
+                   if (model_->resyncs() != slip_resyncs_)
+                       fail(when, "the half turn of t0 started a new frame search, so no reload inside a locked "
+                                  "frame was made");
+                   if (checks != faults || load_count != loads)
+                       fail(when, "CHECKS and LOOP_COUNTS moved by " + std::to_string(checks) + " and " +
+                                      std::to_string(load_count) + ", the model by " + std::to_string(faults) +
+                                      " and " + std::to_string(loads));
+               });
+    spi_.kick(double(context_->time()));
+}
+
+// W and the angle table from the held pilot report, derotated into the
+// loop's frame by the loop phases of the report, then committed ahead
+void Bench::controller_set(size_t index)
+{
+    const Phase& phase = case_.phases[index];
+    const int64_t ahead = int64_t(phase.number("ahead", 12));
+    const int64_t frame_now = model_->last_air() / TOP_N;
+    const int mode = air_->mode_of(frame_now);
+    for (int64_t frame = frame_now - 3; frame <= frame_now + ahead + 3; ++frame)
+        if (air_->mode_of(frame) != mode) {
+            fail(phase.start, "phase controller needs the far end in one mode around it");
+            return;
+        }
+    spi_.pause(phase.number("at", 5.0) * kMicro);
+    read_check(top::reg::kPilots, top::reg::kPilotWords, "pilot report",
+               [this, ahead, mode](double when, uint8_t, const top::SpiMaster::Words& words) {
+                   if (!((words[33] >> 16) & 1) || ((words[33] >> 17) & 1)) {
+                       fail(when, "the pilot report was not taken in a running loop without a fault");
+                       return;
+                   }
+                   const double turn = 2.0 * 3.14159265358979323846 / 65536.0;
+                   const std::array<uint32_t, 3> loop = {words[32] & 0xFFFF, words[32] >> 16, words[33] & 0xFFFF};
+                   pnt::Matrix4 correlations;
+                   for (int r = 0; r < pnt::kStreams; ++r)
+                       for (int s = 0; s < pnt::kStreams; ++s) {
+                           const uint32_t path = (r < 2 ? loop[0] : 0) + loop[size_t(1 + s / 2)];
+                           const pnt::Cplx c(double(int32_t(words[size_t(2 * (4 * r + s))])),
+                                             double(int32_t(words[size_t(2 * (4 * r + s) + 1)])));
+                           correlations[size_t(r)][size_t(s)] = c * std::polar(1.0, -turn * double(path & 0xFFFF));
+                       }
+                   pnt::ParameterSet set;
+                   try {
+                       set = pnt::controller_parameters(pnt::channel_from_correlations(correlations, mode), mode);
+                   } catch (const std::exception& error) {
+                       fail(when, std::string("controller: ") + error.what());
+                       return;
+                   }
+                   const pnt::ParameterSet& genie = sets_[size_t(mode)];
+                   double largest = 0.0, difference = 0.0;
+                   for (int s = 0; s < pnt::kStreams; ++s)
+                       for (int r = 0; r < pnt::kStreams; ++r) {
+                           largest = std::max({largest, std::abs(double(genie.w_i[size_t(s)][size_t(r)])),
+                                               std::abs(double(genie.w_q[size_t(s)][size_t(r)]))});
+                           difference = std::max({difference,
+                                                  std::abs(double(set.w_i[size_t(s)][size_t(r)] -
+                                                                  genie.w_i[size_t(s)][size_t(r)])),
+                                                  std::abs(double(set.w_q[size_t(s)][size_t(r)] -
+                                                                  genie.w_q[size_t(s)][size_t(r)]))});
+                       }
+                   controller_tag_ = model_->block() + ahead;
+                   controller_generation_ = generation_;
+                   std::printf("%s: %.3f us, W from the pilot report in mode %d differs from the genie's by %.2f%% "
+                               "of its largest coefficient, %d coefficients saturated, committed for block %" PRId64
+                               "\n",
+                               name_.c_str(), when / kMicro, mode, 100.0 * difference / largest, set.saturated,
+                               controller_tag_);
+                   commit_set(set, controller_tag_, top::reg::kAccepted, "W from the pilot report");
+                   spi_.kick(when);
+               });
+}
+
+// A set for a block that the loop does not reach before the link is lost.
+// The loss drops it, and the loop must wait for a new commit.
+void Bench::queued_stop(size_t index, double time)
+{
+    const Phase& phase = case_.phases[index];
+    const double outage = phase.start + phase.number("at", 5.0) * kMicro;
+    if (!model_->running() || model_->last_block() < 0) {
+        fail(time, "phase lose with queue= needs a running loop");
+        return;
+    }
+    const int mode = int(phase.number("queue", 7));
+    const int64_t tag = model_->block() + int64_t(phase.number("ahead", 14));
+    const int64_t frame = frame_of_block(tag, time);
+    if (frame < 0)
+        return;
+    if (air_->ready_time(frame * TOP_N) < outage + 5.0 * kMicro) {
+        fail(time, "the queued block starts before the link is lost, so put it further ahead");
+        return;
+    }
+    air_->schedule_mode(frame, mode);
+    queued_tag_ = tag;
+    spi_.write(top::reg::kIrqPending, {top::reg::kDroppedEvent});
+    commit_set(sets_[size_t(mode)], tag, top::reg::kAccepted, "set queued ahead of the link loss");
+    read_check(top::reg::kQueue, 1, "queue before the link loss",
+               [this, outage](double when, uint8_t, const top::SpiMaster::Words& words) {
+                   queue_before_ = words[0];
+                   if (when > outage)
+                       fail(when, "the queued set was read back after the link was lost, so start the outage later");
+                   if (words[0] & top::reg::kQueueDropped)
+                       fail(when, "QUEUE bit 17 set before the loop stop");
+               });
+    timers_.emplace(outage + 5.0 * kMicro, [this, index](double) { after_stop(index); });
+}
+
+void Bench::after_stop(size_t index)
+{
+    read_check(top::reg::kIrqPending, 1, "event 11 after the loop stop",
+               [this](double when, uint8_t, const top::SpiMaster::Words& words) {
+                   if (!(words[0] & top::reg::kDroppedEvent))
+                       fail(when, "sets dropped at the loop stop raised no event 11");
+               });
+    read_check(top::reg::kQueue, 1, "queue after the loop stop",
+               [this, index](double when, uint8_t, const top::SpiMaster::Words& words) {
+                   const uint32_t queue = words[0];
+                   const int held_before = int(queue_before_ & 7);
+                   const int held = int(queue & 7);
+                   const int start = int((queue >> 8) & 0xFF);
+                   std::printf("%s: %.3f us, QUEUE 0x%08x after the loop stop, 0x%08x before\n", name_.c_str(),
+                               when / kMicro, queue, queue_before_);
+                   if (!(queue & top::reg::kQueueDropped))
+                       fail(when, "QUEUE bit 17 clear after a loop stop with a set queued for a later block");
+                   if (queue & top::reg::kQueueStartReady)
+                       fail(when, "QUEUE bit 16 set while sets dropped at the stop wait for a commit");
+                   if (held != held_before - 1)
+                       fail(when, "QUEUE holds " + std::to_string(held) + " sets after the stop and " +
+                                      std::to_string(held_before) + " before, where the stop drops one");
+                   const auto& list = commits_[generation_];
+                   if (std::any_of(list.begin(), list.end(), [this](const Commit& c) { return c.tag == queued_tag_; }))
+                       fail(when, "the model's loop did not stop at the link loss, so the testbench kept the queued "
+                                  "set");
+                   if (start != int(model_->earliest_tag() & 0xFF))
+                       fail(when, "QUEUE bits 15:8 give block " + std::to_string(start) + " for the restart, the " +
+                                      "model " + std::to_string(model_->earliest_tag() & 0xFF));
+                   wait_for_links(index, when);
+               });
+    spi_.kick(double(context_->time()));
+}
+
+// Once both links are aligned again the loop must still wait, and a new
+// commit for the block of the restart lets it start.
+void Bench::wait_for_links(size_t index, double since)
+{
+    read_check(top::reg::kLinkA, 4, "links and loop after the loop stop",
+               [this, index, since](double when, uint8_t, const top::SpiMaster::Words& words) {
+                   const bool aligned = (words[0] & top::reg::kLinkAligned) && (words[1] & top::reg::kLinkAligned);
+                   if (!aligned) {
+                       if (when - since > 1000.0 * kMicro)
+                           fail(when, "the links did not align within 1 ms after the loss");
+                       else
+                           timers_.emplace(when + 10.0 * kMicro, [this, index, since](double at) {
+                               wait_for_links(index, since);
+                               spi_.kick(at);
+                           });
+                       return;
+                   }
+                   const double wait = case_.phases[index].number("recommit", 20.0) * kMicro;
+                   timers_.emplace(when + wait, [this, index](double at) {
+                       read_check(top::reg::kLoop, 2, "loop waiting for the controller",
+                                  [this, index](double now, uint8_t, const top::SpiMaster::Words& state) {
+                                      std::printf("%s: %.3f us, links aligned, LOOP 0x%08x QUEUE 0x%08x\n",
+                                                  name_.c_str(), now / kMicro, state[0], state[1]);
+                                      if (state[0] & (top::reg::kLoopPaired | top::reg::kLoopRunning) ||
+                                          model_->running())
+                                          fail(now, "the loop restarted before the dropped set was committed again");
+                                      if (!(state[1] & top::reg::kQueueDropped))
+                                          fail(now, "QUEUE bit 17 cleared without a commit");
+                                      const int mode = int(case_.phases[index].number("queue", 7));
+                                      if (air_->mode_of(air_->generated() / TOP_N) != mode)
+                                          fail(now, "the far end has not reached the queued mode by the restart");
+                                      // the staging registers still hold the dropped set
+                                      commit_set(sets_[size_t(mode)], model_->earliest_tag(), top::reg::kAccepted,
+                                                 "set committed again after the loop stop", true);
+                                      read_check(top::reg::kQueue, 1, "queue after the new commit",
+                                                 [this](double then, uint8_t, const top::SpiMaster::Words& queue) {
+                                                     if (queue[0] & top::reg::kQueueDropped)
+                                                         fail(then, "QUEUE bit 17 still set after an accepted "
+                                                                    "commit");
+                                                 });
+                                      spi_.kick(now);
+                                  });
+                       spi_.kick(at);
+                   });
+               });
 }
 
 // ------------------------------------------------------------------ pins
@@ -1003,14 +1677,10 @@ void Bench::observe(double time)
         if (last_tx_edge_ >= 0.0 && time - last_tx_edge_ > kClockGap) {
             std::printf("%s: %.3f us, tx_clk back after %.3f us, transmit decoder aligns again\n", name_.c_str(),
                         time / kMicro, (time - last_tx_edge_) / kMicro);
-            decoder_ = pnt::TransmitLinkDecoder();
-            decoder_samples_ = 0;
+            reset_decoder();
             recording_ = false;
-            for (int s = 0; s < pnt::kStreams; ++s) {
-                decoded_read_[size_t(s)] = 0;
-                decoded_time_[size_t(s)].clear();
-            }
             last_valid_slot_ = -1;
+            clear_header_flag("a stop of tx_clk", true);
         }
         next_sample_ = time + top::kBitPs / 2.0;
         last_tx_edge_ = time;
@@ -1051,6 +1721,7 @@ void Bench::on_dp_edge(double time)
         locate_ = true;
     } else if (!paired && was_paired_) {
         model_->unpair();
+        note_loop_state(true);
     }
     was_paired_ = paired;
     if (!pre_pop_)
@@ -1070,11 +1741,18 @@ void Bench::on_dp_edge(double time)
         return;
     }
     try {
-        model_->pop(a[size_t(index_a_)], b[size_t(index_b_)], expected_);
+        const size_t headers_before = expected_headers_.size();
+        model_->pop(a[size_t(index_a_)], b[size_t(index_b_)], expected_, expected_headers_);
+        // Blocks flushed after a loop stop send their headers long after
+        // their input, so a header is due from the moment the model forms it.
+        for (size_t k = headers_before; k < expected_headers_.size(); ++k)
+            expected_headers_[k].input_time = time;
     } catch (const std::exception& error) {
         fail(time, std::string("model: ") + error.what());
         stop_ = true;
     }
+    if (model_->paired())
+        note_loop_state();
     ++index_a_;
     ++index_b_;
 }
@@ -1136,12 +1814,8 @@ void Bench::replay()
     for (int lane = 0; lane < pnt::kLanes; ++lane)
         phase[size_t(lane)] = ((decoder_.aligner().lane_phase(lane) - recording_base_) % period + period) % period;
 
-    decoder_ = pnt::TransmitLinkDecoder();
-    decoder_samples_ = 0;
-    for (int s = 0; s < pnt::kStreams; ++s) {
-        decoded_read_[size_t(s)] = 0;
-        decoded_time_[size_t(s)].clear();
-    }
+    reset_decoder();
+    clear_header_flag("a loss of alignment at the decoder", true);
     for (int64_t t = 0; t < 12 * period; ++t) {
         std::array<uint8_t, pnt::kLanes> bits{};
         for (int lane = 0; lane < pnt::kLanes; ++lane) {
@@ -1151,6 +1825,7 @@ void Bench::replay()
         decoder_.push(bits);
         ++decoder_samples_;
     }
+    decoder_.restart_training();
 
     recording_ = false;
     last_valid_slot_ = -1;
@@ -1162,17 +1837,27 @@ void Bench::replay()
     replaying_ = false;
 }
 
+void Bench::reset_decoder()
+{
+    decoder_ = top::TransmitDecoder();
+    decoder_samples_ = 0;
+    headers_read_ = 0;
+    for (int s = 0; s < pnt::kStreams; ++s) {
+        decoded_read_[size_t(s)] = 0;
+        decoded_time_[size_t(s)].clear();
+    }
+}
+
 void Bench::decode(const std::array<uint8_t, pnt::kLanes>& bits, double time)
 {
-    const int64_t idle_before = decoder_.idle_errors();
     const int64_t training_before = decoder_.training_errors();
     const size_t valid_before = decoder_.symbols(0).size();
     decoder_.push(bits);
     ++decoder_samples_;
     if (decoder_.symbols(0).size() > valid_before)
         valid_slot(time, decoder_.symbols(0).back().slot);
-    if (decoder_.idle_errors() != idle_before)
-        fail(time, "a slot with valid and frame start clear carries payload bits");
+    for (const std::string& fault : decoder_.take_faults())
+        fail(time, fault);
     if (decoder_.training_errors() != training_before) {
         training_errors_seen_ += decoder_.training_errors() - training_before;
         if (time >= gap_until_ && !replaying_)
@@ -1186,7 +1871,7 @@ void Bench::decode(const std::array<uint8_t, pnt::kLanes>& bits, double time)
 
 // ------------------------------------------------------------------ checks
 
-void Bench::take_outputs(double)
+void Bench::take_outputs(double time)
 {
     for (;;) {
         bool all = true;
@@ -1215,13 +1900,22 @@ void Bench::take_outputs(double)
             when = std::max(when, decoded_time_[size_t(s)][decoded_read_[size_t(s)]]);
             ++decoded_read_[size_t(s)];
         }
+        take_headers(vector[0].slot, when);
         compare(vector, when);
     }
 
-    bool drained = true;
+    // headers with no label after them yet
+    int64_t next_label = std::numeric_limits<int64_t>::max();
+    for (int s = 0; s < pnt::kStreams; ++s)
+        if (decoded_read_[size_t(s)] < decoder_.symbols(s).size())
+            next_label = std::min(next_label, decoder_.symbols(s)[decoded_read_[size_t(s)]].slot);
+    take_headers(next_label, time);
+
+    bool drained = headers_read_ == decoder_.headers().size();
     for (int s = 0; s < pnt::kStreams; ++s)
         drained = drained && decoded_read_[size_t(s)] == decoder_.symbols(s).size();
     if (drained) {
+        headers_read_ = 0;
         decoder_.clear();
         for (int s = 0; s < pnt::kStreams; ++s) {
             decoded_read_[size_t(s)] = 0;
@@ -1233,22 +1927,14 @@ void Bench::take_outputs(double)
 void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, double time)
 {
     for (int s = 1; s < pnt::kStreams; ++s)
-        if (rtl[size_t(s)].slot != rtl[0].slot || rtl[size_t(s)].frame_start != rtl[0].frame_start ||
-            rtl[size_t(s)].kind != rtl[0].kind) {
-            fail(time, "streams differ in kind, valid or frame start in one slot");
+        if (rtl[size_t(s)].slot != rtl[0].slot || rtl[size_t(s)].frame_start != rtl[0].frame_start) {
+            fail(time, "streams differ in valid or frame start in one slot");
             return;
         }
-    const bool header = rtl[0].kind == pnt::SlotKind::header;
     ++compared_;
-    if (time >= purge_at_) {
-        while (!expected_.empty() && expected_.front().generation <= purge_generation_)
-            expected_.pop_front();
-        purge_at_ = kNever;
-    }
+    purge(time);
 
-    auto same = [&rtl, header](const top::Expected& expected) {
-        if (header != expected.header)
-            return false;
+    auto same = [&rtl](const top::Expected& expected) {
         for (int s = 0; s < pnt::kStreams; ++s)
             if (rtl[size_t(s)].label != expected.label[size_t(s)] || rtl[0].frame_start != expected.frame_start)
                 return false;
@@ -1261,19 +1947,19 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
     PhaseResult& result = results_[phase_at(time)];
     if (expected_.empty()) {
         char text[160];
-        std::snprintf(text, sizeof text, "%s 0x%03x 0x%03x 0x%03x 0x%03x where the model has none",
-                      header ? "header" : "valid label", rtl[0].label, rtl[1].label, rtl[2].label, rtl[3].label);
+        std::snprintf(text, sizeof text, "valid label 0x%03x 0x%03x 0x%03x 0x%03x where the model has none",
+                      rtl[0].label, rtl[1].label, rtl[2].label, rtl[3].label);
         fail(time, text);
         return;
     }
-    // Labels discarded in transmit idle are skipped once, in order. The
-    // search after idle passes over labels older than the stale bound,
-    // because a label from before idle can equal the first one after it by
-    // chance (one in 2^16 per vector at 16-QAM), and a stale label that the
-    // RTL sends still fails, with no later match.
+    // Labels lost in transmit idle or a transmit reset are skipped once, in
+    // order. The search passes over labels older than the stale bound,
+    // because a label from before the event can equal the first one after it
+    // by chance (one in 2^16 per vector at 16-QAM), and a stale label that
+    // the RTL sends still fails, with no later match.
     const bool resync = resync_pending_ && time > resync_after_;
     int64_t skipped = 0;
-    if (!same(expected_.front()) && (time < gap_until_ || resync)) {
+    if (!same(expected_.front()) && resync) {
         for (size_t k = 1; k < expected_.size(); ++k)
             if (same(expected_[k]) &&
                 !(resync && time - expected_[k].input_time > latency_reference_ + kStaleMargin)) {
@@ -1285,30 +1971,28 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
     }
     if (resync) {
         resync_pending_ = false;
-        std::printf("%s: %.3f us, first %s after transmit idle, %" PRId64 " entries skipped\n", name_.c_str(),
-                    time / kMicro, header ? "header" : "label", skipped);
+        std::printf("%s: %.3f us, first label after %s, %" PRId64 " labels and %" PRId64
+                    " headers skipped, %.3f us after its end\n",
+                    name_.c_str(), time / kMicro, resync_what_.c_str(), skipped, resync_headers_,
+                    (time - resync_after_) / kMicro);
         if (skipped == 0)
-            fail(time, "no label was discarded during transmit idle");
-        if (double(skipped) * kDataSlot > time - idle_set_ + kPinMargin)
-            fail(time, std::to_string(skipped) + " labels skipped, more than the data slots of the idle time");
+            fail(time, "no label was lost in " + resync_what_);
+        if (double(skipped) * kDataSlot > time - resync_from_ + kPinMargin)
+            fail(time, std::to_string(skipped) + " labels skipped, more than the data slots since " + resync_what_ +
+                           " began");
+        if (!rtl[0].frame_start)
+            fail(time, "the first valid label after " + resync_what_ + " is not the first of its frame");
     }
     const top::Expected& head = expected_.front();
     if (!same(head)) {
         char text[400];
         std::snprintf(text, sizeof text,
                       "label mismatch at block %" PRId64 " offset %d (air symbol %" PRId64
-                      "): expected %s %03x %03x %03x %03x frame start %d, got %s %03x %03x %03x %03x frame start %d",
-                      head.block, head.offset, head.air, head.header ? "header" : "label", head.label[0],
-                      head.label[1], head.label[2], head.label[3], int(head.frame_start), header ? "header" : "label",
-                      rtl[0].label, rtl[1].label, rtl[2].label, rtl[3].label, int(rtl[0].frame_start));
+                      "): expected %03x %03x %03x %03x frame start %d, got %03x %03x %03x %03x frame start %d",
+                      head.block, head.offset, head.air, head.label[0], head.label[1], head.label[2],
+                      head.label[3], int(head.frame_start), rtl[0].label, rtl[1].label, rtl[2].label,
+                      rtl[3].label, int(rtl[0].frame_start));
         fail(time, text);
-        expected_.pop_front();
-        return;
-    }
-
-    // a header is checked for its word and place, the figures count labels
-    if (header) {
-        ++headers_matched_;
         expected_.pop_front();
         return;
     }
@@ -1323,6 +2007,22 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
             fail(time, text);
         }
     }
+    check_label_header(head, rtl, time);
+    result.blocks.insert(head.block);
+    if (controller_tag_ >= 0 && head.generation == controller_generation_ &&
+        case_.phases[phase_at(time)].kind == "controller") {
+        int64_t errors = 0;
+        for (int s = 0; s < pnt::kStreams; ++s)
+            errors += rtl[size_t(s)].label != air_->label(head.air, s);
+        if (head.block >= controller_tag_) {
+            result.truth_labels += pnt::kStreams;
+            result.truth_errors += errors;
+        } else {
+            result.baseline_labels += pnt::kStreams;
+            result.baseline_errors += errors;
+        }
+    }
+
     last_latency_ = latency;
     result.latency_min = std::min(result.latency_min, latency);
     result.latency_max = std::max(result.latency_max, latency);
@@ -1338,33 +2038,36 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
     expected_.pop_front();
 }
 
+// entries of the model replaced by a datapath or board reset
+void Bench::purge(double time)
+{
+    if (time < purge_at_)
+        return;
+    for (auto* queue : {&expected_, &expected_headers_})
+        while (!queue->empty() && queue->front().generation <= purge_generation_)
+            queue->pop_front();
+    purge_at_ = kNever;
+}
+
 void Bench::check_overdue(double time, bool final)
 {
-    if (time >= purge_at_) {
-        while (!expected_.empty() && expected_.front().generation <= purge_generation_)
-            expected_.pop_front();
-        purge_at_ = kNever;
-    }
-    if (time < gap_until_ || resync_pending_)
+    purge(time);
+    if (resync_pending_)
         return;
-    while (!expected_.empty() && expected_.front().input_time + allowance_ < time) {
-        const top::Expected& head = expected_.front();
-        // labels that fell into a transmit reset leave nothing to compare
-        if (head.input_time + allowance_ < gap_until_) {
-            ++results_[phase_at(gap_until_)].skipped;
-            expected_.pop_front();
-            continue;
+    for (auto* queue : {&expected_headers_, &expected_})
+        while (!queue->empty() &&
+               queue->front().input_time + (queue == &expected_ ? allowance_ : kHeaderDue) < time) {
+            const top::Expected& head = queue->front();
+            char text[200];
+            std::snprintf(text, sizeof text,
+                          "%s %s of block %" PRId64 " offset %d (air symbol %" PRId64 ") never arrived",
+                          final ? "at the end," : "", head.header ? "header" : "label", head.block, head.offset,
+                          head.air);
+            fail(time, text);
+            queue->pop_front();
+            if (stop_)
+                return;
         }
-        char text[200];
-        std::snprintf(text, sizeof text,
-                      "%s %s of block %" PRId64 " offset %d (air symbol %" PRId64 ") never arrived",
-                      final ? "at the end," : "", head.header ? "header" : "label", head.block, head.offset,
-                      head.air);
-        fail(time, text);
-        expected_.pop_front();
-        if (stop_)
-            return;
-    }
 }
 
 // ------------------------------------------------------------------ run
@@ -1469,12 +2172,13 @@ int Bench::run(double limit)
 
     if (!counters_read_)
         fail(stopped, "link counters were never read");
+    check_header_frames(stopped, true);
     for (const std::string& what : awaited_)
         fail(stopped, "register check never ran: " + what);
 
     // tally
-    std::printf("\n%-4s %-12s %9s %9s %9s %8s %9s %9s %9s %10s\n", "", "phase", "start us", "length us", "outputs",
-                "skipped", "lat min", "lat max", "resume us", "rate M/s");
+    std::printf("\n%-4s %-12s %9s %9s %9s %8s %8s %9s %9s %9s %10s\n", "", "phase", "start us", "length us",
+                "outputs", "headers", "skipped", "lat min", "lat max", "resume us", "rate M/s");
     for (size_t k = 0; k < case_.phases.size(); ++k) {
         const Phase& phase = case_.phases[k];
         const PhaseResult& result = results_[k];
@@ -1488,9 +2192,9 @@ int Bench::run(double limit)
                           double(result.matched - 1) / ((result.last_output - result.first_output) / kMicro));
         if (result.resumed >= 0.0)
             std::snprintf(resume, sizeof resume, "%.3f", (result.resumed - result.event_end) / kMicro);
-        std::printf("%-4zu %-12s %9.1f %9.1f %9" PRId64 " %8" PRId64 " %9s %9s %9s %10s\n", k, phase.kind.c_str(),
-                    phase.start / kMicro, phase.duration / kMicro, result.matched, result.skipped, latency_min,
-                    latency_max, resume, rate);
+        std::printf("%-4zu %-12s %9.1f %9.1f %9" PRId64 " %8" PRId64 " %8" PRId64 " %9s %9s %9s %10s\n", k,
+                    phase.kind.c_str(), phase.start / kMicro, phase.duration / kMicro, result.matched,
+                    result.headers, result.skipped, latency_min, latency_max, resume, rate);
     }
     std::printf("\n%s: N=%d L=%d D=%d S=%d, %" PRIu64 " dp cycles, %" PRId64 " SPI frames, %" PRId64
                 " and %" PRId64 " bit errors on links A and B, %" PRId64 " training errors at the decoder\n",
@@ -1500,9 +2204,12 @@ int Bench::run(double limit)
                 name_.c_str(), model_->loads(), model_->faults(), model_->resyncs());
     std::printf("%s: transmit decoder %s, %" PRId64 " data slots\n", name_.c_str(),
                 decoder_.aligned() ? "aligned" : "not aligned", decoder_.data_slots());
-    std::printf("%s: %" PRId64 " label and header vectors compared, %" PRId64 " labels and %" PRId64
-                " headers matched, %" PRId64 " errors\n", name_.c_str(), compared_, matched_, headers_matched_,
-                mismatches_);
+    std::printf("%s: %" PRId64 " headers read, %" PRId64 " equal to the model's, %" PRId64
+                " label vectors checked against their header, %" PRId64
+                " headers whose block the final path did not read in the loop\n",
+                name_.c_str(), headers_, headers_matched_, header_labels_, headers_unplaced_);
+    std::printf("%s: %" PRId64 " label vectors compared, %" PRId64 " matched, %" PRId64 " errors\n", name_.c_str(),
+                compared_, matched_, mismatches_);
     if (matched_ == 0 && mismatches_ == 0)
         fail(stopped, "nothing was compared");
     std::printf("%s %s\n", name_.c_str(), mismatches_ ? "FAILED" : "passed");

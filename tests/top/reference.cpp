@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <stdexcept>
+#include <string>
 
 namespace top {
 
@@ -27,7 +28,8 @@ void Reference::unpair()
     paired_ = false;
 }
 
-void Reference::pop(const LinkSymbol& a, const LinkSymbol& b, std::deque<Expected>& out)
+void Reference::pop(const LinkSymbol& a, const LinkSymbol& b, std::deque<Expected>& out,
+                    std::deque<Expected>& headers)
 {
     if (!paired_)
         throw std::logic_error("pop without paired links");
@@ -49,6 +51,7 @@ void Reference::pop(const LinkSymbol& a, const LinkSymbol& b, std::deque<Expecte
         const LinkSymbol& part_b = popped_[size_t(index_b)][1];
         source.air = part_a.air;
         source.time = std::max(part_a.arrival, part_b.arrival);
+        source.located = true;
     }
 
     const pnt::ReceiverTrace& trace = processor_.receiver().trace();
@@ -78,11 +81,16 @@ void Reference::pop(const LinkSymbol& a, const LinkSymbol& b, std::deque<Expecte
             expected.air = old.air;
             expected.input_time = old.time;
             expected.generation = generation_;
-            out.push_back(expected);
+            headers.push_back(expected);
         }
         if (final) {
             if (!old.in_loop || old.block != final->block || old.offset != final->offset)
                 throw std::logic_error("buffer bookkeeping lost its place");
+            final_block_ = final->block;
+            final_offset_ = final->offset;
+            final_pops_ = pops_;
+            if (old.located)
+                note_air_frame(old);
             if (final->valid) {
                 Expected expected;
                 expected.label = final->label;
@@ -104,6 +112,36 @@ void Reference::pop(const LinkSymbol& a, const LinkSymbol& b, std::deque<Expecte
         popped_.pop_front();
         ++popped_base_;
     }
+}
+
+void Reference::note_air_frame(const Source& source)
+{
+    const int64_t start = source.air - source.offset;
+    const int64_t frame = start / loop_.frame_length;
+    if (start % loop_.frame_length != 0 || start < 0) {
+        if (frame_faults_.size() < 10)
+            frame_faults_.push_back("block " + std::to_string(source.block) + " offset " +
+                                    std::to_string(source.offset) + " holds air symbol " +
+                                    std::to_string(source.air) + ", so its frame is not an air frame");
+        return;
+    }
+    const auto [entry, added] = air_frames_.emplace(source.block, frame);
+    if (!added && entry->second != frame && frame_faults_.size() < 10)
+        frame_faults_.push_back("block " + std::to_string(source.block) + " holds air frames " +
+                                std::to_string(entry->second) + " and " + std::to_string(frame));
+}
+
+int64_t Reference::air_frame(int64_t block) const
+{
+    const auto found = air_frames_.find(block);
+    return found == air_frames_.end() ? -1 : found->second;
+}
+
+std::vector<std::string> Reference::take_frame_faults()
+{
+    std::vector<std::string> faults;
+    faults.swap(frame_faults_);
+    return faults;
 }
 
 }  // namespace top

@@ -9,8 +9,26 @@ namespace top {
 Air::Air(const pnt::ChannelConfig& config, int frame_length, int subblock_length, int mode, double symbol_ppm,
          double origin_ps, uint64_t seed)
     : frame_(frame_length, subblock_length), transmitter_(frame_, mode, seed * 131 + 7), channel_(config),
-      origin_(origin_ps), period_(1e12 / (pnt::kSymbolRate * (1.0 + 1e-6 * symbol_ppm)))
+      origin_(origin_ps), period_(1e12 / (pnt::kSymbolRate * (1.0 + 1e-6 * symbol_ppm))), first_mode_(mode)
 {
+}
+
+int Air::mode_of(int64_t frame) const
+{
+    if (frame >= 0 && frame < int64_t(frame_modes_.size()))
+        return frame_modes_[size_t(frame)];
+    int mode = frame_modes_.empty() ? first_mode_ : frame_modes_.back();
+    for (const auto& [from, scheduled] : schedule_)
+        if (from <= frame && from >= int64_t(frame_modes_.size()))
+            mode = scheduled;
+    return mode;
+}
+
+void Air::schedule_phase_step(int64_t index, int oscillator, double degrees)
+{
+    if (index < generated())
+        throw std::logic_error("phase step planned for a symbol already sent");
+    steps_.insert({index, {oscillator, degrees}});
 }
 
 const pnt::ReceiveVector& Air::at(int64_t index)
@@ -24,7 +42,16 @@ const pnt::ReceiveVector& Air::at(int64_t index)
             if (mode != schedule_.end())
                 transmitter_.set_mode(mode->second);
         }
-        vectors_.push_back(channel_.pass(transmitter_.next()));
+        for (auto step = steps_.find(next); step != steps_.end() && step->first == next; ++step)
+            channel_.add_phase_deg(step->second.oscillator, step->second.degrees);
+        const pnt::TransmitVector sent = transmitter_.next();
+        if (sent.offset == 0)
+            frame_modes_.push_back(sent.mode);
+        std::array<int16_t, pnt::kStreams> labels{};
+        for (int s = 0; s < pnt::kStreams; ++s)
+            labels[size_t(s)] = int16_t(sent.known ? -1 : sent.label[size_t(s)]);
+        labels_.push_back(labels);
+        vectors_.push_back(channel_.pass(sent));
     }
     return vectors_[size_t(index)];
 }

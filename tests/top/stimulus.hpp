@@ -31,6 +31,12 @@ public:
 
     // the mode of a frame not yet generated
     void schedule_mode(int64_t frame, int mode) { schedule_[frame] = mode; }
+    // the mode in which the far end sends a frame, scheduled or sent
+    int mode_of(int64_t frame) const;
+    // a phase step of one oscillator ahead of a symbol not yet generated
+    void schedule_phase_step(int64_t index, int oscillator, double degrees);
+    // the label sent on a stream, -1 for a known symbol
+    int label(int64_t index, int stream) const { return labels_[size_t(index)][size_t(stream)]; }
     int64_t generated() const { return int64_t(vectors_.size()); }
     double period() const { return period_; }
     pnt::Channel& channel() { return channel_; }
@@ -41,8 +47,16 @@ private:
     pnt::Channel channel_;
     double origin_;
     double period_;
+    int first_mode_;
     std::vector<pnt::ReceiveVector> vectors_;
+    std::vector<std::array<int16_t, pnt::kStreams>> labels_;
+    std::vector<int> frame_modes_;
     std::map<int64_t, int> schedule_;
+    struct PhaseStep {
+        int oscillator;
+        double degrees;
+    };
+    std::multimap<int64_t, PhaseStep> steps_;
 };
 
 // Bit clock of a link from one start, with an offset and a linear drift

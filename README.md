@@ -93,7 +93,7 @@ was taken on. The CI figures are from the tree as landed.
 | line coverage | 99.5% of counted lines, at least 90% in every RTL file over all testbenches, with listed exclusions the report checks (runs/release-1.1; `coverage-report` in CI) |
 | bitstream and flash image | packed from the committed seed 1 of the release run; the boot check passes on the flash image (runs/release-1.1) |
 | hold | no violation reported by nextpnr on any of the four seeds (runs/release-1.1); what its model leaves out is in the clocking chapter |
-| planted bugs caught by CI | `mutation` in CI: 11 active rows, all caught, one equivalent |
+| planted bugs caught by CI | `mutation` in CI: 18 active rows, all caught, four equivalent |
 | timing of the whole design | met on the committed seed 1 and on seed 3 (runs/release-1.1): `dp_clk` 89.74 and 89.12, `rx_a_sclk` 162.89 and 182.08, `rx_b_sclk` 176.43 and 187.30, `tx_sclk` 235.90 and 204.71, `bus_clk` 75.47 and 70.16 MHz, receive edge clocks 470.37 to 499.00 MHz, no hold violation, every crossing within its bound; seeds 2 and 4 miss `dp_clk` (known issues). `timing-closure` has no allow-fail option and reports every seed |
 
 ## Known issues
@@ -117,4 +117,3 @@ Every missed target, failing test and unbuilt part, with its reason.
 | ECP5 cell models for netlist simulation | the project's MULT18X18D and DP16KD models follow the cell documentation as read, and were not checked against the device |
 | netlist smoke test | runs the netlist synthesized at the short-frame sizes of `top-sim`, not the product-size netlist that is placed and routed (runs/release-1.1) |
 | lane-centring dwell | not a parameter of `pnt_top`, so every top-level simulation spends about 250 us of its start centring lanes at the product dwell |
-| SPI spacing in bus-test | the bench keeps select high for 200 ns between frames, below the 300 ns the interface chapter asks for |
