@@ -7,8 +7,9 @@ finds the frame, measures the skew between the links and delays the earlier
 one, and starts the phase loop from the orthogonal pilots of a preamble
 without assuming small angles. While the loop runs, it compares the pilots of
 every preamble with the loop's phases and restarts the loop when they differ
-by more than 45 degrees. It also hands the pilot correlations of every
-preamble to the board controller.
+by more than 45 degrees, or when the pilots of the frame before disagreed
+with the loop in the tentative path. It also hands the pilot correlations of
+every preamble to the board controller.
 
 Every aligned vector is written into a store and leaves for the datapath
 ``OUTPUT_DELAY = 384`` vectors later. That delay is what lets us finish the
@@ -209,7 +210,9 @@ taken carries the decision for that frame:
   loop's phases at offset 80 of the same frame, which it derives from the
   rotator angles that the estimator applied to that vector (phase = minus
   the angle, mod 2^16). If any of the three differs by more than 8192
-  (45 degrees), or no angles for offset 80 arrived, the frame is a fault and
+  (45 degrees), if no angles for offset 80 arrived, or if the pilot check
+  below found that the pilots of the frame before disagreed with the loop
+  (``agreement_valid`` and ``agreement_fault``), the frame is a fault and
   the loop is loaded again from these pilots. Otherwise nothing happens.
 * The fourth fault in a row does not load. The unit unlocks instead, resets
   both link delays, stops the loop and starts a new search at the next
@@ -225,6 +228,106 @@ The check catches a loop that sits half a turn out after a radio fade, where
 neither decisions nor the linearized pilot error can see the error. A slip of
 40 degrees passes, and at 6 dB SNR with a loop error of 10 degrees no false
 fault occurred in 40 frames (worst distance 18 degrees).
+
+The check samples the loop once per frame, in the preamble, so it cannot see
+an error that turns a whole number of times per frame. That is what happened
+at 16-QAM and 500 kHz (run model-tracking): the step estimate of ``t0`` was
+4.25 turns per frame off, the loop settled at four turns per frame, and at
+offset 80 of every preamble it was within 40 degrees of the pilots while
+the data between them were sliced at every angle. The run record derives
+this in full.
+
+Pilot agreement in the tentative path
+-------------------------------------
+
+The pilot check (``pnt_pilot_check``) looks at every pilot of the frame
+instead, after the loop has rotated it. The tentative path gives, for each
+stream ``s``, the equalized symbol ``y`` and the antenna-0 partial sum ``g``.
+With the loop off by ``d_e``, ``t0_e`` and ``t1_e``, the part ``g`` of a
+stream of transmit antenna ``b`` turns by ``d_e + tb_e`` and the rest
+``y - g`` by ``tb_e``. Correlated with the known signs over many pilots, the
+cross-stream terms of each part cancel and two angles per antenna are left,
+which together resolve ``d``, ``t0`` and ``t1`` at every multiple of a quarter
+turn. The correlation is the same sign-and-add form as acquisition's, and
+the signs come from the known point that the tentative path puts out as its
+level.
+
+For each antenna ``b`` and each frame the check keeps the sums over the
+pilots at offsets 96 to ``N - 2L`` (124 pilots at ``N = 4096``) of both
+streams:
+
+.. code-block:: none
+
+   c(x)  = x conj(k)                      k = (+-1, +-1), the pilot's signs
+   F_b   = sum c(y - g),  Q_b = sum c(g)  far and near part
+   |F_b| = sum |Re c(y - g)| + |Im c(y - g)|, |Q_b| the same for g
+
+A part ``P`` agrees when ``Re P > |Im P|`` (within 45 degrees) and
+``4 Re P > |P|``. The second test rejects a loop whose error turns through
+a whole cycle within the frame, because its coherent sum then falls to
+nothing while the magnitude sum stays. A frame in which any of the four
+parts does not agree is a disagreement. The pilot at ``N - 2L`` closes the
+sums, and the result stands for acquisition's decision at offset 128 of the
+next frame. Closing one pilot early leaves at least 64 vectors between the
+close and the next frame start, against the 49 cycles that the tentative
+path (31) and the check (up to 18 at 4096-QAM) take. A simulation assertion
+in the check fires if a frame start comes before the result of the frame
+that it follows.
+
+The same pilots form four windows of 31 pilots (7 at ``N = 1024``), and for
+each window and antenna the whole sum ``W_b = sum c(y)`` is tested against
+a limit that follows the mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - shift ``s``
+     - settled, ``|Im W| 2^s <= Re W``
+     - steady, ``|Im W| 2^(s-2) <= Re W``
+   * - 4-QAM
+     - 3
+     - 7.1 degrees
+     - 26.6 degrees
+   * - 16-QAM
+     - 4
+     - 3.6 degrees
+     - 14.0 degrees
+   * - 64-QAM
+     - 5
+     - 1.8 degrees
+     - 7.1 degrees
+   * - 256-QAM
+     - 6
+     - 0.9 degrees
+     - 3.6 degrees
+   * - 1024-QAM
+     - 7
+     - 0.45 degrees
+     - 1.8 degrees
+   * - 4096-QAM (mode code 6) and code 7
+     - 8
+     - 0.22 degrees
+     - 0.9 degrees
+
+The shift grows by one per bit of the mode, because the angle between the
+outer points halves. ``y`` needs no channel knowledge, since ``W`` inverts
+the channel, while the two parts carry a static angle of a few degrees
+from the channel, which is why they only take the coarse tests. After a
+load, every closed frame whose windows are not all settled ends the block
+buffer's run at the next frame start (``run_break``), so that frame and
+everything still buffered before it leave invalid. Once a frame has settled,
+only a frame with a window that is not steady does so. The loop itself is
+not touched, since it is pulling in, and the disagreement test above is what
+reloads it.
+
+We checked the limits at the phase-noise limit of each mode, 8 seeds of 2.5
+million vectors with the loop started from the true phases (run
+model-tracking). In 29,280 frames no window was outside the steady limit,
+and 0.2% (4-QAM) to 5.8% (64-QAM) of the frames were outside the settled
+limit, which after a load costs one more invalid frame. No frame disagreed
+at any level held in the phase-noise runs (run model-limits). The first
+disagreements come at 4-QAM and -76 dB, 7 dB beyond its limit.
 
 Pilot report
 ------------
@@ -262,6 +365,9 @@ chapter, 39 in 2048-QAM) adds ``2 K`` times the path gain per symbol.
    * - 33
      - 17
      - the frame was a fault
+   * - 33
+     - 18
+     - the fault came from the pilot agreement of the frame before
 
 Ports
 -----
@@ -327,6 +433,10 @@ Ports
      - in
      - rotator angles of the estimator, ``ANGLE_LATENCY = 3`` cycles after the
        vector
+   * - ``agreement_valid``, ``agreement_fault``
+     - 1
+     - in
+     - the pilot check closed a frame of the running loop, and it disagreed
    * - ``report_valid``, ``report_address``, ``report_data``
      - 1, 6, 32
      - out
@@ -473,8 +583,18 @@ wrap-safe average, and the per-frame check after a half-turn slip of ``t0``.
 The unit testbench (``make unit-acquisition``) checks the CORDIC alone on
 200,000 vectors, and then runs the RTL against the model bit for bit from the
 link FIFOs on, with idle cycles, jitter between the links, a link outage, a
-slip cleared by one reload, a slip that ends in a new search, a skew beyond
-the delay lines and low SNR with pair time-outs. Two more model tests run
+slip cleared by one reload, a slip that ends in a new search, a frame whose
+pilots disagreed with the loop, a skew beyond the delay lines and low SNR
+with pair time-outs. The pilot check has its own testbench
+(``make unit-pilot_check``), which feeds the RTL and the model
+(``pnt::PilotCheck``) the same tentative outputs at ``N`` of 1024 and 4096 in
+four modes, with frames whose loop is a quarter or half turn out in ``t``,
+``d`` or both, frames that spin four times, a window a few limits out,
+reloads and stops, and compares every decision and every frame start. Model
+tests cover each quarter turn, the spinning loop, the settle and steady
+breaks, and a 16-QAM run at 500 kHz with the loop of release 1.1, in which
+the agreement check faults on the spinning loop and no block with 50 wrong
+labels or more leaves valid. Two more model tests run
 the whole model receiver behind the unit at 16-QAM: the loop starts from
 acquisition alone, and after a half-turn jump of one transmit oscillator the
 check reloads it with no wrong label marked valid (25,088 such labels when
@@ -496,3 +616,12 @@ symbols, which biases the step by the square of the offset difference.
 The co-polar sums assume that the cross-polar paths are weaker than the
 co-polar ones. A polarization twisted by 45 degrees or more leaves a path
 angle without a stable reference.
+
+The pilot check's parts assume that the antenna-0 and antenna-1 shares of
+each stream stay within 45 degrees of each other, which holds with a margin
+of about 40 degrees at the spacing and cross-polar discrimination of the
+runs but was not swept. Its windows catch a disturbance that outlasts a
+good part of a window. A quarter turn of ``d`` alone that the loop pulls
+back within a few hundred symbols can still leave a block of wrong labels
+marked valid (one 256-QAM run of the 192 quarter turns at 0 Hz, run
+model-tracking).

@@ -57,7 +57,8 @@ the link epoch of the specification in another form. It never wraps, and a
 reset empties it, so stale words from before a reset or a lost link can never
 pass for current ones. A run ends when a vector arrives without ``in_frame``,
 and a new one begins with ``in_run_start`` (an acquisition reload restarts
-the run without a loss). A jump of the frame offset inside a run also starts a
+the run without a loss, and so does the pilot check at a frame start when the
+loop has not settled or is no longer steady). A jump of the frame offset inside a run also starts a
 new run, which never happens while the frame counter behaves, but keeps a
 broken count from ever producing a wrong offset.
 
@@ -87,7 +88,8 @@ broken count from ever producing a wrong offset.
    * - ``in_run_start``
      - in
      - 1
-     - first vector of a new loop run
+     - first vector of a new loop run, or a frame start at which the pilot
+       check breaks the run
    * - ``in_offset``
      - in
      - log2 ``N``
@@ -330,7 +332,10 @@ and leave one buffer delay later. An acquisition reload without a loss
 (``in_run_start`` on a running loop) is handled the same way, except that
 the reloaded frame keeps its block number, so its vectors after the reload
 open no new block. Its header was formed from the vector at offset 64 before
-the reload and goes out as usual.
+the reload and goes out as usual. A break by the pilot check comes with the
+vector at offset 0, so the block it opens is current again once the buffer
+delay has passed, and only the frame before it and the older vectors still
+in the store leave invalid.
 
 Resources and timing
 --------------------

@@ -82,6 +82,23 @@ at ``k0 L + L + U``. The load must arrive no later than the cycle in which
 symbol ``k0 L`` is presented. Otherwise the loop does not start, and the load
 is repeated for a later sub-block.
 
+For ``TRAINING = 32`` sub-blocks from each load, the builder leaves the data
+symbols out of the normal equations, so the loop pulls in on the known
+symbols alone: the preamble and one pilot vector per sub-block. A decision
+cannot hold the loop a quarter turn out then, and at the dense modes a
+decision cannot stop following a frequency error of the load either, which
+is where both the 4-QAM runs that failed to pull in and most lost first
+blocks came from (run model-tracking). The builder finds a loop start in the
+tags, as the first loop symbol after one outside the loop or of another
+generation, and training ends with the first symbol of sub-block
+``k0 + TRAINING``. A data symbol inside that span clears the pair sums that
+reach the accumulators with it. The flag is formed a stage behind the data
+from the registered tag, so the path from the tentative outputs to the
+accumulators keeps its length. One pilot vector is a weak estimate, and at
+4-QAM and 16-QAM a single sub-block now and then throws the loop 60 degrees
+before it pulls back. That frame never leaves valid, but the phase-noise
+runs count those slips apart.
+
 A load while the loop runs restarts it. The generator keeps rotating with
 the current phase and frequency until ``k0 L``, pending states are dropped,
 and solutions of sub-blocks rotated before ``k0 L`` are discarded by a
@@ -192,7 +209,8 @@ The tag is 21 bits:
 The parameters are ``N``, ``L``, ``D``, ``U``, ``KA`` and ``KB`` with the
 product values from ``pnt_pkg``, and ``K_WIDTH`` (16) for the sub-block index.
 ``L`` must be a power of two of at least 32 that divides ``N``, ``D``, ``U``
-and the 96-symbol preamble.
+and the 96-symbol preamble, and ``N / L`` must be a power of two. The
+builder takes ``TRAINING_SUBBLOCKS`` from ``pnt_pkg``.
 
 Loop latency
 ------------

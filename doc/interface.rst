@@ -472,7 +472,8 @@ The pilot report words follow the acquisition chapter: word ``2 (4 r + s)``
 is the real part of the pilot correlation ``C_rs`` and the next word its
 imaginary part, word 32 holds the loop phases ``d`` (bits 15:0) and ``t0``
 (bits 31:16) at the snapshot, and word 33 holds ``t1`` (bits 15:0), the loop
-running flag (bit 16) and the fault flag (bit 17). A report counts as complete
+running flag (bit 16), the fault flag (bit 17) and the flag that the pilots of
+the frame before disagreed with the loop (bit 18). A report counts as complete
 when its word 33 has been written. ``PILOTS`` reads as zero until a report is
 held.
 

@@ -147,6 +147,8 @@ For phase noise the loop starts from the true phases, the oscillators carry
 +12, -7, +20 and -15 kHz, and every level ran 8 seeds of 2.5 million vectors.
 The level is the Wiener part at 100 kHz, the same on all four oscillators.
 The table gives the highest level that held together with every lower one.
+Slips in the frame in which the loop starts are not counted, because that
+frame never leaves valid and the loop trains there on the pilots alone.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +222,9 @@ ran 8 seeds of 24 frames at -110 dB rad^2/Hz. A run pulls in when it starts no
 new search and, from the second block after its last loop start on, leaves at
 least eight blocks valid with no slip and no lost block. Reloads by the
 per-frame check are allowed. The offsets run were 0, 10, 20, 50, 100, 200 and
-500 kHz, and "none" means that a run failed already at 0 Hz.
+500 kHz. The loop trains on the pilots alone for 32 sub-blocks after every
+load, and the pilot check of the tentative path holds a block invalid until
+the loop has settled (acquisition chapter, pilot agreement).
 
 .. list-table::
    :header-rows: 1
@@ -228,62 +232,70 @@ per-frame check are allowed. The offsets run were 0, 10, 20, 50, 100, 200 and
    * - QAM
      - largest offset per oscillator with every run pulled in
      - runs pulled in at 0 Hz
-     - first valid block lost at 0 Hz
+     - first valid block lost, at the offsets pulled in
      - run
    * - 4
-     - none
-     - 6 of 8
-     - 0 of 8
+     - 500 kHz
+     - 8 of 8
+     - 0 of 56
      - model-limits
    * - 16
-     - 200 kHz
+     - 500 kHz
      - 8 of 8
-     - 0 of 8
+     - 0 of 56
      - model-limits
    * - 64
      - 200 kHz
      - 8 of 8
-     - 1 of 8
+     - 0 of 48
      - model-limits
    * - 256
      - 100 kHz
      - 8 of 8
-     - 0 of 8
+     - 0 of 40
      - model-limits
    * - 1024
      - 200 kHz
      - 8 of 8
-     - 0 of 8
+     - 1 of 48 (200 kHz, 58 wrong labels)
      - model-limits
    * - 4096
      - 200 kHz
      - 8 of 8
-     - 0 of 8
+     - 2 of 48 (100 and 200 kHz, 69 and 53 wrong labels)
      - model-limits
 
-With the same offset on all four oscillators every mode from 16-QAM up pulls
-in every run up to 200 kHz, and at 500 kHz no mode pulls in every run in
-either pattern. An estimate takes effect four sub-blocks after its own, so
-with ``KA = 0`` the loop would run as four chains that share only the
-frequency term, and one chain could stay in a false lock of the
-decision-directed error (a quarter turn in one chain at 16-QAM, and at 0 Hz
-failed runs at 4-QAM, 1024-QAM and 4096-QAM). ``KA = 1`` averages each
-estimate with the prediction, which couples the chains. It costs 1 dB of the
+4-QAM, the mode the link falls back to in a fade, now pulls in every run at
+every offset at which 16-QAM does. With the same offset on all four
+oscillators every mode pulls in every run up to 200 kHz, and at 500 kHz no
+mode pulls in any run. The first valid blocks still lost are marginal, with
+53 to 139 wrong labels where they were 3,929 to 7,202 at 4096-QAM and
+200 kHz without the fixes (run model-tracking), and they remain open.
+At 256-QAM and 200 kHz one run (seed 200) fails because its first frame sync
+gives ``d`` 41 to 174 degrees out in six frames in a row before a new
+search, an acquisition fault that is not traced yet. An estimate takes effect
+four sub-blocks after its own, so with ``KA = 0`` the loop would run as four
+chains that share only the frequency term, and one chain could stay in a
+false lock of the decision-directed error. ``KA = 1`` averages each estimate
+with the prediction, which couples the chains. It costs 1 dB of the
 phase-noise limit at 4-QAM, 256-QAM and 4096-QAM and up to 0.07 dB of loss at
-the limits of the other modes. At 4-QAM the noisy 16-symbol step estimate
-still fails 2 of 8 runs at 0 Hz, with the whole loop off by up to 45 degrees.
-A run that pulls in can lose its first valid block, for example 6 of 8 runs
-at 4096-QAM and 200 kHz.
+the limits of the other modes.
+
+Quarter and half turns of ``d``, ``t0``, ``t1`` or all three, put into the
+channel in mid-frame in every mode at 0 Hz and 500 kHz (8 seeds each, run
+model-tracking), are caught without a lost block in 191 of 192 quarter-turn
+runs and all 192 half-turn runs at 0 Hz. At 500 kHz 12 and 13 runs of 192 lose
+one block.
 
 For polarization twist the polarization of both receive antennas is turned by
 the twist angle ahead of the front end. Each angle ran 8 seeds of 24 frames
 with the offsets of the phase-noise runs, at 0, 15, 30, 45, 60, 75 and 90
 degrees. Once the loop runs, the equalizer inverts the twist, and every mode
-tracks at every angle. At 4096-QAM and 45 degrees four paths of equal weight
-add in every receive stream and the front end clips about 390 parts per run,
-which costs no block. With acquisition, faults grow from 45 degrees on,
-because the co-polar sums of acquisition shrink with the cosine of the angle,
-and at 90 degrees no mode pulls in every run.
+tracks at every angle. At 4096-QAM and 45 degrees four paths
+of equal weight add in every receive stream and the front end clips about
+390 parts per run, which costs no block. With acquisition, faults grow from
+45 degrees on, because the co-polar sums of acquisition shrink with the cosine
+of the angle, and at 90 degrees no mode pulls in every run.
 
 .. list-table::
    :header-rows: 1
@@ -294,15 +306,15 @@ and at 90 degrees no mode pulls in every run.
      - run
    * - 4
      - 90 degrees
-     - none
+     - 45 degrees
      - model-limits
    * - 16
      - 90 degrees
-     - 30 degrees
+     - 60 degrees
      - model-limits
    * - 64
      - 90 degrees
-     - 45 degrees
+     - 60 degrees
      - model-limits
    * - 256
      - 90 degrees
@@ -316,6 +328,9 @@ and at 90 degrees no mode pulls in every run.
      - 90 degrees
      - 75 degrees
      - model-limits
+
+At the largest twist pulled in, 4096-QAM still loses the first valid block in
+3 of 8 runs at 75 degrees on both antennas.
 
 Latency
 -------
@@ -380,13 +395,21 @@ sequential, and their worst case is:
      - 109.2 us
    * - rest of the frame in which the loop started, which leaves invalid
      - 51.2 us
+   * - one more frame when the first frame after the start has not settled
+     - 51.2 us
    * - buffer delay of the first valid block
      - 64.0 us
    * - total
-     - 535 us
+     - 586 us
 
-A missed preamble adds 51.2 us and an alignment retry after its time-out adds
-about 1.04 ms, which still fits inside 2 ms. A full-length simulation
+The pilot check holds the first frame after a loop start invalid when its
+pilots show the loop not yet settled. In the pull-in runs at 0 to 200 kHz,
+both patterns, this happened in 7 of 96 runs at 4096-QAM, 1 of 96 at
+1024-QAM and in no run of the other modes, and never twice in a row (run
+model-limits). A missed
+preamble adds 51.2 us, and so does a reload by the per-frame check, and an
+alignment retry after its time-out adds about 1.04 ms, which still fits
+inside 2 ms. A full-length simulation
 measures the time from the first edge of the returning forwarded clock to the
 first valid label at the transmit pins.
 
@@ -403,8 +426,9 @@ datapath, so every output slot after the labels already in flight is sent
 with valid clear, and the transmit clock keeps running. The block buffer
 counts how many vectors in a row belong to the current loop run, and a vector
 leaves valid only if every write since it, N + D + S of them, belongs to the
-same run. A loss, a restart of acquisition or a reload of the loop ends the
-run, so vectors written before it and the whole block that it interrupted
+same run. A loss, a restart of acquisition, a reload of the loop or a frame
+start at which the pilot check finds the loop not settled or not steady ends
+the run, so vectors written before it and the whole block that it interrupted
 leave as invalid. Nothing smoothed across an outage is marked valid and no
 stale symbol comes out late.
 
@@ -469,8 +493,12 @@ which fill two LUTs each), from the run records of each unit.
      - 0
      - ooc-bus
 
-The whole design synthesizes to 20,893 LUT4, 15,227 CCU2C, 43,177
-flip-flops, 57 DP16KD and 120 MULT18X18D (synth-pack). The rotators take
+The whole design synthesizes to 21,415 LUT4, 16,561 CCU2C, 48,839
+flip-flops, 57 DP16KD and 120 MULT18X18D (synth-pack, with the pilot check),
+which nextpnr packs into 63,411 of the 83,640 logic cells (75%). The pilot
+check alone synthesizes to 1,196 LUT4, 639 CCU2C and 1,611 flip-flops
+(``synth_ecp5 -nowidelut -abc9``, not placed), and training adds 15 LUT4,
+9 CCU2C and 25 flip-flops to the normal-equation builder. The rotators take
 more LUTs than the plan estimated, because 14 iterations of a 16-bit rotation
 alone need about 560 adder bits. The block buffer takes 36 EBRs rather than
 72, because its read trails its write by exactly ``N + D + S = 5120`` vectors,

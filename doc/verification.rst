@@ -91,10 +91,20 @@ input for a few hundred cycles and reset the unit in mid-traffic.
      - ``pnt_ne_builder``, ``L`` 32
      - complete sub-blocks of every mode, sub-blocks with a gap in the loop
        flag, outside the loop or entered late, and sub-blocks at the extreme
-       levels, regressors and errors
+       levels, regressors and errors, with consecutive sub-block tags and
+       reloads at new sub-blocks, so that training leaves data symbols out
      - the five sums and ``done_meta`` 8 cycles after the last symbol, no
-       ``done`` for an incomplete sub-block
+       ``done`` for an incomplete sub-block, and at least one symbol left out
      - 9 s
+   * - ``unit-pilot_check``
+     - ``pnt_pilot_check``, ``N`` 1024 and 4096
+     - frames whose loop is right, a quarter or half turn out in ``t``, ``d``
+       or both, spins four times per frame, or sits a fraction of the mode's
+       limit to a few times it out in one window, with reloads, stops and idle
+       cycles
+     - ``agreement_valid`` and ``agreement_fault`` at every decision point and
+       ``run_break`` at every frame start, at least one fault and one break
+     - 20 s
    * - ``unit-solver``
      - ``pnt_solver``, ``L`` 32
      - sums of random sub-blocks of every mode, sums anywhere in the builder's
@@ -814,10 +824,19 @@ into it (5 us unless given).
    * - ``underflow``
      - both links starved ``symbols`` symbol times beyond their queues,
        ``count`` times, then ``OUTPUT`` written and one more stall
+   * - ``hit``
+     - the ``oscillator`` (``r0``, ``r1``, ``t0``, ``t1`` or several joined
+       by ``+``) turns by ``turn`` degrees (90 unless given) in the channel.
+       At the phase end the model must have loaded the loop again, and no
+       block from the hit's frame on may carry 50 or more valid labels that
+       differ from what the far end sent
 
 ``make top-sim`` builds ``pnt_top`` with ``N = 1024``, ``D = 64``,
 ``S = 256`` and runs ``top-short.txt``, which passes through every phase
-kind except ``reset-board``. Its first mode change goes from 16-QAM to
+kind except ``reset-board``. Its ``hit`` phase turns transmit oscillator 0 by
+a quarter turn 20 us into a 150 us phase, and the blocks from the hit's frame
+on are compared with the labels the far end sent: a block with 50 or more
+wrong labels marked valid, or no reload after the hit, fails the run. Its first mode change goes from 16-QAM to
 4096-QAM, 2048-QAM and 16-QAM on consecutive blocks, so the tentative and
 the final path run different modes at once. Phase ``slip`` then brings
 2048-QAM two blocks after the reload, ``controller`` runs 2048-QAM on the

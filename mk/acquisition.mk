@@ -50,8 +50,8 @@ $(ACQ_CORRELATOR): tests/unit/acquisition/tb_acq_correlator.cpp tests/unit/commo
 
 # the CORDIC and the correlator bank alone, then the unit: steady lock, a
 # link outage with a new pairing, a slip that one reload clears, a slip that
-# needs a new frame sync, a skew beyond the delay lines, and low SNR with pair
-# time-outs
+# needs a new frame sync, a frame whose pilots disagree with the loop, a skew
+# beyond the delay lines, and low SNR with pair time-outs
 unit-acquisition: $(ACQ_BENCH) $(ACQ_CORDIC) $(ACQ_CORRELATOR)
 	$(ACQ_CORDIC) vectors=200000
 	$(ACQ_CORRELATOR)
@@ -59,6 +59,7 @@ unit-acquisition: $(ACQ_BENCH) $(ACQ_CORDIC) $(ACQ_CORRELATOR)
 	$(ACQ_BENCH) seed=2 skew=-7 frames=12 outage_frame=5 snr=9 expect_faults=0
 	$(ACQ_BENCH) seed=3 skew=0 frames=9 slip_frame=4 expect_faults=1 expect_resyncs=0
 	$(ACQ_BENCH) seed=4 skew=8 frames=14 slip_frame=3 sticky=1 expect_faults=4 expect_resyncs=1
+	$(ACQ_BENCH) seed=6 skew=-2 frames=9 disagree_frame=5 expect_faults=1 expect_resyncs=0
 	$(ACQ_BENCH) seed=5 skew=20 frames=4
 	$(ACQ_BENCH) seed=12 skew=-4 frames=10 snr=5 outage_frame=5 outage_cycles=1664 slip_frame=5
 

@@ -66,7 +66,8 @@ LIMIT_LEVELS_3 := -110,-105,-100,-95,-90,-89,-88,-87,-86,-85
 LIMIT_LEVELS_4 := -110,-105,-100,-99,-98,-97,-96,-95
 LIMIT_LEVELS_5 := -110,-105,-104,-103,-102,-101,-100
 LIMIT_LEVELS_6 := -110,-109,-108,-107,-106,-105
-LIMIT_NOISE := $(foreach mode,1 2 3 4 5 6,limit-noise-$(mode))
+LIMIT_LEVELS_7 := -112,-111,-110,-109,-108,-107,-106,-105,-104
+LIMIT_NOISE := $(foreach mode,1 2 3 4 5 6 7,limit-noise-$(mode))
 
 LIMIT_OFFSETS := 0,10e3,20e3,50e3,100e3,200e3,500e3
 LIMIT_TWISTS := 0,15,30,45,60,75,90
@@ -107,6 +108,63 @@ limit-twist-corner: $(CHANNEL_BUILD)/run_limits
 	$< sweep=twist antennas=both acquire=0 first=6 last=6 seeds=8 frames=24 twist=45 corner=0.3 \
 	  > $(LIMIT_RUNS)/twist_tracking_corner.txt
 
-run-limits: $(LIMIT_NOISE) limit-noise-edge-1 $(LIMIT_ACQUIRED) limit-chains limit-twist-corner
+# 2048-QAM rows of the acquired sweeps, in files of their own beside the
+# square modes' files
+LIMIT_CROSS := limit-cross-pullin-alternate limit-cross-pullin-common limit-cross-twist-both \
+               limit-cross-twist-one limit-cross-twist-tracking
 
-model-runs: run-ser run-loop run-gains run-limits
+.PHONY: $(LIMIT_CROSS)
+
+limit-cross-pullin-alternate limit-cross-pullin-common: limit-cross-pullin-%: $(CHANNEL_BUILD)/run_limits
+	@mkdir -p $(LIMIT_RUNS)
+	$< sweep=pullin pattern=$* first=7 last=7 seeds=8 frames=24 offset=$(LIMIT_OFFSETS) > $(LIMIT_RUNS)/pullin_$*_2048.txt
+
+limit-cross-twist-both limit-cross-twist-one: limit-cross-twist-%: $(CHANNEL_BUILD)/run_limits
+	@mkdir -p $(LIMIT_RUNS)
+	$< sweep=twist antennas=$* first=7 last=7 seeds=8 frames=24 twist=$(LIMIT_TWISTS) > $(LIMIT_RUNS)/twist_$*_2048.txt
+
+limit-cross-twist-tracking: $(CHANNEL_BUILD)/run_limits
+	@mkdir -p $(LIMIT_RUNS)
+	$< sweep=twist antennas=both acquire=0 first=7 last=7 seeds=8 frames=24 twist=$(LIMIT_TWISTS) \
+	  > $(LIMIT_RUNS)/twist_tracking_2048.txt
+
+run-limits: $(LIMIT_NOISE) limit-noise-edge-1 $(LIMIT_ACQUIRED) $(LIMIT_CROSS) limit-chains limit-twist-corner
+
+# Tracking faults: a quarter and a half turn of d, t0, t1 alone and of all
+# three, injected in mid-frame at 0 Hz and 500 kHz in every mode, and the
+# loop that spins through the frame at 16-QAM and 500 kHz, which needs the
+# loop without pilot training
+TRACK_RUNS := $(CHANNEL_RUNS)/model-tracking
+TRACK_TARGETS := track-quarter track-half track-spinning track-settle track-cross
+
+.PHONY: $(TRACK_TARGETS) run-tracking
+
+track-quarter track-half: track-%: $(CHANNEL_BUILD)/run_limits
+	@mkdir -p $(TRACK_RUNS)
+	$< sweep=inject turn=$(if $(filter quarter,$*),90,180) seeds=8 frames=24 offset=0,500e3 > $(TRACK_RUNS)/inject_$*.txt
+
+track-spinning: $(CHANNEL_BUILD)/run_limits
+	@mkdir -p $(TRACK_RUNS)
+	$< sweep=pullin first=2 last=2 seeds=8 frames=24 offset=500e3 training=0 chains=1 > $(TRACK_RUNS)/spinning_16qam.txt
+
+# the pilot check's window tests in steady state, at the phase-noise limit
+# of each mode
+track-settle: $(CHANNEL_BUILD)/run_limits
+	@mkdir -p $(TRACK_RUNS)
+	$< sweep=noise first=1 last=1 seeds=8 vectors=2500000 wiener=-83 settle=1 > $(TRACK_RUNS)/settle_noise.txt
+	$< sweep=noise first=2 last=2 seeds=8 vectors=2500000 wiener=-84 settle=1 >> $(TRACK_RUNS)/settle_noise.txt
+	$< sweep=noise first=3 last=3 seeds=8 vectors=2500000 wiener=-90 settle=1 >> $(TRACK_RUNS)/settle_noise.txt
+	$< sweep=noise first=4 last=4 seeds=8 vectors=2500000 wiener=-97 settle=1 >> $(TRACK_RUNS)/settle_noise.txt
+	$< sweep=noise first=5 last=5 seeds=8 vectors=2500000 wiener=-103 settle=1 >> $(TRACK_RUNS)/settle_noise.txt
+	$< sweep=noise first=6 last=6 seeds=8 vectors=2500000 wiener=-110 settle=1 >> $(TRACK_RUNS)/settle_noise.txt
+
+# the same injected turns and the steady windows in 2048-QAM
+track-cross: $(CHANNEL_BUILD)/run_limits
+	@mkdir -p $(TRACK_RUNS)
+	$< sweep=inject turn=90 first=7 last=7 seeds=8 frames=24 offset=0,500e3 > $(TRACK_RUNS)/inject_quarter_2048.txt
+	$< sweep=inject turn=180 first=7 last=7 seeds=8 frames=24 offset=0,500e3 > $(TRACK_RUNS)/inject_half_2048.txt
+	$< sweep=noise first=7 last=7 seeds=8 vectors=2500000 wiener=-110 settle=1 > $(TRACK_RUNS)/settle_noise_2048.txt
+
+run-tracking: $(TRACK_TARGETS)
+
+model-runs: run-ser run-loop run-gains run-limits run-tracking

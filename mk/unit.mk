@@ -277,3 +277,25 @@ unit-planted: $(UNIT_PROGRAMS)
 	  grep -q '^MISMATCH cycle' $(UNIT_BUILD)/planted.log || { echo "$$program failed without reporting"; exit 1; }; \
 	  echo "$$program: planted mismatch reported"; \
 	done
+
+# Pilot agreement check, short frames in three modes and product frames
+
+UNIT_PILOT_SHORT   := $(UNIT_BUILD)/pilot_check_1024/Vpnt_pilot_check
+UNIT_PILOT_PRODUCT := $(UNIT_BUILD)/pilot_check_4096/Vpnt_pilot_check
+
+$(UNIT_PILOT_SHORT): tests/unit/pilot_check/tb_pilot_check.cpp $(UNIT_COMMON) $(UNIT_RTL) $(UNIT_MODEL)
+	$(call unit_verilate,pilot_check_1024,pnt_pilot_check,-GN=1024 -CFLAGS -DCHECK_N=1024 --assert \
+	  $(abspath $<),$(UNIT_RTL_DIR)/pnt_pilot_check.sv)
+
+$(UNIT_PILOT_PRODUCT): tests/unit/pilot_check/tb_pilot_check.cpp $(UNIT_COMMON) $(UNIT_RTL) $(UNIT_MODEL)
+	$(call unit_verilate,pilot_check_4096,pnt_pilot_check,-GN=4096 -CFLAGS -DCHECK_N=4096 --assert \
+	  $(abspath $<),$(UNIT_RTL_DIR)/pnt_pilot_check.sv)
+
+.PHONY: unit-pilot_check
+unit-pilot_check: $(UNIT_PILOT_SHORT) $(UNIT_PILOT_PRODUCT)
+	$(UNIT_PILOT_SHORT) mode=1 seed=1 frames=60
+	$(UNIT_PILOT_SHORT) mode=4 seed=2 frames=60
+	$(UNIT_PILOT_SHORT) mode=6 seed=3 frames=60
+	$(UNIT_PILOT_PRODUCT) mode=2 seed=4 frames=24
+
+CHECKS += unit-pilot_check

@@ -120,7 +120,7 @@ int phase_distance(const AcquisitionResult& result, const std::array<uint16_t, k
 }
 
 PilotReport make_report(const PilotCorrelations& pilots, const std::array<uint16_t, kPhases>& loop,
-                        bool running, bool fault)
+                        bool running, bool fault, bool disagreed)
 {
     PilotReport report;
     for (int r = 0; r < kStreams; ++r)
@@ -131,7 +131,8 @@ PilotReport make_report(const PilotCorrelations& pilots, const std::array<uint16
         }
     const std::array<uint16_t, kPhases> shown = running ? loop : std::array<uint16_t, kPhases>{};
     report.word[32] = uint32_t(shown[kPhaseD]) | uint32_t(shown[kPhaseT0]) << 16;
-    report.word[33] = uint32_t(shown[kPhaseT1]) | uint32_t(running) << 16 | uint32_t(fault) << 17;
+    report.word[33] = uint32_t(shown[kPhaseT1]) | uint32_t(running) << 16 | uint32_t(fault) << 17 |
+                      uint32_t(disagreed) << 18;
     return report;
 }
 
@@ -252,12 +253,15 @@ void Acquisition::decide(AlignedVector& out)
     result_pending_ = false;
     const bool was_running = state_ == AcquisitionState::run;
     bool fault = false;
+    bool disagreed = false;
     if (was_running) {
         // a running frame without a snapshot counts as a fault
         distance_ = snapshot_taken_ ? phase_distance(result_, snapshot_) : 32768;
-        fault = distance_ > parameters_.check_limit;
+        disagreed = parameters_.agreement_check && agreement_valid_ && agreement_fault_;
+        fault = distance_ > parameters_.check_limit || disagreed;
+        disagreements_ += disagreed;
     }
-    reports_.push_back(make_report(pilots_, snapshot_, was_running, fault));
+    reports_.push_back(make_report(pilots_, snapshot_, was_running, fault, disagreed));
 
     if (was_running && !fault) {
         fault_run_ = 0;

@@ -58,6 +58,8 @@ void LoopParameters::validate() const
         throw std::invalid_argument("U must be a multiple of L");
     if (smooth_allowance < 0)
         throw std::invalid_argument("S must not be negative");
+    if (training_subblocks < 0 || training_subblocks >= 32768)
+        throw std::invalid_argument("training must be 0 to 32767 sub-blocks");
     if (gain_shift_phase < 0 || gain_shift_phase > 31 || gain_shift_frequency < 0 || gain_shift_frequency > 31 ||
         smoother_shift_phase < 0 || smoother_shift_phase > 31 || smoother_shift_frequency < 0 ||
         smoother_shift_frequency > 31)

@@ -162,9 +162,14 @@ std::optional<SubblockRecord> Estimator::accept(const TentativeOutput& symbol)
     if (accepted_ >= generated_)
         throw std::logic_error("tentative output of a symbol that has no phases yet");
     const int64_t length = parameters_.subblock_length;
+    const bool training = this->training();
     const int64_t n = accepted_++;
 
-    sums_.add(symbol);
+    // data symbols stay out while the loop trains
+    const int64_t offset = n % parameters_.frame_length;
+    const bool known = offset < AirFrame::kPreambleLength || offset % length == 0;
+    if (known || !training)
+        sums_.add(symbol);
     if (n % length != length - 1)
         return std::nullopt;
 

@@ -17,6 +17,8 @@ std::optional<FinalSymbol> ReceiveProcessor::step(const LinkSymbols& a, const Li
     if (set)
         acquisition_.set_reference(set->reference_angle);
 
+    const PilotCheck& check = receiver_.pilot_check();
+    acquisition_.observe_agreement(check.result_valid(), check.result_fault());
     vector_ = acquisition_.step(a, b);
 
     // loop start or stop before the vector enters

@@ -20,6 +20,7 @@ Receiver::Receiver(const LoopParameters& parameters)
       first_data_(first_data_offset(frame_)),
       estimator_(parameters),
       smoother_(parameters),
+      check_(parameters.frame_length, parameters.subblock_length),
       buffer_(parameters.buffer_delay())
 {
 }
@@ -40,6 +41,7 @@ void Receiver::start(const LoopStart& start)
 
     estimator_.load(start.frame_offset, start.phase, start.frequency);
     smoother_.start(start.frame_offset / parameters_.subblock_length);
+    check_.restart();
     running_ = true;
     ++run_;
     if (!reload) {
@@ -56,6 +58,7 @@ void Receiver::stop()
         return;
     estimator_.halt();
     smoother_.stop();
+    check_.restart();
     running_ = false;
     ++run_;
     queue_.stop(block_);
@@ -82,6 +85,12 @@ std::optional<FinalSymbol> Receiver::push(const StreamValues& x)
         if (!set)
             throw std::logic_error("no parameter set for the current block");
 
+        // the pilot check can end the run at a frame start
+        if (offset_ == 0 && check_.take_break()) {
+            ++run_;
+            ++breaks_;
+        }
+
         // tentative path and estimator
         TentativeInput in;
         in.x = x;
@@ -92,6 +101,7 @@ std::optional<FinalSymbol> Receiver::push(const StreamValues& x)
         trace_.record = estimator_.accept(trace_.tentative);
         if (trace_.record)
             smoother_.add(*trace_.record);
+        check_.add(offset_, trace_.tentative, set->mode);
         trace_.block = block_;
         trace_.offset = offset_;
 

@@ -455,11 +455,13 @@ void test_report_layout()
             pilots.half[0][r][s] = {r * 100 + s, -(r * 10 + s)};
             pilots.half[1][r][s] = {1, 1};
         }
-    const PilotReport report = make_report(pilots, {0x1111, 0x2222, 0x3333}, true, true);
+    const PilotReport report = make_report(pilots, {0x1111, 0x2222, 0x3333}, true, true, false);
     EXPECT_MSG(report.word[2 * (4 * 2 + 3)] == 204, "C23 I %u", report.word[2 * (4 * 2 + 3)]);
     EXPECT_MSG(report.word[2 * (4 * 2 + 3) + 1] == uint32_t(-22), "C23 Q %u", report.word[2 * (4 * 2 + 3) + 1]);
     EXPECT_MSG(report.word[32] == 0x22221111u, "word 32 %08x", report.word[32]);
     EXPECT_MSG(report.word[33] == 0x00033333u, "word 33 %08x", report.word[33]);
+    const PilotReport disagreed = make_report(pilots, {0x1111, 0x2222, 0x3333}, true, true, true);
+    EXPECT_MSG(disagreed.word[33] == 0x00073333u, "word 33 %08x", disagreed.word[33]);
 }
 
 }  // namespace

@@ -212,7 +212,11 @@ Outcome simulate(const Scenario& scenario, bool keep_labels)
                     error[size_t(a)] = wrap_degrees(trace.phases[size_t(a)] - truth[slot][size_t(a)]);
                     largest = std::max(largest, std::fabs(error[size_t(a)]));
                 }
-                if (largest > 30.0) {
+                // The loop trains on pilots in the start frame, which never
+                // leaves valid, so slips there are counted apart.
+                if (largest > 30.0 && index < loop.frame_length) {
+                    ++outcome.start_slips;
+                } else if (largest > 30.0) {
                     if (outcome.slips++ == 0)
                         outcome.first_slip = index;
                     if (outcome.slip_indices.size() < 10000)
@@ -257,6 +261,10 @@ Outcome simulate(const Scenario& scenario, bool keep_labels)
         outcome.smoothed_rms[size_t(a)] = std::sqrt(smoothed_sum[size_t(a)] / double(std::max<int64_t>(1, smoothed_count)));
     }
     outcome.clipped = channel.clipped();
+    outcome.check_frames = receiver.pilot_check().frames();
+    outcome.check_faults = receiver.pilot_check().faults();
+    outcome.check_unsettled = receiver.pilot_check().unsettled();
+    outcome.check_unsteady = receiver.pilot_check().unsteady();
     return outcome;
 }
 
@@ -279,6 +287,7 @@ Outcome simulate_acquired(const Scenario& scenario, bool keep_labels)
     AcquisitionParameters parameters;
     parameters.frame_length = loop.frame_length;
     parameters.subblock_length = loop.subblock_length;
+    parameters.agreement_check = scenario.agreement_check;
     ReceiveProcessor processor(loop, parameters);
     const Receiver& receiver = processor.receiver();
 
@@ -323,6 +332,7 @@ Outcome simulate_acquired(const Scenario& scenario, bool keep_labels)
 
         const auto out = processor.step(link_symbols(rx, 0), link_symbols(rx, 1));
         const AlignedVector& vector = processor.last_vector();
+
         const int64_t source = lead + vector.index;
         if (vector.load) {
             if (outcome.first_load < 0)
@@ -389,6 +399,9 @@ Outcome simulate_acquired(const Scenario& scenario, bool keep_labels)
         outcome.genie_symbols += kStreams;
         add_block(outcome.block_errors, out->block, errors);
         add_block(outcome.block_genie_errors, out->block, genie_errors);
+        if (outcome.block_air.size() <= size_t(out->block))
+            outcome.block_air.resize(size_t(out->block) + 1, -1);
+        outcome.block_air[size_t(out->block)] = air - out->offset;
         add_block(outcome.block_symbols, out->block, kStreams);
 
         // the smoother numbers blocks from the frame of the loop start
@@ -409,6 +422,10 @@ Outcome simulate_acquired(const Scenario& scenario, bool keep_labels)
     outcome.loads = processor.acquisition().loads();
     outcome.faults = processor.acquisition().faults();
     outcome.resyncs = processor.acquisition().resyncs();
+    outcome.check_frames = receiver.pilot_check().frames();
+    outcome.check_faults = receiver.pilot_check().faults();
+    outcome.check_unsettled = receiver.pilot_check().unsettled();
+    outcome.check_unsteady = receiver.pilot_check().unsteady();
     outcome.clipped = channel.clipped();
     return outcome;
 }

@@ -63,6 +63,7 @@ struct Scenario {
     // and the reference table are then the genie's at zero loop phases, and
     // the links are paired at a seeded point of a frame.
     bool acquire = false;
+    bool agreement_check = true;   // acquisition counts the pilot agreement of each frame
 
     // called before each vector enters the channel
     std::function<void(int64_t index, Channel& channel)> event;
@@ -77,15 +78,21 @@ struct Outcome {
     int64_t genie_errors = 0;
     int64_t invalid = 0;          // invalid outputs after the first block (acquire: after the first valid one)
     int64_t slips = 0;            // sub-block centres with a tentative error over 30 degrees
+    int64_t start_slips = 0;      // genie start: such centres in the start frame, which never leaves valid
     int64_t first_slip = -1;      // symbol index
     int64_t loads = 0;            // acquisition only: loop loads, faults, new searches
     int64_t faults = 0;
     int64_t resyncs = 0;
     int64_t first_load = -1;      // symbol index
+    int64_t check_frames = 0;     // frames closed by the pilot agreement check
+    int64_t check_faults = 0;     // of them, frames that disagreed
+    int64_t check_unsettled = 0;  // frames with a window outside the settled limit
+    int64_t check_unsteady = 0;   // frames with a window outside the steady limit
     std::vector<int64_t> block_errors;         // final path errors per output block
     std::vector<int64_t> block_genie_errors;
     std::vector<int64_t> block_symbols;        // valid labels per output block
     std::vector<std::pair<int64_t, int64_t>> starts;   // acquisition: block and first symbol of each loop-start frame
+    std::vector<int64_t> block_air;            // acquisition: first air symbol of each output block, -1 if none valid
     std::vector<int64_t> slip_indices;         // first 10,000 slips
     std::array<double, 3> tentative_rms{};   // degrees, d, t0, t1
     std::array<double, 3> smoothed_rms{};

@@ -7,6 +7,7 @@
 #include <vector>
 
 #include "harness.hpp"
+#include "pnt/frame_sync.hpp"
 
 using namespace pnt;
 
@@ -31,7 +32,7 @@ uint64_t seed_of(int mode, int k) { return uint64_t(100 + mode + 16 * k); }
 struct Tally {
     int64_t symbols = 0, errors = 0, genie_errors = 0;
     int64_t slips = 0, lost_blocks = 0, worst_block = 0;
-    int64_t loads = 0, faults = 0, resyncs = 0;
+    int64_t loads = 0, faults = 0, resyncs = 0, disagreed = 0;
     int runs = 0, failed_runs = 0;
     double smoothed_square = 0.0;
 
@@ -48,6 +49,7 @@ struct Tally {
         loads += outcome.loads;
         faults += outcome.faults;
         resyncs += outcome.resyncs;
+        disagreed += outcome.check_faults;
         smoothed_square += outcome.smoothed_rms[0] * outcome.smoothed_rms[0];
         ++runs;
         failed_runs += failed;
@@ -81,9 +83,9 @@ int64_t worst_block(const Outcome& outcome)
 
 void print_header()
 {
-    std::printf("%-4s %-8s %-4s %5s %10s %10s %10s %7s %6s %5s %6s %5s %6s %6s %s\n", "qam", "point", "seed",
+    std::printf("%-4s %-8s %-4s %5s %10s %10s %10s %7s %6s %5s %6s %5s %6s %6s %6s %s\n", "qam", "point", "seed",
                 "snr", "symbols", "receiver", "genie", "loss", "slips", "lost", "worst", "loads", "faults",
-                "resync", "verdict");
+                "resync", "disagr", "verdict");
 }
 
 void print_run(int mode, const std::string& point, uint64_t seed, double snr, const Outcome& outcome, bool failed,
@@ -91,25 +93,26 @@ void print_run(int mode, const std::string& point, uint64_t seed, double snr, co
 {
     Tally one;
     one.add(outcome, failed);
-    std::printf("%-4d %-8s %-4llu %5.1f %10lld %10.3e %10.3e %7.2f %6lld %5lld %6lld %5lld %6lld %6lld %s\n",
+    std::printf("%-4d %-8s %-4llu %5.1f %10lld %10.3e %10.3e %7.2f %6lld %5lld %6lld %5lld %6lld %6lld %6lld %s\n",
                 mode_of(mode).points, point.c_str(), (unsigned long long)seed, snr, (long long)outcome.symbols,
                 double(outcome.errors) / double(std::max<int64_t>(1, outcome.symbols)),
                 double(outcome.genie_errors) / double(std::max<int64_t>(1, outcome.symbols)), one.loss_db(mode),
                 (long long)outcome.slips, (long long)lost_blocks(outcome), (long long)worst_block(outcome),
-                (long long)outcome.loads, (long long)outcome.faults, (long long)outcome.resyncs, verdict.c_str());
+                (long long)outcome.loads, (long long)outcome.faults, (long long)outcome.resyncs,
+                (long long)outcome.check_faults, verdict.c_str());
     std::fflush(stdout);
 }
 
 void print_pooled(int mode, const std::string& point, const Tally& tally, const std::string& note)
 {
-    std::printf("%-4d %-8s %-4s %5s %10lld %10.3e %10.3e %7.2f %6lld %5lld %6lld %5lld %6lld %6lld %s "
+    std::printf("%-4d %-8s %-4s %5s %10lld %10.3e %10.3e %7.2f %6lld %5lld %6lld %5lld %6lld %6lld %6lld %s "
                 "(%d of %d runs fail%s, rms d %.3f deg)\n",
                 mode_of(mode).points, point.c_str(), "all", "", (long long)tally.symbols,
                 double(tally.errors) / double(std::max<int64_t>(1, tally.symbols)),
                 double(tally.genie_errors) / double(std::max<int64_t>(1, tally.symbols)), tally.loss_db(mode),
                 (long long)tally.slips, (long long)tally.lost_blocks, (long long)tally.worst_block,
                 (long long)tally.loads, (long long)tally.faults, (long long)tally.resyncs,
-                tally.failed_runs == 0 ? "HOLDS" : "FAILS", tally.failed_runs, tally.runs, note.c_str(),
+                (long long)tally.disagreed, tally.failed_runs == 0 ? "HOLDS" : "FAILS", tally.failed_runs, tally.runs, note.c_str(),
                 std::sqrt(tally.smoothed_square / std::max(1, tally.runs)));
     std::fflush(stdout);
 }
@@ -150,6 +153,7 @@ struct Acquired {
     bool clean = false;
     bool first_lost = false;
     int64_t steady_blocks = 0;
+    int64_t first_valid = -1;   // blocks from the last start to the first valid one
 };
 
 Acquired judge_acquired(const Outcome& outcome, const AirFrame& frame)
@@ -165,6 +169,11 @@ Acquired judge_acquired(const Outcome& outcome, const AirFrame& frame)
     };
 
     result.first_lost = count(outcome.block_errors, start_block + 1) >= kLostBlock;
+    for (int64_t block = start_block; block < int64_t(outcome.block_symbols.size()); ++block)
+        if (outcome.block_symbols[size_t(block)] > 0) {
+            result.first_valid = block - start_block;
+            break;
+        }
     bool steady = true;
     const int64_t last = int64_t(outcome.block_symbols.size()) - 1;   // may be cut short by the run's end
     for (int64_t block = start_block + 2; block < last; ++block) {
@@ -177,6 +186,48 @@ Acquired judge_acquired(const Outcome& outcome, const AirFrame& frame)
     steady = steady && outcome.slips == int64_t(outcome.slip_indices.size());
     result.pulled = steady && outcome.resyncs == 0 && result.steady_blocks >= 8;
     result.clean = result.pulled && outcome.loads == 1 && outcome.slips == 0 && !result.first_lost;
+    return result;
+}
+
+// After a turn injected at air symbol `jump`, no block from the jump's frame
+// on may leave 50 or more wrong labels marked valid, and valid output must
+// resume. A loop that stays off must be reloaded by the frame after the
+// jump's, while one that pulls back by itself needs no reload.
+struct Injected {
+    bool locked_before = false;
+    int64_t reload_after = -1;     // symbols from the jump to the next load
+    int64_t wrong_after = 0;       // wrong labels marked valid from the jump's frame on
+    int64_t lost_after = 0;
+    int64_t valid_after = 0;
+    bool caught = false;
+};
+
+Injected judge_injected(const Outcome& outcome, const AirFrame& frame, int64_t jump, int load_offset,
+                        int output_delay)
+{
+    Injected result;
+    const int64_t length = frame.frame_length();
+    for (const auto& start : outcome.starts) {
+        const int64_t load_air = start.second + load_offset;
+        if (load_air < jump)
+            result.locked_before = true;
+        else if (result.reload_after < 0)
+            result.reload_after = load_air - jump;
+    }
+    for (size_t block = 0; block < outcome.block_air.size(); ++block) {
+        const int64_t air = outcome.block_air[block];
+        if (air < 0 || air + length <= jump)
+            continue;
+        const int64_t errors = outcome.block_errors[block];
+        result.wrong_after += errors;
+        result.lost_after += errors >= kLostBlock;
+        result.valid_after += outcome.block_symbols[block];
+    }
+    // the frame after the jump closes its check and decides at load_offset,
+    // which leaves acquisition output_delay vectors after the air symbol
+    const int64_t deadline = 2 * length + load_offset + output_delay;
+    result.caught = result.locked_before && result.lost_after == 0 && result.valid_after > 0 &&
+                    (result.reload_after < 0 || result.reload_after <= deadline);
     return result;
 }
 
@@ -264,17 +315,23 @@ int main(int argc, char** argv)
     loop.update_delay = int(options.number("U", loop.update_delay));
     loop.smoother_shift_phase = int(options.number("KSA", loop.smoother_shift_phase));
     loop.smoother_shift_frequency = int(options.number("KSB", loop.smoother_shift_frequency));
+    loop.training_subblocks = int(options.number("training", loop.training_subblocks));
+    const bool agreement = options.number("agreement", 1) != 0;
     const AirFrame frame(loop.frame_length, loop.subblock_length);
 
     std::printf("KA %d, KB %d, U %d, KSA %d, KSB %d, Es/N0 for 1e-04 in AWGN, floor -135 dB rad^2/Hz, "
                 "slip over %.0f deg, lost block at %lld errors\n",
                 loop.gain_shift_phase, loop.gain_shift_frequency, loop.update_delay, loop.smoother_shift_phase,
                 loop.smoother_shift_frequency, kSlipDegrees, (long long)kLostBlock);
+    std::printf("pilot training for %d sub-blocks after a load, pilot agreement check %s\n",
+                loop.training_subblocks, agreement ? "on" : "off");
 
     // every point of the sweep as a scenario with its label
     struct Point {
         std::string label;
         Scenario scenario;
+        std::vector<int> oscillators;   // inject: turned by `turn` degrees
+        double turn = 0.0;
     };
     std::vector<Point> points;
     bool acquired = false;
@@ -331,8 +388,40 @@ int main(int argc, char** argv)
             point.scenario.acquire = acquired;
             point.scenario.vectors = int64_t(frames) * loop.frame_length;
         }
+    } else if (sweep == "inject") {
+        acquired = true;
+        frames = int(options.number("frames", 24));
+        const double wiener_db = options.number("wiener", -110.0);
+        const double turn = options.number("turn", 90.0);
+        std::printf("a turn of %.0f deg injected in mid-frame %d, pattern alternate, phase noise %.0f dB at 100 kHz, "
+                    "%d frames, acquisition start\n", turn, frames / 2, wiener_db, frames);
+        for (double offset : parse(options.text("offset", "0,500e3")))
+            for (const std::string& angle : {std::string("d"), std::string("t0"), std::string("t1"), std::string("all")}) {
+                const std::string wanted = "," + options.text("angles", "d,t0,t1,all") + ",";
+                if (wanted.find("," + angle + ",") == std::string::npos)
+                    continue;
+                Point point;
+                char label[16];
+                std::snprintf(label, sizeof label, "%s/%.0fk", angle.c_str(), offset / 1e3);
+                point.label = label;
+                point.scenario.frequency_hz = pattern_offsets("alternate", offset);
+                point.scenario.wiener_db = wiener_db;
+                point.scenario.acquire = true;
+                point.scenario.vectors = int64_t(frames) * loop.frame_length;
+                // d alone turns receive 0, t_b alone transmit b, all three turn together
+                std::vector<int> oscillators;
+                if (angle == "d" || angle == "all")
+                    oscillators.push_back(receive_0);
+                if (angle == "t0" || angle == "all")
+                    oscillators.push_back(transmit_0);
+                if (angle == "t1" || angle == "all")
+                    oscillators.push_back(transmit_1);
+                point.oscillators = oscillators;
+                point.turn = turn;
+                points.push_back(point);
+            }
     } else {
-        throw std::invalid_argument("sweep is noise, pullin, twist or check");
+        throw std::invalid_argument("sweep is noise, pullin, twist, inject or check");
     }
 
     const double corner = options.number("corner", 0.4);
@@ -340,6 +429,7 @@ int main(int argc, char** argv)
     for (Point& point : points) {
         point.scenario.corner_fraction = corner;
         point.scenario.trace = chains;
+        point.scenario.agreement_check = agreement;
     }
     if (corner != 0.4)
         std::printf("largest level at %.2f of full scale\n", corner);
@@ -349,25 +439,61 @@ int main(int argc, char** argv)
     for (int mode = first; mode <= last; ++mode)
         for (const Point& point : points) {
             Tally tally;
-            int clean = 0, first_lost = 0;
+            int clean = 0, first_lost = 0, caught = 0;
             for (int k = 0; k < seeds; ++k) {
                 Scenario scenario = point.scenario;
                 scenario.mode = mode;
                 scenario.loop = loop;
                 scenario.snr_db = operating_snr(mode);
                 scenario.seed = seed_of(mode, k);
+                const int64_t jump = int64_t(frames / 2) * loop.frame_length +
+                                     int64_t((scenario.seed * 7919) % uint64_t(loop.frame_length));
+                if (!point.oscillators.empty()) {
+                    const std::vector<int> turned = point.oscillators;
+                    const double turn = point.turn;
+                    scenario.event = [jump, turned, turn](int64_t index, Channel& channel) {
+                        if (index == jump)
+                            for (int oscillator : turned)
+                                channel.add_phase_deg(oscillator, turn);
+                    };
+                }
                 const Outcome outcome = simulate(scenario);
                 bool failed = tracking_failed(outcome);
                 std::string verdict = failed ? "fails" : "holds";
+                if (!point.oscillators.empty()) {
+                    const AcquisitionParameters acquisition;
+                    const Injected judged = judge_injected(outcome, frame, jump, acquisition.load_offset,
+                                                           acquisition.output_delay);
+                    failed = !judged.caught;
+                    verdict = !judged.locked_before ? "no loop before the jump"
+                              : !judged.caught      ? "missed"
+                              : judged.reload_after >= 0 ? "caught, reloaded" : "caught, pulled back";
+                    caught += judged.caught;
+                    print_run(mode, point.label, scenario.seed, scenario.snr_db, outcome, failed, verdict);
+                    std::printf("     turn at %lld, reload after %lld symbols, %lld valid and %lld wrong labels from "
+                                "its frame on, %lld lost blocks\n",
+                                (long long)jump, (long long)judged.reload_after, (long long)judged.valid_after,
+                                (long long)judged.wrong_after, (long long)judged.lost_after);
+                    tally.add(outcome, failed);
+                    continue;
+                }
                 if (acquired) {
                     const Acquired judged = judge_acquired(outcome, frame);
                     failed = !judged.pulled;
                     verdict = failed ? "fails" : judged.clean ? "clean" : "pulled";
                     if (judged.first_lost)
                         verdict += ", first block lost";
+                    if (judged.first_valid > 1)
+                        verdict += ", first valid block " + std::to_string(judged.first_valid) + " after the start";
                     clean += judged.clean;
                     first_lost += judged.first_lost;
                 }
+                if (outcome.start_slips > 0)
+                    verdict += ", " + std::to_string(outcome.start_slips) + " slips in the start frame";
+                if (!acquired && options.number("settle", 0) != 0)
+                    verdict += ", pilot check: " + std::to_string(outcome.check_frames) + " frames, " +
+                               std::to_string(outcome.check_unsettled) + " unsettled, " +
+                               std::to_string(outcome.check_unsteady) + " not steady";
                 print_run(mode, point.label, scenario.seed, scenario.snr_db, outcome, failed, verdict);
                 if (chains)
                     print_chains(outcome, loop);
@@ -377,7 +503,9 @@ int main(int argc, char** argv)
                 tally.add(outcome, failed);
             }
             char note[96] = "";
-            if (acquired)
+            if (!point.oscillators.empty())
+                std::snprintf(note, sizeof note, ", %d caught", caught);
+            else if (acquired)
                 std::snprintf(note, sizeof note, ", %d clean, first block lost in %d", clean, first_lost);
             print_pooled(mode, point.label, tally, note);
             failures += tally.failed_runs > 0;

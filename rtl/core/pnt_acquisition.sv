@@ -7,8 +7,9 @@
 // preamble and turn them into d, t0 and t1 before the frame's offset
 // LOAD_OFFSET reaches the estimator, which then starts or restarts the loop
 // there. In a running loop the pilot angles are compared with the loop's
-// angles at offset 80, and a difference above 45 degrees reloads the loop, or
-// after FAULT_LIMIT frames in a row starts a new frame sync.
+// angles at offset 80, and a difference above 45 degrees, or a frame before
+// whose pilots disagreed with the loop, reloads the loop, or after
+// FAULT_LIMIT frames in a row starts a new frame sync.
 module pnt_acquisition #(
   parameter int N             = pnt_pkg::FRAME_LENGTH,
   parameter int L             = pnt_pkg::SUBBLOCK_LENGTH,
@@ -55,6 +56,10 @@ module pnt_acquisition #(
   input  logic [15:0]             angle_d,
   input  logic [15:0]             angle_t0,
   input  logic [15:0]             angle_t1,
+
+  // pilot agreement of the loop's last closed frame
+  input  logic                    agreement_valid,
+  input  logic                    agreement_fault,
 
   // pilot report, 34 words after every preamble
   output logic                    report_valid,
@@ -767,8 +772,15 @@ module pnt_acquisition #(
     snapshot_taken_2 <= snapshot_taken_1;
   end
 
-  // a running frame without a snapshot counts as a fault
-  always_ff @(posedge clk) fault <= running_2 && (!snapshot_taken_2 || far_1[0] || far_1[1] || far_1[2]);
+  // A running frame without a snapshot counts as a fault. The agreement
+  // stands for thousands of cycles around the decision, so its register
+  // stage costs nothing.
+  logic disagreed;
+
+  always_ff @(posedge clk) begin
+    disagreed <= agreement_valid && agreement_fault;
+    fault     <= running_2 && (!snapshot_taken_2 || far_1[0] || far_1[1] || far_1[2] || disagreed);
+  end
 
   // S2: vector to the datapath
   logic [K_WIDTH-1:0] frame_base;
@@ -818,7 +830,7 @@ module pnt_acquisition #(
   // pilot report: C_rs of the whole pilot section, four cycles per entry,
   // then the snapshot
   logic [6:0]         report_count;
-  logic               reporting, report_running, report_fault;
+  logic               reporting, report_running, report_fault, report_disagreed;
   logic [15:0]        report_snapshot [3];
   logic signed [19:0] first_i, first_q;
   logic signed [19:0] whole_i, whole_q;
@@ -847,8 +859,9 @@ module pnt_acquisition #(
 
   always_ff @(posedge clk) begin
     if (decide_now) begin
-      report_running <= running;
-      report_fault   <= fault;
+      report_running   <= running;
+      report_fault     <= fault;
+      report_disagreed <= running && disagreed;
     end
     if (report_take)
       for (int k = 0; k < 3; k++)
@@ -888,7 +901,7 @@ module pnt_acquisition #(
     if (report_count[6] && !report_count[0])
       report_data <= {report_snapshot[1], report_snapshot[0]};
     else if (report_count[6])
-      report_data <= {14'd0, report_fault, report_running, report_snapshot[2]};
+      report_data <= {13'd0, report_disagreed, report_fault, report_running, report_snapshot[2]};
     else if (report_count[0])
       report_data <= 32'(whole_q);
     else

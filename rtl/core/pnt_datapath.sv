@@ -2,9 +2,10 @@
 //
 // Acquisition pairs the links, finds the frame and starts the loop. Each
 // vector it hands over goes through the phase generator into the tentative
-// path, and the estimator closes the loop from the tentative outputs. Every
-// vector is also written to the block buffer, and the final path re-slices
-// each one N + D + S vectors later with the smoothed phases. The parameter
+// path, and the estimator closes the loop from the tentative outputs, which
+// the pilot check also sums over each frame. Every vector is also written to
+// the block buffer, and the final path re-slices each one N + D + S vectors
+// later with the smoothed phases. The parameter
 // queue lives in the register bus; we tell it where blocks start and take
 // the sets of both paths from it.
 module pnt_datapath
@@ -127,6 +128,7 @@ module pnt_datapath
   logic                    angle_valid;
   logic [ANGLE_WIDTH-1:0]  angle_d, angle_t0, angle_t1;
   logic [TAG_WIDTH-1:0]    angle_tag;
+  logic                    agreement_valid, agreement_fault;
 
   pnt_acquisition #(
     .N          (N),
@@ -153,6 +155,7 @@ module pnt_datapath
     .loop_load_phase     (load_phase),
     .loop_load_frequency (load_frequency),
     .angle_valid, .angle_d, .angle_t0, .angle_t1,
+    .agreement_valid, .agreement_fault,
     .report_valid, .report_address, .report_data,
     .status_paired       (acq_paired),
     .status_locked       (acq_locked),
@@ -214,7 +217,7 @@ module pnt_datapath
   logic signed [6:0]      level_i [4], level_q [4];
   logic signed [17:0]     error_i [4], error_q [4];
   logic signed [16:0]     g_i [4], g_q [4];
-  logic signed [16:0]     unused_y_i [4], unused_y_q [4];
+  logic signed [16:0]     y_i [4], y_q [4];
   logic                   record_valid;
   logic [K_WIDTH-1:0]     record_subblock;
   logic [31:0]            record_estimate [3], record_phase [3], record_frequency [3];
@@ -339,8 +342,28 @@ module pnt_datapath
     .out_valid        (path_valid),
     .out_tag          (path_tag),
     .level_i, .level_q, .error_i, .error_q, .g_i, .g_q,
-    .y_i              (unused_y_i),
-    .y_q              (unused_y_q)
+    .y_i, .y_q
+  );
+
+  // Pilot agreement of each frame
+  logic frame_start, run_break;
+
+  assign frame_start = vector_valid && vector_frame && vector_offset == '0;
+
+  pnt_pilot_check #(.N (N), .L (L), .K_WIDTH (K_WIDTH)) u_pilot_check (
+    .clk, .rst (rst_tentative),
+    .run           (loop_run),
+    .in_valid      (path_valid),
+    .in_first      (path_tag[0]),
+    .in_loop       (path_tag[2]),
+    .in_generation (path_tag[4:3]),
+    .in_subblock   (path_tag[TAG_WIDTH-1:5]),
+    .mode          (path_mode),
+    .level_i, .level_q, .y_i, .y_q, .g_i, .g_q,
+    .frame_start,
+    .result_valid  (agreement_valid),
+    .result_fault  (agreement_fault),
+    .run_break
   );
 
   // Block buffer
@@ -362,7 +385,7 @@ module pnt_datapath
     .in_i         (vector_i),
     .in_q         (vector_q),
     .in_frame     (vector_frame),
-    .in_run_start (loop_load),
+    .in_run_start (loop_load || run_break),
     .in_offset    (vector_offset),
     .in_block     (vector_block),
     .out_valid    (stored_valid),

@@ -102,7 +102,7 @@ module pnt_estimator #(
   logic        [34+$clog2(4*L)-1:0] sum_ad;
   logic signed [36+$clog2(4*L)-1:0] sum_bd;
 
-  pnt_ne_builder #(.L(L), .META_WIDTH(META_WIDTH)) builder (
+  pnt_ne_builder #(.N(N), .L(L), .META_WIDTH(META_WIDTH)) builder (
     .clk, .rst,
     .in_valid(path_valid), .in_first(path_tag[0]), .in_last(path_tag[1]),
     .in_loop(path_tag[2]), .in_meta(path_tag[TAG_WIDTH-1:3]),

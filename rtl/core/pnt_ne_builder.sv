@@ -5,9 +5,13 @@
 // solver. The products of the level with g and e are built in LUTs by
 // shifting and adding, because a level is at most seven bits. The products of
 // g with g and e take the 16 multipliers. The symbol tag says where a
-// sub-block starts and ends and whether the loop rotated it.
+// sub-block starts and ends and whether the loop rotated it. For TRAINING
+// sub-blocks from each loop start the data symbols add nothing, so the loop
+// pulls in on the known symbols alone.
 module pnt_ne_builder #(
+  parameter int N          = pnt_pkg::FRAME_LENGTH,
   parameter int L          = pnt_pkg::SUBBLOCK_LENGTH,
+  parameter int TRAINING   = pnt_pkg::TRAINING_SUBBLOCKS,
   parameter int META_WIDTH = 18,
   localparam int A_WIDTH  = 14 + $clog2(2 * L),
   localparam int C_WIDTH  = 25 + $clog2(2 * L),
@@ -42,8 +46,18 @@ module pnt_ne_builder #(
   // level products per stream: 0 aI*gI, 1 aQ*gQ, 2 aI*eQ, 3 aQ*eI
   localparam int PRODUCTS = 4;
   localparam int DEPTH = 7;
+  localparam int K_WIDTH = META_WIDTH - 2;
+  localparam int FRAME_SUBBLOCKS = N / L;
+  localparam int FRAME_BITS = $clog2(FRAME_SUBBLOCKS);
+
+  if (N % L != 0 || FRAME_SUBBLOCKS != 2 ** FRAME_BITS || 96 % L != 0 || TRAINING < 0
+      || TRAINING >= 2 ** (K_WIDTH - 1)) begin : g_check
+    $error("pnt_ne_builder needs N / L a power of two, L dividing the preamble and a shorter training");
+  end
+
   // control pipeline
   logic [DEPTH-1:0] valid_d, first_d, last_d, loop_d;
+  logic [DEPTH-2:1] skip_d;
   logic [META_WIDTH-1:0] meta_d [DEPTH];
 
   always_ff @(posedge clk or posedge rst) begin
@@ -60,6 +74,44 @@ module pnt_ne_builder #(
     meta_d[0] <= in_meta;
     for (int i = 1; i < DEPTH; i++)
       meta_d[i] <= meta_d[i-1];
+  end
+
+  // Training
+  // A loop start is the first loop symbol after one outside the loop or
+  // with another generation, and training ends with the first symbol of
+  // sub-block k0 + TRAINING. The skip flag is formed a stage behind the data
+  // and clears the pair sums, so the data path keeps its length.
+  logic               was_loop, training;
+  logic [1:0]         training_generation;
+  logic [K_WIDTH-1:0] training_end;
+  logic               restart, ended, known;
+  logic [K_WIDTH-1:0] subblock_0;
+
+  assign subblock_0 = meta_d[0][META_WIDTH-1:2];
+  assign restart    = loop_d[0] && (!was_loop || meta_d[0][1:0] != training_generation);
+  assign ended      = first_d[0] && subblock_0 == training_end;
+  assign known      = first_d[0] || 32'(subblock_0[FRAME_BITS-1:0]) < 96 / L;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      was_loop <= 1'b0;
+      training <= 1'b0;
+    end else if (valid_d[0]) begin
+      was_loop <= loop_d[0];
+      if (restart)
+        training <= TRAINING > 0;
+      else if (ended)
+        training <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_d[0] && restart) begin
+      training_generation <= meta_d[0][1:0];
+      training_end        <= subblock_0 + K_WIDTH'(TRAINING);
+    end
+    skip_d[1] <= loop_d[0] && !known && (restart ? TRAINING > 0 : training && !ended);
+    skip_d[DEPTH-2:2] <= skip_d[DEPTH-3:1];
   end
 
   // input registers
@@ -201,16 +253,17 @@ module pnt_ne_builder #(
   logic [35:0]        total_ad;
   logic signed [37:0] total_bd;
 
+  // A skipped symbol clears the sums that reach the accumulators with it.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      pair_a[b]  <= 15'(term_a[2*b]) + 15'(term_a[2*b+1]);
-      pair_c[b]  <= 26'(term_c[2*b]) + 26'(term_c[2*b+1]);
-      pair_b[b]  <= 27'(term_b[2*b]) + 27'(term_b[2*b+1]);
+      pair_a[b]  <= skip_d[DEPTH-2] ? '0 : 15'(term_a[2*b]) + 15'(term_a[2*b+1]);
+      pair_c[b]  <= skip_d[DEPTH-2] ? '0 : 26'(term_c[2*b]) + 26'(term_c[2*b+1]);
+      pair_b[b]  <= skip_d[DEPTH-2] ? '0 : 27'(term_b[2*b]) + 27'(term_b[2*b+1]);
       pair_ad[b] <= 35'(g_energy_d[1][2*b]) + 35'(g_energy_d[1][2*b+1]);
       pair_bd[b] <= 37'(g_torque_d[1][2*b]) + 37'(g_torque_d[1][2*b+1]);
     end
-    total_ad <= 36'(pair_ad[0]) + 36'(pair_ad[1]);
-    total_bd <= 38'(pair_bd[0]) + 38'(pair_bd[1]);
+    total_ad <= skip_d[DEPTH-2] ? '0 : 36'(pair_ad[0]) + 36'(pair_ad[1]);
+    total_bd <= skip_d[DEPTH-2] ? '0 : 38'(pair_bd[0]) + 38'(pair_bd[1]);
   end
 
   // accumulation

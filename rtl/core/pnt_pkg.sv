@@ -13,6 +13,7 @@ package pnt_pkg;
   localparam int GAIN_SHIFT_FREQ  = 11;
   localparam int SMOOTH_SHIFT_PHASE = 1;
   localparam int SMOOTH_SHIFT_FREQ  = 11;
+  localparam int TRAINING_SUBBLOCKS = 32;
 
   // widths
   localparam int SAMPLE_WIDTH   = 12;

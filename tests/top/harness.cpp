@@ -48,6 +48,8 @@ constexpr double kPinMargin = 0.2 * kMicro;
 // A label held back across an event comes out at least a few us late, while
 // the latency of fresh labels moves by well under 0.5 us.
 constexpr double kStaleMargin = 0.5 * kMicro;
+// a block with this many wrong labels marked valid is lost, as in the model runs
+constexpr int64_t kLostBlock = 50;
 
 constexpr uint32_t kScratchPattern = 0x5A5AC3C3;
 
@@ -120,7 +122,7 @@ Case read_case(const std::string& path)
     double time = 0.0;
     static const char* kinds[] = {"start", "steady", "errors", "stall", "reset-dp", "reset-tx",
                                   "reset-rx", "lose", "modes", "reset-board", "idle", "underflow",
-                                  "unlock", "slip", "controller"};
+                                  "unlock", "slip", "controller", "hit"};
     while (std::getline(file, text)) {
         ++number;
         const size_t hash = text.find('#');
@@ -383,6 +385,11 @@ private:
     // the first label after stale_after_ must be no older than those before
     double stale_after_ = kNever;
     double latency_reference_ = 0.0;
+
+    // phase hit: its air symbol and the wrong labels per block from its frame on
+    int64_t hit_air_ = -1;
+    int64_t hit_loads_ = 0;
+    std::map<int64_t, int64_t> hit_wrong_;
     double last_latency_ = 0.0;
 
     bool clock_watch_ = false;
@@ -509,6 +516,21 @@ Bench::Bench(const Case& test_case, const std::string& name, int64_t plant, int 
             if (phase.number("hold", 0.0) * kMicro < frame)
                 throw std::invalid_argument(phase.kind + " with end= must hold for a frame, so that a header falls "
                                                          "inside it");
+        } else if (phase.kind == "hit") {
+            // a phase hit of one oscillator, or of several given as r0+t0
+            const std::string names = phase.text("oscillator", "t0");
+            const double turn = phase.number("turn", 90.0);
+            const int64_t index = air_->first_ready_after(at);
+            for (size_t from = 0; from < names.size();) {
+                const size_t plus = std::min(names.find('+', from), names.size());
+                const std::string name = names.substr(from, plus - from);
+                const int oscillator = name == "r0" ? pnt::receive_0 : name == "r1" ? pnt::receive_1
+                                     : name == "t0" ? pnt::transmit_0 : name == "t1" ? pnt::transmit_1 : -1;
+                if (oscillator < 0)
+                    throw std::invalid_argument("hit oscillator must be r0, r1, t0 or t1");
+                air_->schedule_phase_step(index, oscillator, turn);
+                from = plus + 1;
+            }
         } else if (phase.kind == "underflow") {
             for (int length : parse_list(phase.text("symbols", "600,330")))
                 if (double(length) * air_->period() < 300.0 * kDataSlot)
@@ -700,6 +722,10 @@ void Bench::start_phase(size_t index, double time)
             else
                 underflows_ = 0;
         });
+    } else if (phase.kind == "hit") {
+        hit_loads_ = model_->loads();
+        hit_air_ = air_->first_ready_after(at);
+        hit_wrong_.clear();
     } else if (phase.kind == "idle") {
         transmit_idle(index);
     } else if (phase.kind == "underflow") {
@@ -1167,6 +1193,24 @@ void Bench::finish_phase(size_t index, double time)
     }
     if (result.matched > 0 && result.headers == 0)
         fail(time, "phase " + phase.kind + " compared labels and read no header");
+    if (phase.kind == "hit") {
+        // every block from the hit's frame on against what the far end sent
+        int64_t worst = 0, worst_block = -1;
+        for (const auto& [block, wrong] : hit_wrong_)
+            if (wrong > worst) {
+                worst = wrong;
+                worst_block = block;
+            }
+        std::printf("%s: %.3f us, after the hit: %" PRId64 " loop loads, %zu blocks against the sent labels, "
+                    "worst block %" PRId64 " with %" PRId64 " wrong labels marked valid\n",
+                    name_.c_str(), time / kMicro, model_->loads() - hit_loads_, hit_wrong_.size(), worst_block,
+                    worst);
+        if (worst >= kLostBlock)
+            fail(time, "a block left valid with " + std::to_string(worst) + " wrong labels after the phase hit");
+        if (model_->loads() == hit_loads_)
+            fail(time, "the loop was not loaded again after the phase hit");
+        hit_air_ = -1;
+    }
     clock_watch_ = false;
 }
 
@@ -2023,6 +2067,12 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
         }
     }
 
+    if (hit_air_ >= 0 && head.air + loop_.frame_length > hit_air_) {
+        int64_t wrong = 0;
+        for (int s = 0; s < pnt::kStreams; ++s)
+            wrong += rtl[size_t(s)].label != air_->label(head.air, s);
+        hit_wrong_[head.block] += wrong;
+    }
     last_latency_ = latency;
     result.latency_min = std::min(result.latency_min, latency);
     result.latency_max = std::max(result.latency_max, latency);

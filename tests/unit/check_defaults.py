@@ -15,6 +15,7 @@ PAIRS = {
     "GAIN_SHIFT_FREQ": "gain_shift_frequency",
     "SMOOTH_SHIFT_PHASE": "smoother_shift_phase",
     "SMOOTH_SHIFT_FREQ": "smoother_shift_frequency",
+    "TRAINING_SUBBLOCKS": "training_subblocks",
 }
 
 

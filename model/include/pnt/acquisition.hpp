@@ -47,7 +47,7 @@ struct PilotReport {
 };
 
 PilotReport make_report(const PilotCorrelations& pilots, const std::array<uint16_t, kPhases>& loop,
-                        bool running, bool fault);
+                        bool running, bool fault, bool disagreed);
 
 // Loop start carried by the vector at load_offset: that vector is rotated
 // with `phase`, later ones gain `frequency` per symbol until the first update
@@ -88,6 +88,14 @@ public:
     // rotator angles that the estimator applied to an output vector
     void observe_loop(int offset, const Angles& angles);
 
+    // pilot agreement of the loop's last closed frame, as it stands when the
+    // next vector leaves
+    void observe_agreement(bool valid, bool fault)
+    {
+        agreement_valid_ = valid;
+        agreement_fault_ = fault;
+    }
+
     // reports of every preamble since the last call
     std::deque<PilotReport>& reports() { return reports_; }
 
@@ -98,6 +106,7 @@ public:
     int64_t loads() const { return loads_; }
     int64_t faults() const { return faults_; }
     int64_t resyncs() const { return resyncs_; }
+    int64_t disagreements() const { return disagreements_; }
     int metric(int link) const { return sync_.last_metric(link); }
     const FrameSync& sync() const { return sync_; }
 
@@ -125,6 +134,8 @@ private:
 
     std::array<uint16_t, kPhases> snapshot_{};
     bool snapshot_taken_ = false;
+    bool agreement_valid_ = false;
+    bool agreement_fault_ = false;
 
     bool result_pending_ = false;
     PilotCorrelations pilots_;
@@ -134,6 +145,7 @@ private:
     int64_t loads_ = 0;
     int64_t faults_ = 0;
     int64_t resyncs_ = 0;
+    int64_t disagreements_ = 0;
     std::deque<PilotReport> reports_;
 };
 

@@ -59,7 +59,10 @@ struct SubblockRecord {
 };
 
 // The estimator counts symbols from offset 0 of the frame in which the loop
-// starts, so sub-block k holds loop symbols kL to kL + L - 1. next_phases()
+// starts, so sub-block k holds loop symbols kL to kL + L - 1. For the first
+// training_subblocks sub-blocks from the load, data symbols stay out of the
+// normal equations, so the loop pulls in on the known symbols alone before
+// it follows decisions. next_phases()
 // runs the phase generator one symbol ahead, and accept() takes the tentative
 // output of the oldest symbol not yet accepted. The generator may run up to U
 // symbols ahead of the builder, as the RTL does with its pipeline between
@@ -82,6 +85,10 @@ public:
     // loop symbol index of the next next_phases() and accept() calls
     int64_t generated() const { return generated_; }
     int64_t accepted() const { return accepted_; }
+    bool training() const
+    {
+        return running_ && accepted_ < start_ + int64_t(parameters_.training_subblocks) * parameters_.subblock_length;
+    }
     int64_t first_subblock() const { return first_subblock_; }
 
     const LoopState& state() const { return state_; }

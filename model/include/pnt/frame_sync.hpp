@@ -26,6 +26,9 @@ struct AcquisitionParameters {
     int load_offset = 128;        // frame offset at which a loaded loop starts
     int check_limit = 8192;       // 45 degrees in 2^-16 turn
     int fault_limit = 4;
+    // the pilot agreement of the frame before counts at each decision; off
+    // reproduces the check of release 1.1 in model runs
+    bool agreement_check = true;
 
     void validate() const;
 };

@@ -16,6 +16,10 @@ struct LoopParameters {
     int smoother_shift_phase = 1;      // KSA
     int smoother_shift_frequency = 11; // KSB
 
+    // sub-blocks after every load in which only known symbols enter the
+    // normal equations; 0 is the loop of release 1.1
+    int training_subblocks = 32;
+
     // throws std::invalid_argument on a set the datapath cannot run
     void validate() const;
 

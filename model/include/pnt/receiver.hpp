@@ -8,6 +8,7 @@
 #include "pnt/estimator.hpp"
 #include "pnt/final_path.hpp"
 #include "pnt/parameter_queue.hpp"
+#include "pnt/pilot_check.hpp"
 #include "pnt/smoother.hpp"
 
 namespace pnt {
@@ -36,7 +37,10 @@ struct ReceiverTrace {
 // loop starts takes the next unused number, so parameter-set tags stay
 // ordered across restarts, and a reload of a running loop keeps the number
 // of its frame. Every start() and stop() begins a new link epoch, and
-// vectors of an earlier epoch leave invalid.
+// vectors of an earlier epoch leave invalid. A frame start at which the
+// pilot check breaks the run (the loop not yet settled, or no longer steady)
+// begins a new epoch too, so the frame before it and everything older leave
+// invalid.
 class Receiver {
 public:
     explicit Receiver(const LoopParameters& parameters);
@@ -71,6 +75,8 @@ public:
     const AirFrame& frame() const { return frame_; }
     const Estimator& estimator() const { return estimator_; }
     const Smoother& smoother() const { return smoother_; }
+    const PilotCheck& pilot_check() const { return check_; }
+    int64_t run_breaks() const { return breaks_; }
 
 private:
     std::optional<FinalSymbol> read(const BufferEntry& entry);
@@ -81,6 +87,7 @@ private:
     ParameterQueue queue_;
     Estimator estimator_;
     Smoother smoother_;
+    PilotCheck check_;
     BlockBuffer buffer_;
 
     bool running_ = false;
@@ -91,6 +98,7 @@ private:
     int offset_ = 0;
     int64_t final_block_ = -1;
     std::optional<FinalHeader> header_;
+    int64_t breaks_ = 0;
     ReceiverTrace trace_;
 };
 

@@ -57,6 +57,7 @@ int main(int argc, char** argv)
     const int outage_frame = int(options.number("outage_frame", -1));
     const int outage_cycles = int(options.number("outage_cycles", 3000));
     const int first_up_b = int(options.number("start_b", 700));
+    const int disagree_frame = int(options.number("disagree_frame", -1));
 
     AcquisitionParameters parameters;
     const int n = parameters.frame_length;
@@ -116,6 +117,7 @@ int main(int argc, char** argv)
     std::deque<std::pair<uint64_t, std::array<uint16_t, 3>>> angle_queue;
     std::vector<uint32_t> report_words;
     bool paired = false;
+    bool agreement_valid = false, agreement_fault = false;
     bool slip_started = false, slipped = false;
     int64_t slip_loads = -1;
     uint16_t frame_base = uint16_t(-(n / parameters.subblock_length));
@@ -165,7 +167,9 @@ int main(int argc, char** argv)
             }
         }
 
-                dut->angle_valid = 0;
+        dut->angle_valid = 0;
+        dut->agreement_valid = agreement_valid;
+        dut->agreement_fault = agreement_fault;
         if (!angle_queue.empty() && angle_queue.front().first == cycle) {
             dut->angle_valid = 1;
             dut->angle_d = angle_queue.front().second[0];
@@ -189,6 +193,7 @@ int main(int argc, char** argv)
         if (paired && read_a && read_b) {
             const Entry a = link[0].fifo.front(), b = link[1].fifo.front();
             pop_air_a.push_back(a.air);
+            model.observe_agreement(agreement_valid, agreement_fault);
             AlignedVector out = model.step(a.symbols, b.symbols);
             Expected item{out, -1};
             if (out.locked)
@@ -242,6 +247,16 @@ int main(int argc, char** argv)
                 if (e.locked && e.offset == 0)
                     frame_base = uint16_t(frame_base + n / parameters.subblock_length);
 
+                // The pilot check stand-in closes a frame at offset N - 2L
+                // of the running loop, in the frame before disagree_frame
+                // with a fault. A load or a stop clears its result.
+                if (!e.run || e.load)
+                    agreement_valid = agreement_fault = false;
+                if (e.run && e.locked && e.offset == n - 2 * parameters.subblock_length) {
+                    agreement_valid = true;
+                    agreement_fault = disagree_frame >= 0 && item.air / n == disagree_frame - 1;
+                }
+
                 // the estimator stand-in answers the vector at offset 80 with
                 // the true phases, t0 half a turn out while slipped
                 if (e.locked && e.offset == kReferenceOffset) {
@@ -292,10 +307,13 @@ int main(int argc, char** argv)
     }
 
     std::printf("unit-acquisition: %" PRId64 " vectors, %" PRId64 " locked, %" PRId64 " loads, %" PRId64
-                " block advances, %" PRId64 " reports, faults %" PRId64 "/%d, resyncs %" PRId64 "/%d, pair time-outs %" PRId64
-                ", skew rejects %" PRId64 "\n",
+                " block advances, %" PRId64 " reports, faults %" PRId64 "/%d (%" PRId64 " by pilot agreement), resyncs %"
+                PRId64 "/%d, pair time-outs %" PRId64 ", skew rejects %" PRId64 "\n",
                 outputs, locked_outputs, loads, advances, reports, model.faults(), int(dut->fault_count),
-                model.resyncs(), int(dut->resync_count), model.sync().pair_timeouts(), model.sync().skew_rejects());
+                model.disagreements(), model.resyncs(), int(dut->resync_count), model.sync().pair_timeouts(),
+                model.sync().skew_rejects());
+    if (disagree_frame >= 0 && model.disagreements() != 1)
+        checker.error(cycles, outputs, "the disagreeing frame did not fault exactly once");
     // a skew beyond the limit must never lock, anything else must start the loop
     const bool beyond = skew > parameters.skew_limit || -skew > parameters.skew_limit;
     if (!beyond && loads == 0)

@@ -1,5 +1,6 @@
 // pnt_ne_builder against pnt::NormalEquations
 #include <memory>
+#include <deque>
 
 #include "Vpnt_ne_builder.h"
 #include "bench.hpp"
@@ -9,7 +10,9 @@
 namespace {
 
 constexpr int kL = 32;
-constexpr int kLatency = 8;   // last symbol in, sums out
+constexpr int kFrameSubblocks = 4096 / kL;
+constexpr int kTraining = 32;   // pnt_pkg::TRAINING_SUBBLOCKS
+constexpr int kLatency = 8;     // last symbol in, sums out
 constexpr int kMetaWidth = 18;
 constexpr int kAWidth = 20, kCWidth = 31, kBWidth = 32, kAdWidth = 41, kBdWidth = 43;
 
@@ -20,6 +23,33 @@ struct Expected {
     int64_t subblock;
     int64_t meta;
     pnt::NormalEquations sums;
+};
+
+// Data symbols are left out for kTraining sub-blocks from every loop start,
+// that is the first loop symbol after one outside the loop or of another
+// generation, up to the first symbol of sub-block k0 + kTraining.
+struct Training {
+    bool was_loop = false;
+    bool training = false;
+    int generation = 0;
+    uint32_t end = 0;
+
+    bool skip(bool loop, bool first, uint32_t subblock, int symbol_generation)
+    {
+        const bool restart = loop && (!was_loop || symbol_generation != generation);
+        const bool ended = first && subblock == end;
+        const bool known = first || subblock % kFrameSubblocks < 96 / kL;
+        const bool skipped = loop && !known && (restart ? kTraining > 0 : training && !ended);
+        was_loop = loop;
+        if (restart) {
+            training = kTraining > 0;
+            generation = symbol_generation;
+            end = (subblock + kTraining) & 0xFFFF;
+        } else if (ended) {
+            training = false;
+        }
+        return skipped;
+    }
 };
 
 }  // namespace
@@ -36,8 +66,11 @@ int main(int argc, char** argv)
     context->commandArgs(argc, argv);
     auto top = std::make_unique<Vpnt_ne_builder>(context.get());
 
-    int64_t cycle = 0, seen = 0, promised = 0;
+    int64_t cycle = 0, seen = 0, promised = 0, skipped = 0;
     std::deque<Expected> expected;
+    Training training;
+    uint32_t subblock_index = uint32_t(random.bits(16));
+    int generation = 0;
 
     const auto observe = [&]() {
         if (!expected.empty() && expected.front().due < cycle) {
@@ -97,8 +130,16 @@ int main(int argc, char** argv)
         const int e_bits = int(random.range(4, 18));
         const int gap_at = int(random.range(1, kL - 2));
         const int first_position = shape == Shape::late_start ? int(random.range(1, kL - 1)) : 0;
-        const int64_t meta = int64_t(random.bits(kMetaWidth));
         const int sign = random.chance(0.5) ? 1 : -1;
+
+        // now and then a reload at a new sub-block, otherwise the next one
+        if (random.chance(0.01)) {
+            generation = (generation + 1) & 3;
+            subblock_index = uint32_t(random.bits(16));
+        } else {
+            subblock_index = (subblock_index + 1) & 0xFFFF;
+        }
+        const int64_t meta = int64_t(subblock_index) << 2 | generation;
 
         pnt::NormalEquations sums;
         for (int position = first_position; position < kL; ++position) {
@@ -138,8 +179,11 @@ int main(int argc, char** argv)
             top->in_first = position == 0;
             top->in_last = position == kL - 1;
             top->in_loop = loop;
-            top->in_meta = uint32_t(position == kL - 1 ? meta : int64_t(random.bits(kMetaWidth)));
-            sums.add(out);
+            top->in_meta = uint32_t(meta);
+            if (training.skip(loop, position == 0, subblock_index, generation))
+                ++skipped;
+            else
+                sums.add(out);
 
             if (position == kL - 1 && (shape == Shape::whole || shape == Shape::extreme)) {
                 expected.push_back({cycle + kLatency - 1, k, meta, sums});
@@ -154,5 +198,8 @@ int main(int argc, char** argv)
         tick();
 
     top->final();
+    std::printf("unit-ne_builder: %lld data symbols left out by training\n", (long long)skipped);
+    if (skipped == 0)
+        checker.error(uint64_t(cycle), -1, "no symbol was left out by training");
     return checker.finish(promised, seen);
 }

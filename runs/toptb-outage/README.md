@@ -36,3 +36,22 @@ and the buffer delay. The pairing skew after the return was one symbol.
 
 Not checked here: an outage on both links at once, and an outage that ends
 inside a preamble.
+
+## Run again with pilot training and the pilot check
+
+The same target on the tree with pilot training and the pilot agreement
+check (run model-tracking) gave the same figures to within 0.02 us:
+
+```
+     phase         start us length us   outputs  skipped   lat min   lat max resume us   rate M/s
+0    start              0.0     640.0     11938        0    69.493    69.538   455.360     75.725
+1    steady           640.0     200.0     15187        0    69.491    69.544         -     76.105
+2    lose             840.0    3200.0    131000        0    69.485    69.549   480.514     40.813
+
+top-sim-outage: model loop loads 2, pilot check faults 0, new searches 0
+top-sim-outage: 158125 label vectors compared, 158125 matched, 0 errors
+```
+
+The first frame after each loop start settled at 256-QAM, so the check held
+no block back. The specification budgets one more frame (51.2 us) for a
+first frame that has not settled, which gives 586 us against the 2 ms limit.
