@@ -428,7 +428,12 @@ slot budget and the loop delay through it (rows R48 to R55).
      - A reload inside a locked frame keeps the frame's number, which
        advances only at frame offset 0. A loop stop drops the sets queued
        for blocks not yet reached and says so in ``QUEUE`` bit 17.
-     - open
+     - model tests receiver_reload_keeps_the_block_number and
+       receiver_stop_drops_sets_not_reached, unit-acquisition (no block
+       advance at a reload), bus-test (stop with sets pending), top-sim
+       phase ``slip`` (2048-QAM committed two blocks ahead, ``t0`` turned by
+       half a turn, the mode of every air frame against the mode sent) and
+       phase ``lose`` with a set queued
    * - R42
      - One value served as the clamp, the known point and the controller's
        normalization. With the clamp at 47 and pilots at 39, ``W`` comes out
@@ -437,7 +442,10 @@ slot budget and the loop delay through it (rows R48 to R55).
      - serious
      - The mode table has its own known-level column (39 for code 7), used
        by the known point, the pilot report's rule and the controller.
-     - open
+     - unit-mode-table, model tests of the mode table and of a clean
+       2048-QAM preamble (channel within 0.054%), top-sim phase
+       ``controller`` (2048-QAM on the controller model's ``W``, no label
+       differs from the far end's)
    * - R43
      - Transmit idle set across the header of a 2048-QAM block and cleared
        at offset 2000 lets about 2,030 labels per stream leave valid while
@@ -447,28 +455,32 @@ slot budget and the loop delay through it (rows R48 to R55).
      - The framer keeps a header-sent flag, cleared by idle, resets and a
        refused entry, and set by a header. Labels leave invalid while it is
        clear.
-     - open
+     - top-sim phases ``idle`` and ``reset-tx`` across a header, cleared
+       in mid-frame, lanes-tx, model test channel_transmit_header_flag
    * - R44
      - The square formula gives an energy of 1365.3 for 2048 points, but the
        cross has 1322, so every 2048-QAM run would sit 0.14 dB off its
        stated Es/N0.
      - moderate
      - ``Es`` per mode comes from the mode table, computed over the points.
-     - open
+     - model tests of the mode table, runs/model-ser (1e-4 at 40.4 dB
+       against 40.35 dB from the nearest-neighbour estimate)
    * - R45
      - The top-level decoder check fails any valid-clear slot that carries
        label or frame-start bits, which is what a header slot is.
      - minor
      - The decoder tells headers from idle slots by the frame-start bit and
        checks both.
-     - open
+     - top-sim (its own decoder of label, header and idle slots), model
+       test channel_transmit_decoder_kinds
    * - R46
      - The commit check refused a staged mode of 7, and the slicer's limit
        table returned 0 for code 7, so every value sliced to level 0.
      - moderate
      - Only mode 0 is refused, code 7 has its row in the mode table, and
        ``MODE`` is described by the table.
-     - open
+     - bus-test (mode 7 accepted, mode 0 invalid), unit-slicer-cross
+       (a value of 40 levels gives 41 in mode 7)
    * - R47
      - The transmit packer sent every valid-clear slot as zeros, so a
        header would leave as an idle slot. A header formed at offset 0
@@ -477,7 +489,9 @@ slot budget and the loop delay through it (rows R48 to R55).
      - moderate
      - Three slot kinds (label, header, idle), and the header takes its
        mode at the final path's switch at offset 64.
-     - open
+     - lanes-tx (header entries and the three slot kinds), unit-final_path
+       (header taken at offset 64), top-sim (every header against the model
+       and the commits)
    * - R48
      - After a transmit reset the training slots stop. A header sent 0.35 us
        after the release, before the decoder realigns (1.5 to 4.5 us), sets
@@ -487,7 +501,9 @@ slot budget and the loop delay through it (rows R48 to R55).
      - A header sent in the first 32 superframes after the framer leaves
        reset does not set the flag, and the decoder's alignment time is an
        assumed figure of the link formats chapter.
-     - open
+     - top-sim phases ``reset-tx`` (released at 0.85 of a frame) and
+       ``unlock``, whose first headers fall inside the guard, lanes-tx,
+       model test channel_transmit_header_flag
    * - R49
      - A loop stop drops the set for block 11 (4096-QAM on air), the loop
        restarts 109 us later in block 11 with the old 2048-QAM set, while a
@@ -496,7 +512,8 @@ slot budget and the loop delay through it (rows R48 to R55).
      - moderate
      - While ``QUEUE`` bit 17 is set no set covers the start block, so the
        links do not pair until a commit is accepted.
-     - open
+     - bus-test (bits 16 and 17 and event 11 at a stop), top-sim phase
+       ``lose`` with a 4096-QAM set queued, dropped and committed again
    * - R50
      - The paths and units chapters still described code 7 as reserved, the
        known point taken from the outer level, an 11-bit label, the mode as
@@ -504,7 +521,8 @@ slot budget and the loop delay through it (rows R48 to R55).
      - moderate
      - Both chapters rewritten from the mode table, with the two-stage
        slicer and the new latencies.
-     - open
+     - paths and units chapters, unit-tentative_path and unit-final_path
+       at the new latencies
    * - R51
      - The transmit unit stored a valid-clear entry as zeros, its framer was
        reset only by the start-up reset, and a refused label had no path to
@@ -513,7 +531,8 @@ slot budget and the loop delay through it (rows R48 to R55).
      - moderate
      - Header entries have their own kind, the link reset clears the flag,
        and a refusal marks the next accepted entry.
-     - open
+     - lanes-tx (full-rate writes that overfill the FIFO, marks and the
+       link reset), top-sim
    * - R52
      - The testbench's idle-slot check rejects every header, and its skip
        window of 40 us after a transmit release is shorter than the wait for
@@ -521,7 +540,8 @@ slot budget and the loop delay through it (rows R48 to R55).
      - moderate
      - Idle is valid and frame start clear with a zero payload, and the
        decoder model follows the header-sent flag.
-     - open
+     - top-sim (header-sent flag modelled in the decoder check, resume
+       bounds of one frame after idle and two after a transmit reset)
    * - R53
      - The bitwise-complement magnitude decides ``(9216, -9217)`` as
        ``(37, -31)``, which is farther than ``(31, -37)`` by 3,072 in
@@ -529,14 +549,17 @@ slot budget and the loop delay through it (rows R48 to R55).
      - minor
      - The corner rule compares ``|v|`` in 18 bits, and equal magnitudes are
        a true tie.
-     - open
+     - unit-slicer-cross (the complement magnitude fails it), model test
+       cross_slicer_is_nearest_point
    * - R54
      - The operating limits had no 2048-QAM rows and no operating point for
        a constellation that the square-QAM formula does not cover.
      - minor
      - The 2048-QAM operating point comes from the model's AWGN run, and
        every limits table gains its row.
-     - open
+     - runs/model-limits (``noise_mode7.txt``, ``*_2048.txt``),
+       runs/model-tracking (``*_2048.txt``), operating limits of the
+       specification
    * - R55
      - The phase generator's queue depth and the smoother's bound still
        quoted the earlier ``U`` of 128.
@@ -549,7 +572,9 @@ Release 1.1 review
 ------------------
 
 The release 1.1 run and its documents were read against the release bars,
-and the findings below were fixed before release 2.0.
+and the tracking faults that its release notes listed were traced in the
+model. The rows below give the fix or, for the two clock paths, why there is
+none yet.
 
 .. list-table::
    :header-rows: 1
@@ -579,3 +604,88 @@ and the findings below were fixed before release 2.0.
      - unit-smoother (a run with an old chain top at every restart, whose
        assertion fires when the run start does not cancel the pass),
        bus-test, top-sim, ooc-bus, ooc-buffer, runs/pnr-11
+   * - R57
+     - Both forwarded receive clocks reach their edge clocks over the
+       primary network, because the pad net also clocks the activity
+       divider, and the receive budget carries an assumed drift term.
+     - moderate
+     - Not fixed. The Trellis database gives each pad dedicated wires to its
+       edge clock and to three DCCs, and an arrangement with the divider on
+       its own DCC routed every clock on dedicated wires, but router2
+       diverged on two of four seeds with it, so it was not taken.
+     - open, runs/clock-paths
+   * - R58
+     - The reference reaches the datapath PLL through 5.55 ns of fabric
+       routing.
+     - minor
+     - Not fixed. The reference pin reaches only the upper-right PLL over
+       dedicated wires, and feeding the datapath PLL from that PLL's
+       ``CLKOS2`` over the primary network was part of the arrangement of
+       R57 that was not taken.
+     - open, runs/clock-paths
+   * - R59
+     - The netlist smoke test ran a netlist synthesized at short-frame
+       sizes, not the one that is placed and routed.
+     - moderate
+     - ``netlist-smoke`` simulates the synthesis output that nextpnr reads,
+       at product sizes, in the release target, and the short-frame run is
+       kept as ``netlist-smoke-short``.
+     - netlist-smoke in runs/release-2.0 (a planted label fails it)
+   * - R60
+     - ``make release`` ended with an error when the bar was met, because
+       ``timing-closure`` failed on any seed that missed.
+     - moderate
+     - Every seed is reported with its misses, and the summary alone
+       decides the exit status from the bar and every other check.
+     - timing-scripts (selftest of the summary on synthetic seed reports),
+       runs/release-2.0
+   * - R61
+     - ``pnt_rotator`` was in the file list but instantiated nowhere, and
+       the coverage exclusions named ``unit-rotator`` for the lines of
+       ``pnt_rotator_bank``, which that test never ran. The last arctangent
+       entry only feeds a residue that nothing reads.
+     - minor
+     - The unused module is removed, ``unit-rotator_bank`` tests the bank
+       against the model in its three shipped sizes, and every exclusion
+       names a test that runs its lines.
+     - unit-rotator_bank, coverage-report
+   * - R62
+     - A 16-QAM run at 500 kHz left 19 lost blocks marked valid. Its ``t0``
+       step estimate was 4.25 turns per frame off, and the loop's error
+       turned through every angle in each frame, so the pilot check at
+       offset 80 saw 10 to 40 degrees and never faulted.
+     - serious
+     - A pilot check in the tentative path sums the known-sign
+       correlations of ``g`` and ``y - g`` over every frame's pilots, and a
+       frame outside 45 degrees reloads the loop.
+     - unit-pilot_check, model test_tracking, top-sim phase ``hit``,
+       runs/model-tracking (quarter and half turns of each angle and of the
+       whole loop at 0 Hz and 500 kHz, with misses listed)
+   * - R63
+     - 4-QAM failed 2 of 8 pull-in runs at 0 Hz. The 16-symbol step estimate
+       errs by about 2.6 degrees per 16 symbols at 11.8 dB, which carries
+       the phase past 45 degrees before the first update.
+     - serious
+     - After every load the loop trains on the preamble and pilots alone
+       for 32 sub-blocks.
+     - runs/model-limits (4-QAM pulls in every run to 500 kHz),
+       runs/model-tracking
+   * - R64
+     - A run that pulled in could lose its first valid block, 6 of 8 runs
+       at 4096-QAM and 200 kHz with up to 7,202 wrong labels marked valid.
+     - serious
+     - The block buffer's run ends at a frame start until the pilot check's
+       windows have settled after a load, so a frame leaves valid only once
+       its own pilots agree with the loop.
+     - runs/model-limits (first blocks lost fall from 37 to 9 over all modes
+       and offsets, at most 139 wrong labels, listed as open),
+       top-sim-outage
+   * - R65
+     - After a loop stop with a set committed again for the start block,
+       acquisition took its reference angles from the set used before the
+       stop while the loop's ``W`` came from the new set, so a block left
+       labels one index off (found by top-sim).
+     - moderate
+     - While the loop is stopped, a set for the start block counts as
+       reached at once, so the tentative outputs carry it.
+     - top-sim phase ``lose`` with a set queued, bus-test

@@ -197,16 +197,16 @@ frame never leaves valid and the loop trains there on the pilots alone.
      - model-limits
    * - 2048
      - 40.4 dB
-     - not run
-     - not run
-     - not run
-     - model-ser (Es/N0 only)
+     - -106 dB rad^2/Hz
+     - 0.42 dB
+     - 0.32 dB
+     - model-ser, model-limits
 
 The operating point of 2048-QAM is the Es/N0 at which the final path with
 the true phases reaches a symbol error rate of 10^-4 in the AWGN run of
 model-ser (1.05 x 10^-4 at 40.4 dB and 0.86 x 10^-4 at 40.5 dB), against
 40.35 dB from the nearest-neighbour estimate with 3.906 neighbours on
-average. Its phase-noise, pull-in and twist limits have not been run yet.
+average. At -105 dB rad^2/Hz 2 of its 8 runs lose a block.
 
 One dB above each limit at least one of the 8 seeds fails. At 4-QAM the loop
 slips first, and from 16-QAM on it loses blocks without a slip, because the
@@ -264,6 +264,11 @@ the loop has settled (acquisition chapter, pilot agreement).
      - 8 of 8
      - 2 of 48 (100 and 200 kHz, 69 and 53 wrong labels)
      - model-limits
+   * - 2048
+     - 100 kHz
+     - 8 of 8
+     - 1 of 40 (100 kHz, 85 wrong labels)
+     - model-limits (``*_2048.txt``)
 
 4-QAM, the mode the link falls back to in a fade, now pulls in every run at
 every offset at which 16-QAM does. With the same offset on all four
@@ -285,7 +290,11 @@ Quarter and half turns of ``d``, ``t0``, ``t1`` or all three, put into the
 channel in mid-frame in every mode at 0 Hz and 500 kHz (8 seeds each, run
 model-tracking), are caught without a lost block in 191 of 192 quarter-turn
 runs and all 192 half-turn runs at 0 Hz. At 500 kHz 12 and 13 runs of 192 lose
-one block.
+one block. In 2048-QAM (32 runs per offset and turn, ``*_2048.txt``) the
+half turns at 0 Hz are all caught, while 3 quarter-turn runs at 0 Hz (2 of
+``t0``, 1 of ``t1``) lose a block of 67 to 159 wrong labels, and at 500 kHz,
+beyond its pull-in range, 5 quarter-turn and 12 half-turn runs fail. These
+misses are open.
 
 For polarization twist the polarization of both receive antennas is turned by
 the twist angle ahead of the front end. Each angle ran 8 seeds of 24 frames
@@ -328,6 +337,10 @@ of the angle, and at 90 degrees no mode pulls in every run.
      - 90 degrees
      - 75 degrees
      - model-limits
+   * - 2048
+     - 90 degrees
+     - 75 degrees (one first block of 80 wrong labels lost there)
+     - model-limits (``*_2048.txt``)
 
 At the largest twist pulled in, 4096-QAM still loses the first valid block in
 3 of 8 runs at 75 degrees on both antennas.

@@ -107,3 +107,31 @@ The co-polar sums of acquisition shrink as cos of the twist, so faults and new s
 ## Not run
 
 The phase-noise limits come from runs that start from the true phases, so they say nothing about acquisition. Only -110 dB was run with acquisition. The twist was applied at the receive antennas only, with the same angle on both or on antenna 0 alone, and not at the transmit antennas. Cross-polar discrimination and spacing were held at 25 dB and the optimum, and `W` came from the known channel throughout, never from the pilot report. KA = 1 was run with U = 96 and the smoother gains KSA 1, KSB 11, which were chosen at KA = 0 and were not swept again, nor were they with pilot training. Frames longer than 24 after a start were not run with acquisition, so a false lock that breaks free later, or a slip rarer than one in 24 frames, is not covered.
+
+## 2048-QAM
+
+The cross constellation ran the same sweeps on the tree with the pilot training and the pilot check, at its operating point of 40.4 dB (runs/model-ser), in files of their own (`noise_mode7.txt`, `*_2048.txt`):
+
+```
+make -j9 limit-noise-7 limit-cross-pullin-alternate limit-cross-pullin-common \
+     limit-cross-twist-both limit-cross-twist-one limit-cross-twist-tracking
+```
+
+They took about 10 minutes beside other work on the machine.
+
+| sweep | result |
+|---|---|
+| phase noise | holds to -106 dB (loss 0.42 dB, worst block 18); -105 dB: 2 of 8 runs lose a block; loss at -110 dB 0.32 dB |
+| pull-in, alternate | every run to 100 kHz, one first block of 85 wrong labels lost at 100 kHz; 200 kHz: 2 of 8 fail |
+| pull-in, common | every run to 200 kHz, none at 500 kHz |
+| twist, from the true phases | every angle to 90 degrees |
+| twist, both antennas, acquired | every run to 75 degrees (one first block lost there), 90 degrees: 8 of 8 fail |
+| twist, one antenna, acquired | every run to 75 degrees, 90 degrees: 2 of 8 fail |
+
+```
+2048 -106.0   all          75401920  2.336e-04  1.049e-04    0.42      0     0     18     0      0      0      0 HOLDS (0 of 8 runs fail, rms d 0.161 deg)
+2048 -105.0   all          75366952  2.726e-04  1.040e-04    0.51      0     2     57     0      0      0      0 FAILS (2 of 8 runs fail, rms d 0.169 deg)
+2048 100k     all           2436352  2.262e-04  1.014e-04    0.42      0     1     85     8      0      0      0 HOLDS (0 of 8 runs fail, 7 clean, first block lost in 1, rms d 0.144 deg)
+```
+
+The level, pull-in and twist edges of 2048-QAM lie between those of 1024-QAM and 4096-QAM, as its operating point does. The gains were not changed for it.

@@ -82,3 +82,14 @@ The first blocks still lost carry 53 to 139 wrong labels. At 4096-QAM and 200 kH
 ## Not checked
 
 The runs use `W` from the known channel and the optimum spacing with 25 dB cross-polar discrimination, so the static angle of the two parts (at most 6.6 degrees here) was not swept. Turns were injected in the channel, not in the loop, and only once per run, at one place in the frame per seed. Frequency steps, and turns during a reload or the training span, were not run. The phase-noise runs start the loop from the true phases and count slips in the start frame apart, because that frame never leaves valid and the loop trains there; the model-limits record gives them.
+
+## 2048-QAM
+
+`make track-cross` runs the same injected turns and the steady windows in 2048-QAM (`inject_quarter_2048.txt`, `inject_half_2048.txt`, `settle_noise_2048.txt`), 8 seeds per angle and offset.
+
+| turns, 32 runs per offset | 0 Hz | 500 kHz |
+|---|---|---|
+| quarter turns, runs failing | 3 (t0 2, t1 1; worst block 159 wrong labels) | 5 |
+| half turns, runs failing | 0 | 12 |
+
+500 kHz lies beyond the pull-in range of 2048-QAM (100 kHz). The cause of the three quarter-turn misses at 0 Hz was not traced, and they stay open. At -110 dB no closed frame of the steady run was outside the steady limit.
