@@ -53,48 +53,44 @@ the tally names it. None is listed today.
 synthesis, place and route on seeds 1 to 4 with `flow/check_timing.py` and
 `flow/check_crossings.py` on each, the flash image packed from the
 committed seed (`RELEASE_SEED`, 1) and checked by the boot check,
-`netlist-smoke`, `fourstate`, `fourstate-unreset`, `coverage`,
-`top-sim-full` and `top-sim-outage`, and writes one summary
-(`build/release/summary.md`), which also says whether the committed seed and
-at least one other seed close. It took 70 minutes on this machine for the
-release 1.1 run.
+`netlist-smoke` on the synthesis output that nextpnr reads, `fourstate`,
+`fourstate-unreset`, `coverage`, `top-sim-full` and `top-sim-outage`, and
+writes one summary (`build/release/summary.md`). Every seed is reported with
+its misses, and the exit status is that of the summary, which passes only
+when the committed seed and at least one other seed meet every clock, hold
+and crossing bound and every other check passes. It took 70 minutes on this
+machine for the release 1.1 run.
 
 ## Status
 
-Release 1.1 has the RTL of commit 960c7a4, on which `make release` was
-started from a clean clone (runs/release-1.1). The commits after it change
-documents, run records, checks and reports, the committed seed and the
-release summary, and no RTL, except the smoother's pass start and the
-queue's read slot, which were cut afterwards (runs/pnr-11) and have not been
-through a release run.
-Every simulation, the netlist smoke test, coverage, the four-state run and
-the boot check pass on it. Seeds 1 and 3 meet every clock, hold and every
-crossing bound, and seed 1 is the committed seed, chosen after the run;
-seeds 2 and 4 miss `dp_clk` (known issues). Release 1.0 (commit 46aa481,
-runs/release-1.0) closed on its committed seed only. Each figure names the
-check or the run record it comes from, and each run record names the tree it
-was taken on. The CI figures are from the tree as landed.
+The tree holds the second release's design: 2048-QAM in both slicers, a
+header slot per frame on the transmit link, block numbers that follow the
+air frames, and the fixes of the three tracking faults of release 1.1. Its
+release run, release 2.0 on the RTL of commit 09babc6, was started from a
+clean clone and had not finished when these figures were written, so the
+place and route, netlist smoke, coverage and full-length figures of release
+2.0 are not given yet. Release 1.1 (commit 960c7a4, runs/release-1.1) is the
+last release run that finished, on the first release's design. Each figure
+names the check or the run record it comes from. The CI figures are from the
+tree as landed (commit 8875fa4 and later).
 
 | item | status |
 |---|---|
-| datapath arithmetic shared by model and RTL | fixed in `doc/datapath.rst` |
-| model unit tests, design constants of RTL and model equal | pass in CI (`model-test`, `design-defaults`) |
-| every core unit bit for bit against its model unit | pass in CI (`unit-*`) |
-| whole design at its pins bit for bit against the model | `top-sim` in CI: 101,131 label vectors, all equal, through bit errors, stalls, resets of each domain, a lost link, mode changes, the link PLL losing lock, transmit idle and transmit underflows |
-| 80 MBd per stream sustained, pin-to-pin latency | met: 75.69 M labels/s per stream (3875/4096 of 80 MBd less the far end's 35 ppm), latency 69.49 to 69.58 us against 120 us (runs/release-1.1, `top-sim-full` and `top-sim-outage`, 282,095 label vectors equal to the model) |
-| resume after a lost link | met: 480.5 us after a 1 ms outage of link A against 2 ms (runs/release-1.1) |
-| synthesized netlist against the model | `netlist-smoke`: 7,192 label vectors equal (runs/release-1.1) |
-| error rates, loop behaviour and operating limits of every mode | runs/model-ser, runs/model-loop, runs/model-limits (phase noise, pull-in, polarization twist), at the phase gain `KA = 1` chosen from them |
-| pin, bank and clock plan | frozen after place and route with a stand-in core (runs/top-pinout); `pins-frozen` in CI |
+| datapath arithmetic shared by model and RTL | fixed in `doc/datapath.rst`, with the mode table of all seven modes |
+| model unit tests, design constants of RTL and model equal | pass in CI (`model-test`, 65 tests, `design-defaults`) |
+| every core unit bit for bit against its model unit | pass in CI (`unit-*`), including the two-stage cross slicer, the rotator bank in its three sizes and the pilot check |
+| 2048-QAM slicer | `unit-slicer-cross` in CI: every region of the cross from the specification's rules, 10,768,796 values, and `unit-mode-table` |
+| whole design at its pins bit for bit against the model | `top-sim` in CI: 150,958 label vectors and 184 headers equal to the model, through bit errors, stalls, resets of each domain, a lost link with a set pending, a quarter-turn phase hit, a half-turn slip, mode changes 2, 6, 7, 2 on consecutive blocks, 2048-QAM on the controller model's `W`, the link PLL losing lock, transmit idle across a header and transmit underflows |
+| 80 MBd per stream sustained, pin-to-pin latency | on the second release's design before the queue's restart fix: 2048-QAM at 75.68 M labels/s per stream, latency 69.52 to 69.59 us against 120 us, 205,403 label vectors equal to the model (`top-sim-full`); the release 2.0 run repeats it |
+| resume after a lost link | 480.5 us after a 1 ms outage against 2 ms (runs/release-1.1, and `top-sim-outage` on the second release's design with 158,124 label vectors equal) |
+| error rates, loop behaviour and operating limits of every mode | runs/model-ser (2048-QAM at 40.4 dB), runs/model-loop, runs/model-limits and runs/model-tracking (phase noise, pull-in, polarization twist, injected quarter and half turns) |
+| pin, bank and clock plan | frozen after place and route with a stand-in core (runs/top-pinout); `pins-frozen` in CI, unchanged by the second release |
 | boot plan with golden fallback | `boot-image` in CI, images packed for a 19.4 MHz flash clock |
-| external interface timing | budgets in `doc/interface_timing.rst` on the routed figures of seed 1 of runs/release-1.1 (`flow/interface_report.py`); receive 0.23 UI, transmit 497 ps, SPI 3.46 ns, flash 9.17 ns of margin, on assumed board, front-end and flash figures |
+| external interface timing | budgets in `doc/interface_timing.rst` on the routed figures of seed 1 of runs/release-1.1; not yet redone for release 2.0 |
 | whole design synthesizes and packs | `synth-pack` in CI: 120 MULT18X18D, 57 DP16KD |
-| four-state run | `fourstate` in CI: 235 control outputs and pins without an unknown bit after reset (runs/release-1.1); `fourstate-unreset` sees a register left without reset |
-| line coverage | 99.5% of counted lines, at least 90% in every RTL file over all testbenches, with listed exclusions the report checks (runs/release-1.1; `coverage-report` in CI) |
-| bitstream and flash image | packed from the committed seed 1 of the release run; the boot check passes on the flash image (runs/release-1.1) |
-| hold | no violation reported by nextpnr on any of the four seeds (runs/release-1.1); what its model leaves out is in the clocking chapter |
-| planted bugs caught by CI | `mutation` in CI: 18 active rows, all caught, four equivalent |
-| timing of the whole design | met on the committed seed 1 and on seed 3 (runs/release-1.1): `dp_clk` 89.74 and 89.12, `rx_a_sclk` 162.89 and 182.08, `rx_b_sclk` 176.43 and 187.30, `tx_sclk` 235.90 and 204.71, `bus_clk` 75.47 and 70.16 MHz, receive edge clocks 470.37 to 499.00 MHz, no hold violation, every crossing within its bound; seeds 2 and 4 miss `dp_clk` (known issues). `timing-closure` has no allow-fail option and reports every seed |
+| four-state run | `fourstate` in CI, no unknown control output after reset; `fourstate-unreset` sees a register left without reset |
+| planted bugs caught by CI | `mutation` in CI: 22 rows, 18 active and all caught, 4 equivalent |
+| timing of the whole design | release 1.1: met on seeds 1 and 3 (runs/release-1.1). The smoother's pass start and the queue's read slot, which missed on seeds 2 and 4, were fixed (runs/pnr-11, 94.24 and 94.30 MHz on those seeds before the 2048-QAM change). Release 2.0's four seeds are not reported yet |
 
 ## Known issues
 
@@ -102,18 +98,21 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | item | reason |
 |---|---|
-| `dp_clk` on seeds 2 and 4 | 81.57 and 81.68 MHz against 84 in runs/release-1.1, so a rebuild on any seed is not assured to close; the bar of the committed seed and one other is met by seeds 1 and 3. On seed 2 acquisition, placed in the top-left corner, reaches the smoother's pass start over 5.97 ns (12.26 ns in all); on seed 4 the queue's read slot takes 12.24 ns (8.32 ns out of context). Both paths were cut after the run, and seeds 2 and 4 of the new netlist reach 94.24 and 94.30 MHz with a different placement (runs/pnr-11). Seeds 1 and 3 and the release checks were not run on it |
-| router2 convergence | converged on all four seeds of runs/release-1.1 under HeAP (80 to 144 iterations). Under the static placer it failed on up to three of four seeds, on a congestion hotspot around the register bus (runs/pnr-9); with HeAP one of four seeds of that earlier netlist did not converge either (runs/pnr-9). `flow/pnr.sh` stops a run after 45 minutes, and `timing-closure` writes router2's congestion maps and their summary for every seed |
-| committed seed | chosen after the release 1.1 run from the two seeds that close, because release 1.0's committed seed 4 missed `dp_clk` |
-| interface figures not in nextpnr's report | the dedicated I/O hops, the clock routes and the reference into the PLLs have no delay in nextpnr's report, so the interface chapter gives their routes only (`flow/interface_report.py` names each and exits nonzero) |
-| router1 | crawls on the current netlists (no seed finished in two hours on earlier netlists), so the flow routes with router2 on four threads (runs/release-run) |
-| 4-QAM pull-in | 2 of 8 runs fail at 0 Hz offset with `KA = 1`, the whole loop off by up to 45 degrees, from the noisy 16-symbol step estimate of acquisition (runs/model-limits) |
-| quarter-turn false lock | one 16-QAM run at 500 kHz ran with every chain a quarter turn off and 19 lost blocks marked valid, unseen by the per-frame pilot check, which looks at one offset and only beyond 45 degrees (runs/model-limits) |
+| release 2.0 run | started on commit 09babc6 from a clean clone and not finished when the tree landed, so closure, hold, crossings, netlist smoke, coverage and the full-length runs of the second release's design are not yet shown in one run record |
+| forwarded receive clocks | reach their edge clocks over the primary clock network, because the pad net also clocks the activity divider; the receive budget carries an assumed drift term. A dedicated arrangement from the Trellis database routed every clock on dedicated wires, but router2 diverged on two of four seeds with it (runs/clock-paths), so it is not in the design |
+| datapath PLL reference | reaches the second PLL through fabric routing; the reference pin has dedicated wires to the upper-right PLL only, and the cascade through the link PLL's `CLKOS2` was part of the arrangement above that was not taken |
+| first valid block after a pull-in | still lost in 9 runs over all modes and offsets of the pull-in sweeps (at most 139 wrong labels, 1 of 48 at 1024-QAM and 2 of 48 at 4096-QAM within the pull-in range), against 37 before the fixes (runs/model-limits, runs/model-tracking) |
+| quarter turns pulled back by the loop | 1 of 192 quarter-turn runs at 0 Hz over the square modes and 3 of 32 in 2048-QAM leave one block of wrong labels valid (67 to 1,766), because the error passes through the pilot check's windows too fast (runs/model-tracking) |
+| one 256-QAM pull-in run at 200 kHz | its first frame sync gives `d` 41 to 174 degrees out in six frames in a row before a new search; not traced (runs/model-limits) |
+| restart after dropped sets | after a loop stop with a mode change pending, pairing waits for the controller's next accepted commit, so that restart is not automatic (interface chapter) |
 | 4096-QAM phase noise | holds at -110 dB rad^2/Hz at 100 kHz, the lowest level run, and fails one block of 8 seeds at -109 dB (runs/model-limits) |
-| forwarded receive clocks | reach their edge clocks over the primary clock network in the routed design, because the pad net also clocks the activity divider; the receive budget carries an assumed drift term for it (doc/interface_timing.rst) |
-| datapath PLL reference | reaches the second PLL through 5.55 ns of fabric routing (runs/pnr-1), not a dedicated route |
+| router2 convergence | converged on all four seeds of runs/release-1.1 under HeAP; under the static placer it failed on up to three of four seeds (runs/pnr-9). `flow/pnr.sh` stops a run after 45 minutes |
+| router1 | crawls on the current netlists, so the flow routes with router2 on four threads (runs/release-run) |
+| interface figures not in nextpnr's report | the dedicated I/O hops, the clock routes and the reference into the PLLs have no delay in nextpnr's report, so the interface chapter gives their routes only (`flow/interface_report.py` names each and exits nonzero) |
 | flash, front-end and board timing | assumed figures, marked in doc/interface_timing.rst; nothing is measured on a board |
 | estimator LUT count | 11,095 LUT4 out of context against the 9,500 estimated for the unit (the estimate is not a limit) |
 | ECP5 cell models for netlist simulation | the project's MULT18X18D and DP16KD models follow the cell documentation as read, and were not checked against the device |
-| netlist smoke test | runs the netlist synthesized at the short-frame sizes of `top-sim`, not the product-size netlist that is placed and routed (runs/release-1.1) |
+| netlist smoke build time | the product-size netlist takes about 30 minutes to build in Verilator with four threads; `netlist-smoke-short` keeps the short-frame run by hand |
+| top-level coverage alone | the coverage report of `top-sim` alone marks `sat18` with one uncovered line more than its exclusion lists, because `top-sim` never saturates `dt`; the report over all testbenches passes |
 | lane-centring dwell | not a parameter of `pnt_top`, so every top-level simulation spends about 250 us of its start centring lanes at the product dwell |
+| CI time | the CI run on a clean clone of commit 8875fa4 took 30.5 minutes on this machine while a release run shared it, against the aim of twenty; `mutation` alone takes about 8 minutes since the rows of the second release |
