@@ -66,10 +66,11 @@ machine for the release 1.1 run.
 The tree holds the second release's design: 2048-QAM in both slicers, a
 header slot per frame on the transmit link, block numbers that follow the
 air frames, and the fixes of the three tracking faults of release 1.1. Its
-release run, release 2.0 on the RTL of commit 09babc6, was started from a
-clean clone and had not finished when these figures were written, so the
-place and route, netlist smoke, coverage and full-length figures of release
-2.0 are not given yet. Release 1.1 (commit 960c7a4, runs/release-1.1) is the
+first release run, on the RTL of commit 09babc6 from a clean clone
+(runs/release-2.0-run1), failed: no seed finished routing within the
+45-minute limit on a machine shared with other work, all four with their
+overuse in one window between the register bus and the tentative path. Its
+simulations passed, so release 2.0 is not made yet. Release 1.1 (commit 960c7a4, runs/release-1.1) is the
 last release run that finished, on the first release's design. Each figure
 names the check or the run record it comes from. The CI figures are from the
 tree as landed (commit 8875fa4 and later).
@@ -81,8 +82,10 @@ tree as landed (commit 8875fa4 and later).
 | every core unit bit for bit against its model unit | pass in CI (`unit-*`), including the two-stage cross slicer, the rotator bank in its three sizes and the pilot check |
 | 2048-QAM slicer | `unit-slicer-cross` in CI: every region of the cross from the specification's rules, 10,768,796 values, and `unit-mode-table` |
 | whole design at its pins bit for bit against the model | `top-sim` in CI: 150,958 label vectors and 184 headers equal to the model, through bit errors, stalls, resets of each domain, a lost link with a set pending, a quarter-turn phase hit, a half-turn slip, mode changes 2, 6, 7, 2 on consecutive blocks, 2048-QAM on the controller model's `W`, the link PLL losing lock, transmit idle across a header and transmit underflows |
-| 80 MBd per stream sustained, pin-to-pin latency | on the second release's design before the queue's restart fix: 2048-QAM at 75.68 M labels/s per stream, latency 69.52 to 69.59 us against 120 us, 205,403 label vectors equal to the model (`top-sim-full`); the release 2.0 run repeats it |
-| resume after a lost link | 480.5 us after a 1 ms outage against 2 ms (runs/release-1.1, and `top-sim-outage` on the second release's design with 158,124 label vectors equal) |
+| 80 MBd per stream sustained, pin-to-pin latency | met on 09babc6: 2048-QAM at 75.682 M labels/s per stream, latency 69.519 to 69.590 us against 120 us over every phase, 205,403 label vectors and 55 headers equal to the model (`top-sim-full`, runs/release-2.0-run1) |
+| resume after a lost link | met on 09babc6: 480.5 us after a 1 ms outage of link A against 2 ms, 158,124 label vectors equal (`top-sim-outage`, runs/release-2.0-run1) |
+| product-size netlist against the model | `netlist-smoke` on the synthesis output that nextpnr reads: in the release run 2,989 label vectors equal but one decoder rule failed, because the case's steady phase held no header; with the lengthened case the same netlist matched 6,733 label vectors and 2 headers (runs/release-2.0-run1) |
+| line coverage | 99.5% of counted lines over all testbenches on 09babc6 (runs/release-2.0-run1) |
 | error rates, loop behaviour and operating limits of every mode | runs/model-ser (2048-QAM at 40.4 dB), runs/model-loop, runs/model-limits and runs/model-tracking (phase noise, pull-in, polarization twist, injected quarter and half turns) |
 | pin, bank and clock plan | frozen after place and route with a stand-in core (runs/top-pinout); `pins-frozen` in CI, unchanged by the second release |
 | boot plan with golden fallback | `boot-image` in CI, images packed for a 19.4 MHz flash clock |
@@ -90,7 +93,7 @@ tree as landed (commit 8875fa4 and later).
 | whole design synthesizes and packs | `synth-pack` in CI: 120 MULT18X18D, 57 DP16KD |
 | four-state run | `fourstate` in CI, no unknown control output after reset; `fourstate-unreset` sees a register left without reset |
 | planted bugs caught by CI | `mutation` in CI: 22 rows, 18 active and all caught, 4 equivalent |
-| timing of the whole design | release 1.1: met on seeds 1 and 3 (runs/release-1.1). The smoother's pass start and the queue's read slot, which missed on seeds 2 and 4, were fixed (runs/pnr-11, 94.24 and 94.30 MHz on those seeds before the 2048-QAM change). Release 2.0's four seeds are not reported yet |
+| timing of the whole design | not met for the second release's design: no seed of runs/release-2.0-run1 finished routing (placer estimates of `dp_clk` 73.59 to 82.41 MHz). Release 1.1 met on seeds 1 and 3 (runs/release-1.1), and its seed 2 and 4 paths were fixed before the 2048-QAM change (runs/pnr-11, 94.24 and 94.30 MHz) |
 
 ## Known issues
 
@@ -98,7 +101,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | item | reason |
 |---|---|
-| release 2.0 run | started on commit 09babc6 from a clean clone and not finished when the tree landed, so closure, hold, crossings, netlist smoke, coverage and the full-length runs of the second release's design are not yet shown in one run record |
+| release 2.0 | not made. Its first run (commit 09babc6, runs/release-2.0-run1) routed no seed within the 45-minute limit on a shared machine: seed 1 diverged after iteration 50, seeds 3 and 4 were still falling, all with their overuse at x 96 to 103, y 40 to 47 among the register bus, the transmit reset synchronizer and the tentative path. Closure, hold, crossings, the bitstream, the flash image and the boot check of the second release's design are therefore not shown |
 | forwarded receive clocks | reach their edge clocks over the primary clock network, because the pad net also clocks the activity divider; the receive budget carries an assumed drift term. A dedicated arrangement from the Trellis database routed every clock on dedicated wires, but router2 diverged on two of four seeds with it (runs/clock-paths), so it is not in the design |
 | datapath PLL reference | reaches the second PLL through fabric routing; the reference pin has dedicated wires to the upper-right PLL only, and the cascade through the link PLL's `CLKOS2` was part of the arrangement above that was not taken |
 | first valid block after a pull-in | still lost in 9 runs over all modes and offsets of the pull-in sweeps (at most 139 wrong labels, 1 of 48 at 1024-QAM and 2 of 48 at 4096-QAM within the pull-in range), against 37 before the fixes (runs/model-limits, runs/model-tracking) |
