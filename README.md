@@ -68,8 +68,8 @@ header slot per frame on the transmit link, block numbers that follow the
 air frames, and the fixes of the three tracking faults of release 1.1. Its
 first release run, on the RTL of commit 09babc6 from a clean clone
 (runs/release-2.0-run1), failed: no seed finished routing within the
-45-minute limit on a machine shared with other work, all four with their
-overuse in one window between the register bus and the tentative path. Its
+45-minute limit, all four with their overuse in one window between the
+register bus and the tentative path. Its
 simulations passed, so release 2.0 is not made yet. Release 1.1 (commit 960c7a4, runs/release-1.1) is the
 last release run that finished, on the first release's design. Each figure
 names the check or the run record it comes from. The CI figures are from the
@@ -101,7 +101,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | item | reason |
 |---|---|
-| release 2.0 | not made. Its first run (commit 09babc6, runs/release-2.0-run1) routed no seed within the 45-minute limit on a shared machine: seed 1 diverged after iteration 50, seeds 3 and 4 were still falling, all with their overuse at x 96 to 103, y 40 to 47 among the register bus, the transmit reset synchronizer and the tentative path. Closure, hold, crossings, the bitstream, the flash image and the boot check of the second release's design are therefore not shown |
+| release 2.0 | not made. Its first run (commit 09babc6, runs/release-2.0-run1) routed no seed within the 45-minute limit: seed 1 diverged after iteration 50, seeds 3 and 4 were still falling, all with their overuse at x 96 to 103, y 40 to 47 among the register bus, the transmit reset synchronizer and the tentative path. Closure, hold, crossings, the bitstream, the flash image and the boot check of the second release's design are therefore not shown |
 | forwarded receive clocks | reach their edge clocks over the primary clock network, because the pad net also clocks the activity divider; the receive budget carries an assumed drift term. A dedicated arrangement from the Trellis database routed every clock on dedicated wires, but router2 diverged on two of four seeds with it (runs/clock-paths), so it is not in the design |
 | datapath PLL reference | reaches the second PLL through fabric routing; the reference pin has dedicated wires to the upper-right PLL only, and the cascade through the link PLL's `CLKOS2` was part of the arrangement above that was not taken |
 | first valid block after a pull-in | still lost in 9 runs over all modes and offsets of the pull-in sweeps (at most 139 wrong labels, 1 of 48 at 1024-QAM and 2 of 48 at 4096-QAM within the pull-in range), against 37 before the fixes (runs/model-limits, runs/model-tracking) |

@@ -3,9 +3,11 @@
 `make release` ran from a clean clone of commit 09babc6 with an empty build
 folder and `RELEASE_SEED` 1, as the release 2.0 run. It took 93.5 minutes
 and failed. The machine was shared with other work during the run (model
-runs, a CI run and a second place and route), so placement took 300 to 470 s
-per seed where release 1.1 took about 4 to 5 minutes, and routing had what
-was left of the 45-minute limit of `flow/pnr.sh`.
+runs, a CI run and a second place and route). Placement took 300 to 470 s
+per seed, and the same four seeds placed again on the idle machine after the
+run took 300 to 503 s, so the shared machine did not slow placement much.
+Routing ran out of the 45-minute limit of `flow/pnr.sh`, because router2
+needed far more iterations than on release 1.1 (80 to 144 there).
 
 | check | result | seconds |
 |---|---|---|
