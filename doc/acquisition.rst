@@ -269,8 +269,8 @@ nothing while the magnitude sum stays. A frame in which any of the four
 parts does not agree is a disagreement. The pilot at ``N - 2L`` closes the
 sums, and the result stands for acquisition's decision at offset 128 of the
 next frame. Closing one pilot early leaves at least 64 vectors between the
-close and the next frame start, against the 49 cycles that the tentative
-path (31) and the check (up to 18 at 4096-QAM) take. A simulation assertion
+close and the next frame start, against the 50 cycles that the tentative
+path (31) and the check (up to 19 at 4096-QAM) take. A simulation assertion
 in the check fires if a frame start comes before the result of the frame
 that it follows.
 
@@ -328,6 +328,13 @@ and 0.2% (4-QAM) to 5.8% (64-QAM) of the frames were outside the settled
 limit, which after a load costs one more invalid frame. No frame disagreed
 at any level held in the phase-noise runs (run model-limits). The first
 disagreements come at 4-QAM and -76 dB, 7 dB beyond its limit.
+
+The check registers the tentative outputs once before it fans them out,
+then takes the four streams of a pilot through one set of adders. It
+synthesizes to 1,194 LUT4, 639 CCU2C and 1,905 flip-flops, and placed and
+routed alone against 112 MHz it reached 125.6 MHz on seed 1, with its worst
+path from the stream counter through the stream select and the
+sign-and-add of one part.
 
 Pilot report
 ------------

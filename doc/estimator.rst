@@ -305,7 +305,10 @@ shift with saturation by bit tests and single carry chains for ``schur`` and
 enable and select flip-flop for each queue entry, and the estimator reached
 130.7 and 148.6 MHz with its worst path in the builder's multipliers. The
 resource table is from before these changes, which add about 230 flip-flops
-to the solver and 255 to the generator. An earlier run, with the level products in sign and magnitude, reached
+to the solver and 255 to the generator. With pilot training in the builder, the estimator alone reached 148.8 MHz
+on seed 1 against a 112 MHz constraint (``FREQ=112 flow/ooc_estimator.sh``),
+where the tree before it reached 130.7 MHz with the same script and seed.
+An earlier run, with the level products in sign and magnitude, reached
 116.2 MHz with its worst path in the control of the update queue. The estimator alone exceeds the 9,500 LUTs that the
 plan gives the builder, solver, predictor and acquisition together, and the
 LUT products of the builder are most of it.

@@ -191,7 +191,7 @@ PNT_TEST(pilot_agreement_catches_a_loop_that_spins_through_the_frame)
     processor.commit(genie_parameters(channel, mode, {0, 0, 0}), 0);
 
     RandomSource random(seed * 977 + 3);
-    const int64_t lead = int64_t(random.below(uint32_t(loop.frame_length)));
+    const int64_t pairing_air = int64_t(random.below(uint32_t(loop.frame_length)));
     std::vector<std::array<int, kStreams>> sent;
     std::vector<std::pair<int64_t, int64_t>> starts;
     std::vector<int64_t> block_errors;
@@ -199,9 +199,9 @@ PNT_TEST(pilot_agreement_catches_a_loop_that_spins_through_the_frame)
         const TransmitVector tx = transmitter.next();
         const ReceiveVector rx = channel.pass(tx);
         sent.push_back(tx.label);
-        if (index < lead)
+        if (index < pairing_air)
             continue;
-        if (index == lead)
+        if (index == pairing_air)
             processor.pair();
         const auto link = [&](int l) {
             return LinkSymbols{ComplexValue{rx.i[size_t(2 * l)], rx.q[size_t(2 * l)]},
@@ -210,7 +210,7 @@ PNT_TEST(pilot_agreement_catches_a_loop_that_spins_through_the_frame)
         const auto out = processor.step(link(0), link(1));
         const AlignedVector& vector = processor.last_vector();
         if (vector.load)
-            starts.emplace_back(processor.receiver().block(), lead + vector.index - vector.offset);
+            starts.emplace_back(processor.receiver().block(), pairing_air + vector.index - vector.offset);
         if (!out || !out->valid)
             continue;
         auto origin = starts.begin();

@@ -56,17 +56,45 @@ module pnt_pilot_check
     $error("pnt_pilot_check needs N / L a power of two and four equal windows of pilots");
   end
 
-  // Classify the entering symbol
+  // Input registers. The tentative path sits on a multiplier row, so its
+  // outputs get a register here before they fan out.
+
+  logic                          a_valid, a_first, a_loop;
+  logic [1:0]                    a_generation;
+  logic [FRAME_BITS-1:0]         position;
+  logic [STREAMS-1:0]            a_i_negative, a_q_negative;
+  logic signed [Y_WIDTH-1:0]     a_y_i [STREAMS], a_y_q [STREAMS], a_g_i [STREAMS], a_g_q [STREAMS];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) a_valid <= 1'b0;
+    else     a_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    a_first      <= in_first;
+    a_loop       <= in_loop;
+    a_generation <= in_generation;
+    position     <= in_subblock[FRAME_BITS-1:0];
+    for (int s = 0; s < STREAMS; s++) begin
+      a_i_negative[s] <= level_i[s][LEVEL_WIDTH-1];
+      a_q_negative[s] <= level_q[s][LEVEL_WIDTH-1];
+      a_y_i[s]        <= y_i[s];
+      a_y_q[s]        <= y_q[s];
+      a_g_i[s]        <= g_i[s];
+      a_g_q[s]        <= g_q[s];
+    end
+  end
+
+  // Classify the symbol
 
   logic                  was_loop;
   logic [1:0]            generation;
-  logic                  restart, pilot, closing, frame_begin, window_end;
-  logic [FRAME_BITS-1:0] position;
+  logic                  starting, beginning, pilot, closing, window_end;
+  logic                  restart, frame_begin;
 
-  assign position    = in_subblock[FRAME_BITS-1:0];
-  assign restart     = in_valid && run && in_loop && (!was_loop || in_generation != generation);
-  assign frame_begin = in_valid && run && in_loop && in_first && position == '0;
-  assign pilot       = in_valid && run && in_loop && in_first && 32'(position) >= FIRST_PILOT
+  assign starting    = a_valid && run && a_loop && (!was_loop || a_generation != generation);
+  assign beginning   = a_valid && run && a_loop && a_first && position == '0;
+  assign pilot       = a_valid && run && a_loop && a_first && 32'(position) >= FIRST_PILOT
                        && 32'(position) <= CLOSING_PILOT;
   assign closing     = pilot && 32'(position) == CLOSING_PILOT;
   assign window_end  = pilot && (32'(position) == FIRST_PILOT + WINDOW - 1
@@ -79,9 +107,21 @@ module pnt_pilot_check
       generation <= '0;
     end else if (!run) begin
       was_loop <= 1'b0;
-    end else if (in_valid) begin
-      was_loop <= in_loop;
-      if (restart) generation <= in_generation;
+    end else if (a_valid) begin
+      was_loop <= a_loop;
+      if (starting) generation <= a_generation;
+    end
+  end
+
+  // The clears reach every sum from a register, a cycle before the first
+  // stream of the same pilot is added.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      restart     <= 1'b0;
+      frame_begin <= 1'b0;
+    end else begin
+      restart     <= starting;
+      frame_begin <= beginning;
     end
   end
 
@@ -96,13 +136,13 @@ module pnt_pilot_check
   always_ff @(posedge clk) begin
     if (pilot) begin
       for (int s = 0; s < STREAMS; s++) begin
-        held_y_i[s]        <= y_i[s];
-        held_y_q[s]        <= y_q[s];
-        held_g_i[s]        <= g_i[s];
-        held_g_q[s]        <= g_q[s];
-        held_i_negative[s] <= level_i[s][LEVEL_WIDTH-1];
-        held_q_negative[s] <= level_q[s][LEVEL_WIDTH-1];
+        held_y_i[s] <= a_y_i[s];
+        held_y_q[s] <= a_y_q[s];
+        held_g_i[s] <= a_g_i[s];
+        held_g_q[s] <= a_g_q[s];
       end
+      held_i_negative <= a_i_negative;
+      held_q_negative <= a_q_negative;
       held_closing    <= closing;
       held_window_end <= window_end;
     end

@@ -79,6 +79,20 @@ From run model-limits, alternate pattern (the tables there give both patterns):
 
 The first blocks still lost carry 53 to 139 wrong labels. At 4096-QAM and 200 kHz they carried 3,929 to 7,202 before and now one run (seed 122) carries 53. The steady window limit at 4096-QAM (0.9 degrees) is above the error that costs these labels, and a tighter settle limit (one more shift) failed more runs than it saved at 4096-QAM, so it was not taken.
 
+## RTL
+
+On the tree of this change alone, before it was merged with the 2048-QAM work, the RTL followed the model bit for bit: `unit-pilot_check`, `unit-ne_builder`, `unit-estimator`, `unit-acquisition`, `top-sim` (with a quarter turn of transmit oscillator 0 in mid-traffic), `top-sim-full` (123,970 labels) and `top-sim-outage` (158,125 labels, resume 480.5 us as before) all passed. Out of context, the estimator with training reached 148.8 MHz against 112 MHz on seed 1 (130.7 MHz before, same script), and the pilot check alone 125.6 MHz. That tree packs into 63,395 logic cells (75%), 2,649 more than release 1.1. The merged design's release checks are in runs/release-2.0-run1, whose pilot check still had unregistered inputs.
+
+Whole-device timing is not shown. On that tree, a place and route of seed 1 with the release flow did not finish routing within the flow's 45-minute time-out on the shared machine, and a second one was stopped during routing. nextpnr's estimate after placement, before routing, was:
+
+| seed 1, after placement | dp_clk |
+|---|---|
+| release 1.1 tree | 84.08 MHz |
+| this tree, first version of the check | 72.62 MHz |
+| this tree, check inputs registered | 78.19 MHz |
+
+Release 1.1 reached 89.74 MHz after routing on seed 1. The estimate drop may be placement noise or a real long path, and a routed run on four seeds is needed before this can be released.
+
 ## Not checked
 
 The runs use `W` from the known channel and the optimum spacing with 25 dB cross-polar discrimination, so the static angle of the two parts (at most 6.6 degrees here) was not swept. Turns were injected in the channel, not in the loop, and only once per run, at one place in the frame per seed. Frequency steps, and turns during a reload or the training span, were not run. The phase-noise runs start the loop from the true phases and count slips in the start frame apart, because that frame never leaves valid and the loop trains there; the model-limits record gives them.
