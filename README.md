@@ -70,7 +70,9 @@ first release run, on the RTL of commit 09babc6 from a clean clone
 (runs/release-2.0-run1), failed: no seed finished routing within the
 45-minute limit, all four with their overuse in one window between the
 register bus and the tentative path. Its
-simulations passed, so release 2.0 is not made yet. Release 1.1 (commit 960c7a4, runs/release-1.1) is the
+simulations passed, so release 2.0 is not made yet. After that run the
+pilot check took a register stage on its inputs (commit 23cb2f7, `make test`
+passed), which has not been placed and routed in the merged design. Release 1.1 (commit 960c7a4, runs/release-1.1) is the
 last release run that finished, on the first release's design. Each figure
 names the check or the run record it comes from. The CI figures are from the
 tree as landed (commit 8875fa4 and later).
