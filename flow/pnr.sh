@@ -4,8 +4,9 @@
 # PNR_PLACER and PNR_ROUTER pick the placer and router (heap and router2
 # by default), PNR_THREADS the threads of the passes that use them (4), and
 # PNR_FLOORPLAN names a --pre-place script. With router2, PNR_HEATMAP is the
-# prefix of its congestion maps. PNR_TIMEOUT (2700 s) stops a run whose
-# router does not converge, and the run then counts as failed.
+# prefix of its congestion maps. PNR_TIMEOUT (6000 s) stops a run whose
+# router does not converge, and the run then counts as failed. The placer's
+# annealing refinement alone takes 22 to 33 minutes on this design.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,7 +23,7 @@ if [ -n "${PNR_HEATMAP:-}" ]; then
   options+=(--router2-heatmap "$PNR_HEATMAP")
 fi
 
-timeout "${PNR_TIMEOUT:-2700}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer "${PNR_PLACER:-heap}" \
+timeout "${PNR_TIMEOUT:-6000}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer "${PNR_PLACER:-heap}" \
   --router "${PNR_ROUTER:-router2}" --threads "${PNR_THREADS:-4}" "${options[@]}" \
   --json "$netlist" \
   --lpf constraints/pnt_top.lpf \

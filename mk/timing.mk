@@ -11,7 +11,7 @@ timing-scripts:
 	$(PYTHON) tests/timing/test_checks.py
 
 # Synthesis, then place and route on every seed side by side (not in CI,
-# about 40 minutes, one core per seed to place and four to route). Each
+# 50 to 90 minutes, one core per seed to place and four to route). Each
 # seed's log is checked for clock targets, hold and crossing bounds, router2's
 # congestion at its last iteration is summarized, and its placement is drawn.
 # A seed that misses is reported and does not stop the target, which fails

@@ -3,11 +3,14 @@
 `make release` ran from a clean clone of commit 09babc6 with an empty build
 folder and `RELEASE_SEED` 1, as the release 2.0 run. It took 93.5 minutes
 and failed. The machine was shared with other work during the run (model
-runs, a CI run and a second place and route). Placement took 300 to 470 s
-per seed, and the same four seeds placed again on the idle machine after the
-run took 300 to 503 s, so the shared machine did not slow placement much.
-Routing ran out of the 45-minute limit of `flow/pnr.sh`, because router2
-needed far more iterations than on release 1.1 (80 to 144 there).
+runs, a CI run and a second place and route). Routing ran out of the
+45-minute limit of `flow/pnr.sh`, because placement took most of it and
+router2 needed far more iterations than on release 1.1 (80 to 144 there).
+Each seed's placement had two parts, the analytic placement (HeAP, 302 to
+470 s) and the annealing refinement that follows it (1,340 to 1,947 s), so
+routing began 28 to 40 minutes into the run. An earlier version of this
+record gave only the HeAP times as the placement time, and so wrongly put
+the whole delay on routing.
 
 | check | result | seconds |
 |---|---|---|
