@@ -4,8 +4,10 @@ Clocks, resets and boot
 The receive processor runs in seven clock domains. Two PLLs make every clock
 that must keep running when a receive link is lost: the datapath clock, the
 register bus clock and the transmit clocks all come from the 24 MHz board
-reference. Each receive link brings its own forwarded clock, which drives an
-edge clock and a divided fabric clock in its bank and can stop at any time.
+reference. The link PLL takes the reference on its dedicated input and hands
+a 24 MHz copy of it to the datapath PLL over the primary clock network. Each
+receive link brings its own forwarded clock, which drives an edge clock and a
+divided fabric clock in its bank and can stop at any time.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +19,11 @@ edge clock and a divided fabric clock in its bank and can stop at any time.
    * - ``ref_clk``
      - 24 MHz
      - board oscillator on A19, dedicated input of the upper right PLL
-     - both PLLs only
+     - link PLL only
+   * - ``dp_reference``
+     - 24 MHz
+     - link PLL ``CLKOS2``, global buffer ``dp_reference_buffer``
+     - datapath PLL only
    * - ``tx_eclk``
      - 300 MHz
      - link PLL ``CLKOP``, ``ECLKSYNC0`` of bank 2
@@ -36,7 +42,7 @@ edge clock and a divided fabric clock in its bank and can stop at any time.
      - datapath, receive clock control, read side of the receive FIFOs
    * - ``rx_a_eclk``
      - 300 MHz
-     - ``rx_a_clk`` on F2, ``ECLKSYNC0`` of bank 7
+     - ``rx_a_clk`` on F2, ``PCLKT7_0`` wire, ``ECLKSYNC0`` of bank 7
      - link A ``IDDRX2F`` gearing
    * - ``rx_a_sclk``
      - 150 MHz
@@ -44,23 +50,31 @@ edge clock and a divided fabric clock in its bank and can stop at any time.
      - link A lanes, deskew, write side of its FIFO
    * - ``rx_b_eclk``
      - 300 MHz
-     - ``rx_b_clk`` on H2, edge-clock bridge, edge clock 1 of bank 6
+     - ``rx_b_clk`` on H2, ``PCLKT6_0`` wire, edge-clock bridge, edge clock 1
+       of bank 6
      - link B ``IDDRX2F`` gearing
    * - ``rx_b_sclk``
      - 150 MHz
      - ``CLKDIV_L1`` from ``rx_b_eclk``
      - link B lanes, deskew, write side of its FIFO
+   * - ``rx_a_activity_clock``, ``rx_b_activity_clock``
+     - 300 MHz
+     - ``rx_a_clk`` and ``rx_b_clk``, global buffer ``activity_buffer`` of
+       each link
+     - activity divider of the link only
 
-The raw forwarded clocks ``rx_a_clk`` and ``rx_b_clk`` also reach the fabric
-over a global buffer each, where they clock only the activity dividers
-described below. With the five divided and PLL clocks that makes seven fabric
-clock nets, each on its own global buffer.
+Each forwarded clock pad drives two cells, its edge clock over the dedicated
+PCLK wire and a global buffer (``DCCA``) of its own, which clocks only the
+activity divider described below. With the five divided and PLL clocks that
+makes seven fabric clock nets, each on its own global buffer. The datapath
+PLL's reference takes an eighth global network and clocks no flip-flop.
 
 PLL settings
 ------------
 
-Both PLLs divide the reference by two, so the phase detector runs at 12 MHz,
-and both feed back from ``CLKOP``. The output dividers then set the VCO.
+Both PLLs divide their 24 MHz input by two, so the phase detector runs at
+12 MHz, and both feed back from ``CLKOP``. The output dividers then set the
+VCO.
 
 .. list-table::
    :header-rows: 1
@@ -77,10 +91,10 @@ and both feed back from ``CLKOP``. The output dividers then set the VCO.
      - 2
      - 25
      - 600 MHz
-     - ``CLKOP_DIV`` 2, ``CLKOS_DIV`` 12
-     - 300 MHz, 50 MHz
+     - ``CLKOP_DIV`` 2, ``CLKOS_DIV`` 12, ``CLKOS2_DIV`` 25
+     - 300 MHz, 50 MHz, 24 MHz
    * - datapath PLL
-     - ``EHXPLL_LR``
+     - ``EHXPLL_UL``
      - 2
      - 7
      - 672 MHz
@@ -90,7 +104,9 @@ and both feed back from ``CLKOP``. The output dividers then set the VCO.
 The output is ``24 / CLKI_DIV * CLKFB_DIV`` and the VCO is that output times
 the divider of the feedback output, so the link PLL gives ``12 * 25 = 300``
 MHz at a VCO of ``300 * 2 = 600`` MHz, and the datapath PLL ``12 * 7 = 84``
-MHz at ``84 * 8 = 672`` MHz. The ECP5 and ECP5-5G Family Data Sheet, section
+MHz at ``84 * 8 = 672`` MHz. ``CLKOS2`` divides the 600 MHz VCO by 25, so the
+datapath PLL sees the reference frequency and keeps the settings it had on
+the pin. The ECP5 and ECP5-5G Family Data Sheet, section
 "sysCLOCK PLL Timing", allows an input of 8 to 400 MHz, a VCO of 400 to 800
 MHz and outputs of 3.125 to 400 MHz. The phase detector range of 3.125 to
 400 MHz is the one the Trellis PLL calculator (``ecppll``) applies. Every
@@ -99,11 +115,50 @@ The calculator picks a 588 MHz VCO for 84 MHz, and we keep 672 MHz because it
 sits nearer the middle of the range. The ``CPHASE`` values follow the
 calculator's convention for zero phase.
 
-The link PLL takes the reference on its dedicated input. The datapath PLL is
-placed by nextpnr at the lower right corner and takes the reference over the
-clock network, which adds only input jitter that the 12 MHz phase detector
-filters. Neither PLL has a reset from the logic, so a board reset never stops
-a clock.
+Neither PLL has a reset from the logic, so a board reset never stops a
+clock.
+
+Reference path
+--------------
+
+The reference pin A19 is ``URC_GPLL1T_IN`` in the Trellis I/O database, the
+dedicated input of the upper right PLL. We walked the Trellis routing graph
+of the LFE5U-85F (through nextpnr's chip database) from that pad over every
+wire that is not general routing. It reaches its own I/O logic, the two
+reference inputs of ``EHXPLL_UR`` and the PLL's ``REFCLK`` output, which
+drives nothing, and no DCC and no other PLL. The reference multiplexer of
+each PLL takes a few dedicated pins of its own corner (for ``EHXPLL_LR`` the
+bank 3 pins at rows 47 and 92, for ``EHXPLL_UL`` pins of banks 0 and 7) and
+two inputs ``JCLK0`` and ``JCLK1``, which come from the primary clock
+branches of the PLL's row (``HPBX``) or from general routing. The pin can
+reach a DCC only through general routing into a DCC's fabric input.
+
+A second PLL can therefore take a clock over the primary network, and of
+the clocks that carry the reference only the link PLL's outputs reach that
+network on dedicated wires. ``CLKOS2`` reaches the DCCs of the top and right sides over
+dedicated wires, so the datapath PLL takes ``CLKOS2`` through
+``dp_reference_buffer``. In the clock-path run (runs/clock-paths, seed 4)
+the whole way is clock wiring, and nextpnr placed the datapath PLL at the
+upper left corner::
+
+   JCLKOS2_PLL > G_JURCPLL0CLKOS2 > G_TDCC2CLKI > G_CLKI_TDCC2 (TDCC2)
+   > G_CLKO_TDCC2 > G_VPFS0200 > G_ULPCLK7 > G_VPTX0700 (X12/Y22)
+   > L_HPBX0700 (X13/Y4) > G_HPBX0700 (X1/Y4) > JCLK0 > REFCLK0 > CLKI_PLL
+
+In release 1.1 nextpnr took the reference pad to the datapath PLL at the
+lower right corner over general routing instead (5.55 ns in runs/pnr-1).
+Taking the pin itself into a DCC was tried as well (runs/clock-paths). It
+only moves the fabric hop in front of the DCC, and the route from A19 to the
+fabric input of ``RDCC0`` took 13 general-routing wires.
+
+The datapath PLL now locks only after the link PLL's outputs run, and its
+input carries the link PLL's output jitter (interface timing chapter,
+reference clock). The datapath reset still follows the datapath PLL's own
+lock. A lock output of the link PLL that drops while its clocks keep running
+(the ``unlock`` case of the top-level testbench) leaves the datapath
+running, as before. If the link PLL's outputs stop, the datapath PLL loses
+its input and its lock, and the datapath is reset with the bus and transmit
+domains.
 
 Edge clocks and dividers
 ------------------------
@@ -138,6 +193,48 @@ the edge-clock bridge to get index 1. Every ``IDDRX2F`` and ``ODDRX2F`` takes
 its divider's reset as its own, so the gearing and the divider always restart
 together.
 
+In the Trellis routing graph the ``PCLKT7_0`` wire of F2 (``G_JPCLKT70``)
+feeds the edge-clock input multiplexers of both indices of banks 6 and 7 and
+the inputs of the left DCCs ``LDCC2``, ``LDCC5`` and ``LDCC11``. The
+``PCLKT6_0`` wire of H2 feeds the same edge-clock multiplexers and ``LDCC0``,
+``LDCC10`` and ``LDCC13``. The bridge's ``CLK0`` comes from the index 1
+multiplexer of bank 7. Each pad therefore reaches its edge clock and a DCC
+over dedicated wires at the same time.
+
+nextpnr does not use this by itself. It promotes a pad net that clocks
+flip-flops to a global net and moves every sink of the pad, the
+``ECLKSYNCB`` included, behind the DCC it inserts. The edge clock then
+enters from the primary network through a fabric input, which is how both
+links were routed in release 1.1. We therefore instantiate the DCC
+ourselves (``activity_buffer`` in ``pnt_rx_pins``), so that the pad net
+clocks no flip-flop and is not promoted. In our runs router2 still took the
+pad into that DCC over general routing, while router1 took the PCLK wire.
+``flow/clock_routes.py`` therefore runs before routing and binds the
+dedicated route into every DCC that is fed by a pad, a PLL or a ``CLKDIVF``,
+and stops the run if one of them has none.
+
+.. list-table:: Routes of the forwarded clocks, runs/clock-paths, seed 4
+   :header-rows: 1
+
+   * - link
+     - pad to the edge clock
+     - pad to the activity DCC
+   * - A
+     - ``JPADDIC_PIO > JPADDI > JINCK > G_JPCLKT70 > ECLKI0 >
+       ECLKI_ECLKSYNC0``
+     - ``... > G_JPCLKT70 > G_LDCC2CLKI > G_CLKI_LDCC2``
+   * - B
+     - ``JPADDIC_PIO > JPADDI > JINCK > G_JPCLKT60 > JECLKI1 >
+       JCLK0_ECLKBRIDGECS1``, then ``ECLKI_BRGECLKSYNC1``
+     - ``... > G_JPCLKT60 > G_LDCC0CLKI > G_CLKI_LDCC0``
+
+``flow/check_clock_sources.py`` checks in a netlist that each edge clock is
+fed by its pad, that the pad drives nothing but its edge clock and one DCC,
+and that the datapath PLL takes a link PLL output through a DCC. On a routed
+netlist it also fails on any general-routing wire on these nets. It runs in
+``synth-pack`` on the packed netlist, in ``pnr-top`` and for every seed of
+``timing-closure``.
+
 Edge-clock start-up
 -------------------
 
@@ -156,16 +253,21 @@ domain reset.
 
 Each receive sequence runs in ``dp_clk`` and is driven by the receive clock
 control of its link. The control watches the forwarded clock through an
-activity divider: a free-running counter clocked by the raw forwarded clock,
-with no reset at all, whose top bit crosses into ``dp_clk`` through a toggle
-synchronizer. The divider output must change no more often than once every
-four ``dp_clk`` cycles (the top bit of a 5-bit counter changes every 53 ns at
-300 MHz, which is 4.5 ``dp_clk`` cycles).
+activity divider: a free-running counter clocked by the forwarded clock
+through the link's own DCC, with no reset at all, whose top bit crosses into
+``dp_clk`` through a toggle synchronizer. The DCC sits beside the edge clock,
+not behind it, so the divider keeps counting while ``STOP`` holds the edge
+clock. The divider output must change no more often than once every
+four ``dp_clk`` cycles (the top bit of the 6-bit counter changes every
+106.7 ns at 300 MHz, which is 9 ``dp_clk`` cycles).
 While toggles arrive, the control runs the start-up sequence once and then
 releases the receive domain. When toggles stop, it requests the sequence
 again, which holds the link's domain in reset, and it repeats the request
 until toggles return. Because neither the divider nor its synchronizer is
 touched by the link's reset or by ``STOP``, a returning clock is always seen.
+The top-level testbench checks the first part on every ``STOP`` interval: the
+divider must advance by the pad edges of the interval while the edge clock
+is held.
 The budget for seeing the clock and starting the edge clock is 10 us.
 
 Clock crossings
@@ -203,7 +305,7 @@ Clock crossings
      - ``dp_clk``
      - link status, counters
      - two-flop synchronizers, counters in Gray code
-   * - raw ``rx_*_clk``
+   * - ``rx_*_activity_clock``
      - ``dp_clk``
      - clock activity
      - free-running divider and toggle synchronizer
@@ -278,18 +380,19 @@ time of the capturing flip-flop. These paths need an argument of their own:
   hold at its first flop is a question of metastability, which the second
   flop handles, and the handshake data is held still from before the request
   until after the acknowledge.
-* Clocks off a global network. The forwarded receive clocks reach their edge
-  clocks and the activity dividers over the primary network in the routed
-  design, because the pad net also clocks the divider (interface timing
-  chapter). The divider is a single-clock counter whose only crossing is the
-  toggle synchronizer, so its hold is covered by the point above.
+* The activity dividers. Each runs on its own global network from the
+  link's DCC, while the edge clock takes the dedicated PCLK wire. The
+  divider is a single-clock counter whose only crossing is the toggle
+  synchronizer, so its hold is covered by the point above.
 
 Resets
 ------
 
 Each domain has its own reset, asserted asynchronously by any of its sources
 and released on the third edge of its own clock after the last source clears
-(``pnt_reset_sync``). A domain is released only when its clock runs and the
+(``pnt_reset_sync``). The synchronizer's flip-flops power up asserted, which
+is the only power-up value synthesis accepts for a flip-flop with an
+asynchronous set. A domain is released only when its clock runs and the
 logic it talks to has its clock, so no port accepts a transfer while the logic
 behind it is in reset.
 
@@ -401,7 +504,7 @@ the receive ports given for link A (link B has the same with ``rx_b``).
    * - ``rx_a_clock_raw``
      - in
      - none
-     - forwarded clock for the activity divider only
+     - forwarded clock from the link's own DCC, for the activity divider only
    * - ``rx_a_lanes[8]``
      - in
      - ``rx_a_sclk``

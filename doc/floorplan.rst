@@ -171,8 +171,10 @@ Timing closure
 ``make timing-closure`` synthesizes the design, places and routes it on the
 seeds in ``TIMING_SEEDS`` side by side, and checks each log with
 ``flow/check_timing.py`` (every clock at or above its target, no hold
-violation) and ``flow/check_crossings.py`` (every clock crossing within its
-bound). The run records of place and route give the figures of each run.
+violation), ``flow/check_crossings.py`` (every clock crossing within its
+bound) and its routed netlist with ``flow/check_clock_sources.py`` (the
+forwarded clocks and the datapath PLL reference on dedicated and clock
+wiring). The run records of place and route give the figures of each run.
 
 The release 1.1 run (runs/release-1.1, commit 960c7a4) routed the netlist
 on four seeds. Seeds 1 and 3 meet every clock, and seed 1 is the committed
@@ -334,7 +336,7 @@ a pair gets the tightest bound of the crossings it carries.
      - ``bus_clk``
      - handshake acknowledge and snapshot data
      - 11.90 ns, 6.67 ns
-   * - raw ``rx_a_clk``, ``rx_b_clk``
+   * - ``rx_a_activity_clock``, ``rx_b_activity_clock``
      - ``dp_clk``
      - activity divider into the toggle synchronizer
      - one period of 300 MHz (3.33 ns)

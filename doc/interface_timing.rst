@@ -12,7 +12,9 @@ from three kinds of source:
 * device documents, cited by title and section, and the Project Trellis
   timing database of the LFE5U-85F at speed grade 8 (cell delays of the PIO
   and IOLOGIC)
-* the routed design of the release 1.1 run (runs/release-1.1), seed 1
+* the routed design of the release 1.1 run (runs/release-1.1), seed 1, and
+  for the routes of the forwarded clocks and the reference the clock-path
+  run (runs/clock-paths), seed 4
 * assumptions, each marked "assumed" where it appears
 
 ``flow/interface_report.py`` prints every routed figure of this chapter from
@@ -76,8 +78,8 @@ the eye, and everything that moves it after the centring has finished.
    * - centring error, one tap either side
      - 50
      - ``DELAYF`` step of 25 ps, assumed
-   * - drift of the clock path against the data path after centring,
-       ±150
+   * - drift of the data path against the clock path after centring,
+       ±150 (``DELAYF`` taps and front end)
      - 300
      - assumed
    * - sum of the terms
@@ -97,21 +99,27 @@ The eye that the jitter terms and the cell window leave is about 985 ps, or
 39 taps.
 
 Drift is the weakest term, because we have no figure for it. In
-runs/release-1.1, seed 1, both forwarded clocks reach their ``ECLKSYNCB``
-(link B its bridge) over the primary clock network and not over the
-dedicated PCLK route. The same pad net also clocks the activity divider (six
-flip-flops per link), so nextpnr promotes it to a global clock, and the
-router then enters the edge-clock input from the global spine through a
-fabric input. For link A the routed wires run from ``PCLKT7_0`` through the
-left DCC (``LDCC2``) and the centre switch to the quadrant spines, and from
-row 48 into ``ECLKI0`` of ``ECLKSYNC0``. Link B takes ``PCLKT6_0``, ``LDCC0``
-and the same row into ``CLK0`` of the bridge. The clock
-path thus holds a primary-clock insertion delay of several nanoseconds that
-the data path does not have. The centring absorbs it at start-up, but its
-change with temperature and supply after centring is the drift term, and we
-have not found whether the device's 640 ps window covers a clock that passes
-the primary network. The ±150 ps is therefore an assumption that a board
-measurement or the dedicated route has to back.
+runs/release-1.1 both forwarded clocks reached their ``ECLKSYNCB`` (link B
+its bridge) over the primary clock network, because the pad net also clocked
+the activity divider and nextpnr promoted it to a global clock. That path
+held a primary-clock insertion delay of several nanoseconds that the data
+path does not have. Both clocks now take the dedicated route, from the pad
+over the ``PCLKT7_0`` or ``PCLKT6_0`` wire into the edge-clock multiplexer
+(clocking chapter, runs/clock-paths), and the activity divider has a DCC of
+its own. Inside the device the clock passes the PCLK wire, the
+``ECLKSYNCB``, for link B the bridge, and the edge-clock tree, and the data
+passes its ``DELAYF`` and the ``IDDRX2F``.
+
+We take the data sheet's 640 ps window to cover the device's own clock and
+data paths of a centred interface over the operating range, and no longer
+budget a separate drift for the clock path. This is a reading of the window,
+not a statement we found in the sources read. What the window does not
+contain is the delay that the centring adds to the data path beyond the
+``DELAYF``'s centred setting, up to 128 taps (3.2 ns with the assumed
+step), and the drift of the front end. No source read gives the change of the
+``DELAYF`` delay with temperature or supply, so the ±150 ps stays, now for
+those two effects, and stays assumed until a device figure or a board
+measurement replaces it.
 
 .. list-table:: What the centring absorbs
    :header-rows: 1
@@ -128,8 +136,7 @@ measurement or the dedicated route has to back.
      - none, because 128 taps of 25 ps span 3.2 ns (1.92 UI) and so always
        hold one whole eye
    * - insertion delay of the clock inside the device, including link B's
-       edge-clock bridge and the global route above, and the ``DELAYF``'s
-       own delay
+       edge-clock bridge, and the ``DELAYF``'s own delay
      - ``DELAYF`` position
      - as above
    * - offsets of whole bits
@@ -164,12 +171,6 @@ of one UI plus the eye, about 2.7 ns, and so holds for any step above about
    * - pad to ``DELAYF``, ``DELAYF`` to ``IDDRX2F``
      - dedicated, 1 and 2 pips, not reported
      - dedicated, 1 and 2 pips, not reported
-   * - forwarded clock pad to its global buffer
-     - dedicated, 5 pips, not reported
-     - dedicated, 5 pips, not reported
-   * - global clock to ``ECLKSYNCB`` (link A) or to the bridge (link B)
-     - not modelled
-     - not modelled
    * - bridge to ``ECLKSYNCB``
      -
      - dedicated, 1 pip, not reported
@@ -195,6 +196,26 @@ not state, so their routes cannot be taken from it. The start-up sequence
 holds each of its steps for 16 ``dp_clk`` cycles (190 ns). The slowest
 control, 3.51 ns to an ``IDDRX2F`` reset of link B, therefore settles with
 more than 185 ns to spare.
+
+The forwarded clocks took the primary network in that run. Their dedicated
+routes come from the clock-path run.
+
+.. list-table:: Forwarded clock routes, runs/clock-paths, seed 4
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - path
+     - link A
+     - link B
+   * - pad to ``ECLKSYNCB`` (link A) or to the bridge (link B)
+     - dedicated, 5 pips over ``G_JPCLKT70``, not reported
+     - dedicated, 5 pips over ``G_JPCLKT60``, not reported
+   * - pad to the activity DCC
+     - dedicated, 5 pips into ``LDCC2``, not reported
+     - dedicated, 5 pips into ``LDCC0``, not reported
+   * - activity DCC to the divider
+     - not modelled
+     - not modelled
 
 Transmit link
 -------------
@@ -381,8 +402,11 @@ Reference clock
 ---------------
 
 ``ref_clk`` is a 24 MHz oscillator on A19 at LVCMOS33, the dedicated input of
-the upper right PLL, which makes the link clocks. The datapath PLL at the
-lower right takes the same pad net.
+the upper right PLL, which makes the link clocks. The pin has dedicated
+wires to that PLL only (clocking chapter, reference path), so the datapath
+PLL takes the link PLL's ``CLKOS2`` at 24 MHz through a DCC and the primary
+clock network. Its input jitter is therefore the link PLL's output jitter
+and what the clock network adds, not the oscillator's.
 
 .. list-table:: Reference into the PLLs
    :header-rows: 1
@@ -392,7 +416,7 @@ lower right takes the same pad net.
      - value
      - limit or margin
      - source
-   * - input frequency
+   * - input frequency of both PLLs
      - 24 MHz
      - 8 to 400 MHz, 16 MHz above the minimum
      - ECP5 and ECP5-5G Family Data Sheet, section "sysCLOCK PLL Timing"
@@ -406,7 +430,7 @@ lower right takes the same pad net.
      - 400 to 800 MHz, 128 MHz below the maximum
      - data sheet, same section
    * - outputs
-     - 300, 84, 50 MHz
+     - 300, 84, 50, 24 MHz
      - at most 400 MHz, 100 MHz below it
      - data sheet, same section
    * - frequency tolerance
@@ -414,30 +438,44 @@ lower right takes the same pad net.
      - the data slots run 0.45% above 80 MBd, which leaves 0.43% with both
        ends at 100 ppm
      - assumed, the same figure as the front end's (Link formats)
-   * - oscillator period jitter, peak to peak
+   * - oscillator period jitter into the link PLL, peak to peak
      - 100 ps
      -
      - assumed
    * - route to the link PLL
      - not reported
      - dedicated input, 5 pips
-     - runs/release-1.1, seed 1
+     - runs/clock-paths, seed 4
    * - route to the datapath PLL
      - not reported
-     - general routing, 26 pips, adds jitter, assumed 50 ps
-     - runs/release-1.1, seed 1
+     - ``CLKOS2`` into ``TDCC2`` over 3 dedicated pips, then the primary
+       network into ``JCLK0`` of the PLL
+     - runs/clock-paths, seed 4
+   * - period jitter into the datapath PLL, peak to peak: the link PLL's
+       output jitter at 24 MHz and the primary network
+     - 300 ps
+     -
+     - not found, assumed
    * - input jitter the PLLs tolerate, peak to peak
      - 1000 ps
-     - 850 ps above the 150 ps arriving
-     - not found in the sources read, assumed
+     - 900 ps above the link PLL's 100 ps, 700 ps above the datapath PLL's
+       300 ps
+     - not found, assumed
 
-In runs/release-1.1, seed 1, nextpnr brought the reference to the
-datapath PLL over general fabric wires, from the pad down column 124 to row
-94, and not over the clock network that the clocking chapter describes. The
-report gives no delay for either route. PLL output jitter was not found
-either. nextpnr's figures carry no clock uncertainty, so that jitter comes
-out of the slack of ``bus_clk`` (6.7 ns) and ``tx_sclk`` (2.4 ns) in that
-run, and out of the 0.76 ns by which ``dp_clk`` meets its target.
+In runs/release-1.1, seed 1, nextpnr brought the reference to the datapath
+PLL over general fabric wires, from the pad down column 124 to row 94 (5.55
+ns in runs/pnr-1), and the budget carried an assumed 50 ps for that route on
+top of the oscillator's 100 ps. The cascade replaces the fabric route with
+clock wiring, but it also puts a PLL output in front of the datapath PLL. We
+did not find the PLL's output jitter, its input jitter tolerance or the
+jitter of the primary network in the sources read, so the 300 ps above is an
+assumption that covers a PLL output several times noisier than the
+oscillator, and which arrangement gives the lower input jitter is not known
+from a device figure. The datapath PLL filters its input with a 12 MHz phase
+detector in either case. nextpnr's figures carry no clock uncertainty, so
+the output jitter of both PLLs comes out of the slack of ``bus_clk`` (8.0
+ns), ``tx_sclk`` (1.5 ns) and ``dp_clk`` (0.43 ns) in runs/clock-paths,
+seed 4.
 
 Configuration flash
 -------------------
@@ -507,8 +545,9 @@ at the pins stay data sheet figures, and nothing in this chapter has been
 measured on a board. The run's report and netlist also give no delay for
 the dedicated I/O hops, for the way of the forwarded clocks to their edge
 clocks, for the ``IDDRX2F`` outputs and for the two reference routes, so
-those rows show the route alone. The receive drift term depends on the
-route of the forwarded clocks, which the netlist does show.
+those rows show the route alone. nextpnr's database gives every dedicated
+clock pip the same 0.05 ns, which is not a device figure, so no delay of
+these routes is quoted.
 
 Against the first place and route of the whole design (runs/pnr-1, seed 1)
 the routed figures below got worse. Three SPI margins in the table got

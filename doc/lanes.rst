@@ -106,9 +106,10 @@ Clock supervision and start-up
 ------------------------------
 
 ``pnt_rx_clock_control`` runs in ``dp_clk`` next to the ``ECLKSYNCB`` and
-``CLKDIVF`` of its link. A 6-bit counter runs on the raw forwarded clock.
-It has no reset and sits outside every link reset, so a clock that returns
-is always seen. Its top bit toggles every 32 cycles (106.7 ns at 300 MHz).
+``CLKDIVF`` of its link. A 6-bit counter runs on the forwarded clock,
+which reaches it through a global buffer of its own beside the
+``ECLKSYNCB``, so ``STOP`` does not stop it. It has no reset and sits
+outside every link reset, so a clock that returns is always seen. Its top bit toggles every 32 cycles (106.7 ns at 300 MHz).
 ``dp_clk`` counts those toggles over windows of 256 cycles (3.05 us), where
 28.6 are expected, and accepts 20 to 40. Two good windows in a row mark the
 clock active, and a single bad one marks it lost.
@@ -431,7 +432,8 @@ takes their bits on ``rx_bits`` and drives their controls. ``rx_data`` and
    * - ``rx_clock``
      - 1
      -
-     - raw forwarded clock, the input of ``ECLKSYNCB``
+     - forwarded clock from the link's own global buffer, beside the
+       ``ECLKSYNCB``
    * - ``dp_clk``, ``dp_reset``
      - 1, 1
      -

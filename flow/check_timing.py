@@ -17,8 +17,8 @@ TARGETS = {
     "rx_b_sclk": 150.0,
     "tx_sclk": 150.0,
     "bus_clk": 50.0,
-    "rx_a_clk": 300.0,
-    "rx_b_clk": 300.0,
+    "rx_a_activity_clock": 300.0,
+    "rx_b_activity_clock": 300.0,
 }
 
 
@@ -58,7 +58,7 @@ def main():
         return 1
 
     failures = 0
-    print(f"{'clock':<10} {'target':>8} {'achieved':>9} {'margin':>7}")
+    print(f"{'clock':<19} {'target':>8} {'achieved':>9} {'margin':>7}")
     for name, (achieved, target) in sorted(clocks.items()):
         verdict = "ok" if achieved >= target else "FAIL"
         if name not in TARGETS:
@@ -66,9 +66,9 @@ def main():
         elif target < TARGETS[name] - 0.05:
             verdict = f"FAIL, constrained below the specification's {TARGETS[name]:.2f}"
         failures += verdict != "ok"
-        print(f"{name:<10} {target:8.2f} {achieved:9.2f} {100.0 * (achieved / target - 1.0):6.1f}%  {verdict}")
+        print(f"{name:<19} {target:8.2f} {achieved:9.2f} {100.0 * (achieved / target - 1.0):6.1f}%  {verdict}")
     for name in sorted(set(TARGETS) - set(clocks)):
-        print(f"{name:<10} {TARGETS[name]:8.2f} {'none':>9}          FAIL, not reported")
+        print(f"{name:<19} {TARGETS[name]:8.2f} {'none':>9}          FAIL, not reported")
         failures += 1
 
     if hold or hold_lines:

@@ -161,9 +161,11 @@ class Netlist:
         feeding = {source for source in sources.values() if source in wires}
         leaves = [wire for wire in wires if wire not in feeding]
         if len(leaves) > 1:
-            tile = tile_of(self.bel(cell))
-            leaves = [wire for wire in leaves
-                      if tile_of(wire) == tile and port in wire.rsplit("/", 1)[1]]
+            # The input wire of a DCC lies in tile X0/Y0 and ends in the DCC's name.
+            tile, site = tile_of(self.bel(cell)), self.bel(cell).rsplit("/", 1)[1]
+            named = [wire for wire in leaves if port in wire.rsplit("/", 1)[1]]
+            leaves = ([wire for wire in named if tile_of(wire) == tile]
+                      or [wire for wire in named if wire.endswith("_" + site)])
         if len(leaves) != 1:
             raise Missing(f"the wire of {cell}.{port} cannot be told among the routed wires of {name}")
 
@@ -436,6 +438,14 @@ def global_wires(netlist, cell, port):
     return f"centre wires of {name}: {' '.join(centre)}"
 
 
+def entry_route(netlist, cell, port):
+    """The route into an edge-clock input: the centre wires of a global net, or the dedicated hop from the pad."""
+    driver, _ = netlist.driver(cell, port)
+    if netlist.kind(driver) == "DCCA":
+        return global_wires(netlist, cell, port)
+    return describe(netlist.route_into(cell, port))
+
+
 def other_sinks(netlist, cell, port):
     driver, driver_port = netlist.driver(cell, port)
     kinds = {}
@@ -478,14 +488,14 @@ def receive_link(sheet, netlist, report, log, link, bridged):
     sheet.figure("DELAYF to IDDRX2F", lambda: spread(report.route(*sink) for sink in each("DI")))
     sheet.note(lambda: hop_routes(netlist, each("DI"), "lane"))
 
-    # Forwarded clock to its edge clock
-    sheet.figure("forwarded clock pad to its global buffer", lambda: f"{report.route(dcc(), 'CLKI'):.2f} ns")
+    # Forwarded clock to its edge clock and to its activity DCC
+    sheet.figure("forwarded clock pad to its activity DCC", lambda: f"{report.route(dcc(), 'CLKI'):.2f} ns")
     sheet.note(lambda: describe(netlist.route_into(dcc(), "CLKI")) + ": "
                + wire_list(netlist.route_into(dcc(), "CLKI")))
     sheet.figure("route of the forwarded clock", lambda: clock_route(netlist, pattern, bridged, link))
-    sheet.figure("global clock to " + ("the bridge" if bridged else "ECLKSYNCB"),
+    sheet.figure("clock into " + ("the bridge" if bridged else "ECLKSYNCB"),
                  lambda: clock_hop(netlist, report, *clock_entry(netlist, pattern, bridged)))
-    sheet.note(lambda: global_wires(netlist, *clock_entry(netlist, pattern, bridged)))
+    sheet.note(lambda: entry_route(netlist, *clock_entry(netlist, pattern, bridged)))
     sheet.figure("entry into the edge-clock logic",
                  lambda: wire_list(netlist.route_into(*clock_entry(netlist, pattern, bridged))))
     sheet.note(lambda: other_sinks(netlist, *clock_entry(netlist, pattern, bridged)))
@@ -579,19 +589,36 @@ def spi_port(sheet, netlist, report, log):
 def reference(sheet, netlist, report):
     sheet.heading("reference clock")
     pad = "ref_clk$tr_io"
-    plls = {"link PLL": "clock_gen.link_pll", "datapath PLL": "clock_gen.dp_pll"}
+    link_pll, dp_pll = "clock_gen.link_pll", "clock_gen.dp_pll"
 
-    def pll(name):
-        cell = plls[name]
-        if (cell, "CLKI") not in netlist.sinks(pad, "O"):
-            raise Missing(f"{pad} does not drive {cell}.CLKI")
+    def link():
+        if (link_pll, "CLKI") not in netlist.sinks(pad, "O"):
+            raise Missing(f"{pad} does not drive {link_pll}.CLKI")
+        return link_pll
+
+    def buffer():
+        cell, _ = netlist.driver(dp_pll, "CLKI")
+        if netlist.kind(cell) != "DCCA":
+            raise Missing(f"{dp_pll}.CLKI is driven by {article(netlist.kind(cell))} {netlist.kind(cell)}, not by a DCC")
         return cell
 
-    for name in plls:
-        sheet.figure(f"route to the {name}", lambda name=name: f"{describe(netlist.route_into(pll(name), 'CLKI'))}, "
-                     f"{pll(name)} at {netlist.bel(pll(name))}")
-        sheet.note(lambda name=name: wire_list(netlist.route_into(pll(name), "CLKI")))
-        sheet.figure(f"delay to the {name}", lambda name=name: f"{report.route(pll(name), 'CLKI'):.2f} ns")
+    def source():
+        cell, port = netlist.driver(buffer(), "CLKI")
+        if cell != link_pll:
+            raise Missing(f"{buffer()}.CLKI is not driven by {link_pll}")
+        return port
+
+    sheet.figure("route to the link PLL", lambda: f"{describe(netlist.route_into(link(), 'CLKI'))}, "
+                 f"{link()} at {netlist.bel(link())}")
+    sheet.note(lambda: wire_list(netlist.route_into(link(), "CLKI")))
+    sheet.figure("delay to the link PLL", lambda: f"{report.route(link(), 'CLKI'):.2f} ns")
+    sheet.figure("source of the datapath PLL", lambda: f"{link_pll} {source()} > DCC {netlist.bel(buffer())} > "
+                 f"primary clock network > {dp_pll} at {netlist.bel(dp_pll)}")
+    sheet.figure("link PLL output to its DCC", lambda: f"{report.route(buffer(), 'CLKI'):.2f} ns")
+    sheet.note(lambda: describe(netlist.route_into(buffer(), "CLKI")) + ": "
+               + wire_list(netlist.route_into(buffer(), "CLKI")))
+    sheet.figure("DCC to the datapath PLL", lambda: clock_hop(netlist, report, dp_pll, "CLKI"))
+    sheet.note(lambda: wire_list(netlist.route_into(dp_pll, "CLKI")))
 
 
 def frequency(log, clock):

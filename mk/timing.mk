@@ -11,9 +11,10 @@ timing-scripts:
 	$(PYTHON) tests/timing/test_checks.py
 
 # Synthesis, then place and route on every seed side by side (not in CI,
-# 50 to 90 minutes, one core per seed to place and four to route). Each
-# seed's log is checked for clock targets, hold and crossing bounds, router2's
-# congestion at its last iteration is summarized, and its placement is drawn.
+# 50 to 90 minutes, one core per seed to place and three to route). Each
+# seed's log is checked for clock targets, hold and crossing bounds, its
+# routed netlist for the dedicated clock sources, router2's congestion at its
+# last iteration is summarized, and its placement is drawn.
 # A seed that misses is reported and does not stop the target, which fails
 # only when the closure bar is not met or a report of a routed seed fails.
 TIMING_FLOORPLAN ?= flow/anchors.py
@@ -40,6 +41,7 @@ timing-closure: $(CLOSURE_NETLIST)
 	status=0; \
 	for seed in $(TIMING_SEEDS); do \
 	  if [ ! -f $(CLOSURE_BUILD)/seed$$seed.routed.json ]; then echo "seed $$seed: not routed"; continue; fi; \
+	  $(PYTHON) flow/check_clock_sources.py $(CLOSURE_BUILD)/seed$$seed.routed.json || status=1; \
 	  $(PYTHON) flow/net_report.py $(CLOSURE_BUILD)/seed$$seed.report.json > $(CLOSURE_BUILD)/seed$$seed.nets.txt || status=1; \
 	  $(PYTHON) flow/congestion_report.py $(CLOSURE_BUILD)/seed$$seed.congestion/map > $(CLOSURE_BUILD)/seed$$seed.congestion.txt || status=1; \
 	  $(PYTHON) flow/placement_png.py $(CLOSURE_BUILD)/seed$$seed.routed.json $(CLOSURE_BUILD)/seed$$seed.png || status=1; \

@@ -26,7 +26,8 @@ lint-top:
 synth-pack:
 	flow/synth.sh $(TOP_BUILD)/synth/pnt_top.json $(TOP_EXTRA)
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(TOP_BUILD)/synth/pnt_top.json \
-	  --lpf $(TOP_LPF) --pack-only --log $(TOP_BUILD)/synth/pack.log
+	  --lpf $(TOP_LPF) --pack-only --write $(TOP_BUILD)/synth/packed.json --log $(TOP_BUILD)/synth/pack.log
+	$(PYTHON) flow/check_clock_sources.py $(TOP_BUILD)/synth/packed.json
 
 boot-image:
 	flow/boot_image.sh $(TOP_BUILD)/boot $(TRELLIS_DB)
@@ -35,6 +36,7 @@ boot-image:
 pnr-top:
 	flow/synth.sh $(TOP_BUILD)/pnr/pnt_top.json $(TOP_EXTRA)
 	flow/pnr.sh $(TOP_BUILD)/pnr/pnt_top.json $(TOP_BUILD)/pnr/seed$(TOP_SEED) $(TOP_SEED)
+	$(PYTHON) flow/check_clock_sources.py $(TOP_BUILD)/pnr/seed$(TOP_SEED).routed.json
 	flow/pack.sh $(TOP_BUILD)/pnr/seed$(TOP_SEED).config $(TOP_BUILD)/pnr/seed$(TOP_SEED).bit 0x50524D31
 	$(PYTHON) flow/flash_image.py --primary $(TOP_BUILD)/pnr/seed$(TOP_SEED).bit \
 	  --golden $(TOP_BUILD)/pnr/seed$(TOP_SEED).bit --output $(TOP_BUILD)/pnr/seed$(TOP_SEED).flash.bin

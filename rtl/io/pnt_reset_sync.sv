@@ -5,10 +5,17 @@ module pnt_reset_sync #(
 ) (
   input  logic              clk,
   input  logic              reset_in,
-  output logic [COPIES-1:0] reset_out
+  // verilator lint_off PROCASSINIT
+  output logic [COPIES-1:0] reset_out = '1
 );
 
-  (* async_reg = "true" *) logic [STAGES-2:0] stages;
+  // Every stage powers up asserted. Synthesis accepts no other power-up value
+  // for a flip-flop with an asynchronous set, and the netlist is the same
+  // with or without it. A simulation needs it for a source that is high from
+  // time zero and falls before the first clock edge, as the datapath PLL's
+  // lock can, because such a source never shows the edge that sets the stages.
+  (* async_reg = "true" *) logic [STAGES-2:0] stages = '1;
+  // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk or posedge reset_in)
     if (reset_in)

@@ -1,11 +1,13 @@
 // Clock generation for the receive processor.
 //
 // Two PLLs run from the 24 MHz board reference with a 12 MHz phase detector.
-// The link PLL gives the 300 MHz transmit edge clock and the 50 MHz register
-// bus clock, the datapath PLL gives the 84 MHz datapath clock. The transmit
-// edge clock goes through the bank 2 ECLKSYNCB and CLKDIVF, and the edge-clock
-// start-up sequence runs in the bus domain so that the 150 MHz transmit clock
-// and the ODDRX2F gearing begin in step.
+// The link PLL takes the reference on its dedicated input and gives the
+// 300 MHz transmit edge clock, the 50 MHz register bus clock and a 24 MHz
+// copy of the reference, which reaches the datapath PLL through a global
+// buffer and gives the 84 MHz datapath clock. The transmit edge clock goes
+// through the bank 2 ECLKSYNCB and CLKDIVF, and the edge-clock start-up
+// sequence runs in the bus domain so that the 150 MHz transmit clock and the
+// ODDRX2F gearing begin in step.
 module pnt_clocking (
   input  logic ref_clk,
   input  logic board_reset,
@@ -21,18 +23,22 @@ module pnt_clocking (
   output logic tx_started
 );
 
-  // link PLL: VCO 600 MHz, CLKOP 300 MHz, CLKOS 50 MHz
+  // link PLL: VCO 600 MHz, CLKOP 300 MHz, CLKOS 50 MHz, CLKOS2 24 MHz
   logic link_clkop;
+  logic link_clkos2;
 
   EHXPLLL #(
     .CLKI_DIV        (2),
     .CLKFB_DIV       (25),
     .CLKOP_DIV       (2),
     .CLKOS_DIV       (12),
+    .CLKOS2_DIV      (25),
     .CLKOP_ENABLE    ("ENABLED"),
     .CLKOS_ENABLE    ("ENABLED"),
+    .CLKOS2_ENABLE   ("ENABLED"),
     .CLKOP_CPHASE    (1),
     .CLKOS_CPHASE    (1),
+    .CLKOS2_CPHASE   (1),
     .FEEDBK_PATH     ("CLKOP")
   ) link_pll (
     .CLKI         (ref_clk),
@@ -51,12 +57,23 @@ module pnt_clocking (
     .ENCLKOS3     (1'b0),
     .CLKOP        (link_clkop),
     .CLKOS        (bus_clk),
-    .CLKOS2       (),
+    .CLKOS2       (link_clkos2),
     .CLKOS3       (),
     .LOCK         (link_pll_locked),
     .INTLOCK      (),
     .REFCLK       (),
     .CLKINTFB     ()
+  );
+
+  // The reference pin has a dedicated path to the link PLL only, so the
+  // datapath PLL takes the link PLL's 24 MHz copy over the primary clock
+  // network rather than the reference over general routing.
+  logic dp_reference;
+
+  DCCA dp_reference_buffer (
+    .CLKI (link_clkos2),
+    .CE   (1'b1),
+    .CLKO (dp_reference)
   );
 
   // datapath PLL: VCO 672 MHz, CLKOP 84 MHz
@@ -68,7 +85,7 @@ module pnt_clocking (
     .CLKOP_CPHASE    (4),
     .FEEDBK_PATH     ("CLKOP")
   ) dp_pll (
-    .CLKI         (ref_clk),
+    .CLKI         (dp_reference),
     .CLKFB        (dp_clk),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),

@@ -1,7 +1,9 @@
 // Receive link I/O: edge clock, divider, input delays and 1:4 DDR gearing.
 //
 // The forwarded clock drives the bank's ECLKSYNCB directly, or through the
-// left-side edge-clock bridge when BRIDGE is set. Each data lane passes a
+// left-side edge-clock bridge when BRIDGE is set. The same pad also feeds a
+// global buffer of its own, which clocks only the activity divider and keeps
+// running while ECLKSYNCB holds the edge clock. Each data lane passes a
 // DELAYF and an IDDRX2F, and leaves as four bits per sclk cycle with Q0 the
 // earliest. The gearing is held in reset together with the divider so that
 // both restart on the same edge-clock edge.
@@ -22,6 +24,7 @@ module pnt_rx_pins #(
   output logic [LANES-1:0] delay_limit,
 
   output logic             sclk,
+  output logic             activity_clock,
   output logic [3:0]       data [LANES]
 );
 
@@ -56,6 +59,14 @@ module pnt_rx_pins #(
     .RST     (divider_reset),
     .ALIGNWD (1'b0),
     .CDIVX   (sclk)
+  );
+
+  // The pad drives the global buffer itself, so nextpnr never promotes the
+  // pad net and its way into the edge clock stays on the dedicated PCLK wire.
+  DCCA activity_buffer (
+    .CLKI (pad_clock),
+    .CE   (1'b1),
+    .CLKO (activity_clock)
   );
 
   // lanes

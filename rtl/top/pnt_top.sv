@@ -46,6 +46,8 @@ module pnt_top #(
   logic tx_sclk;
   logic rx_a_sclk;
   logic rx_b_sclk;
+  logic rx_a_activity_clock;
+  logic rx_b_activity_clock;
   logic link_pll_locked;
   logic dp_pll_locked;
   logic tx_divider_reset;
@@ -126,6 +128,7 @@ module pnt_top #(
     .delay_direction (rx_a_delay_direction),
     .delay_limit     (rx_a_delay_limit),
     .sclk            (rx_a_sclk),
+    .activity_clock  (rx_a_activity_clock),
     .data            (rx_a_lanes)
   );
 
@@ -151,6 +154,7 @@ module pnt_top #(
     .delay_direction (rx_b_delay_direction),
     .delay_limit     (rx_b_delay_limit),
     .sclk            (rx_b_sclk),
+    .activity_clock  (rx_b_activity_clock),
     .data            (rx_b_lanes)
   );
 
@@ -194,7 +198,7 @@ module pnt_top #(
     .dp_pll_locked        (dp_pll_locked),
     .tx_started           (tx_started),
 
-    .rx_a_clock_raw       (rx_a_clk),
+    .rx_a_clock_raw       (rx_a_activity_clock),
     .rx_a_lanes           (rx_a_lanes),
     .rx_a_delay_load_n    (rx_a_delay_load_n),
     .rx_a_delay_move      (rx_a_delay_move),
@@ -204,7 +208,7 @@ module pnt_top #(
     .rx_a_divider_reset   (rx_a_divider_reset),
     .rx_a_request         (rx_a_request),
 
-    .rx_b_clock_raw       (rx_b_clk),
+    .rx_b_clock_raw       (rx_b_activity_clock),
     .rx_b_lanes           (rx_b_lanes),
     .rx_b_delay_load_n    (rx_b_delay_load_n),
     .rx_b_delay_move      (rx_b_delay_move),

@@ -10,9 +10,9 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 
 FREQUENCIES = """\
 Info: Max frequency for clock              '$glbnet$rx_b_sclk': 160.10 MHz (PASS at 150.01 MHz)
-Info: Max frequency for clock '$glbnet$rx_b_clk$TRELLIS_IO_IN': 470.37 MHz (PASS at 300.03 MHz)
+Info: Max frequency for clock            'rx_b_activity_clock': 470.37 MHz (PASS at 300.03 MHz)
 Info: Max frequency for clock              '$glbnet$rx_a_sclk': 167.45 MHz (PASS at 150.01 MHz)
-Info: Max frequency for clock '$glbnet$rx_a_clk$TRELLIS_IO_IN': 434.59 MHz (PASS at 300.03 MHz)
+Info: Max frequency for clock            'rx_a_activity_clock': 434.59 MHz (PASS at 300.03 MHz)
 Info: Max frequency for clock                '$glbnet$tx_sclk': 240.38 MHz (PASS at 150.01 MHz)
 Info: Max frequency for clock                 '$glbnet$dp_clk': {dp} MHz ({dp_verdict} at {dp_target} MHz)
 Info: Max frequency for clock                '$glbnet$bus_clk': 109.59 MHz (PASS at 50.00 MHz)
@@ -23,7 +23,7 @@ Info: Max delay <async>                                -> posedge $glbnet$bus_cl
 Info: Max delay <async>                                -> posedge $glbnet$tx_sclk  : 6.76 ns
 Info: Max delay posedge $glbnet$bus_clk                -> posedge $glbnet$dp_clk   : {bus_dp} ns
 Info: Max delay posedge $glbnet$dp_clk                 -> posedge $glbnet$rx_a_sclk: 3.78 ns
-Info: Max delay posedge $glbnet$rx_a_clk$TRELLIS_IO_IN -> posedge $glbnet$dp_clk   : 0.94 ns
+Info: Max delay posedge rx_a_activity_clock            -> posedge $glbnet$dp_clk   : 0.94 ns
 Info: Max delay posedge $glbnet$rx_b_sclk              -> posedge $glbnet$dp_clk   : {rx_dp} ns
 Info: Max delay posedge $glbnet$tx_sclk                -> posedge $glbnet$dp_clk   : 1.52 ns
 """
@@ -96,9 +96,13 @@ def write_congestion(folder):
     return prefix
 
 
-def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_fmax=109.59):
+def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_fmax=109.59, clocking="dedicated"):
     """Log, report and routed netlist of a run with one lane per link. Without timed_hops the report leaves
-    the dedicated hops untimed, as nextpnr does, and without iologic_launch no critical path starts at an IOLOGIC."""
+    the dedicated hops untimed, as nextpnr does, and without iologic_launch no critical path starts at an IOLOGIC.
+    With clocking "dedicated" each forwarded clock enters its edge clock from the pad and its activity DCC, and
+    the datapath PLL takes the link PLL's CLKOS2 through a DCC. "general" routes the activity DCC inputs over
+    fabric wires, and "promoted" is the arrangement of release 1.1: the edge clocks behind the activity DCC and
+    the reference into the datapath PLL over fabric wires."""
     cells, nets, timings = {}, {}, []
 
     def cell(name, kind, bel="X9/Y9/SLICEA"):
@@ -120,39 +124,61 @@ def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_
     def pip(tile, source, sink):
         return f"{tile}/0_0_{source}->0_0_{sink}"
 
+    def route(*chains):
+        """ROUTING of a tree given as chains of wires, each wire entered from the one before it in its chain."""
+        entries = {chains[0][0]: ""}
+        for chain in chains:
+            for source, sink in zip(chain, chain[1:]):
+                tile, base = source.rsplit("/", 1)
+                entries.setdefault(sink, f"{tile}/0_0_{base}->0_0_{sink.rsplit('/', 1)[1]}")
+        return ";".join(f"{wire};{pip};1" for wire, pip in entries.items())
+
     # Receive links
     for link, bank in (("a", 7), ("b", 6)):
         pad, iol, clock_pad = f"rx_{link}_data[0]$tr_io", f"rx_{link}_data[0]$tr_io$IOL", f"rx_{link}_clk$tr_io"
-        dcc, sync, buffer = f"$gbuf$rx_{link}_clk", f"rx_{link}_pins.eclk_sync", f"rx_{link}_pins.buffer"
+        dcc, sync, buffer = f"rx_{link}_pins.activity_buffer", f"rx_{link}_pins.eclk_sync", f"rx_{link}_pins.buffer"
         divider, control, first = f"rx_{link}_pins.divider", f"rx_{link}_control", f"rx_{link}_first"
+        activity, site = f"rx_{link}_control.divider", f"LDCC{2 if link == 'a' else 0}"
         sclk, dp = f"posedge $glbnet$rx_{link}_sclk", "posedge $glbnet$dp_clk"
         cell(pad, "TRELLIS_IO", "X0/Y35/PIOA")
         cell(iol, "IOLOGIC", "X0/Y35/IOLOGICA")
         cell(clock_pad, "TRELLIS_IO", "X0/Y44/PIOC")
-        cell(dcc, "DCCA", "X3/Y46/LDCC2")
+        cell(dcc, "DCCA", f"X3/Y46/{site}")
         cell(sync, "ECLKSYNCB", "X0/Y46/ECLKSYNC0")
         cell(buffer, "TRELLIS_ECLKBUF", "X0/Y46/ECLKBUF0")
         cell(divider, "CLKDIVF", "X0/Y46/CLKDIV0")
         cell(control, "TRELLIS_FF")
         cell(first, "TRELLIS_FF")
+        cell(activity, "TRELLIS_FF", "X4/Y33/SLICEA")
         net(f"rx_{link}_delayed", (pad, "O"), (iol, "PADDI"), wires=f"X0/Y35/JPADDIA_PIO;;1;X0/Y35/PADDIA_IOLOGIC;"
             f"{pip('X0/Y35', 'JPADDIA_PIO', 'PADDIA_IOLOGIC')};1")
         net(f"rx_{link}_data_in", (iol, "INDD"), (iol, "DI"), wires=f"X0/Y35/INDDA_IOLOGIC;;1;X0/Y35/DIA_IOLOGIC;"
             f"{pip('X0/Y35', 'INDDA_IOLOGIC', 'DIA_IOLOGIC')};1")
-        net(f"rx_{link}_clk_in", (clock_pad, "O"), (dcc, "CLKI"), wires=f"X0/Y44/JPADDIC_PIO;;1;X0/Y0/G_JPCLKT{bank}0;"
-            f"X0/Y44/0_0_JPADDIC_PIO->0_-44_G_JPCLKT{bank}0;1;X0/Y0/G_CLKI_LDCC2;"
-            f"{pip('X0/Y0', f'G_JPCLKT{bank}0', 'G_CLKI_LDCC2')};1")
         feed = (sync, "ECLKI")
         if link == "b":
-            cell("rx_b_pins.bridge", "ECLKBRIDGECS", "X0/Y46/ECLKBRIDGECS1")
-            feed = ("rx_b_pins.bridge", "CLK0")
-            net("rx_b_source", ("rx_b_pins.bridge", "ECSOUT"), (sync, "ECLKI"),
+            cell("rx_b_pins.g_bridge.bridge", "ECLKBRIDGECS", "X0/Y46/ECLKBRIDGECS1")
+            feed = ("rx_b_pins.g_bridge.bridge", "CLK0")
+            net("rx_b_source", ("rx_b_pins.g_bridge.bridge", "ECSOUT"), (sync, "ECLKI"),
                 wires=f"X0/Y46/ECSOUT_ECLKBRIDGECS1;;5;X0/Y46/ECLKI_ECLKSYNC0;"
                       f"{pip('X0/Y46', 'ECSOUT_ECLKBRIDGECS1', 'ECLKI_ECLKSYNC0')};5")
         entry = feed[1] + "_" + cells[feed[0]]["attributes"]["NEXTPNR_BEL"].split("/")[2]
-        net(f"$glbnet$rx_{link}_clk", (dcc, "CLKO"), feed, wires="X0/Y0/G_CLKO_LDCC2;;5;X0/Y0/G_HPFE0200;"
-            f"{pip('X0/Y0', 'G_CLKO_LDCC2', 'G_HPFE0200')};5;X1/Y48/G_HPBX0000;;5;X0/Y46/ECLKI0;"
-            f"X1/Y48/0_0_G_HPBX0000->-1_-2_ECLKI0;5;X0/Y46/{entry};{pip('X0/Y46', 'ECLKI0', entry)};5")
+        pin, pclk = "X0/Y44/JPADDIC_PIO", f"X0/Y0/G_JPCLKT{bank}0"
+        into_entry = (pin, pclk, f"X0/Y46/ECLKI{'0' if link == 'a' else '1'}", f"X0/Y46/{entry}")
+        into_dcc = (pin, pclk, f"X0/Y0/G_{site}CLKI", f"X0/Y0/G_CLKI_{site}")
+        if clocking == "general":
+            into_dcc = (pin, "X0/Y44/JDIC", "X1/Y46/JF5", "X1/Y45/V01N0001", "X1/Y44/V02N0401", "X1/Y43/JD7",
+                        "X0/Y0/G_JULQPCLKCIB0", f"X0/Y0/G_{site}CLKI", f"X0/Y0/G_CLKI_{site}")
+        if clocking == "promoted":
+            net(f"rx_{link}_clk_in", (clock_pad, "O"), (dcc, "CLKI"), wires=route(into_dcc))
+            net(f"rx_{link}_activity_clock", (dcc, "CLKO"), feed, (activity, "CLK"),
+                wires=f"X0/Y0/G_CLKO_{site};;5;X0/Y0/G_HPFE0200;"
+                f"{pip('X0/Y0', f'G_CLKO_{site}', 'G_HPFE0200')};5;X1/Y48/G_HPBX0000;;5;X0/Y46/ECLKI0;"
+                f"X1/Y48/0_0_G_HPBX0000->-1_-2_ECLKI0;5;X0/Y46/{entry};{pip('X0/Y46', 'ECLKI0', entry)};5")
+        else:
+            net(f"rx_{link}_clk_in", (clock_pad, "O"), feed, (dcc, "CLKI"), wires=route(into_entry, into_dcc))
+            net(f"rx_{link}_activity_clock", (dcc, "CLKO"), (activity, "CLK"),
+                wires=route((f"X0/Y0/G_CLKO_{site}", "X0/Y0/G_HPFE0200", "X4/Y33/CLK0")))
+            timed(f"rx_{link}_clk_in", clock_pad, "<async>", feed, "<async>", 0.20, dedicated=True)
         net(f"rx_{link}_eclk", (sync, "ECLKO"), (buffer, "ECLKI"), wires=f"X0/Y46/JECLKO_ECLKSYNC0;;5;X0/Y46/JECLK0;"
             f"{pip('X0/Y46', 'JECLKO_ECLKSYNC0', 'JECLK0')};5")
         net(f"rx_{link}_eclk_out", (buffer, "ECLKO"), (iol, "ECLK"), (divider, "CLKI"))
@@ -163,7 +189,8 @@ def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_
         timed(f"rx_{link}_data_in", iol, sclk, (iol, "DI"), sclk, 0.60)
         timed(f"rx_{link}_clk_in", clock_pad, "<async>", (dcc, "CLKI"), "<async>", 0.25, dedicated=True)
         if link == "b":
-            timed("rx_b_source", "rx_b_pins.bridge", "<async>", (sync, "ECLKI"), "<async>", 0.05, dedicated=True)
+            timed("rx_b_source", "rx_b_pins.g_bridge.bridge", "<async>", (sync, "ECLKI"), "<async>", 0.05,
+                  dedicated=True)
         timed(f"rx_{link}_eclk", sync, "<async>", (buffer, "ECLKI"), "<async>", 0.10, dedicated=True)
         timed(f"rx_{link}_lane", iol, sclk, (first, "M"), sclk, 1.33)
         for port, arrival in (("LOADN", 2.00), ("MOVE", 2.10), ("DIRECTION", 2.20), ("LSR", 1.50)):
@@ -183,7 +210,7 @@ def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_
                             ("tx_divider", "CLKDIVF", "X126/Y46/CLKDIV0"), ("tx_lane", "TRELLIS_FF", "X9/Y9/A"),
                             ("tx_start", "TRELLIS_FF", "X9/Y9/B"),
                             ("clock_gen.link_pll", "EHXPLLL", "X125/Y4/EHXPLL_UR"),
-                            ("clock_gen.dp_pll", "EHXPLLL", "X124/Y94/EHXPLL_LR"),
+                            ("clock_gen.dp_pll", "EHXPLLL", "X1/Y4/EHXPLL_UL"),
                             ("ref_clk$tr_io", "TRELLIS_IO", "X121/Y0/PIOA")):
         cell(part, kind, bel)
     net("link_clkop", ("clock_gen.link_pll", "CLKOP"), ("tx_sync", "ECLKI"))
@@ -216,19 +243,29 @@ def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_
     timed("spi_miso_enable", "spi_miso_enable", bus, ("spi_miso$tr_io", "T"), "<async>", 5.07)
 
     # Reference, with the link PLL's input bound under another name than its pip's
-    net("ref_clk_in", ("ref_clk$tr_io", "O"), ("clock_gen.link_pll", "CLKI"), ("clock_gen.dp_pll", "CLKI"),
-        wires=f"X121/Y0/JPADDIA_PIO;;1;X125/Y4/REFCLK1;X121/Y0/0_0_JPADDIA_PIO->4_4_REFCLK1;1;"
-              f"X125/Y4/CLKI_PLL;{pip('X125/Y4', 'CLK1_PLLREFCS', 'CLKI_PLL')};1;"
-              f"X121/Y0/JDIA;{pip('X121/Y0', 'JPADDIA_PIO', 'JDIA')};1;"
-              f"X124/Y1/H06E0003;X121/Y0/0_0_JDIA->3_1_H06E0003;1;"
-              f"X124/Y94/V06S0003;X124/Y1/0_0_H06E0003->0_93_V06S0003;1;"
-              f"X124/Y94/CLKI_PLL;{pip('X124/Y94', 'V06S0003', 'CLKI_PLL')};1")
+    to_link_pll = (f"X121/Y0/JPADDIA_PIO;;1;X125/Y4/REFCLK1;X121/Y0/0_0_JPADDIA_PIO->4_4_REFCLK1;1;"
+                   f"X125/Y4/CLKI_PLL;{pip('X125/Y4', 'CLK1_PLLREFCS', 'CLKI_PLL')};1")
+    if clocking == "promoted":
+        net("ref_clk_in", ("ref_clk$tr_io", "O"), ("clock_gen.link_pll", "CLKI"), ("clock_gen.dp_pll", "CLKI"),
+            wires=to_link_pll + ";" + route(("X121/Y0/JPADDIA_PIO", "X121/Y0/JDIA", "X124/Y1/H06E0003",
+                                             "X124/Y94/V06S0003", "X1/Y4/CLKI_PLL")).split(";", 3)[3])
+    else:
+        cell("clock_gen.dp_reference_buffer", "DCCA", "X67/Y0/TDCC2")
+        net("ref_clk_in", ("ref_clk$tr_io", "O"), ("clock_gen.link_pll", "CLKI"), wires=to_link_pll)
+        net("link_clkos2", ("clock_gen.link_pll", "CLKOS2"), ("clock_gen.dp_reference_buffer", "CLKI"),
+            wires=route(("X125/Y4/JCLKOS2_PLL", "X0/Y0/G_JURCPLL0CLKOS2", "X0/Y0/G_TDCC2CLKI",
+                         "X0/Y0/G_CLKI_TDCC2")))
+        net("dp_reference", ("clock_gen.dp_reference_buffer", "CLKO"), ("clock_gen.dp_pll", "CLKI"),
+            wires=route(("X0/Y0/G_CLKO_TDCC2", "X0/Y0/G_VPFS0200", "X12/Y22/G_VPTX0700", "X1/Y4/G_HPBX0700",
+                         "X1/Y4/JCLK0", "X1/Y4/CLKI_PLL")))
+        timed("link_clkos2", "clock_gen.link_pll", "<async>", ("clock_gen.dp_reference_buffer", "CLKI"), "<async>",
+              0.15, dedicated=True)
     timed("ref_clk_in", "ref_clk$tr_io", "<async>", ("clock_gen.link_pll", "CLKI"), "<async>", 0.25, dedicated=True)
-    timed("ref_clk_in", "ref_clk$tr_io", "<async>", ("clock_gen.dp_pll", "CLKI"), "<async>", 5.55, dedicated=True)
 
     # Launch delays of the critical paths
     launches = [("clk-to-q", "tx_lane", 0.395), ("source", "spi_sclk$tr_io", 0.0),
-                ("source", "rx_a_pins.eclk_sync", 0.0), ("source", "rx_b_pins.bridge", 0.0)]
+                ("source", "rx_a_pins.eclk_sync", 0.0), ("source", "rx_b_pins.g_bridge.bridge", 0.0),
+                ("source", "clock_gen.link_pll", 0.0)]
     if iologic_launch:
         launches.append(("clk-to-q", "rx_a_data[0]$tr_io$IOL", 0.5))
     paths = [{"from": "x", "to": "y", "path": [{"type": kind, "delay": delay, "from": {"cell": source, "port": "Q"},
@@ -321,12 +358,12 @@ def main():
         expect("every clock met passes", "check_timing.py", write_log(folder, "met"), 0,
                "hold: no violations reported")
         expect("dp_clk below target fails", "check_timing.py", write_log(folder, "missed", dp="83.90"), 1,
-               "dp_clk        84.01     83.90")
+               "dp_clk                 84.01     83.90")
         expect("a hold violation fails", "check_timing.py",
                write_log(folder, "hold", hold="Info: 2 Hold/min time violations (showing 10 worst paths):\n"),
                1, "hold: 2 violations  FAIL")
         expect("a clock that is not reported fails", "check_timing.py",
-               write_log(folder, "absent_clock", drop="bus_clk"), 1, "bus_clk       50.00      none")
+               write_log(folder, "absent_clock", drop="bus_clk"), 1, "bus_clk                50.00      none")
         expect("a clock constrained below the specification fails", "check_timing.py",
                write_log(folder, "loose", dp="82.00", dp_target="80.00"), 1,
                "constrained below the specification's 84.00")
@@ -360,11 +397,28 @@ def main():
         expect("a clock net without timing is not modelled", "interface_report.py", *run_files[:1], 0,
                "not modelled, global clock net", *run_files[1:])
         expect("the forwarded clock route is traced", "interface_report.py", *run_files[:1], 0,
-               "X1/Y48/G_HPBX0000 > X0/Y46/ECLKI0 > X0/Y46/CLK0_ECLKBRIDGECS1", *run_files[1:])
-        expect("the reference route is told dedicated or general", "interface_report.py", *run_files[:1], 0,
-               "general routing, 4 pips, 2 fabric wires in column 124", *run_files[1:])
+               "X0/Y44/JPADDIC_PIO > X0/Y0/G_JPCLKT60 > X0/Y46/ECLKI1 > X0/Y46/CLK0_ECLKBRIDGECS1", *run_files[1:])
+        expect("the datapath PLL reference is traced through its DCC", "interface_report.py", *run_files[:1], 0,
+               "clock_gen.link_pll CLKOS2 > DCC X67/Y0/TDCC2 > primary clock network", *run_files[1:])
+        expect("dedicated clock sources pass", "check_clock_sources.py", run_files[2], 0,
+               "3 clock sources, 0 wrong (routes of 4 nets checked)")
         expect("a wire bound under another name is still traced", "interface_report.py", *run_files[:1], 0,
                "X121/Y0/JPADDIA_PIO > X125/Y4/REFCLK1 > X125/Y4/CLKI_PLL", *run_files[1:])
+        run_files = write_interface_run(folder, "general", clocking="general")
+        expect("a route over fabric wires is told from a dedicated one", "interface_report.py", *run_files[:1], 0,
+               "general routing, 8 pips, 2 fabric wires in column 1, rows 44 to 45", *run_files[1:])
+        expect("a forwarded clock into its DCC over fabric wires fails", "check_clock_sources.py", run_files[2], 1,
+               "rx_a_clk$tr_io is routed over 2 general wires")
+        run_files = write_interface_run(folder, "promoted", clocking="promoted")
+        expect("a datapath PLL on the reference pad is reported", "interface_report.py", *run_files[:1], 1,
+               "clock_gen.dp_pll.CLKI is driven by a TRELLIS_IO, not by a DCC", *run_files[1:])
+        expect("an edge clock behind a DCC fails", "check_clock_sources.py", run_files[2], 1,
+               "rx_a_pins.eclk_sync.ECLKI is driven by rx_a_pins.activity_buffer.CLKO, not by the pad")
+        expect("a datapath PLL on the reference pad fails", "check_clock_sources.py", run_files[2], 1,
+               "clock_gen.dp_pll.CLKI is driven by ref_clk$tr_io, not by a DCC")
+        expect("a netlist without the clock cells fails", "check_clock_sources.py",
+               write_report_text(folder, "no_cells", '{"modules": {"top": {"cells": {}, "netnames": {}}}}'), 1,
+               "not in the netlist")
         run_files = write_interface_run(folder, "untimed", timed_hops=False)
         expect("a hop the report does not time fails", "interface_report.py", *run_files[:1], 1,
                "the report times no path into rx_a_data[0]$tr_io$IOL.PADDI", *run_files[1:])

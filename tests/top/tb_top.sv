@@ -87,4 +87,79 @@ module tb_top #(
     else
       release dut.clock_gen.link_pll.LOCK;
 
+  // clock activity while each edge clock is stopped
+  tb_activity_check #(.LINK ("A")) activity_a (
+    .pad_clock  (rx_a_clk),
+    .edge_clock (dut.rx_a_pins.eclk),
+    .eclk_stop  (dut.rx_a_eclk_stop),
+    .divider    (dut.core.rx_a_control.divider)
+  );
+
+  tb_activity_check #(.LINK ("B")) activity_b (
+    .pad_clock  (rx_b_clk),
+    .edge_clock (dut.rx_b_pins.eclk),
+    .eclk_stop  (dut.rx_b_eclk_stop),
+    .divider    (dut.core.rx_b_control.divider)
+  );
+
+endmodule
+
+// Over every interval in which the start-up sequence holds STOP, the activity
+// divider must advance by the pad edges of that interval, modulo its length.
+// At least one interval must have the pad clock running and the edge clock
+// stopped, so the divider is seen to run on a clock that STOP does not reach.
+module tb_activity_check #(
+  parameter string LINK  = "A",
+  parameter int    WIDTH = 6
+) (
+  input logic             pad_clock,
+  input logic             edge_clock,
+  input logic             eclk_stop,
+  input logic [WIDTH-1:0] divider
+);
+
+  localparam int MODULUS = 2 ** WIDTH;
+
+  int               pad_edges  = 0;
+  int               edge_edges = 0;
+  int               intervals  = 0;
+  int               held       = 0;
+  logic [WIDTH-1:0] divider_at_stop;
+
+  always @(posedge pad_clock)
+    if (eclk_stop)
+      pad_edges++;
+
+  always @(posedge edge_clock)
+    if (eclk_stop)
+      edge_edges++;
+
+  always @(posedge eclk_stop) begin
+    pad_edges       = 0;
+    edge_edges      = 0;
+    divider_at_stop = divider;
+  end
+
+  // One pad edge either way is allowed, because STOP and the pad clock are
+  // asynchronous and may change in the same time step.
+  always @(negedge eclk_stop) begin
+    int advance;
+    int difference;
+    advance    = int'(WIDTH'(divider - divider_at_stop));
+    difference = (advance - pad_edges % MODULUS + MODULUS) % MODULUS;
+    intervals++;
+    if (difference > 1 && difference < MODULUS - 1)
+      $fatal(1, "link %s: activity divider advanced %0d with %0d pad edges while STOP was held",
+             LINK, advance, pad_edges);
+    if (pad_edges > 8 && edge_edges < 2)
+      held++;
+  end
+
+  final begin
+    $display("tb_top: link %s, %0d STOP intervals checked, %0d with the pad clock running and the edge clock held",
+             LINK, intervals, held);
+    if (held == 0)
+      $fatal(1, "link %s: the activity divider was never seen running while its edge clock was held", LINK);
+  end
+
 endmodule
