@@ -573,8 +573,8 @@ Release 1.1 review
 
 The release 1.1 run and its documents were read against the release bars,
 and the tracking faults that its release notes listed were traced in the
-model. The rows below give the fix or, for the two clock paths, why there is
-none yet.
+model. The rows below give the fix of each. Rows R66 and R67 came up while
+the second release's design was closed.
 
 .. list-table::
    :header-rows: 1
@@ -609,20 +609,27 @@ none yet.
        primary network, because the pad net also clocks the activity
        divider, and the receive budget carries an assumed drift term.
      - moderate
-     - Not fixed. The Trellis database gives each pad dedicated wires to its
-       edge clock and to three DCCs, and an arrangement with the divider on
-       its own DCC routed every clock on dedicated wires, but router2
-       diverged on two of four seeds with it, so it was not taken.
-     - open, runs/clock-paths
+     - Each pad feeds its ``ECLKSYNCB`` (link B its bridge) over the
+       dedicated PCLK wire and a DCC of its own, which clocks only the
+       activity divider and keeps running while ``STOP`` holds the edge
+       clock. ``flow/clock_routes.py`` binds the dedicated routes into the
+       DCCs before router2 runs, and ``flow/check_clock_sources.py`` checks
+       them in the packed and the routed netlist. The first try diverged in
+       router2 on release 1.1's netlist and was held back.
+     - synth-pack (clock sources of the packed netlist), timing-closure
+       (clock sources of every routed seed), top-sim (divider against the
+       pad edges of every ``STOP`` interval), timing-scripts,
+       runs/clock-paths, runs/pnr-12
    * - R58
      - The reference reaches the datapath PLL through 5.55 ns of fabric
        routing.
      - minor
-     - Not fixed. The reference pin reaches only the upper-right PLL over
-       dedicated wires, and feeding the datapath PLL from that PLL's
-       ``CLKOS2`` over the primary network was part of the arrangement of
-       R57 that was not taken.
-     - open, runs/clock-paths
+     - The reference pin reaches only the upper-right PLL over dedicated
+       wires, so the datapath PLL takes that PLL's ``CLKOS2`` at 24 MHz
+       through a DCC and the primary network. Its input jitter is now the
+       link PLL's output jitter, an assumed figure of the reference budget.
+     - synth-pack and timing-closure (clock sources), runs/clock-paths,
+       runs/pnr-12
    * - R59
      - The netlist smoke test ran a netlist synthesized at short-frame
        sizes, not the one that is placed and routed.
@@ -689,3 +696,24 @@ none yet.
      - While the loop is stopped, a set for the start block counts as
        reached at once, so the tentative outputs carry it.
      - top-sim phase ``lose`` with a set queued, bus-test
+   * - R66
+     - With the datapath PLL behind the link PLL, ``dp_clk`` starts only
+       after the board reset is released in the four-state bench. The
+       datapath reset source was high from time zero and fell before the
+       first ``dp_clk`` edge, so the simulated reset synchronizer never saw
+       the rising edge that sets it, and every ``dp_clk`` register stayed
+       unknown.
+     - minor
+     - The reset synchronizer's flip-flops power up asserted, which is the
+       only power-up value synthesis accepts for a flip-flop with an
+       asynchronous set, so the netlist is unchanged.
+     - fourstate
+   * - R67
+     - The full-device synthesis built wide-function muxes, which the
+       out-of-context runs did not. With them router2 diverged on seed 1 in
+       the area where the register bus sits inside the tentative path.
+     - moderate
+     - ``flow/synth.sh`` builds no wide muxes. Seed 1 then routed, but seeds
+       2 and 4 still diverged there, so the placement of the register bus
+       remains open (known issues).
+     - runs/pnr-12, timing-closure

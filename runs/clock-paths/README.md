@@ -1,15 +1,14 @@
 # Dedicated paths for the forwarded clocks and the datapath PLL reference
 
-**Outcome: not taken into the design.** The arrangement below puts every
-forwarded-clock and reference route on dedicated or clock-network wires, but
-with it router2 did not converge on seeds 1 and 2 and seed 3 missed
-`rx_b_sclk`, while the release 1.1 netlist routed seed 1 with the same
-settings. The RTL and flow changes it describes (the activity `DCCA` in
-`pnt_rx_pins`, the link PLL's `CLKOS2` into the datapath PLL through a
-`DCCA`, `flow/clock_routes.py`, `flow/check_clock_sources.py`) are therefore
-not in the tree, and release 2.0 keeps the release 1.1 clock arrangement. The
-database walk stands as the answer to which dedicated paths exist. Locking
-the datapath PLL to its release 1.1 corner is the next experiment.
+**Outcome: first held back, later taken into the design (commit 7c51d7b).**
+The arrangement below puts every forwarded-clock and reference route on
+dedicated or clock-network wires. On the netlist of commit 52ca950 router2
+did not converge with it on seeds 1 and 2 and seed 3 missed `rx_b_sclk`,
+while the release 1.1 netlist routed seed 1 with the same settings, so it
+was held back. Once the full-device synthesis stopped building wide muxes, seed 1 of
+the second release's design routed with it and met every clock, hold and
+crossing (runs/pnr-12), and it went in. The database walk below stands as
+the answer to which dedicated paths exist.
 
 
 Release 1.1 left two clock paths on the wrong wires. Both forwarded receive
