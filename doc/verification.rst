@@ -856,8 +856,10 @@ of every start.
 Results
 ~~~~~~~
 
-The runs below were made with ``TOPTB_JOBS=4`` on the tree of the header
-slot and the cross slicer, at a load average of about 12 on the machine.
+The ``top-sim`` row comes from ``make test`` on the tree of commit 7c51d7b
+(dedicated clock paths). The two full-length rows were made with
+``TOPTB_JOBS=4`` on the tree of the header slot and the cross slicer, at a
+load average of about 12 on the machine, and the release run repeats them.
 
 .. list-table::
    :header-rows: 1
@@ -870,14 +872,15 @@ slot and the cross slicer, at a load average of about 12 on the machine.
      - resume
      - outcome
    * - ``top-sim``
-     - 2.87 of 3.70 ms
-     - 163 s, and 39 s to build
-     - 119,073 labels and 141 headers
-     - 22.23 to 25.89 us
-     - 335 us from the link start, 16.3 us after the transmit reset, 330 us
-       after link B's restart, 397 us after link A returned (with the wait
-       for the new commit)
-     - fails in phase ``lose``, listed
+     - 3.85 ms
+     - 243 s with the build, in ``make test``
+     - 150,960 labels and 184 headers
+     - 22.23 to 33.96 us (the longest in the stalls of ``underflow``)
+     - 335 us from the link start, 16.3 us after the transmit reset, 372 us
+       after link B's restart, 414 us after link A returned (with the wait
+       for the new commit), 359 us after the datapath reset, 10.6 us after
+       the link PLL's lock returned and 8.8 us after idle
+     - passes
    * - ``top-sim-full``
      - 3.74 ms
      - 188 s, and 37 s to build
@@ -893,26 +896,20 @@ slot and the cross slicer, at a load average of about 12 on the machine.
      - 455 us from the link start, 481 us after link A returned
      - passes
 
-``top-sim`` fails on the first valid block after the restart of phase
-``lose``. The set dropped at the loss is committed again for the block in
-which the loop starts, and the RTL's acquisition starts the loop with the
-reference angles of the set in use before the stop, while the model takes
-the angles of the set that covers the start block, whose ``W`` both apply.
-Labels of block 144 then differ from the model's, mostly by one index on
-one axis, for example ``expected ab2 b62 9fa 0c7, got af2 b62 9fa 0c7`` at
-offset 98. A run allowed 60 errors found 60 in the block's first 830
-symbols. The check is listed as a miss until the two agree. Every label and
-header before that matched the model. With the one reference angle table
-written into every
-set, a change to the harness made only to locate the fault, the whole case
-passed in 165 s: 147,635 labels and 175 headers, latency 22.23 to 33.95 us
-(the longest in the stalls of ``underflow``), resume 343 us after the
-datapath reset, 19.8 us after the link PLL's lock returned and 8.7 us after
-idle.
+An earlier ``top-sim`` failed on the first valid block after the restart of
+phase ``lose``. The set dropped at the loss was committed again for the
+block in which the loop starts, and the RTL's acquisition started the loop
+with the reference angles of the set in use before the stop, while the model
+took the angles of the set that covers the start block. Labels of block 144
+then differed from the model's, mostly by one index on one axis. The queue
+now treats a set for the start block of a stopped loop as reached at once
+(review row R65), and the case passes.
 
-In that run the transmit reset skipped 2,540 labels and one header, and the
-header 3.2 us after the release came after 9 training slots, inside the
-guard, so the labels waited for the next header, which came after 77. After
+In a run of the same case with the one reference angle table written into
+every set, made while the fault was located, the transmit reset skipped
+2,540 labels and one header, and the header 3.2 us after the release came
+after 9 training slots, inside the guard, so the labels waited for the next
+header, which came after 77. After
 the unlock the first header came after 28 training slots and did not count
 either. The half turn failed one pilot check and made one reload, blocks 82
 and 83 around it carried the modes that the far end sent, and no new frame
@@ -920,9 +917,11 @@ search started. The controller's ``W`` differed from the genie's by 0.26% of
 its largest coefficient, and none of 12,904 labels on it differed from the
 far end's symbols. At the loss ``QUEUE`` went from 0x00018e02 to 0x00028f01
 with event 11, the links were aligned again with the loop still waiting, and
-the commit for block 143 was accepted. ``underflow`` made two underflows,
-read 2 and then 0 after the write to ``OUTPUT``, and 1 after one more stall,
-with 602, 334 and 337 idle data slots in a row at the pins.
+the commit for block 143 was accepted. In the run on commit 7c51d7b the
+transmit reset skipped 2,725 labels, the unlock 1,798 and idle 2,822, and
+``underflow`` made two underflows, read 2 and then 0 after the write to
+``OUTPUT``, and 1 after one more stall, with 603, 333 and 334 idle data
+slots in a row at the pins.
 
 In the full run the output carried 75.68 million labels per second and
 stream over eight steady blocks in 256-QAM and again over eight in
