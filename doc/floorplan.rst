@@ -264,7 +264,7 @@ Routing congestion
 
 Router1 finished the first netlist in 46 minutes, and on the later netlists
 it crawled (no seed finished in two hours), so ``flow/pnr.sh`` routes with
-router2 on four threads. Under the static placer router2 converged on most
+router2, on three threads per seed since the second release. Under the static placer router2 converged on most
 seeds in 80 to 300 iterations, but on three of four seeds of commit f896a3c
 it brought the overuse down to between 12 and 321 wires and then let it
 rise. Its congestion maps (runs/pnr-9) put that overuse in one spot, columns
@@ -282,6 +282,17 @@ the units land differently, and three new ``dp_clk`` paths came up (review
 row R40, runs/pnr-10). ``timing-closure`` writes router2's congestion maps
 for every seed and summarizes the last iteration with
 ``flow/congestion_report.py``, so a seed that does not converge shows where.
+
+The second release's design brought the register bus back into the middle.
+The parameter queue has 611 nets into the tentative path and 547 into the
+final path, and the bus logic has 703 into the queue, so HeAP puts the queue
+between the two paths and the bus logic beside it, inside the tentative path
+at columns 83 to 101 and rows 25 to 53 (runs/pnr-12). With the wide muxes
+that the full-device synthesis then built, router2 diverged there on seed 1,
+and without them (``synth_ecp5 -nowidelut``, as in every out-of-context run)
+seed 1 routes in 71 to 181 iterations. Seeds 2 and 4 still diverged in the
+same area. A narrower path from the staging registers into the queue would
+let the bus logic sit near its pins, and it is the next step.
 
 Hold
 ----
