@@ -20,6 +20,9 @@ $(CHANNEL_BUILD)/run_%: $(CHANNEL_BUILD)/run_%.o $(CHANNEL_BUILD)/harness.o $(CH
 
 -include $(wildcard $(CHANNEL_BUILD)/*.d)
 
+# compiled before the checks run side by side, as the model is
+CHECKS_PREPARE += $(CHANNEL_PROGRAMS:=.o) $(CHANNEL_BUILD)/harness.o
+
 .PHONY: channel-smoke model-runs run-ser run-loop run-gains run-limits
 
 # short runs of every program: lock held, steps settled, null direction

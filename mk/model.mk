@@ -29,6 +29,10 @@ $(MODEL_TEST_PROGRAM): $(MODEL_TEST_OBJECTS) $(MODEL_LIBRARY)
 
 -include $(MODEL_OBJECTS:.o=.d) $(MODEL_TEST_OBJECTS:.o=.d)
 
+# Every make reads these dependency files, and most checks link the library,
+# so both are built before the checks run side by side.
+CHECKS_PREPARE += $(MODEL_LIBRARY) $(MODEL_TEST_OBJECTS)
+
 .PHONY: model-library model-test
 model-library: $(MODEL_LIBRARY)
 

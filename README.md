@@ -32,7 +32,10 @@ It builds the model and runs its unit tests, lints the RTL, runs every unit
 testbench against the model, the lane and bus testbenches, the pin-plan and
 boot-image checks, the planted-bug check, synthesizes the whole design with
 `synth_ecp5` for the LFE5U-85F and packs it with `nextpnr-ecp5 --pack-only`
-against the frozen LPF. It prints one line per check and closes with
+against the frozen LPF. The model's objects and library are built first,
+and the checks then run side by side, one for every four cores
+(`CHECK_JOBS=n` sets the number, and 1 runs them one after another). It
+prints one line per check as each one ends and closes with
 `N passed, N failed`. The tools it needs are yosys (with `read_slang`),
 nextpnr-ecp5, ecppack with the Trellis database, Verilator, Icarus Verilog,
 g++, make and python3.
@@ -120,4 +123,4 @@ Every missed target, failing test and unbuilt part, with its reason.
 | netlist smoke build time | the product-size netlist takes about 30 minutes to build in Verilator with four threads; `netlist-smoke-short` keeps the short-frame run by hand |
 | top-level coverage alone | the coverage report of `top-sim` alone marks `sat18` with one uncovered line more than its exclusion lists, because `top-sim` never saturates `dt`; the report over all testbenches passes |
 | lane-centring dwell | not a parameter of `pnt_top`, so every top-level simulation spends about 250 us of its start centring lanes at the product dwell |
-| CI time | the CI run on a clean clone of commit 8875fa4 took 30.5 minutes on this machine while a release run shared it, against the aim of twenty; `mutation` alone takes about 8 minutes since the rows of the second release |
+| CI time | `make test` took 10.6 minutes on a clean build folder of this tree, four checks at a time on this machine while a release run shared it, against the aim of twenty. `synth-pack` alone took 10.5 minutes and sets the length of the run, and `mutation` took 9 |
