@@ -137,13 +137,14 @@ A second PLL can therefore take a clock over the primary network, and of
 the clocks that carry the reference only the link PLL's outputs reach that
 network on dedicated wires. ``CLKOS2`` reaches the DCCs of the top and right sides over
 dedicated wires, so the datapath PLL takes ``CLKOS2`` through
-``dp_reference_buffer``. In the clock-path run (runs/clock-paths, seed 4)
-the whole way is clock wiring, and nextpnr placed the datapath PLL at the
-upper left corner::
+``dp_reference_buffer``. In the second release 2.0 run (runs/release-2.0-run2, seed 1)
+the whole way is clock wiring, the buffer sits in ``TDCC2`` and nextpnr
+placed the datapath PLL at the upper left corner (``EHXPLL_UL``)::
 
    JCLKOS2_PLL > G_JURCPLL0CLKOS2 > G_TDCC2CLKI > G_CLKI_TDCC2 (TDCC2)
    > G_CLKO_TDCC2 > G_VPFS0200 > G_ULPCLK7 > G_VPTX0700 (X12/Y22)
-   > L_HPBX0700 (X13/Y4) > G_HPBX0700 (X1/Y4) > JCLK0 > REFCLK0 > CLKI_PLL
+   > L_HPBX0700 (X13/Y4) > G_HPBX0700 (X1/Y4) > JCLK0 > JREFCLK0_0
+   > REFCLK0 > CLK0_PLLREFCS > PLLCSOUT_PLLREFCS > CLKI_PLL
 
 In release 1.1 nextpnr took the reference pad to the datapath PLL at the
 lower right corner over general routing instead (5.55 ns in runs/pnr-1).
@@ -213,7 +214,7 @@ pad into that DCC over general routing, while router1 took the PCLK wire.
 dedicated route into every DCC that is fed by a pad, a PLL or a ``CLKDIVF``,
 and stops the run if one of them has none.
 
-.. list-table:: Routes of the forwarded clocks, runs/clock-paths, seed 4
+.. list-table:: Routes of the forwarded clocks, runs/release-2.0-run2, seed 1
    :header-rows: 1
 
    * - link
@@ -225,7 +226,8 @@ and stops the run if one of them has none.
      - ``... > G_JPCLKT70 > G_LDCC2CLKI > G_CLKI_LDCC2``
    * - B
      - ``JPADDIC_PIO > JPADDI > JINCK > G_JPCLKT60 > JECLKI1 >
-       JCLK0_ECLKBRIDGECS1``, then ``ECLKI_BRGECLKSYNC1``
+       JCLK0_ECLKBRIDGECS1``, then ``ECSOUT_ECLKBRIDGECS1 >
+       ECLKI_BRGECLKSYNC1``
      - ``... > G_JPCLKT60 > G_LDCC0CLKI > G_CLKI_LDCC0``
 
 ``flow/check_clock_sources.py`` checks in a netlist that each edge clock is
@@ -339,11 +341,15 @@ an asynchronous control input, so these paths stay short.
 ``flow/check_crossings.py`` bounds the worst routed path of every pair (the
 floorplan chapter gives the bounds, including the looser one for a reset
 into another domain's reset synchronizer), and the release run reports it
-for every seed. In the release 1.1 run (runs/release-1.1) all 19 pairs are
-within their bounds on all four seeds. On the committed seed 1 the closest
-is ``dp_clk`` to ``rx_b_sclk``, 6.60 ns against 6.67 ns, a reset into the
-write-side synchronizer of the FIFO, and the Gray pointers into ``dp_clk``
-take at most 2.44 ns.
+for every seed. In the second release 2.0 run (runs/release-2.0-run2) all
+19 pairs are within their bounds on each of the three seeds that routed,
+and the figures below are those of seed 1. The closest
+is ``dp_clk`` to ``rx_a_sclk``, 6.24 ns against 6.67 ns, a reset into the
+write-side synchronizer of link A's FIFO, followed by the same path of
+link B with 6.07 ns. In release 1.1 the closest was that of link B with
+6.60 ns. The Gray pointers into ``dp_clk`` take at most 1.34 ns, the largest
+arrival that the run's report gives at the first synchronizer flip-flop of
+a FIFO pointer, clock-to-output included.
 
 The Gray pointers need one more argument. A Gray pointer changes one bit per
 write, but its bits take different routes to the first synchronizer flop. If
@@ -361,10 +367,11 @@ Hold
 ----
 
 Hold is signed off on nextpnr's own analysis. A routed run reports every
-hold violation it finds, and ``flow/check_timing.py`` fails on any. None of
-the four seeds of the release 1.1 run reports one. nextpnr's
-ECP5 model gives the global clock networks no delay, so it cannot see the
-skew of the clock tree between two flip-flops. We did not find a figure for
+hold violation it finds, and ``flow/check_timing.py`` fails on any. Seeds
+1, 3 and 4 of the second release 2.0 run (runs/release-2.0-run2) report
+none, and seed 2 did not finish routing. nextpnr's ECP5
+model gives the global clock networks no delay, so it cannot see the skew
+of the clock tree between two flip-flops. We did not find a figure for
 the skew of the ECP5 primary clock network, so within one clock the margin
 that must cover it is the clock-to-output of the launching flip-flop (0.40 ns
 in nextpnr's model) plus the routing of the shortest path, less the hold

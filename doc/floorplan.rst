@@ -176,6 +176,62 @@ bound) and its routed netlist with ``flow/check_clock_sources.py`` (the
 forwarded clocks and the datapath PLL reference on dedicated and clock
 wiring). The run records of place and route give the figures of each run.
 
+The second release's design closes on the committed seed alone. Its second
+release run (runs/release-2.0-run2, commit 7c51d7b) routed seeds 1, 3 and 4.
+Seed 1 meets every clock, hold, crossing bound and clock source, with thin
+margins, and seeds 3 and 4 miss ``dp_clk``. Seed 2 diverged in router2 and
+was stopped after 100 minutes. Placement took 25 to 29 minutes per seed,
+most of it in the annealing refinement after HeAP, and router2 took 10 to
+23 minutes on the seeds that routed.
+
+.. list-table:: Routed maximum frequency in MHz, second release 2.0 run
+   :header-rows: 1
+
+   * - clock
+     - target
+     - seed 1
+     - seed 3
+     - seed 4
+   * - ``dp_clk``
+     - 84
+     - 85.38
+     - 78.83
+     - 80.72
+   * - ``rx_a_sclk``
+     - 150
+     - 155.81
+     - 160.13
+     - 166.11
+   * - ``rx_b_sclk``
+     - 150
+     - 178.09
+     - 165.98
+     - 182.65
+   * - ``tx_sclk``
+     - 150
+     - 201.69
+     - 235.29
+     - 236.80
+   * - ``bus_clk``
+     - 50
+     - 80.26
+     - 58.34
+     - 94.65
+   * - forwarded clocks into the activity dividers
+     - 300
+     - 499.00, 479.62
+     - 478.47, 478.47
+     - 516.00, 499.00
+
+Seed 3 misses on the tentative equalizer's output, where one output's final
+sum and saturation end in the synchronous reset of the output register
+after a 5.83 ns route (12.69 ns in all). Seed 4 misses in the parameter
+queue, where a slot's tag passes the retire compare and the next count into
+the registered full flag with 9.74 ns of routing (12.39 ns). Both routes
+cross the area in which the register bus and the queue sit inside the
+tentative path (below), and that is where seed 2 diverged. The placement of
+seed 1 is drawn in runs/release-2.0-run2.
+
 The release 1.1 run (runs/release-1.1, commit 960c7a4) routed the netlist
 on four seeds. Seeds 1 and 3 meet every clock, and seed 1 is the committed
 seed. Seeds 2 and 4 meet every clock but ``dp_clk``. nextpnr reports no hold

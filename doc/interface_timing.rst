@@ -12,9 +12,8 @@ from three kinds of source:
 * device documents, cited by title and section, and the Project Trellis
   timing database of the LFE5U-85F at speed grade 8 (cell delays of the PIO
   and IOLOGIC)
-* the routed design of the release 1.1 run (runs/release-1.1), seed 1, and
-  for the routes of the forwarded clocks and the reference the clock-path
-  run (runs/clock-paths), seed 4
+* the routed design of the second release 2.0 run (runs/release-2.0-run2), seed 1,
+  including the routes of the forwarded clocks and of the reference
 * assumptions, each marked "assumed" where it appears
 
 ``flow/interface_report.py`` prints every routed figure of this chapter from
@@ -98,17 +97,18 @@ centring accepts an eye of at least 8 taps (200 ps with the assumed step).
 The eye that the jitter terms and the cell window leave is about 985 ps, or
 39 taps.
 
-Drift is the weakest term, because we have no figure for it. In
-runs/release-1.1 both forwarded clocks reached their ``ECLKSYNCB`` (link B
-its bridge) over the primary clock network, because the pad net also clocked
-the activity divider and nextpnr promoted it to a global clock. That path
-held a primary-clock insertion delay of several nanoseconds that the data
-path does not have. Both clocks now take the dedicated route, from the pad
-over the ``PCLKT7_0`` or ``PCLKT6_0`` wire into the edge-clock multiplexer
-(clocking chapter, runs/clock-paths), and the activity divider has a DCC of
-its own. Inside the device the clock passes the PCLK wire, the
-``ECLKSYNCB``, for link B the bridge, and the edge-clock tree, and the data
-passes its ``DELAYF`` and the ``IDDRX2F``.
+Drift is the weakest term, because we have no figure for it. In release
+1.1 (runs/release-1.1) both forwarded clocks reached their ``ECLKSYNCB``
+(link B its bridge) over the primary clock network, because the pad net also
+clocked the activity divider and nextpnr promoted it to a global clock. That
+path held a primary-clock insertion delay of several nanoseconds that the
+data path does not have. Both clocks now take the dedicated route, from the
+pad over the ``PCLKT7_0`` or ``PCLKT6_0`` wire (``G_JPCLKT70``,
+``G_JPCLKT60``) into the edge-clock multiplexer, and the activity divider of
+each link has a DCC of its own, ``LDCC2`` for link A and ``LDCC0`` for link B
+(clocking chapter, runs/release-2.0-run2, seed 1). Inside the device the clock
+passes the PCLK wire, the ``ECLKSYNCB``, for link B the bridge, and the
+edge-clock tree, and the data passes its ``DELAYF`` and the ``IDDRX2F``.
 
 We take the data sheet's 640 ps window to cover the device's own clock and
 data paths of a centred interface over the operating range, and no longer
@@ -161,7 +161,7 @@ same figure as the simulation model. The whole-eye guarantee needs a range
 of one UI plus the eye, about 2.7 ns, and so holds for any step above about
 21 ps.
 
-.. list-table:: Routed receive I/O, runs/release-1.1, seed 1
+.. list-table:: Routed receive I/O, runs/release-2.0-run2, seed 1
    :header-rows: 1
    :widths: 46 27 27
 
@@ -171,51 +171,45 @@ of one UI plus the eye, about 2.7 ns, and so holds for any step above about
    * - pad to ``DELAYF``, ``DELAYF`` to ``IDDRX2F``
      - dedicated, 1 and 2 pips, not reported
      - dedicated, 1 and 2 pips, not reported
+   * - clock pad to ``ECLKSYNCB`` (link A) or to the bridge (link B)
+     - dedicated, 5 pips over ``G_JPCLKT70``, not reported
+     - dedicated, 5 pips over ``G_JPCLKT60``, not reported
    * - bridge to ``ECLKSYNCB``
      -
      - dedicated, 1 pip, not reported
    * - ``ECLKSYNCB`` to the edge-clock buffer
      - dedicated, 2 pips, not reported
      - dedicated, 4 pips, not reported
+   * - clock pad to the activity DCC
+     - dedicated, 5 pips into ``LDCC2``, not reported
+     - dedicated, 5 pips into ``LDCC0``, not reported
+   * - activity DCC to the divider
+     - primary network, not modelled
+     - primary network, not modelled
    * - ``IDDRX2F`` outputs to the first registers
      - not reported
      - not reported
    * - ``DELAYF`` controls from their ``rx_sclk`` registers
-     - 0.69 to 1.96 ns
-     - 0.89 to 2.22 ns
+     - 0.71 to 1.88 ns
+     - 0.13 to 2.93 ns
    * - ``rx_sclk`` after routing, against 150 MHz
-     - 162.89 MHz
-     - 176.43 MHz
+     - 155.81 MHz
+     - 178.09 MHz
    * - ``STOP``, ``CLKDIVF`` reset and ``IDDRX2F`` resets from ``dp_clk``
-     - 2.58, 2.02, 1.64 to 2.34 ns
-     - 1.43, 2.40, 1.24 to 3.51 ns
+     - 3.32, 2.99, 2.21 to 2.90 ns
+     - 1.29, 1.95, 1.34 to 2.85 ns
 
 The report gives the paths from the ``IDDRX2F`` outputs only as arrival
 times that include the clock-to-output delay of the IOLOGIC, which it does
 not state, so their routes cannot be taken from it. The start-up sequence
 holds each of its steps for 16 ``dp_clk`` cycles (190 ns). The slowest
-control, 3.51 ns to an ``IDDRX2F`` reset of link B, therefore settles with
+control, 3.32 ns to the ``STOP`` input of link A, therefore settles with
 more than 185 ns to spare.
 
-The forwarded clocks took the primary network in that run. Their dedicated
-routes come from the clock-path run.
-
-.. list-table:: Forwarded clock routes, runs/clock-paths, seed 4
-   :header-rows: 1
-   :widths: 46 27 27
-
-   * - path
-     - link A
-     - link B
-   * - pad to ``ECLKSYNCB`` (link A) or to the bridge (link B)
-     - dedicated, 5 pips over ``G_JPCLKT70``, not reported
-     - dedicated, 5 pips over ``G_JPCLKT60``, not reported
-   * - pad to the activity DCC
-     - dedicated, 5 pips into ``LDCC2``, not reported
-     - dedicated, 5 pips into ``LDCC0``, not reported
-   * - activity DCC to the divider
-     - not modelled
-     - not modelled
+``rx_a_sclk`` keeps 0.25 ns of slack at 150 MHz, down from 0.53 ns at
+162.89 MHz in release 1.1 (slack computed from the frequencies). Its worst
+path in the log is a reset of a lane error counter with 5.74 ns of routing,
+which is fabric timing and takes nothing from the receive window.
 
 Transmit link
 -------------
@@ -269,7 +263,7 @@ the same two cells, so the cell models differ by 6 ps at most. We keep the
 data sheet's 320 ps, because it also covers the spread of the edge clock
 across the bank, which neither the cell models nor nextpnr show.
 
-.. list-table:: Routed transmit I/O, runs/release-1.1, seed 1
+.. list-table:: Routed transmit I/O, runs/release-2.0-run2, seed 1
    :header-rows: 1
    :widths: 64 36
 
@@ -280,11 +274,11 @@ across the bank, which neither the cell models nor nextpnr show.
    * - edge clock to each ``ODDRX2F``
      - not modelled
    * - ``TXDATA`` inputs from their ``tx_sclk`` registers
-     - 0.63 to 1.69 ns
+     - 0.67 to 1.87 ns
    * - ``tx_sclk`` after routing, against 150 MHz
-     - 235.90 MHz
+     - 201.69 MHz
    * - ``STOP``, ``CLKDIVF`` reset and ``ODDRX2F`` resets from ``bus_clk``
-     - 0.69, 0.70, 0.70 to 2.00 ns
+     - 1.12, 0.77, 1.18 to 2.22 ns
 
 The transmit start-up holds each step for 16 ``bus_clk`` cycles (320 ns).
 
@@ -308,22 +302,23 @@ the routed design.
      - route to the first synchronizer (ns)
    * - ``spi_sclk``
      - 0.92 to 0.97
-     - 1.72
+     - 2.73
    * - ``spi_mosi``
      - 0.92 to 0.97
-     - 1.71
+     - 1.41
    * - ``spi_cs_n``
      - 0.92 to 0.97
-     - 1.61
+     - 2.10
 
 The buffer figures are the Trellis database's LVCMOS33 pad-to-fabric delay,
-and the routes come from runs/release-1.1, seed 1. The log's worst
-asynchronous input path of that run (``rst_n``, 6.48 ns) bounds them.
+and the routes come from runs/release-2.0-run2, seed 1. The log's worst
+asynchronous input path of that run (``rst_n``, 8.49 ns) bounds them.
 
-MOSI reaches its synchronizer between 0.06 ns earlier and 0.04 ns later than
-SCLK reaches its own (its route is 0.01 ns shorter, and the two input buffers
-differ by up to 0.05 ns), so MOSI is sampled between 0.04 ns before and
-20.06 ns after the SCLK edge at the pins.
+MOSI reaches its synchronizer between 1.37 ns and 1.27 ns earlier than SCLK
+reaches its own (its route is 1.32 ns shorter, and the two input buffers
+differ by up to 0.05 ns), so MOSI is sampled between 1.27 ns and 21.37 ns
+after the SCLK edge at the pins. The sampling point now lies after the edge,
+which shows as a negative setup term below.
 
 .. list-table:: MOSI at the pins
    :header-rows: 1
@@ -333,8 +328,8 @@ differ by up to 0.05 ns), so MOSI is sampled between 0.04 ns before and
      - setup (ns)
      - hold (ns)
    * - sampling window of the synchronizer around the SCLK edge
-     - 0.04
-     - 20.06
+     - -1.27
+     - 21.37
    * - board skew between SCLK and MOSI
      - 1.00, assumed
      - 1.00, assumed
@@ -342,8 +337,8 @@ differ by up to 0.05 ns), so MOSI is sampled between 0.04 ns before and
      - 10
      - 30
    * - margin
-     - 8.96
-     - 8.94
+     - 10.27
+     - 7.63
 
 .. list-table:: MISO against the controller's rising SCLK edge
    :header-rows: 1
@@ -353,8 +348,8 @@ differ by up to 0.05 ns), so MOSI is sampled between 0.04 ns before and
      - ns
      - source
    * - SCLK input buffer and route to its synchronizer
-     - 2.69
-     - Trellis database, runs/release-1.1, seed 1
+     - 3.70
+     - Trellis database, runs/release-2.0-run2, seed 1
    * - wait for the first ``bus_clk`` edge
      - 20.00
      - one ``bus_clk`` period at most
@@ -363,16 +358,16 @@ differ by up to 0.05 ns), so MOSI is sampled between 0.04 ns before and
      - RTL of the SPI slave
    * - clock to output of the MISO register
      - 0.40
-     - runs/release-1.1, seed 1
+     - runs/release-2.0-run2, seed 1
    * - route to the pad
-     - 6.26
-     - runs/release-1.1, seed 1
+     - 6.36
+     - runs/release-2.0-run2, seed 1
    * - LVCMOS33 output buffer
      - 2.19
      - Trellis database, largest value
    * - MISO valid after the rising SCLK edge at the pins
-     - 71.54
-     - 3.46 below the 75 ns limit
+     - 72.65
+     - 2.35 below the 75 ns limit
    * - board delay, SCLK to the processor and MISO back
      - 2.00
      - assumed
@@ -387,16 +382,19 @@ differ by up to 0.05 ns), so MOSI is sampled between 0.04 ns before and
      - 80 ns period
 
 Reads therefore fail near 12.5 MHz, the limit that sampling alone would
-set, and the SPI timing table sets the SCLK period to at least 100 ns. MISO
-changes no earlier than 51.1 ns after the rising SCLK edge (the same path
-with no wait and the smallest buffer delays, 0.92 ns in and 1.82 ns out),
-which leaves 11.1 ns above the 40 ns hold limit. After ``spi_cs_n`` falls or
-rises, the driver enable follows in at most 57.7 ns, 17.3 ns inside the
-75 ns limit. That is 2.58 ns of input path, up to 40 ns until the second
-synchronizer flip-flop changes, 12.57 ns from that flip-flop's clock edge
-through the enable logic to the pad and 2.54 ns of output enable. The
-12.57 ns is the worst arrival that the report gives at the pad's enable, and
-the worst path into it starts at that flip-flop.
+set, and the SPI timing table sets the SCLK period to at least 100 ns. The
+routed MISO path is 1.11 ns longer than in release 1.1 (71.54 ns), mostly
+from the SCLK input route, and leaves 2.35 ns, about 3% of the 75 ns limit.
+The read margins at 10 and 12.5 MHz are taken against the limit and do not
+change with it. MISO changes no earlier than 52.2 ns after the rising SCLK
+edge (the same path with no wait and the smallest buffer delays, 0.92 ns in
+and 1.82 ns out), which leaves 12.2 ns above the 40 ns hold limit. After
+``spi_cs_n`` falls or rises, the driver enable follows in at most 55.2 ns,
+19.8 ns inside the 75 ns limit. That is 3.07 ns of input path, up to 40 ns
+until the second synchronizer flip-flop changes, 9.60 ns from that
+flip-flop's clock edge through the enable logic to the pad and 2.54 ns of
+output enable. The 9.60 ns is the worst arrival that the report gives at the
+pad's enable, and the worst path into it starts at that flip-flop.
 
 Reference clock
 ---------------
@@ -404,7 +402,8 @@ Reference clock
 ``ref_clk`` is a 24 MHz oscillator on A19 at LVCMOS33, the dedicated input of
 the upper right PLL, which makes the link clocks. The pin has dedicated
 wires to that PLL only (clocking chapter, reference path), so the datapath
-PLL takes the link PLL's ``CLKOS2`` at 24 MHz through a DCC and the primary
+PLL, placed at the upper left corner, takes the link PLL's ``CLKOS2`` at
+24 MHz through ``dp_reference_buffer`` (the DCC ``TDCC2``) and the primary
 clock network. Its input jitter is therefore the link PLL's output jitter
 and what the clock network adds, not the oscillator's.
 
@@ -445,12 +444,12 @@ and what the clock network adds, not the oscillator's.
    * - route to the link PLL
      - not reported
      - dedicated input, 5 pips
-     - runs/clock-paths, seed 4
+     - runs/release-2.0-run2, seed 1
    * - route to the datapath PLL
      - not reported
      - ``CLKOS2`` into ``TDCC2`` over 3 dedicated pips, then the primary
-       network into ``JCLK0`` of the PLL
-     - runs/clock-paths, seed 4
+       network into ``JCLK0`` of the PLL, which nextpnr does not time
+     - runs/release-2.0-run2, seed 1
    * - period jitter into the datapath PLL, peak to peak: the link PLL's
        output jitter at 24 MHz and the primary network
      - 300 ps
@@ -473,9 +472,12 @@ assumption that covers a PLL output several times noisier than the
 oscillator, and which arrangement gives the lower input jitter is not known
 from a device figure. The datapath PLL filters its input with a 12 MHz phase
 detector in either case. nextpnr's figures carry no clock uncertainty, so
-the output jitter of both PLLs comes out of the slack of ``bus_clk`` (8.0
-ns), ``tx_sclk`` (1.5 ns) and ``dp_clk`` (0.43 ns) in runs/clock-paths,
-seed 4.
+the output jitter of both PLLs comes out of the slack of ``bus_clk`` (7.54
+ns), ``tx_sclk`` (1.71 ns) and ``dp_clk`` (0.19 ns) in runs/release-2.0-run2,
+seed 1. The ``dp_clk`` slack is less than half of the 0.43 ns of
+runs/clock-paths, seed 4, and 1.6% of the 11.9 ns period. We have no figure
+for the datapath PLL's output jitter, so we cannot say whether 0.19 ns
+covers it.
 
 Configuration flash
 -------------------
@@ -549,47 +551,59 @@ those rows show the route alone. nextpnr's database gives every dedicated
 clock pip the same 0.05 ns, which is not a device figure, so no delay of
 these routes is quoted.
 
-Against the first place and route of the whole design (runs/pnr-1, seed 1)
-the routed figures below got worse. Three SPI margins in the table got
-smaller with them (MOSI hold, the earliest MISO change and the driver
-enable), but no margin turned negative.
+Against release 1.1 (runs/release-1.1, seed 1) the routed figures below got
+worse in runs/release-2.0-run2, seed 1. Two margins of this chapter got smaller
+with them, the MOSI hold margin (8.94 to 7.63 ns) and the MISO path against
+its 75 ns limit (3.46 to 2.35 ns), but no margin turned negative.
 
 .. list-table:: Routed figures that got worse
    :header-rows: 1
    :widths: 46 27 27
 
    * - figure
-     - runs/pnr-1, seed 1
      - runs/release-1.1, seed 1
+     - runs/release-2.0-run2, seed 1
    * - ``rx_a_sclk`` and ``tx_sclk`` after routing
-     - 167.45, 240.38 MHz
      - 162.89, 235.90 MHz
-   * - slack of ``bus_clk`` and of ``tx_sclk``
-     - 10.9, 2.5 ns
-     - 6.7, 2.4 ns
+     - 155.81, 201.69 MHz
+   * - slack of ``tx_sclk``
+     - 2.4 ns
+     - 1.71 ns
+   * - routes of ``spi_sclk`` and ``spi_cs_n`` to their synchronizers
+     - 1.72, 1.61 ns
+     - 2.73, 2.10 ns
    * - route from the MISO register to its pad
-     - 4.49 ns
      - 6.26 ns
+     - 6.36 ns
+   * - MISO valid after the rising SCLK edge
+     - 71.54 ns
+     - 72.65 ns
    * - MOSI hold margin
-     - 9.40 ns
      - 8.94 ns
-   * - earliest MISO change above the 40 ns hold limit
-     - 11.4 ns
-     - 11.1 ns
-   * - driver enable inside the 75 ns limit
-     - 23.5 ns
-     - 17.3 ns
+     - 7.63 ns
    * - worst asynchronous input into ``bus_clk``
-     - 6.04 ns
      - 6.48 ns
+     - 8.49 ns
    * - link A ``STOP``, ``CLKDIVF`` reset, ``IDDRX2F`` resets
-     - 2.11, 1.95, 1.09 to 1.67 ns
      - 2.58, 2.02, 1.64 to 2.34 ns
-   * - link B ``CLKDIVF`` reset, ``IDDRX2F`` resets
-     - 1.64, 1.34 to 3.09 ns
-     - 2.40, 1.24 to 3.51 ns
+     - 3.32, 2.99, 2.21 to 2.90 ns
+   * - link B ``DELAYF`` controls
+     - 0.89 to 2.22 ns
+     - 0.13 to 2.93 ns
+   * - ``TXDATA`` inputs
+     - 0.63 to 1.69 ns
+     - 0.67 to 1.87 ns
+   * - transmit ``STOP``, ``CLKDIVF`` reset, ``ODDRX2F`` resets
+     - 0.69, 0.70, 0.70 to 2.00 ns
+     - 1.12, 0.77, 1.18 to 2.22 ns
 
 Every other routed figure that the run reports stayed the same or improved,
-judged by its slowest path. ``rx_b_sclk`` rose from 154.37 to 176.43 MHz, the
-transmit controls and the SPI input routes are shorter, so MISO is valid
-earlier (71.54 against 71.80 ns), and ``dp_clk`` now meets its target.
+judged by its slowest path. ``rx_b_sclk`` rose from 176.43 to 178.09 MHz and
+the slack of ``bus_clk`` from 6.7 to 7.54 ns. The link B start-up controls,
+the link A ``DELAYF`` controls, the MOSI route and the worst path to the
+MISO driver enable (12.57 to 9.60 ns) are shorter. The MOSI setup margin
+(8.96 to 10.27 ns), the earliest MISO change above its hold limit (11.1 to
+12.2 ns) and the driver enable inside its limit (17.3 to 19.8 ns) grew, the
+first two mainly because SCLK now reaches its synchronizer later. This
+chapter gives no release 1.1 figure for ``dp_clk``, which meets its target
+in runs/release-2.0-run2, seed 1, at 85.38 MHz with 0.19 ns of slack.

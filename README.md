@@ -53,8 +53,8 @@ stays in the suite is listed with its reason in `tests/listed_misses.txt`;
 the tally names it. None is listed today.
 
 `make release` runs, from a clean checkout with an empty build folder:
-synthesis, place and route on seeds 1 to 4 with `flow/check_timing.py` and
-`flow/check_crossings.py` on each, the flash image packed from the
+synthesis, place and route on seeds 1 to 4 with `flow/check_timing.py`,
+`flow/check_crossings.py` and `flow/check_clock_sources.py` on each, the flash image packed from the
 committed seed (`RELEASE_SEED`, 1) and checked by the boot check,
 `netlist-smoke` on the synthesis output that nextpnr reads, `fourstate`,
 `fourstate-unreset`, `coverage`, `top-sim-full` and `top-sim-outage`, and
@@ -62,23 +62,25 @@ writes one summary (`build/release/summary.md`). Every seed is reported with
 its misses, and the exit status is that of the summary, which passes only
 when the committed seed and at least one other seed meet every clock, hold
 and crossing bound and every other check passes. It took 70 minutes on this
-machine for the release 1.1 run.
+machine for the release 1.1 run and 112 minutes for the second run of the
+second release's design, whose seed 2 ran into the 100-minute limit of
+place and route.
 
 ## Status
 
 The tree holds the second release's design: 2048-QAM in both slicers, a
 header slot per frame on the transmit link, block numbers that follow the
-air frames, and the fixes of the three tracking faults of release 1.1. Its
-first release run, on the RTL of commit 09babc6 from a clean clone
-(runs/release-2.0-run1), failed: no seed finished routing within the
-45-minute limit, all four with their overuse in one window between the
-register bus and the tentative path. Its
-simulations passed, so release 2.0 is not made yet. After that run the
-pilot check took a register stage on its inputs (commit 23cb2f7, `make test`
-passed), which has not been placed and routed in the merged design. Release 1.1 (commit 960c7a4, runs/release-1.1) is the
-last release run that finished, on the first release's design. Each figure
-names the check or the run record it comes from. The CI figures are from the
-tree as landed (commit 8875fa4 and later).
+air frames, the fixes of the three tracking faults of release 1.1, and the
+forwarded receive clocks and the datapath PLL reference on dedicated paths.
+Its second release run, from a clean clone of commit 7c51d7b
+(runs/release-2.0-run2), closes the committed seed 1 with every clock, hold,
+crossing and clock source met, and passes every simulation, the netlist
+smoke test, coverage and the four-state runs, but seeds 3 and 4 miss
+`dp_clk` and seed 2 did not route, so the closure bar is not met and release
+2.0 is not made. Release 1.1 (commit 960c7a4, runs/release-1.1) is the last
+release, on the first release's design. Each figure names the check or the
+run record it comes from. The CI figures are from the tree of commit 7c51d7b
+and later (`make test`, 42 passed).
 
 | item | status |
 |---|---|
@@ -86,19 +88,20 @@ tree as landed (commit 8875fa4 and later).
 | model unit tests, design constants of RTL and model equal | pass in CI (`model-test`, 65 tests, `design-defaults`) |
 | every core unit bit for bit against its model unit | pass in CI (`unit-*`), including the two-stage cross slicer, the rotator bank in its three sizes and the pilot check |
 | 2048-QAM slicer | `unit-slicer-cross` in CI: every region of the cross from the specification's rules, 10,768,796 values, and `unit-mode-table` |
-| whole design at its pins bit for bit against the model | `top-sim` in CI: 150,958 label vectors and 184 headers equal to the model, through bit errors, stalls, resets of each domain, a lost link with a set pending, a quarter-turn phase hit, a half-turn slip, mode changes 2, 6, 7, 2 on consecutive blocks, 2048-QAM on the controller model's `W`, the link PLL losing lock, transmit idle across a header and transmit underflows |
-| 80 MBd per stream sustained, pin-to-pin latency | met on 09babc6: 2048-QAM at 75.682 M labels/s per stream, latency 69.519 to 69.590 us against 120 us over every phase, 205,403 label vectors and 55 headers equal to the model (`top-sim-full`, runs/release-2.0-run1) |
-| resume after a lost link | met on 09babc6: 480.5 us after a 1 ms outage of link A against 2 ms, 158,124 label vectors equal (`top-sim-outage`, runs/release-2.0-run1) |
-| product-size netlist against the model | `netlist-smoke` on the synthesis output that nextpnr reads: in the release run 2,989 label vectors equal but one decoder rule failed, because the case's steady phase held no header; with the lengthened case the same netlist matched 6,733 label vectors and 2 headers (runs/release-2.0-run1) |
-| line coverage | 99.5% of counted lines over all testbenches on 09babc6 (runs/release-2.0-run1) |
+| whole design at its pins bit for bit against the model | `top-sim` in CI: 150,960 label vectors and 184 headers equal to the model on the tree of 7c51d7b, through bit errors, stalls, resets of each domain, a lost link with a set pending, a quarter-turn phase hit, a half-turn slip, mode changes 2, 6, 7, 2 on consecutive blocks, 2048-QAM on the controller model's `W`, the link PLL losing lock, transmit idle across a header and transmit underflows, and the activity divider of each link against the pad clock in every `STOP` interval |
+| 80 MBd per stream sustained, pin-to-pin latency | met on 7c51d7b: 2048-QAM at 75.682 M labels/s per stream over eight steady blocks, latency 69.512 to 69.581 us against 120 us over every phase, 205,403 label vectors and 55 headers equal to the model (`top-sim-full`, runs/release-2.0-run2) |
+| resume after a lost link | met on 7c51d7b: 480.561 us after a 1 ms outage of link A against 2 ms, 158,123 label vectors and 43 headers equal (`top-sim-outage`, runs/release-2.0-run2) |
+| product-size netlist against the model | `netlist-smoke` on the synthesis output that nextpnr reads: 6,734 label vectors and 2 headers equal to the model (runs/release-2.0-run2) |
+| line coverage | 99.5% of counted lines over all testbenches on 7c51d7b, against 90% in total and in every file (runs/release-2.0-run2) |
 | error rates, loop behaviour and operating limits of every mode | runs/model-ser (2048-QAM at 40.4 dB), runs/model-loop, runs/model-limits and runs/model-tracking (phase noise, pull-in, polarization twist, injected quarter and half turns) |
 | pin, bank and clock plan | frozen after place and route with a stand-in core (runs/top-pinout); `pins-frozen` in CI, unchanged by the second release |
 | boot plan with golden fallback | `boot-image` in CI, images packed for a 19.4 MHz flash clock |
-| external interface timing | budgets in `doc/interface_timing.rst` on the routed figures of seed 1 of runs/release-1.1; not yet redone for release 2.0 |
-| whole design synthesizes and packs | `synth-pack` in CI: 120 MULT18X18D, 57 DP16KD |
+| external interface timing | budgets in `doc/interface_timing.rst` on the routed figures of seed 1 of runs/release-2.0-run2; every budget closes, the SPI read with 2.35 ns to spare of 75 ns |
+| whole design synthesizes and packs | `synth-pack` in CI, without wide muxes: 120 MULT18X18D, 57 DP16KD, and the clock sources of the packed netlist on dedicated paths |
 | four-state run | `fourstate` in CI, no unknown control output after reset; `fourstate-unreset` sees a register left without reset |
 | planted bugs caught by CI | `mutation` in CI: 22 rows, 18 active and all caught, 4 equivalent |
-| timing of the whole design | not met for the second release's design: no seed of runs/release-2.0-run1 finished routing (placer estimates of `dp_clk` 73.59 to 82.41 MHz). Release 1.1 met on seeds 1 and 3 (runs/release-1.1), and its seed 2 and 4 paths were fixed before the 2048-QAM change (runs/pnr-11, 94.24 and 94.30 MHz) |
+| CI run time | `make test` took 10.6 minutes from an empty build folder, four checks at a time, while a release run shared the machine (aim twenty minutes) |
+| timing of the whole design | not met: the committed seed 1 of runs/release-2.0-run2 meets every clock (`dp_clk` 85.38 MHz, `rx_a_sclk` 155.81, `rx_b_sclk` 178.09, `tx_sclk` 201.69, `bus_clk` 80.26), hold and all 19 crossing bounds, but seeds 3 and 4 miss `dp_clk` (78.83 and 80.72 MHz) and seed 2 did not route, so the bar of the committed seed and one other is not met |
 
 ## Known issues
 
@@ -106,16 +109,16 @@ Every missed target, failing test and unbuilt part, with its reason.
 
 | item | reason |
 |---|---|
-| release 2.0 | not made. Its first run (commit 09babc6, runs/release-2.0-run1) routed no seed within the 45-minute limit: seed 1 diverged after iteration 50, seeds 3 and 4 were still falling, all with their overuse at x 96 to 103, y 40 to 47 among the register bus, the transmit reset synchronizer and the tentative path. Closure, hold, crossings, the bitstream, the flash image and the boot check of the second release's design are therefore not shown |
-| forwarded receive clocks | reach their edge clocks over the primary clock network, because the pad net also clocks the activity divider; the receive budget carries an assumed drift term. A dedicated arrangement from the Trellis database routed every clock on dedicated wires, but router2 diverged on two of four seeds with it (runs/clock-paths), so it is not in the design |
-| datapath PLL reference | reaches the second PLL through fabric routing; the reference pin has dedicated wires to the upper-right PLL only, and the cascade through the link PLL's `CLKOS2` was part of the arrangement above that was not taken |
+| release 2.0 | not made. Its second run (commit 7c51d7b, runs/release-2.0-run2) closes only the committed seed. Seed 3 misses `dp_clk` on the tentative equalizer's output sum (a 5.83 ns route), seed 4 on the parameter queue's full flag (9.74 ns of routing), and seed 2 diverged in router2, all in the area where HeAP places the register bus and the queue inside the tentative path (runs/pnr-12, floorplan chapter). The first run (09babc6, runs/release-2.0-run1) routed no seed in time. The fixes of both paths and a narrower path from the staging registers into the queue have not been tried |
+| seed 1 margins | the committed seed closes with 1.6% on `dp_clk` and 3.9% on `rx_a_sclk`, so a small change of the netlist can move it below its targets; trial seed 3 of runs/pnr-12 missed `rx_a_sclk` (139.92 MHz) on a lane-alignment path of six LUT levels |
+| datapath PLL reference jitter | the datapath PLL now takes the link PLL's `CLKOS2`, so its input jitter is the link PLL's output jitter, which is an assumed figure of the reference budget |
 | first valid block after a pull-in | still lost in 9 runs over all modes and offsets of the pull-in sweeps (at most 139 wrong labels, 1 of 48 at 1024-QAM and 2 of 48 at 4096-QAM within the pull-in range), against 37 before the fixes (runs/model-limits, runs/model-tracking) |
 | quarter turns pulled back by the loop | 1 of 192 quarter-turn runs at 0 Hz over the square modes and 3 of 32 in 2048-QAM leave one block of wrong labels valid (67 to 1,766), because the error passes through the pilot check's windows too fast (runs/model-tracking) |
 | one 256-QAM pull-in run at 200 kHz | its first frame sync gives `d` 41 to 174 degrees out in six frames in a row before a new search; not traced (runs/model-limits) |
 | restart after dropped sets | after a loop stop with a mode change pending, pairing waits for the controller's next accepted commit, so that restart is not automatic (interface chapter) |
 | 4096-QAM phase noise | holds at -110 dB rad^2/Hz at 100 kHz, the lowest level run, and fails one block of 8 seeds at -109 dB (runs/model-limits) |
-| router2 convergence | converged on all four seeds of runs/release-1.1 under HeAP; under the static placer it failed on up to three of four seeds (runs/pnr-9). `flow/pnr.sh` stops a run after 45 minutes |
-| router1 | crawls on the current netlists, so the flow routes with router2 on four threads (runs/release-run) |
+| router2 convergence | converged on all four seeds of runs/release-1.1 under HeAP; on the second release's design it diverges on some seeds where the register bus sits in the tentative path (seed 2 of runs/release-2.0-run2, seeds 2 and 4 of runs/pnr-12). `flow/pnr.sh` stops a run after 100 minutes, because HeAP and the annealing refinement take 22 to 33 minutes before routing |
+| router1 | crawls on the current netlists, so the flow routes with router2 on three threads per seed (runs/release-run) |
 | interface figures not in nextpnr's report | the dedicated I/O hops, the clock routes and the reference into the PLLs have no delay in nextpnr's report, so the interface chapter gives their routes only (`flow/interface_report.py` names each and exits nonzero) |
 | flash, front-end and board timing | assumed figures, marked in doc/interface_timing.rst; nothing is measured on a board |
 | estimator LUT count | 11,095 LUT4 out of context against the 9,500 estimated for the unit (the estimate is not a limit) |
@@ -123,4 +126,3 @@ Every missed target, failing test and unbuilt part, with its reason.
 | netlist smoke build time | the product-size netlist takes about 30 minutes to build in Verilator with four threads; `netlist-smoke-short` keeps the short-frame run by hand |
 | top-level coverage alone | the coverage report of `top-sim` alone marks `sat18` with one uncovered line more than its exclusion lists, because `top-sim` never saturates `dt`; the report over all testbenches passes |
 | lane-centring dwell | not a parameter of `pnt_top`, so every top-level simulation spends about 250 us of its start centring lanes at the product dwell |
-| CI time | `make test` took 10.6 minutes on a clean build folder of this tree, four checks at a time on this machine while a release run shared it, against the aim of twenty. `synth-pack` alone took 10.5 minutes and sets the length of the run, and `mutation` took 9 |
