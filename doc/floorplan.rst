@@ -159,6 +159,12 @@ once on a carry cell that spreading had moved out of its region:
    ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_3005$CCU2_COMB0'
    of type 'TRELLIS_COMB' after 10001 attempts, check constraints and utilisation.
 
+A smaller region for the register bus alone, 1,969 cells of its ``bus_clk``
+side in columns 2 to 40 and rows 2 to 20 beside the SPI pins, did not stop
+HeAP, but its analytic placement stalled, 2 to 7 iterations in 20 minutes
+on four seeds against about 25 in 5 to 6 minutes without the region
+(runs/release-2.0-run2).
+
 Fixing the multipliers of the final path to row 10, of the tentative path
 to row 58 and of the estimator and acquisition to row 34, as the plan has
 it, in the order of their names, made the placement estimate of ``dp_clk``

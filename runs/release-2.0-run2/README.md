@@ -118,6 +118,15 @@ equalizer's saturation ahead of the output register) and to narrow the
 path from the staging registers into the queue so that the bus logic can
 sit near its pins. None of these was tried in this run.
 
+One floorplan trial followed the run, on its netlist. A `--pre-place` script
+put the 1,969 logic and flip-flop cells of the register bus's `bus_clk` side
+(without the queue, the handshakes and carry cells) into a region of
+columns 2 to 40 and rows 2 to 20, next to the SPI pins at columns 9 to 11 of
+row 0, and seeds 1 to 4 were placed side by side. HeAP's analytic placement
+stalled: after 20 minutes the seeds had done 2 to 7 of its iterations,
+against about 25 in 5 to 6 minutes without the region, and the runs were
+stopped. A region is therefore no quicker route than the RTL change.
+
 ## Not checked
 
 Seed 2 has no timing report, because it did not finish routing. The netlist
