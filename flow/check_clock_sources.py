@@ -5,6 +5,10 @@ import argparse
 import json
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist_ports import drivers_and_users  # noqa: E402
 
 GENERAL_WIRE = re.compile(r"[HV]0[0-6][NSEWB]\d{4}")
 
@@ -36,16 +40,7 @@ class Netlist:
             if routing and routing.strip():
                 self.routing[name] = routing.split(";")[0::3]
         self.routed, self.unrouted = [], []
-        self.drivers, self.users = {}, {}
-        for cell_name, cell in self.cells.items():
-            directions = cell.get("port_directions", {})
-            for port, bits in cell.get("connections", {}).items():
-                if len(bits) != 1 or not isinstance(bits[0], int):
-                    continue
-                if directions.get(port) == "output":
-                    self.drivers[bits[0]] = (cell_name, port)
-                elif directions.get(port) == "input":
-                    self.users.setdefault(bits[0], []).append((cell_name, port))
+        self.drivers, self.users = drivers_and_users(self.cells)
 
     def kind(self, cell):
         if cell not in self.cells:

@@ -5,6 +5,10 @@ import argparse
 import json
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist_ports import drivers_and_users  # noqa: E402
 
 ROUTED = re.compile(r"Routing complete|Router2 time|Router1 time")
 FREQUENCY = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
@@ -106,16 +110,7 @@ class Netlist:
                     raise Failure(f"{path}: ROUTING of {name} is not made of wire;pip;strength triples")
                 self.routing[name] = {fields[i]: fields[i + 1] for i in range(0, len(fields), 3)}
 
-        self.drivers, self.users = {}, {}
-        for cell_name, cell in self.cells.items():
-            directions = cell.get("port_directions", {})
-            for port, bits in cell.get("connections", {}).items():
-                if len(bits) != 1 or not isinstance(bits[0], int):
-                    continue
-                if directions.get(port) == "output":
-                    self.drivers[bits[0]] = (cell_name, port)
-                elif directions.get(port) == "input":
-                    self.users.setdefault(bits[0], []).append((cell_name, port))
+        self.drivers, self.users = drivers_and_users(self.cells)
 
     def cell(self, name):
         if name not in self.cells:
