@@ -103,8 +103,10 @@ stream takes three multipliers, ``k1 = c (a + b)``, ``k2 = a (d - c)`` and
 parts within 14, so every operand fits an 18x18 signed multiplier and the
 equalizer uses 48 of them. The pipeline forms the operand sums in the fabric,
 multiplies, forms the complex parts, adds the two products of each receive
-antenna into ``P0`` and ``P1``, and rounds. ``p0`` is rounded from ``P0``
-alone and ``u`` from ``P0 + P1``. With ``PARTIAL = 0`` the ``p0`` outputs are
+antenna into ``P0`` and ``P1`` and their total ``P0 + P1`` in the same
+stage, and rounds. ``p0`` is rounded from ``P0`` alone and ``u`` from the
+total. The total is added a stage early, so that the output stage holds only
+the rounding and saturation and not a third carry chain. With ``PARTIAL = 0`` the ``p0`` outputs are
 zero and their logic is removed.
 
 Yosys maps a product to MULT18X18D without the cell's own registers, and

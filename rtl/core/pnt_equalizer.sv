@@ -3,7 +3,7 @@
 // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d), re = k1 - k3, im = k1 + k2,
 // so every operand fits an 18x18 signed multiplier. The pipeline registers the
 // multiplier inputs and outputs, then forms the products, the two partial
-// sums and the rounded, saturated outputs.
+// sums with their total, and the rounded, saturated outputs.
 module pnt_equalizer
   import pnt_pkg::*;
 #(
@@ -113,30 +113,49 @@ module pnt_equalizer
     end
   end
 
-  // Partial sums over each receive antenna, then rounding
+  // Partial sums over each receive antenna and their total, then rounding
+  //
+  // The total is added in the partial sums' cycle, so the output stage holds
+  // only the rounding and the saturation.
 
   sum_t sum0_i [STREAMS];
   sum_t sum0_q [STREAMS];
   sum_t sum1_i [STREAMS];
   sum_t sum1_q [STREAMS];
 
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      sum0_i[s] = sum_t'(product_i[s][0]) + sum_t'(product_i[s][1]);
+      sum0_q[s] = sum_t'(product_q[s][0]) + sum_t'(product_q[s][1]);
+      sum1_i[s] = sum_t'(product_i[s][2]) + sum_t'(product_i[s][3]);
+      sum1_q[s] = sum_t'(product_q[s][2]) + sum_t'(product_q[s][3]);
+    end
+  end
+
+  sum_t total_i [STREAMS];
+  sum_t total_q [STREAMS];
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
-      sum0_i[s] <= sum_t'(product_i[s][0]) + sum_t'(product_i[s][1]);
-      sum0_q[s] <= sum_t'(product_q[s][0]) + sum_t'(product_q[s][1]);
-      sum1_i[s] <= sum_t'(product_i[s][2]) + sum_t'(product_i[s][3]);
-      sum1_q[s] <= sum_t'(product_q[s][2]) + sum_t'(product_q[s][3]);
+      total_i[s] <= sum0_i[s] + sum1_i[s];
+      total_q[s] <= sum0_q[s] + sum1_q[s];
 
-      u_i[s] <= round_saturate(sum0_i[s] + sum1_i[s]);
-      u_q[s] <= round_saturate(sum0_q[s] + sum1_q[s]);
+      u_i[s] <= round_saturate(total_i[s]);
+      u_q[s] <= round_saturate(total_q[s]);
     end
   end
 
   if (PARTIAL) begin : g_partial
+    sum_t partial_i [STREAMS];
+    sum_t partial_q [STREAMS];
+
     always_ff @(posedge clk) begin
       for (int s = 0; s < STREAMS; s++) begin
-        p0_i[s] <= round_saturate(sum0_i[s]);
-        p0_q[s] <= round_saturate(sum0_q[s]);
+        partial_i[s] <= sum0_i[s];
+        partial_q[s] <= sum0_q[s];
+
+        p0_i[s] <= round_saturate(partial_i[s]);
+        p0_q[s] <= round_saturate(partial_q[s]);
       end
     end
   end else begin : g_total

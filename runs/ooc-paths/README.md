@@ -88,6 +88,26 @@ in both runs, with 2.58 ns logic and 4.24 ns routing in run 8 against 2.49
 and 3.78 ns in run 7. On seed 2 the tentative path's worst path is again the
 equalizer's. The final path was not run on seed 2.
 
+Run 9 adds the equalizer's total ``P0 + P1`` in the stage of the partial
+sums, so the output stage holds only the rounding and saturation. In the
+second release's run 2 the tentative equalizer's output, with the total
+and the saturation in one stage, was the worst `dp_clk` path of seed 3. The
+latency stays five cycles and `unit-equalizer` compares both variants with
+the model without a mismatch. Both paths ran on seed 1 only:
+
+    run 9  tentative  Max frequency for clock 'clk': 150.97 MHz (PASS at 84.00 MHz)
+                      g_transmit[0].u_rotators ... subtract_y -> g_vector[1].x[1], 2.55 ns logic, 4.08 ns routing
+    run 9  final      Max frequency for clock 'clk': 153.89 MHz (PASS at 84.00 MHz)
+                      u_equalizer.total_i[2] -> u_equalizer.u_i, 2.08 ns logic, 4.42 ns routing
+
+| path | run | LUT4 | CCU2C | FF | Fmax after routing |
+|---|---|---|---|---|---|
+| tentative | 9 | 2,190 | 5,807 | 11,036 | 151.0 MHz (144.1 in run 8) |
+| final | 9 | 1,927 | 3,804 | 6,582 | 153.9 MHz (146.7 in run 8) |
+
+The tentative path's worst path is now a rotator stage, and the final
+path's is still the equalizer's rounding, 0.5 ns shorter in logic.
+
 Not checked: hold timing, the input and output paths at the unit's ports,
 placement next to the other units and on the multiplier row that the floorplan
 gives the tentative equalizer, and the bitstream, because an out-of-context
