@@ -717,3 +717,19 @@ the second release's design was closed.
        2 and 4 still diverged there, so the placement of the register bus
        remains open (known issues).
      - runs/pnr-12, timing-closure
+   * - R68
+     - The second release run closed only seed 1. Seed 3 missed ``dp_clk`` on
+       the tentative equalizer's output stage, which held the total add, the
+       rounding add and the saturation. Seed 4 missed it in the parameter
+       queue, where a slot's tag passed the retire compare, the head
+       multiplexer and the next count before the full flag, with the count
+       also driving the load enables of about 1,160 coefficient registers.
+     - moderate
+     - The equalizer adds the total with the partial sums. The queue keeps
+       per-slot flags of the retire compare and of the next-block compare,
+       registered from the next cycle's tags, and registered load enables.
+       The final path shows the block a cycle before the open, so the flags
+       are ready at it. Each flag has an assertion against its plain form,
+       seen to fail with the write bypass removed.
+     - unit-equalizer, bus-test (open in the cycle after a commit), top-sim,
+       ooc-paths run 9, ooc-bus

@@ -756,7 +756,8 @@ parameter-set queue and the pilot report store. Its ports to the rest of
      - set of ``tentative_block``, from the second cycle after the advance
    * - ``final_open``, ``final_block[8]``
      - in
-     - the final path's ``param_open`` and ``param_block``
+     - the final path's ``param_open`` and ``param_block``; the block is
+       held from the cycle before the open
    * - ``final_coef[544]``, ``final_mode[3]``
      - out
      - set of ``final_block``, at most three cycles after ``final_open``

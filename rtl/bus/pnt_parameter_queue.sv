@@ -32,7 +32,7 @@ module pnt_parameter_queue #(
   output logic [pnt_pkg::MODE_WIDTH-1:0]  tentative_mode,
   output logic [63:0]                     tentative_angles,
 
-  // final path
+  // final path, block held from the cycle before the open
   input  logic                            final_open,
   input  logic [BLOCK_WIDTH-1:0]          final_block,
   output logic [pnt_pkg::W_BITS-1:0]      final_coef,
@@ -70,25 +70,28 @@ module pnt_parameter_queue #(
   logic [2:0]             count;
   logic [BLOCK_WIDTH-1:0] current, next;
 
-  // block advance of the tentative path
-  logic [3:0] reached_now;
+  // Block advance of the tentative path. Whether a slot's tag is the next
+  // block is registered from the tag and block of the next cycle, so the
+  // advance, the stop and the read slot start from flip-flops.
+  logic [3:0] at_next, reached_now;
 
   always_comb begin
     for (int i = 0; i < 4; i++)
-      reached_now[i] = slot_reached[i] || (tentative_advance && slot_tag[i] == next);
+      reached_now[i] = slot_reached[i] || (tentative_advance && at_next[i]);
   end
 
-  // retire on the final path's open, at most three sets at once
+  // Retire on the final path's open, at most three sets at once. The final
+  // path shows the block a cycle before it opens, so each slot compares its
+  // tag with it a cycle ahead and the open reads the flags from registers.
   logic [1:0] retire;
   logic [2:0] retire_condition;
+  logic [3:0] behind, retirable;
 
   always_comb begin
-    for (int i = 1; i < 4; i++) begin
-      logic [1:0] slot;
-      slot = head + 2'(i);
-      retire_condition[i-1] = final_open && 3'(i) < count && slot_reached[slot] &&
-                              !earlier(final_block, slot_tag[slot]);
-    end
+    for (int i = 0; i < 4; i++)
+      retirable[i] = slot_reached[i] && behind[i];
+    for (int i = 1; i < 4; i++)
+      retire_condition[i-1] = final_open && 3'(i) < count && retirable[2'(head + 2'(i))];
     retire = !retire_condition[0] ? 2'd0 : !retire_condition[1] ? 2'd1 : !retire_condition[2] ? 2'd2 : 2'd3;
   end
 
@@ -212,6 +215,22 @@ module pnt_parameter_queue #(
     end
   end
 
+  // tag flags of the next cycle
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++)
+      behind[i] <= !earlier(final_block, writable && write_slot == 2'(i) ? tag_1 : slot_tag[i]);
+  end
+
+  // The next-block flags are cleared by the reset, which leaves no slot live.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      at_next <= '0;
+    else
+      for (int i = 0; i < 4; i++)
+        at_next[i] <= (writable && write_slot == 2'(i) ? tag_1 : slot_tag[i]) ==
+                      (tentative_advance ? next + 1'b1 : next);
+  end
+
   // Slot of each path. The read slot is registered from the queue's next
   // state, so the slot multiplexer's select comes from flip-flops.
   function automatic logic [1:0] newest_reached(input logic [1:0] first, input logic [2:0] filled,
@@ -225,7 +244,7 @@ module pnt_parameter_queue #(
   endfunction
 
   logic [1:0] read_slot;
-  logic       tentative_load, final_pending;
+  logic       tentative_load, final_pending, final_pending_next;
 
   // Both outcomes of the advance are worked out from registers, so the
   // advance reaches the read slot through one multiplexer. The sets reached
@@ -242,25 +261,39 @@ module pnt_parameter_queue #(
 
   always_comb begin
     for (int i = 0; i < 4; i++)
-      reached_on_advance[i] = slot_reached[i] || slot_tag[i] == next;
+      reached_on_advance[i] = slot_reached[i] || at_next[i];
     read_on_advance = newest_reached(head, count, reached_on_advance);
     newest_on_stay  = newest_reached(head, count, slot_reached);
     accept_on_stay  = writable && !late_stay;
     read_on_stay    = !accept_on_stay ? head_next : start_set ? write_slot : newest_on_stay;
   end
 
+  always_comb begin
+    final_pending_next = final_pending;
+    if (final_open || accept)
+      final_pending_next = 1'b1;
+    else if (!tentative_load && count != 3'd0)
+      final_pending_next = 1'b0;
+  end
+
+  // The load enables of the two output registers are registered from the
+  // queue's next state as well. They drive about 1,160 flip-flops, and the
+  // count then stays off that net and beside the retire logic.
+  logic tentative_enable, final_enable;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      tentative_load <= 1'b1;
-      final_pending  <= 1'b1;
-      read_slot      <= '0;
+      tentative_load   <= 1'b1;
+      final_pending    <= 1'b1;
+      tentative_enable <= 1'b0;
+      final_enable     <= 1'b0;
+      read_slot        <= '0;
     end else begin
-      tentative_load <= tentative_advance || accept;
-      read_slot      <= tentative_advance ? read_on_advance : read_on_stay;
-      if (final_open || accept)
-        final_pending <= 1'b1;
-      else if (!tentative_load && count != 3'd0)
-        final_pending <= 1'b0;
+      tentative_load   <= tentative_advance || accept;
+      final_pending    <= final_pending_next;
+      tentative_enable <= count_next != 3'd0 && (tentative_advance || accept);
+      final_enable     <= count_next != 3'd0 && !(tentative_advance || accept) && final_pending_next;
+      read_slot        <= tentative_advance ? read_on_advance : read_on_stay;
     end
   end
 
@@ -276,13 +309,11 @@ module pnt_parameter_queue #(
       tentative_mode   <= '0;
       final_coef       <= '0;
       final_mode       <= '0;
-    end else if (count != 3'd0) begin
-      if (tentative_load) begin
-        {tentative_coef, tentative_angles, tentative_mode} <= selected;
-      end else if (final_pending) begin
-        final_coef <= selected[SET_BITS-1 -: W_BITS];
-        final_mode <= selected[MODE_WIDTH-1:0];
-      end
+    end else if (tentative_enable) begin
+      {tentative_coef, tentative_angles, tentative_mode} <= selected;
+    end else if (final_enable) begin
+      final_coef <= selected[SET_BITS-1 -: W_BITS];
+      final_mode <= selected[MODE_WIDTH-1:0];
     end
   end
 
@@ -310,7 +341,7 @@ module pnt_parameter_queue #(
       taken_on_stay    = written && !late_stay;
       tag              = written ? tag_1 : slot_tag[i];
       start_on_advance[i] = (live[i] || taken_on_advance) &&
-                            (((slot_reached[i] || slot_tag[i] == next) && !taken_on_advance) ||
+                            (((slot_reached[i] || at_next[i]) && !taken_on_advance) ||
                              tag == next + 1'b1);
       start_on_stay[i]    = (live[i] || taken_on_stay) &&
                             ((slot_reached[i] && !taken_on_stay) || tag == next);
@@ -365,6 +396,39 @@ module pnt_parameter_queue #(
     if (!$isunknown({start_ready, start_plain, sets_dropped}))
       assert (start_ready == (start_plain && !sets_dropped))
         else $error("pnt_parameter_queue: start flag %0b, plain form %0b", start_ready, start_plain);
+
+  // the tag flags against the block at the open, which must not move there
+  logic [BLOCK_WIDTH-1:0] final_block_1;
+
+  always_ff @(posedge clk)
+    final_block_1 <= final_block;
+
+  always_ff @(posedge clk)
+    if (final_open && !$isunknown({final_block, final_block_1})) begin
+      assert (final_block == final_block_1)
+        else $error("pnt_parameter_queue: final block %0d changed at the open from %0d", final_block, final_block_1);
+      for (int i = 0; i < 4; i++)
+        if (3'(2'(2'(i) - head)) < count)
+          assert (behind[i] == !earlier(final_block, slot_tag[i]))
+            else $error("pnt_parameter_queue: tag flag of slot %0d is %0b at block %0d, tag %0d", i, behind[i],
+                        final_block, slot_tag[i]);
+    end
+
+  // the next-block flags against the tags
+  always_ff @(posedge clk)
+    for (int i = 0; i < 4; i++)
+      if (3'(2'(2'(i) - head)) < count && !$isunknown({slot_tag[i], next, at_next[i]}))
+        assert (at_next[i] == (slot_tag[i] == next))
+          else $error("pnt_parameter_queue: next-block flag of slot %0d is %0b, tag %0d, next %0d", i, at_next[i],
+                      slot_tag[i], next);
+
+  // the load enables against their plain form from the present state
+  always_ff @(posedge clk)
+    if (!$isunknown({tentative_enable, final_enable, tentative_load, final_pending, count}))
+      assert (tentative_enable == (count != 3'd0 && tentative_load) &&
+              final_enable == (count != 3'd0 && !tentative_load && final_pending))
+        else $error("pnt_parameter_queue: load enables %0b %0b, plain form %0b %0b", tentative_enable,
+                    final_enable, count != 3'd0 && tentative_load, count != 3'd0 && !tentative_load && final_pending);
 
   // after a stop only reached sets are left
   logic stop_seen;

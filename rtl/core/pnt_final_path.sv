@@ -135,8 +135,10 @@ module pnt_final_path #(
     else     param_open <= a_opens;
   end
 
+  // The block is shown a cycle ahead of the open, because the queue compares
+  // its tags with it in that cycle.
   always_ff @(posedge clk) begin
-    if (a_opens) param_block <= a_block;
+    if (in_valid && in_opens) param_block <= in_block;
   end
 
   // The queue has had the block's set since the open, at least 64 vectors

@@ -177,6 +177,7 @@ public:
         running_ = false;
         stop_pending_ = false;
         opens_.clear();
+        open_armed_ = false;
         final_block_.reset();
         pending_commits_.clear();
         expect_result_.reset();
@@ -349,6 +350,8 @@ public:
     void advance_on_commit(int offset) { advance_on_commit_ = offset; }
     // the loop stops in the cycle in which the next commit is judged
     void stop_on_commit() { stop_on_commit_ = true; }
+    void open_on_commit() { open_on_commit_ = true; }
+    int early_opens() const { return early_opens_; }
     void final() { top_->final(); }
     int64_t commits() const { return commits_; }
     int64_t set_checks() const { return set_checks_; }
@@ -534,15 +537,27 @@ private:
             stopped_ = true;
         }
 
-        // the final path opens a block, retiring after any commit of the cycle
-        if (!opens_.empty() && opens_.front().first <= dp_.cycles) {
+        // The final path opens a block, retiring after any commit of the
+        // cycle. It shows the block at least a cycle before the open, so an
+        // open that is due waits a cycle when its block is not shown yet.
+        if (!opens_.empty()) {
             const int64_t block = opens_.front().second;
-            opens_.pop_front();
-            top_->final_open = 1;
-            top_->final_block = uint8_t(block & 0xFF);
-            queue_.retire(block);
-            final_block_ = block;
-            final_age_ = 0;
+            const uint8_t shown = uint8_t(block & 0xFF);
+            const bool early = open_armed_;
+            open_armed_ = open_on_commit_ && top_->probe_commit;
+            if (open_armed_)
+                open_on_commit_ = false;
+            if ((opens_.front().first <= dp_.cycles || early) && top_->final_block == shown) {
+                if (early)
+                    ++early_opens_;
+                opens_.pop_front();
+                top_->final_open = 1;
+                queue_.retire(block);
+                final_block_ = block;
+                final_age_ = 0;
+            } else {
+                top_->final_block = shown;
+            }
         }
     }
 
@@ -581,6 +596,9 @@ private:
     int lag_ = 300;
     int advance_on_commit_ = -1;
     bool stop_on_commit_ = false;
+    bool open_on_commit_ = false;
+    bool open_armed_ = false;
+    int early_opens_ = 0;
     bool advance_delayed_ = false;
     std::deque<std::pair<uint64_t, int64_t>> opens_;
     std::optional<int64_t> final_block_;
@@ -826,6 +844,32 @@ void test_boundary_coincidence(Bench& b, bench::Checker& check)
             b.run_ns(3000);
         }
     }
+    b.stop_loop();
+}
+
+// The final path opens a block in the cycle after a commit is written, so
+// the queue's tag flag of the new slot must come from the new tag.
+void test_open_after_commit(Bench& b, bench::Checker& check)
+{
+    b.set_block_cycles(3000);
+    b.set_lag(3500);
+    b.start_loop();
+    b.run_ns(100000);
+    const int before = b.early_opens();
+    for (int step = 0; step < 6; ++step) {
+        const int held = b.queue().size();
+        if (held == 4) {
+            b.run_ns(40000);
+            continue;
+        }
+        const int64_t tag = held ? std::max(b.earliest() + 1, b.queue().tag(held - 1) + 1) : b.earliest() + 1;
+        b.stage_random_set(int(b.random().range(1, 7)));
+        b.open_on_commit();
+        check.compare(0, tag, "commit before an open", kAccepted, b.commit(int(tag)));
+        b.run_ns(40000);
+    }
+    if (b.early_opens() - before < 3)
+        check.error(0, 0, "fewer than three opens in the cycle after a commit");
     b.stop_loop();
 }
 
@@ -1498,6 +1542,7 @@ int main(int argc, char** argv)
     test_queue_sequence(b, check);
     test_cross_mode(b, check);
     test_boundary_coincidence(b, check);
+    test_open_after_commit(b, check);
     test_random(b, check, int(options.number("commits", 60)));
     test_stop_drop(b, check);
     test_stop_rules(b, check);
