@@ -732,4 +732,4 @@ the second release's design was closed.
        are ready at it. Each flag has an assertion against its plain form,
        seen to fail with the write bypass removed.
      - unit-equalizer, bus-test (open in the cycle after a commit), top-sim,
-       ooc-paths run 9, ooc-bus
+       formal-queue, ooc-paths run 9, ooc-bus

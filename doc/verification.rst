@@ -218,6 +218,61 @@ for the block after the start block clears it, and the set in use then
 applies from the restart. A commit judged in the cycle of the stop is
 dropped with the others.
 
+Formal check of the parameter queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue registers its per-slot retire and next-block compares and its two
+load enables a cycle ahead (design review, R68). ``make formal-queue``
+proves with SymbiYosys that it still behaves exactly like the version before
+that change. The make target takes the older file from commit ``0236fc7``
+with ``git show``, renames its module and fails if git or the commit is
+missing, so no second copy of the queue is kept in the tree. A wrapper
+(``tests/formal/queue_equivalence.sv``) drives both versions with the same
+inputs and asserts that every output port of the two is equal on every
+cycle, with ``BLOCK_WIDTH`` at 8 as in the design. The proof holds under
+the queue's input contract: reset asserted in the first cycle, no commit on
+two cycles in a row, and ``final_block`` unchanged from the cycle before
+whenever ``final_open`` is high.
+
+The proof is by k-induction (``smtbmc`` with Yices, depth 8), so it is
+unbounded. The outputs alone are not inductive, because a set can wait in
+its slot for any number of cycles. The wrapper therefore also asserts that
+the two versions hold the same control state and the same tag, set and
+reached bit in every live slot, that the write slot follows the last live
+one, and that each registered flag and enable equals its plain form. These
+lemmas are proved together with the outputs, and the induction closes after
+two steps. ``make formal-queue`` leaves only the top and bottom bits of the
+coefficients and of the angles free, and the other 604 data bits are zero.
+The mode and the tag stay free. ``make formal-queue-full`` runs the same
+proof with all 611 bits of a set free. Both run outside CI, because they
+need the project's history, which a checkout for CI need not carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - free data bits
+     - result
+     - wall time
+   * - ``formal-queue``
+     - 7 of 611 (4 data bits and the mode)
+     - pass, k-induction at depth 8
+     - 14 s
+   * - ``formal-queue-full``
+     - all 611
+     - pass, k-induction at depth 8
+     - 5 min 32 s
+
+The times are from single runs on the tree of commit 596f242 on a shared
+machine.
+``QUEUE_UNDER_TEST`` puts another file in place of the present queue. With
+the write bypass taken out of ``behind``, so that a slot written in the
+cycle before compares its old tag, ``formal-queue`` fails in the base case
+at step 3 on the ``behind`` lemma. With the bypass taken out of
+``at_next`` it fails at step 3 on the ``at_next`` lemma. A bounded run of
+20 steps on the first copy, with the lemmas removed from a scratch copy of
+the wrapper, showed ``entries`` differing at step 6.
+
 Planted bugs
 ------------
 

@@ -10,7 +10,7 @@ BUS_MODEL   := $(BUILD)/model/libpntmodel.a
 
 CHECKS += lint-bus bus-test
 
-.PHONY: lint-bus bus-test bus-long synth-bus ooc-bus
+.PHONY: lint-bus bus-test bus-long formal-queue formal-queue-full synth-bus ooc-bus
 
 # package constants serve other units
 $(BUS_WAIVERS):
@@ -40,6 +40,35 @@ bus-test: $(BUS_BENCH)
 
 bus-long: $(BUS_BENCH)
 	for seed in 11 12 13 14 15 16 17 18; do $(BUS_BENCH) seed=$$seed commits=600 || exit 1; done
+
+# The queue is proved equal to its version before the registered retire and
+# next-block flags, which is taken from history and renamed, so no copy of it
+# stays in the tree. QUEUE_UNDER_TEST puts another queue in place of the
+# present one.
+QUEUE_BEFORE_FLAGS := 0236fc7
+QUEUE_UNDER_TEST   ?= rtl/bus/pnt_parameter_queue.sv
+QUEUE_FORMAL       := $(BUS_BUILD)/formal
+QUEUE_PREVIOUS     := $(QUEUE_FORMAL)/pnt_parameter_queue_previous.sv
+
+define queue_proof
+	@mkdir -p $(QUEUE_FORMAL)
+	@command -v git > /dev/null || { echo "formal-queue: git not found, so the proof cannot run"; exit 1; }
+	@git rev-parse --verify --quiet $(QUEUE_BEFORE_FLAGS)^{commit} > /dev/null || \
+	  { echo "formal-queue: commit $(QUEUE_BEFORE_FLAGS) is not in this clone, so the proof cannot run"; exit 1; }
+	git show $(QUEUE_BEFORE_FLAGS):rtl/bus/pnt_parameter_queue.sv > $(QUEUE_FORMAL)/before_flags.sv
+	sed 's/^module pnt_parameter_queue /module pnt_parameter_queue_previous /' $(QUEUE_FORMAL)/before_flags.sv > $(QUEUE_PREVIOUS)
+	@grep -q '^module pnt_parameter_queue_previous ' $(QUEUE_PREVIOUS) || \
+	  { echo "formal-queue: no module pnt_parameter_queue in $(QUEUE_BEFORE_FLAGS)"; exit 1; }
+	QUEUE_PRESENT_RTL=$(abspath $(QUEUE_UNDER_TEST)) QUEUE_PREVIOUS_RTL=$(abspath $(QUEUE_PREVIOUS)) \
+	  sby -f --prefix $(QUEUE_FORMAL)/queue tests/formal/queue.sby $(1)
+endef
+
+# end bits of the data, or every bit (both outside CI)
+formal-queue:
+	$(call queue_proof,end_bits)
+
+formal-queue-full:
+	$(call queue_proof,full_data)
 
 # Out-of-context timing at 84 MHz on every clock (not in CI); the aim is about 112 MHz
 BUS_SEED ?= 1

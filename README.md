@@ -45,7 +45,10 @@ check from an empty build folder, below), `timing-closure` (synthesis and
 place and route on four seeds with the clock, hold and crossing checks),
 `pnr-top` (one seed, `TOP_SEED=n`, and the packed flash image),
 `top-sim-full` and `top-sim-outage` (the top-level testbench at product
-sizes), `netlist-smoke`, `coverage` and `fourstate` (release checks),
+sizes), `formal-queue` and `formal-queue-full` (the parameter queue
+proved equal to its version before its registered flags, with SymbiYosys
+and the project's git history, on a few data bits or on all of them),
+`netlist-smoke`, `coverage` and `fourstate` (release checks),
 `model-runs` (error-rate, loop, gains and operating-limit runs), and
 `ooc-estimator`, `ooc-paths`, `ooc-buffer`, `ooc-acquisition`, `ooc-lanes`, `ooc-tx-link`,
 `ooc-bus` (each unit alone out of context). A check that fails today and
