@@ -525,7 +525,11 @@ refused until the final path moves on.
 Reading ``COMMIT`` gives the last tag written in bits 7:0, the result of the
 last finished commit in bits 10:8, a commit in progress in bit 15 and the
 number of finished commits (wrapping) in bits 23:16. A commit finishes within
-1 us of the end of its ``COMMIT`` word.
+1 us of the end of its ``COMMIT`` word. The ``COMMIT`` write first copies
+``W`` from the staging registers into the image that the datapath reads,
+four words per ``bus_clk`` cycle (160 ns in all), and the commit is then
+sent with the next transfer. The longest commit that the bus testbench sees
+takes 520 ns from the end of its ``COMMIT`` word.
 
 .. list-table::
    :header-rows: 1
@@ -599,8 +603,9 @@ Where requests meet
      - queued if the datapath took it before the reset and lost otherwise,
        ``COMMIT`` reads result none either way, and ``QUEUE`` bits 2:0 show
        the sets held
-   * - ``COMMIT`` write in the cycle in which a transfer starts
-     - the commit goes with the next transfer
+   * - ``COMMIT`` write in the cycle in which a transfer starts, or while
+       ``W`` is still being copied
+     - the commit goes with the next transfer after the copy
    * - commit and snapshot carried by one transfer
      - the snapshot is sampled after the commit, so its ``QUEUE`` already
        counts the new set

@@ -239,7 +239,7 @@ module pnt_register_bus #(
   logic [63:0]          stage_angles;
   logic [2:0]           stage_mode;
   logic [7:0]           commit_tag;
-  logic                 commit_pending, commit_active;
+  logic                 commit_pending, commit_active, commit_ready;
   logic [2:0]           commit_result;
   logic [7:0]           commit_count;
   logic                 clear_pending, clear_write;
@@ -346,16 +346,17 @@ module pnt_register_bus #(
       end
 
       // A COMMIT write in the cycle of a transfer start waits for the next
-      // transfer, because this one has already latched its payload.
+      // transfer, because this one has already latched its payload. So does
+      // a commit whose W is still being copied.
       if (transfer_start) begin
         payload_control  <= {control[5], control[4], control[3], control[2]};
-        payload_commit   <= commit_pending;
+        payload_commit   <= commit_ready;
         payload_snapshot <= !frame_active;
         payload_idle     <= control[8];
         payload_clear    <= clear_pending || clear_write;
         clear_pending    <= 1'b0;
-        commit_active    <= commit_pending;
-        if (commit_pending)
+        commit_active    <= commit_ready;
+        if (commit_ready)
           commit_pending <= 1'b0;
         else if (write_valid && write_address == ADDRESS_COMMIT)
           commit_pending <= 1'b1;
@@ -520,6 +521,45 @@ module pnt_register_bus #(
     end
   end
 
+  // Commit copy of W. The staging registers are copied four words a cycle
+  // into a shift register that the queue reads, so only 68 wires run from
+  // the staging registers towards the queue and the bus logic can stay near
+  // its pins. The copy starts with the COMMIT write and takes eight cycles,
+  // and the staging registers hold still until the commit has finished.
+  localparam int COPY_WORDS = 4;
+  localparam int COPY_BITS  = COPY_WORDS * COEF_WIDTH;
+
+  logic [W_BITS-1:0]    commit_image;
+  logic [COPY_BITS-1:0] copy_data;
+  logic [2:0]           copy_step;
+  logic                 image_ready, copying;
+
+  assign copying      = commit_pending && !image_ready;
+  assign commit_ready = commit_pending && image_ready;
+
+  always_comb begin
+    for (int i = 0; i < COPY_WORDS; i++)
+      copy_data[i * COEF_WIDTH +: COEF_WIDTH] = stage_coef[{copy_step, 2'(i)}];
+  end
+
+  always_ff @(posedge bus_clk or posedge bus_reset) begin
+    if (bus_reset) begin
+      copy_step   <= '0;
+      image_ready <= 1'b0;
+    end else if (copying) begin
+      copy_step <= copy_step + 3'd1;
+      if (copy_step == 3'd7)
+        image_ready <= 1'b1;
+    end else if (transfer_start && commit_ready) begin
+      image_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge bus_clk) begin
+    if (copying)
+      commit_image <= {copy_data, commit_image[W_BITS-1:COPY_BITS]};
+  end
+
   // ----------------------------------------------------------------- dp_clk
 
   // controls mirror the bus register, disabled until the first transfer
@@ -531,21 +571,15 @@ module pnt_register_bus #(
   end
 
   // parameter sets
-  logic [W_BITS-1:0]      stage_coef_packed;
   logic [2:0]             queue_entries;
   logic                   queue_busy, queue_dropped, queue_drop;
   logic [BLOCK_WIDTH-1:0] earliest_block, last_final_block;
-
-  always_comb begin
-    for (int i = 0; i < 32; i++)
-      stage_coef_packed[i * COEF_WIDTH +: COEF_WIDTH] = stage_coef[i];
-  end
 
   pnt_parameter_queue #(.BLOCK_WIDTH(BLOCK_WIDTH)) queue (
     .clk               (dp_clk),
     .rst               (dp_reset),
     .commit            (dp_strobe && payload_commit),
-    .commit_coef       (stage_coef_packed),
+    .commit_coef       (commit_image),
     .commit_angles     (stage_angles),
     .commit_mode       (stage_mode),
     .commit_tag        (BLOCK_WIDTH'(commit_tag)),

@@ -75,7 +75,9 @@ module pnt_bus_bench #(
   output logic                            probe_commit,
   output logic [2:0]                      probe_result,
   output logic [2:0]                      probe_entries,
-  output logic                            probe_write
+  output logic                            probe_write,
+  output logic [6:0]                      probe_write_address,
+  output logic                            probe_committing
 );
 
   pnt_register_bus #(.BLOCK_WIDTH(BLOCK_WIDTH)) dut (.*);
@@ -84,5 +86,8 @@ module pnt_bus_bench #(
   assign probe_result  = dut.queue.commit_result;
   assign probe_entries = dut.queue.count;
   assign probe_write   = dut.spi_write;
+
+  assign probe_write_address = dut.spi_write_address;
+  assign probe_committing    = dut.committing;
 
 endmodule

@@ -124,6 +124,8 @@ public:
             if (dp_rise)
                 dp_cycle();
             top_->eval();
+            if (bus_rise)
+                time_commit();
             if (bus_rise && bus_watch)
                 bus_watch();
         }
@@ -131,6 +133,30 @@ public:
     }
 
     void run_ns(double ns) { run_until(now_ + uint64_t(ns * 1000.0)); }
+
+    // From the end of a COMMIT word that no running commit holds back to
+    // the end of its commit, against the specification's 1 us
+    void time_commit()
+    {
+        if (commit_word_end_ && committing_seen_ && !top_->probe_committing) {
+            const double taken = double(now_ - *commit_word_end_) / 1e3;
+            longest_commit_ns_ = std::max(longest_commit_ns_, taken);
+            if (taken > 1000.0)
+                check_.error(bus_.cycles, 0, "commit took longer than 1 us after its COMMIT word");
+            commit_word_end_.reset();
+        }
+        committing_seen_ = commit_word_end_ && top_->probe_committing;
+        if (top_->probe_write && top_->probe_write_address == kCommit && !top_->probe_committing) {
+            commit_word_end_ = now_;
+            committing_seen_ = false;
+            ++timed_commits_;
+        }
+        if (top_->bus_reset || top_->dp_reset)
+            commit_word_end_.reset();
+    }
+
+    double longest_commit_ns() const { return longest_commit_ns_; }
+    int timed_commits() const { return timed_commits_; }
 
     // called after every rising bus_clk edge
     std::function<void()> bus_watch;
@@ -597,6 +623,10 @@ private:
     int advance_on_commit_ = -1;
     bool stop_on_commit_ = false;
     bool open_on_commit_ = false;
+    std::optional<uint64_t> commit_word_end_;
+    bool committing_seen_ = false;
+    double longest_commit_ns_ = 0.0;
+    int timed_commits_ = 0;
     bool open_armed_ = false;
     int early_opens_ = 0;
     bool advance_delayed_ = false;
@@ -1555,6 +1585,10 @@ int main(int argc, char** argv)
 
     std::printf("register bus: %" PRId64 " commits, %" PRId64 " set comparisons, %.1f us simulated\n", b.commits(),
                 b.set_checks(), double(b.now()) / 1e6);
+    std::printf("register bus: longest commit %.0f ns after its COMMIT word, over %d commits\n",
+                b.longest_commit_ns(), b.timed_commits());
+    if (b.timed_commits() < 20)
+        check.error(0, 0, "fewer than 20 commits timed");
     b.final();
     return check.finish(1, b.set_checks() > 0 ? 1 : 0);
 }
