@@ -170,7 +170,7 @@ CHECKS += coverage-report
 # simulations. The committed seed is packed into the flash image that the
 # boot check reads. The summary alone decides the exit status, and old status
 # files are removed first, so a check that did not run counts as not run.
-RELEASE_SEED   ?= 1
+RELEASE_SEED   ?= 3
 RELEASE_CHECKS ?= netlist-smoke fourstate fourstate-unreset coverage top-sim-full top-sim-outage
 RELEASE_ALL     = closure-synth timing-closure release-image $(RELEASE_CHECKS)
 

@@ -2,7 +2,7 @@
 
 TOP_BUILD  := $(BUILD)/top
 TOP_EXTRA  ?=
-TOP_SEED   ?= 1
+TOP_SEED   ?= 3
 TRELLIS_DB ?= $(abspath $(dir $(shell command -v ecppack))../share/trellis/database)
 TOP_IODB   := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 TOP_LPF    := constraints/pnt_top.lpf

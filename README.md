@@ -58,7 +58,7 @@ the tally names it. None is listed today.
 `make release` runs, from a clean checkout with an empty build folder:
 synthesis, place and route on seeds 1 to 4 with `flow/check_timing.py`,
 `flow/check_crossings.py` and `flow/check_clock_sources.py` on each, the flash image packed from the
-committed seed (`RELEASE_SEED`, 1) and checked by the boot check,
+committed seed (`RELEASE_SEED`, 3) and checked by the boot check,
 `netlist-smoke` on the synthesis output that nextpnr reads, `fourstate`,
 `fourstate-unreset`, `coverage`, `top-sim-full` and `top-sim-outage`, and
 writes one summary (`build/release/summary.md`). Every seed is reported with
