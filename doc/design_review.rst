@@ -733,3 +733,18 @@ the second release's design was closed.
        seen to fail with the write bypass removed.
      - unit-equalizer, bus-test (open in the cycle after a commit), top-sim,
        formal-queue, ooc-paths run 9, ooc-bus
+   * - R69
+     - With both paths fixed, router2 diverged on every seed of the third
+       release run, in the register bus's ``bus_clk`` logic and the
+       tentative path around it. The queue read the 544 staging bits of
+       ``W`` in parallel, so HeAP kept the whole bus logic next to the queue
+       inside the tentative path.
+     - moderate
+     - The ``COMMIT`` write copies ``W`` four words per ``bus_clk`` cycle into
+       a shift register that the queue reads, so 68 wires run from the
+       staging registers towards the queue, and the commit is sent once the
+       copy is done. The bus logic moved to the right edge, and seed 3 then
+       closed with 11.4% on ``dp_clk``, while seeds 1 and 2 still diverged
+       there.
+     - bus-test (every commit timed against 1 us), top-sim, ooc-bus,
+       runs/release-2.0-run3, runs/release-2.0-run4

@@ -353,8 +353,20 @@ at columns 83 to 101 and rows 25 to 53 (runs/pnr-12). With the wide muxes
 that the full-device synthesis then built, router2 diverged there on seed 1,
 and without them (``synth_ecp5 -nowidelut``, as in every out-of-context run)
 seed 1 routes in 71 to 181 iterations. Seeds 2 and 4 still diverged in the
-same area. A narrower path from the staging registers into the queue would
-let the bus logic sit near its pins, and it is the next step.
+same area. Fixing the two worst paths of that run in the RTL changed nothing
+there, and in the third release run router2 diverged on every seed, with the
+bus logic's write decode and multiplexers among the congested nets
+(runs/release-2.0-run3).
+
+The queue used to read the 544 staging bits of ``W`` in parallel. The
+``COMMIT`` write now copies them four words per ``bus_clk`` cycle into a
+shift register next to the queue, so only 68 wires run from the staging
+registers towards the queue (review row R69). HeAP then moved the bus logic
+out of the middle of the tentative path to the right edge, at columns 104 to
+119 and rows 48 to 63, but not up to its pins. On that netlist seed 3 routed
+in 249 iterations with every clock met, and seeds 1 and 2 still diverged at
+the new place of the bus logic, where the copy multiplexer now leads the
+congested nets (runs/release-2.0-run4).
 
 Hold
 ----
