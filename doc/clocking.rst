@@ -137,9 +137,10 @@ A second PLL can therefore take a clock over the primary network, and of
 the clocks that carry the reference only the link PLL's outputs reach that
 network on dedicated wires. ``CLKOS2`` reaches the DCCs of the top and right sides over
 dedicated wires, so the datapath PLL takes ``CLKOS2`` through
-``dp_reference_buffer``. In the second release 2.0 run (runs/release-2.0-run2, seed 1)
-the whole way is clock wiring, the buffer sits in ``TDCC2`` and nextpnr
-placed the datapath PLL at the upper left corner (``EHXPLL_UL``)::
+``dp_reference_buffer``. In the fourth release 2.0 run (runs/release-2.0-run4,
+seed 3) the whole way is clock wiring, the buffer sits in ``TDCC2`` and
+nextpnr placed the datapath PLL at the upper left corner (``EHXPLL_UL``),
+on the same wires as in runs/release-2.0-run2, seed 1::
 
    JCLKOS2_PLL > G_JURCPLL0CLKOS2 > G_TDCC2CLKI > G_CLKI_TDCC2 (TDCC2)
    > G_CLKO_TDCC2 > G_VPFS0200 > G_ULPCLK7 > G_VPTX0700 (X12/Y22)
@@ -214,7 +215,7 @@ pad into that DCC over general routing, while router1 took the PCLK wire.
 dedicated route into every DCC that is fed by a pad, a PLL or a ``CLKDIVF``,
 and stops the run if one of them has none.
 
-.. list-table:: Routes of the forwarded clocks, runs/release-2.0-run2, seed 1
+.. list-table:: Routes of the forwarded clocks, runs/release-2.0-run4, seed 3
    :header-rows: 1
 
    * - link
@@ -341,15 +342,19 @@ an asynchronous control input, so these paths stay short.
 ``flow/check_crossings.py`` bounds the worst routed path of every pair (the
 floorplan chapter gives the bounds, including the looser one for a reset
 into another domain's reset synchronizer), and the release run reports it
-for every seed. In the second release 2.0 run (runs/release-2.0-run2) all
-19 pairs are within their bounds on each of the three seeds that routed,
-and the figures below are those of seed 1. The closest
-is ``dp_clk`` to ``rx_a_sclk``, 6.24 ns against 6.67 ns, a reset into the
-write-side synchronizer of link A's FIFO, followed by the same path of
-link B with 6.07 ns. In release 1.1 the closest was that of link B with
-6.60 ns. The Gray pointers into ``dp_clk`` take at most 1.34 ns, the largest
-arrival that the run's report gives at the first synchronizer flip-flop of
-a FIFO pointer, clock-to-output included.
+for every seed. In the fourth release 2.0 run (runs/release-2.0-run4) all
+19 pairs are within their bounds on seed 3, the only seed that had
+finished routing when these figures were taken. The closest is
+``dp_clk`` to ``rx_b_sclk``, 6.21 ns against 6.67 ns, a reset into the
+write-side synchronizer of link B's FIFO. The same path of link A takes
+8.25 ns, more than one 150 MHz period, and passes only on the looser bound
+for a reset into a reset synchronizer (8.27 ns with the setup allowance,
+against 13.33 ns). The other sinks of that pair take at most 2.65 ns. In
+runs/release-2.0-run2, seed 1, the closest was the link A path with 6.24
+ns, and in release 1.1 that of link B with 6.60 ns. The Gray pointers into
+``dp_clk`` take at most 1.42 ns, the largest arrival that the run's report
+gives at the first synchronizer flip-flop of a FIFO pointer, clock-to-output
+included.
 
 The Gray pointers need one more argument. A Gray pointer changes one bit per
 write, but its bits take different routes to the first synchronizer flop. If
@@ -367,9 +372,10 @@ Hold
 ----
 
 Hold is signed off on nextpnr's own analysis. A routed run reports every
-hold violation it finds, and ``flow/check_timing.py`` fails on any. Seeds
-1, 3 and 4 of the second release 2.0 run (runs/release-2.0-run2) report
-none, and seed 2 did not finish routing. nextpnr's ECP5
+hold violation it finds, and ``flow/check_timing.py`` fails on any. Seed 3
+of the fourth release 2.0 run (runs/release-2.0-run4) reports none. Seeds 1
+and 2 of that run diverged in routing, and seed 4 had not finished routing
+when these figures were taken. nextpnr's ECP5
 model gives the global clock networks no delay, so it cannot see the skew
 of the clock tree between two flip-flops. We did not find a figure for
 the skew of the ECP5 primary clock network, so within one clock the margin

@@ -12,8 +12,9 @@ from three kinds of source:
 * device documents, cited by title and section, and the Project Trellis
   timing database of the LFE5U-85F at speed grade 8 (cell delays of the PIO
   and IOLOGIC)
-* the routed design of the second release 2.0 run (runs/release-2.0-run2), seed 1,
-  including the routes of the forwarded clocks and of the reference
+* the routed design of the fourth release 2.0 run (runs/release-2.0-run4),
+  seed 3, the committed seed, including the routes of the forwarded clocks
+  and of the reference
 * assumptions, each marked "assumed" where it appears
 
 ``flow/interface_report.py`` prints every routed figure of this chapter from
@@ -106,7 +107,7 @@ data path does not have. Both clocks now take the dedicated route, from the
 pad over the ``PCLKT7_0`` or ``PCLKT6_0`` wire (``G_JPCLKT70``,
 ``G_JPCLKT60``) into the edge-clock multiplexer, and the activity divider of
 each link has a DCC of its own, ``LDCC2`` for link A and ``LDCC0`` for link B
-(clocking chapter, runs/release-2.0-run2, seed 1). Inside the device the clock
+(clocking chapter, runs/release-2.0-run4, seed 3). Inside the device the clock
 passes the PCLK wire, the ``ECLKSYNCB``, for link B the bridge, and the
 edge-clock tree, and the data passes its ``DELAYF`` and the ``IDDRX2F``.
 
@@ -161,7 +162,7 @@ same figure as the simulation model. The whole-eye guarantee needs a range
 of one UI plus the eye, about 2.7 ns, and so holds for any step above about
 21 ps.
 
-.. list-table:: Routed receive I/O, runs/release-2.0-run2, seed 1
+.. list-table:: Routed receive I/O, runs/release-2.0-run4, seed 3
    :header-rows: 1
    :widths: 46 27 27
 
@@ -190,25 +191,25 @@ of one UI plus the eye, about 2.7 ns, and so holds for any step above about
      - not reported
      - not reported
    * - ``DELAYF`` controls from their ``rx_sclk`` registers
-     - 0.71 to 1.88 ns
-     - 0.13 to 2.93 ns
+     - 0.58 to 2.57 ns
+     - 0.79 to 2.59 ns
    * - ``rx_sclk`` after routing, against 150 MHz
-     - 155.81 MHz
-     - 178.09 MHz
+     - 155.98 MHz
+     - 176.21 MHz
    * - ``STOP``, ``CLKDIVF`` reset and ``IDDRX2F`` resets from ``dp_clk``
-     - 3.32, 2.99, 2.21 to 2.90 ns
-     - 1.29, 1.95, 1.34 to 2.85 ns
+     - 0.69, 0.70, 0.80 to 1.96 ns
+     - 1.10, 1.43, 0.52 to 2.29 ns
 
 The report gives the paths from the ``IDDRX2F`` outputs only as arrival
 times that include the clock-to-output delay of the IOLOGIC, which it does
 not state, so their routes cannot be taken from it. The start-up sequence
 holds each of its steps for 16 ``dp_clk`` cycles (190 ns). The slowest
-control, 3.32 ns to the ``STOP`` input of link A, therefore settles with
-more than 185 ns to spare.
+control, 2.29 ns to an ``IDDRX2F`` reset of link B, therefore settles with
+more than 187 ns to spare.
 
-``rx_a_sclk`` keeps 0.25 ns of slack at 150 MHz, down from 0.53 ns at
+``rx_a_sclk`` keeps 0.26 ns of slack at 150 MHz, down from 0.53 ns at
 162.89 MHz in release 1.1 (slack computed from the frequencies). Its worst
-path in the log is a reset of a lane error counter with 5.74 ns of routing,
+path in the log is a reset of a lane error counter with 6.02 ns of routing,
 which is fabric timing and takes nothing from the receive window.
 
 Transmit link
@@ -263,7 +264,7 @@ the same two cells, so the cell models differ by 6 ps at most. We keep the
 data sheet's 320 ps, because it also covers the spread of the edge clock
 across the bank, which neither the cell models nor nextpnr show.
 
-.. list-table:: Routed transmit I/O, runs/release-2.0-run2, seed 1
+.. list-table:: Routed transmit I/O, runs/release-2.0-run4, seed 3
    :header-rows: 1
    :widths: 64 36
 
@@ -274,11 +275,11 @@ across the bank, which neither the cell models nor nextpnr show.
    * - edge clock to each ``ODDRX2F``
      - not modelled
    * - ``TXDATA`` inputs from their ``tx_sclk`` registers
-     - 0.67 to 1.87 ns
+     - 0.52 to 1.46 ns
    * - ``tx_sclk`` after routing, against 150 MHz
-     - 201.69 MHz
+     - 192.57 MHz
    * - ``STOP``, ``CLKDIVF`` reset and ``ODDRX2F`` resets from ``bus_clk``
-     - 1.12, 0.77, 1.18 to 2.22 ns
+     - 0.72, 0.52, 0.59 to 1.98 ns
 
 The transmit start-up holds each step for 16 ``bus_clk`` cycles (320 ns).
 
@@ -302,23 +303,23 @@ the routed design.
      - route to the first synchronizer (ns)
    * - ``spi_sclk``
      - 0.92 to 0.97
-     - 2.73
+     - 2.44
    * - ``spi_mosi``
      - 0.92 to 0.97
-     - 1.41
+     - 2.36
    * - ``spi_cs_n``
      - 0.92 to 0.97
-     - 2.10
+     - 1.42
 
 The buffer figures are the Trellis database's LVCMOS33 pad-to-fabric delay,
-and the routes come from runs/release-2.0-run2, seed 1. The log's worst
-asynchronous input path of that run (``rst_n``, 8.49 ns) bounds them.
+and the routes come from runs/release-2.0-run4, seed 3. The log's worst
+asynchronous input path of that run (``rst_n``, 7.62 ns) bounds them.
 
-MOSI reaches its synchronizer between 1.37 ns and 1.27 ns earlier than SCLK
-reaches its own (its route is 1.32 ns shorter, and the two input buffers
-differ by up to 0.05 ns), so MOSI is sampled between 1.27 ns and 21.37 ns
-after the SCLK edge at the pins. The sampling point now lies after the edge,
-which shows as a negative setup term below.
+MOSI reaches its synchronizer between 0.13 ns and 0.03 ns earlier than SCLK
+reaches its own (its route is 0.08 ns shorter, and the two input buffers
+differ by up to 0.05 ns), so MOSI is sampled between 0.03 ns and 20.13 ns
+after the SCLK edge at the pins. The sampling point lies just after the
+edge, which shows as a negative setup term below.
 
 .. list-table:: MOSI at the pins
    :header-rows: 1
@@ -328,8 +329,8 @@ which shows as a negative setup term below.
      - setup (ns)
      - hold (ns)
    * - sampling window of the synchronizer around the SCLK edge
-     - -1.27
-     - 21.37
+     - -0.03
+     - 20.13
    * - board skew between SCLK and MOSI
      - 1.00, assumed
      - 1.00, assumed
@@ -337,8 +338,8 @@ which shows as a negative setup term below.
      - 10
      - 30
    * - margin
-     - 10.27
-     - 7.63
+     - 9.03
+     - 8.87
 
 .. list-table:: MISO against the controller's rising SCLK edge
    :header-rows: 1
@@ -348,8 +349,8 @@ which shows as a negative setup term below.
      - ns
      - source
    * - SCLK input buffer and route to its synchronizer
-     - 3.70
-     - Trellis database, runs/release-2.0-run2, seed 1
+     - 3.41
+     - Trellis database, runs/release-2.0-run4, seed 3
    * - wait for the first ``bus_clk`` edge
      - 20.00
      - one ``bus_clk`` period at most
@@ -358,16 +359,16 @@ which shows as a negative setup term below.
      - RTL of the SPI slave
    * - clock to output of the MISO register
      - 0.40
-     - runs/release-2.0-run2, seed 1
+     - runs/release-2.0-run4, seed 3
    * - route to the pad
-     - 6.36
-     - runs/release-2.0-run2, seed 1
+     - 6.31
+     - runs/release-2.0-run4, seed 3
    * - LVCMOS33 output buffer
      - 2.19
      - Trellis database, largest value
    * - MISO valid after the rising SCLK edge at the pins
-     - 72.65
-     - 2.35 below the 75 ns limit
+     - 72.31
+     - 2.69 below the 75 ns limit
    * - board delay, SCLK to the processor and MISO back
      - 2.00
      - assumed
@@ -383,17 +384,17 @@ which shows as a negative setup term below.
 
 Reads therefore fail near 12.5 MHz, the limit that sampling alone would
 set, and the SPI timing table sets the SCLK period to at least 100 ns. The
-routed MISO path is 1.11 ns longer than in release 1.1 (71.54 ns), mostly
-from the SCLK input route, and leaves 2.35 ns, about 3% of the 75 ns limit.
-The read margins at 10 and 12.5 MHz are taken against the limit and do not
-change with it. MISO changes no earlier than 52.2 ns after the rising SCLK
-edge (the same path with no wait and the smallest buffer delays, 0.92 ns in
-and 1.82 ns out), which leaves 12.2 ns above the 40 ns hold limit. After
-``spi_cs_n`` falls or rises, the driver enable follows in at most 55.2 ns,
-19.8 ns inside the 75 ns limit. That is 3.07 ns of input path, up to 40 ns
-until the second synchronizer flip-flop changes, 9.60 ns from that
+routed MISO path is 0.77 ns longer than in release 1.1 (71.54 ns), mostly
+from the SCLK input route, and leaves 2.69 ns, about 3.6% of the 75 ns
+limit. The read margins at 10 and 12.5 MHz are taken against the limit and
+do not change with it. MISO changes no earlier than 51.9 ns after the rising
+SCLK edge (the same path with no wait and the smallest buffer delays, 0.92
+ns in and 1.82 ns out), which leaves 11.9 ns above the 40 ns hold limit.
+After ``spi_cs_n`` falls or rises, the driver enable follows in at most
+57.2 ns, 17.8 ns inside the 75 ns limit. That is 2.39 ns of input path, up
+to 40 ns until the second synchronizer flip-flop changes, 12.29 ns from that
 flip-flop's clock edge through the enable logic to the pad and 2.54 ns of
-output enable. The 9.60 ns is the worst arrival that the report gives at the
+output enable. The 12.29 ns is the worst arrival that the report gives at the
 pad's enable, and the worst path into it starts at that flip-flop.
 
 Reference clock
@@ -444,12 +445,12 @@ and what the clock network adds, not the oscillator's.
    * - route to the link PLL
      - not reported
      - dedicated input, 5 pips
-     - runs/release-2.0-run2, seed 1
+     - runs/release-2.0-run4, seed 3
    * - route to the datapath PLL
      - not reported
      - ``CLKOS2`` into ``TDCC2`` over 3 dedicated pips, then the primary
        network into ``JCLK0`` of the PLL, which nextpnr does not time
-     - runs/release-2.0-run2, seed 1
+     - runs/release-2.0-run4, seed 3
    * - period jitter into the datapath PLL, peak to peak: the link PLL's
        output jitter at 24 MHz and the primary network
      - 300 ps
@@ -472,12 +473,12 @@ assumption that covers a PLL output several times noisier than the
 oscillator, and which arrangement gives the lower input jitter is not known
 from a device figure. The datapath PLL filters its input with a 12 MHz phase
 detector in either case. nextpnr's figures carry no clock uncertainty, so
-the output jitter of both PLLs comes out of the slack of ``bus_clk`` (7.54
-ns), ``tx_sclk`` (1.71 ns) and ``dp_clk`` (0.19 ns) in runs/release-2.0-run2,
-seed 1. The ``dp_clk`` slack is less than half of the 0.43 ns of
-runs/clock-paths, seed 4, and 1.6% of the 11.9 ns period. We have no figure
-for the datapath PLL's output jitter, so we cannot say whether 0.19 ns
-covers it.
+the output jitter of both PLLs comes out of the slack of ``bus_clk`` (7.17
+ns), ``tx_sclk`` (1.47 ns) and ``dp_clk`` (1.22 ns) in runs/release-2.0-run4,
+seed 3. The ``dp_clk`` slack is about 10% of the 11.9 ns period, against
+0.43 ns in runs/clock-paths, seed 4, and 0.19 ns in runs/release-2.0-run2,
+seed 1. We have no figure for the datapath PLL's output jitter, so we still
+cannot say whether 1.22 ns covers it.
 
 Configuration flash
 -------------------
@@ -552,9 +553,9 @@ clock pip the same 0.05 ns, which is not a device figure, so no delay of
 these routes is quoted.
 
 Against release 1.1 (runs/release-1.1, seed 1) the routed figures below got
-worse in runs/release-2.0-run2, seed 1. Two margins of this chapter got smaller
-with them, the MOSI hold margin (8.94 to 7.63 ns) and the MISO path against
-its 75 ns limit (3.46 to 2.35 ns), but no margin turned negative.
+worse in runs/release-2.0-run4, seed 3. Two margins of this chapter got
+smaller with them, the MOSI hold margin (8.94 to 8.87 ns) and the MISO path
+against its 75 ns limit (3.46 to 2.69 ns), but no margin turned negative.
 
 .. list-table:: Routed figures that got worse
    :header-rows: 1
@@ -562,48 +563,52 @@ its 75 ns limit (3.46 to 2.35 ns), but no margin turned negative.
 
    * - figure
      - runs/release-1.1, seed 1
-     - runs/release-2.0-run2, seed 1
-   * - ``rx_a_sclk`` and ``tx_sclk`` after routing
-     - 162.89, 235.90 MHz
-     - 155.81, 201.69 MHz
+     - runs/release-2.0-run4, seed 3
+   * - ``rx_a_sclk``, ``rx_b_sclk`` and ``tx_sclk`` after routing
+     - 162.89, 176.43, 235.90 MHz
+     - 155.98, 176.21, 192.57 MHz
    * - slack of ``tx_sclk``
      - 2.4 ns
-     - 1.71 ns
-   * - routes of ``spi_sclk`` and ``spi_cs_n`` to their synchronizers
-     - 1.72, 1.61 ns
-     - 2.73, 2.10 ns
+     - 1.47 ns
+   * - routes of ``spi_sclk`` and ``spi_mosi`` to their synchronizers
+     - 1.72, 1.71 ns
+     - 2.44, 2.36 ns
    * - route from the MISO register to its pad
      - 6.26 ns
-     - 6.36 ns
+     - 6.31 ns
    * - MISO valid after the rising SCLK edge
      - 71.54 ns
-     - 72.65 ns
+     - 72.31 ns
    * - MOSI hold margin
      - 8.94 ns
-     - 7.63 ns
+     - 8.87 ns
    * - worst asynchronous input into ``bus_clk``
      - 6.48 ns
-     - 8.49 ns
-   * - link A ``STOP``, ``CLKDIVF`` reset, ``IDDRX2F`` resets
-     - 2.58, 2.02, 1.64 to 2.34 ns
-     - 3.32, 2.99, 2.21 to 2.90 ns
+     - 7.62 ns
+   * - link A ``DELAYF`` controls
+     - 0.69 to 1.96 ns
+     - 0.58 to 2.57 ns
    * - link B ``DELAYF`` controls
      - 0.89 to 2.22 ns
-     - 0.13 to 2.93 ns
-   * - ``TXDATA`` inputs
-     - 0.63 to 1.69 ns
-     - 0.67 to 1.87 ns
-   * - transmit ``STOP``, ``CLKDIVF`` reset, ``ODDRX2F`` resets
-     - 0.69, 0.70, 0.70 to 2.00 ns
-     - 1.12, 0.77, 1.18 to 2.22 ns
+     - 0.79 to 2.59 ns
 
 Every other routed figure that the run reports stayed the same or improved,
-judged by its slowest path. ``rx_b_sclk`` rose from 176.43 to 178.09 MHz and
-the slack of ``bus_clk`` from 6.7 to 7.54 ns. The link B start-up controls,
-the link A ``DELAYF`` controls, the MOSI route and the worst path to the
-MISO driver enable (12.57 to 9.60 ns) are shorter. The MOSI setup margin
-(8.96 to 10.27 ns), the earliest MISO change above its hold limit (11.1 to
-12.2 ns) and the driver enable inside its limit (17.3 to 19.8 ns) grew, the
-first two mainly because SCLK now reaches its synchronizer later. This
-chapter gives no release 1.1 figure for ``dp_clk``, which meets its target
-in runs/release-2.0-run2, seed 1, at 85.38 MHz with 0.19 ns of slack.
+judged by its slowest path. The slack of ``bus_clk`` rose from 6.7 to 7.17
+ns. The ``spi_cs_n`` route (1.61 to 1.42 ns), the ``TXDATA`` inputs, the
+start-up controls of both receive links and the worst path to the MISO
+driver enable (12.57 to 12.29 ns) are shorter. The transmit start-up
+controls end at 1.98 ns against 2.00 ns, although ``STOP`` alone went from
+0.69 to 0.72 ns. The MOSI setup margin (8.96 to 9.03 ns), the earliest MISO
+change above its hold limit (11.1 to 11.9 ns) and the driver enable inside
+its limit (17.3 to 17.8 ns) grew. This chapter gives no release 1.1 figure
+for ``dp_clk``, which meets its target in runs/release-2.0-run4, seed 3, at
+93.61 MHz with 1.22 ns of slack.
+
+Against runs/release-2.0-run2, seed 1 (85.38 MHz and 0.19 ns on
+``dp_clk``), the MISO path gained 0.34 ns (2.35 to 2.69 ns) and the MOSI hold
+margin 1.24 ns (7.63 to 8.87 ns). The MOSI setup margin (10.27 to 9.03 ns),
+the driver enable inside its limit (19.8 to 17.8 ns) and the earliest MISO
+change above its hold limit (12.2 to 11.9 ns) fell back towards their
+release 1.1 values. The SCLK route is shorter and the MOSI route longer
+(2.44 and 2.36 ns against 2.73 and 1.41 ns), and the path to the driver
+enable is 2.69 ns longer.
