@@ -13,13 +13,13 @@ with 11.4% to spare on `dp_clk`. Router2 diverged on seeds 1 and 2, which
 were stopped by hand once their overuse had passed 2,700 wires and was still
 rising. Seed 4 was stopped by mistake 17 minutes into its placement, with a
 process of the third run, and was started again by hand with the same
-command, netlist and flow settings; @SEED4@. The release checks beside place
+command, netlist and flow settings. Its router2 came down to 11 overused wires at iteration 149 and then rose again, to 1,054 at iteration 274, where it was stopped. The release checks beside place
 and route were stopped with seeds 1 and 2, because the next run repeats them.
 
 | check | result |
 |---|---|
 | closure-synth | pass |
-| timing-closure | fail, bar not met: seed 3 meets every target, seeds 1 and 2 diverged, @SEED4SHORT@ |
+| timing-closure | fail, bar not met: seed 3 meets every target, seeds 1, 2 and 4 diverged |
 | other release checks | stopped unfinished |
 
 ## Place and route
@@ -31,18 +31,18 @@ Resources after packing: 65,513 TRELLIS_COMB (78%), 49,728 flip-flops,
 
 | clock | target (MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| dp_clk | 84 | not routed | not routed | 93.61 | @S4DP@ |
-| rx_a_sclk | 150 | | | 155.98 | @S4RXA@ |
-| rx_b_sclk | 150 | | | 176.21 | @S4RXB@ |
-| tx_sclk | 150 | | | 192.57 | @S4TX@ |
-| bus_clk | 50 | | | 77.93 | @S4BUS@ |
-| forwarded clocks into their activity dividers | 300 | | | 516.53, 516.00 | @S4ACT@ |
-| hold violations | none | | | none | @S4HOLD@ |
-| crossings over their bound | none | | | none of 19 | @S4CROSS@ |
-| clock sources on dedicated paths | all | | | 3 of 3 | @S4SRC@ |
-| placer estimate of `dp_clk` | | 66.45 | 78.61 | 75.02 | @S4EST@ |
-| placement (HeAP, annealing) | | 282 s, 1,080 s | 306 s, 1,348 s | 311 s, 1,360 s | @S4PLACE@ |
-| router2 | | 3,024 overused at iteration 85, rising, stopped | 2,783 at 96, rising, stopped | 249 iterations, 1,582 s | @S4ROUTE@ |
+| dp_clk | 84 | not routed | not routed | 93.61 | not routed |
+| rx_a_sclk | 150 | | | 155.98 | |
+| rx_b_sclk | 150 | | | 176.21 | |
+| tx_sclk | 150 | | | 192.57 | |
+| bus_clk | 50 | | | 77.93 | |
+| forwarded clocks into their activity dividers | 300 | | | 516.53, 516.00 | |
+| hold violations | none | | | none | |
+| crossings over their bound | none | | | none of 19 | |
+| clock sources on dedicated paths | all | | | 3 of 3 | |
+| placer estimate of `dp_clk` | | 66.45 | 78.61 | 75.02 | 77.28 |
+| placement (HeAP, annealing) | | 282 s, 1,080 s | 306 s, 1,348 s | 311 s, 1,360 s | 248 s, 1,568 s |
+| router2 | | 3,024 overused at iteration 85, rising, stopped | 2,783 at 96, rising, stopped | 249 iterations, 1,582 s | 11 overused at iteration 149, 1,054 at 274, rising, stopped |
 
 Seed 3's worst `dp_clk` path runs inside the pilot check, with 8.57 ns of
 routing in 10.68 ns.
@@ -74,6 +74,6 @@ run is repeated on the same netlist (runs/release-2.0-run5).
 
 ## Not checked
 
-Seeds 1 and 2 have no timing report. The netlist smoke test, coverage, the
+Seeds 1, 2 and 4 have no timing report. The netlist smoke test, coverage, the
 four-state runs and the full-length simulations did not run to the end on
 this tree.
