@@ -182,8 +182,44 @@ bound) and its routed netlist with ``flow/check_clock_sources.py`` (the
 forwarded clocks and the datapath PLL reference on dedicated and clock
 wiring). The run records of place and route give the figures of each run.
 
-The second release's design closes on the committed seed alone. Its second
-release run (runs/release-2.0-run2, commit 7c51d7b) routed seeds 1, 3 and 4.
+Release 2.0 closes on its committed seed alone. Its release run
+(runs/release-2.0-run5, commit b00cf9d) routed seed 3, which meets every
+clock, hold, crossing bound and clock source, and router2 diverged on seeds
+1, 2 and 4 where the register bus sits next to the tentative path (Routing
+congestion, below). The fourth run of the same netlist routed every seed
+exactly as this one did.
+
+.. list-table:: Routed maximum frequency in MHz, release 2.0, seed 3
+   :header-rows: 1
+
+   * - clock
+     - target
+     - achieved
+   * - ``dp_clk``
+     - 84
+     - 93.61
+   * - ``rx_a_sclk``
+     - 150
+     - 155.98
+   * - ``rx_b_sclk``
+     - 150
+     - 176.21
+   * - ``tx_sclk``
+     - 150
+     - 192.57
+   * - ``bus_clk``
+     - 50
+     - 77.93
+   * - forwarded clocks into the activity dividers
+     - 300
+     - 516.53, 516.00
+
+The worst ``dp_clk`` path of seed 3 runs inside the pilot check, with 8.57
+ns of routing in 10.68 ns, and the worst ``rx_a_sclk`` path is a reset copy
+into a lane's error counter with 6.02 ns of routing (4.0% to spare).
+
+Before the commit copy, the design closed on the committed seed 1 alone. The
+second release run (runs/release-2.0-run2, commit 7c51d7b) routed seeds 1, 3 and 4.
 Seed 1 meets every clock, hold, crossing bound and clock source, with thin
 margins, and seeds 3 and 4 miss ``dp_clk``. Seed 2 diverged in router2 and
 was stopped after 100 minutes. Placement took 25 to 29 minutes per seed,

@@ -1,6 +1,225 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of the receive processor has the RTL of commit b00cf9d, and its
+release run is runs/release-2.0-run5. It adds 2048-QAM to both slicers and a
+header slot per frame to the transmit link, so the decoder learns the mode
+of every frame from the link, and it fixes the tracking faults that release
+1.1 listed: a quarter-turn false lock, 4-QAM pull-in and a wrong first block
+marked valid. The pins, I/O standards and bank voltages are those of
+release 1.1.
+
+Every part below is built and checked in simulation at its pins against the
+bit-exact model, and the release run (runs/release-2.0-run5) passes every
+simulation, the netlist smoke test, coverage, the four-state runs and the
+boot check. The committed seed 3 meets every clock, hold, crossing
+bound and clock source, with ``dp_clk`` at 93.61 MHz against 84 MHz. No
+other seed routes, so the closure bar of the committed seed and one other is
+not met (below). The register bus now copies ``W`` into the datapath's image
+before each commit, which adds up to 160 ns to a commit and changes nothing
+else at the pins.
+
+What it does
+~~~~~~~~~~~~
+
+The image takes two receive links from the front-end devices, tracks the
+phases of the four free-running oscillators of the hop, and hands re-sliced
+labels of all four streams to the FEC decoder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - source
+   * - symbol rate
+     - 80 MBd per stream, taken at the full rate; 75.682 M labels per second
+       and stream leave (3875 of 4096 symbols carry data)
+     - runs/release-2.0-run5
+   * - slicer modes
+     - square QAM from 4-QAM to 4096-QAM (mode codes 1 to 6) and the
+       2048-QAM cross (code 7), exact nearest-point decisions; the mode is
+       part of the parameter set and changes at a block boundary in both
+       paths
+     - top-sim, unit-slicer-cross
+   * - pin-to-pin latency
+     - 69.502 to 69.581 us against 120 us, fixed in symbols
+     - runs/release-2.0-run5
+   * - resume after a lost link
+     - 480.561 us after a 1 ms outage against 2 ms, without the board
+       controller
+     - runs/release-2.0-run5
+   * - air frame
+     - N 4096, a pilot vector every 32 symbols, a 96-symbol preamble,
+       5.4% overhead; known symbols at level 39 in 2048-QAM
+     - specification
+   * - parameter sets
+     - a queue of four (``W``, reference angles, mode), each tagged with its
+       starting block; a fifth commit reads busy; block numbers follow the
+       air frames, and sets queued for blocks not yet reached are dropped
+       when the loop stops
+     - top-sim, bus-test
+
+Output format change for decoders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The label is unchanged, ``{I index, Q index}`` with six bits each, and in
+2048-QAM both indices run from 0 to 47 without the corner combinations. A
+transmit data slot is now one of three kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - valid
+     - frame start
+     - payload
+   * - label
+     - 1
+     - 1 on the first data symbol of a frame
+     - the label
+   * - header
+     - 0
+     - 1
+     - bits 11:9 mode code, bit 8 zero, bits 7:0 low bits of the block
+       number
+   * - idle
+     - 0
+     - 0
+     - zero
+
+One header per stream precedes each frame's labels, in the gap after the
+pilots at offsets 64 to 96, and the decoder maps the labels after it with its
+mode. A label leaves valid only after a header of its own frame, so after
+transmit idle, a datapath reset or a refused label the labels stay idle up
+to the next header (at most one frame, 51 us), and after a transmit reset or
+a link PLL unlock up to the first header sent 32 superframes after the
+restart (at most two frames). A decoder of release 1.1 reads header slots as
+invalid symbols with the frame-start bit set, so it must be updated.
+
+Interfaces
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - summary
+   * - receive links A and B
+     - eight LVDS lanes at 600 Mb/s and a forwarded 300 MHz clock each, banks
+       7 and 6; 7-bit words, a training slot in every 16; lanes centred,
+       aligned and deskewed on live traffic
+   * - transmit link
+     - eight LVDS lanes at 600 Mb/s and a forwarded clock, bank 2; label,
+       header and idle slots per stream; the clock and the training slots
+       never stop
+   * - SPI port
+     - mode 0 at up to 10 MHz on a 3.3 V bank, register map version 2.0:
+       ``MODE`` takes code 7, ``QUEUE`` bit 17 and event 11 report sets
+       dropped at a loop stop, and pairing waits for the next accepted
+       commit after such a drop; a commit finishes within 1 us of its
+       ``COMMIT`` word (520 ns at most in the bus testbench)
+   * - board reference
+     - 24 MHz into the link PLL, which makes ``bus_clk`` (50 MHz) and the
+       transmit clocks and feeds the datapath PLL (``dp_clk``, 84 MHz) over
+       a clock buffer
+   * - configuration flash
+     - master SPI boot at 19.4 MHz with a golden image and a primary image,
+       both boot paths kept
+
+Operating limits
+~~~~~~~~~~~~~~~~
+
+From model runs (runs/model-limits, runs/model-tracking) at the design
+gains ``KA = 1``, ``KB = 11``, ``U = 96``, ``KSA = 1``, ``KSB = 11``, each
+mode at the Es/N0 of a symbol error rate of 10^-4 in AWGN:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - Es/N0
+     - phase noise held (dB rad^2/Hz at 100 kHz)
+     - loss there
+     - pull-in per oscillator, every run
+     - twist pulled in by acquisition
+   * - 4-QAM
+     - 11.8 dB
+     - -83
+     - 0.06 dB
+     - 500 kHz
+     - 45 degrees
+   * - 16-QAM
+     - 19.0 dB
+     - -84
+     - 0.18 dB
+     - 500 kHz
+     - 60 degrees
+   * - 64-QAM
+     - 25.3 dB
+     - -90
+     - 0.21 dB
+     - 200 kHz
+     - 60 degrees
+   * - 256-QAM
+     - 31.4 dB
+     - -97
+     - 0.19 dB
+     - 100 kHz
+     - 75 degrees
+   * - 1024-QAM
+     - 37.5 dB
+     - -103
+     - 0.30 dB
+     - 200 kHz
+     - 75 degrees
+   * - 2048-QAM
+     - 40.4 dB
+     - -106
+     - 0.42 dB
+     - 100 kHz
+     - 75 degrees
+   * - 4096-QAM
+     - 43.5 dB
+     - -110
+     - 0.65 dB
+     - 200 kHz
+     - 75 degrees
+
+Once running, the loop tracks a polarization twist of up to 90 degrees in
+every mode. After every loop load the loop trains on the pilots for 32
+sub-blocks, and a pilot check over every frame reloads a loop that sits a
+quarter or half turn off and holds blocks invalid until the loop has
+settled.
+
+What it does not do
+~~~~~~~~~~~~~~~~~~~
+
+* Timing closes on one of four seeds. The committed seed 3 meets every
+  clock (``rx_a_sclk`` 155.98 MHz, ``rx_b_sclk`` 176.21, ``tx_sclk``
+  192.57, ``bus_clk`` 77.93), with no hold violation and every crossing
+  within its bound, but router2 diverges on seeds 1, 2 and 4, where the
+  register bus's logic sits next to the tentative path. Five release runs
+  of this design have missed that bar after different fixes
+  (runs/release-2.0-run1 to runs/release-2.0-run5), so a rebuild on another seed is not
+  assured to route.
+* A few first valid blocks after a pull-in are still lost (9 of the runs
+  over all modes and offsets, at most 139 wrong labels), and a quarter turn
+  that the loop pulls back by itself can leave one block of wrong labels
+  valid (1 of 192 runs at 0 Hz over the square modes, 3 of 32 in 2048-QAM).
+* After a loop stop with a mode change pending, the loop restarts only once
+  the controller commits again, so such a restart is not automatic.
+* The datapath PLL takes the link PLL's output as its reference, so its
+  input jitter is the link PLL's output jitter, an assumed figure.
+* Timing at the pins rests on assumed front-end, board and flash figures;
+  nothing has been measured on a board.
+
+Release 1.1
+-----------
+
 Release 1.1 of the receive processor has the RTL of commit 960c7a4. Every
 part below is built and checked in simulation at its pins against the
 bit-exact model, and the release run (runs/release-1.1) passes every
@@ -13,7 +232,7 @@ datapath reset, registers the parameter-set queue's start flag and the
 smoother's start-state load, and places the device with HeAP.
 
 What it does
-------------
+~~~~~~~~~~~~
 
 The image takes two receive links from the front-end devices, tracks the
 phases of the four free-running oscillators of the hop, and hands re-sliced
@@ -50,7 +269,7 @@ labels of all four streams to the FEC decoder.
      - top-sim
 
 Interfaces
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +296,7 @@ Interfaces
        both boot paths kept
 
 Operating limits
-----------------
+~~~~~~~~~~~~~~~~
 
 From model runs (runs/model-limits) at the design gains ``KA = 1``,
 ``KB = 11``, ``U = 96``, ``KSA = 1``, ``KSB = 11``:
@@ -119,7 +338,7 @@ every mode. Acquisition pulls in every run up to 30 degrees of twist at
 16-QAM, 45 degrees at 64-QAM and 75 degrees from 256-QAM up.
 
 What it does not do
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 * Timing closes on two of four seeds. On the committed seed 1 ``dp_clk``
   reaches 89.74 MHz, the receive clocks 162.89 and 176.43 MHz and
