@@ -155,20 +155,29 @@ module pnt_pilot_check
     else if (stream != 3'd4)   stream <= stream + 3'd1;
   end
 
-  // x conj(k) for k = (+-1, +-1) is (+-(xi + xq), +-(xi - xq)) or the same
-  // with sum and difference swapped, so one sum and one difference serve
-  // both parts of the stream picked this cycle.
+  // The picked stream is registered before the correlation, because the
+  // held registers sit beside the tentative path and the pick would otherwise
+  // share a cycle with two adders (the worst dp_clk path of release 2.0).
 
+  logic                      pick_valid, pick_last, pick_window_end, pick_antenna;
   logic signed [Y_WIDTH-1:0] pick_y_i, pick_y_q, pick_g_i, pick_g_q;
   logic                      pick_i_negative, pick_q_negative;
 
-  always_comb begin
-    pick_y_i        = held_y_i[stream[1:0]];
-    pick_y_q        = held_y_q[stream[1:0]];
-    pick_g_i        = held_g_i[stream[1:0]];
-    pick_g_q        = held_g_q[stream[1:0]];
-    pick_i_negative = held_i_negative[stream[1:0]];
-    pick_q_negative = held_q_negative[stream[1:0]];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) pick_valid <= 1'b0;
+    else     pick_valid <= run && stream != 3'd4;
+  end
+
+  always_ff @(posedge clk) begin
+    pick_y_i        <= held_y_i[stream[1:0]];
+    pick_y_q        <= held_y_q[stream[1:0]];
+    pick_g_i        <= held_g_i[stream[1:0]];
+    pick_g_q        <= held_g_q[stream[1:0]];
+    pick_i_negative <= held_i_negative[stream[1:0]];
+    pick_q_negative <= held_q_negative[stream[1:0]];
+    pick_last       <= held_closing && stream == 3'd3;
+    pick_window_end <= held_window_end && stream == 3'd3;
+    pick_antenna    <= stream[1];
   end
 
   function automatic logic signed [TERM_WIDTH-1:0] signed_term(input logic signed [TERM_WIDTH-1:0] value,
@@ -176,7 +185,9 @@ module pnt_pilot_check
     return negative ? -value : value;
   endfunction
 
-  // Correlate
+  // Correlate. x conj(k) for k = (+-1, +-1) is (+-(xi + xq), +-(xi - xq)) or
+  // the same with sum and difference swapped, so one sum and one difference
+  // serve both parts of the stream.
 
   logic                         term_valid, term_last, term_window_end, term_antenna;
   logic signed [TERM_WIDTH-1:0] total_i, total_q, near_i, near_q;
@@ -191,20 +202,20 @@ module pnt_pilot_check
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) term_valid <= 1'b0;
-    else     term_valid <= run && stream != 3'd4;
+    else     term_valid <= run && pick_valid;
   end
 
   // The real part takes the sum when both signs are equal and is negated with
   // the I sign, the imaginary part takes the other one and is negated unless
   // the Q sign is negative.
   always_ff @(posedge clk) begin
-    total_i      <= signed_term(same_signs ? y_sum : y_difference, pick_i_negative);
-    total_q      <= signed_term(same_signs ? y_difference : y_sum, !pick_q_negative);
-    near_i       <= signed_term(same_signs ? g_sum : g_difference, pick_i_negative);
-    near_q       <= signed_term(same_signs ? g_difference : g_sum, !pick_q_negative);
-    term_last       <= held_closing && stream == 3'd3;
-    term_window_end <= held_window_end && stream == 3'd3;
-    term_antenna    <= stream[1];
+    total_i         <= signed_term(same_signs ? y_sum : y_difference, pick_i_negative);
+    total_q         <= signed_term(same_signs ? y_difference : y_sum, !pick_q_negative);
+    near_i          <= signed_term(same_signs ? g_sum : g_difference, pick_i_negative);
+    near_q          <= signed_term(same_signs ? g_difference : g_sum, !pick_q_negative);
+    term_last       <= pick_last;
+    term_window_end <= pick_window_end;
+    term_antenna    <= pick_antenna;
   end
 
   // Split the parts
