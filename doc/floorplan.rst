@@ -380,6 +380,10 @@ the units land differently, and three new ``dp_clk`` paths came up (review
 row R40, runs/pnr-10). ``timing-closure`` writes router2's congestion maps
 for every seed and summarizes the last iteration with
 ``flow/congestion_report.py``, so a seed that does not converge shows where.
+Such a seed no longer needs a hand stop. ``flow/pnr.sh`` ends it once
+router2's overuse rises well above its best or stops falling, and it is
+reported as diverged at that iteration (verification chapter, Release
+checks).
 
 The second release's design brought the register bus back into the middle.
 The parameter queue has 611 nets into the tentative path and 547 into the

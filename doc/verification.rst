@@ -1041,6 +1041,38 @@ net, congestion and placement reports. The status files of the release
 checks are removed before the run, so a check that did not run reads as
 "not run" and fails the release.
 
+A seed whose router2 does not converge is ended by place and route itself,
+so ``timing-closure`` and ``make release`` always run to their end.
+``flow/pnr.sh`` starts ``flow/router_watch.py`` beside nextpnr with the PID
+of the process it started. The watcher reads router2's iteration lines
+(``iter=84 wires=1219647 overused=2942 overuse=2978``) as nextpnr writes
+them, and it stops the run when either of these holds from iteration 20 on:
+
+- the smallest overused count of the last 10 iterations is at least twice
+  the best count so far and at least 100 wires above it
+- the best count has not fallen for 170 iterations
+
+The watcher then writes ``seed<n>.diverged`` with the iteration, the
+overused wires, the overuse and the rule that fired, and sends the process
+``SIGTERM``. The summary and ``flow/closure_bar.py`` report the seed as
+"diverged at iteration 65, 1012 overused wires". The time limit of
+``flow/pnr.sh`` (``PNR_TIMEOUT``, 6000 s) stays as a last resort, and a seed
+that reaches it is reported as timed out, with the last iteration in its
+log. Both are listed apart from routed seeds that miss a clock. A missing
+log, an iteration line the watcher cannot parse, a skipped iteration or a
+router2 run without iteration lines fails the seed as well.
+
+We set the rule from the router2 logs of the full design that we kept, 12
+that converged and 15 that rose until they were stopped by hand or by the
+time limit (runs/router-watch). In a converging run the smallest count of
+the last 10 iterations never stood more than 6 wires above the best, and
+the longest a best stood was 85 iterations, 12 wires from iteration 104 to
+189 on seed 3 of runs/release-2.0-run2, which routed at iteration 259. The
+rising runs were at least 3.6 times and 300 wires above their best when
+they were stopped. On these logs the rule fires 11 to 38 iterations before
+the stop, and 236 iterations before it on seed 4 of runs/release-2.0-run3,
+whose best of 1 wire stood from iteration 114 until the stall limit.
+
 ``timing-scripts``, in CI, writes nextpnr logs of four seeds and the status
 files of the checks for small cases and runs the summary and
 ``flow/closure_bar.py`` on them. It fails unless the release passes with the
@@ -1049,6 +1081,18 @@ committed seed misses, when only the committed seed closes, when a hold
 violation or a log without routing keeps a seed out, and when another
 release check failed or did not run. With any seed that misses counted as a
 failure, or with the committed seed left out of the bar, it fails.
+
+The same target checks the watcher. Two typed-in router2 series in
+``tests/cases``, one rising after the figures of seed 1 of
+runs/release-2.0-run5 and one converging with a best that stands for 86
+iterations, are judged as finished logs and as the log of a stand-in for
+nextpnr that writes them while it runs. The rising series must stop the
+stand-in by its PID at iteration 65, and the converging one must leave it to
+finish. ``flow/pnr.sh`` runs on the same stand-in and must exit with status
+3 and ``.diverged`` on the rising series and 124 and ``.timeout`` at a
+2-second limit. Short generated series check both limits of the rule on
+either side, and a missing log, an unparsed line, a skipped iteration and
+router2 without iteration lines must each fail.
 
 Four-state run
 ~~~~~~~~~~~~~~

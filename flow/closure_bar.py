@@ -5,6 +5,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from router_watch import last_iteration
+
 FLOW = Path(__file__).resolve().parent
 
 
@@ -26,6 +28,27 @@ def misses(text):
     return found
 
 
+def stopped(closure, seed):
+    """Why flow/pnr.sh stopped a seed before routing finished, or None."""
+    prefix = Path(closure) / f"seed{seed}"
+    diverged = Path(f"{prefix}.diverged")
+    if diverged.exists():
+        fields = dict(line.split(" ", 1) for line in diverged.read_text().splitlines() if " " in line)
+        if "iteration" not in fields or "overused" not in fields:
+            return f"diverged, without iteration and overused count in {diverged.name}"
+        return f"diverged at iteration {fields['iteration']}, {fields['overused']} overused wires"
+    timeout = Path(f"{prefix}.timeout")
+    if timeout.exists():
+        log = Path(f"{prefix}.log")
+        last = last_iteration(log) if log.exists() else None
+        where = f" at iteration {last[0]}, {last[1]} overused wires" if last else " before routing"
+        return (timeout.read_text().strip() or "timed out") + where
+    failed = Path(f"{prefix}.watch-failed")
+    if failed.exists():
+        return failed.read_text().strip() or "router watch failed without a reason"
+    return None
+
+
 def judge(closure, seed):
     """Clock and crossing checks of one seed from its nextpnr log and report."""
     closure = Path(closure)
@@ -36,7 +59,17 @@ def judge(closure, seed):
     met = timing_code == 0 and crossing_code == 0
     if not met and not found:
         found = ["a check failed without naming a miss"]
-    return {"seed": seed, "met": met, "misses": found, "timing": timing, "crossings": crossings}
+    stop = stopped(closure, seed)
+    if stop:
+        met = False
+    return {"seed": seed, "met": met, "stopped": stop, "misses": found, "timing": timing, "crossings": crossings}
+
+
+def seed_verdict(result):
+    """A diverged or timed-out seed is told apart from a routed seed that missed."""
+    if result["stopped"]:
+        return result["stopped"]
+    return "met" if result["met"] else "missed: " + ", ".join(result["misses"])
 
 
 def bar_met(results, release_seed):
@@ -65,8 +98,7 @@ def main():
         print(f"seed {seed}\n{result['timing']}\n{result['crossings']}\n")
     for result in results:
         mark = " (committed)" if result["seed"] == args.release_seed else ""
-        verdict = "met" if result["met"] else "missed: " + ", ".join(result["misses"])
-        print(f"seed {result['seed']}{mark}: {verdict}")
+        print(f"seed {result['seed']}{mark}: {seed_verdict(result)}")
     print(bar_line(results, args.release_seed))
     return 0 if bar_met(results, args.release_seed) else 1
 

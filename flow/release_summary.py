@@ -6,7 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from closure_bar import bar_line, bar_met, judge
+from closure_bar import bar_line, bar_met, judge, seed_verdict
 
 ROOT = Path(__file__).resolve().parent.parent
 RESOURCES = ("TRELLIS_COMB", "TRELLIS_FF", "MULT18X18D", "DP16KD", "TRELLIS_RAMW")
@@ -58,8 +58,7 @@ def main():
         result = judge(closure, seed)
         results.append(result)
         mark = " (committed seed)" if seed == args.release_seed else ""
-        verdict = "met" if result["met"] else "missed: " + ", ".join(result["misses"])
-        print(f"\n## Seed {seed}{mark}\n\n{verdict}\n")
+        print(f"\n## Seed {seed}{mark}\n\n{seed_verdict(result)}\n")
         print("```\n" + result["timing"] + "\n```")
         print("```\n" + "\n".join(result["crossings"].splitlines()[-16:]) + "\n```")
         log = closure / f"seed{seed}.log"
@@ -78,9 +77,12 @@ def main():
     print("\n" + bar_line(results, args.release_seed))
     if not bar_met(results, args.release_seed):
         failed.append("closure bar")
-    missed = [f"{r['seed']} ({', '.join(r['misses'])})" for r in results if not r["met"]]
+    missed = [f"{r['seed']} ({', '.join(r['misses'])})" for r in results if not r["met"] and not r["stopped"]]
     if missed:
         print(f"\nSeeds that miss: {'; '.join(missed)}")
+    halted = [f"{r['seed']} ({r['stopped']})" for r in results if r["stopped"]]
+    if halted:
+        print(f"\nSeeds stopped in routing: {'; '.join(halted)}")
     print(f"\nRelease {'FAILED: ' + ', '.join(failed) if failed else 'passed'}")
     return 1 if failed else 0
 

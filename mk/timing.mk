@@ -15,8 +15,10 @@ timing-scripts:
 # seed's log is checked for clock targets, hold and crossing bounds, its
 # routed netlist for the dedicated clock sources, router2's congestion at its
 # last iteration is summarized, and its placement is drawn.
-# A seed that misses is reported and does not stop the target, which fails
-# only when the closure bar is not met or a report of a routed seed fails.
+# flow/pnr.sh ends a seed whose router diverges, and one that runs into its
+# time limit, so the target always runs to its end. A seed that misses, or
+# was stopped, is reported and does not stop the target, which fails only
+# when the closure bar is not met or a report of a routed seed fails.
 TIMING_FLOORPLAN ?= flow/anchors.py
 CLOSURE_BUILD    := $(TIMING_BUILD)/closure
 CLOSURE_NETLIST  := $(CLOSURE_BUILD)/pnt_top.json
@@ -40,7 +42,10 @@ timing-closure: $(CLOSURE_NETLIST)
 	done; wait
 	status=0; \
 	for seed in $(TIMING_SEEDS); do \
-	  if [ ! -f $(CLOSURE_BUILD)/seed$$seed.routed.json ]; then echo "seed $$seed: not routed"; continue; fi; \
+	  stop=$$(cat $(CLOSURE_BUILD)/seed$$seed.diverged $(CLOSURE_BUILD)/seed$$seed.timeout \
+	    $(CLOSURE_BUILD)/seed$$seed.watch-failed 2> /dev/null | head -n 1); \
+	  if [ -n "$$stop" ]; then echo "seed $$seed: $$stop"; fi; \
+	  if [ ! -f $(CLOSURE_BUILD)/seed$$seed.routed.json ]; then [ -n "$$stop" ] || echo "seed $$seed: not routed"; continue; fi; \
 	  $(PYTHON) flow/check_clock_sources.py $(CLOSURE_BUILD)/seed$$seed.routed.json || status=1; \
 	  $(PYTHON) flow/net_report.py $(CLOSURE_BUILD)/seed$$seed.report.json > $(CLOSURE_BUILD)/seed$$seed.nets.txt || status=1; \
 	  $(PYTHON) flow/congestion_report.py $(CLOSURE_BUILD)/seed$$seed.congestion/map > $(CLOSURE_BUILD)/seed$$seed.congestion.txt || status=1; \

@@ -1,12 +1,17 @@
 #!/usr/bin/env python3
 """Runs the routed-timing and crossing checks on small logs in nextpnr's format."""
 import json
+import os
+import signal
 import subprocess
 import sys
 import tempfile
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
+CASES = ROOT / "tests" / "cases"
+FAKE_NEXTPNR = ROOT / "tests" / "timing" / "fake_nextpnr.py"
 
 FREQUENCIES = """\
 Info: Max frequency for clock              '$glbnet$rx_b_sclk': 160.10 MHz (PASS at 150.01 MHz)
@@ -293,9 +298,11 @@ RELEASE_CHECKS = ("closure-synth timing-closure release-image netlist-smoke four
                   "top-sim-full top-sim-outage")
 
 
-def write_release(folder, met, hold=(), unrouted=(), statuses=None):
+def write_release(folder, met, hold=(), unrouted=(), statuses=None, stopped=None):
     """Build folder of a release run on seeds 1 to 4, with the seeds in met meeting every clock. Every
-    check passes unless statuses says otherwise (None leaves the check without a status)."""
+    check passes unless statuses says otherwise (None leaves the check without a status). stopped maps a
+    seed to "diverged", whose log is the diverging case judged by flow/router_watch.py, or to "timeout",
+    whose log ends at iteration 40 of the converging case."""
     closure = Path(folder) / "build" / "timing" / "closure"
     checks = Path(folder) / "checks"
     closure.mkdir(parents=True)
@@ -304,6 +311,15 @@ def write_release(folder, met, hold=(), unrouted=(), statuses=None):
         write_log(closure, f"seed{seed}", dp="90.00" if seed in met else "81.57", routed=seed not in unrouted,
                   hold="Info: 1 Hold/min time violations (showing 10 worst paths):\n" if seed in hold else "")
         write_report_text(closure, f"seed{seed}.report", '{"detailed_net_timings": []}')
+    for seed, kind in (stopped or {}).items():
+        prefix = closure / f"seed{seed}"
+        if kind == "diverged":
+            Path(f"{prefix}.log").write_text((CASES / "router-diverging.log").read_text())
+            watch(prefix)
+        else:
+            lines = (CASES / "router-converging.log").read_text().splitlines(True)
+            Path(f"{prefix}.log").write_text("".join(lines[:44]))
+            Path(f"{prefix}.timeout").write_text("timed out after 6000 s\n")
     statuses = statuses or {}
     for name in RELEASE_CHECKS.split():
         verdict = statuses.get(name, "pass")
@@ -318,6 +334,57 @@ def summarize(folder, release_seed="1"):
                              "--release-seed", release_seed, "--checks", RELEASE_CHECKS],
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
+
+
+def watch(prefix, *options):
+    result = subprocess.run([sys.executable, str(ROOT / "flow" / "router_watch.py"), str(prefix), *map(str, options)],
+                            capture_output=True, text=True, timeout=300)
+    return result.returncode, result.stdout + result.stderr
+
+
+def router_log(folder, name, counts, routed=True, extra=""):
+    """Router2 log of one overused count per iteration."""
+    lines = ["Info: Running router2...\n"]
+    for iteration, overused in enumerate(counts, 1):
+        lines.append(f"Info:     iter={iteration} wires=1180000 overused={overused} overuse={overused} "
+                     f"archfail={'0' if overused == 0 else 'NA'}\n")
+    text = "".join(lines) + extra + ("Info: Routing complete.\n" if routed else "")
+    path = Path(folder) / f"{name}.log"
+    path.write_text(text)
+    return Path(folder) / name
+
+
+def follow(folder, name, case, pause):
+    """The watcher on a stand-in nextpnr that writes case into its log: the watcher's exit status and
+    output, the stand-in's exit status, and the last iteration in the log."""
+    prefix = Path(folder) / name
+    env = dict(os.environ, FAKE_ROUTER_CASE=str(CASES / case), FAKE_ROUTER_PAUSE=str(pause))
+    fake = subprocess.Popen([sys.executable, str(FAKE_NEXTPNR), "--log", f"{prefix}.log"], env=env)
+    try:
+        code, output = watch(prefix, "--pid", fake.pid, "--poll", "0.05")
+        fake.wait(timeout=30)
+    except subprocess.TimeoutExpired:
+        fake.kill()
+        fake.wait()
+        return None, "the watcher or the stand-in did not end", "killed by the test", None
+    last = [line for line in Path(f"{prefix}.log").read_text().splitlines() if "iter=" in line][-1]
+    return code, output, fake.returncode, int(last.split("iter=")[1].split()[0])
+
+
+def place_and_route(folder, name, case, pause, limit="6000"):
+    """flow/pnr.sh on the stand-in nextpnr: its exit status and the files it left."""
+    prefix = Path(folder) / name
+    env = dict(os.environ, NEXTPNR=str(FAKE_NEXTPNR), FAKE_ROUTER_CASE=str(CASES / case),
+               FAKE_ROUTER_PAUSE=str(pause), PNR_TIMEOUT=limit)
+    env.pop("PNR_HEATMAP", None)
+    env.pop("PNR_FLOORPLAN", None)
+    try:
+        result = subprocess.run([str(ROOT / "flow" / "pnr.sh"), "unused.json", str(prefix), "1"], env=env,
+                                capture_output=True, text=True, timeout=120)
+    except subprocess.TimeoutExpired:
+        return None, "still running after 120 s", {}
+    files = {path.name.split(".", 1)[1]: path.read_text() for path in Path(folder).glob(f"{name}.*")}
+    return result.returncode, result.stdout + result.stderr, files
 
 
 def run(script, log, *options):
@@ -446,13 +513,97 @@ def main():
                "iteration 1: 5 overused wires, 11 net bindings", "1")
         expect("a run without maps fails", "congestion_report.py", Path(folder) / "none" / "map", 1, "no maps")
 
-    def expect_release(what, code, bar, texts, release_seed="1", **settings):
+    def check(what, good, output=""):
+        print(f"{'ok' if good else 'WRONG'}: {what}")
+        if not good:
+            failures.append(what)
+            print(output)
+
+    def read(path):
+        return Path(path).read_text() if Path(path).exists() else ""
+
+    # Divergence rule on finished logs
+    with tempfile.TemporaryDirectory() as folder:
+        prefix = Path(folder) / "diverging"
+        code, output = watch(prefix, "--log", CASES / "router-diverging.log")
+        check("a rising router2 series diverges at iteration 65", code == 3 and read(f"{prefix}.diverged").startswith(
+              "diverged at iteration 65, 1012 overused wires\niteration 65\noverused 1012\noveruse 1024\n"
+              "rule the smallest overused count of the last 10 iterations, 529, is at least 2 times and 100 above "
+              "the best, 247 at iteration 32"), output + read(f"{prefix}.diverged"))
+        prefix = Path(folder) / "converging"
+        code, output = watch(prefix, "--log", CASES / "router-converging.log")
+        check("a converging series with an 86-iteration plateau passes",
+              code == 0 and not list(Path(folder).glob("converging.*"))
+              and "iteration 161, 0 overused wires, no divergence" in output, output)
+
+        falling = [4000 // iteration for iteration in range(1, 21)]
+        prefix = router_log(folder, "stall", falling + [250] * 170, routed=False)
+        code, output = watch(prefix)
+        check("a best that stands for 170 iterations ends the run", code == 3 and read(f"{prefix}.diverged").startswith(
+              "diverged at iteration 190, 250 overused wires") and "200 at iteration 20, stood for 170" in
+              read(f"{prefix}.diverged"), output + read(f"{prefix}.diverged"))
+        prefix = router_log(folder, "plateau", falling + [250] * 169 + [0])
+        code, output = watch(prefix)
+        check("a best that stands for 169 iterations does not", code == 0 and not read(f"{prefix}.diverged"), output)
+        prefix = router_log(folder, "small_rise", [4000 // iteration for iteration in range(1, 81)] + [149] * 30 + [0])
+        code, output = watch(prefix)
+        check("three times the best but 99 wires over it does not", code == 0 and not read(f"{prefix}.diverged"),
+              output)
+        prefix = router_log(folder, "double", [4000 // iteration for iteration in range(1, 31)] + [268] * 10,
+                            routed=False)
+        code, output = watch(prefix)
+        check("twice the best and 134 wires over it for 10 iterations diverges",
+              code == 3 and read(f"{prefix}.diverged").startswith("diverged at iteration 40, 268 overused wires"),
+              output + read(f"{prefix}.diverged"))
+
+        prefix = router_log(folder, "garbled", falling, extra="Info:     iter=21 wires=1180000 overused=? overuse=0\n")
+        code, output = watch(prefix)
+        check("an unparsed iteration line is not a pass", code == 2 and "unparsed iteration line: Info:     iter=21"
+              in read(f"{prefix}.watch-failed") and not read(f"{prefix}.diverged"), output)
+        prefix = router_log(folder, "skipped", falling,
+                            extra="Info:     iter=22 wires=1180000 overused=150 overuse=150 archfail=NA\n")
+        code, output = watch(prefix)
+        check("a missing iteration is not a pass", code == 2 and "iteration 22 follows iteration 20"
+              in read(f"{prefix}.watch-failed"), output)
+        prefix = router_log(folder, "silent", [])
+        code, output = watch(prefix)
+        check("router2 without an iteration line is not a pass", code == 2 and "without an iteration line"
+              in read(f"{prefix}.watch-failed"), output)
+        code, output = watch(Path(folder) / "absent")
+        check("a missing log is not a pass", code == 2 and "no log" in read(Path(folder) / "absent.watch-failed"),
+              output)
+
+    # Watcher on a running process, and flow/pnr.sh
+    with tempfile.TemporaryDirectory() as folder:
+        code, output, fake, last = follow(folder, "rising", "router-diverging.log", 0.05)
+        check("the watcher stops a diverging process by its PID", code == 3 and fake == -signal.SIGTERM
+              and last < 84 and read(Path(folder) / "rising.diverged").startswith("diverged at iteration 65"),
+              f"watcher {code}, process {fake}, last iteration {last}\n{output}")
+        code, output, fake, last = follow(folder, "falling", "router-converging.log", 0.005)
+        check("the watcher leaves a converging process alone", code == 0 and fake == 0 and last == 161
+              and not read(Path(folder) / "falling.diverged"), f"watcher {code}, process {fake}\n{output}")
+
+        code, output, files = place_and_route(folder, "seed1", "router-diverging.log", 0.02)
+        check("pnr.sh ends a diverging run with status 3", code == 3 and "diverged" in files
+              and "timeout" not in files and "pnr: diverged at iteration 65, 1012 overused wires" in output,
+              f"status {code}, files {sorted(files)}\n{output}")
+        started = time.monotonic()
+        code, output, files = place_and_route(folder, "seed2", "router-converging.log", 0.05, limit="2")
+        check("pnr.sh reports a time-out apart from a divergence", code == 124 and files.get("timeout") ==
+              "timed out after 2 s\n" and "diverged" not in files and time.monotonic() - started < 60,
+              f"status {code}, files {sorted(files)}\n{output}")
+        code, output, files = place_and_route(folder, "seed3", "router-converging.log", 0.002)
+        check("pnr.sh passes a converging run", code == 0 and sorted(files) == ["log"],
+              f"status {code}, files {sorted(files)}\n{output}")
+
+    def expect_release(what, code, bar, texts, release_seed="1", bar_texts=(), **settings):
         with tempfile.TemporaryDirectory() as folder:
             returned, output = summarize(write_release(folder, **settings), release_seed)
             bar_code, bar_output = run("closure_bar.py", Path(folder) / "build" / "timing" / "closure",
                                        "--seeds", "1 2 3 4", "--release-seed", release_seed)
         good = ((returned == 0) == (code == 0) and (bar_code == 0) == bar
-                and all(text in output for text in texts) and f"Closure bar (committed seed {release_seed}" in bar_output)
+                and all(text in output for text in texts) and all(text in bar_output for text in bar_texts)
+                and f"Closure bar (committed seed {release_seed}" in bar_output)
         print(f"{'ok' if good else 'WRONG'}: {what}")
         if not good:
             failures.append(what)
@@ -479,6 +630,19 @@ def main():
                    "| coverage | fail | 10 |"], met="13", statuses={"coverage": "fail"})
     expect_release("the release fails when a check did not run", 1, True, ["Release FAILED: netlist-smoke",
                    "| netlist-smoke | not run |"], met="13", statuses={"netlist-smoke": None})
+
+    expect_release("diverged and timed-out seeds are reported apart from a miss", 1, False,
+                   ["Release FAILED: closure bar", "## Seed 2\n\ndiverged at iteration 65, 1012 overused wires\n",
+                    "Seeds that miss: 3 (dp_clk)\n",
+                    "Seeds stopped in routing: 2 (diverged at iteration 65, 1012 overused wires); "
+                    "4 (timed out after 6000 s at iteration 40, 90 overused wires)"],
+                   bar_texts=["seed 2: diverged at iteration 65, 1012 overused wires\n",
+                              "seed 4: timed out after 6000 s at iteration 40, 90 overused wires\n",
+                              "seed 3: missed: dp_clk\n"],
+                   met="1", stopped={"2": "diverged", "4": "timeout"}, release_seed="1")
+    expect_release("a committed seed that diverged fails the release", 1, False,
+                   ["Release FAILED: closure bar", "Seeds stopped in routing: 1 (diverged at iteration 65"],
+                   bar_texts=["seed 1 (committed): diverged at iteration 65"], met="123", stopped={"1": "diverged"})
 
     print(f"{'timing checks: all cases behave' if not failures else 'timing checks: FAILED'}")
     return 1 if failures else 0

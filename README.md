@@ -66,8 +66,13 @@ its misses, and the exit status is that of the summary, which passes only
 when the committed seed and at least one other seed meet every clock, hold
 and crossing bound and every other check passes. It took 70 minutes on this
 machine for the release 1.1 run, and 105 minutes for the release 2.0 run,
-whose diverging seeds were stopped by hand; a seed that diverges otherwise
-runs into the 100-minute limit of place and route.
+whose diverging seeds were stopped by hand. Place and route now ends such a
+seed itself. `flow/router_watch.py` follows router2's log beside nextpnr and
+stops the run when its overuse rises or stalls, and the seed is reported as
+diverged at that iteration with its overused wires. The 100-minute limit of
+`flow/pnr.sh` stays behind it, and a seed that reaches it is reported as
+timed out. The rule and the logs it was set from are in the verification
+chapter (Release checks).
 
 ## Status
 
@@ -123,7 +128,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | one 256-QAM pull-in run at 200 kHz | its first frame sync gives `d` 41 to 174 degrees out in six frames in a row before a new search; not traced (runs/model-limits) |
 | restart after dropped sets | after a loop stop with a mode change pending, pairing waits for the controller's next accepted commit, so that restart is not automatic (interface chapter) |
 | 4096-QAM phase noise | holds at -110 dB rad^2/Hz at 100 kHz, the lowest level run, and fails one block of 8 seeds at -109 dB (runs/model-limits) |
-| router2 convergence | converged on all four seeds of runs/release-1.1 under HeAP; on the second release's design it diverges on most seeds where the register bus sits next to the tentative path (all four of runs/release-2.0-run3, seeds 1, 2 and 4 of runs 4 and 5). `flow/pnr.sh` stops a run after 100 minutes, because HeAP and the annealing refinement take 22 to 33 minutes before routing. Router2 with `--tmg-ripup` did five iterations in about 20 minutes and was not used (runs/release-2.0-run3) |
+| router2 convergence | converged on all four seeds of runs/release-1.1 under HeAP; on the second release's design it diverges on most seeds where the register bus sits next to the tentative path (all four of runs/release-2.0-run3, seeds 1, 2 and 4 of runs 4 and 5). `flow/pnr.sh` ends a diverging run by itself (runs/router-watch) and keeps a 100-minute limit behind that, because HeAP and the annealing refinement take 22 to 33 minutes before routing. Router2 with `--tmg-ripup` did five iterations in about 20 minutes and was not used (runs/release-2.0-run3) |
 | router1 | crawls on the current netlists, so the flow routes with router2 on three threads per seed (runs/release-run) |
 | interface figures not in nextpnr's report | the dedicated I/O hops, the clock routes and the reference into the PLLs have no delay in nextpnr's report, so the interface chapter gives their routes only (`flow/interface_report.py` names each and exits nonzero) |
 | flash, front-end and board timing | assumed figures, marked in doc/interface_timing.rst; nothing is measured on a board |
