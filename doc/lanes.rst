@@ -85,6 +85,13 @@ lane error. Four wrong training words in a row on one lane restart that
 lane's centring, and the link drops its alignment until the lane is back and
 the deskew has run again.
 
+The deskew control reads only flip-flops. The tests of a checked slot (a
+clean training slot, a clean or a bad first slot) are formed from the slot
+registers as the slot is checked. The buffer overflow reaches the loss
+decision as two flags, one for lanes 0 to 3 and one for lanes 4 to 7, and
+each flag equals its four lane flags ORed. Assertions compare every such flag
+with the expression it replaces, so the link's outputs do not change.
+
 Slots and the clock-crossing FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -293,13 +300,27 @@ the Gray compare. The empty test uses the second synchronizer stage, so a
 write becomes visible to the reader one read cycle later than a compare on
 the synchronizer output would allow.
 
-The receive link's synchronized reset is built in twenty kept copies, one
-for each lane, one each for the deskew buffers and for the checks and
-control, and one for each of the ten status counters, which the placer
-spreads between the lanes and the datapath. Every copy is asserted asynchronously and released
-in the same cycle, so the copies differ only in where they are placed. A
-single flip-flop driving the 1,545 resets of a link could not be placed near
-all of them, and its net took up to 9 ns in the whole device.
+The receive link's synchronized reset is built in ten kept copies, one for
+each lane and one each for the deskew buffers and for the checks and control.
+Every copy is asserted asynchronously and released in the same cycle, on the
+third ``rx_sclk`` edge after ``link_reset`` falls, so the copies differ only
+in where they are placed. A single flip-flop driving the 1,545 resets of a
+link could not be placed near all of them, and its net took up to 9 ns in the
+whole device.
+
+The ten status counters are read through the register bus, and the placer
+puts them next to it, up to 100 columns from the lanes. To avoid single-cycle
+paths across that distance, each counter takes its reset from its
+lane's copy (the check copy for the overflow and loss counters) through a
+relay flip-flop and a copy of its own beside the counter, and each event is
+registered beside the checks, passes a relay and is registered again at the
+counter. A relay has a single load, so the placer can put it halfway. Every
+relay and counter copy is set asynchronously by the flip-flop before it, so
+the reset still asserts without a clock, and each releases one cycle after
+it. The counters therefore leave reset two cycles after the lanes, and an
+event is counted three cycles after its check. The lanes leave reset as
+before. Nothing can be counted in those cycles, because every event source
+is held by the check copy and stays clear long after the release.
 
 .. list-table::
    :header-rows: 1
@@ -661,7 +682,8 @@ phase.
      - both testbenches in Icarus
      - outside CI
    * - ``ooc-lanes``
-     - receive link placed and routed alone
+     - both receive links placed and routed alone, ``rx_a_sclk`` and
+       ``rx_b_sclk`` at 200 MHz
      - outside CI
    * - ``ooc-tx-link``
      - transmit link placed and routed alone, ``tx_sclk`` at 200 MHz

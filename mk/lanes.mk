@@ -71,18 +71,20 @@ lanes-icarus:
 	  test $$status -eq 0 && grep -q "^PASS $$tb" $(LANES_BUILD)/icarus/$$tb.log || exit 1; \
 	done
 
-# Receive link placed and routed alone. IDDRX2F and DELAYF cannot be placed
-# out of context, so fabric stand-ins take their place.
+# Both receive links placed and routed alone, each on its own clock.
+# IDDRX2F and DELAYF cannot be placed out of context, so fabric stand-ins
+# take their place.
 LANES_OOC := $(LANES_BUILD)/ooc
 
 ooc-lanes:
 	mkdir -p $(LANES_OOC)
-	printf 'ctx.addClock("rx_sclk", 200)\nctx.addClock("dp_clk", 112)\n' > $(LANES_OOC)/clocks.py
-	yosys -q -l $(LANES_OOC)/yosys.log -p "read_slang tests/lanes/ooc_primitives.sv \
-	  $(filter-out %pnt_tx_link.sv %pnt_eclk_start.sv %pnt_rx_clock_control.sv,$(LANES_RTL)) --top pnt_rx_link; \
-	  synth_ecp5 -nowidelut -top pnt_rx_link -json $(LANES_OOC)/rx_link.json"
+	printf 'ctx.addClock("rx_a_sclk", 200)\nctx.addClock("rx_b_sclk", 200)\nctx.addClock("dp_clk", 112)\n' \
+	  > $(LANES_OOC)/clocks.py
+	yosys -q -l $(LANES_OOC)/yosys.log -p "read_slang tests/lanes/ooc_primitives.sv tests/lanes/ooc_rx_links.sv \
+	  $(filter-out %pnt_tx_link.sv %pnt_eclk_start.sv %pnt_rx_clock_control.sv,$(LANES_RTL)) --top ooc_rx_links; \
+	  synth_ecp5 -nowidelut -top ooc_rx_links -json $(LANES_OOC)/rx_links.json"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-	  --json $(LANES_OOC)/rx_link.json --pre-pack $(LANES_OOC)/clocks.py \
+	  --json $(LANES_OOC)/rx_links.json --pre-pack $(LANES_OOC)/clocks.py \
 	  --report $(LANES_OOC)/report.json > $(LANES_OOC)/nextpnr.log 2>&1; \
 	  status=$$?; grep -E 'Max frequency|Total (LUT4s|DFFs)' $(LANES_OOC)/nextpnr.log; exit $$status
 

@@ -40,17 +40,15 @@ module pnt_rx_link #(
   localparam logic [6:0] TRAINING_WORD = 7'b0001111;
   localparam int         LANES         = 8;
 
-  // Receive domain reset, one copy for each lane, for the deskew and for the
-  // checks, and one for each status counter, which the placer spreads
-  // between the lanes and the datapath.
-  localparam int COUNTERS = LANES + 2;
-  localparam int RESETS   = LANES + 2 + COUNTERS;
+  // Receive domain reset, one copy for each lane, one for the deskew and one
+  // for the checks. The status counters take theirs from these copies, one
+  // relay flip-flop further on (below).
+  localparam int RESETS = LANES + 2;
 
   logic [RESETS-1:0] rx_reset;
   logic [LANES-1:0]  lane_reset;
   logic              deskew_reset;
   logic              check_reset;
-  logic [COUNTERS-1:0] status_reset;
 
   pnt_reset_sync #(.COPIES (RESETS)) rx_reset_sync (
     .clk      (rx_sclk),
@@ -61,7 +59,6 @@ module pnt_rx_link #(
   assign lane_reset   = rx_reset[LANES-1:0];
   assign deskew_reset = rx_reset[LANES];
   assign check_reset  = rx_reset[LANES+1];
-  assign status_reset = rx_reset[RESETS-1:LANES+2];
 
   // superframe cycle, 28 sclk cycles of 4 bits
   logic [4:0] cycle;
@@ -136,6 +133,8 @@ module pnt_rx_link #(
   logic [LANES-1:0]      lane_write;
   logic [LANES-1:0]      lane_nonempty;
   logic [LANES-1:0]      lane_overflow;
+  logic [LANES-1:0]      overflow_next;
+  logic [1:0]            half_overflow;
   logic [LANES-1:0][6:0] head_word;
   logic [LANES-1:0]      head_training;
   logic                  reading;
@@ -163,6 +162,7 @@ module pnt_rx_link #(
     assign level_next[lane] = lane_write[lane] == read_all ? level[lane]
                             : lane_write[lane]             ? level[lane] + 5'd1
                                                            : level[lane] - 5'd1;
+    assign overflow_next[lane] = lane_write[lane] && level[lane] == 5'd16;
     assign {head_training[lane], head_word[lane]} = storage[read_pointer[lane]];
 
     always_ff @(posedge rx_sclk)
@@ -194,11 +194,21 @@ module pnt_rx_link #(
         level[lane]         <= level_next[lane];
         lane_nonempty[lane] <= lane_write[lane] || level[lane] > 5'd1 ||
                                (level[lane] == 5'd1 && !read_all);
-        lane_overflow[lane] <= lane_write[lane] && level[lane] == 5'd16;
+        lane_overflow[lane] <= overflow_next[lane];
       end
   end
 
-  assign any_overflow = |lane_overflow;
+  // Overflow flags of lanes 0-3 and 4-7, the same as the lane flags ORed, so
+  // the loss decision below sees two flip-flops instead of eight.
+  always_ff @(posedge rx_sclk or posedge deskew_reset)
+    if (deskew_reset)
+      half_overflow <= '0;
+    else if (deskew == WAIT_LANES || arming)
+      half_overflow <= '0;
+    else
+      half_overflow <= {|overflow_next[7:4], |overflow_next[3:0]};
+
+  assign any_overflow = |half_overflow;
 
   // lockstep read: one slot of all eight lanes
   logic                  slot_valid;
@@ -236,11 +246,18 @@ module pnt_rx_link #(
   // miss_run and lane_lost exactly, so the loss decision below starts from
   // flip-flops. any_lost takes the miss runs as they stand, because a
   // training slot is never read in the cycle after another one is checked.
+  // training_clean, first_clean and first_bad are the deskew control's
+  // tests of a checked slot, formed here from the slot registers.
   logic                  check_valid;
   logic                  check_training;
   logic                  check_data;
   logic                  check_first;
   logic                  slip;
+  logic                  slot_miss;
+  logic                  slot_slip;
+  logic                  training_clean;
+  logic                  first_clean;
+  logic                  first_bad;
   logic [LANES-1:0]      lane_miss;
   logic                  any_miss;
   logic [LANES-1:0][6:0] check_word;
@@ -248,6 +265,9 @@ module pnt_rx_link #(
   logic [LANES-1:0]      miss_run_full;
   logic                  any_lost;
   logic [LANES-1:0]      lane_lost;
+
+  assign slot_miss = slot_valid && slot_zero && !(&slot_training_word);
+  assign slot_slip = slot_valid && slot_training != {LANES{slot_zero}};
 
   always_ff @(posedge rx_sclk or posedge check_reset)
     if (check_reset) begin
@@ -259,14 +279,20 @@ module pnt_rx_link #(
       lane_miss      <= '0;
       any_miss       <= 1'b0;
       check_word     <= '0;
+      training_clean <= 1'b0;
+      first_clean    <= 1'b0;
+      first_bad      <= 1'b0;
     end else begin
       check_valid    <= slot_valid;
       check_training <= slot_zero;
       check_data     <= slot_valid && !slot_zero && (slot_word[0][6] || slot_word[4][6]);
       check_first    <= first_read;
       check_word     <= slot_word;
-      slip           <= slot_valid && slot_training != {LANES{slot_zero}};
-      any_miss       <= slot_valid && slot_zero && !(&slot_training_word);
+      slip           <= slot_slip;
+      any_miss       <= slot_miss;
+      training_clean <= slot_valid && slot_zero && &slot_training_word;
+      first_clean    <= first_read && slot_valid && !slot_miss && !slot_slip;
+      first_bad      <= first_read && slot_valid && (slot_miss || slot_slip);
       for (int lane = 0; lane < LANES; lane++)
         lane_miss[lane] <= slot_valid && slot_zero && !slot_training_word[lane];
     end
@@ -301,7 +327,6 @@ module pnt_rx_link #(
   logic all_aligned;
   logic alignment_lost;
   logic loss_seen;
-  logic first_clean;
 
   always_ff @(posedge rx_sclk or posedge check_reset)
     if (check_reset) begin
@@ -313,7 +338,6 @@ module pnt_rx_link #(
     end
 
   assign alignment_lost = deskew == RUN && (slip || any_lost || any_overflow || !all_aligned);
-  assign first_clean    = check_first && check_valid && !any_miss && !slip;
 
   always_ff @(posedge rx_sclk or posedge check_reset)
     if (check_reset) begin
@@ -326,7 +350,7 @@ module pnt_rx_link #(
         FILL:       if (!all_aligned || any_overflow) deskew <= WAIT_LANES;
                     else if (read_all) deskew <= RUN;
         RUN:        if (alignment_lost) deskew <= WAIT_LANES;
-                    else if (check_first && check_valid && !first_clean) deskew <= WAIT_LANES;
+                    else if (first_bad) deskew <= WAIT_LANES;
         default:    deskew <= WAIT_LANES;
       endcase
     end
@@ -361,7 +385,7 @@ module pnt_rx_link #(
       write_gate <= 1'b0;
     else if (!link_aligned || alignment_lost || !fifo_open)
       write_gate <= 1'b0;
-    else if (check_valid && check_training && !any_miss)
+    else if (training_clean)
       write_gate <= 1'b1;
 
   // The FIFO has a reset synchronizer of its own, because its reset also
@@ -403,28 +427,45 @@ module pnt_rx_link #(
     .out  (dp_aligned)
   );
 
-  // Status events are registered once more on their way to the counters,
-  // which the placer pulls towards the datapath.
-  logic [LANES-1:0] error_event;
-  logic             overflow_event;
-  logic             loss_event;
+  // Status events and counter resets. The counters are read through the
+  // register bus, and the placer puts them near it, far from the lanes. So
+  // every event is registered here beside the checks and passes a relay
+  // flip-flop on its way, and every counter takes its reset from its lane's
+  // copy (the check copy for the link counters) through a relay as well. A
+  // relay has a single load and can sit halfway, so no path covers the whole
+  // distance in one cycle. A reset relay is set asynchronously by its parent
+  // and released one cycle after it.
+  localparam int COUNTERS = LANES + 2;
 
-  always_ff @(posedge rx_sclk or posedge status_reset[LANES]) begin
-    if (status_reset[LANES]) overflow_event <= 1'b0;
-    else                     overflow_event <= overflow;
-  end
+  logic [COUNTERS-1:0] status_event;
+  logic [COUNTERS-1:0] status_parent;
+  logic [COUNTERS-1:0] relay_reset;
+  logic [COUNTERS-1:0] relay_event;
 
-  always_ff @(posedge rx_sclk or posedge status_reset[LANES+1]) begin
-    if (status_reset[LANES+1]) loss_event <= 1'b0;
-    else                       loss_event <= loss_seen;
+  assign status_parent = {check_reset, check_reset, lane_reset};
+
+  always_ff @(posedge rx_sclk or posedge check_reset)
+    if (check_reset)
+      status_event <= '0;
+    else
+      status_event <= {loss_seen, overflow, lane_miss & {LANES{link_aligned}}};
+
+  for (genvar counter = 0; counter < COUNTERS; counter++) begin : relays
+    (* keep *)
+    always_ff @(posedge rx_sclk or posedge status_parent[counter])
+      if (status_parent[counter])
+        relay_reset[counter] <= 1'b1;
+      else
+        relay_reset[counter] <= 1'b0;
+
+    always_ff @(posedge rx_sclk or posedge relay_reset[counter])
+      if (relay_reset[counter])
+        relay_event[counter] <= 1'b0;
+      else
+        relay_event[counter] <= status_event[counter];
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : status
-    always_ff @(posedge rx_sclk or posedge status_reset[lane]) begin
-      if (status_reset[lane]) error_event[lane] <= 1'b0;
-      else                    error_event[lane] <= lane_miss[lane] && link_aligned;
-    end
-
     pnt_sync_bit lane_aligned_sync (
       .clk  (dp_clk),
       .reset(dp_reset),
@@ -434,8 +475,8 @@ module pnt_rx_link #(
 
     pnt_sync_counter lane_error_count (
       .source_clk  (rx_sclk),
-      .source_reset(status_reset[lane]),
-      .increment   (error_event[lane]),
+      .source_reset(relay_reset[lane]),
+      .increment   (relay_event[lane]),
       .dest_clk    (dp_clk),
       .dest_reset  (dp_reset),
       .count       (dp_lane_errors[lane])
@@ -444,8 +485,8 @@ module pnt_rx_link #(
 
   pnt_sync_counter overflow_count (
     .source_clk  (rx_sclk),
-    .source_reset(status_reset[LANES]),
-    .increment   (overflow_event),
+    .source_reset(relay_reset[LANES]),
+    .increment   (relay_event[LANES]),
     .dest_clk    (dp_clk),
     .dest_reset  (dp_reset),
     .count       (dp_overflows)
@@ -453,8 +494,8 @@ module pnt_rx_link #(
 
   pnt_sync_counter loss_count (
     .source_clk  (rx_sclk),
-    .source_reset(status_reset[LANES+1]),
-    .increment   (loss_event),
+    .source_reset(relay_reset[LANES+1]),
+    .increment   (relay_event[LANES+1]),
     .dest_clk    (dp_clk),
     .dest_reset  (dp_reset),
     .count       (dp_alignment_losses)
@@ -479,6 +520,27 @@ module pnt_rx_link #(
       for (int lane = 0; lane < LANES; lane++)
         assert (miss_run_full[lane] == (miss_run[lane] == 3'(MISS_LIMIT - 1)))
           else $error("pnt_rx_link: miss_run_full");
+      assert (training_clean == (check_valid && check_training && !any_miss))
+        else $error("pnt_rx_link: training_clean");
+      assert (first_clean == (check_first && check_valid && !any_miss && !slip))
+        else $error("pnt_rx_link: first_clean");
+      assert (first_bad == (check_first && check_valid && (any_miss || slip)))
+        else $error("pnt_rx_link: first_bad");
+    end
+
+  // The overflow halves are checked from the deskew's own reset on.
+  logic buffers_checking;
+
+  always_ff @(posedge rx_sclk or posedge deskew_reset)
+    if (deskew_reset)
+      buffers_checking <= 1'b0;
+    else
+      buffers_checking <= 1'b1;
+
+  always_ff @(posedge rx_sclk)
+    if (buffers_checking) begin
+      assert (half_overflow == {|lane_overflow[7:4], |lane_overflow[3:0]})
+        else $error("pnt_rx_link: half_overflow");
     end
 `endif
 

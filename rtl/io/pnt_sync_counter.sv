@@ -13,13 +13,32 @@ module pnt_sync_counter #(
 
   logic [WIDTH-1:0] source_binary;
   logic [WIDTH-1:0] source_gray;
+  logic             local_reset;
+  logic             counted;
+
+  // The reset and the increment are taken into flip-flops beside the counter,
+  // so the counter may be placed far from its source without a long path.
+  // The counter leaves reset one cycle after source_reset and counts one
+  // cycle after the increment.
+  (* keep *)
+  always_ff @(posedge source_clk or posedge source_reset)
+    if (source_reset)
+      local_reset <= 1'b1;
+    else
+      local_reset <= 1'b0;
+
+  always_ff @(posedge source_clk or posedge local_reset)
+    if (local_reset)
+      counted <= 1'b0;
+    else
+      counted <= increment;
 
   // source side, registered Gray output
-  always_ff @(posedge source_clk or posedge source_reset)
-    if (source_reset) begin
+  always_ff @(posedge source_clk or posedge local_reset)
+    if (local_reset) begin
       source_binary <= '0;
       source_gray   <= '0;
-    end else if (increment) begin
+    end else if (counted) begin
       source_binary <= source_binary + 1'b1;
       source_gray   <= (source_binary + 1'b1) ^ ((source_binary + 1'b1) >> 1);
     end
