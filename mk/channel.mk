@@ -3,7 +3,7 @@
 CHANNEL_BUILD := $(BUILD)/channel
 CHANNEL_MODEL_LIBRARY := $(BUILD)/model/libpntmodel.a
 CHANNEL_PROGRAMS := $(CHANNEL_BUILD)/run_ser $(CHANNEL_BUILD)/run_loop $(CHANNEL_BUILD)/run_gains \
-                    $(CHANNEL_BUILD)/run_limits
+                    $(CHANNEL_BUILD)/run_limits $(CHANNEL_BUILD)/run_quality
 
 # loop gains of the runs
 RUN_KA ?= 1
@@ -32,6 +32,7 @@ channel-smoke: $(CHANNEL_PROGRAMS)
 	$(CHANNEL_BUILD)/run_loop vectors=60000 mode=2 KA=$(RUN_KA) KB=$(RUN_KB) check=1
 	$(CHANNEL_BUILD)/run_gains KA=$(RUN_KA) KB=$(RUN_KB) vectors=20000 check=1
 	$(CHANNEL_BUILD)/run_limits sweep=check
+	$(CHANNEL_BUILD)/run_quality modes=5 below=0 above=2 seeds=1 frames=2 threads=1
 
 CHECKS += channel-smoke
 
@@ -170,4 +171,12 @@ track-cross: $(CHANNEL_BUILD)/run_limits
 
 run-tracking: $(TRACK_TARGETS)
 
-model-runs: run-ser run-loop run-gains run-limits run-tracking
+# signal-quality figures against the channel's and the effective Es/N0
+QUALITY_RUNS := $(CHANNEL_RUNS)/model-quality
+
+.PHONY: run-quality
+run-quality: $(CHANNEL_BUILD)/run_quality
+	@mkdir -p $(QUALITY_RUNS)
+	$< threads=4 > $(QUALITY_RUNS)/quality.txt; status=$$?; cat $(QUALITY_RUNS)/quality.txt; exit $$status
+
+model-runs: run-ser run-loop run-gains run-limits run-tracking run-quality

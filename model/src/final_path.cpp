@@ -2,6 +2,8 @@
 
 #include <stdexcept>
 
+#include "pnt/quality.hpp"
+
 namespace pnt {
 
 BlockBuffer::BlockBuffer(int64_t delay)
@@ -27,8 +29,8 @@ uint16_t header_word(int mode, int64_t block)
     return uint16_t((mode & 7) << 9 | (block & 0xFF));
 }
 
-std::array<uint16_t, kStreams> final_labels(const StreamValues& x, const Phases& phases,
-                                            const CoefficientTable& w_i, const CoefficientTable& w_q, int mode)
+FinalVector final_vector(const StreamValues& x, const Phases& phases, const CoefficientTable& w_i,
+                         const CoefficientTable& w_q, int mode, const KnownVector& known)
 {
     const Angles angles = derot(phases);
 
@@ -37,12 +39,22 @@ std::array<uint16_t, kStreams> final_labels(const StreamValues& x, const Phases&
     z[1] = rotate(x[1], angles[kPhaseD], kSampleWidth);
     const EqualizerOutput equalized = equalize(w_i, w_q, z);
 
-    std::array<uint16_t, kStreams> labels{};
+    FinalVector out;
     for (int s = 0; s < kStreams; ++s) {
         const ComplexValue y = rotate(equalized.u[s], angles[kPhaseT0 + (s >> 1)], kEqualizedWidth);
-        labels[s] = label(slice(y, mode));
+        const SliceResult decision = slice(y, mode);
+        out.y[s] = y;
+        out.label[s] = label(decision);
+        out.point[s] = known.known ? known_point(known, s, mode) : decision.level;
+        out.term[s] = quality_term(y.i, y.q, out.point[s].i, out.point[s].q);
     }
-    return labels;
+    return out;
+}
+
+std::array<uint16_t, kStreams> final_labels(const StreamValues& x, const Phases& phases,
+                                            const CoefficientTable& w_i, const CoefficientTable& w_q, int mode)
+{
+    return final_vector(x, phases, w_i, w_q, mode).label;
 }
 
 }  // namespace pnt

@@ -127,6 +127,7 @@ std::optional<FinalSymbol> Receiver::read(const BufferEntry& entry)
 {
     const bool current = running_ && entry.run == run_;
     const int64_t loop_block = entry.block - run_base_;
+    final_trace_.reset();
 
     // the final path takes its set at the start of each block
     if (entry.block > final_block_) {
@@ -144,23 +145,81 @@ std::optional<FinalSymbol> Receiver::read(const BufferEntry& entry)
         header_ = FinalHeader{set->mode, entry.block};
     }
 
-    if (frame_.known(entry.offset))
-        return std::nullopt;
+    // A block is clean from a current offset 0 until a vector that is not
+    // current, and the equalizer takes a clean block's set at its switch.
+    // Before the switch it still holds the set of the block before.
+    if (!current)
+        block_clean_ = false;
+    else if (entry.offset == 0)
+        block_clean_ = true;
+    if (block_clean_ && entry.offset == AirFrame::kShortLength) {
+        equalizer_set_ = *queue_.find(entry.block);
+        equalizer_block_ = entry.block;
+    }
 
+    // Quality frame. A clean block with no smoothed phases (the loop's first
+    // block, when the loop starts at offset 0) forms no report, because the
+    // datapath would sum it with whatever angles the smoother still serves.
+    if (!block_clean_) {
+        quality_clean_ = false;
+    } else if (entry.offset == 0) {
+        quality_clean_ = smoother_.smoothable(loop_block);
+        quality_frame_ = QualityReport{};
+        quality_frame_.block = entry.block;
+        quality_frame_.valid = quality_clean_;
+    }
+    const bool summed = quality_clean_ && entry.offset >= AirFrame::kShortLength;
+    if (summed && entry.offset == AirFrame::kShortLength)
+        quality_frame_.mode = equalizer_set_->mode;
+
+    const bool known = frame_.known(entry.offset);
+    const bool valid = current && smoother_.smoothable(loop_block);
+    if (summed || (valid && !known)) {
+        if (!equalizer_set_ || (entry.offset >= AirFrame::kShortLength && equalizer_block_ != entry.block))
+            throw std::logic_error("the final path holds no set of the block being read");
+        const ParameterSet& set = *equalizer_set_;
+        const Phases phases = smoother_.phases(loop_block, entry.offset);
+        FinalTrace trace;
+        trace.block = entry.block;
+        trace.offset = entry.offset;
+        trace.known = known;
+        trace.values = final_vector(entry.x, phases, set.w_i, set.w_q, set.mode, known_vector(frame_, entry.offset));
+        final_trace_ = trace;
+    }
+
+    if (summed) {
+        auto& sums = known ? quality_frame_.known_sum : quality_frame_.data_sum;
+        for (int s = 0; s < kStreams; ++s)
+            sums[size_t(s)] += final_trace_->values.term[size_t(s)];
+    }
+
+    // the report at the frame's last vector
+    if (quality_clean_ && entry.offset == parameters_.frame_length - 1) {
+        quality_ = quality_frame_;
+        quality_taken_ = false;
+        ++quality_count_;
+        quality_clean_ = false;
+    }
+
+    if (known)
+        return std::nullopt;
     FinalSymbol out;
     out.block = entry.block;
     out.offset = entry.offset;
-    out.valid = current && smoother_.smoothable(loop_block);
-    if (!out.valid)
+    out.valid = valid;
+    if (!valid)
         return out;
-
-    const ParameterSet* set = queue_.find(entry.block);
-    if (!set)
-        throw std::logic_error("no parameter set for the block being read");
-    const Phases phases = smoother_.phases(loop_block, entry.offset);
-    out.label = final_labels(entry.x, phases, set->w_i, set->w_q, set->mode);
+    out.label = final_trace_->values.label;
     out.frame_start = entry.offset == first_data_;
     return out;
+}
+
+std::optional<QualityReport> Receiver::take_quality_report()
+{
+    if (quality_taken_)
+        return std::nullopt;
+    quality_taken_ = true;
+    return quality_;
 }
 
 }  // namespace pnt

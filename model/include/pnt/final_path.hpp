@@ -53,6 +53,20 @@ struct FinalHeader {
 // mode code in bits 11:9, bit 8 zero, low eight bits of the block number
 uint16_t header_word(int mode, int64_t block);
 
+// One vector through the final path with the given phases d, t0, t1. The
+// point is the slicer's level for a data vector and the known point for a
+// known one, and the term is the clipped squared error that the quality sums
+// take. The labels are the slicer's in either case.
+struct FinalVector {
+    StreamValues y;
+    StreamValues point;
+    std::array<uint16_t, kStreams> label{};
+    std::array<uint32_t, kStreams> term{};
+};
+
+FinalVector final_vector(const StreamValues& x, const Phases& phases, const CoefficientTable& w_i,
+                         const CoefficientTable& w_q, int mode, const KnownVector& known = KnownVector{});
+
 // labels of one vector with the given phases d, t0, t1
 std::array<uint16_t, kStreams> final_labels(const StreamValues& x, const Phases& phases,
                                             const CoefficientTable& w_i, const CoefficientTable& w_q, int mode);

@@ -6,6 +6,7 @@
 #include "pnt/final_path.hpp"
 #include "pnt/loop_parameters.hpp"
 #include "pnt/parameter_queue.hpp"
+#include "pnt/quality.hpp"
 #include "pnt/receiver.hpp"
 #include "pnt/smoother.hpp"
 #include "pnt/tentative_path.hpp"

@@ -34,6 +34,9 @@ public:
     // symbol of a frame
     std::optional<FinalSymbol> step(const LinkSymbols& a, const LinkSymbols& b);
 
+    // the receiver's newest quality report, once
+    std::optional<QualityReport> take_quality_report() { return receiver_.take_quality_report(); }
+
     const AlignedVector& last_vector() const { return vector_; }
     const Acquisition& acquisition() const { return acquisition_; }
     Acquisition& acquisition() { return acquisition_; }

@@ -9,6 +9,7 @@
 #include "pnt/final_path.hpp"
 #include "pnt/parameter_queue.hpp"
 #include "pnt/pilot_check.hpp"
+#include "pnt/quality.hpp"
 #include "pnt/smoother.hpp"
 
 namespace pnt {
@@ -31,6 +32,14 @@ struct ReceiverTrace {
     Phases phases{};
     TentativeOutput tentative;
     std::optional<SubblockRecord> record;
+};
+
+// the final path's last vector, when it was read with smoothed phases
+struct FinalTrace {
+    int64_t block = 0;
+    int offset = 0;
+    bool known = false;
+    FinalVector values;
 };
 
 // Blocks are numbered over the receiver's lifetime. The frame in which the
@@ -63,6 +72,15 @@ public:
     // header formed by the last push, when the vector read from the buffer
     // was the parameter switch of a block
     const std::optional<FinalHeader>& header() const { return header_; }
+
+    // Quality report of the last frame that the final path read whole within
+    // one loop run. A frame cut short leaves the report held before in place.
+    const std::optional<QualityReport>& quality_report() const { return quality_; }
+    int64_t quality_reports() const { return quality_count_; }
+    // the newest report, once, if one was formed since the last take
+    std::optional<QualityReport> take_quality_report();
+
+    const std::optional<FinalTrace>& final_trace() const { return final_trace_; }
 
     bool running() const { return running_; }
     int64_t block() const { return block_; }        // block of the next vector
@@ -100,6 +118,17 @@ private:
     std::optional<FinalHeader> header_;
     int64_t breaks_ = 0;
     ReceiverTrace trace_;
+    std::optional<FinalTrace> final_trace_;
+
+    bool block_clean_ = false;
+    std::optional<ParameterSet> equalizer_set_;
+    int64_t equalizer_block_ = -1;
+
+    QualityReport quality_frame_;
+    bool quality_clean_ = false;
+    std::optional<QualityReport> quality_;
+    bool quality_taken_ = true;
+    int64_t quality_count_ = 0;
 };
 
 }  // namespace pnt
