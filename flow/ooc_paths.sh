@@ -11,7 +11,7 @@ export TMPDIR=${TMPDIR:-/tmp}
 
 sources="rtl/core/pnt_pkg.sv rtl/core/pnt_delay.sv rtl/core/pnt_add_subtract.sv
   rtl/core/pnt_rotator_bank.sv rtl/core/pnt_slicer.sv rtl/core/pnt_multiply.sv rtl/core/pnt_equalizer.sv
-  rtl/core/pnt_tentative_path.sv rtl/core/pnt_final_path.sv"
+  rtl/core/pnt_known_symbols.sv rtl/core/pnt_quality.sv rtl/core/pnt_tentative_path.sv rtl/core/pnt_final_path.sv"
 
 yosys -q -l "$out/synth.log" -p "
   read_slang --blackboxed-module CCU2C --blackboxed-module MULT18X18D flow/cell_interfaces.sv flow/ooc_paths_blackboxes.sv $(echo $sources) --top $top

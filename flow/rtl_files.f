@@ -20,6 +20,7 @@ rtl/core/pnt_ne_builder.sv
 rtl/core/pnt_phase_generator.sv
 rtl/core/pnt_pilot_check.sv
 rtl/core/pnt_predictor.sv
+rtl/core/pnt_quality.sv
 rtl/core/pnt_ram_sdp.sv
 rtl/core/pnt_rotator_bank.sv
 rtl/core/pnt_slicer.sv

@@ -55,6 +55,9 @@ module pnt_register_bus #(
   input  logic                            report_valid,
   input  logic [5:0]                      report_address,
   input  logic [31:0]                     report_data,
+  input  logic                            quality_valid,
+  input  logic [3:0]                      quality_address,
+  input  logic [31:0]                     quality_data,
 
   // dp_clk: parameter sets
   input  logic                            tentative_advance,
@@ -80,38 +83,41 @@ module pnt_register_bus #(
   import pnt_pkg::*;
 
   // register map
-  localparam logic [6:0] ADDRESS_ID          = 7'h00;
-  localparam logic [6:0] ADDRESS_VERSION     = 7'h01;
-  localparam logic [6:0] ADDRESS_SCRATCH     = 7'h03;
-  localparam logic [6:0] ADDRESS_CONTROL     = 7'h04;
-  localparam logic [6:0] ADDRESS_IRQ_PENDING = 7'h05;
-  localparam logic [6:0] ADDRESS_IRQ_ENABLE  = 7'h06;
-  localparam logic [6:0] ADDRESS_BUS_STATUS  = 7'h07;
-  localparam logic [6:0] ADDRESS_LINK_A      = 7'h08;
-  localparam logic [6:0] ADDRESS_LINK_B      = 7'h09;
-  localparam logic [6:0] ADDRESS_LOOP        = 7'h0A;
-  localparam logic [6:0] ADDRESS_QUEUE       = 7'h0B;
-  localparam logic [6:0] ADDRESS_REPORT      = 7'h0C;
-  localparam logic [6:0] ADDRESS_SNAPSHOT    = 7'h0D;
-  localparam logic [6:0] ADDRESS_COUNTS_A    = 7'h10;
-  localparam logic [6:0] ADDRESS_COUNTS_B    = 7'h11;
-  localparam logic [6:0] ADDRESS_ERRORS_A0   = 7'h12;
-  localparam logic [6:0] ADDRESS_ERRORS_A1   = 7'h13;
-  localparam logic [6:0] ADDRESS_ERRORS_B0   = 7'h14;
-  localparam logic [6:0] ADDRESS_ERRORS_B1   = 7'h15;
-  localparam logic [6:0] ADDRESS_CHECKS      = 7'h16;
-  localparam logic [6:0] ADDRESS_LOOP_COUNTS = 7'h17;
-  localparam logic [6:0] ADDRESS_OUTPUT      = 7'h18;
-  localparam logic [6:0] ADDRESS_W           = 7'h20;
-  localparam logic [6:0] ADDRESS_ANGLES_0    = 7'h40;
-  localparam logic [6:0] ADDRESS_ANGLES_1    = 7'h41;
-  localparam logic [6:0] ADDRESS_MODE        = 7'h42;
-  localparam logic [6:0] ADDRESS_COMMIT      = 7'h43;
-  localparam logic [6:0] ADDRESS_REPORT_DATA = 7'h50;
-  localparam int         REPORT_WORDS        = 34;
+  localparam logic [6:0] ADDRESS_ID           = 7'h00;
+  localparam logic [6:0] ADDRESS_VERSION      = 7'h01;
+  localparam logic [6:0] ADDRESS_SCRATCH      = 7'h03;
+  localparam logic [6:0] ADDRESS_CONTROL      = 7'h04;
+  localparam logic [6:0] ADDRESS_IRQ_PENDING  = 7'h05;
+  localparam logic [6:0] ADDRESS_IRQ_ENABLE   = 7'h06;
+  localparam logic [6:0] ADDRESS_BUS_STATUS   = 7'h07;
+  localparam logic [6:0] ADDRESS_LINK_A       = 7'h08;
+  localparam logic [6:0] ADDRESS_LINK_B       = 7'h09;
+  localparam logic [6:0] ADDRESS_LOOP         = 7'h0A;
+  localparam logic [6:0] ADDRESS_QUEUE        = 7'h0B;
+  localparam logic [6:0] ADDRESS_REPORT       = 7'h0C;
+  localparam logic [6:0] ADDRESS_SNAPSHOT     = 7'h0D;
+  localparam logic [6:0] ADDRESS_QUALITY      = 7'h0E;
+  localparam logic [6:0] ADDRESS_COUNTS_A     = 7'h10;
+  localparam logic [6:0] ADDRESS_COUNTS_B     = 7'h11;
+  localparam logic [6:0] ADDRESS_ERRORS_A0    = 7'h12;
+  localparam logic [6:0] ADDRESS_ERRORS_A1    = 7'h13;
+  localparam logic [6:0] ADDRESS_ERRORS_B0    = 7'h14;
+  localparam logic [6:0] ADDRESS_ERRORS_B1    = 7'h15;
+  localparam logic [6:0] ADDRESS_CHECKS       = 7'h16;
+  localparam logic [6:0] ADDRESS_LOOP_COUNTS  = 7'h17;
+  localparam logic [6:0] ADDRESS_OUTPUT       = 7'h18;
+  localparam logic [6:0] ADDRESS_W            = 7'h20;
+  localparam logic [6:0] ADDRESS_ANGLES_0     = 7'h40;
+  localparam logic [6:0] ADDRESS_ANGLES_1     = 7'h41;
+  localparam logic [6:0] ADDRESS_MODE         = 7'h42;
+  localparam logic [6:0] ADDRESS_COMMIT       = 7'h43;
+  localparam logic [6:0] ADDRESS_REPORT_DATA  = 7'h50;
+  localparam int         REPORT_WORDS         = 34;
+  localparam logic [6:0] ADDRESS_QUALITY_DATA = 7'h72;
+  localparam int         QUALITY_WORDS        = 9;
 
   localparam logic [31:0] IDENTIFICATION = 32'h504E_5431;
-  localparam logic [31:0] VERSION        = 32'h0002_0000;
+  localparam logic [31:0] VERSION        = 32'h0002_0001;
   localparam logic [8:0]  CONTROL_RESET  = 9'h030;
 
   localparam logic [2:0] RESULT_IN_RESET = 3'd5;
@@ -129,7 +135,8 @@ module pnt_register_bus #(
   localparam int IRQ_FREE      = 9;
   localparam int IRQ_RESET     = 10;
   localparam int IRQ_DROP      = 11;
-  localparam int IRQ_BITS      = 12;
+  localparam int IRQ_QUALITY   = 12;
+  localparam int IRQ_BITS      = 13;
 
   typedef struct packed {
     logic        clock_active;
@@ -163,6 +170,9 @@ module pnt_register_bus #(
     logic                   report_held;
     logic [1:0]             report_bank;
     logic [7:0]             report_count;
+    logic                   quality_held;
+    logic [1:0]             quality_bank;
+    logic [7:0]             quality_count;
   } dp_status_t;
 
   // ---------------------------------------------------------------- bus_clk
@@ -429,6 +439,7 @@ module pnt_register_bus #(
       events[IRQ_REPORT]   = dp_response.report_count != shadow.report_count;
       events[IRQ_FREE]     = shadow.busy && !dp_response.busy;
       events[IRQ_DROP]     = dp_response.drops != shadow.drops;
+      events[IRQ_QUALITY]  = dp_response.quality_count != shadow.quality_count;
     end
     if (dp_done && payload_snapshot && dp_refused && shadow_dp_valid)
       events[IRQ_RESET] = 1'b1;
@@ -460,10 +471,12 @@ module pnt_register_bus #(
 
   // reads, two cycles from request to data
   logic [6:0]  read_address;
-  logic [31:0] report_word;
+  logic [31:0] report_word, quality_word;
   logic [5:0]  report_index;
+  logic [3:0]  quality_index;
 
-  assign report_index = 6'(spi_read_address - ADDRESS_REPORT_DATA);
+  assign report_index  = 6'(spi_read_address - ADDRESS_REPORT_DATA);
+  assign quality_index = 4'(spi_read_address - ADDRESS_QUALITY_DATA);
 
   always_ff @(posedge bus_clk or posedge bus_reset) begin
     if (bus_reset)
@@ -495,6 +508,7 @@ module pnt_register_bus #(
                                            4'd0, shadow.busy, shadow.entries};
         ADDRESS_REPORT:      read_data <= {16'd0, shadow.report_count, 7'd0, shadow.report_held};
         ADDRESS_SNAPSHOT:    read_data <= {16'd0, snapshot_count, 6'd0, shadow_tx_valid, shadow_dp_valid};
+        ADDRESS_QUALITY:     read_data <= {16'd0, shadow.quality_count, 7'd0, shadow.quality_held};
         ADDRESS_COUNTS_A:    read_data <= {8'd0, shadow.link_a.overflows, shadow.link_a.alignment_losses,
                                            shadow.link_a.restarts};
         ADDRESS_COUNTS_B:    read_data <= {8'd0, shadow.link_b.overflows, shadow.link_b.alignment_losses,
@@ -516,6 +530,9 @@ module pnt_register_bus #(
           else if (read_address >= ADDRESS_REPORT_DATA && read_address < ADDRESS_REPORT_DATA + 7'(REPORT_WORDS)
                    && shadow.report_held)
             read_data <= report_word;
+          else if (read_address >= ADDRESS_QUALITY_DATA && read_address < ADDRESS_QUALITY_DATA + 7'(QUALITY_WORDS)
+                   && shadow.quality_held)
+            read_data <= quality_word;
         end
       endcase
     end
@@ -646,6 +663,44 @@ module pnt_register_bus #(
     .read_data      (report_word)
   );
 
+  // Quality reports, registered on arrival because the final path sits at
+  // the far edge of the device
+  logic        quality_write;
+  logic [3:0]  quality_write_address;
+  logic [31:0] quality_write_data;
+  logic        quality_held;
+  logic [1:0]  quality_bank;
+  logic [7:0]  quality_count;
+
+  always_ff @(posedge dp_clk or posedge dp_reset) begin
+    if (dp_reset) quality_write <= 1'b0;
+    else          quality_write <= quality_valid;
+  end
+
+  always_ff @(posedge dp_clk) begin
+    quality_write_address <= quality_address;
+    quality_write_data    <= quality_data;
+  end
+
+  pnt_report_store #(
+    .ADDRESS_WIDTH (4),
+    .LAST_WORD     (QUALITY_WORDS - 1)
+  ) quality_reports (
+    .dp_clk         (dp_clk),
+    .dp_reset       (dp_reset),
+    .report_valid   (quality_write),
+    .report_address (quality_write_address),
+    .report_data    (quality_write_data),
+    .hold           (dp_strobe && payload_snapshot),
+    .held_valid     (quality_held),
+    .held_bank      (quality_bank),
+    .report_count   (quality_count),
+    .bus_clk        (bus_clk),
+    .read_bank      (shadow.quality_bank),
+    .read_address   (quality_index),
+    .read_data      (quality_word)
+  );
+
   // snapshot, taken in the cycle after the strobe
   always_comb begin
     dp_status.link_a.clock_active     = rx_a_clock_active;
@@ -681,6 +736,9 @@ module pnt_register_bus #(
     dp_status.report_held             = report_held;
     dp_status.report_bank             = report_bank;
     dp_status.report_count            = report_count;
+    dp_status.quality_held            = quality_held;
+    dp_status.quality_bank            = quality_bank;
+    dp_status.quality_count           = quality_count;
   end
 
   // ---------------------------------------------------------------- tx_sclk

@@ -1,32 +1,34 @@
-// Pilot reports in three banks of one dual-clock memory. The acquisition
-// writes each report into a bank that is neither the newest complete one nor
-// the one the bus holds, and hold hands the newest complete bank to the bus,
-// which reads it in bus_clk while the datapath never writes it.
-module pnt_report_store (
-  input  logic        dp_clk,
-  input  logic        dp_reset,
-  input  logic        report_valid,
-  input  logic [5:0]  report_address,
-  input  logic [31:0] report_data,
-  input  logic        hold,
-  output logic        held_valid,
-  output logic [1:0]  held_bank,
-  output logic [7:0]  report_count,
+// Reports in three banks of one dual-clock memory. The datapath writes each
+// report into a bank that is neither the newest complete one nor the one the
+// bus holds, and hold hands the newest complete bank to the bus, which reads
+// it in bus_clk while the datapath never writes it. A report is complete
+// with its word LAST_WORD.
+module pnt_report_store #(
+  parameter int ADDRESS_WIDTH = 6,
+  parameter int LAST_WORD     = 33
+) (
+  input  logic                     dp_clk,
+  input  logic                     dp_reset,
+  input  logic                     report_valid,
+  input  logic [ADDRESS_WIDTH-1:0] report_address,
+  input  logic [31:0]              report_data,
+  input  logic                     hold,
+  output logic                     held_valid,
+  output logic [1:0]               held_bank,
+  output logic [7:0]               report_count,
 
-  input  logic        bus_clk,
-  input  logic [1:0]  read_bank,
-  input  logic [5:0]  read_address,
-  output logic [31:0] read_data
+  input  logic                     bus_clk,
+  input  logic [1:0]               read_bank,
+  input  logic [ADDRESS_WIDTH-1:0] read_address,
+  output logic [31:0]              read_data
 );
 
-  localparam logic [5:0] LAST_WORD = 6'd33;
-
-  logic [31:0] memory [256];
+  logic [31:0] memory [4 << ADDRESS_WIDTH];
   logic [1:0]  write_bank, newest;
   logic        newest_valid, complete;
   logic [1:0]  newest_next, held_next;
 
-  assign complete = report_valid && report_address == LAST_WORD;
+  assign complete = report_valid && report_address == ADDRESS_WIDTH'(LAST_WORD);
 
   always_ff @(posedge dp_clk) begin
     if (report_valid)

@@ -186,6 +186,9 @@ module pnt_core
   logic                   report_valid;
   logic [5:0]             report_address;
   logic [31:0]            report_data;
+  logic                   quality_valid;
+  logic [3:0]             quality_address;
+  logic [31:0]            quality_data;
 
   pnt_datapath #(
     .N (N), .L (L), .D (D), .U (U), .S (S), .KA (KA), .KB (KB), .KSA (KSA), .KSB (KSB),
@@ -207,7 +210,8 @@ module pnt_core
     .label_write, .label_header, .label_valid, .label_frame_start, .label,
     .acq_paired, .acq_locked, .loop_running, .loop_load, .acq_faults, .acq_resyncs,
     .block_invalid, .smoother_late,
-    .report_valid, .report_address, .report_data
+    .report_valid, .report_address, .report_data,
+    .quality_valid, .quality_address, .quality_data
   );
 
   // Transmit link
@@ -293,6 +297,7 @@ module pnt_core
     .block_invalid,
     .output_dropped,
     .report_valid, .report_address, .report_data,
+    .quality_valid, .quality_address, .quality_data,
     .tentative_advance,
     .loop_stop,
     .tentative_block       (unused_tentative_block),

@@ -70,7 +70,10 @@ module pnt_datapath
   output logic                     smoother_late,
   output logic                     report_valid,
   output logic [5:0]               report_address,
-  output logic [31:0]              report_data
+  output logic [31:0]              report_data,
+  output logic                     quality_valid,
+  output logic [3:0]               quality_address,
+  output logic [31:0]              quality_data
 );
 
   localparam int K_WIDTH           = 16;
@@ -400,7 +403,7 @@ module pnt_datapath
   );
 
   // Smoother and final path
-  localparam int SERVE_TAG_WIDTH = 2 * STREAMS * SAMPLE_WIDTH + 5;
+  localparam int SERVE_TAG_WIDTH = 2 * STREAMS * SAMPLE_WIDTH + 5 + OFFSET_WIDTH;
 
   logic                       block_ready, block_take, serve_valid, smooth_valid;
   logic [OFFSET_WIDTH-1:0]    serve_offset;
@@ -465,7 +468,8 @@ module pnt_datapath
     .out_header       (final_header),
     .out_label_valid  (final_label_valid),
     .out_frame_start  (final_frame_start),
-    .out_label        (final_label)
+    .out_label        (final_label),
+    .quality_valid, .quality_address, .quality_data
   );
 
   // Labels and headers out

@@ -6,13 +6,14 @@
 // when the first pilot of the preamble enters the equalizer, so that every
 // vector inside the equalizer at the switch belongs to the new preamble.
 // Every block read gets a header entry in the slot of its switch vector,
-// ahead of its first label, current or not.
+// ahead of its first label, current or not. Each frame read whole gets a
+// quality report after its last vector.
 module pnt_final_path #(
   parameter int FRAME_LENGTH      = pnt_pkg::FRAME_LENGTH,
   parameter int SUBBLOCK_LENGTH   = pnt_pkg::SUBBLOCK_LENGTH,
   parameter int BLOCK_WIDTH       = 8,
   localparam int OFFSET_WIDTH     = $clog2(FRAME_LENGTH),
-  localparam int TAG_WIDTH        = 2 * pnt_pkg::STREAMS * pnt_pkg::SAMPLE_WIDTH + 5
+  localparam int TAG_WIDTH        = 2 * pnt_pkg::STREAMS * pnt_pkg::SAMPLE_WIDTH + 5 + OFFSET_WIDTH
 ) (
   input  logic                                    clk,
   input  logic                                    rst,
@@ -52,7 +53,12 @@ module pnt_final_path #(
   output logic                                    out_header,
   output logic                                    out_label_valid,
   output logic                                    out_frame_start,
-  output logic [pnt_pkg::LABEL_WIDTH-1:0]         out_label [pnt_pkg::STREAMS]
+  output logic [pnt_pkg::LABEL_WIDTH-1:0]         out_label [pnt_pkg::STREAMS],
+
+  // quality report words
+  output logic                                    quality_valid,
+  output logic [3:0]                              quality_address,
+  output logic [31:0]                             quality_data
 );
 
   localparam int ROTATOR_LATENCY   = pnt_pkg::ROTATOR_LATENCY;
@@ -77,6 +83,7 @@ module pnt_final_path #(
   // Block tracking
 
   logic                    a_valid, a_current, a_data, a_opens, a_start, a_first, a_switch, a_header;
+  logic                    a_last;
   logic [WORD_WIDTH-1:0]   a_word;
   logic [OFFSET_WIDTH-1:0] a_offset;
   logic [BLOCK_WIDTH-1:0]  a_block;
@@ -106,6 +113,7 @@ module pnt_final_path #(
     a_start  <= in_offset == '0;
     a_first  <= 32'(in_offset) == FIRST_DATA;
     a_switch <= 32'(in_offset) == SWITCH_OFFSET;
+    a_last   <= 32'(in_offset) == FRAME_LENGTH - 1;
   end
 
   // The smoother acts on block_take in this same cycle, so block_ready is
@@ -149,18 +157,39 @@ module pnt_final_path #(
     if (a_header) header_word <= {param_mode, 1'b0, a_block[7:0]};
   end
 
+  // A frame is read whole when its block is still clean at its last vector.
+  // The state is kept until the next frame ends, long after the report of
+  // this one has been written.
+  logic       frame_whole, frame_good;
+  logic [7:0] frame_block;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      frame_whole <= 1'b0;
+      frame_good  <= 1'b0;
+    end else if (a_valid && a_last) begin
+      frame_whole <= a_current && block_clean;
+      frame_good  <= block_good;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_valid && a_last) frame_block <= header_word[7:0];
+  end
+
   assign serve_valid  = a_valid;
   assign serve_offset = a_offset;
-  assign serve_tag    = {a_word, a_header, a_data, label_valid, label_valid && a_first, set_take};
+  assign serve_tag    = {a_offset, a_word, a_header, a_data, label_valid, label_valid && a_first, set_take};
 
   // Receive rotators on antenna 0
 
   logic signed [SAMPLE_WIDTH-1:0]  r_in_i  [2], r_in_q  [2];
   logic signed [ROTATED_WIDTH-1:0] r_out_i [2], r_out_q [2];
+  logic [OFFSET_WIDTH-1:0]         tag_offset;
   logic [WORD_WIDTH-1:0]           tag_word;
   logic [4:0]                      tag_flags;
 
-  assign {tag_word, tag_flags} = angle_tag;
+  assign {tag_offset, tag_word, tag_flags} = angle_tag;
 
   for (genvar s = 0; s < 2; s++) begin : g_receive_in
     assign {r_in_i[s], r_in_q[s]} = tag_word[s * 2 * SAMPLE_WIDTH +: 2 * SAMPLE_WIDTH];
@@ -196,23 +225,36 @@ module pnt_final_path #(
   );
 
   // The set load enables 547 registers, so it comes straight from its own
-  // register, one copy for each quarter of W, set in the last flag stage.
+  // register, one copy for each quarter of W. It is set a stage ahead of the
+  // other flags, so that the switch vector itself enters the equalizer with
+  // the new set and is sliced with its mode.
   localparam int LOAD_COPIES = 4;
   localparam int LOAD_SPAN   = pnt_pkg::W_BITS / LOAD_COPIES;
 
-  logic [4:0]             d_flags;
-  logic                   d_valid;
+  logic [4:1]             d_flags;
+  logic                   d_valid, c_take;
   logic [LOAD_COPIES-1:0] set_load;
 
   pnt_delay #(
-    .WIDTH (6),
+    .WIDTH (5),
     .DEPTH (ROTATOR_LATENCY - 1),
     .RESET (1'b1)
   ) u_receive_flags (
     .clk (clk),
     .rst (rst),
-    .in  ({angle_valid, angle_valid ? tag_flags : 5'b00000}),
+    .in  ({angle_valid, angle_valid ? tag_flags[4:1] : 4'b0000}),
     .out ({d_valid, d_flags})
+  );
+
+  pnt_delay #(
+    .WIDTH (1),
+    .DEPTH (ROTATOR_LATENCY - 2),
+    .RESET (1'b1)
+  ) u_take_delay (
+    .clk (clk),
+    .rst (rst),
+    .in  (angle_valid && tag_flags[0]),
+    .out (c_take)
   );
 
   always_ff @(posedge clk or posedge rst) begin
@@ -221,7 +263,7 @@ module pnt_final_path #(
       e_flags <= '0;
     end else begin
       e_valid <= d_valid;
-      e_flags <= d_flags[4:1];
+      e_flags <= d_flags;
     end
   end
 
@@ -229,7 +271,7 @@ module pnt_final_path #(
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
       if (rst) set_load[c] <= 1'b0;
-      else     set_load[c] <= d_valid && d_flags[0];
+      else     set_load[c] <= c_take;
     end
   end
 
@@ -363,24 +405,83 @@ module pnt_final_path #(
 
   // Slicers
 
-  logic [5:0] index_i [STREAMS], index_q [STREAMS];
+  logic [5:0]                             index_i [STREAMS], index_q [STREAMS];
+  logic signed [pnt_pkg::LEVEL_WIDTH-1:0] level_i [STREAMS], level_q [STREAMS];
 
   // Every slicer registers its own bounds from the mode, which it takes one
   // cycle ahead of its value.
   for (genvar s = 0; s < STREAMS; s++) begin : g_slice
-    logic signed [pnt_pkg::LEVEL_WIDTH-1:0] unused_level_i, unused_level_q;
-
     pnt_slicer u_slicer (
       .clk     (clk),
       .mode    (s_mode),
       .value_i (y_i[s]),
       .value_q (y_q[s]),
-      .level_i (unused_level_i),
-      .level_q (unused_level_q),
+      .level_i (level_i[s]),
+      .level_q (level_q[s]),
       .index_i (index_i[s]),
       .index_q (index_q[s])
     );
   end
+
+  // Signal quality, with the offset and mode a cycle ahead of the slicer
+  // outputs and the values delayed to meet them
+
+  logic [OFFSET_WIDTH-1:0]   quality_offset;
+  logic [MODE_WIDTH-1:0]     quality_mode;
+  logic signed [Y_WIDTH-1:0] sliced_i [STREAMS], sliced_q [STREAMS];
+
+  pnt_delay #(
+    .WIDTH (OFFSET_WIDTH),
+    .DEPTH (2 * ROTATOR_LATENCY + EQUALIZER_LATENCY + SLICER_LATENCY - 1)
+  ) u_offset_delay (
+    .clk (clk),
+    .rst (rst),
+    .in  (tag_offset),
+    .out (quality_offset)
+  );
+
+  pnt_delay #(
+    .WIDTH (MODE_WIDTH),
+    .DEPTH (SLICER_LATENCY)
+  ) u_quality_mode_delay (
+    .clk (clk),
+    .rst (rst),
+    .in  (s_mode),
+    .out (quality_mode)
+  );
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_sliced
+    pnt_delay #(
+      .WIDTH (2 * Y_WIDTH),
+      .DEPTH (SLICER_LATENCY)
+    ) u_value_delay (
+      .clk (clk),
+      .rst (rst),
+      .in  ({y_i[s], y_q[s]}),
+      .out ({sliced_i[s], sliced_q[s]})
+    );
+  end
+
+  pnt_quality #(
+    .FRAME    (FRAME_LENGTH),
+    .SUBBLOCK (SUBBLOCK_LENGTH)
+  ) u_quality (
+    .clk             (clk),
+    .rst             (rst),
+    .offset          (quality_offset),
+    .mode            (quality_mode),
+    .in_valid        (s_valid),
+    .y_i             (sliced_i),
+    .y_q             (sliced_q),
+    .level_i         (level_i),
+    .level_q         (level_q),
+    .frame_whole     (frame_whole),
+    .frame_good      (frame_good),
+    .frame_block     (frame_block),
+    .quality_valid   (quality_valid),
+    .quality_address (quality_address),
+    .quality_data    (quality_data)
+  );
 
   // Labels, zero unless valid, and the header word on every stream
 

@@ -50,6 +50,9 @@ module pnt_bus_bench #(
   input  logic                            report_valid,
   input  logic [5:0]                      report_address,
   input  logic [31:0]                     report_data,
+  input  logic                            quality_valid,
+  input  logic [3:0]                      quality_address,
+  input  logic [31:0]                     quality_data,
 
   // dp_clk: parameter sets
   input  logic                            tentative_advance,

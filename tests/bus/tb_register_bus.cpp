@@ -646,7 +646,7 @@ void test_registers(Bench& b, bench::Checker& check)
 {
     auto& top = b.top();
     check.compare(0, 0, "ID", 0x504E5431, b.read(kId));
-    check.compare(0, 0, "VERSION", 0x00020000, b.read(kVersion));
+    check.compare(0, 0, "VERSION", 0x00020001, b.read(kVersion));
     check.compare(0, 0, "unmapped", 0, b.read(0x7F));
 
     // scratch, bursts and sign extension of W

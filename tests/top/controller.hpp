@@ -33,7 +33,7 @@ constexpr int kPilots = 0x50;
 constexpr int kPilotWords = 34;
 
 constexpr uint32_t kIdentificationValue = 0x504E5431;
-constexpr uint32_t kVersionValue = 0x00020000;
+constexpr uint32_t kVersionValue = 0x00020001;
 constexpr uint32_t kControlDefault = 0x030;   // loop and output enabled
 constexpr uint32_t kDatapathReset = 1u << 0;
 constexpr uint32_t kTransmitReset = 1u << 1;
