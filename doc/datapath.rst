@@ -427,6 +427,141 @@ stream ``s`` at frame offset ``o``:
 
 Every frame repeats the same known symbols.
 
+Signal quality
+--------------
+
+For every vector that the final path reads as part of a frame, at every
+frame offset ``o`` from 64 to ``N - 1``, and for every stream ``s``, the
+final path compares its slicer input ``y`` (the transmit rotator output,
+17 bits) with the point ``a`` in levels. For a data symbol ``a`` is the level
+pair that the slicer decides, cross rule included. For a known symbol it is
+the known point ``(+-K, +-K)`` of the frame's mode, with the signs of that
+offset and stream (Known symbols above), the same table that the tentative
+path uses.
+
+.. code-block:: none
+
+   e    = y - 256 a                        per part, 18-bit
+   c    = clamp(e, -511, 511)              per part
+   term = c.I^2 + c.Q^2                    at most 2 x 511^2 = 522,242, 19 bits
+
+   data_sum[s]  += term                    data symbol
+   known_sum[s] += term                    known symbol
+
+Both sums of every stream start from zero at each frame, offsets 0 to 63
+add nothing, and the report takes them after the term of offset ``N - 1``.
+The sums are exact unsigned integers and never saturate.
+
+Counts and widths
+~~~~~~~~~~~~~~~~~
+
+From offset 64 on, a frame holds the 32 orthogonal pilots, ``(N - 96) / L``
+pilot vectors and the data symbols between them, so
+
+.. code-block:: none
+
+   n_data  = (N - 96) (L - 1) / L
+   n_known = 32 + (N - 96) / L
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N``, ``L``
+     - use
+     - ``n_data``
+     - largest data sum
+     - ``n_known``
+     - largest known sum
+   * - 4096, 32
+     - product
+     - 3875
+     - 2,023,687,750 (31 bits)
+     - 157
+     - 81,991,994 (27 bits)
+   * - 1024, 32
+     - top-level testbench, short frames
+     - 899
+     - 469,495,558 (29 bits)
+     - 61
+     - 31,856,762 (25 bits)
+   * - 512, 32
+     - final path unit testbench
+     - 403
+     - 210,463,526 (28 bits)
+     - 45
+     - 23,500,890 (25 bits)
+
+Each sum is carried in a 32-bit register word, so every size above fits
+with room to spare.
+
+Clip bound
+~~~~~~~~~~
+
+Without a clip a single symbol could swamp the sum. A value of ``y`` near
+its 17-bit limit against a 4096-QAM outer point gives a part error of about
+82,000 and a square above 6 x 10^9, which alone overflows 32 bits. The
+bound must lie between two limits.
+
+* A correct decision on an inner level leaves each part within half a level
+  spacing (256) of its point. A clip below 256 would therefore cut errors of
+  correct decisions and bias the data figure even where the slicer makes no
+  error. At 256 or above it acts only on wrong decisions and on parts
+  beyond the outer level.
+* The data sum must fit 32 bits, ``3875 x 2 c^2 < 2^32``, so ``c <= 744``.
+
+The known sum sees the whole noise, because it has no decisions, so its
+clip must stay clear of the noise at the lowest Es/N0 at which the known
+figure is still read. We take 6 dB below the 4-QAM operating point, 5.8 dB.
+There ``Es = 2`` level^2, ``N0 = 2 / 10^0.58 = 0.526`` level^2 and the
+noise per part is ``sigma^2 = N0 / 2 = 0.263`` level^2, so ``sigma`` is 0.513
+level or 131.3 in units of ``y``. A clip at ``c = 511`` lies at 3.89
+``sigma``, and a Gaussian part clipped there loses
+``2 (c phi(c) + (1 - c^2) Q(c)) = 1.9 x 10^-4`` of its power (``c`` in units
+of ``sigma``), which moves the known figure by 0.001 dB, well within
+0.02 dB. A clip at 256 (1.95 ``sigma``) would lose 8.9%, or 0.40 dB.
+Every other mode has a smaller ``sigma`` in levels at its own operating
+point. We chose 511 = 2^9 - 1 within these limits because the clipped
+magnitude then has 9 bits, each square 18 bits and the term 19 bits.
+
+Squares
+~~~~~~~
+
+Every vector needs eight squares, I and Q of four streams. The final path's
+48 multipliers take the 48 sites of row 10 between columns 13 and 119
+(floorplan chapter), and the row's other 4 sites cannot hold eight squarers.
+Squarers mapped to ``MULT18X18D`` would land on rows 34 and 58 beside the
+decision-directed loop, where routing is tightest, and the anchor script
+stops on a final-path multiplier for which it has no site. Each square of a
+9-bit magnitude is therefore built in LUTs, and the final path keeps its 48
+multipliers.
+
+Es/N0 from a sum
+~~~~~~~~~~~~~~~~
+
+One level is 256 in units of ``y``, so a sum of ``n`` terms estimates the
+noise power per complex symbol as
+
+.. code-block:: none
+
+   N_est = sum / (65536 n)                            level^2
+   Es/N0 = 10 log10(Es_mode x 65536 x n / sum)        dB
+
+with ``n`` the count of the sum (``n_data`` or ``n_known``) and ``Es_mode``
+the mean energy of the report's mode from the mode table. Both figures are
+quoted against ``Es_mode``, not against the energy of the known points, so
+the data and the known figure read the same noise on one scale. A sum of
+zero reads as the ceiling of the measure, the figure of a sum of one,
+``10 log10(Es_mode x 65536 x n)``. At product size that is 87.1 dB for the
+data figure of 4-QAM and 118.4 dB for that of 4096-QAM, and 73.1 and
+104.5 dB for their known figures, far above any figure that the loop's
+phase error allows.
+
+For Gaussian noise every term is exponentially distributed, so a sum of
+``n`` terms has a standard deviation of ``1 / sqrt(n)`` of its mean. One
+frame's data figure therefore scatters by 1.6% (0.07 dB) and its known
+figure by 8.0% (0.33 dB) per stream at product size, and by 0.14 and
+0.52 dB at the testbench's short frames.
+
 Parameters
 ----------
 

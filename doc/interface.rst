@@ -217,8 +217,8 @@ status snapshot described below).
    * - 0x01
      - ``VERSION``
      - R
-     - 0x00020000
-     - register map version 2.0
+     - 0x00020001
+     - register map version 2.1
    * - 0x03
      - ``SCRATCH``
      - RW
@@ -278,6 +278,12 @@ status snapshot described below).
      - 0
      - bit 0 datapath status valid, bit 1 transmit status valid, bits 15:8
        snapshots taken since the bus reset
+   * - 0x0E
+     - ``QUALITY``
+     - S
+     - 0
+     - bit 0 a quality report is held, bits 15:8 quality reports completed
+       since the datapath reset
    * - 0x10, 0x11
      - ``COUNTS_A``, ``COUNTS_B``
      - S
@@ -344,6 +350,21 @@ status snapshot described below).
      - S
      - 0
      - the held pilot report, 34 words
+   * - 0x72
+     - ``QUALITY_FRAME``
+     - S
+     - 0
+     - frame word of the held quality report, below
+   * - 0x73, 0x75, 0x77, 0x79
+     - ``QUALITY_DATA_0`` to ``QUALITY_DATA_3``
+     - S
+     - 0
+     - data sum of stream 0 to 3 of the held quality report
+   * - 0x74, 0x76, 0x78, 0x7A
+     - ``QUALITY_KNOWN_0`` to ``QUALITY_KNOWN_3``
+     - S
+     - 0
+     - known sum of stream 0 to 3 of the held quality report
 
 Counters count up from zero at their domain's reset and wrap. The controller
 works with differences between two reads. The transmit underflow count is the
@@ -420,8 +441,10 @@ Interrupt events, in ``IRQ_PENDING`` and ``IRQ_ENABLE``:
      - the datapath or transmit domain was found in reset
    * - 11
      - sets were dropped at a loop stop
+   * - 12
+     - a new quality report
 
-Events 0 to 7 and 9 to 11 are found by comparing each status snapshot with the
+Events 0 to 7 and 9 to 12 are found by comparing each status snapshot with the
 one before, so they are seen only between frames, within about 1 us of the
 frame's end. The first snapshot that a domain refuses because it is in
 reset, after one it answered, raises event 10 and nothing else, and the
@@ -466,7 +489,9 @@ and one that started just before the select fell ends before the first
 register is fetched (the command byte alone takes 0.8 us). Every S register
 read in one frame therefore comes from the same snapshot, taken at most
 0.5 us before the frame began. The held pilot report moves with the snapshot,
-so the 34 ``PILOTS`` words of one frame always belong to one preamble.
+so the 34 ``PILOTS`` words of one frame always belong to one preamble. The
+held quality report moves the same way, so ``QUALITY`` and the nine quality
+words read in one frame always belong to one air frame.
 
 The pilot report words follow the acquisition chapter: word ``2 (4 r + s)``
 is the real part of the pilot correlation ``C_rs`` and the next word its
@@ -476,6 +501,106 @@ running flag (bit 16), the fault flag (bit 17) and the flag that the pilots of
 the frame before disagreed with the loop (bit 18). A report counts as complete
 when its word 33 has been written. ``PILOTS`` reads as zero until a report is
 held.
+
+Quality reports
+---------------
+
+The final path forms one quality report for every frame that it reads whole
+within one loop run (specification, signal quality). Its nine words are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - register
+     - content
+   * - 0
+     - ``QUALITY_FRAME`` (0x72)
+     - bits 7:0 block number of the frame, bits 10:8 mode code used by the
+       final path for the frame, bit 16 the frame's labels left the final
+       path valid, other bits zero
+   * - ``1 + 2 s``
+     - ``QUALITY_DATA_s`` (0x73 + 2 s)
+     - data sum of stream ``s``, unsigned
+   * - ``2 + 2 s``
+     - ``QUALITY_KNOWN_s`` (0x74 + 2 s)
+     - known sum of stream ``s``, unsigned
+
+The final path writes the words one per cycle after the frame's end, word 8
+last, and a report counts as complete when its word 8 has been written. The
+report store is a second copy of the pilot report store with the same three
+banks. A report is written into a bank that is neither the newest complete
+one nor the held one, and every snapshot holds the newest complete report.
+``QUALITY`` bit 0 is clear and the nine words read zero until a report is
+held. ``QUALITY`` bits 15:8 count the reports completed since the datapath
+reset and wrap, and event 12 is raised when two snapshots differ in that
+count.
+
+Bit 16 of the frame word is the final path's own flag. Output enable
+(``CONTROL`` bit 5), transmit idle and the framer's header-sent flag act
+after the final path and do not show in it. A report with bit 16 clear was
+summed with phases that the smoother had not finished for the frame, so its
+sums tell nothing about the channel and the controller ignores them.
+
+The datapath arithmetic chapter gives the formula from a sum to Es/N0. For
+example, a 1024-QAM report (mode code 5) whose ``QUALITY_DATA_2`` reads
+0x01000000 (16,777,216) gives a noise of 16,777,216 / (65,536 x 3875) =
+0.0661 level^2 per symbol on stream 2, and with the mode's ``Es`` of 682 an
+Es/N0 of 10 log10(682 / 0.0661) = 40.1 dB. A ``QUALITY_KNOWN_2`` of
+0x000A0000 (655,360) in the same report gives 655,360 / (65,536 x 157) =
+0.0637 level^2 and 40.3 dB. The counts 3875 and 157 are those of the
+product's frame, and other frame lengths have their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - a frame cut short by a link loss or a loop stop
+     - No report for that frame, nor for any frame still in the buffer,
+       because every vector written before the stop is read as not
+       current. The held report stays, the count does not move and no
+       event 12 is raised.
+   * - a datapath reset
+     - No report for the frame it cuts. The reset empties the store, so
+       every snapshot refused during the reset reads ``QUALITY`` and the
+       nine words as zero (``SNAPSHOT`` bit 0 clear), and the count
+       restarts from zero. The first snapshot after the reset raises no
+       event.
+   * - a loop reload inside a frame (acquisition at offset 128), or a run
+       broken by the pilot check at a frame start
+     - Either ends the loop run, so every vector written before it and read
+       after it is not current and leaves the final path with its block no
+       longer clean. Every frame with such a vector gives no
+       report. A reload at offset 128 of frame ``k`` finds the final path
+       ``N + D + S - 128`` vectors back, inside frame ``k - 2``, so frames
+       ``k - 2``, ``k - 1`` and ``k`` give none, and a break by the pilot
+       check at the start of frame ``k`` costs frames ``k - 2`` and
+       ``k - 1``. The held report stays and the count does not move. The
+       next report comes from the first frame that the final path reads
+       whole after the reload, and the labels of the frames without a
+       report leave invalid as well.
+   * - the first frames after a datapath reset
+     - No report is held, ``QUALITY`` bit 0 is clear and the nine words read
+       zero. The loop starts at offset 128 of a frame, so the first report
+       is that of a later frame, complete about ``N + D + S`` symbols after
+       that frame's end.
+   * - a mode change at the measured frame
+     - The report carries the mode that the final path took at offset 64,
+       which is the mode of the new set, and every term of both sums was
+       sliced in that mode, because offsets 0 to 63 add nothing.
+   * - a report read across two SPI frames
+     - Each SPI frame reads its own snapshot, and a new report can be held
+       in between, so the two parts can belong to different frames with
+       nothing in the sums to show it. The controller reads all nine words
+       in one frame. If it must split the read, it reads
+       ``QUALITY_FRAME`` again in the second frame and compares the block
+       numbers.
+   * - a bus reset
+     - The quality registers read zero until the first snapshot after the
+       reset, which shows the report that the datapath still holds and its
+       count, without an event.
 
 Parameter sets
 --------------
@@ -559,6 +684,160 @@ takes 520 ns from the end of its ``COMMIT`` word.
 
 A commit that fails more than one check reads the first of in reset,
 invalid, busy and late, so a late commit to a full queue reads busy.
+
+Mode decision
+-------------
+
+The board controller chooses the slicer mode from the quality reports. The
+rule below is our recommendation, and the controller model of the top-level
+testbench follows it.
+
+The controller cannot read every report. The nine words take one SPI frame
+of 304 SCLK cycles, 30.4 us at 10 MHz, against a frame time of 51.2 us, and a
+commit of a whole set takes about 120 us, so reports are replaced unread, at
+least two around every mode change. The controller therefore reads the
+latest report whenever it is free, tells a new report from the one it read
+before by the block number, and counts its hysteresis in reports read, never
+in frames. It works in these steps:
+
+#. Read ``QUALITY_FRAME`` to ``QUALITY_KNOWN_3`` in one SPI frame. A mode
+   field of zero means that no report is held yet, and a block number equal
+   to that of the last report read means that nothing new has completed.
+   Otherwise ``(block - last block - 1) mod 256`` frames went by without
+   being read, or without a report.
+#. Use the report only if bit 16 is set and its mode is the mode in use.
+   Reports of frames before the tag of the last commit still carry the old
+   mode and are passed over.
+#. Turn the data sum of each stream into Es/N0 (datapath arithmetic
+   chapter) and take the lowest of the four, ``F``. The known figures are
+   not used for the decision, because one frame's known figure scatters by
+   0.33 dB per stream.
+#. If ``F`` is below the step-down figure of the mode in use, commit at once
+   the highest mode whose step-down figure is at or below ``F``, or 4-QAM
+   if there is none.
+#. If ``F`` is above the step-up figure of the mode in use in three reports
+   in a row, commit the next mode up. A report used that is not above it
+   sets the count back to zero, and so do a commit and a loop stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - code
+     - operating point
+     - step down below
+     - step up above
+   * - 4-QAM
+     - 1
+     - 11.8 dB
+     -
+     - 22.0 dB
+   * - 16-QAM
+     - 2
+     - 19.0 dB
+     - 20.0 dB
+     - 28.3 dB
+   * - 64-QAM
+     - 3
+     - 25.3 dB
+     - 26.3 dB
+     - 34.4 dB
+   * - 256-QAM
+     - 4
+     - 31.4 dB
+     - 32.4 dB
+     - 40.5 dB
+   * - 1024-QAM
+     - 5
+     - 37.5 dB
+     - 38.5 dB
+     - 43.4 dB
+   * - 2048-QAM
+     - 7
+     - 40.4 dB
+     - 41.4 dB
+     - 46.5 dB
+   * - 4096-QAM
+     - 6
+     - 43.5 dB
+     - 44.5 dB
+     -
+
+The operating points are the Es/N0 of a symbol error rate of 10^-4 in AWGN
+(specification, operating limits, run model-ser). A mode is left
+downwards 1.0 dB above its own operating point, which covers the 0.5 dB
+within which the data figure must follow the effective Es/N0, the scatter
+of the lowest of four figures (0.07 dB per stream) and a further fall during
+the reaction time below. The next mode is taken 3.0 dB above its operating
+point, so a mode is entered 2 dB above the figure at which it would be left
+again. A step down can skip modes, because a figure below the step-down
+figure leaves no doubt, while a step up takes one mode at a time and waits
+for three reports. A controller working in sums instead of decibels steps
+down when the largest data sum exceeds
+``Es_mode x 65536 x n_data / 10^(T / 10)`` for the step-down figure ``T``,
+for example 24,464,481 in 1024-QAM at the product's frame length.
+
+Whether a figure far below the operating point can still be trusted, in
+particular how high the decision-directed data figure reads there, is the
+result of run model-quality, which is not recorded yet. Until it is, the
+figures of the table rest on the 0.5 dB bar and not on a measured spread.
+
+Committing the new set
+~~~~~~~~~~~~~~~~~~~~~~
+
+The controller reads ``QUEUE`` (one word, 4.8 us), takes the earliest tag
+``e`` from bits 15:8, writes the whole set from ``W`` to ``COMMIT`` (0x20 to
+0x43) in one SPI frame and tags it ``e + 3``. From the snapshot of the
+``QUEUE`` read, at most 0.5 us before its frame, to the end of the commit
+takes about 127 us (the ``QUEUE`` frame, the gap, 120 us for the set and up
+to 1 us for the commit to finish), which is 10,128 symbols or 2.5 frames.
+The tentative path was in block ``e - 1`` at the snapshot and reaches at most
+block ``e + 2`` by the end of the commit, so ``e + 3`` is the nearest tag
+that cannot be late. For another frame length the tag is ``e`` plus
+10,128 / ``N`` rounded up, ``e + 10`` at the testbench's short frames. The
+controller may take at most 27 us of its own between the two SPI frames,
+or it reads ``QUEUE`` again. A commit that still reads late is repeated
+with the ``COMMIT`` word alone, tagged one after a new ``QUEUE`` read, since
+the staging registers keep the set. The far end must send the new mode from
+the same air frame, and that is arranged by the controller outside this
+device.
+
+The reaction time runs from the end of the first frame whose figure crosses
+a threshold to the first frame in the new mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - at most
+   * - report readable after the frame's end (specification, signal
+       quality)
+     - about 70 us
+   * - a read already running when it becomes readable
+     - 30.7 us
+   * - the read that finds it
+     - 30.4 us
+   * - ``QUEUE`` read, commit and the lead of the tag ``e + 3``, from the
+       ``QUEUE`` snapshot to the start of block ``e + 3``
+     - 204.8 us
+   * - total
+     - about 340 us
+
+A step up adds the two further reports that it waits for.
+
+After a loop stop with sets dropped (``QUEUE`` bit 17, event 11), the
+controller commits again the set of the mode that the far end sends from the
+restart on, which is normally the last mode it committed, tagged with the
+block that ``QUEUE`` bits 15:8 give for the restart. The controller keeps
+that set staged until a report in its mode has been read, so the new commit
+is the ``COMMIT`` word alone. With a set write of 120 us already running at
+the stop, the event, the reads of ``IRQ_PENDING`` and ``QUEUE`` and that
+commit end within about 140 us of the stop. The links need about 250 us
+after a forwarded clock returns before they are aligned (lanes chapter), so
+after a link loss the commit is accepted before the links can pair, and the
+resume stays the one given in the specification. After a stop without a
+link loss (a new frame search) the restart waits for the commit. The
+hysteresis count starts again from zero after the restart.
 
 Where requests meet
 -------------------
@@ -649,6 +928,18 @@ Where requests meet
        the first snapshot after the frame
    * - pilot report completing as a snapshot is taken
      - the snapshot holds the completed report
+   * - quality report completing during a frame
+     - its words go to a bank other than the held one, and it shows from
+       the first snapshot after the frame
+   * - quality report completing as a snapshot is taken
+     - the snapshot holds the completed report if word 8 was written in or
+       before the cycle of the snapshot's datapath sample, and the report
+       before it otherwise, so the completed one shows from the next
+       snapshot
+   * - pilot report and quality report completing in the same cycle
+     - the two stores are independent, and each follows its own rows above
+   * - datapath reset during the write of a quality report
+     - the report never completes, and no report is held after the reset
 
 Resets
 ------
@@ -666,7 +957,8 @@ A reset of one domain alone affects the register bus as follows.
        cannot start until a set is committed again. The control bits of the
        datapath stay off until the first transfer after the reset, which
        sends the current ``CONTROL``. Counters of the datapath restart from
-       zero, and ``SNAPSHOT`` bit 0 reads 0 while the reset lasts.
+       zero, both report stores are emptied, and ``SNAPSHOT`` bit 0 reads 0
+       while the reset lasts.
    * - transmit
      - Transmit idle is off until the first transfer after the reset, the
        underflow count restarts from zero, and ``SNAPSHOT`` bit 1 reads 0
@@ -699,8 +991,9 @@ Register bus unit
 -----------------
 
 ``pnt_register_bus`` holds the SPI slave, the registers, both transfers, the
-parameter-set queue and the pilot report store. Its ports to the rest of
-``pnt_core`` are below. Every input is in the domain of its group.
+parameter-set queue and the two report stores, pilot and quality. Its ports
+to the rest of ``pnt_core`` are below. Every input is in the domain of its
+group.
 
 .. list-table::
    :header-rows: 1
@@ -744,6 +1037,9 @@ parameter-set queue and the pilot report store. Its ports to the rest of
    * - ``report_valid``, ``report_address[6]``, ``report_data[32]``
      - in
      - pilot report from the acquisition
+   * - ``quality_valid``, ``quality_address[4]``, ``quality_data[32]``
+     - in
+     - quality report words from the final path, one per cycle, word 8 last
    * - ``tentative_advance``
      - in
      - one pulse when the loop starts after a new frame search and when the

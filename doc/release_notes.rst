@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 2.1 (current tree, not released)
+----------------------------------------
+
+This section describes the tree as it stands. Release 2.1 has had no
+release run, and nothing below is a released figure. It adds a measure of
+signal quality per stream, from which the board controller chooses each
+frame's mode. The pins, the link formats and the decoder's view of the
+transmit link are those of release 2.0.
+
+For the board controller
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+   * - register map
+     - version 2.1, ``VERSION`` reads 0x00020001
+   * - ``QUALITY`` (0x0E)
+     - a quality report is held, and the reports completed since the
+       datapath reset
+   * - ``QUALITY_FRAME`` to ``QUALITY_KNOWN_3`` (0x72 to 0x7A)
+     - the held report: block number, mode and valid flag of the frame, and
+       per stream the squared-error sums over its data symbols and over its
+       known symbols from offset 64 on
+   * - interrupt event 12
+     - a new quality report
+   * - mode decision
+     - the recommended rule, which the testbench's controller model
+       follows: read the latest report, step down at once below the mode's
+       operating point plus 1 dB, step up after three reports above the next
+       mode's operating point plus 3 dB, and commit the new set three blocks
+       after the earliest tag
+
+The external interface chapter gives the registers, the special cases and
+the decision rule, the datapath arithmetic chapter the sums and the formula
+from a sum to Es/N0, and the specification the measure and the latency of a
+report. The accuracy of the figures against the effective Es/N0 comes from
+run model-quality, which is not recorded yet.
+
 Release 2.0
 -----------
 

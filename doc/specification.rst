@@ -127,6 +127,67 @@ air frame. The loop then waits for the controller to commit again before it
 restarts, so it never restarts in a mode that the far end may have left.
 With no mode change pending, a restart needs no controller. The register-level rules are in the external interface chapter.
 
+Signal quality
+--------------
+
+The board controller chooses each frame's mode from a measure of signal
+quality per stream. The final path knows, for every symbol of every stream,
+its slicer input and the point it was sliced to, or for a preamble or pilot
+symbol the known point. From frame offset 64 to the frame's end it sums the
+squared distance between the two, with each part of the error clipped first
+so that a symbol beyond the clamp cannot swamp the sum. Data symbols and
+known symbols go to separate sums, so every stream has a data sum over its
+3875 data symbols and a known sum over its 157 known symbols (the 32
+orthogonal pilots and the 125 pilot vectors). The short preamble (offsets 0
+to 63) is left out, because the final path equalizes it with the set of the
+block before, and after a mode change it would read as noise. The datapath
+arithmetic chapter gives the steps, the clip bound, the widths and the
+counts for any frame length.
+
+At the frame's end the eight sums are latched into one report, together
+with the frame's block number (the low eight bits, as in its header), the
+mode that the final path's slicers used for the frame (the set taken at
+offset 64) and a flag that the frame's labels left the final path valid. A
+report is formed only for a frame that the final path read whole within one
+loop run, with every vector current, which is the condition under which its
+labels can leave valid at all. A frame cut short by a link loss, a loop stop
+or reload or a datapath reset gives no report. The final path writes the
+nine words of a report into a second copy of the pilot report store in the
+register bus, and the controller reads them through the status snapshot
+like every other status register. The external interface chapter gives the
+registers and the outcome of each special case.
+
+A report can be read by every SPI frame that begins one snapshot period
+(0.5 us, external interface chapter) after the nine-word write that follows
+the frame's end. Because the final path reads a vector ``N + D + S``
+symbols after it arrives, that is about 70 us after the frame's last symbol
+reached the receive pins, close to the moment its last label leaves (latency
+table below).
+
+The controller turns a sum into an Es/N0 figure with the mode table's mean
+energy and the symbol count (datapath arithmetic chapter). The data figure
+measures what the slicer sees, which is the channel's noise, the noise that
+the equalizer adds and the loop's residual phase error. The phase error puts
+a ceiling on it. For 1024-QAM at -103 dB rad^2/Hz, the loss of 0.30 dB at
+37.5 dB in the limits table below is an added noise of about 1.3 x 10^-5 of
+the signal power, a ceiling near 49 dB. The data figure is therefore judged
+against the effective Es/N0, the error power of the same final path against
+the transmitted symbols in the model, and it must lie within 0.5 dB of it in
+every mode from the operating point upwards. Below the operating point the
+data sum is decision-directed. A wrong decision lies nearer to the slicer
+input than the transmitted point, so the sum reads too little noise and the
+figure reads high. The known sum has no decision errors, but it has only 157
+symbols per stream and frame. Where the phase error dominates, the known
+figure reads lower than the data figure, because the known points carry up
+to 2.91 times the mean energy.
+
+The table of both figures against the effective and the channel Es/N0, for
+every mode from 6 dB below its operating point to 10 dB above it, in AWGN
+and at the phase-noise levels of the limits table, is the result of run
+model-quality. That run is not recorded yet, so the accuracy of the data
+figure and the range below the operating point in which each figure still
+follows the effective Es/N0 are not given here until its figures are in.
+
 Operating limits
 ----------------
 
