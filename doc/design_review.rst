@@ -748,3 +748,279 @@ the second release's design was closed.
        there.
      - bus-test (every commit timed against 1 us), top-sim, ooc-bus,
        runs/release-2.0-run3, runs/release-2.0-run4
+
+
+Release 2.1: signal quality and mode decision
+---------------------------------------------
+
+The release 2.1 plan was reviewed before its specification was written (rows
+R70 to R74). The specification of the signal-quality report and the mode
+decision was then reviewed on its own, from the requirements and the
+specification alone, working mode changes at the measured frame, link
+losses, resets and reloads in mid-frame, the report store under snapshots,
+the decision rule against the operating points and limits, the commit lead
+at both frame lengths and the commit again after a loop stop (rows R75 to
+R81). Rows whose test does not exist yet say that it is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R70
+     - The loop's residual phase error adds to the noise that the slicer
+       sees. For 1024-QAM at -103 dB rad^2/Hz the limits table's loss of
+       0.30 dB at 37.5 dB is an added noise of about 1.3 x 10^-5 of the
+       signal, a ceiling near 49 dB, so at a channel Es/N0 of 47.5 dB the
+       figure reads 45.2 dB and a bar against the channel's Es/N0 cannot
+       hold.
+     - serious
+     - The data figure is judged against the effective Es/N0, the final
+       path's error power against the transmitted symbols in the model, and
+       must lie within 0.5 dB of it from the operating point upwards in
+       every mode. The channel's Es/N0 stays a column of the table, and the
+       ceiling is stated.
+     - run model-quality (runs/model-quality), every mode in AWGN and at
+       the limits table's phase-noise levels: the data figure within
+       0.02 dB of the effective one in every report from the operating
+       point upwards
+   * - R71
+     - The final path equalizes offsets 0 to 63 with the set of the block
+       before. After a step from 256-QAM to 1024-QAM with the far end
+       holding its peak power, ``W`` grows by 31/15, a preamble part
+       arrives at 3840 against the known point's 7936, and the clipped
+       errors add at least 8.4 million to a known sum of 1.76 million, so
+       the known figure reads 7.4 dB low in the first frame after every
+       step up.
+     - serious
+     - Both sums run from offset 64, the final path's switch, so the known
+       sum covers the 32 orthogonal pilots and the 125 pilot vectors, 157
+       symbols per stream. A report carries the mode taken at offset 64,
+       and every term of it was sliced in that mode.
+     - model test test_quality and the top-level ramp case, in which the
+       first report after a step up reads the known figure of the frame
+       before within its spread (both open)
+   * - R72
+     - Release 1.1 routed all four seeds and missed ``dp_clk`` on two
+       (81.57 and 81.68 MHz), and run 2 of release 2.0 routed seeds 3 and 4
+       at 78.83 and 80.72 MHz, so a fix judged on routing alone can still
+       miss on the seed that a rebuild is given.
+     - moderate
+     - The aim is that every seed routes and meets every clock, hold and
+       crossing bound, while the bar stays the committed seed and one of
+       three others. A diverging seed is ended by the flow and reported
+       (floorplan chapter). The release 2.1 notes do not state the aim yet.
+     - timing-closure on four seeds in the release 2.1 run (open)
+   * - R73
+     - Rows count from the top edge, so the final path's multipliers are
+       on row 10 and the congested window surrounds row 58. Eight squarers
+       a cycle mapped to ``MULT18X18D`` find 4 free sites on row 10, so
+       they would be pulled onto rows 34 and 58, and ``ooc-paths`` stops on
+       a final-path multiplier outside the equalizer.
+     - moderate
+     - The datapath arithmetic chapter places the final path on row 10 and
+       builds each square of a 9-bit clipped magnitude in LUTs, so the final
+       path keeps its 48 multipliers.
+     - synthesis statistics of the final path (48 multipliers) and
+       ``ooc-paths``, whose anchor script stops on a final-path multiplier
+       without a site
+   * - R74
+     - The nine report words take 304 SCLK cycles, 30.4 us at 10 MHz, of a
+       51.2 us frame, and a set takes about 120 us to commit, so at least
+       two reports are replaced unread around every mode change.
+     - minor
+     - The controller reads the latest report, tells a new one by its block
+       number and counts its hysteresis in reports read, never in frames.
+     - top-level ramp case, whose controller model works this way and
+       checks that every mode change lands where its decision asked (open)
+   * - R75
+     - 1024-QAM is in use. The controller reads ``QUEUE`` in block 40
+       (earliest tag 41) and starts the 120 us write of a 256-QAM set
+       tagged 44. Link A is lost 10 us later, still in block 40. No set is
+       queued, so nothing is dropped, ``QUEUE`` bit 17 stays clear and no
+       event 11 is raised. The ``COMMIT`` word arrives 110 us after the
+       stop and is judged against the start block 41, so tag 44 is
+       accepted. After a 1 ms outage the loop restarts in block 41 with the
+       1024-QAM set, while the far end has sent 256-QAM for over a
+       millisecond. Acquisition and the
+       pilot check look at signs and angles only, so blocks 42 and 43 can
+       leave valid in the wrong mode, 3,875 labels per stream each.
+     - serious
+     - While the loop is stopped, a commit for a block after the start
+       block is not queued. It reads late, sets ``QUEUE`` bit 17 and raises
+       event 11 like a dropped set, so the controller commits the new mode
+       again for the start block with the ``COMMIT`` word alone. The row
+       for a commit during a receive outage changes to match.
+     - bus-test (a ``COMMIT`` word after a stop, tagged after the start
+       block) and top-sim phase ``lose`` with the link lost inside a set
+       write (both open)
+   * - R76
+     - The rule takes the channel's Es/N0 as unchanged by a mode change,
+       and no chapter says what the far end holds. If it holds its peak
+       power, as the placement of the 2048-QAM known points assumes, the
+       mean energy falls by 2.55 dB from 4-QAM to 16-QAM. Three 4-QAM
+       reports at 22.1 dB step up, 16-QAM then reads 19.55 dB, below its
+       step-down figure of 20.0 dB, and steps down at once, so the link
+       cycles between the two modes about once a millisecond. At the 0.5 dB
+       bar a 4-QAM figure of 22.0 dB can be a true 21.5 dB, which puts
+       16-QAM at 18.95 dB, below its operating point. From 16-QAM to
+       64-QAM the fall of 1.13 dB and the bar on both sides take 2.13 dB of
+       the 2 dB hysteresis.
+     - moderate
+     - The interface chapter states the far end's power rule. With the
+       peak held, both step tests add the difference of the two modes'
+       peak-to-mean ratios (0, 2.55, 3.68, 4.23, 4.50, 3.80 and 4.64 dB for
+       4-, 16-, 64-, 256-, 1024-, 2048- and 4096-QAM), so a mode is entered
+       3.0 dB above its operating point in its own energy.
+     - top-level ramp case with the far end's peak held, in which no
+       change is reversed by the next report used (open)
+   * - R77
+     - A step up looks at the data figure alone. For 1024-QAM at -103 dB
+       rad^2/Hz the specification puts the ceiling near 49 dB, so at a
+       channel Es/N0 of 55 dB the figure reads 47.9 dB. With the same
+       residual error that is above the step-up figures of 1024-QAM
+       (43.4 dB) and 2048-QAM (46.5 dB), so the controller climbs to
+       4096-QAM and stays (step-down figure 44.5 dB). The limits table puts
+       the limits of 2048-QAM and 4096-QAM at -106 and -110 dB rad^2/Hz,
+       4096-QAM already loses a block at -109 dB, and no run covers it
+       7 dB beyond its limit. A lost block is a run of consistent wrong
+       decisions, which the data sum does not show.
+     - moderate
+     - A step up also requires the lowest known figure, taken over the
+       three reports, to lie within a gap of the data figure that run
+       model-quality sets per mode. Phase error lowers the known figure by
+       up to 10 log10(2.91) = 4.6 dB more than the data figure (3.9 dB in
+       this case). Run model-limits covers each mode at its step-up figure
+       with the noise made up mainly of phase noise.
+     - runs/model-limits and runs/model-quality at the step-up figures,
+       top-level ramp case at -103 dB rad^2/Hz (open)
+   * - R78
+     - The lead ``e + 3`` leaves the controller 27 us between the
+       ``QUEUE`` read and the set write only at ``N = 4096`` (12,288
+       symbols against 126.3 us of fixed time). At the testbench's
+       ``N = 1024`` the stated ``e + 10`` allows 10,240 symbols, 128.0 us,
+       so the controller has 1.7 us. A controller model that waits 5 us
+       ends its commit 10,504 symbols after the snapshot, when the
+       tentative path can be in block ``e + 10``, and the commit reads
+       late. The 127 us quoted is also 10,160 symbols, not 10,128.
+     - moderate
+     - The tag is ``e + 12,288 / N`` (``e + 3`` at 4096, ``e + 12`` at
+       1024, ``e + 24`` at 512), which keeps the 27 us at every frame
+       length, and the reaction time follows from it.
+     - top-level ramp case with the controller's wait at its limit, every
+       commit accepted at its first try (open)
+   * - R79
+     - In 4096-QAM a wrong decision leaves at most half a spacing per part,
+       so the data figure has a floor near 10 log10(2730 / (2/3)) =
+       36.1 dB. An AWGN calculation of the data sum with the datapath
+       chapter's slicer and clip (true phases, ideal ``W``) reads 35.3 dB
+       at a channel Es/N0 of 20 dB and 34.6 dB at 15 dB. After a sudden
+       drop to 20 dB the rule commits 256-QAM, which slices with a symbol
+       error rate above 0.1 until its first report, about 0.4 ms later,
+       moves to 16-QAM. At 15 dB a third step to 4-QAM follows. A figure
+       below the step-down figure is sure of the direction only.
+     - minor
+     - Run model-quality gives each mode's floor of the data figure. When
+       ``F`` lies within 1 dB of the floor of the mode in use, the
+       controller commits 4-QAM and steps up from there.
+     - runs/model-quality (floors), top-level ramp case with a step drop
+       from 4096-QAM (open)
+   * - R80
+     - The 1.0 dB between a step-down figure and its operating point holds
+       the 0.5 dB bar, 0.07 dB for the lowest of four figures and about
+       0.43 dB for a fall in the reaction time. The figure lags the channel
+       by half a frame, and the first frame in the new mode starts up to
+       336 us after the frame's end, 362 us in all, so the rule covers a
+       fall of about 1.2 dB/ms, which no chapter states. At 2 dB/ms through
+       1024-QAM the first 256-QAM frame starts 0.72 dB below the crossing,
+       0.22 dB below the operating point at the bar.
+     - minor
+     - The interface chapter states the fall rate that the thresholds
+       cover at each frame length, and the ramp case runs at it.
+     - top-level ramp case at the stated rate (open)
+   * - R81
+     - The specification forms a report only for a frame read whole within
+       one loop run with every vector current, which it calls the
+       condition for valid labels. The interface chapter describes reports
+       with bit 16 clear, summed with phases that the smoother had not
+       finished. No outcome row gives such a report, so a testbench cannot
+       tell whether one is legal, and step 2 of the decision rule is never
+       exercised on it.
+     - minor
+     - The interface chapter names the case in which a formed report has
+       bit 16 clear and gives its outcome row, or states that every formed
+       report has it set.
+     - unit-final_path and top-sim, bit 16 against the valid bits of the
+       frame's labels (open)
+
+
+Release 2.1 work
+----------------
+
+The rows below came up while the routing headroom and the signal-quality
+report of release 2.1 were built. The review of the signal-quality
+specification and the plan's findings have their own section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R82
+     - The worst ``dp_clk`` path of seed 3 in the fifth release run ran
+       inside the pilot check, from the stream counter through the 4:1 pick
+       of the held pilot, the sum and the conditional negate into the
+       correlation registers, with 8.57 ns of routing in 10.68 ns. A seed
+       that places the held registers further away misses.
+     - moderate
+     - The picked stream is registered before the correlation. The frame's
+       result comes a cycle later, 64 symbol times ahead of the frame start
+       that reads it.
+     - unit-pilot_check, top-sim
+   * - R83
+     - The committed seed of release 2.0 closes ``rx_a_sclk`` with 4.0%. Its
+       worst path is the link's reset copy into a lane's error counter
+       beside the register bus (6.02 ns of routing), and seed 3 of
+       runs/pnr-12 missed on a deskew path of six LUT levels.
+     - moderate
+     - Every lane, the deskew and the checks take their own kept copy of the
+       link reset, every counter takes its reset through a relay flip-flop
+       and counts a registered event, and the deskew's clean-training,
+       first-word and overflow tests are registered.
+     - lanes-rx, lanes-long, top-sim, ooc-lanes (runs/ooc-lanes-2.1)
+   * - R84
+     - Three seeds of each release 2.0 run diverged in router2 and were
+       stopped by hand, and seed 4 of two runs was ended by a kill pattern
+       meant for another run's process.
+     - moderate
+     - ``flow/pnr.sh`` runs a watcher beside nextpnr that ends a diverging
+       run by its process id (rule in the verification chapter) and
+       reports the seed as diverged with its iteration and overuse.
+     - timing-scripts (the rule on a diverging and a converging series, the
+       stop of a stand-in process), runs/router-watch
+   * - R85
+     - The final path loaded a block's parameter set a cycle after the
+       offset-64 vector entered its equalizer, so that vector was equalized
+       and sliced with the set of the block before. Labels never showed it,
+       because offset 64 is a pilot, but the known sum of the quality report
+       took one wrong term after every set change.
+     - moderate
+     - The set load fires one stage earlier, at the cycle the buffer chapter
+       states.
+     - unit-final_path (quality words against the model), top-sim
+   * - R86
+     - The first register map of the quality report put its nine words at
+       0x80 to 0x88, which the SPI command's 7-bit address cannot name, so a
+       read of ``QUALITY_FRAME`` with command 0x80 reads ``ID``.
+     - serious
+     - The words moved to 0x72 to 0x7A, after ``PILOTS``, so one read frame
+       from 0x72 takes the whole report.
+     - bus-test (quality words read back through SPI)

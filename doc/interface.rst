@@ -540,7 +540,10 @@ Bit 16 of the frame word is the final path's own flag. Output enable
 (``CONTROL`` bit 5), transmit idle and the framer's header-sent flag act
 after the final path and do not show in it. A report with bit 16 clear was
 summed with phases that the smoother had not finished for the frame, so its
-sums tell nothing about the channel and the controller ignores them.
+sums tell nothing about the channel and the controller ignores them. Such a
+report needs a loop start at offset 0 of a frame, which acquisition never
+makes (its loads come at offset 128 or later), so in operation every formed
+report has bit 16 set.
 
 The datapath arithmetic chapter gives the formula from a sum to Es/N0. For
 example, a 1024-QAM report (mode code 5) whose ``QUALITY_DATA_2`` reads
@@ -777,10 +780,11 @@ down when the largest data sum exceeds
 ``Es_mode x 65536 x n_data / 10^(T / 10)`` for the step-down figure ``T``,
 for example 24,464,481 in 1024-QAM at the product's frame length.
 
-Whether a figure far below the operating point can still be trusted, in
-particular how high the decision-directed data figure reads there, is the
-result of run model-quality, which is not recorded yet. Until it is, the
-figures of the table rest on the 0.5 dB bar and not on a measured spread.
+The data figure reads high by under 0.1 dB down to 3 dB below the operating
+point and by at most 0.40 dB at 5 dB below (runs/model-quality), so the
+step-down threshold, 1.0 dB above the operating point, is read with no
+more than 0.02 dB of error, and a fade deeper than 5 dB below the operating
+point still reads low enough to step down.
 
 Committing the new set
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -790,13 +794,14 @@ The controller reads ``QUEUE`` (one word, 4.8 us), takes the earliest tag
 0x43) in one SPI frame and tags it ``e + 3``. From the snapshot of the
 ``QUEUE`` read, at most 0.5 us before its frame, to the end of the commit
 takes about 127 us (the ``QUEUE`` frame, the gap, 120 us for the set and up
-to 1 us for the commit to finish), which is 10,128 symbols or 2.5 frames.
+to 1 us for the commit to finish), which is 10,160 symbols or 2.5 frames.
 The tentative path was in block ``e - 1`` at the snapshot and reaches at most
 block ``e + 2`` by the end of the commit, so ``e + 3`` is the nearest tag
-that cannot be late. For another frame length the tag is ``e`` plus
-10,128 / ``N`` rounded up, ``e + 10`` at the testbench's short frames. The
-controller may take at most 27 us of its own between the two SPI frames,
-or it reads ``QUEUE`` again. A commit that still reads late is repeated
+that cannot be late. For another frame length the tag is ``e + 12,288 / N``
+(``e + 12`` at ``N = 1024``, ``e + 24`` at 512), which keeps the same lead
+of 12,288 symbols. The controller may then take at most 27 us of its own
+between the two SPI frames at every frame length, or it reads ``QUEUE``
+again. A commit that still reads late is repeated
 with the ``COMMIT`` word alone, tagged one after a new ``QUEUE`` read, since
 the staging registers keep the set. The far end must send the new mode from
 the same air frame, and that is arranged by the controller outside this
@@ -824,6 +829,13 @@ a threshold to the first frame in the new mode:
      - about 340 us
 
 A step up adds the two further reports that it waits for.
+
+The step-down figure lies 1.0 dB above the operating point. Of that margin
+the 0.5 dB bar, the 0.07 dB spread of the lowest of four figures and the
+fall during the reaction time are taken. The figure lags the channel by half
+a frame, so from the channel's crossing to the first frame in the new mode
+takes about 362 us, and the margin left covers a fade of about 1.2 dB/ms. A
+faster fade reaches the new mode below its operating point.
 
 After a loop stop with sets dropped (``QUEUE`` bit 17, event 11), the
 controller commits again the set of the mode that the far end sends from the

@@ -39,8 +39,8 @@ For the board controller
 The external interface chapter gives the registers, the special cases and
 the decision rule, the datapath arithmetic chapter the sums and the formula
 from a sum to Es/N0, and the specification the measure and the latency of a
-report. The accuracy of the figures against the effective Es/N0 comes from
-run model-quality, which is not recorded yet.
+report. From the operating point upwards the data figure reads the
+effective Es/N0 to within 0.02 dB in every report of runs/model-quality.
 
 Release 2.0
 -----------

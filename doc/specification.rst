@@ -183,10 +183,19 @@ to 2.91 times the mean energy.
 
 The table of both figures against the effective and the channel Es/N0, for
 every mode from 6 dB below its operating point to 10 dB above it, in AWGN
-and at the phase-noise levels of the limits table, is the result of run
-model-quality. That run is not recorded yet, so the accuracy of the data
-figure and the range below the operating point in which each figure still
-follows the effective Es/N0 are not given here until its figures are in.
+and at the phase-noise levels of the limits table, is in runs/model-quality.
+From the operating point upwards the data figure reads the effective Es/N0
+to within 0.005 dB on average and 0.02 dB in the worst report of one stream
+and frame, in every mode, in AWGN and at each mode's phase-noise limit.
+Below the operating point it reads high: under 0.1 dB down to 3 dB below,
+0.21 to 0.40 dB at 5 dB below and 0.37 to 0.71 dB at 6 dB below, so the data
+figure is useful to 0.5 dB down to 5 dB below the operating point. The
+known figure reads the effective one to within -0.03 to +0.08 dB in AWGN
+down to 6 dB below, with a spread of 0.35 dB per report, but under phase
+noise it reads low, by 0.04 dB (4-QAM) to 0.79 dB (4096-QAM) at the
+operating points and up to 2.94 dB at 10 dB above the operating point in
+4096-QAM. Phase noise caps the effective figure at 49.9 dB for 1024-QAM at
+-103 dB rad^2/Hz and 51.8 dB for 4096-QAM at -110 dB.
 
 Operating limits
 ----------------
