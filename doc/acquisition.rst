@@ -115,12 +115,20 @@ orthogonal pilots), using sign-and-add only:
 ``s`` at offset ``o``. The link's frame start ``start_l`` is the first
 candidate with the largest ``F_l``. With ``skew = start_B - start_A``:
 
-* if ``|skew| > 15`` the decision is invalid, and at the switch index the
-  search restarts there;
+* if ``|skew| > 15``, or if either link's start is the first or the last
+  candidate, the decision is invalid, and at the switch index the search
+  restarts there;
 * otherwise link A is delayed by ``skew`` when it is positive and link B by
   ``-skew`` when it is negative;
 * the switch index is ``max(peak_A, peak_B) + 3072``, and the vector there
   has frame offset ``(switch - max(start_A, start_B)) mod N``.
+
+A start on the edge of the span is not trusted because the true start may
+lie beyond it. That happened at 256-QAM and 200 kHz (run model-tracking-2.1):
+the paths of link A turned 400 kHz apart, its metric peaked at only 1664, a
+noise value 10 vectors later won the window, and the fine search took its
+first candidate, 2 symbols late. The loop then read ``d`` up to 175 degrees
+out and needed four faults and a new search.
 
 The later link keeps delay zero, so its frame start stays where it was found.
 From the switch on, the input side is locked and the offset counts up modulo
@@ -288,7 +296,7 @@ a limit that follows the mode:
    * - 4-QAM
      - 3
      - 7.1 degrees
-     - 26.6 degrees
+     - 14.0 degrees
    * - 16-QAM
      - 4
      - 3.6 degrees
@@ -311,13 +319,24 @@ a limit that follows the mode:
      - 0.9 degrees
 
 The shift grows by one per bit of the mode, because the angle between the
-outer points halves. ``y`` needs no channel knowledge, since ``W`` inverts
+outer points halves. The steady limit is four times the settled one but
+never wider than 14 degrees, which only changes 4-QAM. The whole sum turns
+by about half of ``d``, so at 26.6 degrees a quarter turn of ``d`` that the
+loop pulled back within a frame passed at 4-QAM and left 1,753 wrong labels
+valid. ``y`` needs no channel knowledge, since ``W`` inverts
 the channel, while the two parts carry a static angle of a few degrees
 from the channel, which is why they only take the coarse tests. After a
 load, every closed frame whose windows are not all settled ends the block
 buffer's run at the next frame start (``run_break``), so that frame and
 everything still buffered before it leave invalid. Once a frame has settled,
-only a frame with a window that is not steady does so. The loop itself is
+only a frame with a window that is not steady does so. A frame's windows
+include the last window of the frame before it. A loop error at the end of
+a frame is pulled back by the next preamble, but the correction takes
+effect ``U + L`` symbols later, so the first data sub-blocks of the next
+frame still carry it while that frame's own windows average it away.
+Before this rule, 75 to 98% of the wrong labels of every first valid block
+lost after a pull-in lay at offsets 96 to 255. The rule costs one more
+invalid frame whenever a frame ends unsettled or unsteady. The loop itself is
 not touched, since it is pulling in, and the disagreement test above is what
 reloads it.
 
@@ -331,7 +350,8 @@ disagreements come at 4-QAM and -76 dB, 7 dB beyond its limit.
 
 The check registers the tentative outputs once before it fans them out,
 then takes the four streams of a pilot through one set of adders. It
-synthesizes to 1,194 LUT4, 639 CCU2C and 1,905 flip-flops, and placed and
+synthesized to 1,194 LUT4, 639 CCU2C and 1,905 flip-flops before the carried
+window and the steady limit were added, and placed and
 routed alone against 112 MHz it reached 125.6 MHz on seed 1, with its worst
 path from the stream counter through the stream select and the
 sign-and-add of one part.
@@ -596,16 +616,20 @@ with pair time-outs. The pilot check has its own testbench
 (``make unit-pilot_check``), which feeds the RTL and the model
 (``pnt::PilotCheck``) the same tentative outputs at ``N`` of 1024 and 4096 in
 four modes, with frames whose loop is a quarter or half turn out in ``t``,
-``d`` or both, frames that spin four times, a window a few limits out,
+``d`` or both, frames that spin four times, a window a few limits out
+(including the last window, whose result carries into the next frame),
 reloads and stops, and compares every decision and every frame start. Model
 tests cover each quarter turn, the spinning loop, the settle and steady
-breaks, and a 16-QAM run at 500 kHz with the loop of release 1.1, in which
+breaks, the carried last window, the 14-degree steady limit, the
+first-block, quarter-turn and frame-sync runs of run model-tracking-2.1, and a 16-QAM run at 500 kHz with the loop of release 1.1, in which
 the agreement check faults on the spinning loop and no block with 50 wrong
 labels or more leaves valid. Two more model tests run
 the whole model receiver behind the unit at 16-QAM: the loop starts from
 acquisition alone, and after a half-turn jump of one transmit oscillator the
 check reloads it with no wrong label marked valid (25,088 such labels when
-the check is switched off). ``make acquisition-long`` repeats the frame sync
+the check is switched off). A second build of the unit testbench with a fine span of two candidates
+either side makes starts on the edge of the span common (three in its
+scenario) and compares them with the model. ``make acquisition-long`` repeats the frame sync
 from every one of the 4,096 start offsets and runs the testbench over 31
 random scenarios.
 
@@ -628,7 +652,7 @@ The pilot check's parts assume that the antenna-0 and antenna-1 shares of
 each stream stay within 45 degrees of each other, which holds with a margin
 of about 40 degrees at the spacing and cross-polar discrimination of the
 runs but was not swept. Its windows catch a disturbance that outlasts a
-good part of a window. A quarter turn of ``d`` alone that the loop pulls
-back within a few hundred symbols can still leave a block of wrong labels
-marked valid (one 256-QAM run of the 192 quarter turns at 0 Hz, run
-model-tracking).
+good part of a window. In the injected quarter and half turns of run
+model-tracking-2.1 no block of wrong labels left valid, but a turn shorter
+than a window whose whole sums stay within the steady limit is not covered
+by any test here.

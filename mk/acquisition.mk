@@ -32,6 +32,19 @@ $(ACQ_BENCH): tests/unit/acquisition/tb_acquisition.cpp tests/unit/common/bench.
 	  -LDFLAGS "$(abspath $(ACQ_MODEL))" \
 	  > $(ACQ_BUILD)/bench/verilate.log 2>&1 || { tail -n 40 $(ACQ_BUILD)/bench/verilate.log; exit 1; }
 
+# the same unit with a fine span of two candidates either side, so that
+# starts on the edge of the span come up often enough to compare
+ACQ_BENCH_SPAN := $(ACQ_BUILD)/bench_span/Vpnt_acquisition
+
+$(ACQ_BENCH_SPAN): tests/unit/acquisition/tb_acquisition.cpp tests/unit/common/bench.hpp $(ACQ_RTL) $(ACQ_MODEL)
+	@mkdir -p $(ACQ_BUILD)/bench_span
+	verilator --cc --exe --build --assert -j 4 --Mdir $(ACQ_BUILD)/bench_span --top-module pnt_acquisition \
+	  -GFINE_SPAN=2 $(ACQ_RTL) $(abspath $<) \
+	  -CFLAGS "-O1 -std=c++17 -DCHECK_FINE_SPAN=2 -I$(abspath tests/unit/common) -I$(abspath model/include)" \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+	  -LDFLAGS "$(abspath $(ACQ_MODEL))" \
+	  > $(ACQ_BUILD)/bench_span/verilate.log 2>&1 || { tail -n 40 $(ACQ_BUILD)/bench_span/verilate.log; exit 1; }
+
 $(ACQ_CORDIC): tests/unit/acquisition/tb_acq_cordic.cpp tests/unit/common/bench.hpp rtl/core/pnt_acq_cordic.sv $(ACQ_MODEL)
 	@mkdir -p $(ACQ_BUILD)/cordic
 	verilator --cc --exe --build -j 4 --Mdir $(ACQ_BUILD)/cordic --top-module pnt_acq_cordic \
@@ -51,8 +64,9 @@ $(ACQ_CORRELATOR): tests/unit/acquisition/tb_acq_correlator.cpp tests/unit/commo
 # the CORDIC and the correlator bank alone, then the unit: steady lock, a
 # link outage with a new pairing, a slip that one reload clears, a slip that
 # needs a new frame sync, a frame whose pilots disagree with the loop, a skew
-# beyond the delay lines, and low SNR with pair time-outs
-unit-acquisition: $(ACQ_BENCH) $(ACQ_CORDIC) $(ACQ_CORRELATOR)
+# beyond the delay lines, low SNR with pair time-outs, and starts on the edge
+# of a narrow fine span
+unit-acquisition: $(ACQ_BENCH) $(ACQ_BENCH_SPAN) $(ACQ_CORDIC) $(ACQ_CORRELATOR)
 	$(ACQ_CORDIC) vectors=200000
 	$(ACQ_CORRELATOR)
 	$(ACQ_BENCH) seed=1 skew=5 frames=8 expect_faults=0 expect_resyncs=0
@@ -62,6 +76,7 @@ unit-acquisition: $(ACQ_BENCH) $(ACQ_CORDIC) $(ACQ_CORRELATOR)
 	$(ACQ_BENCH) seed=6 skew=-2 frames=9 disagree_frame=5 expect_faults=1 expect_resyncs=0
 	$(ACQ_BENCH) seed=5 skew=20 frames=4
 	$(ACQ_BENCH) seed=12 skew=-4 frames=10 snr=5 outage_frame=5 outage_cycles=1664 slip_frame=5
+	$(ACQ_BENCH_SPAN) seed=3 skew=-4 frames=6 snr=6 expect_edges=3
 
 CHECKS += lint-acquisition unit-acquisition
 

@@ -199,24 +199,31 @@ bool FrameSync::push(int64_t index, const StreamValues& x, const SymbolHistory& 
     searching_ = false;
     pending_ = false;
 
+    // A start on the edge of the span may lie beyond it, when noise made the
+    // coarse peak late or early, so such a decision is not taken.
     decision = SyncDecision();
+    bool edge = false;
     for (int link = 0; link < kLinks; ++link) {
         decision.peak[link] = peak_[link];
         const int64_t first = peak_[link] - 63 - parameters_.fine_span;
         int64_t best = -1;
+        int chosen = 0;
         for (int j = 0; j <= 2 * parameters_.fine_span; ++j) {
             const int64_t metric = fine_metric(history, *signs_, parameters_, link, first + j);
             if (metric > best) {
                 best = metric;
-                decision.start[link] = first + j;
+                chosen = j;
             }
         }
+        decision.start[link] = first + chosen;
+        edge = edge || chosen == 0 || chosen == 2 * parameters_.fine_span;
     }
+    edge_rejects_ += edge;
 
     const int64_t later_start = std::max(decision.start[0], decision.start[1]);
     const int64_t skew = decision.start[1] - decision.start[0];
     decision.switch_index = later_peak + parameters_.sync_delay;
-    decision.valid = std::llabs(skew) <= parameters_.skew_limit;
+    decision.valid = std::llabs(skew) <= parameters_.skew_limit && !edge;
     decision.delay[0] = skew > 0 ? int(skew) : 0;
     decision.delay[1] = skew < 0 ? int(-skew) : 0;
     decision.switch_offset = int((decision.switch_index - later_start) % parameters_.frame_length);

@@ -1,5 +1,6 @@
 #include "pnt/pilot_check.hpp"
 
+#include <algorithm>
 #include <cstdlib>
 #include <stdexcept>
 
@@ -41,6 +42,8 @@ bool sums_agree(const PilotSums& sums)
 
 int settle_shift(int mode) { return mode < 6 ? mode + 2 : 8; }
 
+int steady_shift(int mode) { return std::max(settle_shift(mode) - kSteadyMargin, kSteadyShiftLeast); }
+
 PilotCheck::PilotCheck(int frame_length, int subblock_length)
     : frame_length_(frame_length), subblock_length_(subblock_length)
 {
@@ -55,12 +58,14 @@ void PilotCheck::clear_frame()
     sums_ = PilotSums();
     whole_i_ = {};
     whole_q_ = {};
-    windows_settled_ = true;
-    windows_steady_ = true;
+    windows_settled_ = last_settled_;
+    windows_steady_ = last_steady_;
 }
 
 void PilotCheck::restart()
 {
+    last_settled_ = true;
+    last_steady_ = true;
     clear_frame();
     result_valid_ = false;
     result_fault_ = false;
@@ -100,11 +105,16 @@ bool PilotCheck::add(int offset, const TentativeOutput& out, int mode)
     const int pilot = (offset - first) / subblock_length_;
     if (pilot % window_ == window_ - 1) {
         const int shift = settle_shift(mode);
+        bool settled = true, steady = true;
         for (size_t b = 0; b < 2; ++b) {
             const int64_t q = std::abs(whole_q_[b]);
-            windows_settled_ = windows_settled_ && q * (int64_t(1) << shift) <= whole_i_[b];
-            windows_steady_ = windows_steady_ && q * (int64_t(1) << (shift - kSteadyMargin)) <= whole_i_[b];
+            settled = settled && q * (int64_t(1) << shift) <= whole_i_[b];
+            steady = steady && q * (int64_t(1) << steady_shift(mode)) <= whole_i_[b];
         }
+        windows_settled_ = windows_settled_ && settled;
+        windows_steady_ = windows_steady_ && steady;
+        last_settled_ = settled;
+        last_steady_ = steady;
         whole_i_ = {};
         whole_q_ = {};
     }

@@ -72,7 +72,9 @@ std::optional<FinalSymbol> Receiver::push(const ReceiveVector& vector)
     return push(x);
 }
 
-std::optional<FinalSymbol> Receiver::push(const StreamValues& x)
+std::optional<FinalSymbol> Receiver::push(const StreamValues& x) { return push(x, nullptr); }
+
+std::optional<FinalSymbol> Receiver::push(const StreamValues& x, const StreamValues* decided)
 {
     BufferEntry entry;
     entry.x = x;
@@ -98,6 +100,11 @@ std::optional<FinalSymbol> Receiver::push(const StreamValues& x)
         in.angles = derot(trace_.phases);
         in.known = known_vector(frame_, offset_);
         trace_.tentative = tentative_path(in, set->w_i, set->w_q, set->mode);
+        if (decided && !in.known.known)
+            for (int s = 0; s < kStreams; ++s) {
+                trace_.tentative.level[s] = (*decided)[s];
+                trace_.tentative.error[s] = error_of(trace_.tentative.y[s], trace_.tentative.level[s]);
+            }
         trace_.record = estimator_.accept(trace_.tentative);
         if (trace_.record)
             smoother_.add(*trace_.record);

@@ -127,6 +127,58 @@ PNT_TEST(pilot_check_breaks_the_run_until_the_loop_settles)
     EXPECT(!check.settled());
 }
 
+// The last window of a frame counts for the next frame too: a loop four
+// degrees out at the end of one frame breaks the run at the next two frame
+// starts, and a frame that is not yet settled at its end keeps the next
+// frame from settling
+PNT_TEST(pilot_check_carries_the_last_window_into_the_next_frame)
+{
+    RandomSource random(15);
+    PilotCheck check(4096, 32);
+    const auto clean = [](int, double& far, double& near) { far = near = 0.05; };
+    const auto late = [](int degrees) {
+        return [degrees](int offset, double& far, double& near) { far = near = offset > 3000 ? degrees : 0.05; };
+    };
+    run_frame(check, random, 6, clean);
+    EXPECT(check.settled());
+    run_frame(check, random, 6, late(4));
+    EXPECT(check.take_break());
+    run_frame(check, random, 6, clean);
+    EXPECT(!check.result_steady());
+    EXPECT(check.take_break());
+    run_frame(check, random, 6, clean);
+    EXPECT(!check.take_break());
+
+    check.restart();
+    run_frame(check, random, 6, late(1));
+    EXPECT(!check.result_settled());
+    EXPECT(check.take_break());
+    run_frame(check, random, 6, clean);
+    EXPECT(!check.result_settled());
+    EXPECT(check.take_break());
+    run_frame(check, random, 6, clean);
+    EXPECT(check.result_settled());
+    EXPECT(!check.take_break());
+}
+
+// The steady limit is atan(1/4) at 4-QAM, where four times the settled limit
+// would be 26.6 degrees
+PNT_TEST(pilot_check_steady_limit_stops_at_14_degrees)
+{
+    EXPECT_EQ(steady_shift(1), 2);
+    EXPECT_EQ(steady_shift(2), 2);
+    EXPECT_EQ(steady_shift(6), 6);
+    RandomSource random(16);
+    PilotCheck check(4096, 32);
+    run_frame(check, random, 1, [](int, double& far, double& near) { far = near = 0.0; });
+    EXPECT(check.settled());
+    run_frame(check, random, 1, [](int offset, double& far, double& near) {
+        far = near = offset < 1000 ? 20.0 : 0.0;
+    });
+    EXPECT(!check.result_steady());
+    EXPECT(check.take_break());
+}
+
 // While the loop trains, a data symbol with a large error leaves the sums
 // alone; afterwards it enters them
 PNT_TEST(estimator_trains_on_known_symbols_only)
@@ -165,37 +217,41 @@ PNT_TEST(estimator_trains_on_known_symbols_only)
     EXPECT_EQ(estimator.sums().A[0], two.A[0]);
 }
 
-// The loop of release 1.1 (no training) at 16-QAM and 500 kHz sits in a
-// false lock that turns four times per frame, which the preamble check
-// passes. The pilot agreement check faults on it, and no block with 50 wrong
-// labels or more leaves valid.
-PNT_TEST(pilot_agreement_catches_a_loop_that_spins_through_the_frame)
+namespace {
+
+// Outcome of an acquired run as the limit runs make it: pairing at a seeded
+// point of a frame, offsets (+F, -F, +F, -F), an optional turn of some
+// oscillators at air symbol `jump`
+struct AcquiredRun {
+    int64_t worst = 0;    // wrong labels marked valid in one block
+    int64_t valid_blocks = 0;
+    const Acquisition* acquisition = nullptr;
+};
+
+AcquiredRun run_acquired(ReceiveProcessor& processor, const LoopParameters& loop, int mode, double snr_db,
+                         uint64_t seed, double offset_hz, const std::vector<int>& turned = {}, int64_t jump = -1)
 {
-    const int mode = 2;
-    const uint64_t seed = 134;
-    LoopParameters loop;
-    loop.training_subblocks = 0;
-    AcquisitionParameters acquisition;
     ChannelConfig config;
-    config.snr_db = 19.0;
+    config.snr_db = snr_db;
     config.seed = seed;
-    const double offsets[4] = {500e3, -500e3, 500e3, -500e3};
     for (int k = 0; k < kOscillators; ++k) {
         config.oscillators[size_t(k)].wiener_db = -110.0;
-        config.oscillators[size_t(k)].frequency_offset_hz = offsets[k];
+        config.oscillators[size_t(k)].frequency_offset_hz = k % 2 == 0 ? offset_hz : -offset_hz;
     }
     const AirFrame frame(loop.frame_length, loop.subblock_length);
     Transmitter transmitter(frame, mode, seed * 131 + 7);
     Channel channel(config);
-    ReceiveProcessor processor(loop, acquisition);
     processor.commit(genie_parameters(channel, mode, {0, 0, 0}), 0);
 
     RandomSource random(seed * 977 + 3);
     const int64_t pairing_air = int64_t(random.below(uint32_t(loop.frame_length)));
     std::vector<std::array<int, kStreams>> sent;
     std::vector<std::pair<int64_t, int64_t>> starts;
-    std::vector<int64_t> block_errors;
+    std::vector<int64_t> block_errors, block_valid;
     for (int64_t index = 0; index < 24 * int64_t(loop.frame_length); ++index) {
+        if (index == jump)
+            for (int oscillator : turned)
+                channel.add_phase_deg(oscillator, 90.0);
         const TransmitVector tx = transmitter.next();
         const ReceiveVector rx = channel.pass(tx);
         sent.push_back(tx.label);
@@ -218,17 +274,100 @@ PNT_TEST(pilot_agreement_catches_a_loop_that_spins_through_the_frame)
             if (entry->first <= out->block)
                 origin = entry;
         const int64_t air = origin->second + (out->block - origin->first) * loop.frame_length + out->offset;
-        if (block_errors.size() <= size_t(out->block))
+        if (block_errors.size() <= size_t(out->block)) {
             block_errors.resize(size_t(out->block) + 1);
+            block_valid.resize(size_t(out->block) + 1);
+        }
+        block_valid[size_t(out->block)] = 1;
         for (int s = 0; s < kStreams; ++s)
             block_errors[size_t(out->block)] += out->label[size_t(s)] != sent[size_t(air)][size_t(s)];
     }
-    int64_t worst = 0;
+    AcquiredRun run;
     for (int64_t errors : block_errors)
-        worst = std::max(worst, errors);
+        run.worst = std::max(run.worst, errors);
+    for (int64_t valid : block_valid)
+        run.valid_blocks += valid;
+    run.acquisition = &processor.acquisition();
+    return run;
+}
+
+}  // namespace
+
+// The loop of release 1.1 (no training) at 16-QAM and 500 kHz sits in a
+// false lock that turns four times per frame, which the preamble check
+// passes. The pilot agreement check faults on it, and no block with 50 wrong
+// labels or more leaves valid.
+PNT_TEST(pilot_agreement_catches_a_loop_that_spins_through_the_frame)
+{
+    LoopParameters loop;
+    loop.training_subblocks = 0;
+    ReceiveProcessor processor(loop, AcquisitionParameters());
+    const AcquiredRun run = run_acquired(processor, loop, 2, 19.0, 134, 500e3);
     std::printf("  spinning loop: %lld disagreeing frames, %lld loads, worst block %lld wrong labels\n",
-                (long long)processor.acquisition().disagreements(), (long long)processor.acquisition().loads(),
-                (long long)worst);
-    EXPECT(processor.acquisition().disagreements() >= 1);
-    EXPECT(worst < 50);
+                (long long)run.acquisition->disagreements(), (long long)run.acquisition->loads(),
+                (long long)run.worst);
+    EXPECT(run.acquisition->disagreements() >= 1);
+    EXPECT(run.worst < 50);
+}
+
+// At 4096-QAM and 200 kHz the loop ends the frame after its load 5 degrees
+// out in t0. The next preamble pulls it back, but the first data symbols of
+// that frame still carry the error, which its own windows average away
+// (53 wrong labels when only a frame's own windows count).
+PNT_TEST(first_frame_after_an_unsettled_one_stays_invalid)
+{
+    LoopParameters loop;
+    ReceiveProcessor processor(loop, AcquisitionParameters());
+    const AcquiredRun run = run_acquired(processor, loop, 6, 43.5, 122, 200e3);
+    std::printf("  4096-QAM at 200 kHz: worst block %lld wrong labels, %lld valid blocks\n", (long long)run.worst,
+                (long long)run.valid_blocks);
+    EXPECT(run.worst < 50);
+    EXPECT(run.valid_blocks >= 18);
+}
+
+// A quarter turn of d that the loop pulls back by itself: at 256-QAM it is
+// still 30 degrees out at the next preamble (679 wrong labels in the frame
+// after the one that broke), at 4-QAM it passes within a frame whose whole
+// sums turn by only about half of d (1753 wrong labels with a steady limit
+// of 26.6 degrees)
+PNT_TEST(quarter_turn_pulled_back_by_the_loop_leaves_no_lost_block)
+{
+    struct Case {
+        int mode;
+        double snr_db;
+        uint64_t seed;
+        double offset_hz;
+    };
+    for (const Case& c : {Case{4, 31.4, 104, 0.0}, Case{1, 11.8, 133, 500e3}}) {
+        LoopParameters loop;
+        ReceiveProcessor processor(loop, AcquisitionParameters());
+        const int64_t jump = 12 * int64_t(loop.frame_length) + int64_t((c.seed * 7919) % uint64_t(loop.frame_length));
+        const AcquiredRun run = run_acquired(processor, loop, c.mode, c.snr_db, c.seed, c.offset_hz, {receive_0}, jump);
+        std::printf("  quarter turn of d, mode %d: worst block %lld wrong labels, %lld valid blocks\n", c.mode,
+                    (long long)run.worst, (long long)run.valid_blocks);
+        EXPECT(run.worst < 50);
+        EXPECT(run.valid_blocks >= 16);
+    }
+}
+
+// At 200 kHz the coarse metric of link A is weak, and a late value of the
+// window put its peak 10 vectors late, so the true start lay outside the
+// fine span and the fine search took its edge candidate. A decision on the
+// edge is not taken, and the next search finds the frame exactly (four
+// faults and a new search when it was taken).
+PNT_TEST(frame_sync_rejects_a_start_on_the_edge_of_its_span)
+{
+    LoopParameters loop;
+    ReceiveProcessor processor(loop, AcquisitionParameters());
+    const AcquiredRun run = run_acquired(processor, loop, 4, 31.4, 200, 200e3);
+    const Acquisition& acquisition = *run.acquisition;
+    std::printf("  256-QAM at 200 kHz: %lld edge rejects, %lld loads, %lld faults, %lld new searches, worst block "
+                "%lld\n",
+                (long long)acquisition.sync().edge_rejects(), (long long)acquisition.loads(),
+                (long long)acquisition.faults(), (long long)acquisition.resyncs(), (long long)run.worst);
+    EXPECT(acquisition.sync().edge_rejects() >= 1);
+    EXPECT_EQ(acquisition.loads(), 1);
+    EXPECT_EQ(acquisition.faults(), 0);
+    EXPECT_EQ(acquisition.resyncs(), 0);
+    EXPECT(run.worst < 50);
 }

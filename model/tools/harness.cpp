@@ -18,6 +18,8 @@ constexpr double kPi = 3.14159265358979323846;
 
 int32_t frequency_word(double hz, double rate) { return int32_t(std::llround(hz / rate * 0x1.0p32)); }
 
+}  // namespace
+
 ChannelConfig channel_config(const Scenario& scenario)
 {
     ChannelConfig config;
@@ -34,6 +36,8 @@ ChannelConfig channel_config(const Scenario& scenario)
     }
     return config;
 }
+
+namespace {
 
 Outcome simulate_acquired(const Scenario& scenario, bool keep_labels);
 
@@ -197,7 +201,10 @@ Outcome simulate(const Scenario& scenario, bool keep_labels)
             add_block(outcome.block_genie_errors, index / loop.frame_length, errors);
         }
 
-        const auto out = receiver.push(x);
+        StreamValues decided;
+        for (int s = 0; s < kStreams; ++s)
+            decided[s] = {tx.level_i[size_t(s)], tx.level_q[size_t(s)]};
+        const auto out = receiver.push(x, scenario.ideal_decisions ? &decided : nullptr);
         const auto& trace = receiver.trace();
         if (trace.in_loop) {
             for (int a = 0; a < 3; ++a) {

@@ -69,6 +69,8 @@ struct Scenario {
     std::function<void(int64_t index, Channel& channel)> event;
     // keep the tentative phase error of every sub-block centre
     bool trace = false;
+    // genie start only: the loop takes the sent data points as its decisions
+    bool ideal_decisions = false;
 };
 
 struct Outcome {
@@ -105,6 +107,8 @@ struct Outcome {
 };
 
 Outcome simulate(const Scenario& scenario, bool keep_labels = false);
+
+ChannelConfig channel_config(const Scenario& scenario);
 
 // Symbol error rate in AWGN at Es/N0, with each point's cell taken as the
 // rectangle between its neighbours. That is exact for square QAM and the

@@ -424,12 +424,18 @@ int main(int argc, char** argv)
         throw std::invalid_argument("sweep is noise, pullin, twist, inject or check");
     }
 
+    const bool ideal = options.number("ideal", 0) != 0;
+    if (ideal && acquired)
+        throw std::invalid_argument("ideal decisions need the genie start");
+    if (ideal)
+        std::printf("the loop takes the sent data points as its decisions\n");
     const double corner = options.number("corner", 0.4);
     const bool chains = options.number("chains", 0) != 0;
     for (Point& point : points) {
         point.scenario.corner_fraction = corner;
         point.scenario.trace = chains;
         point.scenario.agreement_check = agreement;
+        point.scenario.ideal_decisions = ideal;
     }
     if (corner != 0.4)
         std::printf("largest level at %.2f of full scale\n", corner);
@@ -497,6 +503,13 @@ int main(int argc, char** argv)
                 print_run(mode, point.label, scenario.seed, scenario.snr_db, outcome, failed, verdict);
                 if (chains)
                     print_chains(outcome, loop);
+                for (size_t block = 0; block < outcome.block_errors.size(); ++block)
+                    if (outcome.block_errors[block] >= kLostBlock)
+                        std::printf("     lost block %zu: %lld wrong labels, %lld with the true phases\n", block,
+                                    (long long)outcome.block_errors[block],
+                                    (long long)(block < outcome.block_genie_errors.size()
+                                                    ? outcome.block_genie_errors[block]
+                                                    : 0));
                 if (outcome.saturated || outcome.clipped)
                     std::printf("     %d coefficients saturated, %lld samples clipped\n", outcome.saturated,
                                 (long long)outcome.clipped);

@@ -17,6 +17,7 @@ module pnt_acquisition #(
   parameter int LOAD_OFFSET   = 128,
   parameter int ANGLE_LATENCY = 3,
   parameter int SYNC_DELAY    = 3072,
+  parameter int FINE_SPAN     = 8,
   localparam int OFFSET_WIDTH = $clog2(N)
 ) (
   input  logic                    clk,
@@ -125,7 +126,7 @@ module pnt_acquisition #(
   logic [3:0]              decision_delay_a, decision_delay_b;
   logic [15:0]             index_1;
 
-  pnt_frame_sync #(.N(N), .SYNC_DELAY(SYNC_DELAY)) sync (
+  pnt_frame_sync #(.N(N), .SYNC_DELAY(SYNC_DELAY), .FINE_SPAN(FINE_SPAN)) sync (
     .clk, .rst,
     .in_valid(aligned_valid), .in_index(index_1), .in_i(aligned_i), .in_q(aligned_q),
     .restart(sync_restart), .restart_index(sync_restart_index),

@@ -8,6 +8,8 @@
 // around its coarse position. The candidate with the largest sum of squared
 // correlations is the link's exact frame start, and the decision gives the
 // link delays, the switch index and the frame offset of the switch vector.
+// A start on the first or last candidate may lie beyond the span, so the
+// decision is then invalid, like one with a skew beyond the limit.
 module pnt_frame_sync #(
   parameter int N              = pnt_pkg::FRAME_LENGTH,
   parameter int THRESHOLD      = 1536,
@@ -338,7 +340,7 @@ module pnt_frame_sync #(
   assign read_address = tau[8:0] + 9'(offset_count);
 
   // bank drive one cycle after the read
-  logic        read_valid, read_first, read_last, read_link, read_final;
+  logic        read_valid, read_first, read_last, read_link, read_final, read_edge;
   logic [6:0]  read_offset;
   logic [15:0] read_tau;
 
@@ -359,6 +361,7 @@ module pnt_frame_sync #(
     read_last   <= last_read;
     read_link   <= link;
     read_final  <= link && last_candidate;
+    read_edge   <= candidates_left == 5'(2 * FINE_SPAN) || last_candidate;
     read_offset <= offset_count;
     read_tau    <= tau;
   end
@@ -375,7 +378,7 @@ module pnt_frame_sync #(
   end
 
   // the last product of a candidate is in the sums one cycle after it
-  logic        sums_done, sums_link, sums_final;
+  logic        sums_done, sums_link, sums_final, sums_edge;
   logic [15:0] sums_tau;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -389,6 +392,7 @@ module pnt_frame_sync #(
       sums_tau   <= read_tau;
       sums_link  <= read_link;
       sums_final <= read_final;
+      sums_edge  <= read_edge;
     end
   end
 
@@ -410,7 +414,7 @@ module pnt_frame_sync #(
   // later, operand, product, sum of both, energy
   logic [3:0]  square_count;
   logic [15:0] square_tau;
-  logic        square_link, square_final;
+  logic        square_link, square_final, square_edge;
   logic        select_valid, select_first, select_last;
   logic        operand_valid, operand_first, operand_last;
   logic        product_valid, product_first, product_last;
@@ -441,6 +445,7 @@ module pnt_frame_sync #(
       square_tau   <= sums_tau;
       square_link  <= sums_link;
       square_final <= sums_final;
+      square_edge  <= sums_edge;
     end
   end
 
@@ -494,7 +499,8 @@ module pnt_frame_sync #(
   );
 
   // first maximum per link: compare in one cycle, keep in the next
-  logic        candidate_done, compare_valid, better, compare_link, compare_final;
+  logic        candidate_done, compare_valid, better, compare_link, compare_final, compare_edge;
+  logic        best_edge [2];
   logic [15:0] compare_tau;
   logic [35:0] compare_energy, top_energy;
   logic        top_seen, top_link;
@@ -512,6 +518,7 @@ module pnt_frame_sync #(
     compare_link   <= square_link;
     compare_final  <= square_final;
     compare_tau    <= square_tau;
+    compare_edge   <= square_edge;
     compare_energy <= energy;
     if (fine_start) begin
       top_seen <= 1'b0;
@@ -520,6 +527,7 @@ module pnt_frame_sync #(
       top_link                   <= compare_link;
       top_energy                 <= compare_energy;
       best_tau[compare_link]     <= compare_tau;
+      best_edge[compare_link]    <= compare_edge;
     end
   end
 
@@ -566,7 +574,7 @@ module pnt_frame_sync #(
     else if (decide_step == 2'd3 && remaining >= 16'(N))
       remaining <= remaining - 16'(N);
     if (decide_step == 2'd3 && remaining < 16'(N)) begin
-      decision_ok   <= skew_near;
+      decision_ok   <= skew_near && !best_edge[0] && !best_edge[1];
       delay_a       <= skew[15] ? 4'd0 : skew[3:0];
       delay_b       <= skew[15] ? 4'(-skew) : 4'd0;
       switch_offset <= remaining[OFFSET_WIDTH-1:0];

@@ -3,9 +3,9 @@
 // antenna, in the part g that turns with d + t_b and the part y - g that
 // turns with t_b, one stream per cycle. When the pilot at N - 2L closes the
 // frame, a part outside 45 degrees or below a quarter of its magnitude sum
-// makes the frame a fault for acquisition, and a window of the frame whose
-// sum y lies outside the mode's limit ends the block buffer's run at the
-// next frame start.
+// makes the frame a fault for acquisition, and a window of the frame, or the
+// last window of the frame before, whose sum y lies outside the mode's limit
+// ends the block buffer's run at the next frame start.
 module pnt_pilot_check
   import pnt_pkg::*;
 #(
@@ -343,9 +343,14 @@ module pnt_pilot_check
     return value < 0 ? -value : value;
   endfunction
 
-  // the shift grows with the mode, up to 8 for 4096-QAM and above
-  always_ff @(posedge clk)
-    shift <= (32'(mode) < 6) ? 4'(mode) + 4'd2 : 4'(SHIFT_MAX);
+  // the shift grows with the mode, up to 8 for 4096-QAM and above, and the
+  // steady test's shift is two less but at least 2
+  logic [3:0] steady_step;
+
+  always_ff @(posedge clk) begin
+    shift       <= (32'(mode) < 6) ? 4'(mode) + 4'd2 : 4'(SHIFT_MAX);
+    steady_step <= (32'(mode) < 2) ? 4'd2 : (32'(mode) < 6) ? 4'(mode) : 4'(SHIFT_MAX - 2);
+  end
 
   // parts 2b and 2b + 1 are the far and near parts of antenna b
   always_ff @(posedge clk) begin
@@ -372,10 +377,13 @@ module pnt_pilot_check
     frame_fault <= !(&agree_sector && &agree_magnitude);
 
   // Window tests: settled within atan(2^-shift), steady within four times
-  // that. A window's |Im| is shifted up one place per cycle instead of in a
-  // barrel shifter, because windows are at least 32 vectors apart. The
-  // steady test is taken after shift - 2 places and the settled one after
-  // shift places, and the frame's result waits for its last window.
+  // that but never beyond atan(1/4). A window's |Im| is shifted up one place
+  // per cycle instead of in a barrel shifter, because windows are at least
+  // 32 vectors apart. The steady test is taken after steady_step places and
+  // the settled one after shift places, and the frame's result waits for its
+  // last window. A loop error at the end of a frame is pulled back only after
+  // the next preamble, so the last window's results also start the next
+  // frame's.
 
   localparam int WINDOW_WIDE = FAR_SUM_WIDTH + SHIFT_MAX + 2;
 
@@ -419,16 +427,33 @@ module pnt_pilot_check
     end
   end
 
+  logic last_settled, last_steady;
+
   always_ff @(posedge clk) begin
-    if (restart || frame_begin) begin
+    if (restart) begin
       frame_settled <= 1'b1;
       frame_steady  <= 1'b1;
-    end else if (window_busy) begin
-      for (int b = 0; b < 2; b++) begin
-        if (window_step == shift - 4'd2 && window_shifted_q[b] > window_test_i[b])
-          frame_steady <= 1'b0;
-        if (window_step == shift && window_shifted_q[b] > window_test_i[b])
-          frame_settled <= 1'b0;
+      last_settled  <= 1'b1;
+      last_steady   <= 1'b1;
+    end else if (frame_begin) begin
+      frame_settled <= last_settled;
+      frame_steady  <= last_steady;
+    end else begin
+      if (window_closed && sums_closed) begin
+        last_settled <= 1'b1;
+        last_steady  <= 1'b1;
+      end
+      if (window_busy) begin
+        for (int b = 0; b < 2; b++) begin
+          if (window_step == steady_step && window_shifted_q[b] > window_test_i[b]) begin
+            frame_steady <= 1'b0;
+            if (window_last) last_steady <= 1'b0;
+          end
+          if (window_step == shift && window_shifted_q[b] > window_test_i[b]) begin
+            frame_settled <= 1'b0;
+            if (window_last) last_settled <= 1'b0;
+          end
+        end
       end
     end
   end

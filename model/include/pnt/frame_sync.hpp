@@ -127,6 +127,7 @@ public:
     int last_metric(int link) const { return metric_[link]; }
     int64_t pair_timeouts() const { return pair_timeouts_; }
     int64_t skew_rejects() const { return skew_rejects_; }
+    int64_t edge_rejects() const { return edge_rejects_; }
 
 private:
     AcquisitionParameters parameters_;
@@ -143,6 +144,7 @@ private:
     int64_t first_found_ = 0;
     int64_t pair_timeouts_ = 0;
     int64_t skew_rejects_ = 0;
+    int64_t edge_rejects_ = 0;
 };
 
 }  // namespace pnt

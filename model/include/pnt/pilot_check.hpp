@@ -32,9 +32,13 @@ bool sums_agree(const PilotSums& sums);
 // each antenna's whole sum (near plus far) is within atan(2^-shift), the
 // shift growing by one per bit of the mode so that the limit follows the
 // angle between the outer points. It shows the loop steady when the angle
-// is within four times that.
+// is within four times that, but never more than atan(1/4) (14 degrees):
+// the whole sum turns by about half of d, and at 4-QAM a d error that
+// breaks the decisions would otherwise pass.
 int settle_shift(int mode);
+int steady_shift(int mode);
 constexpr int kSteadyMargin = 2;
+constexpr int kSteadyShiftLeast = 2;
 
 // Frame offsets come with every output of the running loop. The sums clear
 // at offset 0 and at every restart. The pilots at offsets 96 to N - 2L form
@@ -43,6 +47,9 @@ constexpr int kSteadyMargin = 2;
 // until the next frame closes, the loop restarts or it stops. Until a closed
 // frame shows every window settled, and afterwards whenever a closed frame
 // shows a window that is not steady, the next frame start breaks the run.
+// A frame's windows include the last window of the frame before, because
+// a loop error at the end of one frame is pulled back only after the
+// preamble of the next, and its first data symbols still carry it.
 class PilotCheck {
 public:
     PilotCheck(int frame_length, int subblock_length);
@@ -76,6 +83,8 @@ private:
     std::array<int64_t, 2> whole_i_{}, whole_q_{};
     bool windows_settled_ = true;
     bool windows_steady_ = true;
+    bool last_settled_ = true;    // last window of the frame before
+    bool last_steady_ = true;
     PilotSums closed_;
     bool result_valid_ = false;
     bool result_fault_ = false;

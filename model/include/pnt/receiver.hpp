@@ -69,6 +69,10 @@ public:
     std::optional<FinalSymbol> push(const StreamValues& x);
     std::optional<FinalSymbol> push(const ReceiveVector& vector);
 
+    // Model runs only: the loop takes `decided` (levels of the sent data
+    // points) in place of the tentative slicer's decisions.
+    std::optional<FinalSymbol> push(const StreamValues& x, const StreamValues* decided);
+
     // header formed by the last push, when the vector read from the buffer
     // was the parameter switch of a block
     const std::optional<FinalHeader>& header() const { return header_; }

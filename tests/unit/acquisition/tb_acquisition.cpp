@@ -60,6 +60,9 @@ int main(int argc, char** argv)
     const int disagree_frame = int(options.number("disagree_frame", -1));
 
     AcquisitionParameters parameters;
+#ifdef CHECK_FINE_SPAN
+    parameters.fine_span = CHECK_FINE_SPAN;
+#endif
     const int n = parameters.frame_length;
     Acquisition model(parameters);
 
@@ -308,10 +311,10 @@ int main(int argc, char** argv)
 
     std::printf("unit-acquisition: %" PRId64 " vectors, %" PRId64 " locked, %" PRId64 " loads, %" PRId64
                 " block advances, %" PRId64 " reports, faults %" PRId64 "/%d (%" PRId64 " by pilot agreement), resyncs %"
-                PRId64 "/%d, pair time-outs %" PRId64 ", skew rejects %" PRId64 "\n",
+                PRId64 "/%d, pair time-outs %" PRId64 ", skew rejects %" PRId64 ", edge rejects %" PRId64 "\n",
                 outputs, locked_outputs, loads, advances, reports, model.faults(), int(dut->fault_count),
                 model.disagreements(), model.resyncs(), int(dut->resync_count), model.sync().pair_timeouts(),
-                model.sync().skew_rejects());
+                model.sync().skew_rejects(), model.sync().edge_rejects());
     if (disagree_frame >= 0 && model.disagreements() != 1)
         checker.error(cycles, outputs, "the disagreeing frame did not fault exactly once");
     // a skew beyond the limit must never lock, anything else must start the loop
@@ -322,6 +325,9 @@ int main(int argc, char** argv)
         checker.error(cycles, outputs, "a skew beyond the limit locked or was never seen");
     if (model.faults() != int64_t(dut->fault_count) || model.resyncs() != int64_t(dut->resync_count))
         checker.error(cycles, outputs, "fault or resync count differs");
+    if (int64_t(options.number("expect_edges", -1)) >= 0 &&
+        model.sync().edge_rejects() != options.number("expect_edges", -1))
+        checker.error(cycles, outputs, "edge reject count is not the one the scenario needs");
     if (int64_t(options.number("expect_faults", -1)) >= 0 && model.faults() != options.number("expect_faults", -1))
         checker.error(cycles, outputs, "fault count is not the one the scenario needs");
     if (int64_t(options.number("expect_resyncs", -1)) >= 0 &&

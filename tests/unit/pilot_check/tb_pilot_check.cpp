@@ -49,7 +49,7 @@ int main(int argc, char** argv)
     const int mode = int(options.number("mode", 2));
     const double idle = double(options.number("idle_percent", 5)) / 100.0;
     const int corner = (1 << mode) - 1;
-    const double steady_degrees = std::atan(std::ldexp(1.0, -(pnt::settle_shift(mode) - pnt::kSteadyMargin))) * 180.0 / kPi;
+    const double steady_degrees = std::atan(std::ldexp(1.0, -pnt::steady_shift(mode))) * 180.0 / kPi;
 
     auto context = std::make_unique<VerilatedContext>();
     context->commandArgs(argc, argv);

@@ -12,6 +12,8 @@ The target writes every file here except the `ka0_*` and `r11_*` files. The pull
 
 A genie-start run now counts slips in its start frame apart ("slips in the start frame" in the verdict), because that frame never leaves valid and the loop trains there on the pilots alone, where a single sub-block now and then throws it some 60 degrees before it pulls back. Counted as before, they would fail one 16-QAM run (seed 166) at every level from -110 to -90 dB, so that 16-QAM would hold no level, and in `twist_tracking.txt` one to three 4-QAM runs at each angle from 45 to 90 degrees and one 16-QAM run at 0 to 30 degrees. No run slips after its start frame at any level that holds.
 
+The files other than the `ka0_*`, `r11_*` and chain files were run again on the tree of run model-tracking-2.1, whose pilot check counts the last window of the frame before and holds 4-QAM to a 14-degree steady limit, and whose frame sync rejects a start on the edge of its fine span (`make -j6 run-limits`, 17 minutes). That record gives the before-and-after tables. No acquired run now leaves a block of 50 wrong labels or more valid, and the phase-noise limits are unchanged.
+
 `ka0_noise_scan.txt` is the one-seed scan at 5 dB steps (`run_limits sweep=noise KA=0 first=m last=m seeds=1 vectors=1000000 wiener=-120,-115,...,-60`) that placed the levels of the noise files.
 
 ## Why KA = 1
@@ -46,7 +48,7 @@ The loop starts from the true phases with `W` from the known channel, as in the 
 
 Pilot training and the pilot check left every level held, every loss and every failing count at the edge as they were in release 1.1 (`r11_noise_*.txt`), while the worst block at the limit moved from 35 to 33 at 1024-QAM and from 17 to 18 at 4096-QAM. Beyond the limits the check holds blocks invalid that the loop tracked badly, so those levels lose fewer blocks than before (16-QAM at -82 dB: 412 against 1,506 wrong labels in the worst block).
 
-Every level below the one held also held. -110 dB is the lowest level of the 4096-QAM file, so its edge has no margin below it in these runs. The failures at the edge are marginal: the one lost block of 4096-QAM at -109 dB has 51 errors, and the 4-QAM run at -82 dB slips once. One dB further out most seeds fail:
+Every level below the one held also held. The 4096-QAM file now runs from -116 dB, and every level from -116 to -110 dB holds with a worst block of 14 to 18 and a loss of 0.56 to 0.65 dB. Its one lost block at -109 dB has no wrong label with the true phases and 5 when the loop takes the sent points as its decisions (run model-tracking-2.1), so it is the tentative slicer's errors feeding the loop. The failures at the edge are marginal: the one lost block of 4096-QAM at -109 dB has 51 errors, and the 4-QAM run at -82 dB slips once. One dB further out most seeds fail:
 
 ```
 4096 -108.0   all          75401920  4.912e-04  1.214e-04    0.78      0     6    199     0      0      0      0 FAILS (5 of 8 runs fail, rms d 0.151 deg)
@@ -69,11 +71,13 @@ A run pulls in when no new search starts and, from the second block after the la
 | 4 | 500 kHz | 200 kHz (0 of 8 at 500 kHz) | 0 of 56 | none, none (6 of 8 at 0 Hz) | 0 |
 | 16 | 500 kHz | 200 kHz | 0 of 56 | 200 kHz, 200 kHz | 0 of 48 |
 | 64 | 200 kHz (7 of 8 at 500 kHz) | 200 kHz | 0 of 48 | 200 kHz, 200 kHz | 2 of 48 |
-| 256 | 100 kHz (7 of 8 at 200 kHz) | 200 kHz | 0 of 40 | 100 kHz, 200 kHz | 0 of 40 |
-| 1024 | 200 kHz (7 of 8 at 500 kHz) | 200 kHz | 1 of 48 | 200 kHz, 200 kHz | 4 of 48 |
-| 4096 | 200 kHz (3 of 8 at 500 kHz) | 200 kHz | 2 of 48 | 200 kHz, 200 kHz | 9 of 48 |
+| 256 | 200 kHz (5 of 8 at 500 kHz) | 200 kHz | 0 of 48 | 100 kHz, 200 kHz | 0 of 40 |
+| 1024 | 200 kHz (3 of 8 at 500 kHz) | 200 kHz | 0 of 48 | 200 kHz, 200 kHz | 4 of 48 |
+| 4096 | 100 kHz (7 of 8 at 200 kHz) | 200 kHz | 0 of 40 | 200 kHz, 200 kHz | 9 of 48 |
 
-4-QAM now pulls in every run at every offset at which 16-QAM does, in both patterns, and 16-QAM every run at 500 kHz in the alternate pattern. In the `common` pattern at 500 kHz every run of every mode still faults on nearly every load and ends in new searches, as in release 1.1. The first valid blocks still lost carry 53 to 139 wrong labels:
+Before the fixes of run model-tracking-2.1 the alternate column read 100 kHz for 256-QAM and 200 kHz for 4096-QAM, and the first valid block was lost in 1 run of 1024-QAM and 2 of 4096-QAM within those offsets. The 4096-QAM run that now fails at 200 kHz (seed 202) pulls in, but its first valid block comes three blocks after the start, because the frame before it ended 3.4 degrees out in `t0`. The same holds for every run that now fails at 500 kHz in 256-QAM and 1024-QAM.
+
+4-QAM now pulls in every run at every offset at which 16-QAM does, in both patterns, and 16-QAM every run at 500 kHz in the alternate pattern. In the `common` pattern at 500 kHz every run of every mode still faults on nearly every load and ends in new searches, as in release 1.1. In release 2.0 the first valid blocks still lost carried 53 to 139 wrong labels, and now none is lost (the same runs now carry 3 to 16 wrong labels in their first valid block, one frame later). The lines of release 2.0:
 
 ```
 1024 200k     105   37.5     304544  3.513e-04  1.313e-04    0.54      0     1     58     1      0      0      0 pulled, first block lost
@@ -83,7 +87,7 @@ A run pulls in when no new search starts and, from the second block after the la
 
 At 4096-QAM and 200 kHz the same seeds lost 3,929 to 7,202 labels in release 1.1. In 8 runs at 0 to 200 kHz (7 at 4096-QAM, 1 at 1024-QAM, all alternate) the pilot check held the first frame after the start invalid, and the first valid block came one frame later, never two.
 
-The one failing 256-QAM run at 200 kHz (seed 200) is an acquisition fault that this work did not trace: its first frame sync gives `d` 41 to 174 degrees out at six preambles in a row, with a step of 17,000 to 32,700 where the truth is about 5,200, and after four faults and a new search the loop pulls in at once.
+The 256-QAM run at 200 kHz (seed 200) that failed in release 2.0 was a frame sync fault: its coarse peak on link A came 10 vectors late and the fine search took the edge of its span, 2 symbols off. The frame sync now rejects such a start, and the run is clean (run model-tracking-2.1).
 
 ## Polarization twist
 
@@ -98,11 +102,11 @@ With acquisition (`twist_both.txt`, `twist_one.txt`) the limit is that of pull-i
 | 4 | 45 degrees (6 of 8 at 60) | 75 degrees (1 of 8 at 90) | none, none |
 | 16 | 60 degrees (6 of 8 at 75) | 75 degrees (3 of 8 at 90) | 30, 45 degrees |
 | 64 | 60 degrees (7 of 8 at 75) | 75 degrees (1 of 8 at 90) | 45, 60 degrees |
-| 256 | 75 degrees (1 of 8 at 90) | 75 degrees (5 of 8 at 90) | 75, 75 degrees |
-| 1024 | 75 degrees (4 of 8 at 90) | 90 degrees | 75, 75 degrees |
-| 4096 | 75 degrees (2 of 8 at 90) | 75 degrees (6 of 8 at 90) | 75, 75 degrees |
+| 256 | 75 degrees (0 of 8 at 90) | 75 degrees (5 of 8 at 90) | 75, 75 degrees |
+| 1024 | 75 degrees (1 of 8 at 90) | 75 degrees (6 of 8 at 90) | 75, 75 degrees |
+| 4096 | 75 degrees (0 of 8 at 90) | 75 degrees (4 of 8 at 90) | 75, 75 degrees |
 
-The co-polar sums of acquisition shrink as cos of the twist, so faults and new searches grow from 45 degrees on, and at 90 degrees on both antennas no mode pulls in every run. At 75 degrees 4096-QAM still loses the first valid block in 3 of 8 runs, on both antennas and on antenna 0 alone.
+The co-polar sums of acquisition shrink as cos of the twist, so faults and new searches grow from 45 degrees on, and at 90 degrees on both antennas no mode pulls in every run. In release 2.0, 4096-QAM lost the first valid block at 75 degrees in 3 of 8 runs on both antenna sets, and now no twist run loses a block. At 1024-QAM with antenna 0 alone, 2 of 8 runs at 90 degrees now start one block late and fail, so that column reads 75 degrees there.
 
 ## Not run
 
@@ -122,10 +126,10 @@ They took about 10 minutes beside other work on the machine.
 | sweep | result |
 |---|---|
 | phase noise | holds to -106 dB (loss 0.42 dB, worst block 18); -105 dB: 2 of 8 runs lose a block; loss at -110 dB 0.32 dB |
-| pull-in, alternate | every run to 100 kHz, one first block of 85 wrong labels lost at 100 kHz; 200 kHz: 2 of 8 fail |
+| pull-in, alternate | every run to 100 kHz (release 2.0: one first block of 85 wrong labels lost at 100 kHz); 200 kHz: 4 of 8 fail, all by a first valid block three blocks after the start |
 | pull-in, common | every run to 200 kHz, none at 500 kHz |
 | twist, from the true phases | every angle to 90 degrees |
-| twist, both antennas, acquired | every run to 75 degrees (one first block lost there), 90 degrees: 8 of 8 fail |
+| twist, both antennas, acquired | every run to 75 degrees (release 2.0: one first block lost there), 90 degrees: 8 of 8 fail |
 | twist, one antenna, acquired | every run to 75 degrees, 90 degrees: 2 of 8 fail |
 
 ```

@@ -1,5 +1,7 @@
 # Tracking faults: false lock, 4-QAM pull-in and the first valid block
 
+The `inject_*`, `settle_noise*` and `spinning_16qam.txt` files were run again on the tree of run model-tracking-2.1, after the fixes recorded there, and no injected turn now leaves a block of wrong labels valid. The tables below are those of release 2.0, and that record gives both.
+
 Release 1.1 left three tracking faults open, each of which either sent wrong labels marked valid or failed to start the link. We traced each one in the bit-exact model, fixed it in the model and the RTL, and ran the directed runs below. The pull-in, twist and phase-noise tables that the fixes changed were run again in run model-limits.
 
 ```
