@@ -33,6 +33,9 @@ constexpr int kAngles0 = 0x40;
 constexpr int kMode = 0x42;
 constexpr int kCommit = 0x43;
 constexpr int kReportData = 0x50;
+constexpr int kQuality = 0x0E;
+constexpr int kQualityFrame = 0x72;
+constexpr int kQualityWords = 9;
 
 // spi_cs_n high between frames, the interface chapter's minimum
 constexpr double kSelectHighNs = 300.0;
@@ -40,7 +43,7 @@ constexpr double kSelectHighNs = 300.0;
 constexpr int kAccepted = 1, kBusy = 2, kLate = 3, kInvalid = 4, kInReset = 5;
 
 constexpr int kIrqLinkA = 0, kIrqLoad = 2, kIrqCheck = 3, kIrqOverflow = 6, kIrqReport = 7, kIrqCommit = 8,
-              kIrqReset = 10, kIrqDrop = 11;
+              kIrqReset = 10, kIrqDrop = 11, kIrqQuality = 12;
 
 struct Clock {
     const char* name;
@@ -207,6 +210,7 @@ public:
         final_block_.reset();
         pending_commits_.clear();
         expect_result_.reset();
+        quality_words_.clear();
     }
 
     // ------------------------------------------------------------ SPI master
@@ -390,6 +394,14 @@ public:
     }
     bool report_idle() const { return report_words_.empty(); }
 
+    // quality words from the final path, `count` of them from word 0, one per cycle
+    void send_quality(const std::array<uint32_t, kQualityWords>& words, int count = kQualityWords)
+    {
+        for (int n = 0; n < count; ++n)
+            quality_words_.push_back({n, words[size_t(n)]});
+    }
+    size_t quality_pending() const { return quality_words_.size(); }
+
 private:
     static std::optional<pnt::ParameterSet> model_set(const Staging& staging)
     {
@@ -475,8 +487,16 @@ private:
         top_->loop_load = 0;
         top_->block_invalid = 0;
         top_->report_valid = 0;
+        top_->quality_valid = 0;
         if (top_->dp_reset)
             return;
+
+        if (!quality_words_.empty()) {
+            top_->quality_valid = 1;
+            top_->quality_address = uint8_t(quality_words_.front().first);
+            top_->quality_data = quality_words_.front().second;
+            quality_words_.pop_front();
+        }
 
         if (!report_words_.empty()) {
             top_->report_valid = 1;
@@ -636,6 +656,7 @@ private:
     int final_age_ = 0;
     std::deque<uint32_t> report_words_;
     int report_index_ = 0;
+    std::deque<std::pair<int, uint32_t>> quality_words_;
     std::optional<uint64_t> dp_assert_at_;
     std::optional<uint64_t> dp_release_at_;
 };
@@ -1559,6 +1580,173 @@ void test_bus_reset_in_frame(Bench& b, bench::Checker& check)
                 "first cycle after it\n", index, first_cycle);
 }
 
+// Quality report words as the interface chapter lays them out
+std::array<uint32_t, kQualityWords> quality_report(bench::Random& random)
+{
+    std::array<uint32_t, kQualityWords> words{};
+    words[0] = uint32_t(random.bits(8)) | uint32_t(random.range(1, 7)) << 8 | uint32_t(random.bits(1)) << 16;
+    for (int s = 0; s < 4; ++s) {
+        words[size_t(1 + 2 * s)] = uint32_t(random.bits(31));
+        words[size_t(2 + 2 * s)] = uint32_t(random.bits(27));
+    }
+    return words;
+}
+
+// The quality report store: zero until held, read back whole through the
+// snapshot, event 12 once per report, one report per SPI frame while reports
+// complete around the snapshot and during the burst, and emptied by a
+// datapath reset, also in the middle of a write.
+void test_quality(Bench& b, bench::Checker& check)
+{
+    auto& top = b.top();
+    constexpr uint32_t kAll = 0x1FFF;
+    const auto pending = [&] { return (b.read(kIrqPending) >> kIrqQuality) & 1; };
+
+    const auto expect_empty = [&](const std::string& when) {
+        check.compare(0, 0, when + ": QUALITY", 0, b.read(kQuality));
+        const std::vector<uint32_t> words = b.read(kQualityFrame, kQualityWords);
+        for (int n = 0; n < kQualityWords; ++n)
+            check.compare(0, n, when + ": quality word", 0, words[size_t(n)]);
+    };
+
+    const auto expect_report = [&](const std::string& when, const std::array<uint32_t, kQualityWords>& report) {
+        const std::vector<uint32_t> words = b.read(kQualityFrame, kQualityWords);
+        for (int n = 0; n < kQualityWords; ++n)
+            check.compare(0, n, when + ": quality word", report[size_t(n)], words[size_t(n)]);
+    };
+
+    // nothing held yet, not even after eight words of a report
+    b.write(kIrqPending, kAll);
+    b.write(kIrqEnable, 1u << kIrqQuality);
+    expect_empty("before any report");
+    b.send_quality(quality_report(b.random()), kQualityWords - 1);
+    b.run_ns(2000);
+    expect_empty("eight words written");
+    check.compare(0, 0, "no event 12 for eight words", 0, pending());
+
+    // whole reports, one at a time, each word at its own register
+    uint32_t expected_count = 0;
+    std::array<uint32_t, kQualityWords> held{};
+    for (int r = 0; r < 4; ++r) {
+        held = quality_report(b.random());
+        b.send_quality(held);
+        ++expected_count;
+        b.run_ns(2000);
+        const std::string name = "report " + std::to_string(r);
+        check.compare(0, r, name + ": QUALITY", expected_count << 8 | 1, b.read(kQuality));
+        expect_report(name, held);
+        check.compare(0, r, name + ": QUALITY_FRAME", held[0], b.read(kQualityFrame));
+        for (int s = 0; s < 4; ++s) {
+            check.compare(0, s, name + ": QUALITY_DATA", held[size_t(1 + 2 * s)], b.read(kQualityFrame + 1 + 2 * s));
+            check.compare(0, s, name + ": QUALITY_KNOWN", held[size_t(2 + 2 * s)], b.read(kQualityFrame + 2 + 2 * s));
+        }
+        check.compare(0, r, name + ": event 12", 1, pending());
+        check.compare(0, r, name + ": irq on event 12", 1, top.irq);
+        b.write(kIrqPending, 1u << kIrqQuality);
+        b.run_ns(3000);
+        check.compare(0, r, name + ": event 12 once", 0, pending());
+        check.compare(0, r, name + ": irq off after the clear", 0, top.irq);
+    }
+
+    // Two to four reports back to back, written at a point swept from before
+    // the snapshot of a read frame to the end of its burst. The burst must
+    // hold one report whole, and the next frame the last one. From the third
+    // report on, one of them goes to a bank that the burst could be reading.
+    using Report = std::array<uint32_t, kQualityWords>;
+    int held_whole = 0, earlier_whole = 0, last_whole = 0;
+    uint32_t id = 0x100;
+    const double burst_ns = double(b.sclk_ps()) / 1e3 * (16 + 32 * kQualityWords);
+    const int trials = 120;
+    for (int trial = 0; trial < trials; ++trial) {
+        std::vector<Report> sent(size_t(2 + trial % 3));
+        for (Report& report : sent) {
+            ++id;
+            for (int n = 0; n < kQualityWords; ++n)
+                report[size_t(n)] = id << 12 | uint32_t(n) << 8 | uint32_t(b.random().bits(8));
+        }
+        // half of the trials around the snapshot and the command byte, half
+        // over the burst
+        const double sweep = double(trial % (trials / 2)) / double(trials / 2);
+        const double at_ns = (trial < trials / 2 ? -1200.0 + 2800.0 * sweep : burst_ns * sweep) +
+                             double(b.random().range(0, 20));
+        const auto send_all = [&] {
+            for (const Report& report : sent)
+                b.send_quality(report);
+        };
+        std::vector<int> bits;
+        Bench::push_bits(bits, uint64_t(0x80 | kQualityFrame), 8);
+        Bench::push_bits(bits, 0, 8 + 32 * kQualityWords);
+        if (at_ns < 0.0) {
+            send_all();
+            b.run_ns(-at_ns);
+        }
+        const size_t at_bit =
+            at_ns < 0.0 ? bits.size() : std::min(bits.size() - 1, size_t(at_ns * 1e3 / double(b.sclk_ps())));
+        const std::vector<int> miso = b.spi_frame(bits, [&](size_t n) {
+            if (n == at_bit)
+                send_all();
+        });
+        Report burst{};
+        for (int n = 0; n < kQualityWords; ++n)
+            burst[size_t(n)] = uint32_t(Bench::take_bits(miso, 16 + 32 * size_t(n), 32));
+        const auto match = std::find(sent.begin(), sent.end(), burst);
+        if (burst == held)
+            ++held_whole;
+        else if (match == sent.end())
+            check.error(0, trial, "quality burst not one report whole, word 0 " + std::to_string(burst[0]) +
+                                      ", word 8 " + std::to_string(burst[8]));
+        else if (match + 1 == sent.end())
+            ++last_whole;
+        else
+            ++earlier_whole;
+        b.run_ns(1000);
+        expected_count += uint32_t(sent.size());
+        held = sent.back();
+        expect_report("after the burst", held);
+    }
+    check.compare(0, 0, "QUALITY after the bursts", (expected_count & 0xFF) << 8 | 1, b.read(kQuality));
+    std::printf("quality bursts: %d trials, %d read the report held before, %d an earlier new one, %d the last\n",
+                trials, held_whole, earlier_whole, last_whole);
+    if (held_whole == 0 || last_whole == 0)
+        check.error(0, 0, "the bursts never met both the old and a new report");
+
+    // A datapath reset empties the store, with all three banks written
+    b.write(kIrqPending, kAll);
+    b.assert_dp_reset();
+    b.run_ns(3000);
+    expect_empty("in the datapath reset");
+    b.release_dp_reset();
+    b.run_ns(3000);
+    expect_empty("after the datapath reset");
+    check.compare(0, 0, "no event 12 after the datapath reset", 0, pending());
+    held = quality_report(b.random());
+    b.send_quality(held);
+    b.run_ns(2000);
+    check.compare(0, 0, "first report after the reset: QUALITY", 0x0101, b.read(kQuality));
+    expect_report("first report after the reset", held);
+    check.compare(0, 0, "first report after the reset: event 12", 1, pending());
+
+    // a reset with four words of a report still to come
+    b.write(kIrqPending, kAll);
+    b.send_quality(quality_report(b.random()));
+    while (b.quality_pending() > 4)
+        b.run_ns(1);
+    b.assert_dp_reset();
+    b.run_ns(1000);
+    b.release_dp_reset();
+    b.run_ns(3000);
+    expect_empty("reset during a write");
+    check.compare(0, 0, "reset during a write: no event 12", 0, pending());
+    held = quality_report(b.random());
+    b.send_quality(held);
+    b.run_ns(2000);
+    check.compare(0, 0, "report after a cut write: QUALITY", 0x0101, b.read(kQuality));
+    expect_report("report after a cut write", held);
+    std::printf("quality: %u reports counted before the datapath reset\n", expected_count);
+    b.write(kIrqEnable, 0);
+    b.write(kIrqPending, kAll);
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -1582,6 +1770,7 @@ int main(int argc, char** argv)
     test_reset_events(b, check);
     test_bus_reset(b, check);
     test_bus_reset_in_frame(b, check);
+    test_quality(b, check);
 
     std::printf("register bus: %" PRId64 " commits, %" PRId64 " set comparisons, %.1f us simulated\n", b.commits(),
                 b.set_checks(), double(b.now()) / 1e6);

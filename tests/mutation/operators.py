@@ -43,6 +43,7 @@ COVERAGE = {
     "rtl/core/pnt_ram_sdp.sv": ["unit-block_buffer", "unit-smoother"],
     "rtl/core/pnt_delay.sv": ["unit-block_buffer", "unit-smoother"],
     "rtl/core/pnt_final_path.sv": ["unit-final_path"],
+    "rtl/core/pnt_quality.sv": ["unit-final_path"],
     "rtl/core/pnt_link_aligner.sv": ["unit-acquisition"],
     "rtl/core/pnt_frame_sync.sv": ["unit-acquisition"],
     "rtl/core/pnt_acquisition.sv": ["unit-acquisition"],

@@ -1,5 +1,6 @@
-// pnt_final_path against pnt::final_labels, with the smoother and the
-// parameter queue played by the testbench
+// pnt_final_path against pnt::final_labels and the quality report of every
+// frame read whole, with the smoother and the parameter queue played by the
+// testbench
 #include <cmath>
 #include <map>
 #include <memory>
@@ -16,10 +17,13 @@
 namespace {
 
 constexpr int kN = FINAL_N;
+constexpr int kMinimumReports = 8;
 constexpr int kL = 32;
 constexpr int kSmootherLatency = 8;
 constexpr int kLatency = 1 + kSmootherLatency + 10 + 5 + 10 + 2 + 1;
 constexpr int kFirstData = 97;
+// cycles from the last vector of a frame to its report's word 8
+constexpr int kReportAllowance = kLatency + 32;
 
 struct Vector {
     pnt::StreamValues x;
@@ -40,6 +44,15 @@ struct Expected {
     bool frame_start;
     std::array<uint16_t, 4> labels;
     bool header;
+};
+
+// Nine words of one frame read whole, due once its last vector has entered
+struct ExpectedReport {
+    int64_t last_index;
+    std::array<uint32_t, pnt::kQualityWords> words;
+    bool entered = false;
+    int64_t deadline = 0;
+    int next_word = 0;
 };
 
 struct Answer {
@@ -80,6 +93,14 @@ pnt::ParameterSet random_set(bench::Random& random)
             }
     }
     return set;
+}
+
+// The error of one part against 256 times its level, clipped as the
+// datapath chapter states
+int64_t clipped_error(int32_t value, int level)
+{
+    const int64_t error = int64_t(value) - 256 * int64_t(level);
+    return std::clamp<int64_t>(error, -511, 511);
 }
 
 }  // namespace
@@ -150,17 +171,133 @@ int main(int argc, char** argv)
         }
     }
 
+    // Datapath resets in mid-frame, each inside a frame that would otherwise
+    // be read whole and ahead of another whole frame, so a report follows.
+    const auto whole_from = [&](size_t first) {
+        if (stream[first].offset != 0 || first + size_t(kN) > stream.size())
+            return false;
+        for (size_t n = first; n < first + size_t(kN); ++n)
+            if (!stream[n].current)
+                return false;
+        return true;
+    };
+    std::vector<size_t> reset_at;
+    {
+        std::vector<size_t> candidates;
+        for (size_t n = 0; n + 2 * size_t(kN) <= stream.size(); ++n)
+            if (whole_from(n) && whole_from(n + size_t(kN)))
+                candidates.push_back(n);
+        const int64_t resets = options.number("resets", 3);
+        for (size_t k = 0; k < candidates.size() && int64_t(reset_at.size()) < resets; k += 3)
+            reset_at.push_back(candidates[k] + size_t(kN / 2 + random.range(-kN / 8, kN / 8)));
+    }
+
+    // Reference reports from the slicer inputs and points of each whole
+    // frame, offsets 64 to N - 1, with the clip and sums of the datapath chapter
+    std::deque<ExpectedReport> reports;
+    int64_t clipped[2][2] = {{0, 0}, {0, 0}};   // part I/Q, sign -/+
+    int64_t cut_frames = 0, mode_changes = 0, invalid_reports = 0, after_reset = 0;
+    {
+        size_t next_reset = 0;
+        for (size_t first = 0; first < stream.size(); ++first) {
+            if (stream[first].offset != 0 || !stream[first].current)
+                continue;
+            while (next_reset < reset_at.size() && reset_at[next_reset] <= first)
+                ++next_reset;
+            const bool reset_inside = next_reset < reset_at.size() && reset_at[next_reset] < first + size_t(kN);
+            if (!whole_from(first)) {
+                cut_frames += first + size_t(kN) <= stream.size();
+                continue;
+            }
+            if (reset_inside)
+                continue;
+            const Vector& opening = stream[first];
+            const pnt::ParameterSet& set = sets[opening.block];
+            const int level = pnt::mode_of(set.mode).known_level;
+            uint64_t data_sum[4] = {0, 0, 0, 0}, known_sum[4] = {0, 0, 0, 0};
+            for (int offset = pnt::AirFrame::kShortLength; offset < kN; ++offset) {
+                const Vector& v = stream[first + size_t(offset)];
+                const bool known = frame.known(offset);
+                const pnt::KnownVector known_vector = pnt::known_vector(frame, offset);
+                if (known_vector.known != known)
+                    checker.error(0, int64_t(first) + offset, "model's known vector disagrees with the frame");
+                const pnt::FinalVector values = pnt::final_vector(v.x, v.phases, set.w_i, set.w_q, set.mode, known_vector);
+                for (int s = 0; s < 4; ++s) {
+                    pnt::ComplexValue point = values.point[s];
+                    if (known) {
+                        bool i_negative = false, q_negative = false;
+                        frame.known_signs(s, offset, i_negative, q_negative);
+                        point = {i_negative ? -level : level, q_negative ? -level : level};
+                    }
+                    const int64_t error_i = clipped_error(values.y[s].i, point.i);
+                    const int64_t error_q = clipped_error(values.y[s].q, point.q);
+                    const int64_t raw_i = int64_t(values.y[s].i) - 256 * int64_t(point.i);
+                    const int64_t raw_q = int64_t(values.y[s].q) - 256 * int64_t(point.q);
+                    if (raw_i > 511 || raw_i < -511)
+                        ++clipped[0][raw_i > 0];
+                    if (raw_q > 511 || raw_q < -511)
+                        ++clipped[1][raw_q > 0];
+                    const uint64_t term = uint64_t(error_i * error_i + error_q * error_q);
+                    if (term != values.term[s])
+                        checker.report(0, int64_t(first) + offset, "model term[" + std::to_string(s) + "]",
+                                       int64_t(term), values.term[s]);
+                    (known ? known_sum : data_sum)[s] += term;
+                }
+            }
+            ExpectedReport report;
+            report.last_index = int64_t(first) + kN - 1;
+            report.words[0] = uint32_t(opening.block & 0xFF) | uint32_t(set.mode) << 8 | uint32_t(opening.ready) << 16;
+            for (int s = 0; s < 4; ++s) {
+                if (data_sum[s] >> 32 || known_sum[s] >> 32)
+                    checker.error(0, report.last_index, "a sum beyond 32 bits");
+                report.words[size_t(1 + 2 * s)] = uint32_t(data_sum[s]);
+                report.words[size_t(2 + 2 * s)] = uint32_t(known_sum[s]);
+            }
+            mode_changes += sets.count(opening.block - 1) && sets[opening.block - 1].mode != set.mode;
+            invalid_reports += !opening.ready;
+            after_reset += next_reset > 0 && reset_at[next_reset - 1] + size_t(kN) > first;
+            reports.push_back(report);
+        }
+    }
+    const int64_t reports_expected = int64_t(reports.size());
+
     auto context = std::make_unique<VerilatedContext>();
     context->commandArgs(argc, argv);
     auto top = std::make_unique<Vpnt_final_path>(context.get());
 
     int64_t cycle = 0, seen = 0, promised = 0, valid_labels = 0, frame_starts = 0, headers = 0;
+    int64_t reports_seen = 0, report_words = 0, last_word_delay = 0;
     std::deque<Expected> expected;
     std::deque<Answer> answers;
     std::deque<size_t> served;   // stream index of each vector sent, in order
 
     const auto observe = [&]() {
         const uint64_t c = uint64_t(cycle);
+
+        // quality words, in order, only for a frame whose last vector entered
+        if (!reports.empty() && reports.front().entered && reports.front().deadline < cycle) {
+            checker.error(c, reports.front().last_index,
+                          "quality report missing, word " + std::to_string(reports.front().next_word) + " not written");
+            reports.pop_front();
+        }
+        if (top->quality_valid) {
+            if (reports.empty() || !reports.front().entered) {
+                checker.error(c, -1, "quality word " + std::to_string(top->quality_address) + " without a frame read whole");
+            } else {
+                ExpectedReport& report = reports.front();
+                const int word = report.next_word;
+                checker.compare(c, report.last_index, "quality_address", word, top->quality_address);
+                checker.compare(c, report.last_index, "quality word " + std::to_string(word), report.words[size_t(word)],
+                                top->quality_data);
+                ++report_words;
+                if (++report.next_word == pnt::kQualityWords) {
+                    last_word_delay = std::max(last_word_delay, cycle - (report.deadline - kReportAllowance));
+                    reports.pop_front();
+                    ++reports_seen;
+                }
+            }
+        }
+
         if (!expected.empty() && expected.front().due < cycle) {
             checker.error(c, expected.front().index, "missing label");
             expected.pop_front();
@@ -241,8 +378,27 @@ int main(int argc, char** argv)
         tick();
     top->rst = 0;
 
-    bool good = false;
+    bool good = false, opens_next = false;
+    size_t next_reset = 0;
     for (size_t n = 0; n < stream.size();) {
+        // A datapath reset drops whatever is inside the path, and the
+        // buffer's next vector opens a block.
+        if (next_reset < reset_at.size() && reset_at[next_reset] == n) {
+            ++next_reset;
+            top->rst = 1;
+            top->in_valid = 0;
+            promised -= int64_t(expected.size());
+            expected.clear();
+            answers.clear();
+            served.clear();
+            while (!reports.empty() && reports.front().entered)
+                reports.pop_front();
+            for (int k = 0; k < 3; ++k)
+                tick();
+            top->rst = 0;
+            good = false;
+            opens_next = true;
+        }
         if (random.chance(idle)) {
             top->in_valid = 0;
             top->in_offset = uint16_t(random.bits(16) % kN);
@@ -257,7 +413,8 @@ int main(int argc, char** argv)
             top->in_q[s] = uint16_t(bench::low_bits(v.x[s].q, 12));
         }
         top->in_data = v.data;
-        top->in_opens = v.opens;
+        top->in_opens = v.opens || opens_next;
+        opens_next = false;
         top->in_switch = v.switch_vector;
         top->in_block = uint8_t(v.block & 0xff);
         top->in_current = v.current;
@@ -289,6 +446,10 @@ int main(int argc, char** argv)
             ++promised;
         }
         tick();
+        if (!reports.empty() && reports.front().last_index == int64_t(n)) {
+            reports.front().entered = true;
+            reports.front().deadline = cycle + kReportAllowance;
+        }
         top->in_valid = 0;
         top->block_ready = v.ready;
         ++n;
@@ -306,5 +467,23 @@ int main(int argc, char** argv)
                 frame_starts, headers);
     if (valid_labels == 0 || frame_starts == 0 || headers == 0)
         checker.error(uint64_t(cycle), -1, "no valid label, frame start or header");
+
+    std::printf("quality: %" PRId64 " of %" PRId64 " reports, %" PRId64 " words compared, word 8 at most %" PRId64
+                " cycles after the last vector\n",
+                reports_seen, reports_expected, report_words, last_word_delay);
+    std::printf("quality: clipped parts I- %" PRId64 " I+ %" PRId64 " Q- %" PRId64 " Q+ %" PRId64 "\n", clipped[0][0],
+                clipped[0][1], clipped[1][0], clipped[1][1]);
+    std::printf("quality: %" PRId64 " frames cut short, %zu resets in mid-frame, %" PRId64 " reports after a reset, %" PRId64
+                " after a mode change, %" PRId64 " with labels invalid\n",
+                cut_frames, reset_at.size(), after_reset, mode_changes, invalid_reports);
+    if (!reports.empty())
+        checker.error(uint64_t(cycle), reports.front().last_index, "quality report missing at the end");
+    if (reports_seen < kMinimumReports)
+        checker.error(uint64_t(cycle), -1, "fewer than " + std::to_string(kMinimumReports) + " quality reports");
+    if (clipped[0][0] == 0 || clipped[0][1] == 0 || clipped[1][0] == 0 || clipped[1][1] == 0)
+        checker.error(uint64_t(cycle), -1, "the clip was not reached on both signs of both parts");
+    if (cut_frames == 0 || reset_at.empty() || after_reset == 0 || mode_changes == 0 || invalid_reports == 0 ||
+        invalid_reports == reports_expected)
+        checker.error(uint64_t(cycle), -1, "a quality case did not occur");
     return checker.finish(promised, seen);
 }
