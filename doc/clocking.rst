@@ -300,6 +300,11 @@ Clock crossings
      - ``bus_clk``
      - status and counters
      - the same handshake, sampled as one snapshot
+   * - ``bus_clk``
+     - ``dp_clk``
+     - parameter sets
+     - dual-clock block RAM, a row written only while no live set or commit
+       under way holds it
    * - ``dp_clk``
      - ``rx_*_sclk``
      - link controls, static while the link runs

@@ -405,8 +405,11 @@ registers towards the queue (review row R69). HeAP then moved the bus logic
 out of the middle of the tentative path to the right edge, at columns 104 to
 119 and rows 48 to 63, but not up to its pins. On that netlist seed 3 routed
 in 249 iterations with every clock met, and seeds 1 and 2 still diverged at
-the new place of the bus logic, where the copy multiplexer now leads the
-congested nets (runs/release-2.0-run4).
+the new place of the bus logic, where the copy multiplexer then led the
+congested nets (runs/release-2.0-run4). The shift register and the queue's
+distributed slot RAM have since been replaced by one block RAM that the bus
+writes in ``bus_clk`` and the queue reads in ``dp_clk`` (External interface,
+Register bus unit), so no wide net runs from the bus logic to the queue.
 
 Hold
 ----

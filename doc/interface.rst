@@ -653,11 +653,11 @@ refused until the final path moves on.
 Reading ``COMMIT`` gives the last tag written in bits 7:0, the result of the
 last finished commit in bits 10:8, a commit in progress in bit 15 and the
 number of finished commits (wrapping) in bits 23:16. A commit finishes within
-1 us of the end of its ``COMMIT`` word. The ``COMMIT`` write first copies
-``W`` from the staging registers into the image that the datapath reads,
-four words per ``bus_clk`` cycle (160 ns in all), and the commit is then
-sent with the next transfer. The longest commit that the bus testbench sees
-takes 520 ns from the end of its ``COMMIT`` word.
+1 us of the end of its ``COMMIT`` word. The ``COMMIT`` write first stores
+the whole staged set into a free row of the queue's set memory in one
+``bus_clk`` cycle (Register bus unit, below), and the commit is then sent
+with the next transfer. The longest commit that the bus testbench sees
+takes 380 ns from the end of its ``COMMIT`` word.
 
 .. list-table::
    :header-rows: 1
@@ -1092,3 +1092,17 @@ group.
 its block number, and its timing against the tentative path input must place
 the set change between the last vector of one block and the first of the
 next. The loop must not start while ``start_ready`` is low.
+
+The queue keeps its sets in one block RAM of eight rows of 611 bits, which
+the bus writes in ``bus_clk`` and the queue reads in ``dp_clk``. A queue
+slot holds the row of its set, so a commit carries only the row number,
+tag and mode across the transfer, and the two output registers are loaded
+from the RAM's read port. The bus writes the staging registers into a row
+that no live set holds. Every datapath response returns the rows of the
+live sets, and only an accepted commit adds a row, whose own response then
+shows it, so the bus never writes a row in use. Eight rows leave at least
+four free. After a bus reset the bus does not know the rows until the first
+response arrives, and a commit waits for it. If the datapath is in reset,
+no response comes, but the handshake's reset flag, read 15 ``bus_clk``
+cycles after the bus reset, shows that the queue is empty, so such a commit
+still ends in reset within 1 us.

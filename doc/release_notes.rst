@@ -29,6 +29,10 @@ For the board controller
        known symbols from offset 64 on
    * - interrupt event 12
      - a new quality report
+   * - commit
+     - the staged set goes into the queue's block RAM in one ``bus_clk``
+       cycle, so a commit ends up to 140 ns sooner (380 ns at most in the
+       bus testbench against 520 ns in release 2.0)
    * - mode decision
      - the recommended rule, which the testbench's controller model
        follows: read the latest report, step down at once below the mode's

@@ -216,7 +216,9 @@ interface chapter's table of meeting requests. A stop with sets ahead sets
 and late commits leave bit 17 set and the loop stopped. An accepted commit
 for the block after the start block clears it, and the set in use then
 applies from the restart. A commit judged in the cycle of the stop is
-dropped with the others.
+dropped with the others. After a bus reset with the datapath held in reset,
+a commit must still read in reset within 1 us, and the first commit after
+the release must be queued.
 
 Formal check of the parameter queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,20 +231,30 @@ with ``git show``, renames its module and fails if git or the commit is
 missing, so no second copy of the queue is kept in the tree. A wrapper
 (``tests/formal/queue_equivalence.sv``) drives both versions with the same
 inputs and asserts that every output port of the two is equal on every
-cycle, with ``BLOCK_WIDTH`` at 8 as in the design. The proof holds under
+cycle, with ``BLOCK_WIDTH`` at 8 as in the design. The present queue keeps
+its sets in a memory that the bus writes and takes only a row number with
+the commit, while the older one takes the set itself. The wrapper therefore
+writes a model of that memory alongside the queue's own, with its write
+clock tied to ``clk``, and hands the older queue the set in the named row
+in the cycle after the commit, when it stores it. The proof holds under
 the queue's input contract: reset asserted in the first cycle, no commit on
-two cycles in a row, and ``final_block`` unchanged from the cycle before
-whenever ``final_open`` is high.
+two cycles in a row, ``final_block`` unchanged from the cycle before
+whenever ``final_open`` is high, and no memory write to a row that a live
+set holds (``rows_live``) or that a commit names in its own cycle or the
+next. The row of a commit is free, so two live slots may name one row.
 
 The proof is by k-induction (``smtbmc`` with Yices, depth 8), so it is
 unbounded. The outputs alone are not inductive, because a set can wait in
 its slot for any number of cycles. The wrapper therefore also asserts that
-the two versions hold the same control state and the same tag, set and
+the two versions hold the same control state and the same tag and
 reached bit in every live slot, that the write slot follows the last live
-one, and that each registered flag and enable equals its plain form. These
-lemmas are proved together with the outputs, and the induction closes after
-two steps. ``make formal-queue`` leaves only the top and bottom bits of the
-coefficients and of the angles free, and the other 604 data bits are zero.
+one, and that each registered flag and enable equals its plain form. For the
+sets, the row of every live slot holds the older queue's set of that slot,
+the queue's memory equals the model, and with a set live the read port holds
+the set of the read slot. These lemmas are proved together with the outputs,
+and the induction succeeds at step 6 of 8. ``make formal-queue`` leaves
+only the top and bottom bits of the coefficients and of the angles free, and
+the other 604 data bits are zero.
 The mode and the tag stay free. ``make formal-queue-full`` runs the same
 proof with all 611 bits of a set free. Both run outside CI, because they
 need the project's history, which a checkout for CI need not carry.
@@ -257,14 +269,17 @@ need the project's history, which a checkout for CI need not carry.
    * - ``formal-queue``
      - 7 of 611 (4 data bits and the mode)
      - pass, k-induction at depth 8
-     - 14 s
+     - 27 s
    * - ``formal-queue-full``
      - all 611
-     - pass, k-induction at depth 8
-     - 5 min 32 s
+     - not decided, stopped after 40 min with the base case clean to step 6
+       and the induction at step 6
+     - 40 min
 
-The times are from single runs on the tree of commit 596f242 on a shared
-machine.
+The times are from single runs of the queue with its set memory on a shared
+machine. Before the set memory, ``formal-queue-full`` passed in 5 min 32 s.
+With the memory and its model the full proof carries two more copies of
+eight 611-bit rows, and it no longer finishes in that time.
 ``QUEUE_UNDER_TEST`` puts another file in place of the present queue. With
 the write bypass taken out of ``behind``, so that a slot written in the
 cycle before compares its old tag, ``formal-queue`` fails in the base case
@@ -272,6 +287,9 @@ at step 3 on the ``behind`` lemma. With the bypass taken out of
 ``at_next`` it fails at step 3 on the ``at_next`` lemma. A bounded run of
 20 steps on the first copy, with the lemmas removed from a scratch copy of
 the wrapper, showed ``entries`` differing at step 6.
+With the bypass taken out of the read row, so that a set accepted and read
+in one cycle reads its slot's old row, ``formal-queue`` fails in the base
+case at step 3 on the read-port lemma.
 
 Planted bugs
 ------------

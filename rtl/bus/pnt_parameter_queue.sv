@@ -2,22 +2,32 @@
 // tagged with the block at which it starts. The tentative path uses the
 // newest set whose block it has reached, and the final path uses the oldest
 // set, after dropping every set that a later one has replaced for the block
-// it opens. Both outputs are loaded through one shared slot multiplexer, with
-// the tentative path first, so the final path may wait a cycle. When the loop
-// stops, the sets not yet reached are dropped, and no set counts for the
-// start until a commit is accepted. While the loop is stopped, a set for the
-// start block counts as reached at once, so acquisition takes its reference
-// angles from the set whose W the loop will start with.
+// it opens. The sets themselves sit in a block RAM that the register bus
+// writes in its own clock, one row per set, and a slot holds the row number.
+// Both outputs are loaded through the one read port, with the tentative path
+// first, so the final path may wait a cycle. When the loop stops, the sets
+// not yet reached are dropped, and no set counts for the start until a
+// commit is accepted. While the loop is stopped, a set for the start block
+// counts as reached at once, so acquisition takes its reference angles from
+// the set whose W the loop will start with.
 module pnt_parameter_queue #(
   parameter int BLOCK_WIDTH = 8
 ) (
   input  logic                            clk,
   input  logic                            rst,
 
+  // set memory, written in the bus clock
+  input  logic                            write_clk,
+  input  logic                            image_write,
+  input  logic [2:0]                      image_row,
+  input  logic [pnt_pkg::W_BITS-1:0]      image_coef,
+  input  logic [63:0]                     image_angles,
+  input  logic [pnt_pkg::MODE_WIDTH-1:0]  image_mode,
+  output logic [7:0]                      rows_live,
+
   // commit from the register bus, result two cycles later
   input  logic                            commit,
-  input  logic [pnt_pkg::W_BITS-1:0]      commit_coef,
-  input  logic [63:0]                     commit_angles,
+  input  logic [2:0]                      commit_row,
   input  logic [pnt_pkg::MODE_WIDTH-1:0]  commit_mode,
   input  logic [BLOCK_WIDTH-1:0]          commit_tag,
   output logic [2:0]                      commit_result,
@@ -63,7 +73,7 @@ module pnt_parameter_queue #(
   endfunction
 
   // slots
-  logic [SET_BITS-1:0]    slot_set [4];
+  logic [2:0]             slot_row [4];
   logic [BLOCK_WIDTH-1:0] slot_tag [4];
   logic [3:0]             slot_reached;
   logic [1:0]             head;
@@ -102,6 +112,7 @@ module pnt_parameter_queue #(
   // outcomes of the tag compare worked out ahead, so the advance passes one
   // multiplexer. Commits come through the bus handshake, many cycles apart.
   logic [1:0]             write_slot;
+  logic [2:0]             row_1;
   logic                   commit_1, invalid_1, full_1, writable;
   logic [BLOCK_WIDTH-1:0] tag_1, newest_tag;
   logic                   newest_pending, pending_now, late_stay, late_advance, late, accept;
@@ -171,8 +182,10 @@ module pnt_parameter_queue #(
     end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     tag_1 <= commit_tag;
+    row_1 <= commit_row;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -206,13 +219,22 @@ module pnt_parameter_queue #(
     end
   end
 
-  // A refused set still lands in the free slot it was given, which nothing
+  // A refused set still takes the free slot it was given, which nothing
   // reads until a later commit fills the slot again.
   always_ff @(posedge clk) begin
     if (writable) begin
-      slot_set[write_slot] <= {commit_coef, commit_angles, commit_mode};
+      slot_row[write_slot] <= row_1;
       slot_tag[write_slot] <= tag_1;
     end
+  end
+
+  // Rows of the live sets, for the bus to pick a free row. A row becomes live
+  // only through a commit, and this reaches the bus with the commit's result.
+  always_comb begin
+    rows_live = '0;
+    for (int i = 0; i < 4; i++)
+      if (3'(2'(2'(i) - head)) < count)
+        rows_live[slot_row[i]] = 1'b1;
   end
 
   // tag flags of the next cycle
@@ -244,6 +266,7 @@ module pnt_parameter_queue #(
   endfunction
 
   logic [1:0] read_slot;
+  logic [2:0] read_row;
   logic       tentative_load, final_pending, final_pending_next;
 
   // Both outcomes of the advance are worked out from registers, so the
@@ -266,6 +289,20 @@ module pnt_parameter_queue #(
     newest_on_stay  = newest_reached(head, count, slot_reached);
     accept_on_stay  = writable && !late_stay;
     read_on_stay    = !accept_on_stay ? head_next : start_set ? write_slot : newest_on_stay;
+  end
+
+  // Row of the next read slot, for the memory's read port. The advance and
+  // the open come late in the cycle, so the row of every outcome is picked
+  // from registers and those two steer only the last multiplexers. A slot
+  // written in this cycle already has its new row.
+  logic [2:0] row_at [4];
+  logic [2:0] row_on_stay;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      row_at[i] = writable && write_slot == 2'(i) ? row_1 : slot_row[i];
+    row_on_stay = !accept_on_stay ? row_at[head + retire] : start_set ? row_1 : row_at[newest_on_stay];
+    read_row    = tentative_advance ? row_at[read_on_advance] : row_on_stay;
   end
 
   always_comb begin
@@ -297,10 +334,20 @@ module pnt_parameter_queue #(
     end
   end
 
-  // shared slot multiplexer
+  // Set memory, one row per set and eight rows, so a free row is left for
+  // the bus with four sets live. The read port registers the row of the next
+  // read slot, so its data comes in the cycle the read slot does. The bus
+  // writes only rows that no live set and no commit under way holds.
+  (* ram_style = "block" *)
+  logic [SET_BITS-1:0] set_memory [8];
   logic [SET_BITS-1:0] selected;
 
-  assign selected = slot_set[read_slot];
+  always_ff @(posedge write_clk)
+    if (image_write)
+      set_memory[image_row] <= {image_coef, image_angles, image_mode};
+
+  always_ff @(posedge clk)
+    selected <= set_memory[read_row];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -356,6 +403,13 @@ module pnt_parameter_queue #(
       start_ready <= start_next && !dropped_next;
 
 `ifndef SYNTHESIS
+  // The bus writes in its own clock, so this compares across the domains,
+  // which a simulation can do exactly.
+  always_ff @(posedge write_clk)
+    if (image_write && !$isunknown({rows_live, image_row, row_1, commit, commit_1}))
+      assert (!rows_live[image_row] && !((commit && commit_row == image_row) || (commit_1 && row_1 == image_row)))
+        else $error("pnt_parameter_queue: row %0d written while a set holds it", image_row);
+
   // the read slot against its plain form from the next state
   logic [1:0] read_slot_plain;
 

@@ -1,8 +1,9 @@
 // Register bus of the board controller. The SPI slave reads and writes the
 // registers in bus_clk, while two handshakes run back to back into dp_clk
 // and tx_sclk, each carrying the control bits out and a status snapshot back.
-// A commit rides on the next dp transfer, which hands the staged parameter
-// set to the queue. Snapshots start only while the SPI select is high, so
+// A commit first writes the staged parameter set into a free row of the
+// queue's set memory and then rides on the next dp transfer with the row
+// number. Snapshots start only while the SPI select is high, so
 // every read in one frame sees the same snapshot.
 module pnt_register_bus #(
   parameter int BLOCK_WIDTH = 8
@@ -207,11 +208,12 @@ module pnt_register_bus #(
   logic            dp_ready, dp_done, dp_refused, dp_in_reset, dp_strobe;
   logic            tx_ready, tx_done, tx_refused, tx_in_reset, tx_strobe;
   dp_status_t      dp_response, dp_status;
+  logic [7:0]      dp_response_rows, queue_rows;
   logic [2:0]      dp_response_result, queue_result;
   logic [7:0]      tx_response, tx_status;
 
   // The queue judges a commit over two cycles.
-  pnt_handshake #(.RESPONSE_WIDTH($bits(dp_status_t) + 3), .RESPONSE_DELAY(2)) dp_handshake (
+  pnt_handshake #(.RESPONSE_WIDTH($bits(dp_status_t) + 8 + 3), .RESPONSE_DELAY(2)) dp_handshake (
     .clk          (bus_clk),
     .reset        (bus_reset),
     .start        (transfer_start),
@@ -219,11 +221,11 @@ module pnt_register_bus #(
     .done         (dp_done),
     .refused      (dp_refused),
     .in_reset     (dp_in_reset),
-    .response     ({dp_response, dp_response_result}),
+    .response     ({dp_response, dp_response_rows, dp_response_result}),
     .far_clk      (dp_clk),
     .far_reset    (dp_reset),
     .far_strobe   (dp_strobe),
-    .far_response ({dp_status, queue_result})
+    .far_response ({dp_status, queue_rows, queue_result})
   );
 
   pnt_handshake #(.RESPONSE_WIDTH(8)) tx_handshake (
@@ -357,7 +359,7 @@ module pnt_register_bus #(
 
       // A COMMIT write in the cycle of a transfer start waits for the next
       // transfer, because this one has already latched its payload. So does
-      // a commit whose W is still being copied.
+      // a commit whose set is not yet in the set memory.
       if (transfer_start) begin
         payload_control  <= {control[5], control[4], control[3], control[2]};
         payload_commit   <= commit_ready;
@@ -538,43 +540,54 @@ module pnt_register_bus #(
     end
   end
 
-  // Commit copy of W. The staging registers are copied four words a cycle
-  // into a shift register that the queue reads, so only 68 wires run from
-  // the staging registers towards the queue and the bus logic can stay near
-  // its pins. The copy starts with the COMMIT write and takes eight cycles,
-  // and the staging registers hold still until the commit has finished.
-  localparam int COPY_WORDS = 4;
-  localparam int COPY_BITS  = COPY_WORDS * COEF_WIDTH;
+  // Commit image. The COMMIT write stores the staged set in one cycle into a
+  // row of the queue's set memory that no live set holds, and the commit
+  // carries the row number. The rows in use come with every dp response, and
+  // only a commit, whose own response shows it, can add one. After a bus
+  // reset they are unknown until the first response. The handshake's reset
+  // flag, once the bus's own reset has passed through it (under 8 cycles),
+  // means that the datapath was reset, so the queue is empty then.
+  logic [W_BITS-1:0] stage_w;
+  logic [7:0]        rows_in_use;
+  logic [2:0]        image_row, free_row;
+  logic [3:0]        reset_age;
+  logic              image_ready, image_write, reset_settled;
 
-  logic [W_BITS-1:0]    commit_image;
-  logic [COPY_BITS-1:0] copy_data;
-  logic [2:0]           copy_step;
-  logic                 image_ready, copying;
-
-  assign copying      = commit_pending && !image_ready;
-  assign commit_ready = commit_pending && image_ready;
+  assign reset_settled = &reset_age;
+  assign image_write   = commit_pending && !image_ready && !(&rows_in_use);
+  assign commit_ready  = commit_pending && image_ready;
 
   always_comb begin
-    for (int i = 0; i < COPY_WORDS; i++)
-      copy_data[i * COEF_WIDTH +: COEF_WIDTH] = stage_coef[{copy_step, 2'(i)}];
+    free_row = '0;
+    for (int i = 7; i >= 0; i--)
+      if (!rows_in_use[i])
+        free_row = 3'(i);
+    for (int i = 0; i < 32; i++)
+      stage_w[i * COEF_WIDTH +: COEF_WIDTH] = stage_coef[i];
   end
 
   always_ff @(posedge bus_clk or posedge bus_reset) begin
     if (bus_reset) begin
-      copy_step   <= '0;
+      reset_age   <= '0;
+      rows_in_use <= '1;
       image_ready <= 1'b0;
-    end else if (copying) begin
-      copy_step <= copy_step + 3'd1;
-      if (copy_step == 3'd7)
-        image_ready <= 1'b1;
-    end else if (transfer_start && commit_ready) begin
-      image_ready <= 1'b0;
-    end
-  end
+      image_row   <= '0;
+    end else begin
+      if (!reset_settled)
+        reset_age <= reset_age + 4'd1;
 
-  always_ff @(posedge bus_clk) begin
-    if (copying)
-      commit_image <= {copy_data, commit_image[W_BITS-1:COPY_BITS]};
+      if (dp_done && !dp_refused)
+        rows_in_use <= dp_response_rows;
+      else if (dp_in_reset && reset_settled)
+        rows_in_use <= '0;
+
+      if (image_write) begin
+        image_ready <= 1'b1;
+        image_row   <= free_row;
+      end else if (transfer_start && commit_ready) begin
+        image_ready <= 1'b0;
+      end
+    end
   end
 
   // ----------------------------------------------------------------- dp_clk
@@ -595,9 +608,15 @@ module pnt_register_bus #(
   pnt_parameter_queue #(.BLOCK_WIDTH(BLOCK_WIDTH)) queue (
     .clk               (dp_clk),
     .rst               (dp_reset),
+    .write_clk         (bus_clk),
+    .image_write       (image_write),
+    .image_row         (free_row),
+    .image_coef        (stage_w),
+    .image_angles      (stage_angles),
+    .image_mode        (stage_mode),
+    .rows_live         (queue_rows),
     .commit            (dp_strobe && payload_commit),
-    .commit_coef       (commit_image),
-    .commit_angles     (stage_angles),
+    .commit_row        (image_row),
     .commit_mode       (stage_mode),
     .commit_tag        (BLOCK_WIDTH'(commit_tag)),
     .commit_result     (queue_result),

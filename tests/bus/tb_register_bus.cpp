@@ -1747,6 +1747,30 @@ void test_quality(Bench& b, bench::Checker& check)
     b.write(kIrqPending, kAll);
 }
 
+// Bus reset while the datapath is held in reset. The bus then does not know
+// which rows of the set memory the queue holds until a refusal after its own
+// reset shows that the queue was reset, so a commit must still end in reset
+// within the usual time, and the first commit after the release is queued.
+void test_bus_reset_datapath_held(Bench& b, bench::Checker& check)
+{
+    auto& top = b.top();
+    b.assert_dp_reset();
+    b.run_ns(500);
+    top.bus_reset = 1;
+    top.eval();
+    b.run_ns(300);
+    b.release_bus_reset();
+    b.run_ns(2000);
+    check.compare(0, 0, "commit after a bus reset, datapath in reset", kInReset, b.commit(0));
+    b.pending_commits_.clear();
+    b.release_dp_reset();
+    b.run_ns(3000);
+    b.stage_random_set(5, true);
+    check.compare(0, 0, "first commit after the datapath reset", kAccepted, b.commit(int(b.earliest())));
+    b.run_ns(3000);
+    check.compare(0, 0, "set queued after the datapath reset", 1, top.probe_entries);
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -1771,6 +1795,7 @@ int main(int argc, char** argv)
     test_bus_reset(b, check);
     test_bus_reset_in_frame(b, check);
     test_quality(b, check);
+    test_bus_reset_datapath_held(b, check);
 
     std::printf("register bus: %" PRId64 " commits, %" PRId64 " set comparisons, %.1f us simulated\n", b.commits(),
                 b.set_checks(), double(b.now()) / 1e6);
