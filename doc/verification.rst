@@ -672,7 +672,11 @@ the RTL writes into its FIFOs. A stall holds the symbols of one or both links
 back for a number of symbol times, and they then leave one per data slot. A
 lost link stops its clock and data and returns later at a new rate and
 phase, carrying the air symbols that are due at its return. A phase step
-turns one far-end oscillator at a planned air symbol.
+turns one far-end oscillator at a planned air symbol. The channel's Es/N0
+can follow a ramp, a straight line in dB between planned air symbols, and
+the far end records the mean Es/N0 of every air frame from offset 64 on.
+The noise is added where the air symbols are made, so the model and the RTL
+see the same samples.
 
 Board controller
 ~~~~~~~~~~~~~~~~
@@ -699,6 +703,44 @@ the result through the model's ``channel_from_correlations`` and
 ``controller_parameters`` with the far end's mode. The set is committed some
 blocks ahead, and every label of the blocks from there on is compared with
 the symbol that the far end sent.
+
+Mode decision
+~~~~~~~~~~~~~
+
+From the first ``ramp`` phase to the end of the case the harness chooses the
+mode as the board controller would, by the rule of the external interface
+chapter (``top::ModeDecision`` in ``tests/top/controller.cpp``). It reads
+``QUALITY_FRAME`` to ``QUALITY_KNOWN_3`` in one SPI frame, back to back,
+tells a new report from the last one by its block number and counts the
+frames in between as passed unread. A valid report in the mode in use gives
+each stream's data figure with the mode's ``Es`` and the frame's data count
+(899 at the short frames, 3875 at the product's), and the lowest of the four
+is compared with the step-down and step-up figures. A decision reads
+``QUEUE``, tags the whole set ``e + 12`` at the short frames (``e + 3`` at the
+product's) and plans the far end's change for the air frame of that block.
+The controller enables event 11 only. When ``irq_n`` falls it reads
+``IRQ_PENDING``, clears bit 11, reads ``QUEUE`` and commits the set in use
+again, the ``COMMIT`` word alone, for the block that bits 15:8 give.
+
+Every report read is checked three ways. All nine words must equal the
+model's report of the same block (the frame word alone for a report left
+invalid). The harness works out the rule once more, apart from the
+controller, from the sums and the table of the interface chapter, and the
+controller must use, pass over and commit exactly as the table says. The
+mode of every report and header must be the one that the commits give its
+block, and every change must land at the block that its decision asked for
+(after a loop stop, at the first block read in the new run).
+
+After each step up the controller reads two reports in the frame time in
+which each is held: one of a block in the old mode and the first one in the
+new mode. Their known figures of all four streams together, less the
+channel's own change between the two frames, must agree within four
+standard deviations of the difference (1.57 dB at the short frames, 0.98 dB
+at the product's, from 61 or 157 known symbols per stream) plus 1 dB, since
+under phase noise the known figure of a larger mode falls further short.
+The model's reports of the two frames on either side of the step are held
+to the same bound. A known sum that took in the preamble equalized with the
+old set would read several dB low in the first frame.
 
 Reference and the one internal observation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -814,6 +856,28 @@ frame.
      - a write during the reset takes effect, a read returns other than all
        ones, the access in the first cycle after the reset fails, or a
        register is not at its reset value afterwards
+   * - quality reports
+     - a word of a report read differs from the model's report of that
+       block, the model formed no report of a block read at the pins, or no
+       report was compared in a case with a ``ramp``
+   * - mode decision
+     - the controller uses, passes over or commits other than the rule
+       worked out apart from it, a report or a header carries a mode other
+       than the commits give its block, or a change does not land at the
+       block that its decision asked for
+   * - ramp
+     - a frame of the phase gives no report or one left invalid, the loop is
+       loaded again, a block carries 50 or more valid labels that differ
+       from the far end's, or no step up lands when the ramp rises again
+   * - step up
+     - a step up lands without its two reports read, or their known figures
+       differ by more than the bound above
+   * - link loss with a change pending
+     - the loss drops no pending change, ``irq_n`` falls with event 11 not
+       pending, ``QUEUE`` bit 17 is clear on the event, or the new commit
+       ends more than 140 us after the loop stop
+   * - resume after a lost link
+     - the first valid label comes more than 2 ms after the link returned
 
 Pin-to-pin latency runs from the last bit of the later of the two input
 slots at the receive pins to the sampling of the output slot at the transmit
@@ -873,7 +937,9 @@ into it (5 us unless given).
        ``queue=m`` a set of mode ``m`` is first committed ``ahead`` blocks
        ahead and the far end changes mode there, the loss drops the set, and
        ``recommit`` us (20) after both links are aligned again the set is
-       committed again for the block in which the loop will start
+       committed again for the block in which the loop will start. With
+       ``pending=1`` the link is lost ``at`` us after the controller's next
+       accepted change, before the loop reaches its block
    * - ``modes``
      - the sets of ``sequence`` for consecutive blocks ``ahead`` blocks
        ahead, and after three sets a refused fourth
@@ -903,6 +969,10 @@ into it (5 us unless given).
        At the phase end the model must have loaded the loop again, and no
        block from the hit's frame on may carry 50 or more valid labels that
        differ from what the far end sent
+   * - ``ramp``
+     - the mode decision starts, and the channel's Es/N0 falls from the
+       case's ``snr`` to ``low`` over ``fall`` us, and with ``rise`` given
+       stays there ``rest`` us and rises to ``high`` over ``rise`` us
 
 ``make top-sim`` builds ``pnt_top`` with ``N = 1024``, ``D = 64``,
 ``S = 256`` and runs ``top-short.txt``, which passes through every phase
@@ -916,10 +986,21 @@ the final path run different modes at once. Phase ``slip`` then brings
 controller's ``W``, and the set queued before the lost link is 4096-QAM, in
 which the rest of the case runs. Idle and the transmit reset both span a
 header. The reset is released at 0.85 of a frame, so the next header falls
-inside the guard and the labels wait for the header after it.
+inside the guard and the labels wait for the header after it. The case ends
+with a ramp of 1.5 ms in 4096-QAM at 44 dB. The controller steps down to
+2048-QAM at once, the Es/N0 falls to 36 dB over 0.9 ms, past the operating
+points of 4096, 2048 and 1024-QAM, and the controller follows it to 1024
+and 256-QAM. The Es/N0 then rises to 42 dB in 0.2 ms, and after three
+reports above 40.5 dB the controller steps up to 1024-QAM again.
 ``make top-sim-full`` builds the product sizes and runs ``top-full.txt``,
 which changes to 2048-QAM after the square-mode changes and then runs eight
-steady blocks and the lost link in it. ``make top-sim-planted`` runs
+steady blocks and the lost link in it. It ends with the same ramp from
+2048-QAM, over 2.7 ms down and 0.7 ms up, and prints every frame's data and
+known figure beside the channel's Es/N0 of its air frame.
+``make top-sim-outage`` runs ``top-outage.txt`` at the product sizes. Its
+Es/N0 falls from 34 to 31 dB, the controller steps down from 256 to
+64-QAM, and link A is lost for 1 ms 2 us after that commit is accepted, so
+the change is dropped and committed again on event 11. ``make top-sim-planted`` runs
 the short case with bit 0 of one expected label flipped (``plant=n`` picks
 the ``n``-th compared vector) and passes only if the run fails on that
 label. The lane-centring dwell is not yet a parameter of ``pnt_top``, so
@@ -929,10 +1010,10 @@ of every start.
 Results
 ~~~~~~~
 
-The ``top-sim`` row comes from ``make test`` on the tree of commit 7c51d7b
-(dedicated clock paths). The two full-length rows were made with
-``TOPTB_JOBS=4`` on the tree of the header slot and the cross slicer, at a
-load average of about 12 on the machine, and the release run repeats them.
+The three rows were made with ``TOPTB_JOBS=4`` on the tree with the
+quality report and the mode decision, with other jobs sharing the machine.
+The short case without its ramp took 236 s on the same machine, and with
+it 266 s to 328 s, depending on the load.
 
 .. list-table::
    :header-rows: 1
@@ -945,28 +1026,29 @@ load average of about 12 on the machine, and the release run repeats them.
      - resume
      - outcome
    * - ``top-sim``
-     - 3.85 ms
-     - 243 s with the build, in ``make test``
-     - 150,960 labels and 184 headers
+     - 5.35 ms
+     - 266 s without the build
+     - 262,159 labels, 309 headers and 33 quality reports
      - 22.23 to 33.96 us (the longest in the stalls of ``underflow``)
      - 335 us from the link start, 16.3 us after the transmit reset, 372 us
        after link B's restart, 414 us after link A returned (with the wait
        for the new commit), 359 us after the datapath reset, 10.6 us after
        the link PLL's lock returned and 8.8 us after idle
-     - passes
+     - passes, with 3 steps down and 1 step up from the reports
    * - ``top-sim-full``
-     - 3.74 ms
-     - 188 s, and 37 s to build
-     - 205,403 labels and 55 headers
-     - 69.52 to 69.59 us
+     - 7.74 ms
+     - 408 s
+     - 514,887 labels, 135 headers and 70 quality reports
+     - 69.51 to 69.58 us
      - 451 us from the link start, 456 us after link B returned
-     - passes
+     - passes, with 2 steps down and 1 step up from the reports
    * - ``top-sim-outage``
-     - 4.04 ms
-     - 200 s
-     - 158,124 labels and 43 headers
-     - 69.50 to 69.56 us
-     - 455 us from the link start, 481 us after link A returned
+     - 4.14 ms
+     - 212 s
+     - 173,765 labels, 47 headers and 35 quality reports
+     - 69.50 to 69.57 us
+     - 455 us from the link start, 463 us after link A returned, the set
+       committed again 50.8 us after the loop stop
      - passes
 
 An earlier ``top-sim`` failed on the first valid block after the restart of

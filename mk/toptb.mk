@@ -18,8 +18,11 @@ TOPTB_FULL  := N=4096 L=32 D=256 U=96 S=768 SYNC_DELAY=3072
 
 # $(1) build name, $(2) sizes as NAME=value
 define toptb_build
+# The program is removed first, because Verilator's own make does not see a
+# new model library and would not link it again.
 $(TOPTB_BUILD)/$(1)/tb_top: $(TOPTB_HARNESS) $(TOPTB_HEADERS) tests/top/tb_top.sv $(TOPTB_RTL) $(TOPTB_FILES) $(TOPTB_MODEL)
 	@mkdir -p $(TOPTB_BUILD)/$(1)
+	@rm -f $$@
 	verilator --cc --exe --build --timing -j $(TOPTB_JOBS) --timescale 1ps/1ps -O2 \
 	  -Wno-fatal -Wno-lint -Wno-style --Mdir $(TOPTB_BUILD)/$(1) --top-module tb_top -Itests/top \
 	  rtl/core/pnt_pkg.sv $(TOPTB_FILES) $(addprefix -y ,$(TOPTB_DIRS)) rtl/sim/models.vlt tests/top/tb_top.sv \

@@ -1,6 +1,12 @@
 #include "controller.hpp"
 
+#include <algorithm>
+#include <cmath>
+#include <limits>
 #include <stdexcept>
+#include <string>
+
+#include "pnt/modes.hpp"
 
 namespace top {
 
@@ -153,6 +159,128 @@ SpiMaster::Words parameter_words(const pnt::ParameterSet& set, int64_t tag)
     words.push_back(uint32_t(set.mode));
     words.push_back(uint32_t(tag & 0xFF));
     return words;
+}
+
+QualityRead parse_quality(const SpiMaster::Words& words)
+{
+    if (words.size() != size_t(reg::kQualityWords))
+        throw std::invalid_argument("a quality report is nine words");
+    QualityRead report;
+    report.block = int(words[0] & 0xFF);
+    report.mode = int((words[0] >> 8) & 7);
+    report.valid = (words[0] >> 16) & 1;
+    report.held = report.mode != 0;
+    for (int s = 0; s < pnt::kStreams; ++s) {
+        report.data_sum[size_t(s)] = words[size_t(1 + 2 * s)];
+        report.known_sum[size_t(s)] = words[size_t(2 + 2 * s)];
+    }
+    return report;
+}
+
+namespace {
+
+// modes in the order of their operating points
+struct Step {
+    int mode;
+    double operating_point;
+};
+constexpr Step kLadder[] = {{1, 11.8}, {2, 19.0}, {3, 25.3}, {4, 31.4}, {5, 37.5}, {7, 40.4}, {6, 43.5}};
+constexpr int kRungs = int(sizeof kLadder / sizeof kLadder[0]);
+constexpr double kDownMargin = 1.0;   // dB above the mode's own operating point
+constexpr double kUpMargin = 3.0;     // dB above the next mode's operating point
+
+int rung(int mode)
+{
+    for (int k = 0; k < kRungs; ++k)
+        if (kLadder[k].mode == mode)
+            return k;
+    throw std::invalid_argument("no slicer mode " + std::to_string(mode));
+}
+
+}  // namespace
+
+ModeDecision::ModeDecision(int frame_length, int subblock_length, int mode) : mode_(mode)
+{
+    rung(mode);
+    const pnt::AirFrame frame(frame_length, subblock_length);
+    for (int offset = pnt::AirFrame::kShortLength; offset < frame_length; ++offset)
+        ++(frame.known(offset) ? known_count_ : data_count_);
+}
+
+double ModeDecision::operating_point(int mode) { return kLadder[rung(mode)].operating_point; }
+
+double ModeDecision::step_down(int mode)
+{
+    const int k = rung(mode);
+    return k == 0 ? -std::numeric_limits<double>::infinity() : kLadder[k].operating_point + kDownMargin;
+}
+
+double ModeDecision::step_up(int mode)
+{
+    const int k = rung(mode);
+    return k + 1 == kRungs ? std::numeric_limits<double>::infinity() : kLadder[k + 1].operating_point + kUpMargin;
+}
+
+int ModeDecision::next_up(int mode)
+{
+    const int k = rung(mode);
+    return k + 1 == kRungs ? 0 : kLadder[k + 1].mode;
+}
+
+double ModeDecision::figure(uint64_t sum, int64_t count, int mode)
+{
+    if (sum == 0)
+        return std::numeric_limits<double>::infinity();
+    return 10.0 * std::log10(double(pnt::mode_of(mode).energy) * 65536.0 * double(count) / double(sum));
+}
+
+double ModeDecision::known_db(const std::array<uint32_t, pnt::kStreams>& sums, int mode) const
+{
+    uint64_t total = 0;
+    for (uint32_t sum : sums)
+        total += sum;
+    return figure(total, int64_t(known_count_) * pnt::kStreams, mode);
+}
+
+void ModeDecision::committed(int mode)
+{
+    rung(mode);
+    mode_ = mode;
+    above_ = 0;
+}
+
+ModeDecision::Outcome ModeDecision::take(const QualityRead& report)
+{
+    Outcome outcome;
+    if (!report.held || report.block == last_block_)
+        return outcome;
+    outcome.fresh = true;
+    if (last_block_ >= 0)
+        outcome.skipped = (report.block - last_block_ - 1 + 256) % 256;
+    last_block_ = report.block;
+
+    // reports of frames before the last commit's tag still carry the old mode
+    if (!report.valid || report.mode != mode_)
+        return outcome;
+    outcome.used = true;
+    outcome.lowest = std::numeric_limits<double>::infinity();
+    for (uint32_t sum : report.data_sum)
+        outcome.lowest = std::min(outcome.lowest, data_db(sum, mode_));
+
+    if (outcome.lowest < step_down(mode_)) {
+        outcome.target = kLadder[0].mode;
+        for (int k = rung(mode_) - 1; k > 0; --k)
+            if (step_down(kLadder[k].mode) <= outcome.lowest) {
+                outcome.target = kLadder[k].mode;
+                break;
+            }
+    } else if (outcome.lowest > step_up(mode_)) {
+        if (++above_ >= kStepUpReports)
+            outcome.target = next_up(mode_);
+    } else {
+        above_ = 0;
+    }
+    return outcome;
 }
 
 }  // namespace top

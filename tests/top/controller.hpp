@@ -1,6 +1,7 @@
 // Board controller on the SPI pins: frames, register accesses and parameter sets
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <deque>
 #include <functional>
@@ -31,6 +32,8 @@ constexpr int kAngles = 0x40;
 constexpr int kCommit = 0x43;
 constexpr int kPilots = 0x50;
 constexpr int kPilotWords = 34;
+constexpr int kQualityFrame = 0x72;
+constexpr int kQualityWords = 9;
 
 constexpr uint32_t kIdentificationValue = 0x504E5431;
 constexpr uint32_t kVersionValue = 0x00020001;
@@ -115,5 +118,63 @@ private:
 
 // W, angles and mode as register words, staged from 0x20 to the commit word
 SpiMaster::Words parameter_words(const pnt::ParameterSet& set, int64_t tag);
+
+// QUALITY_FRAME to QUALITY_KNOWN_3 as read in one frame
+struct QualityRead {
+    bool held = false;   // mode field not zero
+    int block = 0;       // low eight bits
+    int mode = 0;
+    bool valid = false;
+    std::array<uint32_t, pnt::kStreams> data_sum{};
+    std::array<uint32_t, pnt::kStreams> known_sum{};
+};
+
+QualityRead parse_quality(const SpiMaster::Words& words);
+
+// The mode decision of the external interface chapter. The controller reads
+// the latest report whenever it is free, so it counts its hysteresis in
+// reports read and tells a new report from the last one by its block number.
+class ModeDecision {
+public:
+    ModeDecision(int frame_length, int subblock_length, int mode);
+
+    struct Outcome {
+        bool fresh = false;   // not the report read before
+        int skipped = 0;      // frames since the report read before
+        bool used = false;    // valid and in the mode in use
+        double lowest = 0.0;  // lowest data figure of the four streams, dB
+        int target = 0;       // mode to commit, 0 to stay
+    };
+    Outcome take(const QualityRead& report);
+
+    // a commit of `mode` and a loop stop both restart the count
+    void committed(int mode);
+    void stopped() { above_ = 0; }
+
+    int mode() const { return mode_; }
+    int data_count() const { return data_count_; }
+    int known_count() const { return known_count_; }
+
+    // Es/N0 of one sum against the mode's mean energy, infinite for zero
+    double data_db(uint32_t sum, int mode) const { return figure(sum, data_count_, mode); }
+    // the known figure of the four streams together
+    double known_db(const std::array<uint32_t, pnt::kStreams>& sums, int mode) const;
+
+    static double operating_point(int mode);
+    static double step_down(int mode);   // -infinity for 4-QAM
+    static double step_up(int mode);     // +infinity for 4096-QAM
+    static int next_up(int mode);        // 0 above 4096-QAM
+
+    static constexpr int kStepUpReports = 3;
+
+private:
+    static double figure(uint64_t sum, int64_t count, int mode);
+
+    int mode_;
+    int data_count_ = 0;
+    int known_count_ = 0;
+    int last_block_ = -1;
+    int above_ = 0;
+};
 
 }  // namespace top

@@ -69,6 +69,24 @@ constexpr double kHeaderDue = 20.0 * kMicro;
 // symbol error rate allowed on the controller's own W
 constexpr double kControllerErrorRate = 1e-2;
 
+// resume after a lost link, from its return to the first valid label
+constexpr double kResumeLimit = 2000.0 * kMicro;
+
+// A commit after the dropped-sets event ends within this time of the loop
+// stop, with a set write already running (external interface chapter).
+constexpr double kRecommitBound = 140.0 * kMicro;
+
+// Lead of the commit tag over the earliest one, in air symbols, taken over
+// the frame length (external interface chapter: e + 12,288 / N).
+constexpr int64_t kLeadSymbols = 12288;
+
+// A report of the model shows at the pins well within this time, and is
+// held there for one frame.
+constexpr double kReportShows = 2.0 * kMicro;
+
+// how far the known figure of two neighbouring modes may differ on one channel, dB
+constexpr double kModeShortfall = 1.0;
+
 // ------------------------------------------------------------------ case file
 
 struct Phase {
@@ -122,7 +140,7 @@ Case read_case(const std::string& path)
     double time = 0.0;
     static const char* kinds[] = {"start", "steady", "errors", "stall", "reset-dp", "reset-tx",
                                   "reset-rx", "lose", "modes", "reset-board", "idle", "underflow",
-                                  "unlock", "slip", "controller", "hit"};
+                                  "unlock", "slip", "controller", "hit", "ramp"};
     while (std::getline(file, text)) {
         ++number;
         const size_t hash = text.find('#');
@@ -219,7 +237,8 @@ private:
     // controller
     void controller_start(double time);
     void commit_set(const pnt::ParameterSet& set, int64_t tag, int expected_result, const std::string& what,
-                    bool staged = false);
+                    bool staged = false, std::function<void(double, bool)> taken = nullptr,
+                    std::function<void(double)> finished = nullptr);
     void read_counters(size_t phase);
     void start_phase(size_t index, double time);
     void finish_phase(size_t index, double time);
@@ -246,6 +265,23 @@ private:
     void queued_stop(size_t index, double time);
     void after_stop(size_t index);
     void wait_for_links(size_t index, double since);
+
+    // mode decision from the quality reports
+    void decision_start(double time);
+    void decision_next(double time);
+    void read_quality(double time, int64_t exact);
+    void on_quality(double time, const top::SpiMaster::Words& words, int64_t exact);
+    void decide(const top::ModeDecision::Outcome& outcome, int block, double time);
+    void dropped_event(double time);
+    void compare_report(const top::QualityRead& read, const top::SpiMaster::Words& words, double time, bool retry);
+    void on_model_report(const pnt::QualityReport& report, double time);
+    void mode_landed(int64_t block, int mode, double time, const char* where);
+    void audit(const top::QualityRead& read, const top::ModeDecision::Outcome& outcome, double time);
+    void step_read(const top::QualityRead& read, int64_t exact, double time);
+    void step_figures();
+    void lose_pending(double time, size_t change);
+    int64_t full_block(int low, int64_t near) const;
+    int last_committed_mode() const;
 
     size_t phase_at(double time) const;
 
@@ -410,6 +446,73 @@ private:
     uint8_t bus_reset_level_ = 0;
     double bus_reset_rise_ = -1.0;
 
+    // mode decision: the rule, the changes it asked for and the reports
+    std::unique_ptr<top::ModeDecision> decision_;
+    bool decision_parked_ = false;     // waiting for a report of the model, no access running
+    bool irq_seen_ = false;
+    bool irq_handling_ = false;
+    double loop_stopped_at_ = -1.0;
+    double dp_time_ = 0.0;
+    struct ModeChange {
+        int generation = 0;
+        int from = 0;
+        int to = 0;
+        int64_t tag = -1;
+        int64_t frame = -1;            // air frame of the tag
+        double figure = 0.0;           // lowest data figure that asked for it
+        double decided = 0.0;
+        double committed = -1.0;
+        double landed = -1.0;
+        bool again = false;            // committed again after a loop stop
+        bool dropped = false;
+    };
+    std::vector<ModeChange> changes_;
+    struct ModelReport {
+        int generation;
+        pnt::QualityReport report;
+        double time;
+    };
+    std::deque<ModelReport> model_reports_;
+    int64_t reports_read_ = 0;
+    int64_t reports_fresh_ = 0;
+    int64_t reports_used_ = 0;
+    int64_t reports_compared_ = 0;
+    int64_t reports_invalid_ = 0;
+    int64_t frames_skipped_ = 0;
+    int64_t model_report_count_ = 0;
+    double last_recommit_delay_ = -1.0;
+    // the rule kept apart from the controller, from the interface chapter's table
+    int audit_mode_ = 0;
+    int audit_above_ = 0;
+    int audit_last_block_ = -1;
+    int64_t audited_ = 0;
+
+    // The first report after a step up against one before it, both read at
+    // the pins in the frame time in which each is held
+    enum class StepStage { off, wait_before, read_before, wait_after, read_after };
+    struct StepCheck {
+        StepStage stage = StepStage::off;
+        size_t change = 0;
+        int64_t before = -1;
+        top::QualityRead before_read, after_read;
+    };
+    StepCheck step_;
+    double step_due_ = 0.0;
+    int64_t step_checks_ = 0;
+    int64_t step_gap_ = 1;             // blocks between the two reports read
+    double step_bound_ = 0.0;
+
+    // ramp: labels against the far end, reports in a row, loop loads
+    bool ramp_active_ = false;
+    int64_t ramp_loads_ = 0;
+    int64_t ramp_last_block_ = -1;
+    std::map<int64_t, int64_t> ramp_wrong_;
+
+    // link loss with a mode change pending
+    size_t pending_phase_ = 0;
+    bool pending_armed_ = false;
+    bool pending_lost_ = false;
+
     size_t phase_ = 0;
     std::vector<PhaseResult> results_;
 };
@@ -494,6 +597,8 @@ Bench::Bench(const Case& test_case, const std::string& name, int64_t plant, int 
     }
 
     // disturbances planned ahead
+    std::vector<std::pair<int64_t, double>> profile;
+    double snr = config.snr_db;
     for (const Phase& phase : case_.phases) {
         const double at = phase.start + phase.number("at", 5.0) * kMicro;
         if (phase.kind == "errors") {
@@ -506,6 +611,26 @@ Bench::Bench(const Case& test_case, const std::string& name, int64_t plant, int 
         } else if (phase.kind == "stall") {
             for (int link : links_of(phase.text("link", "both")))
                 links_[size_t(link)]->add_stall(at, at + phase.number("symbols", 24) * air_->period());
+        } else if (phase.kind == "lose" && phase.values.count("pending")) {
+            // the outage starts once the controller has a mode change pending
+        } else if (phase.kind == "ramp") {
+            // Es/N0 falls to low, rests there and rises to high, each over
+            // its own time in us, or stays low when no rise is given
+            double point = at;
+            auto add = [&](double time, double value) {
+                profile.push_back({air_->first_ready_after(time), value});
+            };
+            add(point, snr);
+            snr = phase.number("low", snr);
+            point += phase.number("fall", 500.0) * kMicro;
+            add(point, snr);
+            if (phase.values.count("rise")) {
+                point += phase.number("rest", 0.0) * kMicro;
+                add(point, snr);
+                snr = phase.number("high", config.snr_db);
+                point += phase.number("rise", 500.0) * kMicro;
+                add(point, snr);
+            }
         } else if (phase.kind == "lose") {
             const int link = link_of(phase.text("link", "a"));
             links_[size_t(link)]->add_outage(at, at + phase.number("outage", 50.0) * kMicro,
@@ -539,6 +664,9 @@ Bench::Bench(const Case& test_case, const std::string& name, int64_t plant, int 
                 throw std::invalid_argument("underflow stalls need 5 us of traffic between them");
         }
     }
+
+    if (!profile.empty())
+        air_->set_snr_profile(profile);
 
     ref_half_ = 1e12 / (24e6 * (1.0 + 1e-6 * case_.number("ref.ppm", -30.0))) / 2.0;
     const double slots = 16.0 / 15.0;
@@ -582,7 +710,7 @@ void Bench::fail(double time, const std::string& what)
 // A staged commit writes only the commit word, so the set staged last is
 // committed again under a new tag.
 void Bench::commit_set(const pnt::ParameterSet& set, int64_t tag, int expected_result, const std::string& what,
-                       bool staged)
+                       bool staged, std::function<void(double, bool)> taken, std::function<void(double)> finished)
 {
     auto model_result = std::make_shared<int>(0);
     top::SpiMaster::Words words = top::parameter_words(set, tag);
@@ -590,7 +718,8 @@ void Bench::commit_set(const pnt::ParameterSet& set, int64_t tag, int expected_r
     if (staged)
         words = {words.back()};
     spi_.write(address, words,
-               [this, set, tag, expected_result, what, model_result](double time, uint8_t, const top::SpiMaster::Words&) {
+               [this, set, tag, expected_result, what, model_result, taken](double time, uint8_t,
+                                                                            const top::SpiMaster::Words&) {
                    const pnt::CommitResult result = model_->commit(set, tag);
                    *model_result = result == pnt::CommitResult::accepted ? top::reg::kAccepted
                                    : result == pnt::CommitResult::busy   ? top::reg::kBusy
@@ -600,10 +729,12 @@ void Bench::commit_set(const pnt::ParameterSet& set, int64_t tag, int expected_r
                    if (expected_result != 0 && *model_result != expected_result)
                        fail(time, what + ": the model gives commit result " + std::to_string(*model_result) +
                                       " where the case needs " + std::to_string(expected_result));
+                   if (taken)
+                       taken(time, result == pnt::CommitResult::accepted);
                });
     spi_.read(top::reg::kCommit, 1,
-              [this, tag, what, model_result, mode = set.mode](double time, uint8_t,
-                                                               const top::SpiMaster::Words& words) {
+              [this, tag, what, model_result, finished, mode = set.mode](double time, uint8_t,
+                                                                         const top::SpiMaster::Words& words) {
                   const uint32_t word = words[0];
                   const int result = int((word >> 8) & 7);
                   if ((word >> 15) & 1)
@@ -615,6 +746,8 @@ void Bench::commit_set(const pnt::ParameterSet& set, int64_t tag, int expected_r
                                      std::to_string(*model_result));
                   std::printf("%s: %.3f us, commit of mode %d for block %" PRId64 " gives result %d\n",
                               name_.c_str(), time / kMicro, mode, tag, result);
+                  if (finished)
+                      finished(time);
               });
 }
 
@@ -656,10 +789,23 @@ void Bench::start_phase(size_t index, double time)
     if (phase.kind == "start") {
         result.event_end = links_start_;
         controller_start(time);
+    } else if (phase.kind == "lose" && phase.values.count("pending")) {
+        if (!decision_) {
+            fail(time, "phase lose with pending= needs the mode decision of a ramp before it");
+            return;
+        }
+        pending_phase_ = index;
+        pending_armed_ = true;
     } else if (phase.kind == "lose") {
         result.event_end = at + phase.number("outage", 50.0) * kMicro;
         if (phase.values.count("queue"))
             queued_stop(index, time);
+    } else if (phase.kind == "ramp") {
+        ramp_active_ = true;
+        ramp_loads_ = model_->loads();
+        ramp_last_block_ = -1;
+        ramp_wrong_.clear();
+        decision_start(time);
     } else if (phase.kind == "reset-dp") {
         control(top::reg::kControlDefault | top::reg::kDatapathReset, [this](double when) {
             rebuild_on_unpair_ = true;
@@ -1193,6 +1339,47 @@ void Bench::finish_phase(size_t index, double time)
     }
     if (result.matched > 0 && result.headers == 0)
         fail(time, "phase " + phase.kind + " compared labels and read no header");
+    if (phase.kind == "lose" && result.resumed >= 0.0 && result.resumed - result.event_end > kResumeLimit) {
+        char text[120];
+        std::snprintf(text, sizeof text, "output resumed %.3f us after the link returned, limit %.0f us",
+                      (result.resumed - result.event_end) / kMicro, kResumeLimit / kMicro);
+        fail(time, text);
+    }
+    if (phase.kind == "lose" && phase.values.count("pending")) {
+        pending_armed_ = false;
+        if (!pending_lost_)
+            fail(time, "no mode change came pending in phase lose, so the link was never lost");
+        else if (std::none_of(changes_.begin(), changes_.end(), [](const ModeChange& c) { return c.dropped; }))
+            fail(time, "the link loss dropped no pending mode change");
+        else if (std::none_of(changes_.begin(), changes_.end(),
+                              [](const ModeChange& c) { return c.again && c.committed >= 0.0; }))
+            fail(time, "the controller did not commit again after the dropped-sets event");
+    }
+    if (phase.kind == "ramp") {
+        ramp_active_ = false;
+        if (phase.values.count("rise") &&
+            std::none_of(changes_.begin(), changes_.end(), [&phase](const ModeChange& c) {
+                return c.landed >= phase.start &&
+                       top::ModeDecision::operating_point(c.to) > top::ModeDecision::operating_point(c.from);
+            }))
+            fail(time, "no step up landed in the ramp");
+        int64_t worst = 0, worst_block = -1;
+        for (const auto& [block, wrong] : ramp_wrong_)
+            if (wrong > worst) {
+                worst = wrong;
+                worst_block = block;
+            }
+        std::printf("%s: %.3f us, ramp: %zu blocks against the sent labels, worst block %" PRId64 " with %" PRId64
+                    " wrong labels marked valid, %" PRId64 " loop loads\n",
+                    name_.c_str(), time / kMicro, ramp_wrong_.size(), worst_block, worst,
+                    model_->loads() - ramp_loads_);
+        if (worst >= kLostBlock)
+            fail(time, "a block left valid with " + std::to_string(worst) + " wrong labels in the ramp");
+        if (model_->loads() != ramp_loads_)
+            fail(time, "the loop was loaded again in the ramp, so blocks were lost");
+        if (ramp_last_block_ < 0)
+            fail(time, "the model formed no quality report in the ramp");
+    }
     if (phase.kind == "hit") {
         // every block from the hit's frame on against what the far end sent
         int64_t worst = 0, worst_block = -1;
@@ -1256,6 +1443,26 @@ void Bench::note_loop_state(bool unpaired)
                    list.end());
         std::printf("%s: loop stopped in block %" PRId64 ", %zu sets for later blocks dropped\n", name_.c_str(),
                     reached, before - list.size());
+        loop_stopped_at_ = dp_time_;
+        for (ModeChange& change : changes_)
+            if (change.generation == generation_ && change.tag > reached && change.landed < 0.0 && !change.dropped) {
+                change.dropped = true;
+                std::printf("%s: %.3f us, the change to mode %d for block %" PRId64 " was dropped at the stop\n",
+                            name_.c_str(), dp_time_ / kMicro, change.to, change.tag);
+            }
+        if (decision_)
+            decision_->stopped();
+        audit_above_ = 0;
+        if (step_.stage != StepStage::off) {
+            std::printf("%s: %.3f us, the reports around the step up to block %" PRId64 " were not read before the "
+                        "stop\n", name_.c_str(), dp_time_ / kMicro, changes_[step_.change].tag);
+            step_.stage = StepStage::off;
+            if (decision_parked_)
+                timers_.emplace(dp_time_, [this](double at) {
+                    if (decision_parked_)
+                        decision_next(at);
+                });
+        }
     }
     // the first block of a new run has no header if the loop starts after offset 64
     if (!model_running_ && running) {
@@ -1310,6 +1517,7 @@ void Bench::on_header(const top::HeaderSlot& header, double time)
                       committed < 0 ? "no set" : ("mode " + std::to_string(committed)).c_str());
         fail(time, text);
     }
+    mode_landed(block, header.mode, time, "header");
     header_frames_.push_back({generation_, block, header.mode, time});
     check_header_frames(time, false);
 
@@ -1701,6 +1909,502 @@ void Bench::wait_for_links(size_t index, double since)
                });
 }
 
+// ------------------------------------------------------------------ mode decision
+
+int Bench::last_committed_mode() const
+{
+    const auto found = commits_.find(generation_);
+    if (found == commits_.end() || found->second.empty())
+        return far_end_mode();
+    const Commit* last = &found->second.front();
+    for (const Commit& commit : found->second)
+        if (commit.tag >= last->tag)
+            last = &commit;
+    return last->mode;
+}
+
+// the block nearest to `near` with these low eight bits
+int64_t Bench::full_block(int low, int64_t near) const
+{
+    int64_t difference = ((int64_t(low) - near) % 256 + 256) % 256;
+    if (difference >= 128)
+        difference -= 256;
+    return near + difference;
+}
+
+// The controller stays on to the end of the case, reading the latest report
+// whenever it is free.
+void Bench::decision_start(double time)
+{
+    if (decision_)
+        return;
+    decision_ = std::make_unique<top::ModeDecision>(TOP_N, TOP_L, last_committed_mode());
+
+    // The report before a step up is read in its own frame time, and the
+    // read of the first one after it must still find that one held.
+    const double frame = double(TOP_N) * air_->period();
+    const double read = (16.0 + 32.0 * top::reg::kQualityWords) * 100e3 + 0.5 * kMicro;
+    while (double(step_gap_ + 1) * frame <= read + kReportShows + 1.0 * kMicro)
+        ++step_gap_;
+    // Four sigma of the difference of two known figures of all four streams,
+    // and 1 dB more because under phase noise the known figure falls short
+    // of the data figure by an amount that grows with the mode.
+    step_bound_ = 4.0 * std::sqrt(2.0) * 10.0 / std::log(10.0) / std::sqrt(4.0 * decision_->known_count()) +
+                  kModeShortfall;
+
+    std::printf("%s: %.3f us, mode decision from the quality reports in mode %d, %d data and %d known symbols per "
+                "stream and frame, tags %" PRId64 " blocks ahead\n",
+                name_.c_str(), time / kMicro, decision_->mode(), decision_->data_count(), decision_->known_count(),
+                kLeadSymbols / TOP_N);
+    spi_.write(top::reg::kIrqPending, {top::reg::kDroppedEvent});
+    spi_.write(top::reg::kIrqEnable, {top::reg::kDroppedEvent});
+    decision_next(time);
+}
+
+void Bench::decision_next(double time)
+{
+    decision_parked_ = false;
+    auto wake = [this](double at) {
+        if (decision_parked_)
+            decision_next(at);
+    };
+    if (irq_seen_ && !irq_handling_) {
+        dropped_event(time);
+        return;
+    }
+    if (step_.stage == StepStage::wait_before || step_.stage == StepStage::wait_after) {
+        decision_parked_ = true;
+        return;
+    }
+    if (step_.stage == StepStage::read_before || step_.stage == StepStage::read_after) {
+        if (time < step_due_) {
+            decision_parked_ = true;
+            timers_.emplace(step_due_, wake);
+            return;
+        }
+        read_quality(time, step_.stage == StepStage::read_before ? step_.before : changes_[step_.change].tag);
+        return;
+    }
+    read_quality(time, -1);
+}
+
+void Bench::read_quality(double time, int64_t exact)
+{
+    spi_.read(top::reg::kQualityFrame, top::reg::kQualityWords,
+              [this, exact](double when, uint8_t, const top::SpiMaster::Words& words) {
+                  on_quality(when, words, exact);
+              });
+    spi_.kick(time);
+}
+
+void Bench::on_quality(double time, const top::SpiMaster::Words& words, int64_t exact)
+{
+    ++reports_read_;
+    const top::QualityRead read = top::parse_quality(words);
+    const top::ModeDecision::Outcome outcome = decision_->take(read);
+    if (outcome.fresh) {
+        ++reports_fresh_;
+        frames_skipped_ += outcome.skipped;
+        compare_report(read, words, time, true);
+    }
+    if (outcome.used)
+        ++reports_used_;
+    audit(read, outcome, time);
+    if (exact >= 0)
+        step_read(read, exact, time);
+    if (outcome.target != 0)
+        decide(outcome, read.block, time);
+    else
+        decision_next(time);
+}
+
+// Every report read against the decision table of the external interface
+// chapter, worked out from the sums apart from the controller model
+void Bench::audit(const top::QualityRead& read, const top::ModeDecision::Outcome& outcome, double time)
+{
+    struct Row {
+        int mode;
+        double down, up;   // step down below, step up above, dB
+    };
+    constexpr double none = std::numeric_limits<double>::infinity();
+    static const Row table[] = {{1, -none, 22.0}, {2, 20.0, 28.3}, {3, 26.3, 34.4}, {4, 32.4, 40.5},
+                                {5, 38.5, 43.4}, {7, 41.4, 46.5}, {6, 44.5, none}};
+    constexpr int rows = int(sizeof table / sizeof table[0]);
+    if (audit_mode_ == 0) {
+        audit_mode_ = decision_->mode();
+        audit_above_ = 0;
+    }
+    int row = 0;
+    while (row < rows && table[row].mode != audit_mode_)
+        ++row;
+
+    const bool fresh = read.held && read.block != audit_last_block_;
+    if (fresh)
+        audit_last_block_ = read.block;
+    const bool used = fresh && read.valid && read.mode == audit_mode_;
+    int target = 0;
+    double lowest = none;
+    if (used) {
+        const double data = double(TOP_N - 96) * double(TOP_L - 1) / double(TOP_L);
+        for (uint32_t sum : read.data_sum)
+            lowest = std::min(lowest, sum == 0 ? none
+                                               : 10.0 * std::log10(double(pnt::mode_of(read.mode).energy) * 65536.0 *
+                                                                   data / double(sum)));
+        if (lowest < table[row].down) {
+            target = 1;
+            for (int k = row - 1; k > 0; --k)
+                if (table[k].down <= lowest) {
+                    target = table[k].mode;
+                    break;
+                }
+        } else if (lowest > table[row].up) {
+            if (++audit_above_ >= 3)
+                target = table[row + 1].mode;
+        } else {
+            audit_above_ = 0;
+        }
+    }
+    ++audited_;
+    if (used != outcome.used || target != outcome.target) {
+        char text[240];
+        std::snprintf(text, sizeof text, "controller %s the report of block %d (%.2f dB in mode %d) and commits %d, "
+                      "where the rule %s it and commits %d", outcome.used ? "uses" : "passes over", read.block,
+                      used ? lowest : outcome.lowest, read.mode, outcome.target, used ? "uses" : "passes over", target);
+        fail(time, text);
+        // follow the controller from here, so one fault is reported once
+        target = outcome.target;
+        audit_above_ = 0;
+    }
+    if (target != 0) {
+        audit_mode_ = target;
+        audit_above_ = 0;
+    }
+}
+
+// QUEUE, then the whole set tagged the commit time ahead of the earliest tag
+void Bench::decide(const top::ModeDecision::Outcome& outcome, int block, double time)
+{
+    ModeChange change;
+    change.generation = generation_;
+    change.from = decision_->mode();
+    change.to = outcome.target;
+    change.figure = outcome.lowest;
+    change.decided = time;
+    decision_->committed(change.to);
+    std::printf("%s: %.3f us, report of block %d reads %.2f dB in mode %d, so mode %d is committed\n",
+                name_.c_str(), time / kMicro, block, outcome.lowest, change.from, change.to);
+
+    spi_.read(top::reg::kQueue, 1, [this, change](double at, uint8_t, const top::SpiMaster::Words& words) mutable {
+        const int earliest = int((words[0] >> 8) & 0xFF);
+        change.tag = full_block(earliest, model_->earliest_tag()) + kLeadSymbols / TOP_N;
+        change.frame = frame_of_block(change.tag, at);
+        if (change.frame < 0) {
+            decision_next(at);
+            return;
+        }
+        // the far end changes its mode from the same air frame
+        air_->schedule_mode(change.frame, change.to);
+        changes_.push_back(change);
+        const size_t id = changes_.size() - 1;
+        const bool up = top::ModeDecision::operating_point(change.to) > top::ModeDecision::operating_point(change.from);
+        commit_set(
+            sets_[size_t(change.to)], change.tag, top::reg::kAccepted,
+            "mode " + std::to_string(change.to) + " from the quality reports", false,
+            [this, id](double when, bool accepted) {
+                if (!accepted)
+                    return;
+                changes_[id].committed = when;
+                if (pending_armed_ && !pending_lost_)
+                    lose_pending(when, id);
+            },
+            [this, id, up](double when) {
+                if (up && step_.stage == StepStage::off) {
+                    step_ = StepCheck();
+                    step_.stage = StepStage::wait_before;
+                    step_.change = id;
+                }
+                decision_next(when);
+            });
+    });
+    spi_.kick(time);
+}
+
+// Event 11: the sets for blocks not reached were dropped at a loop stop, so
+// the set of the mode in use is committed again, the COMMIT word alone, for
+// the block in which the loop will start.
+void Bench::dropped_event(double time)
+{
+    irq_seen_ = false;
+    irq_handling_ = true;
+    auto done = [this](double at) {
+        irq_handling_ = false;
+        decision_next(at);
+    };
+    spi_.read(top::reg::kIrqPending, 1, [this, done](double at, uint8_t, const top::SpiMaster::Words& words) {
+        if (!(words[0] & top::reg::kDroppedEvent)) {
+            fail(at, "irq_n asserted while event 11 is not pending");
+            done(at);
+            return;
+        }
+        spi_.write(top::reg::kIrqPending, {top::reg::kDroppedEvent});
+        spi_.read(top::reg::kQueue, 1, [this, done](double then, uint8_t, const top::SpiMaster::Words& queue) {
+            if (!(queue[0] & top::reg::kQueueDropped)) {
+                fail(then, "event 11 pending while QUEUE bit 17 is clear");
+                done(then);
+                return;
+            }
+            ModeChange change;
+            change.generation = generation_;
+            change.from = change.to = decision_->mode();
+            change.again = true;
+            change.decided = then;
+            change.tag = full_block(int((queue[0] >> 8) & 0xFF), model_->earliest_tag());
+            if (far_end_mode() != change.to)
+                fail(then, "the far end does not send the mode that the controller commits again");
+            changes_.push_back(change);
+            const size_t id = changes_.size() - 1;
+            commit_set(
+                sets_[size_t(change.to)], change.tag, top::reg::kAccepted, "set committed again after event 11", true,
+                [this, id](double when, bool accepted) {
+                    if (!accepted)
+                        return;
+                    changes_[id].committed = when;
+                    last_recommit_delay_ = when - loop_stopped_at_;
+                    std::printf("%s: %.3f us, mode %d committed again for block %" PRId64
+                                ", %.3f us after the loop stop\n",
+                                name_.c_str(), when / kMicro, changes_[id].to, changes_[id].tag,
+                                last_recommit_delay_ / kMicro);
+                    if (loop_stopped_at_ < 0.0 || last_recommit_delay_ > kRecommitBound) {
+                        char text[160];
+                        std::snprintf(text, sizeof text, "the commit after event 11 ended %.3f us after the loop stop, "
+                                      "limit %.0f us", last_recommit_delay_ / kMicro, kRecommitBound / kMicro);
+                        fail(when, text);
+                    }
+                },
+                done);
+        });
+    });
+    spi_.kick(time);
+}
+
+// a report read at the pins against the model's report of the same block
+void Bench::compare_report(const top::QualityRead& read, const top::SpiMaster::Words& words, double time, bool retry)
+{
+    const pnt::QualityReport* found = nullptr;
+    for (auto entry = model_reports_.rbegin(); entry != model_reports_.rend() && !found; ++entry)
+        if (entry->generation == generation_ && (entry->report.block & 0xFF) == read.block)
+            found = &entry->report;
+    char text[200];
+    if (!found) {
+        if (retry) {
+            timers_.emplace(time + 5.0 * kMicro,
+                            [this, read, words](double at) { compare_report(read, words, at, false); });
+        } else {
+            std::snprintf(text, sizeof text, "quality report of block %d read at the pins, where the model formed none",
+                          read.block);
+            fail(time, text);
+        }
+        return;
+    }
+
+    // the sums of a report left invalid tell nothing, so only its frame word
+    const auto expected = pnt::quality_words(*found);
+    ++reports_compared_;
+    reports_invalid_ += !read.valid;
+    const int last = read.valid ? top::reg::kQualityWords : 1;
+    for (int w = 0; w < last; ++w)
+        if (words[size_t(w)] != expected[size_t(w)]) {
+            std::snprintf(text, sizeof text, "quality word %d of block %" PRId64 " reads 0x%08x, the model 0x%08x", w,
+                          found->block, words[size_t(w)], expected[size_t(w)]);
+            fail(time, text);
+            break;
+        }
+}
+
+void Bench::on_model_report(const pnt::QualityReport& report, double time)
+{
+    model_reports_.push_back({generation_, report, time});
+    while (model_reports_.size() > 1024)
+        model_reports_.pop_front();
+    ++model_report_count_;
+    if (!decision_)
+        return;
+    char text[200];
+
+    const int committed = mode_for_block(generation_, report.block);
+    if (committed != report.mode) {
+        std::snprintf(text, sizeof text, "quality report of block %" PRId64 " carries mode %d, where the commits give %d",
+                      report.block, report.mode, committed);
+        fail(time, text);
+    }
+    mode_landed(report.block, report.mode, time, "report");
+
+    // each frame's figures against the channel's Es/N0 of its air frame
+    double lowest = std::numeric_limits<double>::infinity(), highest = -lowest;
+    for (uint32_t sum : report.data_sum) {
+        lowest = std::min(lowest, decision_->data_db(sum, report.mode));
+        highest = std::max(highest, decision_->data_db(sum, report.mode));
+    }
+    std::printf("%s: %.3f us, block %" PRId64 " mode %d%s: data %.2f to %.2f dB, known %.2f dB, channel %.2f dB\n",
+                name_.c_str(), time / kMicro, report.block, report.mode, report.valid ? "" : " (invalid)", lowest,
+                highest, decision_->known_db(report.known_sum, report.mode),
+                air_->frame_snr_db(model_->air_frame(report.block)));
+
+    if (ramp_active_) {
+        if (ramp_last_block_ >= 0 && report.block != ramp_last_block_ + 1) {
+            std::snprintf(text, sizeof text, "no quality report for blocks %" PRId64 " to %" PRId64
+                          " in the ramp, so frames were cut short", ramp_last_block_ + 1, report.block - 1);
+            fail(time, text);
+        }
+        if (!report.valid)
+            fail(time, "block " + std::to_string(report.block) + " left invalid in the ramp");
+        ramp_last_block_ = report.block;
+    }
+
+    // the two reports of a step check, each read once the pins show it
+    auto due = [this, time](StepStage next) {
+        step_.stage = next;
+        step_due_ = time + kReportShows;
+        if (decision_parked_)
+            timers_.emplace(step_due_, [this](double at) {
+                if (decision_parked_)
+                    decision_next(at);
+            });
+    };
+    auto give_up = [this, time](const std::string& why) {
+        fail(time, why);
+        step_.stage = StepStage::off;
+        if (decision_parked_)
+            timers_.emplace(time, [this](double at) {
+                if (decision_parked_)
+                    decision_next(at);
+            });
+    };
+    const int64_t tag = step_.stage == StepStage::off ? -1 : changes_[step_.change].tag;
+    if (step_.stage == StepStage::wait_before) {
+        if (report.block > tag - step_gap_) {
+            give_up("the step up to block " + std::to_string(tag) + " was committed too late to read a report " +
+                    std::to_string(step_gap_) + " blocks before it");
+        } else {
+            step_.before = report.block;
+            due(StepStage::read_before);
+        }
+    } else if (step_.stage == StepStage::wait_after) {
+        if (report.block == tag)
+            due(StepStage::read_after);
+        else if (report.block > tag)
+            give_up("no report of block " + std::to_string(tag) + ", the first after the step up");
+    }
+}
+
+// A change lands when a header or a report of its block carries its mode,
+// or after a loop stop that of the first block read from the restart on.
+void Bench::mode_landed(int64_t block, int mode, double time, const char* where)
+{
+    for (ModeChange& change : changes_) {
+        if (change.generation != generation_ || change.dropped || change.landed >= 0.0 || change.committed < 0.0)
+            continue;
+        if (mode == change.to && (block == change.tag || (change.again && block > change.tag))) {
+            change.landed = time;
+            std::printf("%s: %.3f us, mode %d landed at block %" PRId64 " (%s), %.3f us after the decision\n",
+                        name_.c_str(), time / kMicro, mode, block, where, (time - change.decided) / kMicro);
+        }
+    }
+}
+
+void Bench::step_read(const top::QualityRead& read, int64_t exact, double time)
+{
+    if (read.block != int(exact & 0xFF)) {
+        fail(time, "read the quality report of block " + std::to_string(read.block) + " where that of block " +
+                       std::to_string(exact) + " was due");
+        step_.stage = StepStage::off;
+        return;
+    }
+    if (step_.stage == StepStage::read_before) {
+        step_.before_read = read;
+        step_.stage = StepStage::wait_after;
+        // the first report in the new mode may have formed during this read
+        const int64_t tag = changes_[step_.change].tag;
+        for (const ModelReport& entry : model_reports_)
+            if (entry.generation == generation_ && entry.report.block == tag) {
+                step_.stage = StepStage::read_after;
+                step_due_ = entry.time + kReportShows;
+            }
+    } else if (step_.stage == StepStage::read_after) {
+        step_.after_read = read;
+        step_.stage = StepStage::off;
+        step_figures();
+    }
+}
+
+// The known figure of the first frame in the new mode against a frame in the
+// old one, less the channel's own change between the two. With offsets 0 to
+// 63 in the known sum the first frame would read several dB low.
+void Bench::step_figures()
+{
+    const ModeChange& change = changes_[step_.change];
+    const int64_t tag = change.tag;
+    auto channel = [this](int64_t block) { return air_->frame_snr_db(model_->air_frame(block)); };
+    auto model_report = [this](int64_t block) -> const pnt::QualityReport* {
+        for (auto entry = model_reports_.rbegin(); entry != model_reports_.rend(); ++entry)
+            if (entry->generation == generation_ && entry->report.block == block)
+                return &entry->report;
+        return nullptr;
+    };
+    const top::QualityRead& before = step_.before_read;
+    const top::QualityRead& after = step_.after_read;
+    const double pins = decision_->known_db(after.known_sum, after.mode) -
+                        decision_->known_db(before.known_sum, before.mode) - (channel(tag) - channel(step_.before));
+    double model = std::nan("");
+    const pnt::QualityReport* last_old = model_report(tag - 1);
+    const pnt::QualityReport* first_new = model_report(tag);
+    if (last_old && first_new)
+        model = decision_->known_db(first_new->known_sum, first_new->mode) -
+                decision_->known_db(last_old->known_sum, last_old->mode) - (channel(tag) - channel(tag - 1));
+    ++step_checks_;
+    std::printf("%s: step up from mode %d to %d at block %" PRId64 ": known figure %.2f dB at block %" PRId64
+                " and %.2f dB at block %" PRId64 " read at the pins, channel %.2f and %.2f dB, so %+.2f dB off "
+                "(model, block %" PRId64 " to %" PRId64 ": %+.2f dB), bound %.2f dB\n",
+                name_.c_str(), change.from, change.to, tag, decision_->known_db(before.known_sum, before.mode),
+                step_.before, decision_->known_db(after.known_sum, after.mode), tag, channel(step_.before),
+                channel(tag), pins, tag - 1, tag, model, step_bound_);
+    if (before.mode != change.from || after.mode != change.to || !before.valid || !after.valid) {
+        fail(dp_time_, "the reports around the step up to block " + std::to_string(tag) +
+                           " do not carry the old and the new mode with valid labels");
+        return;
+    }
+    if (!(std::fabs(pins) <= step_bound_) || !(std::fabs(model) <= step_bound_)) {
+        char text[200];
+        std::snprintf(text, sizeof text, "the first report after the step up to block %" PRId64
+                      " reads a known figure %+.2f dB (model %+.2f dB) off the frame before, bound %.2f dB",
+                      tag, pins, model, step_bound_);
+        fail(dp_time_, text);
+    }
+}
+
+// The link is lost shortly after a mode change is accepted and before the
+// loop reaches its block, so the change is dropped at the stop.
+void Bench::lose_pending(double time, size_t change)
+{
+    const Phase& phase = case_.phases[pending_phase_];
+    const int link = link_of(phase.text("link", "a"));
+    const double from = time + phase.number("at", 2.0) * kMicro;
+    const double to = from + phase.number("outage", 1000.0) * kMicro;
+    const int64_t frame = changes_[change].frame;
+    if (air_->ready_time(frame * TOP_N) < from + 10.0 * kMicro) {
+        fail(time, "the block of the pending mode change starts before the link is lost");
+        return;
+    }
+    links_[size_t(link)]->add_outage(from, to, phase.number("ppm", link == 0 ? -70.0 : 80.0),
+                                     phase.number("drift", 0.0));
+    results_[pending_phase_].event_end = to;
+    pending_lost_ = true;
+    std::printf("%s: %.3f us, link %s lost from %.3f us to %.3f us, with mode %d pending for block %" PRId64
+                " (air frame %" PRId64 " from %.3f us)\n",
+                name_.c_str(), time / kMicro, link == 0 ? "A" : "B", from / kMicro, to / kMicro, changes_[change].to,
+                changes_[change].tag, frame, air_->ready_time(frame * TOP_N) / kMicro);
+}
+
 // ------------------------------------------------------------------ pins
 
 void Bench::observe(double time)
@@ -1735,6 +2439,13 @@ void Bench::observe(double time)
         fail(time, "tx_clk stopped");
     }
 
+    // the controller takes the interrupt between its own accesses
+    if (decision_ && !top_->irq_n && !irq_seen_ && !irq_handling_) {
+        irq_seen_ = true;
+        if (decision_parked_)
+            timers_.emplace(time, [this](double at) { decision_next(at); });
+    }
+
     const uint8_t bus_reset = top_->observe_bus_reset;
     if (bus_reset && !bus_reset_level_)
         bus_reset_rise_ = time;
@@ -1755,6 +2466,7 @@ pnt::LinkSymbols unpack(uint64_t word)
 void Bench::on_dp_edge(double time)
 {
     ++dp_cycles_;
+    dp_time_ = time;
     const bool paired = pre_paired_ != 0;
     if (rebuild_on_unpair_ && !paired) {
         rebuild_on_unpair_ = false;
@@ -1797,6 +2509,8 @@ void Bench::on_dp_edge(double time)
     }
     if (model_->paired())
         note_loop_state();
+    if (const auto report = model_->take_quality_report())
+        on_model_report(*report, time);
     ++index_a_;
     ++index_b_;
 }
@@ -2067,6 +2781,13 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
         }
     }
 
+    if (ramp_active_ && head.generation == generation_) {
+        int64_t wrong = 0;
+        for (int s = 0; s < pnt::kStreams; ++s)
+            wrong += rtl[size_t(s)].label != air_->label(head.air, s);
+        ramp_wrong_[head.block] += wrong;
+    }
+
     if (hit_air_ >= 0 && head.air + loop_.frame_length > hit_air_) {
         int64_t wrong = 0;
         for (int s = 0; s < pnt::kStreams; ++s)
@@ -2262,6 +2983,54 @@ int Bench::run(double limit)
                 compared_, matched_, mismatches_);
     if (matched_ == 0 && mismatches_ == 0)
         fail(stopped, "nothing was compared");
+    if (decision_) {
+        int downs = 0, ups = 0, again = 0, landed = 0, dropped = 0, ups_landed = 0;
+        int64_t reported = -1;
+        for (const ModelReport& entry : model_reports_)
+            if (entry.generation == generation_)
+                reported = std::max(reported, entry.report.block);
+        std::printf("\n%-10s %-5s %-5s %9s %-6s %11s %11s %11s\n", "decided us", "from", "to", "figure dB", "block",
+                    "commit us", "landed us", "reaction us");
+        for (const ModeChange& change : changes_) {
+            const bool up = top::ModeDecision::operating_point(change.to) >
+                            top::ModeDecision::operating_point(change.from);
+            again += change.again;
+            downs += !change.again && !up;
+            ups += up;
+            landed += change.landed >= 0.0;
+            ups_landed += up && change.landed >= 0.0;
+            dropped += change.dropped;
+            char figure[16] = "-", commit[16] = "-", land[16] = "-", reaction[16] = "-";
+            if (!change.again)
+                std::snprintf(figure, sizeof figure, "%.2f", change.figure);
+            if (change.committed >= 0.0)
+                std::snprintf(commit, sizeof commit, "%.3f", change.committed / kMicro);
+            if (change.landed >= 0.0) {
+                std::snprintf(land, sizeof land, "%.3f", change.landed / kMicro);
+                std::snprintf(reaction, sizeof reaction, "%.3f", (change.landed - change.decided) / kMicro);
+            }
+            std::printf("%-10.3f %-5d %-5d %9s %-6" PRId64 " %11s %11s %11s%s%s\n", change.decided / kMicro,
+                        change.from, change.to, figure, change.tag, commit, land, reaction,
+                        change.again ? "  committed again" : "", change.dropped ? "  dropped at a loop stop" : "");
+            if (change.landed < 0.0 && !change.dropped && change.generation == generation_ && change.tag <= reported)
+                fail(stopped, "the change to mode " + std::to_string(change.to) + " for block " +
+                                  std::to_string(change.tag) + " did not land there");
+        }
+        std::printf("\n%s: quality reports: %" PRId64 " read, %" PRId64 " new, %" PRId64 " compared with the model "
+                    "(%" PRId64 " of them invalid, frame word only), %" PRId64 " frames passed unread, %" PRId64
+                    " used for the decision, %" PRId64 " formed by the model\n",
+                    name_.c_str(), reports_read_, reports_fresh_, reports_compared_, reports_invalid_,
+                    frames_skipped_, reports_used_, model_report_count_);
+        std::printf("%s: %" PRId64 " reports read checked against the decision table\n", name_.c_str(), audited_);
+        std::printf("%s: mode changes: %zu committed (%d down, %d up, %d again after a loop stop), %d landed where "
+                    "asked, %d dropped at a loop stop; %" PRId64 " step ups with the known figure checked\n",
+                    name_.c_str(), changes_.size(), downs, ups, again, landed, dropped, step_checks_);
+        if (reports_compared_ == 0)
+            fail(stopped, "no quality report was compared with the model");
+        if (step_checks_ < ups_landed)
+            fail(stopped, std::to_string(ups_landed) + " step ups landed and " + std::to_string(step_checks_) +
+                              " had their known figure checked");
+    }
     std::printf("%s %s\n", name_.c_str(), mismatches_ ? "FAILED" : "passed");
     return mismatches_ ? 1 : 0;
 }

@@ -6,6 +6,7 @@
 #include <cstdint>
 #include <deque>
 #include <map>
+#include <optional>
 #include <string>
 #include <vector>
 
@@ -38,6 +39,9 @@ public:
     // one pop of both links; valid labels of the final path go to `out`
     // and its headers to `headers`
     void pop(const LinkSymbol& a, const LinkSymbol& b, std::deque<Expected>& out, std::deque<Expected>& headers);
+
+    // the quality report of the frame that the last pop completed, once
+    std::optional<pnt::QualityReport> take_quality_report() { return processor_.take_quality_report(); }
 
     int64_t block() const { return processor_.receiver().block(); }
     int64_t earliest_tag() const { return processor_.receiver().earliest_tag(); }

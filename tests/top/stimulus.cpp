@@ -31,6 +31,24 @@ void Air::schedule_phase_step(int64_t index, int oscillator, double degrees)
     steps_.insert({index, {oscillator, degrees}});
 }
 
+void Air::set_snr_profile(const std::vector<std::pair<int64_t, double>>& points)
+{
+    if (!points.empty() && points.front().first < generated())
+        throw std::logic_error("Es/N0 profile starts at a symbol already sent");
+    for (size_t k = 1; k < points.size(); ++k)
+        if (points[k].first < points[k - 1].first)
+            throw std::invalid_argument("Es/N0 profile points out of order");
+    profile_ = points;
+    profile_next_ = 0;
+}
+
+double Air::frame_snr_db(int64_t frame) const
+{
+    if (frame < 0 || frame >= int64_t(frame_snr_.size()))
+        return std::nan("");
+    return frame_snr_[size_t(frame)];
+}
+
 const pnt::ReceiveVector& Air::at(int64_t index)
 {
     if (index < 0)
@@ -44,9 +62,28 @@ const pnt::ReceiveVector& Air::at(int64_t index)
         }
         for (auto step = steps_.find(next); step != steps_.end() && step->first == next; ++step)
             channel_.add_phase_deg(step->second.oscillator, step->second.degrees);
+
+        // Es/N0 on the line between the two points around this symbol
+        while (profile_next_ < profile_.size() && profile_[profile_next_].first <= next)
+            ++profile_next_;
+        if (profile_next_ > 0 && profile_next_ < profile_.size()) {
+            const auto& [from, low] = profile_[profile_next_ - 1];
+            const auto& [to, high] = profile_[profile_next_];
+            channel_.set_snr_db(low + (high - low) * double(next - from) / double(to - from));
+        } else if (profile_next_ > 0) {
+            channel_.set_snr_db(profile_.back().second);
+        }
+
         const pnt::TransmitVector sent = transmitter_.next();
-        if (sent.offset == 0)
+        if (sent.offset == 0) {
             frame_modes_.push_back(sent.mode);
+            noise_sum_ = 0.0;
+        }
+        if (sent.offset >= pnt::AirFrame::kShortLength)
+            noise_sum_ += std::pow(10.0, -channel_.config().snr_db / 10.0);
+        if (sent.offset == frame_.frame_length() - 1)
+            frame_snr_.push_back(-10.0 * std::log10(noise_sum_ / double(frame_.frame_length() -
+                                                                           pnt::AirFrame::kShortLength)));
         std::array<int16_t, pnt::kStreams> labels{};
         for (int s = 0; s < pnt::kStreams; ++s)
             labels[size_t(s)] = int16_t(sent.known ? -1 : sent.label[size_t(s)]);

@@ -7,6 +7,7 @@
 #include <limits>
 #include <map>
 #include <memory>
+#include <utility>
 #include <vector>
 
 #include "pnt/acquisition.hpp"
@@ -35,6 +36,11 @@ public:
     int mode_of(int64_t frame) const;
     // a phase step of one oscillator ahead of a symbol not yet generated
     void schedule_phase_step(int64_t index, int oscillator, double degrees);
+    // Es/N0 of the channel as a line through (air symbol, dB) points, held
+    // before the first point and after the last
+    void set_snr_profile(const std::vector<std::pair<int64_t, double>>& points);
+    // mean Es/N0 of an air frame from offset 64 on, NaN while it is not sent
+    double frame_snr_db(int64_t frame) const;
     // the label sent on a stream, -1 for a known symbol
     int label(int64_t index, int stream) const { return labels_[size_t(index)][size_t(stream)]; }
     int64_t generated() const { return int64_t(vectors_.size()); }
@@ -57,6 +63,10 @@ private:
         double degrees;
     };
     std::multimap<int64_t, PhaseStep> steps_;
+    std::vector<std::pair<int64_t, double>> profile_;
+    size_t profile_next_ = 0;
+    double noise_sum_ = 0.0;               // N0 over Es of the frame so far
+    std::vector<double> frame_snr_;
 };
 
 // Bit clock of a link from one start, with an offset and a linear drift

@@ -96,6 +96,8 @@ public:
     PhaseNoise& oscillator(int index) { return noise_[index]; }
     void add_phase_deg(int index, double degrees) { noise_[index].add_phase(degrees / 360.0); }
     const ChannelConfig& config() const { return config_; }
+    // Es/N0 from the next symbol on, for a channel that fades
+    void set_snr_db(double snr_db) { config_.snr_db = snr_db; }
 
 private:
     ChannelConfig config_;
