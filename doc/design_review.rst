@@ -850,14 +850,20 @@ R81). Rows whose test does not exist yet say that it is open.
        pilot check look at signs and angles only, so blocks 42 and 43 can
        leave valid in the wrong mode, 3,875 labels per stream each.
      - serious
-     - While the loop is stopped, a commit for a block after the start
-       block is not queued. It reads late, sets ``QUEUE`` bit 17 and raises
-       event 11 like a dropped set, so the controller commits the new mode
-       again for the start block with the ``COMMIT`` word alone. The row
-       for a commit during a receive outage changes to match.
-     - bus-test (a ``COMMIT`` word after a stop, tagged after the start
-       block) and top-sim phase ``lose`` with the link lost inside a set
-       write (both open)
+     - Made. While the loop is stopped, a commit for any block but the
+       start block is not queued. It reads late, sets ``QUEUE`` bit 17 and
+       pulses the queue's drop output, which the event counter turns into
+       event 11 even with bit 17 already set, so the controller commits the
+       new mode again for the start block with the ``COMMIT`` word alone.
+       The model's queue follows the same rule, and the interface chapter's
+       rule and its row for a commit during a receive outage changed to
+       match.
+     - bus-test (a ``COMMIT`` word after a stop that dropped nothing,
+       tagged three blocks after the start block: late, bit 17, event 11,
+       then the ``COMMIT`` word alone for the start block accepted and in
+       use from the restart, failing on the queue before the fix), the
+       model test of the queue at a stop, and formal-queue (refusal task).
+       Top-sim phase ``lose`` with the link lost inside a set write is open
    * - R76
      - The rule takes the channel's Es/N0 as unchanged by a mode change,
        and no chapter says what the far end holds. If it holds its peak

@@ -633,10 +633,20 @@ bit 17 is set and event 11 is raised, so the controller commits those sets
 again against the block in which the loop will start. While bit 17 is set,
 no set counts as covering the start block (``QUEUE`` bit 16 reads 0), so the
 links do not pair and the loop cannot restart in a mode that the far end may
-have left. Bit 17 clears at the next accepted commit, and the set in use
-stays and applies from the restart if that commit is for a later block. With
-no set pending at the stop, nothing is dropped and the loop restarts on its
-own. ``QUEUE`` bits
+have left. Bit 17 clears at the next accepted commit. With no set pending at
+the stop, nothing is dropped and the loop restarts on its own.
+
+While the loop is stopped, only a set for the start block is accepted. A
+commit for any other block reads late, is not queued, sets bit 17 and raises
+event 11 like a set dropped at the stop, even if bit 17 is already set. This
+catches a commit whose set write began before a link loss and whose
+``COMMIT`` word arrives after it. Say the loop is in block 40 and the
+controller writes a 256-QAM set for block 44 when link A is lost. The stop
+finds nothing to drop, and the loop will start again in block 41. The
+commit for block 44 reads late and raises event 11, and the controller
+commits the set again for block 41 with the ``COMMIT`` word alone. Without
+the refusal the loop would restart in block 41 in the old mode while the far
+end sends 256-QAM. ``QUEUE`` bits
 15:8 show the earliest tag a commit may use: the block after the one the
 tentative path is in, or, while the loop is stopped, the block in which it
 will start again. A tag counts as later than a block only if it lies less
@@ -840,9 +850,10 @@ faster fade reaches the new mode below its operating point.
 After a loop stop with sets dropped (``QUEUE`` bit 17, event 11), the
 controller commits again the set of the mode that the far end sends from the
 restart on, which is normally the last mode it committed, tagged with the
-block that ``QUEUE`` bits 15:8 give for the restart. The controller keeps
-that set staged until a report in its mode has been read, so the new commit
-is the ``COMMIT`` word alone. With a set write of 120 us already running at
+block that ``QUEUE`` bits 15:8 give for the restart. A commit that reads
+late while bit 17 is set counts the same way, because the loop stopped
+before it arrived. The controller keeps that set staged until a report in
+its mode has been read, so the new commit is the ``COMMIT`` word alone. With a set write of 120 us already running at
 the stop, the event, the reads of ``IRQ_PENDING`` and ``QUEUE`` and that
 commit end within about 140 us of the stop. The links need about 250 us
 after a forwarded clock returns before they are aligned (lanes chapter), so
@@ -872,12 +883,12 @@ Where requests meet
      - the commit is judged before that block drops a set, so a full queue
        reads busy
    * - commit during a receive outage
-     - judged as usual against the block in which the loop will start
-       again, and a set for that block applies from the restart
+     - a set for the block in which the loop will start again is judged as
+       usual and applies from the restart. A set for a later block reads
+       late, is not queued, sets ``QUEUE`` bit 17 and raises event 11
    * - loop stop with sets queued for blocks not yet reached
      - those sets are dropped, ``QUEUE`` bit 17 is set and the loop does
-       not restart until a commit is accepted, and sets committed after the
-       stop are kept
+       not restart until a commit for the start block is accepted
    * - commit in the cycle in which the loop stops
      - the commit is judged first, so an accepted set for a block not yet
        reached is dropped with the others and bit 17 is set

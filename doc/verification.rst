@@ -213,9 +213,16 @@ must read accepted and reach both paths at its block, and a set with mode 0
 must read invalid and leave the queue as it was. Loop stops follow the
 interface chapter's table of meeting requests. A stop with sets ahead sets
 ``QUEUE`` bit 17, clears bit 16 and raises event 11 and ``irq_n``. Invalid
-and late commits leave bit 17 set and the loop stopped. An accepted commit
-for the block after the start block clears it, and the set in use then
-applies from the restart. A commit judged in the cycle of the stop is
+and late commits leave bit 17 set and the loop stopped. A commit for the
+block after the start block reads late and raises event 11 again, and the
+same set committed for the start block clears bit 17 and applies from the
+restart. In the case of a link lost during a set write, the stop drops
+nothing and the ``COMMIT`` word arrives after it, tagged three blocks after
+the start block. It must read late, set bit 17, clear bit 16, raise event 11
+and ``irq_n`` and leave the queue as it was, and the ``COMMIT`` word alone
+for the start block must then be accepted and its mode must be in use from
+the restart. On the queue before this rule the case fails on every one of
+these checks. A commit judged in the cycle of the stop is
 dropped with the others. After a bus reset with the datapath held in reset,
 a commit must still read in reset within 1 us, and the first commit after
 the release must be queued.
@@ -243,6 +250,19 @@ whenever ``final_open`` is high, and no memory write to a row that a live
 set holds (``rows_live``) or that a commit names in its own cycle or the
 next. The row of a commit is free, so two live slots may name one row.
 
+The present queue refuses a set for any block but the start block while the
+loop is stopped, where the older one queued it (design review, R75). The
+equivalence therefore also assumes that no commit that either version would
+take (a nonzero mode and room in the queue) is judged while the loop is
+stopped and does not advance, unless its tag is the start block. A second
+task proves the refusal on the present queue alone, with no such
+assumption. A wrapper (``tests/formal/queue_refusal.sv``) tracks from the
+ports whether the loop is stopped, and for every commit judged in that state
+with a nonzero mode, no full queue, no advance and a tag other than
+``earliest_block`` it asserts that the next cycle shows result late, the
+dropped flag set, a ``drop`` pulse (event 11) and no more sets than before.
+Five lemmas tie the tracked state to the queue's registers.
+
 The proof is by k-induction (``smtbmc`` with Yices, depth 8), so it is
 unbounded. The outputs alone are not inductive, because a set can wait in
 its slot for any number of cycles. The wrapper therefore also asserts that
@@ -268,8 +288,10 @@ need the project's history, which a checkout for CI need not carry.
      - wall time
    * - ``formal-queue``
      - 7 of 611 (4 data bits and the mode)
-     - pass, k-induction at depth 8
-     - 27 s
+     - pass, k-induction at depth 8, with no set for a block but the start
+       block while stopped, and the refusal of such a set proved on its own
+       (pass)
+     - 20 s
    * - ``formal-queue-full``
      - all 611
      - not decided, stopped after 40 min with the base case clean to step 6
@@ -290,6 +312,13 @@ the wrapper, showed ``entries`` differing at step 6.
 With the bypass taken out of the read row, so that a set accepted and read
 in one cycle reads its slot's old row, ``formal-queue`` fails in the base
 case at step 3 on the read-port lemma.
+With the queue from before the refusal in place of the present one, the
+equivalence passes and the refusal task fails in the base case on the late
+result and the dropped flag. With the refusal moved to tags other than the
+block after the start block, both tasks fail in the base case. With the
+new assumption removed from a scratch copy of the wrapper, the equivalence
+fails in the base case on ``sets_dropped`` and ``drop``, from a past tag
+committed while the loop is stopped, which both versions read late.
 
 Planted bugs
 ------------

@@ -63,9 +63,11 @@ define queue_proof
 	  sby -f --prefix $(QUEUE_FORMAL)/queue tests/formal/queue.sby $(1)
 endef
 
-# end bits of the data, or every bit (both outside CI)
+# End bits of the data, or every bit (both outside CI). The refusal of a set
+# for a later block while the loop is stopped, which the earlier version
+# queued, is proved with the end bits.
 formal-queue:
-	$(call queue_proof,end_bits)
+	$(call queue_proof,end_bits refusal)
 
 formal-queue-full:
 	$(call queue_proof,full_data)

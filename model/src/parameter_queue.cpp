@@ -4,11 +4,15 @@
 
 namespace pnt {
 
-CommitResult ParameterQueue::commit(const ParameterSet& set, int64_t tag, int64_t earliest)
+CommitResult ParameterQueue::commit(const ParameterSet& set, int64_t tag, int64_t earliest, bool stopped)
 {
     check_mode(set.mode);
     if (busy())
         return CommitResult::busy;
+    if (stopped && tag != earliest) {
+        dropped_ = true;
+        return CommitResult::late;
+    }
     if (tag < earliest || (!entries_.empty() && tag <= entries_.back().tag))
         return CommitResult::late;
     entries_.push_back({tag, set});

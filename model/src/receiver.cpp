@@ -27,7 +27,7 @@ Receiver::Receiver(const LoopParameters& parameters)
 
 CommitResult Receiver::commit(const ParameterSet& set, int64_t block)
 {
-    return queue_.commit(set, block, next_block_);
+    return queue_.commit(set, block, next_block_, !running_);
 }
 
 void Receiver::start(const LoopStart& start)

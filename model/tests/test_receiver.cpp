@@ -416,21 +416,29 @@ PNT_TEST(receiver_reload_keeps_the_block_number)
 PNT_TEST(receiver_stop_drops_sets_not_reached)
 {
     ParameterQueue queue;
-    EXPECT(queue.commit(TestLink::parameters(2), 0, 0) == CommitResult::accepted);
-    EXPECT(queue.commit(TestLink::parameters(3), 3, 1) == CommitResult::accepted);
-    EXPECT(queue.commit(TestLink::parameters(4), 5, 1) == CommitResult::accepted);
+    EXPECT(queue.commit(TestLink::parameters(2), 0, 0, true) == CommitResult::accepted);
+    EXPECT(queue.commit(TestLink::parameters(3), 3, 1, false) == CommitResult::accepted);
+    EXPECT(queue.commit(TestLink::parameters(4), 5, 1, false) == CommitResult::accepted);
     EXPECT(!queue.dropped());
     EXPECT(queue.stop(2));
     EXPECT(queue.dropped());
     EXPECT_EQ(queue.size(), 1);
     EXPECT_EQ(queue.tag(0), 0);
-    EXPECT(queue.commit(TestLink::parameters(5), 2, 3) == CommitResult::late);
+    EXPECT(queue.commit(TestLink::parameters(5), 2, 3, true) == CommitResult::late);
     EXPECT(queue.dropped());
-    EXPECT(queue.commit(TestLink::parameters(5), 3, 3) == CommitResult::accepted);
+    EXPECT(queue.commit(TestLink::parameters(5), 3, 3, true) == CommitResult::accepted);
     EXPECT(!queue.dropped());
     EXPECT(!queue.stop(3));
     EXPECT(!queue.dropped());
     EXPECT_EQ(queue.size(), 2);
+
+    // a stop that drops nothing, then a commit for a block after the start block
+    EXPECT(queue.commit(TestLink::parameters(6), 6, 3, true) == CommitResult::late);
+    EXPECT(queue.dropped());
+    EXPECT_EQ(queue.size(), 2);
+    EXPECT(queue.commit(TestLink::parameters(6), 4, 4, true) == CommitResult::accepted);
+    EXPECT(!queue.dropped());
+    EXPECT_EQ(queue.size(), 3);
 
     // in the receiver: a commit just before the stop is dropped with the rest
     const LoopParameters parameters = short_frames();
@@ -455,11 +463,17 @@ PNT_TEST(receiver_stop_drops_sets_not_reached)
     EXPECT(refused);
     EXPECT(!run.receiver.running());
 
-    // a commit for a later block clears the flag and the set in use applies from the restart
-    EXPECT(run.receiver.commit(TestLink::parameters(4), 3) == CommitResult::accepted);
+    // While stopped, a set for a block after the start block is refused and
+    // counts as dropped. The set for the start block clears the flag, and
+    // the later set is committed again once the loop runs.
+    EXPECT(run.receiver.commit(TestLink::parameters(4), 3) == CommitResult::late);
+    EXPECT(run.receiver.queue().dropped());
+    EXPECT_EQ(run.receiver.queue().size(), 1);
+    EXPECT(run.receiver.commit(TestLink::parameters(3), 2) == CommitResult::accepted);
     EXPECT(!run.receiver.queue().dropped());
     run.start_at_next_symbol();
     EXPECT_EQ(run.receiver.block(), 2);
+    EXPECT(run.receiver.commit(TestLink::parameters(4), 3) == CommitResult::accepted);
     while (run.pushed < 7 * parameters.frame_length)
         run.push(run.pushed < 4 * parameters.frame_length ? 3 : 4);
     EXPECT_EQ(run.label_errors, 0);

@@ -9,7 +9,8 @@
 // not yet reached are dropped, and no set counts for the start until a
 // commit is accepted. While the loop is stopped, a set for the start block
 // counts as reached at once, so acquisition takes its reference angles from
-// the set whose W the loop will start with.
+// the set whose W the loop will start with, and a set for any other block is
+// refused like a set dropped at the stop.
 module pnt_parameter_queue #(
   parameter int BLOCK_WIDTH = 8
 ) (
@@ -116,9 +117,10 @@ module pnt_parameter_queue #(
   logic                   commit_1, invalid_1, full_1, writable;
   logic [BLOCK_WIDTH-1:0] tag_1, newest_tag;
   logic                   newest_pending, pending_now, late_stay, late_advance, late, accept;
+  logic                   stopped, start_set, off_start;
 
   assign writable     = commit_1 && !invalid_1 && !full_1;
-  assign late_stay    = earlier(tag_1, next) || (newest_pending && !earlier(newest_tag, tag_1));
+  assign late_stay    = earlier(tag_1, next) || (newest_pending && !earlier(newest_tag, tag_1)) || off_start;
   assign late_advance = earlier(tag_1, next + 1'b1) ||
                         (newest_pending && newest_tag != next && !earlier(newest_tag, tag_1));
   assign late         = tentative_advance ? late_advance : late_stay;
@@ -127,8 +129,6 @@ module pnt_parameter_queue #(
 
   // The loop is stopped from reset and from each stop to the advance that
   // starts it again, because no block advances while it is stopped.
-  logic stopped, start_set;
-
   always_ff @(posedge clk or posedge rst)
     if (rst)
       stopped <= 1'b1;
@@ -138,6 +138,16 @@ module pnt_parameter_queue #(
       stopped <= 1'b0;
 
   assign start_set = stopped && tag_1 == next;
+
+  // A commit for a later block can be written across a link loss and reach
+  // us after the stop, when the far end may already send its mode. So any
+  // tag but the start block is refused and counted as dropped, and the
+  // controller commits the set again for the start block.
+  assign off_start = stopped && tag_1 != next;
+
+  logic refused;
+
+  assign refused = writable && off_start && !tentative_advance;
 
   // Loop stop: the sets reached form a prefix of the queue, so the stop keeps
   // that prefix. A set accepted in the same cycle was judged first and goes
@@ -153,7 +163,7 @@ module pnt_parameter_queue #(
   end
 
   assign stop_drops   = loop_stop && (kept != count || accept);
-  assign dropped_next = stop_drops || (sets_dropped && !accept);
+  assign dropped_next = stop_drops || refused || (sets_dropped && !accept);
 
   // next state
   logic [1:0] head_next;
@@ -212,7 +222,7 @@ module pnt_parameter_queue #(
       if (accept)
         newest_tag <= tag_1;
       sets_dropped   <= dropped_next;
-      drop           <= stop_drops;
+      drop           <= stop_drops || refused;
 
       if (commit_1)
         commit_result <= invalid_1 ? RESULT_INVALID : full_1 ? RESULT_BUSY : late ? RESULT_LATE : RESULT_ACCEPTED;

@@ -557,7 +557,7 @@ private:
             if (staging.mode == 0) {
                 result = kInvalid;
             } else {
-                const pnt::CommitResult model = queue_.commit(*model_set(staging), widen(tag), next_block_);
+                const pnt::CommitResult model = queue_.commit(*model_set(staging), widen(tag), next_block_, stopped_);
                 result = model == pnt::CommitResult::accepted ? kAccepted
                          : model == pnt::CommitResult::busy   ? kBusy
                                                               : kLate;
@@ -956,7 +956,7 @@ void test_random(Bench& b, bench::Checker& check, int commits)
 
 // A loop stop drops the sets of blocks not yet reached: QUEUE bit 17 and
 // event 11 come up, bit 16 stays low and the loop cannot start until a commit
-// is accepted, which clears bit 17. A stop with nothing pending drops nothing.
+// for the start block is accepted, which clears bit 17. A stop with nothing pending drops nothing.
 void test_stop_drop(Bench& b, bench::Checker& check)
 {
     b.set_block_cycles(3000);
@@ -995,7 +995,7 @@ void test_stop_drop(Bench& b, bench::Checker& check)
     b.run_ns(8000);
     check.compare(0, reached, "no restart before a commit", 0, b.running());
     b.stage_random_set(4);
-    check.compare(0, reached, "commit after the stop", kAccepted, b.commit(int(b.earliest() + 1)));
+    check.compare(0, reached, "commit after the stop", kAccepted, b.commit(int(b.earliest())));
     b.run_ns(2000);
     queue = b.read(kQueue);
     check.compare(0, reached, "QUEUE bit 17 after the commit", 0, (queue >> 17) & 1);
@@ -1007,9 +1007,10 @@ void test_stop_drop(Bench& b, bench::Checker& check)
 }
 
 // Loop stops as the interface chapter's table of meeting requests has them:
-// a refused commit keeps bit 17, an accepted one for a later block clears it
-// and the set in use applies from the restart, and a commit judged in the
-// cycle of the stop is dropped with the others. Event 11 reaches irq.
+// a refused commit keeps bit 17, one for a block after the start block is
+// refused and raises event 11 again, one for the start block clears bit 17
+// and applies from the restart, and a commit judged in the cycle of the stop
+// is dropped with the others. Event 11 reaches irq.
 void test_stop_rules(Bench& b, bench::Checker& check)
 {
     auto& top = b.top();
@@ -1057,22 +1058,27 @@ void test_stop_rules(Bench& b, bench::Checker& check)
     b.run_ns(5000);
     check.compare(0, 0, "no restart after refused commits", 0, b.running());
 
-    // a set for the block after the start block clears bit 17, and the set in
-    // use applies from the restart
+    // A set for the block after the start block is refused too, and raises
+    // event 11 again with bit 17 already set. The same set committed for the
+    // start block clears bit 17 and applies from the restart.
     const int64_t start_block = b.earliest();
-    b.stage_random_set(in_use == 7 ? 6 : 7);
     const int later_mode = in_use == 7 ? 6 : 7;
-    check.compare(0, start_block + 1, "set after the start block", kAccepted, b.commit(int(start_block + 1)));
+    b.stage_random_set(later_mode);
+    check.compare(0, start_block + 1, "set after the start block", kLate, b.commit(int(start_block + 1)));
+    check.compare(0, 0, "set after the start block: QUEUE bit 17", 1, queue_bit(kDropped));
+    check.compare(0, 0, "set after the start block: event 11", 1, (b.read(kIrqPending) >> kIrqDrop) & 1);
+    check.compare(0, 0, "set after the start block: irq", 1, top.irq);
+    check.compare(0, 0, "set after the start block: sets held", 1, int(b.read(kQueue) & 7));
+    b.write(kIrqPending, 1u << kIrqDrop);
+    b.run_ns(5000);
+    check.compare(0, 0, "no restart after the set after the start block", 0, b.running());
+    check.compare(0, start_block, "same set for the start block", kAccepted, b.commit(int(start_block)));
     check.compare(0, 0, "accepted commit: QUEUE bit 17", 0, queue_bit(kDropped));
     for (int step = 0; step < 20 && !b.running(); ++step)
         b.run_ns(500);
     b.run_ns(200);
     check.compare(0, start_block, "restart block", start_block, b.current_block());
-    check.compare(0, start_block, "set in use applies from the restart", in_use, top.tentative_mode);
-    while (b.current_block() < start_block + 1)
-        b.run_ns(1000);
-    b.run_ns(200);
-    check.compare(0, start_block + 1, "later set at its block", later_mode, top.tentative_mode);
+    check.compare(0, start_block, "new set applies from the restart", later_mode, top.tentative_mode);
 
     // a commit judged in the cycle in which the loop stops is dropped too
     while (b.queue().size() > 1 || b.queue().tag(0) > b.current_block())
@@ -1092,6 +1098,66 @@ void test_stop_rules(Bench& b, bench::Checker& check)
     b.start_loop();
     b.run_ns(3000);
     check.compare(0, 0, "restart with the new set", 1, b.running());
+    b.stop_loop();
+    b.run_ns(2000);
+    b.write(kIrqEnable, 0);
+    b.write(kIrqPending, 0xFFF);
+}
+
+// The link is lost while the controller writes a set for a later block, and
+// the stop finds nothing to drop. The COMMIT word arrives after the stop and
+// is refused like a dropped set, and the same set committed again for the
+// start block with the COMMIT word alone is accepted and used at the restart.
+void test_commit_after_stop(Bench& b, bench::Checker& check)
+{
+    auto& top = b.top();
+    constexpr int kDropped = 17, kCovers = 16;
+    auto queue_bit = [&](int bit) { return int((b.read(kQueue) >> bit) & 1); };
+
+    b.set_block_cycles(3000);
+    b.set_lag(3500);
+    if (b.queue().dropped()) {
+        b.stage_random_set(2);
+        check.compare(0, 0, "commit before the stop", kAccepted, b.commit(int(b.earliest())));
+    }
+    b.start_loop();
+    while (!b.running() || b.queue().size() > 1 || b.queue().tag(0) > b.current_block())
+        b.run_ns(2000);
+    b.run_ns(1000);
+    const int in_use = top.tentative_mode;
+    const int new_mode = in_use == 5 ? 6 : 5;
+    const int64_t tag = b.earliest() + 3;
+
+    // the set is written, then the link is lost before its COMMIT word
+    b.write(kIrqPending, 0xFFF);
+    b.write(kIrqEnable, 1u << kIrqDrop);
+    b.stage_random_set(new_mode);
+    b.stop_loop();
+    b.run_ns(2000);
+    const int64_t start_block = b.earliest();
+    check.compare(0, start_block, "stop with nothing pending: QUEUE bit 17", 0, queue_bit(kDropped));
+    check.compare(0, start_block, "stop with nothing pending: QUEUE bit 16", 1, queue_bit(kCovers));
+    check.compare(0, start_block, "stop with nothing pending: event 11", 0, (b.read(kIrqPending) >> kIrqDrop) & 1);
+
+    check.compare(0, tag, "COMMIT after the stop for a later block", kLate, b.commit(int(tag)));
+    check.compare(0, tag, "COMMIT after the stop: QUEUE bit 17", 1, queue_bit(kDropped));
+    check.compare(0, tag, "COMMIT after the stop: QUEUE bit 16", 0, queue_bit(kCovers));
+    check.compare(0, tag, "COMMIT after the stop: sets held", 1, int(b.read(kQueue) & 7));
+    check.compare(0, tag, "COMMIT after the stop: event 11", 1, (b.read(kIrqPending) >> kIrqDrop) & 1);
+    check.compare(0, tag, "COMMIT after the stop: irq", 1, top.irq);
+    b.write(kIrqPending, 1u << kIrqDrop);
+    b.start_loop();
+    b.run_ns(8000);
+    check.compare(0, tag, "no restart with the refused set", 0, b.running());
+
+    check.compare(0, start_block, "COMMIT again for the start block", kAccepted, b.commit(int(start_block)));
+    check.compare(0, start_block, "COMMIT again: QUEUE bit 17", 0, queue_bit(kDropped));
+    check.compare(0, start_block, "COMMIT again: no event 11", 0, (b.read(kIrqPending) >> kIrqDrop) & 1);
+    for (int step = 0; step < 20 && !b.running(); ++step)
+        b.run_ns(500);
+    b.run_ns(200);
+    check.compare(0, start_block, "restart block after the new commit", start_block, b.current_block());
+    check.compare(0, start_block, "new mode from the restart", new_mode, top.tentative_mode);
     b.stop_loop();
     b.run_ns(2000);
     b.write(kIrqEnable, 0);
@@ -1159,7 +1225,8 @@ void test_dp_reset(Bench& b, bench::Checker& check)
         b.run_ns(2000);
         const uint64_t last_rise = b.now() + 100000 + 39 * b.sclk_ps() + b.sclk_ps() / 2;
         b.schedule_dp_assert(last_rise + uint64_t(shift) * 25000);
-        b.write(kCommit, uint32_t(b.earliest() + 1));
+        // a stopped loop takes a set for its start block alone
+        b.write(kCommit, uint32_t(b.running() ? b.earliest() + 1 : b.earliest()));
         b.run_ns(1000);
         const uint32_t value = b.read(kCommit);
         const int result = int((value >> 8) & 7);
@@ -1315,9 +1382,21 @@ void test_reset_events(Bench& b, bench::Checker& check)
         return refused;
     };
 
-    // datapath: non-zero counters, a held report and a full queue
+    // Datapath: non-zero counters, a held report and a full queue. A stopped
+    // loop takes a set for its start block alone, so the queue is filled
+    // while the loop runs in one long block.
     b.stop_loop();
     b.run_ns(2000);
+    b.set_block_cycles(1000000);
+    b.set_lag(1200000);
+    if (b.queue().size() == 0 || b.queue().dropped()) {
+        b.write(kMode, uint32_t(b.random().range(1, 6)));
+        check.compare(0, 0, "set for the start block", kAccepted, b.commit(int(b.earliest())));
+    }
+    b.start_loop();
+    for (int step = 0; step < 20 && !b.running(); ++step)
+        b.run_ns(500);
+    check.compare(0, 0, "loop running to fill the queue", 1, b.running());
     for (int tries = 0; tries < 8 && b.queue().size() < 4; ++tries) {
         const int size = b.queue().size();
         const int64_t tag = size ? std::max(b.earliest(), b.queue().tag(size - 1) + 1) : b.earliest();
@@ -1354,6 +1433,8 @@ void test_reset_events(Bench& b, bench::Checker& check)
             b.pulse_loads_ = 1;
         },
         1u << kIrqCheck | 1u << kIrqLoad);
+    b.set_block_cycles(300);
+    b.set_lag(375);
 
     // Both links restart and count it before the first snapshot after a
     // datapath reset. That snapshot is still only the new reference.
@@ -1788,6 +1869,7 @@ int main(int argc, char** argv)
     test_random(b, check, int(options.number("commits", 60)));
     test_stop_drop(b, check);
     test_stop_rules(b, check);
+    test_commit_after_stop(b, check);
     test_outage(b, check);
     test_tx_reset(b, check);
     test_dp_reset(b, check);

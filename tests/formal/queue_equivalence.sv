@@ -2,6 +2,9 @@
 // The present queue keeps its sets in a memory that the bus writes, and the
 // earlier one takes the set with the commit, so the wrapper writes the same
 // memory model and hands the earlier queue the row that the commit names.
+// The present queue refuses a set for any block but the start block while
+// the loop is stopped, where the earlier one queued it, so such a commit is
+// left out here and its refusal is proved on its own.
 module queue_equivalence #(
   parameter int BLOCK_WIDTH = 8,
   parameter bit FULL_DATA   = 1'b0
@@ -73,6 +76,12 @@ module queue_equivalence #(
       assume (!rows_live[image_row] && !(commit && commit_row == image_row) &&
               !(commit_previous && row_previous == image_row));
   end
+
+  // No set that either version would take is judged for a block other than
+  // the start block while the loop is stopped and does not advance.
+  always_comb
+    if (!rst && previous.commit_1 && !previous.invalid_1 && !previous.full_1 && previous.stopped)
+      assume (tentative_advance || previous.tag_1 == previous.next);
 
   // The earlier queue stores the set in the cycle after the commit, so it
   // gets the named row's set then. Both judge the mode of the commit cycle.

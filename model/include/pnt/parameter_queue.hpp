@@ -19,8 +19,10 @@ public:
     static constexpr int kCapacity = 4;
 
     // `earliest` is the first block that has not started in the tentative
-    // path; a tag before it or not after the newest tag is late
-    CommitResult commit(const ParameterSet& set, int64_t tag, int64_t earliest);
+    // path; a tag before it or not after the newest tag is late. While the
+    // loop is stopped, `earliest` is the start block and a tag for any other
+    // block is late and counts as a dropped set.
+    CommitResult commit(const ParameterSet& set, int64_t tag, int64_t earliest, bool stopped);
 
     const ParameterSet* find(int64_t block) const;
     const ParameterSet* oldest() const { return entries_.empty() ? nullptr : &entries_.front().set; }
