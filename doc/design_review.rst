@@ -801,9 +801,10 @@ R81). Rows whose test does not exist yet say that it is open.
        sum covers the 32 orthogonal pilots and the 125 pilot vectors, 157
        symbols per stream. A report carries the mode taken at offset 64,
        and every term of it was sliced in that mode.
-     - model test test_quality and the top-level ramp case, in which the
-       first report after a step up reads the known figure of the frame
-       before within its spread (both open)
+     - model-test (test_quality, the first report after a step from 256-
+       to 1024-QAM), top-sim and top-sim-full, in which the first report
+       after a step up reads the known figure within its spread (0.76 and
+       0.38 dB off)
    * - R72
      - Release 1.1 routed all four seeds and missed ``dp_clk`` on two
        (81.57 and 81.68 MHz), and run 2 of release 2.0 routed seeds 3 and 4
@@ -835,8 +836,9 @@ R81). Rows whose test does not exist yet say that it is open.
      - minor
      - The controller reads the latest report, tells a new one by its block
        number and counts its hysteresis in reports read, never in frames.
-     - top-level ramp case, whose controller model works this way and
-       checks that every mode change lands where its decision asked (open)
+     - top-sim, top-sim-full and top-sim-outage, whose controller model
+       works this way and checks that every mode change lands where its
+       decision asked
    * - R75
      - 1024-QAM is in use. The controller reads ``QUEUE`` in block 40
        (earliest tag 41) and starts the 120 us write of a 256-QAM set
@@ -882,8 +884,9 @@ R81). Rows whose test does not exist yet say that it is open.
        peak-to-mean ratios (0, 2.55, 3.68, 4.23, 4.50, 3.80 and 4.64 dB for
        4-, 16-, 64-, 256-, 1024-, 2048- and 4096-QAM), so a mode is entered
        3.0 dB above its operating point in its own energy.
-     - top-level ramp case with the far end's peak held, in which no
-       change is reversed by the next report used (open)
+     - top-sim and top-sim-full, whose ramps hold the mean power and in
+       which no change is reversed by the next report used; a case with the
+       peak held is not run (open)
    * - R77
      - A step up looks at the data figure alone. For 1024-QAM at -103 dB
        rad^2/Hz the specification puts the ceiling near 49 dB, so at a
@@ -917,8 +920,9 @@ R81). Rows whose test does not exist yet say that it is open.
      - The tag is ``e + 12,288 / N`` (``e + 3`` at 4096, ``e + 12`` at
        1024, ``e + 24`` at 512), which keeps the 27 us at every frame
        length, and the reaction time follows from it.
-     - top-level ramp case with the controller's wait at its limit, every
-       commit accepted at its first try (open)
+     - top-sim, every ramp commit tagged ``e + 12`` accepted at its first
+       try and landed at its tag; the controller's wait at its limit is not
+       run (open)
    * - R79
      - In 4096-QAM a wrong decision leaves at most half a spacing per part,
        so the data figure has a floor near 10 log10(2730 / (2/3)) =
@@ -960,8 +964,10 @@ R81). Rows whose test does not exist yet say that it is open.
      - The interface chapter names the case in which a formed report has
        bit 16 clear and gives its outcome row, or states that every formed
        report has it set.
-     - unit-final_path and top-sim, bit 16 against the valid bits of the
-       frame's labels (open)
+     - unit-final_path, whose bench starts blocks at offset 0 and sees
+       reports with bit 16 clear against the frame's label validity (2 at
+       seed 12); top-sim compares every report read with the model, which
+       forms none with it clear
 
 
 Release 2.1 work

@@ -705,6 +705,16 @@ The board controller chooses the slicer mode from the quality reports. The
 rule below is our recommendation, and the controller model of the top-level
 testbench follows it.
 
+The rule assumes that the far end sends every mode at the same mean power,
+as the channel model and the top-level testbench do, so a mode change leaves
+the channel's Es/N0 where it was. A far end that holds its peak power
+instead lowers the mean energy by the difference of the two modes'
+peak-to-mean ratios (0, 2.55, 3.68, 4.23, 4.50, 3.80 and 4.64 dB for 4-, 16-,
+64-, 256-, 1024-, 2048- and 4096-QAM). Such a controller adds that
+difference to both step tests, so that a mode is entered 3.0 dB above its
+operating point in its own energy and a step up is not reversed by the
+first report after it.
+
 The controller cannot read every report. The nine words take one SPI frame
 of 304 SCLK cycles, 30.4 us at 10 MHz, against a frame time of 51.2 us, and a
 commit of a whole set takes about 120 us, so reports are replaced unread, at
