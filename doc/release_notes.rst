@@ -37,14 +37,35 @@ For the board controller
      - the recommended rule, which the testbench's controller model
        follows: read the latest report, step down at once below the mode's
        operating point plus 1 dB, step up after three reports above the next
-       mode's operating point plus 3 dB, and commit the new set three blocks
-       after the earliest tag
+       mode's operating point plus 3 dB, and commit the new set
+       12,288 / N blocks after the earliest tag (three at the product's
+       frame length)
+   * - commit while the loop is stopped
+     - counts only for the start block. A set for a later block reads late,
+       sets ``QUEUE`` bit 17 and raises event 11, and the controller commits
+       the mode again for the start block with the ``COMMIT`` word alone
+   * - far end
+     - the rule assumes the same mean power in every mode; a far end that
+       holds its peak power needs the correction given in the interface
+       chapter
 
 The external interface chapter gives the registers, the special cases and
 the decision rule, the datapath arithmetic chapter the sums and the formula
 from a sum to Es/N0, and the specification the measure and the latency of a
 report. From the operating point upwards the data figure reads the
 effective Es/N0 to within 0.02 dB in every report of runs/model-quality.
+
+The tracking faults that release 2.0 listed are fixed in the model and the
+RTL (runs/model-tracking-2.1). The pilot check carries the result of each
+frame's last window into the next frame's test, the steady limit is never
+wider than 14 degrees, and frame sync refuses a decision on the edge of its
+fine span. No acquired run of the limit sweeps and no injected turn leaves a
+lost block valid. The first valid block after an unsettled frame comes a
+frame later, so the 4096-QAM pull-in limit with the alternate pattern falls
+from 200 to 100 kHz and the 1024-QAM twist on one antenna from 90 to 75
+degrees by the criterion of the limit runs. 4096-QAM holds phase noise from
+-116 to -110 dB rad^2/Hz and still loses one block of eight seeds at
+-109 dB, through the tentative slicer's decisions.
 
 Release 2.0
 -----------
