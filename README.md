@@ -141,7 +141,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | `lanes-icarus` | fails with 14 errors in `tb_rx_link` under Icarus (alignment at time 0, lanes centred off), identically on the RTL of release 2.0; not investigated. The same testbenches pass in Verilator (`lanes-rx`, `lanes-long`) |
 | `formal-queue-full` | with the sets in block RAM the proof with every data bit free did not finish in 40 minutes (base case clean to step 6, induction open at step 6), so it is not a pass; `formal-queue` passes |
 | `ooc-bus` | with the sets in block RAM the queue's row select into 17 block RAMs places `dp_clk` at 102.15 and 110.36 MHz out of context, below the aim of 112 MHz (a third above 84) |
-| release 2.1 | not made. Trial runs/pnr-13 of the tree with the quality report (81% of the LUT cells) diverged on seeds 1, 2 and 3, ended by the router watcher at iterations 47 to 56, with 42% of the overused nets on the register bus's `bus_clk` logic (read multiplexer, copy, events); the sets moved into block RAM after it (runs/pnr-14) |
+| release 2.1 | not made. Two four-seed trials of the tree after release 2.0 diverged on every seed, each ended by the router watcher: runs/pnr-13 (quality report in, 81% of the LUT cells, register bus owning 42 to 55% of the overuse) and runs/pnr-14 (parameter sets in block RAM, 79%, bus share down to 26% on seed 1, the tentative path's equalizer, coefficient copies and rotators owning most of the rest, two seeds diverging faster). The next candidates are the tentative path's copies of `W`, the spread of its multipliers and the bus's read multiplexer and events (runs/routing-demand) |
 | router2 convergence | converged on all four seeds of runs/release-1.1 under HeAP; on the second release's design it diverges on most seeds where the register bus sits next to the tentative path (all four of runs/release-2.0-run3, seeds 1, 2 and 4 of runs 4 and 5). `flow/pnr.sh` ends a diverging run by itself (runs/router-watch) and keeps a 100-minute limit behind that, because HeAP and the annealing refinement take 22 to 33 minutes before routing. Router2 with `--tmg-ripup` did five iterations in about 20 minutes and was not used (runs/release-2.0-run3) |
 | router1 | crawls on the current netlists, so the flow routes with router2 on three threads per seed (runs/release-run) |
 | interface figures not in nextpnr's report | the dedicated I/O hops, the clock routes and the reference into the PLLs have no delay in nextpnr's report, so the interface chapter gives their routes only (`flow/interface_report.py` names each and exits nonzero) |
