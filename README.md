@@ -96,7 +96,8 @@ fixes of the tracking faults that release 2.0 listed, the router watcher
 that ends a diverging seed, a register stage in the pilot check, local
 reset copies in the receive links, and the analysis of the routing demand
 in the congested window (runs/routing-demand). Each figure names the check
-or the run record it comes from.
+or the run record it comes from. The CI figures are from a clean clone of
+commit d06cda3; the commits after it change run records and documents only.
 
 | item | status |
 |---|---|
@@ -120,7 +121,7 @@ or the run record it comes from.
 | parameter queue | the sets live in a dual-clock block RAM that the bus writes; `formal-queue` proves the queue equal to its version before the registered flags at every output and cycle, by k-induction with SymbiYosys, outside the one case that review row R75 changed, and proves in a second task that the queue refuses a commit for a later block while the loop is stopped (outside CI because it reads the project's history); `formal-queue-full` with every data bit free did not finish (Known issues) |
 | four-state run | `fourstate` in CI, no unknown control output after reset; `fourstate-unreset` sees a register left without reset |
 | planted bugs caught by CI | `mutation` in CI: 28 rows, 23 active and all caught, 5 equivalent (rows M23 to M28 drawn on the quality sums) |
-| CI run time | `make test` took 13.3 minutes on a clean clone of b00cf9d from an empty build folder, four checks at a time, while a release run shared the machine (aim twenty minutes) |
+| CI run time | `make test` took 10.8 minutes through `.ci/run` with an empty HOME on a clean clone of d06cda3 from an empty build folder, four checks at a time, 42 passed, 0 failed, while a four-seed trial shared the machine (aim twenty minutes) |
 | timing of the whole design | committed seed met, bar not met: seed 3 of runs/release-2.0-run5 meets every clock (`dp_clk` 93.61 MHz, `rx_a_sclk` 155.98, `rx_b_sclk` 176.21, `tx_sclk` 192.57, `bus_clk` 77.93, the forwarded clocks 516.53 and 516.00 against 300), hold, all 19 crossing bounds and the 3 dedicated clock sources; router2 diverges on seeds 1, 2 and 4, so the bar of the committed seed and one other is not met (Known issues) |
 
 ## Known issues
