@@ -45,9 +45,12 @@ Link aligner
 
 Each link FIFO shows its oldest entry (``link_x_valid``, H and V as 12-bit I
 and Q) and drops it when ``link_x_read`` is asserted. While either link is
-down, the aligner reads every entry of both FIFOs and drops it, so no FIFO
-fills up. Two cycles after both links are up, the links are paired, and from
-then on both FIFOs are read together whenever both hold an entry (a pop).
+down, the aligner reads every entry of both FIFOs and drops it once the loss
+is seen, so no FIFO fills up after that. Until then the FIFO of the link that
+stays up can overflow, which is counted in ``COUNTS_A`` or ``COUNTS_B``
+bits 23:16 and raises event 6 (external interface chapter). Two cycles after
+both links are up, the links are paired, and from then on both FIFOs are read
+together whenever both hold an entry (a pop).
 Because both FIFOs were empty at pairing, pop ``k`` of each link carries the
 symbols that arrived at about the same time, and the air-symbol difference
 between the links is the difference of their front-end and link latencies.
@@ -79,6 +82,9 @@ on the frequency offsets. On random data ``M`` stays far below the threshold
 of 1536 (no crossing in 1.3 million vectors at 6 dB SNR), while the peak of a
 4-QAM preamble at 6 dB and the worst mixing reaches 1536 in 98.7% of the
 frames. A missed preamble costs one frame.
+
+The detector counts a part of exactly zero as positive, so a noiseless input
+whose parts are often zero may never lock. Test inputs need noise.
 
 A search starts at a vector ``n0`` (pairing, or a restart below). For each
 link, at every vector ``n`` with ``n - n0 >= 80``:

@@ -290,6 +290,8 @@ status snapshot described below).
      - 0
      - bits 7:0 link losses (edge-clock restarts), bits 15:8 alignment
        losses, bits 23:16 receive FIFO overflows
+       including the slots dropped while a loss of the other link is being
+       detected
    * - 0x12, 0x13
      - ``ERRORS_A0``, ``ERRORS_A1``
      - S
@@ -316,8 +318,9 @@ status snapshot described below).
      - ``OUTPUT``
      - S
      - 0
-     - bits 7:0 labels dropped at the output FIFO, bits 15:8 transmit
-       underflows, which a write of any value clears (below)
+     - bits 7:0 label vectors refused at the output FIFO, one per write of
+       the four streams, bits 15:8 transmit underflows, which a write of any
+       value clears (below)
    * - 0x20 to 0x3F
      - ``W``
      - RW
@@ -467,7 +470,7 @@ the first pilot, 97 symbol times or 1.21 us, while 256 data slots take
 
 ``OUTPUT`` bits 15:8 hold the count. It saturates at 255 and is zero after a
 transmit-domain reset. A write of any value to ``OUTPUT`` clears bits 15:8
-and leaves the dropped-label count in bits 7:0 as it is. The clear travels to
+and leaves the refused-write count in bits 7:0 as it is. The clear travels to
 the transmit domain with the next transfer, and every snapshot taken after
 that transfer shows the cleared count plus any underflow since.
 
@@ -1016,8 +1019,9 @@ A reset of one domain alone affects the register bus as follows.
        restarts with training and idle slots, sends no stale label marked
        valid, and resumes valid output after the next header that it sends
        once the decoder has had time to align. A frame whose
-       ``spi_cs_n`` is still low when the reset ends is ignored to its end,
-       with ``spi_miso`` released, because its first bits are lost. The
+       ``spi_cs_n`` fell more than one ``bus_clk`` period before the reset
+       ended is ignored to its end, with ``spi_miso`` released. One whose
+       ``spi_cs_n`` fell later is served whole. The
        port takes a new frame once it has seen ``spi_cs_n`` high.
 
 Register bus unit
@@ -1066,7 +1070,7 @@ group.
      - loop running, one pulse per loop load and per block output invalid
    * - ``output_dropped[8]``
      - in
-     - labels dropped at the output FIFO
+     - label vectors refused at the output FIFO
    * - ``report_valid``, ``report_address[6]``, ``report_data[32]``
      - in
      - pilot report from the acquisition

@@ -52,6 +52,11 @@ lanes of a link to one common training slot and starts writing both
 polarizations into its clock-crossing FIFO on the same superframe, so symbol
 ``k`` of H is always paired with symbol ``k`` of V.
 
+The front end scales each part so that the mode's outer level lies between
+0.25 and 0.4 of full scale. Other scales are outside this specification. The
+channel model uses 0.4 (``819.2 / O`` LSB per level), and so do the model
+runs, apart from one twist point at 0.3 (run model-limits).
+
 Transmit link
 -------------
 
@@ -154,8 +159,9 @@ consequences for the usual cases are:
        at least 32 superframes after the reset, then valid labels
 
 Every valid label therefore belongs to the frame of the last header before
-it. A dropped label is counted in ``OUTPUT`` bits 7:0 and also clears the
-flag, because the labels after it would be shifted within the frame. A
+it. A label vector that the output FIFO refuses is counted once in
+``OUTPUT`` bits 7:0 and also clears the flag, because the labels after it
+would be shifted within the frame. A
 refused header clears the flag as well but is not counted.
 
 The slot budget with headers is one entry more per frame, 3876 entries per

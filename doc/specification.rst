@@ -80,6 +80,10 @@ chapter.
 Preamble and pilot symbols are not forwarded to the decoder. The frame start
 bit of the transmit link marks the first data symbol of each frame.
 
+Frame sync works on the signs of the received parts. The detector counts a
+part of exactly zero as positive, so a noiseless input whose parts are often
+zero may never lock. Test inputs need noise.
+
 Modes and output format
 -----------------------
 
@@ -200,9 +204,14 @@ operating points and up to 2.94 dB at 10 dB above the operating point in
 Operating limits
 ----------------
 
+The processor is specified for antenna spacings within 12% of the optimum at
+both ends, where the line-of-sight phase lies within about 45 degrees of 180
+degrees. The runs below use the optimum spacing.
+
 The limits below were found with the bit-exact model over the channel model
-(run model-limits), at the loop gains of the design (``KA = 1``, ``KB = 11``,
-``U = 96``, ``KSA = 1``, ``KSB = 11``). Every mode runs at its operating
+(run model-limits, run again on the tree of run model-tracking-2.1), at the
+loop gains of the design (``KA = 1``, ``KB = 11``, ``U = 96``, ``KSA = 1``,
+``KSB = 11``). Every mode runs at its operating
 point, the Es/N0 at which its constellation gives a symbol error rate of
 10^-4 in AWGN with the true phases (for the square modes from the square-QAM
 formula, for the 2048-QAM cross from the model's own AWGN run, model-ser), and every oscillator
@@ -281,8 +290,11 @@ average. At -105 dB rad^2/Hz 2 of its 8 runs lose a block.
 One dB above each limit at least one of the 8 seeds fails. At 4-QAM the loop
 slips first, and from 16-QAM on it loses blocks without a slip, because the
 decisions stop following the constellation well before the phase is 30
-degrees out. For 4096-QAM, -110 dB rad^2/Hz is also the lowest level run, and
--109 dB fails with one block of 51 errors in 8 seeds.
+degrees out. For 4096-QAM every level from -116 to -110 dB rad^2/Hz holds,
+with a loss of 0.56 to 0.65 dB, and -109 dB fails with one block of 51 wrong
+labels in 8 seeds. That block comes from the tentative slicer's wrong
+decisions feeding the loop, and no pilot window sees it (run
+model-tracking-2.1).
 
 For pull-in, acquisition starts the loop and the oscillators carry
 (+F, -F, +F, -F) over (receive 0, receive 1, transmit 0, transmit 1). This
@@ -320,100 +332,106 @@ the loop has settled (acquisition chapter, pilot agreement).
      - 0 of 48
      - model-limits
    * - 256
-     - 100 kHz
+     - 200 kHz
      - 8 of 8
-     - 0 of 40
+     - 0 of 48
      - model-limits
    * - 1024
      - 200 kHz
      - 8 of 8
-     - 1 of 48 (200 kHz, 58 wrong labels)
+     - 0 of 48
      - model-limits
    * - 4096
-     - 200 kHz
+     - 100 kHz
      - 8 of 8
-     - 2 of 48 (100 and 200 kHz, 69 and 53 wrong labels)
+     - 0 of 40
      - model-limits
    * - 2048
      - 100 kHz
      - 8 of 8
-     - 1 of 40 (100 kHz, 85 wrong labels)
+     - 0 of 40
      - model-limits (``*_2048.txt``)
 
-4-QAM, the mode the link falls back to in a fade, now pulls in every run at
+4-QAM, the mode the link falls back to in a fade, pulls in every run at
 every offset at which 16-QAM does. With the same offset on all four
 oscillators every mode pulls in every run up to 200 kHz, and at 500 kHz no
-mode pulls in any run. The first valid blocks still lost are marginal, with
-53 to 139 wrong labels where they were 3,929 to 7,202 at 4096-QAM and
-200 kHz without the fixes (run model-tracking), and they remain open.
-At 256-QAM and 200 kHz one run (seed 200) fails because its first frame sync
-gives ``d`` 41 to 174 degrees out in six frames in a row before a new
-search, an acquisition fault that is not traced yet. An estimate takes effect
-four sub-blocks after its own, so with ``KA = 0`` the loop would run as four
-chains that share only the frequency term, and one chain could stay in a
-false lock of the decision-directed error. ``KA = 1`` averages each estimate
-with the prediction, which couples the chains. It costs 1 dB of the
-phase-noise limit at 4-QAM, 256-QAM and 4096-QAM and up to 0.07 dB of loss at
-the limits of the other modes.
+mode pulls in any run. No run loses its first valid block. A run whose
+first valid block comes three blocks after its start fails the criterion,
+and that is what ends the range of 4096-QAM (1 of 8 runs at 200 kHz) and of
+2048-QAM (4 of 8 at 200 kHz), and what fails 3 and 5 of 8 runs of 256-QAM
+and 1024-QAM at 500 kHz (run model-tracking-2.1).
+
+An estimate takes effect four sub-blocks after its own, so with ``KA = 0``
+the loop would run as four chains that share only the frequency term, and one
+chain could stay in a false lock of the decision-directed error. ``KA = 1``
+averages each estimate with the prediction, which couples the chains. It
+costs 1 dB of the phase-noise limit at 4-QAM, 256-QAM and 4096-QAM and up to
+0.07 dB of loss at the limits of the other modes.
 
 Quarter and half turns of ``d``, ``t0``, ``t1`` or all three, put into the
 channel in mid-frame in every mode at 0 Hz and 500 kHz (8 seeds each, run
-model-tracking), are caught without a lost block in 191 of 192 quarter-turn
-runs and all 192 half-turn runs at 0 Hz. At 500 kHz 12 and 13 runs of 192 lose
-one block. In 2048-QAM (32 runs per offset and turn, ``*_2048.txt``) the
-half turns at 0 Hz are all caught, while 3 quarter-turn runs at 0 Hz (2 of
-``t0``, 1 of ``t1``) lose a block of 67 to 159 wrong labels, and at 500 kHz,
-beyond its pull-in range, 5 quarter-turn and 12 half-turn runs fail. These
-misses are open.
+model-tracking, run again on the tree of run model-tracking-2.1), leave no
+lost block valid. At 0 Hz valid output resumes in all 192 quarter-turn and
+192 half-turn runs of the square modes and in all 32 of each in 2048-QAM
+(``*_2048.txt``). At 500 kHz it does not resume within the run in 3
+quarter-turn and 2 half-turn runs of the square modes, and in 3 and 9 runs
+of 2048-QAM, which lies beyond its pull-in range there. One of them (4-QAM,
+``d``, seed 165) is within its mode's pull-in limit. These misses are open.
 
-For polarization twist the polarization of both receive antennas is turned by
-the twist angle ahead of the front end. Each angle ran 8 seeds of 24 frames
-with the offsets of the phase-noise runs, at 0, 15, 30, 45, 60, 75 and 90
-degrees. Once the loop runs, the equalizer inverts the twist, and every mode
+For polarization twist the polarization of both receive antennas, or of
+antenna 0 alone, is turned by the twist angle ahead of the front end. Each
+angle ran 8 seeds of 24 frames with the offsets of the phase-noise runs, at
+0, 15, 30, 45, 60, 75 and 90 degrees. Once the loop runs, the equalizer inverts the twist, and every mode
 tracks at every angle. At 4096-QAM and 45 degrees four paths
 of equal weight add in every receive stream and the front end clips about
 390 parts per run, which costs no block. With acquisition, faults grow from
 45 degrees on, because the co-polar sums of acquisition shrink with the cosine
-of the angle, and at 90 degrees no mode pulls in every run.
+of the angle, and at 90 degrees no mode pulls in every run. No twist run
+loses its first valid block.
 
 .. list-table::
    :header-rows: 1
 
    * - QAM
-     - largest twist tracked from the true phases
-     - largest twist with every run pulled in by acquisition
+     - largest twist of both antennas tracked from the true phases
+     - largest twist of both antennas with every run pulled in by acquisition
+     - the same, antenna 0 alone
      - run
    * - 4
      - 90 degrees
      - 45 degrees
+     - 75 degrees
      - model-limits
    * - 16
      - 90 degrees
      - 60 degrees
+     - 75 degrees
      - model-limits
    * - 64
      - 90 degrees
      - 60 degrees
+     - 75 degrees
      - model-limits
    * - 256
      - 90 degrees
+     - 75 degrees
      - 75 degrees
      - model-limits
    * - 1024
      - 90 degrees
      - 75 degrees
+     - 75 degrees
      - model-limits
    * - 4096
      - 90 degrees
      - 75 degrees
+     - 75 degrees
      - model-limits
    * - 2048
      - 90 degrees
-     - 75 degrees (one first block of 80 wrong labels lost there)
+     - 75 degrees
+     - 75 degrees
      - model-limits (``*_2048.txt``)
-
-At the largest twist pulled in, 4096-QAM still loses the first valid block in
-3 of 8 runs at 75 degrees on both antennas.
 
 Latency
 -------
@@ -486,10 +504,12 @@ sequential, and their worst case is:
      - 586 us
 
 The pilot check holds the first frame after a loop start invalid when its
-pilots show the loop not yet settled. In the pull-in runs at 0 to 200 kHz,
-both patterns, this happened in 7 of 96 runs at 4096-QAM, 1 of 96 at
-1024-QAM and in no run of the other modes, and never twice in a row (run
-model-limits). A missed
+pilots show the loop not yet settled. In the pull-in runs within each
+mode's limit, both patterns, this happened in 8 of 88 runs at 4096-QAM, 9 of
+88 at 2048-QAM, 5 of 96 at 1024-QAM, 3 of 96 at 256-QAM and in no run of the
+other modes, and never twice in a row (run model-limits). Beyond the limits
+the next frame was held too in one 4096-QAM run and four 2048-QAM runs, all
+at 200 kHz. A missed
 preamble adds 51.2 us, and so does a reload by the per-frame check, and an
 alignment retry after its time-out adds about 1.04 ms, which still fits
 inside 2 ms. A full-length simulation
