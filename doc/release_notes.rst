@@ -60,7 +60,8 @@ RTL (runs/model-tracking-2.1). The pilot check carries the result of each
 frame's last window into the next frame's test, the steady limit is never
 wider than 14 degrees, and frame sync refuses a decision on the edge of its
 fine span. No acquired run of the limit sweeps and no injected turn leaves a
-lost block valid. The first valid block after an unsettled frame comes a
+lost block valid, and the 256-QAM pull-in limit with the alternate pattern
+rises from 100 to 200 kHz. The first valid block after an unsettled frame comes a
 frame later, so the 4096-QAM pull-in limit with the alternate pattern falls
 from 200 to 100 kHz and the 1024-QAM twist on one antenna from 90 to 75
 degrees by the criterion of the limit runs. 4096-QAM holds phase noise from
