@@ -27,7 +27,11 @@ register inputs, pins and asynchronous control inputs. It therefore has no
 delay for the dedicated I/O hops, for the clock routes or for the reference
 into the PLLs, and the routed netlist lists their wires but no delays. For
 those hops the tables give the route that the netlist shows, and the script
-names each delay it cannot find and exits nonzero. nextpnr does not time the
+names each delay it cannot find and exits nonzero. ``timing-closure`` runs it
+with ``--missing-ok`` on every routed seed and keeps its output as
+``seed<n>.figures.txt``, where those hops are listed rather than failed. The
+budgeted figures of the SPI port are bounded on every routed seed as well
+(section SPI port). nextpnr does not time the
 clock networks at all, so the hops of a global or an edge clock show as not
 modelled. No path of this chapter runs in dp_clk except the asynchronous
 edge-clock controls, which have more than 180 ns to spare. Data sheet and
@@ -341,6 +345,17 @@ edge, which shows as a negative setup term below.
      - 9.03
      - 8.87
 
+Both margins rest on how much later SCLK reaches its synchronizer than
+MOSI reaches its own, which we call d (0.03 to 0.13 ns above). MOSI is
+sampled between d and d + 20 ns after the SCLK edge at the pins, so with the
+1 ns of board skew the setup margin is 9.00 + d and the hold margin
+9.00 - d. Both stay positive while d lies within ±9.00 ns. The input buffers
+differ by up to 0.05 ns, so the routes of SCLK and MOSI to their
+synchronizers may differ by up to 8.95 ns either way, and the release checks
+hold them to that. Seed 3 uses 0.08 ns of it. A bound near that figure
+would fail on ordinary routing, because seed 1 of runs/release-2.0-run2
+routed SCLK 1.32 ns longer than MOSI (2.73 and 1.41 ns).
+
 .. list-table:: MISO against the controller's rising SCLK edge
    :header-rows: 1
    :widths: 50 14 36
@@ -396,6 +411,48 @@ to 40 ns until the second synchronizer flip-flop changes, 12.29 ns from that
 flip-flop's clock edge through the enable logic to the pad and 2.54 ns of
 output enable. The 12.29 ns is the worst arrival that the report gives at the
 pad's enable, and the worst path into it starts at that flip-flop.
+
+The clock to output and route of the MISO register, 6.71 ns on seed 3, may
+grow to 9.40 ns, which is the 75 ns limit less the SCLK input, the three
+``bus_clk`` waits and the output buffer (65.60 ns). The SCLK input route
+lies on the same path, so a seed whose SCLK route is longer than seed 3's
+leaves less than 9.40 ns, and the release checks bound the whole path with
+the seed's own SCLK route as well. In the same way, with the ``spi_cs_n``
+route of seed 3, the arrival at the driver enable may grow from 12.29 to
+30.07 ns before the enable reaches the 75 ns limit.
+
+``flow/check_interface.py`` checks these budgets on the routed design. It
+reads the log, report and routed netlist of one seed with the parsing of
+``flow/interface_report.py``, takes the routed figures of the table below
+and keeps the fixed terms at the values above. ``timing-closure`` runs it on
+every routed seed, and a seed that breaks a bound does not count towards
+the closure bar, so a committed seed that breaks one fails the release. The
+check also fails when a file, a report section or one of the paths is
+missing, and when ``bus_clk`` is not constrained at 50 MHz, the period that
+the fixed terms assume.
+
+.. list-table:: SPI bounds of the release checks
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - figure
+     - bound (ns)
+     - runs/release-2.0-run4, seed 3 (ns)
+   * - MISO register to the pad, clock to output and route
+     - 9.40
+     - 6.71
+   * - MISO valid after the rising SCLK edge, with the seed's SCLK route
+     - 75.00
+     - 72.31
+   * - driver enable after ``spi_cs_n``, with the seed's ``spi_cs_n`` route
+     - 75.00
+     - 57.22
+   * - difference of the SCLK and MOSI routes to their synchronizers
+     - 8.95
+     - 0.08
+
+The seed 3 column is computed from the figures of this section. The check
+was written after that run and has not yet run on a routed seed.
 
 Reference clock
 ---------------

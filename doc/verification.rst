@@ -1161,12 +1161,16 @@ and route on four seeds, and ``release-image`` packed from the committed
 seed). ``flow/release_summary.py`` writes the summary and alone decides the
 exit status. The release passes when every check passes and the closure bar
 is met, that is, when the committed seed (``RELEASE_SEED``) and at least one
-other seed meet every clock target, show no hold violation and keep every
-crossing within its bound (``flow/closure_bar.py``). A seed that misses is
-reported with its misses in the summary and in the log of
-``timing-closure``, and it fails the release only through the bar.
+other seed meet every clock target, show no hold violation, keep every
+crossing within its bound and keep the SPI pad paths within the interface
+budgets (``flow/closure_bar.py``). ``flow/check_interface.py`` gives the
+last of these, with the bounds derived in the interface timing chapter
+(SPI port), and a seed whose figures it cannot find counts as missing. A
+seed that misses is reported with its misses in the summary and in the log
+of ``timing-closure``, and it fails the release only through the bar.
 ``timing-closure`` passes when the bar is met and every routed seed has its
-net, congestion and placement reports. The status files of the release
+net, congestion, interface and placement reports and an SPI check that could
+judge it. The status files of the release
 checks are removed before the run, so a check that did not run reads as
 "not run" and fails the release.
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Judges every seed of the closing run and the release bar: the committed seed and at least one other seed meet every clock, hold and every crossing bound."""
+"""Judges every seed of the closing run and the release bar: the committed seed and at least one other seed meet every clock, hold, every crossing bound and the SPI budgets."""
 import argparse
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -28,6 +29,17 @@ def misses(text):
     return found
 
 
+def interface_misses(text):
+    """SPI budgets that flow/check_interface.py marked FAIL, or why it could not judge."""
+    found = []
+    for line in text.splitlines():
+        if line.startswith("check_interface:"):
+            found.append("SPI budgets: " + line.split(":", 1)[1].strip())
+        elif line.endswith("FAIL"):
+            found.append(re.split(r"\s+-?[\d.]+ ns", line, maxsplit=1)[0])
+    return found
+
+
 def stopped(closure, seed):
     """Why flow/pnr.sh stopped a seed before routing finished, or None."""
     prefix = Path(closure) / f"seed{seed}"
@@ -50,19 +62,21 @@ def stopped(closure, seed):
 
 
 def judge(closure, seed):
-    """Clock and crossing checks of one seed from its nextpnr log and report."""
+    """Clock, crossing and SPI budget checks of one seed from its nextpnr log, report and routed netlist."""
     closure = Path(closure)
     log = closure / f"seed{seed}.log"
     timing_code, timing = run("check_timing.py", log)
     crossing_code, crossings = run("check_crossings.py", log, "--report", closure / f"seed{seed}.report.json")
-    found = misses(timing) + misses(crossings)
-    met = timing_code == 0 and crossing_code == 0
+    interface_code, interface = run("check_interface.py", closure / f"seed{seed}")
+    found = misses(timing) + misses(crossings) + interface_misses(interface)
+    met = timing_code == 0 and crossing_code == 0 and interface_code == 0
     if not met and not found:
         found = ["a check failed without naming a miss"]
     stop = stopped(closure, seed)
     if stop:
         met = False
-    return {"seed": seed, "met": met, "stopped": stop, "misses": found, "timing": timing, "crossings": crossings}
+    return {"seed": seed, "met": met, "stopped": stop, "misses": found, "timing": timing, "crossings": crossings,
+            "interface": interface}
 
 
 def seed_verdict(result):
@@ -86,7 +100,7 @@ def bar_line(results, release_seed):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("closure", help="folder with seed<n>.log and seed<n>.report.json")
+    parser.add_argument("closure", help="folder with seed<n>.log, seed<n>.report.json and seed<n>.routed.json")
     parser.add_argument("--seeds", default="1 2 3 4")
     parser.add_argument("--release-seed", default="1")
     args = parser.parse_args()
@@ -95,7 +109,7 @@ def main():
     for seed in args.seeds.split():
         result = judge(args.closure, seed)
         results.append(result)
-        print(f"seed {seed}\n{result['timing']}\n{result['crossings']}\n")
+        print(f"seed {seed}\n{result['timing']}\n{result['crossings']}\n{result['interface']}\n")
     for result in results:
         mark = " (committed)" if result["seed"] == args.release_seed else ""
         print(f"seed {result['seed']}{mark}: {seed_verdict(result)}")

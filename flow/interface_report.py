@@ -629,6 +629,8 @@ def main():
     parser.add_argument("log", help="nextpnr log of the routed run")
     parser.add_argument("report", help="its --report JSON, written with --detailed-timing-report")
     parser.add_argument("routed", help="its routed netlist (--write)")
+    parser.add_argument("--missing-ok", action="store_true",
+                        help="list the figures that these files do not give and still exit 0")
     args = parser.parse_args()
 
     try:
@@ -657,7 +659,7 @@ def main():
     print(f"\n{sheet.printed} figures, {len(sheet.missing)} not in these files")
     for line in sheet.missing:
         print(f"  {line}")
-    return 1 if sheet.missing else 0
+    return 1 if sheet.missing and not args.missing_ok else 0
 
 
 if __name__ == "__main__":

@@ -61,6 +61,7 @@ def main():
         print(f"\n## Seed {seed}{mark}\n\n{seed_verdict(result)}\n")
         print("```\n" + result["timing"] + "\n```")
         print("```\n" + "\n".join(result["crossings"].splitlines()[-16:]) + "\n```")
+        print("```\n" + result["interface"] + "\n```")
         log = closure / f"seed{seed}.log"
         if log.exists():
             used = [line.strip() for line in log.read_text(errors="replace").splitlines()

@@ -299,18 +299,18 @@ RELEASE_CHECKS = ("closure-synth timing-closure release-image netlist-smoke four
 
 
 def write_release(folder, met, hold=(), unrouted=(), statuses=None, stopped=None):
-    """Build folder of a release run on seeds 1 to 4, with the seeds in met meeting every clock. Every
-    check passes unless statuses says otherwise (None leaves the check without a status). stopped maps a
-    seed to "diverged", whose log is the diverging case judged by flow/router_watch.py, or to "timeout",
-    whose log ends at iteration 40 of the converging case."""
+    """Build folder of a release run on seeds 1 to 4, each within the SPI budgets, with the seeds in met
+    meeting every clock. Every check passes unless statuses says otherwise (None leaves the check without a
+    status). stopped maps a seed to "diverged", whose log is the diverging case judged by
+    flow/router_watch.py, or to "timeout", whose log ends at iteration 40 of the converging case."""
     closure = Path(folder) / "build" / "timing" / "closure"
     checks = Path(folder) / "checks"
     closure.mkdir(parents=True)
     checks.mkdir()
     for seed in "1234":
+        write_interface_run(closure, f"seed{seed}")
         write_log(closure, f"seed{seed}", dp="90.00" if seed in met else "81.57", routed=seed not in unrouted,
                   hold="Info: 1 Hold/min time violations (showing 10 worst paths):\n" if seed in hold else "")
-        write_report_text(closure, f"seed{seed}.report", '{"detailed_net_timings": []}')
     for seed, kind in (stopped or {}).items():
         prefix = closure / f"seed{seed}"
         if kind == "diverged":

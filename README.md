@@ -42,8 +42,8 @@ g++, make and python3.
 
 Runs outside CI are make targets as well: `release` (every full-size
 check from an empty build folder, below), `timing-closure` (synthesis and
-place and route on four seeds with the clock, hold and crossing checks),
-`pnr-top` (one seed, `TOP_SEED=n`, and the packed flash image),
+place and route on four seeds with the clock, hold, crossing and SPI
+budget checks), `pnr-top` (one seed, `TOP_SEED=n`, and the packed flash image),
 `top-sim-full` and `top-sim-outage` (the top-level testbench at product
 sizes), `formal-queue` and `formal-queue-full` (the parameter queue
 proved equal to its version before its registered flags, with SymbiYosys
@@ -57,15 +57,17 @@ the tally names it. None is listed today.
 
 `make release` runs, from a clean checkout with an empty build folder:
 synthesis, place and route on seeds 1 to 4 with `flow/check_timing.py`,
-`flow/check_crossings.py` and `flow/check_clock_sources.py` on each, the flash image packed from the
-committed seed (`RELEASE_SEED`, 3) and checked by the boot check,
+`flow/check_crossings.py`, `flow/check_clock_sources.py` and
+`flow/check_interface.py` (the SPI pad paths against the interface budgets)
+on each, the flash image packed from the committed seed (`RELEASE_SEED`, 3)
+and checked by the boot check,
 `netlist-smoke` on the synthesis output that nextpnr reads, `fourstate`,
 `fourstate-unreset`, `coverage`, `top-sim-full` and `top-sim-outage`, and
 writes one summary (`build/release/summary.md`). Every seed is reported with
 its misses, and the exit status is that of the summary, which passes only
-when the committed seed and at least one other seed meet every clock, hold
-and crossing bound and every other check passes. It took 70 minutes on this
-machine for the release 1.1 run, and 105 minutes for the release 2.0 run,
+when the committed seed and at least one other seed meet every clock, hold,
+crossing and SPI budget bound and every other check passes. It took 70
+minutes on this machine for the release 1.1 run, and 105 minutes for the release 2.0 run,
 whose diverging seeds were stopped by hand. Place and route now ends such a
 seed itself. `flow/router_watch.py` follows router2's log beside nextpnr and
 stops the run when its overuse rises or stalls, and the seed is reported as
