@@ -1213,7 +1213,18 @@ committed seed and one other closing, or all four, and fails when the
 committed seed misses, when only the committed seed closes, when a hold
 violation or a log without routing keeps a seed out, and when another
 release check failed or did not run. With any seed that misses counted as a
-failure, or with the committed seed left out of the bar, it fails.
+failure, or with the committed seed left out of the bar, it fails. The
+committed seed must also miss the bar, and the release fail, when its MISO
+register-to-pad path is 10 ns with every clock met. On small routed runs
+``flow/check_interface.py`` must pass the SPI figures of seed 3 and fail each
+bound of the interface timing chapter (SPI port) on its own, with
+the MISO register-to-pad path at 10 ns (9.3 ns passes), a whole MISO path of
+75.16 ns through a 3.00 ns SCLK route, SCLK and MOSI routes 9.00 ns apart
+either way (8.94 ns passes) and the driver enable reached at 30.20 ns (30.00
+ns passes). A missing report section, an untimed SPI path, a missing routed
+netlist or ``bus_clk`` constrained at 40 MHz must give exit status 2 with its
+reason, and ``flow/interface_report.py --missing-ok`` must list an untimed hop
+and exit 0, where without the option it exits nonzero.
 
 The same target checks the watcher. Two typed-in router2 series in
 ``tests/cases``, one rising after the figures of seed 1 of

@@ -2,6 +2,7 @@
 """Runs the routed-timing and crossing checks on small logs in nextpnr's format."""
 import json
 import os
+import re
 import signal
 import subprocess
 import sys
@@ -101,9 +102,15 @@ def write_congestion(folder):
     return prefix
 
 
-def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_fmax=109.59, clocking="dedicated"):
+SPI_ARRIVALS = {"spi_sclk": 3.74, "spi_mosi": 4.19, "spi_cs_n": 2.95, "miso": 4.885, "enable": 5.07}
+
+
+def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_fmax=109.59, clocking="dedicated",
+                        spi=None, untimed=()):
     """Log, report and routed netlist of a run with one lane per link. Without timed_hops the report leaves
     the dedicated hops untimed, as nextpnr does, and without iologic_launch no critical path starts at an IOLOGIC.
+    spi replaces the report's arrivals at the SPI pins' synchronizers and at the MISO pad (keys spi_sclk,
+    spi_mosi, spi_cs_n, miso and enable), and the report gives no timing for the nets named in untimed.
     With clocking "dedicated" each forwarded clock enters its edge clock from the pad and its activity DCC, and
     the datapath PLL takes the link PLL's CLKOS2 through a DCC. "general" routes the activity DCC inputs over
     fabric wires, and "promoted" is the arrangement of release 1.1: the edge clocks behind the activity DCC and
@@ -121,7 +128,7 @@ def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_
         nets[name] = {"bits": [bit], "attributes": {"ROUTING": wires}}
 
     def timed(net_name, driver, launch, sink, capture, arrival, dedicated=False):
-        if timed_hops or not dedicated:
+        if (timed_hops or not dedicated) and net_name not in untimed:
             timings.append({"net": net_name, "driver": driver, "port": "Q", "event": launch, "sources": [],
                             "endpoints": [{"cell": sink[0], "port": sink[1], "event": capture,
                                            "delay": [arrival - 0.05, arrival]}]})
@@ -233,19 +240,20 @@ def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_
         timed("tx_start", "tx_start", bus, sink, "posedge $glbnet$tx_sclk", arrival)
 
     # SPI port
-    for pin, arrival in (("spi_sclk", 3.74), ("spi_mosi", 4.19), ("spi_cs_n", 2.95)):
+    spi = dict(SPI_ARRIVALS, **(spi or {}))
+    for pin in ("spi_sclk", "spi_mosi", "spi_cs_n"):
         cell(f"{pin}$tr_io", "TRELLIS_IO", "X11/Y0/PIOA")
         cell(f"{pin}_sync", "TRELLIS_FF")
         net(f"{pin}_in", (f"{pin}$tr_io", "O"), (f"{pin}_sync", "M"))
-        timed(f"{pin}_in", f"{pin}$tr_io", "<async>", (f"{pin}_sync", "M"), bus, arrival)
+        timed(f"{pin}_in", f"{pin}$tr_io", "<async>", (f"{pin}_sync", "M"), bus, spi[pin])
     cell("spi_miso$tr_io", "TRELLIS_IO", "X9/Y0/PIOB")
     cell("spi_miso_register", "TRELLIS_FF")
     cell("spi_miso_enable", "TRELLIS_COMB")
     net("spi_miso_out", ("spi_miso_register", "Q"), ("spi_miso$tr_io", "I"))
     net("spi_cs_stage", ("spi_cs_n_sync", "Q"), ("spi_miso_enable", "A"))
     net("spi_miso_enable", ("spi_miso_enable", "F"), ("spi_miso$tr_io", "T"))
-    timed("spi_miso_out", "spi_miso_register", bus, ("spi_miso$tr_io", "I"), "<async>", 4.885)
-    timed("spi_miso_enable", "spi_miso_enable", bus, ("spi_miso$tr_io", "T"), "<async>", 5.07)
+    timed("spi_miso_out", "spi_miso_register", bus, ("spi_miso$tr_io", "I"), "<async>", spi["miso"])
+    timed("spi_miso_enable", "spi_miso_enable", bus, ("spi_miso$tr_io", "T"), "<async>", spi["enable"])
 
     # Reference, with the link PLL's input bound under another name than its pip's
     to_link_pll = (f"X121/Y0/JPADDIA_PIO;;1;X125/Y4/REFCLK1;X121/Y0/0_0_JPADDIA_PIO->4_4_REFCLK1;1;"
@@ -294,22 +302,34 @@ def write_interface_run(folder, name, timed_hops=True, iologic_launch=True, bus_
     return log, folder / f"{name}.report.json", folder / f"{name}.routed.json"
 
 
+# SPI arrivals of runs/release-2.0-run4, seed 3, and the bounds of the interface timing chapter
+SEED3_SPI = {"spi_sclk": 2.44, "spi_mosi": 2.36, "spi_cs_n": 1.42, "miso": 6.71, "enable": 12.29}
+SPI_BOUNDS = {"MISO register to pad": "9.40", "MISO valid after SCLK": "75.00",
+              "MISO enable after spi_cs_n": "75.00", "SCLK and MOSI routes apart": "8.95"}
+SPI_LINE = re.compile(r"^(.*?)\s+(-?\d+\.\d\d) ns\s+bound\s+(\d+\.\d\d) ns\s+(ok|FAIL)$", re.M)
+
+
 RELEASE_CHECKS = ("closure-synth timing-closure release-image netlist-smoke fourstate fourstate-unreset coverage "
                   "top-sim-full top-sim-outage")
 
 
-def write_release(folder, met, hold=(), unrouted=(), statuses=None, stopped=None):
-    """Build folder of a release run on seeds 1 to 4, each within the SPI budgets, with the seeds in met
-    meeting every clock. Every check passes unless statuses says otherwise (None leaves the check without a
-    status). stopped maps a seed to "diverged", whose log is the diverging case judged by
-    flow/router_watch.py, or to "timeout", whose log ends at iteration 40 of the converging case."""
+def write_release(folder, met, hold=(), unrouted=(), statuses=None, stopped=None, spi=None):
+    """Build folder of a release run on seeds 1 to 4, with the seeds in met meeting every clock. Every seed
+    is within the SPI budgets unless spi maps it to other SPI arrivals (as in write_interface_run), and its
+    log gives the worst MISO pad arrival as the bus_clk to <async> delay. Every check passes unless
+    statuses says otherwise (None leaves the check without a status). stopped maps a seed to "diverged",
+    whose log is the diverging case judged by flow/router_watch.py, or to "timeout", whose log ends at
+    iteration 40 of the converging case."""
     closure = Path(folder) / "build" / "timing" / "closure"
     checks = Path(folder) / "checks"
     closure.mkdir(parents=True)
     checks.mkdir()
     for seed in "1234":
-        write_interface_run(closure, f"seed{seed}")
+        arrivals = dict(SPI_ARRIVALS, **(spi or {}).get(seed, {}))
+        write_interface_run(closure, f"seed{seed}", spi=arrivals)
+        pads = max(arrivals["miso"], arrivals["enable"])
         write_log(closure, f"seed{seed}", dp="90.00" if seed in met else "81.57", routed=seed not in unrouted,
+                  extra=f"Info: Max delay posedge $glbnet$bus_clk -> <async>: {pads:.2f} ns\n",
                   hold="Info: 1 Hold/min time violations (showing 10 worst paths):\n" if seed in hold else "")
     for seed, kind in (stopped or {}).items():
         prefix = closure / f"seed{seed}"
@@ -404,6 +424,31 @@ def main():
             failures.append(what)
             print(output)
 
+    def expect_spi(what, folder, code, *figures, **arrivals):
+        """flow/check_interface.py on a run with seed 3's SPI arrivals, changed as arrivals says. figures gives
+        every bound's line in the order of SPI_BOUNDS, as figure and verdict."""
+        prefix = Path(folder) / f"spi{len(list(Path(folder).glob('spi*.log')))}"
+        write_interface_run(folder, prefix.name, spi=dict(SEED3_SPI, **arrivals))
+        returned, output = run("check_interface.py", prefix)
+        expected = {label: (figure, bound, verdict) for (label, bound), (figure, verdict)
+                    in zip(SPI_BOUNDS.items(), (line.split() for line in figures))}
+        found = {match.group(1): match.group(2, 3, 4) for match in SPI_LINE.finditer(output)}
+        broken = sum(line.endswith("FAIL") for line in figures)
+        good = returned == code and found == expected and f"4 bounds, {broken} broken" in output
+        print(f"{'ok' if good else 'WRONG'}: {what}")
+        if not good:
+            failures.append(what)
+            print(f"exit {returned}\n{output}")
+
+    def expect_spi_unjudged(what, prefix, reason):
+        """flow/check_interface.py must exit 2 and give its reason, never a verdict."""
+        returned, output = run("check_interface.py", prefix)
+        good = returned == 2 and "check_interface: " in output and reason in output and "bounds," not in output
+        print(f"{'ok' if good else 'WRONG'}: {what}")
+        if not good:
+            failures.append(what)
+            print(f"exit {returned}\n{output}")
+
     with tempfile.TemporaryDirectory() as folder:
         expect("crossings within their bounds pass", "check_crossings.py",
                write_log(folder, "clean"), 0, "7 crossings, 0 over their bound")
@@ -489,6 +534,8 @@ def main():
         run_files = write_interface_run(folder, "untimed", timed_hops=False)
         expect("a hop the report does not time fails", "interface_report.py", *run_files[:1], 1,
                "the report times no path into rx_a_data[0]$tr_io$IOL.PADDI", *run_files[1:])
+        expect("with --missing-ok an untimed hop is listed and passes", "interface_report.py", *run_files[:1], 0,
+               "the report times no path into rx_a_data[0]$tr_io$IOL.PADDI", *run_files[1:], "--missing-ok")
         run_files = write_interface_run(folder, "no_iologic", iologic_launch=False)
         expect("a route from an IOLOGIC without its launch delay fails", "interface_report.py",
                *run_files[:1], 1, "no clock-to-output delay of an IOLOGIC", *run_files[1:])
@@ -500,6 +547,54 @@ def main():
                "so the two come from different runs", *run_files[1:])
         expect("a missing routed netlist fails", "interface_report.py", run_files[0], 1, "interface_report:",
                run_files[1], Path(folder) / "absent.routed.json")
+
+        # SPI budgets. Each case gives every bound's figure, computed from the chapter's fixed terms
+        # (0.97 ns input buffer, 20 ns bus_clk, 2.19 ns output buffer, 2.54 ns output enable).
+        expect_spi("the SPI figures of seed 3 pass", folder, 0, "6.71 ok", "72.31 ok", "57.22 ok", "0.08 ok")
+        expect_spi("a 10 ns MISO register-to-pad path fails", folder, 1, "10.00 FAIL", "75.60 FAIL", "57.22 ok",
+                   "0.08 ok", miso=10.0)
+        expect_spi("a 10 ns MISO path fails on its own bound under a short SCLK route", folder, 1, "10.00 FAIL",
+                   "74.66 ok", "57.22 ok", "0.00 ok", miso=10.0, spi_sclk=1.50, spi_mosi=1.50)
+        expect_spi("a 9.3 ns MISO register-to-pad path passes", folder, 0, "9.30 ok", "74.90 ok", "57.22 ok",
+                   "0.08 ok", miso=9.30)
+        expect_spi("a long SCLK route fails the whole MISO path", folder, 1, "9.00 ok", "75.16 FAIL", "57.22 ok",
+                   "0.10 ok", miso=9.00, spi_sclk=3.00, spi_mosi=2.90)
+        expect_spi("MOSI routed 9.00 ns longer than SCLK fails", folder, 1, "6.71 ok", "70.87 ok", "57.22 ok",
+                   "9.00 FAIL", spi_sclk=1.00, spi_mosi=10.00)
+        expect_spi("SCLK routed 9.00 ns longer than MOSI fails", folder, 1, "1.50 ok", "74.16 ok", "57.22 ok",
+                   "9.00 FAIL", miso=1.50, spi_sclk=9.50, spi_mosi=0.50)
+        expect_spi("MOSI routed 8.94 ns longer than SCLK passes", folder, 0, "6.71 ok", "70.87 ok", "57.22 ok",
+                   "8.94 ok", spi_sclk=1.00, spi_mosi=9.94)
+        expect_spi("SCLK routed 8.94 ns longer than MOSI passes", folder, 0, "1.50 ok", "74.10 ok", "57.22 ok",
+                   "8.94 ok", miso=1.50, spi_sclk=9.44, spi_mosi=0.50)
+        expect_spi("a 30.20 ns arrival at the MISO enable fails", folder, 1, "6.71 ok", "72.31 ok", "75.13 FAIL",
+                   "0.08 ok", enable=30.20)
+        expect_spi("a 30.00 ns arrival at the MISO enable passes", folder, 0, "6.71 ok", "72.31 ok", "74.93 ok",
+                   "0.08 ok", enable=30.00)
+
+        prefix = Path(folder) / "spi_no_timings"
+        write_interface_run(folder, prefix.name, spi=SEED3_SPI)
+        report = json.loads(Path(f"{prefix}.report.json").read_text())
+        del report["detailed_net_timings"]
+        Path(f"{prefix}.report.json").write_text(json.dumps(report))
+        expect_spi_unjudged("a report without net timings cannot be judged", prefix,
+                            "has no detailed_net_timings section")
+        for net, sink in (("spi_miso_out", "spi_miso$tr_io.I"), ("spi_miso_enable", "spi_miso$tr_io.T"),
+                          ("spi_sclk_in", "spi_sclk_sync.M"), ("spi_mosi_in", "spi_mosi_sync.M"),
+                          ("spi_cs_n_in", "spi_cs_n_sync.M")):
+            prefix = Path(folder) / f"spi_untimed_{net}"
+            write_interface_run(folder, prefix.name, spi=SEED3_SPI, untimed=(net,))
+            expect_spi_unjudged(f"an untimed path into {sink} cannot be judged", prefix,
+                                f"the report times no path into {sink}")
+        prefix = Path(folder) / "spi_no_netlist"
+        write_interface_run(folder, prefix.name, spi=SEED3_SPI)
+        Path(f"{prefix}.routed.json").unlink()
+        expect_spi_unjudged("a missing routed netlist cannot be judged", prefix, "spi_no_netlist.routed.json")
+        prefix = Path(folder) / "spi_slow_bus"
+        write_interface_run(folder, prefix.name, spi=SEED3_SPI)
+        log = Path(f"{prefix}.log")
+        log.write_text(log.read_text().replace("(PASS at 50.00 MHz)", "(PASS at 40.00 MHz)"))
+        expect_spi_unjudged("bus_clk constrained at 40 MHz cannot be judged", prefix, "assume 50.00 MHz")
 
         maps = write_congestion(folder)
         expect("congestion of the last iteration is summarized", "congestion_report.py", maps, 0,
@@ -630,6 +725,17 @@ def main():
                    "| coverage | fail | 10 |"], met="13", statuses={"coverage": "fail"})
     expect_release("the release fails when a check did not run", 1, True, ["Release FAILED: netlist-smoke",
                    "| netlist-smoke | not run |"], met="13", statuses={"netlist-smoke": None})
+
+    expect_release("a committed seed over the MISO budget fails the release", 1, False,
+                   ["Release FAILED: closure bar", "seeds that close: 2, 3, 4\n",
+                    "Seeds that miss: 1 (MISO register to pad, MISO valid after SCLK)",
+                    "MISO register to pad          10.00 ns  bound   9.40 ns  FAIL", "10.00n   20.00n  SPI data"],
+                   bar_texts=["seed 1 (committed): missed: MISO register to pad, MISO valid after SCLK\n"],
+                   met="1234", spi={"1": {"miso": 10.0}})
+    expect_release("another seed over the MISO budget does not count towards the bar", 0, True,
+                   ["Release passed", "seeds that close: 1, 3, 4\n",
+                    "Seeds that miss: 2 (MISO register to pad, MISO valid after SCLK)"],
+                   met="1234", spi={"2": {"miso": 10.0}})
 
     expect_release("diverged and timed-out seeds are reported apart from a miss", 1, False,
                    ["Release FAILED: closure bar", "## Seed 2\n\ndiverged at iteration 65, 1012 overused wires\n",
