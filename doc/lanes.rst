@@ -614,10 +614,30 @@ training words (1 in 64, never twice in a row on a lane). A checker in
 a restart the first entry must be the first data slot of a superframe, and
 after a reset no entry sent before it may appear. It also checks each lane's
 sampling point against the ideal one, the lane error counts against the
-flipped training words, and that no overflow, loss or retry occurred. The
-sequence is: start-up, traffic, ``dp_reset`` alone for 24 cycles, traffic,
-then a 15 us outage (1 ms with ``+long``) after which the clock returns with
-a new phase and an offset of -80 ppm.
+flipped training words, that no overflow or loss occurred, and that the
+start-up needed no retry. The sequence is: start-up, traffic, ``dp_reset``
+alone for 24 cycles, traffic, then a 15 us outage (1 ms with ``+long``) after
+which the clock returns with a new phase and an offset of -80 ppm.
+
+With ``+losses`` the testbench instead counts the restarts of three losses
+of an aligned link. The forwarded clock stops for 20 us, which must clear
+``clock_active`` and the alignment, and the link must align again after it
+returns. A restart request is then held for 24 cycles, and last the far end
+sends zero in place of the training word until the alignment time-out
+restarts the link, and the training word again after it. The restart count
+must be exactly one higher after each of the three. Entries are not checked
+in this run.
+
+``tb_async_fifo`` runs ``pnt_async_fifo`` alone in two shapes, that of the
+receive links (150 MHz into 84 MHz) and that of the transmit link (84 MHz
+into 150 MHz). The reader takes fewer entries than the writer offers, so
+``read_valid`` is mostly high, and every value read must be higher than the
+one before. While it reads, the write side's reset is asserted at seven
+points spread over the read clock period, each with ``read_valid`` high,
+and in the receive shape the read side's reset is asserted at the same
+points, as the route from the ``dp_clk`` register that drives it in the links
+would place it. ``read_valid`` and ``read_data`` may change only at a rising
+read clock edge, and reading must resume after every reset.
 
 ``tb_tx_link`` makes its clocks with the ``EHXPLLL`` model from 24 MHz,
 starts the edge clock with ``pnt_eclk_start`` and writes entries at 80 MBd,
@@ -674,6 +694,12 @@ phase.
    * - ``lanes-tx``
      - ``tb_tx_link``, 1,281 us simulated
      - about 1 min with the build
+   * - ``lanes-rx-losses``
+     - ``tb_rx_link`` with ``+losses``, 1,826 us simulated
+     - about 40 s with the build
+   * - ``lanes-fifo``
+     - ``tb_async_fifo``, 37 us simulated
+     - about 10 s with the build
    * - ``lanes-long``
      - both testbenches with ``+long``, three seeds, and ``tb_rx_link`` with
        the cells outside the link

@@ -227,6 +227,16 @@ dropped with the others. After a bus reset with the datapath held in reset,
 a commit must still read in reset within 1 us, and the first commit after
 the release must be queued.
 
+``bus-restart`` runs the same testbench with ``restart=1`` on two seeds and
+SPI clocks, and only a case of the stopped loop from power-up. A whole set in
+mode 2 is committed for the start block that ``QUEUE`` bits 15:8 give and
+must be accepted. A commit for the next block must read late, set bit 17 and
+raise event 11. The start block committed again from bits 15:8 must then be
+accepted, clear bit 17, set bit 16 and hold one set, and the loop must start
+in mode 2. After a datapath reset, two whole sets in modes 2 and 4 are
+committed for the start block. Both must be accepted with one set held, and
+the loop must start with the second set's mode and ``W``.
+
 Formal check of the parameter queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -907,6 +917,15 @@ frame.
        ends more than 140 us after the loop stop
    * - resume after a lost link
      - the first valid label comes more than 2 ms after the link returned
+   * - output enable
+     - a label after the enable returns leaves valid with no header since
+       the clear, the labels lost are not skipped exactly once and in order,
+       the first label after the event is not the first of its frame, or
+       output resumes later than one frame plus 2 us after the enable returns
+   * - start block committed again
+     - the commit after a late one is not accepted, ``QUEUE`` bit 17 stays
+       set or bit 16 clear after it, or ``LOOP`` bit 2 is clear 30 us before
+       the end of phase ``start``
 
 Pin-to-pin latency runs from the last bit of the later of the two input
 slots at the receive pins to the sampling of the output slot at the transmit
@@ -948,7 +967,9 @@ into it (5 us unless given).
      - what happens
    * - ``start``
      - board reset for 1 us, first set through SPI, links start at
-       ``a.start`` and ``b.start``
+       ``a.start`` and ``b.start``. With ``late=1`` a commit for block 1
+       follows, which must read late, and the start block is committed
+       again from ``QUEUE`` bits 15:8
    * - ``steady``
      - traffic only
    * - ``errors``
@@ -989,6 +1010,9 @@ into it (5 us unless given).
      - ``CONTROL`` bit 8 set for ``hold`` us and cleared again. With
        ``end=f`` the clear waits until it reaches the framer with the final
        path at ``f`` of its frame
+   * - ``enable``
+     - ``CONTROL`` bit 5 cleared when the final path is at frame offset
+       ``offset`` and set again by the next SPI frame
    * - ``underflow``
      - both links starved ``symbols`` symbol times beyond their queues,
        ``count`` times, then ``OUTPUT`` written and one more stall
@@ -1029,7 +1053,14 @@ known figure beside the channel's Es/N0 of its air frame.
 ``make top-sim-outage`` runs ``top-outage.txt`` at the product sizes. Its
 Es/N0 falls from 34 to 31 dB, the controller steps down from 256 to
 64-QAM, and link A is lost for 1 ms 2 us after that commit is accepted, so
-the change is dropped and committed again on event 11. ``make top-sim-planted`` runs
+the change is dropped and committed again on event 11.
+``make top-sim-enable`` runs ``top-enable.txt`` in 4-QAM. Output enable is
+cleared with the final path at offset 440, about 330 labels into the frame,
+and set again 4.4 us later, so the rest of that frame must stay invalid and
+the labels resume at the next header. ``make top-sim-recommit`` runs
+``top-recommit.txt``, whose ``start`` phase makes the late commit and
+commits the start block again, after which the loop must start and labels
+leave valid as usual. ``make top-sim-planted`` runs
 the short case with bit 0 of one expected label flipped (``plant=n`` picks
 the ``n``-th compared vector) and passes only if the run fails on that
 label. The lane-centring dwell is not yet a parameter of ``pnt_top``, so

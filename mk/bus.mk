@@ -8,9 +8,9 @@ BUS_WAIVERS := $(BUS_BUILD)/waivers.vlt
 BUS_BENCH   := $(BUS_BUILD)/bench/Vpnt_bus_bench
 BUS_MODEL   := $(BUILD)/model/libpntmodel.a
 
-CHECKS += lint-bus bus-test
+CHECKS += lint-bus bus-test bus-restart
 
-.PHONY: lint-bus bus-test bus-long formal-queue formal-queue-full synth-bus ooc-bus
+.PHONY: lint-bus bus-test bus-restart bus-long formal-queue formal-queue-full synth-bus ooc-bus
 
 # package constants serve other units
 $(BUS_WAIVERS):
@@ -37,6 +37,11 @@ $(BUS_BENCH): tests/bus/tb_register_bus.cpp tests/bus/pnt_bus_bench.sv tests/uni
 bus-test: $(BUS_BENCH)
 	$(BUS_BENCH) seed=1 sclk_ns=100 commits=60
 	$(BUS_BENCH) seed=2 sclk_ns=160 commits=40
+
+# a stopped loop recommitted after a refused later block, and a start set replaced
+bus-restart: $(BUS_BENCH)
+	$(BUS_BENCH) seed=1 sclk_ns=100 restart=1
+	$(BUS_BENCH) seed=2 sclk_ns=160 restart=1
 
 bus-long: $(BUS_BENCH)
 	for seed in 11 12 13 14 15 16 17 18; do $(BUS_BENCH) seed=$$seed commits=600 || exit 1; done

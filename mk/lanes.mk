@@ -19,9 +19,9 @@ LANES_VERILATOR = verilator --binary --timing -O2 --timescale 1ps/1ps \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY \
                   -CFLAGS -O1 -j 4
 
-CHECKS += lint-lanes lanes-rx lanes-tx
+CHECKS += lint-lanes lanes-rx lanes-tx lanes-fifo lanes-rx-losses
 
-.PHONY: lint-lanes lanes-rx lanes-tx lanes-long lanes-icarus ooc-lanes ooc-tx-link
+.PHONY: lint-lanes lanes-rx lanes-tx lanes-fifo lanes-rx-losses lanes-long lanes-icarus ooc-lanes ooc-tx-link
 
 lint-lanes:
 	for top in pnt_rx_link pnt_tx_link pnt_rx_clock_control; do \
@@ -48,6 +48,15 @@ lanes-rx:
 
 lanes-tx:
 	$(call lanes_run,tb_tx_link,$(LANES_TB_TX),+seed=$(LANES_SEED) $(LANES_ARGS))
+
+# restart count over a lost forwarded clock, a restart request and an
+# alignment time-out
+lanes-rx-losses:
+	$(MAKE) --no-print-directory lanes-rx LANES_TAG=losses LANES_ARGS=+losses
+
+# the clock-crossing FIFO alone, with resets inside the read clock period
+lanes-fifo:
+	$(call lanes_run,tb_async_fifo,tests/lanes/tb_async_fifo.sv,)
 
 # full-length traffic and a 1 ms outage, three seeds each, and the receive
 # link with its delay and DDR cells outside

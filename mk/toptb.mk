@@ -51,6 +51,17 @@ top-sim: $(TOPTB_BUILD)/short/tb_top
 
 CHECKS += top-sim
 
+# output enable cleared and set again inside a 4-QAM frame
+top-sim-enable: $(TOPTB_BUILD)/short/tb_top
+	$(call toptb_run,short,tests/cases/top-enable.txt,top-sim-enable)
+
+# the start block committed again after a late commit, loop stopped from power-up
+top-sim-recommit: $(TOPTB_BUILD)/short/tb_top
+	$(call toptb_run,short,tests/cases/top-recommit.txt,top-sim-recommit)
+
+CHECKS += top-sim-enable top-sim-recommit
+.PHONY: top-sim-enable top-sim-recommit
+
 # product sizes over several blocks, with its record in runs/toptb-full
 top-sim-full: $(TOPTB_BUILD)/full/tb_top
 	$(call toptb_run,full,tests/cases/top-full.txt,top-sim-full)

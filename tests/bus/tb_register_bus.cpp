@@ -402,6 +402,9 @@ public:
     }
     size_t quality_pending() const { return quality_words_.size(); }
 
+    // W of the staging registers, packed as the queue hands it to the paths
+    std::vector<uint32_t> staged_w() const { return model_set(staging_)->packed_w(); }
+
 private:
     static std::optional<pnt::ParameterSet> model_set(const Staging& staging)
     {
@@ -1164,6 +1167,78 @@ void test_commit_after_stop(Bench& b, bench::Checker& check)
     b.write(kIrqPending, 0xFFF);
 }
 
+// From power-up with the loop stopped, the controller commits the start
+// block, then a later block (late, bit 17 and event 11), then the start block
+// that QUEUE bits 15:8 give. That last commit is accepted and clears bit 17,
+// so the loop can start. After a datapath reset, a second commit for the
+// start block replaces the first set, and the loop starts with it.
+void test_stopped_recommit(Bench& b, bench::Checker& check)
+{
+    auto& top = b.top();
+    constexpr int kDropped = 17, kCovers = 16;
+
+    // recommit after a refused later block
+    b.write(kIrqPending, 0xFFF);
+    b.stage_random_set(2, true);
+    uint32_t queue = b.read(kQueue);
+    const int earliest = int((queue >> 8) & 0xFF);
+    check.compare(0, earliest, "stopped: QUEUE bit 17 at power-up", 0, (queue >> kDropped) & 1);
+    check.compare(0, earliest, "stopped: first commit for the start block", kAccepted, b.commit(earliest));
+    check.compare(0, earliest + 1, "stopped: commit for the block after the start block", kLate,
+                  b.commit(earliest + 1));
+    queue = b.read(kQueue);
+    check.compare(0, earliest + 1, "stopped: QUEUE bit 17 after the later block", 1, (queue >> kDropped) & 1);
+    check.compare(0, earliest + 1, "stopped: event 11 after the later block", 1,
+                  (b.read(kIrqPending) >> kIrqDrop) & 1);
+    const int restart_tag = int((queue >> 8) & 0xFF);
+    check.compare(0, restart_tag, "stopped: start block unchanged", earliest, restart_tag);
+    check.compare(0, restart_tag, "stopped: recommit for the start block", kAccepted, b.commit(restart_tag));
+    queue = b.read(kQueue);
+    check.compare(0, restart_tag, "stopped: QUEUE bit 17 after the recommit", 0, (queue >> kDropped) & 1);
+    check.compare(0, restart_tag, "stopped: QUEUE bit 16 after the recommit", 1, (queue >> kCovers) & 1);
+    check.compare(0, restart_tag, "stopped: sets held after the recommit", 1, int(queue & 7));
+    b.run_ns(1000);
+    check.compare(0, restart_tag, "stopped: start ready after the recommit", 1, top.start_ready);
+    b.start_loop();
+    for (int step = 0; step < 20 && !b.running(); ++step)
+        b.run_ns(500);
+    check.compare(0, restart_tag, "stopped: loop started after the recommit", 1, b.running());
+    b.run_ns(200);
+    check.compare(0, restart_tag, "stopped: mode at the start", 2, top.tentative_mode);
+    b.stop_loop();
+    b.run_ns(2000);
+
+    // a second set for the start block replaces the first
+    b.assert_dp_reset();
+    b.run_ns(500);
+    b.release_dp_reset();
+    b.run_ns(3000);
+    b.stage_random_set(2, true);
+    const int start_block = int((b.read(kQueue) >> 8) & 0xFF);
+    check.compare(0, start_block, "replace: first set for the start block", kAccepted, b.commit(start_block));
+    b.stage_random_set(4, true);
+    const std::vector<uint32_t> second_w = b.staged_w();
+    check.compare(0, start_block, "replace: second set for the start block", kAccepted, b.commit(start_block));
+    queue = b.read(kQueue);
+    check.compare(0, start_block, "replace: sets held", 1, int(queue & 7));
+    check.compare(0, start_block, "replace: QUEUE bit 17", 0, (queue >> kDropped) & 1);
+    check.compare(0, start_block, "replace: QUEUE bit 16", 1, (queue >> kCovers) & 1);
+    b.start_loop();
+    for (int step = 0; step < 20 && !b.running(); ++step)
+        b.run_ns(500);
+    check.compare(0, start_block, "replace: loop started", 1, b.running());
+    b.run_ns(200);
+    check.compare(0, start_block, "replace: mode of the second set at the start", 4, top.tentative_mode);
+    for (size_t word = 0; word < second_w.size(); ++word) {
+        const int bits = 544 - int(word) * 32;
+        const uint32_t mask = bits >= 32 ? 0xFFFFFFFFu : (1u << bits) - 1;
+        check.compare(0, start_block, "replace: W of the second set at the start", second_w[word] & mask,
+                      top.tentative_coef[word] & mask);
+    }
+    b.stop_loop();
+    b.run_ns(2000);
+}
+
 // A receive outage: reads and a W write with its commit complete in bounded
 // time, and the new set takes the block in which the loop restarts.
 void test_outage(Bench& b, bench::Checker& check)
@@ -1859,6 +1934,12 @@ int main(int argc, char** argv)
     const bench::Options options(argc, argv);
     bench::Checker check("register bus", options);
     Bench b(options, check);
+
+    if (options.number("restart", 0)) {
+        test_stopped_recommit(b, check);
+        b.final();
+        return check.finish(1, b.commits() > 0 ? 1 : 0);
+    }
 
     test_registers(b, check);
     test_report_consistency(b, check);

@@ -33,6 +33,7 @@ module tb_rx_link;
   // run options
   int  seed;
   bit  long_run;
+  bit  losses_run;
   real traffic_us;
   real outage_us;
   int  min_checked;
@@ -51,6 +52,7 @@ module tb_rx_link;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     long_run    = $test$plusargs("long");
+    losses_run  = $test$plusargs("losses");
     traffic_us  = long_run ? 400.0 : 25.0;
     outage_us   = long_run ? 1000.0 : 15.0;
     min_checked = long_run ? 20000 : 1000;
@@ -75,6 +77,7 @@ module tb_rx_link;
   real  ppm_swing       = 40.0;
   bit   small_payload   = 1'b0;
   bit   inject          = 1'b0;
+  bit   no_training     = 1'b0;
   int   superframe      = 0;
   int   training_flips [8];
   int   last_flip      [8];
@@ -113,7 +116,7 @@ module tb_rx_link;
     int          bit_index;
 
     for (int lane = 0; lane < 8; lane++)
-      frame_words[lane][0] = 7'b0001111;
+      frame_words[lane][0] = no_training ? 7'b0000000 : 7'b0001111;
 
     for (int slot = 1; slot < 16; slot++) begin
       if (random_below(200) == 0) begin
@@ -189,6 +192,7 @@ module tb_rx_link;
   end
 
   // receiver
+  logic       restart_request = 1'b0;
   logic       eclk_stop;
   logic       ddr_reset;
   logic       link_reset;
@@ -212,7 +216,7 @@ module tb_rx_link;
     .dp_clk      (dp_clk),
     .dp_reset    (control_reset),
     .link_aligned(dp_aligned),
-    .restart_request(1'b0),
+    .restart_request(restart_request),
     .eclk_stop   (eclk_stop),
     .ddr_reset   (ddr_reset),
     .link_reset  (link_reset),
@@ -318,7 +322,7 @@ module tb_rx_link;
       fail("slot offered during dp reset");
     if (!dp_reset && $isunknown(dp_slot_valid))
       fail("unknown slot valid after reset");
-    if (!dp_reset && dp_read && dp_slot_valid) begin
+    if (!dp_reset && dp_read && dp_slot_valid && !losses_run) begin
       logic [55:0] entry;
       int          found;
       entry = {dp_slot_h, dp_slot_v};
@@ -387,9 +391,77 @@ module tb_rx_link;
   // watchdog
   initial begin
     #1;
-    #(long_run ? 5.0e9 : 1.5e9);
+    #(long_run ? 5.0e9 : losses_run ? 4.0e9 : 1.5e9);
     $fatal(1, "FAIL watchdog: simulation did not finish");
   end
+
+  task automatic finish_run();
+    if (errors != 0)
+      $fatal(1, "FAIL tb_rx_link seed %0d: %0d errors", seed, errors);
+    $display("PASS tb_rx_link seed %0d", seed);
+    $finish;
+  endtask
+
+  // Restart count over three losses of the link: the forwarded clock stops
+  // for 20 us, a restart request, and an alignment time-out while the far
+  // end sends no training words. Each counts exactly one. Slots are not
+  // checked here.
+  task automatic count_losses();
+    int      count_before;
+    real     took_us;
+    realtime start;
+
+    // forwarded clock lost
+    count_before = restarts;
+    generator_on = 1'b0;
+    start = $realtime;
+    while (clock_active && $realtime - start < 20.0e6)
+      @(posedge dp_clk);
+    if (clock_active)
+      fail("clock active still set 20 us after the forwarded clock stopped");
+    else
+      $display("clock active cleared %0.1f us after the forwarded clock stopped", ($realtime - start) / 1.0e6);
+    #(start + 20.0e6 - $realtime);
+    if (dp_aligned)
+      fail("link still aligned 20 us after the forwarded clock stopped");
+    generator_on = 1'b1;
+    wait_aligned(1000.0, took_us);
+    $display("aligned %0.1f us after the clock returned, restart count %0d, %0d before", took_us, restarts,
+             count_before);
+    if (restarts != 8'(count_before + 1))
+      fail($sformatf("restart count %0d after the forwarded clock was lost for 20 us, %0d before", restarts,
+                     count_before));
+
+    // restart request, as CONTROL bit 2 or 3 gives it
+    count_before = restarts;
+    @(posedge dp_clk);
+    #1;
+    restart_request = 1'b1;
+    repeat (24) @(posedge dp_clk);
+    #1;
+    if (dp_aligned)
+      fail("link still aligned during the restart request");
+    restart_request = 1'b0;
+    wait_aligned(1000.0, took_us);
+    $display("aligned %0.1f us after the restart request, restart count %0d, %0d before", took_us, restarts,
+             count_before);
+    if (restarts != 8'(count_before + 1))
+      fail($sformatf("restart count %0d after a restart request, %0d before", restarts, count_before));
+
+    // alignment time-out, then training words again
+    count_before = restarts;
+    no_training = 1'b1;
+    start = $realtime;
+    while (restarts == count_before && $realtime - start < 2000.0e6)
+      @(posedge dp_clk);
+    $display("restart count %0d %0.1f us after the training words stopped, %0d before", restarts,
+             ($realtime - start) / 1.0e6, count_before);
+    no_training = 1'b0;
+    wait_aligned(1000.0, took_us);
+    $display("aligned %0.1f us after the training words returned, restart count %0d", took_us, restarts);
+    if (restarts != 8'(count_before + 1))
+      fail($sformatf("restart count %0d after an alignment time-out, %0d before", restarts, count_before));
+  endtask
 
   // scenario
   real first_align_us;
@@ -408,6 +480,12 @@ module tb_rx_link;
     wait_aligned(1000.0, first_align_us);
     $display("aligned %0.1f us after the clock started", first_align_us);
     check_taps();
+    if (restarts != 0)
+      fail($sformatf("%0d start-up retries", restarts));
+    if (losses_run) begin
+      count_losses();
+      finish_run();
+    end
     for (int lane = 0; lane < 8; lane++)
       training_flips[lane] = 0;
     inject = 1'b1;
@@ -463,15 +541,10 @@ module tb_rx_link;
       fail($sformatf("%0d FIFO overflows", dp_overflows));
     if (dp_alignment_losses != 0)
       fail($sformatf("%0d alignment losses", dp_alignment_losses));
-    if (restarts != 0)
-      fail($sformatf("%0d start-up retries", restarts));
 
     $display("slots checked %0d, resynchronizations %0d, data bit errors %0d",
              checked, resyncs, data_flips);
-    if (errors != 0)
-      $fatal(1, "FAIL tb_rx_link seed %0d: %0d errors", seed, errors);
-    $display("PASS tb_rx_link seed %0d", seed);
-    $finish;
+    finish_run();
   end
 
 endmodule

@@ -42,6 +42,7 @@ constexpr uint32_t kDatapathReset = 1u << 0;
 constexpr uint32_t kTransmitReset = 1u << 1;
 constexpr uint32_t kRestartA = 1u << 2;
 constexpr uint32_t kRestartB = 1u << 3;
+constexpr uint32_t kOutputEnable = 1u << 5;
 constexpr uint32_t kTransmitIdle = 1u << 8;
 constexpr uint32_t kOverflowEvent = 1u << 6;   // FIFO overflow, dropped label, transmit underflow
 constexpr uint32_t kDroppedEvent = 1u << 11;   // sets dropped at a loop stop

@@ -140,7 +140,7 @@ Case read_case(const std::string& path)
     double time = 0.0;
     static const char* kinds[] = {"start", "steady", "errors", "stall", "reset-dp", "reset-tx",
                                   "reset-rx", "lose", "modes", "reset-board", "idle", "underflow",
-                                  "unlock", "slip", "controller", "hit", "ramp"};
+                                  "unlock", "slip", "controller", "hit", "ramp", "enable"};
     while (std::getline(file, text)) {
         ++number;
         const size_t hash = text.find('#');
@@ -236,6 +236,7 @@ private:
 
     // controller
     void controller_start(double time);
+    void stopped_recommit(double end);
     void commit_set(const pnt::ParameterSet& set, int64_t tag, int expected_result, const std::string& what,
                     bool staged = false, std::function<void(double, bool)> taken = nullptr,
                     std::function<void(double)> finished = nullptr);
@@ -249,6 +250,7 @@ private:
     void read_output(const std::string& what, std::function<void(double, int, int)> check);
     void write_control(uint32_t value, std::function<void(double)> done = nullptr);
     void transmit_idle(size_t index);
+    void output_enable(size_t index);
     void underflows(size_t index, double time);
     void underflow_gap(double time, int64_t idle_slots);
     void starve(int stall, double time);
@@ -764,6 +766,43 @@ void Bench::controller_start(double)
     commit_set(far_end_set(), 0, top::reg::kAccepted, "first parameter set");
 }
 
+// From power-up with the loop stopped, a set for the block after the start
+// block reads late and sets QUEUE bit 17. The controller commits the set
+// again for the block that QUEUE bits 15:8 give, which must be accepted and
+// clear bit 17, so that the links pair and the loop runs before `end`.
+void Bench::stopped_recommit(double end)
+{
+    commit_set(far_end_set(), 1, top::reg::kLate, "set for the block after the start block", true);
+    read_check(top::reg::kQueue, 1, "queue after the later block",
+               [this](double when, uint8_t, const top::SpiMaster::Words& words) {
+                   std::printf("%s: %.3f us, QUEUE 0x%08x after the set for the block after the start block\n",
+                               name_.c_str(), when / kMicro, words[0]);
+                   if (!(words[0] & top::reg::kQueueDropped))
+                       fail(when, "QUEUE bit 17 clear after a set for the block after the start block");
+                   const int64_t start = int64_t((words[0] >> 8) & 0xFF);
+                   commit_set(far_end_set(), start, top::reg::kAccepted, "start block committed again", true);
+                   read_check(top::reg::kQueue, 1, "queue after the start block again",
+                              [this](double then, uint8_t, const top::SpiMaster::Words& queue) {
+                                  std::printf("%s: %.3f us, QUEUE 0x%08x after the start block again\n",
+                                              name_.c_str(), then / kMicro, queue[0]);
+                                  if (queue[0] & top::reg::kQueueDropped)
+                                      fail(then, "QUEUE bit 17 still set after the start block was committed again");
+                                  if (!(queue[0] & top::reg::kQueueStartReady))
+                                      fail(then, "QUEUE bit 16 clear after the start block was committed again");
+                              });
+                   spi_.kick(when);
+               });
+    timers_.emplace(end - 30.0 * kMicro, [this](double at) {
+        read_check(top::reg::kLoop, 1, "loop after the start block again",
+                   [this](double when, uint8_t, const top::SpiMaster::Words& words) {
+                       std::printf("%s: %.3f us, LOOP 0x%08x\n", name_.c_str(), when / kMicro, words[0]);
+                       if (!(words[0] & top::reg::kLoopRunning))
+                           fail(when, "loop not running after the start block was committed again");
+                   });
+        spi_.kick(at);
+    });
+}
+
 void Bench::start_phase(size_t index, double time)
 {
     const Phase& phase = case_.phases[index];
@@ -789,6 +828,8 @@ void Bench::start_phase(size_t index, double time)
     if (phase.kind == "start") {
         result.event_end = links_start_;
         controller_start(time);
+        if (phase.number("late", 0.0) != 0.0)
+            stopped_recommit(phase.start + phase.duration);
     } else if (phase.kind == "lose" && phase.values.count("pending")) {
         if (!decision_) {
             fail(time, "phase lose with pending= needs the mode decision of a ramp before it");
@@ -874,6 +915,8 @@ void Bench::start_phase(size_t index, double time)
         hit_wrong_.clear();
     } else if (phase.kind == "idle") {
         transmit_idle(index);
+    } else if (phase.kind == "enable") {
+        output_enable(index);
     } else if (phase.kind == "underflow") {
         underflows(index, time);
     } else if (phase.kind == "unlock") {
@@ -1026,6 +1069,35 @@ void Bench::transmit_idle(size_t index)
         if (underflows_ >= 0 && count != underflows_)
             fail(when, "transmit underflow count " + std::to_string(count) + " after transmit idle, " +
                            std::to_string(underflows_) + " before");
+    });
+}
+
+// CONTROL bit 5 cleared with the final path at frame offset `offset`, and
+// set again by the next SPI frame. The labels dropped in between shift the
+// rest of the frame, so none of them may leave valid. A decoder sees the
+// first valid label after the gap as the first of a frame, behind a header
+// sent after the enable returned.
+void Bench::output_enable(size_t index)
+{
+    const Phase& phase = case_.phases[index];
+    const double fraction = phase.number("offset", 440.0) / double(TOP_N);
+    spi_.pause(phase.number("at", 5.0) * kMicro, [this, fraction](double when) {
+        timers_.emplace(when + offset_delay(fraction, kTransferBound / 2.0), [this](double at) { spi_.release(at); });
+    });
+    spi_.hold();
+    write_control(top::reg::kControlDefault & ~top::reg::kOutputEnable, [this](double when) {
+        begin_resync(when - kWordToSelect, "output enable");
+        latency_reference_ = last_latency_;
+        std::printf("%s: %.3f us, output enable cleared with the final path at offset %d\n", name_.c_str(),
+                    when / kMicro, model_->final_position());
+    });
+    write_control(top::reg::kControlDefault, [this, index](double when) {
+        resync_after_ = when - kWordToSelect;
+        stale_after_ = resync_after_;
+        results_[index].event_end = resync_after_;
+        clear_header_flag("output enable", false, resync_from_);
+        std::printf("%s: %.3f us, output enable set with the final path at offset %d\n", name_.c_str(),
+                    when / kMicro, model_->final_position());
     });
 }
 
@@ -1300,7 +1372,8 @@ void Bench::finish_phase(size_t index, double time)
             fail(time, "the transmit pins showed " + std::to_string(long_gaps_) + " runs of 256 or more idle data " +
                            "slots where the testbench starved the link " + std::to_string(made) + " times");
     }
-    if ((phase.kind == "idle" || phase.kind == "reset-tx" || phase.kind == "unlock") && resync_pending_)
+    const bool header_wait = phase.kind == "idle" || phase.kind == "enable";
+    if ((header_wait || phase.kind == "reset-tx" || phase.kind == "unlock") && resync_pending_)
         fail(time, "no valid label came out after " + resync_what_);
 
     // Labels stay idle up to the next header, which costs at most the rest
@@ -1308,8 +1381,8 @@ void Bench::finish_phase(size_t index, double time)
     // of the guard. The allowance covers the transfer, the first label's
     // offset and the pins.
     const double frame = double(TOP_N) * air_->period();
-    if ((phase.kind == "idle" || phase.kind == "reset-tx" || phase.kind == "unlock") && result.resumed >= 0.0) {
-        const double bound = (phase.kind == "idle" ? 1.0 : 2.0) * frame + 2.0 * kMicro;
+    if ((header_wait || phase.kind == "reset-tx" || phase.kind == "unlock") && result.resumed >= 0.0) {
+        const double bound = (header_wait ? 1.0 : 2.0) * frame + 2.0 * kMicro;
         if (result.resumed - result.event_end > bound) {
             char text[160];
             std::snprintf(text, sizeof text, "output resumed %.3f us after the event of phase %s, limit %.3f us",
