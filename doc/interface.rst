@@ -288,10 +288,9 @@ status snapshot described below).
      - ``COUNTS_A``, ``COUNTS_B``
      - S
      - 0
-     - bits 7:0 link losses (edge-clock restarts), bits 15:8 alignment
-       losses, bits 23:16 receive FIFO overflows
-       including the slots dropped while a loss of the other link is being
-       detected
+     - bits 7:0 edge-clock restarts (below), bits 15:8 alignment losses,
+       bits 23:16 receive FIFO overflows including the slots dropped while
+       a loss of the other link is being detected
    * - 0x12, 0x13
      - ``ERRORS_A0``, ``ERRORS_A1``
      - S
@@ -373,6 +372,16 @@ Counters count up from zero at their domain's reset and wrap. The controller
 works with differences between two reads. The transmit underflow count is the
 exception, because it saturates and can be cleared.
 
+``COUNTS_A`` and ``COUNTS_B`` bits 7:0 count the restarts of the link's edge
+clock. They are kept in ``dp_clk``, so the link's own reset does not clear
+them. Three events add one each: a loss of the forwarded clock (``LINK_A`` or
+``LINK_B`` bit 0 falls), an alignment time-out (lanes chapter, Clock
+supervision and start-up) and a restart by ``CONTROL`` bit 2 or 3, counted
+when the bit is set. Events in the same ``dp_clk`` cycle add one together. A
+time-out is only taken while the clock is present, so a loss is not counted a
+second time as a time-out. A loss while the restart bit is held counts as
+well, because the clock is watched outside the restart.
+
 ``CONTROL`` bits:
 
 .. list-table::
@@ -395,7 +404,9 @@ exception, because it saturates and can be cleared.
      - loop enable: acquisition may start the loop
    * - 5
      - 1
-     - output enable: labels may leave valid
+     - output enable: labels may leave valid. Once it has held back a
+       label, the rest of that frame leaves invalid as well, and labels
+       leave valid again from the next header on
    * - 8
      - 0
      - transmit idle: every data slot leaves idle and the output FIFO is

@@ -155,7 +155,8 @@ lasting 16 ``dp_clk`` cycles:
 The divider and the DDR cells leave reset while the edge clock is stopped,
 so they start on the same edge. A lost clock returns the sequence to hold.
 If the link is still not aligned 65,536 ``dp_clk`` cycles (780 us) after the
-start, the sequence runs again and a retry counter is incremented.
+start, the sequence runs again. Both are counted in ``restarts`` (Status,
+below).
 
 Resume time
 ~~~~~~~~~~~
@@ -371,7 +372,10 @@ differences.
    * - ``dp_alignment_losses``
      - times the link lost alignment while aligned
    * - ``restarts`` (clock control)
-     - start-up retries after the alignment time-out
+     - edge-clock restarts. A loss of the forwarded clock (a fall of
+       ``clock_active``), an alignment time-out and a rising
+       ``restart_request`` count one each, and events in the same
+       ``dp_clk`` cycle count once
 
 Ports
 -----
@@ -482,7 +486,7 @@ takes their bits on ``rx_bits`` and drives their controls. ``rx_data`` and
    * - ``restarts``
      - 8
      - ``dp_clk``
-     - start-up retries
+     - edge-clock restarts, counted as in the status table
 
 ``pnt_tx_link``, parameter ``FIFO_DEPTH_LOG2`` (5):
 
@@ -614,8 +618,9 @@ training words (1 in 64, never twice in a row on a lane). A checker in
 a restart the first entry must be the first data slot of a superframe, and
 after a reset no entry sent before it may appear. It also checks each lane's
 sampling point against the ideal one, the lane error counts against the
-flipped training words, that no overflow or loss occurred, and that the
-start-up needed no retry. The sequence is: start-up, traffic, ``dp_reset``
+flipped training words, that no overflow or alignment loss occurred, that
+the start-up needed no retry, and that ``restarts`` reads 0 before the outage
+and 1 after it. The sequence is: start-up, traffic, ``dp_reset``
 alone for 24 cycles, traffic, then a 15 us outage (1 ms with ``+long``) after
 which the clock returns with a new phase and an offset of -80 ppm.
 

@@ -239,6 +239,18 @@ module pnt_core
     .reset_out (tx_clock_reset)
   );
 
+  // A label held back by output enable would shift the rest of its frame,
+  // so the frame's later labels are held back too, up to the next header.
+  logic output_open;
+
+  always_ff @(posedge dp_clk or posedge dp_reset[RESET_BUS])
+    if (dp_reset[RESET_BUS])
+      output_open <= 1'b1;
+    else if (label_write && label_header)
+      output_open <= 1'b1;
+    else if (label_write && |label_valid && !output_enable)
+      output_open <= 1'b0;
+
   pnt_tx_link #(.EXTERNAL_IO (1'b1), .DDR_RESETS (TX_RESETS)) tx_link (
     .tx_eclk        (1'b0),
     .tx_sclk,
@@ -254,7 +266,7 @@ module pnt_core
     .dp_link_up     (1'b1),
     .dp_write       (label_write),
     .dp_header      (label_header),
-    .dp_valid       (label_valid & {4{output_enable}}),
+    .dp_valid       (label_valid & {4{output_enable && output_open}}),
     .dp_frame_start (label_frame_start),
     .dp_label       (label),
     .dp_ready       (unused_ready),

@@ -2,7 +2,8 @@
 // A divider on the raw forwarded clock, outside every link reset, toggles its
 // top bit every 32 cycles. dp_clk counts those toggles over a fixed window to
 // decide whether the clock is present, starts the edge clock when it is, and
-// retries the start-up when the link stays unaligned for too long.
+// retries the start-up when the link stays unaligned for too long. Every
+// loss of the clock, time-out and restart request counts one restart.
 module pnt_rx_clock_control #(
   parameter int DIVIDER_BITS    = 6,
   parameter int WINDOW_CYCLES   = 256,
@@ -59,11 +60,15 @@ module pnt_rx_clock_control #(
 
   logic [WINDOW_WIDTH-1:0] window_count;
   logic [COUNT_WIDTH-1:0]  toggle_count;
+  logic                    window_end;
   logic                    window_good;
   logic                    last_window_good;
+  logic                    clock_lost;
 
+  assign window_end  = window_count == WINDOW_WIDTH'(WINDOW_CYCLES - 1);
   assign window_good = toggle_count >= COUNT_WIDTH'(MIN_TOGGLES) &&
                        toggle_count <= COUNT_WIDTH'(MAX_TOGGLES);
+  assign clock_lost  = window_end && clock_active && !(window_good && last_window_good);
 
   always_ff @(posedge dp_clk or posedge dp_reset)
     if (dp_reset) begin
@@ -73,7 +78,7 @@ module pnt_rx_clock_control #(
       clock_active     <= 1'b0;
     end else begin
       window_count <= window_count + 1'b1;
-      if (window_count == WINDOW_WIDTH'(WINDOW_CYCLES - 1)) begin
+      if (window_end) begin
         toggle_count     <= '0;
         last_window_good <= window_good;
         clock_active     <= window_good && last_window_good;
@@ -87,34 +92,41 @@ module pnt_rx_clock_control #(
 
   logic                     running;
   logic [TIMEOUT_WIDTH-1:0] unaligned_cycles;
+  logic                     timed_out;
   logic                     restart;
 
   // a request from the register bus holds the link in its start-up state
   logic request_last;
+  logic request_new;
+
+  assign request_new = restart_request && !request_last;
+
+  // running lags clock_active by a cycle. The time-out waits for both, so
+  // that a loss is not counted a second time as a time-out just after it.
+  assign timed_out = !restart_request && running && clock_active && !link_aligned &&
+                     unaligned_cycles == TIMEOUT_WIDTH'(ALIGN_TIMEOUT - 1);
 
   always_ff @(posedge dp_clk or posedge dp_reset)
     if (dp_reset) begin
       unaligned_cycles <= '0;
       restart          <= 1'b0;
-      restarts         <= '0;
       request_last     <= 1'b0;
     end else begin
-      restart      <= restart_request;
+      restart      <= restart_request || timed_out;
       request_last <= restart_request;
-      if (restart_request) begin
+      if (restart_request || !running || !clock_active || link_aligned || timed_out)
         unaligned_cycles <= '0;
-        if (!request_last)
-          restarts <= restarts + 1'b1;
-      end else if (!running || link_aligned) begin
-        unaligned_cycles <= '0;
-      end else if (unaligned_cycles == TIMEOUT_WIDTH'(ALIGN_TIMEOUT - 1)) begin
-        unaligned_cycles <= '0;
-        restart          <= 1'b1;
-        restarts         <= restarts + 1'b1;
-      end else begin
+      else
         unaligned_cycles <= unaligned_cycles + 1'b1;
-      end
     end
+
+  // Losses, time-outs and requests share one count, and any of them meeting
+  // in one cycle count once.
+  always_ff @(posedge dp_clk or posedge dp_reset)
+    if (dp_reset)
+      restarts <= '0;
+    else if (clock_lost || timed_out || request_new)
+      restarts <= restarts + 1'b1;
 
   // start-up
   pnt_eclk_start #(.STEP_CYCLES(STEP_CYCLES)) start_sequence (

@@ -513,6 +513,8 @@ module tb_rx_link;
     run_us(3.0);
     check_lane_errors();
     $display("before outage: %0d slots checked, %0d data bit errors injected", checked, data_flips);
+    if (restarts != 0)
+      fail($sformatf("%0d edge-clock restarts before the outage", restarts));
 
     // forwarded clock lost, back with a new phase, offset and payload
     generator_on = 1'b0;
@@ -541,6 +543,8 @@ module tb_rx_link;
       fail($sformatf("%0d FIFO overflows", dp_overflows));
     if (dp_alignment_losses != 0)
       fail($sformatf("%0d alignment losses", dp_alignment_losses));
+    if (restarts != 1)
+      fail($sformatf("%0d edge-clock restarts, the clock outage alone should count one", restarts));
 
     $display("slots checked %0d, resynchronizations %0d, data bit errors %0d",
              checked, resyncs, data_flips);
