@@ -666,6 +666,12 @@ tentative path is in, or, while the loop is stopped, the block in which it
 will start again. A tag counts as later than a block only if it lies less
 than 128 blocks ahead (6.5 ms), and anything further is taken as a past tag.
 
+While the loop is stopped, a second set for the start block takes the place
+of the one held for it and clears bit 17. It adds no set, so it is accepted
+even with four sets held, and the row of the set it replaces is free again.
+The controller's commit for the tag that bits 15:8 give is therefore
+accepted also when a refused commit has arrived after the start block's set.
+
 The queue holds four sets. The tentative path uses the newest set whose
 block it has reached, switching at the block boundary, and the final path
 uses the same set when it reads that block about 1.25 blocks later. When the
@@ -701,7 +707,8 @@ takes 380 ns from the end of its ``COMMIT`` word.
    * - 3
      - late
      - the tag is before the earliest tag, or not after the tag of a set
-       that has not started yet
+       that has not started yet, except a set for the start block while the
+       loop is stopped
    * - 4
      - invalid
      - the staged mode is 0 (idle)
@@ -900,7 +907,9 @@ Where requests meet
    * - commit whose tag is already past
      - late
    * - two commits for one block
-     - the first is accepted, the second is late (busy if the queue is full)
+     - the first is accepted. While the loop runs the second is late (busy
+       if the queue is full), and while it is stopped a second set for the
+       start block replaces the first
    * - commit in the cycle in which the tentative path enters a new block
      - the new block counts first, so a tag equal to it is late
    * - commit in the cycle in which the final path opens a block

@@ -223,9 +223,17 @@ and ``irq_n`` and leave the queue as it was, and the ``COMMIT`` word alone
 for the start block must then be accepted and its mode must be in use from
 the restart. On the queue before this rule the case fails on every one of
 these checks. A commit judged in the cycle of the stop is
-dropped with the others. After a bus reset with the datapath held in reset,
-a commit must still read in reset within 1 us, and the first commit after
-the release must be queued.
+dropped with the others. In a further case the loop stops with three sets
+reached and the set for the start block fills the queue, so a commit for
+the next block reads busy. The start block's set is then committed six more
+times in new modes, more often than there are free rows. Each commit must
+read accepted, add no set, leave bit 16 set and bit 17 clear and put its set
+on the tentative path, also with four sets held, and after the restart both
+paths must use the last one. On the queue before the start set could be
+replaced, the case fails on the result (busy) and on the tentative set.
+After a bus reset with the datapath held in reset, a commit must still read
+in reset within 1 us, and the first commit after the release must be
+queued.
 
 ``bus-restart`` runs the same testbench with ``restart=1`` on two seeds and
 SPI clocks, and only a case of the stopped loop from power-up. A whole set in
@@ -264,14 +272,30 @@ The present queue refuses a set for any block but the start block while the
 loop is stopped, where the older one queued it (design review, R75). The
 equivalence therefore also assumes that no commit that either version would
 take (a nonzero mode and room in the queue) is judged while the loop is
-stopped and does not advance, unless its tag is the start block. A second
+stopped and does not advance, unless its tag is the start block. The
+present queue also puts a second set for the start block of a stopped loop
+in the first one's place, where the older one read it late. So the
+equivalence assumes too that no commit for the start block is judged while
+such a set is held, unless the loop advances in that cycle and both read it
+late. A second
 task proves the refusal on the present queue alone, with no such
 assumption. A wrapper (``tests/formal/queue_refusal.sv``) tracks from the
 ports whether the loop is stopped, and for every commit judged in that state
 with a nonzero mode, no full queue, no advance and a tag other than
 ``earliest_block`` it asserts that the next cycle shows result late, the
 dropped flag set, a ``drop`` pulse (event 11) and no more sets than before.
-Five lemmas tie the tracked state to the queue's registers.
+The same wrapper tracks a set for the start block accepted while the loop is
+stopped, and for every later commit for the start block judged before the
+loop advances (nonzero mode, no advance or stop in that cycle, a full queue
+allowed) it asserts that the next cycle shows result accepted, the dropped
+flag clear, the start flag set, no more sets than before and the new row in
+the start set's slot with the old row free, and that the tentative outputs
+carry the new row's set a cycle later. The task assumes the bus's row
+contract: a commit names a row that no live set holds, and no row that a
+live set or a commit holds is written. Lemmas tie the tracked state to the
+queue's registers and state the queue's order, in which the sets reached
+form a prefix (all of them while the loop is stopped) and the others have
+tags from the next block on in increasing order.
 
 The proof is by k-induction (``smtbmc`` with Yices, depth 8), so it is
 unbounded. The outputs alone are not inductive, because a set can wait in
@@ -299,13 +323,15 @@ need the project's history, which a checkout for CI need not carry.
    * - ``formal-queue``
      - 7 of 611 (4 data bits and the mode)
      - pass, k-induction at depth 8, with no set for a block but the start
-       block while stopped, and the refusal of such a set proved on its own
-       (pass)
-     - 20 s
+       block while stopped and no second set for the start block, and the
+       refusal of the first and the replacement by the second proved on
+       their own (pass)
+     - 34 s
    * - ``formal-queue-full``
      - all 611
      - not decided, stopped after 40 min with the base case clean to step 6
-       and the induction at step 6
+       and the induction at step 6, on the queue before the start set could
+       be replaced, and not run since
      - 40 min
 
 The times are from single runs of the queue with its set memory on a shared
@@ -329,6 +355,15 @@ block after the start block, both tasks fail in the base case. With the
 new assumption removed from a scratch copy of the wrapper, the equivalence
 fails in the base case on ``sets_dropped`` and ``drop``, from a past tag
 committed while the loop is stopped, which both versions read late.
+With the replacement of the start set tied off, the refusal task fails in
+the base case at step 5 on the result, the start set's row and
+``rows_live``. With the new row written to the free slot instead of the
+start set's slot, it fails at step 5 on the row. With bit 17 left set by
+the replacement, it fails at step 7 on the dropped and start flags. With the
+read row left on the old set, it fails at step 6 on the tentative outputs.
+With the assumption on a second set for the start block removed from a
+scratch copy of the wrapper, the equivalence fails in the base case at step
+5 on the result.
 
 Planted bugs
 ------------

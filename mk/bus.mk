@@ -69,8 +69,9 @@ define queue_proof
 endef
 
 # End bits of the data, or every bit (both outside CI). The refusal of a set
-# for a later block while the loop is stopped, which the earlier version
-# queued, is proved with the end bits.
+# for a later block while the loop is stopped and the replacement of the
+# start block's set, where the earlier version differs, are proved with the
+# end bits.
 formal-queue:
 	$(call queue_proof,end_bits refusal)
 

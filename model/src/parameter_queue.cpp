@@ -7,6 +7,14 @@ namespace pnt {
 CommitResult ParameterQueue::commit(const ParameterSet& set, int64_t tag, int64_t earliest, bool stopped)
 {
     check_mode(set.mode);
+
+    // start set again while stopped, in place and so even when full
+    if (stopped && tag == earliest && !entries_.empty() && entries_.back().tag == earliest) {
+        entries_.back().set = set;
+        dropped_ = false;
+        return CommitResult::accepted;
+    }
+
     if (busy())
         return CommitResult::busy;
     if (stopped && tag != earliest) {

@@ -471,6 +471,14 @@ PNT_TEST(receiver_stop_drops_sets_not_reached)
     EXPECT_EQ(run.receiver.queue().size(), 1);
     EXPECT(run.receiver.commit(TestLink::parameters(3), 2) == CommitResult::accepted);
     EXPECT(!run.receiver.queue().dropped());
+
+    // A later set refused after the start set leaves the flag set, and the
+    // start set committed again clears it without a second entry.
+    EXPECT(run.receiver.commit(TestLink::parameters(4), 3) == CommitResult::late);
+    EXPECT(run.receiver.queue().dropped());
+    EXPECT(run.receiver.commit(TestLink::parameters(3), 2) == CommitResult::accepted);
+    EXPECT(!run.receiver.queue().dropped());
+    EXPECT_EQ(run.receiver.queue().size(), 2);
     run.start_at_next_symbol();
     EXPECT_EQ(run.receiver.block(), 2);
     EXPECT(run.receiver.commit(TestLink::parameters(4), 3) == CommitResult::accepted);
@@ -479,6 +487,36 @@ PNT_TEST(receiver_stop_drops_sets_not_reached)
     EXPECT_EQ(run.label_errors, 0);
     const std::vector<int> valid = run.valid_per_frame(6);
     EXPECT_EQ(valid[4], data_symbols(parameters));
+}
+
+// While the loop is stopped a set for the start block replaces the one held
+// for it, even in a full queue. While it runs, a second set for one block is
+// late.
+PNT_TEST(queue_start_set_committed_again)
+{
+    ParameterQueue queue;
+    EXPECT(queue.commit(TestLink::parameters(2), 4, 4, true) == CommitResult::accepted);
+    EXPECT(queue.commit(TestLink::parameters(3), 5, 4, true) == CommitResult::late);
+    EXPECT(queue.dropped());
+    EXPECT(queue.commit(TestLink::parameters(4), 4, 4, true) == CommitResult::accepted);
+    EXPECT(!queue.dropped());
+    EXPECT_EQ(queue.size(), 1);
+    EXPECT_EQ(queue.find(4)->mode, 4);
+    EXPECT(queue.commit(TestLink::parameters(5), 4, 4, false) == CommitResult::late);
+    EXPECT_EQ(queue.find(4)->mode, 4);
+
+    ParameterQueue full;
+    EXPECT(full.commit(TestLink::parameters(2), 0, 0, false) == CommitResult::accepted);
+    EXPECT(full.commit(TestLink::parameters(3), 1, 0, false) == CommitResult::accepted);
+    EXPECT(full.commit(TestLink::parameters(4), 2, 0, false) == CommitResult::accepted);
+    EXPECT(!full.stop(2));
+    EXPECT(full.commit(TestLink::parameters(5), 3, 3, true) == CommitResult::accepted);
+    EXPECT(full.busy());
+    EXPECT(full.commit(TestLink::parameters(6), 4, 3, true) == CommitResult::busy);
+    EXPECT(full.commit(TestLink::parameters(6), 3, 3, true) == CommitResult::accepted);
+    EXPECT_EQ(full.size(), 4);
+    EXPECT_EQ(full.find(3)->mode, 6);
+    EXPECT_EQ(full.find(2)->mode, 4);
 }
 
 // A loop started at offset 256 of a frame leaves that frame invalid and the

@@ -10,7 +10,8 @@
 // commit is accepted. While the loop is stopped, a set for the start block
 // counts as reached at once, so acquisition takes its reference angles from
 // the set whose W the loop will start with, and a set for any other block is
-// refused like a set dropped at the stop.
+// refused like a set dropped at the stop. A further set for the start block
+// then takes the first one's slot.
 module pnt_parameter_queue #(
   parameter int BLOCK_WIDTH = 8
 ) (
@@ -117,10 +118,11 @@ module pnt_parameter_queue #(
   logic                   commit_1, invalid_1, full_1, writable;
   logic [BLOCK_WIDTH-1:0] tag_1, newest_tag;
   logic                   newest_pending, pending_now, late_stay, late_advance, late, accept;
-  logic                   stopped, start_set, off_start;
+  logic                   stopped, start_set, off_start, start_queued, start_again, replace;
 
   assign writable     = commit_1 && !invalid_1 && !full_1;
-  assign late_stay    = earlier(tag_1, next) || (newest_pending && !earlier(newest_tag, tag_1)) || off_start;
+  assign late_stay    = earlier(tag_1, next) || (newest_pending && !earlier(newest_tag, tag_1)) || off_start ||
+                        start_again;
   assign late_advance = earlier(tag_1, next + 1'b1) ||
                         (newest_pending && newest_tag != next && !earlier(newest_tag, tag_1));
   assign late         = tentative_advance ? late_advance : late_stay;
@@ -149,6 +151,14 @@ module pnt_parameter_queue #(
 
   assign refused = writable && off_start && !tentative_advance;
 
+  // A set for the start block committed again while stopped puts its row in
+  // the start set's slot, the newest, and adds no set, so a full queue takes
+  // it too. Without it a commit refused after the start set would leave bit
+  // 17 set for good. It counts as late for the push, and in the cycle of a
+  // stop it stays late.
+  assign start_again = start_queued && tag_1 == next;
+  assign replace     = commit_1 && !invalid_1 && start_again && !tentative_advance && !loop_stop;
+
   // Loop stop: the sets reached form a prefix of the queue, so the stop keeps
   // that prefix. A set accepted in the same cycle was judged first and goes
   // with the others.
@@ -163,7 +173,7 @@ module pnt_parameter_queue #(
   end
 
   assign stop_drops   = loop_stop && (kept != count || accept);
-  assign dropped_next = stop_drops || refused || (sets_dropped && !accept);
+  assign dropped_next = stop_drops || refused || (sets_dropped && !accept && !replace);
 
   // next state
   logic [1:0] head_next;
@@ -207,6 +217,7 @@ module pnt_parameter_queue #(
       commit_result  <= '0;
       newest_tag     <= '0;
       newest_pending <= 1'b0;
+      start_queued   <= 1'b0;
       sets_dropped   <= 1'b0;
       drop           <= 1'b0;
     end else begin
@@ -221,11 +232,13 @@ module pnt_parameter_queue #(
       newest_pending <= !loop_stop && (accept || pending_now);
       if (accept)
         newest_tag <= tag_1;
+      start_queued   <= !tentative_advance && (start_queued || (accept && start_set && !loop_stop));
       sets_dropped   <= dropped_next;
       drop           <= stop_drops || refused;
 
       if (commit_1)
-        commit_result <= invalid_1 ? RESULT_INVALID : full_1 ? RESULT_BUSY : late ? RESULT_LATE : RESULT_ACCEPTED;
+        commit_result <= invalid_1 ? RESULT_INVALID : replace ? RESULT_ACCEPTED : full_1 ? RESULT_BUSY :
+                         late ? RESULT_LATE : RESULT_ACCEPTED;
     end
   end
 
@@ -236,6 +249,8 @@ module pnt_parameter_queue #(
       slot_row[write_slot] <= row_1;
       slot_tag[write_slot] <= tag_1;
     end
+    if (replace)
+      slot_row[write_slot - 2'd1] <= row_1;
   end
 
   // Rows of the live sets, for the bus to pick a free row. A row becomes live
@@ -287,7 +302,8 @@ module pnt_parameter_queue #(
   // lands after the last live one. It is not reached yet, so it is left out
   // of the count, unless it is the start set of a stopped loop, which is
   // then the newest reached. The commit's late test only picks between
-  // these and the final path's slot.
+  // these and the final path's slot. A replaced start set is read from its
+  // own slot.
   logic [1:0] read_on_advance, read_on_stay, newest_on_stay;
   logic       accept_on_stay;
   logic [3:0] reached_on_advance;
@@ -298,7 +314,8 @@ module pnt_parameter_queue #(
     read_on_advance = newest_reached(head, count, reached_on_advance);
     newest_on_stay  = newest_reached(head, count, slot_reached);
     accept_on_stay  = writable && !late_stay;
-    read_on_stay    = !accept_on_stay ? head_next : start_set ? write_slot : newest_on_stay;
+    read_on_stay    = replace ? write_slot - 2'd1 : !accept_on_stay ? head_next :
+                      start_set ? write_slot : newest_on_stay;
   end
 
   // Row of the next read slot, for the memory's read port. The advance and
@@ -311,13 +328,14 @@ module pnt_parameter_queue #(
   always_comb begin
     for (int i = 0; i < 4; i++)
       row_at[i] = writable && write_slot == 2'(i) ? row_1 : slot_row[i];
-    row_on_stay = !accept_on_stay ? row_at[head + retire] : start_set ? row_1 : row_at[newest_on_stay];
+    row_on_stay = replace ? row_1 : !accept_on_stay ? row_at[head + retire] : start_set ? row_1 :
+                  row_at[newest_on_stay];
     read_row    = tentative_advance ? row_at[read_on_advance] : row_on_stay;
   end
 
   always_comb begin
     final_pending_next = final_pending;
-    if (final_open || accept)
+    if (final_open || accept || replace)
       final_pending_next = 1'b1;
     else if (!tentative_load && count != 3'd0)
       final_pending_next = 1'b0;
@@ -336,10 +354,10 @@ module pnt_parameter_queue #(
       final_enable     <= 1'b0;
       read_slot        <= '0;
     end else begin
-      tentative_load   <= tentative_advance || accept;
+      tentative_load   <= tentative_advance || accept || replace;
       final_pending    <= final_pending_next;
-      tentative_enable <= count_next != 3'd0 && (tentative_advance || accept);
-      final_enable     <= count_next != 3'd0 && !(tentative_advance || accept) && final_pending_next;
+      tentative_enable <= count_next != 3'd0 && (tentative_advance || accept || replace);
+      final_enable     <= count_next != 3'd0 && !(tentative_advance || accept || replace) && final_pending_next;
       read_slot        <= tentative_advance ? read_on_advance : read_on_stay;
     end
   end
@@ -427,8 +445,8 @@ module pnt_parameter_queue #(
     if (rst)
       read_slot_plain <= '0;
     else
-      read_slot_plain <= tentative_advance || accept ? newest_reached(head_next, count_next, reached_next)
-                                                     : head_next;
+      read_slot_plain <= tentative_advance || accept || replace ? newest_reached(head_next, count_next, reached_next)
+                                                                : head_next;
 
   // Before the first reset both are unknown in a four-state run.
   always_ff @(posedge clk)
@@ -493,6 +511,17 @@ module pnt_parameter_queue #(
               final_enable == (count != 3'd0 && !tentative_load && final_pending))
         else $error("pnt_parameter_queue: load enables %0b %0b, plain form %0b %0b", tentative_enable,
                     final_enable, count != 3'd0 && tentative_load, count != 3'd0 && !tentative_load && final_pending);
+
+  // a start set committed while stopped is the newest set
+  logic [1:0] newest_slot;
+
+  assign newest_slot = head + 2'(count) - 2'd1;
+
+  always_ff @(posedge clk)
+    if (start_queued && !$isunknown({head, count, next, slot_tag[newest_slot]}))
+      assert (stopped && count != 3'd0 && slot_reached[newest_slot] && slot_tag[newest_slot] == next)
+        else $error("pnt_parameter_queue: start set flagged, count %0d, newest tag %0d, next %0d", count,
+                    slot_tag[newest_slot], next);
 
   // after a stop only reached sets are left
   logic stop_seen;

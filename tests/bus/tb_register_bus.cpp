@@ -1107,6 +1107,78 @@ void test_stop_rules(Bench& b, bench::Checker& check)
     b.write(kIrqPending, 0xFFF);
 }
 
+// The loop stops with three sets reached, and the set for the start block
+// fills the queue, so a later tag reads busy. Committed again, more often
+// than there are free rows, it takes the start set's place each time, also
+// with four sets held. Both paths use the last one from the restart.
+void test_start_set_again(Bench& b, bench::Checker& check)
+{
+    auto& top = b.top();
+    constexpr int kDropped = 17, kCovers = 16;
+
+    // final path 2.5 blocks behind, so the stop keeps three reached sets
+    b.set_block_cycles(16384);
+    b.set_lag(40960);
+    if (b.queue().dropped()) {
+        b.stage_random_set(2);
+        check.compare(0, 0, "commit before the start set again", kAccepted, b.commit(int(b.earliest())));
+    }
+    b.start_loop();
+    while (!b.running() || b.queue().size() > 1 || b.queue().tag(0) > b.current_block())
+        b.run_ns(2000);
+
+    const int64_t first = b.earliest() + 1;
+    for (int n = 0; n < 3; ++n) {
+        b.stage_random_set(int(b.random().range(1, 6)));
+        check.compare(0, first + n, "set ahead of the stop", kAccepted, b.commit(int(first + n)));
+    }
+    while (b.current_block() < first + 2 || b.queue().size() > 3)
+        b.run_ns(2000);
+    b.stop_loop();
+    b.run_ns(2000);
+    uint32_t queue = b.read(kQueue);
+    check.compare(0, first + 2, "sets kept at the stop", 3, int(queue & 7));
+    check.compare(0, first + 2, "sets kept at the stop: QUEUE bit 17", 0, (queue >> kDropped) & 1);
+
+    const int64_t start_block = b.earliest();
+    b.stage_random_set(2);
+    check.compare(0, start_block, "start set", kAccepted, b.commit(int(start_block)));
+    check.compare(0, start_block, "start set: sets held", 4, int(b.read(kQueue) & 7));
+    b.stage_random_set(3);
+    check.compare(0, start_block + 1, "later set with four held", kBusy, b.commit(int(start_block + 1)));
+
+    // The final path still opens the blocks reached, so sets retire meanwhile.
+    int mode = 0, full = 0;
+    for (int n = 0; n < 6; ++n) {
+        mode = n == 5 ? 7 : 2 + n;
+        b.stage_random_set(mode);
+        const int held = int(b.read(kQueue) & 7);
+        full += held == 4;
+        check.compare(0, start_block, "start set again", kAccepted, b.commit(int(start_block)));
+        queue = b.read(kQueue);
+        check.compare(0, start_block, "start set again: no set added", 1, int(queue & 7) <= held);
+        check.compare(0, start_block, "start set again: QUEUE bit 16", 1, (queue >> kCovers) & 1);
+        check.compare(0, start_block, "start set again: QUEUE bit 17", 0, (queue >> kDropped) & 1);
+        check.compare(0, start_block, "start set again: tentative mode", mode, top.tentative_mode);
+    }
+    check.compare(0, start_block, "start set again with four held", 1, full >= 2);
+
+    b.start_loop();
+    for (int step = 0; step < 20 && !b.running(); ++step)
+        b.run_ns(500);
+    b.run_ns(200);
+    check.compare(0, start_block, "restart after the start set again", start_block, b.current_block());
+    check.compare(0, start_block, "restart in the last start set", mode, top.tentative_mode);
+    bool final_path = false;
+    for (int step = 0; step < 2000 && !final_path; ++step) {
+        b.run_ns(500);
+        final_path = top.final_mode == mode;
+    }
+    check.compare(0, start_block, "final path in the last start set", 1, final_path);
+    b.stop_loop();
+    b.run_ns(2000);
+}
+
 // The link is lost while the controller writes a set for a later block, and
 // the stop finds nothing to drop. The COMMIT word arrives after the stop and
 // is refused like a dropped set, and the same set committed again for the
@@ -1950,6 +2022,7 @@ int main(int argc, char** argv)
     test_random(b, check, int(options.number("commits", 60)));
     test_stop_drop(b, check);
     test_stop_rules(b, check);
+    test_start_set_again(b, check);
     test_commit_after_stop(b, check);
     test_outage(b, check);
     test_tx_reset(b, check);

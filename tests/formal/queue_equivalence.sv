@@ -3,8 +3,9 @@
 // earlier one takes the set with the commit, so the wrapper writes the same
 // memory model and hands the earlier queue the row that the commit names.
 // The present queue refuses a set for any block but the start block while
-// the loop is stopped, where the earlier one queued it, so such a commit is
-// left out here and its refusal is proved on its own.
+// the loop is stopped, where the earlier one queued it, and puts a second set
+// for the start block in the first one's place. Both commits are left out
+// here and proved on their own.
 module queue_equivalence #(
   parameter int BLOCK_WIDTH = 8,
   parameter bit FULL_DATA   = 1'b0
@@ -82,6 +83,13 @@ module queue_equivalence #(
   always_comb
     if (!rst && previous.commit_1 && !previous.invalid_1 && !previous.full_1 && previous.stopped)
       assume (tentative_advance || previous.tag_1 == previous.next);
+
+  // Nor is a set for the start block judged while one is held for it from
+  // the stopped loop, which the earlier queue reads late and the present one
+  // takes in its place. With the advance in that cycle both read it late.
+  always_comb
+    if (!rst && present.commit_1 && !present.invalid_1 && present.start_queued && present.tag_1 == present.next)
+      assume (tentative_advance);
 
   // The earlier queue stores the set in the cycle after the commit, so it
   // gets the named row's set then. Both judge the mode of the commit cycle.

@@ -726,8 +726,14 @@ void Bench::commit_set(const pnt::ParameterSet& set, int64_t tag, int expected_r
                    *model_result = result == pnt::CommitResult::accepted ? top::reg::kAccepted
                                    : result == pnt::CommitResult::busy   ? top::reg::kBusy
                                                                          : top::reg::kLate;
-                   if (result == pnt::CommitResult::accepted)
-                       commits_[generation_].push_back({tag, set.mode});
+                   // a second set for the start block of a stopped loop replaces the first
+                   if (result == pnt::CommitResult::accepted) {
+                       auto& list = commits_[generation_];
+                       if (!list.empty() && list.back().tag == tag)
+                           list.back().mode = set.mode;
+                       else
+                           list.push_back({tag, set.mode});
+                   }
                    if (expected_result != 0 && *model_result != expected_result)
                        fail(time, what + ": the model gives commit result " + std::to_string(*model_result) +
                                       " where the case needs " + std::to_string(expected_result));

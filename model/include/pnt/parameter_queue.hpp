@@ -21,7 +21,8 @@ public:
     // `earliest` is the first block that has not started in the tentative
     // path; a tag before it or not after the newest tag is late. While the
     // loop is stopped, `earliest` is the start block and a tag for any other
-    // block is late and counts as a dropped set.
+    // block is late and counts as a dropped set, and a second set for the
+    // start block replaces the first, even in a full queue.
     CommitResult commit(const ParameterSet& set, int64_t tag, int64_t earliest, bool stopped);
 
     const ParameterSet* find(int64_t block) const;

@@ -120,7 +120,7 @@ commit d06cda3; the commits after it change run records and documents only.
 | boot plan with golden fallback | `boot-image` in CI, images packed for a 19.4 MHz flash clock |
 | external interface timing | budgets in `doc/interface_timing.rst` on the routed figures of seed 3 of runs/release-2.0-run4, which run 5 routed to the same figures; every budget closes, the SPI read with 2.69 ns to spare of 75 ns, and 1.22 ns of `dp_clk` slack left for PLL jitter |
 | whole design synthesizes and packs | `synth-pack` in CI, without wide muxes, and the clock sources of the packed netlist on dedicated paths: the release 2.0 netlist packs to 65,513 TRELLIS_COMB (78%), 49,728 flip-flops, 57 DP16KD and 120 MULT18X18D (runs/release-2.0-run5); the tree of 6efddb5 with the quality report to 67,973 TRELLIS_COMB (81%), 51,706 flip-flops, 58 DP16KD and 120 MULT18X18D |
-| parameter queue | the sets live in a dual-clock block RAM that the bus writes; `formal-queue` proves the queue equal to its version before the registered flags at every output and cycle, by k-induction with SymbiYosys, outside the one case that review row R75 changed, and proves in a second task that the queue refuses a commit for a later block while the loop is stopped (outside CI because it reads the project's history); `formal-queue-full` with every data bit free did not finish (Known issues) |
+| parameter queue | the sets live in a dual-clock block RAM that the bus writes; `formal-queue` proves the queue equal to its version before the registered flags at every output and cycle, by k-induction with SymbiYosys, outside the two cases where the rule for a stopped loop changed since, and proves in a second task that the queue refuses a commit for a later block while the loop is stopped and takes a second set for the start block in place of the first (outside CI because it reads the project's history); `formal-queue-full` with every data bit free did not finish (Known issues) |
 | four-state run | `fourstate` in CI, no unknown control output after reset; `fourstate-unreset` sees a register left without reset |
 | planted bugs caught by CI | `mutation` in CI: 28 rows, 23 active and all caught, 5 equivalent (rows M23 to M28 drawn on the quality sums) |
 | CI run time | `make test` took 10.8 minutes through `.ci/run` with an empty HOME on a clean clone of d06cda3 from an empty build folder, four checks at a time, 42 passed, 0 failed, while a four-seed trial shared the machine (aim twenty minutes) |
