@@ -312,7 +312,8 @@ Clock crossings
    * - ``rx_*_sclk``
      - ``dp_clk``
      - link status, counters
-     - two-flop synchronizers, counters in Gray code
+     - two-flop synchronizers (five stages for the link's aligned flag),
+       counters in Gray code
    * - ``rx_*_activity_clock``
      - ``dp_clk``
      - clock activity
@@ -337,9 +338,16 @@ Clock crossings
 
 No handshake enters a receive domain, because its clock can stop at any time.
 A request to a domain in reset completes at once with a flag that says so,
-and both ends of every handshake are reset together. Each asynchronous FIFO
-takes the resets of both its domains, synchronized into each side, and its
-write side accepts nothing until both sides are out of reset.
+and a reset of either domain resets both ends of its handshakes. An end takes
+its own domain's reset at once and the other domain's through a reset
+synchronizer and two more flip-flops, so it is cleared on an edge of its own
+clock. The far end keeps its held response through its reset, because the
+bus end can still take an acknowledge that was under way. A reset of either side
+of an asynchronous FIFO clears both sides, and the other side's reset
+reaches a side only through two-flop synchronizers, as a request and answer
+handshake, so it clears that side on an edge of its own clock. The write
+side accepts nothing until both sides are out of reset (the lanes chapter,
+FIFOs and resets).
 
 nextpnr lists the worst path between each pair of domains. Every crossing
 above is a single hop from a register into a synchronizer, a FIFO memory or

@@ -1036,3 +1036,77 @@ specification and the plan's findings have their own section.
      - The words moved to 0x72 to 0x7A, after ``PILOTS``, so one read frame
        from 0x72 takes the whole report.
      - bus-test (quality words read back through SPI)
+
+Defects found against the specification
+---------------------------------------
+
+These were found by reading the tree after the signal-quality report against
+the requirements and the specification, and each has a test that failed
+before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R87
+     - With the loop stopped, commit the start block (accepted), a later
+       block (late, bit 17) and the start block again. The third reads late
+       as the second commit for one block, and only an accepted commit
+       clears bit 17, so ``QUEUE`` stays 0x00020001 and the loop never
+       starts until a datapath reset.
+     - serious
+     - While the loop is stopped, a commit for the start block replaces the
+       set held for it, adds no set, reads accepted and clears bit 17.
+     - bus-restart, top-sim-recommit, bus-test (directed replacement),
+       formal-queue (refusal task proves the replacement)
+   * - R88
+     - Output enable cleared about 330 labels into a frame and set again one
+       SPI frame later. The frame's later labels leave valid without a
+       header or frame start, so a decoder places each of them wrongly.
+     - serious
+     - A flag beside the enable closes at a label held back and opens at
+       the next header entry.
+     - top-sim-enable
+   * - R89
+     - A restart of link A cleared its FIFO's read side between ``dp_clk``
+       edges through three asynchronous sets, while link B's read enable
+       took link A's ``read_valid`` with no register between. Link B's read
+       pointers and its separate read address could split for good. The
+       transmit FIFO had the same shape under a datapath reset.
+     - serious
+     - The FIFO's sides reset each other through a request and answer
+       handshake in their own clocks, and a domain reset shuts only its own
+       port at once.
+     - lanes-fifo, lanes-rx, lanes-tx, top-sim, top-sim-outage
+   * - R90
+     - The same cause in the register bus handshakes: a datapath or
+       transmit reset cleared the bus end's request between ``bus_clk``
+       edges (``ready`` moved off the edge), and a bus reset cut
+       ``far_strobe`` between far clock edges.
+     - moderate
+     - Each end takes the other domain's reset through a reset synchronizer
+       and two more flip-flops. The held response keeps its value through
+       a far reset, because the bus end can still finish on an acknowledge
+       that was under way.
+     - bus-handshake, bus-test
+   * - R91
+     - A 20 us loss of link A's forwarded clock left ``COUNTS_A`` bits 7:0
+       unchanged, although the edge clock restarted.
+     - minor
+     - The restart count takes the loss of the clock, the alignment time-out
+       and a restart request, once per cycle.
+     - lanes-rx-losses, lanes-rx
+   * - R92
+     - The release checks bounded the SPI pins and MISO by one ``bus_clk``
+       period (20 ns), while the budget leaves the MISO register-to-pad
+       path 9.40 ns. A layout with a 10 to 19 ns path passed every check.
+     - moderate
+     - ``flow/check_interface.py`` bounds the MISO, driver-enable and
+       SCLK-to-MOSI figures of the interface timing chapter on every routed
+       seed, and the closure bar counts it.
+     - timing-scripts (22 cases, a 10 ns MISO path fails), the release run

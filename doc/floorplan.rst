@@ -438,19 +438,19 @@ a pair gets the tightest bound of the crossings it carries.
      - bound
    * - ``rx_a_sclk``, ``rx_b_sclk``
      - ``dp_clk``
-     - FIFO memory, Gray write pointer, link status
+     - FIFO memory, Gray write pointer, FIFO reset handshake, link status
      - one period of the faster clock (6.67 ns)
    * - ``dp_clk``
      - ``rx_a_sclk``, ``rx_b_sclk``
-     - link controls, FIFO reset
+     - link controls, FIFO reset handshake
      - 6.67 ns
    * - ``dp_clk``
      - ``tx_sclk``
-     - FIFO memory, Gray write pointer, FIFO reset
+     - FIFO memory, Gray write pointer, FIFO reset handshake
      - 6.67 ns
    * - ``tx_sclk``
      - ``dp_clk``
-     - Gray read pointer, FIFO reset
+     - Gray read pointer, FIFO reset handshake
      - 6.67 ns
    * - ``bus_clk``
      - ``dp_clk``
@@ -481,7 +481,8 @@ A reset source asserts its domain asynchronously and the release goes
 through the domain's own synchronizer, so the delay only sets how soon the
 domain sees the reset. We bound it by two periods of the destination clock.
 The same holds for a domain reset that enters another domain's reset
-synchronizer, such as ``dp_reset`` into the write side of a receive FIFO.
+synchronizer, such as a receive clock control's link reset into the reset
+synchronizer of its link.
 Such a sink shares its pair with data sinks, so when the worst path of a pair
 is over the pair's bound, ``check_crossings.py --report`` reads every sink of
 the pair from the routed report, adds 0.30 ns for setup, and checks the

@@ -241,10 +241,9 @@ reset clear the flag. The dp side's reset reaches the flag through the mark
 of the first entry after it, and it clears the FIFO, so nothing sent after
 the reset was written before it except the entry already held.
 
-The entry at the head of the FIFO is taken into a holding register through a
-single flop before any lane sees it. The FIFO output falls asynchronously
-when ``dp_reset`` clears it, and this way an entry is either sent whole or
-not at all. A link reset silences the framer at a word boundary: words
+The entry at the head of the FIFO is taken into a holding register before
+any lane sees it, so an entry is either sent whole or not at all. A link
+reset silences the framer at a word boundary: words
 already loaded leave completely, and the next superframe starts with a
 training slot. The framer registers are reset only by ``ddr_reset``, and the
 link reset clears the header-sent flag and restarts the guard through the
@@ -287,12 +286,43 @@ FIFOs and resets
 ----------------
 
 Both FIFOs use ``pnt_async_fifo``: Gray-coded pointers, two-flop pointer
-synchronizers, a registered read port and first-word fall-through. The two
-domain resets are combined and fed to a reset synchronizer in each clock, so
-either reset clears both sides at once. The write side opens only when it
-sees, through a two-flop synchronizer, that the read side is out of reset.
-Writes are therefore refused until both sides run, and no pointer can be
-half reset while the other side reads it.
+synchronizers, a registered read port and first-word fall-through. A reset
+of either side clears both sides through a request and answer handshake, and
+neither domain reset reaches the other side's flip-flops directly. A domain
+reset shuts its own port at once (``write_open`` or ``read_valid``) and
+reaches the rest of its side through a two-flop synchronizer. The side then
+freezes its pointers and raises its request as soon as it sees the other
+side's answer low. On seeing the request, the other side clears its pointers
+and its copy of the far pointer, shuts its port and answers. The requesting
+side clears its own pointers on the answer and drops the request, and the
+other side holds for one cycle after it sees the request fall. So every
+pointer jump happens while the side that would see it holds its synchronizer
+clear, and a reset of one side changes the other side's outputs only on that
+side's own clock edges. Waiting for the answer to fall before a new request
+means that an answer still on its way from an earlier request is never taken
+for a new one.
+
+Each side also sends a down flag, set at once by its domain reset, which
+shuts the other side's port without clearing it. A side whose clock stops in
+reset therefore just freezes, the other side holds with the pointers still
+consistent, and the handshake runs when the clock returns. The receive
+FIFO's write clock stops while its link is in reset (a lost forwarded clock
+or the start-up sequence), and ``tx_sclk`` stops during the transmit
+start-up and can stop while the link PLL is out of lock, both of which hold
+the framer in reset. ``dp_clk`` can stop only with the datapath PLL out of
+lock, which holds ``dp_reset``. The write side opens only once it no longer
+holds and sees no answer from the read side, so writes are refused until
+both sides run.
+
+Because a domain reset shuts its own port asynchronously, everything that
+takes that port must be held by the same reset. In the receive link the
+write side takes the link's FIFO reset, asserted together with the reset of
+the write gate and the overflow event, and the read side takes the link's
+copy of ``dp_reset``, which also holds the link aligner. The transmit framer
+is not reset by the link reset, so the transmit FIFO's read side takes the
+framer's start-up reset (``ddr_reset``), and the link reset restarts it
+through the framer's synchronizer (``read_restart``), in step with
+``tx_sclk``.
 
 The read side keeps its empty test in a register and the pointer after the
 next fetch ready, and the memory has a read address counter of its own, so
@@ -346,15 +376,23 @@ is held by the check copy and stays clear long after the release.
        sends idle slots until new entries arrive, and the first of them is
        marked
 
-Both resets that reach the receive FIFO are driven from ``dp_clk``
-registers, so ``dp_slot_valid`` only ever falls in step with ``dp_clk``.
+A receive link reset reaches ``dp_slot_valid`` only through the FIFO's
+synchronizers, so the flag falls on a ``dp_clk`` edge. The aligner takes
+link A's flag into link B's read enable and the other way round, and this
+way a restart of one link cannot leave the other link's read pointers split.
+Only ``dp_reset`` clears the flag between edges, and it holds the aligner
+and both FIFO read sides at the same time. ``dp_aligned`` passes a
+five-stage synchronizer, three stages more than the FIFO's, so on a link
+reset the FIFO shuts its read port at least a cycle before the link reports
+down, and the aligner's last pop never falls in the cycle that ends the
+pairing.
 
 Status
 ------
 
-Receive status crosses into ``dp_clk`` by two-flop synchronizers (aligned
-flags) and as 8-bit Gray-coded counters that wrap. Counters are read as
-differences.
+Receive status crosses into ``dp_clk`` by synchronizers (the lane aligned
+flags with two stages, the link's with five) and as 8-bit Gray-coded
+counters that wrap. Counters are read as differences.
 
 .. list-table::
    :header-rows: 1

@@ -245,6 +245,15 @@ in mode 2. After a datapath reset, two whole sets in modes 2 and 4 are
 committed for the start block. Both must be accepted with one set held, and
 the loop must start with the second set's mode and ``W``.
 
+``bus-handshake`` runs ``pnt_handshake`` alone with a 50 MHz bus clock
+against far clocks of 84 and 150 MHz and the response delays of the datapath
+and transmit handshakes, starting a transfer whenever ``ready`` allows while
+each side's reset is asserted at seven points of the other clock's period.
+It fails if a bus-side output changes off a rising bus clock edge outside
+the bus reset, if ``far_strobe`` changes off a rising far clock edge outside
+the far reset or fires during it, or if a transfer ends without exactly one
+``done``, with another transfer's response or after more than one strobe.
+
 Formal check of the parameter queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -22,15 +22,15 @@ CROSSINGS = {
     ("bus_clk", "tx_sclk"): ("handshake request and held data, transmit start-up", "faster", 1.0),
     ("dp_clk", "async"): ("receive edge-clock controls", "from", 1.0),
     ("dp_clk", "bus_clk"): ("handshake acknowledge and snapshot data", "faster", 1.0),
-    ("dp_clk", "rx_a_sclk"): ("link controls, FIFO reset", "faster", 1.0),
-    ("dp_clk", "rx_b_sclk"): ("link controls, FIFO reset", "faster", 1.0),
-    ("dp_clk", "tx_sclk"): ("FIFO memory and Gray write pointer, FIFO reset", "faster", 1.0),
+    ("dp_clk", "rx_a_sclk"): ("link controls, FIFO reset handshake", "faster", 1.0),
+    ("dp_clk", "rx_b_sclk"): ("link controls, FIFO reset handshake", "faster", 1.0),
+    ("dp_clk", "tx_sclk"): ("FIFO memory and Gray write pointer, FIFO reset handshake", "faster", 1.0),
     ("rx_a_activity_clock", "dp_clk"): ("activity divider into the toggle synchronizer", "faster", 1.0),
     ("rx_b_activity_clock", "dp_clk"): ("activity divider into the toggle synchronizer", "faster", 1.0),
-    ("rx_a_sclk", "dp_clk"): ("FIFO memory and Gray write pointer, link status", "faster", 1.0),
-    ("rx_b_sclk", "dp_clk"): ("FIFO memory and Gray write pointer, link status", "faster", 1.0),
+    ("rx_a_sclk", "dp_clk"): ("FIFO memory and Gray write pointer, FIFO reset handshake, link status", "faster", 1.0),
+    ("rx_b_sclk", "dp_clk"): ("FIFO memory and Gray write pointer, FIFO reset handshake, link status", "faster", 1.0),
     ("tx_sclk", "bus_clk"): ("handshake acknowledge and snapshot data", "faster", 1.0),
-    ("tx_sclk", "dp_clk"): ("Gray read pointer, FIFO reset", "faster", 1.0),
+    ("tx_sclk", "dp_clk"): ("Gray read pointer, FIFO reset handshake", "faster", 1.0),
 }
 
 # The reset input of a reset synchronizer is asynchronous by design: it is

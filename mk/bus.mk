@@ -8,9 +8,9 @@ BUS_WAIVERS := $(BUS_BUILD)/waivers.vlt
 BUS_BENCH   := $(BUS_BUILD)/bench/Vpnt_bus_bench
 BUS_MODEL   := $(BUILD)/model/libpntmodel.a
 
-CHECKS += lint-bus bus-test bus-restart
+CHECKS += lint-bus bus-test bus-restart bus-handshake
 
-.PHONY: lint-bus bus-test bus-restart bus-long formal-queue formal-queue-full synth-bus ooc-bus
+.PHONY: lint-bus bus-test bus-restart bus-handshake bus-handshake-planted bus-long formal-queue formal-queue-full synth-bus ooc-bus
 
 # package constants serve other units
 $(BUS_WAIVERS):
@@ -45,6 +45,40 @@ bus-restart: $(BUS_BENCH)
 
 bus-long: $(BUS_BENCH)
 	for seed in 11 12 13 14 15 16 17 18; do $(BUS_BENCH) seed=$$seed commits=600 || exit 1; done
+
+# The handshake alone in event-driven Verilator, with each side's reset placed
+# inside the other clock's period
+HANDSHAKE_SYNCHRONIZERS := rtl/io/pnt_sync_bit.sv rtl/io/pnt_reset_sync.sv
+HANDSHAKE_VERILATOR     = verilator --binary --timing -O2 --timescale 1ps/1ps \
+                          -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 -j 4
+
+# $(1) folder, $(2) handshake source
+define handshake_run
+	rm -rf $(BUS_BUILD)/$(1) && mkdir -p $(BUS_BUILD)/$(1)
+	$(HANDSHAKE_VERILATOR) --Mdir $(BUS_BUILD)/$(1)/obj --top-module tb_handshake -o tb_handshake \
+	  $(HANDSHAKE_SYNCHRONIZERS) $(2) tests/bus/tb_handshake.sv > $(BUS_BUILD)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(BUS_BUILD)/$(1)/build.log; exit 1; }
+	timeout 300 $(BUS_BUILD)/$(1)/obj/tb_handshake > $(BUS_BUILD)/$(1)/run.log 2>&1; \
+	  echo "exit status $$?" >> $(BUS_BUILD)/$(1)/run.log
+	@grep -v '^-' $(BUS_BUILD)/$(1)/run.log | tail -60
+endef
+
+bus-handshake:
+	$(call handshake_run,handshake,rtl/bus/pnt_handshake.sv)
+	@grep -q '^exit status 0$$' $(BUS_BUILD)/handshake/run.log && grep -q '^PASS tb_handshake' $(BUS_BUILD)/handshake/run.log
+
+# A copy that ends a transfer in every cycle of in_reset, open or not, must
+# fail the done count (not in CI)
+HANDSHAKE_PLANTED := $(BUS_BUILD)/planted_handshake.sv
+
+bus-handshake-planted:
+	@mkdir -p $(BUS_BUILD)
+	sed 's/finish_in_reset     = active && in_reset;/finish_in_reset     = in_reset;/' \
+	  rtl/bus/pnt_handshake.sv > $(HANDSHAKE_PLANTED)
+	@! cmp -s rtl/bus/pnt_handshake.sv $(HANDSHAKE_PLANTED) || { echo "bus-handshake-planted: the line to change was not found"; exit 1; }
+	$(call handshake_run,handshake-planted,$(HANDSHAKE_PLANTED))
+	@! grep -q '^exit status 0$$' $(BUS_BUILD)/handshake-planted/run.log \
+	  && grep -q 'FAIL every transfer ends with exactly one done' $(BUS_BUILD)/handshake-planted/run.log
 
 # The queue is proved equal to its version before the registered retire and
 # next-block flags, which is taken from history and renamed, so no copy of it

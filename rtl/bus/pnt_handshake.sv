@@ -3,7 +3,9 @@
 // far_strobe once and hands back far_response RESPONSE_DELAY cycles later,
 // and the bus side gets it with done. Both ends are held in reset by either domain's
 // reset, so a request never outlives a reset on one side. While its end is
-// in reset, a transfer completes at once with in_reset set.
+// in reset, a transfer completes at once with in_reset set. An end takes its
+// own domain's reset at once and the other domain's through a synchronizer,
+// so its outputs follow a reset of the other side only on its own edges.
 module pnt_handshake #(
   parameter int RESPONSE_WIDTH = 8,
   parameter int RESPONSE_DELAY = 1
@@ -24,15 +26,27 @@ module pnt_handshake #(
 );
 
   // ends in reset together
-  logic either_reset, far_end_reset;
+  // The other domain's reset is caught by a reset synchronizer in this clock,
+  // which sees any pulse, and passes two more stages before it asserts, so
+  // that it never clears an end between that end's own clock edges.
+  logic far_reset_caught, far_reset_seen, reset_caught, reset_seen;
+  logic far_end_reset;
   // verilator lint_off SYNCASYNCNET
   logic near_end_reset;
   // verilator lint_on SYNCASYNCNET
 
-  assign either_reset = reset || far_reset;
+  pnt_reset_sync #(.STAGES(2)) far_reset_catch (.clk(clk), .reset_in(far_reset), .reset_out(far_reset_caught));
+  pnt_sync_bit #(.RESET_VALUE(1'b1)) far_reset_sync (
+    .clk(clk), .reset(reset), .in(far_reset_caught), .out(far_reset_seen)
+  );
 
-  pnt_reset_sync near_reset_sync (.clk(clk), .reset_in(either_reset), .reset_out(near_end_reset));
-  pnt_reset_sync far_reset_sync (.clk(far_clk), .reset_in(either_reset), .reset_out(far_end_reset));
+  pnt_reset_sync #(.STAGES(2)) reset_catch (.clk(far_clk), .reset_in(reset), .reset_out(reset_caught));
+  pnt_sync_bit #(.RESET_VALUE(1'b1)) reset_sync (
+    .clk(far_clk), .reset(far_reset), .in(reset_caught), .out(reset_seen)
+  );
+
+  assign near_end_reset = reset || far_reset_seen;
+  assign far_end_reset  = far_reset || reset_seen;
 
   // The end's reset asserts asynchronously, so it is synchronized again
   // before the transfer logic reads it as data.
@@ -103,18 +117,23 @@ module pnt_handshake #(
       request_last <= 1'b0;
       strobe_delay[RESPONSE_DELAY:1] <= '0;
       acknowledge  <= 1'b0;
-      far_hold     <= '0;
     end else begin
       request_last <= request_seen;
       strobe_delay[RESPONSE_DELAY:1] <= strobe_delay[RESPONSE_DELAY-1:0];
       if (strobe_delay[RESPONSE_DELAY]) begin
-        far_hold    <= far_response;
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
       end
     end
   end
+
+  // The held response keeps its value through a far reset, because the bus
+  // end can still take an acknowledge that was under way when the reset came
+  // and only sees the reset a few cycles later.
+  always_ff @(posedge far_clk)
+    if (strobe_delay[RESPONSE_DELAY])
+      far_hold <= far_response;
 
   assign far_strobe      = request_seen && !request_last;
   assign strobe_delay[0] = far_strobe;

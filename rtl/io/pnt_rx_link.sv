@@ -388,9 +388,9 @@ module pnt_rx_link #(
     else if (training_clean)
       write_gate <= 1'b1;
 
-  // The FIFO has a reset synchronizer of its own, because its reset also
-  // reaches the read side in the datapath. Two stages are enough, because the
-  // FIFO takes no write before its read side answers anyway.
+  // The FIFO's write side has a reset synchronizer of its own, placed beside
+  // it. Two stages are enough, because the FIFO takes no write before its
+  // read side answers anyway.
   logic fifo_reset;
 
   pnt_reset_sync #(.STAGES (2)) fifo_reset_sync (
@@ -411,6 +411,7 @@ module pnt_rx_link #(
     .write_full        (fifo_full),
     .read_clk          (dp_clk),
     .read_domain_reset (dp_reset),
+    .read_restart      (1'b0),
     .read_enable       (dp_read),
     .read_data         ({dp_slot_h, dp_slot_v}),
     .read_valid        (dp_slot_valid)
@@ -420,7 +421,12 @@ module pnt_rx_link #(
   // The link reports aligned only once its FIFO writes have opened. Reported
   // a superframe earlier, a link that was already up keeps filling its FIFO
   // meanwhile, and the pairing starts with up to 15 symbols of extra skew.
-  pnt_sync_bit aligned_sync (
+  // On a link reset the FIFO shuts its read port after its two-flop
+  // synchronizer, and the aligner may pop until then. Five stages here let
+  // the link report down only after that, with a cycle of margin for the
+  // resolution of each synchronizer and for routing, so the last pop never
+  // meets the end of the pairing.
+  pnt_sync_bit #(.STAGES (5)) aligned_sync (
     .clk  (dp_clk),
     .reset(dp_reset),
     .in   (write_gate),

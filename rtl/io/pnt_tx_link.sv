@@ -18,8 +18,8 @@ module pnt_tx_link #(
   input  logic             tx_eclk,
   input  logic             tx_sclk,
   input  logic [DDR_RESETS-1:0] ddr_reset,
-  // link_reset clears the FIFO asynchronously and reaches the framer through
-  // a synchronizer, on purpose.
+  // link_reset sets the domain's reset synchronizer asynchronously and
+  // reaches the framer and the FIFO through a data synchronizer, on purpose.
   // verilator lint_off SYNCASYNCNET
   input  logic             link_reset,
   // verilator lint_on SYNCASYNCNET
@@ -95,27 +95,6 @@ module pnt_tx_link #(
     else if (dp_write && !dp_header && !dp_ready)
       dp_dropped <= dp_dropped + 1'b1;
 
-  logic                   slot_ready;
-  logic                   slot_take;
-  logic [ENTRY_WIDTH-1:0] slot_entry;
-
-  pnt_async_fifo #(
-    .WIDTH     (ENTRY_WIDTH),
-    .DEPTH_LOG2(FIFO_DEPTH_LOG2)
-  ) crossing (
-    .write_clk         (dp_clk),
-    .write_domain_reset(dp_reset),
-    .write_enable      (dp_write),
-    .write_data        (entry),
-    .write_open        (fifo_open),
-    .write_full        (fifo_full),
-    .read_clk          (tx_sclk),
-    .read_domain_reset (tx_reset),
-    .read_enable       (slot_take),
-    .read_data         (slot_entry),
-    .read_valid        (slot_ready)
-  );
-
   // Copy 0 of the start-up reset holds the framer, and the others the lanes,
   // two neighbouring lanes to a copy, so that no one net spans the link.
   logic framer_reset;
@@ -142,6 +121,30 @@ module pnt_tx_link #(
       quiet <= quiet_early;
       idle  <= tx_idle;
     end
+
+  // The framer takes the FIFO's read port, so the FIFO's read side shares
+  // the framer's reset, and a link reset restarts it in step with tx_sclk.
+  logic                   slot_ready;
+  logic                   slot_take;
+  logic [ENTRY_WIDTH-1:0] slot_entry;
+
+  pnt_async_fifo #(
+    .WIDTH     (ENTRY_WIDTH),
+    .DEPTH_LOG2(FIFO_DEPTH_LOG2)
+  ) crossing (
+    .write_clk         (dp_clk),
+    .write_domain_reset(dp_reset),
+    .write_enable      (dp_write),
+    .write_data        (entry),
+    .write_open        (fifo_open),
+    .write_full        (fifo_full),
+    .read_clk          (tx_sclk),
+    .read_domain_reset (framer_reset),
+    .read_restart      (quiet_early),
+    .read_enable       (slot_take),
+    .read_data         (slot_entry),
+    .read_valid        (slot_ready)
+  );
 
   // The framer's decisions for a cycle are made one cycle ahead and held in
   // flip-flops, so that the FIFO take and the word choice of all eight lanes
@@ -241,9 +244,8 @@ module pnt_tx_link #(
       gear_word     <= next_word;
     end
 
-  // The FIFO output can fall asynchronously when dp_reset clears the FIFO,
-  // so it is taken into a holding register through a single flop before any
-  // lane sees it. An entry is then either sent whole or not at all.
+  // The lanes see the entry only in the holding register, so an entry is
+  // either sent whole or not at all.
   always_ff @(posedge tx_sclk)
     if (slot_take)
       hold_entry <= slot_entry;
