@@ -355,19 +355,19 @@ an asynchronous control input, so these paths stay short.
 ``flow/check_crossings.py`` bounds the worst routed path of every pair (the
 floorplan chapter gives the bounds, including the looser one for a reset
 into another domain's reset synchronizer), and the release run reports it
-for every seed. In the fourth release 2.0 run (runs/release-2.0-run4) all
-19 pairs are within their bounds on seed 3, the only seed that had
-finished routing when these figures were taken. The closest is
-``dp_clk`` to ``rx_b_sclk``, 6.21 ns against 6.67 ns, a reset into the
-write-side synchronizer of link B's FIFO. The same path of link A takes
-8.25 ns, more than one 150 MHz period, and passes only on the looser bound
-for a reset into a reset synchronizer (8.27 ns with the setup allowance,
-against 13.33 ns). The other sinks of that pair take at most 2.65 ns. In
-runs/release-2.0-run2, seed 1, the closest was the link A path with 6.24
-ns, and in release 1.1 that of link B with 6.60 ns. The Gray pointers into
-``dp_clk`` take at most 1.42 ns, the largest arrival that the run's report
-gives at the first synchronizer flip-flop of a FIFO pointer, clock-to-output
-included.
+for every seed. In runs/release-2.1-run1 all 19 pairs are within their
+bounds on seed 1, the only seed that finished routing. The closest to its
+bound is ``tx_sclk`` to ``bus_clk``, 3.50 ns against 6.67 ns, the held
+response of the transmit handshake into the bus end's response register.
+The other side's reset now reaches a FIFO side through two-flop
+synchronizers and a handshake end through a reset synchronizer in that
+end's clock. The worst such path, a datapath reset into the bus end's reset
+synchronizer, takes 3.71 ns against 11.90 ns. In
+runs/release-2.0-run4, before that change, a ``dp_clk`` reset into link A's
+FIFO took 8.25 ns and passed only on the looser bound for a reset into a
+reset synchronizer. The worst path from a receive clock into ``dp_clk``
+takes 1.77 ns (link B's write gate into its aligned synchronizer), so the
+Gray pointers of both FIFOs arrive within that.
 
 The Gray pointers need one more argument. A Gray pointer changes one bit per
 write, but its bits take different routes to the first synchronizer flop. If

@@ -1109,4 +1109,5 @@ before its fix.
      - ``flow/check_interface.py`` bounds the MISO, driver-enable and
        SCLK-to-MOSI figures of the interface timing chapter on every routed
        seed, and the closure bar counts it.
-     - timing-scripts (22 cases, a 10 ns MISO path fails), the release run
+     - timing-scripts (22 cases, a 10 ns MISO path fails),
+       runs/release-2.1-run1 (seed 1 within every bound)

@@ -451,8 +451,9 @@ the fixed terms assume.
      - 8.95
      - 0.08
 
-The seed 3 column is computed from the figures of this section. The check
-was written after that run and has not yet run on a routed seed.
+The seed 3 column is computed from the figures of this section. On seed 1
+of runs/release-2.1-run1, the only routed seed of that run, the check gives
+6.06, 72.14, 55.76 and 1.18 ns, all within their bounds.
 
 Reference clock
 ---------------

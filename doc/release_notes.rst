@@ -4,8 +4,10 @@ Release notes
 Release 2.1 (current tree, not released)
 ----------------------------------------
 
-This section describes the tree as it stands. Release 2.1 has had no
-release run, and nothing below is a released figure. It adds a measure of
+This section describes the tree as it stands. Release 2.1 is not made.
+The one release run of the tree (runs/release-2.1-run1) routed one seed,
+which misses ``dp_clk``, and the committed seed diverged, so nothing below
+is a released figure. It adds a measure of
 signal quality per stream, from which the board controller chooses each
 frame's mode. The pins, the link formats and the decoder's view of the
 transmit link are those of release 2.0.
@@ -43,7 +45,15 @@ For the board controller
    * - commit while the loop is stopped
      - counts only for the start block. A set for a later block reads late,
        sets ``QUEUE`` bit 17 and raises event 11, and the controller commits
-       the mode again for the start block with the ``COMMIT`` word alone
+       the mode again for the start block with the ``COMMIT`` word alone.
+       That commit replaces the set held for the start block and clears bit
+       17, so a refused commit can no longer keep the loop from starting
+   * - ``CONTROL`` bit 5
+     - once output enable has held back a label, the rest of that frame
+       stays invalid, and labels leave valid again from the next header
+   * - ``COUNTS_A``, ``COUNTS_B`` bits 7:0
+     - count every loss of the forwarded clock as well as alignment
+       time-outs and ``CONTROL`` restarts
    * - far end
      - the rule assumes the same mean power in every mode; a far end that
        holds its peak power needs the correction given in the interface
