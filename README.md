@@ -155,7 +155,7 @@ Every missed target, failing test and unbuilt part, with its reason.
 | mode decision rule, open review rows | R77 (a step up looks at the data figure alone and can climb past a mode's phase-noise limit, because the data sum does not see a lost block), R79 (a step down from 4096-QAM cannot see how deep a sudden fade is, because the data figure has a floor near 36 dB), R80 (the thresholds cover a fade of about 1.2 dB/ms, which no ramp case runs at), and R76 for a far end that holds its peak power (the rule's correction is stated, no case runs it); each needs a rule change or a run (design review chapter) |
 | `lanes-icarus` | fails with 14 errors in `tb_rx_link` under Icarus (alignment at time 0, lanes centred off), identically on the RTL of release 2.0; not investigated. The same testbenches pass in Verilator (`lanes-rx`, `lanes-long`) |
 | `formal-queue-full` | with the sets in block RAM the proof with every data bit free did not finish in 40 minutes (base case clean to step 6, induction open at step 6), so it is not a pass; `formal-queue` passes |
-| `ooc-bus` | with the sets in block RAM the queue's row select into 17 block RAMs places `dp_clk` at 102.15 and 110.36 MHz out of context, below the aim of 112 MHz (a third above 84) |
+| `ooc-bus` | with the sets in block RAM the queue's row select into 17 block RAMs placed `dp_clk` at 102.15 and 110.36 MHz out of context on f060a44, and with the start-set replacement of R87 at 101.36 and 106.61 MHz on d8775dd (seeds 1 and 2, worst path from the commit's tag through the late test into the queue's next state), below the aim of 112 MHz (a third above 84). On the full device the same queue misses `dp_clk` (runs/release-2.1-run1) |
 | release 2.1 and the layout of the current tree | not made, bar not met. Three four-seed runs of the tree after release 2.0: runs/pnr-13 (quality report in, 81% of the LUT cells, every seed diverged, register bus owning 42 to 55% of the overuse), runs/pnr-14 (parameter sets in block RAM, 79%, every seed diverged, the tentative path's equalizer, coefficient copies and rotators owning most of the overuse) and runs/release-2.1-run1 (the defect fixes, `make release` on d8775dd): seed 1 routes with every target met but `dp_clk` at 65.90 MHz, its worst path the queue's read row into the set memory's block RAMs, which the placer spreads among the tentative path; the committed seed 3 diverged at iteration 45 with 5,762 overused wires, seeds 2 and 4 at 94 and 52, the register bus and the queue owning 32% of the bindings on overused wires on the committed seed and the tentative path 36%. No flash image was packed. The next candidates are the tentative path's copies of `W`, the spread of its multipliers, the bus's read multiplexer and a registered set-memory address (runs/routing-demand) |
 | router2 convergence | converged on all four seeds of runs/release-1.1 under HeAP; on the second release's design it diverges on most seeds where the register bus sits next to the tentative path (all four of runs/release-2.0-run3, seeds 1, 2 and 4 of runs 4 and 5). `flow/pnr.sh` ends a diverging run by itself (runs/router-watch) and keeps a 100-minute limit behind that, because HeAP and the annealing refinement take 22 to 33 minutes before routing. Router2 with `--tmg-ripup` did five iterations in about 20 minutes and was not used (runs/release-2.0-run3) |
 | router1 | crawls on the current netlists, so the flow routes with router2 on three threads per seed (runs/release-run) |
