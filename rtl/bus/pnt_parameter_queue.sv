@@ -115,7 +115,7 @@ module pnt_parameter_queue #(
   // multiplexer. Commits come through the bus handshake, many cycles apart.
   logic [1:0]             write_slot;
   logic [2:0]             row_1;
-  logic                   commit_1, invalid_1, full_1, writable;
+  logic                   commit_1, invalid_1, full_1, next_match_1, writable;
   logic [BLOCK_WIDTH-1:0] tag_1, newest_tag;
   logic                   newest_pending, pending_now, late_stay, late_advance, late, accept;
   logic                   stopped, start_set, off_start, start_queued, start_again, replace;
@@ -139,13 +139,13 @@ module pnt_parameter_queue #(
     else if (tentative_advance)
       stopped <= 1'b0;
 
-  assign start_set = stopped && tag_1 == next;
+  assign start_set = stopped && next_match_1;
 
   // A commit for a later block can be written across a link loss and reach
   // us after the stop, when the far end may already send its mode. So any
   // tag but the start block is refused and counted as dropped, and the
   // controller commits the set again for the start block.
-  assign off_start = stopped && tag_1 != next;
+  assign off_start = stopped && !next_match_1;
 
   logic refused;
 
@@ -156,8 +156,7 @@ module pnt_parameter_queue #(
   // it too. Without it a commit refused after the start set would leave bit
   // 17 set for good. It counts as late for the push, and in the cycle of a
   // stop it stays late.
-  assign start_again = start_queued && tag_1 == next;
-  assign replace     = commit_1 && !invalid_1 && start_again && !tentative_advance && !loop_stop;
+  assign replace = commit_1 && !invalid_1 && start_again && !tentative_advance && !loop_stop;
 
   // Loop stop: the sets reached form a prefix of the queue, so the stop keeps
   // that prefix. A set accepted in the same cycle was judged first and goes
@@ -202,9 +201,17 @@ module pnt_parameter_queue #(
     end
   end
 
+  // The start-block compare and the held start set are registered in the
+  // commit's first cycle against the block that next holds in the judge
+  // cycle, so the start-block terms of the late test and the replacement
+  // take no logic from next. No commit is judged in the first cycle, so
+  // the held start set can change only by that cycle's advance, which clears
+  // it.
   always_ff @(posedge clk) begin
-    tag_1 <= commit_tag;
-    row_1 <= commit_row;
+    tag_1        <= commit_tag;
+    row_1        <= commit_row;
+    next_match_1 <= commit_tag == (tentative_advance ? next + 1'b1 : next);
+    start_again  <= start_queued && !tentative_advance && commit_tag == next;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -454,9 +461,17 @@ module pnt_parameter_queue #(
       assert (read_slot == read_slot_plain)
         else $error("pnt_parameter_queue: read slot %0d, plain form %0d", read_slot, read_slot_plain);
 
+  // The registered start-block flags rest on this.
   always_ff @(posedge clk)
     if (commit)
       assert (!commit_1) else $error("pnt_parameter_queue: commits on two cycles in a row");
+
+  // the start-block flags against their plain form in the judge cycle
+  always_ff @(posedge clk)
+    if (commit_1 && !$isunknown({tag_1, next, next_match_1, start_again, start_queued}))
+      assert (next_match_1 == (tag_1 == next) && start_again == (start_queued && tag_1 == next))
+        else $error("pnt_parameter_queue: start-block flags %0b %0b, tag %0d, next %0d", next_match_1,
+                    start_again, tag_1, next);
 
   // the read slot counts the live sets alone because of this
   always_ff @(posedge clk)
