@@ -970,6 +970,13 @@ frame.
      - the commit after a late one is not accepted, ``QUEUE`` bit 17 stays
        set or bit 16 clear after it, or ``LOOP`` bit 2 is clear 30 us before
        the end of phase ``start``
+   * - resets inside a slot (``top-sim-cut``)
+     - the data slot in flight when ``rst_n`` falls or the link PLL's lock
+       drops, 200 ps into bit 6 or 7 of a valid slot on a rising edge of
+       ``tx_clk``, does not reach the decoder whole and equal to the model's
+       label, fewer than 64 label vectors are compared in the phase before
+       the event, or a label that the decoder reads as valid around a stop
+       of the reference differs from the model's
 
 Pin-to-pin latency runs from the last bit of the later of the two input
 slots at the receive pins to the sampling of the output slot at the transmit
@@ -1044,12 +1051,20 @@ into it (5 us unless given).
    * - ``controller``
      - ``W`` from the pilot report, committed ``ahead`` blocks ahead
    * - ``reset-board``
-     - ``rst_n`` low for 1 us, then the start-up again
+     - ``rst_n`` low for ``hold`` us (1 unless given), then the start-up
+       again
    * - ``unlock``
      - the lock output of the link PLL's model is forced low for ``hold``
        us, so the bus and transmit domains reset together; a write and a
        read are made during the reset and a frame starts in the first
        ``bus_clk`` cycle after it
+   * - ``reset-board`` or ``unlock`` with ``aim=b``
+     - the event comes ``into`` ps (200) after the rising edge of
+       ``tx_clk`` that starts bit ``b`` of a data slot valid on stream 0,
+       from data slot ``slot`` (1) of a superframe on, found at the pins
+   * - ``reference``
+     - ``ref_clk`` stops for ``hold`` us, so both PLLs lose their lock and
+       every domain starts again
    * - ``idle``
      - ``CONTROL`` bit 8 set for ``hold`` us and cleared again. With
        ``end=f`` the clear waits until it reaches the framer with the final
@@ -1073,7 +1088,9 @@ into it (5 us unless given).
 
 ``make top-sim`` builds ``pnt_top`` with ``N = 1024``, ``D = 64``,
 ``S = 256`` and runs ``top-short.txt``, which passes through every phase
-kind except ``reset-board``. Its ``hit`` phase turns transmit oscillator 0 by
+kind except ``reset-board`` and ``reference``. ``make top-sim-cut`` runs
+those two on the same build (``top-cut.txt``), aimed into valid slots. The
+``hit`` phase of ``top-short.txt`` turns transmit oscillator 0 by
 a quarter turn 20 us into a 150 us phase, and the blocks from the hit's frame
 on are compared with the labels the far end sent: a block with 50 or more
 wrong labels marked valid, or no reload after the hit, fails the run. Its first mode change goes from 16-QAM to

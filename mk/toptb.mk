@@ -51,6 +51,9 @@ top-sim: $(TOPTB_BUILD)/short/tb_top
 
 CHECKS += top-sim
 
+# Four checks run this one binary side by side, so it is built beforehand.
+CHECKS_PREPARE += $(TOPTB_BUILD)/short/tb_top
+
 # output enable cleared and set again inside a 4-QAM frame
 top-sim-enable: $(TOPTB_BUILD)/short/tb_top
 	$(call toptb_run,short,tests/cases/top-enable.txt,top-sim-enable)
@@ -59,8 +62,13 @@ top-sim-enable: $(TOPTB_BUILD)/short/tb_top
 top-sim-recommit: $(TOPTB_BUILD)/short/tb_top
 	$(call toptb_run,short,tests/cases/top-recommit.txt,top-sim-recommit)
 
-CHECKS += top-sim-enable top-sim-recommit
-.PHONY: top-sim-enable top-sim-recommit
+# board reset and loss of lock of the link PLL inside valid data slots, and
+# the reference stopped
+top-sim-cut: $(TOPTB_BUILD)/short/tb_top
+	$(call toptb_run,short,tests/cases/top-cut.txt,top-sim-cut)
+
+CHECKS += top-sim-enable top-sim-recommit top-sim-cut
+.PHONY: top-sim-enable top-sim-recommit top-sim-cut
 
 # product sizes over several blocks, with its record in runs/toptb-full
 top-sim-full: $(TOPTB_BUILD)/full/tb_top

@@ -45,6 +45,9 @@ constexpr double kWordToSelect = 0.15 * kMicro;
 constexpr double kTransferBound = 1.0 * kMicro;
 constexpr double kPinMargin = 0.2 * kMicro;
 
+// An aimed event needs this many label vectors compared in its phase before it.
+constexpr int64_t kCutBefore = 64;
+
 // A label held back across an event comes out at least a few us late, while
 // the latency of fresh labels moves by well under 0.5 us.
 constexpr double kStaleMargin = 0.5 * kMicro;
@@ -140,7 +143,7 @@ Case read_case(const std::string& path)
     double time = 0.0;
     static const char* kinds[] = {"start", "steady", "errors", "stall", "reset-dp", "reset-tx",
                                   "reset-rx", "lose", "modes", "reset-board", "idle", "underflow",
-                                  "unlock", "slip", "controller", "hit", "ramp", "enable"};
+                                  "unlock", "slip", "controller", "hit", "ramp", "enable", "reference"};
     while (std::getline(file, text)) {
         ++number;
         const size_t hash = text.find('#');
@@ -255,10 +258,23 @@ private:
     void underflow_gap(double time, int64_t idle_slots);
     void starve(int stall, double time);
     void link_pll_unlock(size_t index);
+    void board_reset(size_t index, double time, bool aimed);
+    void stop_reference(size_t index, double time);
     void inside_bus_reset(double time, const std::string& what);
     void bus_released(double time);
     void valid_slot(double time, int64_t slot);
     void begin_resync(double time, const std::string& what);
+
+    // events aimed into a valid data slot, found at the pins
+    struct SlotBit {
+        int slot;   // 1 to 15 for data slots, 0 for the training slot
+        int bit;    // 1 to 7 in sending order
+    };
+    SlotBit slot_bit(int64_t index) const;
+    void aim_at(size_t index, double time, const std::string& what, std::function<void(double)> action);
+    void try_aim(double time);
+    void report_cut(double time, int64_t bit_index, uint8_t clock, double into);
+    void finish_cut(size_t index, double time);
 
     // half turn of t0, the controller's W, a loop stop with a queued set
     void half_turn(size_t index, double time);
@@ -318,6 +334,9 @@ private:
         double time = 0.0;
     };
     int64_t decoder_samples_ = 0;   // pushed into decoder_ since it was made
+    int64_t decoder_epoch_ = 0;     // decoders made
+    static constexpr int64_t kHistory = 8;
+    std::array<std::array<uint8_t, pnt::kLanes>, kHistory> history_{};   // last samples, by index
     bool recording_ = false;
     bool replaying_ = false;
     int64_t recording_base_ = 0;
@@ -330,6 +349,7 @@ private:
     double next_ref_ = 0.0;
     uint8_t ref_level_ = 0;
     double next_sample_ = kNever;
+    std::deque<double> samples_due_;
     double release_time_ = 1.0 * kMicro;
     double links_start_ = 0.0;
     uint8_t last_tx_clock_ = 0;
@@ -447,6 +467,36 @@ private:
     bool awaiting_release_ = false;
     uint8_t bus_reset_level_ = 0;
     double bus_reset_rise_ = -1.0;
+
+    // aimed events and the slot they cut
+    struct Aim {
+        bool armed = false;
+        int64_t serial = 0;
+        int bit = 6;
+        double into = 200.0;        // ps after the rising edge of tx_clk
+        int first_slot = 1;
+        std::string what;
+        std::function<void(double)> action;
+    };
+    Aim aim_;
+    struct Cut {
+        bool active = false;
+        bool whole = false;         // the slot in flight must arrive whole
+        std::string what;
+        double time = -1.0;
+        int slot = 0;
+        int bit = 0;
+        int64_t data_slot = -1;     // the decoder's count of the slot in flight
+        int64_t epoch = -1;
+        bool compared = false;
+        bool matched = false;
+        int64_t compared_start = 0;
+        int64_t compared_cut = -1;
+        int64_t compared_stop = -1;
+        double stopped = -1.0;
+    };
+    Cut cut_;
+    double reference_stopped_ = -1.0;
 
     // mode decision: the rule, the changes it asked for and the reports
     std::unique_ptr<top::ModeDecision> decision_;
@@ -603,6 +653,17 @@ Bench::Bench(const Case& test_case, const std::string& name, int64_t plant, int 
     double snr = config.snr_db;
     for (const Phase& phase : case_.phases) {
         const double at = phase.start + phase.number("at", 5.0) * kMicro;
+        if (phase.values.count("aim")) {
+            const int bit = int(phase.number("aim", 6));
+            const double into = phase.number("into", 200.0);
+            const int slot = int(phase.number("slot", 1));
+            if (phase.kind != "reset-board" && phase.kind != "unlock")
+                throw std::invalid_argument("aim= is for phases reset-board and unlock");
+            // bit 1 carries the valid bit itself, so it cannot be known when the bit starts
+            if (bit < 2 || bit > pnt::kWordBits || into <= 0.0 || into >= top::kBitPs || slot < 1 ||
+                slot >= pnt::kSuperframe)
+                throw std::invalid_argument("aim= takes bits 2 to 7, into= 0 to 1667 ps and slot= 1 to 15");
+        }
         if (phase.kind == "errors") {
             for (int link : links_of(phase.text("link", "both"))) {
                 links_[size_t(link)]->add_errors(phase.start, phase.start + phase.duration,
@@ -828,8 +889,10 @@ void Bench::start_phase(size_t index, double time)
     // underflow count is known again only after a transmit reset.
     if (phase.kind == "stall" || phase.kind == "lose" || phase.kind == "reset-rx" || phase.kind == "reset-dp")
         underflows_ = -1;
-    if (phase.kind == "reset-board")
+    if (phase.kind == "reset-board" || phase.kind == "reference")
         underflows_ = 0;
+    cut_ = Cut();
+    cut_.compared_start = compared_;
 
     if (phase.kind == "start") {
         result.event_end = links_start_;
@@ -933,15 +996,14 @@ void Bench::start_phase(size_t index, double time)
         spi_.pause(hold);
         control(top::reg::kControlDefault, [&result](double when) { result.event_end = when; });
     } else if (phase.kind == "reset-board") {
-        top_->rst_n = 0;
-        release_time_ = time + 1.0 * kMicro;
-        result.event_end = release_time_;
-        purge_generation_ = generation_;
-        purge_at_ = time + 2.0 * kMicro;
-        new_model();
-        clear_header_flag("the board reset", true);
-        previous_header_ = -1;
-        controller_start(time);
+        if (phase.values.count("aim"))
+            timers_.emplace(at, [this, index](double when) {
+                aim_at(index, when, "board reset", [this, index](double cut) { board_reset(index, cut, true); });
+            });
+        else
+            board_reset(index, time, false);
+    } else if (phase.kind == "reference") {
+        timers_.emplace(at, [this, index](double when) { stop_reference(index, when); });
     } else if (phase.kind == "modes") {
         // three sets for consecutive blocks, then a fourth that must be refused
         if (!model_->running() || model_->last_block() < 0) {
@@ -986,7 +1048,7 @@ void Bench::read_counters(size_t phase)
                           fail(when, std::string("the restart bit of phase reset-rx left link ") +
                                          (link == 0 ? "A" : "B") + " running");
                       losses_[size_t(link)] = losses;
-                      const bool allowed = kind == "lose" || kind.compare(0, 5, "reset") == 0;
+                      const bool allowed = kind == "lose" || kind == "reference" || kind.compare(0, 5, "reset") == 0;
                       if (count != overflows_[size_t(link)] && !allowed)
                           fail(when, std::string("receive FIFO overflow on link ") + (link == 0 ? "A" : "B") +
                                          " in phase " + kind);
@@ -1236,7 +1298,7 @@ void Bench::link_pll_unlock(size_t index)
         std::printf("%s: %.3f us, %d transmit underflows before the unlock\n", name_.c_str(), when / kMicro, count);
     });
 
-    spi_.pause(1.0 * kMicro, [this, hold](double when) {
+    auto unlock = [this, hold](double when) {
         top_->link_pll_unlock = 1;
         unlocked_at_ = when;
         timers_.emplace(when + hold, [this](double) { top_->link_pll_unlock = 0; });
@@ -1247,7 +1309,20 @@ void Bench::link_pll_unlock(size_t index)
         awaiting_release_ = true;
         std::printf("%s: %.3f us, link PLL lock forced low for %.1f us\n", name_.c_str(), when / kMicro,
                     hold / kMicro);
-    });
+    };
+    // An aimed loss of lock holds the frames below until it comes, so they
+    // keep their timing against it.
+    if (phase.values.count("aim")) {
+        spi_.pause(1.0 * kMicro, [this, index, unlock](double when) {
+            aim_at(index, when, "loss of lock", [this, unlock](double cut) {
+                unlock(cut);
+                spi_.release(cut);
+            });
+        });
+        spi_.hold();
+    } else {
+        spi_.pause(1.0 * kMicro, unlock);
+    }
 
     // No frame is taken while the bus is in reset. Had this write been
     // taken, CONTROL bit 0 would hold the datapath in reset at once.
@@ -1349,6 +1424,161 @@ void Bench::valid_slot(double time, int64_t slot)
     last_valid_slot_ = slot;
 }
 
+// rst_n low for `hold` us. After an aimed reset the header flag is cleared
+// 1 us later, so that the slot in flight and any slot sent whole after it
+// are still taken against the header before the reset.
+void Bench::board_reset(size_t index, double time, bool aimed)
+{
+    top_->rst_n = 0;
+    release_time_ = time + case_.phases[index].number("hold", 1.0) * kMicro;
+    results_[index].event_end = release_time_;
+    // The link finishes its slot and sends idle slots, with no training,
+    // until its clock stops, as in a transmit reset.
+    gap_until_ = std::max(gap_until_, release_time_ + 40.0 * kMicro);
+    purge_generation_ = generation_;
+    purge_at_ = time + 2.0 * kMicro;
+    new_model();
+    if (aimed)
+        timers_.emplace(time + 1.0 * kMicro, [this](double) { clear_header_flag("the board reset", true); });
+    else
+        clear_header_flag("the board reset", true);
+    previous_header_ = -1;
+    controller_start(time);
+    spi_.kick(time);
+}
+
+// The board reference stops for `hold` us. The link PLL drops its lock about
+// two reference periods later and its clocks stop, the datapath PLL follows,
+// and every domain restarts as after a board reset.
+void Bench::stop_reference(size_t index, double time)
+{
+    const double hold = case_.phases[index].number("hold", 2.0) * kMicro;
+    reference_stopped_ = time;
+    next_ref_ = time + hold;
+    results_[index].event_end = next_ref_;
+    gap_until_ = next_ref_ + 40.0 * kMicro;
+    rebuild_on_unpair_ = true;
+    purge_generation_ = generation_;
+    purge_at_ = time + 2.0 * kMicro;
+    timers_.emplace(time + 1.0 * kMicro, [this](double) {
+        clear_header_flag("the stop of the reference clock", true);
+        previous_header_ = -1;
+    });
+    controller_start(time);
+    spi_.kick(time);
+    std::printf("%s: %.3f us, reference clock stopped for %.1f us\n", name_.c_str(), time / kMicro, hold / kMicro);
+}
+
+// superframe position of sample `index` of the live decoder
+Bench::SlotBit Bench::slot_bit(int64_t index) const
+{
+    constexpr int64_t period = pnt::LaneAligner::kPeriod;
+    const int64_t offset = ((index - decoder_.aligner().lane_phase(0) - 1) % period + period) % period;
+    return {int(offset / pnt::kWordBits + 1) % pnt::kSuperframe, int(offset % pnt::kWordBits) + 1};
+}
+
+// The event comes `into` ps after the rising edge of tx_clk that starts bit
+// `aim` of a data slot whose stream 0 is valid, from data slot `slot` of a
+// superframe on.
+void Bench::aim_at(size_t index, double time, const std::string& what, std::function<void(double)> action)
+{
+    const Phase& phase = case_.phases[index];
+    aim_.armed = true;
+    ++aim_.serial;
+    aim_.bit = int(phase.number("aim", 6));
+    aim_.into = phase.number("into", 200.0);
+    aim_.first_slot = int(phase.number("slot", 1));
+    aim_.what = what;
+    aim_.action = std::move(action);
+
+    // a frame's pilots leave no valid slot for about 1.2 us at the short frames
+    timers_.emplace(time + 3.0 * kMicro, [this, serial = aim_.serial](double at) {
+        if (!aim_.armed || aim_.serial != serial)
+            return;
+        aim_.armed = false;
+        fail(at, "no valid data slot to aim the " + aim_.what + " at within 3 us");
+        aim_.action(at);
+    });
+}
+
+// at a rising edge of tx_clk, with the decoder aligned
+void Bench::try_aim(double time)
+{
+    const int64_t index = decoder_samples_ + int64_t(samples_due_.size());
+    const int64_t first = index - (aim_.bit - 1);
+    if (first >= decoder_samples_ || decoder_samples_ - first > kHistory)
+        return;
+    const SlotBit position = slot_bit(index);
+    if (position.bit != aim_.bit || position.slot < aim_.first_slot || !history_[size_t(first % kHistory)][0])
+        return;
+
+    aim_.armed = false;
+    cut_.active = true;
+    cut_.whole = true;
+    cut_.what = aim_.what;
+    cut_.slot = position.slot;
+    cut_.bit = position.bit;
+    cut_.data_slot = decoder_.data_slots();
+    cut_.epoch = decoder_epoch_;
+    timers_.emplace(time + aim_.into, [this, action = aim_.action](double at) {
+        cut_.time = at;
+        cut_.compared_cut = compared_;
+        action(at);
+    });
+}
+
+// where a bus reset found the transmit pins, and the cut of a stopped reference
+void Bench::report_cut(double time, int64_t bit_index, uint8_t clock, double into)
+{
+    if (!decoder_.aligned() || recording_ || bit_index < 0)
+        return;
+    const SlotBit position = slot_bit(bit_index);
+    const int64_t first = bit_index - (position.bit - 1);
+    const bool known = first < decoder_samples_ && decoder_samples_ - first <= kHistory;
+    const char* valid = !known ? "unknown" : history_[size_t(first % kHistory)][0] ? "1" : "0";
+    std::printf("%s: %.3f us, bus reset with the transmit link in %s slot %d, %.0f ps into bit %d, tx_clk %s, "
+                "stream 0 valid %s\n",
+                name_.c_str(), time / kMicro, position.slot == 0 ? "training" : "data", position.slot, into,
+                position.bit, clock ? "high" : "low", valid);
+    if (reference_stopped_ < 0.0 || cut_.active)
+        return;
+    reference_stopped_ = -1.0;
+    cut_.active = true;
+    cut_.what = "stop of the reference clock";
+    cut_.time = time;
+    cut_.slot = position.slot;
+    cut_.bit = position.bit;
+    cut_.data_slot = position.slot == 0 ? -1 : decoder_.data_slots();
+    cut_.epoch = decoder_epoch_;
+    cut_.compared_cut = compared_;
+}
+
+// Labels compared around the cut, so a check that saw none fails.
+void Bench::finish_cut(size_t index, double time)
+{
+    if (!cut_.active || cut_.time < 0.0)
+        return;
+    const int64_t before = cut_.compared_cut - cut_.compared_start;
+    const int64_t stop = cut_.compared_stop >= 0 ? cut_.compared_stop : compared_;
+    const int64_t until_stop = stop - cut_.compared_cut - (cut_.compared ? 1 : 0);
+    const int64_t after = compared_ - stop;
+    char stopped[64] = "tx_clk kept running";
+    if (cut_.stopped >= 0.0)
+        std::snprintf(stopped, sizeof stopped, "tx_clk stopped %.3f us %s it",
+                      std::abs(cut_.stopped - cut_.time) / kMicro, cut_.stopped < cut_.time ? "before" : "after");
+    std::printf("%s: %.3f us, %s in data slot %d, bit %d: %" PRId64 " label vectors compared in the phase before it, "
+                "the slot in flight %s, %" PRId64 " more compared before %s, %" PRId64 " after\n",
+                name_.c_str(), time / kMicro, cut_.what.c_str(), cut_.slot, cut_.bit, before,
+                !cut_.compared ? "not decoded" : cut_.matched ? "compared and equal" : "compared and wrong",
+                until_stop, stopped, after);
+    if (before < kCutBefore)
+        fail(time, "only " + std::to_string(before) + " label vectors compared in phase " + case_.phases[index].kind +
+                       " before the " + cut_.what + ", so the check around it is empty");
+    if (cut_.whole && !cut_.compared)
+        fail(time, "the data slot in flight at the " + cut_.what + " never reached the decoder whole");
+    cut_ = Cut();
+}
+
 // Labels lost from `time` on may be skipped once, at the first label after
 // resync_after_, which the end of the event sets.
 void Bench::begin_resync(double time, const std::string& what)
@@ -1367,6 +1597,7 @@ void Bench::finish_phase(size_t index, double time)
     read_counters(index);
     spi_.kick(time);
     check_overdue(time, false);
+    finish_cut(index, time);
     if (result.matched == 0)
         fail(time, "no valid label reached the transmit pins in phase " + phase.kind);
     if (result.event_end >= 0.0 && result.resumed < 0.0)
@@ -2497,6 +2728,11 @@ void Bench::observe(double time)
     pre_a_ = top_->observe_a;
     pre_b_ = top_->observe_b;
 
+    // the bit that the last edge of tx_clk started, for the bus reset below
+    const int64_t bit_index = decoder_samples_ + int64_t(samples_due_.size()) - 1;
+    const uint8_t clock_before = last_tx_clock_;
+    const double into_bit = time - last_tx_edge_;
+
     if (top_->tx_clk != last_tx_clock_) {
         // Like the FEC decoder, the testbench loses its alignment when the
         // forwarded clock stops, because the link restarts at a new bit
@@ -2509,10 +2745,21 @@ void Bench::observe(double time)
             last_valid_slot_ = -1;
             clear_header_flag("a stop of tx_clk", true);
         }
-        next_sample_ = time + top::kBitPs / 2.0;
+        if (aim_.armed && top_->tx_clk && decoder_.aligned() && !recording_)
+            try_aim(time);
+
+        // Each edge takes its own sample half a bit later, as a decoder that
+        // delays the forwarded clock to the bit centres does. An early edge,
+        // as when the cells are reset, adds a bit rather than moving one.
+        samples_due_.push_back(time + top::kBitPs / 2.0);
+        next_sample_ = samples_due_.front();
         last_tx_edge_ = time;
     }
     last_tx_clock_ = top_->tx_clk;
+    if (cut_.active && cut_.time >= 0.0 && cut_.stopped < 0.0 && time - last_tx_edge_ > kClockGap) {
+        cut_.stopped = last_tx_edge_;
+        cut_.compared_stop = compared_;
+    }
     if (clock_watch_ && time - last_tx_edge_ > kClockGap) {
         clock_watch_ = false;
         fail(time, "tx_clk stopped");
@@ -2526,8 +2773,10 @@ void Bench::observe(double time)
     }
 
     const uint8_t bus_reset = top_->observe_bus_reset;
-    if (bus_reset && !bus_reset_level_)
+    if (bus_reset && !bus_reset_level_) {
         bus_reset_rise_ = time;
+        report_cut(time, bit_index, clock_before, into_bit);
+    }
     if (!bus_reset && bus_reset_level_)
         bus_released(time);
     bus_reset_level_ = bus_reset;
@@ -2678,6 +2927,7 @@ void Bench::reset_decoder()
 {
     decoder_ = top::TransmitDecoder();
     decoder_samples_ = 0;
+    ++decoder_epoch_;
     headers_read_ = 0;
     for (int s = 0; s < pnt::kStreams; ++s) {
         decoded_read_[size_t(s)] = 0;
@@ -2689,8 +2939,19 @@ void Bench::decode(const std::array<uint8_t, pnt::kLanes>& bits, double time)
 {
     const int64_t training_before = decoder_.training_errors();
     const size_t valid_before = decoder_.symbols(0).size();
+    const int64_t slots_before = decoder_.data_slots();
+    const int64_t index = decoder_samples_;
+    history_[size_t(index % kHistory)] = bits;
     decoder_.push(bits);
     ++decoder_samples_;
+
+    // the slot positions that the aim reads from the sample count
+    if (decoder_.data_slots() != slots_before) {
+        const SlotBit position = slot_bit(index);
+        if (position.slot == 0 || position.bit != pnt::kWordBits)
+            fail(time, "testbench: a data slot ended at slot " + std::to_string(position.slot) + " bit " +
+                           std::to_string(position.bit) + " of the superframe");
+    }
     if (decoder_.symbols(0).size() > valid_before)
         valid_slot(time, decoder_.symbols(0).back().slot);
     for (const std::string& fault : decoder_.take_faults())
@@ -2770,6 +3031,9 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
         }
     ++compared_;
     purge(time);
+    const bool in_flight = cut_.active && !cut_.compared && cut_.epoch == decoder_epoch_ &&
+                           rtl[0].slot == cut_.data_slot;
+    cut_.compared = cut_.compared || in_flight;
 
     auto same = [&rtl](const top::Expected& expected) {
         for (int s = 0; s < pnt::kStreams; ++s)
@@ -2885,6 +3149,7 @@ void Bench::compare(const std::array<pnt::DecodedLabel, pnt::kStreams>& rtl, dou
         fail(time, "pin-to-pin latency above the 120 us limit");
     if (result.event_end >= 0.0 && result.resumed < 0.0 && time > result.event_end)
         result.resumed = time;
+    cut_.matched = cut_.matched || in_flight;
     expected_.pop_front();
 }
 
@@ -2999,7 +3264,8 @@ int Bench::run(double limit)
             top_->spi_mosi = mosi;
         }
         if (next_sample_ < due) {
-            next_sample_ = kNever;
+            samples_due_.pop_front();
+            next_sample_ = samples_due_.empty() ? kNever : samples_due_.front();
             on_tx_sample(now);
         }
         if (boundary < due) {
