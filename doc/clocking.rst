@@ -251,8 +251,39 @@ on a known edge-clock edge. Each step lasts 16 cycles of the controlling
 clock, which must never be derived from the edge clock it stops.
 
 The transmit sequence runs once in ``bus_clk`` after the link PLL locks, and
-again after any loss of lock. Its ``running`` output releases the transmit
-domain reset.
+again after any loss of lock or board reset. Its ``running`` output releases
+the transmit domain reset. Because its cells drive the decoder, a board
+reset or a loss of lock does not reset the sequence. It asks it to stop,
+and the sequence then takes three more steps of 16 cycles each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge clock
+     - ``ODDRX2F`` and ``CLKDIVF``
+     - transmit link
+   * - flush
+     - running
+     - free
+     - in reset, so the framer finishes the slot in flight and sends idle
+       slots
+   * - halt
+     - stopped
+     - free
+     - pins hold their last bit, every data lane low
+   * - park
+     - stopped
+     - reset, with the framer
+     - forwarded clock driven low
+
+The sequence then waits in hold until the reset ends and starts the link as
+above. The request sets a flag at once, which drops ``running`` and so puts
+the transmit domain in reset, and it reaches the state machine through two
+flip-flops. The flag clears only once the sequence is back in hold. An
+asynchronous reset of the cells while the edge clock runs would cut the slot
+in flight, and its missing bits would reach the decoder as zeros on the edge
+that the cut makes, inside a slot still marked valid.
 
 Each receive sequence runs in ``dp_clk`` and is driven by the receive clock
 control of its link. The control watches the forwarded clock through an
@@ -523,10 +554,15 @@ the receive ports given for link A (link B has the same with ``rx_b``).
      - in
      - own
      - domain resets from the reset tree, active high
-   * - ``link_pll_locked``, ``dp_pll_locked``, ``tx_started``
+   * - ``link_pll_locked``, ``dp_pll_locked``
      - in
      - none
      - clocking status, to be synchronized before use
+   * - ``tx_divider_reset``
+     - in
+     - ``bus_clk``
+     - reset of the transmit cells from the start-up sequence, which also
+       resets the framer through a synchronizer in ``tx_sclk``
    * - ``rx_a_clock_raw``
      - in
      - none

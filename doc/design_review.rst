@@ -1111,3 +1111,29 @@ before its fix.
        seed, and the closure bar counts it.
      - timing-scripts (22 cases, a 10 ns MISO path fails),
        runs/release-2.1-run1 (seed 1 within every bound)
+   * - R93
+     - ``rst_n`` falls 200 ps into bit 6 or 7 of a data slot valid on stream
+       0 while ``tx_clk`` is high, or the link PLL's lock drops there. The
+       bus reset reset the transmit start-up at once, whose ``ddr_reset``
+       cleared every ``ODDRX2F`` and the framer's gearing while the edge
+       clock ran. ``tx_clk`` fell early, a decoder centring it took one more
+       bit of zeros, and the slot left valid with its last bits cleared on
+       every lane (0xa58 as 0xa18).
+     - serious
+     - A board reset or a loss of lock is a stop request to the transmit
+       start-up. The link is put in reset at once and finishes its slot,
+       the edge clock runs on for 16 ``bus_clk`` cycles, stops, and only
+       then are the cells and the framer reset.
+     - top-sim-cut (two board resets and a loss of lock aimed into valid
+       slots, and a stopped reference), top-sim, lanes-tx
+   * - R94
+     - The start-set replacement (R87) put a tag compare against ``next``
+       and the held start set into the late test, on the path into the
+       queue's next state and the set memory's read row. ``ooc-bus`` fell
+       from 110.41 to 106.61 MHz on seed 2.
+     - minor
+     - Both terms are registered in the commit's first cycle against the
+       value ``next`` holds in the judge cycle. An assertion checks them
+       against their plain form.
+     - formal-queue, bus-test, bus-restart, runs/ooc-bus-start-set (105.57
+       and 111.28 MHz on seeds 1 and 2)

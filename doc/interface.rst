@@ -1035,10 +1035,17 @@ A reset of one domain alone affects the register bus as follows.
        ``bus_clk`` cycle after the reset ends completes normally. Every
        register is then at its reset value, the staging area included. The
        datapath keeps its control bits and the queue its sets until the
-       first transfer sends the reset value of ``CONTROL``. The transmit link
-       restarts with training and idle slots, sends no stale label marked
-       valid, and resumes valid output after the next header that it sends
-       once the decoder has had time to align. A frame whose
+       first transfer sends the reset value of ``CONTROL``. At a board
+       reset, and at a loss of lock while the link PLL's clocks run, the
+       transmit link finishes the slot in flight and then sends idle slots
+       for about 0.4 us. Its forwarded clock then stops, and one more falling
+       edge may follow with every data lane low. The link stays silent until
+       the reset ends. If the reference stops, the link PLL's clocks stop
+       with it and the slot in flight is finished when they return, with the
+       bits it was started with. The transmit link then restarts with
+       training and idle slots, sends no stale label marked valid, and
+       resumes valid output after the next header that it sends once the
+       decoder has had time to align. A frame whose
        ``spi_cs_n`` fell more than one ``bus_clk`` period before the reset
        ended is ignored to its end, with ``spi_miso`` released. One whose
        ``spi_cs_n`` fell later is served whole. The

@@ -286,6 +286,14 @@ across the bank, which neither the cell models nor nextpnr show.
      - 0.72, 0.52, 0.59 to 1.98 ns
 
 The transmit start-up holds each step for 16 ``bus_clk`` cycles (320 ns).
+A board reset or a loss of lock reaches its state machine through two
+flip-flops, so the edge clock stops 19 to 20 cycles (380 to 400 ns) after
+the request, and the cells are reset 16 cycles later with the edge clock
+stopped. The framer is quiet within a few ``tx_sclk`` cycles of the request,
+because the transmit domain reset is asserted at once, and the last bit of
+the slot in flight leaves well before the edge clock stops.
+``top-sim-cut`` sees the forwarded clock stop 0.387 to 0.393 us after the
+request.
 
 SPI port
 --------

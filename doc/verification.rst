@@ -594,10 +594,13 @@ and the next clock sets them from the framer state. In that cycle ``quiet``
 is still 1 and ``data_slot`` is 0 in the unchanged design, which masks the
 header-sent flag and every use of ``idle``. A wrong ``data_slot`` reaches
 only ``slot_starved``, which counts toward an underflow only while ``armed``,
-and ``armed`` is held clear by the link reset. In ``pnt_core`` both resets
-come from ``~tx_started``, and the link reset reaches the framer through
-three more synchronizer stages, so it is asserted with every framer reset
-and released after it. ``M20`` rests on that order. A testbench that
+and ``armed`` is held clear by the link reset. In ``pnt_core`` the framer
+reset comes from the transmit cells' reset and the link reset from
+``~tx_started``. The start-up sequence asserts the cells' reset only while
+``tx_started`` is low and releases it two steps before ``tx_started`` rises, and
+the link reset reaches the framer through three more synchronizer stages, so
+it is asserted with every framer reset and released after it. ``M20`` rests
+on that order. A testbench that
 released ``ddr_reset`` alone after a valid label would see one extra starved
 slot.
 

@@ -30,7 +30,7 @@ module pnt_core
 
   input  logic       link_pll_locked,
   input  logic       dp_pll_locked,
-  input  logic       tx_started,
+  input  logic       tx_divider_reset,
 
   input  logic       rx_a_clock_raw,
   input  logic [3:0] rx_a_lanes [8],
@@ -226,16 +226,17 @@ module pnt_core
   logic [7:0]      unused_tx_data;
   logic            unused_tx_clock;
 
-  // The serializer restarts only with the transmit clocks. A reset of the
-  // domain alone silences the framer at a word boundary instead, because a
-  // slot cut after its valid bit would reach the decoder as a valid label.
+  // The serializer is reset only with the transmit cells, which the start-up
+  // sequence does with the edge clock stopped. Any other reset silences the
+  // framer at a word boundary instead, because a slot cut after its valid
+  // bit would reach the decoder as a valid label.
   localparam int TX_RESETS = 5;
 
   logic [TX_RESETS-1:0] tx_clock_reset;
 
   pnt_reset_sync #(.COPIES (TX_RESETS)) tx_clock_sync (
     .clk       (tx_sclk),
-    .reset_in  (~tx_started),
+    .reset_in  (tx_divider_reset),
     .reset_out (tx_clock_reset)
   );
 

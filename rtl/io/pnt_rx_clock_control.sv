@@ -132,6 +132,7 @@ module pnt_rx_clock_control #(
   pnt_eclk_start #(.STEP_CYCLES(STEP_CYCLES)) start_sequence (
     .clk       (dp_clk),
     .reset     (dp_reset),
+    .stop      (1'b0),
     .clock_good(clock_active),
     .restart   (restart),
     .eclk_stop (eclk_stop),

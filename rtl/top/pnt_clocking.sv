@@ -136,9 +136,13 @@ module pnt_clocking (
     .reset_out (bus_reset)
   );
 
-  pnt_eclk_start tx_start (
+  // A board reset or a loss of lock is a stop request, not a reset of the
+  // sequence, so the transmit link finishes its slot and drains before its
+  // DDR cells are reset.
+  pnt_eclk_start #(.DRAIN(1'b1)) tx_start (
     .clk        (bus_clk),
-    .reset      (bus_reset),
+    .reset      (1'b0),
+    .stop       (bus_reset),
     .clock_good (1'b1),
     .restart    (1'b0),
     .eclk_stop  (tx_eclk_stop),

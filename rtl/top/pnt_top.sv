@@ -196,7 +196,7 @@ module pnt_top #(
 
     .link_pll_locked      (link_pll_locked),
     .dp_pll_locked        (dp_pll_locked),
-    .tx_started           (tx_started),
+    .tx_divider_reset     (tx_divider_reset),
 
     .rx_a_clock_raw       (rx_a_activity_clock),
     .rx_a_lanes           (rx_a_lanes),

@@ -90,6 +90,7 @@ module tb_tx_link;
   pnt_eclk_start start_sequence (
     .clk       (dp_clk),
     .reset     (start_reset),
+    .stop      (1'b0),
     .clock_good(eclk_good),
     .restart   (1'b0),
     .eclk_stop (eclk_stop),
