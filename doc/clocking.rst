@@ -386,10 +386,12 @@ an asynchronous control input, so these paths stay short.
 ``flow/check_crossings.py`` bounds the worst routed path of every pair (the
 floorplan chapter gives the bounds, including the looser one for a reset
 into another domain's reset synchronizer), and the release run reports it
-for every seed. In runs/release-2.1-run1 all 19 pairs are within their
-bounds on seed 1, the only seed that finished routing. The closest to its
-bound is ``tx_sclk`` to ``bus_clk``, 3.50 ns against 6.67 ns, the held
-response of the transmit handshake into the bus end's response register.
+for every seed. In runs/release-2.1-run2 all 19 pairs are within their
+bounds on seed 2, the only seed that finished routing. The closest to its
+bound is ``rst_n`` into the transmit domain's reset synchronizer, 9.46 ns
+against 13.33 ns, and of the one-period bounds ``bus_clk`` to ``tx_sclk``,
+3.38 ns against 6.67 ns, the transmit start-up's cell reset into the
+framer's reset copies.
 The other side's reset now reaches a FIFO side through two-flop
 synchronizers and a handshake end through a reset synchronizer in that
 end's clock. The worst such path, a datapath reset into the bus end's reset

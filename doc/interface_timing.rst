@@ -459,9 +459,9 @@ the fixed terms assume.
      - 8.95
      - 0.08
 
-The seed 3 column is computed from the figures of this section. On seed 1
-of runs/release-2.1-run1, the only routed seed of that run, the check gives
-6.06, 72.14, 55.76 and 1.18 ns, all within their bounds.
+The seed 3 column is computed from the figures of this section. On seed 2
+of runs/release-2.1-run2, the only routed seed of that run, the check gives
+6.02, 70.16, 58.00 and 0.62 ns, all within their bounds.
 
 Reference clock
 ---------------

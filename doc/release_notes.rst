@@ -5,12 +5,13 @@ Release 2.1 (current tree, not released)
 ----------------------------------------
 
 This section describes the tree as it stands. Release 2.1 is not made.
-The one release run of the tree (runs/release-2.1-run1) routed one seed,
-which misses ``dp_clk``, and the committed seed diverged, so nothing below
-is a released figure. It adds a measure of
+Each of its two release runs (runs/release-2.1-run1 and run2) routed one
+seed, which misses ``dp_clk``, and the committed seed diverged, so nothing
+below is a released figure. It adds a measure of
 signal quality per stream, from which the board controller chooses each
-frame's mode. The pins, the link formats and the decoder's view of the
-transmit link are those of release 2.0.
+frame's mode. The pins and the link formats are those of release 2.0, and
+so is the decoder's view of the transmit link, except at a board reset or a
+loss of lock of the link PLL (below).
 
 For the board controller
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -54,6 +55,11 @@ For the board controller
    * - ``COUNTS_A``, ``COUNTS_B`` bits 7:0
      - count every loss of the forwarded clock as well as alignment
        time-outs and ``CONTROL`` restarts
+   * - board reset, loss of lock of the link PLL
+     - the transmit link finishes the slot in flight and sends idle slots
+       for about 0.4 us before its forwarded clock stops. In release 2.0 the
+       slot was cut, and a decoder centring the clock could take it as valid
+       with its last bits cleared
    * - far end
      - the rule assumes the same mean power in every mode; a far end that
        holds its peak power needs the correction given in the interface
