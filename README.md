@@ -156,6 +156,8 @@ Every missed target, failing test and unbuilt part, with its reason.
 | restart after dropped sets | after a loop stop with a mode change pending, pairing waits for the controller's next accepted commit of the start block, so that restart is not automatic (interface chapter); since R87 such a commit is always accepted, even after a refused one |
 | 4096-QAM phase noise | holds from -116 to -110 dB rad^2/Hz at 100 kHz and loses one block of 8 seeds at -109 dB (51 wrong labels); the loss is the tentative slicer's decision errors feeding the loop, not the loop's bandwidth, and no pilot window sees it (runs/model-tracking-2.1) |
 | mode decision rule, open review rows | R77 (a step up looks at the data figure alone and can climb past a mode's phase-noise limit, because the data sum does not see a lost block), R79 (a step down from 4096-QAM cannot see how deep a sudden fade is, because the data figure has a floor near 36 dB), R80 (the thresholds cover a fade of about 1.2 dB/ms, which no ramp case runs at), and R76 for a far end that holds its peak power (the rule's correction is stated, no case runs it); each needs a rule change or a run (design review chapter) |
+| transmit link at a stopped reference | `top-sim-cut` stops the reference but cannot aim it, because the lock drops about two reference periods later; in its run the lock fell in bit 4 of a data slot with `tx_clk` low, and the bench restarts its decoder when the clock returns, so the slot in flight, which the link finishes with its own bits after the return, is never decoded. The interface chapter's sentence on it rests on the RTL and the cell models as read, not on a check |
+| aimed resets and header slots | `top-sim-cut` aims only at label slots. A header slot in flight at an aimed board reset would be judged against the restarted model's empty commit table and fail the bench rather than the RTL; no run has hit it |
 | `lanes-icarus` | fails with 14 errors in `tb_rx_link` under Icarus (alignment at time 0, lanes centred off), identically on the RTL of release 2.0; not investigated. The same testbenches pass in Verilator (`lanes-rx`, `lanes-long`) |
 | `formal-queue-full` | with the sets in block RAM the proof with every data bit free did not finish in 40 minutes (base case clean to step 6, induction open at step 6), so it is not a pass; `formal-queue` passes |
 | `ooc-bus` | with the sets in block RAM the queue's row select into 17 block RAMs places `dp_clk` at 105.57 and 111.28 MHz out of context on 726757d (seeds 1 and 2, after the start-set terms were registered, against 101.72 and 110.41 MHz before the replacement on 3ec06dc, runs/ooc-bus-start-set), below the aim of 112 MHz (a third above 84). The worst path runs from the reached flags through the newest-reached count and the row multiplexer into the block RAMs' address. On the full device the same path misses `dp_clk` (runs/release-2.1-run2) |
