@@ -266,8 +266,9 @@ and the sequence then takes three more steps of 16 cycles each:
    * - flush
      - running
      - free
-     - in reset, so the framer finishes the slot in flight and sends idle
-       slots
+     - in reset, so the framer loads no more words: the slot at the pins
+       and the slots already loaded behind it leave whole (up to four with
+       the cell models, interface chapter, bus row), then idle slots
    * - halt
      - stopped
      - free
@@ -282,7 +283,7 @@ above. The request sets a flag at once, which drops ``running`` and so puts
 the transmit domain in reset, and it reaches the state machine through two
 flip-flops. The flag clears only once the sequence is back in hold. An
 asynchronous reset of the cells while the edge clock runs would cut the slot
-in flight, and its missing bits would reach the decoder as zeros on the edge
+at the pins, and its missing bits would reach the decoder as zeros on the edge
 that the cut makes, inside a slot still marked valid.
 
 Each receive sequence runs in ``dp_clk`` and is driven by the receive clock

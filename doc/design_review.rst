@@ -1121,9 +1121,10 @@ before its fix.
        every lane (0xa58 as 0xa18).
      - serious
      - A board reset or a loss of lock is a stop request to the transmit
-       start-up. The link is put in reset at once and finishes its slot,
-       the edge clock runs on for 16 ``bus_clk`` cycles, stops, and only
-       then are the cells and the framer reset.
+       start-up. The link is put in reset at once, and the slot at the pins
+       and the slots already loaded behind it leave whole. The edge clock
+       runs on for 16 ``bus_clk`` cycles, stops, and only then are the
+       cells and the framer reset.
      - top-sim-cut (two board resets and a loss of lock aimed into valid
        slots, and a stopped reference), top-sim, lanes-tx
    * - R94

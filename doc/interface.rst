@@ -1037,15 +1037,21 @@ A reset of one domain alone affects the register bus as follows.
        datapath keeps its control bits and the queue its sets until the
        first transfer sends the reset value of ``CONTROL``. At a board
        reset, and at a loss of lock while the link PLL's clocks run, the
-       transmit link finishes the slot in flight and then sends idle slots
-       for about 0.4 us. Its forwarded clock then stops, and one more falling
-       edge may follow with every data lane low. The link stays silent until
-       the reset ends. If the reference stops, the link PLL's clocks stop
-       with it and the slot in flight is finished when they return, with the
-       bits it was started with. The transmit link then restarts with
-       training and idle slots, sends no stale label marked valid, and
-       resumes valid output after the next header that it sends once the
-       decoder has had time to align. A frame whose
+       transmit link sends the slot at the pins and then the slots already
+       loaded behind it in the framer's gearbox and serializer, whole and
+       as framed, with their labels and valid marks. With the cell models
+       up to four slots follow the one at the pins, the last ending at most
+       52 ns after the request. On the device the delays that the models
+       lack can add a fifth (interface timing chapter, transmit link). Idle
+       slots follow until the forwarded clock stops, about 0.4 us after the
+       request, and one more falling edge may follow with every data lane
+       low. The link stays silent until the reset ends. If the reference
+       stops, the link PLL's clocks stop with it, and the slot at the pins
+       and those loaded behind it leave when the clocks return, whole, with
+       their own bits and late by the length of the stop and the relock.
+       The transmit link then restarts with training and idle slots, sends
+       no other label marked valid, and resumes valid output after the next
+       header that it sends once the decoder has had time to align. A frame whose
        ``spi_cs_n`` fell more than one ``bus_clk`` period before the reset
        ended is ignored to its end, with ``spi_miso`` released. One whose
        ``spi_cs_n`` fell later is served whole. The

@@ -285,15 +285,30 @@ across the bank, which neither the cell models nor nextpnr show.
    * - ``STOP``, ``CLKDIVF`` reset and ``ODDRX2F`` resets from ``bus_clk``
      - 0.72, 0.52, 0.59 to 1.98 ns
 
-The transmit start-up holds each step for 16 ``bus_clk`` cycles (320 ns).
-A board reset or a loss of lock reaches its state machine through two
-flip-flops, so the edge clock stops 19 to 20 cycles (380 to 400 ns) after
-the request, and the cells are reset 16 cycles later with the edge clock
-stopped. The framer is quiet within a few ``tx_sclk`` cycles of the request,
-because the transmit domain reset is asserted at once, and the last bit of
-the slot in flight leaves well before the edge clock stops.
-``top-sim-cut`` sees the forwarded clock stop 0.387 to 0.393 us after the
-request.
+The transmit start-up holds each step for 16 ``bus_clk`` cycles (320 ns). A
+board reset or a loss of lock reaches its state machine through two
+flip-flops, so the edge clock stops 19 to 20 cycles (380 to 400 ns) after the
+request, and the cells are reset 16 cycles later with the edge clock stopped.
+The transmit domain reset is asserted at once and reaches the framer through
+two flip-flops in ``tx_sclk``, so the framer loads its last word in the cycle
+that starts at the second edge after the request, and the words already in
+its gearbox and serializer leave whole. With the cell models the last bit of
+the last such word leaves 5.25 to 6.75 ``tx_sclk`` periods after the first
+edge that takes the request, so at most 7.75 periods (51.7 ns) after the
+request, and at most four slots of 1.75 periods follow the slot at the pins.
+This is read from the framer's pipeline and the models (``pnt_tx_link``,
+``ODDRX2F``), not swept by a check. On the device the delays that the models
+lack add to that time: the request's path to the framer's synchronizer, the
+serializer's latency beyond the model's, and the pad. A fifth slot can follow
+when they total more than one ``tx_sclk`` period (6.67 ns), and a sixth only
+when they total more than 2.75 periods (18.3 ns). The ``ODDRX2F`` and LVDS
+buffer delays above (1.93 ns) and the worst asynchronous input path from
+``rst_n`` in runs/release-2.0-run4 (7.62 ns) come to 9.6 ns, so a fifth slot
+can follow a board reset on the device, and a sixth cannot as long as the
+serializer's pipeline on the device is no deeper than the model's, which is
+not known here. ``top-sim-cut`` on 5d1ceba compares the slot at the pins and
+4, 4 and 2 label slots after it, equal to the model, and sees the forwarded
+clock stop 0.387 to 0.393 us after the request.
 
 SPI port
 --------

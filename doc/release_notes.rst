@@ -56,8 +56,10 @@ For the board controller
      - count every loss of the forwarded clock as well as alignment
        time-outs and ``CONTROL`` restarts
    * - board reset, loss of lock of the link PLL
-     - the transmit link finishes the slot in flight and sends idle slots
-       for about 0.4 us before its forwarded clock stops. In release 2.0 the
+     - the transmit link sends the slot at the pins and the slots already
+       loaded behind it whole and as framed (up to four with the cell
+       models, interface chapter, bus row), then idle slots until its
+       forwarded clock stops about 0.4 us after the request. In release 2.0 the
        slot was cut, and a decoder centring the clock could take it as valid
        with its last bits cleared
    * - far end

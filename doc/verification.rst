@@ -974,7 +974,7 @@ frame.
        set or bit 16 clear after it, or ``LOOP`` bit 2 is clear 30 us before
        the end of phase ``start``
    * - resets inside a slot (``top-sim-cut``)
-     - the data slot in flight when ``rst_n`` falls or the link PLL's lock
+     - the data slot at the pins when ``rst_n`` falls or the link PLL's lock
        drops, 200 ps into bit 6 or 7 of a valid slot on a rising edge of
        ``tx_clk``, does not reach the decoder whole and equal to the model's
        label, fewer than 64 label vectors are compared in the phase before

@@ -119,7 +119,7 @@ commits after it change run records and documents only.
 | model unit tests, design constants of RTL and model equal | pass in CI (`model-test`, 84 tests on the tree of f6c3e2d, `design-defaults`) |
 | every core unit bit for bit against its model unit | pass in CI (`unit-*`), including the two-stage cross slicer, the rotator bank in its three sizes and the pilot check |
 | 2048-QAM slicer | `unit-slicer-cross` in CI: every region of the cross from the specification's rules, 10,768,796 values, and `unit-mode-table` |
-| whole design at its pins bit for bit against the model | `top-sim` in CI: 262,164 label vectors, 309 headers and 33 quality reports equal to the model on f6c3e2d (150,960 vectors on b00cf9d), through bit errors, stalls, resets of each domain, a lost link with a set pending, a quarter-turn phase hit, a half-turn slip, mode changes 2, 6, 7, 2 on consecutive blocks, 2048-QAM on the controller model's `W`, the link PLL losing lock, transmit idle across a header and transmit underflows, the activity divider of each link against the pad clock in every `STOP` interval, and a ramp of the channel's Es/N0 through three operating points with the controller model choosing each frame's mode; `top-sim-cut` in CI: two board resets and a loss of lock of the link PLL aimed 200 ps into bit 6 or 7 of a valid transmit slot and a stopped reference, 52,942 label vectors equal, every slot in flight whole and equal, the forwarded clock stopping 0.387 to 0.393 us after the request |
+| whole design at its pins bit for bit against the model | `top-sim` in CI: 262,164 label vectors, 309 headers and 33 quality reports equal to the model on f6c3e2d (150,960 vectors on b00cf9d), through bit errors, stalls, resets of each domain, a lost link with a set pending, a quarter-turn phase hit, a half-turn slip, mode changes 2, 6, 7, 2 on consecutive blocks, 2048-QAM on the controller model's `W`, the link PLL losing lock, transmit idle across a header and transmit underflows, the activity divider of each link against the pad clock in every `STOP` interval, and a ramp of the channel's Es/N0 through three operating points with the controller model choosing each frame's mode; `top-sim-cut` in CI: two board resets and a loss of lock of the link PLL aimed 200 ps into bit 6 or 7 of a valid transmit slot and a stopped reference, 52,942 label vectors equal, the slot at the pins whole and equal at each aimed event and the 4, 4 and 2 label slots loaded behind it equal on 5d1ceba, the forwarded clock stopping 0.387 to 0.393 us after the request |
 | 80 MBd per stream sustained, pin-to-pin latency | met on f6c3e2d: 75.682 M labels/s per stream over the 4 ms ramp, latency 69.519 to 69.588 us against 120 us over every phase, 514,885 label vectors and 135 headers equal to the model (`top-sim-full`, runs/release-2.1-run2); on b00cf9d 2048-QAM at 75.682 M labels/s over eight steady blocks (runs/release-2.0-run5) |
 | resume after a lost link | met on f6c3e2d: 463.403 us after the link returns against 2 ms, 173,764 label vectors and 47 headers equal (`top-sim-outage`, runs/release-2.1-run2) |
 | product-size netlist against the model | `netlist-smoke` on the synthesis output that nextpnr reads: 6,732 label vectors and 2 headers equal to the model on f6c3e2d (runs/release-2.1-run2) |
@@ -127,7 +127,7 @@ commits after it change run records and documents only.
 | error rates, loop behaviour and operating limits of every mode | runs/model-ser (2048-QAM at 40.4 dB), runs/model-loop, runs/model-limits and runs/model-tracking (phase noise, pull-in, polarization twist, injected quarter and half turns), run again on the tracking fixes (runs/model-tracking-2.1) |
 | tracking faults of release 2.0 | traced and fixed in model and RTL: no acquired run of the limit sweeps and no injected quarter or half turn leaves a block of 50 or more wrong labels valid (29 and 32 runs before), and the 256-QAM 200 kHz pull-in run syncs once, a frame later (runs/model-tracking-2.1); `unit-pilot_check` and `unit-acquisition` in CI |
 | mode decision from the quality reports | the top-level controller model follows the interface chapter's rule: `top-sim` changes mode 6, 7, 5, 4, 5, every change landing at its tag 171 to 176 us after the decision, and the first report after the step up reads the known figure 0.76 dB off the frame before against a bound of 2.57 dB; `top-sim-full` at product size 7, 5, 4, 5 with every frame's measured and true Es/N0 printed, 514,887 label vectors and 70 reports equal to the model (runs/toptb-full); `top-sim-outage` loses link A with a change pending, commits again 50.8 us after the loop stop against 140 us and resumes 463.4 us after the link returns against 2 ms (runs/toptb-outage) |
-| defects found against the specification | fixed, each with a check that failed before its fix (review rows R87 to R94): `bus-restart` and `top-sim-recommit` (start block committed again while the loop is stopped, the loop starts), `top-sim-enable` (no label of a frame cut by output enable leaves valid, output resumes after a header), `lanes-fifo` and `bus-handshake` (outputs change only at their own clock edges under the other side's reset, at seven points of the period), `lanes-rx-losses` (a lost forwarded clock counts a restart) and 22 `timing-scripts` cases (a 10 ns MISO path fails the release); `top-sim-cut` (the slot in flight at a board reset or a loss of lock reaches the decoder whole and right); `formal-queue` proves the replacement of the start set and its registered terms, and `ooc-bus` is back above its figures before the replacement (runs/ooc-bus-start-set) |
+| defects found against the specification | fixed, each with a check that failed before its fix (review rows R87 to R94): `bus-restart` and `top-sim-recommit` (start block committed again while the loop is stopped, the loop starts), `top-sim-enable` (no label of a frame cut by output enable leaves valid, output resumes after a header), `lanes-fifo` and `bus-handshake` (outputs change only at their own clock edges under the other side's reset, at seven points of the period), `lanes-rx-losses` (a lost forwarded clock counts a restart) and 22 `timing-scripts` cases (a 10 ns MISO path fails the release); `top-sim-cut` (the slot at the pins at a board reset or a loss of lock reaches the decoder whole and right); `formal-queue` proves the replacement of the start set and its registered terms, and `ooc-bus` is back above its figures before the replacement (runs/ooc-bus-start-set) |
 | signal-quality report per stream | data and known sums of every whole frame in the final path, read through the snapshot at 0x72 to 0x7A (interface chapter). Model: from the operating point up the data figure reads the effective Es/N0 to within 0.02 dB in every report, every mode, AWGN and each mode's phase-noise limit (runs/model-quality); `model-test`. RTL: `unit-final_path` compares every word of 17 reports with a reference from the datapath chapter, clip on both signs, cut frames and resets; `bus-test` reads reports back through SPI across snapshots; final path out of context 161.94 / 151.61 MHz with its 48 multipliers (`ooc-paths`) |
 | pin, bank and clock plan | frozen after place and route with a stand-in core (runs/top-pinout); `pins-frozen` in CI, unchanged by the second release |
 | boot plan with golden fallback | `boot-image` in CI, images packed for a 19.4 MHz flash clock |
@@ -156,8 +156,9 @@ Every missed target, failing test and unbuilt part, with its reason.
 | restart after dropped sets | after a loop stop with a mode change pending, pairing waits for the controller's next accepted commit of the start block, so that restart is not automatic (interface chapter); since R87 such a commit is always accepted, even after a refused one |
 | 4096-QAM phase noise | holds from -116 to -110 dB rad^2/Hz at 100 kHz and loses one block of 8 seeds at -109 dB (51 wrong labels); the loss is the tentative slicer's decision errors feeding the loop, not the loop's bandwidth, and no pilot window sees it (runs/model-tracking-2.1) |
 | mode decision rule, open review rows | R77 (a step up looks at the data figure alone and can climb past a mode's phase-noise limit, because the data sum does not see a lost block), R79 (a step down from 4096-QAM cannot see how deep a sudden fade is, because the data figure has a floor near 36 dB), R80 (the thresholds cover a fade of about 1.2 dB/ms, which no ramp case runs at), and R76 for a far end that holds its peak power (the rule's correction is stated, no case runs it); each needs a rule change or a run (design review chapter) |
-| transmit link at a stopped reference | `top-sim-cut` stops the reference but cannot aim it, because the lock drops about two reference periods later; in its run the lock fell in bit 4 of a data slot with `tx_clk` low, and the bench restarts its decoder when the clock returns, so the slot in flight, which the link finishes with its own bits after the return, is never decoded. The interface chapter's sentence on it rests on the RTL and the cell models as read, not on a check |
-| aimed resets and header slots | `top-sim-cut` aims only at label slots. A header slot in flight at an aimed board reset would be judged against the restarted model's empty commit table and fail the bench rather than the RTL; no run has hit it |
+| transmit link at a stopped reference | `top-sim-cut` stops the reference but cannot aim it, because the lock drops about two reference periods later; in its run the lock fell in bit 4 of a data slot with `tx_clk` low, and the bench restarts its decoder when the clock returns, so the slot at the pins and the slots loaded behind it, which the link sends with their own bits after the return, are never decoded. The interface chapter's sentence on them rests on the RTL and the cell models as read, not on a check |
+| slots after a transmit stop | up to four slots follow the one at the pins with the cell models, from the framer's pipeline and the `ODDRX2F` model as read; `top-sim-cut` saw 4, 4 and 2 on 5d1ceba, and no check sweeps the request over the slot's phase. The device's count (a fifth can follow) rests on the pad delays in the Trellis database, on the `rst_n` input path of runs/release-2.0-run4 and on the serializer's latency on the device, which is not known here (interface timing chapter, transmit link) |
+| aimed resets and header slots | `top-sim-cut` aims only at label slots. A header slot at the pins or loaded behind it at an aimed board reset would be judged against the restarted model's empty commit table and fail the bench rather than the RTL; no run has hit it |
 | `lanes-icarus` | fails with 14 errors in `tb_rx_link` under Icarus (alignment at time 0, lanes centred off), identically on the RTL of release 2.0; not investigated. The same testbenches pass in Verilator (`lanes-rx`, `lanes-long`) |
 | `formal-queue-full` | with the sets in block RAM the proof with every data bit free did not finish in 40 minutes (base case clean to step 6, induction open at step 6), so it is not a pass; `formal-queue` passes |
 | `ooc-bus` | with the sets in block RAM the queue's row select into 17 block RAMs places `dp_clk` at 105.57 and 111.28 MHz out of context on 726757d (seeds 1 and 2, after the start-set terms were registered, against 101.72 and 110.41 MHz before the replacement on 3ec06dc, runs/ooc-bus-start-set), below the aim of 112 MHz (a third above 84). The worst path runs from the reached flags through the newest-reached count and the row multiplexer into the block RAMs' address. On the full device the same path misses `dp_clk` (runs/release-2.1-run2) |
