@@ -110,8 +110,8 @@ was laid out and run through the release checks (runs/release-2.1-run2):
 seed 2 routes and misses `dp_clk` at 78.47 MHz, the committed seed and the
 two others diverge. The tree of d8775dd before it (runs/release-2.1-run1)
 routed seed 1 at 65.90 MHz. Each figure names the check or the run record
-it comes from. The CI figures are from a clean clone of commit f6c3e2d; the
-commits after it change run records and documents only.
+it comes from. The CI figures are from a clean clone of commit f30dac9,
+whose RTL and tests are those of f6c3e2d.
 
 | item | status |
 |---|---|
@@ -136,7 +136,7 @@ commits after it change run records and documents only.
 | parameter queue | the sets live in a dual-clock block RAM that the bus writes; `formal-queue` proves the queue equal to its version before the registered flags at every output and cycle, by k-induction with SymbiYosys, outside the two cases where the rule for a stopped loop changed since, and proves in a second task that the queue refuses a commit for a later block while the loop is stopped and takes a second set for the start block in place of the first (outside CI because it reads the project's history); `formal-queue-full` with every data bit free did not finish (Known issues) |
 | four-state run | `fourstate` in CI, no unknown control output after reset; `fourstate-unreset` sees a register left without reset |
 | planted bugs caught by CI | `mutation` in CI: 28 rows, 23 active and all caught, 5 equivalent (rows M23 to M28 drawn on the quality sums) |
-| CI run time | `make test` took 11.9 minutes through `.ci/run` with an empty HOME on a clean clone of f6c3e2d from an empty build folder, four checks at a time, 49 passed, 0 failed, while the release run of that commit synthesized and placed (aim twenty minutes) |
+| CI run time | `make test` took 12.7 minutes through `.ci/run` with an empty HOME on a clean clone of f30dac9 from an empty build folder, four checks at a time, 49 passed, 0 failed (aim twenty minutes) |
 | timing of the whole design | not met on the current tree: in runs/release-2.1-run2 (commit f6c3e2d) seed 2 routes and meets every clock but `dp_clk` (78.47 MHz against 84, the queue's commit flags through the read row into the set memory's block RAMs, 10.91 ns of routing in 12.74 ns; `rx_a_sclk` 162.92, `rx_b_sclk` 159.18, `tx_sclk` 183.22, `bus_clk` 60.76 MHz), hold, all 19 crossing bounds and the SPI budgets, and the committed seed 3 and seeds 1 and 4 diverge (Known issues). Release 2.0: committed seed met, bar not met, seed 3 of runs/release-2.0-run5 meets every clock (`dp_clk` 93.61 MHz, `rx_a_sclk` 155.98, `rx_b_sclk` 176.21, `tx_sclk` 192.57, `bus_clk` 77.93, the forwarded clocks 516.53 and 516.00 against 300), hold, all 19 crossing bounds and the 3 dedicated clock sources; router2 diverges on seeds 1, 2 and 4, so the bar of the committed seed and one other is not met (Known issues) |
 
 ## Known issues
